@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a failing
+case, was checked, and changed the plan as its fix says. The last column names the test
+or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last packet of a resident line is read while the fetch moves on to a missing
+       line. With the hit alone as the decoder gate's enable, the fetch queue does not
+       capture the packet and the decoder waits for it forever.
+     - high
+     - The enable is this cycle's hit, a read issued last cycle, or an undecoded
+       instruction in the queue or window. The added terms come from registers. The
+       queue loads only after a read that hit.
+     - testbench ``review`` run: line run-off and one-instruction packets
+   * - R2
+     - A taken return ends a line whose successor is not cached. A speculative fill of
+       the successor stalls decode and evicts a live line, or nothing ever hits again.
+     - high
+     - A prefetch that misses stops and requests nothing. A line is requested only when
+       the decoder needs it.
+     - testbench ``review`` run: return before an uncached line, no request, rate 1.0
+   * - R3
+     - With the trace read only at the FIFO head and popped at retirement, a return's
+       target sits behind a predicated branch's atoms for two to four cycles after it is
+       needed. Sync, loop and exception packets are never popped.
+     - high
+     - Two read pointers: the lookahead reads packets as the fetch side meets their
+       events, the retire pointer frees them as they retire.
+     - testbench ``review`` run: branch then return, conditional return, exception
+       behind atoms; latency figure in ``workload``
+   * - R4
+     - ``B X`` then ``NOP 5``: X is needed two cycles after the branch decodes, but a
+       fetch started at decode delivers it in three.
+     - high
+     - The predecoder's direct target goes to the next-address step at the end of the
+       read cycle, into the target buffer.
+     - testbench ``review`` run: ``B; NOP 5`` and jump-to-jump chains at rate 1.0
+   * - R5
+     - Full-width packets entered at slot 4 touch two fetch packets each, so one
+       aligned read a cycle gives 6/7 of the rate.
+     - medium
+     - Every bank gets its own address, so one read returns eight instructions from any
+       slot. A second compare covers the next line.
+     - testbench ``review`` run: full-width code at every slot offset
+   * - R6
+     - A synchronized ``hresetn`` release leaves the AHB slave in reset at the first
+       transfer after release, which completes OKAY and is dropped.
+     - high
+     - The AHB slave takes ``hresetn`` directly, timed with recovery and removal. Only
+       the copy into CORE_CLK is synchronized.
+     - testbench ``resets`` run: AHB write and read on the first HCLK edge after release
+   * - R7
+     - A Gray count of 0 to 95 at a depth of 48 changes three bits at the wrap, so the
+       read side can see 63 entries.
+     - high
+     - Even depths only, with pointers counting through the 2 x depth codes centred in
+       the next power of two.
+     - proof of the one-bit step at depths 16, 32 and 48 (``make formal``), seen to fail
+       on a plain Gray count; testbench at the default depth
+   * - R8
+     - At 3.415 mm2 with a 40 um south band the spine holds 30,000 cells at about 75%
+       and ends near 85%.
+     - high
+     - Rows flush with both core edges, configuration beside the record buffer, a spine
+       of about 200 um, spine density at most 60% at the start.
+     - floorplan check script in CI; congestion map at global route
+   * - R9
+     - Gates anywhere in 1.0 to 1.8 ns with trees of 1.4 to 1.6 ns allow 1.0 ns of
+       skew, and 1.8 + 1.6 ns of insertion is 3.57 ns with the late derate.
+     - high
+     - Gates at 1.4 ns within 0.1 ns, trees at 1.5 ns within 0.1 ns, insertion at most
+       3.3 ns nominal, 0.2 ns of skew kept for OCV.
+     - trunk record script, on every layout with a clock tree
+   * - R10
+     - In R0 and MX the first column's control pins face the west core edge, and the
+       north row's port 1 pins face the north edge, with no space to reach them.
+     - high
+     - A routing gap of at least 10 um west of the first column, a 10 to 15 um die
+       margin on every edge, and gaps on every side of the record buffer where its pins
+       land.
+     - floorplan check script; routing with no open at sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An exception 60 packets into 100 packets of straight-line code is known only from
+       its own packet. Read at once, its record leaves far beyond 20 cycles. Read late,
+       nothing marks where decode must stop.
+     - high
+     - A location packet, read at once, names the execute packet. The exception packet
+       is read four decode cycles before it. Decode goes on only while the next
+       packet's type is known.
+     - testbench ``review`` run: exception after 60 packets; latency figure
+   * - S2
+     - A predicated branch and ``NOP 5`` end a line, the target waits in the target
+       buffer and the atom is late. The gate closes with nothing to reopen it.
+     - high
+     - Two more registered enable terms: a valid target-buffer entry and a pending
+       redirect.
+     - testbench ``review`` run: late atom with the target buffered
+   * - S3
+     - Reading every direct target whatever the outcome needs two reads per full-width
+       packet with a not-taken branch, halving the rate.
+     - high
+     - The lookahead gives the atom when the predecoder finds the branch, and only the
+       path that runs is read.
+     - testbench ``review`` run: full-width packets with not-taken branches at rate 1.0
+   * - S4
+     - A one-packet loop of taken branches ends a range every cycle, and two-word
+       records cannot leave at one range a cycle.
+     - medium
+     - One-word short records for ranges near the previous one, repeat marks for equal
+       ranges, and two-word records in the latency table.
+     - testbench ``review`` run: one-packet loop of taken branches
+   * - S5
+     - One reset alone leaves the other side of the ingest FIFO's pointers, so the core
+       parses old words, and ``trace_ready`` stays high while the parsers are in reset.
+     - high
+     - Either reset clears both sides of the FIFO, each released through its own
+       synchronizer, and ``trace_ready`` waits for both.
+     - testbench ``resets`` run: each reset alone in mid-traffic
+   * - S6
+     - A read across two lines with only the first one cached has no defined result,
+       and it hangs or decodes stale slots.
+     - medium
+     - Each slot of a read has its own valid bit from its own line's compare. The next
+       line is requested only when the decoder needs it.
+     - testbench ``review`` run: return in the first line of a split read

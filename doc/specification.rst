@@ -1,0 +1,523 @@
+Flamenco-TRD specification
+==========================
+
+Flamenco-TRD rebuilds a VLIW DSP's instruction-address stream from its compressed
+trace. It holds its own copy of the program image in an image cache of eight SRAM banks,
+follows the program execute packet by execute packet, takes branch outcomes, indirect
+targets, loops and exceptions from the trace, and writes the result as address-range
+records. It is one flat block, ``flamenco_trd``, in sky130hd at 75 MHz, with about
+36,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+What is seen at the ports, the trace packets, the records and the registers are in the
+Flamenco-TRD interface document. This document covers how the block does it: the
+pipeline, the units, clocking, resets, memories, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - Unit
+     - Region (gate)
+     - Planned cells
+     - Main state
+   * - ``trd_ingest``
+     - ingest
+     - 5,500
+     - flop FIFO of ``INGEST_DEPTH`` words (TRC_CLK to CORE_CLK), lookahead and retire
+       parsers
+   * - ``trd_image_cache``
+     - image cache
+     - 9,500
+     - 64 tags of 24 bits with valid bits, two compares, round-robin replacement, miss
+       and fill control, eight ``image_bank`` wrappers
+   * - ``trd_decoder``
+     - decoder
+     - 8,000
+     - fetch address, fetch queue, two-packet window, target buffer, boundary finder
+   * - ``trd_commit``
+     - commit and loop
+     - 5,000
+     - up to six taken branches in flight, range builder, retire events
+   * - ``trd_loop``
+     - commit and loop
+     - 3,000
+     - the address and length of up to 14 execute packets of a loop body, iteration
+       counter
+   * - ``trd_formatter``
+     - formatter
+     - 2,500
+     - record encoder, repeat folding, record buffer (``record_ram``) and its pointers,
+       output register
+   * - ``trd_config``
+     - HCLK and ungated CORE_CLK
+     - 2,500
+     - AHB-Lite slave, registers, handshakes, counters, latency monitor
+
+The cell counts are the plan. The counts of the first synthesis, and the choice of
+``INGEST_DEPTH`` that they led to, are in the section on sizing below.
+
+Pipeline
+--------
+
+The tracking decodes one execute packet per core cycle while its instructions hit in
+the image cache. Fetch runs ahead of decode in six steps.
+
+1. **Next address.** The fetch address register takes the next of: a redirect from
+   decode (a target or vector that was not read ahead), a direct target from the
+   predecoder, an indirect target, exception vector or sync address from the trace
+   lookahead, the first packet after a loop body, or the next eight sequential
+   instructions.
+2. **Tag.** The fetch address's line and the next line are compared with all 64 tags.
+   Each bank gets its own address, so that one read returns the eight instructions from
+   the fetch address on, across a fetch packet or line boundary. Each of the eight
+   slots carries its own valid bit from the compare of its own line.
+3. **Read.** The banks latch the address on the rising edge and give data after the
+   falling edge. A predecoder beside each bank extracts ``p``, the branch class,
+   ``creg``, the NOP count and the direct target (the fetch packet's address plus
+   ``disp``), and the fetch queue captures the result.
+4. **Decode.** The boundary finder scans the two-packet window from the current offset
+   to the next ``p`` of 0, takes the packet's length in cycles, and moves the offset.
+   This loop closes in one cycle. The same cycle decides which packet comes next: the
+   sequential one, or the target of a branch that takes effect.
+5. **Commit.** The tracker counts delay slots in cycles, holds the taken branches in
+   flight in issue order, ends an address range where a branch, a loop iteration, an
+   exception or a sync takes effect, and sends one retire event for each trace packet
+   (or atom) that its execute packets used.
+6. **Format.** The range is encoded as a short or long record, folded into a repeat
+   where it repeats, written to the record buffer, read on the second port in the next
+   cycle and registered onto ``rec_data``.
+
+Fetch policy
+^^^^^^^^^^^^
+
+The lookahead gives the fetch side each branch's outcome when the predecoder finds the
+branch, so the fetch side reads only the path that runs. A direct target found in the
+read step goes to the next-address step at the end of that cycle and is read into the
+target buffer, which lets it be decoded two cycles after its branch's read (``B X``
+followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
+take effect, once the delay slots' NOP counts are known.
+
+A read of the next sequential line that misses stops sequential reading and requests
+nothing. A line is requested only when the decoder needs an instruction from it, so a
+taken branch at the end of a line never fills the line after it. A read whose first
+line hits and whose second misses loads the valid slots, and the rest of the window
+waits for the decoder to need it.
+
+Trace lookahead and retire
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two pointers read the ingest FIFO. The lookahead pointer and its parser take packets in
+trace order as the fetch side meets the events that use them. The retire pointer and
+its parser follow in the same order, one retire event at a time from the commit
+tracker, and free the FIFO entries. A packet stays in the FIFO from its arrival until
+its last use retires.
+
+The lookahead reads a discontinuity packet no earlier than four decode cycles before
+the decoder reaches the event that uses it. The decoder runs ahead only while the type
+of the next packet is known, because a location packet can name any of the following
+execute packets. With the trace ahead of the tracking this costs nothing; with the FIFO
+empty the decoder waits.
+
+A location packet is read as soon as it is the next packet, and it starts a count of
+execute packets in decode order. The exception or sync packet that follows it is read
+when the count is four short of the location, which gives the fetch side time to read
+the vector.
+
+Loops
+^^^^^
+
+The decoder passes the body's execute packets to the loop buffer during the first
+iteration. The loop buffer then replays the other iterations to the commit tracker, one
+execute packet per cycle, with no reads, while the fetch side reads the code after the
+body. The formatter folds the equal iterations into a repeat mark.
+
+Decoder clock gate
+^^^^^^^^^^^^^^^^^^
+
+The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
+the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
+or window not yet decoded, a valid entry in the target buffer, and a redirect pending
+from the commit tracker. Only the compare is combinational, and the other terms come
+straight from registers, so the compare, which starts from the fetch address register,
+is the only logic ahead of the gate. A packet that was read is never lost when the next
+fetch misses, and an atom that arrives late finds the decoder clocked.
+
+The other four regions' enables are the OR of their units' valid inputs and non-idle
+state, all from registers.
+
+Unit interfaces
+---------------
+
+The units talk over the signals below. All are CORE_CLK signals unless marked, and a
+name that ends in ``_n`` is active low.
+
+Lookahead (``trd_ingest`` to ``trd_decoder`` and ``trd_commit``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``la_valid``
+     - out
+     - every word of the next packet is in the FIFO and parsed (idle words are skipped
+       by the parser and never shown)
+   * - ``la_type[3:0]``
+     - out
+     - the packet's type field
+   * - ``la_header[27:0]``
+     - out
+     - the first word's other fields
+   * - ``la_payload[31:0]``
+     - out
+     - the second word of a two-word packet
+   * - ``la_atom``, ``la_atom_last``
+     - out
+     - for an atoms packet, the next unused atom, and whether it is the packet's last
+   * - ``la_stamp[7:0]``
+     - out
+     - core cycle count at the packet's first read (this cycle's count if it is read
+       for the first time now)
+   * - ``la_read``
+     - in
+     - the tracking reads the packet this cycle (stamps the first read)
+   * - ``la_take``
+     - in
+     - the tracking uses the packet (for an atoms packet, one atom), and the parser
+       moves on; only with ``la_valid``
+
+Retire (``trd_commit`` to ``trd_ingest``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rt_event``
+     - in
+     - one use retires, in the order of the uses (an atom, or a whole packet of any
+       other type, skipped packets included); the retire parser moves on and frees the
+       words of a packet once its last use retires
+   * - ``rt_flush``
+     - in
+     - every packet that the lookahead has passed is freed at once (after an error, a
+       resync command or a restart)
+
+Ranges (``trd_commit`` to ``trd_formatter``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``range_valid``
+     - in
+     - a range ended, or an error mark follows (``range_error_mark``)
+   * - ``range_ready``
+     - out
+     - the formatter takes it at this edge; low only when the record buffer cannot hold
+       two more words
+   * - ``range_start[29:0]``, ``range_last[29:0]``
+     - in
+     - word addresses of the range's first and last instruction
+   * - ``range_reason[2:0]``
+     - in
+     - end reason
+   * - ``range_first``
+     - in
+     - the first range after a sync or an error (always written long)
+   * - ``range_error_mark``
+     - in
+     - write an error mark (the range fields are unused)
+   * - ``range_stamp[7:0]``, ``range_stamp_valid``
+     - in
+     - the first-read stamp of the discontinuity packet that ended the range
+
+Configuration and status (``trd_config`` to and from the core)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cfg_decode_enable``
+     - out
+     - ``CTRL.DECODE_EN`` in CORE_CLK
+   * - ``cmd_invalidate``, ``cmd_resync``, ``cmd_clear``
+     - out
+     - one-cycle pulses in CORE_CLK for the COMMAND bits
+   * - ``cycle_count[7:0]``
+     - out
+     - free-running core cycle count for the latency stamps
+   * - ``count_ep``, ``count_miss``, ``count_error``
+     - in
+     - one-cycle pulses from the tracking and the cache
+   * - ``count_record``
+     - in
+     - a record word left on the record port
+   * - ``latency_valid``, ``latency[7:0]``
+     - in
+     - the latency of a discontinuity record whose last word left this cycle
+   * - ``status_tracking``, ``status_fill_busy``, ``status_records``
+     - in
+     - the STATUS bits
+
+Latency of a discontinuity packet
+---------------------------------
+
+Counted from the first read of the packet in the ingest FIFO, on hits and without
+backpressure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cycles
+     - Running
+   * - lookahead read before the branch decodes, at most
+     - 4
+     - 4
+   * - remaining delay slots, worst case
+     - 5
+     - 9
+   * - retire, to the formatter
+     - 2
+     - 11
+   * - encode and write, read, output register
+     - 4
+     - 15
+   * - second word of a long record
+     - 1
+     - 16
+   * - one earlier two-word record still leaving
+     - 2
+     - 18
+
+Trace words arrive at most one per TRC_CLK cycle, and a discontinuity packet is two
+words, so discontinuity records come at most once every 2.25 core cycles and two-word
+records leave at most 0.89 words a cycle. A burst of two-word records therefore queues
+by at most one record, which the last row allows for. Ranges that end with a direct
+branch are one-word short records when their start is within 16,383 words of the
+previous range's end, so a range ending every cycle (a one-packet loop of taken
+branches) still leaves at one word a cycle.
+
+Resets
+------
+
+``core_rst_n`` and ``trc_rst_n`` are combined for the ingest FIFO. The FIFO's write side
+and read side are each reset while either reset is low, asserted asynchronously and
+released through a synchronizer in their own clock. The write side holds ``trace_ready``
+low until it has seen, through a second synchronizer, that the read side is released.
+Without this, one reset alone would leave one side's pointers where they were, and the
+core would parse old words or words that were never written.
+
+``trc_rst_n`` also reaches the core through a synchronizer as a restart request. It drops
+the tracking without a record, and the tracker waits for a sync packet.
+
+``core_rst_n`` is released through a synchronizer in CORE_CLK, and the core's ports hold
+``fill_ready``, ``miss_valid`` and ``rec_valid`` low until 4 cycles after the release.
+The AHB slave takes ``hresetn`` directly; its release is an HCLK input with recovery and
+removal checks, and a synchronizer would lose a transfer whose address phase falls on
+the first edge after reset. Only the copy of ``hresetn`` that resets the CORE_CLK side of
+the configuration handshake passes a synchronizer.
+
+In shift mode every reset synchronizer's output is held released by ``test_mode``, and
+the AHB slave's reset is ``hresetn`` or ``test_mode``.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Scheme
+     - Note
+   * - FIFO write pointer to CORE_CLK
+     - Gray code, two flops
+     - FIFO words are read only below the synchronized pointer
+   * - FIFO retire pointer to TRC_CLK
+     - Gray code, two flops
+     - frees entries for the write side
+   * - configuration, HCLK to CORE_CLK
+     - held register, toggle request, two flops
+     - acknowledge back the same way
+   * - status and counters, CORE_CLK to HCLK
+     - held register, toggle request, two flops
+     - taken continuously
+   * - ``core_rst_n``, ``trc_rst_n``, ``hresetn`` copy
+     - reset synchronizers
+     - asserted asynchronously
+   * - read side released, to TRC_CLK
+     - two flops
+     - opens ``trace_ready``
+
+Each crossing has a ``set_max_delay`` of one destination period with
+``-ignore_clock_latency`` in the constraints, and no clock group hides a path. No scan
+chain ends on a synchronizer's first stage.
+
+Gray pointers
+^^^^^^^^^^^^^
+
+``INGEST_DEPTH`` is even, from 16 to 48. A pointer counts through 2 x depth codes, and
+they are the binary-reflected Gray codes of the values centred in the next power of two.
+For a depth of 48 the pointer counts through the codes of 16 to 111 in 7 bits. The codes
+of 16 and 111 differ in one bit, so every step, the wrap included, changes exactly one
+bit. A plain Gray count of 0 to 95 would change three bits at the wrap, and a
+synchronizer could see 63. The one-bit step is proved for depths 16, 32 and 48.
+
+The depth must cover the entries between the two read pointers plus the round trip of
+the pointer synchronizers (about 3 TRC_CLK and 3 CORE_CLK cycles). Between the pointers
+stand at most the packets of six branches in flight, a location and its exception or
+sync, and the packets read ahead by four decode cycles, which is under 20 words.
+
+Memories
+--------
+
+The eight image banks use port 0 alone, for fills and reads, so that every pin in use
+faces the spine. Port 1 is tied off (``csb1`` high) and its address and clock pins are
+tied from the die margin. Bank *k* holds slot *k* of every fetch packet, at address
+{line slot[5:0], packet[2:0]}. A fill beat writes two banks at the same address.
+
+The record buffer writes on port 0 and reads on port 1. The read is issued in the cycle
+after the write, and the word is registered onto ``rec_data`` in the cycle after that.
+
+The kit gives a typical Liberty only, so timing derates the macros by 10%. Read data
+comes about 0.6 ns after the falling edge at ss, which leaves about 5 ns to the
+capturing flop. Each ``dout0`` bit drives at most 27.6 fF, so it gets a buffer at the pin
+and its first flop stands within 150 um.
+
+Clocks
+------
+
+CORE_CLK enters at the south edge centre and passes ``u_core_clk_mux`` (``test_mode``
+selects SCAN_CLK). A planned trunk drives the five regional gates, ``u_gate_ingest``,
+``u_gate_cache``, ``u_gate_decoder``, ``u_gate_commit`` and ``u_gate_formatter``, each a
+``sky130_fd_sc_hd__sdlclkp_4`` behind the ``clock_gate`` wrapper. Each gate drives its
+region's flops and SRAM clock pins through a balanced local tree. ``scan_en`` opens every
+gate in shift. TRC_CLK and HCLK pass ``u_trc_clk_mux`` and ``u_hclk_mux`` and get
+ordinary trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target (ss, OCV applied, common path removed)
+     - Budget
+   * - clock pin to every gate's clock pin
+     - 1.4 ns within 0.1 ns (limit 1.0 to 1.8)
+   * - gate to its sinks
+     - 1.5 ns within 0.1 ns
+   * - ungated CORE_CLK flops and port registers
+     - 2.9 to 3.1 ns
+   * - insertion to every flop and SRAM pin
+     - at most 3.3 ns (limit 3.5)
+   * - skew over all CORE_CLK sinks
+     - at most 0.4 ns, with 0.2 ns kept for OCV (limit 0.6)
+   * - flops behind a regional gate
+     - at least 90%
+
+The gates are balanced to each other, not only held inside their window, because gates
+anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns of skew.
+
+The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
+configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
+gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: fill and miss pins, in the channels of the north row
+    +------+------+------+------+----+
+    |  N0  |  N1  |  N2  |  N3  |    |
+    +------+------+------+------+ RB |
+    ingest   cache+decoder   commit+loop  formatter   spine     east: record pins
+    +------+------+------+------+    |
+    |  S0  |  S1  |  S2  |  S3  |cfg |
+    +------+------+------+------+----+
+    south: scan pins and clocks (core_clk at the centre), AHB pins at the east end
+
+Banks 0 to 3 form the north row (N0 to N3, west to east) in R0, and banks 4 to 7 the
+south row in MX, so that port 0 of every bank faces the spine. The rows stand flush with
+the north and south core edges, with 40 um between banks in a row and a routing gap of
+at least 10 um west of the first column. The record buffer stands turned at the east
+end, with its write port towards the formatter and its read port towards the record
+pins, and the configuration logic sits in the pocket beside it. The die keeps a margin
+of 10 to 15 um outside the core on every edge, for routing only.
+
+Sizes, derived from the macro (683.1 x 416.54 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - bank row width, 4 x 683.1 + 3 x 40 + 10
+     - 2,862 um
+   * - record buffer turned, with its gaps
+     - about 460 um
+   * - core width
+     - about 3,320 um
+   * - core height, 2 x 416.54 + spine
+     - about 1,033 um with a 200 um spine
+   * - macro area
+     - 2.56 mm2
+   * - free area at 48% with 0.41 mm2 of cells
+     - 0.85 mm2
+
+The starting utilization is the synthesized standard-cell area with scan flops over the
+core area outside the macros, and it is 48%. The spine's own density is held to at most
+60% at the start, since taps, repair and the tree add 7 to 10 points and met1 to met4
+routed clean at 68% and not at 74%. The measured outline is in the README.
+
+Signals route on met1 to met4. The grid has met4 and met5 straps over the whole die,
+macros included, and every macro joins it through ``vccd1`` and ``vssd1``. The block's
+supply pins are the met5 straps, fed at their west and east ends. Static IR drop is
+limited to 3% per rail, with every macro at 4 mW.
+
+Scan
+----
+
+Every flop is a scan flop, stitched by location into chains of one clock domain each, at
+most 800 flops long. ``scan_en`` gets a buffer tree. The RTL has the scan ports with
+``scan_out`` tied low, and the layout stitches them.
+
+Verification
+------------
+
+The reference model (``model/``) reads the same case files as the testbench: the program
+image, the trace words and the expected records. It produces the expected records from
+the image and the trace using the rules of the interface document, with no timing. The
+testbench drives the case's trace and fill ports, checks every record word against the
+expected list, and measures the decode rate and the discontinuity latency in the
+workload. Its runs are listed in the testbench's own document.
+
+Two Murphi models check the trace-packet protocol against the tracker's state and the
+fetch, decode and commit pipeline cycle by cycle. What they found is in the section on
+protocol models below.
+
+Sizing
+------
+
+``INGEST_DEPTH`` starts at 32. The first synthesis's counts per unit and the depth chosen
+from them are recorded here once the first synthesis has run.
