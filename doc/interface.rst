@@ -196,7 +196,8 @@ rules.
 6. A location packet names an execute packet by its count *N* (see below). That packet
    does not execute. If the location is followed by an exception packet, execution
    continues at the exception vector; if it is followed by a sync packet, at the sync
-   address. Every branch still in flight is dropped.
+   address. Every branch still in flight is dropped, including one whose effect falls
+   on the named packet.
 
 The count *N* of a location packet starts after the execute packet that used the
 previous trace packet (the branch that took the last atom or an indirect target, or the
@@ -262,11 +263,12 @@ a predicated branch, an indirect target for a taken indirect branch, a loop pack
 a matching SPLOOP address) for a SPLOOP packet, and an exception or sync packet right
 after a location. A type of 7 or more, an atom count of 0 or over 23, a body length of 0
 or over 14, an iteration count of 0, a location count of 0, and an exception or sync
-packet without a location are unexpected as well. The block finds such a packet at the
-event that reaches it in execution order, and then:
+packet without a location are unexpected as well. A packet of a usable but wrong kind is
+found at the event that needs a packet. A packet that no event can use is found at the
+execute packet after the one that used the previous packet. The block then:
 
-- ends the open range after the last execute packet before that event and writes it
-  with end reason ``error``, followed by an error mark;
+- ends the open range after the last execute packet before the one where the packet
+  was found, and writes it with end reason ``error``, followed by an error mark;
 - drops every branch in flight and every packet read so far;
 - skips packets up to the next sync packet, which starts the tracking again.
 

@@ -126,6 +126,34 @@ execute packets in decode order. The exception or sync packet that follows it is
 when the count is four short of the location, which gives the fetch side time to read
 the vector.
 
+Protocol rules
+^^^^^^^^^^^^^^
+
+The protocol models (see the Flamenco-TRD protocol models document) needed these rules,
+and the RTL follows them.
+
+- The FIFO's write side drops idle words, so they never take an entry. One bit tells a
+  packet's first word from its second, so that a second word whose top bits are 0 is
+  not taken for an idle word. Idle words held in the FIFO could fill it behind a branch
+  in flight and stop the block at any depth.
+- A predicated branch retires its atom in the cycle it takes effect, or would have taken
+  effect, so that retire events stay in use order.
+- An exception or sync does not flush the FIFO. The branches it drops still send their
+  retire events in order, then one each for the location and the exception or sync,
+  because the lookahead may already hold packets for the code at the vector. A flush is
+  used only after an error, a resync command or a restart.
+- A location's count starts after the execute packet that made the last use of the
+  previous packet, in decode order, not from the cycle in which the location is read.
+  The decoder stops one packet short of the named one until the exception or sync has
+  been read.
+- When a multi-cycle NOP runs past the effect of a branch in flight, later branches
+  count only the cycles up to that effect.
+- A read for the target buffer that misses gives up only the target, and the sequential
+  reads that it displaced go on. The target's line is requested when the branch takes
+  effect and the decoder needs it.
+- The decoder gate's enable also includes a branch in flight at its effect, from a
+  commit-region register, so that a taken branch with nothing fetched is still taken.
+
 Loops
 ^^^^^
 
@@ -140,7 +168,8 @@ Decoder clock gate
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
 the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
 or window not yet decoded, a valid entry in the target buffer, and a redirect pending
-from the commit tracker. Only the compare is combinational, and the other terms come
+from the commit tracker (with a branch in flight at its effect, see the protocol rules
+above). Only the compare is combinational, and the other terms come
 straight from registers, so the compare, which starts from the fetch address register,
 is the only logic ahead of the gate. A packet that was read is never lost when the next
 fetch misses, and an atom that arrives late finds the decoder clocked.
