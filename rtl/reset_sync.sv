@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // shift must never reset a flop
+  assign rst_n = stage2_q | test_mode;
+
+endmodule
