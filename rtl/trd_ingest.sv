@@ -146,11 +146,26 @@ module trd_ingest
   assign accept = trace_valid & trace_ready_q;
   assign trace_ready = trace_ready_q;
 
+  // Idle words are dropped here, so that padding never holds an entry behind a
+  // branch in flight. The framing bit keeps a second word with a zero type field.
+  logic second_word_due_q;
+  logic idle_word;
+
+  assign idle_word = !second_word_due_q && trace_data[31:28] == PKT_IDLE;
+
+  always_ff @(posedge trc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      second_word_due_q <= 1'b0;
+    end else if (accept) begin
+      second_word_due_q <= !second_word_due_q && two_words(trace_data[31:28]);
+    end
+  end
+
   always_ff @(posedge trc_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       staged_valid_q <= 1'b0;
     end else begin
-      staged_valid_q <= accept;
+      staged_valid_q <= accept && !idle_word;
     end
   end
 
