@@ -1,0 +1,17 @@
+# Tool commands for the Makefile. Every other file speaks of synthesis and layout only.
+
+THREADS := 8
+
+# Synthesis: gatesyn, driven by its own Tcl script
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Floorplan, scan, grid and placement: laypnr runs the OpenROAD scripts in flow/.
+# Its databases are its own, so every stage also writes DEF for the other tools.
+PNR := laypnr
+PNR_CMD = $(PNR) -exit -threads $(THREADS)
+
+# Pictures and DEF reading for other checks: OpenROAD itself, without a display
+VIEWER := openroad
+VIEWER_CMD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(VIEWER) -exit -no_splash -no_init -threads $(THREADS)
