@@ -1,0 +1,135 @@
+# flamenco_trd: synthesis, floorplan, scan, power grid and placement.
+# Each stage reruns when the content of its inputs changes, not their dates: a stage's
+# inputs.sha holds a sum over its input files and settings, and is rewritten only when
+# that sum changes.
+
+include tools/tools.mk
+
+DESIGN := flamenco_trd
+BUILD ?= build
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# Sources: design.json's file list, or RTL_FILES given on the command line
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+RTL_PARAMS ?=
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_KIT_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+
+# Cells that synthesis must not use: probe and low-power cells, and flops with an enable
+# pin, whose scan twins are slow
+DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sedfx*
+
+FLOW_SETTINGS := flow/settings.tcl
+
+# Settings the layout scripts read
+export DESIGN TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB SDC_FUNC SDC_SHIFT THREADS
+export FLOW_SETTINGS
+
+# Sum of files and settings; a stage's stamp changes only when the sum does
+define stamp
+	@mkdir -p $(@D)
+	@{ for file in $(1); do echo "$$file"; sha256sum < "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
+        utilization trunk picture clean FORCE
+all: place
+
+# Run-time SRAM view
+$(BUILD)/views/inputs.sha: FORCE
+	$(call stamp,$(SRAM_KIT_LIB) scripts/sram_view.tcl,)
+$(SRAM_LIB): $(BUILD)/views/inputs.sha
+	tclsh scripts/sram_view.tcl $(SRAM_KIT_LIB) $@
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+SYNTH_WORDS = top=$(DESIGN) "files=$(RTL_FILES)" "include=$(RTL_INCLUDE)" "params=$(RTL_PARAMS)" \
+    sdc=$(SDC_FUNC) netlist=$(NETLIST) cell_lib=$(SLOW_LIB) sram_lib=$(SRAM_LIB) \
+    tech_lef=$(TECH_LEF) cell_lef=$(CELL_LEF) sram_lef=$(SRAM_LEF) threads=$(THREADS) "dont_use=$(DONT_USE)"
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(SRAM_LIB)
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no file list and RTL_FILES is empty"; exit 1; }
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIB) tools/tools.mk,$(SYNTH_WORDS))
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH_CMD) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|ERROR" $(SYNTH_DIR)/synth.log || true
+synth: $(NETLIST)
+
+# Layout stages: each reads the previous stage's database and writes its own with DEF
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_SETTINGS) $(SDC_FUNC) $(SRAM_LIB) tools/tools.mk $(3),)
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	IN_DB=$(2) OUT_DIR=$(BUILD)/$(1) $(PNR_CMD) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -E "^flow:" $(BUILD)/$(1)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST),))
+$(eval $(call layout_stage,scan_replace,$(BUILD)/floorplan/$(DESIGN).odb,))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_replace/$(DESIGN).odb,))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl))
+
+floorplan: $(BUILD)/pdn/$(DESIGN).odb
+scan: $(BUILD)/scan_replace/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+
+# Sign-off's early checks: constraints in every mode and corner, and the tap rule
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/place/$(DESIGN).odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with known faults
+check-floorplan-fails: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cases
+	CASE_DIR=$(BUILD)/cases IN_DB=$(BUILD)/place/$(DESIGN).odb $(PNR_CMD) tests/cases/bad_floorplan.tcl
+	@if NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/cases/bad_floorplan.odb $(PNR_CMD) scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan-fails: the check passed a floorplan with known faults"; exit 1; \
+	else echo "check-floorplan-fails: the check failed as it must"; fi
+
+utilization: $(NETLIST)
+	NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/floorplan/$(DESIGN).odb $(PNR_CMD) scripts/utilization.tcl
+
+# Clock trunk record; it needs a built clock tree
+TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
+trunk:
+	status=0; for mode in func shift; do \
+	    CHECK_DB=$(TRUNK_DB) MODE=$$mode $(PNR_CMD) scripts/trunk_record.tcl || status=1; done; exit $$status
+
+# Pictures of the placement and its congestion, from DEF
+picture: $(BUILD)/place/$(DESIGN).odb
+	DEF=$(PLACED_DEF) OUT_DIR=$(BUILD)/place $(VIEWER_CMD) flow/picture.tcl
+
+# Later stages: cts, route, gds, views, signoff
+
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_replace $(BUILD)/pdn $(BUILD)/place $(BUILD)/cases
+
+FORCE:

@@ -1,0 +1,123 @@
+Layout
+======
+
+Flamenco-TRD is laid out flat, with its nine SRAMs in fixed places and the logic in the
+spine between them. The flow is one script per stage in ``flow/``, and each stage reads the
+database of the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Make target
+   * - synthesis
+     - ``tools/synth.tcl``
+     - ``synth``
+   * - outline, macros, rows, pins, tracks, taps
+     - ``flow/floorplan.tcl``
+     - ``floorplan``
+   * - scan flops
+     - ``flow/scan_replace.tcl``
+     - ``floorplan``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``floorplan``
+   * - global placement, scan chains, repair, legal placement
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``place``
+
+``make check-floorplan`` holds the placed design to the targets below, and
+``make check-floorplan-fails`` shows that the check refuses a layout with known faults.
+``make early`` runs sign-off's constraint and tap checks on the placed DEF,
+``make utilization`` prints the starting utilization and ``make picture`` draws the
+placement and its congestion. ``make trunk`` writes the clock trunk record once a clock
+tree is built, and fails before that.
+
+Outline
+-------
+
+The core height holds the two bank rows and the spine between them. We take 380 rows of
+2.72 um, 1033.60 um, which is two banks of 416.54 um and a spine of 200.52 um. The rows are
+flush with the north and south core edges, so no short row stands between a bank and the
+edge.
+
+The width follows from the starting utilization, which is the synthesized cell area with
+every flop counted as its scan twin, over the core area outside the macros:
+
+.. math::
+
+   W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{1033.60}
+
+For the planned 0.41 mm2 of cells this is 3304 um, a core of 3.415 mm2. The width never
+drops below what the east end needs: the west gap, four banks and three channels, the
+turned record buffer and its gaps, 3306.7 um. ``flow/floorplan.tcl`` prints the figures of
+each run. A die margin of 12.42 um (west and east) and 13.6 um (south and north) carries
+only routes: the ties of port 1 on the banks' far edges and the CORE_CLK entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - channel between banks
+     - 40.02 um (87 sites), soft blockage over it
+   * - west routing gap
+     - 12.42 um, no rows
+   * - bank halo on the spine side
+     - 2.72 um
+   * - record buffer
+     - turned (MXR90), port 0 west, port 1 east, 10.12 um gap west and south, flush gaps
+       of 12.42 um east and 13.6 um north
+   * - rows beside macros
+     - pieces under 14 um are removed, so every row holds a tap within reach
+
+Banks 0 to 3 stand in the north row in R0 and banks 4 to 7 in the south row in MX, so that
+port 0 faces the spine. Macros are found by their master and name.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``trace_*``, across the spine
+   * - north
+     - ``fill_data[31:0]``, ``fill_valid`` and ``fill_ready`` in the first channel,
+       ``fill_data[63:32]`` in the second, ``miss_*`` in the third
+   * - east
+     - ``rec_*``, beside the record buffer's read port
+   * - south, east end
+     - ``ahb_*``, ``hclk``, ``hresetn``
+   * - south
+     - ``core_clk`` at the centre, ``scan_clk`` and ``core_rst_n`` in the second channel,
+       ``scan_in``, ``scan_en`` and ``test_mode`` in the first, ``scan_out`` in the third,
+       ``trc_clk`` and ``trc_rst_n`` in the west gap
+
+Power grid
+----------
+
+met1 rails follow the rows. met4 straps (1.6 um at 27.6 um) stop at the SRAMs, whose own
+met4 supply pins take their place. met5 straps (1.74 um, one pair every 27.2 um) cross the
+whole die, macros included, and join every bank's vccd1 and vssd1 pins. The record buffer
+is turned, so its met4 supply pins run along the met5 straps; the strap offset is chosen
+so that one ground and one power strap lie exactly over its lowest vssd1 and vccd1 bars.
+The supply pins are short pieces at the west and east ends of the met5 straps, which is
+where the grid is fed.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, with its scan enable on
+``scan_en``. After global placement the flops are stitched by location into the 16 chains
+of the scan ports, each of one clock domain, at most 800 long. A synchronizer's first
+stage is always followed by its second stage, so no chain ends on it. Each ``scan_out``
+passes an AND with ``test_mode``, so it holds still in the functional mode. Repair builds
+the buffer tree of ``scan_en``.
+
+The shift mode gives the scan ports 16 ns on each side of the 40 ns SCAN_CLK period. That
+leaves 8 ns for the path inside the block after the clock tree, whose insertion is at most
+3.5 ns.

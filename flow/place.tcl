@@ -1,0 +1,33 @@
+# Placement: global placement, scan stitching, placement-time repair and legal placement
+
+source $::env(FLOW_SETTINGS)
+read_views
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+
+# Global placement, timed with ideal clocks
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair: slew, load and long wires. scan_en and test_mode are held by case analysis in
+# the functional constraints, and their nets still need a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+puts "flow: placed, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns"
+report_checks -path_delay max -group_path_count 1 -format end
+report_design_area
+
+write_db $::env(OUT_DIR)/$::env(DESIGN).odb
+write_def $::env(OUT_DIR)/$::env(DESIGN).def

@@ -1,0 +1,64 @@
+# Layout settings of flamenco_trd, by stage. Lengths in microns.
+
+# Kit
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Routing: signals on met1 to met4, met5 carries the grid only
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Floorplan
+set target_utilization 0.48
+set die_margin_x 12.42
+set die_margin_y 13.6
+set core_rows 380
+set bank_channel 40.02
+set west_gap 12.42
+set bank_halo_channel 2.76
+set bank_halo_spine 2.72
+set record_gap 10.12
+set record_gap_east 12.42
+set record_gap_north 13.6
+set min_row_piece 14.0
+
+# Power grid
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap5_width 1.74
+set strap5_pitch 27.2
+set feed_length 5.0
+
+# Scan
+set scan_chains 16
+set scan_chain_limit 800
+set first_stage_pattern {*stage1_q*}
+set scan_out_gate sky130_fd_sc_hd__and2_2
+
+# Placement
+set place_density 0.60
+set spine_density_limit 0.60
+
+# The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and
+# edf* (enable flops, barred in synthesis) sedf*.
+proc scan_twin {db name} {
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $name -> flop]} { return "" }
+    set twin sky130_fd_sc_hd__s$flop
+    if {[$db findMaster $twin] eq "NULL"} { error "$name has no scan twin $twin" }
+    return $twin
+}
+
+# Technology, cells and SRAM, as every stage reads them
+proc read_views {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    read_lef $::env(SRAM_LEF)
+    read_liberty $::env(SLOW_LIB)
+    read_liberty $::env(SRAM_LIB)
+}
