@@ -34,6 +34,11 @@ package trd_pkg;
   localparam logic [2:0] MARK_REPEAT = 3'd0;
   localparam logic [2:0] MARK_ERROR  = 3'd1;
 
+  // decoder events to the loop buffer and commit tracker
+  localparam logic [1:0] EVENT_PACKET  = 2'd0;
+  localparam logic [1:0] EVENT_REPLACE = 2'd1;
+  localparam logic [1:0] EVENT_ERROR   = 2'd2;
+
   localparam logic [31:0] BLOCK_ID = 32'h464C_4D31;
 
 endpackage

@@ -1,0 +1,1321 @@
+// Packet decoder of Flamenco-TRD
+//
+// The decoder owns the fetch address and keeps two fetch streams in six entries of eight
+// predecoded instructions: a sequential queue of four, whose first two entries form the
+// decode window, and a target buffer of two that is read ahead for the next branch to take
+// effect. Each cycle the boundary finder takes one execute packet from the window, uses
+// the trace lookahead for its atom, indirect target or loop packet, counts delay slots in
+// cycles, and either moves on in memory or switches to the target buffer when a branch,
+// or an exception or sync at a location, takes effect. Every packet goes out as an event
+// to the loop buffer and the commit tracker.
+module trd_decoder
+  import trd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         trace_restart,
+
+  // fetch request to the image cache
+  output logic         fetch_valid,
+  output logic [29:0]  fetch_addr,
+  output logic         fetch_need_first,
+  output logic         fetch_need_next,
+
+  // compare and read results from the image cache
+  input  logic         cache_hit,
+  input  logic         read_issued,
+  input  logic [7:0]   read_slot_valid,
+  input  logic [255:0] bank_data,
+
+  // trace lookahead
+  input  logic         la_valid,
+  input  logic [3:0]   la_type,
+  input  logic [27:0]  la_header,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  la_payload,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         la_atom,
+  input  logic [7:0]   la_stamp,
+  output logic         decoder_la_read,
+  output logic         decoder_la_take,
+
+  // start of tracking from the commit tracker
+  input  logic         redirect_valid,
+  input  logic [29:0]  redirect_addr,
+
+  // events to the loop buffer
+  output logic         event_valid,
+  input  logic         event_ready,
+  output logic [1:0]   event_kind,
+  output logic [29:0]  event_addr,
+  output logic [3:0]   event_length,
+  output logic         event_end,
+  output logic [2:0]   event_reason,
+  output logic [7:0]   event_stamp,
+  output logic         event_stamp_valid,
+  output logic [1:0]   event_uses,
+  output logic         event_sploop,
+  output logic [3:0]   event_loop_length,
+  output logic         event_loop_last,
+  output logic [15:0]  event_loop_replay,
+
+  // configuration and status
+  input  logic         cfg_decode_enable,
+  input  logic         cmd_resync,
+  input  logic         cmd_invalidate,
+  output logic         decoder_tracking,
+  output logic         decoder_clock_enable
+);
+
+  localparam int ENTRIES = 6;
+  localparam int FLIGHT  = 6;
+
+  // -------------------------------------------------------------------------------------
+  // state
+
+  // fetch register
+  logic        fetch_target;
+  logic        fetch_path;
+
+  // read stage
+  logic        read_valid;
+  logic        read_target;
+  logic [2:0]  read_entry;
+  logic [29:0] read_addr;
+  logic [26:0] read_packet_next;
+  logic [7:0]  read_slots;
+  logic        read_path;
+
+  // Sequential queue and target buffer. The six entries never move: the queue is a list
+  // of four entry numbers in order, window first, and the target buffer holds the other
+  // two. A switch to the buffer exchanges numbers, not data.
+  logic [3:0][2:0] queue_map;
+  logic [1:0][2:0] tb_map;
+  logic [2:0]  queue_count;
+  logic [29:0] queue_addr;
+  logic [2:0]  offset;
+  logic [29:0] seq_addr;
+  logic        seq_partial;
+
+  // target buffer state
+  logic        tb_active;
+  logic [29:0] tb_target;
+  logic [1:0]  tb_count;
+  logic        tb_done;
+  logic        tb_partial;
+  logic [29:0] tb_seq_addr;
+  logic        tb_hold;
+  logic [29:0] tb_branch;
+  logic        seq_stop_last;
+  logic        seq_open_branch;
+
+  // entries, small fields in read order and targets in bank order
+  logic [ENTRIES-1:0][7:0]       entry_valid;
+  logic [ENTRIES-1:0][7:0]       entry_p;
+  logic [ENTRIES-1:0][7:0]       entry_branch;
+  logic [ENTRIES-1:0][7:0]       entry_indirect;
+  logic [ENTRIES-1:0][7:0]       entry_pred;
+  logic [ENTRIES-1:0][7:0]       entry_nop;
+  logic [ENTRIES-1:0][7:0]       entry_sploop;
+  logic [ENTRIES-1:0][7:0][3:0]  entry_count;
+  logic [ENTRIES-1:0][7:0][29:0] entry_target;
+
+  // taken branches in flight, oldest first
+  logic [2:0]              flight_count;
+  logic [FLIGHT-1:0][2:0]  flight_remaining;
+  logic [FLIGHT-1:0][29:0] flight_target;
+  logic [FLIGHT-1:0]       flight_indirect;
+  logic [FLIGHT-1:0][7:0]  flight_stamp;
+
+  // tracking, location and loop
+  logic        tracking;
+  logic        atom_held;
+  logic [1:0]  uses_pending;
+  logic        loc_active;
+  logic [27:0] loc_left;
+  logic        loop_active;
+  logic [3:0]  loop_left;
+  logic [15:0] loop_replay;
+
+  // -------------------------------------------------------------------------------------
+  // predecode of the read beside each bank
+
+  logic [7:0]       bank_p;
+  logic [7:0]       bank_direct;
+  logic [7:0]       bank_indirect;
+  logic [7:0]       bank_pred;
+  logic [7:0]       bank_nop;
+  logic [7:0]       bank_sploop;
+  logic [7:0][3:0]  bank_count;
+  logic [7:0][29:0] bank_target;
+  logic [7:0]       bank_slot_valid;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [31:0] word;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [26:0] packet;
+      word             = bank_data[32 * k +: 32];
+      bank_p[k]        = word[0];
+      bank_direct[k]   = word[4:1] == OP_BRANCH_DIRECT;
+      bank_indirect[k] = word[4:1] == OP_BRANCH_INDIRECT;
+      bank_nop[k]      = word[4:1] == OP_NOP;
+      bank_sploop[k]   = word[4:1] == OP_SPLOOP;
+      bank_pred[k]     = word[31:29] != 3'd0;
+      bank_count[k]    = word[16:13];
+      packet           = (3'(k) >= read_addr[2:0]) ? read_addr[29:3] : read_packet_next;
+      bank_target[k]   = {packet, 3'b000} + {{8{word[28]}}, word[28:7]};
+      bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
+    end
+  end
+
+  // read order
+  logic [7:0]      read_p;
+  logic [7:0]      read_branch;
+  logic [7:0]      read_indirect;
+  logic [7:0]      read_pred;
+  logic [7:0]      read_nop;
+  logic [7:0]      read_sploop;
+  logic [7:0][3:0] read_count;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] bank;
+      bank             = read_addr[2:0] + 3'(j);
+      read_p[j]        = bank_p[bank];
+      read_branch[j]   = bank_direct[bank] || bank_indirect[bank];
+      read_indirect[j] = bank_indirect[bank];
+      read_pred[j]     = bank_pred[bank];
+      read_nop[j]      = bank_nop[bank];
+      read_sploop[j]   = bank_sploop[bank];
+      read_count[j]    = bank_count[bank];
+    end
+  end
+
+  // Early target: the first branch of a read, when it is the first branch of its packet
+  // and looks taken, is recorded in the target buffer. When the read holds a NOP of five
+  // or more cycles (B X; NOP 5), the target is fetched at the end of the read cycle;
+  // otherwise its
+  // read waits for the scheduling below. The scan runs in bank order so that the SRAM
+  // data meets only the predecode, a masked OR and the target select on its way to the
+  // fetch register.
+  logic [7:0][7:0] ahead_mask;
+  logic [7:0]      early_select;
+  logic [7:0]      long_nop;
+  logic [7:0]      bank_stop;
+  logic            read_starts_packet;
+  logic            early_found;
+  logic            early_now;
+  logic [29:0]     early_target;
+  logic [2:0]      early_slot;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 8; m++) begin
+        ahead_mask[k][m] = (3'(m) - read_addr[2:0]) < (3'(k) - read_addr[2:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      long_nop[k]  = bank_nop[k] && bank_slot_valid[k] && (bank_count[k] >= 4'd5);
+      bank_stop[k] = !bank_p[k] && bank_slot_valid[k];
+    end
+  end
+
+  // The packet open at the start of a sequential read holds no branch yet when the last
+  // read ended with a packet end or had no branch after its last one.
+  assign read_starts_packet = read_path || (!read_target && (seq_stop_last || !seq_open_branch));
+
+  // An unconditional indirect branch takes its target from the indirect packet at the
+  // lookahead, and a predicated direct branch counts as taken when the next atom there is
+  // a 1. Both are guesses, checked against the branches in flight when the branch is
+  // decoded.
+  logic la_indirect_next;
+  logic la_taken_next;
+
+  assign la_indirect_next = la_valid && (la_type == PKT_INDIRECT);
+  assign la_taken_next    = la_valid && (la_type == PKT_ATOMS) && la_atom;
+
+  always_comb begin
+    early_target = '0;
+    early_now    = 1'b0;
+    early_slot   = '0;
+    for (int k = 0; k < 8; k++) begin
+      logic [7:0] blocked;
+      logic       usable;
+      blocked = ~bank_slot_valid | bank_direct | bank_indirect;
+      usable  = (bank_direct[k] && (!bank_pred[k] || la_taken_next))
+                || (bank_indirect[k] && !bank_pred[k] && la_indirect_next);
+      early_select[k] = usable && bank_slot_valid[k]
+                        && ((ahead_mask[k] & blocked) == 8'd0)
+                        && (read_starts_packet || ((ahead_mask[k] & bank_stop) != 8'd0));
+      early_target = early_target | (early_select[k] ? (bank_direct[k] ? bank_target[k]
+                                                                        : la_payload[31:2])
+                                                     : 30'd0);
+      early_slot   = early_slot | (early_select[k] ? 3'(k) - read_addr[2:0] : 3'd0);
+      early_now    = early_now || (early_select[k] && (long_nop != 8'd0));
+    end
+  end
+
+  assign early_found = |early_select;
+
+  // -------------------------------------------------------------------------------------
+  // decode window and boundary finder
+
+  logic [15:0] window_valid;
+  logic [15:0] window_p;
+  logic [15:0] window_branch;
+  logic [15:0] window_indirect;
+  logic [15:0] window_pred;
+  logic [15:0] window_nop;
+  logic [15:0] window_sploop;
+  logic [15:0][3:0] window_count;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [2:0] entry;
+      entry              = (j < 8) ? queue_map[0] : queue_map[1];
+      window_valid[j]    = entry_valid[entry][j % 8];
+      window_p[j]        = entry_p[entry][j % 8];
+      window_branch[j]   = entry_branch[entry][j % 8];
+      window_indirect[j] = entry_indirect[entry][j % 8];
+      window_pred[j]     = entry_pred[entry][j % 8];
+      window_nop[j]      = entry_nop[entry][j % 8];
+      window_sploop[j]   = entry_sploop[entry][j % 8];
+      window_count[j]    = entry_count[entry][j % 8];
+    end
+  end
+
+  logic [7:0]      ep_valid;
+  logic [7:0]      ep_p;
+  logic [7:0]      ep_branch_slot;
+  logic [7:0]      ep_indirect_slot;
+  logic [7:0]      ep_pred_slot;
+  logic [7:0]      ep_nop_slot;
+  logic [7:0]      ep_sploop_slot;
+  logic [7:0][3:0] ep_count_slot;
+  logic [7:0]      ep_stop;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0] j;
+      j                   = {1'b0, offset} + 4'(i);
+      ep_valid[i]         = window_valid[j];
+      ep_p[i]             = window_p[j];
+      ep_branch_slot[i]   = window_branch[j];
+      ep_indirect_slot[i] = window_indirect[j];
+      ep_pred_slot[i]     = window_pred[j];
+      ep_nop_slot[i]      = window_nop[j];
+      ep_sploop_slot[i]   = window_sploop[j];
+      ep_count_slot[i]    = window_count[j];
+      ep_stop[i]          = !ep_valid[i] || !ep_p[i] || (i == 7);
+    end
+  end
+
+  // The boundary loop: offset, window, first stop, new offset. It closes in one cycle.
+  // The packet's slots, its first branch and its first NOP are prefix masks, so that the
+  // decisions below need no encoder and no second multiplexer.
+  logic [2:0] ep_last;
+  logic       ep_found;
+  logic [3:0] ep_length;
+  logic [7:0] ep_inside;
+  logic [7:0] first_branch;
+  logic [7:0] first_nop;
+  logic [3:0] offset_sum;
+
+  always_comb begin
+    logic in_packet;
+    logic before_branch;
+    logic before_nop;
+    in_packet = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      ep_inside[i] = in_packet;
+      in_packet    = in_packet && !ep_stop[i];
+    end
+    before_branch = 1'b0;
+    before_nop    = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      first_branch[i] = ep_branch_slot[i] && ep_inside[i] && !before_branch;
+      first_nop[i]    = ep_nop_slot[i] && ep_inside[i] && !before_nop;
+      before_branch   = before_branch || (ep_branch_slot[i] && ep_inside[i]);
+      before_nop      = before_nop || (ep_nop_slot[i] && ep_inside[i]);
+    end
+  end
+
+  always_comb begin
+    ep_last = 3'd7;
+    for (int i = 7; i >= 0; i--) begin
+      if (ep_stop[i]) begin
+        ep_last = 3'(i);
+      end
+    end
+  end
+
+  assign ep_found   = |(ep_inside & ep_stop & ep_valid);
+  assign ep_length  = {1'b0, ep_last} + 4'd1;
+  assign offset_sum = {1'b0, offset} + ep_length;
+
+  // packet contents
+  logic        has_branch;
+  logic [2:0]  branch_at;
+  logic        has_nop;
+  logic        ep_sploop;
+  logic [3:0]  ep_cycles;
+  logic [3:0]  branch_linear;
+  logic        branch_pred;
+  logic        branch_indirect;
+  logic [29:0] branch_direct_target;
+  logic [29:0] ep_addr;
+
+  always_comb begin
+    branch_at = '0;
+    ep_cycles = '0;
+    for (int i = 0; i < 8; i++) begin
+      branch_at = branch_at | (first_branch[i] ? 3'(i) : 3'd0);
+      ep_cycles = ep_cycles | (first_nop[i] ? ep_count_slot[i] : 4'd0);
+    end
+    // a NOP count of 0, or no NOP, is one cycle
+    if (ep_cycles == 4'd0) begin
+      ep_cycles = 4'd1;
+    end
+  end
+
+  assign has_branch      = |first_branch;
+  assign has_nop         = |first_nop;
+  assign ep_sploop       = |(ep_sploop_slot & ep_inside);
+  assign branch_linear   = {1'b0, offset} + {1'b0, branch_at};
+  assign branch_pred     = |(first_branch & ep_pred_slot);
+  assign branch_indirect = |(first_branch & ep_indirect_slot);
+  assign ep_addr         = queue_addr + {27'd0, offset};
+
+  // Each slot's NOP count is compared with the oldest branch's cycles beside the boundary
+  // search, and the first NOP of the packet picks the answer.
+  logic [7:0] nop_reaches;
+  logic [7:0] nop_six;
+  logic       cycles_reach;
+  logic       cycles_six;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      nop_reaches[i] = ({1'b0, flight_remaining[0]} <= ep_count_slot[i]) || (flight_remaining[0] <= 3'd1);
+      nop_six[i]     = ep_count_slot[i] >= 4'd6;
+    end
+  end
+
+  assign cycles_reach = has_nop ? |(first_nop & nop_reaches) : (flight_remaining[0] <= 3'd1);
+  assign cycles_six   = |(first_nop & nop_six);
+
+  always_comb begin
+    logic [2:0] entry;
+    logic [2:0] bank;
+    entry = branch_linear[3] ? queue_map[1] : queue_map[0];
+    bank  = queue_addr[2:0] + branch_linear[2:0];
+    branch_direct_target = entry_target[entry][bank];
+  end
+
+  // -------------------------------------------------------------------------------------
+  // trace packets needed by this packet
+
+  logic [4:0]  atom_total;
+  logic        la_atoms_ok;
+  logic        la_indirect_ok;
+  logic        la_loop_ok;
+  logic        la_location;
+  logic        la_replace;
+  logic [3:0]  loop_body;
+  logic [11:0] loop_iterations;
+  logic [11:0] loop_exit;
+  logic [11:0] loop_runs;
+
+  assign atom_total      = la_header[27:23];
+  assign la_atoms_ok     = la_type == PKT_ATOMS;
+  assign la_indirect_ok  = la_type == PKT_INDIRECT;
+  assign loop_body       = la_header[27:24];
+  assign loop_iterations = la_header[23:12];
+  assign loop_exit       = la_header[11:0];
+  assign la_loop_ok      = (la_type == PKT_LOOP) && (la_payload[31:2] == ep_addr);
+  assign la_location     = la_type == PKT_LOCATION;
+  assign la_replace      = (la_type == PKT_EXCEPTION) || (la_type == PKT_SYNC);
+
+  // A packet that no event can use is found at the first packet decoded after it shows.
+  logic la_unusable;
+
+  always_comb begin
+    case (la_type)
+      PKT_ATOMS:     la_unusable = (atom_total == 5'd0) || (atom_total > 5'd23);
+      PKT_INDIRECT:  la_unusable = 1'b0;
+      PKT_LOOP:      la_unusable = (loop_body == 4'd0) || (loop_body > 4'd14)
+                                   || (loop_iterations == 12'd0);
+      PKT_LOCATION:  la_unusable = la_header == 28'd0;
+      PKT_EXCEPTION: la_unusable = !loc_active;
+      PKT_SYNC:      la_unusable = !loc_active;
+      default:       la_unusable = 1'b1;
+    endcase
+  end
+  assign loop_runs       = ((loop_exit != 12'd0) && (loop_exit < loop_iterations)) ? loop_exit
+                                                                                   : loop_iterations;
+
+  // decode decision
+  logic stop_now;
+  logic active;
+  logic at_named;
+  logic need_atom;
+  logic need_indirect;
+  logic go_replace;
+  logic go_location;
+  logic go_hold_atom;
+  logic go_packet;
+  logic go_error;
+  logic take_packet;
+  logic branch_taken;
+
+  assign stop_now = trace_restart || cmd_resync;
+  assign active   = tracking && cfg_decode_enable && !(event_valid && !event_ready)
+                    && !redirect_valid && !stop_now && !cmd_invalidate && la_valid;
+  assign at_named = loc_active && (loc_left == 28'd0);
+
+  // A SPLOOP packet takes the loop packet; its own branch is followed only when it needs
+  // no trace packet, since code may not branch so close to a loop.
+  assign need_atom     = has_branch && branch_pred && !atom_held && !ep_sploop;
+  assign need_indirect = has_branch && branch_indirect && !ep_sploop
+                         && (!branch_pred || atom_held);
+
+  always_comb begin
+    go_replace   = 1'b0;
+    go_location  = 1'b0;
+    go_hold_atom = 1'b0;
+    go_packet    = 1'b0;
+    go_error     = 1'b0;
+    take_packet  = 1'b0;
+    branch_taken = 1'b0;
+    if (active) begin
+      if (at_named) begin
+        go_replace = la_replace;
+        go_error   = !la_replace;
+      end else if (la_unusable) begin
+        go_error = 1'b1;
+      end else if (la_location && !loc_active) begin
+        // A location of 2 or more is taken together with a packet that needs no trace
+        // packet, which is its first packet counted.
+        go_location = queue_count != 3'd0;
+        if ((la_header >= 28'd2) && ep_found && !ep_sploop && !need_atom && !need_indirect
+            && !(loop_active && (loop_left == 4'd1))) begin
+          go_packet    = 1'b1;
+          branch_taken = has_branch && !branch_pred;
+        end
+      end else if (ep_found) begin
+        if (ep_sploop) begin
+          go_packet    = la_loop_ok;
+          go_error     = !la_loop_ok;
+          take_packet  = 1'b1;
+          branch_taken = has_branch && !branch_indirect && !branch_pred;
+        end else if (need_atom) begin
+          if (!la_atoms_ok) begin
+            go_error = 1'b1;
+          end else if (branch_indirect && la_atom) begin
+            go_hold_atom = 1'b1;
+          end else begin
+            go_packet    = 1'b1;
+            take_packet  = 1'b1;
+            branch_taken = la_atom;
+          end
+        end else if (need_indirect) begin
+          go_packet    = la_indirect_ok;
+          go_error     = !la_indirect_ok;
+          take_packet  = 1'b1;
+          branch_taken = 1'b1;
+        end else begin
+          go_packet    = 1'b1;
+          branch_taken = has_branch && !branch_pred;
+        end
+      end
+    end
+  end
+
+  logic [29:0] branch_target;
+
+  assign branch_target = branch_indirect ? la_payload[31:2] : branch_direct_target;
+
+  // The packet before the one a location names switches to the vector like a branch that
+  // takes effect, and every branch in flight is dropped.
+  logic        loc_switch;
+
+  assign loc_switch = go_packet && loc_active && (loc_left == 28'd1) && la_replace;
+
+  // delay slots in cycles
+  logic        flight_switch;
+  logic        own_switch;
+  logic        go_switch;
+  logic [29:0] switch_target;
+  logic        switch_indirect;
+  logic [7:0]  switch_stamp;
+  logic [2:0]  elapsed;
+
+  assign flight_switch   = go_packet && !loc_switch && (flight_count != 3'd0) && cycles_reach;
+  assign own_switch      = go_packet && !loc_switch && (flight_count == 3'd0) && branch_taken
+                           && cycles_six;
+  assign go_switch       = flight_switch || own_switch || loc_switch;
+  assign switch_target   = loc_switch ? la_payload[31:2]
+                         : flight_switch ? flight_target[0] : branch_target;
+  assign switch_indirect = flight_switch ? flight_indirect[0] : branch_indirect;
+  assign switch_stamp    = flight_switch ? flight_stamp[0] : la_stamp;
+
+  always_comb begin
+    if (flight_switch) begin
+      elapsed = flight_remaining[0];
+    end else if (ep_cycles >= 4'd6) begin
+      elapsed = 3'd6;
+    end else begin
+      elapsed = ep_cycles[2:0];
+    end
+  end
+
+  // loop body
+  logic loop_end;
+  logic [15:0] replay_count;
+  logic [27:0] loc_after;
+
+  assign loop_end  = go_packet && loop_active && (loop_left == 4'd1);
+  assign loc_after = loc_left - 28'd1;
+
+  // A location that falls inside the replayed iterations cuts the replay short.
+  always_comb begin
+    replay_count = loop_replay;
+    if (loc_active && ({12'd0, loop_replay} > loc_after)) begin
+      replay_count = loc_after[15:0];
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // fetch streams
+
+  logic read_full_now;
+  logic fetch_is_tb;
+  logic fetch_is_seq;
+
+  assign read_full_now = &read_slot_valid;
+  assign fetch_is_tb   = fetch_valid && fetch_target;
+  assign fetch_is_seq  = fetch_valid && !fetch_target;
+
+  // target buffer after this cycle's read
+  logic        tb_issue;
+  logic [1:0]  tb_count_after;
+  logic        tb_done_after;
+  logic        tb_partial_after;
+  logic [29:0] tb_seq_addr_after;
+
+  assign tb_issue          = fetch_is_tb && read_issued;
+  assign tb_count_after    = tb_count + {1'b0, tb_issue};
+  assign tb_done_after     = tb_done || (fetch_is_tb && !cache_hit)
+                             || (tb_issue && (!read_full_now || (tb_count == 2'd1)));
+  assign tb_partial_after  = tb_partial || (tb_issue && !read_full_now);
+  assign tb_seq_addr_after = (tb_issue && read_full_now) ? tb_seq_addr + 30'd8 : tb_seq_addr;
+
+  // sequential queue after this cycle's read and decode
+  logic        seq_issue;
+  logic        seq_new;
+  logic [29:0] seq_addr_after;
+  logic        seq_partial_after;
+  logic        pop;
+  logic [2:0]  count_after;
+  logic [1:0]  seq_slot;
+  logic [2:0]  seq_entry;
+
+  // A re-read of the partial entry merges into it, slot by slot.
+  logic seq_full_now;
+
+  assign seq_issue         = fetch_is_seq && read_issued;
+  assign seq_new           = seq_issue && !seq_partial;
+  assign seq_full_now      = &(read_slot_valid | (seq_partial ? entry_valid[seq_entry] : 8'd0));
+  assign seq_addr_after    = (seq_issue && seq_full_now) ? seq_addr + 30'd8 : seq_addr;
+  assign seq_partial_after = seq_issue ? !seq_full_now : seq_partial;
+  assign pop               = go_packet && !go_switch && offset_sum[3];
+  assign count_after       = queue_count + {2'd0, seq_new} - {2'd0, pop};
+  assign seq_slot          = seq_partial ? 2'(queue_count) - 2'd1 : 2'(queue_count);
+  assign seq_entry         = queue_map[seq_slot];
+
+  // switch to the target buffer, or restart the queue
+  logic        replace_hit;
+  logic        switch_hit;
+  logic        restart;
+  logic [29:0] restart_addr;
+  logic        tb_flush;
+  logic        realign;
+
+  // A branch whose target is still in the queue (a packet that branches to itself or a
+  // short loop) switches inside the queue and needs no read.
+  logic [29:0] queue_distance;
+  logic        switch_queue;
+
+  assign queue_distance = flight_target[0] - queue_addr;
+  assign switch_queue   = flight_switch && (queue_distance < {24'd0, queue_count, 3'd0})
+                          && !loc_switch;
+
+  assign replace_hit = go_replace && tb_active && (tb_target == la_payload[31:2]);
+  assign switch_hit  = (go_switch && !switch_queue && tb_active && (tb_target == switch_target))
+                       || replace_hit;
+  assign realign     = pop && (count_after == 3'd0) && !stop_now;
+
+  always_comb begin
+    restart      = 1'b0;
+    restart_addr = queue_addr + {26'd0, offset_sum};
+    tb_flush     = 1'b0;
+    if (redirect_valid && !stop_now) begin
+      restart      = 1'b1;
+      restart_addr = redirect_addr;
+      tb_flush     = 1'b1;
+    end else if (go_replace && !replace_hit) begin
+      restart      = 1'b1;
+      restart_addr = la_payload[31:2];
+      tb_flush     = 1'b1;
+    end else if (go_switch && !switch_hit && !switch_queue) begin
+      restart      = 1'b1;
+      restart_addr = switch_target;
+      tb_flush     = 1'b1;
+    end else if (realign) begin
+      restart      = 1'b1;
+    end
+  end
+
+  // An invalidate drops only the target buffer, which may have read ahead from a line
+  // that is now replaced. The queue keeps what it holds, and later reads request again.
+  logic stop_all;
+  logic queue_flush;
+  logic tb_kill;
+
+  assign stop_all    = stop_now || go_error || !(tracking || redirect_valid);
+  assign queue_flush = stop_all || restart || switch_hit;
+  assign tb_kill     = stop_all || (restart && tb_flush) || cmd_invalidate;
+
+  // stall on missing instructions: mark the sequential read that brings them as needed
+  logic       stalled;
+  logic [3:0] stall_linear;
+  logic [1:0] stall_slot;
+  logic [5:0] stall_base;
+  logic       stall_need;
+  logic       stall_next_line;
+
+  assign stalled         = tracking && !ep_found && !at_named;
+  assign stall_linear    = {1'b0, offset} + {1'b0, ep_last};
+  assign stall_slot      = {1'b0, stall_linear[3]};
+  assign stall_base      = queue_addr[5:0] + {2'd0, stall_linear[3], 3'd0};
+  assign stall_next_line = ({1'b0, stall_base} + {4'd0, stall_linear[2:0]}) > 7'd63;
+  assign stall_need      = stalled && (stall_slot == seq_slot)
+                           && !(read_valid && !read_target && (read_entry == queue_map[stall_slot]))
+                           && !seq_new;
+
+  // Cycles of the queued packets from the decoder on, or from a recorded branch that the
+  // decoder has not reached yet, which has six cycles to its effect.
+  logic [29:0] branch_distance;
+  logic        branch_queued;
+  logic [4:0]  cycles_start;
+  logic [3:0]  cycles_bound;
+  logic        reach_limited;
+  logic        reach_from_branch;
+  logic        tb_stale;
+  logic [7:0]  queue_cycles;
+
+  assign branch_distance = tb_branch - queue_addr;
+  assign branch_queued   = (branch_distance < 30'd32) && (branch_distance[4:0] >= {2'd0, offset});
+  assign cycles_start    = (flight_count != 3'd0) ? {2'd0, offset} : branch_distance[4:0];
+  assign cycles_bound    = (flight_count != 3'd0) ? {1'b0, flight_remaining[0]} : 4'd6;
+  assign reach_from_branch = (flight_count == 3'd0) && tb_active && tb_hold && branch_queued;
+  assign reach_limited   = (flight_count != 3'd0) || reach_from_branch;
+  assign tb_stale        = tb_active && tb_hold && (flight_count == 3'd0) && !branch_queued;
+
+  always_comb begin
+    queue_cycles = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 8; j++) begin
+        logic [2:0] entry;
+        logic [3:0] slot_cycles;
+        entry = queue_map[q];
+        slot_cycles = {3'd0, !entry_p[entry][j]};
+        if (entry_nop[entry][j] && (entry_count[entry][j] > 4'd1)) begin
+          slot_cycles = slot_cycles + entry_count[entry][j] - 4'd1;
+        end
+        if (entry_valid[entry][j] && ({2'(q), 3'(j)} >= cycles_start)) begin
+          queue_cycles = queue_cycles + {4'd0, slot_cycles};
+        end
+      end
+    end
+  end
+
+  // requests for the fetch register, highest first
+  logic        want_flight;
+  logic        want_urgent;
+  logic        seq_wanted;
+  logic        want_vector;
+  logic        want_load;
+  logic [29:0] want_addr;
+  logic        early_load;
+  logic        early_record;
+  logic        tb_release;
+  logic        tb_read_load;
+  logic        seq_load;
+  logic        tb_replace;
+  logic [29:0] next_seq_addr;
+  logic        next_seq_partial;
+  logic [2:0]  next_count;
+  logic        seq_in_reach;
+
+  assign want_flight = (flight_count != 3'd0)
+                       && !(tb_active && (tb_target == flight_target[0]))
+                       && !((queue_distance >= {27'd0, offset})
+                            && (queue_distance < {24'd0, queue_count, 3'd0}));
+  assign want_vector = (flight_count == 3'd0) && loc_active && (loc_left <= 28'd4) && la_valid
+                       && la_replace && !(tb_active && (tb_target == la_payload[31:2]));
+  // An indirect target is known only when its branch is decoded. When that branch will
+  // be the oldest in flight, its target is fetched from the decode cycle on.
+  logic want_decoded;
+
+  assign want_decoded = go_packet && need_indirect && branch_taken && !own_switch
+                        && ((flight_count == 3'd0) || ((flight_count == 3'd1) && flight_switch))
+                        && !(tb_active && (tb_target == la_payload[31:2]));
+
+  assign want_addr   = (want_flight && !go_switch) ? flight_target[0] : la_payload[31:2];
+  assign want_load   = tracking && !tb_kill && !restart && !go_replace
+                       && ((!go_switch && (want_vector
+                                           || (want_flight && (want_urgent || !seq_wanted))))
+                           || want_decoded);
+  // The first read of a target lands in the target buffer, often before the switch to it.
+  // Its own early target waits beside the buffer and takes the buffer at the switch.
+  logic        next_valid;
+  logic        next_now;
+  logic [29:0] next_target;
+  logic [29:0] next_branch;
+  logic        next_use;
+  logic        next_keep;
+  logic [29:0] early_choice;
+  logic [29:0] early_branch;
+
+  assign next_use  = switch_hit && next_valid && !(read_valid && read_target && early_found);
+  assign next_keep = read_valid && read_target && read_path && !switch_hit && early_found;
+
+  assign early_choice = next_use ? next_target : early_target;
+  assign early_branch = next_use ? next_branch : read_addr + {27'd0, early_slot};
+
+  assign early_load  = tracking && !tb_kill && !restart && !want_load
+                       && ((read_valid && early_now && (!tb_active || switch_hit))
+                           || (next_use && next_now));
+  assign early_record = tracking && !tb_kill && !restart && !want_load && !early_load
+                        && ((read_valid && !read_target && !switch_hit && !go_switch && early_found
+                             && (!tb_active || tb_stale) && (flight_count == 3'd0))
+                            || next_use);
+  assign tb_replace  = want_load || early_load || early_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid  <= 1'b0;
+      next_now    <= 1'b0;
+      next_target <= '0;
+      next_branch <= '0;
+    end else if (stop_all || restart || tb_replace || switch_hit || cmd_invalidate) begin
+      next_valid <= 1'b0;
+    end else if (next_keep) begin
+      next_valid  <= 1'b1;
+      next_now    <= early_now;
+      next_target <= early_target;
+      next_branch <= read_addr + {27'd0, early_slot};
+    end
+  end
+
+  // A recorded target is read once the sequential stream has what runs before its branch
+  // takes effect, or when the branch is decoded and close to taking effect.
+  assign tb_release   = !tb_hold || !seq_wanted
+                        || ((flight_count != 3'd0) && want_urgent && (tb_target == flight_target[0]));
+  assign tb_read_load = tracking && !tb_kill && !restart && !tb_replace && !switch_hit
+                        && tb_active && !tb_done_after && tb_release;
+
+  // A target read takes a read slot from the sequential stream, which decodes full-width
+  // code no faster than it is read. The target goes first once its branch is two
+  // cycles from taking effect, counting the packet decoded now, which is just in time.
+  assign want_urgent = {1'b0, flight_remaining[0]}
+                       <= 4'd2 + (go_packet ? ((ep_cycles > 4'd4) ? 4'd4 : ep_cycles) : 4'd0);
+
+  // After a switch the target buffer's stream goes on as the sequential one.
+  assign next_seq_addr    = switch_hit ? tb_seq_addr_after : seq_addr_after;
+  assign next_seq_partial = switch_hit ? tb_partial_after : seq_partial_after;
+  assign next_count       = switch_hit ? {1'b0, tb_count_after} : count_after;
+
+  // With a branch in flight, sequential reads stop once the packets already in the queue
+  // fill the cycles before it takes effect, which leaves the read slots to the target
+  // buffer. Each slot counts one cycle for a packet end and count - 1 for a NOP, so a
+  // packet with two NOPs is overcounted; a decoder that then runs dry asks again.
+  assign seq_in_reach = !reach_limited || switch_hit || stall_need
+                        || (queue_cycles < {4'd0, cycles_bound});
+
+  assign seq_wanted = next_seq_partial ? stall_need : ((next_count < 3'd4) && seq_in_reach);
+  assign seq_load   = tracking && !stop_all && !restart && !want_load && !early_load
+                      && !tb_read_load && seq_wanted;
+
+  // -------------------------------------------------------------------------------------
+  // fetch register
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid      <= 1'b0;
+      fetch_addr       <= '0;
+      fetch_target     <= 1'b0;
+      fetch_path       <= 1'b0;
+      fetch_need_first <= 1'b0;
+      fetch_need_next  <= 1'b0;
+    end else begin
+      fetch_need_first <= 1'b0;
+      fetch_need_next  <= 1'b0;
+      if (stop_all) begin
+        fetch_valid <= 1'b0;
+      end else if (restart) begin
+        fetch_valid      <= 1'b1;
+        fetch_addr       <= restart_addr;
+        fetch_target     <= 1'b0;
+        fetch_path       <= 1'b1;
+        fetch_need_first <= 1'b1;
+      end else if (want_load) begin
+        fetch_valid  <= 1'b1;
+        fetch_addr   <= want_addr;
+        fetch_target <= 1'b1;
+        fetch_path   <= 1'b1;
+      end else if (early_load) begin
+        fetch_valid  <= 1'b1;
+        fetch_addr   <= early_choice;
+        fetch_target <= 1'b1;
+        fetch_path   <= 1'b1;
+      end else if (tb_read_load) begin
+        fetch_valid  <= 1'b1;
+        fetch_addr   <= tb_seq_addr_after;
+        fetch_target <= 1'b1;
+        fetch_path   <= tb_count_after == 2'd0;
+      end else if (seq_load) begin
+        fetch_valid      <= 1'b1;
+        fetch_addr       <= next_seq_addr;
+        fetch_target     <= 1'b0;
+        fetch_path       <= fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
+        fetch_need_first <= (next_count == 3'd0) || (stall_need && !stall_next_line);
+        fetch_need_next  <= stall_need && stall_next_line;
+      end else begin
+        fetch_valid <= 1'b0;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // read stage
+
+  logic read_keep;
+
+  // A read for the target buffer survives a switch to it and lands in the queue, even when
+  // a new target takes over the buffer in the same cycle.
+  always_comb begin
+    if (!fetch_target) begin
+      read_keep = !queue_flush;
+    end else if (switch_hit) begin
+      read_keep = !(stop_all || restart);
+    end else begin
+      read_keep = !(tb_kill || tb_replace);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid       <= 1'b0;
+      read_target      <= 1'b0;
+      read_entry       <= '0;
+      read_addr        <= '0;
+      read_packet_next <= '0;
+      read_slots       <= '0;
+      read_path        <= 1'b0;
+    end else begin
+      read_valid <= fetch_valid && read_issued && read_keep;
+      if (fetch_valid && read_issued) begin
+        read_target      <= fetch_target && !switch_hit;
+        read_entry       <= fetch_target ? tb_map[tb_count[0]] : seq_entry;
+        read_addr        <= fetch_addr;
+        read_packet_next <= fetch_addr[29:3] + 27'd1;
+        read_slots       <= read_slot_valid;
+        read_path        <= fetch_path;
+      end
+    end
+  end
+
+  // Whether the read that lands this cycle still belongs to its stream. Data is written
+  // whatever the answer, since only the valid bits make it visible, so the late decisions
+  // of this cycle reach 48 flops and not the whole entry array.
+  logic land_keep;
+
+  always_comb begin
+    if (!read_valid) begin
+      land_keep = 1'b0;
+    end else if (!read_target) begin
+      land_keep = !queue_flush;
+    end else if (switch_hit) begin
+      land_keep = !(stop_all || restart);
+    end else begin
+      land_keep = !(tb_kill || tb_replace);
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // entries
+
+  logic [ENTRIES-1:0] in_queue;
+  logic [ENTRIES-1:0] in_tb;
+  logic [ENTRIES-1:0] released;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      in_queue[k] = 1'b0;
+      in_tb[k]    = (tb_map[0] == 3'(k)) || (tb_map[1] == 3'(k));
+      released[k] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (queue_map[q] == 3'(k)) begin
+          in_queue[k] = 1'b1;
+          if ((pop && (q == 0)) || (switch_queue && (2'(q) < queue_distance[4:3]))) begin
+            released[k] = 1'b1;
+          end
+        end
+      end
+      if (in_queue[k] && queue_flush) begin
+        released[k] = 1'b1;
+      end
+      if (in_tb[k] && !switch_hit && (tb_kill || tb_replace)) begin
+        released[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (land_keep && (read_entry == 3'(k))) begin
+          entry_valid[k] <= (released[k] ? 8'd0 : entry_valid[k]) | read_slots;
+        end else if (released[k]) begin
+          entry_valid[k] <= 8'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (read_valid && (read_entry == 3'(k))) begin
+        for (int j = 0; j < 8; j++) begin
+          if (read_slots[j]) begin
+            entry_p[k][j]        <= read_p[j];
+            entry_branch[k][j]   <= read_branch[j];
+            entry_indirect[k][j] <= read_indirect[j];
+            entry_pred[k][j]     <= read_pred[j];
+            entry_nop[k][j]      <= read_nop[j];
+            entry_sploop[k][j]   <= read_sploop[j];
+            entry_count[k][j]    <= read_count[j];
+          end
+          if (bank_slot_valid[j]) begin
+            entry_target[k][j] <= bank_target[j];
+          end
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // queue and target buffer pointers
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_map   <= {3'd3, 3'd2, 3'd1, 3'd0};
+      tb_map      <= {3'd5, 3'd4};
+      queue_count <= '0;
+      queue_addr  <= '0;
+      offset      <= '0;
+      seq_addr    <= '0;
+      seq_partial <= 1'b0;
+    end else if (stop_all || restart) begin
+      queue_count <= '0;
+      queue_addr  <= restart_addr;
+      offset      <= '0;
+      seq_addr    <= restart_addr;
+      seq_partial <= 1'b0;
+    end else if (switch_hit) begin
+      queue_map   <= {queue_map[1], queue_map[0], tb_map[1], tb_map[0]};
+      tb_map      <= {queue_map[3], queue_map[2]};
+      queue_count <= {1'b0, tb_count_after};
+      queue_addr  <= go_replace ? la_payload[31:2] : switch_target;
+      offset      <= '0;
+      seq_addr    <= tb_seq_addr_after;
+      seq_partial <= tb_partial_after;
+    end else begin
+      queue_count <= count_after;
+      seq_addr    <= seq_addr_after;
+      seq_partial <= seq_partial_after;
+      if (go_packet) begin
+        offset <= offset_sum[2:0];
+      end
+      if (pop) begin
+        queue_map  <= {queue_map[0], queue_map[3], queue_map[2], queue_map[1]};
+        queue_addr <= queue_addr + 30'd8;
+      end
+      if (switch_queue) begin
+        for (int q = 0; q < 4; q++) begin
+          queue_map[q] <= queue_map[2'(q) + queue_distance[4:3]];
+        end
+        queue_count <= count_after - {1'b0, queue_distance[4:3]};
+        queue_addr  <= queue_addr + {25'd0, queue_distance[4:3], 3'd0};
+        offset      <= queue_distance[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_active   <= 1'b0;
+      tb_target   <= '0;
+      tb_count    <= '0;
+      tb_done     <= 1'b0;
+      tb_partial  <= 1'b0;
+      tb_seq_addr <= '0;
+      tb_hold     <= 1'b0;
+      tb_branch   <= '0;
+    end else if (tb_kill) begin
+      tb_active <= 1'b0;
+    end else if (tb_replace) begin
+      tb_active   <= 1'b1;
+      tb_target   <= want_load ? want_addr : early_choice;
+      tb_count    <= '0;
+      tb_done     <= 1'b0;
+      tb_partial  <= 1'b0;
+      tb_seq_addr <= want_load ? want_addr : early_choice;
+      tb_hold     <= early_record;
+      tb_branch   <= early_branch;
+    end else if (switch_hit || (tb_stale && !tb_read_load)) begin
+      tb_active <= 1'b0;
+    end else begin
+      tb_count    <= tb_count_after;
+      tb_done     <= tb_done_after;
+      tb_partial  <= tb_partial_after;
+      tb_seq_addr <= tb_seq_addr_after;
+      if (tb_read_load) begin
+        tb_hold <= 1'b0;
+      end
+    end
+  end
+
+  // what the last sequential read leaves open for the next one
+  logic open_branch_now;
+
+  always_comb begin
+    open_branch_now = seq_open_branch;
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] bank;
+      bank = read_addr[2:0] + 3'(j);
+      if (bank_stop[bank]) begin
+        open_branch_now = 1'b0;
+      end else if (bank_direct[bank] || bank_indirect[bank]) begin
+        open_branch_now = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_stop_last   <= 1'b0;
+      seq_open_branch <= 1'b1;
+    end else if (read_valid && !read_target) begin
+      seq_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
+      seq_open_branch <= open_branch_now || (read_slots != 8'hff);
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // branches in flight
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_count     <= '0;
+      flight_remaining <= '0;
+      flight_target    <= '0;
+      flight_indirect  <= '0;
+      flight_stamp     <= '0;
+    end else if (stop_all || redirect_valid || go_replace || loc_switch) begin
+      flight_count <= '0;
+    end else if (go_packet) begin
+      logic [2:0] kept;
+      kept = flight_count - {2'd0, flight_switch};
+      for (int i = 0; i < FLIGHT; i++) begin
+        int source;
+        source = flight_switch ? i + 1 : i;
+        if (source < FLIGHT) begin
+          flight_remaining[i] <= flight_remaining[source] - elapsed;
+          flight_target[i]    <= flight_target[source];
+          flight_indirect[i]  <= flight_indirect[source];
+          flight_stamp[i]     <= flight_stamp[source];
+        end
+        if (branch_taken && !own_switch && (3'(i) == kept)) begin
+          flight_remaining[i] <= 3'd6 - elapsed;
+          flight_target[i]    <= branch_target;
+          flight_indirect[i]  <= branch_indirect;
+          flight_stamp[i]     <= la_stamp;
+        end
+      end
+      flight_count <= kept + {2'd0, branch_taken && !own_switch};
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // tracking, location and loop state
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking     <= 1'b0;
+      atom_held    <= 1'b0;
+      uses_pending <= '0;
+      loc_active   <= 1'b0;
+      loc_left     <= '0;
+      loop_active  <= 1'b0;
+      loop_left    <= '0;
+      loop_replay  <= '0;
+    end else if (stop_now || go_error) begin
+      tracking     <= 1'b0;
+      atom_held    <= 1'b0;
+      uses_pending <= '0;
+      loc_active   <= 1'b0;
+      loop_active  <= 1'b0;
+    end else if (redirect_valid) begin
+      tracking     <= 1'b1;
+      atom_held    <= 1'b0;
+      uses_pending <= '0;
+      loc_active   <= 1'b0;
+      loop_active  <= 1'b0;
+    end else begin
+      if (go_hold_atom) begin
+        atom_held    <= 1'b1;
+        uses_pending <= uses_pending + 2'd1;
+      end
+      if (go_location) begin
+        loc_active   <= 1'b1;
+        loc_left     <= la_header - (go_packet ? 28'd2 : 28'd1);
+        uses_pending <= uses_pending + 2'd1;
+      end
+      if (go_replace) begin
+        loc_active   <= 1'b0;
+        loop_active  <= 1'b0;
+        atom_held    <= 1'b0;
+        uses_pending <= '0;
+      end
+      if (loc_switch) begin
+        loc_active  <= 1'b0;
+        loop_active <= 1'b0;
+      end
+      if (go_packet) begin
+        atom_held    <= 1'b0;
+        uses_pending <= '0;
+        if (loc_active) begin
+          loc_left <= loop_end ? loc_after - {12'd0, replay_count} : loc_after;
+        end
+        if (ep_sploop) begin
+          loop_active <= 1'b1;
+          loop_left   <= loop_body;
+          loop_replay <= 16'(loop_runs - 12'd1) * 16'(loop_body);
+        end else if (loop_active) begin
+          loop_left <= loop_left - 4'd1;
+          if (loop_end) begin
+            loop_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // events
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid       <= 1'b0;
+      event_kind        <= EVENT_PACKET;
+      event_addr        <= '0;
+      event_length      <= '0;
+      event_end         <= 1'b0;
+      event_reason      <= REASON_BRANCH;
+      event_stamp       <= '0;
+      event_stamp_valid <= 1'b0;
+      event_uses        <= '0;
+      event_sploop      <= 1'b0;
+      event_loop_length <= '0;
+      event_loop_last   <= 1'b0;
+      event_loop_replay <= '0;
+    end else if (stop_now) begin
+      event_valid <= 1'b0;
+    end else if (go_packet) begin
+      event_valid       <= 1'b1;
+      event_kind        <= EVENT_PACKET;
+      event_addr        <= ep_addr;
+      event_length      <= ep_length;
+      event_end         <= go_switch || (loop_end && (replay_count != 16'd0));
+      event_stamp       <= switch_stamp;
+      event_stamp_valid <= loc_switch || (go_switch && switch_indirect);
+      event_uses        <= uses_pending + {1'b0, take_packet || loc_switch} + {1'b0, go_location};
+      if (loc_switch) begin
+        event_reason <= (la_type == PKT_SYNC) ? REASON_SYNC : REASON_EXCEPTION;
+      end else if (go_switch) begin
+        event_reason <= switch_indirect ? REASON_INDIRECT : REASON_BRANCH;
+      end else begin
+        event_reason <= REASON_LOOP;
+      end
+      event_sploop      <= ep_sploop;
+      event_loop_length <= loop_body;
+      event_loop_last   <= loop_end;
+      event_loop_replay <= replay_count;
+    end else if (go_replace) begin
+      event_valid       <= 1'b1;
+      event_kind        <= EVENT_REPLACE;
+      event_addr        <= la_payload[31:2];
+      event_length      <= '0;
+      event_end         <= 1'b1;
+      event_reason      <= (la_type == PKT_SYNC) ? REASON_SYNC : REASON_EXCEPTION;
+      event_stamp       <= la_stamp;
+      event_stamp_valid <= 1'b1;
+      event_uses        <= uses_pending + 2'd1;
+      event_sploop      <= 1'b0;
+      event_loop_last   <= 1'b0;
+    end else if (go_error) begin
+      event_valid       <= 1'b1;
+      event_kind        <= EVENT_ERROR;
+      event_addr        <= ep_addr;
+      event_length      <= '0;
+      event_end         <= 1'b1;
+      event_reason      <= REASON_ERROR;
+      event_stamp_valid <= 1'b0;
+      event_uses        <= uses_pending;
+      event_sploop      <= 1'b0;
+      event_loop_last   <= 1'b0;
+    end else if (event_ready) begin
+      event_valid <= 1'b0;
+    end
+  end
+
+  // -------------------------------------------------------------------------------------
+  // lookahead handshake, status and clock enable
+
+  logic vector_read;
+
+  assign vector_read     = tracking && loc_active && (loc_left <= 28'd4) && la_valid && la_replace;
+  assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
+                           || go_replace;
+  assign decoder_la_read = decoder_la_take || vector_read;
+
+  assign decoder_tracking = tracking;
+
+  // Only the compare is combinational. Beside the fetch queue, window and target buffer,
+  // the terms cover branches and a location still to be served, an event not yet taken
+  // and the commands, all from registers. The gate stays open during reset so that every
+  // flop is reset by a clock edge as well.
+  assign decoder_clock_enable = !rst_n || cache_hit || read_valid || (queue_count != 3'd0) || tb_active
+                                || (flight_count != 3'd0) || loc_active || redirect_valid
+                                || event_valid || cmd_resync || cmd_invalidate || trace_restart;
+
+endmodule
