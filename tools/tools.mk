@@ -15,3 +15,9 @@ PNR_CMD = $(PNR) -exit -threads $(THREADS)
 # Pictures and DEF reading for other checks: OpenROAD itself, without a display
 VIEWER := openroad
 VIEWER_CMD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(VIEWER) -exit -no_splash -no_init -threads $(THREADS)
+
+# Equivalence of a layout netlist with the RTL: eqcheck, behind a script of its own
+EQUIV_CMD := tools/equiv.sh
+
+# GDS merge of the final DEF with the kit's cell layouts: KLayout in batch mode
+GDS_CMD := klayout -zz
