@@ -8,7 +8,8 @@ read_def $::env(DEF)
 
 set name [file rootname [file tail $::env(DEF)]]
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / 1000.0 / 2400}]
+set width_px [expr {[info exists ::env(WIDTH_PX)] ? $::env(WIDTH_PX) : 2400}]
+set resolution [expr {[$die dx] / 1000.0 / $width_px}]
 set placement [file join $::env(OUT_DIR) ${name}_placement.png]
 set congestion [file join $::env(OUT_DIR) ${name}_congestion.png]
 

@@ -31,3 +31,4 @@ report_design_area
 
 write_db $::env(OUT_DIR)/$::env(DESIGN).odb
 write_def $::env(OUT_DIR)/$::env(DESIGN).def
+write_verilog $::env(OUT_DIR)/$::env(DESIGN).v

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# The CI sequence: every step runs, and the summary line counts the steps that passed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+cores=${CI_CORES:-8}
+mkdir -p "$build/ci"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$build/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-26s pass  %4d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-26s FAIL  %4d s\n' "$name" $((SECONDS - start))
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Lock, design description and testbench on the RTL (mutants join once the bench passes)
+step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only lock,design,bench,mutants --out "$build/signoff/ci-function"
+
+# Reference model against the committed cases
+step model make --no-print-directory BUILD="$build" bench-model
+
+# Gray pointer proof at three depths, and its failure on a plain Gray count
+step gray-proof make --no-print-directory BUILD="$build" formal
+
+# Synthesis through global placement and scan stitching
+step place make --no-print-directory BUILD="$build" place
+
+# Floorplan and scan targets on the placed design, and the check's failure on a bad floorplan
+step floorplan-check make --no-print-directory BUILD="$build" check-floorplan
+step floorplan-check-fails make --no-print-directory BUILD="$build" check-floorplan-fails
+
+# Constraints and taps in every mode and corner on the placed DEF
+step signoff-early make --no-print-directory BUILD="$build" early
+
+# The placed netlist against the RTL
+step equivalence make --no-print-directory BUILD="$build" equiv
+
+for name in "${failures[@]}"; do
+  echo "failed: $name (log in $build/ci/$name.log)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
