@@ -52,7 +52,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture clean FORCE
+        utilization trunk picture cts route finish gds views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -128,6 +128,88 @@ picture: $(BUILD)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) OUT_DIR=$(BUILD)/place $(VIEWER_CMD) flow/picture.tcl
 
 # Later stages: cts, route, gds, views, signoff
+
+# Clock tree and its repair
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,))
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# Run-time SRAM LEF with a gate area on every input pin, which the kit's LEF lacks, so
+# that antenna checks see the nets into the banks; sign-off's [[macro]] names it too
+SRAM_ANTENNA_LEF := $(BUILD)/views/$(SRAM)_antenna.lef
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_RULES := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export SRAM_ANTENNA_LEF RCX_RULES
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
+	@test "$$(grep -c ANTENNAGATEAREA $@.tmp)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+	mv $@.tmp $@
+
+# Routing
+$(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF)))
+$(BUILD)/route/inputs.sha: $(SRAM_ANTENNA_LEF)
+route: $(BUILD)/route/$(DESIGN).odb
+
+# Final layout: fillers, then DEF and netlist where sign-off reads them, and the GDS merge
+FINAL_DIR ?= build/final
+export FINAL_DIR
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+KIT_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+$(eval $(call layout_stage,finish,$(BUILD)/route/$(DESIGN).odb,))
+finish: $(BUILD)/finish/$(DESIGN).odb
+
+$(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py
+	$(GDS_CMD) -r flow/merge_gds.py -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	    -rd "lefs=$(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)" -rd "gds=$(KIT_CELL_GDS) $(SRAM_GDS)" \
+	    -rd map=$(LAYER_MAP) -rd out=$@.tmp > $(BUILD)/finish/merge_gds.log 2>&1 || { tail -20 $(BUILD)/finish/merge_gds.log; exit 1; }
+	@grep "^merge_gds:" $(BUILD)/finish/merge_gds.log
+	mv $@.tmp $@
+gds: $(FINAL_GDS)
+
+# Hand-off views, one corner a session: timing model and SPEF for each corner, and the
+# abstract LEF and both modes' constraints with the slow one
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(FINAL_GDS)
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/$(DESIGN).func.undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    case $$corner in ss_*) rules=max;; ff_*) rules=min;; *) rules=nom;; esac; \
+	    IN_DB=$(BUILD)/finish/$(DESIGN).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
+	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre \
+	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).func.undriven.sdc \
+	    $(PNR_CMD) -log $(VIEW_DIR)/views.$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(VIEW_DIR)/views.$$corner.log; exit 1; }; done
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEW_DIR)/
+	@ls $(VIEW_DIR)/$(DESIGN).*
+
+# Sign-off of the final layout, with the trunk record beside it
+signoff: $(FINAL_GDS)
+	$(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG)
+
+# Verification: testbench, model, proofs, equivalence and the CI sequence
+include tb/bench.mk
+
+.PHONY: formal model model-check equiv ci
+
+formal:
+	tests/formal/run_gray_proof.sh $(BUILD)/formal
+
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
+
+model-check: bench-model
+
+PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
+equiv: $(BUILD)/place/$(DESIGN).odb
+	RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(abspath $(SRAM_LIB)) THREADS=$(THREADS) \
+	    $(EQUIV_CMD) $(PLACED_NETLIST) $(BUILD)/equiv $(SYNTH_DIR)/stages
+
+ci:
+	tests/ci.sh
+
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_replace $(BUILD)/pdn $(BUILD)/place $(BUILD)/cases
