@@ -1,0 +1,372 @@
+Flamenco-TRD testbench
+======================
+
+The testbench checks ``flamenco_trd`` at its ports only, against record lists that a
+reference model derives from the interface document. It stands the design once as
+``dut`` with its default parameters (``INGEST_DEPTH`` of 32), clocks CORE_CLK at the
+``+period_ns`` it is given (13.333 ns), TRC_CLK at 14.99 ns and HCLK at 20 ns, and holds
+SCAN_CLK low with ``test_mode`` and ``scan_en`` at 0.
+
+Reference model
+---------------
+
+``model/trd_model.py`` reads a case's program image and trace words and writes the
+record words that the block must produce, with no timing. It follows the rules of the
+interface document's sections on instructions, execution order, trace packets and
+records: it counts delay slots in DSP cycles, takes atoms, indirect targets, loop
+packets, locations, exceptions and syncs in trace order, finds unexpected packets at the
+event that reaches them, and encodes ranges as short or long records with repeat
+folding.
+
+.. code-block:: text
+
+    python3 model/trd_model.py tests/cases/r2_return_end           # writes the expected files
+    python3 model/trd_model.py --check tests/cases/*/              # compares them with the model
+    python3 -m unittest discover -s tests/model                    # unit checks
+
+The unit checks compare the model with record lists worked out by hand, among them the
+loop example of the interface document. One of them alters a word of a case's expected
+list and sees the model's check fail.
+
+Where the interface document leaves an outcome open, the model raises
+``UndefinedOutcome`` instead of choosing one, and the generator never builds such a
+trace. These are listed under known gaps below.
+
+Cases
+-----
+
+``tests/cases/generate.py`` builds every case with fixed seeds. It places execute
+packets in a program image, runs the program as the DSP would (cycle by cycle, with five
+delay slots, loops and exceptions), and writes the trace that the DSP emits for that run.
+Outcomes that depend on data (atoms, indirect targets, loop counts, exception points)
+come from a script for the directed cases and from a seeded random walk for the others.
+The generator keeps its own path and its own list of ranges, and it stops with an error
+when the model's records, decoded back into ranges, differ from that list, or when the
+lines and packet counts differ.
+
+.. code-block:: text
+
+    python3 tests/cases/generate.py                 # every case
+    python3 tests/cases/generate.py s2_late_atom    # one case
+
+Each case folder holds these files, all readable by ``$readmemh``, each starting with a
+comment naming the command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents
+   * - ``params.hex``
+     - image base address, image, trace and record word counts, lines on the path,
+       lines allowed, restart count, rate window (first and last record word), flags,
+       execute packets, unexpected packets, trace pause (word index and core cycles)
+   * - ``image.hex``
+     - program image, one instruction a line from the base address
+   * - ``trace.hex``
+     - trace words in port order
+   * - ``expected.hex``
+     - expected record words (model)
+   * - ``annot.hex``
+     - for each record word: execute packets tracked so far, and the index of the
+       discontinuity packet whose record ends there (model)
+   * - ``lines.hex``
+     - lines the tracking runs through, then lines where a sync packet starts it (model)
+   * - ``restart.hex``
+     - each sync packet that starts the tracking, with the first record word after it
+       (model)
+
+A trace ends with a location and a sync packet, because the block decodes only while it
+knows the type of the next packet, so the last range before that location is written
+and the tracking then waits.
+
+Directed cases run their scenario three times from an entry point that branches into it.
+The first pass fills the image cache, and the later passes run on hits.
+
+Testbench
+---------
+
+The testbench is ``tb/flamenco_trd_tb.sv``. Every port of the block is driven and
+checked by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - What it does
+   * - trace driver
+     - offers the case's trace words on TRC_CLK, holds valid and data until taken,
+       can leave gaps (throttle), and can hold one word back for a number of core
+       cycles (the late atom); records the core cycle at which each word is taken
+   * - fill responder
+     - takes each line request, serves the 32 beats from the case image after a set
+       latency with optional gaps, and fails on a request for a line that the tracking
+       never needs, a line requested twice, a second request while one is outstanding,
+       or ``fill_ready`` high with no line requested
+   * - record checker
+     - compares every ``rec_data`` word in order with the expected list, records its
+       core cycle, and fails on a missing, changed or extra word
+   * - port rules
+     - valid and data held until taken on ``rec`` and ``miss``, no transfer on any port
+       while the logic behind it is in reset
+   * - AHB-Lite master
+     - single transfers with an idle cycle between, and transfers whose address phase
+       falls on the first HCLK edge after ``hresetn`` rises
+   * - backpressure
+     - ``rec_ready`` always high, random, one cycle in four, or low until a set cycle
+   * - watchdog
+     - each case ends within a cycle budget derived from its size, and the run within
+       ``+limit_us`` (3 ms by default)
+
+Every check prints ``CHECK name PASS`` or ``CHECK name FAIL`` and a failure also prints
+a ``FAIL`` line with the expected and seen words. The last line is ``BENCH PASS`` only
+when every check passed; otherwise it is ``BENCH FAIL`` and ``$error`` is called. After
+each case the testbench also reads ``RECORD_COUNT``, ``ERROR_COUNT``, ``EP_COUNT``,
+``MISS_COUNT`` and ``STATUS`` and compares them with the model and with its own counts.
+Between cases it writes ``COMMAND`` 7 (invalidate, resync, clear), so every case starts
+with an empty cache and a block waiting for a sync packet.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusargs
+     - Cases and checks
+   * - ``+test=workload``
+     - a random program of 44 blocks run twice (4,406 execute packets), the second run
+       on hits without backpressure; prints the figures
+   * - ``+test=review_a``
+     - ``r1_line_end``, ``r2_return_end``, ``r3_lookahead``, ``r4_branch_chains``,
+       ``r5_full_width``
+   * - ``+test=review_b``
+     - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
+       ``s6_two_line_return``
+   * - ``+test=protocol``
+     - the seven cases of the protocol models (``m1`` to ``m7``), listed below
+   * - ``+test=stress``
+     - random programs with random backpressure and slow fills with gaps, one-in-four
+       backpressure with a throttled trace and a slow ``miss_ready``, 60-cycle fills, and
+       a record buffer held full for 6,000 cycles
+   * - ``+test=loops``
+     - loops of up to 40 iterations with exceptions inside them, and fills that start in
+       the cycle after the request
+   * - ``+test=errors``
+     - an exception packet without a location and an undefined type, each waiting in
+       the trace until a predicated branch reaches it (``e1``, ``e2``), then thirteen
+       kinds of unexpected packet in two orders, with the recovery at the next sync
+   * - ``+test=registers``
+     - register reset values, read-only and unmapped addresses, byte writes,
+       ``DECODE_EN`` off and on, split ``COMMAND`` writes, invalidate during a fill,
+       ``DECODE_EN`` cleared during a fill, counter clear, and three ``hresetn`` pulses
+       with a write or a read on the first edge
+   * - ``+test=reset_core``
+     - ``core_rst_n`` alone three times in mid-traffic
+   * - ``+test=reset_trace``
+     - ``trc_rst_n`` alone three times in mid-traffic
+   * - ``+test=reset_min``
+     - all resets at their minimum from power-up, then ``core_rst_n``, ``trc_rst_n`` and
+       both at 60 ns at each of six core cycles after a trace word is taken, then
+       ``hresetn`` alone at its minimum in mid-traffic
+   * - ``+test=random +seed=1``
+     - four cases drawn at random with random backpressure, throttle, fill latency,
+       beat gaps and ``miss_ready`` delay
+
+After a reset in mid-traffic the record checker accepts any prefix of the expected list
+(for ``trc_rst_n`` only whole records, since the record buffer is kept), and then requires
+the records from the first sync packet sent after the release onwards. A word left in the
+ingest FIFO from before the reset would be parsed ahead of that sync and change or add
+records. The ready and valid outputs are checked low from 1 ns after the assertion and
+for three cycles of their own clock after the release.
+
+Figures
+-------
+
+``FIGURE decode_rate`` is the sustained rate in execute packets per core cycle on hits.
+The workload runs the same program twice with the same trace, and the window runs from
+the first word of the record that ends the first run to the first word of the same record
+at the end of the second. The packets between are the model's running count at those two
+records, and the cycles are the core cycles between the two words on the record port.
+Because both ends are the same record with the same history, the record pipeline's delay
+cancels out. The directed cases measure the same way over their second and third passes,
+and each fails when the rate is below 1.0.
+
+``FIGURE discontinuity_latency_cycles`` is ``LAT_MAX``, read over AHB after the workload.
+The testbench writes ``COMMAND`` 4 once the first run's last record has left, so only the
+second run, on hits, counts. The testbench cannot see the first read of a packet in the
+ingest FIFO, so it also measures, for each discontinuity record, the core cycles from the
+cycle in which the packet's first word was taken on the trace port to the cycle in which
+the record's last word left. That is an upper bound on the block's own figure. The run
+fails when ``LAT_MAX`` is 0 although discontinuity records left, when it is above the
+bound, or when it is above 20.
+
+Review findings covered
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Finding
+     - Case
+     - Check
+   * - R1
+     - ``r1_line_end``
+     - a resident line's last packet (a branch) with its delay slots in a missing line,
+       and 300 one-instruction packets over five missing lines; exact records, no hang
+   * - R2
+     - ``r2_return_end``
+     - a taken return, a return with a NOP 7 in one packet, and a taken predicated
+       branch in the last fetch packet of a line; no request for the next lines and a
+       rate of 1.0
+   * - R3
+     - ``r3_lookahead``
+     - a predicated branch and a return one cycle later, a taken and a not-taken
+       conditional return, an exception right behind an atoms packet; rate of 1.0
+   * - R4
+     - ``r4_branch_chains``
+     - ``B X; NOP 5`` chains across fetch packets and lines, jump-to-jump chains with
+       filled delay slots, and branches with a NOP 6 in the same packet; rate of 1.0
+   * - R5
+     - ``r5_full_width``
+     - eight-instruction packets entered at each of the eight slots, one chain crossing a
+       line; rate of 1.0
+   * - R6
+     - ``registers``
+     - a write and two reads whose address phase is on the first HCLK edge after
+       ``hresetn`` rises, and an ID read on that edge after ``hresetn`` alone in traffic
+   * - R7
+     - all runs
+     - the default depth of 32 only, since the testbench cannot override parameters
+   * - R8 to R10
+     - none
+     - floorplan and clock findings, outside the testbench
+   * - second review 1
+     - ``s1_exception_60``
+     - location and exception 60 packets after a taken predicated branch (the 55th
+       of 100 straight-line packets); exact records and ``LAT_MAX`` of at most 20
+   * - second review 2
+     - ``s2_late_atom``
+     - predicated branch and NOP 5 end line L, the target is the last fetch packet of
+       line M, L+1 and M+1 never cached, and the atom held back 150 core cycles
+   * - second review 3
+     - ``s3_wide_not_taken``
+     - thirty full-width packets with a not-taken predicated branch in each slot, targets
+       in missing lines; rate of 1.0 and no request for them
+   * - second review 4
+     - ``s4_self_loop``
+     - six predicated branches to a packet that branches to itself, 34 repeats of a
+       one-packet range folded into one mark, then an exception; rate of 1.0 and ``LAT_MAX`` of at
+       most 20
+   * - second review 5
+     - ``reset_core``, ``reset_trace``
+     - each reset alone three times in traffic, no old word parsed after it,
+       ``trace_ready`` low during it
+   * - second review 6
+     - ``s6_two_line_return``
+     - a read across a line boundary where only the first line is cached and the
+       program returns inside that line; no request for the second line, no hang
+
+Protocol model cases
+--------------------
+
+Each counterexample of the Murphi models is a directed case of ``+test=protocol``. Two
+of them had to be moved by one packet, because as written they name the first packet of
+a range (a branch target at the cycle its branch takes effect) for an exception, and the
+interface document gives no record for the empty range that this ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Differences from the model's description
+   * - ``m1_idle_words``
+     - none; the final range is written short, as its offset fits. Its 40 idle words a
+       pass outrun the trace port, so only its latency is checked, not its rate
+   * - ``m2_six_in_flight``
+     - every packet up to the sixth target starts its own range, so the exception names
+       the packet after the sixth target; depth 16 is not run
+   * - ``m3_two_atoms``
+     - the location names the fifth packet after 0x1008 (the packet after the target)
+   * - ``m4_nop_cut``, ``m5_target_miss``, ``m6_late_atom_at_effect``, ``m7_line_end_branch``
+     - none; the late atom is held back 250 core cycles on the trace port in the first
+       pass
+
+Results on the current RTL
+--------------------------
+
+All twelve runs take 3.6 s together in Verilator. Poppy gives the same results, apart
+from the one check noted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Run
+     - Result
+     - Failing checks
+   * - workload
+     - fail
+     - decode rate 0.986 (2,203 packets in 2,235 cycles); ``LAT_MAX`` 16
+   * - review_a
+     - fail
+     - decode rate of R2 (0.987), R3 (0.840) and R4 (0.931); R1 and R5 pass
+   * - review_b
+     - fail
+     - decode rate of cases 1 (0.992), 3 (0.961), 4 (0.958) and 6 (0.840)
+   * - protocol
+     - fail
+     - decode rate of ``m2`` (0.816), ``m3`` (0.929) and ``m4`` (0.875)
+   * - errors
+     - fail
+     - records of ``e1``, ``e2``, ``errors_a`` and ``errors_b``
+   * - registers
+     - pass
+     - in Poppy only, ``invalidate_in_fill`` sees line 0x13 requested twice
+   * - stress, loops, reset_core, reset_trace, reset_min, random
+     - pass
+     - none (random fails when its draw includes ``errors_a``)
+
+Every record list outside the error cases matches the model word for word, including
+the cases with misses, backpressure, a full record buffer and resets. The decode rate
+falls short by one to three cycles where the target of an exception vector or an
+indirect branch is decoded, where two branches take effect in adjacent cycles, where a
+branch's own packet holds a NOP of six or more cycles, and where a read continues into a
+line that is not cached. The error cases fail because the block acts on a malformed or
+misplaced packet as soon as it is the next packet in the trace, and not at the event
+that reaches it, so it writes an error mark without the open range.
+
+Running
+-------
+
+``tb/bench.mk`` is a make include. ``make bench`` builds the testbench in Verilator in
+``build/bench/`` (with ``-j 2``) and runs every entry of ``BENCH_RUNS``, printing one line
+a run with its result, time and figures. ``make bench-files`` writes ``build/bench/bench.f``,
+the file list that the simulator's own rules use, and ``make bench-model`` runs the
+model's checks. The kit's cell models (with ``FUNCTIONAL`` and ``UNIT_DELAY`` defined)
+and the SRAM model are read from ``$PDK_ROOT`` where they are installed.
+
+Known gaps
+----------
+
+- A range that would end empty (an exception or sync naming the first packet after a
+  branch took effect) has no defined record, so the one-packet loop of unconditional
+  branches is left by predicated atoms and not by an exception inside it.
+- A repeat that goes on after the 32-cycle mark timeout has no defined outcome, so no
+  case repeats a range of more than 24 packets more than twice, and cases that stall the
+  tracking (full buffer, resets) contain no repeats.
+- An unexpected sync packet is not tested, because it is not stated whether it is the
+  one that starts the tracking again. A location of count 0 is placed only where the next
+  packet needs a trace packet, so its finding point does not matter.
+- The resync command is tested only between cases, not in mid-traffic, and the counter
+  clear is not placed in the same cycle as a count. A resync leaves unread packets in
+  the FIFO, so the next sync among them starts the tracking again.
+- The decode-rate windows measure the passes on hits only. The rate in the first pass,
+  with its misses, is not checked.
+- ``INGEST_DEPTH`` of 16 and 48 is not simulated.
+- Scan shift and four-state reset are covered by their own scripts, not here.

@@ -1,0 +1,48 @@
+# Testbench: build in Verilator and run every entry of BENCH_RUNS
+BENCH_BUILD ?= build/bench
+BENCH_TOP := flamenco_trd_tb
+BENCH_PERIOD := 13.333
+BENCH_RUNS := test=workload test=review_a test=review_b test=protocol test=stress test=loops test=errors \
+              test=registers test=reset_core test=reset_trace test=reset_min test=random,seed=1
+
+# Kit models: the clock gate and clock mux cells, and the SRAM macro
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
+                 tb/flamenco_trd_tb.sv
+
+.PHONY: bench bench-build bench-files bench-model
+
+# File list shared by both simulators
+$(BENCH_BUILD)/bench.f: design.json tb/bench.mk
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#0' $(BENCH_SOURCES) > $@
+
+bench-files: $(BENCH_BUILD)/bench.f
+
+$(BENCH_BUILD)/obj_dir/V$(BENCH_TOP): $(BENCH_BUILD)/bench.f $(BENCH_RTL) tb/flamenco_trd_tb.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) -y rtl \
+	  -f $(BENCH_BUILD)/bench.f --Mdir $(BENCH_BUILD)/obj_dir
+
+bench-build: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
+
+# Each run passes when BENCH PASS is its last line of its own output
+bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  start=$$(date +%s.%N); \
+	  $< $$args > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %-5s %6.2f s  %s\n' "$$run" "$$result" "$$seconds" \
+	    "$$(grep '^FIGURE' $(BENCH_BUILD)/$$run.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# Model unit checks and the committed cases against the model
+bench-model:
+	python3 -m unittest discover -s tests/model
+	python3 model/trd_model.py --check tests/cases/*/

@@ -1,0 +1,1001 @@
+// Self-checking top-level testbench of flamenco_trd
+`timescale 1ns / 1ps
+
+module flamenco_trd_tb;
+
+  // limits of the case memories
+  localparam int IMAGE_WORDS = 4096;
+  localparam int TRACE_WORDS = 4096;
+  localparam int RECORD_WORDS = 4096;
+  localparam int LINE_ENTRIES = 256;
+  localparam int RESTART_ENTRIES = 256;
+  localparam int NONE = -1;
+
+  // params.hex fields
+  localparam int P_BASE = 0;
+  localparam int P_IMAGE = 1;
+  localparam int P_TRACE = 2;
+  localparam int P_EXPECTED = 3;
+  localparam int P_EXECUTED_LINES = 4;
+  localparam int P_ALLOWED_LINES = 5;
+  localparam int P_RESTARTS = 6;
+  localparam int P_WINDOW_START = 7;
+  localparam int P_WINDOW_END = 8;
+  localparam int P_FLAGS = 9;
+  localparam int P_PACKETS = 10;
+  localparam int P_ERRORS = 11;
+  localparam int P_PAUSE_INDEX = 12;
+  localparam int P_PAUSE_CYCLES = 13;
+
+  localparam int FLAG_RATE = 1;
+  localparam int FLAG_LATENCY = 2;
+  localparam int FLAG_ERRORS = 4;
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_COMMAND = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_EP_COUNT = 12'h010;
+  localparam logic [11:0] REG_RECORD_COUNT = 12'h014;
+  localparam logic [11:0] REG_MISS_COUNT = 12'h018;
+  localparam logic [11:0] REG_ERROR_COUNT = 12'h01C;
+  localparam logic [11:0] REG_LAT_MAX = 12'h020;
+  localparam logic [31:0] BLOCK_ID = 32'h464C_4D31;
+
+  localparam int LATENCY_LIMIT = 20;
+
+  // clocks
+  real core_period = 13.333;
+  real trace_period = 14.99;
+  real ahb_period = 20.0;
+  logic core_clk = 1'b0;
+  logic trc_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(trace_period / 2.0) trc_clk = ~trc_clk;
+  end
+
+  initial begin
+    #5.3;
+    forever #(ahb_period / 2.0) hclk = ~hclk;
+  end
+
+  // design
+  logic core_rst_n = 1'b0;
+  logic trc_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic [15:0] scan_out;
+  logic [31:0] trace_data = '0;
+  logic trace_valid = 1'b0;
+  logic trace_ready;
+  logic [63:0] fill_data = '0;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic miss_valid;
+  logic miss_ready = 1'b0;
+  logic [23:0] miss_line;
+  logic [31:0] rec_data;
+  logic rec_valid;
+  logic rec_ready = 1'b1;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  flamenco_trd dut (
+    .core_clk(core_clk),
+    .trc_clk(trc_clk),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .trc_rst_n(trc_rst_n),
+    .hresetn(hresetn),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .trace_data(trace_data),
+    .trace_valid(trace_valid),
+    .trace_ready(trace_ready),
+    .fill_data(fill_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line(miss_line),
+    .rec_data(rec_data),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // results
+  string test_name = "workload";
+  string case_name = "";
+  int failures = 0;
+  int case_failures = 0;
+  int checks = 0;
+
+  task automatic fail(input string what);
+    failures++;
+    case_failures++;
+    $display("FAIL %s: %s at %.1f ns", case_name, what, $realtime);
+  endtask
+
+  task automatic check(input bit good, input string name, input string detail = "");
+    checks++;
+    if (good)
+      $display("CHECK %s PASS", name);
+    else begin
+      fail({name, " ", detail});
+      $display("CHECK %s FAIL", name);
+    end
+  endtask
+
+  // case memories
+  logic [31:0] params [16];
+  logic [31:0] image_mem [IMAGE_WORDS];
+  logic [31:0] trace_mem [TRACE_WORDS];
+  logic [31:0] expect_mem [RECORD_WORDS];
+  logic [31:0] annot_mem [2 * RECORD_WORDS];
+  logic [31:0] lines_mem [LINE_ENTRIES];
+  logic [31:0] restart_mem [2 * RESTART_ENTRIES];
+  int image_base;
+  int image_count;
+  int trace_count;
+  int expect_count;
+  int executed_lines;
+  int allowed_lines;
+  int restart_count;
+  int case_flags;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    case_failures = 0;
+    foreach (params[i]) params[i] = '0;
+    foreach (trace_mem[i]) trace_mem[i] = '0;
+    foreach (expect_mem[i]) expect_mem[i] = '0;
+    foreach (lines_mem[i]) lines_mem[i] = '1;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, "image.hex"}, image_mem);
+    $readmemh({folder, "trace.hex"}, trace_mem);
+    $readmemh({folder, "expected.hex"}, expect_mem);
+    $readmemh({folder, "annot.hex"}, annot_mem);
+    $readmemh({folder, "lines.hex"}, lines_mem);
+    if (params[P_RESTARTS] != 0)
+      $readmemh({folder, "restart.hex"}, restart_mem);
+    image_base = params[P_BASE];
+    image_count = params[P_IMAGE];
+    trace_count = params[P_TRACE];
+    expect_count = params[P_EXPECTED];
+    executed_lines = params[P_EXECUTED_LINES];
+    allowed_lines = params[P_ALLOWED_LINES];
+    restart_count = params[P_RESTARTS];
+    case_flags = params[P_FLAGS];
+    if (trace_count == 0 || expect_count == 0 || trace_count > TRACE_WORDS || expect_count > RECORD_WORDS)
+      fail($sformatf("case files missing or too large (trace %0d, records %0d)", trace_count, expect_count));
+  endtask
+
+  function automatic logic [31:0] image_word(input longint address);
+    longint index;
+    index = (address - longint'(image_base)) / 4;
+    if (index < 0 || index >= longint'(image_count))
+      return 32'h0;
+    return image_mem[index[11:0]];
+  endfunction
+
+  // core cycle count
+  int core_cycle = 0;
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ahb_cycles(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // trace driver
+  int trace_pos = 0;
+  int trace_end = 0;
+  int trace_throttle = 0;
+  int pause_index = NONE;
+  int pause_cycles = 0;
+  int pause_until = 0;
+  bit pause_done = 1'b0;
+  int accept_cycle [TRACE_WORDS];
+
+  always @(posedge trc_clk) begin
+    if (trace_valid && trace_ready) begin
+      if (!core_rst_n || !trc_rst_n)
+        fail("trace word taken while a reset is asserted");
+      accept_cycle[trace_pos] = core_cycle;
+      trace_pos = trace_pos + 1;
+      trace_valid <= 1'b0;
+    end
+    if (trace_ready && (!core_rst_n || !trc_rst_n))
+      fail("trace_ready high during reset");
+    #0.5;
+    if (!trace_valid && trace_pos < trace_end) begin
+      if (trace_pos == pause_index && !pause_done) begin
+        if (pause_until == 0)
+          pause_until = core_cycle + pause_cycles;
+        if (core_cycle >= pause_until)
+          pause_done = 1'b1;
+      end
+      if ((trace_pos != pause_index || pause_done) && $urandom_range(99) >= trace_throttle) begin
+        trace_data <= trace_mem[trace_pos];
+        trace_valid <= 1'b1;
+      end
+    end
+  end
+
+  // fill responder
+  int fill_latency = 4;
+  int fill_gap_percent = 0;
+  int miss_ready_delay = 0;
+  bit fill_busy = 1'b0;
+  int fill_line = 0;
+  int fill_beat = 0;
+  int fill_wait = 0;
+  int miss_ready_wait = 0;
+  int miss_requests = 0;
+  int requested [$];
+  bit miss_held = 1'b0;
+  logic [23:0] miss_line_held;
+
+  function automatic bit line_allowed(input logic [23:0] line);
+    for (int i = 0; i < allowed_lines; i++)
+      if (lines_mem[i] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic forget_requests();
+    requested.delete();
+  endtask
+
+  always @(posedge core_clk) begin
+    // requests
+    if (miss_held && (!miss_valid || miss_line != miss_line_held) && core_rst_n)
+      fail("miss_valid or miss_line changed before the request was taken");
+    miss_held = miss_valid && !miss_ready && core_rst_n;
+    miss_line_held = miss_line;
+    if (miss_valid && !core_rst_n)
+      fail("miss_valid high during core reset");
+    if (fill_ready && !core_rst_n)
+      fail("fill_ready high during core reset");
+    if (miss_valid && miss_ready) begin
+      if (fill_busy)
+        fail($sformatf("second line request (0x%06x) while line 0x%06x is outstanding", miss_line, fill_line));
+      if (!line_allowed(miss_line))
+        fail($sformatf("line 0x%06x requested but never needed on the path", miss_line));
+      foreach (requested[i])
+        if (requested[i] == int'(miss_line))
+          fail($sformatf("line 0x%06x requested twice", miss_line));
+      requested.push_back(int'(miss_line));
+      miss_requests++;
+      fill_busy = 1'b1;
+      fill_line = int'(miss_line);
+      fill_beat = 0;
+      fill_wait = fill_latency;
+    end
+
+    // beats
+    if (fill_valid && fill_ready) begin
+      fill_beat++;
+      fill_valid <= 1'b0;
+      if (fill_beat == 32)
+        fill_busy = 1'b0;
+    end
+    if (fill_ready && !fill_busy && core_rst_n && !fill_valid)
+      fail("fill_ready high with no line requested");
+    if (!core_rst_n) begin
+      fill_busy = 1'b0;
+      fill_valid <= 1'b0;
+    end
+
+    if (miss_valid && miss_ready)
+      miss_ready_wait = miss_ready_delay == 0 ? 0 : $urandom_range(miss_ready_delay);
+    #1;
+    if (miss_ready_wait > 0) begin
+      miss_ready_wait--;
+      miss_ready <= 1'b0;
+    end else
+      miss_ready <= miss_valid && !fill_busy && core_rst_n;
+    if (fill_busy && !fill_valid && core_rst_n) begin
+      if (fill_wait > 0)
+        fill_wait--;
+      else if ($urandom_range(99) >= fill_gap_percent) begin
+        fill_data <= {image_word((longint'(fill_line) << 8) + 8 * fill_beat + 4),
+                      image_word((longint'(fill_line) << 8) + 8 * fill_beat)};
+        fill_valid <= 1'b1;
+      end
+    end
+  end
+
+  // record checker
+  int rec_index = 0;
+  int rec_seen = 0;
+  int rec_time [RECORD_WORDS];
+  int backpressure = 0;
+  int stall_until = 0;
+  int mismatch_reports = 0;
+  bit hunting = 1'b0;
+  bit hunt_allow_half = 1'b0;
+  int hunt_target = 0;
+  bit rec_held = 1'b0;
+  logic [31:0] rec_data_held;
+  logic [31:0] last_word;
+  int last_rec_cycle = 0;
+  bit show_records = 1'b0;
+
+  function automatic string describe(input logic [31:0] word);
+    case (word[31:30])
+      2'd0: return $sformatf("short reason %0d offset %0d length %0d", word[29:27],
+                             $signed(word[26:12]), word[11:0] + 1);
+      2'd1: return $sformatf("long head 0x%08x", {word[29:0], 2'b00});
+      2'd2: return $sformatf("long tail reason %0d length %0d", word[29:27], word[26:0] + 1);
+      default: return word[29:27] == 0 ? $sformatf("repeat mark %0d", word[26:0]) : "error mark";
+    endcase
+  endfunction
+
+  task automatic take_word(input logic [31:0] word);
+    rec_seen++;
+    if (hunting) begin
+      // after a reset the old list may go on, then the restart's first record follows
+      if (rec_index < hunt_target && word == expect_mem[rec_index]) begin
+        rec_time[rec_index] = core_cycle;
+        rec_index++;
+        last_word = word;
+        return;
+      end
+      if (last_word[31:30] == 2'd1 && !hunt_allow_half)
+        fail("long head left without its tail across the reset");
+      rec_index = hunt_target;
+      hunting = 1'b0;
+    end
+    if (rec_index >= expect_count) begin
+      fail($sformatf("extra record word %08x (%s)", word, describe(word)));
+    end else if (word !== expect_mem[rec_index]) begin
+      if (mismatch_reports < 6)
+        fail($sformatf("record word %0d: expected %08x (%s), seen %08x (%s)", rec_index, expect_mem[rec_index],
+                       describe(expect_mem[rec_index]), word, describe(word)));
+      else
+        failures++;
+      mismatch_reports++;
+    end
+    if (rec_index < RECORD_WORDS)
+      rec_time[rec_index] = core_cycle;
+    rec_index++;
+    last_word = word;
+  endtask
+
+  // first record of the first sync packet at or after a trace word
+  function automatic int restart_after(input int trace_index);
+    for (int r = 0; r < restart_count; r++)
+      if (int'(restart_mem[2 * r]) >= trace_index)
+        return restart_mem[2 * r + 1];
+    return expect_count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (rec_held && (!rec_valid || rec_data != rec_data_held) && core_rst_n)
+      fail("rec_valid or rec_data changed before the word was taken");
+    rec_held = rec_valid && !rec_ready && core_rst_n;
+    rec_data_held = rec_data;
+    if (rec_valid && !core_rst_n)
+      fail("rec_valid high during core reset");
+    if (rec_valid && rec_ready && core_rst_n) begin
+      if (show_records)
+        $display("RECORD %0d cycle %0d %08x %s packets %0d", rec_index, core_cycle, rec_data, describe(rec_data),
+                 rec_index < RECORD_WORDS ? annot_mem[2 * rec_index] : 0);
+      take_word(rec_data);
+      last_rec_cycle = core_cycle;
+    end
+    #1;
+    case (backpressure)
+      0: rec_ready <= 1'b1;
+      1: rec_ready <= $urandom_range(1) == 1;
+      2: rec_ready <= core_cycle >= stall_until;
+      3: rec_ready <= (core_cycle % 4) == 0;
+      default: rec_ready <= 1'b1;
+    endcase
+  end
+
+  // AHB-Lite master
+  task automatic ahb_address(input logic [11:0] address, input bit write, input logic [2:0] size = 3'd2);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic ahb_finish(output logic [31:0] data, input logic [31:0] write_data);
+    // the address phase is taken at this edge
+    @(posedge hclk);
+    while (!ahb_hreadyout) @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    @(posedge hclk);
+    while (!ahb_hreadyout) @(posedge hclk);
+    data = ahb_hrdata;
+    if (ahb_hresp)
+      fail("AHB transfer answered with ERROR");
+    #1;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    @(posedge hclk);
+    #1;
+    ahb_address(address, 1'b1, size);
+    ahb_finish(unused, data);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+    @(posedge hclk);
+    #1;
+    ahb_address(address, 1'b0, size);
+    ahb_finish(data, 32'h0);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    // status and counters reach HCLK at most 12 core and 4 HCLK cycles late
+    core_cycles(14);
+    ahb_cycles(5);
+    ahb_read(address, data);
+  endtask
+
+  // resets
+  // At the minimum lengths (60 ns, and 4 HCLK and 4 CORE_CLK cycles for hresetn) when asked.
+  task automatic release_all(input bit shortest = 1'b0);
+    core_rst_n = 1'b0;
+    trc_rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (shortest)
+      #60;
+    else
+      core_cycles(8);
+    core_rst_n = 1'b1;
+    trc_rst_n = 1'b1;
+    if (shortest) begin
+      repeat (2) @(posedge hclk);
+    end
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    core_cycles(8);
+  endtask
+
+  // one case from start to its last record
+  int expected_lost = 0;
+  bit counts_exact = 1'b1;
+  int timeout_cycles = 0;
+
+  task automatic start_case(input string name, input bit fresh = 1'b1);
+    load_case(name);
+    if (fresh) begin
+      // drop the tracking left at the end of the last case, its lines and its counts
+      ahb_write(REG_COMMAND, 32'h7);
+      ahb_cycles(6);
+      core_cycles(12);
+      forget_requests();
+      miss_requests = 0;
+    end
+    rec_index = 0;
+    rec_seen = 0;
+    mismatch_reports = 0;
+    hunting = 1'b0;
+    counts_exact = 1'b1;
+    last_word = '0;
+    pause_index = params[P_PAUSE_INDEX] == 32'hFFFF_FFFF ? NONE : int'(params[P_PAUSE_INDEX]);
+    pause_cycles = params[P_PAUSE_CYCLES];
+    pause_until = 0;
+    pause_done = 1'b0;
+    trace_pos = 0;
+    trace_end = trace_count;
+    timeout_cycles = 4 * (params[P_PACKETS] + 80 * executed_lines + 4 * trace_count + pause_cycles) + 2000;
+    if (backpressure == 2)
+      timeout_cycles += stall_until - core_cycle;
+    $display("CASE %s: %0d trace words, %0d record words, %0d packets", name, trace_count, expect_count,
+             params[P_PACKETS]);
+  endtask
+
+  task automatic wait_records(input string name);
+    int start;
+    start = core_cycle;
+    while (rec_index < expect_count && core_cycle - start < timeout_cycles)
+      @(posedge core_clk);
+    check(rec_index >= expect_count, {name, ".no_hang"},
+          $sformatf("%0d of %0d record words after %0d cycles (trace at word %0d of %0d)", rec_index, expect_count,
+                    core_cycle - start, trace_pos, trace_count));
+    core_cycles(120);
+    check(rec_index == expect_count && case_failures == 0, {name, ".records"},
+          $sformatf("%0d words seen, %0d failures", rec_seen, case_failures));
+  endtask
+
+  task automatic check_counts(input string name, input bit misses_exact = 1'b1);
+    logic [31:0] value;
+    bit errors;
+    errors = (case_flags & FLAG_ERRORS) != 0;
+    check(!fill_busy && !miss_valid, {name, ".fill_idle"});
+    if (!errors && misses_exact)
+      check(miss_requests == executed_lines, {name, ".miss_lines"},
+            $sformatf("%0d lines requested, %0d on the path", miss_requests, executed_lines));
+    if (!counts_exact)
+      return;
+    read_register(REG_RECORD_COUNT, value);
+    check(value == expect_count, {name, ".RECORD_COUNT"}, $sformatf("reads %0d, %0d words left", value, expect_count));
+    read_register(REG_ERROR_COUNT, value);
+    check(value == params[P_ERRORS], {name, ".ERROR_COUNT"}, $sformatf("reads %0d, model %0d", value, params[P_ERRORS]));
+    if (!errors) begin
+      read_register(REG_EP_COUNT, value);
+      check(value == params[P_PACKETS], {name, ".EP_COUNT"}, $sformatf("reads %0d, model %0d", value, params[P_PACKETS]));
+    end
+    if (!errors && misses_exact) begin
+      read_register(REG_MISS_COUNT, value);
+      check(value == miss_requests, {name, ".MISS_COUNT"}, $sformatf("reads %0d, bench saw %0d", value, miss_requests));
+    end
+    read_register(REG_STATUS, value);
+    check(value[3:0] == {2'b00, params[P_ERRORS] != 0, 1'b1}, {name, ".STATUS"}, $sformatf("reads %0h", value));
+  endtask
+
+  // decode rate over the case's window of whole passes, on hits
+  real last_rate = 0.0;
+
+  task automatic check_rate(input string name);
+    int first;
+    int last;
+    longint packets;
+    longint cycles;
+    first = params[P_WINDOW_START];
+    last = params[P_WINDOW_END];
+    // Both ends are the first word of the same record in different passes, so the record pipeline's
+    // delay cancels and the cycle count between them is the decode time of the packets between.
+    packets = longint'(annot_mem[2 * last]) - longint'(annot_mem[2 * first]);
+    cycles = rec_time[last] - rec_time[first];
+    last_rate = cycles > 0 ? real'(packets) / real'(cycles) : 0.0;
+    check(cycles > 0 && cycles <= packets, {name, ".decode_rate"},
+          $sformatf("%0d packets in %0d core cycles, %.4f a cycle", packets, cycles, last_rate));
+    $display("RATE %s %.4f (%0d packets, %0d cycles)", name, last_rate, packets, cycles);
+  endtask
+
+  // latency: LAT_MAX against the bench's own bound from trace port to record port
+  int last_latency = 0;
+
+  task automatic clear_after_window_start();
+    int first;
+    first = params[P_WINDOW_START];
+    while (rec_index <= first) @(posedge core_clk);
+    ahb_write(REG_COMMAND, 32'h4);
+  endtask
+
+  task automatic check_latency(input string name);
+    logic [31:0] value;
+    int bound;
+    int count;
+    bound = 0;
+    count = 0;
+    for (int i = params[P_WINDOW_START] + 1; i < expect_count; i++) begin
+      int packet;
+      packet = annot_mem[2 * i + 1];
+      if (annot_mem[2 * i + 1] != 32'hFFFF_FFFF) begin
+        count++;
+        if (rec_time[i] - accept_cycle[packet] > bound)
+          bound = rec_time[i] - accept_cycle[packet];
+      end
+    end
+    read_register(REG_LAT_MAX, value);
+    last_latency = int'(value[7:0]);
+    check(count == 0 || value[7:0] != 0, {name, ".lat_max_set"}, $sformatf("%0d discontinuity records", count));
+    check(value[7:0] <= bound, {name, ".lat_max_bound"}, $sformatf("LAT_MAX %0d, port-to-port bound %0d", value[7:0], bound));
+    check(value[7:0] <= LATENCY_LIMIT, {name, ".latency"}, $sformatf("LAT_MAX %0d cycles", value[7:0]));
+    $display("LATENCY %s LAT_MAX %0d, bench bound %0d over %0d records", name, value[7:0], bound, count);
+  endtask
+
+  task automatic run_case(input string name, input bit measure = 1'b1);
+    start_case(name);
+    if (measure && (case_flags & (FLAG_RATE | FLAG_LATENCY)) != 0)
+      fork
+        clear_after_window_start();
+      join_none
+    wait_records(name);
+    if (measure && (case_flags & (FLAG_RATE | FLAG_LATENCY)) != 0)
+      counts_exact = 1'b0;
+    check_counts(name);
+    if (measure && (case_flags & FLAG_RATE) != 0 && backpressure == 0)
+      check_rate(name);
+    if (measure && (case_flags & FLAG_LATENCY) != 0 && backpressure == 0)
+      check_latency(name);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    run_case("workload");
+    $display("FIGURE decode_rate %.3f", last_rate);
+    $display("FIGURE discontinuity_latency_cycles %0d", last_latency);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  task automatic test_review_a();
+    run_case("r1_line_end");
+    run_case("r2_return_end");
+    run_case("r3_lookahead");
+    run_case("r4_branch_chains");
+    run_case("r5_full_width");
+  endtask
+
+  task automatic test_review_b();
+    run_case("s1_exception_60");
+    run_case("s2_late_atom");
+    run_case("s3_wide_not_taken");
+    run_case("s4_self_loop");
+    run_case("s6_two_line_return");
+  endtask
+
+  task automatic test_protocol();
+    run_case("m1_idle_words");
+    run_case("m2_six_in_flight");
+    run_case("m3_two_atoms");
+    run_case("m4_nop_cut");
+    run_case("m5_target_miss");
+    run_case("m6_late_atom_at_effect");
+    run_case("m7_line_end_branch");
+  endtask
+
+  task automatic test_stress();
+    backpressure = 1;
+    fill_latency = 20;
+    fill_gap_percent = 30;
+    run_case("random_a");
+    backpressure = 3;
+    trace_throttle = 30;
+    miss_ready_delay = 5;
+    fill_latency = 2;
+    fill_gap_percent = 0;
+    run_case("random_b");
+    backpressure = 0;
+    trace_throttle = 0;
+    fill_latency = 60;
+    run_case("random_c");
+
+    // record buffer full: the tracking stalls and drops nothing
+    backpressure = 2;
+    fill_latency = 4;
+    stall_until = core_cycle + 6000;
+    run_case("full_buffer");
+    backpressure = 0;
+  endtask
+
+  task automatic test_loops();
+    run_case("loops");
+    fill_latency = 0;
+    run_case("random_c");
+  endtask
+
+  task automatic test_errors();
+    run_case("e1_exception_alone");
+    run_case("e2_bad_type");
+    run_case("errors_a");
+    run_case("errors_b");
+    run_case("small");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    ahb_read(REG_ID, value);
+    check(value == BLOCK_ID, "registers.ID", $sformatf("reads %08x", value));
+    ahb_read(REG_CTRL, value);
+    check(value == 32'h1, "registers.CTRL_reset", $sformatf("reads %08x", value));
+    ahb_read(12'h100, value);
+    check(value == 32'h0, "registers.unmapped_read", $sformatf("reads %08x", value));
+    ahb_write(12'h100, 32'hFFFF_FFFF);
+    ahb_read(12'h100, value);
+    check(value == 32'h0, "registers.unmapped_write", $sformatf("reads %08x", value));
+    ahb_write(REG_CTRL, 32'h0, 3'd0);
+    ahb_read(REG_CTRL, value, 3'd0);
+    check(value == 32'h1, "registers.byte_write_ignored", $sformatf("reads %08x", value));
+    ahb_write(REG_ID, 32'h0);
+    ahb_read(REG_ID, value);
+    check(value == BLOCK_ID, "registers.ID_read_only", $sformatf("reads %08x", value));
+
+    // DECODE_EN cleared: no record until it is set again
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_read(REG_CTRL, value);
+    check(value == 32'h0, "registers.CTRL_write", $sformatf("reads %08x", value));
+    start_case("small");
+    core_cycles(600);
+    check(rec_seen == 0, "registers.decode_disabled", $sformatf("%0d record words while DECODE_EN is 0", rec_seen));
+    ahb_write(REG_CTRL, 32'h1);
+    wait_records("registers.decode_enabled");
+    check_counts("registers.decode_enabled");
+
+    // COMMAND actions written one by one merge with each other, then a case at the same addresses;
+    // the tracking still waits at the sync address, so its line may be asked for again at once
+    load_case("small");
+    forget_requests();
+    miss_requests = 0;
+    ahb_write(REG_COMMAND, 32'h1);
+    ahb_write(REG_COMMAND, 32'h2);
+    ahb_write(REG_COMMAND, 32'h4);
+    ahb_cycles(6);
+    core_cycles(12);
+    start_case("small", 1'b0);
+    wait_records("registers.split_commands");
+    check(miss_requests == executed_lines, "registers.split_commands.invalidated",
+          $sformatf("%0d lines requested after the invalidate, %0d on the path", miss_requests, executed_lines));
+
+    // the clear may land after the first request, so MISS_COUNT is not compared here
+    check_counts("registers.split_commands", 1'b0);
+
+    // invalidate during a fill: the fill completes and its line stays valid
+    fill_latency = 120;
+    start_case("random_a");
+    wait (miss_valid && miss_ready);
+    @(posedge core_clk);
+    begin
+      int line;
+      line = fill_line;
+      ahb_write(REG_COMMAND, 32'h1);
+      forget_requests();
+      requested.push_back(line);
+    end
+    wait_records("registers.invalidate_in_fill");
+    check_counts("registers.invalidate_in_fill", 1'b0);
+
+    // DECODE_EN cleared during a fill: the fill completes
+    fill_latency = 60;
+    start_case("random_b");
+    wait (miss_valid && miss_ready);
+    @(posedge core_clk);
+    ahb_write(REG_CTRL, 32'h0);
+    begin
+      int start;
+      start = core_cycle;
+      while (fill_busy && core_cycle - start < 400) @(posedge core_clk);
+      check(!fill_busy, "registers.fill_completes_with_decode_off");
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    wait_records("registers.decode_off_in_fill");
+    check_counts("registers.decode_off_in_fill");
+    fill_latency = 4;
+
+    // counter clear
+    ahb_write(REG_COMMAND, 32'h4);
+    read_register(REG_RECORD_COUNT, value);
+    check(value == 0, "registers.clear_counts", $sformatf("RECORD_COUNT reads %0d", value));
+    read_register(REG_LAT_MAX, value);
+    check(value == 0, "registers.clear_lat_max", $sformatf("LAT_MAX reads %0d", value));
+
+    // hresetn: an AHB write and a read on the first HCLK edge after the release
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_reset_then_write(REG_CTRL, 32'h0);
+    ahb_read(REG_CTRL, value);
+    check(value == 32'h0, "registers.R6_write_first_edge", $sformatf("CTRL reads %08x", value));
+    ahb_reset_then_read(REG_CTRL, value);
+    check(value == 32'h1, "registers.R6_read_first_edge", $sformatf("CTRL reads %08x", value));
+    ahb_reset_then_read(REG_ID, value);
+    check(value == BLOCK_ID, "registers.R6_read_id_first_edge", $sformatf("ID reads %08x", value));
+  endtask
+
+  task automatic ahb_reset_then_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    core_cycles(4);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    ahb_address(address, 1'b1);
+    ahb_finish(unused, data);
+  endtask
+
+  task automatic ahb_reset_then_read(input logic [11:0] address, output logic [31:0] data);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    core_cycles(4);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    ahb_address(address, 1'b0);
+    ahb_finish(data, 32'h0);
+  endtask
+
+  // a reset pulse now, with the next transfer on the first edge after it
+  task automatic pulse_reset(input string which, input real length_ns);
+    if (which == "core" || which == "both") core_rst_n = 1'b0;
+    if (which == "trace" || which == "both") trc_rst_n = 1'b0;
+    if (which == "ahb") hresetn = 1'b0;
+    #1;
+    check(!trace_ready || which == "ahb", {case_name, ".", which, "_reset_trace_ready_low"});
+    #(length_ns - 1.0);
+    if (which == "ahb") begin
+      @(posedge hclk);
+      #1;
+    end
+    core_rst_n = 1'b1;
+    trc_rst_n = 1'b1;
+    if (which == "ahb") begin
+      logic [31:0] value;
+      hresetn = 1'b1;
+      ahb_address(REG_ID, 1'b0);
+      ahb_finish(value, 32'h0);
+      check(value == BLOCK_ID, {case_name, ".ahb_reset_first_edge"}, $sformatf("ID reads %08x", value));
+      return;
+    end
+
+    // the block restarts at the first sync packet sent after the release
+    hunting = 1'b1;
+    hunt_allow_half = which != "trace";
+    hunt_target = restart_after(trace_pos);
+    counts_exact = 1'b0;
+    if (which != "trace") forget_requests();
+
+    // ready and valid stay low for the first edges after the release
+    fork
+      begin
+        repeat (3) begin
+          @(posedge trc_clk);
+          #0.1;
+          if (trace_ready) fail("trace_ready high within 3 TRC_CLK cycles of the release");
+        end
+      end
+      begin
+        if (which != "trace")
+          repeat (3) begin
+            @(posedge core_clk);
+            #0.1;
+            if (rec_valid || miss_valid || fill_ready) fail("core port open within 3 CORE_CLK cycles of the release");
+          end
+      end
+    join
+  endtask
+
+  task automatic reset_in_traffic(input string which, input int after_words, input real length_ns);
+    while (trace_pos < after_words) @(posedge trc_clk);
+    #2.2;
+    pulse_reset(which, length_ns);
+  endtask
+
+  task automatic test_reset(input string which);
+    fill_latency = 8;
+    start_case("resync");
+    reset_in_traffic(which, 40, 300.0);
+    reset_in_traffic(which, 150, 200.0);
+    reset_in_traffic(which, 260, 100.0);
+    wait_records({"reset_", which});
+    check(!hunting, {"reset_", which, ".restarted"});
+    check_counts({"reset_", which}, 1'b0);
+  endtask
+
+  // minimum-length resets at each cycle of a word's crossing into CORE_CLK
+  task automatic test_reset_min();
+    string kinds [3] = '{"core", "trace", "both"};
+    foreach (kinds[k])
+      for (int offset = 0; offset < 6; offset++) begin
+        string name;
+        name = $sformatf("reset_min_%s_%0d", kinds[k], offset);
+        start_case("resync");
+        while (trace_pos < 40 + 7 * offset) @(posedge trc_clk);
+        repeat (offset) @(posedge core_clk);
+        #0.7;
+        pulse_reset(kinds[k], 60.0);
+
+        // the rest of the trace runs to its end, so no unread packet is left in the FIFO
+        wait_records(name);
+        check(!hunting, {name, ".restarted"});
+        check_counts(name, 1'b0);
+      end
+
+    // hresetn alone at its minimum in mid-traffic; the tracking goes on
+    start_case("random_c");
+    reset_in_traffic("ahb", 20, 80.0);
+    wait_records("reset_min_ahb");
+    check_counts("reset_min_ahb");
+  endtask
+
+  // random choice of cases and port timing
+  task automatic test_random(input int seed);
+    string names [8] = '{"random_a", "random_b", "random_c", "loops", "errors_a", "r3_lookahead", "s4_self_loop",
+                         "resync"};
+    void'($urandom(seed));
+    repeat (4) begin
+      backpressure = int'($urandom_range(3));
+      if (backpressure == 2)
+        backpressure = 0;
+      trace_throttle = $urandom_range(40);
+      fill_latency = $urandom_range(40);
+      fill_gap_percent = $urandom_range(40);
+      miss_ready_delay = $urandom_range(6);
+      $display("RANDOM backpressure %0d throttle %0d fill %0d gaps %0d miss_ready %0d", backpressure, trace_throttle,
+               fill_latency, fill_gap_percent, miss_ready_delay);
+      run_case(names[$urandom_range(7)], 1'b0);
+    end
+    backpressure = 0;
+  endtask
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = 3000;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("FAIL watchdog: the run did not finish in %0d us", limit_us);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // main
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    show_records = $test$plusargs("show_records");
+    void'($urandom(seed));
+    $display("TEST %s seed %0d, CORE_CLK %.3f ns", test_name, seed, core_period);
+    release_all(test_name == "reset_min");
+    case (test_name)
+      "workload": test_workload();
+      "review_a": test_review_a();
+      "review_b": test_review_b();
+      "protocol": test_protocol();
+      "stress": test_stress();
+      "loops": test_loops();
+      "errors": test_errors();
+      "registers": test_registers();
+      "reset_core": test_reset("core");
+      "reset_trace": test_reset("trace");
+      "reset_min": test_reset_min();
+      "random": test_random(seed);
+      default: fail({"unknown test ", test_name});
+    endcase
+    if (checks == 0)
+      fail("no check ran");
+    $display("%0d checks, %0d failures", checks, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1308 @@
+#!/usr/bin/env python3
+"""Builds the testbench cases: program images, the trace the DSP emits for them, and the expected records."""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import trd_model  # noqa: E402
+
+COMMAND = "python3 tests/cases/generate.py"
+NONE = 0xFFFFFFFF
+
+BRANCH, INDIRECT, LOOP, EXCEPTION, SYNC, ERROR = range(6)
+
+FLAG_RATE = 1
+FLAG_LATENCY = 2
+FLAG_ERRORS = 4
+FLAG_NO_FOLDS = 8
+
+
+class Rejected(Exception):
+    """This seed gives a program that breaks a coding rule; try the next one."""
+
+
+# instruction words
+
+def plain(rng, p):
+    op = rng.choice([0, 1, 2, 3, 4, 5, 6, 7, 12, 13, 14, 15])
+    return (rng.getrandbits(27) << 5) | (op << 1) | p
+
+
+def direct(rng, p, address, target, creg):
+    displacement = (target - (address & ~31)) // 4
+    if not -(1 << 21) <= displacement < (1 << 21) or target & 3:
+        raise ValueError(f"branch at 0x{address:x} cannot reach 0x{target:x}")
+    return (creg << 29) | ((displacement & 0x3FFFFF) << 7) | (rng.getrandbits(2) << 5) | (8 << 1) | p
+
+
+def indirect(rng, p, creg):
+    return (creg << 29) | (rng.getrandbits(24) << 5) | (9 << 1) | p
+
+
+def nop(rng, p, count):
+    return (rng.getrandbits(15) << 17) | (count << 13) | (rng.getrandbits(8) << 5) | (10 << 1) | p
+
+
+def sploop(rng, p):
+    return (rng.getrandbits(27) << 5) | (11 << 1) | p
+
+
+class Program:
+    """Places execute packets in memory and resolves branch labels."""
+
+    def __init__(self, base, rng):
+        self.base = base
+        self.rng = rng
+        self.cursor = base
+        self.slots = {}
+        self.labels = {}
+        self.packets = []
+
+    def org(self, address):
+        self.cursor = address
+
+    def label(self, name):
+        self.labels[name] = self.cursor
+        return self.cursor
+
+    def address(self, target):
+        return self.labels[target] if isinstance(target, str) else target
+
+    def ep(self, *instructions, name=None):
+        """One execute packet of the given instructions: ('x',) ('b', target[, creg]) ('ib'[, creg]) ('nop', n) ('sp',)."""
+        if name:
+            self.label(name)
+        start = self.cursor
+        for index, instruction in enumerate(instructions):
+            if index < len(instructions) - 1:
+                p = 1
+            else:
+                p = self.rng.getrandbits(1) if len(instructions) == 8 else 0
+            where = self.cursor
+            if where in self.slots:
+                raise ValueError(f"two instructions at 0x{where:x}")
+            self.slots[where] = (instruction, p)
+            self.cursor += 4
+        self.packets.append(start)
+        return start
+
+    def plain_eps(self, count, widest=4, nops=0.0):
+        for _ in range(count):
+            if self.rng.random() < nops:
+                self.ep(*[("x",)] * self.rng.randint(0, 2), ("nop", self.rng.randint(0, 4)))
+            else:
+                self.ep(*[("x",)] * self.rng.randint(1, widest))
+
+    def words(self):
+        end = max(self.slots) + 4
+        image = []
+        for where in range(self.base, end, 4):
+            if where not in self.slots:
+                image.append(plain(self.rng, 0))
+                continue
+            instruction, p = self.slots[where]
+            kind = instruction[0]
+            if kind == "x":
+                image.append(plain(self.rng, p))
+            elif kind == "b":
+                creg = instruction[2] if len(instruction) > 2 else 0
+                image.append(direct(self.rng, p, where, self.address(instruction[1]), creg))
+            elif kind == "ib":
+                image.append(indirect(self.rng, p, instruction[1] if len(instruction) > 1 else 0))
+            elif kind == "nop":
+                image.append(nop(self.rng, p, instruction[1]))
+            elif kind == "sp":
+                image.append(sploop(self.rng, p))
+            else:
+                raise ValueError(kind)
+        return image
+
+
+# the DSP: runs the program and emits its trace
+
+class Decoded:
+    def __init__(self, memory, base, address):
+        words = []
+        while True:
+            index = (address - base) // 4 + len(words)
+            if index < 0 or index >= len(memory):
+                raise Rejected(f"execution left the image at 0x{address + 4 * len(words):x}")
+            words.append(memory[index])
+            if len(words) == 8 or (words[-1] & 1) == 0:
+                break
+        self.address = address
+        self.last = address + 4 * (len(words) - 1)
+        self.following = address + 4 * len(words)
+        self.cycles = 1
+        self.branch = None
+        self.sploop = False
+        nop_seen = False
+        for slot, word in enumerate(words):
+            op = (word >> 1) & 15
+            if op in (8, 9) and self.branch is None:
+                conditional = (word >> 29) != 0
+                if op == 8:
+                    displacement = (word >> 7) & 0x3FFFFF
+                    if displacement & (1 << 21):
+                        displacement -= 1 << 22
+                    here = (address + 4 * slot) & ~31
+                    self.branch = ("direct", conditional, here + 4 * displacement)
+                else:
+                    self.branch = ("indirect", conditional, None)
+            if op == 10 and not nop_seen:
+                nop_seen = True
+                self.cycles = max(1, (word >> 13) & 15)
+            if op == 11:
+                self.sploop = True
+
+
+class Dsp:
+    """Cycle by cycle execution with five delay slots, driven by an oracle for every data-dependent outcome."""
+
+    def __init__(self, memory, base, oracle, rng, idle_rate=0.03):
+        self.memory = memory
+        self.base = base
+        self.oracle = oracle
+        self.rng = rng
+        self.idle_rate = idle_rate
+        self.trace = []
+        self.atoms = []
+        self.ranges = []
+        self.tracked = []
+        self.tracked_lines = set()
+        self.isolated = []
+        self.executed = 0
+        self.errors = 0
+
+    # trace output
+    def _idles(self):
+        while self.rng.random() < self.idle_rate:
+            self.trace.append(self.rng.getrandbits(28))
+
+    def flush_atoms(self):
+        if self.atoms:
+            self._idles()
+            bits = sum(bit << index for index, bit in enumerate(self.atoms))
+            self.trace.append((2 << 28) | (len(self.atoms) << 23) | bits)
+            self.atoms = []
+
+    def emit(self, *words):
+        self.flush_atoms()
+        self._idles()
+        self.trace.extend(word & 0xFFFFFFFF for word in words)
+
+    def add_atom(self, bit):
+        self.atoms.append(1 if bit else 0)
+        if len(self.atoms) == 23:
+            self.flush_atoms()
+
+    # true ranges
+    def close(self, reason):
+        if self.tracking:
+            if self.range_last is None:
+                raise Rejected("a range would end empty")
+            self.ranges.append((self.range_start, self.range_last, reason))
+            self.range_last = None
+
+    def restart(self, address):
+        self.pc = address
+        self.range_start = address
+        self.range_last = None
+        self.in_flight = []
+        self.loop = None
+        self.since_use = 0
+
+    def error(self):
+        self.close(ERROR)
+        self.ranges.append(None)
+        self.tracking = False
+        self.errors += 1
+
+    def run(self, start, limit=200000):
+        self.trace += [1 << 28, start]
+        self.tracking = True
+        self.restart(start)
+        self.done = False
+        cycle = 0
+        next_start = 0
+        while not self.done:
+            if self.in_flight and self.in_flight[0][0] == cycle:
+                _, target, reason = self.in_flight.pop(0)
+                self.close(reason)
+                self.pc = target
+                self.range_start = target
+                next_start = cycle
+            if cycle == next_start:
+                while True:
+                    cycles = self.step(cycle)
+                    if cycles is not None or self.done:
+                        break
+                if self.done:
+                    break
+                next_start = cycle + cycles
+            cycle += 1
+            if cycle > limit:
+                raise Rejected("run too long")
+        self.flush_atoms()
+        return self.trace
+
+    def step(self, cycle):
+        """Starts an execute packet at this cycle; None when the oracle redirected first."""
+        action = self.oracle.before(self)
+        if action is not None:
+            kind = action[0]
+            named = self.since_use + 1
+            if kind == "exception":
+                self.emit(5 << 28 | named)
+                self.emit(6 << 28, action[1])
+                self.close(EXCEPTION)
+                self.restart(action[1])
+                return None
+            if kind in ("sync", "stop"):
+                self.emit(5 << 28 | named)
+                self.emit(1 << 28, action[1])
+                self.close(SYNC)
+                self.tracking = True
+                self.restart(action[1])
+                if kind == "stop":
+                    self.done = True
+                return None
+            if kind == "bad_location":
+                self.emit(5 << 28 | named)
+                self.emit(action[1])
+                self.error()
+
+        packet = Decoded(self.memory, self.base, self.pc)
+        self.executed += 1
+        used = False
+        if packet.branch is not None:
+            if self.loop is not None:
+                raise Rejected(f"branch in a loop body at 0x{packet.address:x}")
+            kind, conditional, target = packet.branch
+            taken = True
+            if conditional:
+                self.inject("atom", packet)
+                taken = self.oracle.atom(self, packet)
+                if packet.address in self.oracle.isolate:
+                    self.flush_atoms()
+                    self.add_atom(taken)
+                    self.flush_atoms()
+                    self.isolated.append(len(self.trace) - 1)
+                else:
+                    self.add_atom(taken)
+                used = True
+            if taken and kind == "indirect":
+                self.inject("indirect", packet)
+                target = self.oracle.indirect(self, packet)
+                self.flush_atoms()
+                self.trace.extend([0] * self.oracle.idles.get(packet.address, 0))
+                self.emit(3 << 28, target)
+                used = True
+            if taken:
+                self.in_flight.append((cycle + 6, target, BRANCH if kind == "direct" else INDIRECT))
+        loop_now = None
+        if packet.sploop:
+            if self.in_flight:
+                raise Rejected(f"branch in flight at the SPLOOP packet 0x{packet.address:x}")
+            self.inject("loop", packet)
+            body, iterations, early = self.oracle.loop(self, packet)
+            self.emit((4 << 28) | (body << 24) | (iterations << 12) | early, packet.address)
+            runs = early if 0 < early < iterations else iterations
+            loop_now = [packet.following, body, runs, 1, 0]
+            used = True
+
+        if self.tracking:
+            self.range_last = packet.last
+            self.tracked.append(packet.address)
+            self.tracked_lines.update(range(packet.address >> 8, (packet.last >> 8) + 1))
+        self.since_use = 0 if used else self.since_use + 1
+        self.pc = packet.following
+        if self.loop is not None:
+            self.loop[4] += 1
+            if self.loop[4] == self.loop[1]:
+                self.loop[4] = 0
+                self.loop[3] += 1
+                if self.loop[3] <= self.loop[2]:
+                    self.close(LOOP)
+                    self.pc = self.loop[0]
+                    self.range_start = self.pc
+                else:
+                    self.loop = None
+        if loop_now is not None:
+            self.loop = loop_now
+        return packet.cycles
+
+    def inject(self, event, packet):
+        """Puts an unexpected packet in front of the one this event needs, if the oracle asks."""
+        if not self.tracking or self.range_last is None:
+            return
+        words = self.oracle.unexpected(self, event, packet)
+        if words:
+            self.emit(*words)
+            self.error()
+
+
+class Oracle:
+    """Decides what the program does; the default answers suit the random programs."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.isolate = set()
+        self.idles = {}
+
+    def before(self, dsp):
+        return None
+
+    def atom(self, dsp, packet):
+        return self.rng.random() < 0.5
+
+    def indirect(self, dsp, packet):
+        raise NotImplementedError
+
+    def loop(self, dsp, packet):
+        raise NotImplementedError
+
+    def unexpected(self, dsp, event, packet):
+        return None
+
+
+# case output
+
+def write_case(name, program, trace, dsp, flags=0, boundary=None, passes=0, pause=None, note=""):
+    """Runs the model, cross-checks it with the DSP's own path and writes the case folder."""
+    image_words = program.words() if isinstance(program, Program) else program[1]
+    base = program.base if isinstance(program, Program) else program[0]
+    image = trd_model.Image(base, image_words)
+    model, words = trd_model.derive(image, trace)
+    if model.formatter.fold_warnings:
+        raise Rejected("a long range repeats more than twice")
+
+    # cross-check with the DSP
+    seen = trd_model.decode_records(words)
+    truth = [(r if r is None else (r[0], r[1], r[2])) for r in dsp.ranges]
+    if seen != truth:
+        for index, (a, b) in enumerate(zip(seen, truth)):
+            if a != b:
+                raise AssertionError(f"{name}: range {index}: model {a} against DSP {b}")
+        raise AssertionError(f"{name}: model gives {len(seen)} ranges, DSP {len(truth)}")
+    if not flags & FLAG_ERRORS:
+        if model.total_packets != len(dsp.tracked):
+            raise AssertionError(f"{name}: model tracks {model.total_packets} packets, DSP {len(dsp.tracked)}")
+        if model.lines != dsp.tracked_lines:
+            raise AssertionError(f"{name}: executed lines differ")
+    if model.errors != dsp.errors:
+        raise AssertionError(f"{name}: model finds {model.errors} errors, DSP injected {dsp.errors}")
+    if flags & FLAG_NO_FOLDS and any(w >> 27 == 0x18 for w in words):
+        raise Rejected("repeat mark in a case that must have none")
+
+    # rate window from the pass ends
+    window = (NONE, NONE)
+    if boundary is not None:
+        last, reason = boundary
+        ends = [position for position, item in enumerate(model.formatter.notes)
+                if item["head"] and "start" in item and item["reason"] == reason
+                and (last is None or item["last"] == last)]
+        if len(ends) != passes:
+            raise AssertionError(f"{name}: found {len(ends)} pass ends, wanted {passes}")
+        window = (ends[0], ends[-1])
+
+    files, counts = trd_model.outputs(model, words)
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    pause_index, pause_cycles = pause if pause else (NONE, 0)
+    params = [base, len(image_words), len(trace), len(words), counts["executed"], counts["allowed"],
+              len(model.restarts), window[0], window[1], flags, counts["packets"], counts["errors"],
+              pause_index, pause_cycles]
+    command = f"{COMMAND} {name}"
+    trd_model.write_hex(os.path.join(folder, "params.hex"), params, command)
+    trd_model.write_hex(os.path.join(folder, "image.hex"), image_words, command)
+    trd_model.write_hex(os.path.join(folder, "trace.hex"), trace, command)
+    for file_name, content in files.items():
+        trd_model.write_hex(os.path.join(folder, file_name), content,
+                            f"python3 model/trd_model.py tests/cases/{name}")
+    print(f"{name}: {len(trace)} trace words, {len(words)} record words, {counts['packets']} packets, "
+          f"{counts['executed']} lines, {counts['errors']} errors {note}")
+
+
+# scripted cases
+
+class Script(Oracle):
+    """Outcomes listed by address: atoms, indirect targets, loops, and exceptions by address and visit."""
+
+    def __init__(self, rng, program, passes, stop_at, entry):
+        super().__init__(rng)
+        self.program = program
+        self.passes = passes
+        self.stop_at = stop_at
+        self.entry = entry
+        self.atoms = {}
+        self.targets = {}
+        self.loops = {}
+        self.exceptions = {}
+        self.visits = {}
+        self.returns = []
+        self.pass_count = 0
+        self.counts = {}
+        self.later = []
+        self.injections = {}
+        self.recover = set()
+
+    def _at(self, target):
+        return self.program.address(target)
+
+    def set_atoms(self, where, outcomes):
+        self.later.append(lambda: self.atoms.__setitem__(self._at(where), list(outcomes)))
+
+    def set_target(self, where, targets):
+        self.later.append(lambda: self.targets.__setitem__(self._at(where), [self._at(t) for t in targets]))
+
+    def set_exception(self, where, visit, vector, back):
+        self.later.append(lambda: self.exceptions.__setitem__((self._at(where), visit), (self._at(vector), back)))
+
+    def resolve(self):
+        """Labels may be placed after the outcome that names them."""
+        for action in self.later:
+            action()
+
+    def before(self, dsp):
+        pc = dsp.pc
+        if not dsp.tracking:
+            return ("sync", pc) if pc in self.recover else None
+        visit = self.visits.get(pc, 0) + 1
+        self.visits[pc] = visit
+        if pc == self.entry:
+            self.pass_count += 1
+            self.visits = {pc: visit}
+            self.counts = {}
+        if pc == self.stop_at and self.pass_count > self.passes:
+            return ("stop", self.entry)
+        key = (pc, visit)
+        if key in self.exceptions:
+            vector, back = self.exceptions[key]
+            self.returns.append(pc if back is None else self._at(back))
+            return ("exception", vector)
+        return None
+
+    def _next(self, table, address, default):
+        values = table.get(address)
+        if not values:
+            return default
+        count = self.counts.get((id(table), address), 0)
+        self.counts[(id(table), address)] = count + 1
+        return values[count % len(values)]
+
+    def atom(self, dsp, packet):
+        return bool(self._next(self.atoms, packet.address, 1))
+
+    def indirect(self, dsp, packet):
+        target = self._next(self.targets, packet.address, None)
+        if target is None:
+            return self.returns.pop()
+        return target
+
+    def loop(self, dsp, packet):
+        return self.loops[packet.address]
+
+    def unexpected(self, dsp, event, packet):
+        return self.injections.pop(packet.address, None)
+
+
+def harness(program, rng, scenario, passes):
+    """Entry, a jump into the scenario, and an epilogue that branches back to the entry."""
+    program.org(program.base)
+    entry = program.ep(("x",), ("x",), name="entry")
+    second = program.ep(("x",))
+    program.ep(("x",), ("b", "scenario"))
+    program.plain_eps(5, widest=3)
+    program.org(program.base + 0x80)
+    program.label("epilogue")
+    program.plain_eps(4, widest=2)
+    program.ep(("b", "entry"))
+    pass_end = program.ep(("nop", 5))
+    oracle = Script(rng, program, passes, second, entry)
+    scenario(program, oracle)
+    oracle.resolve()
+    return oracle, pass_end
+
+
+def run_script(name, seed, scenario, base, passes=3, flags=FLAG_RATE, pause_cycles=0, pause_pass=-1, note=""):
+    rng = random.Random(seed)
+    program = Program(base, rng)
+    oracle, pass_end = harness(program, rng, scenario, passes)
+    image = program.words()
+    dsp = Dsp(image, base, oracle, rng, idle_rate=0.02)
+    trace = dsp.run(program.labels["entry"])
+    pause = (dsp.isolated[pause_pass], pause_cycles) if pause_cycles else None
+    write_case(name, (base, image), trace, dsp, flags=flags,
+               boundary=(pass_end, BRANCH) if flags & (FLAG_RATE | FLAG_LATENCY) else None,
+               passes=passes, pause=pause, note=note)
+
+
+def place(program, name, address):
+    if program.labels[name] != address:
+        raise AssertionError(f"{name} placed at 0x{program.labels[name]:x}, wanted 0x{address:x}")
+
+
+def scenario_r1(program, oracle):
+    # line 0x12 is resident after the first visit; the second runs off its end into line 0x13
+    program.org(0x1200)
+    program.label("scenario")
+    program.ep(("x",), ("x",), name="resident")
+    program.ep(("x",))
+    program.ep(("b", "away", 1), name="leave")
+    while program.cursor < 0x12FC:
+        program.ep(("x",))
+    program.ep(("b", "long_run"))
+    program.plain_eps(5, widest=1)
+    program.org(0x1600)
+    program.ep(("x",), name="away")
+    program.ep(("b", "resident"))
+    program.ep(("nop", 5))
+    oracle.set_atoms("leave", [1, 0])
+
+    # a long run of one-instruction packets over several missing lines
+    program.org(0x1710)
+    program.label("long_run")
+    for _ in range(300):
+        program.ep(("x",))
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_r2(program, oracle):
+    # a taken return in the last fetch packet of a line whose successor is never cached
+    program.org(0x20C0)
+    program.label("scenario")
+    program.plain_eps(3, widest=3)
+    while program.cursor < 0x20F8:
+        program.ep(("x",))
+    program.ep(("ib",), name="return_one")
+    program.ep(("nop", 5))
+    place(program, "return_one", 0x20F8)
+    oracle.set_target("return_one", ["part_two"])
+
+    # return and a NOP that runs past the effect, in one packet ending the line
+    program.org(0x2280)
+    program.label("part_two")
+    program.plain_eps(4, widest=4)
+    while program.cursor < 0x22F0:
+        program.ep(("x",))
+    program.ep(("x",), ("ib",), ("x",), ("nop", 7), name="return_two")
+    place(program, "return_two", 0x22F0)
+    oracle.set_target("return_two", ["part_three"])
+
+    # taken predicated branch in the last packet
+    program.org(0x2480)
+    program.label("part_three")
+    program.plain_eps(3, widest=3)
+    while program.cursor < 0x24F8:
+        program.ep(("x",))
+    program.ep(("b", "epilogue", 3), name="last_branch")
+    program.ep(("nop", 5))
+    place(program, "last_branch", 0x24F8)
+    oracle.set_atoms("last_branch", [1])
+
+
+def scenario_r3(program, oracle):
+    program.org(0x2600)
+    program.label("scenario")
+    program.plain_eps(3)
+
+    # predicated branch, then a return one cycle later
+    program.ep(("x",), ("b", "short_target", 2), name="pred_a")
+    program.ep(("ib",), name="ret_a")
+    program.ep(("nop", 4))
+    oracle.set_atoms("pred_a", [1])
+    oracle.set_target("ret_a", ["cond_return"])
+    program.org(0x26A4)
+    program.ep(("x",), ("x",), name="short_target")
+    program.ep(("x",))
+
+    # conditional returns, one taken and one not
+    program.org(0x2740)
+    program.label("cond_return")
+    program.plain_eps(2)
+    program.ep(("ib", 5), name="cond_taken")
+    program.ep(("nop", 5))
+    oracle.set_atoms("cond_taken", [1])
+    oracle.set_target("cond_taken", ["cond_fall"])
+    program.org(0x27A0)
+    program.ep(("x",), ("x",), name="cond_fall")
+    program.ep(("x",), ("ib", 6), name="cond_not_taken")
+    program.plain_eps(2)
+    oracle.set_atoms("cond_not_taken", [0])
+
+    # exception right behind the atoms packet of a predicated branch
+    program.ep(("b", "far_target", 1), name="pred_b")
+    program.ep(("x",))
+    program.ep(("x",), ("x",), name="faulting")
+    program.ep(("nop", 3))
+    oracle.set_atoms("pred_b", [0])
+    oracle.set_exception("faulting", 1, "handler", "after_handler")
+    program.ep(("x",), ("x",), name="after_handler")
+    program.plain_eps(3)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    program.org(0x2900)
+    program.ep(("x",), name="far_target")
+    program.org(0x2A00)
+    program.label("handler")
+    program.plain_eps(3)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_r4(program, oracle):
+    # B X; NOP 5 chains across fetch packets and lines
+    program.org(0x3110)
+    program.label("scenario")
+    program.ep(("x",))
+    targets = [0x3204, 0x3308, 0x31F8, 0x34FC, 0x3420, 0x3544, 0x32C4, 0x3160]
+    names = [f"nop_chain_{i}" for i in range(len(targets))] + ["jump_chain_0"]
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+    for index, address in enumerate(targets):
+        program.org(address)
+        program.label(names[index])
+        program.ep(("b", names[index + 1]))
+        program.ep(("nop", 5))
+
+    # jump to jump with the delay slots filled by other packets
+    jumps = [0x3600, 0x3674, 0x36E8, 0x3750, 0x37C0]
+    names = [f"jump_chain_{i}" for i in range(len(jumps))] + ["fused_chain_0"]
+    for index, address in enumerate(jumps):
+        program.org(address)
+        program.label(names[index])
+        program.ep(("x",), ("b", names[index + 1]))
+        program.plain_eps(5, widest=2)
+
+    # branch and NOP 6 in one packet
+    fused = [0x3840, 0x38CC, 0x3918, 0x39F4]
+    names = [f"fused_chain_{i}" for i in range(len(fused))] + ["epilogue"]
+    for index, address in enumerate(fused):
+        program.org(address)
+        program.label(names[index])
+        program.ep(("x",), ("b", names[index + 1]), ("nop", 6))
+
+
+def scenario_r5(program, oracle):
+    # eight-wide packets entered at each slot offset, a branch every six packets
+    program.org(0x4100)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("b", "wide_0"))
+    program.ep(("nop", 5))
+    starts = [0x4200, 0x4304, 0x4408, 0x454C, 0x4690, 0x4774, 0x4858, 0x495C]
+    for k, start in enumerate(starts):
+        program.org(start)
+        program.label(f"wide_{k}")
+        following = f"wide_{k + 1}" if k < 7 else "epilogue"
+        program.ep(*([("x",)] * 3 + [("b", following)] + [("x",)] * 4))
+        for _ in range(5):
+            program.ep(*[("x",)] * 8)
+
+
+def scenario_s1(program, oracle):
+    # exception 60 packets into 100 packets of straight-line code after a taken branch
+    program.org(0x5100)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("b", "straight", 4), name="taken")
+    program.ep(("nop", 5))
+    oracle.set_atoms("taken", [1])
+    program.org(0x5224)
+    program.label("straight")
+    for index in range(100):
+        widths = 1 + (index * 7) % 4
+        program.ep(*[("x",)] * widths, name=f"line_{index}")
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    oracle.set_exception("line_54", 1, "handler", None)
+    program.org(0x5800)
+    program.label("handler")
+    program.plain_eps(4, widest=3)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_s2(program, oracle):
+    # predicated branch and NOP 5 end line L, target is the last eight instructions of line M
+    program.org(0x60C0)
+    program.label("scenario")
+    program.plain_eps(4, widest=3)
+    while program.cursor < 0x60F8:
+        program.ep(("x",))
+    program.ep(("b", "line_m_end", 2), name="late_branch")
+    program.ep(("nop", 5))
+    oracle.set_atoms("late_branch", [1])
+    oracle.isolate.add(program.labels["late_branch"])
+    program.org(0x64E0)
+    program.ep(("b", "epilogue"), ("x",), ("x",), name="line_m_end")
+    program.ep(("nop", 5))
+    program.ep(("x",), ("x",), ("x",), ("x",))
+
+
+def scenario_s3(program, oracle):
+    # full-width packets, each with a predicated branch that is not taken
+    program.org(0x7100)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("b", "wide_start"))
+    program.ep(("nop", 5))
+    far = [0x7F00, 0x7A40, 0x0800, 0x7C84, 0x7004, 0x7E3C]
+    program.org(0x720C)
+    program.label("wide_start")
+    for index in range(30):
+        slot = index % 8
+        instructions = [("x",)] * 8
+        instructions[slot] = ("b", far[index % len(far)], 1 + index % 7)
+        where = program.ep(*instructions)
+        oracle.atoms[where] = [0]
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    for address in far:
+        if address not in program.slots and address >= program.base:
+            program.org(address)
+            program.ep(("x",))
+
+
+def scenario_s4(program, oracle):
+    # six predicated branches to one packet that branches to itself, so six are in flight
+    program.org(0x8100)
+    program.label("scenario")
+    program.ep(("x",))
+    for _ in range(6):
+        where = program.ep(("b", "self_loop", 3), ("x",))
+        oracle.atoms[where] = [1]
+    program.org(0x8188)
+    program.ep(("x",), ("b", "self_loop", 3), name="self_loop")
+    oracle.set_atoms("self_loop", [1] * 30 + [0] * 6)
+
+    # an exception a few packets after the loop is left, then a return
+    program.plain_eps(2)
+    program.ep(("x",), ("x",), name="after_loop")
+    program.plain_eps(3)
+    oracle.set_exception("after_loop", 1, "handler", None)
+    program.ep(("ib",), name="return")
+    program.ep(("nop", 5))
+    oracle.set_target("return", ["epilogue"])
+    program.org(0x8300)
+    program.label("handler")
+    program.plain_eps(2)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_s6(program, oracle):
+    # read spanning lines where only the first hits; the program returns inside the first
+    program.org(0x90C0)
+    program.label("scenario")
+    program.plain_eps(3)
+    program.ep(("b", "edge"))
+    program.ep(("nop", 5))
+    program.org(0x91F0)
+    program.ep(("ib",), name="edge")
+    program.ep(("nop", 5))
+    oracle.set_target("edge", ["epilogue"])
+
+
+# cases from the protocol models
+
+def scenario_m1(program, oracle):
+    # two indirect branches in flight with 40 idle words between their target packets
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("x",))
+    program.ep(("ib",), name="first")
+    program.ep(("ib",), name="second")
+    program.plain_eps(6, widest=1)
+    oracle.set_target("first", [0x2000])
+    oracle.set_target("second", [0x3000])
+    oracle.idles[0x100C] = 40
+    oracle.set_exception(0x1010, 1, "vector", "epilogue")
+    program.org(0x4000)
+    program.label("vector")
+    program.plain_eps(3, widest=1)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_m2(program, oracle):
+    # six indirect branches in consecutive packets, each in the delay slots of the one before
+    program.org(0x1000)
+    program.label("scenario")
+    targets = [0x1100, 0x1140, 0x3000, 0x3040, 0x3080, 0x30C0]
+    for index, target in enumerate(targets):
+        where = program.ep(("ib",))
+        oracle.set_target(where, [target])
+    program.ep(("x",))
+    for target in targets:
+        program.org(target)
+        program.plain_eps(2, widest=1)
+
+    # Every packet up to the last target starts a range of its own, so the exception names the
+    # packet after it; naming an earlier one would end an empty range, which has no record.
+    oracle.set_exception(0x30C4, 1, "vector", "epilogue")
+    program.org(0x4000)
+    program.label("vector")
+    program.plain_eps(3, widest=1)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_m3(program, oracle):
+    # two predicated branches share one atoms packet
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(("b", 0x1800, 1), name="first")
+    program.ep(("x",))
+    program.ep(("b", 0x1C00, 2), name="second")
+    program.plain_eps(6, widest=1)
+    oracle.set_atoms("first", [1])
+    oracle.set_atoms("second", [0])
+    program.org(0x1800)
+    program.plain_eps(6, widest=1)
+    oracle.set_exception(0x1804, 1, "vector", "epilogue")
+    program.org(0x1C00)
+    program.ep(("x",))
+    program.org(0x4000)
+    program.label("vector")
+    program.plain_eps(3, widest=1)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_m4(program, oracle):
+    # NOP 5 cut short where the taken branch takes effect, then run in full when it is not taken
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(("b", 0x1800, 1), name="taken")
+    program.ep(("b", 0x1C00))
+    program.ep(("nop", 5))
+    program.plain_eps(3, widest=1)
+    oracle.set_atoms("taken", [1])
+    program.org(0x1800)
+    program.plain_eps(2, widest=1)
+    program.org(0x1C00)
+    program.ep(("x",))
+    program.ep(("b", 0x2000))
+    program.ep(("nop", 5))
+    program.org(0x2000)
+    program.ep(("b", 0x2800, 1), name="not_taken")
+    program.ep(("b", 0x2C00))
+    program.ep(("nop", 5))
+    program.plain_eps(3, widest=1)
+    oracle.set_atoms("not_taken", [0])
+    program.org(0x2800)
+    program.ep(("x",))
+    program.org(0x2C00)
+    program.plain_eps(2, widest=1)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_m5(program, oracle):
+    # resident delay slots while the branch target's line misses
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(("b", 0x2000))
+    program.plain_eps(5, widest=1)
+    program.org(0x2000)
+    program.plain_eps(3, widest=1)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_m6(program, oracle):
+    # a branch takes effect while the decoder waits on a late atom
+    program.org(0x10E0)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("x",))
+    program.ep(("b", 0x2000))
+    program.ep(("b", 0x2000, 4), name="late")
+    oracle.set_atoms("late", [0])
+    oracle.isolate.add(0x10EC)
+    while program.cursor < 0x1100:
+        program.ep(("x",))
+    program.org(0x2000)
+    program.plain_eps(4, widest=1)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_m7(program, oracle):
+    # one-instruction packets over the end of a resident line, the last one a branch
+    program.org(0x10C0)
+    program.label("scenario")
+    while program.cursor < 0x10FC:
+        program.ep(("x",))
+    program.ep(("b", 0x1200))
+    program.plain_eps(5, widest=1)
+
+    # the same with the branch and its NOP 5 both in the line, so the next is never needed
+    program.org(0x1200)
+    while program.cursor < 0x12F8:
+        program.ep(("x",))
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_unexpected(words):
+    """A packet that no event wants waits in the trace until a predicated branch reaches it."""
+    def scenario(program, oracle):
+        program.org(0x1000)
+        program.label("scenario")
+        program.plain_eps(4, widest=1)
+        where = program.ep(("b", 0x1100, 1))
+        program.ep(("nop", 5))
+        oracle.injections[where] = list(words)
+        program.org(0x1100)
+        oracle.recover.add(program.ep(("x",)))
+        program.plain_eps(3, widest=1)
+        program.ep(("b", "epilogue"))
+        program.ep(("nop", 5))
+    return scenario
+
+
+# random programs
+
+class Walk(Oracle):
+    """Random outcomes for a random program, with exceptions, syncs and injected errors as asked."""
+
+    def __init__(self, rng, layout, budget, exception_gap=None, sync_gap=None, error_kinds=None,
+                 loop_limit=6, passes=1):
+        super().__init__(rng)
+        self.layout = layout
+        self.budget = budget
+        self.exception_gap = exception_gap
+        self.sync_gap = sync_gap
+        self.error_kinds = list(error_kinds or [])
+        self.loop_limit = loop_limit
+        self.next_exception = self._gap(exception_gap)
+        self.next_sync = self._gap(sync_gap)
+        self.returns = []
+        self.in_handler = False
+        self.syncs_used = set()
+        self.error_wait = None
+
+    def _gap(self, gap):
+        return None if gap is None else self.rng.randint(gap // 2, gap * 3 // 2)
+
+    def _quiet(self, dsp):
+        return not dsp.in_flight and dsp.loop is None
+
+    def before(self, dsp):
+        count = dsp.executed
+        pc = dsp.pc
+        safe = pc in self.layout["safe"]
+        if not dsp.tracking:
+            if self.error_wait is not None and count >= self.error_wait and self._quiet(dsp) and safe:
+                self.error_wait = None
+                self.syncs_used.add(pc)
+                return ("sync", pc)
+            return None
+        if dsp.range_last is None:
+            return None
+        if count >= self.budget and safe:
+            return ("stop", self.layout["entry"])
+        if self.error_kinds and self.error_kinds[0] == "location_then_atoms" and self.rng.random() < 0.1:
+            self.error_kinds.pop(0)
+            self.error_wait = count + self.rng.randint(10, 30)
+            return ("bad_location", (2 << 28) | (1 << 23) | self.rng.getrandbits(1))
+        if self.sync_gap and count >= self.next_sync and self._quiet(dsp) and safe and pc not in self.syncs_used:
+            self.next_sync = count + self._gap(self.sync_gap)
+            self.syncs_used.add(pc)
+            return ("sync", pc)
+        if (self.exception_gap and count >= self.next_exception and not self.in_handler
+                and pc not in self.layout["handler_code"]):
+            self.next_exception = count + self._gap(self.exception_gap)
+            self.returns.append(pc)
+            self.in_handler = True
+            return ("exception", self.rng.choice(self.layout["vectors"]))
+        return None
+
+    def atom(self, dsp, packet):
+        bias = self.layout["bias"].get(packet.address, 0.5)
+        return self.rng.random() < bias
+
+    def indirect(self, dsp, packet):
+        if packet.address in self.layout["handler_returns"] and self.in_handler:
+            self.in_handler = False
+            return self.returns.pop()
+        return self.rng.choice(self.layout["targets"])
+
+    def loop(self, dsp, packet):
+        body = self.layout["loops"][packet.address]
+        iterations = self.rng.randint(1, self.loop_limit)
+        early = self.rng.randint(1, iterations) if self.rng.random() < 0.3 else 0
+        if self.rng.random() < 0.1:
+            early = iterations + self.rng.randint(0, 3)
+        return body, iterations, early
+
+    def unexpected(self, dsp, event, packet):
+        if not self.error_kinds or self.error_wait is not None:
+            return None
+        kind = self.error_kinds[0]
+        words = None
+        rng = self.rng
+        if kind == "indirect_for_atom" and event == "atom":
+            words = [3 << 28, self.layout["entry"]]
+        elif kind == "atoms_for_indirect" and event == "indirect":
+            words = [(2 << 28) | (1 << 23) | 1]
+        elif kind == "loop_address" and event == "loop":
+            body = self.layout["loops"][packet.address]
+            words = [(4 << 28) | (body << 24) | (2 << 12), packet.address + 4]
+        elif kind == "exception_alone":
+            words = [6 << 28, self.layout["vectors"][0]]
+        elif kind == "bad_type":
+            words = [(rng.randint(7, 15) << 28) | rng.getrandbits(28), 0, 0]
+        elif kind == "atoms_zero" and event == "atom":
+            words = [(2 << 28) | rng.getrandbits(23)]
+        elif kind == "atoms_over" and event == "atom":
+            words = [(2 << 28) | (rng.randint(24, 31) << 23) | rng.getrandbits(23)]
+        elif kind == "loop_body_zero" and event == "loop":
+            words = [(4 << 28) | (0 << 24) | (3 << 12), packet.address]
+        elif kind == "loop_body_over" and event == "loop":
+            words = [(4 << 28) | (15 << 24) | (3 << 12), packet.address]
+        elif kind == "loop_iterations_zero" and event == "loop":
+            body = self.layout["loops"][packet.address]
+            words = [(4 << 28) | (body << 24) | 1, packet.address]
+        elif kind == "location_zero" and dsp.since_use == 0:
+            words = [5 << 28, 6 << 28, self.layout["vectors"][0]]
+        elif kind == "location_early":
+            words = [(5 << 28) | (dsp.since_use + 1 + rng.randint(1, 6)), 6 << 28, self.layout["vectors"][0]]
+        if words is None:
+            return None
+        self.error_kinds.pop(0)
+        self.error_wait = dsp.executed + rng.randint(10, 30)
+        return words
+
+
+def random_program(rng, base, blocks, sploops=True, loopbacks=True, calls=True, handlers=2,
+                   delay_branches=0.05, width=6):
+    program = Program(base, rng)
+    layout = dict(safe=set(), targets=[], vectors=[], handler_returns=set(), handler_code=set(),
+                  loops={}, bias={})
+    program.org(base)
+    layout["entry"] = program.ep(("x",), ("x",), name="entry")
+    program.plain_eps(3, widest=width)
+    names = [f"block_{i}" for i in range(blocks)]
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+
+    kinds = ["straight", "jump", "jump", "jump"]
+    if loopbacks:
+        kinds += ["loopback"]
+    if sploops:
+        kinds += ["sploop"]
+    if calls:
+        kinds += ["return"]
+    for index, name in enumerate(names):
+        kind = rng.choice(kinds)
+        if rng.random() < 0.15:
+            program.org(program.cursor + 4 * rng.randint(1, 40))
+        start = program.label(name)
+        layout["targets"].append(start)
+        layout["safe"].add(start)
+        if kind == "sploop":
+            # preamble of six cycles without a branch, the SPLOOP packet and a body without one
+            for _ in range(6):
+                layout["safe"].add(program.ep(*[("x",)] * rng.randint(1, width)))
+            width_before = rng.randint(0, 3)
+            where = program.ep(*([("x",)] * width_before + [("sp",)] + [("x",)] * rng.randint(0, 2)))
+            body = rng.randint(1, 14)
+            layout["loops"][where] = body
+            for _ in range(body):
+                if rng.random() < 0.2:
+                    program.ep(("x",), ("nop", rng.randint(1, 4)))
+                else:
+                    program.ep(*[("x",)] * rng.randint(1, width))
+            for _ in range(2):
+                layout["safe"].add(program.ep(*[("x",)] * rng.randint(1, width)))
+            continue
+        for _ in range(rng.randint(1, 6)):
+            if rng.random() < 0.15:
+                layout["safe"].add(program.ep(("x",), ("nop", rng.randint(0, 4))))
+            else:
+                size = rng.randint(1, width) if rng.random() < 0.9 else 8
+                layout["safe"].add(program.ep(*[("x",)] * size))
+        if kind == "straight":
+            continue
+        if kind == "jump":
+            target = names[rng.randrange(blocks)]
+            creg = rng.choice([0, 0, rng.randint(1, 7)])
+            pre = [("x",)] * rng.randint(0, 3)
+            extra = [("b", names[rng.randrange(blocks)])] if rng.random() < 0.1 else []
+            where = program.ep(*(pre + [("b", target, creg)] + extra))
+            if creg:
+                layout["bias"][where] = 0.6
+        elif kind == "loopback":
+            where = program.ep(("x",), ("b", name, rng.randint(1, 7)))
+            layout["bias"][where] = 0.7
+        else:
+            creg = rng.choice([0, 0, rng.randint(1, 7)])
+            where = program.ep(*([("x",)] * rng.randint(0, 2) + [("ib", creg)]))
+        # delay slots
+        if rng.random() < 0.5:
+            program.ep(("nop", 5))
+        else:
+            cycles = 0
+            while cycles < 5:
+                if rng.random() < delay_branches:
+                    program.ep(("b", names[rng.randrange(blocks)], rng.randint(1, 7)))
+                    cycles += 1
+                elif rng.random() < 0.3:
+                    count = rng.randint(1, 5 - cycles)
+                    program.ep(("nop", count))
+                    cycles += count
+                else:
+                    program.ep(*[("x",)] * rng.randint(1, width))
+                    cycles += 1
+
+    # exception handlers
+    for index in range(handlers):
+        program.org((program.cursor + 31) & ~31)
+        vector = program.label(f"handler_{index}")
+        layout["vectors"].append(vector)
+        first = program.cursor
+        program.plain_eps(rng.randint(1, 4), widest=width)
+        where = program.ep(("ib",))
+        layout["handler_returns"].add(where)
+        program.ep(("nop", 5))
+        layout["handler_code"].update(range(first, program.cursor, 4))
+
+    # catch anything that falls off the end
+    program.ep(("x",), name="catch")
+    program.ep(("b", "entry"))
+    program.ep(("nop", 5))
+    program.plain_eps(8, widest=1)
+    program.ep(("b", "entry"))
+    program.ep(("nop", 5))
+    program.plain_eps(8, widest=1)
+    return program, layout
+
+
+def run_random(name, seed, blocks, budget, passes=1, flags=0, program_options=None, walk_options=None,
+               note=""):
+    tries = 0
+    while True:
+        attempt = seed * 1000 + tries
+        tries += 1
+        if tries > 200:
+            raise RuntimeError(f"{name}: no usable seed")
+        rng = random.Random(attempt)
+        program, layout = random_program(rng, 0x1000 + 0x100 * (seed % 8), blocks, **(program_options or {}))
+        image = program.words()
+        if len(image) > 4096:
+            continue
+        trace = []
+        dsp = None
+        try:
+            # every pass repeats the first one exactly, so the later passes run on hits
+            for _ in range(passes):
+                walk = Walk(random.Random(attempt + 7), layout, budget, **(walk_options or {}))
+                part = Dsp(image, program.base, walk, random.Random(attempt + 11), idle_rate=0.03)
+                words = part.run(layout["entry"])
+                if dsp is None:
+                    dsp = part
+                    trace = words
+                else:
+                    if words[:2] != trace[:2]:
+                        raise AssertionError("passes differ")
+                    trace += words[2:]
+                    dsp.ranges += part.ranges
+                    dsp.tracked += part.tracked
+                    dsp.errors += part.errors
+            if walk_options and walk_options.get("error_kinds") and walk.error_kinds:
+                raise Rejected("not every error kind found its event")
+            boundary = (None, SYNC) if passes > 1 else None
+            write_case(name, (program.base, image), trace, dsp, flags=flags, boundary=boundary,
+                       passes=passes, note=note)
+            return
+        except Rejected:
+            continue
+
+
+# the case list
+
+ERROR_KINDS = ["indirect_for_atom", "atoms_for_indirect", "loop_address", "exception_alone", "bad_type",
+               "atoms_zero", "atoms_over", "loop_body_zero", "loop_body_over", "loop_iterations_zero",
+               "location_zero", "location_early", "location_then_atoms"]
+
+
+def build(names):
+    cases = {
+        "r1_line_end": lambda: run_script("r1_line_end", 101, scenario_r1, 0x1000, passes=2, flags=0),
+        "r2_return_end": lambda: run_script("r2_return_end", 102, scenario_r2, 0x2000),
+        "r3_lookahead": lambda: run_script("r3_lookahead", 103, scenario_r3, 0x2000),
+        "r4_branch_chains": lambda: run_script("r4_branch_chains", 104, scenario_r4, 0x3000),
+        "r5_full_width": lambda: run_script("r5_full_width", 105, scenario_r5, 0x4000),
+        "s1_exception_60": lambda: run_script("s1_exception_60", 111, scenario_s1, 0x5000,
+                                              flags=FLAG_RATE | FLAG_LATENCY),
+        "s2_late_atom": lambda: run_script("s2_late_atom", 112, scenario_s2, 0x6000, passes=2, flags=0,
+                                           pause_cycles=150),
+        "s3_wide_not_taken": lambda: run_script("s3_wide_not_taken", 113, scenario_s3, 0x7000),
+        "s4_self_loop": lambda: run_script("s4_self_loop", 114, scenario_s4, 0x8000,
+                                           flags=FLAG_RATE | FLAG_LATENCY),
+        "s6_two_line_return": lambda: run_script("s6_two_line_return", 116, scenario_s6, 0x9000),
+        "m1_idle_words": lambda: run_script("m1_idle_words", 121, scenario_m1, 0x0E00, flags=FLAG_LATENCY),
+        "m2_six_in_flight": lambda: run_script("m2_six_in_flight", 122, scenario_m2, 0x0E00,
+                                               flags=FLAG_RATE | FLAG_LATENCY),
+        "m3_two_atoms": lambda: run_script("m3_two_atoms", 123, scenario_m3, 0x0E00,
+                                           flags=FLAG_RATE | FLAG_LATENCY),
+        "m4_nop_cut": lambda: run_script("m4_nop_cut", 124, scenario_m4, 0x0E00),
+        "m5_target_miss": lambda: run_script("m5_target_miss", 125, scenario_m5, 0x0E00),
+        "m6_late_atom_at_effect": lambda: run_script("m6_late_atom_at_effect", 126, scenario_m6, 0x0E00, passes=2,
+                                                     flags=0, pause_cycles=250, pause_pass=0),
+        "m7_line_end_branch": lambda: run_script("m7_line_end_branch", 127, scenario_m7, 0x0E00),
+        "e1_exception_alone": lambda: run_script("e1_exception_alone", 131,
+                                                 scenario_unexpected([6 << 28, 0x1800]), 0x0E00, passes=1,
+                                                 flags=FLAG_ERRORS),
+        "e2_bad_type": lambda: run_script("e2_bad_type", 132, scenario_unexpected([0x9ABC0000, 0, 0]), 0x0E00,
+                                          passes=1, flags=FLAG_ERRORS),
+        "workload": lambda: run_random("workload", 1, 44, 2200, passes=2, flags=FLAG_RATE | FLAG_LATENCY,
+                                       walk_options=dict(exception_gap=120), note="(two passes)"),
+        "random_a": lambda: run_random("random_a", 2, 30, 900, walk_options=dict(exception_gap=90)),
+        "random_b": lambda: run_random("random_b", 3, 36, 900,
+                                       program_options=dict(width=8, delay_branches=0.15),
+                                       walk_options=dict(exception_gap=60, loop_limit=12)),
+        "random_c": lambda: run_random("random_c", 4, 24, 700,
+                                       program_options=dict(sploops=False),
+                                       walk_options=dict(exception_gap=40)),
+        "loops": lambda: run_random("loops", 5, 30, 1200,
+                                    program_options=dict(loopbacks=True, calls=False),
+                                    walk_options=dict(exception_gap=70, loop_limit=40)),
+        "errors_a": lambda: run_random("errors_a", 6, 30, 1400, flags=FLAG_ERRORS,
+                                       walk_options=dict(error_kinds=ERROR_KINDS)),
+        "errors_b": lambda: run_random("errors_b", 7, 30, 1400, flags=FLAG_ERRORS,
+                                       walk_options=dict(error_kinds=list(reversed(ERROR_KINDS)),
+                                                         exception_gap=100)),
+        "resync": lambda: run_random("resync", 8, 28, 1500, flags=FLAG_NO_FOLDS,
+                                     program_options=dict(loopbacks=False, sploops=False),
+                                     walk_options=dict(sync_gap=45, exception_gap=150)),
+        "full_buffer": lambda: run_random("full_buffer", 9, 40, 4000, flags=FLAG_NO_FOLDS,
+                                          program_options=dict(loopbacks=False, sploops=False, width=2),
+                                          walk_options=dict(exception_gap=30)),
+        "small": lambda: run_random("small", 10, 6, 120, flags=FLAG_NO_FOLDS,
+                                    program_options=dict(loopbacks=False, sploops=False)),
+    }
+    for name in names or cases:
+        cases[name]()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to build (all when none is named)")
+    args = parser.parse_args()
+    build(args.cases)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,174 @@
+"""Unit checks of the reference model against record lists worked out by hand."""
+
+import glob
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import trd_model  # noqa: E402
+
+ORDINARY = 0x00000000
+NOP5 = (5 << 13) | (10 << 1)
+
+
+def branch(address, target, creg=0):
+    return (creg << 29) | ((((target - (address & ~31)) // 4) & 0x3FFFFF) << 7) | (8 << 1)
+
+
+def nop(count):
+    return (count << 13) | (10 << 1)
+
+
+def short(reason, offset, length):
+    return (reason << 27) | ((offset & 0x7FFF) << 12) | (length - 1)
+
+
+def long_pair(start, reason, length):
+    return [(1 << 30) | (start >> 2), (2 << 30) | (reason << 27) | (length - 1)]
+
+
+def repeat(count):
+    return (3 << 30) | count
+
+
+ERROR_MARK = (3 << 30) | (1 << 27)
+
+
+def sync(address):
+    return [1 << 28, address]
+
+
+def location(count):
+    return [(5 << 28) | count]
+
+
+def atoms(*bits):
+    return [(2 << 28) | (len(bits) << 23) | sum(b << i for i, b in enumerate(bits))]
+
+
+class Memory:
+    """A sparse image written instruction by instruction, ordinary single-instruction packets elsewhere."""
+
+    def __init__(self, base, size):
+        self.base = base
+        self.words = [ORDINARY] * (size // 4)
+
+    def put(self, address, *words):
+        for index, word in enumerate(words):
+            self.words[(address - self.base) // 4 + index] = word
+        return self
+
+    def image(self):
+        return trd_model.Image(self.base, self.words)
+
+
+def run(memory, trace):
+    model, words = trd_model.derive(memory.image(), trace)
+    return words
+
+
+class ExecutionOrder(unittest.TestCase):
+
+    def test_interface_loop_example(self):
+        # a branch reaches a one-instruction SPLOOP packet at 0x0FFC with a body of two packets
+        memory = Memory(0x0F00, 0x200)
+        memory.put(0x0F00, branch(0x0F00, 0x0FFC), NOP5)
+        memory.put(0x0FFC, 11 << 1)
+        memory.put(0x1000, 1, 1, 1, 0, 1, 1, 1, 0)
+        # eight body packets, then 0x1020 and 0x1024 before the location
+        trace = sync(0x0F00) + [(4 << 28) | (2 << 24) | (4 << 12), 0x0FFC] + location(11) + sync(0x0F00)
+        words = run(memory, trace)
+        expected = long_pair(0x0F00, 0, 2) + [
+            short(2, (0x0FFC - 0x0F08) // 4, 9),
+            short(2, -8, 8),
+            repeat(1),
+            short(4, -8, 10),
+        ]
+        self.assertEqual(words, expected)
+
+    def test_delay_slots_and_nop_cut(self):
+        # B at 0x1000, a NOP 9 in its delay slots ends where the branch takes effect
+        memory = Memory(0x1000, 0x100)
+        memory.put(0x1000, branch(0x1000, 0x1040), ORDINARY, nop(9))
+        memory.put(0x1040, ORDINARY, branch(0x1044, 0x1000), NOP5)
+        trace = sync(0x1000) + location(9) + sync(0x1000)
+        words = run(memory, trace)
+        expected = long_pair(0x1000, 0, 3) + [short(0, 13, 3), short(4, -19, 2)]
+        self.assertEqual(words, expected)
+
+    def test_branches_in_delay_slots_take_effect_in_issue_order(self):
+        memory = Memory(0x2000, 0x100)
+        memory.put(0x2000, branch(0x2000, 0x2080), branch(0x2004, 0x20C0), NOP5)
+        memory.put(0x2080, ORDINARY, ORDINARY)
+        memory.put(0x20C0, ORDINARY, ORDINARY, ORDINARY)
+        trace = sync(0x2000) + location(8) + sync(0x2000)
+        words = run(memory, trace)
+        # 0x2080 runs for one cycle only, then the second branch takes effect
+        expected = long_pair(0x2000, 0, 3) + [short(0, (0x2080 - 0x200C) // 4, 1), short(4, 15, 3)]
+        self.assertEqual(words, expected)
+
+    def test_predicated_branch_takes_atoms(self):
+        memory = Memory(0x3000, 0x100)
+        memory.put(0x3000, ORDINARY, branch(0x3004, 0x3000, creg=1), NOP5, ORDINARY)
+        trace = sync(0x3000) + atoms(1, 1, 0) + location(2) + sync(0x3000)
+        words = run(memory, trace)
+        expected = long_pair(0x3000, 0, 3) + [repeat(1), short(4, -3, 3)]
+        self.assertEqual(words, expected)
+
+    def test_unexpected_packet_writes_error_and_waits_for_sync(self):
+        memory = Memory(0x4000, 0x100)
+        memory.put(0x4000, ORDINARY, ORDINARY, branch(0x4008, 0x4040, creg=2), NOP5)
+        memory.put(0x4040, ORDINARY, ORDINARY)
+        trace = sync(0x4000) + [(3 << 28), 0x4040] + atoms(1) + sync(0x4040) + location(2) + sync(0x4000)
+        words = run(memory, trace)
+        expected = long_pair(0x4000, 5, 2) + [ERROR_MARK] + long_pair(0x4040, 4, 1)
+        self.assertEqual(words, expected)
+
+    def test_exception_after_location(self):
+        memory = Memory(0x5000, 0x200)
+        memory.put(0x5100, ORDINARY, (9 << 1), NOP5)
+        trace = sync(0x5000) + location(4) + [6 << 28, 0x5100, 3 << 28, 0x5008] + location(3) + sync(0x5000)
+        words = run(memory, trace)
+        expected = long_pair(0x5000, 3, 3) + [short(1, (0x5100 - 0x500C) // 4, 3),
+                                              short(4, (0x5008 - 0x510C) // 4, 1)]
+        self.assertEqual(words, expected)
+
+    def test_empty_range_is_not_defined(self):
+        memory = Memory(0x6000, 0x100)
+        memory.put(0x6000, branch(0x6000, 0x6040), NOP5)
+        trace = sync(0x6000) + location(3) + [6 << 28, 0x6080]
+        with self.assertRaises(trd_model.UndefinedOutcome):
+            run(memory, trace)
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_committed_cases_match_the_model(self):
+        folders = sorted(os.path.dirname(p) for p in glob.glob(os.path.join(ROOT, "tests/cases/*/params.hex")))
+        self.assertTrue(folders, "no cases found")
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "model/trd_model.py"), "--check"] + folders,
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_check_fails_on_a_wrong_expected_list(self):
+        source = os.path.join(ROOT, "tests/cases/small")
+        with tempfile.TemporaryDirectory() as folder:
+            for name in ("params.hex", "image.hex", "trace.hex"):
+                with open(os.path.join(source, name)) as src, open(os.path.join(folder, name), "w") as dst:
+                    dst.write(src.read())
+            command = [sys.executable, os.path.join(ROOT, "model/trd_model.py")]
+            subprocess.run(command + [folder], check=True, capture_output=True)
+            self.assertEqual(subprocess.run(command + ["--check", folder], capture_output=True).returncode, 0)
+            path = os.path.join(folder, "expected.hex")
+            words = trd_model.read_hex(path)
+            words[len(words) // 2] ^= 1
+            trd_model.write_hex(path, words, "a deliberately altered list")
+            self.assertEqual(subprocess.run(command + ["--check", folder], capture_output=True).returncode, 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
