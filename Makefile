@@ -169,7 +169,8 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py
 gds: $(FINAL_GDS)
 
 # Hand-off views, one corner a session: timing model and SPEF for each corner, and the
-# abstract LEF and both modes' constraints with the slow one
+# abstract LEF with the slow one. The constraints go as they are, since write_sdc spells
+# out every register list of the crossings (5 MB a mode).
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 views: $(FINAL_GDS)
@@ -181,18 +182,19 @@ views: $(FINAL_GDS)
 	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).func.undriven.sdc \
 	    $(PNR_CMD) -log $(VIEW_DIR)/views.$$corner.log flow/views.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(VIEW_DIR)/views.$$corner.log; exit 1; }; done
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(VIEW_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
 	@ls $(VIEW_DIR)/$(DESIGN).*
 
-# Sign-off of the final layout, with the trunk record beside it
-signoff: $(FINAL_GDS)
-	$(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb
+# Sign-off of the final layout, with the trunk record on its extracted parasitics
+signoff: views
+	SPEF_SS=$(VIEW_DIR)/$(DESIGN).ss_100C_1v60.spef SPEF_FF=$(VIEW_DIR)/$(DESIGN).ff_n40C_1v95.spef \
+	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG)
 
 # Verification: testbench, model, proofs, equivalence and the CI sequence
 include tb/bench.mk
 
-.PHONY: formal model model-check equiv ci
+.PHONY: formal model model-check equiv equiv-fails ci
 
 formal:
 	tests/formal/run_gray_proof.sh $(BUILD)/formal
@@ -206,6 +208,15 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 equiv: $(BUILD)/place/$(DESIGN).odb
 	RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(abspath $(SRAM_LIB)) THREADS=$(THREADS) \
 	    $(EQUIV_CMD) $(PLACED_NETLIST) $(BUILD)/equiv $(SYNTH_DIR)/stages
+
+# The check must fail on a placed netlist whose rec_valid driver is inverted
+equiv-fails: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/invert_port_driver.py $(PLACED_NETLIST) $(BUILD)/cases/inverted_rec_valid.v rec_valid
+	@status=0; RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(abspath $(SRAM_LIB)) THREADS=$(THREADS) \
+	    $(EQUIV_CMD) $(BUILD)/cases/inverted_rec_valid.v $(BUILD)/equiv-fails $(SYNTH_DIR)/stages || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-fails: the check found the difference, as it must"; \
+	else echo "equiv-fails: the check gave exit $$status on a netlist with an inverted output, not 1"; exit 1; fi
 
 ci:
 	tests/ci.sh

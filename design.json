@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 40.0,
+      "period_ns": null,
       "target_ns": 40.0
     }
   ],
@@ -70,7 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=review_a",
+      "+test=review_b",
+      "+test=protocol",
+      "+test=stress",
+      "+test=loops",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_trace",
+      "+test=reset_min",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,7 +91,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/flamenco_trd.func.sdc",
       "constraints/flamenco_trd.shift.sdc"

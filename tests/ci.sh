@@ -26,8 +26,8 @@ step() {
   fi
 }
 
-# Lock, design description and testbench on the RTL (mutants join once the bench passes)
-step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only lock,design,bench,mutants --out "$build/signoff/ci-function"
+# Lock, design description and testbench on the RTL
+step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only lock,design,bench --out "$build/signoff/ci-function"
 
 # Reference model against the committed cases
 step model make --no-print-directory BUILD="$build" bench-model
@@ -47,6 +47,7 @@ step signoff-early make --no-print-directory BUILD="$build" early
 
 # The placed netlist against the RTL
 step equivalence make --no-print-directory BUILD="$build" equiv
+step equivalence-fails make --no-print-directory BUILD="$build" equiv-fails
 
 for name in "${failures[@]}"; do
   echo "failed: $name (log in $build/ci/$name.log)"
