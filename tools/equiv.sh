@@ -29,7 +29,6 @@ verilog_design1_top: flamenco_trd
 verilog_design2_top: flamenco_trd
 liberty_files: ['$SLOW_LIB', '$SRAM_LIB']
 mode: replace
-registers: paired
 unset_registers: chosen_after_reset
 reset: {core_rst_n: 0, trc_rst_n: 0, hresetn: 0}
 reset_cycles: 4
