@@ -265,12 +265,19 @@ after a location. A type of 7 or more, an atom count of 0 or over 23, a body len
 or over 14, an iteration count of 0, a location count of 0, and an exception or sync
 packet without a location are unexpected as well. A packet of a usable but wrong kind is
 found at the event that needs a packet. A packet that no event can use is found at the
-execute packet after the one that used the previous packet. The block then:
+execute packet after the one that used the previous packet. After a sync packet that
+starts or restarts the tracking, or after an exception, that is the first execute packet
+at the new address. The block then:
 
 - ends the open range after the last execute packet before the one where the packet
   was found, and writes it with end reason ``error``, followed by an error mark;
 - drops every branch in flight and every packet read so far;
 - skips packets up to the next sync packet, which starts the tracking again.
+
+If the open range is empty at that point (the packet is found at the first execute
+packet after a sync, an exception or a branch that took effect), only the error mark is
+written. An unexpected sync packet is not skipped. It is the sync packet that starts the
+tracking again, and its ranges follow the error record and mark.
 
 An atoms packet's atoms are used one by one, and the packet is used up with its last
 atom.

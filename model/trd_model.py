@@ -159,6 +159,10 @@ class Packet:
             return self.header == 0
         return False
 
+    def unusable(self):
+        """No event can use this packet, so it is found right after the previous packet's last use."""
+        return self.malformed() or self.type in (PKT_EXCEPTION, PKT_SYNC)
+
 
 class TraceReader:
     """Packets in trace order; idle words are skipped and never shown."""
@@ -283,7 +287,8 @@ class Model:
 
     def _error(self):
         self.errors += 1
-        self._end_range(REASON_ERROR)
+        if self.range_last is not None:
+            self._end_range(REASON_ERROR)
         self.formatter.error_mark(self.total_packets)
         self.tracking = False
 
@@ -309,12 +314,16 @@ class Model:
         if head is None:
             return False
 
+        # packet that no event can use
+        if head.unusable():
+            self._allow_lines()
+            if head.type != PKT_SYNC:
+                self.trace.take()
+            self._error()
+            return True
+
         # location naming this packet
         if head.type == PKT_LOCATION:
-            if head.header == 0:
-                self.trace.take()
-                self._error()
-                return True
             if head.header <= self.since_use:
                 raise CaseError(f"location {head.header} passed unseen at trace word {head.index}")
             if head.header == self.since_use + 1:
@@ -349,7 +358,7 @@ class Model:
                 head = self.trace.peek()
                 if head is None:
                     return False
-                if head.type != PKT_ATOMS or head.malformed():
+                if head.type != PKT_ATOMS:
                     self.lines |= packet.lines()
                     self.trace.take()
                     self._error()
@@ -386,8 +395,7 @@ class Model:
             head = self.trace.peek()
             if head is None:
                 return False
-            if (head.type != PKT_LOOP or head.malformed()
-                    or (head.payload & ~3) != packet.address):
+            if head.type != PKT_LOOP or (head.payload & ~3) != packet.address:
                 self.lines |= packet.lines()
                 self.trace.take()
                 self._error()
@@ -434,6 +442,14 @@ class Model:
         self.time = end
         self.pc = packet.following
         return True
+
+    def _allow_lines(self):
+        # The block may or may not read the packet where it finds the error, and a sync can
+        # start the tracking outside the image, so only the first line is sure to exist.
+        try:
+            self.extra_lines |= self.image.execute_packet(self.pc).lines()
+        except CaseError:
+            self.extra_lines.add(self.pc >> 8)
 
     def _redirect(self, address):
         self.pc = address & ~3

@@ -27,16 +27,18 @@ $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP): $(BENCH_BUILD)/bench.f $(BENCH_RTL) tb/fla
 
 bench-build: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 
-# Each run passes when BENCH PASS is its last line of its own output
+# Each run passes when it exits with 0 and BENCH PASS is the last line of its own output.
+# A failing run exits non-zero, which must not stop the loop under the Makefile's -e.
 bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  start=$$(date +%s.%N); \
-	  $< $$args > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  status=0; \
+	  $< $$args > $(BENCH_BUILD)/$$run.log 2>&1 || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-22s %-5s %6.2f s  %s\n' "$$run" "$$result" "$$seconds" \
 	    "$$(grep '^FIGURE' $(BENCH_BUILD)/$$run.log | tr '\n' ' ')"; \
 	done; \

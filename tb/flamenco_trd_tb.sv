@@ -707,6 +707,7 @@ module flamenco_trd_tb;
   task automatic test_errors();
     run_case("e1_exception_alone");
     run_case("e2_bad_type");
+    run_case("e3_sync_alone");
     run_case("errors_a");
     run_case("errors_b");
     run_case("small");
@@ -763,10 +764,12 @@ module flamenco_trd_tb;
     fill_latency = 120;
     start_case("random_a");
     wait (miss_valid && miss_ready);
-    @(posedge core_clk);
     begin
       int line;
-      line = fill_line;
+      // The responder sets fill_line at the same edge, so the line is read from the port
+      // before it. After the edge the order of the two processes differs between simulators.
+      line = int'(miss_line);
+      @(posedge core_clk);
       ahb_write(REG_COMMAND, 32'h1);
       forget_requests();
       requested.push_back(line);

@@ -218,7 +218,8 @@ class Dsp:
         self.since_use = 0
 
     def error(self):
-        self.close(ERROR)
+        if self.range_last is not None:
+            self.close(ERROR)
         self.ranges.append(None)
         self.tracking = False
         self.errors += 1
@@ -276,6 +277,18 @@ class Dsp:
                 self.emit(5 << 28 | named)
                 self.emit(action[1])
                 self.error()
+
+        # packet that no event can use, found here
+        if self.tracking and self.since_use == 0:
+            words = self.oracle.unusable(self)
+            if words:
+                self.emit(*words)
+                self.error()
+                if words[0] >> 28 == 1:
+                    if self.in_flight or self.loop is not None or words[1] != self.pc:
+                        raise Rejected(f"unexpected sync away from a quiet packet at 0x{self.pc:x}")
+                    self.tracking = True
+                    self.restart(self.pc)
 
         packet = Decoded(self.memory, self.base, self.pc)
         self.executed += 1
@@ -338,8 +351,8 @@ class Dsp:
         return packet.cycles
 
     def inject(self, event, packet):
-        """Puts an unexpected packet in front of the one this event needs, if the oracle asks."""
-        if not self.tracking or self.range_last is None:
+        """Puts a packet of the wrong kind in front of the one this event needs, if the oracle asks."""
+        if not self.tracking:
             return
         words = self.oracle.unexpected(self, event, packet)
         if words:
@@ -368,6 +381,9 @@ class Oracle:
         raise NotImplementedError
 
     def unexpected(self, dsp, event, packet):
+        return None
+
+    def unusable(self, dsp):
         return None
 
 
@@ -508,8 +524,8 @@ class Script(Oracle):
     def loop(self, dsp, packet):
         return self.loops[packet.address]
 
-    def unexpected(self, dsp, event, packet):
-        return self.injections.pop(packet.address, None)
+    def unusable(self, dsp):
+        return self.injections.pop(dsp.pc, None)
 
 
 def harness(program, rng, scenario, passes):
@@ -954,16 +970,22 @@ def scenario_m7(program, oracle):
     program.ep(("nop", 5))
 
 
-def scenario_unexpected(words):
-    """A packet that no event wants waits in the trace until a predicated branch reaches it."""
+def scenario_unexpected(words, empty=False):
+    """A packet that no event can use, placed after the atoms packet of a branch that is not taken."""
     def scenario(program, oracle):
         program.org(0x1000)
         program.label("scenario")
-        program.plain_eps(4, widest=1)
-        where = program.ep(("b", 0x1100, 1))
-        program.ep(("nop", 5))
-        oracle.injections[where] = list(words)
-        program.org(0x1100)
+        if empty:
+            # the earlier branch takes effect right after the atom is used, so the range is empty
+            program.ep(("b", 0x1100))
+            program.plain_eps(4, widest=1)
+            oracle.atoms[program.ep(("b", 0x1200, 1))] = [0]
+            program.org(0x1100)
+        else:
+            program.plain_eps(2, widest=1)
+            oracle.atoms[program.ep(("b", 0x1200, 1))] = [0]
+        found = program.ep(("x",))
+        oracle.injections[found] = words(found)
         oracle.recover.add(program.ep(("x",)))
         program.plain_eps(3, widest=1)
         program.ep(("b", "epilogue"))
@@ -991,6 +1013,7 @@ class Walk(Oracle):
         self.in_handler = False
         self.syncs_used = set()
         self.error_wait = None
+        self.error_hold = 0
 
     def _gap(self, gap):
         return None if gap is None else self.rng.randint(gap // 2, gap * 3 // 2)
@@ -1012,7 +1035,8 @@ class Walk(Oracle):
             return None
         if count >= self.budget and safe:
             return ("stop", self.layout["entry"])
-        if self.error_kinds and self.error_kinds[0] == "location_then_atoms" and self.rng.random() < 0.1:
+        if (self.error_kinds and self.error_kinds[0] == "location_then_atoms" and count >= self.error_hold
+                and self.rng.random() < 0.1):
             self.error_kinds.pop(0)
             self.error_wait = count + self.rng.randint(10, 30)
             return ("bad_location", (2 << 28) | (1 << 23) | self.rng.getrandbits(1))
@@ -1047,7 +1071,7 @@ class Walk(Oracle):
         return body, iterations, early
 
     def unexpected(self, dsp, event, packet):
-        if not self.error_kinds or self.error_wait is not None:
+        if not self.error_kinds or self.error_wait is not None or dsp.executed < self.error_hold:
             return None
         kind = self.error_kinds[0]
         words = None
@@ -1059,27 +1083,43 @@ class Walk(Oracle):
         elif kind == "loop_address" and event == "loop":
             body = self.layout["loops"][packet.address]
             words = [(4 << 28) | (body << 24) | (2 << 12), packet.address + 4]
-        elif kind == "exception_alone":
-            words = [6 << 28, self.layout["vectors"][0]]
-        elif kind == "bad_type":
-            words = [(rng.randint(7, 15) << 28) | rng.getrandbits(28), 0, 0]
-        elif kind == "atoms_zero" and event == "atom":
-            words = [(2 << 28) | rng.getrandbits(23)]
-        elif kind == "atoms_over" and event == "atom":
-            words = [(2 << 28) | (rng.randint(24, 31) << 23) | rng.getrandbits(23)]
-        elif kind == "loop_body_zero" and event == "loop":
-            words = [(4 << 28) | (0 << 24) | (3 << 12), packet.address]
-        elif kind == "loop_body_over" and event == "loop":
-            words = [(4 << 28) | (15 << 24) | (3 << 12), packet.address]
-        elif kind == "loop_iterations_zero" and event == "loop":
-            body = self.layout["loops"][packet.address]
-            words = [(4 << 28) | (body << 24) | 1, packet.address]
-        elif kind == "location_zero" and dsp.since_use == 0:
-            words = [5 << 28, 6 << 28, self.layout["vectors"][0]]
         elif kind == "location_early":
             words = [(5 << 28) | (dsp.since_use + 1 + rng.randint(1, 6)), 6 << 28, self.layout["vectors"][0]]
         if words is None:
             return None
+        self.error_kinds.pop(0)
+        self.error_wait = dsp.executed + rng.randint(10, 30)
+        return words
+
+    def unusable(self, dsp):
+        if not self.error_kinds or self.error_wait is not None or dsp.executed < self.error_hold:
+            return None
+        kind = self.error_kinds[0]
+        rng = self.rng
+        if kind not in UNUSABLE_KINDS or rng.random() < 0.5:
+            return None
+        if kind == "sync_alone":
+            if not self._quiet(dsp):
+                return None
+            self.error_kinds.pop(0)
+            self.error_hold = dsp.executed + rng.randint(10, 30)
+            return [1 << 28, dsp.pc]
+        if kind == "exception_alone":
+            words = [6 << 28, self.layout["vectors"][0]]
+        elif kind == "bad_type":
+            words = [(rng.randint(7, 15) << 28) | rng.getrandbits(28), 0, 0]
+        elif kind == "atoms_zero":
+            words = [(2 << 28) | rng.getrandbits(23)]
+        elif kind == "atoms_over":
+            words = [(2 << 28) | (rng.randint(24, 31) << 23) | rng.getrandbits(23)]
+        elif kind == "loop_body_zero":
+            words = [(4 << 28) | (0 << 24) | (3 << 12), dsp.pc]
+        elif kind == "loop_body_over":
+            words = [(4 << 28) | (15 << 24) | (3 << 12), dsp.pc]
+        elif kind == "loop_iterations_zero":
+            words = [(4 << 28) | (rng.randint(1, 14) << 24) | 1, dsp.pc]
+        else:
+            words = [5 << 28, 6 << 28, self.layout["vectors"][0]]
         self.error_kinds.pop(0)
         self.error_wait = dsp.executed + rng.randint(10, 30)
         return words
@@ -1234,7 +1274,9 @@ def run_random(name, seed, blocks, budget, passes=1, flags=0, program_options=No
 
 ERROR_KINDS = ["indirect_for_atom", "atoms_for_indirect", "loop_address", "exception_alone", "bad_type",
                "atoms_zero", "atoms_over", "loop_body_zero", "loop_body_over", "loop_iterations_zero",
-               "location_zero", "location_early", "location_then_atoms"]
+               "location_zero", "location_early", "location_then_atoms", "sync_alone"]
+UNUSABLE_KINDS = {"exception_alone", "bad_type", "atoms_zero", "atoms_over", "loop_body_zero", "loop_body_over",
+                  "loop_iterations_zero", "location_zero", "sync_alone"}
 
 
 def build(names):
@@ -1263,10 +1305,14 @@ def build(names):
                                                      flags=0, pause_cycles=250, pause_pass=0),
         "m7_line_end_branch": lambda: run_script("m7_line_end_branch", 127, scenario_m7, 0x0E00),
         "e1_exception_alone": lambda: run_script("e1_exception_alone", 131,
-                                                 scenario_unexpected([6 << 28, 0x1800]), 0x0E00, passes=1,
-                                                 flags=FLAG_ERRORS),
-        "e2_bad_type": lambda: run_script("e2_bad_type", 132, scenario_unexpected([0x9ABC0000, 0, 0]), 0x0E00,
-                                          passes=1, flags=FLAG_ERRORS),
+                                                 scenario_unexpected(lambda found: [6 << 28, 0x1800]), 0x0E00,
+                                                 passes=1, flags=FLAG_ERRORS),
+        "e2_bad_type": lambda: run_script("e2_bad_type", 132,
+                                          scenario_unexpected(lambda found: [0x9ABC0000, 0, 0], empty=True),
+                                          0x0E00, passes=1, flags=FLAG_ERRORS),
+        "e3_sync_alone": lambda: run_script("e3_sync_alone", 133,
+                                            scenario_unexpected(lambda found: [1 << 28, found]), 0x0E00,
+                                            passes=1, flags=FLAG_ERRORS),
         "workload": lambda: run_random("workload", 1, 44, 2200, passes=2, flags=FLAG_RATE | FLAG_LATENCY,
                                        walk_options=dict(exception_gap=120), note="(two passes)"),
         "random_a": lambda: run_random("random_a", 2, 30, 900, walk_options=dict(exception_gap=90)),

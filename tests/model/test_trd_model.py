@@ -145,6 +145,34 @@ class ExecutionOrder(unittest.TestCase):
             run(memory, trace)
 
 
+class UnexpectedPackets(unittest.TestCase):
+
+    def program(self):
+        # two predicated branches with three plain packets between them
+        memory = Memory(0x7000, 0x100)
+        memory.put(0x7004, branch(0x7004, 0x7080, creg=1))
+        memory.put(0x7014, branch(0x7014, 0x7080, creg=2))
+        return memory
+
+    def test_unusable_packet_is_found_after_the_last_use(self):
+        # the atom count of 0 is found at 0x7008, not at the branch at 0x7014 that wants an atom
+        trace = sync(0x7000) + atoms(0) + [2 << 28] + sync(0x7000) + location(2) + sync(0x7000)
+        words = run(self.program(), trace)
+        expected = long_pair(0x7000, 5, 2) + [ERROR_MARK] + long_pair(0x7000, 4, 1)
+        self.assertEqual(words, expected)
+
+    def test_unusable_packet_at_the_first_packet_writes_only_the_mark(self):
+        trace = sync(0x7000) + [7 << 28] + sync(0x7008) + location(2) + sync(0x7000)
+        words = run(self.program(), trace)
+        self.assertEqual(words, [ERROR_MARK] + long_pair(0x7008, 4, 1))
+
+    def test_unexpected_sync_starts_the_tracking_again(self):
+        trace = sync(0x7000) + atoms(0) + sync(0x7040) + location(2) + sync(0x7000)
+        words = run(self.program(), trace)
+        expected = long_pair(0x7000, 5, 2) + [ERROR_MARK] + long_pair(0x7040, 4, 1)
+        self.assertEqual(words, expected)
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_committed_cases_match_the_model(self):
