@@ -137,6 +137,12 @@ The predecoder beside each bank extracts ``p``, the branch, NOP and SPLOOP class
 ``creg`` not zero, the NOP count and the direct target (the packet address plus
 ``disp``), and the entry flops capture them at the end of that cycle.
 
+The target adder is split at bit 22 because the SRAM data arrives late in the cycle.
+Only bits [21:3] of the packet address are added to ``disp`` after the data arrives. The
+upper eight bits are taken as they are, plus one or minus one, all three formed from the
+read stage registers while the banks are still reading. The carry out of the low add and
+the sign of ``disp`` pick one of them.
+
 Entries
 ^^^^^^^
 
@@ -261,7 +267,8 @@ The fetch register is loaded, in this order, by:
 2. the target of the oldest branch in flight, or the vector of a location, when the
    buffer does not hold it and either the branch is two cycles or less from its effect
    (counting the packet decoded now) or no sequential read is wanted; an indirect target
-   from the cycle its branch is decoded;
+   from the cycle its branch is decoded; in the cycle a branch takes effect, the target
+   of the next branch in flight when that one takes effect two cycles or less later;
 3. an early target (below);
 4. the target buffer's next read, once it is released;
 5. the next sequential read, when the queue has room, the stream is within reach, or
@@ -271,6 +278,9 @@ Sequential reads have room in a queue of four entries. With a branch in flight t
 once the packets already queued fill the cycles before its effect, counting one cycle
 for each packet end and count minus one for each NOP. That leaves the read slots to the
 target buffer, which matters for full-width code where the decoder uses every read.
+
+The queued cycles are only compared with the branch's remaining cycles, which are at most
+7, so they are summed in a tree of adders that saturate at 7.
 
 Early targets
 ^^^^^^^^^^^^^
@@ -287,10 +297,19 @@ goes straight into the fetch register at the end of the read cycle, so that it c
 decoded two cycles after its branch. The scan runs in bank order so that the SRAM data
 passes only the predecode, a masked OR and the target select before the fetch register.
 
+A guess that failed leaves its target in the buffer. Once the buffer's reads are done,
+no branch is in flight and the decoder has passed the guessed branch, the buffer is
+dropped, so that the next early target can take it.
+
 The first read of a target lands in the target buffer, often before the switch to it.
 Its own early target then waits in a register beside the buffer and takes the buffer at
 the switch. That keeps ``B X; NOP 5`` chains at one packet a cycle when each target is
 read early.
+
+When the target's first read holds no such branch, the buffer's second read may give it.
+The buffer keeps its own record of whether its last read left a packet open with a branch
+in it, as the queue does for sequential reads, so that the scan can tell the first branch
+of a packet at the start of the second read.
 
 An indirect target that no guess covered is known only when its branch is decoded. When
 that branch will be the oldest in flight, its target goes into the fetch register in the
@@ -522,7 +541,7 @@ these rates over the second half of each run, on hits.
    * - chain of packets that each hold ``B X`` and ``NOP 6``
      - 0.50
 
-In the block's testbench the workload gives a decode rate of 0.983 and a worst
+In the block's testbench the workload gives a decode rate of 0.986 and a worst
 discontinuity latency of 16 cycles.
 
 The rate falls below 1.0 where a target cannot be read in time:
@@ -534,7 +553,8 @@ The rate falls below 1.0 where a target cannot be read in time:
 - A location of count 1 or 2 shows its exception packet one cycle before the vector is
   needed, which costs two to three cycles.
 - The target buffer holds one target, so a second branch in the delay slots of the first
-  has its target read after the first takes effect.
+  has its target read in the cycle the first takes effect. When the second takes effect
+  one cycle after the first, that costs one cycle.
 - A guess from the lookahead fails when another predicated branch, or another indirect
   branch, lies between the decoder and the branch whose read lands.
 - In full-width code the NOP that shortens the delay slots is read only one cycle before
@@ -544,8 +564,8 @@ The rate falls below 1.0 where a target cannot be read in time:
 Timing
 ------
 
-The trial synthesis met 13.333 ns at ss by its own estimate of wires, with these
-margins.
+Placement with scan flops (``make place``, ideal clocks, 5% OCV and 0.4 ns of setup
+uncertainty at ss) leaves these margins at 13.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -553,16 +573,22 @@ margins.
 
    * - Path
      - Slack (ns)
-   * - decoder: SRAM data (7.4 ns), target adder, early target, target buffer register
-     - 0.06
-   * - decoder: queue map, window, boundary finder, switch decision, fetch register
-     - about 0.05
-   * - cache: fetch register, compare, slot valid bits out (needed at 6.5 ns)
-     - 0.02
-   * - commit tracker and loop buffer
-     - 0.2 and more
+   * - decoder: SRAM data (7.1 ns), target adder, early target, target buffer and fetch
+       register
+     - 0.08
+   * - decoder: SRAM data, early target scan, target buffer replace, entry valid bits
+     - 0.25
+   * - decoder: lookahead loop packet, replay count
+     - 0.57
+   * - decoder: queue map, window, boundary finder, queue map
+     - 0.81
+   * - every other path
+     - 0.9 and more
 
-Both decoder paths are the ones to watch after placement and scan insertion. The early
-target path can lose its last multiplexer if the early read is registered, at one cycle
-on ``B X; NOP 5`` chains. The decision path can be shortened by comparing the target
-buffer with each window slot's target beside the boundary search.
+The worst slack moved between -0.15 ns and 0.19 ns over synthesis and placement runs
+with small RTL changes, so a single run says little below that. Before the split target adder and the saturated cycle sum, the early target
+path missed by 3.4 ns after placement. Synthesis then relaxed the whole clock and every
+unit missed with it, so the worst path is the one to mend first after any change. The
+early target path is still the one to watch through the clock tree and routing. It can
+lose its last multiplexer if the early read is registered, at one cycle on
+``B X; NOP 5`` chains.

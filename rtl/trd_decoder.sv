@@ -70,6 +70,12 @@ module trd_decoder
   localparam int ENTRIES = 6;
   localparam int FLIGHT  = 6;
 
+  function automatic logic [2:0] saturated_sum(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[3] ? 3'd7 : sum[2:0];
+  endfunction
+
   // -------------------------------------------------------------------------------------
   // state
 
@@ -105,9 +111,12 @@ module trd_decoder
   logic        tb_partial;
   logic [29:0] tb_seq_addr;
   logic        tb_hold;
+  logic        tb_guess;
   logic [29:0] tb_branch;
   logic        seq_stop_last;
   logic        seq_open_branch;
+  logic        tb_stop_last;
+  logic        tb_open_branch;
 
   // entries, small fields in read order and targets in bank order
   logic [ENTRIES-1:0][7:0]       entry_valid;
@@ -150,12 +159,35 @@ module trd_decoder
   logic [7:0][29:0] bank_target;
   logic [7:0]       bank_slot_valid;
 
+  // The direct target is split at bit 22. The SRAM data meets only a 19-bit add of the
+  // displacement to the packet's low bits, and its carry and the sign pick the packet's
+  // upper bits, plus one or minus one, which are formed from the read stage registers
+  // while the banks are still reading.
+  logic [7:0] upper_this;
+  logic [7:0] upper_this_up;
+  logic [7:0] upper_this_down;
+  logic [7:0] upper_next;
+  logic [7:0] upper_next_up;
+  logic [7:0] upper_next_down;
+
+  assign upper_this      = read_addr[29:22];
+  assign upper_this_up   = read_addr[29:22] + 8'd1;
+  assign upper_this_down = read_addr[29:22] - 8'd1;
+  assign upper_next      = read_packet_next[26:19];
+  assign upper_next_up   = read_packet_next[26:19] + 8'd1;
+  assign upper_next_down = read_packet_next[26:19] - 8'd1;
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [31:0] word;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic [26:0] packet;
+      logic        this_packet;
+      logic [18:0] lower;
+      logic [19:0] lower_sum;
+      logic [7:0]  upper;
+      this_packet      = 3'(k) >= read_addr[2:0];
+      lower            = this_packet ? read_addr[21:3] : read_packet_next[18:0];
       word             = bank_data[32 * k +: 32];
       bank_p[k]        = word[0];
       bank_direct[k]   = word[4:1] == OP_BRANCH_DIRECT;
@@ -164,8 +196,15 @@ module trd_decoder
       bank_sploop[k]   = word[4:1] == OP_SPLOOP;
       bank_pred[k]     = word[31:29] != 3'd0;
       bank_count[k]    = word[16:13];
-      packet           = (3'(k) >= read_addr[2:0]) ? read_addr[29:3] : read_packet_next;
-      bank_target[k]   = {packet, 3'b000} + {{8{word[28]}}, word[28:7]};
+      lower_sum        = {1'b0, lower} + {1'b0, word[28:10]};
+      if (word[28] == lower_sum[19]) begin
+        upper = this_packet ? upper_this : upper_next;
+      end else if (lower_sum[19]) begin
+        upper = this_packet ? upper_this_up : upper_next_up;
+      end else begin
+        upper = this_packet ? upper_this_down : upper_next_down;
+      end
+      bank_target[k]   = {upper, lower_sum[18:0], word[9:7]};
       bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
     end
   end
@@ -208,7 +247,7 @@ module trd_decoder
   logic            early_found;
   logic            early_now;
   logic [29:0]     early_target;
-  logic [2:0]      early_slot;
+  logic [29:0]     early_address;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -227,7 +266,9 @@ module trd_decoder
 
   // The packet open at the start of a sequential read holds no branch yet when the last
   // read ended with a packet end or had no branch after its last one.
-  assign read_starts_packet = read_path || (!read_target && (seq_stop_last || !seq_open_branch));
+  assign read_starts_packet = read_path
+                              || (read_target ? (tb_stop_last || !tb_open_branch)
+                                              : (seq_stop_last || !seq_open_branch));
 
   // An unconditional indirect branch takes its target from the indirect packet at the
   // lookahead, and a predicated direct branch counts as taken when the next atom there is
@@ -242,10 +283,11 @@ module trd_decoder
   always_comb begin
     early_target = '0;
     early_now    = 1'b0;
-    early_slot   = '0;
+    early_address = '0;
     for (int k = 0; k < 8; k++) begin
-      logic [7:0] blocked;
-      logic       usable;
+      logic [7:0]  blocked;
+      logic        usable;
+      logic [29:0] address;
       blocked = ~bank_slot_valid | bank_direct | bank_indirect;
       usable  = (bank_direct[k] && (!bank_pred[k] || la_taken_next))
                 || (bank_indirect[k] && !bank_pred[k] && la_indirect_next);
@@ -255,7 +297,9 @@ module trd_decoder
       early_target = early_target | (early_select[k] ? (bank_direct[k] ? bank_target[k]
                                                                         : la_payload[31:2])
                                                      : 30'd0);
-      early_slot   = early_slot | (early_select[k] ? 3'(k) - read_addr[2:0] : 3'd0);
+      // the branch's own address, from the packet that bank k read
+      address      = {((3'(k) >= read_addr[2:0]) ? read_addr[29:3] : read_packet_next), 3'(k)};
+      early_address = early_address | (early_select[k] ? address : 30'd0);
       early_now    = early_now || (early_select[k] && (long_nop != 8'd0));
     end
   end
@@ -716,7 +760,7 @@ module trd_decoder
   logic        reach_limited;
   logic        reach_from_branch;
   logic        tb_stale;
-  logic [7:0]  queue_cycles;
+  logic        tb_dead;
 
   assign branch_distance = tb_branch - queue_addr;
   assign branch_queued   = (branch_distance < 30'd32) && (branch_distance[4:0] >= {2'd0, offset});
@@ -726,22 +770,56 @@ module trd_decoder
   assign reach_limited   = (flight_count != 3'd0) || reach_from_branch;
   assign tb_stale        = tb_active && tb_hold && (flight_count == 3'd0) && !branch_queued;
 
+  // A guess whose reads are done is dead once the decoder has passed its branch and no
+  // branch is in flight, which happens when the lookahead guessed wrong. Without this the
+  // buffer would hold the dead target and refuse every early target after it.
+  assign tb_dead         = tb_active && tb_guess && !tb_hold && tb_done && (flight_count == 3'd0)
+                           && !branch_queued && !fetch_is_tb && !(read_valid && read_target);
+
+  // Only whether the sum reaches the bound (at most 7) matters, so every slot and every
+  // partial sum saturates at 7 and the adder tree stays three bits wide.
+  logic [31:0][2:0] slot_weight;
+  logic [15:0][2:0] pair_cycles;
+  logic [7:0][2:0]  quad_cycles;
+  logic [3:0][2:0]  entry_cycles;
+  logic [1:0][2:0]  half_cycles;
+  logic [2:0]       queue_cycles;
+
   always_comb begin
-    queue_cycles = '0;
     for (int q = 0; q < 4; q++) begin
       for (int j = 0; j < 8; j++) begin
         logic [2:0] entry;
-        logic [3:0] slot_cycles;
+        logic [4:0] slot_cycles;
         entry = queue_map[q];
-        slot_cycles = {3'd0, !entry_p[entry][j]};
+        slot_cycles = {4'd0, !entry_p[entry][j]};
         if (entry_nop[entry][j] && (entry_count[entry][j] > 4'd1)) begin
-          slot_cycles = slot_cycles + entry_count[entry][j] - 4'd1;
+          slot_cycles = slot_cycles + {1'b0, entry_count[entry][j]} - 5'd1;
         end
-        if (entry_valid[entry][j] && ({2'(q), 3'(j)} >= cycles_start)) begin
-          queue_cycles = queue_cycles + {4'd0, slot_cycles};
+        if (!entry_valid[entry][j] || ({2'(q), 3'(j)} < cycles_start)) begin
+          slot_weight[8 * q + j] = 3'd0;
+        end else if (slot_cycles > 5'd7) begin
+          slot_weight[8 * q + j] = 3'd7;
+        end else begin
+          slot_weight[8 * q + j] = slot_cycles[2:0];
         end
       end
     end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pair_cycles[i] = saturated_sum(slot_weight[2 * i], slot_weight[2 * i + 1]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      quad_cycles[i] = saturated_sum(pair_cycles[2 * i], pair_cycles[2 * i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      entry_cycles[i] = saturated_sum(quad_cycles[2 * i], quad_cycles[2 * i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      half_cycles[i] = saturated_sum(entry_cycles[2 * i], entry_cycles[2 * i + 1]);
+    end
+    queue_cycles = saturated_sum(half_cycles[0], half_cycles[1]);
   end
 
   // requests for the fetch register, highest first
@@ -776,11 +854,31 @@ module trd_decoder
                         && ((flight_count == 3'd0) || ((flight_count == 3'd1) && flight_switch))
                         && !(tb_active && (tb_target == la_payload[31:2]));
 
-  assign want_addr   = (want_flight && !go_switch) ? flight_target[0] : la_payload[31:2];
+  // When a branch takes effect and the next one in flight follows within two cycles, the
+  // next target replaces the buffer in that same cycle. Waiting for want_flight in the next
+  // cycle would be one cycle late.
+  logic       want_next;
+  logic [2:0] next_remaining;
+
+  assign next_remaining = flight_remaining[1] - flight_remaining[0];
+  assign want_next      = flight_switch && (flight_count >= 3'd2) && (next_remaining <= 3'd2)
+                          && (flight_target[1] != flight_target[0])
+                          && !(tb_active && !switch_hit && (tb_target == flight_target[1]));
+
+  always_comb begin
+    if (want_next) begin
+      want_addr = flight_target[1];
+    end else if (want_flight && !go_switch) begin
+      want_addr = flight_target[0];
+    end else begin
+      want_addr = la_payload[31:2];
+    end
+  end
+
   assign want_load   = tracking && !tb_kill && !restart && !go_replace
                        && ((!go_switch && (want_vector
                                            || (want_flight && (want_urgent || !seq_wanted))))
-                           || want_decoded);
+                           || want_decoded || want_next);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -793,17 +891,18 @@ module trd_decoder
   logic [29:0] early_branch;
 
   assign next_use  = switch_hit && next_valid && !(read_valid && read_target && early_found);
-  assign next_keep = read_valid && read_target && read_path && !switch_hit && early_found;
+  assign next_keep = read_valid && read_target && !switch_hit && early_found
+                     && (read_path || !next_valid);
 
   assign early_choice = next_use ? next_target : early_target;
-  assign early_branch = next_use ? next_branch : read_addr + {27'd0, early_slot};
+  assign early_branch = next_use ? next_branch : early_address;
 
   assign early_load  = tracking && !tb_kill && !restart && !want_load
-                       && ((read_valid && early_now && (!tb_active || switch_hit))
+                       && ((read_valid && early_now && (!tb_active || switch_hit || tb_dead))
                            || (next_use && next_now));
   assign early_record = tracking && !tb_kill && !restart && !want_load && !early_load
                         && ((read_valid && !read_target && !switch_hit && !go_switch && early_found
-                             && (!tb_active || tb_stale) && (flight_count == 3'd0))
+                             && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
                             || next_use);
   assign tb_replace  = want_load || early_load || early_record;
 
@@ -819,7 +918,7 @@ module trd_decoder
       next_valid  <= 1'b1;
       next_now    <= early_now;
       next_target <= early_target;
-      next_branch <= read_addr + {27'd0, early_slot};
+      next_branch <= early_address;
     end
   end
 
@@ -846,7 +945,7 @@ module trd_decoder
   // buffer. Each slot counts one cycle for a packet end and count - 1 for a NOP, so a
   // packet with two NOPs is overcounted; a decoder that then runs dry asks again.
   assign seq_in_reach = !reach_limited || switch_hit || stall_need
-                        || (queue_cycles < {4'd0, cycles_bound});
+                        || ({1'b0, queue_cycles} < cycles_bound);
 
   assign seq_wanted = next_seq_partial ? stall_need : ((next_count < 3'd4) && seq_in_reach);
   assign seq_load   = tracking && !stop_all && !restart && !want_load && !early_load
@@ -1079,6 +1178,7 @@ module trd_decoder
       tb_partial  <= 1'b0;
       tb_seq_addr <= '0;
       tb_hold     <= 1'b0;
+      tb_guess    <= 1'b0;
       tb_branch   <= '0;
     end else if (tb_kill) begin
       tb_active <= 1'b0;
@@ -1090,8 +1190,9 @@ module trd_decoder
       tb_partial  <= 1'b0;
       tb_seq_addr <= want_load ? want_addr : early_choice;
       tb_hold     <= early_record;
+      tb_guess    <= !want_load;
       tb_branch   <= early_branch;
-    end else if (switch_hit || (tb_stale && !tb_read_load)) begin
+    end else if (switch_hit || ((tb_stale || tb_dead) && !tb_read_load)) begin
       tb_active <= 1'b0;
     end else begin
       tb_count    <= tb_count_after;
@@ -1104,11 +1205,11 @@ module trd_decoder
     end
   end
 
-  // what the last sequential read leaves open for the next one
+  // what the last read of each stream leaves open for the next one
   logic open_branch_now;
 
   always_comb begin
-    open_branch_now = seq_open_branch;
+    open_branch_now = read_target ? (!read_path && tb_open_branch) : seq_open_branch;
     for (int j = 0; j < 8; j++) begin
       logic [2:0] bank;
       bank = read_addr[2:0] + 3'(j);
@@ -1127,6 +1228,16 @@ module trd_decoder
     end else if (read_valid && !read_target) begin
       seq_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
       seq_open_branch <= open_branch_now || (read_slots != 8'hff);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_stop_last   <= 1'b0;
+      tb_open_branch <= 1'b1;
+    end else if (read_valid && read_target) begin
+      tb_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
+      tb_open_branch <= open_branch_now || (read_slots != 8'hff);
     end
   end
 
