@@ -100,6 +100,12 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
+One case costs a decode cycle by construction. When the branch's own execute packet lasts
+six cycles or more (``B X`` and ``NOP 6`` in one packet), the target is the very next
+packet to decode, but it is read two cycles after the branch is decoded, so one cycle is
+lost for each such branch. The testbench allows exactly that cycle, and the reference
+model counts these branches.
+
 A read of the next sequential line that misses stops sequential reading and requests
 nothing. A line is requested only when the decoder needs an instruction from it, so a
 taken branch at the end of a line never fills the line after it. A read whose first

@@ -215,9 +215,9 @@ class Formatter:
             self.pending = 0
             self.foldable = False
 
-    def range(self, start, last, reason, first, packets, total_packets, discontinuity):
+    def range(self, start, last, reason, first, packets, total_packets, discontinuity, slots):
         key = (start, last, reason)
-        note = dict(eps=total_packets, disc=NO_INDEX, start=start, last=last, reason=reason,
+        note = dict(eps=total_packets, slots=slots, disc=NO_INDEX, start=start, last=last, reason=reason,
                     packets=packets, head=False, first=first)
         if (not first and self.foldable and key == self.previous
                 and reason in (REASON_BRANCH, REASON_LOOP)):
@@ -244,10 +244,10 @@ class Formatter:
         self.previous_last = last
         self.foldable = True
 
-    def error_mark(self, total_packets):
+    def error_mark(self, total_packets, slots):
         self._flush()
         self._put((3 << 30) | (MARK_ERROR << 27),
-                  dict(eps=total_packets, disc=NO_INDEX, head=True, reason=REASON_ERROR))
+                  dict(eps=total_packets, slots=slots, disc=NO_INDEX, head=True, reason=REASON_ERROR))
         self.foldable = False
 
 
@@ -259,6 +259,7 @@ class Model:
         self.lines = set()
         self.extra_lines = set()
         self.total_packets = 0
+        self.lost_cycles = 0
         self.errors = 0
         self.restarts = []
 
@@ -280,7 +281,8 @@ class Model:
             raise UndefinedOutcome(
                 f"a {REASON_NAMES[reason]} ends an empty range at 0x{self.range_start:08x}")
         self.formatter.range(self.range_start, self.range_last, reason, self.first,
-                             self.range_packets, self.total_packets, discontinuity)
+                             self.range_packets, self.total_packets, discontinuity,
+                             self.total_packets + self.lost_cycles)
         self.first = False
         self.range_last = None
         self.range_packets = 0
@@ -289,7 +291,7 @@ class Model:
         self.errors += 1
         if self.range_last is not None:
             self._end_range(REASON_ERROR)
-        self.formatter.error_mark(self.total_packets)
+        self.formatter.error_mark(self.total_packets, self.total_packets + self.lost_cycles)
         self.tracking = False
 
     def run(self):
@@ -385,6 +387,10 @@ class Model:
             if taken:
                 reason = REASON_BRANCH if kind == "direct" else REASON_INDIRECT
                 self.in_flight.append((self.time + DELAY_CYCLES, target, reason, discontinuity))
+                # The target of a branch whose own packet outlasts the delay slots is needed in
+                # the next decode cycle, one cycle before it can be read.
+                if packet.cycles >= DELAY_CYCLES:
+                    self.lost_cycles += 1
         elif packet.branch is not None:
             raise CaseError(f"branch inside a loop body at 0x{packet.address:08x}")
 
@@ -475,11 +481,13 @@ def derive(image, trace):
 
 
 def annotation_words(model):
-    """Two words for each record word: running execute-packet count and discontinuity packet index."""
+    """Three words for each record word: running execute-packet count, discontinuity packet
+    index, and running count of the decode cycles that the specification allows."""
     out = []
     for note in model.formatter.notes:
         out.append(note["eps"])
         out.append(note["disc"])
+        out.append(note["slots"])
     return out
 
 

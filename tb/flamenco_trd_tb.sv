@@ -160,7 +160,7 @@ module flamenco_trd_tb;
   logic [31:0] image_mem [IMAGE_WORDS];
   logic [31:0] trace_mem [TRACE_WORDS];
   logic [31:0] expect_mem [RECORD_WORDS];
-  logic [31:0] annot_mem [2 * RECORD_WORDS];
+  logic [31:0] annot_mem [3 * RECORD_WORDS];
   logic [31:0] lines_mem [LINE_ENTRIES];
   logic [31:0] restart_mem [2 * RESTART_ENTRIES];
   int image_base;
@@ -415,7 +415,7 @@ module flamenco_trd_tb;
     if (rec_valid && rec_ready && core_rst_n) begin
       if (show_records)
         $display("RECORD %0d cycle %0d %08x %s packets %0d", rec_index, core_cycle, rec_data, describe(rec_data),
-                 rec_index < RECORD_WORDS ? annot_mem[2 * rec_index] : 0);
+                 rec_index < RECORD_WORDS ? annot_mem[3 * rec_index] : 0);
       take_word(rec_data);
       last_rec_cycle = core_cycle;
     end
@@ -577,16 +577,20 @@ module flamenco_trd_tb;
     int first;
     int last;
     longint packets;
+    longint allowed;
     longint cycles;
     first = params[P_WINDOW_START];
     last = params[P_WINDOW_END];
     // Both ends are the first word of the same record in different passes, so the record pipeline's
     // delay cancels and the cycle count between them is the decode time of the packets between.
-    packets = longint'(annot_mem[2 * last]) - longint'(annot_mem[2 * first]);
+    packets = longint'(annot_mem[3 * last]) - longint'(annot_mem[3 * first]);
+    // The specification allows one lost cycle after each taken branch whose own packet outlasts
+    // the delay slots; the model counts them into the allowed decode cycles.
+    allowed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]);
     cycles = rec_time[last] - rec_time[first];
     last_rate = cycles > 0 ? real'(packets) / real'(cycles) : 0.0;
-    check(cycles > 0 && cycles <= packets, {name, ".decode_rate"},
-          $sformatf("%0d packets in %0d core cycles, %.4f a cycle", packets, cycles, last_rate));
+    check(cycles > 0 && cycles <= allowed, {name, ".decode_rate"},
+          $sformatf("%0d packets in %0d core cycles, %.4f a cycle, %0d cycles allowed", packets, cycles, last_rate, allowed));
     $display("RATE %s %.4f (%0d packets, %0d cycles)", name, last_rate, packets, cycles);
   endtask
 
@@ -608,8 +612,8 @@ module flamenco_trd_tb;
     count = 0;
     for (int i = params[P_WINDOW_START] + 1; i < expect_count; i++) begin
       int packet;
-      packet = annot_mem[2 * i + 1];
-      if (annot_mem[2 * i + 1] != 32'hFFFF_FFFF) begin
+      packet = annot_mem[3 * i + 1];
+      if (annot_mem[3 * i + 1] != 32'hFFFF_FFFF) begin
         count++;
         if (rec_time[i] - accept_cycle[packet] > bound)
           bound = rec_time[i] - accept_cycle[packet];
