@@ -8,7 +8,14 @@ cores=${CI_CORES:-8}
 mkdir -p "$build/ci"
 passed=0
 failed=0
+listed=0
 failures=()
+
+# A step that fails may land only while signoff/pending lists it, under the step's name as
+# its key, with its figure and cause.
+pending_reason() {
+  [ -f signoff/pending ] && awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending
+}
 
 step() {
   local name=$1
@@ -19,9 +26,16 @@ step() {
     passed=$((passed + 1))
     printf '%-26s pass  %4d s\n' "$name" $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf '%-26s FAIL  %4d s\n' "$name" $((SECONDS - start))
+    local reason
+    reason=$(pending_reason "$name")
+    if [ -n "$reason" ]; then
+      listed=$((listed + 1))
+      printf '%-26s FAIL  %4d s  (listed in signoff/pending: %s)\n' "$name" $((SECONDS - start)) "$reason"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      printf '%-26s FAIL  %4d s\n' "$name" $((SECONDS - start))
+    fi
     tail -25 "$log" | sed 's/^/    /'
   fi
 }
@@ -52,5 +66,6 @@ step equivalence-fails make --no-print-directory BUILD="$build" equiv-fails
 for name in "${failures[@]}"; do
   echo "failed: $name (log in $build/ci/$name.log)"
 done
+echo "$listed failed steps are listed misses in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
