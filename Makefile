@@ -76,6 +76,14 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -E "FLOW-040|ERROR" $(SYNTH_DIR)/synth.log || true
 synth: $(NETLIST)
 
+# Cell counts by unit, from a synthesis that keeps the units apart (not used by the layout)
+UNITS := trd_ingest trd_image_cache trd_decoder trd_commit trd_loop trd_formatter trd_config
+unit-counts: $(SRAM_LIB)
+	@mkdir -p $(BUILD)/synth-units
+	$(SYNTH_CMD) $(subst netlist=$(NETLIST),netlist=$(BUILD)/synth-units/units.v,$(SYNTH_WORDS)) "keep_units=$(UNITS)" \
+	    > $(BUILD)/synth-units/synth.log 2>&1 || { tail -20 $(BUILD)/synth-units/synth.log; exit 1; }
+	@grep -E "^=== |cells$$" $(BUILD)/synth-units/synth_cells.txt
+
 # Layout stages: each reads the previous stage's database and writes its own with DEF
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)

@@ -554,5 +554,59 @@ protocol models below.
 Sizing
 ------
 
-``INGEST_DEPTH`` starts at 32. The first synthesis's counts per unit and the depth chosen
-from them are recorded here once the first synthesis has run.
+The first synthesis of the full RTL at ss (``make synth``, flat) gave 40,525 cells, of
+them 7,375 registers. ``make unit-counts`` synthesizes the same RTL with the units kept
+apart, which gives their share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Planned
+     - Synthesized
+     - Note
+   * - ``trd_ingest``
+     - 5,500
+     - 4,705
+     - depth 32
+   * - ``trd_image_cache``
+     - 9,500
+     - 9,404
+     - eight bank macros included
+   * - ``trd_decoder``
+     - 8,000
+     - 20,133
+     - holds the delay-slot tracking and packet handling
+   * - ``trd_commit``
+     - 5,000
+     - 544
+     - range building and retire events only
+   * - ``trd_loop``
+     - 3,000
+     - 1,822
+     -
+   * - ``trd_formatter``
+     - 2,500
+     - 2,748
+     - record buffer included
+   * - ``trd_config``
+     - 2,500
+     - 1,522
+     -
+   * - total
+     - 36,000
+     - 40,913
+     - 40,525 when synthesized flat
+
+The tracking of branches in flight moved from the commit tracker into the decoder,
+because the next packet is chosen in the decode cycle. Decoder, commit and loop together
+are 22,499 cells against 16,000 planned.
+
+The block is 12% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
+would come nearer, about 140 cells per word, but the depth must hold every packet between
+the retire and lookahead pointers. With six branches in flight, each a predicated indirect
+branch whose atom comes in a packet of its own, that is 18 words, and a location with its
+exception adds 3 more, before the packets read ahead for the next four decode cycles and the
+pointer synchronizers' round trip. The protocol model proves the rule only at two branches
+in flight (7 words), so the depth stays at 32, and no function is cut to reach the plan.
