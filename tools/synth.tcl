@@ -7,7 +7,7 @@ foreach word $argv {
 foreach name {top files sdc netlist cell_lib sram_lib tech_lef cell_lef sram_lef threads} {
   if {![info exists setting($name)]} { error "synth.tcl needs $name=" }
 }
-foreach name {include params defines dont_use} {
+foreach name {include params defines dont_use keep_units} {
   if {![info exists setting($name)]} { set setting($name) {} }
 }
 set out [file dirname $setting(netlist)]
@@ -31,6 +31,10 @@ set rtl_options {}
 foreach dir $setting(include) { lappend rtl_options -include $dir }
 foreach pair $setting(params) { lappend rtl_options -parameter $pair }
 foreach pair $setting(defines) { lappend rtl_options -define $pair }
+# For the per-unit cell counts of the specification only: the units stay apart, so the
+# counts include what the timing of their own paths adds, but nothing is shared over borders
+if {$setting(keep_units) ne ""} { set_keep_hierarchy -over_ports $setting(keep_units) }
+
 read_rtl -top $setting(top) {*}$rtl_options {*}$setting(files)
 link_design $setting(top)
 
