@@ -421,7 +421,8 @@ synchronizer could see 63. The one-bit step is proved for depths 16, 32 and 48.
 The depth must cover the entries between the two read pointers plus the round trip of
 the pointer synchronizers (about 3 TRC_CLK and 3 CORE_CLK cycles). Between the pointers
 stand at most the packets of six branches in flight, a location and its exception or
-sync, and the packets read ahead by four decode cycles, which is under 20 words.
+sync, and the packets read ahead by four decode cycles. The section on sizing below works
+this out for the chosen depth.
 
 Memories
 --------
