@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had no part in it and
-were given only the requirements and the plan. Each finding below came with a failing
-case, was checked, and changed the plan as its fix says. The last column names the test
-or run that covers it.
+The plan was reviewed twice, by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below came with a failing case, was checked, and
+changed the plan as its fix says. The last column names the test or run that covers it,
+with the result of the testbench at commit ``9c5e6e9`` where the case still fails.
 
 First review
 ------------
@@ -26,14 +26,14 @@ First review
      - The enable is this cycle's hit, a read issued last cycle, or an undecoded
        instruction in the queue or window. The added terms come from registers. The
        queue loads only after a read that hit.
-     - testbench ``review`` run: line run-off and one-instruction packets
+     - ``review_a`` run, case ``r1_line_end``
    * - R2
      - A taken return ends a line whose successor is not cached. A speculative fill of
        the successor stalls decode and evicts a live line, or nothing ever hits again.
      - high
      - A prefetch that misses stops and requests nothing. A line is requested only when
        the decoder needs it.
-     - testbench ``review`` run: return before an uncached line, no request, rate 1.0
+     - ``review_a`` run, case ``r2_return_end`` (rate 1.0, no request)
    * - R3
      - With the trace read only at the FIFO head and popped at retirement, a return's
        target sits behind a predicated branch's atoms for two to four cycles after it is
@@ -41,29 +41,29 @@ First review
      - high
      - Two read pointers: the lookahead reads packets as the fetch side meets their
        events, the retire pointer frees them as they retire.
-     - testbench ``review`` run: branch then return, conditional return, exception
-       behind atoms; latency figure in ``workload``
+     - ``review_a`` run, case ``r3_lookahead``; latency figure of ``workload``.
+       Rate 0.894, listed as open
    * - R4
      - ``B X`` then ``NOP 5``: X is needed two cycles after the branch decodes, but a
        fetch started at decode delivers it in three.
      - high
      - The predecoder's direct target goes to the next-address step at the end of the
        read cycle, into the target buffer.
-     - testbench ``review`` run: ``B; NOP 5`` and jump-to-jump chains at rate 1.0
+     - ``review_a`` run, case ``r4_branch_chains``. Rate 0.931, listed as open
    * - R5
      - Full-width packets entered at slot 4 touch two fetch packets each, so one
        aligned read a cycle gives 6/7 of the rate.
      - medium
      - Every bank gets its own address, so one read returns eight instructions from any
        slot. A second compare covers the next line.
-     - testbench ``review`` run: full-width code at every slot offset
+     - ``review_a`` run, case ``r5_full_width`` (rate 1.0)
    * - R6
      - A synchronized ``hresetn`` release leaves the AHB slave in reset at the first
        transfer after release, which completes OKAY and is dropped.
      - high
      - The AHB slave takes ``hresetn`` directly, timed with recovery and removal. Only
        the copy into CORE_CLK is synchronized.
-     - testbench ``resets`` run: AHB write and read on the first HCLK edge after release
+     - ``registers`` run: a write and reads on the first HCLK edge after release
    * - R7
      - A Gray count of 0 to 95 at a depth of 48 changes three bits at the wrap, so the
        read side can see 63 entries.
@@ -71,21 +71,22 @@ First review
      - Even depths only, with pointers counting through the 2 x depth codes centred in
        the next power of two.
      - proof of the one-bit step at depths 16, 32 and 48 (``make formal``), seen to fail
-       on a plain Gray count; testbench at the default depth
+       on a plain Gray count; every testbench run at the default depth
    * - R8
      - At 3.415 mm2 with a 40 um south band the spine holds 30,000 cells at about 75%
        and ends near 85%.
      - high
      - Rows flush with both core edges, configuration beside the record buffer, a spine
        of about 200 um, spine density at most 60% at the start.
-     - floorplan check script in CI; congestion map at global route
+     - floorplan check in CI. The spine is at 62.7% with the larger netlist, listed as
+       open (run record on the spine height)
    * - R9
      - Gates anywhere in 1.0 to 1.8 ns with trees of 1.4 to 1.6 ns allow 1.0 ns of
        skew, and 1.8 + 1.6 ns of insertion is 3.57 ns with the late derate.
      - high
      - Gates at 1.4 ns within 0.1 ns, trees at 1.5 ns within 0.1 ns, insertion at most
        3.3 ns nominal, 0.2 ns of skew kept for OCV.
-     - trunk record script, on every layout with a clock tree
+     - trunk record script (``make trunk``), on every layout with a clock tree
    * - R10
      - In R0 and MX the first column's control pins face the west core edge, and the
        north row's port 1 pins face the north edge, with no space to reach them.
@@ -93,7 +94,7 @@ First review
      - A routing gap of at least 10 um west of the first column, a 10 to 15 um die
        margin on every edge, and gaps on every side of the record buffer where its pins
        land.
-     - floorplan check script; routing with no open at sign-off
+     - floorplan check in CI (macro pins and gaps); routing at sign-off, not yet run
 
 Second review
 -------------
@@ -115,39 +116,41 @@ Second review
      - A location packet, read at once, names the execute packet. The exception packet
        is read four decode cycles before it. Decode goes on only while the next
        packet's type is known.
-     - testbench ``review`` run: exception after 60 packets; latency figure
+     - ``review_b`` run, case ``s1_exception_60``: records and latency pass, rate
+       0.992 listed as open
    * - S2
      - A predicated branch and ``NOP 5`` end a line, the target waits in the target
        buffer and the atom is late. The gate closes with nothing to reopen it.
      - high
      - Two more registered enable terms: a valid target-buffer entry and a pending
        redirect.
-     - testbench ``review`` run: late atom with the target buffered
+     - ``review_b`` run, case ``s2_late_atom``
    * - S3
      - Reading every direct target whatever the outcome needs two reads per full-width
        packet with a not-taken branch, halving the rate.
      - high
      - The lookahead gives the atom when the predecoder finds the branch, and only the
        path that runs is read.
-     - testbench ``review`` run: full-width packets with not-taken branches at rate 1.0
+     - ``review_b`` run, case ``s3_wide_not_taken``. Rate 0.961, listed as open
    * - S4
      - A one-packet loop of taken branches ends a range every cycle, and two-word
        records cannot leave at one range a cycle.
      - medium
      - One-word short records for ranges near the previous one, repeat marks for equal
        ranges, and two-word records in the latency table.
-     - testbench ``review`` run: one-packet loop of taken branches
+     - ``review_b`` run, case ``s4_self_loop``. Rate 0.958, listed as open
    * - S5
      - One reset alone leaves the other side of the ingest FIFO's pointers, so the core
        parses old words, and ``trace_ready`` stays high while the parsers are in reset.
      - high
      - Either reset clears both sides of the FIFO, each released through its own
        synchronizer, and ``trace_ready`` waits for both.
-     - testbench ``resets`` run: each reset alone in mid-traffic
+     - ``reset_core`` and ``reset_trace`` runs, ``reset_min`` at the minimum length
    * - S6
      - A read across two lines with only the first one cached has no defined result,
        and it hangs or decodes stale slots.
      - medium
      - Each slot of a read has its own valid bit from its own line's compare. The next
        line is requested only when the decoder needs it.
-     - testbench ``review`` run: return in the first line of a split read
+     - ``review_b`` run, case ``s6_two_line_return``: no request and no hang; rate
+       0.913 listed as open
