@@ -137,7 +137,10 @@ picture: $(BUILD)/place/$(DESIGN).odb
 
 # Later stages: cts, route, gds, views, signoff
 
-# Clock tree and its repair
+# Clock tree and its repair. Its wire estimates take the platform's layer values, which
+# came nearer the extracted clock wires than the technology LEF's.
+LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
+export LAYER_RC
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,))
 cts: $(BUILD)/cts/$(DESIGN).odb
 

@@ -25,6 +25,7 @@ if {[info exists ::env(SPEF_SS)]} {
     read_spef -corner ss_100C_1v60 $::env(SPEF_SS)
     read_spef -corner ff_n40C_1v95 $::env(SPEF_FF)
 } else {
+    if {[info exists ::env(LAYER_RC)]} { source $::env(LAYER_RC) }
     set_wire_rc -clock -layer met3
     set_wire_rc -signal -layer met2
     estimate_parasitics -placement
@@ -42,8 +43,8 @@ proc miss {text} { puts "trunk: MISS $text"; incr ::misses }
 proc plain {inst} { string map {\\ {}} [$inst getName] }
 proc pin_name {iterm} { return "[plain [$iterm getInst]]/[[$iterm getMTerm] getName]" }
 
-# The CORE_CLK network, followed from the clock mux through buffers, inverters and the
-# regional gates, by connection. The largest net tells whether a tree has been built.
+# The CORE_CLK network, followed from the clock mux through buffers, delay cells, inverters
+# and the regional gates, by connection. The largest net tells whether a tree has been built.
 set mux [$block findInst u_core_clk_mux.u_cell]
 if {$mux eq "NULL"} { error "no clock mux u_core_clk_mux.u_cell" }
 set common [pin_name [$mux findITerm X]]
@@ -71,9 +72,10 @@ while {[llength $pending]} {
             lappend pending [list [[$inst findITerm GCLK] getNet] [plain $inst]]
         } elseif {$pin in {CLK CLK_N}} {
             dict set flops [pin_name $iterm] $gate
-        } elseif {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)} $master]} {
+        } elseif {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} $master]} {
             set out [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
-            lappend pending [list [$out getNet] $gate]
+            # Antenna repair may hang a gate with an open output on a clock net
+            if {[$out getNet] ne "NULL"} { lappend pending [list [$out getNet] $gate] }
         } else {
             lappend others [pin_name $iterm]
         }
@@ -98,7 +100,8 @@ foreach wanted {u_gate_ingest.u_cell u_gate_cache.u_cell u_gate_decoder.u_cell u
 # Early and late arrival of the rising clock edge at a pin, at one corner
 proc arrival {corner pin} {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
-    if {[regexp "\\($::trunk_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return [list $early $late] }
+    # A pin that the edge reaches inverted shows "---" here, and counts as no arrival
+    if {[regexp "\\($::trunk_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} { return [list $early $late] }
     return {}
 }
 proc slack_of {corner pin} {

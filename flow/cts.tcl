@@ -1,0 +1,433 @@
+# Clock tree: the CORE_CLK trunk to the regional gates, their local trees, the TRC_CLK and
+# HCLK trees, then timing and hold repair on the built tree
+
+source $::env(FLOW_SETTINGS)
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+define_corners ss_100C_1v60 ff_n40C_1v95
+read_liberty -corner ss_100C_1v60 $::env(SLOW_LIB)
+read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
+read_liberty -corner ff_n40C_1v95 $::env(FAST_LIB)
+read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(LAYER_RC)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+proc plain {name} { string map {\\ {}} $name }
+proc pin_of {iterm} { return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]
+}
+
+# Mean of the early and late arrival of the rising CORE_CLK edge at a pin, at ss
+proc arrival {pin {clock CORE_CLK}} {
+    with_output_to_variable text { report_arrival -scene ss_100C_1v60 -digits 4 [get_pins $pin] }
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at $pin, or it arrives inverted"
+    }
+    expr {($early + $late) / 2}
+}
+
+# insert_buffer, giving back the database's instance
+proc inserted {args} {
+    set inst [insert_buffer {*}$args]
+    [ord::get_db_block] findInst [get_full_name $inst]
+}
+
+# Bank rows, the spine between them and the channel nearest the clock pin
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set south_banks {}
+set spine_y0 1e9
+set spine_y1 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    if {![string match {u_image_cache*} [plain [$inst getName]]]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+        lappend south_banks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        set spine_y0 [expr {min($spine_y0, [$box yMax] / double($dbu) + $bank_halo_spine)}]
+    } else {
+        set spine_y1 [expr {max($spine_y1, [$box yMin] / double($dbu) - $bank_halo_spine)}]
+    }
+}
+set south_banks [lsort -real -index 0 $south_banks]
+set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
+set clock_pin [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set channel_x ""
+for {set index 1} {$index < [llength $south_banks]} {incr index} {
+    set x [expr {([lindex $south_banks $index-1 1] + [lindex $south_banks $index 0]) / 2}]
+    if {$channel_x eq "" || abs($x - $clock_x) < abs($channel_x - $clock_x)} { set channel_x $x }
+}
+puts [format "flow: spine %.2f to %.2f um, CORE_CLK enters by the channel at x %.2f" $spine_y0 $spine_y1 $channel_x]
+
+# Regional gates and the ungated CORE_CLK registers, found from the clock mux
+set mux [$block findInst u_core_clk_mux.u_cell]
+set root_net [[$mux findITerm X] getNet]
+set gates {}
+set ungated {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^u_gate_[a-z]+\.u_cell$} [plain [$inst getName]]]} {
+        lappend gates $inst
+    } else {
+        lappend ungated $iterm
+    }
+}
+if {[llength $gates] != 5} { error "found [llength $gates] regional gates on the CORE_CLK mux" }
+
+# Each gate stands at the centre of its own registers and SRAM clock pins. The SRAM clock
+# pins come off the net for the tree build and are hung on the register tree afterwards,
+# since the tree builder would give them a macro tree of their own with another latency.
+set sram_pins {}
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+        if {[[$iterm getInst] isBlock]} { lappend sram_pins [list $iterm $gate] }
+    }
+    set x [expr {$sx / $count / 2.0 / $dbu}]
+    set y [expr {min(max($sy / $count / 2.0 / $dbu, $core_y0 + 5), [$core yMax] / double($dbu) - 5)}]
+    if {$y > $spine_y0 - 20 && $y < $spine_y1 + 20} { set y [expr {min(max($y, $spine_y0 + 5), $spine_y1 - 5)}] }
+    $gate setLocation [um $x] [um $y]
+    $gate setPlacementStatus PLACED
+    dict set spots [plain [$gate getName]] [list $x $y]
+    puts [format "flow: %s at %.1f %.1f for %d sinks" [plain [$gate getName]] $x $y $count]
+}
+foreach entry $sram_pins { [lindex $entry 0] disconnect }
+
+# Clock mux where the entry channel meets the spine. The pin's wire runs along the die
+# margin and up the channel to it, and the mux drives the trunk branches from there.
+$mux setLocation [um [expr {$channel_x - 3}]] [um [expr {$spine_y0 + $row_height}]]
+$mux setPlacementStatus PLACED
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_cells [list $mux]
+
+# The ungated registers get a root of their own at their centre, fed like a gate
+set sx 0.0
+set sy 0.0
+foreach iterm $ungated {
+    lassign [centre [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+}
+set ungated_spot [list [expr {$sx / [llength $ungated] / 2.0 / $dbu}] [expr {$sy / [llength $ungated] / 2.0 / $dbu}]]
+set ungated_root [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap iterm $ungated {pin_of $iterm}] \
+    -location $ungated_spot -buffer_name ungated_root -net_name core_clk_ungated]
+lappend trunk_cells $ungated_root
+puts [format "flow: ungated root at %.1f %.1f for %d registers" {*}$ungated_spot [llength $ungated]]
+
+# Trunk branches: from the mux along the spine centre, then across to the gate, with a
+# clkbuf_16 at the mux and another every trunk_step um. At ss a stage costs about 0.3 ns
+# whatever its wire, so the step is long enough that every branch of this floor has the
+# one stage at the mux. Branches are built from their end back to the mux.
+set trunk_step 2200.0
+proc branch {load_pin x y name} {
+    global channel_x spine_y spine_y0 trunk_step trunk_cell trunk_cells
+    set points {}
+    set legs [list [list $channel_x [expr {$spine_y0 + 3 * $::row_height}] $channel_x $spine_y] \
+        [list $channel_x $spine_y $x $spine_y] [list $x $spine_y $x $y]]
+    set length 0.0
+    foreach leg $legs {
+        lassign $leg x0 y0 x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+        set walk [expr {$length * $stage / $stages}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1
+            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$walk <= $span} {
+                set share [expr {$span > 0 ? $walk / $span : 0}]
+                lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+                break
+            }
+            set walk [expr {$walk - $span}]
+        }
+    }
+    set pin $load_pin
+    set index 0
+    foreach point $points {
+        set buffer [inserted -buffer_cell $trunk_cell -load_pins $pin -location $point \
+            -buffer_name ${name}_$index -net_name ${name}_$index]
+        lappend trunk_cells $buffer
+        set pin [plain [$buffer getName]]/A
+        incr index
+    }
+}
+foreach gate $gates {
+    set name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $name -> region
+    branch $name/CLK {*}[dict get $spots $name] trunk_$region
+}
+branch [plain [$ungated_root getName]]/A {*}$ungated_spot trunk_ungated
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay cells until a mean arrival reaches its target. Each new cell takes the largest
+# size that stays below the target, so that the next cell can close the rest, and is
+# taken out again where none lands nearer than without it.
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+proc take_out {cell} {
+    set in [[$cell findITerm A] getNet]
+    set out [[$cell findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+}
+proc nearest_master {cell masters measure target {ceiling ""}} {
+    set db [ord::get_db]
+    set best ""
+    foreach master $masters {
+        $cell swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set reached [eval $measure]
+        # Under a ceiling, the latest result below it wins, else the earliest of all
+        if {$ceiling ne ""} {
+            set score [expr {$reached <= $ceiling ? $ceiling - $reached : 1000 + $reached}]
+        } else {
+            set score [expr {abs($reached - $target)}]
+        }
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $master [expr {abs($reached - $target)}]] }
+    }
+    $cell swapMaster [$db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    return [lindex $best 2]
+}
+proc pad {measure insert target {chain ""}} {
+    global delay_cells trunk_cells chains
+    set added [expr {$chain ne "" && [info exists chains($chain)] ? $chains($chain) : {}}]
+    for {set index [llength $added]} {$index < 16} {incr index} {
+        set before [eval $measure]
+        if {$before >= $target} break
+        set cell [eval $insert [list [lindex $delay_cells 0] $index]]
+        if {[nearest_master $cell $delay_cells $measure $target [expr {$target + 0.02}]] >= $target - $before} {
+            take_out $cell
+            estimate_parasitics -placement
+            break
+        }
+        lappend trunk_cells $cell
+        lappend added $cell
+    }
+    # Last, each cell of the chain takes the size nearest the target with the others in place
+    foreach cell $added { nearest_master $cell $delay_cells $measure $target }
+    if {$chain ne ""} { set chains($chain) $added }
+    eval $measure
+}
+proc location_of {inst_name {dx -4}} {
+    set box [[[ord::get_db_block] findInst $inst_name] getBBox]
+    list [expr {[$box xMin] / 1000.0 + $dx}] [expr {[$box yMin] / 1000.0}]
+}
+# Beside a cell, or in front of a macro's pin
+proc pin_location {pin} {
+    lassign [split $pin /] inst_name pin_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {![$inst isBlock]} { return [location_of $inst_name] }
+    set box [[$inst findITerm $pin_name] getBBox]
+    set die [[ord::get_db_block] getCoreArea]
+    set x [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? [$box xMin] - 6000 : [$box xMax] + 2000}]
+    list [expr {max($x, [$die xMin]) / 1000.0}] [expr {[$box yMin] / 1000.0}]
+}
+proc before_pin {pin name cell index} {
+    inserted -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
+        -buffer_name ${name}_pad$index -net_name ${name}_pad$index
+}
+# Before the register tree behind a gate, leaving the SRAM branches on the gate's output
+proc before_tree {gate_name name cell index} {
+    set loads {}
+    set gate [[ord::get_db_block] findInst $gate_name]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [string match sram_* [plain [[$iterm getInst] getName]]]} continue
+        lappend loads [pin_of $iterm]
+    }
+    inserted -buffer_cell $cell -load_pins $loads -location [location_of $gate_name 6] \
+        -buffer_name ${name}_pad$index -net_name ${name}_pad$index
+}
+
+# Register clock pins of a tree, and the nets that drive them, followed through buffers;
+# SRAM clock pins are left out
+proc tree_of {net} {
+    set sinks {}
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set out [$inst findITerm X]
+            if {$out eq "NULL"} { set out [$inst findITerm Y] }
+            if {$out ne "NULL" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                lappend pending [$out getNet]
+            } elseif {![$inst isBlock]} {
+                lappend sinks [pin_of $iterm]
+                dict set leaves [$net getName] $net
+            }
+        }
+    }
+    list $sinks [dict values $leaves]
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# Local trees behind each gate, the ungated registers, and the ordinary trees of TRC_CLK
+# and HCLK. Every gated net must be listed: a net behind a gate gets no tree otherwise.
+set tree_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+lappend tree_nets [[[$ungated_root findITerm X] getNet] getName]
+foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
+    lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
+}
+foreach cell $trunk_cells { set_dont_touch [get_cells [plain [$cell getName]]] }
+# A skew bound of 0.1 ns gave the cache tree eight levels and 2.1 ns; 0.2 ns, which the
+# local band of plus or minus 0.1 ns allows, gave seven levels and 1.5 ns.
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.2 -no_gate_clones
+
+# SRAM clock pins: each gets a branch of its own from its gate's output, a clkbuf_16
+# beside the gate and delay cells at the pin. The banks stand along the whole spine, far
+# from most registers of their region, so no leaf of the register tree is near them all.
+# The branches start ahead of the local tree's delay cells, which leaves them room for
+# their own.
+set sram_branches {}
+foreach entry $sram_pins {
+    lassign $entry iterm gate
+    set gate_name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $gate_name -> region
+    $iterm connect [[$gate findITerm GCLK] getNet]
+    set pin [pin_of $iterm]
+    set name sram_[string map {. _ [ _ ] _ / _} $pin]
+    lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
+        -location [location_of $gate_name 8] -buffer_name $name -net_name $name]
+    lappend sram_branches [list $pin $name]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Arrivals before padding: each gate's clock pin, and its tree behind it
+set gate_low 1.3
+set gate_high 1.5
+foreach gate $gates {
+    set name [plain [$gate getName]]
+    set gate_sinks($name) [lindex [tree_of [[$gate findITerm GCLK] getNet]] 0]
+    set unpadded($name) [arrival $name/CLK]
+    set tree($name) [expr {[mean_arrival $gate_sinks($name)] - $unpadded($name)}]
+    puts [format "flow: %s unpadded, clock pin %.3f ns, tree %.3f ns" $name $unpadded($name) $tree($name)]
+}
+
+# Every sink aims at one arrival: 2.95 ns as planned, or as late as the slowest gate and
+# tree need, up to a ceiling that keeps the late insertion under its limit. Each gate then
+# takes the arrival in its window that leaves its tree nearest the plan, so the trunk
+# absorbs what the trees differ by; delay cells can only add.
+set sink_target 2.95
+set sink_ceiling 3.15
+foreach gate $gates {
+    set name [plain [$gate getName]]
+    set sink_target [expr {max($sink_target, max($unpadded($name), $gate_low) + $tree($name))}]
+}
+set sink_target [expr {min($sink_target, $sink_ceiling)}]
+puts [format "flow: sinks aimed at %.3f ns" $sink_target]
+
+# Trunk: each gate clock pin at its own target in the gate window
+foreach gate $gates {
+    set name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $name -> region
+    set gate_target [expr {min(max($sink_target - $tree($name) - 0.05, $gate_low), $gate_high)}]
+    set measure [list arrival $name/CLK]
+    pad $measure [list before_pin $name/CLK trunk_$region] $gate_target
+    # An unpadded branch trims by its buffer's size; below clkbuf_8 the edge at the end
+    # of a 2 mm branch gets too slow
+    set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match *clkbuf_16 [[$driver getMaster] getName]]} {
+        unset_dont_touch [get_cells [plain [$driver getName]]]
+        nearest_master $driver {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} $measure $gate_target
+    }
+    puts [format "flow: %s clock pin at %.3f ns" $name [eval $measure]]
+}
+
+# Local trees: delay cells between each gate and its tree close what is left
+foreach gate $gates {
+    set name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $name -> region
+    set local_target [expr {$sink_target - [arrival $name/CLK]}]
+    set reached [pad [list apply {{sinks gate} { expr {[mean_arrival $sinks] - [arrival $gate/CLK]} }} $gate_sinks($name) $name] \
+        [list before_tree $name local_$region] $local_target]
+    puts [format "flow: %s local tree %.3f ns over %d sinks" $name $reached [llength $gate_sinks($name)]]
+}
+
+# Ungated registers in the band of the gated ones
+set ungated_name [plain [$ungated_root getName]]
+unset_dont_touch [get_cells $ungated_name]
+set sinks [lindex [tree_of [[$ungated_root findITerm X] getNet]] 0]
+set reached [pad [list mean_arrival $sinks] [list before_pin $ungated_name/A trunk_ungated] \
+    $sink_target]
+puts [format "flow: ungated registers at %.3f ns over %d sinks" $reached [llength $sinks]]
+
+# SRAM clock pins at the registers' arrival. The rows nearest a bank's pin can be some
+# way off, so the chains are trimmed again once their cells are legal.
+foreach pass {placed legal} {
+    foreach entry $sram_branches {
+        lassign $entry pin name
+        set reached [pad [list arrival $pin] [list before_pin $pin $name] $sink_target $name]
+        if {$pass eq "legal"} { puts [format "flow: %s at %.3f ns" $pin $reached] }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach cell $trunk_cells { set_dont_touch [get_cells [plain [$cell getName]]] }
+
+detailed_placement
+estimate_parasitics -placement
+report_cts
+report_clock_latency -clock CORE_CLK
+report_clock_skew -clock CORE_CLK
+
+# Port budgets now follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -skip_last_gasp
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+puts "flow: clock tree built, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_design_area
+
+write_db $::env(OUT_DIR)/$::env(DESIGN).odb
+write_def $::env(OUT_DIR)/$::env(DESIGN).def
