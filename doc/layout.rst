@@ -26,6 +26,25 @@ database of the one before it.
    * - global placement, scan chains, repair, legal placement
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
      - ``place``
+   * - clock trunk, local trees, repair after the tree
+     - ``flow/cts.tcl``
+     - ``cts``
+   * - global route, antennas, detailed route
+     - ``flow/route.tcl``
+     - ``route``
+   * - fill, final DEF and netlist
+     - ``flow/finish.tcl``
+     - ``finish``
+   * - GDS merge with the kit's cells and macros
+     - ``flow/merge_gds.py``
+     - ``gds``
+   * - LEF, Liberty and SPEF for each corner, SDC for each mode
+     - ``flow/views.tcl``
+     - ``views``
+
+The route stage stops at global routing when it overflows, since detailed routing can't
+close such a layout. It does so on the current floorplan (see the routing records in
+``runs/``), so the later stages have not run on the project's own layout.
 
 ``make check-floorplan`` holds the placed design to the targets below, and
 ``make check-floorplan-fails`` shows that the check refuses a layout with known faults.
