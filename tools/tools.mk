@@ -21,3 +21,9 @@ EQUIV_CMD := tools/equiv.sh
 
 # GDS merge of the final DEF with the kit's cell layouts: KLayout in batch mode
 GDS_CMD := klayout -zz
+
+# Four-state simulation of the testbench: Poppy, with the same file list as the bench build
+SIM := poppy
+SIM_CMD = $(SIM) sim -f $(BENCH_BUILD)/bench.f -y rtl --top $(BENCH_TOP) --seed 1
+# Lines the simulator adds after the testbench's own last line
+SIM_NOTES := ^poppy: 
