@@ -12,7 +12,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
                  tb/flamenco_trd_tb.sv
 
-.PHONY: bench bench-build bench-files bench-model
+.PHONY: bench bench-build bench-files bench-model bench-sim
 
 # File list shared by both simulators
 $(BENCH_BUILD)/bench.f: design.json tb/bench.mk
@@ -48,3 +48,15 @@ bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 bench-model:
 	python3 -m unittest discover -s tests/model
 	python3 model/trd_model.py --check tests/cases/*/
+
+# Every run in the four-state simulator as well
+bench-sim: $(BENCH_BUILD)/bench.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  $(SIM_CMD) $$args > $(BENCH_BUILD)/sim.$$run.log 2>&1 || true; \
+	  last=$$(grep -v -e '^- ' -e '$(SIM_NOTES)' $(BENCH_BUILD)/sim.$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %-5s %s\n' "$$run" "$$result" "$$(grep '^FIGURE' $(BENCH_BUILD)/sim.$$run.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
