@@ -27,3 +27,6 @@ SIM := poppy
 SIM_CMD = $(SIM) sim -f $(BENCH_BUILD)/bench.f -y rtl --top $(BENCH_TOP) --seed 1
 # Lines the simulator adds after the testbench's own last line
 SIM_NOTES := ^poppy: 
+
+# Four-state simulation of a layout netlist with the kit's cell models, without delays
+NETLIST_SIM_CMD = $(SIM) sim -nospecify
