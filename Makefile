@@ -220,6 +220,44 @@ equiv: $(BUILD)/place/$(DESIGN).odb
 	RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(abspath $(SRAM_LIB)) THREADS=$(THREADS) \
 	    $(EQUIV_CMD) $(PLACED_NETLIST) $(BUILD)/equiv $(SYNTH_DIR)/stages
 
+# Netlist simulations: the scan shift through every chain, and the control outputs after
+# reset from an unknown start. Each must fail on its broken copy of the netlist.
+SIM_NETLIST ?= $(PLACED_NETLIST)
+SIM_LOG ?= $(BUILD)/place/place.log
+NETLIST_MODELS = +define+FUNCTIONAL '+define+UNIT_DELAY=\#0' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL)
+CHAIN_LENGTHS = $$(grep -o "scan chain [0-9]*: [A-Z_]* rise, [0-9]* flops" $(SIM_LOG) | awk '{sub(":", "", $$3); print "+length" $$3 "=" $$6}')
+
+.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-fails
+scan-sim: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/netlist
+	$(NETLIST_SIM_CMD) $(NETLIST_MODELS) $(SIM_NETLIST) tests/netlist/scan_shift_tb.sv --top scan_shift_tb $(CHAIN_LENGTHS) \
+	    > $(BUILD)/netlist/scan.log 2>&1 || { grep -v -e Writing -e Reading $(BUILD)/netlist/scan.log | tail -20; exit 1; }
+	@grep "SCAN PASS" $(BUILD)/netlist/scan.log
+
+scan-sim-fails: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/netlist
+	python3 tests/cases/break_scan_chain.py $(SIM_NETLIST) $(BUILD)/netlist/cut_chain.v
+	@if $(NETLIST_SIM_CMD) $(NETLIST_MODELS) $(BUILD)/netlist/cut_chain.v tests/netlist/scan_shift_tb.sv --top scan_shift_tb \
+	    $(CHAIN_LENGTHS) > $(BUILD)/netlist/cut_chain.log 2>&1; then \
+	    echo "scan-sim-fails: the simulation passed a cut chain"; exit 1; \
+	elif grep -q "SCAN FAIL" $(BUILD)/netlist/cut_chain.log; then echo "scan-sim-fails: the cut chain was found, as it must"; \
+	else echo "scan-sim-fails: the simulation did not run"; tail -5 $(BUILD)/netlist/cut_chain.log; exit 1; fi
+
+reset-sim: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/netlist
+	$(NETLIST_SIM_CMD) $(NETLIST_MODELS) $(SIM_NETLIST) tests/netlist/reset_x_tb.sv --top reset_x_tb \
+	    > $(BUILD)/netlist/reset.log 2>&1 || { grep -v -e Writing -e Reading $(BUILD)/netlist/reset.log | tail -20; exit 1; }
+	@grep "RESET PASS" $(BUILD)/netlist/reset.log
+
+reset-sim-fails: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/netlist
+	python3 tests/cases/unreset_flop.py $(SIM_NETLIST) $(BUILD)/netlist/unreset.v '\u_formatter.out_count_q[0]'
+	@if $(NETLIST_SIM_CMD) $(NETLIST_MODELS) $(BUILD)/netlist/unreset.v tests/netlist/reset_x_tb.sv --top reset_x_tb \
+	    > $(BUILD)/netlist/unreset.log 2>&1; then \
+	    echo "reset-sim-fails: the simulation passed an unreset rec_valid"; exit 1; \
+	elif grep -q "RESET FAIL" $(BUILD)/netlist/unreset.log; then echo "reset-sim-fails: the unknown output was found, as it must"; \
+	else echo "reset-sim-fails: the simulation did not run"; tail -5 $(BUILD)/netlist/unreset.log; exit 1; fi
+
 # The check must fail on a placed netlist whose rec_valid driver is inverted
 equiv-fails: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/cases

@@ -59,6 +59,13 @@ step floorplan-check-fails make --no-print-directory BUILD="$build" check-floorp
 # Constraints and taps in every mode and corner on the placed DEF
 step signoff-early make --no-print-directory BUILD="$build" early
 
+# Scan shift through every chain and known control outputs after reset, on the placed
+# netlist, each with its broken copy
+step scan-shift make --no-print-directory BUILD="$build" scan-sim
+step scan-shift-fails make --no-print-directory BUILD="$build" scan-sim-fails
+step reset-known make --no-print-directory BUILD="$build" reset-sim
+step reset-known-fails make --no-print-directory BUILD="$build" reset-sim-fails
+
 # The placed netlist against the RTL
 step equivalence make --no-print-directory BUILD="$build" equiv
 step equivalence-fails make --no-print-directory BUILD="$build" equiv-fails
