@@ -103,11 +103,14 @@ Lookahead parser
 ^^^^^^^^^^^^^^^^
 
 The lookahead parser keeps ``scan_q``, the position of the next word to read, and
-presents one whole packet at a time in its own registers (``la_type``, ``la_header``,
-``la_payload``). It reads the first and second word at ``scan_q`` through two
-multiplexers, so a two-word packet is loaded in one cycle. In a cycle where nothing is
-presented, or where the presented packet is used up by ``la_take``, the parser does
-one of the following:
+presents two whole packets in its own registers: the packet at the lookahead
+(``la_type``, ``la_header``, ``la_payload``) and the one behind it (``la_next_type``,
+``la_next_payload``, held in the ``behind_*`` registers). It reads the first and second
+word at ``scan_q`` through two multiplexers, so a two-word packet is loaded in one cycle.
+When the lookahead is used up by ``la_take``, the packet behind moves up to it. The
+parser loads into the lookahead when the lookahead will be empty and nothing is behind
+it, and into the second stage when that will be empty and the lookahead full. In a
+cycle where either stage can take a packet, the parser does one of the following:
 
 - skips one idle word;
 - loads the next packet when all of its words are below the synchronized write
@@ -115,7 +118,8 @@ one of the following:
 - otherwise presents nothing.
 
 A packet therefore follows the previous one in the cycle after its last take when its
-words are already in the FIFO. Types 1, 3, 4 and 6 have two words and every other type
+words are already in the FIFO, and the packet behind is presented whenever the
+lookahead is. The second stage is never valid while the lookahead is empty. Types 1, 3, 4 and 6 have two words and every other type
 one. Undefined types (7 to 15) are presented as one-word packets so that the tracking
 can find them unexpected. ``la_payload`` is 0 for one-word packets.
 
@@ -127,7 +131,13 @@ packet of another type.
 
 ``la_stamp`` is the value of ``cycle_count`` in the first cycle in which ``la_read`` was
 high while the packet was presented, and it is ``cycle_count`` itself until then. A
-packet that is not complete in the FIFO is not presented and cannot be stamped.
+packet that is not complete in the FIFO is not presented and cannot be stamped. The
+packet behind has its own stamp (``la_next_stamp``, read with ``la_next_read``), which
+moves with it to the lookahead, so a packet is stamped by whichever read comes first.
+
+``la_next_take`` with a take that uses up the lookahead uses both packets at once. The
+decoder does this for a predicated indirect branch whose atom is the last of its
+packet and whose target is the packet behind.
 
 Retire parser
 ^^^^^^^^^^^^^
@@ -141,15 +151,17 @@ idle words wait in ``pending_q``. The parser never passes ``scan_q``.
 
 ``rt_flush`` moves the retire position to the presented packet, keeping the atoms
 already taken from it, or to ``scan_q`` when nothing is presented, and it drops any
-waiting events. A take in the same cycle as the flush is covered by the flush, so it
-must not be followed by an ``rt_event``.
+waiting events. The packet behind stays presented and is retired after it. A take in
+the same cycle as the flush is covered by the flush, so it must not be followed by an
+``rt_event``.
 
 Clock enable
 ^^^^^^^^^^^^
 
 ``ingest_clock_enable`` is the OR of three registers:
 
-- ``la_valid_q``, since a presented packet can be read or taken in any cycle;
+- ``la_valid_q``, since a presented packet can be read or taken in any cycle (the
+  second stage is valid only with it);
 - ``retire_busy_q``, set when the retire position is behind ``scan_q`` or events are
   waiting, computed from next-state values so that it is exact in every cycle;
 - ``words_waiting_q`` on the ungated clock, set when the synchronized write position
@@ -315,7 +327,8 @@ which opens it in shift.
      -
 
 The lookahead goes to the decoder and the commit tracker, and the commit tracker
-merges their reads and takes before they reach ``u_ingest``. ``scan_out`` is tied low
+merges their reads and takes before they reach ``u_ingest``. The second packet goes to
+the decoder alone, and its read and take come straight from the decoder. ``scan_out`` is tied low
 and ``scan_in`` is left unread until the layout stitches the chains.
 
 Crossings

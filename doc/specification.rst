@@ -226,6 +226,22 @@ Lookahead (``trd_ingest`` to ``trd_decoder`` and ``trd_commit``)
      - in
      - the tracking uses the packet (for an atoms packet, one atom), and the parser
        moves on; only with ``la_valid``
+   * - ``la_next_valid``
+     - out
+     - the packet after the presented one is parsed as well (only with ``la_valid``)
+   * - ``la_next_type[3:0]``, ``la_next_payload[31:0]``
+     - out
+     - that packet's type field and second word
+   * - ``la_next_stamp[7:0]``
+     - out
+     - its first-read stamp, as ``la_stamp``; it moves with the packet to the lookahead
+   * - ``la_next_read``
+     - in
+     - the decoder reads the packet behind this cycle (stamps the first read)
+   * - ``la_next_take``
+     - in
+     - with a take that uses up the presented packet, the decoder uses the packet
+       behind as well
 
 Retire (``trd_commit`` to ``trd_ingest``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

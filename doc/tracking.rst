@@ -213,7 +213,9 @@ Lookahead
 ^^^^^^^^^
 
 The decoder decodes a packet only while ``la_valid`` is high, because a location could
-name any later packet. It takes trace packets as follows.
+name any later packet. It also sees the packet behind the lookahead (``la_next_*``),
+which it uses for the exception or sync behind a location and for the target behind a
+predicated return. It takes trace packets as follows.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +225,9 @@ name any later packet. It takes trace packets as follows.
      - Use
    * - atoms
      - taken, one atom, by the packet whose first branch is predicated; a predicated
-       indirect branch takes its atom in one cycle and its target in the next
+       indirect branch takes its atom and the indirect packet behind it in one cycle
+       when the atom is the packet's last, and otherwise its atom in one cycle and its
+       target in the next
    * - indirect target
      - taken by the packet whose taken indirect branch needs it; the stamp travels with
        the branch
@@ -233,7 +237,8 @@ name any later packet. It takes trace packets as follows.
      - taken as soon as it shows; its count of packets starts with the next packet
        decoded
    * - exception or sync after a location
-     - read (stamped) when four or fewer packets are left, and its vector is fetched into
+     - read (stamped) together with a location of 4 or less as the location is taken,
+       otherwise when four or fewer packets are left, and its vector is fetched into
        the target buffer; taken by the packet before the named one, which switches to
        the vector like a branch and drops every branch in flight
    * - type 7 or more, a count out of range, an exception or sync without a location
@@ -244,10 +249,17 @@ name any later packet. It takes trace packets as follows.
 
 A location of 2 or more is taken in the same cycle as its first packet when that packet
 needs no trace packet. A location of count 1, or one of count 2 taken with its first
-packet, names the packet right after, whose exception or sync is not yet visible. The
-decoder then takes the exception or sync in a cycle of its own, without a packet, and
-sends a replace event. That case and a location that falls inside replayed loop
-iterations cost one cycle.
+packet, names the packet right after. The decoder then takes the exception or sync in
+a cycle of its own, without a packet, and sends a replace event.
+
+The vector reaches the decoder three cycles after its fetch is decided, so a location
+whose named packet is decoded sooner costs the difference. We see the exception behind
+a location at the earliest in the cycle the location itself reaches the lookahead,
+which is the cycle after the previous use, so counts of 1, 2 and 3 cost up to three, two
+and one cycle. For example, a location of count 2 taken with its first packet in cycle
+*t* fetches the vector at the end of *t*, sends the replace event in *t* + 1 and decodes
+the vector's first packet in *t* + 3. A location that falls inside replayed loop
+iterations costs one cycle.
 
 Fetch streams
 ^^^^^^^^^^^^^
@@ -268,7 +280,11 @@ The fetch register is loaded, in this order, by:
    buffer does not hold it and either the branch is two cycles or less from its effect
    (counting the packet decoded now) or no sequential read is wanted; an indirect target
    from the cycle its branch is decoded; in the cycle a branch takes effect, the target
-   of the next branch in flight when that one takes effect two cycles or less later;
+   of the next branch in flight when that one takes effect two cycles or less later, or
+   the pending vector when no branch is left. The vector goes before the oldest branch's
+   target when the named packet comes first, counting one cycle a packet, because that
+   branch is then dropped. A branch that NOPs bring forward after all misses the buffer
+   and restarts;
 3. an early target (below);
 4. the target buffer's next read, once it is released;
 5. the next sequential read, when the queue has room, the stream is within reach, or
@@ -309,7 +325,11 @@ read early.
 When the target's first read holds no such branch, the buffer's second read may give it.
 The buffer keeps its own record of whether its last read left a packet open with a branch
 in it, as the queue does for sequential reads, so that the scan can tell the first branch
-of a packet at the start of the second read.
+of a packet at the start of the second read. At a switch to the buffer its record
+becomes the queue's, because the buffer's stream goes on as the sequential one and a
+read in flight for the buffer lands in the queue. Without that, full-width code with
+not-taken predicated branches judged the first read after a switch by the old stream's
+open packet, found no first branch, and lost a cycle at the next taken branch.
 
 An indirect target that no guess covered is known only when its branch is decoded. When
 that branch will be the oldest in flight, its target goes into the fetch register in the
@@ -541,7 +561,7 @@ these rates over the second half of each run, on hits.
    * - chain of packets that each hold ``B X`` and ``NOP 6``
      - 0.50
 
-In the block's testbench the workload gives a decode rate of 0.986 and a worst
+In the block's testbench the workload gives a decode rate of 0.990 and a worst
 discontinuity latency of 16 cycles.
 
 The rate falls below 1.0 where a target cannot be read in time:
@@ -550,8 +570,8 @@ The rate falls below 1.0 where a target cannot be read in time:
   after it is decoded. Next address, tag and read take three cycles from the branch's
   read, so a chain of such packets, each the target of the last, runs at one packet in
   two cycles.
-- A location of count 1 or 2 shows its exception packet one cycle before the vector is
-  needed, which costs two to three cycles.
+- A location of count 1, 2 or 3 shows its exception packet too late for the vector's
+  read, which costs up to three, two or one cycle.
 - The target buffer holds one target, so a second branch in the delay slots of the first
   has its target read in the cycle the first takes effect. When the second takes effect
   one cycle after the first, that costs one cycle.
@@ -559,7 +579,8 @@ The rate falls below 1.0 where a target cannot be read in time:
   branch, lies between the decoder and the branch whose read lands.
 - In full-width code the NOP that shortens the delay slots is read only one cycle before
   the target is needed.
-- A predicated return takes its atom and its target in two cycles.
+- A predicated return takes its atom and its target in two cycles when more atoms follow
+  in its atoms packet, or when its indirect packet is not yet in the FIFO.
 
 Timing
 ------
@@ -575,19 +596,22 @@ uncertainty at ss) leaves these margins at 13.333 ns.
      - Slack (ns)
    * - decoder: SRAM data (7.1 ns), target adder, early target, target buffer and fetch
        register
-     - 0.08
-   * - decoder: SRAM data, early target scan, target buffer replace, entry valid bits
-     - 0.25
+     - 0.09
+   * - decoder: SRAM data, open packet record of the queue
+     - 0.39
+   * - decoder: queue map, window, boundary finder, queue map and entry valid bits
+     - 0.41
    * - decoder: lookahead loop packet, replay count
-     - 0.57
-   * - decoder: queue map, window, boundary finder, queue map
-     - 0.81
-   * - every other path
-     - 0.9 and more
+     - 0.65
+
+Every endpoint below 0.39 ns belongs to the first row's family (fetch register, early
+target beside the buffer, buffer target and stream address).
 
 The worst slack moved between -0.15 ns and 0.19 ns over synthesis and placement runs
-with small RTL changes, so a single run says little below that. Before the split target adder and the saturated cycle sum, the early target
-path missed by 3.4 ns after placement. Synthesis then relaxed the whole clock and every
+with small RTL changes, so a single run says little below that. Two ways of writing the
+same open packet record, for example, placed at -0.11 ns and 0.09 ns, both on the early
+target path. Before the split target adder and the saturated cycle sum, the early
+target path missed by 3.4 ns after placement. Synthesis then relaxed the whole clock and every
 unit missed with it, so the worst path is the one to mend first after any change. The
 early target path is still the one to watch through the clock tree and routing. It can
 lose its last multiplexer if the early read is registered, at one cycle on

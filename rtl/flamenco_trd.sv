@@ -192,9 +192,16 @@ module flamenco_trd
   logic [27:0] la_header;
   logic [31:0] la_payload;
   logic        la_atom;
+  logic        la_atom_last;
   logic [7:0]  la_stamp;
   logic        la_read;
   logic        la_take;
+  logic        la_next_valid;
+  logic [3:0]  la_next_type;
+  logic [31:0] la_next_payload;
+  logic [7:0]  la_next_stamp;
+  logic        la_next_read;
+  logic        la_next_take;
   logic        rt_event;
   logic        rt_flush;
 
@@ -214,12 +221,16 @@ module flamenco_trd
     .la_header           (la_header),
     .la_payload          (la_payload),
     .la_atom             (la_atom),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .la_atom_last        (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .la_atom_last        (la_atom_last),
     .la_stamp            (la_stamp),
     .la_read             (la_read),
     .la_take             (la_take),
+    .la_next_valid       (la_next_valid),
+    .la_next_type        (la_next_type),
+    .la_next_payload     (la_next_payload),
+    .la_next_stamp       (la_next_stamp),
+    .la_next_read        (la_next_read),
+    .la_next_take        (la_next_take),
     .rt_event            (rt_event),
     .rt_flush            (rt_flush),
     .cycle_count         (cycle_count),
@@ -297,9 +308,16 @@ module flamenco_trd
     .la_header            (la_header),
     .la_payload           (la_payload),
     .la_atom              (la_atom),
+    .la_atom_last         (la_atom_last),
     .la_stamp             (la_stamp),
     .decoder_la_read      (decoder_la_read),
     .decoder_la_take      (decoder_la_take),
+    .la_next_valid        (la_next_valid),
+    .la_next_type         (la_next_type),
+    .la_next_payload      (la_next_payload),
+    .la_next_stamp        (la_next_stamp),
+    .la_next_read         (la_next_read),
+    .la_next_take         (la_next_take),
     .redirect_valid       (redirect_valid),
     .redirect_addr        (redirect_addr),
     .event_valid          (event_valid),

@@ -35,9 +35,18 @@ module trd_decoder
   input  logic [31:0]  la_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         la_atom,
+  input  logic         la_atom_last,
   input  logic [7:0]   la_stamp,
   output logic         decoder_la_read,
   output logic         decoder_la_take,
+  input  logic         la_next_valid,
+  input  logic [3:0]   la_next_type,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  la_next_payload,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]   la_next_stamp,
+  output logic         la_next_read,
+  output logic         la_next_take,
 
   // start of tracking from the commit tracker
   input  logic         redirect_valid,
@@ -502,6 +511,17 @@ module trd_decoder
   assign loop_runs       = ((loop_exit != 12'd0) && (loop_exit < loop_iterations)) ? loop_exit
                                                                                    : loop_iterations;
 
+  // A predicated indirect branch whose atom ends its packet finds its target behind it
+  // and takes both in one cycle. The target and its stamp then come from the second
+  // packet whenever the lookahead holds atoms.
+  logic        indirect_behind;
+  logic [29:0] la_target;
+  logic [7:0]  la_target_stamp;
+
+  assign indirect_behind = la_next_valid && (la_next_type == PKT_INDIRECT);
+  assign la_target       = la_atoms_ok ? la_next_payload[31:2] : la_payload[31:2];
+  assign la_target_stamp = la_atoms_ok ? la_next_stamp : la_stamp;
+
   // decode decision
   logic stop_now;
   logic active;
@@ -512,6 +532,7 @@ module trd_decoder
   logic go_location;
   logic go_hold_atom;
   logic go_packet;
+  logic go_pair;
   logic go_error;
   logic take_packet;
   logic branch_taken;
@@ -532,6 +553,7 @@ module trd_decoder
     go_location  = 1'b0;
     go_hold_atom = 1'b0;
     go_packet    = 1'b0;
+    go_pair      = 1'b0;
     go_error     = 1'b0;
     take_packet  = 1'b0;
     branch_taken = 1'b0;
@@ -559,6 +581,11 @@ module trd_decoder
         end else if (need_atom) begin
           if (!la_atoms_ok) begin
             go_error = 1'b1;
+          end else if (branch_indirect && la_atom && la_atom_last && indirect_behind) begin
+            go_packet    = 1'b1;
+            go_pair      = 1'b1;
+            take_packet  = 1'b1;
+            branch_taken = 1'b1;
           end else if (branch_indirect && la_atom) begin
             go_hold_atom = 1'b1;
           end else begin
@@ -581,7 +608,7 @@ module trd_decoder
 
   logic [29:0] branch_target;
 
-  assign branch_target = branch_indirect ? la_payload[31:2] : branch_direct_target;
+  assign branch_target = branch_indirect ? la_target : branch_direct_target;
 
   // The packet before the one a location names switches to the vector like a branch that
   // takes effect, and every branch in flight is dropped.
@@ -605,7 +632,7 @@ module trd_decoder
   assign switch_target   = loc_switch ? la_payload[31:2]
                          : flight_switch ? flight_target[0] : branch_target;
   assign switch_indirect = flight_switch ? flight_indirect[0] : branch_indirect;
-  assign switch_stamp    = flight_switch ? flight_stamp[0] : la_stamp;
+  assign switch_stamp    = flight_switch ? flight_stamp[0] : la_target_stamp;
 
   always_comb begin
     if (flight_switch) begin
@@ -844,15 +871,44 @@ module trd_decoder
                        && !(tb_active && (tb_target == flight_target[0]))
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
-  assign want_vector = (flight_count == 3'd0) && loc_active && (loc_left <= 28'd4) && la_valid
-                       && la_replace && !(tb_active && (tb_target == la_payload[31:2]));
+  // The target buffer goes to the vector before the oldest branch in flight when the
+  // named packet comes first, counting one cycle a packet. That branch is then dropped
+  // unless NOPs bring it forward, and then it misses the buffer and restarts.
+  logic vector_pending;
+  logic vector_first;
+
+  assign vector_pending = loc_active && (loc_left <= 28'd4) && la_valid && la_replace;
+  assign vector_first   = vector_pending
+                          && ((flight_count == 3'd0) || (loc_left[2:0] < flight_remaining[0]));
+  assign want_vector    = vector_first && !(tb_active && (tb_target == la_payload[31:2]));
+
+  // A location of 4 or less and the exception or sync behind it are read together, and
+  // the vector is fetched in the cycle the location is taken. Waiting for the exception
+  // to reach the lookahead would cost a cycle at every such location.
+  logic next_replace;
+  logic vector_behind;
+  logic want_vector_behind;
+
+  assign next_replace       = la_next_valid
+                              && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
+  assign vector_behind      = go_location && next_replace && (la_header <= 28'd4)
+                              && ((flight_count == 3'd0) || (la_header[2:0] <= flight_remaining[0]));
+  assign want_vector_behind = vector_behind
+                              && !(tb_active && (tb_target == la_next_payload[31:2]));
+
+  // The last branch in flight frees the target buffer as it takes effect, and a vector
+  // still to fetch takes the buffer in that cycle, as the next branch's target would.
+  logic want_vector_switch;
+
+  assign want_vector_switch = flight_switch && (flight_count == 3'd1) && loc_active
+                              && (loc_left <= 28'd4) && la_valid && la_replace;
   // An indirect target is known only when its branch is decoded. When that branch will
   // be the oldest in flight, its target is fetched from the decode cycle on.
   logic want_decoded;
 
-  assign want_decoded = go_packet && need_indirect && branch_taken && !own_switch
+  assign want_decoded = go_packet && (need_indirect || go_pair) && branch_taken && !own_switch
                         && ((flight_count == 3'd0) || ((flight_count == 3'd1) && flight_switch))
-                        && !(tb_active && (tb_target == la_payload[31:2]));
+                        && !(tb_active && (tb_target == la_target));
 
   // When a branch takes effect and the next one in flight follows within two cycles, the
   // next target replaces the buffer in that same cycle. Waiting for want_flight in the next
@@ -868,17 +924,20 @@ module trd_decoder
   always_comb begin
     if (want_next) begin
       want_addr = flight_target[1];
-    end else if (want_flight && !go_switch) begin
+    end else if (vector_behind) begin
+      want_addr = la_next_payload[31:2];
+    end else if (want_flight && !go_switch && !vector_first) begin
       want_addr = flight_target[0];
     end else begin
-      want_addr = la_payload[31:2];
+      want_addr = la_target;
     end
   end
 
   assign want_load   = tracking && !tb_kill && !restart && !go_replace
-                       && ((!go_switch && (want_vector
-                                           || (want_flight && (want_urgent || !seq_wanted))))
-                           || want_decoded || want_next);
+                       && ((!go_switch && (want_vector || want_vector_behind
+                                           || (want_flight && !vector_first && !vector_behind
+                                               && (want_urgent || !seq_wanted))))
+                           || want_decoded || want_next || want_vector_switch);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1207,6 +1266,8 @@ module trd_decoder
 
   // what the last read of each stream leaves open for the next one
   logic open_branch_now;
+  logic tb_stop_last_next;
+  logic tb_open_branch_next;
 
   always_comb begin
     open_branch_now = read_target ? (!read_path && tb_open_branch) : seq_open_branch;
@@ -1221,23 +1282,34 @@ module trd_decoder
     end
   end
 
+  // At a switch the buffer's stream goes on as the sequential one, and so does its record
+  // of the open packet. A read in flight for the buffer lands in the queue and must find
+  // the buffer's record there, or the first branch of its packet is never taken early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_stop_last   <= 1'b0;
       seq_open_branch <= 1'b1;
+    end else if (switch_hit) begin
+      seq_stop_last   <= tb_stop_last_next;
+      seq_open_branch <= tb_open_branch_next;
     end else if (read_valid && !read_target) begin
       seq_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
       seq_open_branch <= open_branch_now || (read_slots != 8'hff);
     end
   end
 
+  assign tb_stop_last_next   = (read_valid && read_target) ? bank_stop[read_addr[2:0] + 3'd7]
+                                                           : tb_stop_last;
+  assign tb_open_branch_next = (read_valid && read_target) ? open_branch_now || (read_slots != 8'hff)
+                                                           : tb_open_branch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tb_stop_last   <= 1'b0;
       tb_open_branch <= 1'b1;
-    end else if (read_valid && read_target) begin
-      tb_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
-      tb_open_branch <= open_branch_now || (read_slots != 8'hff);
+    end else begin
+      tb_stop_last   <= tb_stop_last_next;
+      tb_open_branch <= tb_open_branch_next;
     end
   end
 
@@ -1269,7 +1341,7 @@ module trd_decoder
           flight_remaining[i] <= 3'd6 - elapsed;
           flight_target[i]    <= branch_target;
           flight_indirect[i]  <= branch_indirect;
-          flight_stamp[i]     <= la_stamp;
+          flight_stamp[i]     <= la_target_stamp;
         end
       end
       flight_count <= kept + {2'd0, branch_taken && !own_switch};
@@ -1369,7 +1441,8 @@ module trd_decoder
       event_end         <= go_switch || (loop_end && (replay_count != 16'd0));
       event_stamp       <= switch_stamp;
       event_stamp_valid <= loc_switch || (go_switch && switch_indirect);
-      event_uses        <= uses_pending + {1'b0, take_packet || loc_switch} + {1'b0, go_location};
+      event_uses        <= uses_pending + {1'b0, take_packet || loc_switch} + {1'b0, go_location}
+                           + {1'b0, go_pair};
       if (loc_switch) begin
         event_reason <= (la_type == PKT_SYNC) ? REASON_SYNC : REASON_EXCEPTION;
       end else if (go_switch) begin
@@ -1418,6 +1491,8 @@ module trd_decoder
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
                            || go_replace;
   assign decoder_la_read = decoder_la_take || vector_read;
+  assign la_next_read    = vector_behind;
+  assign la_next_take    = go_pair;
 
   assign decoder_tracking = tracking;
 

@@ -1,7 +1,8 @@
 // Trace ingest. Trace words cross from TRC_CLK into CORE_CLK through a flop FIFO
 // whose pointers are Gray coded. Two parsers read the FIFO in trace order: the
-// lookahead presents the next whole packet to the tracking, and the retire parser
-// follows one use at a time and frees a packet's words after its last use.
+// lookahead presents the next whole packet and the one after it to the tracking, and
+// the retire parser follows one use at a time and frees a packet's words after its
+// last use.
 module trd_ingest
   import trd_pkg::*;
 #(
@@ -30,6 +31,13 @@ module trd_ingest
   output logic [7:0]  la_stamp,
   input  logic        la_read,
   input  logic        la_take,
+
+  output logic        la_next_valid,
+  output logic [3:0]  la_next_type,
+  output logic [31:0] la_next_payload,
+  output logic [7:0]  la_next_stamp,
+  input  logic        la_next_read,
+  input  logic        la_next_take,
 
   input  logic        rt_event,
   input  logic        rt_flush,
@@ -234,6 +242,8 @@ module trd_ingest
   );
 
   // Lookahead parser
+  // The parser fills two stages, the packet at the lookahead and the one behind it.
+  // A packet parsed while the lookahead is empty goes straight to the lookahead.
   position_t              scan_q;
   position_t              scan_next;
   position_t              scan_plus_one;
@@ -261,6 +271,22 @@ module trd_ingest
   logic                   load;
   logic                   skip;
 
+  logic                   behind_valid_q;
+  position_t              behind_start_q;
+  logic [3:0]             behind_type_q;
+  logic [27:0]            behind_header_q;
+  logic [31:0]            behind_payload_q;
+  logic                   behind_stamped_q;
+  logic [7:0]             behind_stamp_q;
+  logic [7:0]             behind_stamp;
+  logic                   behind_read;
+  logic                   advance;
+  logic                   consume_both;
+  logic                   to_lookahead;
+  logic                   to_behind;
+  logic                   load_lookahead;
+  logic                   load_behind;
+
   assign available = distance(written_q, scan_q);
   assign scan_plus_one = step(scan_q);
   assign first_word = words[scan_q.address];
@@ -274,8 +300,16 @@ module trd_ingest
 
   assign consume = la_valid_q & la_take & used_up;
   assign open = ~la_valid_q | consume;
-  assign skip = open && available != '0 && first_type == PKT_IDLE;
-  assign load = open && first_type != PKT_IDLE && (first_two_words ? available >= 2 : available != '0);
+  assign consume_both = consume & behind_valid_q & la_next_take;
+  assign advance = open & behind_valid_q & ~consume_both;
+  assign to_lookahead = open & (~behind_valid_q | consume_both);
+  assign to_behind = behind_valid_q ? open & ~consume_both : la_valid_q & ~consume;
+  assign skip = (to_lookahead | to_behind) && available != '0 && first_type == PKT_IDLE;
+  assign load = (to_lookahead | to_behind) && first_type != PKT_IDLE && (first_two_words ? available >= 2 : available != '0);
+  assign load_lookahead = load & to_lookahead;
+  assign load_behind = load & to_behind;
+  assign behind_read = behind_valid_q & la_next_read;
+  assign behind_stamp = behind_stamped_q ? behind_stamp_q : cycle_count;
 
   always_comb begin
     scan_next = scan_q;
@@ -286,6 +320,12 @@ module trd_ingest
       scan_next = scan_plus_one;
     end else if (load) begin
       scan_next = first_two_words ? step(scan_plus_one) : scan_plus_one;
+    end
+    if (advance) begin
+      la_valid_next = 1'b1;
+      la_start_next = behind_start_q;
+      atom_index_next = '0;
+    end else if (load_lookahead) begin
       la_valid_next = 1'b1;
       la_start_next = scan_q;
       atom_index_next = '0;
@@ -301,27 +341,51 @@ module trd_ingest
       la_start_q <= '0;
       atom_index_q <= '0;
       stamped_q <= 1'b0;
+      behind_valid_q <= 1'b0;
+      behind_start_q <= '0;
+      behind_stamped_q <= 1'b0;
     end else begin
       scan_q <= scan_next;
       la_valid_q <= la_valid_next;
       la_start_q <= la_start_next;
       atom_index_q <= atom_index_next;
-      if (load) begin
+      if (advance) begin
+        stamped_q <= behind_stamped_q | behind_read;
+      end else if (load_lookahead) begin
         stamped_q <= 1'b0;
       end else if (la_valid_q && la_read) begin
         stamped_q <= 1'b1;
+      end
+      behind_valid_q <= load_behind | (behind_valid_q & ~advance & ~consume_both);
+      if (load_behind) begin
+        behind_start_q <= scan_q;
+        behind_stamped_q <= 1'b0;
+      end else if (behind_read) begin
+        behind_stamped_q <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (advance) begin
+      la_type_q <= behind_type_q;
+      la_header_q <= behind_header_q;
+      la_payload_q <= behind_payload_q;
+      stamp_q <= behind_stamp;
+    end else if (load_lookahead) begin
       la_type_q <= first_type;
       la_header_q <= first_word[27:0];
       la_payload_q <= first_two_words ? second_word : '0;
-    end
-    if (la_valid_q && la_read && !stamped_q) begin
+    end else if (la_valid_q && la_read && !stamped_q) begin
       stamp_q <= cycle_count;
+    end
+    if (load_behind) begin
+      behind_type_q <= first_type;
+      behind_header_q <= first_word[27:0];
+      behind_payload_q <= first_two_words ? second_word : '0;
+    end
+    if (behind_read && !behind_stamped_q) begin
+      behind_stamp_q <= cycle_count;
     end
   end
 
@@ -333,6 +397,11 @@ module trd_ingest
   assign la_atom = atoms[atom_index_q];
   assign la_atom_last = used_up;
   assign la_stamp = stamped_q ? stamp_q : cycle_count;
+
+  assign la_next_valid = behind_valid_q;
+  assign la_next_type = behind_type_q;
+  assign la_next_payload = behind_payload_q;
+  assign la_next_stamp = behind_stamp;
 
   // Retire parser
   // Uses that arrive while the parser steps over idle words wait in a count.
