@@ -106,6 +106,12 @@ packet to decode, but it is read two cycles after the branch is decoded, so one 
 lost for each such branch. The testbench allows exactly that cycle, and the reference
 model counts these branches.
 
+A location of count 1 to 3 costs up to 3, 2 and 1 cycles in the same way. The exception
+or sync behind it can be read at the earliest one cycle after the previous packet's use,
+and a vector takes three cycles from the next-address step to decode. The testbench does
+not allow for these cycles, so the cases that have such locations miss their rate check,
+and the miss is listed as open.
+
 A read of the next sequential line that misses stops sequential reading and requests
 nothing. A line is requested only when the decoder needs an instruction from it, so a
 taken branch at the end of a line never fills the line after it. A read whose first
