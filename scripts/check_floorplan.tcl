@@ -252,7 +252,7 @@ proc clock_domain {flop} {
     return ""
 }
 # Buffers that repair puts on the chains are followed through
-proc is_buffer {inst} { regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName] }
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {

@@ -28,6 +28,10 @@ step() {
   else
     local reason
     reason=$(pending_reason "$name")
+    # A crash is never a listed miss: the listed figure must come from a check that ran.
+    if grep -qE '^(Error|ERROR)[: ]|invalid command name|Traceback' "$log"; then
+      reason=""
+    fi
     if [ -n "$reason" ]; then
       listed=$((listed + 1))
       printf '%-26s FAIL  %4d s  (listed in signoff/pending: %s)\n' "$name" $((SECONDS - start)) "$reason"
