@@ -50,38 +50,65 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_out gates are put in by the layout flow after synthesis"
 
-# Resets: asynchronous assertion, synchronized release. In shift the synchronizers' outputs
-# are forced released by test_mode.
+# Resets. core_rst_n and trc_rst_n are asserted asynchronously and released through reset
+# synchronizers in the domains they clear. In shift every synchronizer's output is held
+# released by test_mode, and shift mode has no crossing of its own.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "trc_rst_n", "hresetn"]
+from = ["core_rst_n", "trc_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through reset synchronizers"
 
-# Crossings of the RTL
+# The copy of hresetn that clears the CORE_CLK side of the configuration handshakes
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_config.u_hreset_sync.*"]
+modes = ["func"]
+reason = "the CORE_CLK copy of hresetn passes a reset synchronizer"
+
+# The AHB slave itself takes hresetn directly: the fabric releases it on an HCLK edge, and
+# its release is timed as an HCLK input with recovery and removal checks. A synchronizer
+# there would lose a transfer whose address phase falls on the first edge after reset.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite releases hresetn on an HCLK edge; recovery and removal are timed at the slave"
+
+# Ingest FIFO pointers, Gray coded so that one bit changes a step, and the read side's
+# release flag
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.u_write_pointer.code*", "u_ingest.free_code*", "u_ingest.read_open_q"]
-reason = "ingest FIFO Gray pointers, one bit changes a step; read side released, to TRC_CLK"
+from = ["u_ingest.u_write_pointer.code*", "u_ingest.u_free_pointer.code*", "u_ingest.read_open_q"]
+reason = "Gray pointers of the ingest FIFO, and the read side's release flag to TRC_CLK"
 
+# Toggle request and acknowledge of the configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.config_request_q", "u_config.config_ack_q", "u_config.status_request_q", "u_config.status_ack_q"]
 reason = "toggle request and acknowledge of the configuration and status handshakes"
 
+# FIFO words, read only below the synchronized write pointer
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingest.words*"]
 reason = "FIFO words are read only below the synchronized write pointer"
 
+# Held registers, taken only after the synchronized request
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.held_*", "u_config.status_held_q*"]
 reason = "held registers, taken only after the synchronized request"
 
-# In shift every reset synchronizer's output is forced released by test_mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "trc_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "held released by the tester in shift; the synchronizers' outputs are forced by test_mode"
+# Zero-wait AHB-Lite slave with OKAY on every transfer
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave never inserts a wait state and never answers ERROR"
+
+# Write data above the defined register bits, and the transfer type's low bit
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the registers use write data bits 2 to 0 only, and sequential and nonsequential transfers are handled alike"
