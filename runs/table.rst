@@ -160,6 +160,60 @@ placement script, as the routing record says.
      - 14,428
      - not routed
      - 525,145
+   * - ``place-1``
+     - ``cf1e69b``
+     - placement
+     - -3.460
+     - -1,855.5
+     - 
+     - 
+     - 
+     - 
+   * - ``place-2``
+     - ``918bdec``
+     - placement
+     - +0.081
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+   * - ``place-380``
+     - ``fbd295f``
+     - global route probe
+     - +0.081
+     - 0.0
+     - 
+     - 14,143 (with adjustments)
+     - not routed
+     - 
+   * - ``place-400``
+     - ``fbd295f``, 400 rows
+     - global route probe
+     - -0.166
+     - -2.0
+     - 
+     - 8,003 (with adjustments)
+     - not routed
+     - 
+   * - ``place-412``
+     - ``fbd295f``, 412 rows
+     - global route probe
+     - -0.138
+     - -0.2
+     - 
+     - 6,956 (with adjustments)
+     - not routed
+     - 
+   * - ``place-3``
+     - ``2b3e626``
+     - placement
+     - +0.087
+     - 0.0
+     - 
+     - 
+     - 
+     - 
 
 The clock trees are described in the clock-trunk record and the routing runs in the
 routing record. No run from the project's own settings has reached detailed routing, so
