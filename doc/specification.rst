@@ -135,8 +135,9 @@ empty the decoder waits.
 
 A location packet is read as soon as it is the next packet, and it starts a count of
 execute packets in decode order. The exception or sync packet that follows it is read
-when the count is four short of the location, which gives the fetch side time to read
-the vector.
+when the count is four or fewer short of the location, which gives the fetch side time to
+read the vector. The lookahead shows the packet after the next one as well, so a location
+of count four or less and its exception or sync are read together.
 
 Protocol rules
 ^^^^^^^^^^^^^^
@@ -284,8 +285,9 @@ Ranges (``trd_commit`` to ``trd_formatter``)
      - a range ended, or an error mark follows (``range_error_mark``)
    * - ``range_ready``
      - out
-     - the formatter takes it at this edge; low only when the record buffer cannot hold
-       two more words
+     - the formatter takes it at this edge; low while the record buffer and write queue
+       cannot hold three more words (a repeat mark with a long record), for one cycle
+       after a two-word record, and while eight latency entries wait
    * - ``range_start[29:0]``, ``range_last[29:0]``
      - in
      - word addresses of the range's first and last instruction
