@@ -284,11 +284,30 @@ The fetch register is loaded, in this order, by:
    the pending vector when no branch is left. The vector goes before the oldest branch's
    target when the named packet comes first, counting one cycle a packet, because that
    branch is then dropped. A branch that NOPs bring forward after all misses the buffer
-   and restarts;
+   and restarts. The second branch's target read ahead (below) also goes here, and it
+   leaves the target buffer as it is;
 3. an early target (below);
 4. the target buffer's next read, once it is released;
 5. the next sequential read, when the queue has room, the stream is within reach, or
    the decoder is stalled on that entry.
+
+When two branches take effect one cycle apart, the second target read at the first
+one's switch lands a cycle late. We therefore read it one cycle earlier, in the cycle
+before the switch, into the queue entry that the switch hands to the buffer (the queue's
+third entry). The read is made in two cases:
+
+- the buffer's reads for the oldest branch are done, that branch has two cycles left, the
+  next one follows within two cycles, and the decoder is not stalled on a missing read;
+- a taken indirect branch is decoded while the only branch in flight has four or more
+  cycles left and its reads are done. The target comes from the lookahead, and the read
+  pays off when a NOP in the next packet cuts the oldest branch short.
+
+The read is kept only when the switch to the buffer happens in the cycle the read is
+issued. The buffer then takes the second target as it does without the read ahead, and
+its own read of that target merges into the entry a cycle later. In every other case the
+read is dropped before it lands and only the read slot is lost. A direct second branch
+decoded in the cycle before such a NOP is not covered, because its target would have to
+reach the fetch address from the entries in that cycle.
 
 Sequential reads have room in a queue of four entries. With a branch in flight they stop
 once the packets already queued fill the cycles before its effect, counting one cycle
@@ -573,8 +592,9 @@ The rate falls below 1.0 where a target cannot be read in time:
 - A location of count 1, 2 or 3 shows its exception packet too late for the vector's
   read, which costs up to three, two or one cycle.
 - The target buffer holds one target, so a second branch in the delay slots of the first
-  has its target read in the cycle the first takes effect. When the second takes effect
-  one cycle after the first, that costs one cycle.
+  has its target read ahead in the cycle before the first takes effect, or in that cycle
+  itself. A direct second branch that a NOP brings to one cycle after the first is read
+  late and costs one cycle.
 - A guess from the lookahead fails when another predicated branch, or another indirect
   branch, lies between the decoder and the branch whose read lands.
 - In full-width code the NOP that shortens the delay slots is read only one cycle before
@@ -594,18 +614,19 @@ uncertainty at ss) leaves these margins at 13.333 ns.
 
    * - Path
      - Slack (ns)
-   * - decoder: SRAM data (7.1 ns), target adder, early target, target buffer and fetch
-       register
-     - 0.09
+   * - decoder: SRAM data (7.1 ns), target adder, early target, target buffer, entry
+       valid bits and fetch register
+     - 0.06
    * - decoder: SRAM data, open packet record of the queue
-     - 0.39
-   * - decoder: queue map, window, boundary finder, queue map and entry valid bits
-     - 0.41
+     - 0.52
+   * - decoder: queue map, window, boundary finder and queue map
+     - 0.80
    * - decoder: lookahead loop packet, replay count
-     - 0.65
+     - 0.84
 
 Every endpoint below 0.39 ns belongs to the first row's family (fetch register, early
-target beside the buffer, buffer target and stream address).
+target beside the buffer, buffer target and stream address, and the entry valid bits,
+which the buffer replacement reaches through the decision to keep a landing read).
 
 The worst slack moved between -0.15 ns and 0.19 ns over synthesis and placement runs
 with small RTL changes, so a single run says little below that. Two ways of writing the

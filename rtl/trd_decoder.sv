@@ -91,6 +91,7 @@ module trd_decoder
   // fetch register
   logic        fetch_target;
   logic        fetch_path;
+  logic        fetch_ahead;
 
   // read stage
   logic        read_valid;
@@ -668,7 +669,7 @@ module trd_decoder
   logic fetch_is_seq;
 
   assign read_full_now = &read_slot_valid;
-  assign fetch_is_tb   = fetch_valid && fetch_target;
+  assign fetch_is_tb   = fetch_valid && fetch_target && !fetch_ahead;
   assign fetch_is_seq  = fetch_valid && !fetch_target;
 
   // target buffer after this cycle's read
@@ -921,8 +922,39 @@ module trd_decoder
                           && (flight_target[1] != flight_target[0])
                           && !(tb_active && !switch_hit && (tb_target == flight_target[1]));
 
+  // Two branches that take effect one cycle apart share the target buffer, and the second
+  // target read at the first one's switch lands a cycle late. So, in the cycle before the
+  // oldest branch can take effect, the second target is read ahead into the queue entry
+  // that the switch hands to the buffer, and the buffer itself is left alone. The read
+  // goes through want_addr, so the fetch address gets no new input.
+  logic ahead_ready;
+  logic ahead_load;
+  logic ahead_keep;
+
+  assign ahead_ready = (flight_count >= 3'd2) && (flight_remaining[0] == 3'd2)
+                       && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
+                       && tb_active && tb_done && (tb_target == flight_target[0])
+                       && !loc_active && !(la_valid && la_location);
+  assign ahead_load  = tracking && (ahead_decoded || (ahead_ready && !stall_need));
+
+  // An indirect branch decoded while the oldest branch is four or more cycles out can take
+  // effect right after it when the next packet's NOP cuts the oldest branch short. Its
+  // target is at the lookahead, so it is read ahead in the same way.
+  logic ahead_decoded;
+
+  assign ahead_decoded = go_packet && (need_indirect || go_pair) && branch_taken && !own_switch
+                         && !flight_switch && (flight_count == 3'd1) && (flight_remaining[0] >= 3'd4)
+                         && tb_active && tb_done && (tb_target == flight_target[0])
+                         && (la_target != flight_target[0]) && !loc_active;
+
+  // The read ahead counts only when the switch takes the buffer in the cycle it is made,
+  // and its entry is then the buffer's first one. Its address is the second branch's
+  // target, so the buffer goes to the same target (want_next) in that cycle.
+  assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
+                       && (fetch_addr == flight_target[1]);
+
   always_comb begin
-    if (want_next) begin
+    if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
     end else if (vector_behind) begin
       want_addr = la_next_payload[31:2];
@@ -1021,9 +1053,11 @@ module trd_decoder
       fetch_path       <= 1'b0;
       fetch_need_first <= 1'b0;
       fetch_need_next  <= 1'b0;
+      fetch_ahead      <= 1'b0;
     end else begin
       fetch_need_first <= 1'b0;
       fetch_need_next  <= 1'b0;
+      fetch_ahead      <= 1'b0;
       if (stop_all) begin
         fetch_valid <= 1'b0;
       end else if (restart) begin
@@ -1032,11 +1066,12 @@ module trd_decoder
         fetch_target     <= 1'b0;
         fetch_path       <= 1'b1;
         fetch_need_first <= 1'b1;
-      end else if (want_load) begin
+      end else if (want_load || ahead_load) begin
         fetch_valid  <= 1'b1;
         fetch_addr   <= want_addr;
         fetch_target <= 1'b1;
         fetch_path   <= 1'b1;
+        fetch_ahead  <= !want_load;
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
         fetch_addr   <= early_choice;
@@ -1068,7 +1103,9 @@ module trd_decoder
   // A read for the target buffer survives a switch to it and lands in the queue, even when
   // a new target takes over the buffer in the same cycle.
   always_comb begin
-    if (!fetch_target) begin
+    if (fetch_ahead) begin
+      read_keep = ahead_keep;
+    end else if (!fetch_target) begin
       read_keep = !queue_flush;
     end else if (switch_hit) begin
       read_keep = !(stop_all || restart);
@@ -1089,8 +1126,12 @@ module trd_decoder
     end else begin
       read_valid <= fetch_valid && read_issued && read_keep;
       if (fetch_valid && read_issued) begin
-        read_target      <= fetch_target && !switch_hit;
-        read_entry       <= fetch_target ? tb_map[tb_count[0]] : seq_entry;
+        read_target      <= fetch_ahead || (fetch_target && !switch_hit);
+        if (fetch_ahead) begin
+          read_entry <= queue_map[2];
+        end else begin
+          read_entry <= fetch_target ? tb_map[tb_count[0]] : seq_entry;
+        end
         read_addr        <= fetch_addr;
         read_packet_next <= fetch_addr[29:3] + 27'd1;
         read_slots       <= read_slot_valid;
