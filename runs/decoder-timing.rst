@@ -44,6 +44,11 @@ synthesis stopped relaxing the clock, and the commit, formatter and loop paths c
      - +0.087 ns
      - 0
      - 41,505
+   * - ``place-4``
+     - ``eb44233``
+     - +0.064 ns
+     - 0
+     - 42,302
 
 The worst paths left run from the SRAM data through the early target into the fetch
 address (+0.08 to +0.14 ns). That margin is small for the clock tree and routing still

@@ -214,6 +214,15 @@ placement script, as the routing record says.
      - 
      - 
      - 
+   * - ``place-4``
+     - ``eb44233``
+     - placement
+     - +0.064
+     - 0.0
+     - 
+     - 
+     - 
+     - 
 
 The clock trees are described in the clock-trunk record and the routing runs in the
 routing record. No run from the project's own settings has reached detailed routing, so
