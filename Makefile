@@ -210,7 +210,9 @@ include tb/bench.mk
 formal:
 	tests/formal/run_gray_proof.sh $(BUILD)/formal
 
+# The Murphi models need the model checker from Debian's packages
 model:
+	@command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 model-check: bench-model
