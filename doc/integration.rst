@@ -9,7 +9,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views below from the routed database into ``build/views/``.
-None of them is committed, so they always come from a clean checkout.
+None of them is committed, so they always come from a clean checkout. The block does not
+route yet on its floorplan (see the routing records in ``runs/``), so these views have not
+been built from the project's own layout, and nothing here is ready for the chip.
 
 .. list-table::
    :header-rows: 1
