@@ -12,6 +12,10 @@ SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_CMD = $(PNR) -exit -threads $(THREADS)
 
+# Timing repair on the routed layout, which the router's own command does
+ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR
+
 # Pictures and DEF reading for other checks: OpenROAD itself, without a display
 VIEWER := openroad
 VIEWER_CMD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(VIEWER) -exit -no_splash -no_init -threads $(THREADS)

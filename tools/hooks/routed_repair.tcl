@@ -1,0 +1,3 @@
+# Timing repair on the routed layout: laypnr's own command, which extracts, repairs setup
+# and hold, and routes the changed nets again. Sourced by flow/droute.tcl.
+repair_routed_timing -rounds 2 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
