@@ -52,7 +52,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts route finish gds views signoff clean FORCE
+        utilization trunk picture cts groute route finish gds views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -156,10 +156,13 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 	@test "$$(grep -c ANTENNAGATEAREA $@.tmp)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
 	mv $@.tmp $@
 
-# Routing
-$(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF)))
-$(BUILD)/route/inputs.sha: $(SRAM_ANTENNA_LEF)
-route: $(BUILD)/route/$(DESIGN).odb
+# Routing: global routing with its repair and antennas, then detailed routing with repair
+# on the extracted layout
+$(eval $(call layout_stage,groute,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF)))
+$(eval $(call layout_stage,droute,$(BUILD)/groute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR)))
+$(BUILD)/groute/inputs.sha: $(SRAM_ANTENNA_LEF)
+groute: $(BUILD)/groute/$(DESIGN).odb
+route: $(BUILD)/droute/$(DESIGN).odb
 
 # Final layout: fillers, then DEF and netlist where sign-off reads them, and the GDS merge
 FINAL_DIR ?= build/final
@@ -168,7 +171,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 KIT_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-$(eval $(call layout_stage,finish,$(BUILD)/route/$(DESIGN).odb,))
+$(eval $(call layout_stage,finish,$(BUILD)/droute/$(DESIGN).odb,))
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py

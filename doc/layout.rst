@@ -29,8 +29,11 @@ database of the one before it.
    * - clock trunk, local trees, repair after the tree
      - ``flow/cts.tcl``
      - ``cts``
-   * - global route, antennas, detailed route
-     - ``flow/route.tcl``
+   * - global route, repair on its wires, antennas
+     - ``flow/groute.tcl``
+     - ``groute``
+   * - detailed route, repair on the extracted layout
+     - ``flow/droute.tcl``
      - ``route``
    * - fill, final DEF and netlist
      - ``flow/finish.tcl``
@@ -42,9 +45,10 @@ database of the one before it.
      - ``flow/views.tcl``
      - ``views``
 
-The route stage stops at global routing when it overflows, since detailed routing can't
-close such a layout. It does so on the current floorplan (see the routing records in
-``runs/``), so the later stages have not run on the project's own layout.
+The global-route stage stops when more gcell edges overflow than ``overflow_limit`` in the
+settings allows. With the stage's layer adjustments the global router is pessimistic
+on this design: layouts with a few hundred overflowing edges routed without a violation
+in detailed routing (see the routing records in ``runs/``).
 
 ``make check-floorplan`` holds the placed design to the targets below, and
 ``make check-floorplan-fails`` shows that the check refuses a layout with known faults.

@@ -20,6 +20,12 @@ foreach inst [get_cells -hierarchical $first_stage_pattern] {
 set_dont_touch $sync_nets
 puts "flow: [llength $sync_nets] synchronizer nets held"
 
+# Synthesis buffers were chosen before the cells had places: the placer starts without
+# them, and repair buffers the placed wires again.
+if {$remove_synthesis_buffers} {
+    remove_buffers
+}
+
 # Global placement, timed with ideal clocks
 global_placement -timing_driven -density $place_density
 

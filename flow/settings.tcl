@@ -41,8 +41,12 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
+# Global routing: gcell edges allowed to overflow before detailed routing
+set overflow_limit 0
+
 # Placement
 set place_density 0.60
+set remove_synthesis_buffers 0
 set spine_density_limit 0.60
 
 # The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and

@@ -3,10 +3,14 @@ include = "signoff/flamenco_trd.limits.toml"
 design = "design.json"
 patience = 3.0
 
+# The build folder; a trial layout elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/flamenco_trd.synth.v"
-def = "build/final/flamenco_trd.def"
-gds = "build/final/flamenco_trd.gds"
+synth = "$build/synth/flamenco_trd.synth.v"
+def = "$build/final/flamenco_trd.def"
+gds = "$build/final/flamenco_trd.gds"
 
 [[mode]]
 name = "func"
@@ -35,8 +39,11 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# The kit's LEF gives the SRAM inputs no gate area, so the antenna check would not see the
+# nets into the banks; the layout's run-time copy adds 0.06 um2 to every input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 
 # The SRAMs' address and mask inputs carry a 0.04 ns slew limit in their typical view that no
 # cell drives; the layout reads a copy without it, and these pins are held to the SDC's limit.
