@@ -107,7 +107,8 @@ checked by the testbench.
    * - trace driver
      - offers the case's trace words on TRC_CLK, holds valid and data until taken,
        can leave gaps (throttle), and can hold one word back for a number of core
-       cycles (the late atom); records the core cycle at which each word is taken
+       cycles (a late atom or indirect target); records the core cycle at which each
+       word is taken
    * - fill responder
      - takes each line request, serves the 32 beats from the case image after a set
        latency with optional gaps, and fails on a request for a line that the tracking
@@ -120,8 +121,10 @@ checked by the testbench.
      - valid and data held until taken on ``rec`` and ``miss``, no transfer on any port
        while the logic behind it is in reset
    * - AHB-Lite master
-     - single transfers with an idle cycle between, and transfers whose address phase
-       falls on the first HCLK edge after ``hresetn`` rises
+     - single transfers with an idle cycle between, a two-beat read burst, transfers
+       whose address phase waits while another slave holds ``ahb_hready`` low, and
+       transfers whose address phase falls on the first HCLK edge after ``hresetn``
+       rises
    * - backpressure
      - ``rec_ready`` always high, random, one cycle in four, or low until a set cycle
    * - watchdog
@@ -161,20 +164,24 @@ Runs
        backpressure with a throttled trace and a slow ``miss_ready``, 60-cycle fills, and
        a record buffer held full for 6,000 cycles
    * - ``+test=loops``
-     - loops of up to 40 iterations with exceptions inside them, and fills that start in
-       the cycle after the request
+     - loops of up to 40 iterations with exceptions inside them, the corner cases
+       ``far_after_repeat``, ``long_nops``, ``late_indirect``, ``sync_at_one`` and
+       ``top_of_memory`` listed below, and fills that start in the cycle after the
+       request
    * - ``+test=errors``
      - an exception packet without a location after the atom of a branch that is not
        taken (``e1``), an undefined type at a branch target whose range is still empty,
        so only the error mark is written (``e2``), and a sync packet without a location,
        which starts the tracking again (``e3``). Then fourteen kinds of unexpected packet
        in two orders (``errors_a``, ``errors_b``, five errors with an empty range in
-       each), with the recovery at the next sync
+       each), with the recovery at the next sync, and an error mark that follows a
+       repeat (``error_in_repeat``)
    * - ``+test=registers``
-     - register reset values, read-only and unmapped addresses, byte writes,
-       ``DECODE_EN`` off and on, split ``COMMAND`` writes, invalidate during a fill,
-       ``DECODE_EN`` cleared during a fill, counter clear, and three ``hresetn`` pulses
-       with a write or a read on the first edge
+     - register reset values, read-only and unmapped addresses, byte, halfword and
+       unaligned writes, a byte read, a read burst, transfers held by another slave's
+       wait states, ``DECODE_EN`` off and on, split ``COMMAND`` writes, invalidate
+       during a fill, ``DECODE_EN`` cleared during a fill, counter clear, and three
+       ``hresetn`` pulses with a write or a read on the first edge
    * - ``+test=reset_core``
      - ``core_rst_n`` alone three times in mid-traffic
    * - ``+test=reset_trace``
@@ -308,12 +315,57 @@ interface document gives no record for the empty range that this ends.
      - none; the late atom is held back 250 core cycles on the trace port in the first
        pass
 
+Corner cases
+------------
+
+These cases reach decoder, formatter and register paths that the cases above leave
+out. They have no rate window, and each checks its records, line requests and counters
+like every other case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Case
+     - Run
+     - What it does
+   * - ``far_after_repeat``
+     - loops
+     - six branches in flight, five to one packet, so its range is folded into a repeat.
+       The sixth lands 64 KB on and across the 16 MB line (image at 0xFF8000), so the
+       repeat mark is followed by a long record, and direct targets carry into address
+       bit 24 up and down
+   * - ``long_nops``
+     - loops
+     - NOPs of 8 to 15 cycles alone and inside a packet, a NOP 12 and a NOP 13 cut short
+       by branches in flight, and a taken predicated branch with a NOP 14 in its packet
+   * - ``late_indirect``
+     - loops
+     - a taken predicated return whose target packet is held back 300 core cycles on the
+       trace port in the first pass, so the atom is taken while the target is missing
+   * - ``sync_at_one``
+     - loops
+     - a location of count 1 right after a branch that used its atom, then a sync
+       packet, which replaces the very next packet
+   * - ``top_of_memory``
+     - loops
+     - code from 0xFFFFE000 up to the last fetch packet of the address space, a loop of
+       14 packets run 2,400 times (a repeat count of 2,397), a loop of 3 and a return,
+       in one pass
+   * - ``error_in_repeat``
+     - errors
+     - a branch to itself repeats its range, then an indirect-target packet stands where
+       its fifth atom should. The range is empty, so the repeat mark and the error mark
+       are written alone
+
+A case image holds at most 32,768 words (``far_after_repeat`` has 16,520).
+
 Results on the current RTL
 --------------------------
 
-All twelve runs take 2.2 s together in Verilator, after a build of about three minutes
-with ``-j 2``. The registers and errors runs were also run in the simulator, and both
-pass there.
+All twelve runs take about 2.5 s together in Verilator (3.5 s on a busy machine), after
+a build of about five minutes with ``-j 2``. All twelve were also run in the simulator,
+with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -324,18 +376,18 @@ pass there.
      - Failing checks
    * - workload
      - fail
-     - decode rate 0.986 (2,203 packets in 2,235 cycles); ``LAT_MAX`` 16
+     - decode rate 0.990 (2,203 packets in 2,226 cycles); ``LAT_MAX`` 16
    * - review_a
      - fail
-     - decode rate of R3 (0.894, 84 packets in 94 cycles) and R4 (0.931); R2 and R5
+     - decode rate of R3 (0.955, 84 packets in 88 cycles) and R4 (0.931); R2 and R5
        at 1.0, R1 passes
    * - review_b
      - fail
-     - decode rate of cases 1 (0.992), 3 (0.961), 4 (0.958) and 6 (0.913, 42 packets
-       in 46 cycles)
+     - decode rate of cases 1 (0.992), 4 (0.972) and 6 (0.913, 42 packets in 46
+       cycles)
    * - protocol
      - fail
-     - decode rate of ``m2`` (0.886), ``m3`` (0.929, 52 packets in 56 cycles) and
+     - decode rate of ``m2`` (0.912), ``m3`` (0.963, 52 packets in 54 cycles) and
        ``m4`` (0.903)
    * - errors, registers, stress, loops, reset_core, reset_trace, reset_min, random
      - pass
@@ -352,6 +404,59 @@ line that stays valid, and the first real request for 0x13 was then counted as a
 one. The line actually being filled (0x12) was not requested again, as the interface
 document's section on where requests meet requires. The testbench now reads the line
 from ``miss_line`` while the request is offered, before that edge.
+
+Coverage
+--------
+
+Sign-off's coverage check builds the testbench with Verilator's line coverage, runs all
+twelve runs and counts lines and branches over them together (both arms of every ``if``
+and ``?:``, and every case item), with a module's instances counted once. Each must
+reach 90%. The check needs every run to pass, so while the decode-rate runs fail it
+stops at the first of them with an error and gives no figure.
+
+We therefore measured it on a copy of the project whose design lists only the eight
+runs that pass. The four failing runs were then run with coverage by hand and counted
+the same way. They add one branch before the corner cases (the six-cycle limit on the
+elapsed cycles, from ``r2`` and ``r4``) and nothing after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Eight passing runs
+     - Lines
+     - Branches
+   * - before the corner cases
+     - 98.7% (1,275 of 1,292)
+     - 96.7% (521 of 539)
+   * - with them
+     - 99.5% (1,286 of 1,292)
+     - 99.1% (534 of 539)
+
+Five places stay uncovered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Why
+   * - ``trd_formatter``, repeat count at its limit
+     - needs 2\ :sup:`27` − 1 repeats of one range in a row, about 134 million ranges
+   * - ``trd_formatter``, age saturated at the first refusal
+     - needs a range refused for the first time exactly 255 cycles after its packet's
+       first read, which no case can place to the cycle
+   * - ``trd_ingest``, idle word at the lookahead and at the retire parser
+     - the write side drops every idle word that is not a second word, so neither
+       parser meets one
+   * - ``trd_commit``, a sync that finds no open range
+     - only a location that names the first packet of a range gets there, and the
+       interface gives no record for the empty range it would end
+
+No input reaches the two idle-word skips or the sync without an open range. These three
+are proposed as exclusions, with their reasons, in
+``signoff/coverage_exclusions.toml.txt``. With them the copy measures 100% of lines and
+99.6% of branches.
 
 Running
 -------

@@ -4,7 +4,7 @@
 module flamenco_trd_tb;
 
   // limits of the case memories
-  localparam int IMAGE_WORDS = 4096;
+  localparam int IMAGE_WORDS = 32768;
   localparam int TRACE_WORDS = 4096;
   localparam int RECORD_WORDS = 4096;
   localparam int LINE_ENTRIES = 256;
@@ -94,6 +94,8 @@ module flamenco_trd_tb;
   logic [31:0] ahb_hwdata = '0;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
+  logic ahb_hready;
+  logic other_slave_wait = 1'b0;
   logic ahb_hresp;
 
   flamenco_trd dut (
@@ -126,11 +128,14 @@ module flamenco_trd_tb;
     .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp)
   );
+
+  // Bus ready: another slave on the bus can hold it low while it extends its own data phase.
+  assign ahb_hready = ahb_hreadyout && !other_slave_wait;
 
   // results
   string test_name = "workload";
@@ -163,7 +168,7 @@ module flamenco_trd_tb;
   logic [31:0] annot_mem [3 * RECORD_WORDS];
   logic [31:0] lines_mem [LINE_ENTRIES];
   logic [31:0] restart_mem [2 * RESTART_ENTRIES];
-  int image_base;
+  longint image_base;
   int image_count;
   int trace_count;
   int expect_count;
@@ -189,7 +194,7 @@ module flamenco_trd_tb;
     $readmemh({folder, "lines.hex"}, lines_mem);
     if (params[P_RESTARTS] != 0)
       $readmemh({folder, "restart.hex"}, restart_mem);
-    image_base = params[P_BASE];
+    image_base = longint'(params[P_BASE]);
     image_count = params[P_IMAGE];
     trace_count = params[P_TRACE];
     expect_count = params[P_EXPECTED];
@@ -203,10 +208,10 @@ module flamenco_trd_tb;
 
   function automatic logic [31:0] image_word(input longint address);
     longint index;
-    index = (address - longint'(image_base)) / 4;
+    index = (address - image_base) / 4;
     if (index < 0 || index >= longint'(image_count))
       return 32'h0;
-    return image_mem[index[11:0]];
+    return image_mem[index[14:0]];
   endfunction
 
   // core cycle count
@@ -441,13 +446,13 @@ module flamenco_trd_tb;
   task automatic ahb_finish(output logic [31:0] data, input logic [31:0] write_data);
     // the address phase is taken at this edge
     @(posedge hclk);
-    while (!ahb_hreadyout) @(posedge hclk);
+    while (!ahb_hready) @(posedge hclk);
     #1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = write_data;
     @(posedge hclk);
-    while (!ahb_hreadyout) @(posedge hclk);
+    while (!ahb_hready) @(posedge hclk);
     data = ahb_hrdata;
     if (ahb_hresp)
       fail("AHB transfer answered with ERROR");
@@ -467,6 +472,42 @@ module flamenco_trd_tb;
     #1;
     ahb_address(address, 1'b0, size);
     ahb_finish(data, 32'h0);
+  endtask
+
+  // An address phase offered while another slave holds HREADY low, with that slave's write data
+  // on the bus, and taken at the first edge after HREADY rises
+  task automatic ahb_waited(input logic [11:0] address, input bit write, input int waits, output logic [31:0] data,
+                            input logic [31:0] write_data = 32'h0);
+    @(posedge hclk);
+    #1;
+    other_slave_wait = 1'b1;
+    ahb_hwdata = ~write_data;
+    ahb_address(address, write);
+    ahb_cycles(waits);
+    #1;
+    other_slave_wait = 1'b0;
+    ahb_finish(data, write_data);
+  endtask
+
+  // two-beat incrementing read burst, NONSEQ then SEQ; each word is taken in the middle of its data phase
+  task automatic ahb_read_burst(input logic [11:0] address, output logic [31:0] first, output logic [31:0] second);
+    @(posedge hclk);
+    #1;
+    ahb_address(address, 1'b0);
+    @(posedge hclk);
+    #1;
+    ahb_haddr = address + 12'h4;
+    ahb_htrans = 2'b11;
+    @(negedge hclk);
+    first = ahb_hrdata;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(negedge hclk);
+    second = ahb_hrdata;
+    @(posedge hclk);
+    #1;
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
@@ -704,6 +745,11 @@ module flamenco_trd_tb;
 
   task automatic test_loops();
     run_case("loops");
+    run_case("far_after_repeat");
+    run_case("long_nops");
+    run_case("late_indirect");
+    run_case("sync_at_one");
+    run_case("top_of_memory");
     fill_latency = 0;
     run_case("random_c");
   endtask
@@ -714,6 +760,7 @@ module flamenco_trd_tb;
     run_case("e3_sync_alone");
     run_case("errors_a");
     run_case("errors_b");
+    run_case("error_in_repeat");
     run_case("small");
   endtask
 
@@ -734,6 +781,21 @@ module flamenco_trd_tb;
     ahb_write(REG_ID, 32'h0);
     ahb_read(REG_ID, value);
     check(value == BLOCK_ID, "registers.ID_read_only", $sformatf("reads %08x", value));
+    ahb_write(REG_CTRL, 32'h0, 3'd1);
+    ahb_read(REG_CTRL, value, 3'd1);
+    check(value == 32'h1, "registers.halfword_write_ignored", $sformatf("reads %08x", value));
+    ahb_write(REG_CTRL + 12'h2, 32'h0);
+    ahb_read(REG_CTRL, value);
+    check(value == 32'h1, "registers.unaligned_write_ignored", $sformatf("reads %08x", value));
+    ahb_read(REG_ID + 12'h1, value, 3'd0);
+    check(value == BLOCK_ID, "registers.byte_read", $sformatf("reads %08x", value));
+    ahb_read(12'hFFC, value);
+    check(value == 32'h0, "registers.unmapped_last", $sformatf("reads %08x", value));
+    begin
+      logic [31:0] second;
+      ahb_read_burst(REG_ID, value, second);
+      check(value == BLOCK_ID && second == 32'h1, "registers.read_burst", $sformatf("reads %08x, %08x", value, second));
+    end
 
     // DECODE_EN cleared: no record until it is set again
     ahb_write(REG_CTRL, 32'h0);
@@ -804,6 +866,16 @@ module flamenco_trd_tb;
     check(value == 0, "registers.clear_counts", $sformatf("RECORD_COUNT reads %0d", value));
     read_register(REG_LAT_MAX, value);
     check(value == 0, "registers.clear_lat_max", $sformatf("LAT_MAX reads %0d", value));
+
+    // wait states of another slave on the bus
+    ahb_waited(REG_CTRL, 1'b1, 3, value, 32'h0);
+    ahb_read(REG_CTRL, value);
+    check(value == 32'h0, "registers.waited_write", $sformatf("CTRL reads %08x", value));
+    ahb_waited(REG_ID, 1'b0, 2, value);
+    check(value == BLOCK_ID, "registers.waited_read_id", $sformatf("ID reads %08x", value));
+    ahb_waited(REG_CTRL, 1'b1, 1, value, 32'h1);
+    ahb_waited(REG_CTRL, 1'b0, 4, value);
+    check(value == 32'h1, "registers.waited_read_ctrl", $sformatf("CTRL reads %08x", value));
 
     // hresetn: an AHB write and a read on the first HCLK edge after the release
     ahb_write(REG_CTRL, 32'h0);

@@ -315,6 +315,8 @@ class Dsp:
                 self.flush_atoms()
                 self.trace.extend([0] * self.oracle.idles.get(packet.address, 0))
                 self.emit(3 << 28, target)
+                if packet.address in self.oracle.late_targets:
+                    self.isolated.append(len(self.trace) - 2)
                 used = True
             if taken:
                 self.in_flight.append((cycle + 6, target, BRANCH if kind == "direct" else INDIRECT))
@@ -366,6 +368,7 @@ class Oracle:
     def __init__(self, rng):
         self.rng = rng
         self.isolate = set()
+        self.late_targets = set()
         self.idles = {}
 
     def before(self, dsp):
@@ -467,6 +470,9 @@ class Script(Oracle):
         self.later = []
         self.injections = {}
         self.recover = set()
+        self.syncs = {}
+        self.wrong = {}
+        self.event_counts = {}
 
     def _at(self, target):
         return self.program.address(target)
@@ -479,6 +485,13 @@ class Script(Oracle):
 
     def set_exception(self, where, visit, vector, back):
         self.later.append(lambda: self.exceptions.__setitem__((self._at(where), visit), (self._at(vector), back)))
+
+    def set_sync(self, where, visit, address):
+        self.later.append(lambda: self.syncs.__setitem__((self._at(where), visit), self._at(address)))
+
+    def set_wrong(self, where, event, use, words):
+        """A packet of the wrong kind in front of the one that the given use of an event needs."""
+        self.later.append(lambda: self.wrong.__setitem__((self._at(where), event, use), list(words)))
 
     def resolve(self):
         """Labels may be placed after the outcome that names them."""
@@ -495,6 +508,7 @@ class Script(Oracle):
             self.pass_count += 1
             self.visits = {pc: visit}
             self.counts = {}
+            self.event_counts = {}
         if pc == self.stop_at and self.pass_count > self.passes:
             return ("stop", self.entry)
         key = (pc, visit)
@@ -502,6 +516,8 @@ class Script(Oracle):
             vector, back = self.exceptions[key]
             self.returns.append(pc if back is None else self._at(back))
             return ("exception", vector)
+        if key in self.syncs:
+            return ("sync", self.syncs[key])
         return None
 
     def _next(self, table, address, default):
@@ -523,6 +539,12 @@ class Script(Oracle):
 
     def loop(self, dsp, packet):
         return self.loops[packet.address]
+
+    def unexpected(self, dsp, event, packet):
+        key = (packet.address, event)
+        use = self.event_counts.get(key, 0) + 1
+        self.event_counts[key] = use
+        return self.wrong.get((packet.address, event, use))
 
     def unusable(self, dsp):
         return self.injections.pop(dsp.pc, None)
@@ -993,6 +1015,131 @@ def scenario_unexpected(words, empty=False):
     return scenario
 
 
+# cases for corners that the cases above do not reach
+
+def scenario_far_after_repeat(program, oracle):
+    # six branches in flight, the first five to one packet, so its range repeats
+    program.org(0xFF8100)
+    program.label("scenario")
+    program.ep(("x",))
+    for _ in range(5):
+        program.ep(("b", "repeated"))
+    program.ep(("b", "far_away"))
+    program.ep(("x",), ("x",), name="repeated")
+
+    # The sixth lands 64 KB on and across the 16 MB line, so the range after the repeat is
+    # written long, and the direct targets carry into bit 24 of the address both ways.
+    program.org(0x1008200)
+    program.label("far_away")
+    program.plain_eps(3, widest=3)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_long_nops(program, oracle):
+    # NOPs of 8 to 15 cycles, one inside its packet, with no branch in flight
+    program.org(0xA100)
+    program.label("scenario")
+    program.ep(("x",), ("nop", 9))
+    program.ep(("nop", 15))
+    program.ep(("x",), ("nop", 12), ("x",))
+    program.ep(("nop", 8))
+    program.ep(("nop", 0))
+
+    # a NOP 12 cut short by the branch before it, then two branches in flight and a NOP 13
+    program.ep(("b", "cut"))
+    program.ep(("x",), ("nop", 12))
+    program.org(0xA200)
+    program.ep(("x",), name="cut")
+    program.ep(("b", "second_cut"))
+    program.ep(("b", "third_cut"))
+    program.ep(("nop", 13))
+    program.org(0xA280)
+    program.ep(("x",), ("x",), name="second_cut")
+    program.org(0xA2C0)
+    program.ep(("x",), name="third_cut")
+
+    # a taken predicated branch and a NOP 14 in one packet
+    program.ep(("b", "fused", 3), ("nop", 14), name="fused_branch")
+    oracle.set_atoms("fused_branch", [1])
+    program.org(0xA304)
+    program.ep(("x",), ("nop", 10), name="fused")
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_late_indirect(program, oracle):
+    # a taken predicated return whose target packet is held back on the trace port
+    program.org(0xB100)
+    program.label("scenario")
+    program.plain_eps(2)
+    where = program.ep(("x",), ("ib", 4), name="late_return")
+    program.plain_eps(5, widest=2)
+    oracle.set_atoms("late_return", [1])
+    oracle.set_target("late_return", ["landing"])
+    oracle.late_targets.add(where)
+    program.org(0xB240)
+    program.ep(("x",), ("x",), name="landing")
+    program.plain_eps(2)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_sync_at_one(program, oracle):
+    # a location of count 1 right after a branch that used its atom, then a sync packet
+    program.org(0xC100)
+    program.label("scenario")
+    program.plain_eps(2)
+    program.ep(("x",), ("b", "never", 5), name="not_taken")
+    oracle.set_atoms("not_taken", [0])
+    program.ep(("x",), ("x",), name="named")
+    oracle.set_sync("named", 1, "restart")
+    program.plain_eps(2)
+    program.org(0xC1C0)
+    program.ep(("x",), name="never")
+    program.org(0xC300)
+    program.label("restart")
+    program.plain_eps(3)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_top_of_memory(program, oracle):
+    # code at the top of the address space: a loop of 2,400 iterations, one of 3, and a return
+    program.org(0xFFFFE100)
+    program.label("scenario")
+    program.plain_eps(6, widest=3)
+    oracle.loops[program.ep(("x",), ("sp",))] = (14, 2400, 0)
+    program.plain_eps(14, widest=2)
+    program.plain_eps(6, widest=3)
+    oracle.loops[program.ep(("sp",))] = (2, 3, 0)
+    program.plain_eps(4, widest=2)
+    program.ep(("x",), ("ib",), name="return")
+    program.ep(("nop", 5))
+    oracle.set_target("return", ["landing"])
+    program.org(0xFFFFFF00)
+    program.ep(("x",), ("x",), name="landing")
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_error_in_repeat(program, oracle):
+    # A branch back to itself repeats its range. An indirect target comes where its fifth atom
+    # should, at the first packet after the branch took effect, so the range is empty.
+    program.org(0xD100)
+    program.label("scenario")
+    program.plain_eps(2)
+    program.ep(("b", "spin", 2), name="spin")
+    program.ep(("nop", 5))
+    oracle.set_atoms("spin", [1, 1, 1, 1, 1, 1, 0])
+    oracle.set_wrong("spin", "atom", 5, [3 << 28, 0xD100])
+    program.plain_eps(3)
+    oracle.recover.add(program.ep(("x",), ("x",)))
+    program.plain_eps(2)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
 # random programs
 
 class Walk(Oracle):
@@ -1338,6 +1485,16 @@ def build(names):
                                           walk_options=dict(exception_gap=30)),
         "small": lambda: run_random("small", 10, 6, 120, flags=FLAG_NO_FOLDS,
                                     program_options=dict(loopbacks=False, sploops=False)),
+        "far_after_repeat": lambda: run_script("far_after_repeat", 141, scenario_far_after_repeat, 0xFF8000,
+                                               flags=0),
+        "long_nops": lambda: run_script("long_nops", 142, scenario_long_nops, 0xA000, flags=0),
+        "late_indirect": lambda: run_script("late_indirect", 143, scenario_late_indirect, 0xB000, flags=0,
+                                            pause_cycles=300, pause_pass=0),
+        "sync_at_one": lambda: run_script("sync_at_one", 144, scenario_sync_at_one, 0xC000, flags=0),
+        "top_of_memory": lambda: run_script("top_of_memory", 146, scenario_top_of_memory, 0xFFFFE000, passes=1,
+                                            flags=0),
+        "error_in_repeat": lambda: run_script("error_in_repeat", 145, scenario_error_in_repeat, 0xD000,
+                                              passes=1, flags=FLAG_ERRORS),
     }
     for name in names or cases:
         cases[name]()
