@@ -100,17 +100,68 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
-One case costs a decode cycle by construction. When the branch's own execute packet lasts
-six cycles or more (``B X`` and ``NOP 6`` in one packet), the target is the very next
-packet to decode, but it is read two cycles after the branch is decoded, so one cycle is
-lost for each such branch. The testbench allows exactly that cycle, and the reference
-model counts these branches.
+A read's early guess takes the atom or indirect target at the lookahead only when no
+branch ahead of it in the decode window still needs the trace, since that packet belongs
+to the earlier branch. Often the outcome is not at the lookahead yet when the branch is
+read, or the target buffer is busy. The read's direct target then waits in a register
+beside the buffer, and it is recorded in the buffer once its branch is the first one in
+the decode window and, for a predicated branch, the atom at the lookahead is a 1. An
+indirect target that reaches the lookahead after its branch was read is recorded the
+same way. A target buffer that has read a branch's target is used at the switch even
+when the target is still in the queue, since its stream runs further ahead.
 
-A location of count 1 to 3 costs up to 3, 2 and 1 cycles in the same way. The exception
-or sync behind it can be read at the earliest one cycle after the previous packet's use,
-and a vector takes three cycles from the next-address step to decode. The testbench does
-not allow for these cycles, so the cases that have such locations miss their rate check,
-and the miss is listed as open.
+A vector must be read three cycles before it is decoded. When a location of count 3 or
+less stands behind the packet at the lookahead, the lookahead also shows the vector of
+the exception or sync that follows it, and the vector is read once the packet that uses
+the lookahead and the location's count are at most three execute packets away. A
+location of 3 then switches to the vector like a branch, and a location of 2 switches
+with the packet taken together with it, so neither costs a cycle. A location of 1 still
+costs one cycle, because the named packet is the next one and the replacement takes a
+decode cycle of its own. The vector of a location whose switch comes right after the
+last branch in flight is read ahead into the queue entry that the switch hands to the
+buffer, as a second branch's target is.
+
+These cases still cost decode cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Case
+     - Cycles
+     - Testbench
+   * - a branch whose own packet lasts six cycles or more (``B X`` and ``NOP 6``), since
+       the target is the very next packet but is read two cycles after the branch is
+       decoded
+     - 1
+     - allowed, counted by the reference model
+   * - a location of count 1
+     - 1
+     - not allowed
+   * - a location reached right after a loop whose later iterations are replayed, since
+       the count skips the replays at once and the named packet is replaced by a decode
+       cycle of its own
+     - 1
+     - not allowed
+   * - a location right behind two packets that are taken in one cycle (a predicated
+       indirect branch with its target), since the packet behind it is parsed a cycle late
+     - up to 2
+     - not allowed
+   * - branches that take effect one cycle apart, one target buffer between them
+     - 1 for every other branch
+     - not allowed
+   * - a direct branch decoded in the cycle before a NOP that cuts the previous branch
+       short, since its target is read when that branch takes effect
+     - 1
+     - not allowed
+   * - a direct branch behind a predicated branch that is not taken in the same read,
+       since only a read's first branch gets an early target
+     - 2
+     - not allowed
+   * - a branch or SPLOOP packet that uses the lookahead but lies beyond the two-entry
+       decode window when the vector should be read
+     - 1
+     - not allowed
 
 A read of the next sequential line that misses stops sequential reading and requests
 nothing. A line is requested only when the decoder needs an instruction from it, so a
@@ -138,6 +189,12 @@ execute packets in decode order. The exception or sync packet that follows it is
 when the count is four or fewer short of the location, which gives the fetch side time to
 read the vector. The lookahead shows the packet after the next one as well, so a location
 of count four or less and its exception or sync are read together.
+
+A location has no second word, so while it waits behind the presented packet its
+payload register takes the second word of the exception or sync that follows it, once
+that packet is in the FIFO. The decoder reads the vector there a packet early. That read
+is the first read of the exception or sync, so its stamp is kept with the location and
+moves to the exception or sync when the parser loads it behind the location.
 
 Protocol rules
 ^^^^^^^^^^^^^^
@@ -249,6 +306,13 @@ Lookahead (``trd_ingest`` to ``trd_decoder`` and ``trd_commit``)
      - in
      - with a take that uses up the presented packet, the decoder uses the packet
        behind as well
+   * - ``la_next_vector``
+     - out
+     - the packet behind is a location, and ``la_next_payload`` holds the second word of
+       the exception or sync that follows it in the FIFO
+   * - ``la_next_count[1:0]``
+     - out
+     - that location's count when it is 3 or less, else 0
 
 Retire (``trd_commit`` to ``trd_ingest``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -200,6 +200,8 @@ module flamenco_trd
   logic [3:0]  la_next_type;
   logic [31:0] la_next_payload;
   logic [7:0]  la_next_stamp;
+  logic        la_next_vector;
+  logic [1:0]  la_next_count;
   logic        la_next_read;
   logic        la_next_take;
   logic        rt_event;
@@ -229,6 +231,8 @@ module flamenco_trd
     .la_next_type        (la_next_type),
     .la_next_payload     (la_next_payload),
     .la_next_stamp       (la_next_stamp),
+    .la_next_vector      (la_next_vector),
+    .la_next_count       (la_next_count),
     .la_next_read        (la_next_read),
     .la_next_take        (la_next_take),
     .rt_event            (rt_event),
@@ -316,6 +320,8 @@ module flamenco_trd
     .la_next_type         (la_next_type),
     .la_next_payload      (la_next_payload),
     .la_next_stamp        (la_next_stamp),
+    .la_next_vector       (la_next_vector),
+    .la_next_count        (la_next_count),
     .la_next_read         (la_next_read),
     .la_next_take         (la_next_take),
     .redirect_valid       (redirect_valid),

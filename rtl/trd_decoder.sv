@@ -45,6 +45,8 @@ module trd_decoder
   input  logic [31:0]  la_next_payload,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]   la_next_stamp,
+  input  logic         la_next_vector,
+  input  logic [1:0]   la_next_count,
   output logic         la_next_read,
   output logic         la_next_take,
 
@@ -283,15 +285,24 @@ module trd_decoder
   // An unconditional indirect branch takes its target from the indirect packet at the
   // lookahead, and a predicated direct branch counts as taken when the next atom there is
   // a 1. Both are guesses, checked against the branches in flight when the branch is
-  // decoded.
+  // decoded. A branch in the decode window that still needs the trace owns that packet,
+  // so the read's branch then makes no guess.
   logic la_indirect_next;
   logic la_taken_next;
+  logic trace_ahead;
 
-  assign la_indirect_next = la_valid && (la_type == PKT_INDIRECT);
-  assign la_taken_next    = la_valid && (la_type == PKT_ATOMS) && la_atom;
+  assign la_indirect_next = la_valid && (la_type == PKT_INDIRECT) && !trace_ahead;
+  assign la_taken_next    = la_valid && (la_type == PKT_ATOMS) && la_atom && !trace_ahead;
+
+  // The read's first branch is selected whatever its outcome, so that a direct target
+  // whose atom is not known yet can wait beside the buffer.
+  logic [7:0]  first_select;
+  logic [29:0] early_direct;
+  logic       first_direct;
+  logic       first_now;
 
   always_comb begin
-    early_target = '0;
+    early_direct = '0;
     early_now    = 1'b0;
     early_address = '0;
     for (int k = 0; k < 8; k++) begin
@@ -301,20 +312,30 @@ module trd_decoder
       blocked = ~bank_slot_valid | bank_direct | bank_indirect;
       usable  = (bank_direct[k] && (!bank_pred[k] || la_taken_next))
                 || (bank_indirect[k] && !bank_pred[k] && la_indirect_next);
-      early_select[k] = usable && bank_slot_valid[k]
+      first_select[k] = (bank_direct[k] || bank_indirect[k]) && bank_slot_valid[k]
                         && ((ahead_mask[k] & blocked) == 8'd0)
                         && (read_starts_packet || ((ahead_mask[k] & bank_stop) != 8'd0));
-      early_target = early_target | (early_select[k] ? (bank_direct[k] ? bank_target[k]
-                                                                        : la_payload[31:2])
-                                                     : 30'd0);
+      early_select[k] = first_select[k] && usable;
+      early_direct = early_direct | ((first_select[k] && bank_direct[k]) ? bank_target[k] : 30'd0);
       // the branch's own address, from the packet that bank k read
       address      = {((3'(k) >= read_addr[2:0]) ? read_addr[29:3] : read_packet_next), 3'(k)};
-      early_address = early_address | (early_select[k] ? address : 30'd0);
+      early_address = early_address | (first_select[k] ? address : 30'd0);
       early_now    = early_now || (early_select[k] && (long_nop != 8'd0));
     end
   end
 
-  assign early_found = |early_select;
+  // an indirect branch's target is at the lookahead, so it needs no select per bank
+  always_comb begin
+    if ((first_select & bank_indirect) != 8'd0) begin
+      early_target = la_payload[31:2];
+    end else begin
+      early_target = early_direct;
+    end
+  end
+
+  assign early_found  = |early_select;
+  assign first_direct = |(first_select & bank_direct);
+  assign first_now    = (first_select != 8'd0) && (long_nop != 8'd0);
 
   // -------------------------------------------------------------------------------------
   // decode window and boundary finder
@@ -530,6 +551,8 @@ module trd_decoder
   logic need_atom;
   logic need_indirect;
   logic go_replace;
+  logic replace_behind;
+  logic next_replace;
   logic go_location;
   logic go_hold_atom;
   logic go_packet;
@@ -549,8 +572,11 @@ module trd_decoder
   assign need_indirect = has_branch && branch_indirect && !ep_sploop
                          && (!branch_pred || atom_held);
 
+  assign next_replace = la_next_valid && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
+
   always_comb begin
     go_replace   = 1'b0;
+    replace_behind = 1'b0;
     go_location  = 1'b0;
     go_hold_atom = 1'b0;
     go_packet    = 1'b0;
@@ -564,6 +590,11 @@ module trd_decoder
         go_error   = !la_replace;
       end else if (la_unusable) begin
         go_error = 1'b1;
+      end else if (la_location && !loc_active && (la_header == 28'd1) && next_replace) begin
+        // A location of 1 with its exception or sync behind it replaces the next packet
+        // now, taking both packets.
+        go_replace     = 1'b1;
+        replace_behind = 1'b1;
       end else if (la_location && !loc_active) begin
         // A location of 2 or more is taken together with a packet that needs no trace
         // packet, which is its first packet counted.
@@ -612,10 +643,26 @@ module trd_decoder
   assign branch_target = branch_indirect ? la_target : branch_direct_target;
 
   // The packet before the one a location names switches to the vector like a branch that
-  // takes effect, and every branch in flight is dropped.
+  // takes effect, and every branch in flight is dropped. With a location of 2 that packet
+  // is the one taken with the location, and the exception or sync behind it goes too.
   logic        loc_switch;
+  logic        loc_pair;
 
-  assign loc_switch = go_packet && loc_active && (loc_left == 28'd1) && la_replace;
+  assign loc_pair   = go_location && go_packet && (la_header == 28'd2) && next_replace;
+  assign loc_switch = (go_packet && loc_active && (loc_left == 28'd1) && la_replace) || loc_pair;
+
+  // The exception or sync that takes effect now, at the lookahead or behind it. The choice
+  // comes from registers, since only a location of 1 or 2 at the lookahead can use the
+  // packet behind.
+  logic        vector_next;
+  logic [29:0] vector_addr;
+  logic        vector_sync;
+  logic [7:0]  vector_stamp;
+
+  assign vector_next  = la_location && !loc_active && next_replace && (la_header[27:2] == 26'd0);
+  assign vector_addr  = vector_next ? la_next_payload[31:2] : la_payload[31:2];
+  assign vector_sync  = vector_next ? (la_next_type == PKT_SYNC) : (la_type == PKT_SYNC);
+  assign vector_stamp = vector_next ? la_next_stamp : la_stamp;
 
   // delay slots in cycles
   logic        flight_switch;
@@ -630,10 +677,10 @@ module trd_decoder
   assign own_switch      = go_packet && !loc_switch && (flight_count == 3'd0) && branch_taken
                            && cycles_six;
   assign go_switch       = flight_switch || own_switch || loc_switch;
-  assign switch_target   = loc_switch ? la_payload[31:2]
+  assign switch_target   = loc_switch ? vector_addr
                          : flight_switch ? flight_target[0] : branch_target;
   assign switch_indirect = flight_switch ? flight_indirect[0] : branch_indirect;
-  assign switch_stamp    = flight_switch ? flight_stamp[0] : la_target_stamp;
+  assign switch_stamp    = flight_switch ? flight_stamp[0] : loc_switch ? vector_stamp : la_target_stamp;
 
   always_comb begin
     if (flight_switch) begin
@@ -722,11 +769,16 @@ module trd_decoder
   logic [29:0] queue_distance;
   logic        switch_queue;
 
+  // When the target buffer has read the same target, the switch takes the buffer, whose
+  // stream runs further ahead.
+  logic tb_has_flight;
+
+  assign tb_has_flight  = tb_active && tb_done && (tb_count != 2'd0) && (tb_target == flight_target[0]);
   assign queue_distance = flight_target[0] - queue_addr;
   assign switch_queue   = flight_switch && (queue_distance < {24'd0, queue_count, 3'd0})
-                          && !loc_switch;
+                          && !loc_switch && !tb_has_flight;
 
-  assign replace_hit = go_replace && tb_active && (tb_target == la_payload[31:2]);
+  assign replace_hit = go_replace && tb_active && (tb_target == vector_addr);
   assign switch_hit  = (go_switch && !switch_queue && tb_active && (tb_target == switch_target))
                        || replace_hit;
   assign realign     = pop && (count_after == 3'd0) && !stop_now;
@@ -741,7 +793,7 @@ module trd_decoder
       tb_flush     = 1'b1;
     end else if (go_replace && !replace_hit) begin
       restart      = 1'b1;
-      restart_addr = la_payload[31:2];
+      restart_addr = vector_addr;
       tb_flush     = 1'b1;
     end else if (go_switch && !switch_hit && !switch_queue) begin
       restart      = 1'b1;
@@ -850,6 +902,20 @@ module trd_decoder
     queue_cycles = saturated_sum(half_cycles[0], half_cycles[1]);
   end
 
+  // New target buffer contents: a request, a kept target or a late record, or else the
+  // read's own early target. The late records come from registers and the window scan
+  // only, so no select waits for the read data, which comes late in the cycle.
+  logic        tb_slow;
+  logic [29:0] tb_slow_addr;
+  logic [29:0] tb_new_addr;
+  logic [29:0] tb_new_branch;
+
+  assign late_any      = seq_late || late_record;
+  assign tb_slow       = next_use || late_any;
+  assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
+  assign tb_new_addr   = (want_load || tb_slow) ? (want_load ? want_addr : tb_slow_addr) : early_target;
+  assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
+
   // requests for the fetch register, highest first
   logic        want_flight;
   logic        want_urgent;
@@ -886,16 +952,27 @@ module trd_decoder
   // A location of 4 or less and the exception or sync behind it are read together, and
   // the vector is fetched in the cycle the location is taken. Waiting for the exception
   // to reach the lookahead would cost a cycle at every such location.
-  logic next_replace;
   logic vector_behind;
   logic want_vector_behind;
-
-  assign next_replace       = la_next_valid
-                              && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
   assign vector_behind      = go_location && next_replace && (la_header <= 28'd4)
                               && ((flight_count == 3'd0) || (la_header[2:0] <= flight_remaining[0]));
   assign want_vector_behind = vector_behind
                               && !(tb_active && (tb_target == la_next_payload[31:2]));
+
+  // A location of 3 or less behind the lookahead shows the vector of its exception or sync,
+  // and the vector is fetched once the location's own packet and its count are at most
+  // three packets away (counted by packet ends in the queue up to the branch that uses the
+  // lookahead). That is in time for the switch, and still within four packets of it.
+  logic vector_early;
+  logic want_vector_early;
+
+  assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
+                             && (flight_count == 3'd0)
+                             && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
+                             && ((late_found && la_atoms_ok && la_atom_last && late_pred)
+                                 || (late_found && la_indirect_ok && late_indirect && !late_pred)
+                                 || (late_sploop && (la_type == PKT_LOOP)));
+  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2]));
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
@@ -935,7 +1012,17 @@ module trd_decoder
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
                        && tb_active && tb_done && (tb_target == flight_target[0])
                        && !loc_active && !(la_valid && la_location);
-  assign ahead_load  = tracking && (ahead_decoded || (ahead_ready && !stall_need));
+  assign ahead_load  = tracking && (ahead_decoded || ((ahead_ready || ahead_vector) && !stall_need));
+
+  // The vector of a location whose switch comes two packets after the last branch in
+  // flight takes effect is read ahead the same way, and the buffer goes to the vector at
+  // that branch's switch (want_vector_switch).
+  logic ahead_vector;
+  logic fetch_vector;
+
+  assign ahead_vector = (flight_count == 3'd1) && (flight_remaining[0] == 3'd2)
+                        && tb_active && tb_done && (tb_target == flight_target[0])
+                        && loc_active && (loc_left == 28'd3) && la_valid && la_replace;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -951,12 +1038,12 @@ module trd_decoder
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
-                       && (fetch_addr == flight_target[1]);
+                       && (fetch_vector ? want_vector_switch : (fetch_addr == flight_target[1]));
 
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
-    end else if (vector_behind) begin
+    end else if (vector_behind || want_vector_early) begin
       want_addr = la_next_payload[31:2];
     end else if (want_flight && !go_switch && !vector_first) begin
       want_addr = flight_target[0];
@@ -966,7 +1053,7 @@ module trd_decoder
   end
 
   assign want_load   = tracking && !tb_kill && !restart && !go_replace
-                       && ((!go_switch && (want_vector || want_vector_behind
+                       && ((!go_switch && (want_vector || want_vector_behind || want_vector_early
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch);
@@ -977,48 +1064,159 @@ module trd_decoder
   logic [29:0] next_target;
   logic [29:0] next_branch;
   logic        next_use;
-  logic        next_keep;
-  logic [29:0] early_choice;
-  logic [29:0] early_branch;
 
-  assign next_use  = switch_hit && next_valid && !(read_valid && read_target && early_found);
-  assign next_keep = read_valid && read_target && !switch_hit && early_found
-                     && (read_path || !next_valid);
+  // A kept target whose atom was not known is taken at the switch when the next atom is a
+  // 1, since its branch is then the first one of the new stream.
+  logic next_taken;
 
-  assign early_choice = next_use ? next_target : early_target;
-  assign early_branch = next_use ? next_branch : early_address;
+  assign next_taken = next_sure || (la_valid && la_atoms_ok && la_atom);
+  assign next_use   = switch_hit && next_valid && !next_seq && next_taken
+                      && !(read_valid && read_target && early_found);
 
-  assign early_load  = tracking && !tb_kill && !restart && !want_load
-                       && ((read_valid && early_now && (!tb_active || switch_hit || tb_dead))
-                           || (next_use && next_now));
+  // The same register holds the first direct target of a sequential read while it is
+  // free. That covers a target that could not take the buffer when it was read, because
+  // its atom was not at the lookahead yet or the buffer was busy. It is recorded once its
+  // branch is the first one in the decode window, with its atom a 1 when it is predicated,
+  // and dropped once the buffer holds it or the decoder passes it. A target read for the
+  // buffer whose atom was not known goes over to the sequential stream at the switch.
+  logic        next_seq;
+  logic        next_sure;
+  logic        next_over;
+  logic        next_capture;
+  logic        seq_taken_up;
+  logic        seq_late;
+  logic        seq_passed;
+  logic        seq_first;
+  logic        seq_not_taken;
+  logic [29:0] next_distance;
+
+  assign next_distance = next_branch - queue_addr;
+  assign seq_passed    = (next_distance >= 30'd32) || (next_distance[4:0] < {2'd0, offset});
+  assign seq_first     = next_valid && next_seq && late_found && !late_indirect && !seq_passed
+                         && (next_distance[4:0] == late_slot);
+  assign seq_not_taken = seq_first && late_pred && la_valid && la_atoms_ok && !la_atom;
+  assign next_over     = switch_hit && next_valid && !next_seq && !next_taken && !stop_all && !restart
+                         && !cmd_invalidate;
+  assign next_capture  = read_valid && !switch_hit
+                         && (read_target ? (read_path || !next_valid || next_seq) : (!go_switch && !next_valid));
+  assign seq_taken_up  = tb_active && (tb_target == next_target) && (tb_branch == next_branch);
+  assign seq_late      = tracking && seq_first && (flight_count == 3'd0)
+                         && (!late_pred || (la_valid && la_atoms_ok && la_atom))
+                         && (!tb_active || (tb_guess && tb_done && (tb_target != next_target)));
+
+  // A sequential read that lands at a switch is dropped with its early target. A read for
+  // the buffer that lands then goes on as the sequential stream, and its early target
+  // takes the buffer, which the switch frees. A late record wins over the read, whose
+  // branch comes later in the program.
+  logic switch_read;
+  logic early_load_read;
+  logic early_record_read;
+  logic late_any;
+
+  assign switch_read       = read_valid && read_target && switch_hit;
+  assign early_load_read   = read_valid && early_now && (switch_hit ? read_target : (!tb_active || tb_dead));
+  assign early_record_read = (read_valid && !read_target && !switch_hit && !go_switch && early_found
+                              && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
+                             || (switch_read && early_found
+                                 && ((flight_count == 3'd0) || (flight_switch && (flight_count == 3'd1))));
+  assign early_load   = tracking && !tb_kill && !restart && !want_load
+                        && ((early_load_read && !late_any) || (next_use && next_now));
   assign early_record = tracking && !tb_kill && !restart && !want_load && !early_load
-                        && ((read_valid && !read_target && !switch_hit && !go_switch && early_found
-                             && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
-                            || next_use);
-  assign tb_replace  = want_load || early_load || early_record;
+                        && ((early_record_read && !late_any) || next_use);
+  assign tb_replace   = want_load || early_load || early_record || seq_late || late_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid  <= 1'b0;
       next_now    <= 1'b0;
+      next_seq    <= 1'b0;
+      next_sure   <= 1'b0;
       next_target <= '0;
       next_branch <= '0;
-    end else if (stop_all || restart || tb_replace || switch_hit || cmd_invalidate) begin
-      next_valid <= 1'b0;
-    end else if (next_keep) begin
-      next_valid  <= 1'b1;
-      next_now    <= early_now;
-      next_target <= early_target;
-      next_branch <= early_address;
+    end else begin
+      if (next_over) begin
+        next_seq <= 1'b1;
+      end else if (stop_all || restart || switch_hit || cmd_invalidate
+                   || (tb_replace && !next_seq) || (next_valid && next_seq && (seq_passed || seq_taken_up))
+                   || seq_not_taken) begin
+        next_valid <= 1'b0;
+      end else if (next_capture) begin
+        next_valid <= read_target ? (early_found || first_direct) : first_direct;
+        next_now   <= first_now;
+        next_seq   <= !read_target;
+        next_sure  <= early_found;
+      end
+      // The address registers load on every capture, found or not, so that the read
+      // data reaches them through no enable of its own.
+      if (next_capture) begin
+        next_target <= early_target;
+        next_branch <= early_address;
+      end
     end
   end
+
+  // Window scan from the decoder on. The first branch ahead and whether any branch ahead
+  // still needs the trace come from registers only. An indirect target that shows at the
+  // lookahead after its branch was read is recorded here, like an early target, when that
+  // branch is the first one ahead.
+  logic        late_found;
+  logic        late_indirect;
+  logic        late_pred;
+  logic [4:0]  late_slot;
+  logic [1:0]  late_stops;
+  logic        late_sploop;
+  logic        late_usable;
+  logic        late_record;
+  logic [29:0] late_branch;
+
+  always_comb begin
+    logic searching;
+    searching     = 1'b1;
+    late_found    = 1'b0;
+    late_indirect = 1'b0;
+    late_pred     = 1'b0;
+    late_slot     = '0;
+    late_stops    = '0;
+    late_sploop   = 1'b0;
+    trace_ahead   = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      if (4'(j) >= {1'b0, offset}) begin
+        if (window_valid[j] && window_branch[j] && (window_pred[j] || window_indirect[j])) begin
+          trace_ahead = 1'b1;
+        end
+        if (searching && !window_valid[j]) begin
+          searching = 1'b0;
+        end else if (searching && window_sploop[j]) begin
+          searching   = 1'b0;
+          late_sploop = 1'b1;
+        end else if (searching && window_branch[j]) begin
+          searching     = 1'b0;
+          late_found    = 1'b1;
+          late_indirect = window_indirect[j];
+          late_pred     = window_pred[j];
+          late_slot     = 5'(j);
+        end else if (searching && !window_p[j] && (late_stops != 2'd3)) begin
+          late_stops = late_stops + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign late_usable = late_found && late_indirect
+                       && (late_pred ? (la_valid && la_atoms_ok && la_atom && la_atom_last && indirect_behind)
+                                     : (la_valid && la_indirect_ok));
+  assign late_record = tracking && !seq_late && (flight_count == 3'd0) && late_usable
+                       && (!tb_active || (tb_guess && tb_done)) && !(tb_active && (tb_target == la_target));
+  assign late_branch = queue_addr + {25'd0, late_slot};
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
   assign tb_release   = !tb_hold || !seq_wanted
                         || ((flight_count != 3'd0) && want_urgent && (tb_target == flight_target[0]));
-  assign tb_read_load = tracking && !tb_kill && !restart && !tb_replace && !switch_hit
-                        && tb_active && !tb_done_after && tb_release;
+  // The late records take only a buffer that is free or done reading, so they need not
+  // hold back its reads.
+  assign tb_read_load = tracking && !tb_kill && !restart && !want_load && !early_load && !early_record
+                        && !switch_hit && tb_active && !tb_done_after && tb_release;
 
   // A target read takes a read slot from the sequential stream, which decodes full-width
   // code no faster than it is read. The target goes first once its branch is two
@@ -1048,43 +1246,40 @@ module trd_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid      <= 1'b0;
-      fetch_addr       <= '0;
       fetch_target     <= 1'b0;
       fetch_path       <= 1'b0;
       fetch_need_first <= 1'b0;
       fetch_need_next  <= 1'b0;
       fetch_ahead      <= 1'b0;
+      fetch_vector     <= 1'b0;
     end else begin
       fetch_need_first <= 1'b0;
       fetch_need_next  <= 1'b0;
       fetch_ahead      <= 1'b0;
+      fetch_vector     <= 1'b0;
       if (stop_all) begin
         fetch_valid <= 1'b0;
       end else if (restart) begin
         fetch_valid      <= 1'b1;
-        fetch_addr       <= restart_addr;
         fetch_target     <= 1'b0;
         fetch_path       <= 1'b1;
         fetch_need_first <= 1'b1;
       end else if (want_load || ahead_load) begin
         fetch_valid  <= 1'b1;
-        fetch_addr   <= want_addr;
         fetch_target <= 1'b1;
         fetch_path   <= 1'b1;
         fetch_ahead  <= !want_load;
+        fetch_vector <= !want_load && ahead_vector && !ahead_decoded;
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
-        fetch_addr   <= early_choice;
         fetch_target <= 1'b1;
         fetch_path   <= 1'b1;
       end else if (tb_read_load) begin
         fetch_valid  <= 1'b1;
-        fetch_addr   <= tb_seq_addr_after;
         fetch_target <= 1'b1;
         fetch_path   <= tb_count_after == 2'd0;
       end else if (seq_load) begin
         fetch_valid      <= 1'b1;
-        fetch_addr       <= next_seq_addr;
         fetch_target     <= 1'b0;
         fetch_path       <= fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
         fetch_need_first <= (next_count == 3'd0) || (stall_need && !stall_next_line);
@@ -1092,6 +1287,38 @@ module trd_decoder
       end else begin
         fetch_valid <= 1'b0;
       end
+    end
+  end
+
+  // The read's own early target passes the last select alone, since the read data comes
+  // late in the cycle.
+  logic        fetch_load;
+  logic        fetch_from_read;
+  logic [29:0] fetch_other;
+
+  assign fetch_load      = !stop_all && (restart || want_load || ahead_load || early_load || tb_read_load
+                                         || seq_load);
+  assign fetch_from_read = early_load && !next_use && !restart && !want_load && !ahead_load;
+
+  always_comb begin
+    if (restart) begin
+      fetch_other = restart_addr;
+    end else if (want_load || ahead_load) begin
+      fetch_other = want_addr;
+    end else if (early_load) begin
+      fetch_other = next_target;
+    end else if (tb_read_load) begin
+      fetch_other = tb_seq_addr_after;
+    end else begin
+      fetch_other = next_seq_addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_addr <= '0;
+    end else if (fetch_load) begin
+      fetch_addr <= fetch_from_read ? early_target : fetch_other;
     end
   end
 
@@ -1243,7 +1470,7 @@ module trd_decoder
       queue_map   <= {queue_map[1], queue_map[0], tb_map[1], tb_map[0]};
       tb_map      <= {queue_map[3], queue_map[2]};
       queue_count <= {1'b0, tb_count_after};
-      queue_addr  <= go_replace ? la_payload[31:2] : switch_target;
+      queue_addr  <= go_replace ? vector_addr : switch_target;
       offset      <= '0;
       seq_addr    <= tb_seq_addr_after;
       seq_partial <= tb_partial_after;
@@ -1284,14 +1511,14 @@ module trd_decoder
       tb_active <= 1'b0;
     end else if (tb_replace) begin
       tb_active   <= 1'b1;
-      tb_target   <= want_load ? want_addr : early_choice;
+      tb_target   <= tb_new_addr;
       tb_count    <= '0;
       tb_done     <= 1'b0;
       tb_partial  <= 1'b0;
-      tb_seq_addr <= want_load ? want_addr : early_choice;
-      tb_hold     <= early_record;
+      tb_seq_addr <= tb_new_addr;
+      tb_hold     <= !want_load && !early_load;
       tb_guess    <= !want_load;
-      tb_branch   <= early_branch;
+      tb_branch   <= tb_new_branch;
     end else if (switch_hit || ((tb_stale || tb_dead) && !tb_read_load)) begin
       tb_active <= 1'b0;
     end else begin
@@ -1485,7 +1712,7 @@ module trd_decoder
       event_uses        <= uses_pending + {1'b0, take_packet || loc_switch} + {1'b0, go_location}
                            + {1'b0, go_pair};
       if (loc_switch) begin
-        event_reason <= (la_type == PKT_SYNC) ? REASON_SYNC : REASON_EXCEPTION;
+        event_reason <= vector_sync ? REASON_SYNC : REASON_EXCEPTION;
       end else if (go_switch) begin
         event_reason <= switch_indirect ? REASON_INDIRECT : REASON_BRANCH;
       end else begin
@@ -1498,13 +1725,13 @@ module trd_decoder
     end else if (go_replace) begin
       event_valid       <= 1'b1;
       event_kind        <= EVENT_REPLACE;
-      event_addr        <= la_payload[31:2];
+      event_addr        <= vector_addr;
       event_length      <= '0;
       event_end         <= 1'b1;
-      event_reason      <= (la_type == PKT_SYNC) ? REASON_SYNC : REASON_EXCEPTION;
-      event_stamp       <= la_stamp;
+      event_reason      <= vector_sync ? REASON_SYNC : REASON_EXCEPTION;
+      event_stamp       <= vector_stamp;
       event_stamp_valid <= 1'b1;
-      event_uses        <= uses_pending + 2'd1;
+      event_uses        <= uses_pending + 2'd1 + {1'b0, replace_behind};
       event_sploop      <= 1'b0;
       event_loop_last   <= 1'b0;
     end else if (go_error) begin
@@ -1532,8 +1759,8 @@ module trd_decoder
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
                            || go_replace;
   assign decoder_la_read = decoder_la_take || vector_read;
-  assign la_next_read    = vector_behind;
-  assign la_next_take    = go_pair;
+  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early;
+  assign la_next_take    = go_pair || loc_pair || replace_behind;
 
   assign decoder_tracking = tracking;
 

@@ -36,6 +36,8 @@ module trd_ingest
   output logic [3:0]  la_next_type,
   output logic [31:0] la_next_payload,
   output logic [7:0]  la_next_stamp,
+  output logic        la_next_vector,
+  output logic [1:0]  la_next_count,
   input  logic        la_next_read,
   input  logic        la_next_take,
 
@@ -286,6 +288,9 @@ module trd_ingest
   logic                   to_behind;
   logic                   load_lookahead;
   logic                   load_behind;
+  logic                   behind_vector_q;
+  logic                   peek;
+  logic                   inherit;
 
   assign available = distance(written_q, scan_q);
   assign scan_plus_one = step(scan_q);
@@ -310,6 +315,15 @@ module trd_ingest
   assign load_behind = load & to_behind;
   assign behind_read = behind_valid_q & la_next_read;
   assign behind_stamp = behind_stamped_q ? behind_stamp_q : cycle_count;
+
+  // A location behind the lookahead shows the vector of the exception or sync that follows
+  // it in the FIFO, in its own unused payload, so that the vector can be fetched a packet
+  // earlier. A read of it there is the first read of that exception or sync, whose stamp
+  // then moves with it when it is parsed.
+  assign peek = behind_valid_q && !advance && !consume_both && (behind_type_q == PKT_LOCATION)
+                && !behind_vector_q && (available >= 2)
+                && ((first_type == PKT_EXCEPTION) || (first_type == PKT_SYNC));
+  assign inherit = advance && behind_vector_q && (behind_stamped_q || behind_read);
 
   always_comb begin
     scan_next = scan_q;
@@ -344,6 +358,7 @@ module trd_ingest
       behind_valid_q <= 1'b0;
       behind_start_q <= '0;
       behind_stamped_q <= 1'b0;
+      behind_vector_q <= 1'b0;
     end else begin
       scan_q <= scan_next;
       la_valid_q <= la_valid_next;
@@ -359,9 +374,15 @@ module trd_ingest
       behind_valid_q <= load_behind | (behind_valid_q & ~advance & ~consume_both);
       if (load_behind) begin
         behind_start_q <= scan_q;
-        behind_stamped_q <= 1'b0;
-      end else if (behind_read) begin
-        behind_stamped_q <= 1'b1;
+        behind_stamped_q <= inherit;
+        behind_vector_q <= 1'b0;
+      end else begin
+        if (behind_read) begin
+          behind_stamped_q <= 1'b1;
+        end
+        if (peek) begin
+          behind_vector_q <= 1'b1;
+        end
       end
     end
   end
@@ -383,8 +404,12 @@ module trd_ingest
       behind_type_q <= first_type;
       behind_header_q <= first_word[27:0];
       behind_payload_q <= first_two_words ? second_word : '0;
+    end else if (peek) begin
+      behind_payload_q <= second_word;
     end
-    if (behind_read && !behind_stamped_q) begin
+    if (load_behind && inherit) begin
+      behind_stamp_q <= behind_stamp;
+    end else if (behind_read && !behind_stamped_q) begin
       behind_stamp_q <= cycle_count;
     end
   end
@@ -402,6 +427,8 @@ module trd_ingest
   assign la_next_type = behind_type_q;
   assign la_next_payload = behind_payload_q;
   assign la_next_stamp = behind_stamp;
+  assign la_next_vector = behind_vector_q;
+  assign la_next_count = (behind_header_q[27:2] == 26'd0) ? behind_header_q[1:0] : 2'd0;
 
   // Retire parser
   // Uses that arrive while the parser steps over idle words wait in a count.
