@@ -13,7 +13,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - ``918bdec``
      - ``2b3e626``
      - ``eb44233``
-     - ``rate``
+     - ``f175458``
    * - workload
      - 0.983
      - 0.986
@@ -94,7 +94,7 @@ buffer's own select when two branches take effect close together (m2), and when 
 indirect branch is decoded with one branch in flight (r3). The fetch-address select gains
 no input, so the early-target path keeps its slack (+0.064 ns placed).
 
-At ``rate`` we traced every lost cycle of the cases above in a per-cycle print of the
+At ``f175458`` we traced every lost cycle of the cases above in a per-cycle print of the
 decoder, and each fix below removed a cause that the trace showed.
 
 - A switch whose target was still in the queue switched there even when the target buffer
