@@ -16,6 +16,10 @@ PNR_CMD = $(PNR) -exit -threads $(THREADS)
 ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 export ROUTED_REPAIR
 
+# Repair settings of the routing stages and the ECO
+REPAIR_SETTINGS := tools/hooks/repair_settings.tcl
+export REPAIR_SETTINGS
+
 # Pictures and DEF reading for other checks: OpenROAD itself, without a display
 VIEWER := openroad
 VIEWER_CMD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(VIEWER) -exit -no_splash -no_init -threads $(THREADS)
