@@ -52,7 +52,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts groute route finish gds views signoff clean FORCE
+        utilization trunk picture cts groute route eco finish gds views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -87,7 +87,7 @@ unit-counts: $(SRAM_LIB)
 # Layout stages: each reads the previous stage's database and writes its own with DEF
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(2) $(FLOW_SETTINGS) $(SDC_FUNC) $(SRAM_LIB) tools/tools.mk $(3),)
+	$$(call stamp,flow/$(1).tcl flow/mode_func.tcl flow/mode_shift.tcl $(2) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) tools/tools.mk $(3),)
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	IN_DB=$(2) OUT_DIR=$(BUILD)/$(1) $(PNR_CMD) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
@@ -158,11 +158,12 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 
 # Routing: global routing with its repair and antennas, then detailed routing with repair
 # on the extracted layout
-$(eval $(call layout_stage,groute,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF)))
-$(eval $(call layout_stage,droute,$(BUILD)/groute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR)))
+$(eval $(call layout_stage,groute,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,droute,$(BUILD)/groute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,eco,$(BUILD)/droute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS)))
 $(BUILD)/groute/inputs.sha: $(SRAM_ANTENNA_LEF)
 groute: $(BUILD)/groute/$(DESIGN).odb
-route: $(BUILD)/droute/$(DESIGN).odb
+route: $(BUILD)/eco/$(DESIGN).odb
 
 # Final layout: fillers, then DEF and netlist where sign-off reads them, and the GDS merge
 FINAL_DIR ?= build/final
@@ -171,15 +172,15 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 KIT_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-$(eval $(call layout_stage,finish,$(BUILD)/droute/$(DESIGN).odb,))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/$(DESIGN).odb,))
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py
 	$(GDS_CMD) -r flow/merge_gds.py -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
 	    -rd "lefs=$(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)" -rd "gds=$(KIT_CELL_GDS) $(SRAM_GDS)" \
-	    -rd map=$(LAYER_MAP) -rd out=$@.tmp > $(BUILD)/finish/merge_gds.log 2>&1 || { tail -20 $(BUILD)/finish/merge_gds.log; exit 1; }
+	    -rd map=$(LAYER_MAP) -rd out=$(@:.gds=.tmp.gds) > $(BUILD)/finish/merge_gds.log 2>&1 || { tail -20 $(BUILD)/finish/merge_gds.log; exit 1; }
 	@grep "^merge_gds:" $(BUILD)/finish/merge_gds.log
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 gds: $(FINAL_GDS)
 
 # Hand-off views, one corner a session: timing model and SPEF for each corner, and the
@@ -201,9 +202,11 @@ views: $(FINAL_GDS)
 
 # Sign-off of the final layout, with the trunk record on its extracted parasitics
 signoff: views
+	status=0; \
 	SPEF_SS=$(VIEW_DIR)/$(DESIGN).ss_100C_1v60.spef SPEF_FF=$(VIEW_DIR)/$(DESIGN).ff_n40C_1v95.spef \
-	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG)
+	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Verification: testbench, model, proofs, equivalence and the CI sequence
 include tb/bench.mk

@@ -88,24 +88,33 @@ foreach iterm [$root_net getITerms] {
 }
 if {[llength $gates] != 5} { error "found [llength $gates] regional gates on the CORE_CLK mux" }
 
-# Each gate stands at the centre of its own registers and SRAM clock pins. The SRAM clock
-# pins come off the net for the tree build and are hung on the register tree afterwards,
-# since the tree builder would give them a macro tree of their own with another latency.
+# Each gate stands midway between its westmost and eastmost sink, registers and SRAM clock
+# pins alike, since the farthest sink sets the tree's insertion. At the centre of its
+# registers the cache gate stood at one end of the spine, 2.7 mm from bank 0's clock pin.
+# The SRAM clock pins come off the net for the tree build and are hung on the register
+# tree afterwards, since the tree builder would give them a macro tree of their own with
+# another latency.
 set sram_pins {}
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
-    set sx 0.0
     set sy 0.0
     set count 0
+    set west 1e12
+    set east -1e12
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [centre [$iterm getInst]] x y
-        set sx [expr {$sx + $x}]
+        if {[[$iterm getInst] isBlock]} {
+            lappend sram_pins [list $iterm $gate]
+            set box [$iterm getBBox]
+            set x [expr {[$box xMin] + [$box xMax]}]
+        }
+        set west [expr {min($west, $x)}]
+        set east [expr {max($east, $x)}]
         set sy [expr {$sy + $y}]
         incr count
-        if {[[$iterm getInst] isBlock]} { lappend sram_pins [list $iterm $gate] }
     }
-    set x [expr {$sx / $count / 2.0 / $dbu}]
+    set x [expr {($west + $east) / 4.0 / $dbu}]
     set y [expr {min(max($sy / $count / 2.0 / $dbu, $core_y0 + 5), [$core yMax] / double($dbu) - 5)}]
     if {$y > $spine_y0 - 20 && $y < $spine_y1 + 20} { set y [expr {min(max($y, $spine_y0 + 5), $spine_y1 - 5)}] }
     $gate setLocation [um $x] [um $y]
@@ -294,9 +303,9 @@ proc tree_of {net} {
     }
     list $sinks [dict values $leaves]
 }
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock CORE_CLK}} {
     set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+    foreach pin $pins { set sum [expr {$sum + [arrival $pin $clock]}] }
     expr {$sum / [llength $pins]}
 }
 
@@ -318,6 +327,7 @@ clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.2 -no_gate_clones
 # The branches start ahead of the local tree's delay cells, which leaves them room for
 # their own.
 set sram_branches {}
+set sram_step 1200.0
 foreach entry $sram_pins {
     lassign $entry iterm gate
     set gate_name [plain [$gate getName]]
@@ -327,7 +337,26 @@ foreach entry $sram_pins {
     set name sram_[string map {. _ [ _ ] _ / _} $pin]
     lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
         -location [location_of $gate_name 8] -buffer_name $name -net_name $name]
-    lappend sram_branches [list $pin $name]
+    # A delay cell's weak output on the SRAM's clock pin broke its 0.75 ns slew limit, so
+    # a clkbuf_4 at the pin drives it and the delay cells go ahead of that
+    set drive [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+        -location [pin_location $pin] -buffer_name ${name}_drive -net_name ${name}_drive]
+    lappend trunk_cells $drive
+    # Repeaters every sram_step um along the spine between the gate and the pin. One
+    # clkbuf_16 over 2 mm gave the drive cell an edge of 1.4 ns, and clkbuf_8 every 600 um
+    # cost 0.5 ns a stage at ss.
+    lassign [location_of $gate_name 8] x0 y0
+    lassign [pin_location $pin] x1 y1
+    set stages [expr {int(abs($x1 - $x0) / $sram_step)}]
+    set load [plain [$drive getName]]/A
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set x [expr {$x0 + ($x1 - $x0) * $stage / ($stages + 1.0)}]
+        set repeater [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $load \
+            -location [list $x $y0] -buffer_name ${name}_step$stage -net_name ${name}_step$stage]
+        lappend trunk_cells $repeater
+        set load [plain [$repeater getName]]/A
+    }
+    lappend sram_branches [list $pin $name [plain [$drive getName]]/A]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -391,18 +420,45 @@ set reached [pad [list mean_arrival $sinks] [list before_pin $ungated_name/A tru
     $sink_target]
 puts [format "flow: ungated registers at %.3f ns over %d sinks" $reached [llength $sinks]]
 
+# TRC_CLK and HCLK trees at the same arrival. In shift every tree carries SCAN_CLK, and
+# a short tree then gives hold misses into the others and skew at the port registers.
+proc after_root {root name cell index} {
+    set loads {}
+    foreach iterm [[[[[ord::get_db_block] findInst $root] findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [pin_of $iterm] }
+    }
+    inserted -buffer_cell $cell -load_pins $loads -location [location_of $root 6] \
+        -buffer_name ${name}_pad$index -net_name ${name}_pad$index
+}
+# Plain clock buffers only: delay cells scale differently from the trunk's buffers between
+# corners, and left the HCLK registers 1 ns after the others at ff.
+set trunk_delay_cells $delay_cells
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+foreach {root clock region} {u_trc_clk_mux.u_cell TRC_CLK trc u_hclk_mux.u_cell HCLK hclk} {
+    set sinks [lindex [tree_of [[[$block findInst $root] findITerm X] getNet]] 0]
+    set reached [pad [list mean_arrival $sinks $clock] [list after_root $root root_$region] $sink_target]
+    puts [format "flow: %s registers at %.3f ns over %d sinks" $clock $reached [llength $sinks]]
+}
+set delay_cells $trunk_delay_cells
+
 # SRAM clock pins at the registers' arrival. The rows nearest a bank's pin can be some
 # way off, so the chains are trimmed again once their cells are legal.
 foreach pass {placed legal} {
     foreach entry $sram_branches {
-        lassign $entry pin name
-        set reached [pad [list arrival $pin] [list before_pin $pin $name] $sink_target $name]
+        lassign $entry pin name drive
+        set reached [pad [list arrival $pin] [list before_pin $drive $name] $sink_target $name]
         if {$pass eq "legal"} { puts [format "flow: %s at %.3f ns" $pin $reached] }
     }
     detailed_placement
     estimate_parasitics -placement
 }
-foreach cell $trunk_cells { set_dont_touch [get_cells [plain [$cell getName]]] }
+# The trunk's nets are held too: repair had put slew buffers on a trunk branch, which cost
+# the formatter's gate 0.85 ns on the routed layout
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [plain [$cell getName]]]
+    set output [$cell getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { set_dont_touch [get_nets [plain [[$output getNet] getName]]] }
+}
 
 detailed_placement
 estimate_parasitics -placement
@@ -411,12 +467,12 @@ report_clock_latency -clock CORE_CLK
 report_clock_skew -clock CORE_CLK
 
 # Port budgets now follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] mode_func.tcl]
 estimate_parasitics -placement
-
 repair_timing -setup -skip_last_gasp
+
+source [file join [file dirname [info script]] mode_shift.tcl]
+estimate_parasitics -placement
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -427,6 +483,7 @@ estimate_parasitics -placement
 puts "flow: clock tree built, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
 report_design_area
 
 write_db $::env(OUT_DIR)/$::env(DESIGN).odb

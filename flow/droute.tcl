@@ -28,13 +28,13 @@ foreach mterm [$antenna_master getMTerms] {
 }
 puts "flow: $gate_pins SRAM input pins carry a gate area"
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] mode_func.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(LAYER_RC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(REPAIR_SETTINGS)
 
 # Detailed route
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
@@ -44,13 +44,25 @@ check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 set rules $::env(RCX_RULES)
 set_extraction_rules_file $rules
 set hold_margin 0.1
+set repair_rounds 2
 source $::env(ROUTED_REPAIR)
+global_connect
+
+# Hold of both modes, as an incremental route
+source [file join [file dirname [info script]] mode_shift.tcl]
+extract_parasitics -for_timing -ext_model_file $rules
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/route_drc_hold.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 global_connect
 
 extract_parasitics -for_timing -ext_model_file $rules
 puts "flow: routed, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
 report_design_area
 
 write_db $::env(OUT_DIR)/$::env(DESIGN).odb

@@ -28,14 +28,13 @@ foreach mterm [$antenna_master getMTerms] {
 }
 puts "flow: $gate_pins SRAM input pins carry a gate area"
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] mode_func.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(LAYER_RC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(REPAIR_SETTINGS)
 
 # Global route. Without these adjustments the global router counted 2 overflowing edges on
 # a floorplan where detailed routing then left 15,560 violations in the spine; with them
@@ -65,6 +64,8 @@ set hold_margin 0.1
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+source [file join [file dirname [info script]] mode_shift.tcl]
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

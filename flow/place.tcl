@@ -6,6 +6,9 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A tie cell abutting some cells breaks the npc.2 spacing rule, so it keeps a site free
+# on either side at every legalization
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 
@@ -26,6 +29,10 @@ if {$remove_synthesis_buffers} {
     remove_buffers
 }
 
+# Every signal port meets a buffer of its own, so that the load outside never sits on a
+# register or a gate inside
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # Global placement, timed with ideal clocks
 global_placement -timing_driven -density $place_density
 
@@ -34,6 +41,40 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch $sync_nets
 source [file join [file dirname [info script]] scan_stitch.tcl]
 set_dont_touch $sync_nets
+
+# SRAM read data: a buffer in front of every data pin, since a pin drives at most 27.6 fF
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set data_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+        }
+        if {![llength $loads]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        # just outside the macro edge nearest the pin
+        set gaps [list [expr {[$box xMin] - [$macro xMin]}] [expr {[$macro xMax] - [$box xMax]}] \
+            [expr {[$box yMin] - [$macro yMin]}] [expr {[$macro yMax] - [$box yMax]}]]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set x [expr {[$macro xMin] / double($dbu) - 3.0}] }
+            1 { set x [expr {[$macro xMax] / double($dbu) + 3.0}] }
+            2 { set y [expr {[$macro yMin] / double($dbu) - 3.0}] }
+            3 { set y [expr {[$macro yMax] / double($dbu) + 3.0}] }
+        }
+        set name [string map {. _ [ _ ] _ \\ {}} "[$inst getName]_[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+            -buffer_name ${name}_buf -net_name ${name}_buf
+        incr data_buffers
+    }
+}
+puts "flow: $data_buffers SRAM data pins buffered"
 
 # Repair: slew, load and long wires. scan_en and test_mode are held by case analysis in
 # the functional constraints, and their nets still need a buffer tree.

@@ -18,13 +18,13 @@ set pin_layer_vertical met2
 set target_utilization 0.48
 set die_margin_x 12.42
 set die_margin_y 13.6
-set core_rows 380
+set core_rows 460
 set bank_channel 40.02
 set west_gap 12.42
 set bank_halo_channel 2.76
 set bank_halo_spine 2.72
-set record_gap 10.12
-set record_gap_east 12.42
+set record_gap 40.02
+set record_gap_east 40.02
 set record_gap_north 13.6
 set min_row_piece 14.0
 
@@ -41,12 +41,17 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Global routing: gcell edges allowed to overflow before detailed routing
-set overflow_limit 0
+# Global routing: gcell edges allowed to overflow before detailed routing. With the
+# layer adjustments of the global-route stage, 4,120 overflowing edges still routed
+# without a violation (run record routing-tall).
+set overflow_limit 5000
+
+# Rounds of repair in the ECO on the routed layout
+set eco_rounds 6
 
 # Placement
-set place_density 0.60
-set remove_synthesis_buffers 0
+set place_density uniform
+set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
 # The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and
