@@ -9,9 +9,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views below from the routed database into ``build/views/``.
-None of them is committed, so they always come from a clean checkout. The block does not
-route yet on its floorplan (see the routing records in ``runs/``), so these views have not
-been built from the project's own layout, and nothing here is ready for the chip.
+None of them is committed, so they always come from a clean checkout. They were built
+from the routed layout of run ``signoff-3`` (commit ``1496604``), which is not signed off:
+its setup misses by 0.30 ns at ss and its decode rate is short of the goal (see the
+README). Nothing here is ready for the chip until sign-off passes.
 
 .. list-table::
    :header-rows: 1

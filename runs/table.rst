@@ -223,7 +223,83 @@ placement script, as the routing record says.
      - 
      - 
      - 
+   * - ``x380``
+     - ``2c3a494``
+     - detailed route, stopped
+     - -3.820
+     - -1,372.2
+     - -0.031
+     - 12,843
+     - about 99,000
+     - 
+   * - ``x410``
+     - ``2c3a494``
+     - detailed route, stopped
+     - -5.004
+     - -1,179.6
+     - +0.107
+     - 9,255
+     - 81,681
+     - 
+   * - ``x440``
+     - ``2c3a494``
+     - detailed route
+     - -0.337
+     - -40.5
+     - +0.115
+     - 4,120
+     - 0
+     - 588,438
+   * - ``x480``
+     - ``2c3a494``
+     - detailed route
+     - -0.322
+     - -41.8
+     - +0.118
+     - 434
+     - 0
+     - 598,065
+   * - ``x520``
+     - ``2c3a494``
+     - detailed route
+     - -0.053
+     - -0.3
+     - +0.131
+     - 83
+     - 0
+     - 623,070
+   * - ``signoff-1``
+     - ``2c3a494``
+     - sign-off (``x520``)
+     - -0.144
+     - -0.4
+     - -1.252
+     - 83
+     - 0
+     - 588,900
+   * - ``signoff-2``
+     - ``2c3a494``
+     - sign-off
+     - -3.627
+     - -177.5
+     - +0.129
+     - 4,144
+     - 0
+     - 594,990
+   * - ``signoff-3``
+     - ``f175458``
+     - sign-off (``1496604``)
+     - -0.301
+     - -29.2
+     - +0.136
+     - 2,638
+     - 0
+     - 605,991
 
-The clock trees are described in the clock-trunk record and the routing runs in the
-routing record. No run from the project's own settings has reached detailed routing, so
-no routed layout has been signed off.
+The clock trees are described in the clock-trunk record. The runs named ``x`` are the
+routing trials on taller cores, with scratch settings (run record on taller cores), and
+their figures are the flow's own after detailed routing and its repair; ``x380`` and
+``x410`` give the figures after repair on global routes, since detailed routing stopped.
+The ``signoff`` runs give sign-off's figures at ss (hold is the worst of every mode and
+corner) and the layout's cell area; they are recorded in the run record on the first
+sign-off runs.

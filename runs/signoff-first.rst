@@ -1,0 +1,107 @@
+First sign-off runs on a routed layout
+======================================
+
+These are the first whole ``signoff run`` passes over a routed, filled and merged layout,
+so every check now has a figure of its own. Each run rebuilt the layout from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup at ss (ns)
+     - Hold (ns)
+     - DRC
+     - LVS
+     - Verdict
+   * - ``signoff-1``
+     - trial ``x520`` (RTL of ``2c3a494``, 520 rows, scratch settings)
+     - -0.144
+     - -1.252 (shift)
+     - 1 (npc.2)
+     - clean
+     - FAIL
+   * - ``signoff-2``
+     - the flow's 440 rows before the fixes below (RTL of ``2c3a494``)
+     - -3.627
+     - +0.129
+     - clean
+     - clean
+     - FAIL
+   * - ``signoff-3``
+     - commit ``1496604`` (RTL ``f175458``, 460 rows)
+     - -0.301
+     - +0.136
+     - clean
+     - clean
+     - FAIL
+
+What each run found
+-------------------
+
+``signoff-1`` showed the flow's faults after routing. The SRAM clock pins had a 1.59 ns edge,
+because a delay cell drove each of them at the end of a long branch. The record buffer's
+read data pins carried up to 104 fF. In shift every tree carries SCAN_CLK, and hold missed
+by 1.25 ns from the ingest's write pointer into its synchronizer, because the TRC_CLK tree
+was 1.6 ns shorter than the CORE_CLK trunk. One tie cell broke npc.2.
+
+.. code-block:: text
+
+   fail hold/shift/ss_100C_1v60: -1.2521 ns (at least 0), u_ingest.u_write_pointer.code[1]$_DFF_PP0_/Q
+        to u_ingest.u_write_sync.stage1_q[1]$_DFF_PP0_/D; 8 of 15303 endpoints miss
+   fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um'
+
+For ``signoff-2`` the flow repaired hold in the shift mode in a session that had only the
+shift constraints loaded, and padded the TRC_CLK and HCLK trees with delay cells. Both were
+wrong. The delay cells left the HCLK registers 1 ns after the other registers at ff, the
+shift-only repair then put up to 9 ns of hold buffers on the AHB inputs, and nothing in
+that session stopped it from taking functional setup slack:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -3.6269 ns (at least 0), ahb_haddr[2] to
+        u_config.ahb_hrdata[2]$_DFFE_PP0P_/D; 273 of 15288 endpoints miss
+
+The fixes in commit ``1496604`` are these. Repair now runs setup with the functional mode
+alone, then hold with the shift mode beside it, so that a hold buffer never costs
+functional setup. The TRC_CLK and HCLK trees are padded with plain clock buffers. Each SRAM
+clock pin has a driver and repeaters, each gate stands midway between its farthest sinks,
+and the trunk's nets are held against repair, which had put 0.85 ns of slew buffers on the
+formatter's branch. Tie cells keep a site free on each side, and every port and every SRAM
+data pin has a buffer. ``signoff-3`` then passed the clocks, DRC and LVS checks:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed
+   PASS  crossings    9 of 9 items passed
+   FAIL  drc          3 of 4 items passed     (the only miss: its pending row had to go)
+   FAIL  lvs          10 of 11 items passed   (the same)
+   FAIL  clocks       16 of 17 items passed   (the same)
+   OPEN  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.30127 ns (at least 0),
+        u_image_cache.g_bank[7].u_bank.u_sram/dout0[4] to u_decoder.entry_valid[5]$_DFFE_PP0P_/D;
+        176 of 15296 endpoints miss, by 29.22 ns in all
+   figures: synth_cells=42922 die_area_um2=4.3329e+06 core_area_um2=4.2096e+06
+        cell_area_um2=6.0599e+05 wire_length_um=3.6988e+06 setup_slack_ns=-0.30127
+        hold_slack_ns=0.13589
+
+What is still open
+------------------
+
+``signoff/pending`` lists every miss of ``signoff-3`` with its figure. In short:
+
+* The workload and protocol runs fail on their decode rate (0.997 and 0.903 at worst), and
+  the checks that need every run to pass (coverage, mutants, power, IR drop, gate-level
+  simulation of those two runs) cannot measure.
+* Setup misses by 0.30 ns at ss in 176 endpoints, all from the image banks' read data or
+  inside the decoder. The ECO stage's extra rounds gained 6 ps on this layout, so the
+  remaining miss needs RTL or placement work, not more repair.
+* Three electrical misses: a synchronizer net that placement stretched, the scan-enable
+  tree at the formatter, and the record buffer's read data pins, whose buffers found no
+  row in the buffer's east gap.
+* The trunk record misses insertion (4.27 ns) and skew (1.22 ns) on the cache gate's tree.
+* The starting utilization is 27.3% against 48% (see the routing record on taller cores).
+
+Power and IR drop were not measured, because the signoff command takes its activity from the
+workload run. The hand-off views were built (``make views``) but not checked by anything
+beyond sign-off's own reading of the layout.
