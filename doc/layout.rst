@@ -60,8 +60,10 @@ tree is built, and fails before that.
 Outline
 -------
 
-The core height holds the two bank rows and the spine between them. We take 380 rows of
-2.72 um, 1033.60 um, which is two banks of 416.54 um and a spine of 200.52 um. The rows are
+The core height holds the two bank rows and the spine between them. The specification
+plans 380 rows of 2.72 um, 1033.60 um, which is two banks of 416.54 um and a spine of
+200.52 um. This netlist does not route on that core, so the flow takes 460 rows,
+1251.20 um, with a spine of 418 um (see the run record on taller cores). The rows are
 flush with the north and south core edges, so no short row stands between a bank and the
 edge.
 
@@ -70,13 +72,14 @@ every flop counted as its scan twin, over the core area outside the macros:
 
 .. math::
 
-   W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{1033.60}
+   W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{H}
 
-For the planned 0.41 mm2 of cells this is 3304 um, a core of 3.415 mm2. The width never
-drops below what the east end needs: the west gap, four banks and three channels, the
-turned record buffer and its gaps, 3306.7 um. ``flow/floorplan.tcl`` prints the figures of
-each run. A die margin of 12.42 um (west and east) and 13.6 um (south and north) carries
-only routes: the ties of port 1 on the banks' far edges and the CORE_CLK entry.
+For the planned 0.41 mm2 of cells and 380 rows this is 3304 um, a core of 3.415 mm2. The
+width never drops below what the east end needs: the west gap, four banks and three
+channels, the turned record buffer and its gaps, 3,364.2 um. On 460 rows that least width
+decides, and the starting utilization comes out at 27.3%. ``flow/floorplan.tcl`` prints the
+figures of each run. A die margin of 12.42 um (west and east) and 13.6 um (south and north)
+carries only routes: the ties of port 1 on the banks' far edges and the CORE_CLK entry.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +93,9 @@ only routes: the ties of port 1 on the banks' far edges and the CORE_CLK entry.
    * - bank halo on the spine side
      - 2.72 um
    * - record buffer
-     - turned (MXR90), port 0 west, port 1 east, 10.12 um gap west and south, flush gaps
-       of 12.42 um east and 13.6 um north
+     - turned (MXR90), port 0 west, port 1 east, 40.02 um gaps west, south and east, and a
+       flush gap of 13.6 um north; rows stand in the east gap beyond a 2.76 um halo, for
+       the buffers at the read data pins
    * - rows beside macros
      - pieces under 14 um are removed, so every row holds a tap within reach
 

@@ -473,6 +473,49 @@ repair_timing -setup -skip_last_gasp
 
 source [file join [file dirname [info script]] mode_shift.tcl]
 estimate_parasitics -placement
+
+# SCAN_CLK reaches the three clock muxes over a net that the functional mode buffers as
+# data, and the HCLK mux at the east end once got it 3 ns after the CORE_CLK mux, which
+# broke the shift mode's port skew. The earlier muxes get delay cells on their scan
+# input up to the latest, and the whole net is then held.
+proc scan_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene shift_ss -digits 4 [get_pins $pin] }
+    if {![regexp {\(SCAN_CLK \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising SCAN_CLK arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+proc scan_pad {mux cell index} {
+    inserted -buffer_cell $cell -load_pins $mux/A1 -location [location_of $mux] \
+        -buffer_name scan_pad_[string map {. _} $mux]_$index -net_name scan_pad_[string map {. _} $mux]_$index
+}
+set muxes {u_core_clk_mux.u_cell u_trc_clk_mux.u_cell u_hclk_mux.u_cell}
+unset_dont_touch [get_cells $muxes]
+set latest 0.0
+foreach mux $muxes { set latest [expr {max($latest, [scan_arrival $mux/A1])}] }
+foreach mux $muxes {
+    set reached [pad [list scan_arrival $mux/A1] [list scan_pad $mux] $latest]
+    puts [format "flow: SCAN_CLK at %s %.3f ns, latest %.3f ns" $mux $reached $latest]
+}
+set_dont_touch [get_cells $muxes]
+set scan_cells {}
+set pending [list [[[$block findBTerm scan_clk] getNet] getName]]
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set_dont_touch [get_nets $name]
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_4" && [$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "A1"} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set_dont_touch [get_cells [plain [$inst getName]]]
+        lappend pending [[$output getNet] getName]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -97,7 +97,9 @@ set record_y [expr {$core_y1 - $record_gap_north - $sram_w}]
 $record setOrient MXR90
 $record setLocation [um $record_x] [um $record_y]
 $record setPlacementStatus FIRM
-lappend keepouts [list [expr {$record_x - $record_gap}] [expr {$record_y - $record_gap}] $core_x1 $core_y1]
+# Rows stay east of it, beyond a halo, for the buffers at its read data pins
+lappend keepouts [list [expr {$record_x - $record_gap}] [expr {$record_y - $record_gap}] \
+    [expr {$record_x + $sram_h + $bank_halo_channel}] $core_y1]
 puts [format "flow: banks from x %.2f at a pitch of %.2f, record buffer at %.2f %.2f" $bank_x0 $bank_pitch $record_x $record_y]
 
 # Rows: cut around the keep-outs, and drop pieces too short to hold a tap within reach

@@ -42,8 +42,31 @@ unset_dont_touch $sync_nets
 source [file join [file dirname [info script]] scan_stitch.tcl]
 set_dont_touch $sync_nets
 
-# SRAM read data: a buffer in front of every data pin, since a pin drives at most 27.6 fF
+# The scan outputs come after the port buffers, and a constant in the functional mode gets
+# none from buffer_ports, so each gets its own here
+foreach port [get_ports scan_out*] {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
+        -buffer_name scan_out_buffer -net_name scan_out_net
+}
+
+# Each second stage stands beside its first stage. The held net gets no repeater, and a
+# 1.8 ns edge was measured on one that global placement had stretched.
 set block [ord::get_db_block]
+set moved 0
+foreach net $sync_nets {
+    set wire [$block findNet [get_full_name $net]]
+    set driver [[$wire getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    foreach iterm [$wire getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $driver || [[$load getMaster] isBlock]} continue
+        $load setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+        incr moved
+    }
+}
+puts "flow: $moved second stages moved beside their first stage"
+
+# SRAM read data: a buffer in front of every data pin, since a pin drives at most 27.6 fF
 set dbu [$block getDbUnitsPerMicron]
 set data_buffers 0
 foreach inst [$block getInsts] {

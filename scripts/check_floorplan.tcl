@@ -132,7 +132,7 @@ dict for {bank inst} $banks {
 if {$record ne ""} {
     lassign [box_of [$record getBBox]] x0 y0 x1 y1
     set gap [expr {round($record_gap * $dbu) - 1}]
-    lappend keepouts [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [$core xMax] [$core yMax]]
+    lappend keepouts [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + round($bank_halo_channel * $dbu) - 1}] [$core yMax]]
 }
 set intruders 0
 foreach inst [$block getInsts] {
