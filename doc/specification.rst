@@ -113,7 +113,10 @@ when the target is still in the queue, since its stream runs further ahead.
 A vector must be read three cycles before it is decoded. When a location of count 3 or
 less stands behind the packet at the lookahead, the lookahead also shows the vector of
 the exception or sync that follows it, and the vector is read once the packet that uses
-the lookahead and the location's count are at most three execute packets away. A
+the lookahead and the location's count are at most three execute packets away. The scan
+that finds the packet using the lookahead covers the two-entry window and the first slot
+behind it, because a full-width packet can push that packet just out of the window (a
+packet of eight instructions followed by the loop branch that takes the last atom). A
 location of 3 then switches to the vector like a branch, and a location of 2 switches
 with the packet taken together with it, so neither costs a cycle. A location of 1 still
 costs one cycle, because the named packet is the next one and the replacement takes a
@@ -135,16 +138,14 @@ These cases still cost decode cycles.
        decoded
      - 1
      - allowed, counted by the reference model
-   * - a location of count 1
-     - 1
-     - not allowed
-   * - a location reached right after a loop whose later iterations are replayed, since
-       the count skips the replays at once and the named packet is replaced by a decode
-       cycle of its own
+   * - a location of count 1, since a switch with the packet before it would take three
+       trace packets in one cycle, and the packet after them, whose type the decoder
+       needs before it decodes at the vector, is parsed a cycle later
      - 1
      - not allowed
    * - a location right behind two packets that are taken in one cycle (a predicated
-       indirect branch with its target), since the packet behind it is parsed a cycle late
+       indirect branch with its target), since the exception or sync behind it is parsed
+       two cycles after the pair is taken and its vector is then read too late
      - up to 2
      - not allowed
    * - branches that take effect one cycle apart, one target buffer between them
@@ -158,8 +159,8 @@ These cases still cost decode cycles.
        since only a read's first branch gets an early target
      - 2
      - not allowed
-   * - a branch or SPLOOP packet that uses the lookahead but lies beyond the two-entry
-       decode window when the vector should be read
+   * - a branch or SPLOOP packet that uses the lookahead but lies beyond the window
+       and the first slot behind it when the vector should be read
      - 1
      - not allowed
 
@@ -231,6 +232,12 @@ The decoder passes the body's execute packets to the loop buffer during the firs
 iteration. The loop buffer then replays the other iterations to the commit tracker, one
 execute packet per cycle, with no reads, while the fetch side reads the code after the
 body. The formatter folds the equal iterations into a repeat mark.
+
+Decoder events wait while the loop buffer replays. A location that falls inside the
+replayed iterations cuts the replay short, and its replacement then waits for the last
+replayed packet. The loop buffer passes that packet with the replacement's range end,
+reason, stamp and retire uses, as the decoder marks the packet before a named one, and
+takes the replacement in the same cycle, so it costs no cycle of its own.
 
 Decoder clock gate
 ^^^^^^^^^^^^^^^^^^

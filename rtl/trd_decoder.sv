@@ -969,9 +969,9 @@ module trd_decoder
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
                              && (flight_count == 3'd0)
                              && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
-                             && ((late_found && la_atoms_ok && la_atom_last && late_pred)
-                                 || (late_found && la_indirect_ok && late_indirect && !late_pred)
-                                 || (late_sploop && (la_type == PKT_LOOP)));
+                             && ((use_found && la_atoms_ok && la_atom_last && use_pred)
+                                 || (use_found && la_indirect_ok && use_indirect && !use_pred)
+                                 || (use_sploop && (la_type == PKT_LOOP)));
   assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2]));
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
@@ -1165,6 +1165,7 @@ module trd_decoder
   logic [4:0]  late_slot;
   logic [1:0]  late_stops;
   logic        late_sploop;
+  logic        late_open;
   logic        late_usable;
   logic        late_record;
   logic [29:0] late_branch;
@@ -1200,7 +1201,26 @@ module trd_decoder
         end
       end
     end
+    late_open = searching;
   end
+
+  // The vector read also looks at the first slot behind the window, where a full-width
+  // packet can push the branch that uses the lookahead (a location of 2 behind the last
+  // atom of a loop branch). That slot comes from registers and joins the window scan
+  // only at its end.
+  logic [2:0] far_entry;
+  logic       far_open;
+  logic       use_found;
+  logic       use_indirect;
+  logic       use_pred;
+  logic       use_sploop;
+
+  assign far_entry    = queue_map[2];
+  assign far_open     = late_open && (queue_count >= 3'd3) && entry_valid[far_entry][0];
+  assign use_found    = late_found || (far_open && entry_branch[far_entry][0]);
+  assign use_indirect = late_found ? late_indirect : entry_indirect[far_entry][0];
+  assign use_pred     = late_found ? late_pred : entry_pred[far_entry][0];
+  assign use_sploop   = late_sploop || (far_open && entry_sploop[far_entry][0]);
 
   assign late_usable = late_found && late_indirect
                        && (late_pred ? (la_valid && la_atoms_ok && la_atom && la_atom_last && indirect_behind)

@@ -55,15 +55,23 @@ module trd_loop
   logic                  replaying;
   logic [15:0]           replay_left;
   logic [3:0]            replay_index;
+  logic                  replay_last;
 
   logic out_free;
   logic take_event;
   logic take_replay;
+  logic merge;
   logic drop;
 
+  // Decoder events wait while the loop replays. A replacement that waits for the last
+  // replayed packet ends the range on that packet instead, as the packet before a named
+  // one does, and so costs no cycle.
   assign drop        = trace_restart || cmd_resync;
   assign out_free    = !commit_valid || commit_ready;
-  assign event_ready = out_free && !replaying && !drop;
+  assign merge       = take_replay && replay_last && event_valid && (event_kind == EVENT_REPLACE);
+  assign event_ready = out_free
+                       && (!replaying || (replay_last && event_valid && (event_kind == EVENT_REPLACE)))
+                       && !drop;
   assign take_event  = event_valid && event_ready;
   assign take_replay = replaying && out_free && !drop;
 
@@ -105,6 +113,7 @@ module trd_loop
       replaying    <= 1'b0;
       replay_left  <= '0;
       replay_index <= '0;
+      replay_last  <= 1'b0;
     end else if (drop) begin
       replaying <= 1'b0;
     end else if (take_event && recording && (event_kind == EVENT_PACKET) && !event_sploop
@@ -112,10 +121,12 @@ module trd_loop
       replaying    <= 1'b1;
       replay_left  <= event_loop_replay;
       replay_index <= '0;
+      replay_last  <= event_loop_replay == 16'd1;
     end else if (take_replay) begin
       replay_left  <= replay_left - 16'd1;
       replay_index <= (replay_index == body_length - 4'd1) ? 4'd0 : replay_index + 4'd1;
-      if (replay_left == 16'd1) begin
+      replay_last  <= replay_left == 16'd2;
+      if (replay_last) begin
         replaying <= 1'b0;
       end
     end
@@ -141,10 +152,11 @@ module trd_loop
       commit_kind        <= EVENT_PACKET;
       commit_addr        <= body_addr[replay_index];
       commit_length      <= body_packet_length[replay_index];
-      commit_end         <= (replay_index == body_length - 4'd1) && (replay_left != 16'd1);
-      commit_reason      <= REASON_LOOP;
-      commit_stamp_valid <= 1'b0;
-      commit_uses        <= '0;
+      commit_end         <= ((replay_index == body_length - 4'd1) && !replay_last) || merge;
+      commit_reason      <= merge ? event_reason : REASON_LOOP;
+      commit_stamp       <= event_stamp;
+      commit_stamp_valid <= merge && event_stamp_valid;
+      commit_uses        <= merge ? event_uses : 2'd0;
     end else if (take_event) begin
       commit_valid       <= 1'b1;
       commit_kind        <= event_kind;
