@@ -14,7 +14,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - ``2b3e626``
      - ``eb44233``
      - ``f175458``
-     - ``rate2``
+     - ``4175f5b``
    * - workload
      - 0.983
      - 0.986
@@ -161,7 +161,7 @@ that is not taken in the same read gets no early target. These stay listed as op
 model checks and both Murphi models pass unchanged, and every record matched the
 reference model in all twelve runs.
 
-At ``rate2`` we traced the six cycles again, with the loop buffer's output and the trace
+At ``4175f5b`` we traced the six cycles again, with the loop buffer's output and the trace
 packets taken added to the per-cycle print.
 
 - Two locations of the workload fall inside a loop whose later iterations are replayed.
@@ -195,7 +195,7 @@ loop buffer should be placed before it is kept. Synthesis before repair gives th
 
    * - ``make unit-counts`` and flow
      - ``f175458``
-     - ``rate2``
+     - ``4175f5b``
    * - ``trd_decoder``
      - 21,374
      - 21,370
