@@ -652,54 +652,64 @@ Sizing
 
 The first synthesis of the full RTL at ss (``make synth``, flat) gave 40,525 cells, of
 them 7,375 registers. ``make unit-counts`` synthesizes the same RTL with the units kept
-apart, which gives their share.
+apart, which gives their share. The last column is the RTL of commit ``4175f5b``, which
+synthesizes to 42,544 cells flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 24 14 16 16 30
 
    * - Unit
      - Planned
-     - Synthesized
+     - First synthesis
+     - ``4175f5b``
      - Note
    * - ``trd_ingest``
      - 5,500
      - 4,705
+     - 5,070
      - depth 32
    * - ``trd_image_cache``
      - 9,500
      - 9,404
+     - 9,096
      - eight bank macros included
    * - ``trd_decoder``
      - 8,000
      - 20,133
+     - 21,370
      - holds the delay-slot tracking and packet handling
    * - ``trd_commit``
      - 5,000
      - 544
+     - 532
      - range building and retire events only
    * - ``trd_loop``
      - 3,000
      - 1,822
+     - 1,654
      -
    * - ``trd_formatter``
      - 2,500
      - 2,748
+     - 2,790
      - record buffer included
    * - ``trd_config``
      - 2,500
      - 1,522
+     - 1,515
      -
    * - total
      - 36,000
      - 40,913
-     - 40,525 when synthesized flat
+     - 42,058
+     - 40,525 and 42,544 when synthesized flat
 
 The tracking of branches in flight moved from the commit tracker into the decoder,
 because the next packet is chosen in the decode cycle. Decoder, commit and loop together
-are 22,499 cells against 16,000 planned.
+are 23,556 cells against 16,000 planned.
 
-The block is 12% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
+The block is 18% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
 would come nearer, about 140 cells per word, but the depth must hold every packet between
 the retire and lookahead pointers. With six branches in flight, each a predicated indirect
 branch whose atom comes in a packet of its own, that is 18 words, and a location with its

@@ -35,6 +35,20 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - FAIL
+   * - ``signoff-4``
+     - commit ``c985ea8`` (RTL ``f175458``)
+     - -0.569
+     - +0.131
+     - clean
+     - clean
+     - FAIL
+   * - ``signoff-5``
+     - commit ``4175f5b``
+     - -0.318
+     - +0.126
+     - clean
+     - clean
+     - OPEN
 
 What each run found
 -------------------
@@ -85,22 +99,61 @@ data pin has a buffer. ``signoff-3`` then passed the clocks, DRC and LVS checks:
         cell_area_um2=6.0599e+05 wire_length_um=3.6988e+06 setup_slack_ns=-0.30127
         hold_slack_ns=0.13589
 
+``signoff-3`` still had three electrical misses. A synchronizer's second stage had been
+placed far from its first, so the held net between them had a 1.78 ns edge. The record
+buffer's read data buffers had been legalized 500 um from its pins, because its east gap
+held no rows, which left up to 104 fF on the pins. And the scan outputs had no buffer of
+their own. Commit ``c985ea8`` placed each second stage beside its first, kept rows in the
+east gap beyond a halo, and buffered the scan outputs. A trial run of that flow then
+failed the shift mode's port skew by 3.4 ns: repair on the late stages had buffered the
+scan clock's net as data, and the HCLK mux at the east end got SCAN_CLK 3 ns after the
+others. The clock stage now balances the three muxes' scan inputs and holds that net.
+
+``signoff-4`` passed the capacitance check, but its placement came out with 0.27 ns less
+setup slack, and the cache gate's tree left the fill registers 0.58 ns after the mean
+port-register arrival (limit 0.5). ``signoff-5`` takes the decoder and loop-buffer changes
+of ``4175f5b`` (378 fewer cells, 1,337 overflowing gcell edges) and is the first run whose
+every failure stands on the pending list:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   OPEN  electrical   15 of 19 items passed
+        fail slew/func/ss_100C_1v60: 14 pins over; worst hold42131/A 1.184 ns (at most 0.75)
+   OPEN  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.318 ns (at least 0), u_image_cache.g_bank[4].u_bank.u_sram/dout0[3]
+        to u_decoder.entry_valid[15]$_DFFE_PP0P_/D; 184 of 15298 endpoints miss, by 34.67 ns in all
+   figures: synth_cells=42535 die_area_um2=4.3329e+06 core_area_um2=4.2096e+06
+        cell_area_um2=5.8512e+05 wire_length_um=3.5827e+06 setup_slack_ns=-0.318 hold_slack_ns=0.12637
+   SIGNOFF OPEN flamenco_trd (not signed off): 20 passed; open: bench, coverage, mutants, gatesim,
+        power, ir, slack, electrical, goals
+
+The trunk record on the same layout gives every gate clock pin at 1.22 to 1.67 ns and
+enable slack of 0.88 ns or more, skew 0.581 ns, 94.6% of the flops behind a gate, and an
+insertion of 3.604 ns at the cache gate's registers, over the limit of 3.5 ns.
+
+The setup slack moved by 0.27 ns between ``signoff-3`` and ``signoff-4`` on the same RTL,
+after flow changes that touched no timing path, so the placement alone accounts for that
+much. The worst paths are the same in every run: image bank read data through the
+predecode and the early-target selection into the decoder's registers.
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-3`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-5`` with its figure. In short:
 
-* The workload and protocol runs fail on their decode rate (0.997 and 0.903 at worst), and
+* The workload and protocol runs fail on their decode rate (0.999 and 0.903 at worst), and
   the checks that need every run to pass (coverage, mutants, power, IR drop, gate-level
   simulation of those two runs) cannot measure.
-* Setup misses by 0.30 ns at ss in 176 endpoints, all from the image banks' read data or
-  inside the decoder. The ECO stage's extra rounds gained 6 ps on this layout, so the
+* Setup misses by 0.32 ns at ss in 184 endpoints, all from the image banks' read data or
+  inside the decoder. The ECO stage's extra rounds gained nothing on these layouts, so the
   remaining miss needs RTL or placement work, not more repair.
-* Three electrical misses: a synchronizer net that placement stretched, the scan-enable
-  tree at the formatter, and the record buffer's read data pins, whose buffers found no
-  row in the buffer's east gap.
-* The trunk record misses insertion (4.27 ns) and skew (1.22 ns) on the cache gate's tree.
-* The starting utilization is 27.3% against 48% (see the routing record on taller cores).
+* 14 pins over the slew limit: the scan-enable tree at three gates, the trc_clk pin's net
+  to its clock mux, and a few buffers on long nets.
+* The trunk record misses insertion by 0.10 ns.
+* The starting utilization is 27.1% against 48% (see the routing record on taller cores).
 
 Power and IR drop were not measured, because the signoff command takes its activity from the
 workload run. The hand-off views were built (``make views``) but not checked by anything

@@ -295,6 +295,24 @@ placement script, as the routing record says.
      - 2,638
      - 0
      - 605,991
+   * - ``signoff-4``
+     - ``f175458``
+     - sign-off (``c985ea8``)
+     - -0.569
+     - -74.0
+     - +0.131
+     - 2,390
+     - 0
+     - 594,470
+   * - ``signoff-5``
+     - ``4175f5b``
+     - sign-off (``4175f5b``)
+     - -0.318
+     - -34.7
+     - +0.126
+     - 1,337
+     - 0
+     - 585,120
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
