@@ -16,6 +16,13 @@ PNR_CMD = $(PNR) -exit -threads $(THREADS)
 ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 export ROUTED_REPAIR
 
+# Tool-specific forms of three flow steps: the clock trees, the extraction for timing on
+# routed layouts, and repair after placement
+CLOCK_TREE := tools/hooks/clock_tree.tcl
+TIMING_EXTRACT := tools/hooks/timing_extract.tcl
+DESIGN_REPAIR := tools/hooks/design_repair.tcl
+export CLOCK_TREE TIMING_EXTRACT DESIGN_REPAIR
+
 # Repair settings of the routing stages and the ECO
 REPAIR_SETTINGS := tools/hooks/repair_settings.tcl
 export REPAIR_SETTINGS

@@ -1,0 +1,6 @@
+# The local trees behind the regional gates and the TRC_CLK and HCLK trees, with laypnr's
+# own options: a skew bound of 0.2 ns, which the local band of plus or minus 0.1 ns allows
+# (0.1 ns gave the cache tree eight levels and 2.1 ns, 0.2 ns seven levels and 1.5 ns),
+# and no copies of the regional gates, whose names the clock plan fixes. Sourced by
+# flow/cts.tcl with the list of tree nets.
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.2 -no_gate_clones
