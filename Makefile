@@ -97,7 +97,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST),))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/floorplan/$(DESIGN).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_replace/$(DESIGN).odb,))
-$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl $(DESIGN_REPAIR)))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan_replace/$(DESIGN).odb
@@ -141,7 +141,7 @@ picture: $(BUILD)/place/$(DESIGN).odb
 # came nearer the extracted clock wires than the technology LEF's.
 LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
 export LAYER_RC
-$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,$(CLOCK_TREE)))
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # Run-time SRAM LEF with a gate area on every input pin, which the kit's LEF lacks, so
@@ -159,8 +159,8 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF)
 # Routing: global routing with its repair and antennas, then detailed routing with repair
 # on the extracted layout
 $(eval $(call layout_stage,groute,$(BUILD)/cts/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(REPAIR_SETTINGS)))
-$(eval $(call layout_stage,droute,$(BUILD)/groute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS)))
-$(eval $(call layout_stage,eco,$(BUILD)/droute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,droute,$(BUILD)/groute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS) $(TIMING_EXTRACT)))
+$(eval $(call layout_stage,eco,$(BUILD)/droute/$(DESIGN).odb,$(SRAM_ANTENNA_LEF) $(ROUTED_REPAIR) $(REPAIR_SETTINGS) $(TIMING_EXTRACT) $(DESIGN_REPAIR)))
 $(BUILD)/groute/inputs.sha: $(SRAM_ANTENNA_LEF)
 groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/eco/$(DESIGN).odb

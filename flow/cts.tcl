@@ -145,6 +145,20 @@ set ungated_root [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lm
 lappend trunk_cells $ungated_root
 puts [format "flow: ungated root at %.1f %.1f for %d registers" {*}$ungated_spot [llength $ungated]]
 
+# TRC_CLK and HCLK reach their muxes from pins at the die edge over an unbuffered net,
+# which had a 1.1 ns edge at the TRC_CLK mux: a clkbuf_16 at each pin drives it
+foreach port {trc_clk hclk} {
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set core_box [$block getCoreArea]
+    set x [expr {min(max($x, [$core_box xMin] / double($dbu) + 5), [$core_box xMax] / double($dbu) - 10)}]
+    set y [expr {min(max($y, [$core_box yMin] / double($dbu) + 3), [$core_box yMax] / double($dbu) - 3)}]
+    set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_ports $port]] \
+        -location [list $x $y] -buffer_name ${port}_pin_buffer -net_name ${port}_pin_net]
+    lappend trunk_cells [$block findInst [get_full_name $driver]]
+}
+
 # Trunk branches: from the mux along the spine centre, then across to the gate, with a
 # clkbuf_16 at the mux and another every trunk_step um. At ss a stage costs about 0.3 ns
 # whatever its wire, so the step is long enough that every branch of this floor has the
@@ -317,9 +331,7 @@ foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
     lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }
 foreach cell $trunk_cells { set_dont_touch [get_cells [plain [$cell getName]]] }
-# A skew bound of 0.1 ns gave the cache tree eight levels and 2.1 ns; 0.2 ns, which the
-# local band of plus or minus 0.1 ns allows, gave seven levels and 1.5 ns.
-clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.2 -no_gate_clones
+source $::env(CLOCK_TREE)
 
 # SRAM clock pins: each gets a branch of its own from its gate's output, a clkbuf_16
 # beside the gate and delay cells at the pin. The banks stand along the whole spine, far

@@ -50,7 +50,7 @@ global_connect
 
 # Hold of both modes, as an incremental route
 source [file join [file dirname [info script]] mode_shift.tcl]
-extract_parasitics -for_timing -ext_model_file $rules
+source $::env(TIMING_EXTRACT)
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -58,7 +58,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(OUT_DIR)/route_drc_hold.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 global_connect
 
-extract_parasitics -for_timing -ext_model_file $rules
+source $::env(TIMING_EXTRACT)
 puts "flow: routed, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end

@@ -39,7 +39,7 @@ source $::env(REPAIR_SETTINGS)
 
 set rules $::env(RCX_RULES)
 set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+source $::env(TIMING_EXTRACT)
 puts "flow: before the ECO, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns"
 
 # Setup with the functional mode alone, then hold of both modes
@@ -47,8 +47,11 @@ set hold_margin 0.1
 set repair_rounds $eco_rounds
 source $::env(ROUTED_REPAIR)
 source [file join [file dirname [info script]] mode_shift.tcl]
-extract_parasitics -for_timing -ext_model_file $rules
+source $::env(TIMING_EXTRACT)
 global_route -start_incremental
+# The scan-enable tree is a constant net in both modes, so the timing repairs leave it
+# alone, and cells that moved since placement had slowed its edges past the limit
+source $::env(DESIGN_REPAIR)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -56,7 +59,7 @@ detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer m
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 global_connect
 
-extract_parasitics -for_timing -ext_model_file $rules
+source $::env(TIMING_EXTRACT)
 puts "flow: after the ECO, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
