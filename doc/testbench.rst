@@ -5,7 +5,11 @@ The testbench checks ``flamenco_trd`` at its ports only, against record lists th
 reference model derives from the interface document. It stands the design once as
 ``dut`` with its default parameters (``INGEST_DEPTH`` of 32), clocks CORE_CLK at the
 ``+period_ns`` it is given (13.333 ns), TRC_CLK at 14.99 ns and HCLK at 20 ns, and holds
-SCAN_CLK low with ``test_mode`` and ``scan_en`` at 0.
+SCAN_CLK low with ``test_mode`` and ``scan_en`` at 0. HCLK is exactly one and a half CORE_CLK
+periods, so a steady HCLK would meet CORE_CLK at two phases only. Each of its half periods is
+therefore stretched by up to 50 ps at random (with a seed of its own). No HCLK cycle is then
+shorter than 20 ns, the mean period is 20.05 ns, and the phase against CORE_CLK drifts
+through every value.
 
 Reference model
 ---------------
@@ -112,8 +116,8 @@ checked by the testbench.
    * - fill responder
      - takes each line request, serves the 32 beats from the case image after a set
        latency with optional gaps, and fails on a request for a line that the tracking
-       never needs, a line requested twice, a second request while one is outstanding,
-       or ``fill_ready`` high with no line requested
+       never needs, a request for a line that the cache still holds, a second request
+       while one is outstanding, or ``fill_ready`` high with no line requested
    * - record checker
      - compares every ``rec_data`` word in order with the expected list, records its
        core cycle, and fails on a missing, changed or extra word
@@ -136,6 +140,9 @@ a ``FAIL`` line with the expected and seen words. The last line is ``BENCH PASS`
 when every check passed; otherwise it is ``BENCH FAIL`` and ``$error`` is called. After
 each case the testbench also reads ``RECORD_COUNT``, ``ERROR_COUNT``, ``EP_COUNT``,
 ``MISS_COUNT`` and ``STATUS`` and compares them with the model and with its own counts.
+It reads ``LAT_MAX`` as well, which must not be 0 once a discontinuity record has left
+and must not exceed the longest time from a discontinuity packet's first word on the
+trace port to its record's last word on the record port.
 Between cases it writes ``COMMAND`` 7 (invalidate, resync, clear), so every case starts
 with an empty cache and a block waiting for a sync packet.
 
@@ -150,7 +157,7 @@ Runs
      - Cases and checks
    * - ``+test=workload``
      - a random program of 44 blocks run twice (4,406 execute packets), the second run
-       on hits without backpressure; prints the figures
+       on hits without backpressure; prints the figures, then runs ``loop_exception``
    * - ``+test=review_a``
      - ``r1_line_end``, ``r2_return_end``, ``r3_lookahead``, ``r4_branch_chains``,
        ``r5_full_width``
@@ -165,9 +172,9 @@ Runs
        a record buffer held full for 6,000 cycles
    * - ``+test=loops``
      - loops of up to 40 iterations with exceptions inside them, the corner cases
-       ``far_after_repeat``, ``long_nops``, ``late_indirect``, ``sync_at_one`` and
-       ``top_of_memory`` listed below, and fills that start in the cycle after the
-       request
+       ``far_after_repeat``, ``long_nops``, ``late_indirect``, ``sync_at_one``,
+       ``top_of_memory``, ``dense``, ``turnover`` and ``loop_bodies`` listed below, and
+       fills that start in the cycle after the request
    * - ``+test=errors``
      - an exception packet without a location after the atom of a branch that is not
        taken (``e1``), an undefined type at a branch target whose range is still empty,
@@ -183,23 +190,38 @@ Runs
        during a fill, ``DECODE_EN`` cleared during a fill, counter clear, and three
        ``hresetn`` pulses with a write or a read on the first edge
    * - ``+test=reset_core``
-     - ``core_rst_n`` alone three times in mid-traffic
+     - ``core_rst_n`` alone three times in mid-traffic, then three times more at random
+       trace words, phases and lengths (60 to 300 ns)
    * - ``+test=reset_trace``
-     - ``trc_rst_n`` alone three times in mid-traffic
+     - ``trc_rst_n`` alone in the same way
    * - ``+test=reset_min``
      - all resets at their minimum from power-up, then ``core_rst_n``, ``trc_rst_n`` and
        both at 60 ns at each of six core cycles after a trace word is taken, then
-       ``hresetn`` alone at its minimum in mid-traffic
+       ``core_rst_n`` and both at each of six core cycles after a record word leaves,
+       then ``hresetn`` alone at its minimum in mid-traffic
    * - ``+test=random +seed=1``
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
 
-After a reset in mid-traffic the record checker accepts any prefix of the expected list
-(for ``trc_rst_n`` only whole records, since the record buffer is kept), and then requires
-the records from the first sync packet sent after the release onwards. A word left in the
+After ``trc_rst_n`` alone the record checker accepts any prefix of whole records of the
+expected list, since the record buffer is kept, and then requires the records from the
+first sync packet sent after the release onwards. ``core_rst_n`` clears the record buffer,
+so after it the next word must be the first record of that sync packet. A word left in the
 ingest FIFO from before the reset would be parsed ahead of that sync and change or add
-records. The ready and valid outputs are checked low from 1 ns after the assertion and
-for three cycles of their own clock after the release.
+records, and a word left in the record buffer would leave ahead of them. The ready and
+valid outputs are checked low from 1 ns after the assertion and for three cycles of their
+own clock after the release.
+
+The counters are kept through ``trc_rst_n`` and cleared by ``core_rst_n``. After the reset
+runs the testbench therefore reads ``RECORD_COUNT`` and ``MISS_COUNT`` and compares them
+with the words and requests it saw since the last ``core_rst_n`` (or since the case
+started).
+
+The fill responder models the cache's 64 line slots, which are replaced in round-robin
+order from slot 0 after ``core_rst_n`` and emptied by an invalidate. A request for a line
+that a slot still holds fails, and so does a request for a line off the path. At the end
+of a case every line on the path must have been requested at least once. Cases that run
+through 64 lines or fewer therefore request each line exactly once.
 
 Figures
 -------
@@ -357,15 +379,44 @@ like every other case.
      - a branch to itself repeats its range, then an indirect-target packet stands where
        its fifth atom should. The range is empty, so the repeat mark and the error mark
        are written alone
+   * - ``dense``
+     - loops
+     - a random program of 100 blocks, with full-width packets, predicated branches in
+       delay slots (three in ten, half of them returns), and returns and SPLOOP packets
+       more often than in the other random cases, run twice like the workload. The
+       second run is on hits, and its ``LAT_MAX`` is held to the limit of 20 cycles (the
+       rate is not checked). No exception falls inside a loop or in the six packets after
+       one, since that latency is the subject of ``loop_exception``
+   * - ``turnover``
+     - loops
+     - 896 packets that start in the last fetch packet of a line L and end in line L+1,
+       where L is the oldest of the 64 lines held, so the request for L+1 replaces L and
+       the packet's first slots must be kept while L+1 is read alone. A first round
+       touches line 0 of each of 64 tracks of 15 lines. Then every step branches to the
+       end of the next track's line and makes exactly one request. The steps go
+       through every start slot, every place in the kept slots and a direct branch, an
+       indirect branch or a SPLOOP there, in shuffled rounds
+   * - ``loop_exception``
+     - workload
+     - a loop of 14 packets run four times, with an exception that names the tenth packet
+       of the last iteration, 37 packets into the loop buffer's replay. It runs three
+       times, and ``LAT_MAX`` of the last two passes is held to 20 cycles
+   * - ``loop_bodies``
+     - loops
+     - loops of every body length from 1 to 14, two of each, run three times. One loop of
+       each length takes an exception in its second iteration, so a range ends inside the
+       replay, and half of the SPLOOP packets follow the previous body at once, so the
+       decoder holds them while the loop buffer replays
 
-A case image holds at most 32,768 words (``far_after_repeat`` has 16,520).
+A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines).
 
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 2.5 s together in Verilator (3.5 s on a busy machine), after
-a build of about five minutes with ``-j 2``. All twelve were also run in the simulator,
-with the same results.
+All twelve runs take about 4 s together in Verilator (6 s on a busy machine), after a
+build of five to fifteen minutes with ``-j 2``, depending on the machine's load. The
+``loops`` and ``reset_min`` runs take about 1.5 s each. All twelve were also run in the
+simulator, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +427,8 @@ with the same results.
      - Failing checks
    * - workload
      - fail
-     - decode rate 0.990 (2,203 packets in 2,226 cycles); ``LAT_MAX`` 16
+     - decode rate 0.990 (2,203 packets in 2,226 cycles); ``LAT_MAX`` 16. ``LAT_MAX`` of
+       ``loop_exception`` is 45
    * - review_a
      - fail
      - decode rate of R3 (0.955, 84 packets in 88 cycles) and R4 (0.931); R2 and R5
@@ -393,8 +445,19 @@ with the same results.
      - pass
      - none
 
-Every record list matches the model word for word, the error cases included. Only the
-decode rate fails, by 2 to 10 cycles a window.
+Every record list matches the model word for word, the error cases included. The decode
+rate fails by 2 to 10 cycles a window.
+
+``loop_exception`` exceeds the latency limit. Its location names a packet 37 packets into
+the loop buffer's replay. The decoder counts the replayed packets all at once when it
+decodes the body's last packet, and it reads the exception packet right then, so the
+record can leave only after the loop buffer has replayed those 37 packets. On hits and
+without backpressure ``LAT_MAX`` reads 45, where the interface document sets a limit of 20
+cycles for every discontinuity packet. ``dense`` showed the same with exceptions that fell
+inside loops (``LAT_MAX`` 31 in its second run), so its exceptions are now kept clear of
+loops and the case is left to ``loop_exception``. Either the decoder must wait with the
+read until the replay comes near the named packet, or the specification must allow for the
+replay. Until one of them changes, the workload run fails on this check as well.
 
 The registers run used to fail in the simulator alone, where ``invalidate_in_fill`` saw
 line 0x13 requested twice at 24,221 ns. The testbench read the line being filled from
@@ -433,6 +496,9 @@ elapsed cycles, from ``r2`` and ``r4``) and nothing after.
      - 99.5% (1,286 of 1,292)
      - 99.1% (534 of 539)
 
+The cases added later for the mutants check (below) leave both figures where they are,
+measured again on the same copy.
+
 Five places stay uncovered.
 
 .. list-table::
@@ -457,6 +523,106 @@ No input reaches the two idle-word skips or the sync without an open range. Thes
 are proposed as exclusions, with their reasons, in
 ``signoff/coverage_exclusions.toml.txt``. With them the copy measures 100% of lines and
 99.6% of branches.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic,
+and needs 26 and 14 of them caught. A mutant is caught when some run fails or hangs. Like
+the coverage check it needs every run to pass first, so we measured it on the same copy
+with the eight passing runs, for the default draw and for ``--seed 2``. Each survivor was
+then run by hand through the four failing runs and counted as caught there when it fails
+a check that the unmutated RTL passes (a record, a decode rate or ``LAT_MAX``). That
+column holds only once the decode rate and the latency of ``loop_exception`` are fixed,
+and only if the fix leaves these mutants' effects as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Draw
+     - Testbench
+     - Eight runs, all
+     - Eight runs, control
+     - Twelve runs, all
+     - Twelve runs, control
+   * - default
+     - before
+     - 17 of 30
+     - 13 of 20
+     - 19 of 30
+     - 18 of 20
+   * - default
+     - now
+     - 21 of 30
+     - 14 of 20
+     - 23 of 30
+     - 18 of 20
+   * - ``--seed 2``
+     - before
+     - 20 of 30
+     - 11 of 20
+     - 25 of 30
+     - 13 of 20
+   * - ``--seed 2``
+     - now
+     - 24 of 30
+     - 17 of 20
+     - 27 of 30
+     - 17 of 20
+
+``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
+indirect flag, a target bit) go wrong only when the first line is gone at the second
+read. ``dense`` catches a shift of the targets in flight and, through its ``LAT_MAX``
+limit, most of the latency stamp mutants, and ``loop_bodies`` catches a wrong length in
+the eighth body entry (no random case had a body of eight) and a SPLOOP flag lost while
+the decoder holds it. The other additions (the cache model, the record and counter
+checks after ``core_rst_n``, the HCLK drift, the random reset times and the ``LAT_MAX``
+bound on every case) caught nothing more in these two draws. They check rules of the
+interface document that no run checked before.
+
+The survivors of both draws fall into these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no run of the eight catches it
+   * - fetch scheduling in ``trd_decoder`` (``seq_wanted``, ``want_next``, ``want_flight``,
+       ``early_now``, ``tb_guess``, ``want_vector_switch``, ``tb_read_load``,
+       ``switch_queue``, ``ahead_load``)
+     - only the time of reads changes and the records stay right. Each lowers a decode
+       rate in ``review_a``, ``review_b``, ``protocol`` or ``workload``
+   * - ``slot_weight`` (a packet end at slot 2), ``seq_stop_last``, ``tb_stop_last_next``
+     - these change which reads and early targets are made, and the decoder reads again
+       or restarts after a wrong guess. No rate window loses a cycle to them
+   * - ``flight_stamp`` bit 2 of the second branch in flight, ``la_replace`` in
+       ``vector_read``
+     - one latency stamp moves by a few cycles, which stays within the limit and the
+       port-to-port bound
+   * - ``status_held_q``, bit 9 of ``MISS_COUNT`` inverted
+     - the held copy then flips every cycle while it waits, and HCLK takes it inverted.
+       The handshake settles where the copy comes an odd number of core cycles after
+       the load, so at 20 ns against 13.333 ns every read is right, HCLK drift included
+   * - ``flight_remaining`` never reset
+     - an entry is read only while its branch is in flight and is written when the
+       branch enters, so no value from before a reset is used
+   * - ``read_inflight_q`` never reset
+     - the flop is part of the formatter gate's enable, so the gate stays open in reset
+       and the flop takes 0 at the first edge. A legal reset has at least four
+   * - first stage of the ingest write-side reset synchronizer never reset
+     - the write side is released one TRC_CLK edge early, but ``trace_ready`` waits for
+       the read side's release, which comes later
+   * - ``next_line_used`` true at slot 0
+     - it acts only with a request for the next line, which needs a read that crosses
+       the line and so never starts at slot 0
+   * - a clock gate's test pin or the decoder gate's enable stuck open, the TRC_CLK mux
+       select stuck at 0
+     - an open gate changes only power, and ``test_mode`` is 0 in every run
+   * - ``ahb_hrdata`` loaded outside reads
+     - it changes ``ahb_hrdata`` only outside a read's data phase, which the interface
+       document does not define
 
 Running
 -------
@@ -489,5 +655,9 @@ Known gaps
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
+- ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
+  document defines it nowhere else.
+- Every run uses the design's own clock periods, so the status handshake is seen only at
+  the phases that 13.333 ns and 20 ns (with the HCLK drift) give.
 - ``INGEST_DEPTH`` of 16 and 48 is not simulated.
 - Scan shift and four-state reset are covered by their own scripts, not here.

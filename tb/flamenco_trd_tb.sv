@@ -4,10 +4,10 @@
 module flamenco_trd_tb;
 
   // limits of the case memories
-  localparam int IMAGE_WORDS = 32768;
+  localparam int IMAGE_WORDS = 65536;
   localparam int TRACE_WORDS = 4096;
   localparam int RECORD_WORDS = 4096;
-  localparam int LINE_ENTRIES = 256;
+  localparam int LINE_ENTRIES = 1024;
   localparam int RESTART_ENTRIES = 256;
   localparam int NONE = -1;
 
@@ -64,9 +64,18 @@ module flamenco_trd_tb;
     forever #(trace_period / 2.0) trc_clk = ~trc_clk;
   end
 
+  // HCLK is exactly 1.5 CORE_CLK periods, so a steady clock would meet CORE_CLK at two phases
+  // only. Each half period is stretched by up to 50 ps, never shortened, so that the phase
+  // drifts while no cycle is faster than 20 ns. The draw has its own seed to leave the other
+  // random choices as they were.
+  int hclk_seed = 5;
+
   initial begin
     #5.3;
-    forever #(ahb_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(ahb_period / 2.0 + real'(($random(hclk_seed) & 32'h7FFF_FFFF) % 51) / 1000.0);
+      hclk = ~hclk;
+    end
   end
 
   // design
@@ -211,7 +220,7 @@ module flamenco_trd_tb;
     index = (address - image_base) / 4;
     if (index < 0 || index >= longint'(image_count))
       return 32'h0;
-    return image_mem[index[14:0]];
+    return image_mem[index[15:0]];
   endfunction
 
   // core cycle count
@@ -271,7 +280,12 @@ module flamenco_trd_tb;
   int fill_wait = 0;
   int miss_ready_wait = 0;
   int miss_requests = 0;
-  int requested [$];
+  bit lines_requested [int];
+
+  // The cache's 64 line slots, replaced in round-robin order from slot 0 after a core reset.
+  // A line may be requested again only once its slot has been taken by another line.
+  int held_line [64];
+  int victim = 0;
   bit miss_held = 1'b0;
   logic [23:0] miss_line_held;
 
@@ -282,9 +296,19 @@ module flamenco_trd_tb;
     return 1'b0;
   endfunction
 
-  task automatic forget_requests();
-    requested.delete();
+  // every line invalidated but the one being filled, if any
+  task automatic forget_requests(input int keep = NONE);
+    foreach (held_line[i])
+      if (held_line[i] != keep)
+        held_line[i] = NONE;
   endtask
+
+  task automatic cache_reset();
+    forget_requests();
+    victim = 0;
+  endtask
+
+  initial cache_reset();
 
   always @(posedge core_clk) begin
     // requests
@@ -301,10 +325,12 @@ module flamenco_trd_tb;
         fail($sformatf("second line request (0x%06x) while line 0x%06x is outstanding", miss_line, fill_line));
       if (!line_allowed(miss_line))
         fail($sformatf("line 0x%06x requested but never needed on the path", miss_line));
-      foreach (requested[i])
-        if (requested[i] == int'(miss_line))
-          fail($sformatf("line 0x%06x requested twice", miss_line));
-      requested.push_back(int'(miss_line));
+      foreach (held_line[i])
+        if (held_line[i] == int'(miss_line))
+          fail($sformatf("line 0x%06x requested while the cache still holds it", miss_line));
+      held_line[victim] = int'(miss_line);
+      victim = (victim + 1) % 64;
+      lines_requested[int'(miss_line)] = 1'b1;
       miss_requests++;
       fill_busy = 1'b1;
       fill_line = int'(miss_line);
@@ -354,6 +380,7 @@ module flamenco_trd_tb;
   int mismatch_reports = 0;
   bit hunting = 1'b0;
   bit hunt_allow_half = 1'b0;
+  bit hunt_buffer_kept = 1'b0;
   int hunt_target = 0;
   bit rec_held = 1'b0;
   logic [31:0] rec_data_held;
@@ -374,8 +401,9 @@ module flamenco_trd_tb;
   task automatic take_word(input logic [31:0] word);
     rec_seen++;
     if (hunting) begin
-      // after a reset the old list may go on, then the restart's first record follows
-      if (rec_index < hunt_target && word == expect_mem[rec_index]) begin
+      // After trc_rst_n the records already written may go on, then the restart's first
+      // record follows. core_rst_n clears the record buffer, so nothing written before it leaves.
+      if (hunt_buffer_kept && rec_index < hunt_target && word == expect_mem[rec_index]) begin
         rec_time[rec_index] = core_cycle;
         rec_index++;
         last_word = word;
@@ -541,6 +569,9 @@ module flamenco_trd_tb;
   // one case from start to its last record
   int expected_lost = 0;
   bit counts_exact = 1'b1;
+  bit counts_since_reset = 1'b0;
+  int records_before_reset = 0;
+  int misses_before_reset = 0;
   int timeout_cycles = 0;
 
   task automatic start_case(input string name, input bit fresh = 1'b1);
@@ -552,12 +583,16 @@ module flamenco_trd_tb;
       core_cycles(12);
       forget_requests();
       miss_requests = 0;
+      lines_requested.delete();
     end
     rec_index = 0;
     rec_seen = 0;
     mismatch_reports = 0;
     hunting = 1'b0;
     counts_exact = 1'b1;
+    counts_since_reset = 1'b0;
+    records_before_reset = 0;
+    misses_before_reset = 0;
     last_word = '0;
     pause_index = params[P_PAUSE_INDEX] == 32'hFFFF_FFFF ? NONE : int'(params[P_PAUSE_INDEX]);
     pause_cycles = params[P_PAUSE_CYCLES];
@@ -591,10 +626,21 @@ module flamenco_trd_tb;
     errors = (case_flags & FLAG_ERRORS) != 0;
     check(!fill_busy && !miss_valid, {name, ".fill_idle"});
     if (!errors && misses_exact)
-      check(miss_requests == executed_lines, {name, ".miss_lines"},
-            $sformatf("%0d lines requested, %0d on the path", miss_requests, executed_lines));
-    if (!counts_exact)
+      check(lines_requested.num() == executed_lines, {name, ".miss_lines"},
+            $sformatf("%0d lines requested, %0d on the path", lines_requested.num(), executed_lines));
+    if (!counts_exact) begin
+      // core_rst_n clears the counters and trc_rst_n keeps them
+      if (counts_since_reset) begin
+        read_register(REG_RECORD_COUNT, value);
+        check(value == rec_seen - records_before_reset, {name, ".RECORD_COUNT_after_reset"},
+              $sformatf("reads %0d, %0d words left since the counters were cleared", value,
+                        rec_seen - records_before_reset));
+        read_register(REG_MISS_COUNT, value);
+        check(value == miss_requests - misses_before_reset, {name, ".MISS_COUNT_after_reset"},
+              $sformatf("reads %0d, bench saw %0d", value, miss_requests - misses_before_reset));
+      end
       return;
+    end
     read_register(REG_RECORD_COUNT, value);
     check(value == expect_count, {name, ".RECORD_COUNT"}, $sformatf("reads %0d, %0d words left", value, expect_count));
     read_register(REG_ERROR_COUNT, value);
@@ -609,6 +655,10 @@ module flamenco_trd_tb;
     end
     read_register(REG_STATUS, value);
     check(value[3:0] == {2'b00, params[P_ERRORS] != 0, 1'b1}, {name, ".STATUS"}, $sformatf("reads %0h", value));
+    begin
+      logic [7:0] lat_max;
+      check_lat_max(name, 0, lat_max);
+    end
   endtask
 
   // decode rate over the case's window of whole passes, on hits
@@ -645,13 +695,14 @@ module flamenco_trd_tb;
     ahb_write(REG_COMMAND, 32'h4);
   endtask
 
-  task automatic check_latency(input string name);
+  // LAT_MAX against the port-to-port time of the discontinuity records from word `first` on
+  task automatic check_lat_max(input string name, input int first, output logic [7:0] lat_max);
     logic [31:0] value;
     int bound;
     int count;
     bound = 0;
     count = 0;
-    for (int i = params[P_WINDOW_START] + 1; i < expect_count; i++) begin
+    for (int i = first; i < expect_count; i++) begin
       int packet;
       packet = annot_mem[3 * i + 1];
       if (annot_mem[3 * i + 1] != 32'hFFFF_FFFF) begin
@@ -661,11 +712,17 @@ module flamenco_trd_tb;
       end
     end
     read_register(REG_LAT_MAX, value);
-    last_latency = int'(value[7:0]);
+    lat_max = value[7:0];
     check(count == 0 || value[7:0] != 0, {name, ".lat_max_set"}, $sformatf("%0d discontinuity records", count));
     check(value[7:0] <= bound, {name, ".lat_max_bound"}, $sformatf("LAT_MAX %0d, port-to-port bound %0d", value[7:0], bound));
-    check(value[7:0] <= LATENCY_LIMIT, {name, ".latency"}, $sformatf("LAT_MAX %0d cycles", value[7:0]));
     $display("LATENCY %s LAT_MAX %0d, bench bound %0d over %0d records", name, value[7:0], bound, count);
+  endtask
+
+  task automatic check_latency(input string name);
+    logic [7:0] lat_max;
+    check_lat_max(name, params[P_WINDOW_START] + 1, lat_max);
+    last_latency = int'(lat_max);
+    check(lat_max <= LATENCY_LIMIT, {name, ".latency"}, $sformatf("LAT_MAX %0d cycles", lat_max));
   endtask
 
   task automatic run_case(input string name, input bit measure = 1'b1);
@@ -691,6 +748,9 @@ module flamenco_trd_tb;
     $display("FIGURE decode_rate %.3f", last_rate);
     $display("FIGURE discontinuity_latency_cycles %0d", last_latency);
     $display("FIGURE cycles %0d", core_cycle);
+
+    // an exception inside a loop's replayed iterations, after the figures
+    run_case("loop_exception");
   endtask
 
   task automatic test_review_a();
@@ -750,6 +810,9 @@ module flamenco_trd_tb;
     run_case("late_indirect");
     run_case("sync_at_one");
     run_case("top_of_memory");
+    run_case("dense");
+    run_case("turnover");
+    run_case("loop_bodies");
     fill_latency = 0;
     run_case("random_c");
   endtask
@@ -813,6 +876,7 @@ module flamenco_trd_tb;
     load_case("small");
     forget_requests();
     miss_requests = 0;
+    lines_requested.delete();
     ahb_write(REG_COMMAND, 32'h1);
     ahb_write(REG_COMMAND, 32'h2);
     ahb_write(REG_COMMAND, 32'h4);
@@ -837,8 +901,7 @@ module flamenco_trd_tb;
       line = int'(miss_line);
       @(posedge core_clk);
       ahb_write(REG_COMMAND, 32'h1);
-      forget_requests();
-      requested.push_back(line);
+      forget_requests(line);
     end
     wait_records("registers.invalidate_in_fill");
     check_counts("registers.invalidate_in_fill", 1'b0);
@@ -941,9 +1004,15 @@ module flamenco_trd_tb;
     // the block restarts at the first sync packet sent after the release
     hunting = 1'b1;
     hunt_allow_half = which != "trace";
+    hunt_buffer_kept = which == "trace";
     hunt_target = restart_after(trace_pos);
     counts_exact = 1'b0;
-    if (which != "trace") forget_requests();
+    counts_since_reset = 1'b1;
+    if (which != "trace") begin
+      cache_reset();
+      records_before_reset = rec_seen;
+      misses_before_reset = miss_requests;
+    end
 
     // ready and valid stay low for the first edges after the release
     fork
@@ -972,11 +1041,21 @@ module flamenco_trd_tb;
   endtask
 
   task automatic test_reset(input string which);
+    int position;
     fill_latency = 8;
     start_case("resync");
     reset_in_traffic(which, 40, 300.0);
     reset_in_traffic(which, 150, 200.0);
     reset_in_traffic(which, 260, 100.0);
+
+    // then at random points, phases and lengths
+    position = trace_pos;
+    repeat (3) begin
+      position += $urandom_range(15, 30);
+      while (trace_pos < position) @(posedge trc_clk);
+      #(real'($urandom_range(15000)) / 1000.0);
+      pulse_reset(which, 60.0 + real'($urandom_range(240)));
+    end
     wait_records({"reset_", which});
     check(!hunting, {"reset_", which, ".restarted"});
     check_counts({"reset_", which}, 1'b0);
@@ -996,6 +1075,22 @@ module flamenco_trd_tb;
         pulse_reset(kinds[k], 60.0);
 
         // the rest of the trace runs to its end, so no unread packet is left in the FIFO
+        wait_records(name);
+        check(!hunting, {name, ".restarted"});
+        check_counts(name, 1'b0);
+      end
+
+    // core_rst_n, alone and with trc_rst_n, at each of six core cycles after a record word
+    // leaves, while the next words are still in the record buffer and its read stage
+    foreach (kinds[k])
+      for (int offset = 0; offset < 6 && kinds[k] != "trace"; offset++) begin
+        string name;
+        name = $sformatf("reset_min_%s_record_%0d", kinds[k], offset);
+        start_case("resync");
+        while (rec_seen < 30 + 9 * offset) @(posedge core_clk);
+        repeat (offset) @(posedge core_clk);
+        #0.7;
+        pulse_reset(kinds[k], 60.0);
         wait_records(name);
         check(!hunting, {name, ".restarted"});
         check_counts(name, 1'b0);

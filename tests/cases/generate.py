@@ -1123,6 +1123,117 @@ def scenario_top_of_memory(program, oracle):
     program.ep(("nop", 5))
 
 
+def scenario_turnover(program, oracle):
+    # Line slots are replaced in round-robin order, so a line requested 64 requests ago is the
+    # next to go. Each step branches to a packet at the end of such a line (L), and that packet
+    # runs on into line L+1, which is missing. Its request replaces L itself, so the packet's
+    # slots in L must be kept while L+1 is read alone. A first round touches line 0 of each of
+    # the 64 tracks, and every later step then makes exactly one request. The steps take every
+    # start slot, every place in the kept slots and every kind of packet, in shuffled rounds.
+    rng = program.rng
+    tracks = 64
+    lines = 15
+    first = program.base + 0x100
+
+    def line(track, index):
+        return first + 0x100 * (track * lines + index)
+
+    def step(track, index):
+        return f"turn_{track}_{index}"
+
+    def after(track, index):
+        if track < tracks - 1:
+            return step(track + 1, index)
+        return step(0, index + 1) if index < lines - 2 else "epilogue"
+
+    for track in range(tracks):
+        program.org(line(track, 0))
+        program.ep(("b", f"touch_{track + 1}" if track < tracks - 1 else step(0, 0)),
+                   name=f"touch_{track}" if track else "scenario")
+        program.ep(("nop", 5))
+    choices = [(start, where, kind) for start in range(1, 8) for where in range(8 - start)
+               for kind in ("direct", "indirect", "sploop")]
+    order = []
+    while len(order) < tracks * (lines - 1):
+        rng.shuffle(choices)
+        order += choices
+    for track in range(tracks):
+        for index in range(lines - 1):
+            # the packet runs from slot `start` of the last fetch packet of L into L+1
+            start, where, kind = order[index * tracks + track]
+            tail = rng.randint(0, start - 1)
+            size = 8 - start + tail + 1
+            body = [("x",)] * size
+            if kind == "direct":
+                body[where] = ("b", after(track, index))
+            elif kind == "indirect":
+                body[where] = ("ib",)
+            elif kind == "sploop":
+                body[where] = ("sp",)
+            if kind in ("direct", "indirect") and size - 1 > where:
+                body[-1] = ("nop", 5)
+            program.org(line(track, index) + 0xE0 + 4 * start)
+            address = program.ep(*body, name=step(track, index))
+            if kind == "indirect":
+                oracle.set_target(address, [after(track, index)])
+            if kind in ("direct", "indirect"):
+                program.plain_eps(1 if body[-1][0] == "nop" else 5, widest=2)
+                continue
+            if kind == "sploop":
+                count = rng.randint(1, 3)
+                oracle.loops[address] = (count, rng.randint(1, 3), 0)
+                program.plain_eps(count, widest=2)
+                program.plain_eps(2, widest=2)
+            program.ep(("x",), ("b", after(track, index)))
+            program.ep(("nop", 5))
+
+
+def scenario_loop_bodies(program, oracle):
+    # Every body length from 1 to 14 twice, in shuffled order, each loop run three times. One
+    # loop of each length takes an exception at a packet of its second iteration, which ends
+    # the range inside the replay. Half of the SPLOOP packets come right after the previous
+    # body, so the decoder holds them while the loop buffer replays.
+    rng = program.rng
+    loops = [(length, cut) for length in range(1, 15) for cut in (False, True)]
+    rng.shuffle(loops)
+    program.label("scenario")
+    for length, cut in loops:
+        if rng.random() < 0.5:
+            program.plain_eps(6, widest=3)
+        where = program.ep(*([("x",)] * rng.randint(0, 3) + [("sp",)] + [("x",)] * rng.randint(0, 2)))
+        oracle.loops[where] = (length, 3, 0)
+        body = [program.ep(*[("x",)] * rng.randint(1, 8)) for _ in range(length)]
+        if cut and length > 1:
+            oracle.set_exception(body[rng.randint(1, length - 1)], 2, "handler", None)
+    program.plain_eps(6, widest=3)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    program.org((program.cursor + 0x100) & ~0xFF)
+    program.label("handler")
+    program.plain_eps(2, widest=2)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+def scenario_loop_exception(program, oracle):
+    # A loop of 14 packets run four times, and an exception that names the tenth packet of the
+    # last iteration. The location falls 37 packets into the loop buffer's replay.
+    rng = program.rng
+    program.label("scenario")
+    program.plain_eps(6, widest=3)
+    oracle.loops[program.ep(("x",), ("sp",))] = (14, 4, 0)
+    body = [program.ep(*[("x",)] * rng.randint(1, 4)) for _ in range(14)]
+    oracle.set_exception(body[9], 4, "handler", None)
+    program.plain_eps(4, widest=2)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    program.org((program.cursor + 0x100) & ~0xFF)
+    program.label("handler")
+    program.plain_eps(2, widest=2)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
 def scenario_error_in_repeat(program, oracle):
     # A branch back to itself repeats its range. An indirect target comes where its fifth atom
     # should, at the first packet after the branch took effect, so the range is empty.
@@ -1146,7 +1257,7 @@ class Walk(Oracle):
     """Random outcomes for a random program, with exceptions, syncs and injected errors as asked."""
 
     def __init__(self, rng, layout, budget, exception_gap=None, sync_gap=None, error_kinds=None,
-                 loop_limit=6, passes=1):
+                 loop_limit=6, passes=1, loop_clearance=None):
         super().__init__(rng)
         self.layout = layout
         self.budget = budget
@@ -1161,6 +1272,8 @@ class Walk(Oracle):
         self.syncs_used = set()
         self.error_wait = None
         self.error_hold = 0
+        self.loop_clearance = loop_clearance
+        self.since_loop = 0
 
     def _gap(self, gap):
         return None if gap is None else self.rng.randint(gap // 2, gap * 3 // 2)
@@ -1172,6 +1285,7 @@ class Walk(Oracle):
         count = dsp.executed
         pc = dsp.pc
         safe = pc in self.layout["safe"]
+        self.since_loop = 0 if dsp.loop is not None else self.since_loop + 1
         if not dsp.tracking:
             if self.error_wait is not None and count >= self.error_wait and self._quiet(dsp) and safe:
                 self.error_wait = None
@@ -1191,8 +1305,9 @@ class Walk(Oracle):
             self.next_sync = count + self._gap(self.sync_gap)
             self.syncs_used.add(pc)
             return ("sync", pc)
+        clear = self.loop_clearance is None or self.since_loop > self.loop_clearance
         if (self.exception_gap and count >= self.next_exception and not self.in_handler
-                and pc not in self.layout["handler_code"]):
+                and pc not in self.layout["handler_code"] and clear):
             self.next_exception = count + self._gap(self.exception_gap)
             self.returns.append(pc)
             self.in_handler = True
@@ -1273,7 +1388,7 @@ class Walk(Oracle):
 
 
 def random_program(rng, base, blocks, sploops=True, loopbacks=True, calls=True, handlers=2,
-                   delay_branches=0.05, width=6):
+                   delay_branches=0.05, delay_returns=0.0, width=6, weights=None):
     program = Program(base, rng)
     layout = dict(safe=set(), targets=[], vectors=[], handler_returns=set(), handler_code=set(),
                   loops={}, bias={})
@@ -1291,6 +1406,8 @@ def random_program(rng, base, blocks, sploops=True, loopbacks=True, calls=True, 
         kinds += ["sploop"]
     if calls:
         kinds += ["return"]
+    for kind, count in (weights or {}).items():
+        kinds += [kind] * count
     for index, name in enumerate(names):
         kind = rng.choice(kinds)
         if rng.random() < 0.15:
@@ -1343,7 +1460,10 @@ def random_program(rng, base, blocks, sploops=True, loopbacks=True, calls=True, 
             cycles = 0
             while cycles < 5:
                 if rng.random() < delay_branches:
-                    program.ep(("b", names[rng.randrange(blocks)], rng.randint(1, 7)))
+                    if delay_returns and rng.random() < delay_returns:
+                        program.ep(("ib", rng.randint(1, 7)))
+                    else:
+                        program.ep(("b", names[rng.randrange(blocks)], rng.randint(1, 7)))
                     cycles += 1
                 elif rng.random() < 0.3:
                     count = rng.randint(1, 5 - cycles)
@@ -1483,6 +1603,11 @@ def build(names):
         "full_buffer": lambda: run_random("full_buffer", 9, 40, 4000, flags=FLAG_NO_FOLDS,
                                           program_options=dict(loopbacks=False, sploops=False, width=2),
                                           walk_options=dict(exception_gap=30)),
+        "dense": lambda: run_random("dense", 11, 100, 6000, passes=2, flags=FLAG_LATENCY,
+                                    program_options=dict(width=8, delay_branches=0.3, delay_returns=0.5,
+                                                         weights=dict(sploop=2, **{"return": 3})),
+                                    walk_options=dict(exception_gap=80, loop_limit=4, loop_clearance=6),
+                                    note="(two passes)"),
         "small": lambda: run_random("small", 10, 6, 120, flags=FLAG_NO_FOLDS,
                                     program_options=dict(loopbacks=False, sploops=False)),
         "far_after_repeat": lambda: run_script("far_after_repeat", 141, scenario_far_after_repeat, 0xFF8000,
@@ -1493,6 +1618,10 @@ def build(names):
         "sync_at_one": lambda: run_script("sync_at_one", 144, scenario_sync_at_one, 0xC000, flags=0),
         "top_of_memory": lambda: run_script("top_of_memory", 146, scenario_top_of_memory, 0xFFFFE000, passes=1,
                                             flags=0),
+        "turnover": lambda: run_script("turnover", 147, scenario_turnover, 0x40000, passes=1, flags=0),
+        "loop_bodies": lambda: run_script("loop_bodies", 148, scenario_loop_bodies, 0xE000, passes=2, flags=0),
+        "loop_exception": lambda: run_script("loop_exception", 149, scenario_loop_exception, 0xF000,
+                                             flags=FLAG_LATENCY),
         "error_in_repeat": lambda: run_script("error_in_repeat", 145, scenario_error_in_repeat, 0xD000,
                                               passes=1, flags=FLAG_ERRORS),
     }
