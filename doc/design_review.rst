@@ -78,15 +78,19 @@ First review
      - high
      - Rows flush with both core edges, configuration beside the record buffer, a spine
        of about 200 um, spine density at most 60% at the start.
-     - floorplan check in CI. The spine is at 62.7% with the larger netlist, listed as
-       open (run record on the spine height)
+     - floorplan check in CI. The spine was at 62.7% on 380 rows with the larger
+       netlist, and the decoder's wiring did not route there, so the layout takes 460 rows:
+       spine 33.7%, starting utilization 27.1%, listed as open (run records on the spine
+       height and on taller cores)
    * - R9
      - Gates anywhere in 1.0 to 1.8 ns with trees of 1.4 to 1.6 ns allow 1.0 ns of
        skew, and 1.8 + 1.6 ns of insertion is 3.57 ns with the late derate.
      - high
      - Gates at 1.4 ns within 0.1 ns, trees at 1.5 ns within 0.1 ns, insertion at most
        3.3 ns nominal, 0.2 ns of skew kept for OCV.
-     - trunk record script (``make trunk``), on every layout with a clock tree
+     - trunk record script (``make trunk``), on every layout with a clock tree; on the
+       routed layout of run ``signoff-7`` the gates stand at 1.21 to 1.71 ns and
+       insertion (3.62 ns) and skew (0.625 ns) miss by a little, listed as open
    * - R10
      - In R0 and MX the first column's control pins face the west core edge, and the
        north row's port 1 pins face the north edge, with no space to reach them.

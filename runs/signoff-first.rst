@@ -49,6 +49,20 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - OPEN
+   * - ``signoff-6``
+     - commit ``fb80540`` without its ECO change
+     - -0.316
+     - +0.126
+     - clean
+     - clean
+     - OPEN
+   * - ``signoff-7``
+     - commit ``ef69830``
+     - -0.315
+     - +0.126
+     - clean
+     - clean
+     - OPEN
 
 What each run found
 -------------------
@@ -134,6 +148,30 @@ The trunk record on the same layout gives every gate clock pin at 1.22 to 1.67 n
 enable slack of 0.88 ns or more, skew 0.581 ns, 94.6% of the flops behind a gate, and an
 insertion of 3.604 ns at the cache gate's registers, over the limit of 3.5 ns.
 
+``signoff-5`` still missed the slew limit at 14 pins: the trc_clk pin drove its clock mux
+over an unbuffered net (1.10 ns), and the scan-enable tree, which no timing repair touches
+since it is constant in both modes, had slowed to 0.81 ns at three gates. Commit
+``fb80540`` puts a clkbuf_16 at the trc_clk and hclk pins and repairs the nets of ports
+under case analysis once more in the ECO, and moves the layout tool's own options into the
+hooks of ``tools/``. ``signoff-6`` ran the pin buffers alone; ``signoff-7`` adds the ECO's
+repair and the larger testbench of ``ef69830``. The slew misses fell from up to 1.18 ns to
+0.773 ns, all at ss, and none are left at tt or ff:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 15 pins over; worst u_decoder.entry_target[616]$_DFFE_PP_/SCE
+        0.7728 ns (at most 0.75)
+   OPEN  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.31546 ns (at least 0), u_image_cache.g_bank[7].u_bank.u_sram/dout0[4]
+        to u_decoder.entry_valid[5]$_DFFE_PP0P_/D; 170 of 15298 endpoints miss, by 34.24 ns in all
+
+The clock stage of ``signoff-6`` placed the trees a little differently, and the trunk
+record's insertion went from 3.604 to 3.624 ns and its skew from 0.581 to 0.625 ns, just
+over the limit of 0.6 ns. The new testbench case ``loop_exception`` fails in the workload
+run: an exception 37 packets into a replayed loop leaves its record 44 cycles after the
+packet was read, against the limit of 20.
+
 The setup slack moved by 0.27 ns between ``signoff-3`` and ``signoff-4`` on the same RTL,
 after flow changes that touched no timing path, so the placement alone accounts for that
 much. The worst paths are the same in every run: image bank read data through the
@@ -142,17 +180,18 @@ predecode and the early-target selection into the decoder's registers.
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-5`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-7`` with its figure. In short:
 
-* The workload and protocol runs fail on their decode rate (0.999 and 0.903 at worst), and
-  the checks that need every run to pass (coverage, mutants, power, IR drop, gate-level
+* The workload and protocol runs fail on their decode rate (0.999 and 0.903 at worst), the
+  workload run also on case ``loop_exception``'s latency (44 cycles), and the checks that
+  need every run to pass (coverage, mutants, power, IR drop, gate-level
   simulation of those two runs) cannot measure.
-* Setup misses by 0.32 ns at ss in 184 endpoints, all from the image banks' read data or
+* Setup misses by 0.32 ns at ss in 170 endpoints, all from the image banks' read data or
   inside the decoder. The ECO stage's extra rounds gained nothing on these layouts, so the
   remaining miss needs RTL or placement work, not more repair.
-* 14 pins over the slew limit: the scan-enable tree at three gates, the trc_clk pin's net
-  to its clock mux, and a few buffers on long nets.
-* The trunk record misses insertion by 0.10 ns.
+* 15 pins over the slew limit by up to 0.023 ns at ss: the scan-enable tree, the TRC_CLK
+  mux's input and one scan input.
+* The trunk record misses insertion by 0.12 ns and skew by 0.025 ns.
 * The starting utilization is 27.1% against 48% (see the routing record on taller cores).
 
 Power and IR drop were not measured, because the signoff command takes its activity from the

@@ -313,6 +313,24 @@ placement script, as the routing record says.
      - 1,337
      - 0
      - 585,120
+   * - ``signoff-6``
+     - ``4175f5b``
+     - sign-off (``fb80540`` without its ECO change)
+     - -0.316
+     - -34.3
+     - +0.126
+     - 579
+     - 0
+     - 606,900
+   * - ``signoff-7``
+     - ``4175f5b``
+     - sign-off (``ef69830``)
+     - -0.315
+     - -34.2
+     - +0.126
+     - 579
+     - 0
+     - 607,000
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
