@@ -157,6 +157,26 @@ foreach port {trc_clk hclk} {
     set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects [get_ports $port]] \
         -location [list $x $y] -buffer_name ${port}_pin_buffer -net_name ${port}_pin_net]
     lappend trunk_cells [$block findInst [get_full_name $driver]]
+
+    # The TRC_CLK mux stands 2.1 mm from its pin, and the pin buffer alone gave its input a
+    # 0.77 ns edge at ss: a repeater every 1500 um along the die margin
+    set pin_net [[[$block findInst [get_full_name $driver]] findITerm X] getNet]
+    foreach iterm [$pin_net getITerms] {
+        if {![$iterm isOutputSignal]} { set mux_iterm $iterm }
+    }
+    set mux_box [[$mux_iterm getInst] getBBox]
+    set mux_x [expr {[$mux_box xMin] / double($dbu)}]
+    set mux_y [expr {[$mux_box yMin] / double($dbu)}]
+    set stages [expr {int((abs($mux_x - $x) + abs($mux_y - $y)) / 1500.0)}]
+    set load [pin_of $mux_iterm]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {$stage / ($stages + 1.0)}]
+        set repeater [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $load \
+            -location [list [expr {$x + ($mux_x - $x) * $share}] [expr {$y + ($mux_y - $y) * $share}]] \
+            -buffer_name ${port}_step$stage -net_name ${port}_step$stage]
+        lappend trunk_cells $repeater
+        set load [plain [$repeater getName]]/A
+    }
 }
 
 # Trunk branches: from the mux along the spine centre, then across to the gate, with a

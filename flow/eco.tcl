@@ -49,9 +49,14 @@ source $::env(ROUTED_REPAIR)
 source [file join [file dirname [info script]] mode_shift.tcl]
 source $::env(TIMING_EXTRACT)
 global_route -start_incremental
-# The scan-enable tree is a constant net in both modes, so the timing repairs leave it
-# alone, and cells that moved since placement had slowed its edges past the limit
+# Scan enable and test mode are constant in both modes, so no slew is computed on their
+# trees and the repairs leave them alone, while sign-off reads their edges (up to 0.83 ns
+# against the 0.75 ns limit). They are freed in func for this repair alone, with a 10%
+# margin for the gap between this extraction and sign-off's.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_margin 10
 source $::env(DESIGN_REPAIR)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

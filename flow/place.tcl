@@ -102,6 +102,7 @@ puts "flow: $data_buffers SRAM data pins buffered"
 # Repair: slew, load and long wires. scan_en and test_mode are held by case analysis in
 # the functional constraints, and their nets still need a buffer tree.
 estimate_parasitics -placement
+set slew_margin 0
 source $::env(DESIGN_REPAIR)
 
 detailed_placement
