@@ -1,0 +1,132 @@
+Clock tree trials on the routed layout
+======================================
+
+Sign-off run ``signoff-7`` left three misses that the clock tree bears on: setup at ss
+(-0.315 ns, image bank read data into the decoder), the trunk record's insertion (3.624 ns
+against 3.5, at the cache gate's registers) and skew (0.625 ns against 0.6), and 15 pins
+over the 0.75 ns slew limit. These trials ran the flow from the placement of RTL
+``4175f5b`` through the ECO stage, in scratch build folders, and were judged by the trunk
+record and the layout tool's own timing on an extraction with the maximum rules. Runs at
+4 and 8 threads gave the same figures. The SRAM views are typical only, so paths that
+touch the banks are estimates.
+
+What binds
+----------
+
+The worst paths start at a bank's ``dout0``, which the bank clocks on the falling edge,
+so they are half-cycle paths. The layout tool's breakdown of the worst one (``signoff-7``
+layout) is 3.86 ns of logic in 24 gates, 1.20 ns of buffers, 0.59 ns of wire (0.32 ns on a
+straight route), 0.65 ns of setup in the scan flop and 0.45 ns from the bank's clock to
+its output. The route is 2.6 times the distance between its ends, since the selects
+gather the eight banks along the spine. Slack is +0.12 to +0.16 ns after the clock tree
+and -0.9 to -1.7 ns on global routes before repair (the spine is full across, with
+horizontal overflow at x 1,000 to 2,000 um), and repair brings it back to about -0.4 ns.
+
+The only clock lever is useful skew: the decoder's registers later than the banks. The
+trunk record bounds it, since every CORE_CLK register must be within 3.5 ns and within
+0.6 ns of the earliest sink, which is a bank clock pin. The far banks' branches (a
+``clkbuf_16`` at the cache gate, a repeater, the pin's ``clkbuf_4``) come to about 3.0 ns
+at the clock tree with no delay cells, so the banks cannot lead by much.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - WNS after tree (ns)
+     - WNS routed, ECO (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``signoff-7``
+     - as built
+     - +0.110
+     - -0.431
+     - 3.624
+     - 0.625
+   * - ``clk-1``
+     - one ``clkbuf_16`` at the cache gate for all eight bank branches
+     - 
+     - -0.563
+     - 3.672
+     - 0.745
+   * - ``clk-2``
+     - the cache gate on the mux output, no branch buffer
+     - 
+     - -0.621
+     - gate pins outside 1.0 to 1.8 ns
+     - 
+   * - ``clk-3``
+     - cache registers more than 300 um beyond the bulk on a branch of their own
+     - -0.153
+     - -0.611
+     - 
+     - 
+   * - ``clk-4``
+     - TRC_CLK pin repeater, slew margin 10% in placement and ECO
+     - +0.161
+     - -0.383
+     - 4.030
+     - 1.030
+   * - ``clk-5``
+     - tree leaves of 16 sinks, ``clkbuf_4`` ahead of each bank branch, banks 0.45 ns ahead
+     - -0.220
+     - -0.604
+     - 3.544
+     - 0.796
+   * - ``clk-6``
+     - as ``clk-5``, banks 0.15 ns ahead
+     - -0.176
+     - -0.707
+     - 3.458
+     - 0.660
+   * - ``clk-7``
+     - as ``clk-6``, banks 0.1 ns ahead, sinks at 3.15 ns, the cache gate unpadded
+     - -0.146
+     - -0.524
+     - 3.551
+     - 0.664
+   * - ``clk-8``
+     - TRC_CLK pin repeater, slew margin in the ECO alone, scan enable and test mode freed for it
+     - +0.120
+     - -0.372
+     - 3.625
+     - 0.608
+
+``clk-8`` is what the flow now does (commit ``130ba0f``). Sign-off's slack and electrical
+checks on its layout read:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.29538 ns (at least 0),
+           u_image_cache.g_bank[4].u_bank.u_sram/dout0[3] to u_decoder.entry_valid[7]$_DFFE_PP0P_/D;
+           169 of 15298 endpoints miss, by 26.29 ns in all
+   electrical: nothing fails under the pending row (19 of 19 items)
+
+What we learned
+---------------
+
+The cache gate's tree is the latest of the five. It has seven levels for 1,714 registers
+over 2.3 mm of spine, and the eight bank branches on the gate's output slow its edge to
+0.6 ns. Sixteen-sink leaves (``clk-5`` to ``clk-7``) brought the tree from 2.0 to 1.6 ns
+and the insertion under 3.5 ns, but every tree came out faster, the decoder's included,
+while the far bank branches could not, so the read data lost 0.2 to 0.3 ns. The
+placement is sensitive as well: a slew margin in the placement's repair (``clk-4``) moved
+a few cache registers and added 0.4 ns to the cache tree. Each trial that passed the
+trunk record lost setup, and the one that kept setup left the trunk misses, so the flow
+keeps the tree as built and the record lists insertion and skew.
+
+The ECO's slew misses were on nets that no timing mode computes: scan enable and test
+mode are held by case analysis in func and in shift. With them freed for the ECO's
+design repair, sign-off's electrical check passes. The TRC_CLK mux input, 2.1 mm from its
+pin, gets a repeater.
+
+The layout tool's own routed-tree repair, with a skew bound of 0.45 ns and 0.35 ns to
+spend on the data paths, took setup from -0.431 to -0.365 ns in its first round but
+raised the tree's skew to 0.77 ns, and took the round back itself.
+
+Not tried here: decoder logic off the half-cycle path (an RTL change), and a placement
+that keeps the predecode beside its banks.
