@@ -88,6 +88,12 @@ Trials
      - -0.524
      - 3.551
      - 0.664
+   * - ``clk-9``
+     - as ``clk-8``, with 16-sink leaves in the cache gate's tree alone
+     - -0.019
+     - -0.441
+     - 3.647
+     - 0.692
    * - ``clk-8``
      - TRC_CLK pin repeater, slew margin in the ECO alone, scan enable and test mode freed for it
      - +0.120
@@ -113,11 +119,13 @@ The cache gate's tree is the latest of the five. It has seven levels for 1,714 r
 over 2.3 mm of spine, and the eight bank branches on the gate's output slow its edge to
 0.6 ns. Sixteen-sink leaves (``clk-5`` to ``clk-7``) brought the tree from 2.0 to 1.6 ns
 and the insertion under 3.5 ns, but every tree came out faster, the decoder's included,
-while the far bank branches could not, so the read data lost 0.2 to 0.3 ns. The
-placement is sensitive as well: a slew margin in the placement's repair (``clk-4``) moved
-a few cache registers and added 0.4 ns to the cache tree. Each trial that passed the
-trunk record lost setup, and the one that kept setup left the trunk misses, so the flow
-keeps the tree as built and the record lists insertion and skew.
+while the far bank branches could not, so the read data lost 0.2 to 0.3 ns. Built that way
+for the cache gate alone (``clk-9``), the tree builder reported 1.4 ns in place of 1.75
+ns, yet the mean arrival behind the gate stayed at 2.0 ns and the routed insertion at 3.65
+ns. The placement is sensitive as well: a slew margin in the placement's repair
+(``clk-4``) moved a few cache registers and added 0.4 ns to the cache tree. The one trial
+that brought the insertion under 3.5 ns lost 0.3 ns of setup and still missed the skew,
+and none kept setup and passed the trunk record, so the flow keeps the tree as built and the record lists insertion and skew.
 
 The ECO's slew misses were on nets that no timing mode computes: scan enable and test
 mode are held by case analysis in func and in shift. With them freed for the ECO's
