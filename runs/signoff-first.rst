@@ -63,6 +63,13 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - OPEN
+   * - ``signoff-8``
+     - commit ``63da9fd`` (flow of ``130ba0f``)
+     - -0.295
+     - +0.121
+     - clean
+     - clean
+     - FAIL (a pending row with nothing left under it)
 
 What each run found
 -------------------
@@ -177,21 +184,39 @@ after flow changes that touched no timing path, so the placement alone accounts 
 much. The worst paths are the same in every run: image bank read data through the
 predecode and the early-target selection into the decoder's registers.
 
+``signoff-8`` ran the flow of ``130ba0f``, after the clock trials of the clock record. The
+TRC_CLK pin net has a repeater, and the ECO frees scan enable and test mode in func for its
+slew repair, with a 10% margin. No pin is over the slew limit at any corner, so the
+electrical check failed only because its pending row had nothing left under it; the row is
+gone now. The rest is as in ``signoff-7``:
+
+.. code-block:: text
+
+   PASS  drc, lvs, antenna, routing, clocks, crossings, equiv, ... (20 checks)
+   FAIL  electrical   nothing fails under the pending row flamenco_trd:electrical: remove the row
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.29538 ns, g_bank[4] dout0[3] to
+         u_decoder.entry_valid[7]; 169 of 15298 endpoints miss
+   figures: cell_area_um2=5.9836e+05 setup_slack_ns=-0.29538 hold_slack_ns=0.12114
+   SIGNOFF FAIL flamenco_trd (not signed off): 20 passed; failed: electrical; open: bench,
+        coverage, mutants, gatesim, power, ir, slack, goals
+
+The trunk record on that layout reads an insertion of 3.626 ns and a skew of 0.608 ns at
+ss, the gates at 1.21 to 1.71 ns and the gated share at 94.6%.
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-7`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-8`` with its figure. In short:
 
 * The workload and protocol runs fail on their decode rate (0.999 and 0.903 at worst), the
   workload run also on case ``loop_exception``'s latency (44 cycles), and the checks that
   need every run to pass (coverage, mutants, power, IR drop, gate-level
   simulation of those two runs) cannot measure.
-* Setup misses by 0.32 ns at ss in 170 endpoints, all from the image banks' read data or
-  inside the decoder. The ECO stage's extra rounds gained nothing on these layouts, so the
+* Setup misses by 0.30 ns at ss in 169 endpoints, all from the image banks' read data or
+  inside the decoder. The ECO stage's extra rounds gained nothing on these layouts, and
+  the clock trials found no tree that gains setup and keeps the trunk limits, so the
   remaining miss needs RTL or placement work, not more repair.
-* 15 pins over the slew limit by up to 0.023 ns at ss: the scan-enable tree, the TRC_CLK
-  mux's input and one scan input.
-* The trunk record misses insertion by 0.12 ns and skew by 0.025 ns.
+* The trunk record misses insertion by 0.13 ns and skew by 0.008 ns.
 * The starting utilization is 27.1% against 48% (see the routing record on taller cores).
 
 Power and IR drop were not measured, because the signoff command takes its activity from the
