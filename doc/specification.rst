@@ -110,6 +110,12 @@ indirect target that reaches the lookahead after its branch was read is recorded
 same way. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.
 
+A branch decoded while the oldest branch in flight is four or more cycles from its
+effect can take effect right after it, when the next packet's NOP cuts the oldest branch
+short. Its target, from the lookahead for an indirect branch and from the decode window
+for a direct one, is read ahead into the queue entry that the oldest branch's switch
+hands to the buffer. If the oldest branch takes effect later, the read is dropped.
+
 A vector must be read three cycles before it is decoded. When a location of count 3 or
 less stands behind the packet at the lookahead, the lookahead also shows the vector of
 the exception or sync that follows it, and the vector is read once the packet that uses
@@ -118,11 +124,31 @@ that finds the packet using the lookahead covers the two-entry window and the fi
 behind it, because a full-width packet can push that packet just out of the window (a
 packet of eight instructions followed by the loop branch that takes the last atom). A
 location of 3 then switches to the vector like a branch, and a location of 2 switches
-with the packet taken together with it, so neither costs a cycle. A location of 1 still
-costs one cycle, because the named packet is the next one and the replacement takes a
-decode cycle of its own. The vector of a location whose switch comes right after the
-last branch in flight is read ahead into the queue entry that the switch hands to the
-buffer, as a second branch's target is.
+with the packet taken together with it, so neither costs a cycle. The vector of a
+location whose switch comes right after the last branch in flight is read ahead into the
+queue entry that the switch hands to the buffer, as a second branch's target is.
+
+A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
+packet itself switches to the vector. It takes the loop packet and the location, and the
+exception or sync, which the parser loads in the next cycle, is taken then together with
+the first packet at the vector. That packet may be decoded only when it needs no trace
+packet and the packet after the exception or sync is known to be no location, since such
+a location would count from the vector's first packet. The parser has not loaded that
+packet yet, so the ingest registers whether the word at the next FIFO head is a
+location, and the decode decision never waits for the FIFO's read multiplexer. A location
+of 1 behind an atoms or indirect-target packet still costs one cycle, because the named
+packet is the next one and the replacement takes a decode cycle of its own.
+
+A predicated indirect branch that takes its atom and its target in one cycle empties both
+lookahead stages, and a location of 3 behind them stands at the FIFO head, not parsed
+yet. While both stages are full, the ingest therefore also registers such a location's
+count and, from the third FIFO word, the vector of the exception or sync behind it. When
+no other branch is in flight and the buffer already holds the branch's target, the
+vector is read ahead into the queue entry that the branch's switch hands to the buffer,
+in case the branch takes effect at the next packet. The buffer then takes the vector at
+that switch, where the location is taken. If the branch takes effect later, the read is
+dropped. That read is the first read of the exception or sync, and the ingest keeps its
+stamp until the packet is parsed.
 
 These cases still cost decode cycles.
 
@@ -138,22 +164,20 @@ These cases still cost decode cycles.
        decoded
      - 1
      - allowed, counted by the reference model
-   * - a location of count 1, since a switch with the packet before it would take three
-       trace packets in one cycle, and the packet after them, whose type the decoder
-       needs before it decodes at the vector, is parsed a cycle later
+   * - a location of count 1 behind an atoms or indirect-target packet, or behind a loop
+       packet when the first packet at the vector needs a trace packet or a location
+       follows the exception or sync, since the replacement then takes a decode cycle
      - 1
      - not allowed
-   * - a location right behind two packets that are taken in one cycle (a predicated
-       indirect branch with its target), since the exception or sync behind it is parsed
-       two cycles after the pair is taken and its vector is then read too late
+   * - a location of 1 or 2 right behind two packets that are taken in one cycle (a
+       predicated indirect branch with its target), or one of 3 there unless the branch
+       is the only one in flight, its target is in the buffer and it takes effect at the
+       next packet, since the exception or sync behind it is parsed two cycles after the
+       pair is taken
      - up to 2
      - not allowed
    * - branches that take effect one cycle apart, one target buffer between them
      - 1 for every other branch
-     - not allowed
-   * - a direct branch decoded in the cycle before a NOP that cuts the previous branch
-       short, since its target is read when that branch takes effect
-     - 1
      - not allowed
    * - a direct branch behind a predicated branch that is not taken in the same read,
        since only a read's first branch gets an early target
@@ -183,7 +207,8 @@ The lookahead reads a discontinuity packet no earlier than four decode cycles be
 the decoder reaches the event that uses it. The decoder runs ahead only while the type
 of the next packet is known, because a location packet can name any of the following
 execute packets. With the trace ahead of the tracking this costs nothing; with the FIFO
-empty the decoder waits.
+empty the decoder waits. The loop buffer's replayed packets count as decode cycles, so
+the decoder reads nothing while a long replay runs (see Loops below).
 
 A location packet is read as soon as it is the next packet, and it starts a count of
 execute packets in decode order. The exception or sync packet that follows it is read
@@ -238,6 +263,17 @@ replayed iterations cuts the replay short, and its replacement then waits for th
 replayed packet. The loop buffer passes that packet with the replacement's range end,
 reason, stamp and retire uses, as the decoder marks the packet before a named one, and
 takes the replacement in the same cycle, so it costs no cycle of its own.
+
+A replay of more than four packets holds the decoder. From the cycle in which the body's
+last packet stands in the decoder's event register until the loop buffer has four
+replays left, the decoder decides nothing and reads no trace packet, and the vector of a
+location inside the replay is neither read nor fetched. Each replay is a decode cycle,
+so the exception or sync of such a location is read at most four decode cycles before
+its replacement, and the packet after the body and its trace packets likewise. The
+decoder holds at most one event during a replay, so the hold costs no cycle. For
+example, in the testbench's ``loop_exception`` the location names the tenth packet of
+the last iteration, 37 replays after the body's last packet. The exception is read with
+four replays left, and ``LAT_MAX`` of the case is 10 cycles, where it was 44.
 
 Decoder clock gate
 ^^^^^^^^^^^^^^^^^^
@@ -320,6 +356,25 @@ Lookahead (``trd_ingest`` to ``trd_decoder`` and ``trd_commit``)
    * - ``la_next_count[1:0]``
      - out
      - that location's count when it is 3 or less, else 0
+   * - ``la_next_sync``
+     - out
+     - the packet whose second word a location behind shows is a sync
+   * - ``la_head_plain``
+     - out
+     - the packet at the FIFO head, not parsed yet, is in the FIFO and is no location
+       (registered when the parser last moved, so it is valid when the packet behind is
+       empty)
+   * - ``la_head_vector``
+     - out
+     - at the last edge both stages were full and the FIFO head held a location of 3 or
+       less followed by an exception or sync
+   * - ``la_head_count[1:0]``, ``la_head_target[29:0]``
+     - out
+     - that location's count, and the vector from the exception's or sync's second word
+   * - ``la_head_read``
+     - in
+     - the decoder reads that vector this cycle (stamps the exception's or sync's first
+       read, which moves with it when it is parsed)
 
 Retire (``trd_commit`` to ``trd_ingest``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

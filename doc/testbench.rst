@@ -428,7 +428,7 @@ simulator, with the same results.
    * - workload
      - fail
      - decode rate 0.990 (2,203 packets in 2,226 cycles); ``LAT_MAX`` 16. ``LAT_MAX`` of
-       ``loop_exception`` is 45
+       ``loop_exception`` is 10 and within the limit
    * - review_a
      - fail
      - decode rate of R3 (0.955, 84 packets in 88 cycles) and R4 (0.931); R2 and R5
@@ -448,16 +448,14 @@ simulator, with the same results.
 Every record list matches the model word for word, the error cases included. The decode
 rate fails by 2 to 10 cycles a window.
 
-``loop_exception`` exceeds the latency limit. Its location names a packet 37 packets into
-the loop buffer's replay. The decoder counts the replayed packets all at once when it
-decodes the body's last packet, and it reads the exception packet right then, so the
-record can leave only after the loop buffer has replayed those 37 packets. On hits and
-without backpressure ``LAT_MAX`` reads 45, where the interface document sets a limit of 20
-cycles for every discontinuity packet. ``dense`` showed the same with exceptions that fell
-inside loops (``LAT_MAX`` 31 in its second run), so its exceptions are now kept clear of
-loops and the case is left to ``loop_exception``. Either the decoder must wait with the
-read until the replay comes near the named packet, or the specification must allow for the
-replay. Until one of them changes, the workload run fails on this check as well.
+``loop_exception`` used to exceed the latency limit. Its location names a packet 37
+packets into the loop buffer's replay, and the decoder read the exception packet when it
+decoded the body's last packet, so the record could leave only after the 37 replays
+(``LAT_MAX`` 44 or 45). ``dense`` showed the same with exceptions that fell inside loops
+(``LAT_MAX`` 31 in its second run), so its exceptions are kept clear of loops and the case
+is left to ``loop_exception``. The decoder now reads no trace packet while more than four
+replays are left, so the exception is read four replays before its replacement and
+``LAT_MAX`` reads 10.
 
 The registers run used to fail in the simulator alone, where ``invalidate_in_fill`` saw
 line 0x13 requested twice at 24,221 ns. The testbench read the line being filled from

@@ -202,6 +202,12 @@ module flamenco_trd
   logic [7:0]  la_next_stamp;
   logic        la_next_vector;
   logic [1:0]  la_next_count;
+  logic        la_next_sync;
+  logic        la_head_plain;
+  logic        la_head_vector;
+  logic [1:0]  la_head_count;
+  logic [29:0] la_head_target;
+  logic        la_head_read;
   logic        la_next_read;
   logic        la_next_take;
   logic        rt_event;
@@ -233,6 +239,12 @@ module flamenco_trd
     .la_next_stamp       (la_next_stamp),
     .la_next_vector      (la_next_vector),
     .la_next_count       (la_next_count),
+    .la_next_sync        (la_next_sync),
+    .la_head_plain       (la_head_plain),
+    .la_head_vector      (la_head_vector),
+    .la_head_count       (la_head_count),
+    .la_head_target      (la_head_target),
+    .la_head_read        (la_head_read),
     .la_next_read        (la_next_read),
     .la_next_take        (la_next_take),
     .rt_event            (rt_event),
@@ -294,6 +306,7 @@ module flamenco_trd
   logic [3:0]   event_loop_length;
   logic         event_loop_last;
   logic [15:0]  event_loop_replay;
+  logic         replay_far;
 
   trd_decoder u_decoder (
     .clk                  (decoder_clock),
@@ -322,6 +335,12 @@ module flamenco_trd
     .la_next_stamp        (la_next_stamp),
     .la_next_vector       (la_next_vector),
     .la_next_count        (la_next_count),
+    .la_next_sync         (la_next_sync),
+    .la_head_plain        (la_head_plain),
+    .la_head_vector       (la_head_vector),
+    .la_head_count        (la_head_count),
+    .la_head_target       (la_head_target),
+    .la_head_read         (la_head_read),
     .la_next_read         (la_next_read),
     .la_next_take         (la_next_take),
     .redirect_valid       (redirect_valid),
@@ -340,6 +359,7 @@ module flamenco_trd
     .event_loop_length    (event_loop_length),
     .event_loop_last      (event_loop_last),
     .event_loop_replay    (event_loop_replay),
+    .replay_far           (replay_far),
     .cfg_decode_enable    (cfg_decode_enable),
     .cmd_resync           (cmd_resync),
     .cmd_invalidate       (cmd_invalidate),
@@ -391,7 +411,8 @@ module flamenco_trd
     .commit_stamp       (commit_stamp),
     .commit_stamp_valid (commit_stamp_valid),
     .commit_uses        (commit_uses),
-    .loop_busy          (loop_busy)
+    .loop_busy          (loop_busy),
+    .replay_far         (replay_far)
   );
 
   // Commit tracker

@@ -47,6 +47,12 @@ module trd_decoder
   input  logic [7:0]   la_next_stamp,
   input  logic         la_next_vector,
   input  logic [1:0]   la_next_count,
+  input  logic         la_next_sync,
+  input  logic         la_head_plain,
+  input  logic         la_head_vector,
+  input  logic [1:0]   la_head_count,
+  input  logic [29:0]  la_head_target,
+  output logic         la_head_read,
   output logic         la_next_read,
   output logic         la_next_take,
 
@@ -69,6 +75,7 @@ module trd_decoder
   output logic [3:0]   event_loop_length,
   output logic         event_loop_last,
   output logic [15:0]  event_loop_replay,
+  input  logic         replay_far,
 
   // configuration and status
   input  logic         cfg_decode_enable,
@@ -157,6 +164,9 @@ module trd_decoder
   logic        loop_active;
   logic [3:0]  loop_left;
   logic [15:0] loop_replay;
+  logic        replace_early;
+  logic        event_far;
+  logic        replay_hold;
 
   // -------------------------------------------------------------------------------------
   // predecode of the read beside each bank
@@ -558,12 +568,17 @@ module trd_decoder
   logic go_packet;
   logic go_pair;
   logic go_error;
+  logic go_skip;
   logic take_packet;
   logic branch_taken;
 
+  // A long replay holds the decoder from the cycle its last body packet goes out, so that
+  // no trace packet is read more than four decode cycles before its use.
+  assign replay_hold = replay_far || (event_valid && event_far);
+
   assign stop_now = trace_restart || cmd_resync;
   assign active   = tracking && cfg_decode_enable && !(event_valid && !event_ready)
-                    && !redirect_valid && !stop_now && !cmd_invalidate && la_valid;
+                    && !redirect_valid && !stop_now && !cmd_invalidate && la_valid && !replay_hold;
   assign at_named = loc_active && (loc_left == 28'd0);
 
   // A SPLOOP packet takes the loop packet; its own branch is followed only when it needs
@@ -582,10 +597,21 @@ module trd_decoder
     go_packet    = 1'b0;
     go_pair      = 1'b0;
     go_error     = 1'b0;
+    go_skip      = 1'b0;
     take_packet  = 1'b0;
     branch_taken = 1'b0;
     if (active) begin
-      if (at_named) begin
+      if (replace_early) begin
+        // The exception or sync at the lookahead was used by the switch before, and
+        // the packet at the vector goes with it when it needs no trace packet and no
+        // location can follow.
+        go_skip = 1'b1;
+        if (ep_found && !ep_sploop && !need_atom && !need_indirect && !la_next_valid
+            && la_head_plain) begin
+          go_packet    = 1'b1;
+          branch_taken = has_branch && !branch_pred;
+        end
+      end else if (at_named) begin
         go_replace = la_replace;
         go_error   = !la_replace;
       end else if (la_unusable) begin
@@ -647,9 +673,20 @@ module trd_decoder
   // is the one taken with the location, and the exception or sync behind it goes too.
   logic        loc_switch;
   logic        loc_pair;
+  logic        one_behind;
+  logic        loc_one;
 
   assign loc_pair   = go_location && go_packet && (la_header == 28'd2) && next_replace;
-  assign loc_switch = (go_packet && loc_active && (loc_left == 28'd1) && la_replace) || loc_pair;
+  assign loc_switch = (go_packet && loc_active && (loc_left == 28'd1) && la_replace) || loc_pair
+                      || loc_one;
+
+  // A location of 1 behind a loop packet names the body's first packet, so the SPLOOP
+  // packet switches to the vector that the location shows. It takes the location, and
+  // the exception or sync behind it is taken in the next cycle.
+  assign one_behind = la_valid && (la_type == PKT_LOOP) && la_next_valid && la_next_vector
+                      && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1)
+                      && !loc_active && (uses_pending == 2'd0);
+  assign loc_one    = go_packet && ep_sploop && one_behind;
 
   // The exception or sync that takes effect now, at the lookahead or behind it. The choice
   // comes from registers, since only a location of 1 or 2 at the lookahead can use the
@@ -659,9 +696,11 @@ module trd_decoder
   logic        vector_sync;
   logic [7:0]  vector_stamp;
 
-  assign vector_next  = la_location && !loc_active && next_replace && (la_header[27:2] == 26'd0);
+  assign vector_next  = (la_location && !loc_active && next_replace && (la_header[27:2] == 26'd0))
+                        || one_behind;
   assign vector_addr  = vector_next ? la_next_payload[31:2] : la_payload[31:2];
-  assign vector_sync  = vector_next ? (la_next_type == PKT_SYNC) : (la_type == PKT_SYNC);
+  assign vector_sync  = vector_next ? ((la_next_type == PKT_SYNC) || (one_behind && la_next_sync))
+                                    : (la_type == PKT_SYNC);
   assign vector_stamp = vector_next ? la_next_stamp : la_stamp;
 
   // delay slots in cycles
@@ -944,7 +983,7 @@ module trd_decoder
   logic vector_pending;
   logic vector_first;
 
-  assign vector_pending = loc_active && (loc_left <= 28'd4) && la_valid && la_replace;
+  assign vector_pending = loc_active && (loc_left <= 28'd4) && la_valid && la_replace && !replay_hold;
   assign vector_first   = vector_pending
                           && ((flight_count == 3'd0) || (loc_left[2:0] < flight_remaining[0]));
   assign want_vector    = vector_first && !(tb_active && (tb_target == la_payload[31:2]));
@@ -967,6 +1006,7 @@ module trd_decoder
   logic want_vector_early;
 
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
+                             && !replay_hold
                              && (flight_count == 3'd0)
                              && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
@@ -1012,7 +1052,8 @@ module trd_decoder
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
                        && tb_active && tb_done && (tb_target == flight_target[0])
                        && !loc_active && !(la_valid && la_location);
-  assign ahead_load  = tracking && (ahead_decoded || ((ahead_ready || ahead_vector) && !stall_need));
+  assign ahead_load  = tracking && (ahead_decoded || ahead_direct
+                                    || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
 
   // The vector of a location whose switch comes two packets after the last branch in
   // flight takes effect is read ahead the same way, and the buffer goes to the vector at
@@ -1022,7 +1063,21 @@ module trd_decoder
 
   assign ahead_vector = (flight_count == 3'd1) && (flight_remaining[0] == 3'd2)
                         && tb_active && tb_done && (tb_target == flight_target[0])
-                        && loc_active && (loc_left == 28'd3) && la_valid && la_replace;
+                        && loc_active && (loc_left == 28'd3) && la_valid && la_replace && !replay_hold;
+
+  // A predicated indirect branch that takes its atom and target now, and whose target the
+  // buffer holds, may take effect at the next packet. A location of 3 at the FIFO head
+  // then switches right after it, so its vector, from the third FIFO word, is read ahead
+  // in the same way, and the buffer goes to it at the branch's switch, where the location
+  // is taken. When the branch takes effect later, the read is dropped.
+  logic ahead_head;
+  logic head_switch;
+
+  assign ahead_head  = go_pair && branch_taken && (flight_count == 3'd0) && la_head_vector
+                       && (la_head_count == 2'd3) && tb_active && tb_done && (tb_target == la_target)
+                       && !loc_active;
+  assign head_switch = flight_switch && go_location && (la_header == 28'd3) && !la_next_valid
+                       && la_head_vector && !want_next;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -1034,17 +1089,35 @@ module trd_decoder
                          && tb_active && tb_done && (tb_target == flight_target[0])
                          && (la_target != flight_target[0]) && !loc_active;
 
+  // A direct branch decoded then is read ahead the same way, with its target from the
+  // window. It may go while the buffer's second read is still in the fetch register. When
+  // the first branch then does not take effect at the next packet, the read is dropped
+  // and the buffer reads on.
+  logic ahead_direct;
+
+  assign ahead_direct = go_packet && has_branch && !branch_indirect && branch_taken && !ep_sploop
+                        && !own_switch && !flight_switch && (flight_count == 3'd1)
+                        && (flight_remaining[0] >= 3'd4) && tb_active
+                        && (tb_done || (fetch_is_tb && (tb_count == 2'd1)))
+                        && (tb_target == flight_target[0])
+                        && (branch_direct_target != flight_target[0]) && !loc_active;
+
   // The read ahead counts only when the switch takes the buffer in the cycle it is made,
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
-                       && (fetch_vector ? want_vector_switch : (fetch_addr == flight_target[1]));
+                       && (fetch_vector ? (want_vector_switch || head_switch)
+                                        : (fetch_addr == flight_target[1]));
 
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
     end else if (vector_behind || want_vector_early) begin
       want_addr = la_next_payload[31:2];
+    end else if (ahead_head || head_switch) begin
+      want_addr = la_head_target;
+    end else if (ahead_direct) begin
+      want_addr = branch_direct_target;
     end else if (want_flight && !go_switch && !vector_first) begin
       want_addr = flight_target[0];
     end else begin
@@ -1056,7 +1129,7 @@ module trd_decoder
                        && ((!go_switch && (want_vector || want_vector_behind || want_vector_early
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
-                           || want_decoded || want_next || want_vector_switch);
+                           || want_decoded || want_next || want_vector_switch || head_switch);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1289,7 +1362,7 @@ module trd_decoder
         fetch_target <= 1'b1;
         fetch_path   <= 1'b1;
         fetch_ahead  <= !want_load;
-        fetch_vector <= !want_load && ahead_vector && !ahead_decoded;
+        fetch_vector <= !want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct;
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
         fetch_target <= 1'b1;
@@ -1649,19 +1722,28 @@ module trd_decoder
       loop_active  <= 1'b0;
       loop_left    <= '0;
       loop_replay  <= '0;
+      replace_early <= 1'b0;
     end else if (stop_now || go_error) begin
       tracking     <= 1'b0;
       atom_held    <= 1'b0;
       uses_pending <= '0;
       loc_active   <= 1'b0;
       loop_active  <= 1'b0;
+      replace_early <= 1'b0;
     end else if (redirect_valid) begin
       tracking     <= 1'b1;
       atom_held    <= 1'b0;
       uses_pending <= '0;
       loc_active   <= 1'b0;
       loop_active  <= 1'b0;
+      replace_early <= 1'b0;
     end else begin
+      if (go_skip) begin
+        replace_early <= 1'b0;
+      end
+      if (loc_one) begin
+        replace_early <= 1'b1;
+      end
       if (go_hold_atom) begin
         atom_held    <= 1'b1;
         uses_pending <= uses_pending + 2'd1;
@@ -1687,7 +1769,7 @@ module trd_decoder
         if (loc_active) begin
           loc_left <= loop_end ? loc_after - {12'd0, replay_count} : loc_after;
         end
-        if (ep_sploop) begin
+        if (ep_sploop && !loc_one) begin
           loop_active <= 1'b1;
           loop_left   <= loop_body;
           loop_replay <= 16'(loop_runs - 12'd1) * 16'(loop_body);
@@ -1719,6 +1801,7 @@ module trd_decoder
       event_loop_length <= '0;
       event_loop_last   <= 1'b0;
       event_loop_replay <= '0;
+      event_far         <= 1'b0;
     end else if (stop_now) begin
       event_valid <= 1'b0;
     end else if (go_packet) begin
@@ -1730,7 +1813,7 @@ module trd_decoder
       event_stamp       <= switch_stamp;
       event_stamp_valid <= loc_switch || (go_switch && switch_indirect);
       event_uses        <= uses_pending + {1'b0, take_packet || loc_switch} + {1'b0, go_location}
-                           + {1'b0, go_pair};
+                           + {1'b0, go_pair} + {loc_one, 1'b0};
       if (loc_switch) begin
         event_reason <= vector_sync ? REASON_SYNC : REASON_EXCEPTION;
       end else if (go_switch) begin
@@ -1738,10 +1821,11 @@ module trd_decoder
       end else begin
         event_reason <= REASON_LOOP;
       end
-      event_sploop      <= ep_sploop;
+      event_sploop      <= ep_sploop && !loc_one;
       event_loop_length <= loop_body;
       event_loop_last   <= loop_end;
       event_loop_replay <= replay_count;
+      event_far         <= loop_end && (replay_count > 16'd4);
     end else if (go_replace) begin
       event_valid       <= 1'b1;
       event_kind        <= EVENT_REPLACE;
@@ -1754,6 +1838,7 @@ module trd_decoder
       event_uses        <= uses_pending + 2'd1 + {1'b0, replace_behind};
       event_sploop      <= 1'b0;
       event_loop_last   <= 1'b0;
+      event_far         <= 1'b0;
     end else if (go_error) begin
       event_valid       <= 1'b1;
       event_kind        <= EVENT_ERROR;
@@ -1765,6 +1850,7 @@ module trd_decoder
       event_uses        <= uses_pending;
       event_sploop      <= 1'b0;
       event_loop_last   <= 1'b0;
+      event_far         <= 1'b0;
     end else if (event_ready) begin
       event_valid <= 1'b0;
     end
@@ -1775,12 +1861,13 @@ module trd_decoder
 
   logic vector_read;
 
-  assign vector_read     = tracking && loc_active && (loc_left <= 28'd4) && la_valid && la_replace;
+  assign vector_read     = tracking && vector_pending;
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
-                           || go_replace;
+                           || go_replace || go_skip;
   assign decoder_la_read = decoder_la_take || vector_read;
-  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early;
-  assign la_next_take    = go_pair || loc_pair || replace_behind;
+  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one;
+  assign la_next_take    = go_pair || loc_pair || replace_behind || loc_one;
+  assign la_head_read    = ahead_head || head_switch;
 
   assign decoder_tracking = tracking;
 

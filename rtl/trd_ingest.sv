@@ -38,6 +38,12 @@ module trd_ingest
   output logic [7:0]  la_next_stamp,
   output logic        la_next_vector,
   output logic [1:0]  la_next_count,
+  output logic        la_next_sync,
+  output logic        la_head_plain,
+  output logic        la_head_vector,
+  output logic [1:0]  la_head_count,
+  output logic [29:0] la_head_target,
+  input  logic        la_head_read,
   input  logic        la_next_read,
   input  logic        la_next_take,
 
@@ -291,6 +297,19 @@ module trd_ingest
   logic                   behind_vector_q;
   logic                   peek;
   logic                   inherit;
+  logic                   behind_sync_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]            third_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]             third_type;
+  logic                   head_plain_q;
+  logic                   head_vector_q;
+  logic [1:0]             head_count_q;
+  logic [29:0]            head_target_q;
+  logic                   head_stamped_q;
+  logic [7:0]             head_stamp_q;
+  logic [7:0]             head_stamp;
+  logic                   head_inherit;
 
   assign available = distance(written_q, scan_q);
   assign scan_plus_one = step(scan_q);
@@ -324,6 +343,60 @@ module trd_ingest
                 && !behind_vector_q && (available >= 2)
                 && ((first_type == PKT_EXCEPTION) || (first_type == PKT_SYNC));
   assign inherit = advance && behind_vector_q && (behind_stamped_q || behind_read);
+
+  // The decoder may decode at a vector in the cycle it takes the exception or sync whose
+  // vector it read early, but only when the packet after it is known and is no location.
+  // That packet is not parsed yet, and its type through the read multiplexer would come
+  // too late for the decode decision, so the type at the next head is registered here.
+  assign third_word = words[step(scan_plus_one).address];
+  assign third_type = third_word[31:28];
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      head_plain_q <= 1'b0;
+    end else if (load && first_two_words) begin
+      head_plain_q <= (available >= 3) && (third_type != PKT_LOCATION) && (third_type != PKT_IDLE);
+    end else if (load || skip) begin
+      head_plain_q <= (available >= 2) && (second_word[31:28] != PKT_LOCATION)
+                      && (second_word[31:28] != PKT_IDLE);
+    end else begin
+      head_plain_q <= (available != '0) && (first_type != PKT_LOCATION) && (first_type != PKT_IDLE);
+    end
+  end
+
+  // While both stages are full, a location of 3 or less at the FIFO head also shows the
+  // vector of the exception or sync behind it, from the third word. A predicated indirect
+  // branch that takes both stages at once then has the vector a cycle before the location
+  // is parsed, and two cycles before the exception or sync is. The decoder's read of it
+  // is the first read of that packet, and the stamp waits here until the packet is parsed.
+  assign head_stamp   = head_stamped_q ? head_stamp_q : cycle_count;
+  assign head_inherit = load && ((first_type == PKT_EXCEPTION) || (first_type == PKT_SYNC))
+                        && (head_stamped_q || (head_vector_q && la_head_read));
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      head_vector_q  <= 1'b0;
+      head_stamped_q <= 1'b0;
+    end else begin
+      head_vector_q <= la_valid_q && behind_valid_q && (available >= 3)
+                       && (first_type == PKT_LOCATION) && (first_word[27:2] == 26'd0)
+                       && (first_word[1:0] != 2'd0)
+                       && ((second_word[31:28] == PKT_EXCEPTION) || (second_word[31:28] == PKT_SYNC));
+      if (load && (first_type != PKT_LOCATION)) begin
+        head_stamped_q <= 1'b0;
+      end else if (head_vector_q && la_head_read) begin
+        head_stamped_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_count_q  <= first_word[1:0];
+    head_target_q <= third_word[31:2];
+    if (head_vector_q && la_head_read && !head_stamped_q) begin
+      head_stamp_q <= cycle_count;
+    end
+  end
 
   always_comb begin
     scan_next = scan_q;
@@ -359,6 +432,7 @@ module trd_ingest
       behind_start_q <= '0;
       behind_stamped_q <= 1'b0;
       behind_vector_q <= 1'b0;
+      behind_sync_q <= 1'b0;
     end else begin
       scan_q <= scan_next;
       la_valid_q <= la_valid_next;
@@ -367,14 +441,14 @@ module trd_ingest
       if (advance) begin
         stamped_q <= behind_stamped_q | behind_read;
       end else if (load_lookahead) begin
-        stamped_q <= 1'b0;
+        stamped_q <= head_inherit;
       end else if (la_valid_q && la_read) begin
         stamped_q <= 1'b1;
       end
       behind_valid_q <= load_behind | (behind_valid_q & ~advance & ~consume_both);
       if (load_behind) begin
         behind_start_q <= scan_q;
-        behind_stamped_q <= inherit;
+        behind_stamped_q <= inherit || head_inherit;
         behind_vector_q <= 1'b0;
       end else begin
         if (behind_read) begin
@@ -382,6 +456,7 @@ module trd_ingest
         end
         if (peek) begin
           behind_vector_q <= 1'b1;
+          behind_sync_q <= first_type == PKT_SYNC;
         end
       end
     end
@@ -397,6 +472,7 @@ module trd_ingest
       la_type_q <= first_type;
       la_header_q <= first_word[27:0];
       la_payload_q <= first_two_words ? second_word : '0;
+      stamp_q <= head_stamp;
     end else if (la_valid_q && la_read && !stamped_q) begin
       stamp_q <= cycle_count;
     end
@@ -409,6 +485,8 @@ module trd_ingest
     end
     if (load_behind && inherit) begin
       behind_stamp_q <= behind_stamp;
+    end else if (load_behind) begin
+      behind_stamp_q <= head_stamp;
     end else if (behind_read && !behind_stamped_q) begin
       behind_stamp_q <= cycle_count;
     end
@@ -429,6 +507,11 @@ module trd_ingest
   assign la_next_stamp = behind_stamp;
   assign la_next_vector = behind_vector_q;
   assign la_next_count = (behind_header_q[27:2] == 26'd0) ? behind_header_q[1:0] : 2'd0;
+  assign la_next_sync = behind_sync_q;
+  assign la_head_plain = head_plain_q;
+  assign la_head_vector = head_vector_q;
+  assign la_head_count = head_count_q;
+  assign la_head_target = head_target_q;
 
   // Retire parser
   // Uses that arrive while the parser steps over idle words wait in a count.

@@ -41,10 +41,15 @@ module trd_loop
   output logic         commit_stamp_valid,
   output logic [1:0]   commit_uses,
 
-  output logic         loop_busy
+  output logic         loop_busy,
+  output logic         replay_far
 );
 
   localparam int BODY = 14;
+
+  // The decoder reads no trace packet while more replays than this are left, so that a
+  // packet it reads is used within four decode cycles even when the replay stands between.
+  localparam int REPLAY_NEAR = 4;
 
   logic                  recording;
   logic [3:0]            body_length;
@@ -114,18 +119,22 @@ module trd_loop
       replay_left  <= '0;
       replay_index <= '0;
       replay_last  <= 1'b0;
+      replay_far   <= 1'b0;
     end else if (drop) begin
-      replaying <= 1'b0;
+      replaying  <= 1'b0;
+      replay_far <= 1'b0;
     end else if (take_event && recording && (event_kind == EVENT_PACKET) && !event_sploop
                  && event_loop_last && (event_loop_replay != 16'd0)) begin
       replaying    <= 1'b1;
       replay_left  <= event_loop_replay;
       replay_index <= '0;
       replay_last  <= event_loop_replay == 16'd1;
+      replay_far   <= event_loop_replay > 16'(REPLAY_NEAR);
     end else if (take_replay) begin
       replay_left  <= replay_left - 16'd1;
       replay_index <= (replay_index == body_length - 4'd1) ? 4'd0 : replay_index + 4'd1;
       replay_last  <= replay_left == 16'd2;
+      replay_far   <= replay_left > 16'(REPLAY_NEAR + 1);
       if (replay_last) begin
         replaying <= 1'b0;
       end

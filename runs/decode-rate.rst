@@ -15,6 +15,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - ``eb44233``
      - ``f175458``
      - ``4175f5b``
+     - ``rate3``
    * - workload
      - 0.983
      - 0.986
@@ -22,8 +23,10 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.990
      - 0.997
      - 0.999
+     - 1.000
    * - r2_return_end
      - 0.987
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -36,11 +39,13 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.955
      - 1.000
      - 1.000
+     - 1.000
    * - r4_branch_chains (142 cycles allowed)
      -
      -
      -
      - 0.931
+     - 0.944
      - 0.944
      - 0.944
    * - s1_exception_60
@@ -50,9 +55,11 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.992
      - 1.000
      - 1.000
+     - 1.000
    * - s3_wide_not_taken
      - 0.961
      - 0.961
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -64,6 +71,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.972
      - 1.000
      - 1.000
+     - 1.000
    * - s6_two_line_return
      -
      -
@@ -71,10 +79,12 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.913
      - 1.000
      - 1.000
+     - 1.000
    * - m2_six_in_flight
      - 0.816
      - 0.886
      - 0.886
+     - 0.912
      - 0.912
      - 0.912
      - 0.912
@@ -85,6 +95,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.963
      - 1.000
      - 1.000
+     - 1.000
    * - m4_nop_cut
      - 0.875
      - 0.903
@@ -92,6 +103,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.903
      - 0.903
      - 0.903
+     - 0.933
 
 What gained. At ``918bdec`` a wrongly guessed early target no longer blocks later ones, and
 the next branch's target is fetched at a switch when it takes effect within two cycles.
@@ -252,3 +264,112 @@ The protocol run's m2 and m4 were not worked on. All twelve runs passed in Veril
 in the four-state simulator except for the rate checks of the workload and of m2 and m4,
 and every record matched the reference model. ``make bench-model`` and both Murphi
 models (``make model``) pass, the latter unchanged.
+
+At ``rate3`` we took the latency of an exception inside a replayed loop first, then the
+three cycles that the workload still lost and one cause in m4, each found again in a
+per-cycle print of the decoder, the loop buffer and the lookahead.
+
+- ``loop_exception`` read 44 cycles. The location names a packet 37 replays after the
+  body's last packet, and the decoder took the exception in the cycle after that packet
+  left, when the loop buffer had not even started the replay. The loop buffer now tells
+  the decoder when more than four replays are left (``replay_far``), and the decoder's
+  own event register marks a last body packet that starts such a replay. While either
+  holds, the decoder decides nothing and reads no trace packet, vectors included. It
+  holds at most one event during a replay anyway, so no case lost a cycle. The
+  exception is now read with four replays to go and ``LAT_MAX`` reads 10.
+- A location of 1 behind the loop packet (1 cycle). The SPLOOP packet now switches to
+  the vector that the location behind the lookahead shows, and takes the loop packet and
+  the location. The exception is taken in the next cycle with the first packet at the
+  vector. That packet is decoded only if it needs no trace packet and a new ingest
+  register says that the word at the FIFO head is present and no location. The register
+  is loaded from the first three FIFO words by how the parser moves, so the decode
+  decision does not see the read multiplexer, which is what placed the earlier attempt
+  badly.
+- The sync behind a location of 3 at the end of the first pass (2 cycles). While both
+  lookahead stages are full, the ingest now registers a location of 3 or less at the
+  FIFO head and, from the third FIFO word, the vector behind it. When the predicated
+  indirect branch takes its atom and target and its target is already in the buffer, the
+  vector is read ahead into the queue entry that the branch's switch hands to the
+  buffer, and the buffer takes the vector at that switch. The sync's stamp is taken at
+  that read and waits in the ingest until the sync is parsed.
+- In m4 a direct branch decoded in the cycle before the NOP that cuts the first branch
+  short (1 cycle in each pass). Its target is now read ahead from the decode window,
+  as an indirect branch's target already was from the lookahead. The buffer was still
+  reading its second entry in that cycle, so the read ahead may now go while that read
+  stands in the fetch register.
+
+.. code-block:: text
+
+   RATE workload 1.0000 (2203 packets, 2203 cycles)
+   LATENCY workload LAT_MAX 13, bench bound 392 over 69 records
+   LATENCY loop_exception LAT_MAX 10, bench bound 370 over 5 records
+   RATE m4_nop_cut 0.9333 (56 packets, 60 cycles)
+   flow: placed, worst setup slack -0.177 ns, total -3.353 ns
+
+The hold also shortened the cases where a long replay stood between a read and its use,
+although their latency is not held to the limit: ``LAT_MAX`` of ``loops`` went from 74 to
+13, of ``errors_b`` from 46 to 12, and of ``loops`` in the seeded random run from 78 to 19.
+``loop_bodies`` stays at 53, which comes from a line miss in its first pass.
+
+All twelve runs passed in Verilator and in the four-state simulator except the rate
+checks of m2 and m4, and so did 59 more seeded random runs (seeds 2 to 60). Every record
+matched the reference model. ``make bench-model`` and both Murphi models pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make unit-counts`` and flow, 4 threads
+     - ``56d91e8``
+     - ``rate3``
+   * - ``trd_decoder``
+     - 21,370
+     - 24,156
+   * - ``trd_loop``
+     - 1,654
+     - 1,915
+   * - ``trd_ingest``
+     - 5,070
+     - 5,858
+   * - units together
+     - 42,058
+     - 46,514
+   * - flat netlist (``make synth``)
+     - 42,544
+     - 44,361
+   * - placed worst setup slack at ss
+     - -0.311 ns
+     - -0.177 ns
+   * - placed endpoints below zero
+     - 173
+     - 33
+
+The flop count went from 7,459 to 7,506. The decoder's figure from the synthesis that
+keeps the units apart grew far more than its logic. Before the m4 change it counted
+23,545, and with the two vector terms of the sync fix tied off 20,484, while the flat
+netlist stayed at 43,093 and 43,130. Most of the unit figure is therefore how that
+separate synthesis times the decoder's new inputs from the ingest. The ingest's third
+FIFO word is real area, about 600 cells for a 30-bit read port and its register. The
+image cache, which did not change, moved from 9,096 to 9,588.
+
+Placed slack again moved widely between codings of the same function. The hold alone
+placed at -0.572 ns with its term beside the other terms of ``active`` and at -0.335 ns
+with the same term folded into the decode enable first. With the location fix as well
+it placed at -0.092 ns. With the sync fix it placed at -0.191 and -0.117 ns over the same
+two codings of the hold, and at -0.516 ns when the sync fix compared the buffer with the
+target packet's second word directly. The m4 change then placed at -0.263 ns while it
+still waited for the buffer to finish, and at -0.177 ns as kept. The unchanged tree
+placed at -0.311 ns with the same command, 0.33 ns below the +0.018 ns that the main flow
+gave at 8 threads, so a figure from this period says little about the routed result.
+Routing was not run.
+
+What is left. The workload loses no cycle. A location of 1 behind an atoms or
+indirect-target packet, or behind a loop packet whose vector's first packet needs a
+trace packet or is followed by a location, still costs its replacement's cycle, and so
+does a location of 1 or 2 behind a pair taken in one cycle, but no rate window has
+them. m2 (0.912) was not worked on: two branches that take effect one cycle apart still
+share one target buffer. In m4 (0.933) the direct branch behind a predicated branch that
+is not taken in the same read still gets no early target, which costs 2 cycles a pass.
+Its target would have to come from a second scan of the window into the buffer's
+address, which we did not try in this period. The half-cycle path from the bank read
+data into ``tb_target``, ``tb_seq_addr`` and ``fetch_addr`` is still the worst one, and no
+change in this period took logic off it.
