@@ -64,6 +64,25 @@ detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer m
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 global_connect
 
+# Once more where the routed wires still break the slew limit: the repair's estimate of a
+# new wire can fall short of its route (a scan input at 1.04 ns after one round)
+source $::env(TIMING_EXTRACT)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+    puts "flow: $slew_misses pins over the slew limit on the routed ECO, repaired once more"
+    global_route -start_incremental
+    source $::env(DESIGN_REPAIR)
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+    global_connect
+    source $::env(TIMING_EXTRACT)
+    puts "flow: [sta::max_slew_violation_count] pins over the slew limit after that"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 source $::env(TIMING_EXTRACT)
 puts "flow: after the ECO, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
