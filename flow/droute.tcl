@@ -33,7 +33,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(LAYER_RC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 source $::env(REPAIR_SETTINGS)
 
 # Detailed route

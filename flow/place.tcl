@@ -6,9 +6,7 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# A tie cell abutting some cells breaks the npc.2 spacing rule, so it keeps a site free
-# on either side at every legalization
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 

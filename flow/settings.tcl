@@ -56,6 +56,14 @@ set spine_density_limit 0.60
 
 # The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and
 # edf* (enable flops, barred in synthesis) sedf*.
+# Cells whose npc shapes break npc.2 against some neighbours when they abut. Over the
+# whole kit (scripts/npc_pairs.py) every such pair has conb_1 on either side or and2_0 on
+# the right, so these two get a site of room before each legalization.
+proc pad_npc_cells {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
+
 proc scan_twin {db name} {
     if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $name -> flop]} { return "" }
     set twin sky130_fd_sc_hd__s$flop
