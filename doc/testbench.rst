@@ -143,8 +143,23 @@ each case the testbench also reads ``RECORD_COUNT``, ``ERROR_COUNT``, ``EP_COUNT
 It reads ``LAT_MAX`` as well, which must not be 0 once a discontinuity record has left
 and must not exceed the longest time from a discontinuity packet's first word on the
 trace port to its record's last word on the record port.
+
+``LAT_MAX`` also has a floor of 9 cycles. It applies when an exception or sync packet
+whose location counts five or more stood in the ingest FIFO at least 40 cycles before its
+record left, with no backpressure and more than 20 cycles after the last counter clear.
+Such a packet is read when the location's count is four short, so three execute packets
+are still decoded before its range ends, and retire (2 cycles) and the record pipeline (4)
+follow. A packet that arrived later than that is read at once, and its record still leaves
+well over 9 cycles after the read. The floor catches a first read that is stamped too late.
+
 Between cases it writes ``COMMAND`` 7 (invalidate, resync, clear), so every case starts
 with an empty cache and a block waiting for a sync packet.
+
+Once a case in the registers run has ended and the block is idle, each of ``STATUS``,
+``EP_COUNT``, ``RECORD_COUNT``, ``MISS_COUNT``, ``ERROR_COUNT`` and ``LAT_MAX`` is read
+back to back for 800 core cycles, and every read must return the value of the first. The
+HCLK drift takes the status handshake through all its phases in about 400 core cycles, so
+a copy that is wrong at some phases only is seen there.
 
 Runs
 ----
@@ -187,8 +202,9 @@ Runs
      - register reset values, read-only and unmapped addresses, byte, halfword and
        unaligned writes, a byte read, a read burst, transfers held by another slave's
        wait states, ``DECODE_EN`` off and on, split ``COMMAND`` writes, invalidate
-       during a fill, ``DECODE_EN`` cleared during a fill, counter clear, and three
-       ``hresetn`` pulses with a write or a read on the first edge
+       during a fill, ``DECODE_EN`` cleared during a fill, steady reads of an idle
+       block, counter clear, and three ``hresetn`` pulses with a write or a read on the
+       first edge
    * - ``+test=reset_core``
      - ``core_rst_n`` alone three times in mid-traffic, then three times more at random
        trace words, phases and lengths (60 to 300 ns)
@@ -242,7 +258,9 @@ ingest FIFO, so it also measures, for each discontinuity record, the core cycles
 cycle in which the packet's first word was taken on the trace port to the cycle in which
 the record's last word left. That is an upper bound on the block's own figure. The run
 fails when ``LAT_MAX`` is 0 although discontinuity records left, when it is above the
-bound, or when it is above 20.
+bound, when it is above the interface's limit of 20, or when it is above 18. The
+specification's latency table adds up to 18 cycles on hits without backpressure, so a
+stamp that moves by a few cycles shows there before it reaches the limit.
 
 Review findings covered
 -----------------------
@@ -413,10 +431,10 @@ A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines)
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 4 s together in Verilator (6 s on a busy machine), after a
-build of five to fifteen minutes with ``-j 2``, depending on the machine's load. The
-``loops`` and ``reset_min`` runs take about 1.5 s each. All twelve were also run in the
-simulator, with the same results.
+All twelve runs take about 5 s together in Verilator, after a build of five to fifteen
+minutes with ``-j 2``, depending on the machine's load. The ``loops`` and ``reset_min``
+runs take about 2 s each. All twelve were also run in the simulator, with the same
+results.
 
 .. list-table::
    :header-rows: 1
@@ -427,32 +445,25 @@ simulator, with the same results.
      - Failing checks
    * - workload
      - fail
-     - decode rate 0.990 (2,203 packets in 2,226 cycles); ``LAT_MAX`` 16. ``LAT_MAX`` of
-       ``loop_exception`` is 45
-   * - review_a
-     - fail
-     - decode rate of R3 (0.955, 84 packets in 88 cycles) and R4 (0.931); R2 and R5
-       at 1.0, R1 passes
-   * - review_b
-     - fail
-     - decode rate of cases 1 (0.992), 4 (0.972) and 6 (0.913, 42 packets in 46
-       cycles)
+     - decode rate 0.9986 (2,203 packets in 2,206 cycles); ``LAT_MAX`` 15. ``LAT_MAX`` of
+       ``loop_exception`` is 44, over both the limit and the budget
    * - protocol
      - fail
-     - decode rate of ``m2`` (0.912), ``m3`` (0.963, 52 packets in 54 cycles) and
-       ``m4`` (0.903)
-   * - errors, registers, stress, loops, reset_core, reset_trace, reset_min, random
+     - decode rate of ``m2`` (0.912, 62 packets in 68 cycles) and ``m4`` (0.903, 56
+       packets in 62 cycles)
+   * - review_a, review_b, errors, registers, stress, loops, reset_core, reset_trace,
+       reset_min, random
      - pass
      - none
 
 Every record list matches the model word for word, the error cases included. The decode
-rate fails by 2 to 10 cycles a window.
+rate fails by 3 to 6 cycles a window.
 
 ``loop_exception`` exceeds the latency limit. Its location names a packet 37 packets into
 the loop buffer's replay. The decoder counts the replayed packets all at once when it
 decodes the body's last packet, and it reads the exception packet right then, so the
 record can leave only after the loop buffer has replayed those 37 packets. On hits and
-without backpressure ``LAT_MAX`` reads 45, where the interface document sets a limit of 20
+without backpressure ``LAT_MAX`` reads 44, where the interface document sets a limit of 20
 cycles for every discontinuity packet. ``dense`` showed the same with exceptions that fell
 inside loops (``LAT_MAX`` 31 in its second run), so its exceptions are now kept clear of
 loops and the case is left to ``loop_exception``. Either the decoder must wait with the
@@ -529,82 +540,141 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic,
 and needs 26 and 14 of them caught. A mutant is caught when some run fails or hangs. Like
-the coverage check it needs every run to pass first, so we measured it on the same copy
-with the eight passing runs, for the default draw and for ``--seed 2``. Each survivor was
-then run by hand through the four failing runs and counted as caught there when it fails
-a check that the unmutated RTL passes (a record, a decode rate or ``LAT_MAX``). That
-column holds only once the decode rate and the latency of ``loop_exception`` are fixed,
-and only if the fix leaves these mutants' effects as they are.
+the coverage check it needs every run to pass first, so we measure it on a copy of the
+project whose design lists only the runs that pass, for the default draw and for
+``--seed 2``. The first rounds used the eight runs that passed then. At ``56d91e8``
+``review_a`` and ``review_b`` pass as well, so the latest rounds use ten runs and leave out
+only ``workload`` and ``protocol``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 12 44 14 15 15
 
    * - Draw
      - Testbench
-     - Eight runs, all
-     - Eight runs, control
-     - Twelve runs, all
-     - Twelve runs, control
+     - Runs
+     - All
+     - Control
    * - default
-     - before
+     - before the corner cases
+     - eight
      - 17 of 30
      - 13 of 20
-     - 19 of 30
-     - 18 of 20
    * - default
-     - now
+     - with the corner cases
+     - eight
      - 21 of 30
      - 14 of 20
-     - 23 of 30
-     - 18 of 20
+   * - default
+     - with the corner cases, again at ``56d91e8``
+     - eight
+     - 19 of 30
+     - 13 of 20
+   * - default
+     - with the corner cases
+     - ten
+     - 21 of 30
+     - 14 of 20
+   * - default
+     - with steady reads, latency budget and floor
+     - ten
+     - 22 of 30
+     - 14 of 20
    * - ``--seed 2``
-     - before
+     - before the corner cases
+     - eight
      - 20 of 30
      - 11 of 20
-     - 25 of 30
-     - 13 of 20
    * - ``--seed 2``
-     - now
+     - with the corner cases
+     - eight
      - 24 of 30
      - 17 of 20
-     - 27 of 30
+   * - ``--seed 2``
+     - with the corner cases, again at ``56d91e8``
+     - eight
+     - 23 of 30
+     - 16 of 20
+   * - ``--seed 2``
+     - with the corner cases
+     - ten
+     - 26 of 30
      - 17 of 20
+   * - ``--seed 2``
+     - with steady reads, latency budget and floor
+     - ten
+     - 27 of 30
+     - 18 of 20
+
+Measured again on the eight runs at ``56d91e8``, the same testbench gives two and one
+fewer in the default draw and one fewer of each with ``--seed 2`` than first recorded. We
+did not find what changed.
+
+``--seed 2`` meets both bars with the ten runs. The default draw meets the control bar
+and stays at 22 of 30. Of its eight survivors, four change no port, two
+(``slot_weight`` and ``next_line_used``) showed no difference at any port in any run, one
+(``late_stops``) lengthens the rate window of ``workload``, and one (``seq_wanted``) that
+of ``dense``, which is not checked. Even with ``workload`` passing, it would reach 23.
 
 ``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
 indirect flag, a target bit) go wrong only when the first line is gone at the second
-read. ``dense`` catches a shift of the targets in flight and, through its ``LAT_MAX``
-limit, most of the latency stamp mutants, and ``loop_bodies`` catches a wrong length in
-the eighth body entry (no random case had a body of eight) and a SPLOOP flag lost while
-the decoder holds it. The other additions (the cache model, the record and counter
-checks after ``core_rst_n``, the HCLK drift, the random reset times and the ``LAT_MAX``
-bound on every case) caught nothing more in these two draws. They check rules of the
-interface document that no run checked before.
+read. ``dense`` catches a shift of the targets in flight, and ``loop_bodies`` catches a
+wrong length in the eighth body entry (no random case had a body of eight) and a SPLOOP
+flag lost while the decoder holds it.
 
-The survivors of both draws fall into these groups.
+The checks added last catch these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Check
+     - Mutant
+     - Seen
+   * - steady reads (registers run)
+     - ``status_held_q`` bit 9 of ``MISS_COUNT`` inverted (default draw)
+     - the held copy flips every core cycle while it waits, and HCLK takes it inverted at
+       one phase of the handshake. The 50th read of ``MISS_COUNT`` returns 0x209 instead of
+       0x009
+   * - latency budget of 18 (``dense``)
+     - ``flight_stamp`` bit 2 of the second branch in flight inverted (``--seed 2``)
+     - ``LAT_MAX`` of the second run of ``dense`` is 20 instead of 16, within the
+       interface's limit but over the budget
+   * - latency floor of 9 (every case)
+     - ``la_replace`` inverted in ``vector_read`` (``--seed 2``)
+     - the exception or sync is stamped when it is taken, not when it is read ahead.
+       ``LAT_MAX`` drops from 10 to 7 in ``e1``, ``e2``, ``e3``, ``error_in_repeat``,
+       ``long_nops`` and ``r1_line_end``, and to 8 in ``far_after_repeat`` (from 11),
+       ``top_of_memory`` and ``s1_exception_60``
+
+To see what each survivor changes, every one was run through all twelve runs with the
+record words, their cycles, the line requests and their cycles and ``LAT_MAX`` printed, and
+compared with the run without a mutant. The survivors of the latest rounds fall into these
+groups.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Mutant
-     - Why no run of the eight catches it
-   * - fetch scheduling in ``trd_decoder`` (``seq_wanted``, ``want_next``, ``want_flight``,
-       ``early_now``, ``tb_guess``, ``want_vector_switch``, ``tb_read_load``,
-       ``switch_queue``, ``ahead_load``)
-     - only the time of reads changes and the records stay right. Each lowers a decode
-       rate in ``review_a``, ``review_b``, ``protocol`` or ``workload``
-   * - ``slot_weight`` (a packet end at slot 2), ``seq_stop_last``, ``tb_stop_last_next``
-     - these change which reads and early targets are made, and the decoder reads again
-       or restarts after a wrong guess. No rate window loses a cycle to them
-   * - ``flight_stamp`` bit 2 of the second branch in flight, ``la_replace`` in
-       ``vector_read``
-     - one latency stamp moves by a few cycles, which stays within the limit and the
-       port-to-port bound
-   * - ``status_held_q``, bit 9 of ``MISS_COUNT`` inverted
-     - the held copy then flips every cycle while it waits, and HCLK takes it inverted.
-       The handshake settles where the copy comes an odd number of core cycles after
-       the load, so at 20 ns against 13.333 ns every read is right, HCLK drift included
+     - What it changes at the ports
+   * - ``want_vector_switch``, ``seq_late``, ``late_stops`` (default draw)
+     - only the time of reads changes and the records stay right. They lengthen the rate
+       window of ``m3`` (``protocol``) or of ``workload`` by 1 to 8 cycles, so they are
+       caught once those runs pass
+   * - ``seq_wanted``, ``want_flight``, ``tb_guess``
+     - they lengthen the second run of ``dense`` by 4, 69 and 2 cycles and move words in
+       first passes, where the lines miss and no rate is checked. The rate of ``dense`` is
+       not checked because the RTL takes 6,122 cycles for its 6,003 packets today (0.981).
+       A rate window there would catch them once the RTL meets it
+   * - ``slot_weight`` (a packet end at slot 2), ``seq_stop_last``, ``late_stops``
+       (``--seed 2``), ``use_sploop`` (``far_open``)
+     - nothing in any of the twelve runs: the records, their cycles, the requests and
+       ``LAT_MAX`` are all the same. They change which reads and early targets are made,
+       and the decoder reads again in time
+   * - ``next_line_used`` true at slot 0
+     - it acts only with a request for the next line, which needs a read that crosses the
+       line and so never starts at slot 0
    * - ``flight_remaining`` never reset
      - an entry is read only while its branch is in flight and is written when the
        branch enters, so no value from before a reset is used
@@ -614,12 +684,13 @@ The survivors of both draws fall into these groups.
    * - first stage of the ingest write-side reset synchronizer never reset
      - the write side is released one TRC_CLK edge early, but ``trace_ready`` waits for
        the read side's release, which comes later
-   * - ``next_line_used`` true at slot 0
-     - it acts only with a request for the next line, which needs a read that crosses
-       the line and so never starts at slot 0
-   * - a clock gate's test pin or the decoder gate's enable stuck open, the TRC_CLK mux
-       select stuck at 0
+   * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run
+   * - the decoder gate's test pin or its enable stuck open
+     - the records and requests stay right, but after an error mark the next error mark
+       of ``errors_a`` leaves 39 cycles earlier (cycle 1,587 against 1,626), and
+       ``errors_b`` moves by up to 75 cycles. The regional gate, closed in these cycles,
+       delays the recovery, which no rule of the interface times
    * - ``ahb_hrdata`` loaded outside reads
      - it changes ``ahb_hrdata`` only outside a read's data phase, which the interface
        document does not define
@@ -654,7 +725,10 @@ Known gaps
   clear is not placed in the same cycle as a count. A resync leaves unread packets in
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
-  with its misses, is not checked.
+  with its misses, is not checked, and neither is the second run of ``dense``, where the
+  RTL decodes 6,003 packets in 6,122 cycles today.
+- The latency floor holds only for exception and sync packets whose location counts five
+  or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
   document defines it nowhere else.
 - Every run uses the design's own clock periods, so the status handshake is seen only at

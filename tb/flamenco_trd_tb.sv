@@ -45,6 +45,14 @@ module flamenco_trd_tb;
 
   localparam int LATENCY_LIMIT = 20;
 
+  // The specification's latency budget on hits is the sum of its pipeline steps, 18 cycles.
+  // Its floor is for an exception or sync whose location counts five or more: the packet is
+  // read when the count is four short, three execute packets are decoded before the range
+  // ends, and retire (2) and the record pipeline (4) follow.
+  localparam int LATENCY_BUDGET = 18;
+  localparam int LATENCY_FLOOR = 9;
+  localparam int FLOOR_AHEAD = 40;
+
   // clocks
   real core_period = 13.333;
   real trace_period = 14.99;
@@ -600,6 +608,7 @@ module flamenco_trd_tb;
     pause_done = 1'b0;
     trace_pos = 0;
     trace_end = trace_count;
+    lat_clear_cycle = core_cycle;
     timeout_cycles = 4 * (params[P_PACKETS] + 80 * executed_lines + 4 * trace_count + pause_cycles) + 2000;
     if (backpressure == 2)
       timeout_cycles += stall_until - core_cycle;
@@ -687,35 +696,72 @@ module flamenco_trd_tb;
 
   // latency: LAT_MAX against the bench's own bound from trace port to record port
   int last_latency = 0;
+  int lat_clear_cycle = 0;
 
   task automatic clear_after_window_start();
     int first;
     first = params[P_WINDOW_START];
     while (rec_index <= first) @(posedge core_clk);
     ahb_write(REG_COMMAND, 32'h4);
+    lat_clear_cycle = core_cycle;
   endtask
+
+  // Count of the location right before the packet that starts at trace word `packet`, or 0.
+  // Idle words are skipped, and every defined two-word type takes its second word along.
+  function automatic int location_before(input int packet);
+    int index;
+    int previous;
+    index = 0;
+    previous = NONE;
+    while (index < packet) begin
+      logic [3:0] kind;
+      kind = trace_mem[index][31:28];
+      if (kind != 4'd0)
+        previous = index;
+      index += (kind == 4'd1 || kind == 4'd3 || kind == 4'd4 || kind == 4'd6) ? 2 : 1;
+    end
+    if (index != packet || previous == NONE || trace_mem[previous][31:28] != 4'd5)
+      return 0;
+    return int'(trace_mem[previous][27:0]);
+  endfunction
 
   // LAT_MAX against the port-to-port time of the discontinuity records from word `first` on
   task automatic check_lat_max(input string name, input int first, output logic [7:0] lat_max);
     logic [31:0] value;
     int bound;
     int count;
+    int floored;
     bound = 0;
     count = 0;
+    floored = 0;
     for (int i = first; i < expect_count; i++) begin
       int packet;
       packet = annot_mem[3 * i + 1];
       if (annot_mem[3 * i + 1] != 32'hFFFF_FFFF) begin
+        logic [3:0] kind;
         count++;
         if (rec_time[i] - accept_cycle[packet] > bound)
           bound = rec_time[i] - accept_cycle[packet];
+
+        // An exception or sync that stood in the FIFO long before its record left was read
+        // at the count of four short. One that came later was read at once, and its record
+        // still left more than the floor after it. The record must leave well after the last
+        // clear, which takes up to 8 core and 4 HCLK cycles.
+        kind = trace_mem[packet][31:28];
+        if ((kind == 4'd1 || kind == 4'd6) && backpressure == 0 && location_before(packet) >= 5
+            && rec_time[i] - accept_cycle[packet + 1] >= FLOOR_AHEAD && rec_time[i] - lat_clear_cycle > 20)
+          floored++;
       end
     end
     read_register(REG_LAT_MAX, value);
     lat_max = value[7:0];
     check(count == 0 || value[7:0] != 0, {name, ".lat_max_set"}, $sformatf("%0d discontinuity records", count));
     check(value[7:0] <= bound, {name, ".lat_max_bound"}, $sformatf("LAT_MAX %0d, port-to-port bound %0d", value[7:0], bound));
-    $display("LATENCY %s LAT_MAX %0d, bench bound %0d over %0d records", name, value[7:0], bound, count);
+    if (floored > 0)
+      check(value[7:0] >= LATENCY_FLOOR, {name, ".lat_max_floor"},
+            $sformatf("LAT_MAX %0d with %0d exception or sync records read ahead", value[7:0], floored));
+    $display("LATENCY %s LAT_MAX %0d, bench bound %0d over %0d records, %0d held to the floor", name, value[7:0],
+             bound, count, floored);
   endtask
 
   task automatic check_latency(input string name);
@@ -723,6 +769,7 @@ module flamenco_trd_tb;
     check_lat_max(name, params[P_WINDOW_START] + 1, lat_max);
     last_latency = int'(lat_max);
     check(lat_max <= LATENCY_LIMIT, {name, ".latency"}, $sformatf("LAT_MAX %0d cycles", lat_max));
+    check(lat_max <= LATENCY_BUDGET, {name, ".latency_budget"}, $sformatf("LAT_MAX %0d cycles", lat_max));
   endtask
 
   task automatic run_case(input string name, input bit measure = 1'b1);
@@ -923,6 +970,9 @@ module flamenco_trd_tb;
     check_counts("registers.decode_off_in_fill");
     fill_latency = 4;
 
+    // status and counters of an idle block
+    steady_reads("registers.steady_reads");
+
     // counter clear
     ahb_write(REG_COMMAND, 32'h4);
     read_register(REG_RECORD_COUNT, value);
@@ -949,6 +999,36 @@ module flamenco_trd_tb;
     check(value == 32'h1, "registers.R6_read_first_edge", $sformatf("CTRL reads %08x", value));
     ahb_reset_then_read(REG_ID, value);
     check(value == BLOCK_ID, "registers.R6_read_id_first_edge", $sformatf("ID reads %08x", value));
+  endtask
+
+  // Every read of an idle block returns the same value. Each register is read back to back for
+  // 800 core cycles, so the HCLK drift moves the status handshake through all its phases.
+  task automatic steady_reads(input string name);
+    logic [11:0] addresses [6] = '{REG_STATUS, REG_EP_COUNT, REG_RECORD_COUNT, REG_MISS_COUNT, REG_ERROR_COUNT,
+                                   REG_LAT_MAX};
+    foreach (addresses[a]) begin
+      logic [31:0] first;
+      logic [31:0] value;
+      int reads;
+      int changed;
+      int start;
+      read_register(addresses[a], first);
+      reads = 0;
+      changed = 0;
+      start = core_cycle;
+      while (core_cycle - start < 800) begin
+        ahb_read(addresses[a], value);
+        reads++;
+        if (value !== first) begin
+          if (changed == 0)
+            $display("STEADY 0x%03x read %0d gives %08x after %08x at %.1f ns", addresses[a], reads, value, first,
+                     $realtime);
+          changed++;
+        end
+      end
+      check(changed == 0 && reads > 100, $sformatf("%s_%03x", name, addresses[a]),
+            $sformatf("%0d of %0d reads differ from %08x", changed, reads, first));
+    end
   endtask
 
   task automatic ahb_reset_then_write(input logic [11:0] address, input logic [31:0] data);
