@@ -70,6 +70,20 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - FAIL (a pending row with nothing left under it)
+   * - ``signoff-9``
+     - commit ``dfff31f`` (RTL ``4fc56c6``)
+     - -0.366
+     - +0.130
+     - 2 (npc.2)
+     - clean
+     - FAIL
+   * - ``signoff-10``
+     - commit ``b7389b7`` (RTL ``4fc56c6``)
+     - -0.419
+     - +0.167
+     - clean
+     - clean
+     - FAIL (only the record of figures, which the run did not renew)
 
 What each run found
 -------------------
@@ -202,6 +216,48 @@ gone now. The rest is as in ``signoff-7``:
 
 The trunk record on that layout reads an insertion of 3.626 ns and a skew of 0.608 ns at
 ss, the gates at 1.21 to 1.71 ns and the gated share at 94.6%.
+
+``signoff-9`` is the first run on the RTL of ``4fc56c6``, whose workload reaches a decode
+rate of 1.000 and whose case ``loop_exception`` now meets the latency limit. With the
+workload passing on the final netlist, sign-off measured power and IR drop for the first
+time, and the goals pass:
+
+.. code-block:: text
+
+   PASS  power        total 96.76 mW on the run test=workload, mode func, corner tt_025C_1v80
+   PASS  ir           drop/VDD 0.43561 % (at most 3), 7.84 mV; drop/VSS 0.41656 %, 7.5 mV
+   PASS  goals        bench_decode_rate 1 (at least 1); bench_discontinuity_latency_cycles 13 (at most 20)
+   OPEN  bench        fail run/test=protocol: m2_six_in_flight.decode_rate 62 packets in 68 core cycles
+   FAIL  drc          fail rule/npc.2: 2 at (3255.50, 325.28), (3278.04, 322.06)
+   FAIL  electrical   5 pins over; worst load_slew30227/A 1.036 ns (at most 0.75)
+   OPEN  slack        -0.36578 ns, g_bank[7] dout0[3] to u_decoder.fetch_addr[11]; 166 of 15392 endpoints
+   SIGNOFF FAIL flamenco_trd (not signed off): 22 passed; failed: drc, electrical, record;
+        open: bench, coverage, mutants, gatesim, slack
+
+Coverage and mutants still stop at the protocol run. The two npc.2 faults are an
+``and2_0`` abutting an ``o21ai_0`` or ``o21ai_1`` on its left. ``scripts/npc_pairs.py``
+abuts every pair of the kit's cells and checks the npc spacing at the seam: all 18 pairs
+that fail have ``conb_1`` on either side or ``and2_0`` on the right, so commit ``b7389b7``
+keeps a site free left of ``and2_0`` as it already did beside ``conb_1``. The slew misses
+are two scan-input nets that the ECO's design repair buffered, where its estimate of a new
+wire fell short of the route. Commit ``dbf618c`` repairs once more after the ECO's route
+wherever the extracted layout is still over the limit, which cleared them on this layout
+(electrical 19 of 19). The trunk record read an insertion of 4.042 ns and a skew of 1.061
+ns: the new placement gave the cache gate a tree of 2.24 ns before padding, against 2.0 ns
+before. The cell count went from 42,535 to 44,352.
+
+``signoff-10`` ran the flow of ``b7389b7`` on the same RTL. DRC is clean, and the electrical
+check passes with no pin over a limit. Setup moved from -0.366 to -0.419 ns (190 endpoints)
+with the placement that the new padding gave, on the same paths, and the trunk record read
+4.024 ns and 0.971 ns. Its only failed check is the record of figures, since the run was
+made without ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flamenco_trd (not signed off): 24 passed; failed: record;
+        open: bench, coverage, mutants, gatesim, slack
+   figures: bench_decode_rate=1 bench_discontinuity_latency_cycles=13 synth_cells=44352
+        cell_area_um2=6.1829e+05 power_mw=97.073 setup_slack_ns=-0.41857 hold_slack_ns=0.1674
 
 What is still open
 ------------------
