@@ -116,6 +116,30 @@ short. Its target, from the lookahead for an indirect branch and from the decode
 for a direct one, is read ahead into the queue entry that the oldest branch's switch
 hands to the buffer. If the oldest branch takes effect later, the read is dropped.
 
+Branches that take effect one cycle apart form a chain, as in six indirect branches
+each in the delay slots of the one before. In the cycle before the oldest of them takes
+effect, the second target is read ahead as above, so that read stands in the fetch
+register at the first switch. The buffer then counts that read as its own first one,
+and the fetch register reads the next target ahead in the same way. That is the third
+branch's target when it takes effect at most two cycles after the switch, or the vector
+of a location of 3 whose switch comes right after the second branch. Every target of the
+chain is therefore fetched in time, and one target buffer serves a switch in every
+cycle. A read ahead that misses or brings fewer than eight instructions ends the chain,
+and the buffer reads that target again.
+
+Only a read's first branch gets an early target. The target of its second branch, when
+that is a direct branch, is kept in a register of its own together with the entry and
+bank it landed in, and a later read into that entry without a second branch of its own
+drops it. When the first branch ahead in the decode window is predicated and the atom at
+the lookahead is a 0, a second scan of the window finds the first branch of a later
+packet. If that is an unpredicated direct branch whose target is the kept one, a NOP of
+five or more cycles follows it in the window, no branch is in flight and the buffer is
+free, its target is fetched into the buffer at once. For example, a predicated
+``B 0x2800`` that is not taken, followed by ``B 0x2C00`` and ``NOP 5``, has ``0x2C00``
+decoded right after the NOP. The scan decides from registers and the lookahead, and the
+target comes from the register, so the read data reaches no select of the buffer or of
+the fetch address that it did not reach before.
+
 A vector must be read three cycles before it is decoded. When a location of count 3 or
 less stands behind the packet at the lookahead, the lookahead also shows the vector of
 the exception or sync that follows it, and the vector is read once the packet that uses
@@ -176,11 +200,14 @@ These cases still cost decode cycles.
        pair is taken
      - up to 2
      - not allowed
-   * - branches that take effect one cycle apart, one target buffer between them
+   * - branches that take effect one cycle apart, from a read ahead that misses or
+       brings fewer than eight instructions, since the buffer then reads that target
+       again
      - 1 for every other branch
      - not allowed
    * - a direct branch behind a predicated branch that is not taken in the same read,
-       since only a read's first branch gets an early target
+       when it is not the read's second branch, or no NOP of five or more cycles follows
+       it in the decode window, or a branch is in flight or the buffer is busy
      - 2
      - not allowed
    * - a branch or SPLOOP packet that uses the lookahead but lies beyond the window

@@ -438,9 +438,8 @@ simulator, with the same results.
      - decode rate of cases 1 (0.992), 4 (0.972) and 6 (0.913, 42 packets in 46
        cycles)
    * - protocol
-     - fail
-     - decode rate of ``m2`` (0.912), ``m3`` (0.963, 52 packets in 54 cycles) and
-       ``m4`` (0.903)
+     - pass
+     - none; ``m2`` (62 packets in 62 cycles) and ``m4`` (56 packets in 56 cycles) at 1.0
    * - errors, registers, stress, loops, reset_core, reset_trace, reset_min, random
      - pass
      - none

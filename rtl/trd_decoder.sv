@@ -347,6 +347,36 @@ module trd_decoder
   assign first_direct = |(first_select & bank_direct);
   assign first_now    = (first_select != 8'd0) && (long_nop != 8'd0);
 
+  // Only a read's first branch takes the early-target path, so the target of its second
+  // branch, when that is a direct one, is kept in a register of its own with the entry
+  // and bank it landed in. The select needs only the predecode and two reductions per
+  // bank, and nothing but that register waits for it.
+  logic [7:0]  bank_jump;
+  logic [7:0]  first_jump;
+  logic [7:0]  second_jump;
+  logic        second_seen;
+  logic [29:0] second_read_target;
+  logic [2:0]  second_read_bank;
+
+  always_comb begin
+    second_read_target = '0;
+    second_read_bank   = '0;
+    for (int k = 0; k < 8; k++) begin
+      bank_jump[k] = (bank_direct[k] || bank_indirect[k]) && bank_slot_valid[k];
+    end
+    for (int k = 0; k < 8; k++) begin
+      first_jump[k] = bank_jump[k] && ((ahead_mask[k] & bank_jump) == 8'd0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      second_jump[k] = bank_jump[k] && bank_direct[k] && ((ahead_mask[k] & bank_jump) != 8'd0)
+                       && ((ahead_mask[k] & bank_jump & ~first_jump) == 8'd0);
+      second_read_target = second_read_target | (second_jump[k] ? bank_target[k] : 30'd0);
+      second_read_bank   = second_read_bank | (second_jump[k] ? 3'(k) : 3'd0);
+    end
+  end
+
+  assign second_seen = |second_jump;
+
   // -------------------------------------------------------------------------------------
   // decode window and boundary finder
 
@@ -941,18 +971,88 @@ module trd_decoder
     queue_cycles = saturated_sum(half_cycles[0], half_cycles[1]);
   end
 
+  // A predicated branch whose atom at the lookahead is a 0 leaves the buffer to the first
+  // branch of a later packet, which its read did not select. This second scan of the
+  // window finds that branch, and when it is a plain direct branch followed by a NOP of
+  // five or more cycles and its target is the one kept from its read, the target is
+  // fetched for the buffer at once, since the queue already holds its delay slots.
+  logic        second_found;
+  logic        passed_pred;
+  logic        second_covered;
+  logic [3:0]  second_slot;
+  logic [29:0] second_target;
+  logic        second_load;
+
+  // The scan is written as prefix masks so that no step waits for a state from the
+  // step before.
+  logic [15:0] scan_live;
+  logic [15:0] scan_branch;
+  logic [15:0] first_mark;
+  logic [15:0] first_end;
+  logic [15:0] second_mark;
+  logic [15:0] long_mark;
+
+  always_comb begin
+    logic live;
+    logic branch_before;
+    logic end_before;
+    logic second_before;
+    live          = 1'b1;
+    branch_before = 1'b0;
+    end_before    = 1'b0;
+    second_before = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      live           = live && ((4'(j) < {1'b0, offset}) || (window_valid[j] && !window_sploop[j]));
+      scan_live[j]   = live && (4'(j) >= {1'b0, offset});
+      scan_branch[j] = scan_live[j] && window_branch[j];
+      first_mark[j]  = scan_branch[j] && !branch_before;
+      second_mark[j] = scan_branch[j] && end_before && !second_before;
+      long_mark[j]   = scan_live[j] && window_nop[j] && (window_count[j] >= 4'd5) && second_before;
+      branch_before  = branch_before || scan_branch[j];
+      first_end[j]   = scan_live[j] && !window_p[j] && branch_before;
+      end_before     = end_before || first_end[j];
+      second_before  = second_before || second_mark[j];
+    end
+  end
+
+  always_comb begin
+    second_slot = '0;
+    for (int j = 0; j < 16; j++) begin
+      second_slot = second_slot | (second_mark[j] ? 4'(j) : 4'd0);
+    end
+  end
+
+  assign passed_pred    = |(first_mark & window_pred[15:0]);
+  assign second_found   = |(second_mark & ~window_indirect & ~window_pred);
+  assign second_covered = |long_mark;
+
+  logic second_kept;
+
+  assign second_kept   = kept_valid && (kept_entry == (second_slot[3] ? queue_map[1] : queue_map[0]))
+                         && (kept_bank == queue_addr[2:0] + second_slot[2:0]);
+  assign second_target = kept_target;
+  assign second_load   = tracking && second_found && second_kept && second_covered && passed_pred && !atom_held
+                         && la_valid && la_atoms_ok && !la_atom
+                         && !(la_next_valid && la_next_vector && (la_next_count != 2'd0))
+                         && (flight_count == 3'd0) && !loc_active && !loop_active && !replay_hold
+                         && !tb_active;
+
   // New target buffer contents: a request, a kept target or a late record, or else the
   // read's own early target. The late records come from registers and the window scan
   // only, so no select waits for the read data, which comes late in the cycle.
   logic        tb_slow;
   logic [29:0] tb_slow_addr;
   logic [29:0] tb_new_addr;
+  logic [29:0] tb_new_seq;
   logic [29:0] tb_new_branch;
 
   assign late_any      = seq_late || late_record;
   assign tb_slow       = next_use || late_any;
   assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
   assign tb_new_addr   = (want_load || tb_slow) ? (want_load ? want_addr : tb_slow_addr) : early_target;
+  assign tb_new_seq    = (want_load || tb_slow) ? (chain ? flight_target[1] + 30'd8
+                                                         : want_load ? want_addr : tb_slow_addr)
+                                                : early_target;
   assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
 
   // requests for the fetch register, highest first
@@ -1109,6 +1209,29 @@ module trd_decoder
                        && (fetch_vector ? (want_vector_switch || head_switch)
                                         : (fetch_addr == flight_target[1]));
 
+  // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
+  // the next target stands in the fetch register, the buffer counts that read as its first
+  // one, and the fetch register reads the target after it ahead in the same way. That is
+  // the third branch's target, or the vector of a location whose switch follows the last
+  // branch. Without this the buffer reads the next target again and every other switch
+  // waits a cycle.
+  logic        chain_ready;
+  logic        chain;
+  logic        chain_vector;
+  logic [2:0]  chain_remaining;
+  logic [29:0] chain_addr;
+
+  assign chain_remaining = flight_remaining[2] - flight_remaining[0];
+  assign chain_vector    = (flight_count == 3'd2) && (next_remaining <= 3'd1) && loc_active
+                           && (loc_left == 28'd3) && la_valid && la_replace && !replay_hold;
+  assign chain_ready     = fetch_ahead && !fetch_vector && (fetch_addr == flight_target[1])
+                           && read_issued && read_full_now
+                           && (((flight_count >= 3'd3) && (chain_remaining <= 3'd2)
+                                && (flight_target[2] != flight_target[1]))
+                               || chain_vector);
+  assign chain           = chain_ready && want_next && switch_hit;
+  assign chain_addr      = chain_vector ? la_payload[31:2] : flight_target[2];
+
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
@@ -1118,6 +1241,8 @@ module trd_decoder
       want_addr = la_head_target;
     end else if (ahead_direct) begin
       want_addr = branch_direct_target;
+    end else if (second_load) begin
+      want_addr = second_target;
     end else if (want_flight && !go_switch && !vector_first) begin
       want_addr = flight_target[0];
     end else begin
@@ -1129,7 +1254,8 @@ module trd_decoder
                        && ((!go_switch && (want_vector || want_vector_behind || want_vector_early
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
-                           || want_decoded || want_next || want_vector_switch || head_switch);
+                           || want_decoded || want_next || want_vector_switch || head_switch
+                           || second_load);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1225,6 +1351,28 @@ module trd_decoder
         next_target <= early_target;
         next_branch <= early_address;
       end
+    end
+  end
+
+  // A read without a second branch that lands in the kept entry overwrites it.
+  logic        kept_valid;
+  logic [2:0]  kept_entry;
+  logic [2:0]  kept_bank;
+  logic [29:0] kept_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid  <= 1'b0;
+      kept_entry  <= '0;
+      kept_bank   <= '0;
+      kept_target <= '0;
+    end else if (read_valid && second_seen) begin
+      kept_valid  <= 1'b1;
+      kept_entry  <= read_entry;
+      kept_bank   <= second_read_bank;
+      kept_target <= second_read_target;
+    end else if (read_valid && (read_entry == kept_entry)) begin
+      kept_valid  <= 1'b0;
     end
   end
 
@@ -1361,8 +1509,9 @@ module trd_decoder
         fetch_valid  <= 1'b1;
         fetch_target <= 1'b1;
         fetch_path   <= 1'b1;
-        fetch_ahead  <= !want_load;
-        fetch_vector <= !want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct;
+        fetch_ahead  <= !want_load || chain;
+        fetch_vector <= (chain && chain_vector)
+                        || (!want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct);
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
         fetch_target <= 1'b1;
@@ -1396,6 +1545,8 @@ module trd_decoder
   always_comb begin
     if (restart) begin
       fetch_other = restart_addr;
+    end else if (chain) begin
+      fetch_other = chain_addr;
     end else if (want_load || ahead_load) begin
       fetch_other = want_addr;
     end else if (early_load) begin
@@ -1605,10 +1756,10 @@ module trd_decoder
     end else if (tb_replace) begin
       tb_active   <= 1'b1;
       tb_target   <= tb_new_addr;
-      tb_count    <= '0;
+      tb_count    <= {1'b0, chain};
       tb_done     <= 1'b0;
       tb_partial  <= 1'b0;
-      tb_seq_addr <= tb_new_addr;
+      tb_seq_addr <= tb_new_seq;
       tb_hold     <= !want_load && !early_load;
       tb_guess    <= !want_load;
       tb_branch   <= tb_new_branch;

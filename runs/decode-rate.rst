@@ -16,6 +16,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - ``f175458``
      - ``4175f5b``
      - ``rate3``
+     - ``rate4``
    * - workload
      - 0.983
      - 0.986
@@ -24,8 +25,10 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.997
      - 0.999
      - 1.000
+     - 1.000
    * - r2_return_end
      - 0.987
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -40,11 +43,13 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 1.000
      - 1.000
      - 1.000
+     - 1.000
    * - r4_branch_chains (142 cycles allowed)
      -
      -
      -
      - 0.931
+     - 0.944
      - 0.944
      - 0.944
      - 0.944
@@ -56,9 +61,11 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 1.000
      - 1.000
      - 1.000
+     - 1.000
    * - s3_wide_not_taken
      - 0.961
      - 0.961
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -72,11 +79,13 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 1.000
      - 1.000
      - 1.000
+     - 1.000
    * - s6_two_line_return
      -
      -
      -
      - 0.913
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -88,11 +97,13 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.912
      - 0.912
      - 0.912
+     - 1.000
    * - m3_two_atoms
      - 0.929
      - 0.929
      - 0.963
      - 0.963
+     - 1.000
      - 1.000
      - 1.000
      - 1.000
@@ -104,6 +115,7 @@ packet per core cycle. Every record word matched the reference model in every ru
      - 0.903
      - 0.903
      - 0.933
+     - 1.000
 
 What gained. At ``918bdec`` a wrongly guessed early target no longer blocks later ones, and
 the next branch's target is fetched at a switch when it takes effect within two cycles.
@@ -373,3 +385,109 @@ Its target would have to come from a second scan of the window into the buffer's
 address, which we did not try in this period. The half-cycle path from the bank read
 data into ``tb_target``, ``tb_seq_addr`` and ``fetch_addr`` is still the worst one, and no
 change in this period took logic off it.
+
+What gained. At ``rate4`` we took the two rate misses of the protocol run, m4 first, each
+found again in a per-cycle print of the decoder's fetch register, read stage, queue,
+target buffer and branches in flight.
+
+- m4 lost two cycles a pass at ``B 0x2800`` (predicated, not taken), ``B 0x2C00``,
+  ``NOP 5``. The read of 0x2000 selects only its first branch for the buffer, which is
+  the one not taken, so the target of the second was read only when ``NOP 5`` switched to
+  it, and 0x2C00 was decoded three cycles after the NOP instead of one. The read's second
+  direct branch now leaves its target, entry and bank in a register of its own. When the
+  first branch ahead in the window is predicated and its atom at the lookahead is a 0, a
+  second scan of the window finds the first branch of a later packet, and if that is the
+  kept one, is unpredicated and has a NOP of five or more cycles behind it, its target is
+  fetched into a free buffer in that cycle. The scan decides from registers and the
+  lookahead alone.
+- m2 lost one cycle at every other switch of its six branches, which take effect one
+  cycle apart. The read ahead of the second target stood in the fetch register at the
+  first switch, and the buffer then read the same target again, so the third target was
+  fetched a cycle late, and so on down the chain, with the exception's vector last. At a
+  switch whose read ahead of the next target is in the fetch register and hits in full,
+  the buffer now counts that read as its first one, and the fetch register reads ahead
+  the third branch's target, or the vector of a location of 3 that switches right after
+  the second branch.
+
+Both changes act only in the protocol run. Neither the second-branch fetch nor the chain
+fired in any other run or in seeds 2 to 60 of the random run, so the records of these
+paths are checked by m2 and m4 alone.
+
+.. code-block:: text
+
+   RATE m2_six_in_flight 1.0000 (62 packets, 62 cycles)
+   LATENCY m2_six_in_flight LAT_MAX 12, bench bound 252 over 17 records
+   RATE m4_nop_cut 1.0000 (56 packets, 56 cycles)
+   flow: placed, worst setup slack -0.163 ns, total -4.768 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``rate3``
+     - ``rate4``
+   * - m2_six_in_flight, rate
+     - 0.912 (62 in 68)
+     - 1.000 (62 in 62)
+   * - m2_six_in_flight, ``LAT_MAX``
+     - 14
+     - 12
+   * - m4_nop_cut, rate
+     - 0.933 (56 in 60)
+     - 1.000 (56 in 56)
+
+No other rate or ``LAT_MAX`` moved in the twelve runs. All twelve pass in Verilator and
+in the four-state simulator, and so do seeds 2 to 60 of the random run. Every record
+matched the reference model, and ``make bench-model`` and both Murphi models pass
+unchanged.
+
+Timing again decided the coding. The first m4 coding selected the second branch's target
+from the window entries by the scan's slot, a 30-bit select over six entries and eight
+banks. Over nine codings of the scan and of its way to the buffer, alone and with the
+chain, it placed between -0.28 and -1.60 ns, with about 2,700 more cells flat. Sharing
+the decoder's own target select placed at -0.81 ns, since the scan's slot then also
+picks the decoded branch's target that the switch compares. The kept register costs 37
+flops, and the read data reaches only that register. The chain placed between -0.065 and
+-0.348 ns alone, depending on how ``tb_count`` and the fetch address's select were
+written, and the kept coding gives the chain its own input to that select ahead of the
+other requests. Renaming the new signals alone moved the placed slack from -0.163 to
+-0.275 ns, so the figures below carry a noise of about 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make unit-counts`` and flow, 4 threads
+     - ``rate3``
+     - ``rate4``
+   * - ``trd_decoder``
+     - 24,156
+     - 25,610
+   * - units together
+     - 46,514
+     - 47,967
+   * - flat netlist (``make synth``)
+     - 44,361
+     - 45,548
+   * - registers
+     - 7,506
+     - 7,543
+   * - placed worst setup slack at ss
+     - -0.177 ns
+     - -0.163 ns
+   * - placed total negative slack
+     - -3.353 ns
+     - -4.768 ns
+   * - placed endpoints below zero
+     - 33
+     - 85
+
+The worst paths are still the bank read data into ``fetch_addr``, ``tb_seq_addr`` and
+``tb_target``. More endpoints sit just below zero than before, and routing, which costs
+about 0.3 ns more, was not run.
+
+What is left. m2 and m4 run at 1.0, and every rate window passes, ``r4_branch_chains``
+still within its 142 allowed cycles. A chain whose read ahead misses or brings fewer
+than eight instructions falls back to reading its target again, and a direct branch
+behind a not-taken predicated branch still waits when it is not the read's second
+branch, when no long NOP follows it in the window, or when a branch is in flight. No run
+has either case. The losses of locations of 1 and 2 listed at ``rate3`` are unchanged.
