@@ -443,18 +443,14 @@ results.
    * - Run
      - Result
      - Failing checks
-   * - protocol
-     - fail
-     - decode rate of ``m2`` (0.912, 62 packets in 68 cycles) and ``m4`` (0.933, 56
-       packets in 60 cycles)
-   * - workload, review_a, review_b, errors, registers, stress, loops, reset_core,
-       reset_trace, reset_min, random
+   * - workload, review_a, review_b, protocol, errors, registers, stress, loops,
+       reset_core, reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
-       13, and ``loop_exception`` reads 10
+       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles) and ``m4``
+       (56 packets in 56 cycles) run at 1.0
 
-Every record list matches the model word for word, the error cases included. The decode
-rate of ``m2`` and ``m4`` fails by 4 to 6 cycles a window.
+Every record list matches the model word for word, the error cases included.
 
 ``loop_exception`` used to exceed the latency limit. Its location names a packet 37
 packets into the loop buffer's replay, and the decoder read the exception packet when it
