@@ -734,8 +734,8 @@ Sizing
 
 The first synthesis of the full RTL at ss (``make synth``, flat) gave 40,525 cells, of
 them 7,375 registers. ``make unit-counts`` synthesizes the same RTL with the units kept
-apart, which gives their share. The last column is the RTL of commit ``4175f5b``, which
-synthesizes to 42,544 cells flat.
+apart, which gives their share. The last column is the RTL of commit ``a08fe98``, which
+synthesizes to 45,548 cells flat, 7,543 of them registers.
 
 .. list-table::
    :header-rows: 1
@@ -744,54 +744,56 @@ synthesizes to 42,544 cells flat.
    * - Unit
      - Planned
      - First synthesis
-     - ``4175f5b``
+     - ``a08fe98``
      - Note
    * - ``trd_ingest``
      - 5,500
      - 4,705
-     - 5,070
+     - 5,940
      - depth 32
    * - ``trd_image_cache``
      - 9,500
      - 9,404
-     - 9,096
+     - 9,671
      - eight bank macros included
    * - ``trd_decoder``
      - 8,000
      - 20,133
-     - 21,370
+     - 25,610
      - holds the delay-slot tracking and packet handling
    * - ``trd_commit``
      - 5,000
      - 544
-     - 532
+     - 544
      - range building and retire events only
    * - ``trd_loop``
      - 3,000
      - 1,822
-     - 1,654
+     - 1,926
      -
    * - ``trd_formatter``
      - 2,500
      - 2,748
-     - 2,790
+     - 2,724
      - record buffer included
    * - ``trd_config``
      - 2,500
      - 1,522
-     - 1,515
+     - 1,521
      -
    * - total
      - 36,000
      - 40,913
-     - 42,058
-     - 40,525 and 42,544 when synthesized flat
+     - 47,967
+     - 40,525 and 45,548 when synthesized flat
 
 The tracking of branches in flight moved from the commit tracker into the decoder,
 because the next packet is chosen in the decode cycle. Decoder, commit and loop together
-are 23,556 cells against 16,000 planned.
+are 28,080 cells against 16,000 planned. The decoder's count from the synthesis that keeps
+the units apart grows faster than the flat netlist does: the decode-rate work from
+``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The block is 18% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
+The block is 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
 would come nearer, about 140 cells per word, but the depth must hold every packet between
 the retire and lookahead pointers. With six branches in flight, each a predicated indirect
 branch whose atom comes in a packet of its own, that is 18 words, and a location with its

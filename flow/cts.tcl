@@ -508,8 +508,11 @@ estimate_parasitics -placement
 
 # SCAN_CLK reaches the three clock muxes over a net that the functional mode buffers as
 # data, and the HCLK mux at the east end once got it 3 ns after the CORE_CLK mux, which
-# broke the shift mode's port skew. The earlier muxes get delay cells on their scan
-# input up to the latest, and the whole net is then held.
+# broke the shift mode's port skew. Each mux's scan input is made to lag its functional
+# input by the same time, with delay cells on the earlier ones, so that the trees behind
+# the muxes keep in shift the alignment they have in func; the TRC_CLK mux's functional
+# input comes about 0.7 ns after the CORE_CLK mux's, from its pin 2.1 mm away. The whole
+# net is then held.
 proc scan_arrival {pin} {
     with_output_to_variable text { report_arrival -scene shift_ss -digits 4 [get_pins $pin] }
     if {![regexp {\(SCAN_CLK \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
@@ -523,11 +526,16 @@ proc scan_pad {mux cell index} {
 }
 set muxes {u_core_clk_mux.u_cell u_trc_clk_mux.u_cell u_hclk_mux.u_cell}
 unset_dont_touch [get_cells $muxes]
-set latest 0.0
-foreach mux $muxes { set latest [expr {max($latest, [scan_arrival $mux/A1])}] }
+foreach {mux clock} {u_core_clk_mux.u_cell CORE_CLK u_trc_clk_mux.u_cell TRC_CLK u_hclk_mux.u_cell HCLK} {
+    set functional($mux) [arrival $mux/A0 $clock]
+}
+set latest -1e9
+foreach mux $muxes { set latest [expr {max($latest, [scan_arrival $mux/A1] - $functional($mux))}] }
 foreach mux $muxes {
-    set reached [pad [list scan_arrival $mux/A1] [list scan_pad $mux] $latest]
-    puts [format "flow: SCAN_CLK at %s %.3f ns, latest %.3f ns" $mux $reached $latest]
+    set target [expr {$latest + $functional($mux)}]
+    set reached [pad [list scan_arrival $mux/A1] [list scan_pad $mux] $target]
+    puts [format "flow: SCAN_CLK at %s %.3f ns for %.3f ns, its functional clock at %.3f ns" \
+        $mux $reached $target $functional($mux)]
 }
 set_dont_touch [get_cells $muxes]
 set scan_cells {}
