@@ -84,6 +84,20 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - FAIL (only the record of figures, which the run did not renew)
+   * - ``signoff-11``
+     - commit ``edc1619`` (RTL ``a08fe98``)
+     - -0.308
+     - +0.130
+     - clean
+     - clean
+     - FAIL (port skew in shift, over by 0.6 ps)
+   * - ``signoff-12``
+     - commit ``6dd6485`` (RTL ``a08fe98``, flow of ``e43b5fe``)
+     - -0.247
+     - +0.149
+     - clean
+     - clean
+     - FAIL (one pin's slew)
 
 What each run found
 -------------------
@@ -259,22 +273,71 @@ made without ``--record``:
    figures: bench_decode_rate=1 bench_discontinuity_latency_cycles=13 synth_cells=44352
         cell_area_um2=6.1829e+05 power_mw=97.073 setup_slack_ns=-0.41857 hold_slack_ns=0.1674
 
+``signoff-11`` is the first run in which every testbench run passes: with the RTL of
+``a08fe98``, ``m2_six_in_flight`` and ``m4_nop_cut`` decode at 1.0 as well. Coverage and
+gate-level simulation pass, and the mutants check could run for the first time:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power, ir, drc, lvs, electrical, ...
+   FAIL  clocks       fail port_skew/shift/ss_100C_1v60/SCAN_CLK: 1.2006 ns (at most 1.2),
+         u_ingest.words[28][11]$_DFFE_PP_/CLK at 2.814, mean 4.015; 1 of 1969 port registers over
+   OPEN  mutants      fail all: 66.667 % (at least 85), 20 of 30 caught
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.3084 ns, g_bank[3] dout0[0] to
+         u_decoder.entry_valid[8]; 183 of 15466 endpoints miss
+   SIGNOFF FAIL flamenco_trd (not signed off): 26 passed; failed: clocks; open: mutants, slack
+
+In shift every tree carries SCAN_CLK, and the tree stage had brought SCAN_CLK to the
+three clock muxes at one time. Since the TRC_CLK pin's repeater, that mux's functional
+input comes 1.2 ns after the CORE_CLK mux's, so the delay cells behind it that align the
+trees in func put the TRC_CLK registers 1.2 ns ahead in shift. Commit ``e43b5fe`` makes
+each mux's scan input lag its functional input by the same time instead.
+
+The ten surviving mutants of the default draw: four change no port (resets that no later
+value needs, a gate's test pin), three show in no run, and three sit in the early-target
+logic that ``a08fe98`` added for m2 and m4 (``second_jump``, ``head_switch``,
+``first_mark``), which only the protocol run exercises. The control draw passes.
+
+``signoff-12`` ran the flow of ``e43b5fe`` with the figures recorded (``--record``). The
+port skew in shift passes, and so does every check but three:
+
+.. code-block:: text
+
+   PASS  bench 18 of 18, coverage (lines 99.597 %, branches 99.205 %), gatesim 24 of 24,
+         power (96.26 mW), ir (0.423 % VDD, 0.406 % VSS), drc, lvs, clocks, ...
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 1 pins over; worst
+         u_gate_commit.u_cell/CLK 0.9353 ns (at most 0.75)
+   OPEN  mutants      fail all: 66.667 % (at least 85), 20 of 30 caught; control 15 of 20
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.2472 ns, g_bank[0] dout0[17] to
+         u_decoder.fetch_addr[23]; 166 of 15466 endpoints miss, by 14.12 ns in all
+   SIGNOFF FAIL flamenco_trd (not signed off): 26 passed; failed: electrical; open: mutants, slack
+
+The slew miss is the commit gate's clock pin, at the end of its trunk branch: one
+``clkbuf_16`` at the mux drives about 2 mm to a gate that this placement put in the south
+half, and the trunk nets are held from repair. A second stage on every branch longer than
+1.8 mm, tried at the clock tree, put the commit and formatter gates at 1.91 ns, outside
+their window of 1.0 to 1.8 ns, so it was not kept. The trunk record reads an insertion of
+3.831 ns and a skew of 0.840 ns at ss, with the gates at 1.23 to 1.78 ns, every enable with
+1.17 ns or more and 94.6% of the flops behind a gate.
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-8`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-12`` with its figure. In short:
 
-* The workload and protocol runs fail on their decode rate (0.999 and 0.903 at worst), the
-  workload run also on case ``loop_exception``'s latency (44 cycles), and the checks that
-  need every run to pass (coverage, mutants, power, IR drop, gate-level
-  simulation of those two runs) cannot measure.
-* Setup misses by 0.30 ns at ss in 169 endpoints, all from the image banks' read data or
-  inside the decoder. The ECO stage's extra rounds gained nothing on these layouts, and
-  the clock trials found no tree that gains setup and keeps the trunk limits, so the
-  remaining miss needs RTL or placement work, not more repair.
-* The trunk record misses insertion by 0.13 ns and skew by 0.008 ns.
-* The starting utilization is 27.1% against 48% (see the routing record on taller cores).
+* Setup misses by 0.25 ns at ss in 166 endpoints, all from the image banks' read data
+  through the predecode and early-target selection into the decoder. The ECO stage's
+  extra rounds gain nothing, and the clock trials found no tree that gains setup and
+  keeps the trunk limits, so the remaining miss needs RTL or placement work.
+* The mutants check catches 20 of 30 against 26. Three survivors sit in the early-target
+  logic of the m2 and m4 fixes, which only the protocol run exercises, and need new
+  cases; four change no port.
+* The trunk record misses insertion (3.83 ns) and skew (0.84 ns) at the cache gate's
+  registers, and one trunk pin misses the slew limit.
+* The starting utilization is 28.5% against 48% (see the routing record on taller cores).
 
-Power and IR drop were not measured, because the signoff command takes its activity from the
-workload run. The hand-off views were built (``make views``) but not checked by anything
-beyond sign-off's own reading of the layout.
+The hand-off views were built (``make views``) but not checked by anything beyond
+sign-off's own reading of the layout.
