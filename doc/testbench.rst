@@ -571,6 +571,12 @@ only ``workload`` and ``protocol``.
      - ten
      - 22 of 30
      - 14 of 20
+   * - default
+     - with steady reads, latency budget and floor, on the RTL of ``a08fe98``
+       (sign-off run ``signoff-12``)
+     - twelve
+     - 20 of 30
+     - 15 of 20
    * - ``--seed 2``
      - before the corner cases
      - eight
@@ -606,6 +612,14 @@ and stays at 22 of 30. Of its eight survivors, four change no port, two
 (``slot_weight`` and ``next_line_used``) showed no difference at any port in any run, one
 (``late_stops``) lengthens the rate window of ``workload``, and one (``seq_wanted``) that
 of ``dense``, which is not checked. Even with ``workload`` passing, it would reach 23.
+
+Sign-off itself could run the check once every run passed, on the RTL of ``a08fe98``. Its
+default draw caught 20 of 30 and 15 of 20 in control logic. The RTL changes moved the
+draw: besides four that change no port and ``slot_weight``, ``next_line_used`` and
+``seq_wanted`` as above, three survivors now sit in the early-target logic added for
+``m2`` and ``m4`` (``second_jump``, ``head_switch`` through ``flight_switch``, and
+``first_mark``). Only the protocol run reaches that logic, and a case of its own for each
+is still to be written.
 
 ``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
 indirect flag, a target bit) go wrong only when the first line is gone at the second
