@@ -616,10 +616,11 @@ of ``dense``, which is not checked. Even with ``workload`` passing, it would rea
 Sign-off itself could run the check once every run passed, on the RTL of ``a08fe98``. Its
 default draw caught 20 of 30 and 15 of 20 in control logic. The RTL changes moved the
 draw: besides four that change no port and ``slot_weight``, ``next_line_used`` and
-``seq_wanted`` as above, three survivors now sit in the early-target logic added for
-``m2`` and ``m4`` (``second_jump``, ``head_switch`` through ``flight_switch``, and
-``first_mark``). Only the protocol run reaches that logic, and a case of its own for each
-is still to be written.
+``seq_wanted`` as above, three survivors now sit in logic that the last two decode-rate changes added: the m4
+fix's ``second_jump`` and ``first_mark``, which only the protocol run reaches, and
+``head_switch`` (through ``flight_switch``), the read ahead of a sync behind a location of
+3 that ``4fc56c6`` added for the workload. A case of its own for each is still to be
+written.
 
 ``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
 indirect flag, a target bit) go wrong only when the first line is gone at the second

@@ -297,9 +297,9 @@ trees in func put the TRC_CLK registers 1.2 ns ahead in shift. Commit ``e43b5fe`
 each mux's scan input lag its functional input by the same time instead.
 
 The ten surviving mutants of the default draw: four change no port (resets that no later
-value needs, a gate's test pin), three show in no run, and three sit in the early-target
-logic that ``a08fe98`` added for m2 and m4 (``second_jump``, ``head_switch``,
-``first_mark``), which only the protocol run exercises. The control draw passes.
+value needs, a gate's test pin), three show in no run, and three sit in logic that the last
+decode-rate changes added (``second_jump`` and ``first_mark`` of the m4 fix, which only the
+protocol run exercises, and ``head_switch`` of the sync read ahead). The control draw passes.
 
 ``signoff-12`` ran the flow of ``e43b5fe`` with the figures recorded (``--record``). The
 port skew in shift passes, and so does every check but three:
@@ -332,9 +332,8 @@ What is still open
   through the predecode and early-target selection into the decoder. The ECO stage's
   extra rounds gain nothing, and the clock trials found no tree that gains setup and
   keeps the trunk limits, so the remaining miss needs RTL or placement work.
-* The mutants check catches 20 of 30 against 26. Three survivors sit in the early-target
-  logic of the m2 and m4 fixes, which only the protocol run exercises, and need new
-  cases; four change no port.
+* The mutants check catches 20 of 30 against 26. Three survivors sit in logic that the
+  last decode-rate changes added and need new cases; four change no port.
 * The trunk record misses insertion (3.83 ns) and skew (0.84 ns) at the cache gate's
   registers, and one trunk pin misses the slew limit.
 * The starting utilization is 28.5% against 48% (see the routing record on taller cores).
