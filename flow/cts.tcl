@@ -116,7 +116,16 @@ foreach gate $gates {
     }
     set x [expr {($west + $east) / 4.0 / $dbu}]
     set y [expr {min(max($sy / $count / 2.0 / $dbu, $core_y0 + 5), [$core yMax] / double($dbu) - 5)}]
-    if {$y > $spine_y0 - 20 && $y < $spine_y1 + 20} { set y [expr {min(max($y, $spine_y0 + 5), $spine_y1 - 5)}] }
+    # A trunk net ends on a gate's clock pin, so the global router takes it for a leaf and
+    # gives it the signal layers. Where it left the spine (to the commit gate among the south
+    # banks) or ran 1.9 mm (to the formatter gate) it took 500 to 600 um of met1 and reached
+    # the gate with a 0.88 to 0.94 ns edge at ss. Every gate therefore stands in the spine,
+    # no farther than branch_reach from the clock mux, and its local tree covers the rest.
+    set y [expr {min(max($y, $spine_y0 + 5), $spine_y1 - 5)}]
+    set branch_reach 1650.0
+    set mux_x [expr {$channel_x - 3}]
+    set reach_x [expr {$branch_reach - abs($y - $spine_y0)}]
+    set x [expr {min(max($x, $mux_x - $reach_x), $mux_x + $reach_x)}]
     $gate setLocation [um $x] [um $y]
     $gate setPlacementStatus PLACED
     dict set spots [plain [$gate getName]] [list $x $y]
