@@ -101,7 +101,16 @@ Trials
      - 3.625
      - 0.608
 
-``clk-8`` is what the flow now does (commit ``130ba0f``). Sign-off's slack and electrical
+   * - ``clk-10``
+     - as ``clk-8``, every gate in the spine and within 1.65 mm of the clock mux (RTL
+       ``a08fe98``, placement of ``signoff-12``)
+     - -0.024
+     - -0.283
+     - 3.843
+     - 0.823
+
+``clk-8`` was the flow's tree from commit ``130ba0f``, and ``clk-10`` is the flow's tree from
+commit ``eb4ffa8``. Sign-off's slack and electrical
 checks on its layout read:
 
 .. code-block:: text
@@ -138,3 +147,34 @@ raised the tree's skew to 0.77 ns, and took the round back itself.
 
 Not tried here: decoder logic off the half-cycle path (an RTL change), and a placement
 that keeps the predecode beside its banks.
+
+Trunk branches on met1
+----------------------
+
+Sign-off run ``signoff-12`` had one pin over the slew limit, the commit gate's clock pin
+at 0.935 ns. Its branch, one ``clkbuf_16`` at the mux, had 609 um of met1 and 105 um of
+met2 among 1,957 um of wire. The global router gives the clock layers (met3 and met4) only
+to clock nets that drive no register, and a net that ends on a clock gate's pin counts as
+a leaf, so each branch is routed as a signal. The commit gate stood at the centre of its
+registers among the south banks, out of the spine. Typing the trunk nets as clock nets
+changed no route (``clk-10`` keeps that only for the nets between two trunk cells), and a
+``clkbuf_8`` beside each gate, which makes the long net a clock net, put three gates at
+1.84 to 2.0 ns, outside their window. Wide wires on the trunk (0.42 um on met1 and met2)
+slowed every branch through their capacitance, and setup fell to -0.51 ns.
+
+What served was to keep every gate in the spine, no farther than 1.65 mm from the mux
+(``clk-10``). The commit gate moved 197 um north into the spine and the formatter gate
+255 um west. Sign-off's electrical and slack checks on that layout:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row flamenco_trd:electrical: remove the row
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/ss_100C_1v60: -0.18557 ns (at least 0),
+           u_image_cache.g_bank[0].u_bank.u_sram/dout0[17] to u_decoder.tb_seq_addr[25]$_DFFE_PP0P_/D;
+           135 of 15466 endpoints miss, by 9.768 ns in all
+
+Gate clock pins came to 1.26 to 1.69 ns. The cache gate's tree still sets the insertion
+(3.843 ns, at ``u_image_cache.count_miss``, a register alone on its leaf at x 2,125 um,
+while every other cache register lies west of x 1,500 um) and the skew (0.823 ns, against bank 7's clock pin at 2.933 ns).
