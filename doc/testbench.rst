@@ -175,7 +175,7 @@ Runs
        on hits without backpressure; prints the figures, then runs ``loop_exception``
    * - ``+test=review_a``
      - ``r1_line_end``, ``r2_return_end``, ``r3_lookahead``, ``r4_branch_chains``,
-       ``r5_full_width``
+       ``r5_full_width``, ``return_delay_branch``
    * - ``+test=review_b``
      - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
        ``s6_two_line_return``
@@ -359,8 +359,8 @@ Corner cases
 ------------
 
 These cases reach decoder, formatter and register paths that the cases above leave
-out. They have no rate window, and each checks its records, line requests and counters
-like every other case.
+out. Each checks its records, line requests and counters like every other case, and only
+``return_delay_branch`` has a rate window.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +414,13 @@ like every other case.
        end of the next track's line and makes exactly one request. The steps go
        through every start slot, every place in the kept slots and a direct branch, an
        indirect branch or a SPLOOP there, in shuffled rounds
+   * - ``return_delay_branch``
+     - review_a
+     - eight rounds of a return that goes back to its own first packet with a taken
+       predicated branch in its delay slots, run three times. On the second time round the
+       return is still in flight when the predicated branch takes effect, and the return
+       takes effect two cycles later. The predicated branch's target must therefore be read
+       as soon as the sequential reads hold the packets before it. Rate of 1.0
    * - ``loop_exception``
      - workload
      - a loop of 14 packets run four times, with an exception that names the tenth packet
@@ -447,8 +454,9 @@ results.
        reset_core, reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
-       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles) and ``m4``
-       (56 packets in 56 cycles) run at 1.0
+       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles), ``m4``
+       (56 packets in 56 cycles) and ``return_delay_branch`` (220 packets in 220 cycles)
+       run at 1.0
 
 Every record list matches the model word for word, the error cases included.
 
@@ -577,6 +585,11 @@ only ``workload`` and ``protocol``.
      - twelve
      - 20 of 30
      - 15 of 20
+   * - default
+     - with ``return_delay_branch``, on the RTL of ``d443d35`` (sign-off's own check)
+     - twelve
+     - 21 of 30
+     - 16 of 20
    * - ``--seed 2``
      - before the corner cases
      - eight
@@ -622,6 +635,14 @@ fix's ``second_jump`` and ``first_mark``, which only the protocol run reaches, a
 3 that ``4fc56c6`` added for the workload. A case of its own for each is still to be
 written.
 
+With ``return_delay_branch`` in the review_a run, sign-off's default draw catches 21 of 30
+and 16 of 20 at ``d443d35``. The case catches ``seq_wanted`` and, in the control draw,
+``want_flight``. Of the nine survivors left, three change no port, ``next_line_used`` and the
+ingest write-side reset break no rule of the interface document (see the survivor table
+below), ``slot_weight`` shows in no run, and ``second_jump``, ``first_mark`` and
+``head_switch`` still need cases. Cases alone can therefore bring the draw to 25 of 30 at
+most, one short of the bar.
+
 ``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
 indirect flag, a target bit) go wrong only when the first line is gone at the second
 read. ``dense`` catches a shift of the targets in flight, and ``loop_bodies`` catches a
@@ -652,6 +673,12 @@ The checks added last catch these.
        ``LAT_MAX`` drops from 10 to 7 in ``e1``, ``e2``, ``e3``, ``error_in_repeat``,
        ``long_nops`` and ``r1_line_end``, and to 8 in ``far_after_repeat`` (from 11),
        ``top_of_memory`` and ``s1_exception_60``
+   * - rate of ``return_delay_branch`` (review_a run)
+     - ``seq_wanted`` stuck at 1 in ``want_load`` (default draw), and the test for a target
+       already in the queue inverted in ``want_flight`` (control draw)
+     - with ``seq_wanted`` the predicated branch's target is read only once its switch is
+       close, and each round loses a cycle (220 packets in 236 cycles). With
+       ``want_flight`` they take 284 cycles
 
 To see what each survivor changes, every one was run through all twelve runs with the
 record words, their cycles, the line requests and their cycles and ``LAT_MAX`` printed, and
@@ -668,19 +695,27 @@ groups.
      - only the time of reads changes and the records stay right. They lengthen the rate
        window of ``m3`` (``protocol``) or of ``workload`` by 1 to 8 cycles, so they are
        caught once those runs pass
-   * - ``seq_wanted``, ``want_flight``, ``tb_guess``
-     - they lengthen the second run of ``dense`` by 4, 69 and 2 cycles and move words in
-       first passes, where the lines miss and no rate is checked. The rate of ``dense`` is
-       not checked because the RTL takes 6,122 cycles for its 6,003 packets today (0.981).
-       A rate window there would catch them once the RTL meets it
+   * - ``tb_guess``
+     - it lengthens the second run of ``dense`` by 2 cycles and moves words in first
+       passes, where the lines miss and no rate is checked. ``return_delay_branch`` runs
+       at 1.0 with it. The rate of ``dense`` is not checked because its second run, on
+       hits, takes 6,119 cycles for its 6,003 packets at ``d443d35`` (0.981). Its first
+       run, with the misses, takes 8,532 cycles for 5,997 packets (0.703)
    * - ``slot_weight`` (a packet end at slot 2), ``seq_stop_last``, ``late_stops``
        (``--seed 2``), ``use_sploop`` (``far_open``)
      - nothing in any of the twelve runs: the records, their cycles, the requests and
        ``LAT_MAX`` are all the same. They change which reads and early targets are made,
        and the decoder reads again in time
    * - ``next_line_used`` true at slot 0
-     - it acts only with a request for the next line, which needs a read that crosses the
-       line and so never starts at slot 0
+     - it acts only on a read that the decoder marks as needed for the next line. That
+       mark comes when the packet that the decoder waits for runs past the line, and the
+       read then starts where the packet's queue entry starts, so a read from slot 0 of a
+       line's last fetch packet never carries it. A trial case put eight-instruction
+       packets at slot 0 of a line's last fetch packet, with the next line off the path
+       (in a branch's last delay slot, as a branch target one cycle before the next
+       branch takes effect, and with a branch and a NOP 6 in the packet). With the mutant
+       the records, their cycles and the requests were the same, so the case was not
+       kept
    * - ``flight_remaining`` never reset
      - an entry is read only while its branch is in flight and is written when the
        branch enters, so no value from before a reset is used
@@ -688,8 +723,15 @@ groups.
      - the flop is part of the formatter gate's enable, so the gate stays open in reset
        and the flop takes 0 at the first edge. A legal reset has at least four
    * - first stage of the ingest write-side reset synchronizer never reset
-     - the write side is released one TRC_CLK edge early, but ``trace_ready`` waits for
-       the read side's release, which comes later
+     - the write side is released one TRC_CLK edge early. That moves only the rise of
+       ``trace_ready``, and only when the read side opens before the write side's second
+       edge. Over 400 release phases at 14.99 ns, ``trace_ready`` rose at the sixth or
+       seventh TRC_CLK edge after the release, and with the mutant at the fifth for 13 of
+       them. A slower TRC_CLK lets the write side come last more often: at 30 ns the
+       release always took six edges, and five with the mutant for 347 phases. Either
+       reset alone and both together gave the same counts. The interface document asks
+       only for four cycles low after ``core_rst_n`` and for low until both sides are
+       released after ``trc_rst_n``, which the fifth edge meets
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run
    * - the decoder gate's test pin or its enable stuck open
@@ -732,7 +774,7 @@ Known gaps
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked, and neither is the second run of ``dense``, where the
-  RTL decodes 6,003 packets in 6,122 cycles today.
+  RTL decodes 6,003 packets in 6,119 cycles at ``d443d35``.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface

@@ -806,6 +806,7 @@ module flamenco_trd_tb;
     run_case("r3_lookahead");
     run_case("r4_branch_chains");
     run_case("r5_full_width");
+    run_case("return_delay_branch");
   endtask
 
   task automatic test_review_b();
@@ -1097,18 +1098,18 @@ module flamenco_trd_tb;
     // ready and valid stay low for the first edges after the release
     fork
       begin
-        repeat (3) begin
+        repeat (4) begin
           @(posedge trc_clk);
           #0.1;
-          if (trace_ready) fail("trace_ready high within 3 TRC_CLK cycles of the release");
+          if (trace_ready) fail("trace_ready high within 4 TRC_CLK cycles of the release");
         end
       end
       begin
         if (which != "trace")
-          repeat (3) begin
+          repeat (4) begin
             @(posedge core_clk);
             #0.1;
-            if (rec_valid || miss_valid || fill_ready) fail("core port open within 3 CORE_CLK cycles of the release");
+            if (rec_valid || miss_valid || fill_ready) fail("core port open within 4 CORE_CLK cycles of the release");
           end
       end
     join

@@ -849,6 +849,32 @@ def scenario_s6(program, oracle):
     oracle.set_target("edge", ["epilogue"])
 
 
+def scenario_return_delay_branch(program, oracle):
+    # A return to its own first packet with a taken predicated branch in its delay slots. On
+    # the second round the return is still in flight when the predicated branch takes effect,
+    # and the two targets follow two cycles apart. The predicated branch's target must be read
+    # once the sequential reads hold what runs before it, since a read left to the last cycle
+    # that can still make the switch delays the return's target.
+    for block in range(8):
+        start = program.base + 0x200 * (block + 1)
+        following = f"round_{block + 1}" if block < 7 else "epilogue"
+        program.org(start + 0xCC)
+        if block == 0:
+            program.label("scenario")
+        program.ep(*[("x",)] * 7, name=f"round_{block}")
+        program.ep(("ib",), name=f"return_{block}")
+        program.ep(*[("x",)] * 5)
+        program.ep(("nop", 2))
+        program.ep(*[("x",)] * 6)
+        program.ep(("b", f"away_{block}", 1), name=f"taken_{block}")
+        oracle.set_atoms(f"taken_{block}", [1])
+        oracle.set_target(f"return_{block}", [f"round_{block}", following])
+        program.org(start + 0x60)
+        program.ep(*[("x",)] * 6, name=f"away_{block}")
+        program.ep(("x",))
+        program.ep(("nop", 5))
+
+
 # cases from the protocol models
 
 def scenario_m1(program, oracle):
@@ -1561,6 +1587,8 @@ def build(names):
         "s4_self_loop": lambda: run_script("s4_self_loop", 114, scenario_s4, 0x8000,
                                            flags=FLAG_RATE | FLAG_LATENCY),
         "s6_two_line_return": lambda: run_script("s6_two_line_return", 116, scenario_s6, 0x9000),
+        "return_delay_branch": lambda: run_script("return_delay_branch", 117, scenario_return_delay_branch,
+                                                  0x20000),
         "m1_idle_words": lambda: run_script("m1_idle_words", 121, scenario_m1, 0x0E00, flags=FLAG_LATENCY),
         "m2_six_in_flight": lambda: run_script("m2_six_in_flight", 122, scenario_m2, 0x0E00,
                                                flags=FLAG_RATE | FLAG_LATENCY),
