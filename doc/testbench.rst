@@ -175,12 +175,13 @@ Runs
        on hits without backpressure; prints the figures, then runs ``loop_exception``
    * - ``+test=review_a``
      - ``r1_line_end``, ``r2_return_end``, ``r3_lookahead``, ``r4_branch_chains``,
-       ``r5_full_width``
+       ``r5_full_width``, then ``delay_slot_reads`` (below)
    * - ``+test=review_b``
      - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
        ``s6_two_line_return``
    * - ``+test=protocol``
-     - the seven cases of the protocol models (``m1`` to ``m7``), listed below
+     - the seven cases of the protocol models (``m1`` to ``m7``), listed below, with
+       ``second_branch`` run after ``m4``
    * - ``+test=stress``
      - random programs with random backpressure and slow fills with gaps, one-in-four
        backpressure with a throttled trace and a slow ``miss_ready``, 60-cycle fills, and
@@ -426,15 +427,46 @@ like every other case.
        replay, and half of the SPLOOP packets follow the previous body at once, so the
        decoder holds them while the loop buffer replays
 
+Decoder read cases
+------------------
+
+Two directed cases check fetch decisions that no other case depends on. Both run three
+passes from the usual entry and must decode the second and third passes at 1.0, as the
+specification promises for these patterns on hits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Case
+     - Run
+     - What it does
+   * - ``second_branch``
+     - protocol
+     - six reads, each reached by a branch, that hold a predicated branch that is not
+       taken and then a direct branch followed by a NOP of 5 to 7 cycles, as in ``m4``.
+       The second branch's target is kept from that read and must be fetched as soon as
+       the atom of 0 shows. In four reads a third direct branch that never runs stands
+       behind the second, once in the same packet and once in a read that starts in slot
+       6 and wraps into the next fetch packet. In the other two the read starts one slot
+       before the predicated branch, in a packet of its own or in the branch's packet
+   * - ``delay_slot_reads``
+     - review_a
+     - six taken branches (direct, predicated and indirect) in the sixth slot of a read.
+       Each has five delay slots, a packet of one instruction and then four of 5 to 8,
+       which end in the fourth read after the branch's, so the last one
+       arrives just in time only when the sequential reads run until the queue holds
+       every cycle up to the branch's effect
+
 A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines).
 
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 5 s together in Verilator, after a build of five to fifteen
-minutes with ``-j 2``, depending on the machine's load. The ``loops`` and ``reset_min``
-runs take about 2 s each. All twelve were also run in the simulator, with the same
-results.
+All twelve runs take about 5 s together in Verilator (5.3 s with the decoder read cases),
+after a build of five to twenty minutes with ``-j 2``, depending on the machine's load. The
+``loops`` and ``reset_min`` runs take about 2 s each. All twelve were also run in the
+simulator, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +479,9 @@ results.
        reset_core, reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
-       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles) and ``m4``
-       (56 packets in 56 cycles) run at 1.0
+       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles), ``m4``
+       (56 packets in 56 cycles), ``second_branch`` (80 in 80) and ``delay_slot_reads``
+       (154 in 154) run at 1.0
 
 Every record list matches the model word for word, the error cases included.
 
@@ -577,6 +610,12 @@ only ``workload`` and ``protocol``.
      - twelve
      - 20 of 30
      - 15 of 20
+   * - default
+     - with ``second_branch`` and ``delay_slot_reads``, same RTL (sign-off's mutants check
+       alone)
+     - twelve
+     - 23 of 30
+     - 15 of 20
    * - ``--seed 2``
      - before the corner cases
      - eight
@@ -619,8 +658,43 @@ draw: besides four that change no port and ``slot_weight``, ``next_line_used`` a
 ``seq_wanted`` as above, three survivors now sit in logic that the last two decode-rate changes added: the m4
 fix's ``second_jump`` and ``first_mark``, which only the protocol run reaches, and
 ``head_switch`` (through ``flight_switch``), the read ahead of a sync behind a location of
-3 that ``4fc56c6`` added for the workload. A case of its own for each is still to be
-written.
+3 that ``4fc56c6`` added for the workload.
+
+The decoder read cases answer three of these, and sign-off's own check then catches 23 of
+30 in the default draw, with the control draw unchanged at 15 of 20 (the last row of the
+table above, 461 s with ``-j 3``). The survivors left are the four that change no port,
+``seq_wanted``, ``next_line_used`` and ``head_switch``.
+
+A sign-off mutant changes one copy of an unrolled loop, so each case has to reach the very
+bank or slot that the mutant sits in. ``second_jump`` acts only for bank 1, ``first_mark``
+only for the second slot of the decode window, and ``slot_weight`` only for the third slot
+of the fourth queued entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Case
+     - Mutant
+     - Seen
+   * - ``second_branch`` (protocol)
+     - ``second_jump``: a direct branch in bank 1 taken for the read's second branch
+       when two branches stand ahead of it
+     - the read that starts in slot 6 keeps a target made of the second and third
+       branches' targets together, so the buffer fetches a wrong target and the switch
+       reads again. The passes take 84 cycles for 80 packets instead of 80
+   * - ``second_branch`` (protocol)
+     - ``first_mark``: the branch in the second slot of the window marked as first only
+       when the first slot holds a branch too
+     - the predicated branch in the second slot is not seen as the first branch ahead,
+       so the second target is fetched only when its branch is decoded. The passes take
+       88 cycles for 80 packets
+   * - ``delay_slot_reads`` (review_a)
+     - ``slot_weight``: a packet that goes on through the third slot of the fourth queued
+       entry counted as ending there
+     - the queue seems to hold one cycle more than it does, so the sequential reads stop
+       one read early and the last delay slot comes late. The passes take 162 cycles for
+       154 packets instead of 154
 
 ``turnover`` catches the decoder entry mutants, whose fields in the kept slots (a SPLOOP or
 indirect flag, a target bit) go wrong only when the first line is gone at the second
@@ -673,11 +747,23 @@ groups.
        first passes, where the lines miss and no rate is checked. The rate of ``dense`` is
        not checked because the RTL takes 6,122 cycles for its 6,003 packets today (0.981).
        A rate window there would catch them once the RTL meets it
-   * - ``slot_weight`` (a packet end at slot 2), ``seq_stop_last``, ``late_stops``
-       (``--seed 2``), ``use_sploop`` (``far_open``)
+   * - ``seq_stop_last``, ``late_stops`` (``--seed 2``), ``use_sploop`` (``far_open``)
      - nothing in any of the twelve runs: the records, their cycles, the requests and
        ``LAT_MAX`` are all the same. They change which reads and early targets are made,
        and the decoder reads again in time
+   * - ``head_switch`` (``flight_switch`` stuck at 1)
+     - the buffer goes to the vector of a location of 3 when the location is taken, not
+       only at a branch's switch. That happens only right after two packets taken in
+       one cycle, a location of 1 or 2 with its exception or a predicated indirect
+       branch with its target. A branch in flight that does not take effect at that
+       packet is dropped by the location, or would end an empty range, which has no
+       defined record, so the early read is never wrong. It moves the vector read and
+       the exception's first read a cycle earlier. A location of 3 right behind a
+       location of 1 or 2 and its exception costs the RTL a cycle, which the
+       specification allows after two packets taken in one cycle, and the mutant saves
+       it (a trial case with four such pairs took 122 cycles for 108 packets against
+       130). No rule of the documents makes the earlier read wrong, so no case catches
+       it
    * - ``next_line_used`` true at slot 0
      - it acts only with a request for the next line, which needs a read that crosses the
        line and so never starts at slot 0
@@ -709,8 +795,10 @@ Running
 a run with its result, time and figures. A run passes when it exits with 0 and its last
 line is ``BENCH PASS``, and a failing run does not stop the runs after it. ``make bench-files`` writes ``build/bench/bench.f``,
 the file list that the simulator's own rules use, and ``make bench-model`` runs the
-model's checks. The kit's cell models (with ``FUNCTIONAL`` and ``UNIT_DELAY`` defined)
-and the SRAM model are read from ``$PDK_ROOT`` where they are installed.
+model's checks. ``+test=case +case=NAME`` runs one case alone with the default port
+timing, which is handy while a case is written. The kit's cell models (with ``FUNCTIONAL``
+and ``UNIT_DELAY`` defined) and the SRAM model are read from ``$PDK_ROOT`` where they are
+installed.
 
 The kit's SRAM model prints a line for every read and write, because its ``VERBOSE``
 parameter is 1. The testbench may not override a parameter of the design, and the
@@ -739,5 +827,12 @@ Known gaps
   document defines it nowhere else.
 - Every run uses the design's own clock periods, so the status handshake is seen only at
   the phases that 13.333 ns and 20 ns (with the HCLK drift) give.
+- A direct branch in the first slot of a read, followed by delay slots of 4, 8, 8, 7 and 5
+  instructions and a target elsewhere, costs the RTL one cycle at the switch on hits,
+  although the specification lists no decode cost for it. A trial case with that branch
+  alone, run three times, decodes its last two passes in 54 cycles for 52 packets, and
+  the record of the branch's range leaves 7 cycles after the one before it for 6 packets.
+  No directed case with a rate window has this pattern, and ``delay_slot_reads`` places
+  its branches in the sixth slot of a read.
 - ``INGEST_DEPTH`` of 16 and 48 is not simulated.
 - Scan shift and four-state reset are covered by their own scripts, not here.

@@ -806,6 +806,7 @@ module flamenco_trd_tb;
     run_case("r3_lookahead");
     run_case("r4_branch_chains");
     run_case("r5_full_width");
+    run_case("delay_slot_reads");
   endtask
 
   task automatic test_review_b();
@@ -821,6 +822,7 @@ module flamenco_trd_tb;
     run_case("m2_six_in_flight");
     run_case("m3_two_atoms");
     run_case("m4_nop_cut");
+    run_case("second_branch");
     run_case("m5_target_miss");
     run_case("m6_late_atom_at_effect");
     run_case("m7_line_end_branch");
@@ -1203,6 +1205,15 @@ module flamenco_trd_tb;
     backpressure = 0;
   endtask
 
+  // one case by name, with the default port timing
+  task automatic test_case();
+    string name;
+    if ($value$plusargs("case=%s", name))
+      run_case(name);
+    else
+      fail("+test=case needs +case=NAME");
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -1238,6 +1249,7 @@ module flamenco_trd_tb;
       "reset_trace": test_reset("trace");
       "reset_min": test_reset_min();
       "random": test_random(seed);
+      "case": test_case();
       default: fail({"unknown test ", test_name});
     endcase
     if (checks == 0)

@@ -1251,6 +1251,78 @@ def scenario_error_in_repeat(program, oracle):
     program.ep(("nop", 5))
 
 
+def scenario_second_branch(program, oracle):
+    # A predicated branch that is not taken, then a direct branch followed by a NOP of five
+    # cycles or more, all in one read. The second branch's target is kept from that read and
+    # is fetched once the first branch's atom shows a 0. In the first four groups another
+    # direct branch stands behind the second one in the same read and never runs. The fourth
+    # read starts in slot 6 and wraps into the next fetch packet. In the last two groups the
+    # read starts one slot before the predicated branch.
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(("x",))
+    program.ep(("b", "second_0"))
+    program.ep(("nop", 5))
+    groups = [
+        (0x1200, [[("b", 0x1A00, 3)], [("b", "second_1")], [("nop", 5)], [("b", 0x1B40)]]),
+        (0x1308, [[("b", 0x1A00, 5)], [("b", "second_2")], [("nop", 5)], [("x",), ("x",)], [("b", 0x1B80)]]),
+        (0x1400, [[("b", 0x1A00, 1)], [("b", "second_3"), ("b", 0x1BC0)], [("nop", 6)]]),
+        (0x1518, [[("b", 0x1A00, 2)], [("b", "second_4")], [("nop", 5)], [("b", 0x1FE0)]]),
+        (0x1640, [[("x",)], [("b", 0x1A00, 4)], [("b", "second_5")], [("nop", 5)]]),
+        (0x1720, [[("x",), ("b", 0x1A00, 6)], [("b", "second_6")], [("nop", 7)]]),
+    ]
+    for index, (address, packets) in enumerate(groups):
+        program.org(address)
+        program.label(f"second_{index}")
+        for number, packet in enumerate(packets):
+            where = program.ep(*packet)
+            if any(instruction[0] == "b" and len(instruction) > 2 for instruction in packet):
+                oracle.atoms[where] = [0]
+    program.org(0x1840)
+    program.label("second_6")
+    program.plain_eps(2, widest=2)
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+
+
+def scenario_delay_slot_reads(program, oracle):
+    # Sequential reads stop once the queue holds the cycles up to a taken branch's effect. The
+    # branch stands in the sixth slot of a read and its delay slots are wide packets that run
+    # through the next four entries, so the last delay slot is read only just in time and a
+    # sequential read stopped a cycle early loses its slot to the target's reads.
+    x = ("x",)
+    groups = [
+        ("b", [1, 8, 6, 7, 6]),
+        ("predicated", [1, 8, 6, 7, 5]),
+        ("indirect", [1, 7, 7, 7, 6]),
+        ("b", [1, 7, 7, 7, 8]),
+        ("predicated", [1, 8, 6, 7, 8]),
+        ("indirect", [1, 8, 6, 7, 6]),
+    ]
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(x)
+    program.ep(("b", "reads_0"))
+    program.ep(("nop", 5))
+    for index, (kind, widths) in enumerate(groups):
+        program.org(0x1200 + 0x100 * index)
+        program.label(f"reads_{index}")
+        following = f"landing_{index}"
+        program.ep(x, x, x)
+        if kind == "b":
+            program.ep(x, x, ("b", following))
+        elif kind == "predicated":
+            oracle.atoms[program.ep(x, x, ("b", following, 4))] = [1]
+        else:
+            oracle.set_target(program.ep(x, x, ("ib",)), [following])
+        for width in widths:
+            program.ep(*[x] * width)
+        program.org(0x1E00 + 0x20 * index)
+        program.ep(x, x, name=following)
+        program.ep(("b", f"reads_{index + 1}" if index + 1 < len(groups) else "epilogue"))
+        program.ep(("nop", 5))
+
+
 # random programs
 
 class Walk(Oracle):
@@ -1622,6 +1694,8 @@ def build(names):
         "loop_bodies": lambda: run_script("loop_bodies", 148, scenario_loop_bodies, 0xE000, passes=2, flags=0),
         "loop_exception": lambda: run_script("loop_exception", 149, scenario_loop_exception, 0xF000,
                                              flags=FLAG_LATENCY),
+        "second_branch": lambda: run_script("second_branch", 151, scenario_second_branch, 0x0E00),
+        "delay_slot_reads": lambda: run_script("delay_slot_reads", 152, scenario_delay_slot_reads, 0x0E00),
         "error_in_repeat": lambda: run_script("error_in_repeat", 145, scenario_error_in_repeat, 0xD000,
                                               passes=1, flags=FLAG_ERRORS),
     }
