@@ -90,8 +90,8 @@ First review
      - Gates at 1.4 ns within 0.1 ns, trees at 1.5 ns within 0.1 ns, insertion at most
        3.3 ns nominal, 0.2 ns of skew kept for OCV.
      - trunk record script (``make trunk``), on every layout with a clock tree; on the
-       routed layout of run ``signoff-12`` the gates stand at 1.23 to 1.78 ns, and
-       insertion (3.83 ns) and skew (0.84 ns) miss at the cache gate's tree, listed as
+       routed layout of run ``signoff-14`` the gates stand at 1.26 to 1.69 ns, and
+       insertion (3.84 ns) and skew (0.82 ns) miss at the cache gate's tree, listed as
        open (run record on clock trials)
    * - R10
      - In R0 and MX the first column's control pins face the west core edge, and the

@@ -226,8 +226,8 @@ first sync packet sent after the release onwards. ``core_rst_n`` clears the reco
 so after it the next word must be the first record of that sync packet. A word left in the
 ingest FIFO from before the reset would be parsed ahead of that sync and change or add
 records, and a word left in the record buffer would leave ahead of them. The ready and
-valid outputs are checked low from 1 ns after the assertion and for three cycles of their
-own clock after the release.
+valid outputs are checked low from 1 ns after the assertion and for four cycles of their
+own clock after the release, as the interface document gives.
 
 The counters are kept through ``trc_rst_n`` and cleared by ``core_rst_n``. After the reset
 runs the testbench therefore reads ``RECORD_COUNT`` and ``MISS_COUNT`` and compares them
@@ -628,6 +628,12 @@ only ``workload`` and ``protocol``.
      - twelve
      - 23 of 30
      - 15 of 20
+   * - default
+     - with all three new cases, on the RTL of ``a08fe98`` (sign-off run ``signoff-14`` at
+       ``2b106cb``)
+     - twelve
+     - 24 of 30
+     - 16 of 20
    * - ``--seed 2``
      - before the corner cases
      - eight
@@ -674,9 +680,12 @@ fix's ``second_jump`` and ``first_mark``, which only the protocol run reaches, a
 
 The decoder read cases answer three of these (``second_jump``, ``first_mark`` and
 ``slot_weight``), and ``return_delay_branch`` answers ``seq_wanted``. Each group alone
-raised sign-off's default draw, to 23 and 21 of 30 (the rows above). The survivors left
-are the four that change no port, ``next_line_used``, which no read can reach, and
-``head_switch``, which only makes a read earlier (see the survivor table below).
+raised sign-off's default draw, to 23 and 21 of 30 (the rows above), and together, in
+sign-off run ``signoff-14``, they catch 24 of 30 and 16 of 20 in control logic. The six
+survivors are the four that change no port, ``next_line_used``, which no read can reach,
+and ``head_switch``, which only makes a read earlier (see the survivor table below). We
+found no case that catches any of these six, so the default draw stays two short of its
+bar of 26.
 
 A sign-off mutant changes one copy of an unrolled loop, so each case has to reach the very
 bank or slot that the mutant sits in. ``second_jump`` acts only for bank 1, ``first_mark``

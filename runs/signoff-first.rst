@@ -98,6 +98,20 @@ so every check now has a figure of its own. Each run rebuilt the layout from syn
      - clean
      - clean
      - FAIL (one pin's slew)
+   * - ``signoff-13``
+     - commit ``78bace1`` (RTL ``a08fe98``, flow of ``eb4ffa8``)
+     - -0.186
+     - +0.135
+     - clean
+     - clean
+     - OPEN (mutants, setup)
+   * - ``signoff-14``
+     - commit ``2b106cb`` (RTL ``a08fe98``, flow of ``eb4ffa8``)
+     - -0.186
+     - +0.135
+     - clean
+     - clean
+     - OPEN (mutants, setup)
 
 What each run found
 -------------------
@@ -323,19 +337,51 @@ their window of 1.0 to 1.8 ns, so it was not kept. The trunk record reads an ins
 3.831 ns and a skew of 0.840 ns at ss, with the gates at 1.23 to 1.78 ns, every enable with
 1.17 ns or more and 94.6% of the flops behind a gate.
 
+``signoff-13`` ran the flow of ``eb4ffa8``, which keeps every regional gate in the spine
+and within 1.65 mm of the clock mux, so that no trunk branch takes long met1 runs (run
+record on clock trials, trial ``clk-10``). The electrical check passes, and setup improves
+by 0.06 ns with 31 endpoints fewer:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.18557 ns, g_bank[0] dout0[17] to
+         u_decoder.tb_seq_addr[25]; 135 of 15466 endpoints miss, by 9.768 ns in all
+   OPEN  mutants      fail all: 66.667 % (at least 85), 20 of 30 caught
+   SIGNOFF OPEN flamenco_trd (not signed off): 27 passed; open: mutants, slack
+
+``signoff-14`` adds the testbench cases ``return_delay_branch``, ``second_branch`` and
+``delay_slot_reads`` and the four-cycle release check, on the same RTL and layout, so
+every layout figure repeats:
+
+.. code-block:: text
+
+   PASS  bench 18 of 18, coverage (lines 99.597 %, branches 99.205 %), gatesim 24 of 24,
+         power (96.14 mW), ir (0.423 % VDD, 0.406 % VSS), drc, lvs, electrical, clocks, ...
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught; control 16 of 20
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.18557 ns; 135 of 15466 endpoints miss
+   SIGNOFF OPEN flamenco_trd (not signed off): 27 passed; open: mutants, slack
+
+The trunk record on this layout reads an insertion of 3.844 ns and a skew of 0.823 ns at
+ss, gate clock pins at 1.26 to 1.69 ns, enable slack of 1.09 ns or more and 94.6% of the
+flops behind a gate. The six mutant survivors are four that change no port,
+``next_line_used``, which no read reaches, and ``head_switch``, which only makes a vector
+read one cycle earlier (testbench document, survivor table).
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-12`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-14`` with its figure. In short:
 
-* Setup misses by 0.25 ns at ss in 166 endpoints, all from the image banks' read data
+* Setup misses by 0.19 ns at ss in 135 endpoints, all from the image banks' read data
   through the predecode and early-target selection into the decoder. The ECO stage's
-  extra rounds gain nothing, and the clock trials found no tree that gains setup and
-  keeps the trunk limits, so the remaining miss needs RTL or placement work.
-* The mutants check catches 20 of 30 against 26. Three survivors sit in logic that the
-  last decode-rate changes added and need new cases; four change no port.
-* The trunk record misses insertion (3.83 ns) and skew (0.84 ns) at the cache gate's
-  registers, and one trunk pin misses the slew limit.
+  extra rounds gain nothing, the clock trials found no tree that gains setup and keeps
+  the trunk limits, and equivalent decoder codings moved the slack more than they gained
+  (run record on decoder timing).
+* The mutants check catches 24 of 30 against 26, and we found no case for the six
+  survivors.
+* The trunk record misses insertion (3.84 ns) and skew (0.82 ns) at the cache gate's
+  registers.
 * The starting utilization is 28.5% against 48% (see the routing record on taller cores).
 
 The hand-off views were built (``make views``) but not checked by anything beyond
