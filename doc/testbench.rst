@@ -748,6 +748,11 @@ The checks added last catch these.
        ``LAT_MAX`` drops from 10 to 7 in ``e1``, ``e2``, ``e3``, ``error_in_repeat``,
        ``long_nops`` and ``r1_line_end``, and to 8 in ``far_after_repeat`` (from 11),
        ``top_of_memory`` and ``s1_exception_60``
+   * - ports low for four cycles after a release (reset runs)
+     - none drawn. Seen on a copy of the RTL whose reset synchronizers pass the reset
+       straight through
+     - ``reset_core`` and ``reset_trace`` fail with ``trace_ready`` high within four
+       TRC_CLK cycles of the release, at every reset of the run
    * - rate of ``return_delay_branch`` (review_a run)
      - ``seq_wanted`` stuck at 1 in ``want_load`` (default draw), and the test for a target
        already in the queue inverted in ``want_flight`` (control draw)
