@@ -72,7 +72,9 @@ First review
      - Even depths only, with pointers counting through the 2 x depth codes centred in
        the next power of two.
      - proof of the one-bit step at depths 16, 32 and 48 (``make formal``), seen to fail
-       on a plain Gray count; every testbench run at the default depth
+       on a plain Gray count; every testbench run at 16, 32 and 48 (``make bench`` and
+       ``make bench-depths``), all passing at 32 and 48, and at 16 all but the protocol
+       run, whose ``m2_six_in_flight`` loses 3 cycles because the FIFO is too shallow
    * - R8
      - At 3.415 mm2 with a 40 um south band the spine holds 30,000 cells at about 75%
        and ends near 85%.

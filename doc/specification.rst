@@ -800,3 +800,5 @@ branch whose atom comes in a packet of its own, that is 18 words, and a location
 exception adds 3 more, before the packets read ahead for the next four decode cycles and the
 pointer synchronizers' round trip. The protocol model proves the rule only at two branches
 in flight (7 words), so the depth stays at 32, and no function is cut to reach the plan.
+The testbench at a depth of 16 bears this out: case ``m2_six_in_flight`` then decodes 62
+packets in 65 cycles, against 62 at 32 and 48 (``make bench-depths``).

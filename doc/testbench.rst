@@ -843,7 +843,9 @@ Running
 a run with its result, time and figures. A run passes when it exits with 0 and its last
 line is ``BENCH PASS``, and a failing run does not stop the runs after it. ``make bench-files`` writes ``build/bench/bench.f``,
 the file list that the simulator's own rules use, and ``make bench-model`` runs the
-model's checks. ``+test=case +case=NAME`` runs one case alone with the default port
+model's checks. ``make bench-depths`` runs every run again at ``INGEST_DEPTH`` of 16 and
+48, each from a copy of the top whose default depth is changed, since the testbench may
+not override a design parameter. ``+test=case +case=NAME`` runs one case alone with the default port
 timing, which is handy while a case is written. The kit's cell models (with ``FUNCTIONAL``
 and ``UNIT_DELAY`` defined) and the SRAM model are read from ``$PDK_ROOT`` where they are
 installed.
@@ -882,5 +884,9 @@ Known gaps
   the record of the branch's range leaves 7 cycles after the one before it for 6 packets.
   No directed case with a rate window has this pattern, and ``delay_slot_reads`` places
   its branches in the sixth slot of a read.
-- ``INGEST_DEPTH`` of 16 and 48 is not simulated.
+- The other ingest depths run outside sign-off and CI (``make bench-depths``, at
+  ``2fe335c``). At 48 every run passes. At 16 every run passes but ``protocol``, whose
+  case ``m2_six_in_flight`` decodes 62 packets in 65 cycles (0.954) with its six branches
+  in flight, because 16 words cannot hold the packets between the retire and lookahead
+  pointers. This is a miss of the decode rate at that depth, and the design keeps 32.
 - Scan shift and four-state reset are covered by their own scripts, not here.

@@ -12,7 +12,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
                  tb/flamenco_trd_tb.sv
 
-.PHONY: bench bench-build bench-files bench-model bench-sim
+.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths
 
 # File list shared by both simulators
 $(BENCH_BUILD)/bench.f: design.json tb/bench.mk
@@ -58,5 +58,32 @@ bench-sim: $(BENCH_BUILD)/bench.f
 	  last=$$(grep -v -e '^- ' -e '$(SIM_NOTES)' $(BENCH_BUILD)/sim.$$run.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-22s %-5s %s\n' "$$run" "$$result" "$$(grep '^FIGURE' $(BENCH_BUILD)/sim.$$run.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# Every run at the other ingest depths that the specification allows. The bench may not
+# override a parameter of the design, so each depth gets a copy of the top with its own
+# default, and the copy stands in the file list in place of the top.
+BENCH_DEPTHS := 16 48
+BENCH_TOP_RTL := rtl/flamenco_trd.sv
+bench-depths: $(BENCH_BUILD)/bench.f
+	@failed=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	  dir=$(BENCH_BUILD)-depth$$depth; \
+	  mkdir -p $$dir; \
+	  sed 's/parameter int INGEST_DEPTH = 32,/parameter int INGEST_DEPTH = '$$depth',/' $(BENCH_TOP_RTL) > $$dir/flamenco_trd.sv; \
+	  grep -q "parameter int INGEST_DEPTH = $$depth," $$dir/flamenco_trd.sv || { echo "no INGEST_DEPTH default in $(BENCH_TOP_RTL)"; exit 1; }; \
+	  sed 's|^$(BENCH_TOP_RTL)$$|'$$dir/flamenco_trd.sv'|' $(BENCH_BUILD)/bench.f > $$dir/bench.f; \
+	  grep -q "^$$dir/flamenco_trd.sv$$" $$dir/bench.f || { echo "no $(BENCH_TOP_RTL) in the file list"; exit 1; }; \
+	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	    -f $$dir/bench.f --Mdir $$dir/obj_dir > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  for run in $(BENCH_RUNS); do \
+	    args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	    status=0; \
+	    $$dir/obj_dir/V$(BENCH_TOP) $$args > $$dir/$$run.log 2>&1 || status=$$?; \
+	    last=$$(grep -v '^- ' $$dir/$$run.log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	    printf 'depth %-3s %-22s %-5s %s\n' "$$depth" "$$run" "$$result" "$$(grep '^FIGURE' $$dir/$$run.log | tr '\n' ' ')"; \
+	  done; \
 	done; \
 	exit $$failed
