@@ -884,8 +884,8 @@ Known gaps
   the record of the branch's range leaves 7 cycles after the one before it for 6 packets.
   No directed case with a rate window has this pattern, and ``delay_slot_reads`` places
   its branches in the sixth slot of a read.
-- The other ingest depths run outside sign-off and CI (``make bench-depths``, at
-  ``2fe335c``). At 48 every run passes. At 16 every run passes but ``protocol``, whose
+- The other ingest depths run outside sign-off and CI (``make bench-depths``, on the RTL
+  of ``a08fe98`` and the testbench of ``2fe335c``). At 48 every run passes. At 16 every run passes but ``protocol``, whose
   case ``m2_six_in_flight`` decodes 62 packets in 65 cycles (0.954) with its six branches
   in flight, because 16 words cannot hold the packets between the retire and lookahead
   pointers. This is a miss of the decode rate at that depth, and the design keeps 32.
