@@ -100,6 +100,12 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
+Only the fetch address takes the read's early target in the read cycle. The target
+buffer's address registers and the register that keeps a waiting target take it one
+cycle later, from a register that holds every read's early target for a cycle, and until
+then their readers see it through a select. Every port behaves as if they had taken it
+at once, and the read data, which comes late in the cycle, meets fewer selects.
+
 A read's early guess takes the atom or indirect target at the lookahead only when no
 branch ahead of it in the decode window still needs the trace, since that packet belongs
 to the earlier branch. Often the outcome is not at the lookahead yet when the branch is

@@ -125,10 +125,12 @@ module trd_decoder
   // target buffer state
   logic        tb_active;
   logic [29:0] tb_target;
+  logic [29:0] tb_target_r;
   logic [1:0]  tb_count;
   logic        tb_done;
   logic        tb_partial;
   logic [29:0] tb_seq_addr;
+  logic [29:0] tb_seq_addr_r;
   logic        tb_hold;
   logic        tb_guess;
   logic [29:0] tb_branch;
@@ -270,6 +272,22 @@ module trd_decoder
   logic            early_now;
   logic [29:0]     early_target;
   logic [29:0]     early_address;
+
+  // The read's early target reaches the registers that wait for it a cycle later. It is
+  // kept here for one cycle, and the target buffer and the kept target take it from this
+  // register in the cycle after the load; until then their old names read it through a
+  // select on a flag. Only the fetch address takes the early target in its own cycle.
+  logic [29:0]     early_target_q;
+  logic            tb_from_read;
+  logic            next_from_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_target_q <= '0;
+    end else begin
+      early_target_q <= early_target;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -1049,11 +1067,13 @@ module trd_decoder
   assign late_any      = seq_late || late_record;
   assign tb_slow       = next_use || late_any;
   assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
-  assign tb_new_addr   = (want_load || tb_slow) ? (want_load ? want_addr : tb_slow_addr) : early_target;
-  assign tb_new_seq    = (want_load || tb_slow) ? (chain ? flight_target[1] + 30'd8
-                                                         : want_load ? want_addr : tb_slow_addr)
-                                                : early_target;
+  assign tb_new_addr   = want_load ? want_addr : tb_slow_addr;
+  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : tb_new_addr;
   assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
+
+  assign tb_target   = tb_from_read ? early_target_q : tb_target_r;
+  assign tb_seq_addr = tb_from_read ? early_target_q : tb_seq_addr_r;
+  assign next_target = next_from_read ? early_target_q : next_target_r;
 
   // requests for the fetch register, highest first
   logic        want_flight;
@@ -1261,6 +1281,7 @@ module trd_decoder
   logic        next_valid;
   logic        next_now;
   logic [29:0] next_target;
+  logic [29:0] next_target_r;
   logic [29:0] next_branch;
   logic        next_use;
 
@@ -1330,9 +1351,12 @@ module trd_decoder
       next_now    <= 1'b0;
       next_seq    <= 1'b0;
       next_sure   <= 1'b0;
-      next_target <= '0;
-      next_branch <= '0;
+      next_target_r  <= '0;
+      next_from_read <= 1'b0;
+      next_branch    <= '0;
     end else begin
+      next_target_r  <= next_target;
+      next_from_read <= next_capture;
       if (next_over) begin
         next_seq <= 1'b1;
       end else if (stop_all || restart || switch_hit || cmd_invalidate
@@ -1348,7 +1372,6 @@ module trd_decoder
       // The address registers load on every capture, found or not, so that the read
       // data reaches them through no enable of its own.
       if (next_capture) begin
-        next_target <= early_target;
         next_branch <= early_address;
       end
     end
@@ -1532,37 +1555,40 @@ module trd_decoder
     end
   end
 
-  // The read's own early target passes the last select alone, since the read data comes
-  // late in the cycle.
-  logic        fetch_load;
-  logic        fetch_from_read;
-  logic [29:0] fetch_other;
+  // The fetch address takes the first of: a restart, a request or a read ahead, the read's
+  // own early target or the kept one, the target buffer's next read, and the sequential
+  // stream's next read.
+  // It is ordered so that the terms that wait for the read data (early_load,
+  // early_record through tb_read_load, and next_use) make the last selects: every other
+  // candidate is formed from registers while the banks read.
+  logic        fetch_first;
+  logic        tb_read_pre;
+  logic        seq_pre;
+  logic [29:0] fetch_first_addr;
+  logic [29:0] fetch_used_addr;
+  logic [29:0] fetch_tb_addr;
+  logic [29:0] fetch_seq_addr;
+  logic [29:0] fetch_later_addr;
+  logic [29:0] fetch_early_addr;
 
-  assign fetch_load      = !stop_all && (restart || want_load || ahead_load || early_load || tb_read_load
-                                         || seq_load);
-  assign fetch_from_read = early_load && !next_use && !restart && !want_load && !ahead_load;
-
-  always_comb begin
-    if (restart) begin
-      fetch_other = restart_addr;
-    end else if (chain) begin
-      fetch_other = chain_addr;
-    end else if (want_load || ahead_load) begin
-      fetch_other = want_addr;
-    end else if (early_load) begin
-      fetch_other = next_target;
-    end else if (tb_read_load) begin
-      fetch_other = tb_seq_addr_after;
-    end else begin
-      fetch_other = next_seq_addr;
-    end
-  end
+  assign fetch_first      = !stop_all && (restart || want_load || ahead_load);
+  assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
+                            && !tb_done_after && tb_release;
+  assign seq_pre          = tracking && !stop_all && !restart && !want_load && seq_wanted;
+  assign fetch_first_addr = restart ? restart_addr : (chain ? chain_addr : want_addr);
+  assign fetch_used_addr  = chain ? chain_addr : next_target;
+  assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
+  assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
+  assign fetch_later_addr = (tb_read_pre && !early_record) ? fetch_tb_addr : fetch_seq_addr;
+  assign fetch_early_addr = next_use ? fetch_used_addr : early_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_addr <= '0;
-    end else if (fetch_load) begin
-      fetch_addr <= fetch_from_read ? early_target : fetch_other;
+    end else if (fetch_first) begin
+      fetch_addr <= fetch_first_addr;
+    end else begin
+      fetch_addr <= early_load ? fetch_early_addr : fetch_later_addr;
     end
   end
 
@@ -1742,34 +1768,44 @@ module trd_decoder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tb_active   <= 1'b0;
-      tb_target   <= '0;
-      tb_count    <= '0;
-      tb_done     <= 1'b0;
-      tb_partial  <= 1'b0;
-      tb_seq_addr <= '0;
-      tb_hold     <= 1'b0;
-      tb_guess    <= 1'b0;
-      tb_branch   <= '0;
+      tb_active     <= 1'b0;
+      tb_target_r   <= '0;
+      tb_from_read  <= 1'b0;
+      tb_count      <= '0;
+      tb_done       <= 1'b0;
+      tb_partial    <= 1'b0;
+      tb_seq_addr_r <= '0;
+      tb_hold       <= 1'b0;
+      tb_guess      <= 1'b0;
+      tb_branch     <= '0;
     end else if (tb_kill) begin
-      tb_active <= 1'b0;
+      tb_active     <= 1'b0;
+      tb_target_r   <= tb_target;
+      tb_seq_addr_r <= tb_seq_addr;
+      tb_from_read  <= 1'b0;
     end else if (tb_replace) begin
-      tb_active   <= 1'b1;
-      tb_target   <= tb_new_addr;
-      tb_count    <= {1'b0, chain};
-      tb_done     <= 1'b0;
-      tb_partial  <= 1'b0;
-      tb_seq_addr <= tb_new_seq;
-      tb_hold     <= !want_load && !early_load;
-      tb_guess    <= !want_load;
-      tb_branch   <= tb_new_branch;
+      tb_active     <= 1'b1;
+      tb_target_r   <= tb_new_addr;
+      tb_seq_addr_r <= tb_new_seq;
+      tb_from_read  <= !(want_load || tb_slow);
+      tb_count      <= {1'b0, chain};
+      tb_done       <= 1'b0;
+      tb_partial    <= 1'b0;
+      tb_hold       <= !want_load && !early_load;
+      tb_guess      <= !want_load;
+      tb_branch     <= tb_new_branch;
     end else if (switch_hit || ((tb_stale || tb_dead) && !tb_read_load)) begin
-      tb_active <= 1'b0;
+      tb_active     <= 1'b0;
+      tb_target_r   <= tb_target;
+      tb_seq_addr_r <= tb_seq_addr;
+      tb_from_read  <= 1'b0;
     end else begin
-      tb_count    <= tb_count_after;
-      tb_done     <= tb_done_after;
-      tb_partial  <= tb_partial_after;
-      tb_seq_addr <= tb_seq_addr_after;
+      tb_target_r   <= tb_target;
+      tb_from_read  <= 1'b0;
+      tb_count      <= tb_count_after;
+      tb_done       <= tb_done_after;
+      tb_partial    <= tb_partial_after;
+      tb_seq_addr_r <= tb_seq_addr_after;
       if (tb_read_load) begin
         tb_hold <= 1'b0;
       end
