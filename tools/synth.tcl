@@ -49,7 +49,7 @@ puts "synth.tcl: [llength $kept] clock, gate and synchronizer cells kept"
 
 read_sdc -read_dir /opt/signoff $setting(sdc)
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt

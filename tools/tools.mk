@@ -6,6 +6,11 @@ THREADS := 8
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+# Lines of its log that the Makefile prints (the estimate of the layout, errors), and
+# those that fail the step: a constraint it could not apply, which can leave a clock
+# undefined and the logic built for area alone
+SYNTH_SUMMARY := FLOW-040|ERROR
+SYNTH_REFUSED := SDC-002
 
 # Floorplan, scan, grid and placement: laypnr runs the OpenROAD scripts in flow/.
 # Its databases are its own, so every stage also writes DEF for the other tools.
