@@ -33,6 +33,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 
 SDC_FUNC := constraints/$(DESIGN).func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+SYNTH_SDC := constraints/$(DESIGN).synth.sdc
 
 # Cells that synthesis must not use: probe and low-power cells, and flops with an enable
 # pin, whose scan twins are slow
@@ -65,15 +66,17 @@ $(SRAM_LIB): $(BUILD)/views/inputs.sha
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 SYNTH_WORDS = top=$(DESIGN) "files=$(RTL_FILES)" "include=$(RTL_INCLUDE)" "params=$(RTL_PARAMS)" \
-    sdc=$(SDC_FUNC) netlist=$(NETLIST) cell_lib=$(SLOW_LIB) sram_lib=$(SRAM_LIB) \
+    sdc=$(SYNTH_SDC) netlist=$(NETLIST) cell_lib=$(SLOW_LIB) sram_lib=$(SRAM_LIB) \
     tech_lef=$(TECH_LEF) cell_lef=$(CELL_LEF) sram_lef=$(SRAM_LEF) threads=$(THREADS) "dont_use=$(DONT_USE)"
 
 $(SYNTH_DIR)/inputs.sha: FORCE $(SRAM_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no file list and RTL_FILES is empty"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIB) tools/tools.mk,$(SYNTH_WORDS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SRAM_LIB) tools/tools.mk,$(SYNTH_WORDS))
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_CMD) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|ERROR" $(SYNTH_DIR)/synth.log || true
+	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
+	@if grep -E "$(SYNTH_REFUSED)" $(SYNTH_DIR)/synth.log; then \
+	  echo "synthesis could not apply every line of $(SYNTH_SDC)"; rm -f $@; exit 1; fi
 synth: $(NETLIST)
 
 # Cell counts by unit, from a synthesis that keeps the units apart (not used by the layout)
@@ -97,7 +100,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST),))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/floorplan/$(DESIGN).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_replace/$(DESIGN).odb,))
-$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl $(DESIGN_REPAIR)))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl $(DESIGN_REPAIR) $(REPAIR_SETTINGS)))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan_replace/$(DESIGN).odb
@@ -141,7 +144,7 @@ picture: $(BUILD)/place/$(DESIGN).odb
 # came nearer the extracted clock wires than the technology LEF's.
 LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
 export LAYER_RC
-$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,$(CLOCK_TREE)))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb,$(CLOCK_TREE) $(REPAIR_SETTINGS)))
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # Run-time SRAM LEF with a gate area on every input pin, which the kit's LEF lacks, so
