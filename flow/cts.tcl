@@ -18,6 +18,7 @@ source $::env(LAYER_RC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 pad_npc_cells
+source $::env(REPAIR_SETTINGS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -140,19 +141,43 @@ $mux setPlacementStatus PLACED
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_cells [list $mux]
 
-# The ungated registers get a root of their own at their centre, fed like a gate
-set sx 0.0
-set sy 0.0
-foreach iterm $ungated {
+# The ungated registers get roots of their own, fed like gates: one for each group along
+# the spine, split where two neighbours stand more than ungated_gap um apart. With one root
+# at the centre of them all, the ingest's pointer synchronizers 1.8 mm west of the
+# configuration registers took that tree to 3.7 to 4.1 ns.
+set ungated_gap 400.0
+set placed_ungated [lsort -real -index 0 [lmap iterm $ungated {
     lassign [centre [$iterm getInst]] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+    list [expr {$x / 2.0 / $dbu}] [expr {$y / 2.0 / $dbu}] $iterm
+}]]
+set ungated_groups {}
+set group {}
+foreach entry $placed_ungated {
+    if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > $ungated_gap} {
+        lappend ungated_groups $group
+        set group {}
+    }
+    lappend group $entry
 }
-set ungated_spot [list [expr {$sx / [llength $ungated] / 2.0 / $dbu}] [expr {$sy / [llength $ungated] / 2.0 / $dbu}]]
-set ungated_root [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap iterm $ungated {pin_of $iterm}] \
-    -location $ungated_spot -buffer_name ungated_root -net_name core_clk_ungated]
-lappend trunk_cells $ungated_root
-puts [format "flow: ungated root at %.1f %.1f for %d registers" {*}$ungated_spot [llength $ungated]]
+lappend ungated_groups $group
+set ungated_roots {}
+set ungated_spots {}
+foreach group $ungated_groups {
+    set index [llength $ungated_roots]
+    set sx 0.0
+    set sy 0.0
+    foreach entry $group {
+        set sx [expr {$sx + [lindex $entry 0]}]
+        set sy [expr {$sy + [lindex $entry 1]}]
+    }
+    set spot [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    set root [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap entry $group {pin_of [lindex $entry 2]}] \
+        -location $spot -buffer_name ungated_root_$index -net_name core_clk_ungated_$index]
+    lappend trunk_cells $root
+    lappend ungated_roots $root
+    lappend ungated_spots $spot
+    puts [format "flow: ungated root %d at %.1f %.1f for %d registers" $index {*}$spot [llength $group]]
+}
 
 # TRC_CLK and HCLK reach their muxes from pins at the die edge over an unbuffered net,
 # which had a 1.1 ns edge at the TRC_CLK mux: a clkbuf_16 at each pin drives it
@@ -232,7 +257,11 @@ foreach gate $gates {
     regexp {^u_gate_([a-z]+)} $name -> region
     branch $name/CLK {*}[dict get $spots $name] trunk_$region
 }
-branch [plain [$ungated_root getName]]/A {*}$ungated_spot trunk_ungated
+set index 0
+foreach root $ungated_roots spot $ungated_spots {
+    branch [plain [$root getName]]/A {*}$spot trunk_ungated_$index
+    incr index
+}
 
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -355,7 +384,7 @@ proc mean_arrival {pins {clock CORE_CLK}} {
 # Local trees behind each gate, the ungated registers, and the ordinary trees of TRC_CLK
 # and HCLK. Every gated net must be listed: a net behind a gate gets no tree otherwise.
 set tree_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
-lappend tree_nets [[[$ungated_root findITerm X] getNet] getName]
+foreach root $ungated_roots { lappend tree_nets [[[$root findITerm X] getNet] getName] }
 foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
     lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }
@@ -434,11 +463,14 @@ foreach gate $gates {
     set measure [list arrival $name/CLK]
     pad $measure [list before_pin $name/CLK trunk_$region] $gate_target
     # An unpadded branch trims by its buffer's size; below clkbuf_8 the edge at the end
-    # of a 2 mm branch gets too slow
+    # of a 2 mm branch gets too slow. The target is a ceiling: routed, a branch came 0.1 to
+    # 0.6 ns later than placed, and a clkbuf_8 that stood 0.1 ns over the target here put
+    # the decoder gate at 1.9 to 2.2 ns, over the window.
     set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     if {[string match *clkbuf_16 [[$driver getMaster] getName]]} {
         unset_dont_touch [get_cells [plain [$driver getName]]]
-        nearest_master $driver {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} $measure $gate_target
+        nearest_master $driver {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} $measure $gate_target \
+            [expr {$gate_target + 0.02}]
     }
     puts [format "flow: %s clock pin at %.3f ns" $name [eval $measure]]
 }
@@ -454,12 +486,16 @@ foreach gate $gates {
 }
 
 # Ungated registers in the band of the gated ones
-set ungated_name [plain [$ungated_root getName]]
-unset_dont_touch [get_cells $ungated_name]
-set sinks [lindex [tree_of [[$ungated_root findITerm X] getNet]] 0]
-set reached [pad [list mean_arrival $sinks] [list before_pin $ungated_name/A trunk_ungated] \
-    $sink_target]
-puts [format "flow: ungated registers at %.3f ns over %d sinks" $reached [llength $sinks]]
+set index 0
+foreach root $ungated_roots {
+    set root_name [plain [$root getName]]
+    unset_dont_touch [get_cells $root_name]
+    set sinks [lindex [tree_of [[$root findITerm X] getNet]] 0]
+    set reached [pad [list mean_arrival $sinks] [list before_pin $root_name/A trunk_ungated_$index] \
+        $sink_target]
+    incr index
+    puts [format "flow: ungated registers of %s at %.3f ns over %d sinks" $root_name $reached [llength $sinks]]
+}
 
 # TRC_CLK and HCLK trees at the same arrival. In shift every tree carries SCAN_CLK, and
 # a short tree then gives hold misses into the others and skew at the port registers.

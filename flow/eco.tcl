@@ -83,6 +83,14 @@ if {$slew_misses > 0} {
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# The slew and hold cells above and their new routes cost setup slack (one run went from
+# -0.171 to -0.358 ns), so the routed repair runs once more, now with both modes loaded: a
+# round that costs hold in either mode is undone.
+source $::env(TIMING_EXTRACT)
+puts "flow: after slew and hold repair, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns"
+set repair_rounds $eco_last_rounds
+source $::env(ROUTED_REPAIR)
+
 source $::env(TIMING_EXTRACT)
 puts "flow: after the ECO, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end

@@ -7,6 +7,7 @@ read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_npc_cells
+source $::env(REPAIR_SETTINGS)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 

@@ -48,6 +48,8 @@ set overflow_limit 5000
 
 # Rounds of repair in the ECO on the routed layout
 set eco_rounds 6
+# Rounds of routed repair at the end of the ECO, after its slew and hold repair
+set eco_last_rounds 3
 
 # Placement
 set place_density uniform
