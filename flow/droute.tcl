@@ -45,6 +45,7 @@ set rules $::env(RCX_RULES)
 set_extraction_rules_file $rules
 set hold_margin 0.1
 set repair_rounds 2
+set setup_margin 0
 source $::env(ROUTED_REPAIR)
 global_connect
 

@@ -45,6 +45,7 @@ puts "flow: before the ECO, worst setup slack [format %.3f [sta::worst_slack -ma
 # Setup with the functional mode alone, then hold of both modes
 set hold_margin 0.1
 set repair_rounds $eco_rounds
+set setup_margin 0
 source $::env(ROUTED_REPAIR)
 source [file join [file dirname [info script]] mode_shift.tcl]
 source $::env(TIMING_EXTRACT)
@@ -64,32 +65,34 @@ detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer m
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 global_connect
 
-# Once more where the routed wires still break the slew limit: the repair's estimate of a
-# new wire can fall short of its route (a scan input at 1.04 ns after one round)
-source $::env(TIMING_EXTRACT)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set slew_misses [sta::max_slew_violation_count]
-if {$slew_misses > 0} {
-    puts "flow: $slew_misses pins over the slew limit on the routed ECO, repaired once more"
-    global_route -start_incremental
-    source $::env(DESIGN_REPAIR)
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
-    global_connect
-    source $::env(TIMING_EXTRACT)
-    puts "flow: [sta::max_slew_violation_count] pins over the slew limit after that"
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 # The slew and hold cells above and their new routes cost setup slack (one run went from
 # -0.171 to -0.358 ns), so the routed repair runs once more, now with both modes loaded: a
-# round that costs hold in either mode is undone.
+# round that costs hold in either mode is undone. It aims 0.05 ns above zero, since
+# sign-off's extraction read one layout 0.013 ns worse than this stage's (+0.005 ns here,
+# -0.008 ns there).
 source $::env(TIMING_EXTRACT)
 puts "flow: after slew and hold repair, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns"
 set repair_rounds $eco_last_rounds
+set setup_margin $eco_setup_margin
 source $::env(ROUTED_REPAIR)
+
+# Last, slew repair with its 10% margin on every net, scan enable and test mode included:
+# the routed repair's cells can leave a pin just over the limit in sign-off's extraction
+# (a hold buffer's input at 0.757 ns), and its own repair acts only on pins over the limit
+# in this stage's. Where nothing is near the limit, nothing changes.
+source $::env(TIMING_EXTRACT)
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "flow: [sta::max_slew_violation_count] pins over the slew limit before the last slew repair"
+global_route -start_incremental
+source $::env(DESIGN_REPAIR)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+global_connect
+source $::env(TIMING_EXTRACT)
+puts "flow: [sta::max_slew_violation_count] pins over the slew limit after it"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source $::env(TIMING_EXTRACT)
 puts "flow: after the ECO, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"

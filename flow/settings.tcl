@@ -50,6 +50,8 @@ set overflow_limit 5000
 set eco_rounds 6
 # Rounds of routed repair at the end of the ECO, after its slew and hold repair
 set eco_last_rounds 3
+# Setup slack that those last rounds aim for
+set eco_setup_margin 0.05
 
 # Placement
 set place_density uniform
