@@ -10,9 +10,9 @@ Hand-off views
 
 ``make views`` builds the views below from the routed database into ``build/views/``.
 None of them is committed, so they always come from a clean checkout. They were built
-from the routed layout of run ``signoff-14`` (commit ``2b106cb``), which is not signed
-off: its setup misses by 0.19 ns at ss, the trunk record misses insertion and skew, and
-the mutants check falls short (see the README). Nothing here is ready for the chip until
+from the routed layout of run ``signoff-16`` (commit ``ce65550``), which is not signed
+off: its setup is met at ss by 0.038 ns only, the trunk record misses insertion and
+skew, and the mutants check falls short (see the README). Nothing here is ready for the chip until
 sign-off passes.
 
 .. list-table::

@@ -11,7 +11,7 @@ database of the one before it.
    * - Stage
      - Script
      - Make target
-   * - synthesis
+   * - synthesis, against ``constraints/flamenco_trd.synth.sdc``
      - ``tools/synth.tcl``
      - ``synth``
    * - outline, macros, rows, pins, tracks, taps
@@ -35,6 +35,10 @@ database of the one before it.
    * - detailed route, repair on the extracted layout
      - ``flow/droute.tcl``
      - ``route``
+   * - ECO: more routed repair, slew and hold repair, routed repair aiming 0.05 ns above
+       zero, slew repair with a 10% margin
+     - ``flow/eco.tcl``
+     - ``route``
    * - fill, final DEF and netlist
      - ``flow/finish.tcl``
      - ``finish``
@@ -49,6 +53,11 @@ The global-route stage stops when more gcell edges overflow than ``overflow_limi
 settings allows. With the stage's layer adjustments the global router is pessimistic
 on this design: layouts with a few hundred overflowing edges routed without a violation
 in detailed routing (see the routing records in ``runs/``).
+
+Synthesis reads the functional constraints with 1.2 ns more setup uncertainty on
+CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better than the
+routed layout (run record on decoder timing). Every later stage and sign-off read the
+functional and shift constraints as they are.
 
 ``make check-floorplan`` holds the placed design to the targets below, and
 ``make check-floorplan-fails`` shows that the check refuses a layout with known faults.

@@ -541,7 +541,7 @@ elapsed cycles, from ``r2`` and ``r4``) and nothing after.
 The cases added later for the mutants check (below) leave both figures where they are,
 measured again on the same copy.
 
-Five places stay uncovered.
+Six places stay uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -560,6 +560,13 @@ Five places stay uncovered.
    * - ``trd_commit``, a sync that finds no open range
      - only a location that names the first packet of a range gets there, and the
        interface gives no record for the empty range it would end
+   * - ``trd_decoder``, a chain in the sequential stream's fetch select
+     - since ``7e9809f`` the fetch address's next value is written as separate selects,
+       and that one repeats the chain's priority for a sequential read. No run makes a
+       chain in a cycle that reads the sequential stream; the twelve runs gave the same
+       records on the same cycles before and after the change. It is one of the six
+       branches that sign-off lists as uncovered in run ``signoff-16`` (99.1% of
+       branches)
 
 No input reaches the two idle-word skips or the sync without an open range. These three
 are proposed as exclusions, with their reasons, in
@@ -631,6 +638,12 @@ only ``workload`` and ``protocol``.
    * - default
      - with all three new cases, on the RTL of ``a08fe98`` (sign-off run ``signoff-14`` at
        ``2b106cb``)
+     - twelve
+     - 24 of 30
+     - 16 of 20
+   * - default
+     - the same, on the RTL of ``7e9809f`` (sign-off run ``signoff-16`` at ``ce65550``),
+       whose decoder change moved no mutant of the draw
      - twelve
      - 24 of 30
      - 16 of 20

@@ -98,3 +98,103 @@ selects into the wide registers. A fix that holds up after routing will need the
 decisions to reach fewer registers, for example a partial result kept to the next cycle
 with that path checked. Such a change may cost a cycle in some reads, so the rate and
 latency runs would have to pass again.
+
+Early target a cycle later, and a synthesis margin
+--------------------------------------------------
+
+Sign-off run ``signoff-14`` missed setup by 0.186 ns on the bank read data into
+``tb_seq_addr``, ``fetch_addr``, ``tb_target``, ``next_target``, ``entry_valid`` and
+``tb_branch``. An STA of that layout on sign-off's own parasitics read, for each of these
+registers, the slack into it and the slack of the paths that start from it: the target
+buffer's two address registers and the kept target had 1.0 to 2.4 ns to spare after their
+output, the fetch address and the entry valid bits none. Commit ``7e9809f`` therefore takes
+the early target into those three registers one cycle later, from a register that holds
+it (their readers see it through a select meanwhile), and orders the fetch address's
+next value so that the terms that wait for the read data make its last selects. With
+records shown, all twelve testbench runs and three more random seeds gave the same records
+on the same cycles before and after.
+
+At placement the first change alone took total negative slack from -3.02 to -1.84 ns on
+the flow of ``45ce13c``, but the worst slack and every later stage moved by more between
+netlists than any change gained. The placer puts the units wherever the netlist leads it
+(the ingest's registers stood at x 2,400 to 3,050 um in one run and x 800 to 2,500 um in
+the next), and the clock trees, the global router's overflow and the routed slack follow.
+Three causes were read from the logs and mended together:
+
+* Synthesis stops once its own estimate of the layout meets the clock (0.02 to 0.09 ns to
+  spare), and the routed layout came out 0.5 to 0.8 ns worse on the bank read paths and
+  the full-cycle decoder paths beside them. ``constraints/flamenco_trd.synth.sdc`` gives
+  synthesis 1.2 ns more setup uncertainty on CORE_CLK; it builds at high effort.
+* The ungated registers had one root at their centre, and the ingest's pointer
+  synchronizers 1.8 mm west of the configuration registers took that tree to 3.7 to 4.1 ns.
+  Each group along the spine now gets its own root (3.1 ns).
+* The ECO's slew and hold repair, after its routed repair, took one run from -0.171 to
+  -0.358 ns; three more rounds of routed repair now follow it (-0.157 ns).
+
+.. list-table:: Trials on the RTL of ``7e9809f`` (the fetch-order change included unless
+   marked), flow's own extraction
+   :header-rows: 1
+
+   * - Run
+     - Change from the one above it
+     - Placed WNS (ns)
+     - After the ECO (ns)
+   * - ``ret-1``
+     - early target a cycle later, fetch order unchanged, flow of ``45ce13c``
+     - -0.187
+     - -1.046
+   * - ``ret-2``
+     - with the fetch order
+     - -0.343
+     - -0.526
+   * - ``syn-0.4``
+     - 0.4 ns more uncertainty in synthesis
+     - +0.085
+     - -0.638
+   * - ``syn-0.8``
+     - 0.8 ns more
+     - +0.016
+     - -0.200
+   * - ``eff-0.8``
+     - and synthesis at high effort (45,529 cells in place of 46,866)
+     - +0.031
+     - -0.438
+   * - ``c-1``
+     - ungated roots by group, repair settings in placement, last ECO rounds
+     - +0.148
+     - -0.217
+   * - ``c-1-effort``
+     - as ``c-1``, the layout tool at high effort in every stage
+     - +0.148
+     - -0.157, gates at 2.0 to 2.2 ns
+   * - ``c-1-area``
+     - as ``c-1``, repair prices area at 40% in place of 20%
+     - +0.074
+     - -0.214
+   * - ``c-1-leaves``
+     - as ``c-1``, tree leaves of 16 sinks
+     - +0.148
+     - -0.178
+   * - ``c-1-fetch``
+     - as ``c-1``, without the fetch-order change
+     - -0.505
+     - -0.282
+   * - ``syn-1.2``
+     - as ``c-1``, 1.2 ns more uncertainty in synthesis
+     - -0.256
+     - +0.005
+   * - ``syn-1.2-fetch``
+     - as ``syn-1.2``, without the fetch-order change
+     - -0.115
+     - -0.366
+   * - ``syn-1.6``
+     - as ``c-1``, 1.6 ns more
+     - +0.210
+     - -0.052
+
+``syn-1.2`` is the flow of ``5b3d4b2``; it gave the same figures at 5 and 8 threads. The
+spread between neighbouring rows (0.2 to 0.4 ns) is as large as what a change gains, so
+one closing run is no margin: the margin in synthesis helps on average, and a change of
+netlist can still move the routed slack by 0.3 ns either way. The layout tool at high
+effort put the decoder gate's clock pin out of its window and was not kept; nor were the
+area price and the 16-sink leaves, which gained less than the spread.

@@ -368,21 +368,62 @@ flops behind a gate. The six mutant survivors are four that change no port,
 ``next_line_used``, which no read reaches, and ``head_switch``, which only makes a vector
 read one cycle earlier (testbench document, survivor table).
 
+``signoff-15`` ran the RTL of ``7e9809f``, whose decoder takes the read's early target into
+the target buffer and the kept target a cycle later, on the flow of ``5b3d4b2``: synthesis
+against the functional constraints with 1.2 ns more setup uncertainty, ungated roots by
+group, and three more rounds of routed repair at the end of the ECO (run record on
+decoder timing):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 1 pins over; worst hold32220/A 0.7574 ns
+         (at most 0.75)
+   OPEN  slack        fail setup/func/ss_100C_1v60: -0.00772 ns, g_bank[3] dout0[4] to
+         u_decoder.fetch_addr[6]; 1 of 15530 endpoints miss
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+   SIGNOFF FAIL flamenco_trd (not signed off): 26 passed; failed: electrical; open: mutants, slack
+
+The flow's own extraction had read +0.005 ns on that endpoint, and the hold buffer came
+from the ECO's last rounds, after its slew repair. Commit ``ce65550`` has those rounds aim
+for +0.05 ns and ends the ECO with a slew repair at its 10% margin on every net.
+
+``signoff-16`` ran the flow of ``ce65550`` with the figures recorded (``--record``):
+
+.. code-block:: text
+
+   PASS  bench 18 of 18, coverage (lines 99.601 %, branches 99.064 %), gatesim 24 of 24,
+         power (94.70 mW), ir (0.409 % VDD, 0.394 % VSS), electrical 19 of 19, drc, lvs, ...
+   FAIL  slack        42 of 43 items passed
+         fail pending/*: nothing fails under the pending row flamenco_trd:slack: remove the row
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught; control 16 of 20
+   SIGNOFF FAIL flamenco_trd (not signed off): 27 passed; failed: slack; open: mutants
+   figures: setup_slack_ns=0.037964 hold_slack_ns=0.1241 synth_cells=46025
+
+Setup is met at ss in func (+0.038 ns), and hold in both modes at every corner (+0.124
+ns). The slack check failed only on its pending row, which had nothing left under it.
+With the row removed, ``signoff run --only slack,electrical`` on the same layout passes
+both checks (``SIGNOFF PARTIAL``: 2 passed).
+
+The trunk record on this layout reads an insertion of 3.791 ns and a skew of 0.808 ns at
+ss, gate clock pins at 1.22 to 1.74 ns, enable slack of 1.05 ns or more and 94.7% of the
+flops behind a gate. The latest registers are the cache's ``miss_valid``, ``count_miss`` and
+``fill_word`` registers, 0.5 to 1.3 mm east of the cache's others, and the earliest sink is
+bank 3's clock pin. On the layout of ``signoff-15``, whose trunk record is the same to 1 ps,
+the decoder's and the cache's registers arrive about 0.3 ns after the
+clock stage's estimate, the others 0 to 0.2 ns after it.
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-14`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-16`` with its figure. In short:
 
-* Setup misses by 0.19 ns at ss in 135 endpoints, all from the image banks' read data
-  through the predecode and early-target selection into the decoder. The ECO stage's
-  extra rounds gain nothing, the clock trials found no tree that gains setup and keeps
-  the trunk limits, and equivalent decoder codings moved the slack more than they gained
-  (run record on decoder timing).
 * The mutants check catches 24 of 30 against 26, and we found no case for the six
   survivors.
-* The trunk record misses insertion (3.84 ns) and skew (0.82 ns) at the cache gate's
-  registers.
-* The starting utilization is 28.5% against 48% (see the routing record on taller cores).
+* The trunk record misses insertion (3.79 ns) and skew (0.81 ns) at the cache gate's far
+  registers and against a bank's clock pin.
+* The starting utilization is 29.1% against 48% (see the routing record on taller cores).
+* Setup is met by 0.038 ns only, and the routed slack has moved by 0.2 to 0.4 ns between
+  netlists that differ little.
 
 The hand-off views were built (``make views``) but not checked by anything beyond
 sign-off's own reading of the layout.
