@@ -12,6 +12,10 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
+The RTL that this document describes is frozen at commit ``7e9809f``. A later change to it
+names, in its commit message, the report, review finding or failing test that calls for
+it, and this document changes with it.
+
 Units
 -----
 

@@ -412,10 +412,19 @@ bank 3's clock pin. On the layout of ``signoff-15``, whose trunk record is the s
 the decoder's and the cache's registers arrive about 0.3 ns after the
 clock stage's estimate, the others 0 to 0.2 ns after it.
 
+``signoff-17`` ran ``make signoff`` again at ``4b5eeca``, with the slack check's pending row
+removed. It rebuilt the same layout (every figure repeats) and is the first whole run
+that ends open rather than failed:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN flamenco_trd (not signed off): 28 passed; open: mutants
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-16`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-17`` with its figure. In short:
 
 * The mutants check catches 24 of 30 against 26, and we found no case for the six
   survivors.

@@ -44,8 +44,8 @@ step() {
   fi
 }
 
-# Lock, design description, testbench and mutants on the RTL
-step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only lock,design,bench,mutants --out "$build/signoff/ci-function"
+# Lock, design description, testbench, mutants and, since RTL freeze, coverage on the RTL
+step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only lock,design,bench,mutants,coverage --out "$build/signoff/ci-function"
 
 # Reference model against the committed cases
 step model make --no-print-directory BUILD="$build" bench-model
