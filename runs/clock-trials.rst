@@ -178,3 +178,38 @@ What served was to keep every gate in the spine, no farther than 1.65 mm from th
 Gate clock pins came to 1.26 to 1.69 ns. The cache gate's tree still sets the insertion
 (3.843 ns, at ``u_image_cache.count_miss``, a register alone on its leaf at x 2,125 um,
 while every other cache register lies west of x 1,500 um) and the skew (0.823 ns, against bank 7's clock pin at 2.933 ns).
+
+Trunk against setup on the layout of ``signoff-17``
+---------------------------------------------------
+
+With the decoder change of ``7e9809f`` and the flow of ``ce65550`` setup is met at ss
+(+0.038 ns), and the trunk record reads an insertion of 3.791 ns and a skew of 0.808 ns.
+The registers' arrivals behind each gate (mean of early and late, ``signoff-15``'s layout,
+whose record is the same to 1 ps) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ns)
+   * - image banks' clock pins
+     - about 3.05
+   * - loop, commit, formatter
+     - 3.05 to 3.15
+   * - configuration, ingest
+     - 3.22 to 3.35
+   * - decoder
+     - 3.37 to 3.49
+   * - image cache
+     - 3.43 to 3.61 (the latest are ``miss_valid``, ``count_miss`` and the ``fill_word``
+       registers, 0.5 to 1.3 mm east of the cache's others)
+
+The clock stage aims every sink at 3.15 ns by its own estimate; once routed, the decoder's
+and the cache's registers come about 0.3 ns later and the others 0 to 0.2 ns. The worst
+setup paths start at a bank's read data and end in the decoder, half a cycle later, so
+they are met with the decoder's registers about 0.4 ns after the banks. With 5% OCV on
+some 3.3 ns of clock path, the skew limit of 0.6 ns leaves about 0.36 ns of nominal
+spread over all sinks, less than that 0.4 ns alone. The earlier trials showed the same
+from the other side: every tree that brought the decoder nearer the banks lost setup. The
+record can pass only once the half-cycle paths gain about 0.4 ns, and the cache's far
+registers get a branch of their own; neither was done here.
