@@ -111,8 +111,10 @@ output, the fetch address and the entry valid bits none. Commit ``7e9809f`` ther
 the early target into those three registers one cycle later, from a register that holds
 it (their readers see it through a select meanwhile), and orders the fetch address's
 next value so that the terms that wait for the read data make its last selects. With
-records shown, all twelve testbench runs and three more random seeds gave the same records
-on the same cycles before and after.
+records shown, all twelve testbench runs and the random run at seeds 2 to 204 gave the
+same records on the same cycles before and after, and every run passed. A bounded proof
+that the two decoders' ports agree (a miter of both, with free inputs) did not get past
+its fifth cycle in 12 minutes and was stopped, so there is no proof.
 
 At placement the first change alone took total negative slack from -3.02 to -1.84 ns on
 the flow of ``45ce13c``, but the worst slack and every later stage moved by more between
