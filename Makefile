@@ -203,11 +203,14 @@ views: $(FINAL_GDS)
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
 	@ls $(VIEW_DIR)/$(DESIGN).*
 
-# Sign-off of the final layout, with the trunk record on its extracted parasitics
+# Sign-off of the final layout, with the trunk record on its extracted parasitics and the
+# scan shift and reset simulations of the final netlist
 signoff: views
 	status=0; \
 	SPEF_SS=$(VIEW_DIR)/$(DESIGN).ss_100C_1v60.spef SPEF_FF=$(VIEW_DIR)/$(DESIGN).ff_n40C_1v95.spef \
 	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb || status=1; \
+	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
