@@ -92,7 +92,7 @@ First review
      - Gates at 1.4 ns within 0.1 ns, trees at 1.5 ns within 0.1 ns, insertion at most
        3.3 ns nominal, 0.2 ns of skew kept for OCV.
      - trunk record script (``make trunk``), on every layout with a clock tree; on the
-       routed layout of run ``signoff-17`` the gates stand at 1.22 to 1.74 ns, and
+       routed layout of run ``signoff-18`` the gates stand at 1.22 to 1.74 ns, and
        insertion (3.79 ns) and skew (0.81 ns) miss at the cache gate's far registers,
        listed as open (run records on clock trials and sign-off)
    * - R10

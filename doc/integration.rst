@@ -10,7 +10,7 @@ Hand-off views
 
 ``make views`` builds the views below from the routed database into ``build/views/``.
 None of them is committed, so they always come from a clean checkout. They were built
-from the routed layout of run ``signoff-17`` (commit ``4b5eeca``), which is not signed
+from the routed layout of run ``signoff-18`` (commit ``085b45d``), which is not signed
 off: its setup is met at ss by 0.038 ns only, the trunk record misses insertion and
 skew, and the mutants check falls short (see the README). Nothing here is ready for the chip until
 sign-off passes.

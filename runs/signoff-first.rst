@@ -421,10 +421,20 @@ that ends open rather than failed:
    OPEN  mutants      1 of 2 items passed
    SIGNOFF OPEN flamenco_trd (not signed off): 28 passed; open: mutants
 
+``signoff-18`` ran ``make signoff`` at ``085b45d``, which also runs the scan shift and reset
+simulations on the final netlist. Every figure repeats, and both simulations pass:
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+   trunk: FAIL, 2 misses (insertion 3.791 ns, skew 0.808 ns)
+   SIGNOFF OPEN flamenco_trd (not signed off): 28 passed; open: mutants
+
 What is still open
 ------------------
 
-``signoff/pending`` lists every miss of ``signoff-17`` with its figure. In short:
+``signoff/pending`` lists every miss of ``signoff-18`` with its figure. In short:
 
 * The mutants check catches 24 of 30 against 26, and we found no case for the six
   survivors.
