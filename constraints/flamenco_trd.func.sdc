@@ -90,11 +90,18 @@ foreach {clock period} {CORE_CLK 13.333 TRC_CLK 14.99 HCLK 20.0} {
         if {[dict exists $sampled [get_full_name $pin]]} { lappend first_stages $pin }
     }
     if {[llength $first_stages] == 0} continue
+    set first_stages_of($clock) $first_stages
     # Crossing into a synchronizer: one period of the sampling clock
     set_max_delay $period -ignore_clock_latency -to $first_stages
     # Crossing into a synchronizer: the first stage may take either value
     set_false_path -hold -to $first_stages
 }
+
+# The read pointer's Gray code comes from CORE_CLK, which is faster than TRC_CLK. Bounded
+# by the TRC_CLK period, two steps of the pointer could overlap at the first stage, so the
+# bound is the shorter source period.
+set_max_delay 13.333 -ignore_clock_latency -from [all_registers -clock CORE_CLK] \
+    -to $first_stages_of(TRC_CLK)
 
 # Words that stand still while a synchronized pointer or request qualifies them. These
 # bounds also cover the pointer and request paths above, with the same values.

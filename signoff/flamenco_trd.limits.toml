@@ -85,3 +85,11 @@ min = 1.0
 [[goal]]
 figure = "bench_discontinuity_latency_cycles"
 max = 20
+
+# The outline at 48% starting utilization: the RTL frozen at 7e9809f has about 480,000 um2 of
+# scan cells, which with nine macros of 683.1 x 416.54 um gives a core of about 3.56 mm2 and a
+# die of about 3.68 mm2 with its margins. The ceiling leaves room for about 19,000 um2 of cells
+# that the decoder's bank slices may add at the same 48%.
+[[goal]]
+figure = "die_area_um2"
+max = 3720000
