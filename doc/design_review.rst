@@ -160,3 +160,54 @@ Second review
      - Each slot of a read has its own valid bit from its own line's compare. The next
        line is requested only when the decoder needs it.
      - ``review_b`` run, case ``s6_two_line_return``: no request, no hang, rate 1.0
+
+Review of the bank slices
+-------------------------
+
+Before the decoder's RTL was changed to bank slices (a slice read register beside each
+bank, the cross-bank selects moved to the next cycle, targets read out of their bank
+columns on one-hot buses), the proposed change was reviewed by a review that had no part in
+it and was given only the requirements, the specification and the change. It found four
+faults, each with a worked case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - ``B X; NOP 5`` is the last packet of a line filled on demand, and the next line is
+       absent. The sequential fetch misses, so no register asks for the read of X in the
+       slice cycle, the cache gate stays closed and X is never read.
+     - high
+     - The registered slice-valid term opens the cache gate as well as the decoder gate.
+     - pending
+   * - B2
+     - Storing the narrow fields in the bank columns makes them cross the spine once for
+       each stored entry: about 572 to 734 wires at the cut west of the middle, against
+       about 600 tracks, where the frozen RTL has about 485.
+     - high
+     - The narrow fields stay in the middle of the spine. Only the 30-bit targets stand
+       in the columns and leave them on one-hot buses.
+     - wire count at global routing (run record on routing at 48%)
+   * - B3
+     - An exception vector fetched by a redirect in the read cycle is lost when the
+       read holds an unconditional ``B Y``: the slice cycle takes Y, since nothing records
+       that the redirect outranked the early target.
+     - high
+     - One register, set in the read cycle, says that the early target would have won
+       (no redirect, flush or busy target buffer), and gates every slice-cycle select.
+     - pending
+   * - B4
+     - An indirect target taken early is the first read of its packet. Raising the
+       lookahead read in the slice cycle moves the stamp one cycle later and makes the
+       latency read low; raising it in the read cycle needs a half-cycle path across the
+       spine.
+     - medium
+     - The stamp and the first-read flag are registered in the read cycle and given to
+       the ingest when the slice cycle confirms the read.
+     - pending
