@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts groute route eco finish gds views signoff clean FORCE
+        utilization trunk picture cts groute route eco finish gds views check-views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -186,22 +186,56 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py
 	mv $(@:.gds=.tmp.gds) $@
 gds: $(FINAL_GDS)
 
-# Hand-off views, one corner a session: timing model and SPEF for each corner, and the
-# abstract LEF with the slow one. The constraints go as they are, since write_sdc spells
-# out every register list of the crossings (5 MB a mode).
+# Hand-off views, one corner and mode a session. The functional session of each corner
+# writes its timing model and SPEF, the slow one also the abstract and the functional
+# constraints, and a shift session at the slow corner the shift constraints.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(FINAL_GDS)
-	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/$(DESIGN).func.undriven.sdc
-	for corner in $(VIEW_CORNERS); do \
-	    case $$corner in ss_*) rules=max;; ff_*) rules=min;; *) rules=nom;; esac; \
-	    IN_DB=$(BUILD)/finish/$(DESIGN).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
-	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).func.undriven.sdc \
-	    $(PNR_CMD) -log $(VIEW_DIR)/views.$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	        || { tail -20 $(VIEW_DIR)/views.$$corner.log; exit 1; }; done
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	@ls $(VIEW_DIR)/$(DESIGN).*
+VIEW_RULES_ss_100C_1v60 := max
+VIEW_RULES_tt_025C_1v80 := nom
+VIEW_RULES_ff_n40C_1v95 := min
+FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).$(corner).spef) \
+    $(VIEW_DIR)/$(DESIGN).func.sdc $(VIEW_DIR)/$(DESIGN).shift.sdc
+VIEW_INPUTS := $(FINAL_DB) flow/views.tcl $(SRAM_LIB) $(SRAM_ANTENNA_LEF)
+
+$(VIEW_DIR)/$(DESIGN).%.undriven.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define view_session
+	IN_DB=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	    VIEW_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(VIEW_RULES_$(1)).calibre \
+	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).$(2).undriven.sdc VIEW_MODE_SDC=constraints/$(DESIGN).$(2).sdc \
+	    $(PNR_CMD) -log $(VIEW_DIR)/views.$(2).$(1).log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views.$(2).$(1).log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/views.$(2).$(1).log || true
+endef
+
+define view_corner
+$(VIEW_DIR)/$(DESIGN).$(1).lib $(VIEW_DIR)/$(DESIGN).$(1).spef $(2) &: $(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).func.undriven.sdc $(SDC_FUNC)
+	$$(call view_session,$(1),func)
+endef
+$(eval $(call view_corner,ss_100C_1v60,$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).func.sdc))
+$(eval $(call view_corner,tt_025C_1v80,))
+$(eval $(call view_corner,ff_n40C_1v95,))
+
+$(VIEW_DIR)/$(DESIGN).shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).shift.undriven.sdc $(SDC_SHIFT)
+	$(call view_session,ss_100C_1v60,shift)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	cp $< $@
+$(VIEW_DIR)/$(DESIGN).v: $(FINAL_GDS)
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+# Every view present and not empty, and the fast model faster than the slow one
+VIEW_CHECK = tclsh scripts/check_views.tcl $(VIEW_FILES)
+views: $(VIEW_FILES)
+	$(VIEW_CHECK)
+check-views:
+	$(VIEW_CHECK)
 
 # Sign-off of the final layout, with the trunk record on its extracted parasitics and the
 # scan shift and reset simulations of the final netlist
