@@ -128,12 +128,6 @@ check-floorplan-fails: $(BUILD)/place/$(DESIGN).odb
 utilization: $(NETLIST)
 	NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/floorplan/$(DESIGN).odb $(PNR_CMD) scripts/utilization.tcl
 
-# Clock trunk record; it needs a built clock tree
-TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
-trunk:
-	status=0; for mode in func shift; do \
-	    CHECK_DB=$(TRUNK_DB) MODE=$$mode $(PNR_CMD) scripts/trunk_record.tcl || status=1; done; exit $$status
-
 # Pictures of the placement and its congestion, from DEF
 picture: $(BUILD)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) OUT_DIR=$(BUILD)/place $(VIEWER_CMD) flow/picture.tcl
@@ -237,12 +231,41 @@ views: $(VIEW_FILES)
 check-views:
 	$(VIEW_CHECK)
 
+# Clock trunk record, one corner and mode a session, with a summary. It needs a built clock
+# tree, and reads each corner's SPEF from TRUNK_SPEF_DIR where that is given. A session
+# that misses a limit still lets the others run (make -j runs them side by side).
+TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
+TRUNK_DIR ?= $(BUILD)/trunk
+TRUNK_SPEF_DIR ?=
+TRUNK_RECORDS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(TRUNK_DIR)/trunk.$(mode).$(corner).rpt))
+
+define trunk_session
+$(TRUNK_DIR)/trunk.$(1).$(2).rpt: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	status=0; CHECK_DB=$$(TRUNK_DB) MODE=$(1) CORNER=$(2) CORNER_LIB=$$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+	    SPEF=$$(if $$(TRUNK_SPEF_DIR),$$(TRUNK_SPEF_DIR)/$$(DESIGN).$(2).spef) RECORD=$$@ \
+	    $$(PNR_CMD) -log $$(@:.rpt=.log) scripts/trunk_record.tcl > /dev/null 2>&1 || status=$$$$?; \
+	echo $$$$status > $$(@:.rpt=.status)
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call trunk_session,$(mode),$(corner)))))
+
+trunk: $(TRUNK_RECORDS)
+	@{ echo "Clock trunk record of $(TRUNK_DB)"; \
+	  echo "Limits, judged at ss in func: gates 1.0 to 1.8 ns, insertion 3.5 ns, skew 0.6 ns, gated share 90%, every enable meets setup"; \
+	  for record in $^; do grep -h "^trunk: summary" $$record || echo "trunk: summary $$record missing"; done; \
+	} | sed 's/^trunk: summary //' > $(TRUNK_DIR)/trunk.summary
+	@cat $(TRUNK_DIR)/trunk.summary
+	@status=0; for record in $^; do \
+	    if [ "$$(cat $${record%.rpt}.status)" != 0 ]; then \
+	        status=1; grep -h "^trunk: \(MISS\|FAIL\)" $$record || tail -5 $${record%.rpt}.log; fi; \
+	done; exit $$status
+
 # Sign-off of the final layout, with the trunk record on its extracted parasitics and the
 # scan shift and reset simulations of the final netlist
 signoff: views
 	status=0; \
-	SPEF_SS=$(VIEW_DIR)/$(DESIGN).ss_100C_1v60.spef SPEF_FF=$(VIEW_DIR)/$(DESIGN).ff_n40C_1v95.spef \
-	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb || status=1; \
+	$(MAKE) trunk TRUNK_DB=$(FINAL_DB) TRUNK_SPEF_DIR=$(VIEW_DIR) || status=1; \
 	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
