@@ -1,0 +1,252 @@
+Flamenco-TRD hand-off views
+===========================
+
+Flamenco-TRD goes to the trace ASIC as one hardened block, ``flamenco_trd``, built flat in
+sky130hd with nine SRAM macros. The chip's integrator gets it as a set of views written
+from the routed and filled database: its layout, an abstract for placement and routing,
+timing models, the final netlist with its parasitics, and the block's constraints in both
+modes. The clock trunk record goes with them. What the integrator must do with them is
+in the Flamenco-TRD integration notes.
+
+Every view is generated and none is committed, so they always come from a clean checkout
+with ``make views``. The figures on this page come from the layout of run ``signoff-18``
+(commit ``085b45d``), which is not signed off (see the README).
+
+Views
+-----
+
+All views are written into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - File
+     - Make target
+     - Purpose
+   * - ``flamenco_trd.gds``
+     - ``views``
+     - the layout with the kit's cells and the SRAM layouts merged in, for the chip's GDS
+       merge, DRC and LVS
+   * - ``flamenco_trd.lef``
+     - ``views``
+     - abstract for chip-level placement and routing: the outline, the signal pins and
+       the supply pins
+   * - ``flamenco_trd.ss_100C_1v60.lib``, ``.tt_025C_1v80.lib``, ``.ff_n40C_1v95.lib``
+     - ``views``
+     - timing models of the functional mode, for chip-level timing with the block as
+       one cell
+   * - ``flamenco_trd.v``
+     - ``views``
+     - the final netlist with the scan chains stitched, for flat timing, gate-level
+       simulation and the chip's LVS
+   * - ``flamenco_trd.ss_100C_1v60.spef``, ``.tt_025C_1v80.spef``, ``.ff_n40C_1v95.spef``
+     - ``views``
+     - parasitics of each corner, for flat timing with the netlist
+   * - ``flamenco_trd.func.sdc``, ``flamenco_trd.shift.sdc``
+     - ``views``
+     - the block's constraints of the two modes, with the port budgets, for flat timing
+       and as the budget that each port was closed to
+   * - ``build/trunk/trunk.MODE.CORNER.rpt``, ``build/trunk/trunk.summary``
+     - ``trunk``, ``signoff``
+     - the clock trunk record: arrival at each regional gate, insertion, skew, gated
+       share and enable slack at every corner and mode
+
+The GDS and the netlist are copies of what the finish stage and the GDS merge write. The
+rest comes from sessions of the layout tool on the final database, one corner and one mode
+a session. Each functional session extracts its corner with the kit's OpenRCX rules (max
+at ss, nominal at tt, min at ff), writes the SPEF and reads it back, and writes the
+timing model. The ss session also writes the abstract and the functional constraints, and
+a shift session at ss writes the shift constraints. The five sessions took 15 s with
+``make -j4 views``.
+
+A timing model must be written with only its own corner loaded. With the slow corner
+loaded beside it, a fast model takes the slow clock-to-output, and a hold miss at the next
+level is hidden. The models are also written from the functional constraints without
+their ``set_driving_cell`` lines, because the tool counts the driving cell of the clock
+port into every arc of the model.
+
+The constraints that sign-off reads take the port budgets from the register whose clock
+arrival lies nearest the mean, which a helper of the sign-off tool finds on the built
+tree. The integrator has no such helper, so the views name that register instead:
+
+.. code-block:: text
+
+   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_decoder.flight_target[179]$_DFFE_PP0P_/CLK}]]
+
+The registers are chosen at ss. Sign-off picks the register again at each corner, but on
+this layout, with the views' own SPEF, each named register lies within 12 ps of the mean
+arrival of its clock at every corner, in both modes.
+
+Checks
+------
+
+``make views`` ends with ``scripts/check_views.tcl``, and ``make check-views`` runs it
+alone on a folder of views (``VIEW_DIR``). It fails when a view is missing or empty, and
+when a model's clock-to-output at the smallest slew and load is not fastest at ff and
+slowest at ss, output by output. On the signoff-18 layout every view is present and all
+92 outputs with a clock-to-output arc are in that order:
+
+.. code-block:: text
+
+   views: ff clock-to-output 1.428 to 2.772 ns over 92 outputs
+   views: tt clock-to-output 2.188 to 4.259 ns over 92 outputs
+   views: ss clock-to-output 4.118 to 8.038 ns over 92 outputs
+   views: 92 of 92 outputs are fastest at ff and slowest at ss
+   views: PASS
+
+The check was seen to fail on a scratch folder with the LEF emptied, the shift SDC
+removed and the ss model copied over the ff one:
+
+.. code-block:: text
+
+   views: MISS .../flamenco_trd.lef is empty
+   views: MISS .../flamenco_trd.shift.sdc is missing
+   views: MISS 92 outputs are not fastest at ff and slowest at ss (ff tt ss, ns): fill_ready
+          (4.73266 2.48913 4.73266), ...
+   views: FAIL, 3 misses
+
+As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
+functional SDC of the views, with no file of the project or the sign-off tool beside
+them. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
+sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. The abstract has not been
+placed in a chip, and the timing models have not been read by a chip-level run.
+
+Trunk record
+------------
+
+``make trunk`` runs ``scripts/trunk_record.tcl`` once for each corner and mode, each in a
+session with only that corner's library and parasitics. It follows the CORE_CLK network
+from the clock mux through the trunk and the five regional gates by connection, and
+measures every flop and SRAM clock pin on it with the constraints' derates. The
+specification's limits are judged at ss in the functional mode. The other corners and the
+shift mode, where SCAN_CLK drives the same network from ``scan_clk``, are recorded. The
+record fails where a limit is missed, where a regional gate is not on the network, and
+when no clock tree is built. On the final layout ``make signoff`` gives it the SPEF of
+each corner from the views; before routing it estimates the wires from placement.
+
+On the layout of ``signoff-18`` (times in ns after the clock pin, common path removed
+from the skew):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 12 10 12 12 12
+
+   * - Mode
+     - Corner
+     - Gate clock pins
+     - Insertion
+     - Skew
+     - Gated share
+     - Least enable slack
+     - Result
+   * - func
+     - ss_100C_1v60
+     - 1.223 to 1.741
+     - 3.791
+     - 0.808
+     - 94.7%
+     - 1.05
+     - fails (insertion, skew)
+   * - func
+     - tt_025C_1v80
+     - 0.652 to 0.923
+     - 2.019
+     - 0.428
+     - 94.7%
+     - 6.67
+     - recorded
+   * - func
+     - ff_n40C_1v95
+     - 0.429 to 0.599
+     - 1.321
+     - 0.287
+     - 94.7%
+     - 8.90
+     - recorded
+   * - shift
+     - ss_100C_1v60
+     - 2.447 to 3.093
+     - 5.143
+     - 0.808
+     - 94.7%
+     - 27.72
+     - recorded
+   * - shift
+     - tt_025C_1v80
+     - 1.347 to 1.692
+     - 2.788
+     - 0.428
+     - 94.7%
+     - 33.34
+     - recorded
+   * - shift
+     - ff_n40C_1v95
+     - 0.887 to 1.106
+     - 1.828
+     - 0.287
+     - 94.7%
+     - 35.57
+     - recorded
+
+The limits are 1.0 to 1.8 ns at the gates, 3.5 ns of insertion, 0.6 ns of skew and 90%
+gated, with every enable meeting setup. 5,954 of the 6,289 CORE_CLK flops are behind a
+gate, and the network also reaches the ten SRAM clock pins that are in use. The earliest
+sink is the clock pin of bank 3 at every corner, and the latest is the cache's
+``miss_valid`` register at ss and tt and one of its ``fill_word`` registers at ff. In shift the times count from ``scan_clk``, whose path to the clock mux is 1.2 ns
+longer at ss, and the gate window does not apply.
+
+The record was seen to fail on bad inputs, each run at ss in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Result
+   * - the signoff-18 layout as it is
+     - FAIL, 2 misses (insertion, skew)
+   * - a scratch copy of the script with the gate window narrowed to 1.0 to 1.5 ns
+     - FAIL, 6 misses, four gates among them
+   * - a scratch database with ``u_gate_commit``'s clock pin taken off the trunk
+     - FAIL, ``u_gate_commit.u_cell is not on the CORE_CLK network``
+   * - that database, with a scratch copy of the script whose insertion and skew limits
+       lie above the figures
+     - FAIL, 1 miss (the gate); the same copy passes the unchanged layout
+
+Note that a gate taken off the network takes its flops with it: the record then counts
+5,553 flops, not 6,289, and the gated share stays at 94.0%. The missing gate is what fails
+it.
+
+Estimates and notes
+-------------------
+
+The SRAM macros come with a typical Liberty only, which the constraints derate by 10% at
+every corner. Every figure that rests on it is an estimate:
+
+- the timing models' arcs and the flat timing through the banks and the record buffer,
+  at ss and ff alike, among them the worst setup path of the block (bank 3's ``dout0``
+  into the decoder, +0.038 ns at ss);
+- the power of 94.7 mW on the workload at tt and the IR drop, which take the SRAMs at
+  4 mW each;
+- the SRAM clock pins' arrivals in the trunk record, whose loads come from that view.
+
+Each view also carries notes of its own:
+
+- The timing models hold the functional mode only. The scan inputs have no arcs, and the
+  scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
+  netlist, the SPEF and the shift SDC.
+- The layout tool leaves path exceptions with ``-through`` or ``-to`` out of the models,
+  so the bounds of the crossings and of the reset ports are timed there as ordinary
+  paths, and the models may be too tight on those ports.
+- The SPEF files come from the layout tool's extraction with the kit's OpenRCX rules.
+  Sign-off extracts the layout again with its own, and its figures are the ones in the
+  README.
+- The abstract obstructs every layer over the whole die, met5 included. The signal pins
+  sit on the die edge, and the supply pins are short met5 pieces at the west and east
+  edges, so nothing of the chip can be routed across the block.
+- The netlist has no supply ports, and no fill, tap or decap cells. The GDS carries the
+  block pins on the drawing datatype as well as on the pin datatype, so that a chip-level
+  wire that ends on a pin is metal for DRC and LVS.
+- The constraints use Tcl loops over ``all_registers`` for the crossings, so they need a
+  timer that reads SDC as Tcl, as OpenSTA does.
