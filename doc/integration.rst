@@ -1,47 +1,82 @@
 Flamenco-TRD integration notes
 ==============================
 
-Flamenco-TRD is delivered as one hardened block, ``flamenco_trd``, for sky130hd. This
-page is for the engineer who places it in the trace ASIC. The behaviour at the ports is
-in the Flamenco-TRD interface document.
+Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,389.28 x 1,278.40 um in
+sky130hd, with nine SRAM macros inside it. This page is for the engineer who places it in
+the trace ASIC: where its pins are, what each port expects, how it is clocked, reset,
+powered and scanned, and what each view leaves out. The behaviour at the ports is in the
+Flamenco-TRD interface document, and the views themselves are listed in the Flamenco-TRD
+hand-off views document.
 
-Hand-off views
---------------
+Figures come from run ``signoff-18`` at commit ``085b45d``, the last whole run, which is
+not signed off. Its setup is met at ss by 0.038 ns only, the clock trunk record misses its
+insertion and skew limits, and the mutants check is short of its target (see the
+README). Nothing here is ready for the chip until sign-off passes.
 
-``make views`` builds the views below from the routed database into ``build/views/``.
-None of them is committed, so they always come from a clean checkout. They were built
-from the routed layout of run ``signoff-18`` (commit ``085b45d``), which is not signed
-off: its setup is met at ss by 0.038 ns only, the trunk record misses insertion and
-skew, and the mutants check falls short (see the README). Nothing here is ready for the chip until
-sign-off passes.
+Pins
+----
+
+Every signal pin sits on the die edge. Pins on the west and east edges are on met3, those
+on the north and south edges on met2. Positions are the pin centres along the edge,
+measured from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 40 10 38
 
-   * - View
-     - Contents
-   * - ``flamenco_trd.gds``
-     - the layout, with the kit's cells and the SRAM macros merged in
-   * - ``flamenco_trd.lef``
-     - abstract with pins on their edges, met1 to met4 obstructions and the met5 supply
-       straps as pins
-   * - ``flamenco_trd.<corner>.lib``
-     - timing view for each corner, each written in a session of its own from an SDC
-       without driving cells
-   * - ``flamenco_trd.v``
-     - the final netlist, scan chains stitched
-   * - ``flamenco_trd.<corner>.spef``
-     - extracted parasitics
-   * - ``flamenco_trd.func.sdc``, ``flamenco_trd.shift.sdc``
-     - the block's constraints for the two modes
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``trace_data[31:0]``, ``trace_valid``, ``trace_ready``
+     - met3
+     - y 715.7 to 800.0, across the spine
+   * - north
+     - ``fill_data[63:0]``, ``fill_valid``, ``fill_ready``
+     - met2
+     - x 710.5 to 1,468.5, in the first and second channels between banks
+   * - north
+     - ``miss_line[23:0]``, ``miss_valid``, ``miss_ready``
+     - met2
+     - x 2,156.7 to 2,191.7, in the third channel
+   * - east
+     - ``rec_data[31:0]``, ``rec_valid``, ``rec_ready``
+     - met3
+     - y 738.8 to 987.7, beside the record buffer's read port
+   * - south
+     - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - met2
+     - x 710.5 to 745.4
+   * - south
+     - ``scan_clk``, ``core_rst_n``
+     - met2
+     - x 1,467.6 and 1,468.5
+   * - south
+     - ``core_clk``
+     - met2
+     - x 1,694.9, the centre of the edge
+   * - south
+     - ``scan_out[15:0]``
+     - met2
+     - x 2,171.4 to 2,191.7
+   * - south, east end
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - met2
+     - x 2,880.8 to 3,356.4
+   * - south, west end
+     - ``trc_clk``, ``trc_rst_n``
+     - met2
+     - x 24.1 and 23.2
+
+The supply pins are described under Power below.
 
 Clocks and modes
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 16 52
+   :widths: 14 14 14 58
 
    * - Clock
      - Port
@@ -50,64 +85,232 @@ Clocks and modes
    * - CORE_CLK
      - ``core_clk``
      - 13.333 ns
-     - pin at the south edge centre; feeds the trunk to the five regional gates
+     - main clock; passes ``u_core_clk_mux`` and the trunk to the five regional gates
    * - TRC_CLK
      - ``trc_clk``
      - 14.99 ns
-     - asynchronous to CORE_CLK
+     - trace port and the write side of the ingest FIFO, asynchronous to CORE_CLK
    * - HCLK
      - ``hclk``
      - 20.0 ns
-     - asynchronous to both
+     - AHB-Lite slave and configuration registers, asynchronous to both
    * - SCAN_CLK
      - ``scan_clk``
      - 40.0 ns
-     - used only with ``test_mode`` high
+     - every flop, in shift mode only
 
-The functional mode holds ``test_mode`` and ``scan_en`` low. The shift mode holds both
-high. Then every clock of the block is SCAN_CLK, every reset is held released inside the
-block and every regional gate is open. The scan chains are of one clock domain each
-and at most 800 flops long, between ``scan_in[k]`` and ``scan_out[k]``.
+The block has two modes. In the functional mode ``test_mode`` and ``scan_en`` are low,
+and the scan inputs are unused. In the shift mode both are high, each clock mux passes
+``scan_clk``, every regional gate is open and every reset is held released inside the
+block. The three functional clocks are asynchronous to each other. Their crossings lie
+inside the block, so the chip times no path from one to another through it.
 
-Budgets at the ports
---------------------
-
-Every port is registered. Budgets count from the mean clock arrival at the block's
-registers, so the integrator's own paths get the rest of the period.
+CORE_CLK enters at ``core_clk`` in the centre of the south edge. It crosses the die margin
+to the nearest channel, passes ``u_core_clk_mux`` and drives a planned trunk to the five
+regional gates (``u_gate_ingest``, ``u_gate_cache``, ``u_gate_decoder``, ``u_gate_commit``,
+``u_gate_formatter``), each of which drives its region's flops and SRAM clock pins. At ss
+in the functional mode, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 50 25 25
+
+   * - Measure (after the ``core_clk`` pin)
+     - ``signoff-18``
+     - Limit
+   * - regional gate clock pins
+     - 1.22 to 1.74 ns
+     - 1.0 to 1.8 ns
+   * - insertion to the latest flop or SRAM clock pin
+     - 3.79 ns
+     - at most 3.5 ns (missed)
+   * - skew over every CORE_CLK flop and SRAM clock pin
+     - 0.81 ns
+     - at most 0.6 ns (missed)
+   * - CORE_CLK flops behind a regional gate
+     - 94.7%
+     - at least 90%
+
+The trunk record at tt and ff, and in the shift mode, is in the hand-off views document.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The budget is the chip's share of a path, set
+in the block's constraints as input or output delay, and the block takes the rest of the
+period less 0.4 ns of setup uncertainty. The minimum delay is 0 on every port, so an
+input may change right at the clock edge and an output holds until it.
+
+A budget counts from the mean clock arrival at the block's registers, not from the edge
+at the clock pin. The chip must therefore clock the logic at the far end of a port about
+that much later than the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 24
 
    * - Edge
      - Ports
      - Clock
-     - Budget inside the block (in and out)
+     - Budget
+     - Mean arrival after the clock pin (ss, tt, ff)
    * - west
      - ``trace_*``
      - TRC_CLK
      - 6.7 ns
+     - 3.50, 1.96, 1.30 ns
    * - north
      - ``fill_*``, ``miss_*``
      - CORE_CLK
      - 5.3 ns
+     - 3.40, 1.85, 1.22 ns
    * - east
      - ``rec_*``
      - CORE_CLK
-     - 6.7 ns, because the host link is across the die
+     - 6.7 ns, since the host link is across the die
+     - 3.40, 1.85, 1.22 ns
    * - south, east end
      - ``ahb_*``, ``hresetn``
      - HCLK
      - 10 ns
+     - 3.15, 1.70, 1.13 ns
+   * - south
+     - ``scan_in``, ``scan_out`` (shift)
+     - SCAN_CLK
+     - 16 ns
+     - 4.68, 2.58, 1.70 ns
 
-``core_rst_n`` and ``trc_rst_n`` are asynchronous. ``hresetn`` must be released on a
-rising HCLK edge, as AHB-Lite requires.
+For example, at ss the block's registers see a CORE_CLK edge 3.40 ns after it reaches
+``core_clk``, on average. A ``fill_data`` bit that the chip launches on that edge must
+reach its pin within 5.3 ns of that time, and ``rec_valid`` reaches its pin early enough
+to leave the chip 6.7 ns before the next edge. In shift every port, functional ports included, gets the
+scan budget. The constraints assume that a ``sky130_fd_sc_hd__buf_4`` drives every input
+and that every output drives 10 fF.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously. ``core_rst_n`` and ``trc_rst_n``
+are released through synchronizers inside the block. ``hresetn`` must be released on a
+rising HCLK edge, as AHB-Lite requires, since the AHB slave takes it directly. The
+minimum lengths are those of the interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
+     - resets the core side, the ingest FIFO on both sides, the image tags, the record
+       buffer pointers and the counters. ``trace_ready``, ``fill_ready``, ``miss_valid``
+       and ``rec_valid`` stay low until 4 cycles after the release in their own clock.
+       The configuration registers are kept.
+   * - ``trc_rst_n``
+     - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
+     - resets the ingest FIFO on both sides. The tracking is dropped without a record
+       and waits for a sync packet, while the image cache, the record buffer and the
+       counters are kept. ``trace_ready`` stays low until both sides are released.
+   * - ``hresetn``
+     - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
+     - resets the AHB slave, the configuration registers and both sides of the
+       configuration and status handshakes. The tracking goes on with the reset values.
+
+A transfer on the first clock edge after a reset ends is taken normally on every port. In
+the shift mode the tester holds all three resets high.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, named ``VPWR`` and ``VGND``. The grid is
-meant to be fed at both ends of every strap, on the west and east edges. The IR drop
-figure of the block is its own share of the chip's budget, since drops of the levels add.
-The SRAM power used for it is the specification's estimate of 4 mW for each image bank,
-and the same figure for the record buffer.
+The block has one supply, VDD, and its ground, VSS, at 1.8 V nominal (1.60 V at ss,
+1.95 V at ff). Inside the block met1 rails follow the rows, met4 straps of 1.6 um stand
+every 27.6 um outside the SRAMs, and met5 straps of 1.74 um, one VDD and one VSS every
+27.2 um, cross the whole die over the SRAMs, whose ``vccd1`` and ``vssd1`` pins join them.
+
+The supply pins are the ends of the met5 straps. Each of VDD and VSS has 46 pieces, 5 um
+long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,384.28 to
+3,389.28 um), with the first VSS piece at y 25.46 um and the first VDD piece at y 28.86
+um. The chip's grid must join every piece at both edges, because that is how the block's
+drop was judged, and no strap of the chip can cross the block.
+
+Static IR drop in ``signoff-18``, with ideal supplies at every pin piece of both edges,
+is 0.41% (7.37 mV) on VDD and 0.39% (7.09 mV) on VSS, against the specification's
+limit of 3% per rail. That figure is the block's own share of the chip's budget, since the
+drops of the chip and of the block add. It rests on the workload's power at tt, 94.7 mW,
+with every SRAM at 4 mW. The specification estimates 4 mW for each image bank and 2 mW for
+the record buffer, and sign-off takes one figure for each macro type, so the record
+buffer is counted at 4 mW. Both figures are estimates, since the SRAMs have a typical
+view only.
+
+Scan
+----
+
+Every flop is a scan flop. The flops are stitched by location into 16 chains, each of one
+clock domain, between ``scan_in[k]`` and ``scan_out[k]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Domain
+     - Flops
+   * - 0 to 11
+     - CORE_CLK
+     - 523 to 533 each
+   * - 12
+     - HCLK
+     - 198
+   * - 13 to 15
+     - TRC_CLK
+     - 360 to 367 each
+
+To shift, hold ``test_mode`` and ``scan_en`` high and the three resets high, and clock
+``scan_clk`` at up to 25 MHz. The functional clocks are then unused. The bit on
+``scan_in[k]`` enters chain k at a rising SCAN_CLK edge, and ``scan_out[k]`` shows the
+chain's last flop. Each ``scan_out`` passes an AND with ``test_mode``, so it is low in the
+functional mode. In ``signoff-18`` the shift simulation of the final netlist shifted 1,664
+bits through the 16 chains and passed.
+
+Only the shift mode is timed. Capture, with ``test_mode`` high and ``scan_en`` low, has no
+constraints of its own and no sign-off figure.
+
+Caveats of the views
+--------------------
+
+The hand-off views document lists each view with its notes. In short:
+
+- The timing models hold the functional mode only. Time the shift mode flat, from the
+  netlist, the SPEF and the shift SDC.
+- Each model was written with only its own corner loaded and without driving cells. The
+  models leave out the crossings' and the reset ports' exceptions, so they may be too
+  tight on those ports.
+- The abstract obstructs every layer over the whole die, met5 included.
+- The netlist has no supply ports and no fill, tap or decap cells.
+- The SDC files name the register that the port budgets count from, chosen at ss, and
+  need a timer that reads SDC as Tcl.
+- The SPEF files are the layout tool's extraction, and sign-off's figures come from its
+  own.
+- Every figure through an SRAM, the power and the IR drop rest on the SRAMs' typical
+  Liberty and are estimates.
+
+Hand-off
+--------
+
+The views go to the chip from the run that signs the block off. Its figures replace
+those of ``signoff-18`` on this page, and these entries are still open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - run and commit of the hand-off
+     - **[FINAL RUN: name and commit]**
+   * - sign-off verdict of that run
+     - **[FINAL RUN: verdict]**
+   * - SHA-256 of ``flamenco_trd.gds`` and ``flamenco_trd.v`` as handed off
+     - **[FINAL RUN: checksums]**
