@@ -262,14 +262,17 @@ trunk: $(TRUNK_RECORDS)
 	done; exit $$status
 
 # Sign-off of the final layout, with the trunk record on its extracted parasitics and the
-# scan shift and reset simulations of the final netlist
+# scan shift and reset simulations of the final netlist. Every step runs, and a failed one
+# leaves a mark. Each step has a line of its own, because make -n runs a line that calls
+# $(MAKE), and would then start the whole sign-off.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 signoff: views
-	status=0; \
-	$(MAKE) trunk TRUNK_DB=$(FINAL_DB) TRUNK_SPEF_DIR=$(VIEW_DIR) || status=1; \
-	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
-	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) trunk TRUNK_DB=$(FINAL_DB) TRUNK_SPEF_DIR=$(VIEW_DIR) || echo trunk >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || echo reset-sim >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Verification: testbench, model, proofs, equivalence and the CI sequence
 include tb/bench.mk
