@@ -19,9 +19,9 @@ extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $views/$design.$mode.$corner.spef.tmp
 read_spef $views/$design.$mode.$corner.spef.tmp
 
-# Constraints. With several corners loaded, every timing model would get the slow
-# clock-to-output, which hides hold misses at the next level. The driving cells are left
-# out, since write_timing_model counts them into every arc.
+# Constraints without their driving cells, which write_timing_model would count into
+# every arc. Only this corner is loaded: with the slow one beside it, a fast model takes
+# the slow clock-to-output and hides hold misses at the next level.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
