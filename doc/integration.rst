@@ -282,6 +282,8 @@ Caveats of the views
 
 The hand-off views document lists each view with its notes. In short:
 
+- The timing models carry the block's own clock tree, which a timer counts only with
+  propagated clocks. Time the chip with propagated clocks once its tree is built.
 - The timing models hold the functional mode only. Time the shift mode flat, from the
   netlist, the SPEF and the shift SDC.
 - Each model was written with only its own corner loaded and without driving cells. The

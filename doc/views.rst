@@ -109,8 +109,10 @@ removed and the ss model copied over the ff one:
 As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
 functional SDC of the views, with no file of the project or the sign-off tool beside
 them. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
-sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. The abstract has not been
-placed in a chip, and the timing models have not been read by a chip-level run.
+sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. OpenSTA also read the ss
+and ff models under a wrapper netlist that holds the block as one cell. With propagated
+clocks, ``rec_valid`` leaves 4.920 ns after the ``core_clk`` edge at ss and 1.620 ns at ff
+(no load). The abstract has not been placed in a chip.
 
 Trunk record
 ------------
@@ -233,6 +235,10 @@ every corner. Every figure that rests on it is an estimate:
 
 Each view also carries notes of its own:
 
+- The models carry the block's own clock tree on each clock pin (``max_clock_tree_path``
+  on ``core_clk`` is 3.21 ns at ss, 1.71 ns at tt and 1.12 ns at ff, at the smallest
+  slew). A timer counts it only with propagated clocks: with ideal clocks the same
+  ``rec_valid`` arc reads 1.709 ns at ss, without the tree.
 - The timing models hold the functional mode only. The scan inputs have no arcs, and the
   scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
   netlist, the SPEF and the shift SDC.
