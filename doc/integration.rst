@@ -85,7 +85,7 @@ Clocks and modes
    * - CORE_CLK
      - ``core_clk``
      - 13.333 ns
-     - main clock; passes ``u_core_clk_mux`` and the trunk to the five regional gates
+     - main clock, through ``u_core_clk_mux`` and the trunk to the five regional gates
    * - TRC_CLK
      - ``trc_clk``
      - 14.99 ns
@@ -130,6 +130,9 @@ in the functional mode, with 5% OCV:
    * - CORE_CLK flops behind a regional gate
      - 94.7%
      - at least 90%
+   * - least setup slack of a gate enable
+     - 1.05 ns
+     - at least 0
 
 The trunk record at tt and ff, and in the shift mode, is in the hand-off views document.
 
@@ -183,9 +186,9 @@ that much later than the block's clock pin.
 For example, at ss the block's registers see a CORE_CLK edge 3.40 ns after it reaches
 ``core_clk``, on average. A ``fill_data`` bit that the chip launches on that edge must
 reach its pin within 5.3 ns of that time, and ``rec_valid`` reaches its pin early enough
-to leave the chip 6.7 ns before the next edge. In shift every port, functional ports included, gets the
-scan budget. The constraints assume that a ``sky130_fd_sc_hd__buf_4`` drives every input
-and that every output drives 10 fF.
+to leave the chip 6.7 ns before the next edge. In shift every port, the functional ports
+included, gets the scan budget. The constraints assume that a ``sky130_fd_sc_hd__buf_4``
+drives every input and that every output drives 10 fF.
 
 Resets
 ------
