@@ -53,6 +53,9 @@ All views are written into ``build/views/``.
        share and enable slack at every corner and mode
 
 The GDS and the netlist are copies of what the finish stage and the GDS merge write. The
+folder also holds the run-time copies of the SRAM's typical Liberty, without its 0.04 ns
+limit on address and mask pins, and of its LEF, with a gate area on every input pin.
+Flat timing of the block needs that Liberty, or the kit's own with that limit waived. The
 rest comes from sessions of the layout tool on the final database, one corner and one mode
 a session. Each functional session extracts its corner with the kit's OpenRCX rules (max
 at ss, nominal at tt, min at ff), writes the SPEF and reads it back, and writes the
@@ -63,8 +66,8 @@ a shift session at ss writes the shift constraints. The five sessions took 15 s 
 A timing model must be written with only its own corner loaded. With the slow corner
 loaded beside it, a fast model takes the slow clock-to-output, and a hold miss at the next
 level is hidden. The models are also written from the functional constraints without
-their ``set_driving_cell`` lines, because the tool counts the driving cell of the clock
-port into every arc of the model.
+their ``set_driving_cell`` lines, because the layout tool counts the driving cell of the
+clock port into every arc of the model.
 
 The constraints that sign-off reads take the port budgets from the register whose clock
 arrival lies nearest the mean, which a helper of the sign-off tool finds on the built
@@ -107,8 +110,8 @@ removed and the ss model copied over the ff one:
    views: FAIL, 3 misses
 
 As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
-functional SDC of the views, with no file of the project or the sign-off tool beside
-them. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
+functional SDC of the views with the kit's ss cell library and the run-time SRAM view,
+and without the sign-off helper. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
 sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. OpenSTA also read the ss
 and ff models under a wrapper netlist that holds the block as one cell. With propagated
 clocks, ``rec_valid`` leaves 4.920 ns after the ``core_clk`` edge at ss and 1.620 ns at ff
@@ -125,7 +128,7 @@ specification's limits are judged at ss in the functional mode. The other corner
 shift mode, where SCAN_CLK drives the same network from ``scan_clk``, are recorded. The
 record fails where a limit is missed, where a regional gate is not on the network, and
 when no clock tree is built. On the final layout ``make signoff`` gives it the SPEF of
-each corner from the views; before routing it estimates the wires from placement.
+each corner from the views. Before routing it estimates the wires from placement.
 
 On the layout of ``signoff-18`` (times in ns after the clock pin, common path removed
 from the skew):
@@ -195,8 +198,9 @@ The limits are 1.0 to 1.8 ns at the gates, 3.5 ns of insertion, 0.6 ns of skew a
 gated, with every enable meeting setup. 5,954 of the 6,289 CORE_CLK flops are behind a
 gate, and the network also reaches the ten SRAM clock pins that are in use. The earliest
 sink is the clock pin of bank 3 at every corner, and the latest is the cache's
-``miss_valid`` register at ss and tt and one of its ``fill_word`` registers at ff. In shift the times count from ``scan_clk``, whose path to the clock mux is 1.2 ns
-longer at ss, and the gate window does not apply.
+``miss_valid`` register at ss and tt and one of its ``fill_word`` registers at ff. In
+shift the times count from ``scan_clk``, whose path to the clock mux is 1.2 ns longer at
+ss, and the gate window does not apply.
 
 The record was seen to fail on bad inputs, each run at ss in the functional mode:
 
@@ -214,10 +218,10 @@ The record was seen to fail on bad inputs, each run at ss in the functional mode
      - FAIL, ``u_gate_commit.u_cell is not on the CORE_CLK network``
    * - that database, with a scratch copy of the script whose insertion and skew limits
        lie above the figures
-     - FAIL, 1 miss (the gate); the same copy passes the unchanged layout
+     - FAIL, 1 miss (the gate). The same copy passes the unchanged layout.
 
-Note that a gate taken off the network takes its flops with it: the record then counts
-5,553 flops, not 6,289, and the gated share stays at 94.0%. The missing gate is what fails
+Note that a gate taken off the network takes its flops with it. The record then counts
+5,553 flops, not 6,289, and the gated share reads 94.0%, so the missing gate alone fails
 it.
 
 Estimates and notes
@@ -226,18 +230,18 @@ Estimates and notes
 The SRAM macros come with a typical Liberty only, which the constraints derate by 10% at
 every corner. Every figure that rests on it is an estimate:
 
-- the timing models' arcs and the flat timing through the banks and the record buffer,
-  at ss and ff alike, among them the worst setup path of the block (bank 3's ``dout0``
-  into the decoder, +0.038 ns at ss);
-- the power of 94.7 mW on the workload at tt and the IR drop, which take the SRAMs at
-  4 mW each;
-- the SRAM clock pins' arrivals in the trunk record, whose loads come from that view.
+- The timing models' arcs and the flat timing through the banks and the record buffer,
+  at every corner. The worst setup path of the block is one of them (bank 3's ``dout0``
+  into the decoder, +0.038 ns at ss).
+- The power of 94.7 mW on the workload at tt and the IR drop, which take every SRAM at
+  4 mW.
+- The SRAM clock pins' arrivals in the trunk record, whose loads come from that view.
 
 Each view also carries notes of its own:
 
 - The models carry the block's own clock tree on each clock pin (``max_clock_tree_path``
   on ``core_clk`` is 3.21 ns at ss, 1.71 ns at tt and 1.12 ns at ff, at the smallest
-  slew). A timer counts it only with propagated clocks: with ideal clocks the same
+  slew). A timer counts it only with propagated clocks. With ideal clocks the same
   ``rec_valid`` arc reads 1.709 ns at ss, without the tree.
 - The timing models hold the functional mode only. The scan inputs have no arcs, and the
   scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
