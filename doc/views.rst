@@ -115,7 +115,9 @@ and without the sign-off helper. It gave setup +0.052 ns and hold +0.434 ns at s
 sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. OpenSTA also read the ss
 and ff models under a wrapper netlist that holds the block as one cell. With propagated
 clocks, ``rec_valid`` leaves 4.920 ns after the ``core_clk`` edge at ss and 1.620 ns at ff
-(no load). The abstract has not been placed in a chip.
+(no load). The abstract was placed in a scratch chip of 3,800 x 1,700 um, and the router
+took seven nets from the chip's edge to block pins on all four edges (met2 and met3) with
+no violation. That run joined no supply and was not checked beyond the router's own DRC.
 
 Trunk record
 ------------
