@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts groute route eco finish gds views signoff clean FORCE
+        utilization trunk picture cts groute route eco finish gds views check-views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -128,12 +128,6 @@ check-floorplan-fails: $(BUILD)/place/$(DESIGN).odb
 utilization: $(NETLIST)
 	NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/floorplan/$(DESIGN).odb $(PNR_CMD) scripts/utilization.tcl
 
-# Clock trunk record; it needs a built clock tree
-TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
-trunk:
-	status=0; for mode in func shift; do \
-	    CHECK_DB=$(TRUNK_DB) MODE=$$mode $(PNR_CMD) scripts/trunk_record.tcl || status=1; done; exit $$status
-
 # Pictures of the placement and its congestion, from DEF
 picture: $(BUILD)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) OUT_DIR=$(BUILD)/place $(VIEWER_CMD) flow/picture.tcl
@@ -186,33 +180,99 @@ $(FINAL_GDS): $(BUILD)/finish/$(DESIGN).odb flow/merge_gds.py
 	mv $(@:.gds=.tmp.gds) $@
 gds: $(FINAL_GDS)
 
-# Hand-off views, one corner a session: timing model and SPEF for each corner, and the
-# abstract LEF with the slow one. The constraints go as they are, since write_sdc spells
-# out every register list of the crossings (5 MB a mode).
+# Hand-off views, one corner and mode a session. The functional session of each corner
+# writes its timing model and SPEF, the slow one also the abstract and the functional
+# constraints, and a shift session at the slow corner the shift constraints.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(FINAL_GDS)
-	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/$(DESIGN).func.undriven.sdc
-	for corner in $(VIEW_CORNERS); do \
-	    case $$corner in ss_*) rules=max;; ff_*) rules=min;; *) rules=nom;; esac; \
-	    IN_DB=$(BUILD)/finish/$(DESIGN).odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
-	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).func.undriven.sdc \
-	    $(PNR_CMD) -log $(VIEW_DIR)/views.$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	        || { tail -20 $(VIEW_DIR)/views.$$corner.log; exit 1; }; done
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	@ls $(VIEW_DIR)/$(DESIGN).*
+VIEW_RULES_ss_100C_1v60 := max
+VIEW_RULES_tt_025C_1v80 := nom
+VIEW_RULES_ff_n40C_1v95 := min
+FINAL_DB := $(BUILD)/finish/$(DESIGN).odb
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).$(corner).spef) \
+    $(VIEW_DIR)/$(DESIGN).func.sdc $(VIEW_DIR)/$(DESIGN).shift.sdc
+VIEW_INPUTS := $(FINAL_DB) flow/views.tcl $(SRAM_LIB) $(SRAM_ANTENNA_LEF)
+
+$(VIEW_DIR)/$(DESIGN).%.undriven.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define view_session
+	IN_DB=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	    VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	    VIEW_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(VIEW_RULES_$(1)).calibre \
+	    VIEW_SDC=$(VIEW_DIR)/$(DESIGN).$(2).undriven.sdc VIEW_MODE_SDC=constraints/$(DESIGN).$(2).sdc \
+	    $(PNR_CMD) -log $(VIEW_DIR)/views.$(2).$(1).log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views.$(2).$(1).log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/views.$(2).$(1).log || true
+endef
+
+define view_corner
+$(VIEW_DIR)/$(DESIGN).$(1).lib $(VIEW_DIR)/$(DESIGN).$(1).spef $(2) &: $(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).func.undriven.sdc $(SDC_FUNC)
+	$$(call view_session,$(1),func)
+endef
+$(eval $(call view_corner,ss_100C_1v60,$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).func.sdc))
+$(eval $(call view_corner,tt_025C_1v80,))
+$(eval $(call view_corner,ff_n40C_1v95,))
+
+$(VIEW_DIR)/$(DESIGN).shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/$(DESIGN).shift.undriven.sdc $(SDC_SHIFT)
+	$(call view_session,ss_100C_1v60,shift)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	cp $< $@
+$(VIEW_DIR)/$(DESIGN).v: $(FINAL_GDS)
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+# Every view present and not empty, and the fast model faster than the slow one
+VIEW_CHECK = tclsh scripts/check_views.tcl $(VIEW_FILES)
+views: $(VIEW_FILES)
+	$(VIEW_CHECK)
+check-views:
+	$(VIEW_CHECK)
+
+# Clock trunk record, one corner and mode a session, with a summary. It needs a built clock
+# tree, and reads each corner's SPEF from TRUNK_SPEF_DIR where that is given. A session
+# that misses a limit still lets the others run (make -j runs them side by side).
+TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
+TRUNK_DIR ?= $(BUILD)/trunk
+TRUNK_SPEF_DIR ?=
+TRUNK_RECORDS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(TRUNK_DIR)/trunk.$(mode).$(corner).rpt))
+
+define trunk_session
+$(TRUNK_DIR)/trunk.$(1).$(2).rpt: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	status=0; CHECK_DB=$$(TRUNK_DB) MODE=$(1) CORNER=$(2) CORNER_LIB=$$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+	    SPEF=$$(if $$(TRUNK_SPEF_DIR),$$(TRUNK_SPEF_DIR)/$$(DESIGN).$(2).spef) RECORD=$$@ \
+	    $$(PNR_CMD) -log $$(@:.rpt=.log) scripts/trunk_record.tcl > /dev/null 2>&1 || status=$$$$?; \
+	echo $$$$status > $$(@:.rpt=.status)
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call trunk_session,$(mode),$(corner)))))
+
+trunk: $(TRUNK_RECORDS)
+	@{ echo "Clock trunk record of $(TRUNK_DB)"; \
+	  echo "Limits, judged at ss in func: gates 1.0 to 1.8 ns, insertion 3.5 ns, skew 0.6 ns, gated share 90%, every enable meets setup"; \
+	  for record in $^; do grep -h "^trunk: summary" $$record || echo "trunk: summary $$record missing"; done; \
+	} | sed 's/^trunk: summary //' > $(TRUNK_DIR)/trunk.summary
+	@cat $(TRUNK_DIR)/trunk.summary
+	@status=0; for record in $^; do \
+	    if [ "$$(cat $${record%.rpt}.status)" != 0 ]; then \
+	        status=1; grep -h "^trunk: \(MISS\|FAIL\)" $$record || tail -5 $${record%.rpt}.log; fi; \
+	done; exit $$status
 
 # Sign-off of the final layout, with the trunk record on its extracted parasitics and the
-# scan shift and reset simulations of the final netlist
+# scan shift and reset simulations of the final netlist. Every step runs, and a failed one
+# leaves a mark. Each step has a line of its own, because make -n runs a line that calls
+# $(MAKE), and would then start the whole sign-off.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 signoff: views
-	status=0; \
-	SPEF_SS=$(VIEW_DIR)/$(DESIGN).ss_100C_1v60.spef SPEF_FF=$(VIEW_DIR)/$(DESIGN).ff_n40C_1v95.spef \
-	    $(MAKE) trunk TRUNK_DB=$(BUILD)/finish/$(DESIGN).odb || status=1; \
-	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
-	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) trunk TRUNK_DB=$(FINAL_DB) TRUNK_SPEF_DIR=$(VIEW_DIR) || echo trunk >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || echo scan-sim >> $(SIGNOFF_FAILED)
+	$(MAKE) reset-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN).v || echo reset-sim >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Verification: testbench, model, proofs, equivalence and the CI sequence
 include tb/bench.mk
