@@ -30,6 +30,7 @@ module flamenco_trd_tb;
   localparam int FLAG_RATE = 1;
   localparam int FLAG_LATENCY = 2;
   localparam int FLAG_ERRORS = 4;
+  localparam int FLAG_RECOVERY = 16;
 
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -52,6 +53,13 @@ module flamenco_trd_tb;
   localparam int LATENCY_BUDGET = 18;
   localparam int LATENCY_FLOOR = 9;
   localparam int FLOOR_AHEAD = 40;
+
+  // Recovery after an error mark, from the handshake of the restarting sync packet's first word
+  // to the first word of its first record, on hits. The specification's section "Decoder clock
+  // gate" keeps the decoder clocked while it has work, so the bound is the worst figure seen
+  // with that gate held open, plus 4. That worst figure (100 cycles, in errors_b) is set by a
+  // sync packet that waits in the FIFO while the tracking before the error goes on.
+  localparam int RECOVERY_LIMIT = 104;
 
   // clocks
   real core_period = 13.333;
@@ -289,6 +297,8 @@ module flamenco_trd_tb;
   int miss_ready_wait = 0;
   int miss_requests = 0;
   bit lines_requested [int];
+  int request_cycles [$];
+  int fill_end_cycles [$];
 
   // The cache's 64 line slots, replaced in round-robin order from slot 0 after a core reset.
   // A line may be requested again only once its slot has been taken by another line.
@@ -339,6 +349,7 @@ module flamenco_trd_tb;
       held_line[victim] = int'(miss_line);
       victim = (victim + 1) % 64;
       lines_requested[int'(miss_line)] = 1'b1;
+      request_cycles.push_back(core_cycle);
       miss_requests++;
       fill_busy = 1'b1;
       fill_line = int'(miss_line);
@@ -350,8 +361,10 @@ module flamenco_trd_tb;
     if (fill_valid && fill_ready) begin
       fill_beat++;
       fill_valid <= 1'b0;
-      if (fill_beat == 32)
+      if (fill_beat == 32) begin
         fill_busy = 1'b0;
+        fill_end_cycles.push_back(core_cycle);
+      end
     end
     if (fill_ready && !fill_busy && core_rst_n && !fill_valid)
       fail("fill_ready high with no line requested");
@@ -593,6 +606,8 @@ module flamenco_trd_tb;
       miss_requests = 0;
       lines_requested.delete();
     end
+    request_cycles.delete();
+    fill_end_cycles.delete();
     rec_index = 0;
     rec_seen = 0;
     mismatch_reports = 0;
@@ -772,6 +787,45 @@ module flamenco_trd_tb;
     check(lat_max <= LATENCY_BUDGET, {name, ".latency_budget"}, $sformatf("LAT_MAX %0d cycles", lat_max));
   endtask
 
+  // restart after each error mark
+  task automatic check_recovery(input string name);
+    int worst;
+    int counted;
+    worst = 0;
+    counted = 0;
+    for (int r = 0; r < restart_count; r++) begin
+      int sync;
+      int first;
+      int start;
+      int cycles;
+      bit filled;
+      sync = restart_mem[2 * r];
+      first = restart_mem[2 * r + 1];
+      if (first == 0 || first >= expect_count || expect_mem[first - 1][31:27] != 5'b11001)
+        continue;
+      start = accept_cycle[sync];
+      cycles = rec_time[first] - start;
+
+      // on hits only when no line was being requested or filled in between
+      filled = 1'b0;
+      foreach (request_cycles[i])
+        if (request_cycles[i] <= rec_time[first]
+            && (i >= fill_end_cycles.size() || fill_end_cycles[i] >= start))
+          filled = 1'b1;
+      $display("RECOVERY %s sync at word %0d: %0d cycles, error mark left %0d cycles after the sync%s", name, sync,
+               cycles, rec_time[first - 1] - start, filled ? ", with a fill" : "");
+      if (!filled) begin
+        counted++;
+        if (cycles > worst)
+          worst = cycles;
+      end
+    end
+    if (counted > 0)
+      check(worst <= RECOVERY_LIMIT, {name, ".recovery"},
+            $sformatf("%0d cycles from the sync packet to its first record, %0d allowed", worst, RECOVERY_LIMIT));
+    $display("RECOVERY %s worst %0d cycles over %0d restarts on hits", name, worst, counted);
+  endtask
+
   task automatic run_case(input string name, input bit measure = 1'b1);
     start_case(name);
     if (measure && (case_flags & (FLAG_RATE | FLAG_LATENCY)) != 0)
@@ -786,6 +840,8 @@ module flamenco_trd_tb;
       check_rate(name);
     if (measure && (case_flags & FLAG_LATENCY) != 0 && backpressure == 0)
       check_latency(name);
+    if (measure && (case_flags & FLAG_RECOVERY) != 0 && backpressure == 0 && trace_throttle == 0)
+      check_recovery(name);
   endtask
 
   // runs
@@ -808,6 +864,12 @@ module flamenco_trd_tb;
     run_case("r5_full_width");
     run_case("return_delay_branch");
     run_case("delay_slot_reads");
+    run_case("first_slot_delay");
+    run_case("r11_nop_chains");
+    run_case("r11_jump_chains");
+    run_case("r12_fill_last_packet");
+    run_case("r13_long_runs");
+    run_case("r15_nop_delay_slots");
   endtask
 
   task automatic test_review_b();
@@ -874,6 +936,7 @@ module flamenco_trd_tb;
     run_case("errors_a");
     run_case("errors_b");
     run_case("error_in_repeat");
+    run_case("error_recovery");
     run_case("small");
   endtask
 

@@ -20,6 +20,7 @@ FLAG_RATE = 1
 FLAG_LATENCY = 2
 FLAG_ERRORS = 4
 FLAG_NO_FOLDS = 8
+FLAG_RECOVERY = 16
 
 
 class Rejected(Exception):
@@ -550,7 +551,7 @@ class Script(Oracle):
         return self.injections.pop(dsp.pc, None)
 
 
-def harness(program, rng, scenario, passes):
+def harness(program, rng, scenario, passes, oracle_class=None):
     """Entry, a jump into the scenario, and an epilogue that branches back to the entry."""
     program.org(program.base)
     entry = program.ep(("x",), ("x",), name="entry")
@@ -562,16 +563,17 @@ def harness(program, rng, scenario, passes):
     program.plain_eps(4, widest=2)
     program.ep(("b", "entry"))
     pass_end = program.ep(("nop", 5))
-    oracle = Script(rng, program, passes, second, entry)
+    oracle = (oracle_class or Script)(rng, program, passes, second, entry)
     scenario(program, oracle)
     oracle.resolve()
     return oracle, pass_end
 
 
-def run_script(name, seed, scenario, base, passes=3, flags=FLAG_RATE, pause_cycles=0, pause_pass=-1, note=""):
+def run_script(name, seed, scenario, base, passes=3, flags=FLAG_RATE, pause_cycles=0, pause_pass=-1, note="",
+               oracle_class=None):
     rng = random.Random(seed)
     program = Program(base, rng)
-    oracle, pass_end = harness(program, rng, scenario, passes)
+    oracle, pass_end = harness(program, rng, scenario, passes, oracle_class)
     image = program.words()
     dsp = Dsp(image, base, oracle, rng, idle_rate=0.02)
     trace = dsp.run(program.labels["entry"])
@@ -1349,6 +1351,292 @@ def scenario_delay_slot_reads(program, oracle):
         program.ep(("nop", 5))
 
 
+def regions(program, first, count, size):
+    """Start addresses of `count` regions of `size` bytes from `first` on, in shuffled order."""
+    places = [first + size * index for index in range(count)]
+    program.rng.shuffle(places)
+    return places
+
+
+def scenario_r11_nop_chains(program, oracle):
+    # Each target holds a branch to the next target and then a NOP 5. The branch stands in
+    # slot 0 to 7 of the read that starts at its target, and the target's place in its fetch
+    # packet steps through all eight banks along each chain.
+    first = program.base + 0x200
+    places = regions(program, first, 64, 0x40)
+    names = [f"link_{slot}_{step}" for slot in range(8) for step in range(8)] + ["epilogue"]
+    for index in range(64):
+        slot, step = divmod(index, 8)
+        program.org(places[index] + 4 * step)
+        program.ep(*[("x",)] * slot, ("b", names[index + 1]), name=names[index])
+        program.ep(("nop", 5))
+
+    # entry, in the line after the chains so that every read of the last chain line hits
+    program.org(first + 0x1000)
+    program.ep(("x",), name="scenario")
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+
+
+def scenario_r11_jump_chains(program, oracle):
+    # Jump to jump with five one-instruction packets in the delay slots, four links for each
+    # slot of the branch in its read
+    first = program.base + 0x200
+    places = regions(program, first, 32, 0x80)
+    names = [f"jump_{slot}_{step}" for slot in range(8) for step in range(4)] + ["flight_0"]
+    for index in range(32):
+        slot, step = divmod(index, 4)
+        program.org(places[index] + 4 * ((3 * step + slot) % 8))
+        program.ep(*[("x",)] * slot, ("b", names[index + 1]), name=names[index])
+        program.plain_eps(5, widest=1)
+
+    # Six branches in consecutive packets, each target a branch again, so six stay in flight
+    # and one takes effect every cycle. Each target's branch stands in the given slot of its read.
+    first += 0x1000
+    places = regions(program, first, 96, 0x40)
+    for slot in range(8):
+        group = places[12 * slot:12 * slot + 12]
+        program.org(group[0] + 4 * slot)
+        program.ep(("x",), name=f"flight_{slot}")
+        for index in range(6):
+            program.ep(("b", f"hop_{slot}_{index}"))
+        for index in range(6):
+            program.org(group[1 + index] + 4 * ((slot + index) % 8))
+            program.ep(*[("x",)] * slot, ("b", f"land_{slot}_{index}"), name=f"hop_{slot}_{index}")
+        for index in range(5):
+            program.org(group[7 + index] + 4 * index)
+            program.ep(("x",), name=f"land_{slot}_{index}")
+
+        # the last target runs on into the next chain
+        following = f"flight_{slot + 1}" if slot < 7 else "epilogue"
+        program.org(program.labels[f"flight_{slot}"] + 0x1C)
+        program.ep(("x",), name=f"land_{slot}_5")
+        program.ep(("b", following))
+        program.ep(("nop", 5))
+
+    program.org(first + 0x1800)
+    program.ep(("x",), name="scenario")
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+
+
+def scenario_r12(program, oracle):
+    # The last fetch packet of a line that is filled on demand, with the next line never on
+    # the path. The packet holds a return, a direct branch or a taken predicated branch, and
+    # its delay slots stay inside it. It is entered at each of its first seven slots, either
+    # by a branch or by running on from the fetch packet before it.
+    instances = [(kind, offset) for offset in range(7) for kind in ("return", "direct", "predicated")]
+    names = [f"fill_{index}" for index in range(len(instances))] + ["epilogue"]
+    for index, (kind, offset) in enumerate(instances):
+        line = program.base + 0x200 * (index + 1)
+        following = names[index + 1]
+        if offset % 2 == 0:
+            program.org(line + 0xC0 + 4 * offset)
+            program.label(names[index])
+            while program.cursor < line + 0xE0 + 4 * offset:
+                program.ep(("x",))
+        else:
+            program.org(line + 0xE0 + 4 * offset)
+            program.label(names[index])
+        if kind == "return":
+            where = program.ep(("ib",))
+            oracle.set_target(where, [following])
+        elif kind == "direct":
+            program.ep(("b", following))
+        else:
+            where = program.ep(("b", following, 1 + index % 7))
+            oracle.atoms[where] = [1]
+        if program.cursor <= line + 0xF4 and kind == "direct":
+            program.ep(("x",), ("x",))
+            program.ep(("nop", 4))
+        else:
+            program.ep(("nop", 5))
+        if program.cursor > line + 0x100:
+            raise AssertionError(f"{names[index]} runs into the next line")
+    program.org(program.base + 0x100)
+    program.ep(("x",), name="scenario")
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+
+
+def scenario_r13(program, oracle):
+    # A taken predicated branch after 45 one-instruction packets
+    program.org(program.base + 0x100)
+    program.label("scenario")
+    for _ in range(45):
+        program.ep(("x",))
+    program.ep(("b", "second_run", 2), name="predicated")
+    program.ep(("nop", 5))
+    oracle.set_atoms("predicated", [1])
+
+    # a taken predicated return after 50
+    program.org(program.base + 0x300)
+    program.label("second_run")
+    for _ in range(50):
+        program.ep(("x",))
+    program.ep(("ib", 3), name="predicated_return")
+    program.ep(("nop", 5))
+    oracle.set_atoms("predicated_return", [1])
+    oracle.set_target("predicated_return", ["third_run"])
+
+    # an exception that names the 49th packet of a run, then a predicated branch that is not
+    # taken after 40 more
+    program.org(program.base + 0x500)
+    program.label("third_run")
+    for _ in range(48):
+        program.ep(("x",))
+    program.ep(("x",), name="faulting")
+    oracle.set_exception("faulting", 1, "handler", None)
+    for _ in range(40):
+        program.ep(("x",))
+    program.ep(("b", "never", 5), name="not_taken")
+    oracle.set_atoms("not_taken", [0])
+    for _ in range(41):
+        program.ep(("x",))
+    program.ep(("b", "epilogue"))
+    program.ep(("nop", 5))
+    program.org(program.base + 0x800)
+    program.ep(("x",), name="never")
+    program.org(program.base + 0x900)
+    program.label("handler")
+    program.plain_eps(2, widest=2)
+    program.ep(("ib",))
+    program.ep(("nop", 5))
+
+
+R15_DELAY_SLOTS = [
+    [[("nop", 4)], [("x",)]],
+    [[("x",)], [("nop", 4)]],
+    [[("nop", 2)], [("x",), ("x",)], [("nop", 2)]],
+    [[("x",)], [("nop", 3)], [("x",)]],
+    [[("x",), ("nop", 2)], [("x",)], [("x",)]],
+    [[("nop", 3)], [("nop", 3)]],
+    [[("x",)], [("x",)], [("nop", 7)]],
+    [[("nop", 1)], [("x",), ("x",), ("x",)], [("nop", 2)], [("x",)]],
+]
+
+
+def scenario_r15(program, oracle):
+    # Delay slots made of multi-cycle NOPs and ordinary packets. The last NOP of two patterns
+    # still runs when the branch takes effect and is cut there. The branch stands in each slot
+    # of its read, four times with different delay slots.
+    first = program.base + 0x200
+    places = regions(program, first, 32, 0x80)
+    names = [f"link_{slot}_{round_}" for slot in range(8) for round_ in range(4)] + ["epilogue"]
+    for index in range(32):
+        slot, round_ = divmod(index, 4)
+        program.org(places[index] + 4 * ((3 * slot + 5 * round_) % 8))
+        program.ep(*[("x",)] * slot, ("b", names[index + 1]), name=names[index])
+        for packet in R15_DELAY_SLOTS[(slot + 2 * round_) % 8]:
+            program.ep(*packet)
+    program.org(first + 0x1000)
+    program.ep(("x",), name="scenario")
+    program.ep(("b", names[0]))
+    program.ep(("nop", 5))
+
+
+def scenario_first_slot_delay(program, oracle):
+    # A direct branch in the first slot of a read, its delay slots packets of 4, 8, 8, 7 and
+    # 5 instructions, and its target in another line. The read starts at four places in the
+    # fetch packet.
+    x = ("x",)
+    program.org(0x1000)
+    program.label("scenario")
+    program.ep(x)
+    program.ep(("b", "wide_0"))
+    program.ep(("nop", 5))
+    for index, start in enumerate((0, 3, 5, 6)):
+        program.org(0x1200 + 0x100 * index + 4 * start)
+        program.ep(("b", f"landing_{index}"), name=f"wide_{index}")
+        for width in (4, 8, 8, 7, 5):
+            program.ep(*[x] * width)
+        program.org(0x1E00 + 0x20 * index)
+        program.ep(x, x, name=f"landing_{index}")
+        program.ep(("b", f"wide_{index + 1}" if index < 3 else "epilogue"))
+        program.ep(("nop", 5))
+
+
+class RecoveryScript(Script):
+    """Errors in the second pass only, with idle words before each error and each restart."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.second_pass_unusable = {}
+        self.second_pass_taken = set()
+        self.idle_words = {}
+
+    def before(self, dsp):
+        # idle words ahead of an error while tracking, and ahead of a restart while stopped
+        if self.pass_count == 2 and dsp.pc in self.idle_words and (dsp.pc in self.recover) != dsp.tracking:
+            dsp.flush_atoms()
+            dsp.trace.extend([0] * self.idle_words[dsp.pc])
+        return super().before(dsp)
+
+    def atom(self, dsp, packet):
+        return self.pass_count == 2 and packet.address in self.second_pass_taken
+
+    def unusable(self, dsp):
+        if self.pass_count == 2:
+            return self.second_pass_unusable.get(dsp.pc)
+        return None
+
+
+def scenario_error_recovery(program, oracle):
+    # Stations in lines of their own, run once in the first pass. In the second the trace
+    # pauses with idle words until the block has caught up, then an unexpected packet stops
+    # the tracking at each station, and the sync packet that restarts it follows after a few
+    # idle words or at once. At some stations the program has branched, in the second pass
+    # only, to a line that the first pass never ran, so the restart waits for a fill. At
+    # others a second unexpected packet follows the sync at once, so the restart writes only
+    # an error mark, and a second sync comes after it.
+    errors = [
+        ([6 << 28, 0x9000], 0, False, None),
+        ([0xABCD0123, 0, 0], 4, False, None),
+        ([2 << 28], 12, False, None),
+        ([5 << 28], 40, False, None),
+        ([(4 << 28) | (3 << 12), 0x9000], 2, False, None),
+        ([6 << 28, 0x9000], 0, True, None),
+        ([0xABCD0123, 0, 0], 12, True, None),
+        ([2 << 28], 40, True, None),
+        ([6 << 28, 0x9000], 4, False, [5 << 28]),
+        ([2 << 28], 8, False, [(4 << 28) | (9 << 24) | 1, 0x9000]),
+        ([6 << 28, 0x9000], 4, True, [5 << 28]),
+        ([0xABCD0123, 0, 0], 8, True, [(4 << 28) | (9 << 24) | 1, 0x9000]),
+    ]
+    for index, (words, gap, fill, again) in enumerate(errors):
+        line = program.base + 0x200 * (index + 1)
+        following = f"station_{index + 1}" if index < len(errors) - 1 else "epilogue"
+        program.org(line)
+        program.ep(("x",), ("x",), name="scenario" if index == 0 else f"station_{index}")
+        program.ep(("b", line + 0xC0, 1 + index % 7))
+        found = program.ep(("x",))
+        oracle.second_pass_unusable[found] = words
+        oracle.idle_words[found] = 600 if index == 0 else 200
+        branch = program.ep(("x",), ("b", line + 0x100, 1 + index % 7))
+        program.ep(("x",))
+        program.ep(("x",))
+        program.ep(("nop", 3))
+        restart = program.ep(("x",))
+        second = program.ep(("x",), ("x",))
+        program.ep(("b", following))
+        program.ep(("nop", 5))
+        program.org(line + 0xC0)
+        program.ep(("x",))
+        if fill:
+            oracle.second_pass_taken.add(branch)
+            program.org(line + 0x100)
+            restart = program.ep(("x",))
+            second = program.ep(("x",), ("x",))
+            program.ep(("b", following))
+            program.ep(("nop", 5))
+        oracle.recover.add(restart)
+        oracle.idle_words[restart] = gap
+        if again:
+            oracle.second_pass_unusable[restart] = again
+            oracle.recover.add(second)
+            oracle.idle_words[second] = 8
+
+
 # random programs
 
 class Walk(Oracle):
@@ -1692,9 +1980,9 @@ def build(names):
         "loops": lambda: run_random("loops", 5, 30, 1200,
                                     program_options=dict(loopbacks=True, calls=False),
                                     walk_options=dict(exception_gap=70, loop_limit=40)),
-        "errors_a": lambda: run_random("errors_a", 6, 30, 1400, flags=FLAG_ERRORS,
+        "errors_a": lambda: run_random("errors_a", 6, 30, 1400, flags=FLAG_ERRORS | FLAG_RECOVERY,
                                        walk_options=dict(error_kinds=ERROR_KINDS)),
-        "errors_b": lambda: run_random("errors_b", 7, 30, 1400, flags=FLAG_ERRORS,
+        "errors_b": lambda: run_random("errors_b", 7, 30, 1400, flags=FLAG_ERRORS | FLAG_RECOVERY,
                                        walk_options=dict(error_kinds=list(reversed(ERROR_KINDS)),
                                                          exception_gap=100)),
         "resync": lambda: run_random("resync", 8, 28, 1500, flags=FLAG_NO_FOLDS,
@@ -1703,7 +1991,7 @@ def build(names):
         "full_buffer": lambda: run_random("full_buffer", 9, 40, 4000, flags=FLAG_NO_FOLDS,
                                           program_options=dict(loopbacks=False, sploops=False, width=2),
                                           walk_options=dict(exception_gap=30)),
-        "dense": lambda: run_random("dense", 11, 100, 6000, passes=2, flags=FLAG_LATENCY,
+        "dense": lambda: run_random("dense", 11, 100, 6000, passes=2, flags=FLAG_RATE | FLAG_LATENCY,
                                     program_options=dict(width=8, delay_branches=0.3, delay_returns=0.5,
                                                          weights=dict(sploop=2, **{"return": 3})),
                                     walk_options=dict(exception_gap=80, loop_limit=4, loop_clearance=6),
@@ -1726,6 +2014,16 @@ def build(names):
         "delay_slot_reads": lambda: run_script("delay_slot_reads", 152, scenario_delay_slot_reads, 0x0E00),
         "error_in_repeat": lambda: run_script("error_in_repeat", 145, scenario_error_in_repeat, 0xD000,
                                               passes=1, flags=FLAG_ERRORS),
+        "first_slot_delay": lambda: run_script("first_slot_delay", 153, scenario_first_slot_delay, 0x0E00),
+        "r11_nop_chains": lambda: run_script("r11_nop_chains", 161, scenario_r11_nop_chains, 0x30000),
+        "r11_jump_chains": lambda: run_script("r11_jump_chains", 162, scenario_r11_jump_chains, 0x34000),
+        "r12_fill_last_packet": lambda: run_script("r12_fill_last_packet", 163, scenario_r12, 0x50000, passes=2,
+                                                   flags=0),
+        "r13_long_runs": lambda: run_script("r13_long_runs", 164, scenario_r13, 0x60000,
+                                            flags=FLAG_RATE | FLAG_LATENCY),
+        "r15_nop_delay_slots": lambda: run_script("r15_nop_delay_slots", 165, scenario_r15, 0x70000),
+        "error_recovery": lambda: run_script("error_recovery", 166, scenario_error_recovery, 0x80000, passes=2,
+                                             flags=FLAG_ERRORS | FLAG_RECOVERY, oracle_class=RecoveryScript),
     }
     for name in names or cases:
         cases[name]()
