@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed twice, by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below came with a failing case, was checked, and
-changed the plan as its fix says. The last column names the test or run that covers it,
-and every case named there passes at commit ``a08fe98``, rates included.
+changed the plan as its fix says. The last column names the test or run that covers it.
+Every case named in the first two tables passes at commit ``a08fe98``, rates included. The
+results of the cases for the revised plan are in the testbench document's section on
+results.
 
 First review
 ------------
@@ -160,3 +162,66 @@ Second review
      - Each slot of a read has its own valid bit from its own line's compare. The next
        line is requested only when the decoder needs it.
      - ``review_b`` run, case ``s6_two_line_return``: no request, no hang, rate 1.0
+
+Revised fetch path and outline
+------------------------------
+
+After the first routed layouts the plan was revised: a register beside each bank, the fetch
+queue in bank order, a new cell plan and the 48% outline. These findings were raised
+against that revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - All fetches hit, and each target holds ``B`` to the next target and then
+       ``NOP 5``. If predecode follows the read register, a target is known two cycles
+       after its branch's read and the next one is read a cycle late, so the chain runs at
+       two packets in three cycles, and a branch packet of six cycles or more costs two.
+     - high
+     - Each bank's predecoder adds its direct target in the SRAM's half cycle, with only
+       local wire ahead of the register, and the next cycle selects the first target and
+       compares it with the tags at once.
+     - ``review_a`` run, cases ``r11_nop_chains`` and ``r11_jump_chains`` (branch in
+       every slot of a read, rate 1.0 on hits)
+   * - R12
+     - The last fetch packet of a line just filled on demand, with the next line absent.
+       The read opens the gate, the read of the next line misses, and in the next cycle no
+       enable term is true, so the packet is never decoded, or the next line is filled for
+       nothing.
+     - high
+     - Registered enable terms for a valid read register and a valid target-buffer entry.
+     - ``review_a`` run, case ``r12_fill_last_packet`` (with and without a return, exact
+       records, no request for the next line)
+   * - R13
+     - One-instruction packets keep the fetch queue full, so a predicated branch is
+       predecoded more than 30 decode cycles before it is decoded. An atom read then
+       leaves its record about 41 cycles after the read, and an exception packet read as
+       early about 36 cycles after.
+     - high
+     - The atom is read at predecode but never earlier than four decode cycles before its
+       branch is decoded, and fetch runs ahead of decode only as far as that allows.
+     - ``review_a`` run, case ``r13_long_runs`` (``LAT_MAX`` at most 20, rate 1.0)
+   * - R14
+     - At 389 rows the die is within 3,000 um2 of the outline limit at 48%, and the spine
+       would hold about 70% against the 60% planned.
+     - high
+     - A die limit of 3,720,000 um2, the units that need not stand in the spine moved to
+       the pocket beside the record buffer, and the wires across the spine counted from
+       the placed netlist before detailed routing.
+     - floorplan check and global routing at 48%
+   * - R15
+     - ``B T``, ``NOP 4``, ``ADD``, then ``T``. If only ``p``, the branch class and a
+       target leave the bank slices, delay slots are counted in packets, and the switch
+       to ``T`` comes three packets late with a wrong record.
+     - medium
+     - Each slice also passes on its predicate flag and NOP count, beside the selected
+       targets.
+     - ``review_a`` run, case ``r15_nop_delay_slots`` (branch in every slot of a read,
+       exact records, rate 1.0)

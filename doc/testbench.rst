@@ -175,7 +175,10 @@ Runs
        on hits without backpressure; prints the figures, then runs ``loop_exception``
    * - ``+test=review_a``
      - ``r1_line_end``, ``r2_return_end``, ``r3_lookahead``, ``r4_branch_chains``,
-       ``r5_full_width``, ``return_delay_branch``, then ``delay_slot_reads`` (below)
+       ``r5_full_width``, ``return_delay_branch``, ``delay_slot_reads`` and
+       ``first_slot_delay`` (below), then the cases for the revised fetch path,
+       ``r11_nop_chains``, ``r11_jump_chains``, ``r12_fill_last_packet``,
+       ``r13_long_runs`` and ``r15_nop_delay_slots``
    * - ``+test=review_b``
      - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
        ``s6_two_line_return``
@@ -197,8 +200,9 @@ Runs
        so only the error mark is written (``e2``), and a sync packet without a location,
        which starts the tracking again (``e3``). Then fourteen kinds of unexpected packet
        in two orders (``errors_a``, ``errors_b``, five errors with an empty range in
-       each), with the recovery at the next sync, and an error mark that follows a
-       repeat (``error_in_repeat``)
+       each), with the recovery at the next sync, twelve errors whose restarts are timed
+       (``error_recovery``), and an error mark that follows a repeat
+       (``error_in_repeat``)
    * - ``+test=registers``
      - register reset values, read-only and unmapped addresses, byte, halfword and
        unaligned writes, a byte read, a read burst, transfers held by another slave's
@@ -263,6 +267,56 @@ bound, when it is above the interface's limit of 20, or when it is above 18. The
 specification's latency table adds up to 18 cycles on hits without backpressure, so a
 stamp that moves by a few cycles shows there before it reaches the limit.
 
+Recovery after an error mark
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After an error mark the tracking waits for the next sync packet. In ``errors_a``,
+``errors_b`` and ``error_recovery`` the testbench times every such restart: the core
+cycles from the handshake of the sync packet's first word on the trace port to the first
+word of the first record after it, printed as a ``RECOVERY`` line. A restart counts as on
+hits when no line was requested or being filled in that time, and the worst of those must
+not exceed ``RECOVERY_LIMIT``. The limit comes from the specification's section on the
+decoder clock gate, which keeps the decoder clocked while it has work.
+
+To set the limit, the testbench was also built from a copy of the RTL whose
+``decoder_clock_enable`` is tied to 1 (the copy stands in the build folder, and
+``rtl/`` is not changed). The limit was to be 24 cycles, but that copy already needs
+more, so the limit is its worst figure on hits plus 4, 104 cycles. The figures are the
+worst over the restarts of each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Case
+     - On hits, RTL
+     - On hits, gate open
+     - Restarts that wait for a fill
+   * - ``errors_a``
+     - 76 (1 restart)
+     - 75
+     - 13 restarts, up to 78 cycles slower than with the gate open
+   * - ``errors_b``
+     - 103 (4 restarts)
+     - 100 (1 restart)
+     - 10 restarts, up to 83 cycles slower
+   * - ``error_recovery``
+     - 33 (9 restarts)
+     - 32
+     - 7 restarts. Where an unexpected packet follows the sync at once and the line
+       misses, the error mark leaves 54 cycles after the sync against 15 and 16
+
+For a restart that is on hits in both builds, the two differ by at most one cycle. The
+large figures of ``errors_a`` and ``errors_b`` come from the trace running ahead, so the
+sync packet waits in the FIFO while the tracking before the error goes on (the error
+mark before the restart leaves 56 to 84 cycles after the sync packet was taken). In
+``error_recovery``, where the block is idle when the sync packet arrives, a restart on
+hits takes 15 to 21 cycles, and 33 where the sync packet follows the error packet at
+once. The gate's delay shows only in restarts
+that wait for a fill: after a sync packet followed at once by an unexpected packet, at
+a line that misses, the RTL writes the error mark only once the fill is done, and with
+the gate open it finds the error at once.
+
 Review findings covered
 -----------------------
 
@@ -304,6 +358,25 @@ Review findings covered
    * - R8 to R10
      - none
      - floorplan and clock findings, outside the testbench
+   * - R11
+     - ``r11_nop_chains``, ``r11_jump_chains``
+     - ``B; NOP 5`` chains and jump-to-jump chains with the branch in every slot of a
+       read, on hits; rate of 1.0
+   * - R12
+     - ``r12_fill_last_packet``
+     - the last fetch packet of a line filled on demand with the next line absent, with
+       and without a return; exact records, no hang, no request for the next line
+   * - R13
+     - ``r13_long_runs``
+     - a predicated branch, a predicated return and an exception after runs of 40 or
+       more one-instruction packets; ``LAT_MAX`` of at most 20 and a rate of 1.0
+   * - R14
+     - none
+     - floorplan check and global routing at 48%
+   * - R15
+     - ``r15_nop_delay_slots``
+     - delay slots of multi-cycle NOPs and ordinary packets, with the branch in every slot
+       of a read; exact records and a rate of 1.0
    * - second review 1
      - ``s1_exception_60``
      - location and exception 60 packets after a taken predicated branch (the 55th
@@ -361,7 +434,7 @@ Corner cases
 
 These cases reach decoder, formatter and register paths that the cases above leave
 out. Each checks its records, line requests and counters like every other case, and only
-``return_delay_branch`` has a rate window.
+``return_delay_branch`` and ``dense`` have a rate window.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +471,23 @@ out. Each checks its records, line requests and counters like every other case, 
      - a branch to itself repeats its range, then an indirect-target packet stands where
        its fifth atom should. The range is empty, so the repeat mark and the error mark
        are written alone
+   * - ``error_recovery``
+     - errors
+     - twelve stations in lines of their own, each run once cleanly and then with an
+       unexpected packet of one of six kinds. Before each error the trace pauses for 200
+       idle words (600 before the first), so the block has caught up, and the sync packet
+       that restarts the tracking follows the error after 0 to 40 idle words. Seven
+       stations restart on hits. At the other five the program has branched, in the
+       second pass only, to a line that the first pass never ran. At four stations a second
+       unexpected packet follows the sync at once, so the restart writes only an error
+       mark, and another sync comes eight idle words later
    * - ``dense``
      - loops
      - a random program of 100 blocks, with full-width packets, predicated branches in
        delay slots (three in ten, half of them returns), and returns and SPLOOP packets
        more often than in the other random cases, run twice like the workload. The
-       second run is on hits, and its ``LAT_MAX`` is held to the limit of 20 cycles (the
-       rate is not checked). No exception falls inside a loop or in the six packets after
+       second run is on hits, and its ``LAT_MAX`` is held to the limit of 20 cycles and
+       its rate to 1.0. No exception falls inside a loop or in the six packets after
        one, since that latency is the subject of ``loop_exception``
    * - ``turnover``
      - loops
@@ -437,7 +520,7 @@ out. Each checks its records, line requests and counters like every other case, 
 Decoder read cases
 ------------------
 
-Two directed cases check fetch decisions that no other case depends on. Both run three
+Three directed cases check fetch decisions that no other case depends on. Each runs three
 passes from the usual entry and must decode the second and third passes at 1.0, as the
 specification promises for these patterns on hits.
 
@@ -464,16 +547,68 @@ specification promises for these patterns on hits.
        which end in the fourth read after the branch's, so the last one
        arrives just in time only when the sequential reads run until the queue holds
        every cycle up to the branch's effect
+   * - ``first_slot_delay``
+     - review_a
+     - a direct branch in the first slot of a read, with delay slots of 4, 8, 8, 7 and 5
+       instructions and its target in another line. The read starts at four places in
+       its fetch packet (slots 0, 3, 5 and 6)
+
+Revised fetch path
+------------------
+
+These directed cases cover the fetch path with a register beside each bank (the design
+review document's findings R11 to R15). The chains in ``r11_nop_chains``,
+``r11_jump_chains`` and ``r15_nop_delay_slots`` stand in line order shuffled with a fixed
+seed, so the branches jump back and forth, and every target lies at least a read's length
+before the end of a line held in the cache. Each of them places its branch in every slot
+of the read that starts at its target (the branch follows that many ordinary instructions
+in its packet), and steps the target through the fetch packet, so the branch also lands
+in every bank. All run three passes and check the rate over the second and third, except
+``r12_fill_last_packet``, whose subject is the first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it does
+   * - ``r11_nop_chains``
+     - 64 targets, each holding ``B`` to the next target and then ``NOP 5``, eight for
+       every slot of the branch. Rate of 1.0
+   * - ``r11_jump_chains``
+     - 32 jumps to jumps with five one-instruction packets in the delay slots, four for
+       every slot. Then, for every slot, six branches in consecutive packets whose targets
+       are branches again, so six stay in flight and a branch takes effect in every cycle
+       for twelve cycles. Rate of 1.0
+   * - ``r12_fill_last_packet``
+     - 21 last fetch packets of lines that are filled on demand, each holding a return, a
+       direct branch or a taken predicated branch with all its delay slots, entered at
+       slots 0 to 6, by a branch or by running on from the fetch packet before. The next
+       line is never on the path. Exact records, no hang, and every request for a line
+       on the path (a request for the next line fails the fill responder and the line
+       count)
+   * - ``r13_long_runs``
+     - a taken predicated branch after 45 one-instruction packets, a taken predicated
+       return after 50, an exception that names the 49th packet of a run, and a
+       predicated branch that is not taken after 40 more. The trace runs far ahead, so
+       the atoms and packets wait in the ingest FIFO. ``LAT_MAX`` of at most 20 (and the
+       budget of 18) and a rate of 1.0
+   * - ``r15_nop_delay_slots``
+     - 32 branches whose delay slots mix multi-cycle NOPs with ordinary packets (``NOP 4``
+       then one packet, two ``NOP 3``, a ``NOP 7`` cut at the branch's effect, a NOP
+       beside an ordinary instruction, and others), four patterns for every slot. Exact
+       records and a rate of 1.0
 
 A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines).
 
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 5 s together in Verilator (5.3 s with the decoder read cases),
-after a build of five to twenty minutes with ``-j 2``, depending on the machine's load. The
-``loops`` and ``reset_min`` runs take about 2 s each. All twelve were also run in the
-simulator, with the same results.
+All twelve runs take about 4.5 s together in Verilator on the frozen RTL of ``7e9809f``,
+after a build of five to thirty minutes with ``-j 2``, depending on the machine's load. The
+``loops`` run takes about 1.6 s and ``reset_min`` about 1.4 s, the others well under a
+second. Before the cases for the revised fetch path were added, all twelve were also run
+in the simulator with the same results; the new cases have been run in Verilator only.
 
 .. list-table::
    :header-rows: 1
@@ -482,15 +617,63 @@ simulator, with the same results.
    * - Run
      - Result
      - Failing checks
-   * - workload, review_a, review_b, protocol, errors, registers, stress, loops,
-       reset_core, reset_trace, reset_min, random
+   * - workload, review_b, protocol, errors, registers, stress, reset_core,
+       reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
        13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles), ``m4``
-       (56 packets in 56 cycles), ``return_delay_branch`` (220 in 220), ``second_branch``
-       (80 in 80) and ``delay_slot_reads`` (154 in 154) run at 1.0
+       (56 packets in 56 cycles) and ``second_branch`` (80 in 80) run at 1.0. The worst
+       recovery on hits is 76 cycles in ``errors_a``, 103 in ``errors_b`` and 33 in
+       ``error_recovery``
+   * - review_a
+     - fail
+     - the rate of ``first_slot_delay`` (106 packets in 114 cycles, 0.930),
+       ``r11_nop_chains`` (290 in 320, 0.906), ``r11_jump_chains`` (754 in 850, 0.887)
+       and ``r15_nop_delay_slots`` (282 in 286, 0.986). ``return_delay_branch`` (220 in
+       220), ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
+       ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
+   * - loops
+     - fail
+     - the rate of ``dense`` (6,003 packets in 6,119 cycles, 0.981)
+
+Sign-off's coverage and mutants checks need every run to pass, so they give no figure
+while ``review_a`` and ``loops`` fail. These misses are where the RTL loses cycles, found
+from the times of the records.
+
+- ``r11_nop_chains``: the eight links whose branch is the last instruction of its read
+  (slot 7), with the ``NOP 5`` in the next read, lose 15 cycles a pass, most of them two
+  cycles each. The links with the branch in slots 0 to 6 run at one packet a cycle.
+- ``r11_jump_chains``: the jumps with five packets in their delay slots run at one packet
+  a cycle. The chains of six branches in flight, whose targets are branches again, lose
+  six cycles each, 48 a pass.
+- ``r15_nop_delay_slots``: two of the four links with the branch in slot 7 lose a cycle
+  each, the one whose delay slots are a packet, ``NOP 3`` and a packet, and the one with
+  two ``NOP 3``.
+- ``first_slot_delay``: each of the four branches loses one cycle at its switch, at all
+  four start slots, as the trial case with one such branch did.
+- ``dense``: 116 cycles over the second run. The specification lists decode costs for
+  some patterns in it, which the model does not count (see the known gaps). Its second
+  run holds six locations of count 1 right behind an atoms or indirect-target packet
+  (one cycle each) and thirteen locations of 1 to 3 right behind an atoms packet and an
+  indirect-target packet (up to two cycles each), so at most about 30 of the 116 cycles
+  are covered by those rows.
 
 Every record list matches the model word for word, the error cases included.
+
+Each check added with these cases was seen to fail on a bad input, run with
+``+test=case`` from a scratch folder that holds an altered copy of the case:
+
+- The records of every new case and of ``dense``, with one expected word altered.
+- ``no_hang`` of ``r12_fill_last_packet``, with one expected word added at the end.
+- The fill responder and ``miss_lines``, with line 0x502 taken out of the lines of
+  ``r12_fill_last_packet``, so its request counts as one for nothing.
+- The rate of ``r13_long_runs``, with one cycle fewer allowed at the window's end. The
+  other new windows fail on the RTL itself.
+- ``LAT_MAX`` against 20 and 18 in ``r13_long_runs``, and the rate, in a scratch build
+  whose limits are 5 cycles and whose rate bound is one cycle tighter.
+- The recovery bound, with the sync packet of one restart of ``error_recovery`` moved
+  128 trace words earlier (159 cycles against 104), and in all three cases with the
+  limit at 24.
 
 ``loop_exception`` used to exceed the latency limit. Its location names a packet 37
 packets into the loop buffer's replay, and the decoder read the exception packet when it
@@ -791,9 +974,9 @@ groups.
    * - ``tb_guess``
      - it lengthens the second run of ``dense`` by 2 cycles and moves words in first
        passes, where the lines miss and no rate is checked. ``return_delay_branch`` runs
-       at 1.0 with it. The rate of ``dense`` is not checked because its second run, on
-       hits, takes 6,119 cycles for its 6,003 packets at ``d443d35`` (0.981). Its first
-       run, with the misses, takes 8,532 cycles for 5,997 packets (0.703)
+       at 1.0 with it. The rate window of ``dense`` fails without the mutant as well,
+       since its second run, on hits, takes 6,119 cycles for its 6,003 packets (0.981).
+       Its first run, with the misses, takes 8,532 cycles for 5,997 packets (0.703)
    * - ``seq_stop_last``, ``late_stops`` (``--seed 2``), ``use_sploop`` (``far_open``)
      - nothing in any of the twelve runs: the records, their cycles, the requests and
        ``LAT_MAX`` are all the same. They change which reads and early targets are made,
@@ -882,21 +1065,22 @@ Known gaps
   clear is not placed in the same cycle as a count. A resync leaves unread packets in
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
-  with its misses, is not checked, and neither is the second run of ``dense``, where the
-  RTL decodes 6,003 packets in 6,119 cycles at ``d443d35``.
+  with its misses, is not checked.
+- The model allows only the first row of the specification's table of decode costs (a
+  branch whose own packet lasts six cycles or more). The random programs of ``dense``
+  also hold patterns from other rows, for example a location of 1 behind an atoms or
+  indirect-target packet, so its window asks for more than the specification promises.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
   document defines it nowhere else.
 - Every run uses the design's own clock periods, so the status handshake is seen only at
   the phases that 13.333 ns and 20 ns (with the HCLK drift) give.
-- A direct branch in the first slot of a read, followed by delay slots of 4, 8, 8, 7 and 5
-  instructions and a target elsewhere, costs the RTL one cycle at the switch on hits,
-  although the specification lists no decode cost for it. A trial case with that branch
-  alone, run three times, decodes its last two passes in 54 cycles for 52 packets, and
-  the record of the branch's range leaves 7 cycles after the one before it for 6 packets.
-  No directed case with a rate window has this pattern, and ``delay_slot_reads`` places
-  its branches in the sixth slot of a read.
+- The recovery time counts from the sync packet's first word on the trace port. Where
+  the trace runs ahead of the tracking, as in ``errors_a`` and ``errors_b``, that word
+  is taken long before the block reaches the error, so the figure holds the tracking
+  before the error as well. Only ``error_recovery`` pauses the trace until the block is
+  idle.
 - The other ingest depths run outside sign-off and CI (``make bench-depths``, on the RTL
   of ``a08fe98`` and the testbench of ``2fe335c``). At 48 every run passes. At 16 every run passes but ``protocol``, whose
   case ``m2_six_in_flight`` decodes 62 packets in 65 cycles (0.954) with its six branches
