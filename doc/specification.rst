@@ -104,6 +104,13 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
+Until the queue holds the packets up to that effect, a sequential read also goes ahead of
+the target buffer's second read, because the buffer's second entry is decoded only after
+the switch. The queue counts each sequential read still in flight as one packet end, the
+fewest that eight instructions can hold. For example, a direct branch alone in the first
+slot of a read, with delay slots of 4, 8, 8, 7 and 5 instructions, needs five sequential
+entries, and the fifth is read right after the target's first entry.
+
 Only the fetch address takes the read's early target in the read cycle. The target
 buffer's address registers and the register that keeps a waiting target take it one
 cycle later, from a register that holds every read's early target for a cycle, and until

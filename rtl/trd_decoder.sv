@@ -1475,7 +1475,15 @@ module trd_decoder
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
-  assign tb_release   = !tb_hold || !seq_wanted
+  // After its first read the buffer still gives way to a sequential read that the delay
+  // slots need, since its later entries are decoded only after the switch. Each sequential
+  // read in flight counts as one packet end, the least that eight instructions hold.
+  logic [3:0] seq_flight_ends;
+  logic       seq_short;
+
+  assign seq_flight_ends = {1'b0, queue_cycles} + {3'd0, read_valid && !read_target} + {3'd0, fetch_is_seq};
+  assign seq_short       = reach_limited && (tb_count_after != 2'd0) && (seq_flight_ends < cycles_bound);
+  assign tb_release   = (!tb_hold && !seq_short) || !seq_wanted
                         || ((flight_count != 3'd0) && want_urgent && (tb_target == flight_target[0]));
   // The late records take only a buffer that is free or done reading, so they need not
   // hold back its reads.
