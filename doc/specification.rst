@@ -136,7 +136,9 @@ hands to the buffer. If the oldest branch takes effect later, the read is droppe
 Branches that take effect one cycle apart form a chain, as in six indirect branches
 each in the delay slots of the one before. In the cycle before the oldest of them takes
 effect, the second target is read ahead as above, so that read stands in the fetch
-register at the first switch. The buffer then counts that read as its own first one,
+register at the first switch. The read ahead also goes when the buffer's second read of
+the oldest target stands in the fetch register, since that read is issued in the same
+cycle. The buffer then counts that read as its own first one,
 and the fetch register reads the next target ahead in the same way. That is the third
 branch's target when it takes effect at most two cycles after the switch, or the vector
 of a location of 3 whose switch comes right after the second branch. Every target of the

@@ -1170,7 +1170,8 @@ module trd_decoder
 
   assign ahead_ready = (flight_count >= 3'd2) && (flight_remaining[0] == 3'd2)
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
-                       && tb_active && tb_done && (tb_target == flight_target[0])
+                       && tb_active && (tb_done || (fetch_is_tb && (tb_count == 2'd1)))
+                       && (tb_target == flight_target[0])
                        && !loc_active && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
                                     || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
