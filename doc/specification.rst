@@ -326,12 +326,20 @@ Decoder clock gate
 
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
 the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
-or window not yet decoded, a valid entry in the target buffer, and a redirect pending
+or window not yet decoded, a valid entry in the target buffer, a redirect pending
 from the commit tracker (with a branch in flight at its effect, see the protocol rules
-above). Only the compare is combinational, and the other terms come
-straight from registers, so the compare, which starts from the fetch address register,
-is the only logic ahead of the gate. A packet that was read is never lost when the next
-fetch misses, and an atom that arrives late finds the decoder clocked.
+above), and a packet at the lookahead while the decoder tracks. Only the compare is
+combinational, and the other terms come straight from registers, so the compare, which
+starts from the fetch address register, is the only logic ahead of the gate. A packet
+that was read is never lost when the next fetch misses, and an atom that arrives late
+finds the decoder clocked.
+
+The lookahead term is the ingest's lookahead valid flop, which drives ``la_valid``
+directly, ANDed with the decoder's own tracking flop. It is needed while a fetch waits
+for its line, because the decoder decides some packets with no instruction at hand: an
+unusable packet, or a location of 1 with its exception or sync. Without it, an error
+whose packet waits at the lookahead after a sync restarts the tracking on a missing line
+is found only once the fill ends, and the recovery at the next sync waits as long.
 
 The other four regions' enables are the OR of their units' valid inputs and non-idle
 state, all from registers.

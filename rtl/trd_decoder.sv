@@ -2071,8 +2071,12 @@ module trd_decoder
   // the terms cover branches and a location still to be served, an event not yet taken
   // and the commands, all from registers. The gate stays open during reset so that every
   // flop is reset by a clock edge as well.
+  // A packet at the lookahead is also a term while tracking, because some packets are
+  // decided with no instruction at hand (an unusable packet, a location of 1 with its
+  // exception or sync) and must not wait for a fill.
   assign decoder_clock_enable = !rst_n || cache_hit || read_valid || (queue_count != 3'd0) || tb_active
                                 || (flight_count != 3'd0) || loc_active || redirect_valid
+                                || (tracking && la_valid)
                                 || event_valid || cmd_resync || cmd_invalidate || trace_restart;
 
 endmodule
