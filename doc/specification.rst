@@ -104,6 +104,13 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
+Until the queue holds the packets up to that effect, a sequential read also goes ahead of
+the target buffer's second read, because the buffer's second entry is decoded only after
+the switch. The queue counts each sequential read still in flight as one packet end, the
+fewest that eight instructions can hold. For example, a direct branch alone in the first
+slot of a read, with delay slots of 4, 8, 8, 7 and 5 instructions, needs five sequential
+entries, and the fifth is read right after the target's first entry.
+
 Only the fetch address takes the read's early target in the read cycle. The target
 buffer's address registers and the register that keeps a waiting target take it one
 cycle later, from a register that holds every read's early target for a cycle, and until
@@ -129,7 +136,9 @@ hands to the buffer. If the oldest branch takes effect later, the read is droppe
 Branches that take effect one cycle apart form a chain, as in six indirect branches
 each in the delay slots of the one before. In the cycle before the oldest of them takes
 effect, the second target is read ahead as above, so that read stands in the fetch
-register at the first switch. The buffer then counts that read as its own first one,
+register at the first switch. The read ahead also goes when the buffer's second read of
+the oldest target stands in the fetch register, since that read is issued in the same
+cycle. The buffer then counts that read as its own first one,
 and the fetch register reads the next target ahead in the same way. That is the third
 branch's target when it takes effect at most two cycles after the switch, or the vector
 of a location of 3 whose switch comes right after the second branch. Every target of the
@@ -317,12 +326,20 @@ Decoder clock gate
 
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
 the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
-or window not yet decoded, a valid entry in the target buffer, and a redirect pending
+or window not yet decoded, a valid entry in the target buffer, a redirect pending
 from the commit tracker (with a branch in flight at its effect, see the protocol rules
-above). Only the compare is combinational, and the other terms come
-straight from registers, so the compare, which starts from the fetch address register,
-is the only logic ahead of the gate. A packet that was read is never lost when the next
-fetch misses, and an atom that arrives late finds the decoder clocked.
+above), and a packet at the lookahead while the decoder tracks. Only the compare is
+combinational, and the other terms come straight from registers, so the compare, which
+starts from the fetch address register, is the only logic ahead of the gate. A packet
+that was read is never lost when the next fetch misses, and an atom that arrives late
+finds the decoder clocked.
+
+The lookahead term is the ingest's lookahead valid flop, which drives ``la_valid``
+directly, ANDed with the decoder's own tracking flop. It is needed while a fetch waits
+for its line, because the decoder decides some packets with no instruction at hand: an
+unusable packet, or a location of 1 with its exception or sync. Without it, an error
+whose packet waits at the lookahead after a sync restarts the tracking on a missing line
+is found only once the fill ends, and the recovery at the next sync waits as long.
 
 The other four regions' enables are the OR of their units' valid inputs and non-idle
 state, all from registers.
