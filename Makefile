@@ -277,10 +277,18 @@ signoff: views
 # Verification: testbench, model, proofs, equivalence and the CI sequence
 include tb/bench.mk
 
-.PHONY: formal model model-check equiv equiv-fails ci
+.PHONY: formal mutant-proofs mutant-proofs-fail model model-check equiv equiv-fails ci
 
 formal:
 	tests/formal/run_gray_proof.sh $(BUILD)/formal
+
+# Miters of sign-off's surviving mutants against the RTL, and the same miters on mutants
+# that the testbench catches, which must fail
+mutant-proofs:
+	tests/formal/run_mutant_proofs.sh $(BUILD)/mutant-proofs proofs
+
+mutant-proofs-fail:
+	tests/formal/run_mutant_proofs.sh $(BUILD)/mutant-proofs fails
 
 # The Murphi models need the model checker from Debian's packages
 model:
