@@ -5,8 +5,9 @@ decoder_flight_remaining decoder
 decoder_flight_clear decoder
 ingest_write_reset ingest ingest_plain
 ingest_gate_open ingest ingest_plain
-ingest_gate_open_decoder_view ingest
+ingest_gate_open_decoder_view ingest ingest_view
 ingest_load_available ingest ingest_plain
+ingest_load_available_decoder_view ingest ingest_view
 
 [options]
 mode prove
@@ -23,7 +24,7 @@ decoder: abc pdr
 plugin -i slang
 read_verilog -formal step_delay.v
 formatter: read_slang --top formatter_miter trd_pkg.sv reset_sync.sv clock_gate.sv record_ram.sv trd_formatter.sv cell_models.sv formatter_region.sv mutant.sv formatter_miter.sv
-ingest_gate_open_decoder_view: read_slang -G DECODER_VIEW=1 --top ingest_miter trd_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv gray_pointer.sv gray_decode.sv trd_ingest.sv cell_models.sv ingest_region.sv mutant.sv ingest_miter.sv
+ingest_view: read_slang -G DECODER_VIEW=1 --top ingest_miter trd_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv gray_pointer.sv gray_decode.sv trd_ingest.sv cell_models.sv ingest_region.sv mutant.sv ingest_miter.sv
 ingest_plain: read_slang --top ingest_miter trd_pkg.sv sync_2ff.sv reset_sync.sv clock_gate.sv gray_pointer.sv gray_decode.sv trd_ingest.sv cell_models.sv ingest_region.sv mutant.sv ingest_miter.sv
 decoder: read_json decoder_miter.json
 formatter: prep -top formatter_miter

@@ -23,7 +23,8 @@ case $set_name in
     expected=FAIL
     runs="decoder_flight_clear:flight_clear_stuck
           formatter_read_enable:read_enable_stuck
-          ingest_load_available:load_available_inverted" ;;
+          ingest_load_available:load_available_inverted
+          ingest_load_available_decoder_view:load_available_inverted" ;;
   *)
     echo "usage: run_mutant_proofs.sh [work folder] [proofs|fails]"
     exit 2 ;;
