@@ -823,10 +823,13 @@ groups.
        kept
    * - ``flight_remaining`` never reset
      - an entry is read only while its branch is in flight and is written when the
-       branch enters, so no value from before a reset is used
+       branch enters, so no value from before a reset is used. The decoder miter proves
+       that no output changes (see Mutant proofs below)
    * - ``read_inflight_q`` never reset
      - the flop is part of the formatter gate's enable, so the gate stays open in reset
-       and the flop takes 0 at the first edge. A legal reset has at least four
+       and the flop takes 0 at the first edge. A legal reset has at least four. Until
+       that edge, though, ``status_records`` stays high in the mutant when a buffer read
+       was in flight at the reset, and the formatter miter refutes it with exactly that
    * - first stage of the ingest write-side reset synchronizer never reset
      - the write side is released one TRC_CLK edge early. That moves only the rise of
        ``trace_ready``, and only when the read side opens before the write side's second
@@ -836,9 +839,12 @@ groups.
        release always took six edges, and five with the mutant for 347 phases. Either
        reset alone and both together gave the same counts. The interface document asks
        only for four cycles low after ``core_rst_n`` and for low until both sides are
-       released after ``trc_rst_n``, which the fifth edge meets
+       released after ``trc_rst_n``, which the fifth edge meets. The ingest miter
+       refutes it with the early ``trace_ready``, as expected
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
-     - an open gate changes only power, and ``test_mode`` is 0 in every run
+     - an open gate changes only power, and ``test_mode`` is 0 in every run. The open
+       ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
+       idles, when the decoder does not read them (see Mutant proofs below)
    * - the decoder gate's test pin or its enable stuck open
      - the records and requests stay right, but after an error mark the next error mark
        of ``errors_a`` leaves 39 cycles earlier (cycle 1,587 against 1,626), and
@@ -847,6 +853,134 @@ groups.
    * - ``ahb_hrdata`` loaded outside reads
      - it changes ``ahb_hrdata`` only outside a read's data phase, which the interface
        document does not define
+
+Mutant proofs
+-------------
+
+Sign-off replaces a surviving mutant when its own proof shows that the mutant changes no
+output, but that proof did not decide the four survivors above that change no port in
+our runs. ``make mutant-proofs`` tries each of them with a miter of its unit: the unit as
+written and a copy with the one mutation, on the same inputs, with every output compared
+in every cycle. ``tests/formal/mutate.py`` writes the copy into the build folder and stops
+when an edit no longer matches the RTL. The proofs run in SBY in prove mode with ABC's
+PDR engine. A proof that has not finished after 10 minutes is stopped and counts as
+undecided.
+
+Both copies start from all zeros, which is sign-off's own start. The resets are free
+inputs like all others, so a reset can come at any time, also while an unreset register
+of the mutant holds something other than its reset value. A lost reset leaves the flop
+its clock and its next value and takes away only the reset. The formatter and the ingest are proved together with their clock gate and the
+core reset synchronizer in front of them, as the top connects them, so that a gate that
+opens differently in the mutant is seen. Their clocks are free inputs with any phase
+between them (SBY's multiclock mode). The record buffer's SRAM is cut out: both copies
+read the same free data, and the miter checks that they select, address and write the
+buffer alike at every clock edge. ``test_mode`` is tied to 0 in both copies, so the
+proofs hold in functional mode only, whereas sign-off's proof leaves it free.
+
+The decoder has about 2,800 flip-flops, and a plain miter of two copies was not decided
+in 10 minutes, neither by PDR nor by k-induction with z3. ``tests/formal/share_state.py``
+therefore rewrites the flattened miter. Each flip-flop of the mutant keeps its value only
+as a shadow, all logic reads the original's flip-flop instead, and an added assertion
+requires every shadow to equal the original in every cycle. ``flight_remaining`` stays
+apart, and its entries below ``flight_count`` are asserted equal. Up to the first cycle
+in which a shadow differs, the rewritten miter runs exactly as the plain one, so a proof
+of it holds for the plain miter. The two copies then share all logic that
+``flight_remaining`` does not reach, and PDR proves it in a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Survivor
+     - Result
+     - Run time
+     - What the counterexample changes
+   * - 0, ``flight_remaining`` never reset (decoder, at ``61afe23``)
+     - proved
+     - 56 s
+     - nothing: no output of the decoder changes
+   * - 6, ``read_inflight_q`` never reset (formatter)
+     - refuted
+     - 9 s
+     - a read of the buffer is in flight when ``core_rst_n`` falls. The original clears
+       the flop at once, and the mutant holds it until the first CORE_CLK edge, so
+       ``status_records`` stays high in between. The core's copy of the status for the
+       AHB side can take that value at the same edge
+   * - 11, first stage of the ingest write-side reset synchronizer never reset (ingest)
+     - refuted
+     - 15 s
+     - the write side is released at the first TRC_CLK edge after the release instead of
+       the second, and ``trace_ready`` rises one edge earlier
+   * - 14, ``scan_en`` inverted at the ingest gate, which is then always open (ingest)
+     - refuted
+     - 19 s
+     - a trace word reaches the FIFO while the ingest is idle. With the gate open,
+       ``head_count_q`` loads it at the next edge, so ``la_head_count`` changes while
+       ``la_head_vector`` and ``la_valid`` are low
+   * - 14, as the decoder reads the ingest (see below)
+     - undecided
+     - 600 s
+     - none found. PDR stopped at the limit, on the plain miter and on one rewritten as
+       for the decoder
+
+The decoder survivor's result is for the decoder as it was at the branch point
+(``61afe23``). The decoder is being restructured, so survivor 0 may move, and the proof
+then has to be run again on the new decoder. Its generator reads the decoder's ports
+anew, and the mutation stops with an error if the lines it changes are gone.
+
+Survivor 11 changes ``trace_ready`` at some release phases only, which the proof finds at
+once. No input rule of the interface document removes it, because it depends only on
+the phase between the two clocks at the release. Survivor 6 needs no input rule either:
+the core reset synchronizer in the region holds the formatter in reset for at least two
+CORE_CLK edges, so the interface document's minimum reset length (section Resets) adds
+nothing, and the change lies before the first edge anyway.
+
+Survivor 14 changes ``la_head_count`` and ``la_head_target`` only while
+``la_head_vector`` is low, and the decoder reads them for nothing else (``ahead_head``,
+``head_switch`` and the address of their read all need ``la_head_vector``). A second task
+therefore compares the two only while ``la_head_vector`` is high. It also needs a rule
+for its inputs: a use (``rt_event``) arrives only while the retire position is behind the
+scan position, that is for a packet that was parsed and is not yet retired. Without the
+rule, a use that arrives while the ingest idles is counted by the copy with the open gate
+and not by the original, which then retires its next packet a use later. The rule comes
+from the commit tracker, which counts uses only of packets it took. No document states
+it, and sign-off's own analysis does not make it either, since sign-off proves the whole
+block with the commit tracker inside. With both, PDR did not decide the proof in 10
+minutes, on the plain miter or on one rewritten as for the decoder. k-induction with z3
+on the rewritten miter found states with the FIFO pointers out of order, and with more
+uses than taken packets, from which the induction step fails. Closing it needs
+invariants of the pointers and of the commit tracker's count of uses owed, which the
+ingest alone does not have.
+
+Each miter must be seen to fail. ``make mutant-proofs-fail`` runs the same miters on three
+mutants that the testbench catches, the ingest's in both forms, and passes only if each
+proof fails with a trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Mutant caught by the testbench
+     - Miter
+     - Result
+   * - control draw 95, the clear condition of ``flight_count`` stuck at 1
+       (``reset_trace``)
+     - decoder
+     - refuted in 29 s at step 4: the mutant clears ``flight_count`` where the original
+       keeps a branch in flight
+   * - default draw 9, ``read_enable`` stuck at 0 at the record buffer (``reset_trace``)
+     - formatter
+     - refuted in 3 s at step 9: the mutant never selects the buffer's read port
+   * - default draw 1, ``available >= 2`` inverted in ``load`` (``reset_trace``)
+     - ingest
+     - refuted in 28 s at step 18
+   * - the same
+     - ingest, as the decoder reads it
+     - refuted in 18 s at step 18
+
+``make mutant-proofs`` fails while any of its proofs is refuted or undecided, so it fails
+now and lists survivors 6, 11 and 14 as misses, the last both refuted as it stands and
+undecided as the decoder reads it.
 
 Running
 -------
