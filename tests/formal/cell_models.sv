@@ -26,25 +26,3 @@ module sky130_fd_sc_hd__sdlclkp_4 (
 
   assign GCLK = CLK & open_q;
 endmodule
-
-// The SRAM is cut out. Its read data is free here, and each miter makes the two copies
-// read the same data and checks that they drive the same pins.
-module sky130_sram_2kbyte_1rw1r_32x512_8 (
-  input  logic        clk0,
-  input  logic        csb0,
-  input  logic        web0,
-  input  logic [3:0]  wmask0,
-  input  logic [8:0]  addr0,
-  input  logic [31:0] din0,
-  output logic [31:0] dout0,
-  input  logic        clk1,
-  input  logic        csb1,
-  input  logic [8:0]  addr1,
-  output logic [31:0] dout1
-);
-  (* anyseq *) logic [31:0] port0_data;
-  (* anyseq *) logic [31:0] port1_data;
-
-  assign dout0 = port0_data;
-  assign dout1 = port1_data;
-endmodule

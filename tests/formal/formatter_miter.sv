@@ -12,7 +12,8 @@ module formatter_miter (
   input  logic [7:0]  range_stamp,
   input  logic        range_stamp_valid,
   input  logic        rec_ready,
-  input  logic [7:0]  cycle_count
+  input  logic [7:0]  cycle_count,
+  input  logic [31:0] buffer_read_data
 );
 
   typedef struct packed {
@@ -74,8 +75,8 @@ module formatter_miter (
     .status_records    (mutant.status_records)
   );
 
-  // Record buffer pins. Both copies read the same data, so the buffer's contents and reads
-  // must agree at every edge where its port is selected.
+  // Record buffer pins. Both copies read the same free data (buffer_read_data), so the
+  // buffer's contents and reads must agree at every edge where its port is selected.
   logic        original_clock;
   logic        original_write;
   logic [8:0]  original_write_address;
@@ -101,11 +102,6 @@ module formatter_miter (
   assign mutant_write_data      = u_mutant.u_formatter.u_record_ram.u_sram.din0;
   assign mutant_read            = !u_mutant.u_formatter.u_record_ram.u_sram.csb1;
   assign mutant_read_address    = u_mutant.u_formatter.u_record_ram.u_sram.addr1;
-
-  always_comb begin
-    assume (u_mutant.u_formatter.u_record_ram.u_sram.port1_data
-            == u_original.u_formatter.u_record_ram.u_sram.port1_data);
-  end
 
   logic        original_clock_q;
   logic        original_write_q;
@@ -142,9 +138,10 @@ module formatter_miter (
   assign original_edge = original_clock && !original_clock_q;
   assign mutant_edge   = mutant_clock && !mutant_clock_q;
 
-  // outputs and buffer pins
+  // outputs and buffer pins, and for cover runs rec_data changed after a reset
   always_comb begin
     assert (mutant == original);
+    cover (mutant.rec_data != original.rec_data && u_original.core_reset_n);
     assert ((mutant_edge && mutant_write_q) == (original_edge && original_write_q));
     assert ((mutant_edge && mutant_read_q) == (original_edge && original_read_q));
     if (original_edge && original_write_q) begin
@@ -156,4 +153,24 @@ module formatter_miter (
     end
   end
 
+endmodule
+
+// The record buffer's SRAM, cut out. Its read data comes from a miter input by an
+// upward reference, because the SystemVerilog reader drops the anyseq attribute and
+// would leave the data undefined, which the proof script then sets to 0.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+  assign dout0 = '0;
+  assign dout1 = formatter_miter.buffer_read_data;
 endmodule

@@ -1,6 +1,7 @@
 [tasks]
-formatter_read_inflight formatter
-formatter_read_enable formatter
+formatter_read_inflight formatter formatter_prove
+formatter_read_enable formatter formatter_prove
+formatter_read_inflight_cover formatter formatter_cover
 decoder_flight_remaining decoder
 decoder_flight_clear decoder
 ingest_write_reset ingest ingest_plain
@@ -10,13 +11,16 @@ ingest_load_available ingest ingest_plain
 ingest_load_available_decoder_view ingest ingest_view
 
 [options]
-mode prove
+~formatter_cover: mode prove
+formatter_cover: mode cover
+formatter_cover: depth 16
 timeout 600
 formatter: multiclock on
 ingest: multiclock on
 
 [engines]
-formatter: abc pdr
+formatter_cover: smtbmc z3
+formatter_prove: abc pdr
 ingest: abc pdr
 decoder: abc pdr
 

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Miters of sign-off's surviving mutants against the RTL, or with "fails" the same
 # miters on mutants that the testbench catches, each of which must fail with a trace.
-# Usage: run_mutant_proofs.sh [work folder] [proofs|fails]
+# "covers" shows a survivor's change that the proof's first failure hides.
+# Usage: run_mutant_proofs.sh [work folder] [proofs|fails|covers]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -25,8 +26,11 @@ case $set_name in
           formatter_read_enable:read_enable_stuck
           ingest_load_available:load_available_inverted
           ingest_load_available_decoder_view:load_available_inverted" ;;
+  covers)
+    expected=PASS
+    runs="formatter_read_inflight_cover:read_inflight_unreset" ;;
   *)
-    echo "usage: run_mutant_proofs.sh [work folder] [proofs|fails]"
+    echo "usage: run_mutant_proofs.sh [work folder] [proofs|fails|covers]"
     exit 2 ;;
 esac
 
@@ -59,6 +63,8 @@ for run in $runs; do
   trace=$(ls "$work/proof_$task"/engine_*/trace.vcd 2>/dev/null | head -1)
   if [ "$result" = FAIL ]; then
     line="$line, $(grep -o 'failed assertion.*' "$work/$task.log" | head -1), trace $trace"
+  elif [ "$set_name" = covers ] && [ "$result" = PASS ]; then
+    line="$line, cover $(grep -o 'reached cover statement.*' "$work/$task.log" | head -1), trace $(ls "$work/proof_$task"/engine_*/trace0.vcd 2>/dev/null)"
   fi
   if [ "$result" = "$expected" ] && { [ "$expected" = PASS ] || [ -n "$trace" ]; }; then
     echo "$line"
