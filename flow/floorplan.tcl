@@ -26,20 +26,27 @@ foreach inst [$block getInsts] {
 }
 if {$macro_count != 9} { error "expected nine SRAM macros, found $macro_count" }
 
-# Core size. The height holds two bank rows and the spine between them. The width gives
-# the starting utilization: scan-cell area over the core area outside the macros.
-set core_h [expr {$core_rows * $row_height}]
+# Core size. The width is the least that holds the west gap, four banks with their
+# channels and the turned record buffer with its gaps. The rows follow from the starting
+# utilization: the most rows whose core, at that width, holds the scan-cell area at the
+# target. The width then grows by the part of a row that is left, so that the target is
+# met to a site.
 set macro_area [expr {9 * $sram_w * $sram_h}]
-set core_w_target [expr {($cell_area / $target_utilization + $macro_area) / $core_h}]
-# The least width still holds the turned record buffer and its gaps east of the bank rows
 set core_w_least [expr {$west_gap + 4 * $sram_w + 3 * $bank_channel + $bank_halo_channel + $record_gap + $sram_h + $record_gap_east}]
-set core_w [expr {max($core_w_target, $core_w_least)}]
-set core_w [expr {ceil($core_w / $site_width - 1e-6) * $site_width}]
+set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+set core_rows [expr {int(floor($core_area / ($core_w_least * $row_height)))}]
+set rows_least [expr {int(ceil((2 * $sram_h + 2 * $bank_halo_spine + $spine_least) / $row_height))}]
+if {$core_rows < $rows_least} {
+    puts "flow: the netlist is smaller than the floorplan needs, utilization is under target"
+    set core_rows $rows_least
+}
+set core_h [expr {$core_rows * $row_height}]
+set core_w [expr {max($core_area / $core_h, $core_w_least)}]
+set core_w [expr {round($core_w / $site_width) * $site_width}]
 set utilization [expr {$cell_area / ($core_w * $core_h - $macro_area)}]
 puts [format "flow: scan-cell area %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "flow: core %.2f x %.2f um (width %.2f for the target, %.2f at least), utilization %.1f%%" \
-    $core_w $core_h $core_w_target $core_w_least [expr {100 * $utilization}]]
-if {$core_w_target < $core_w_least} { puts "flow: the netlist is smaller than the floorplan needs, utilization is under target" }
+puts [format "flow: %d rows, core %.2f x %.2f um (%.2f at least), utilization %.2f%%" \
+    $core_rows $core_w $core_h $core_w_least [expr {100 * $utilization}]]
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
@@ -48,7 +55,9 @@ set core_y1 [expr {$core_y0 + $core_h}]
 set die_w [expr {$core_x1 + $die_margin_x}]
 set die_h [expr {$core_y1 + $die_margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
-puts [format "flow: die %.2f x %.2f um" $die_w $die_h]
+set die_area [expr {$die_w * $die_h}]
+puts [format "flow: die %.2f x %.2f um, %.0f um2" $die_w $die_h $die_area]
+if {$die_area > $die_area_limit} { error [format "die area %.0f um2 over the limit of %.0f" $die_area $die_area_limit] }
 
 # Tracks
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34

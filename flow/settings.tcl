@@ -18,7 +18,11 @@ set pin_layer_vertical met2
 set target_utilization 0.48
 set die_margin_x 12.42
 set die_margin_y 13.6
-set core_rows 460
+# The core's rows follow from the netlist and the target (flow/floorplan.tcl). The spine
+# between the bank rows is never lower than spine_least, and the die never larger than
+# the specification's limit.
+set spine_least 150.0
+set die_area_limit 3720000
 set bank_channel 40.02
 set west_gap 12.42
 set bank_halo_channel 2.76
@@ -41,10 +45,11 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Global routing: gcell edges allowed to overflow before detailed routing. With the
-# layer adjustments of the global-route stage, 4,120 overflowing edges still routed
-# without a violation (run record routing-tall).
-set overflow_limit 5000
+# Global routing: gcell edges allowed to overflow before detailed routing. Layouts with a
+# few thousand overflowing edges did route on taller cores, but at 48% the overflow stands
+# where the spine's horizontal demand exceeds its tracks, so only a clean global route
+# goes on.
+set overflow_limit 0
 
 # Rounds of repair in the ECO on the routed layout
 set eco_rounds 6
