@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts groute route eco finish gds views signoff clean FORCE
+        utilization cuts trunk picture cts groute route eco finish gds views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -133,6 +133,12 @@ TRUNK_DB ?= $(BUILD)/cts/$(DESIGN).odb
 trunk:
 	status=0; for mode in func shift; do \
 	    CHECK_DB=$(TRUNK_DB) MODE=$$mode $(PNR_CMD) scripts/trunk_record.tcl || status=1; done; exit $$status
+
+# Horizontal wire demand along the spine of the placed layout, and the global-route
+# overflow beside it once the global-route stage has run
+cuts: $(BUILD)/place/$(DESIGN).odb
+	env CHECK_DB=$(BUILD)/place/$(DESIGN).odb $$(test -f $(BUILD)/groute/congestion.rpt && echo CONGESTION=$(BUILD)/groute/congestion.rpt) \
+	    $(PNR_CMD) scripts/spine_cuts.tcl
 
 # Pictures of the placement and its congestion, from DEF
 picture: $(BUILD)/place/$(DESIGN).odb

@@ -63,6 +63,12 @@ set place_density uniform
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
+# Shares of the met1 and met2 tracks that the wire demand along the spine and across the
+# pocket's mouth counts on (scripts/spine_cuts.tcl), as the global route's adjustments
+# leave them
+set met1_usable 0.5
+set met2_usable 0.65
+
 # The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and
 # edf* (enable flops, barred in synthesis) sedf*.
 # Cells whose npc shapes break npc.2 against some neighbours when they abut. Over the
