@@ -100,7 +100,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST),))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/floorplan/$(DESIGN).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_replace/$(DESIGN).odb,))
-$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl $(DESIGN_REPAIR) $(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl flow/regions.tcl $(DESIGN_REPAIR) $(REPAIR_SETTINGS)))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan_replace/$(DESIGN).odb

@@ -49,10 +49,11 @@ database of the one before it.
      - ``flow/views.tcl``
      - ``views``
 
-The global-route stage stops when more gcell edges overflow than ``overflow_limit`` in the
-settings allows. With the stage's layer adjustments the global router is pessimistic
-on this design: layouts with a few hundred overflowing edges routed without a violation
-in detailed routing (see the routing records in ``runs/``).
+The global-route stage stops at any overflowing gcell edge (``overflow_limit`` in the
+settings). On the taller cores that came before, the global router with the stage's layer
+adjustments was pessimistic, and layouts with a few thousand overflowing edges routed
+clean. At 48% the overflow lies where the spine's horizontal demand exceeds its tracks
+(run record on routing at 48%), which detailed routing cannot mend.
 
 Synthesis reads the functional constraints with 1.2 ns more setup uncertainty on
 CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better than the
@@ -69,26 +70,29 @@ tree is built, and fails before that.
 Outline
 -------
 
-The core height holds the two bank rows and the spine between them. The specification
-plans 380 rows of 2.72 um, 1033.60 um, which is two banks of 416.54 um and a spine of
-200.52 um. This netlist does not route on that core, so the flow takes 460 rows,
-1251.20 um, with a spine of 418 um (see the run record on taller cores). The rows are
+The core height holds the two bank rows and the spine between them, and the rows are
 flush with the north and south core edges, so no short row stands between a bank and the
-edge.
-
-The width follows from the starting utilization, which is the synthesized cell area with
-every flop counted as its scan twin, over the core area outside the macros:
+edge. The width never drops below what the east end needs: the west gap, four banks and
+three channels, the turned record buffer and its gaps, 3,364.22 um. The floorplan takes
+that width and chooses the rows from the netlist, so that the starting utilization (the
+synthesized cell area with every flop counted as its scan twin, over the core area outside
+the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the cells at
+that utilization, and then widens the core by what is left of a row:
 
 .. math::
 
-   W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{H}
+   N = \left\lfloor \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{3364.22 \cdot 2.72} \right\rfloor,
+   \qquad
+   W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{2.72 \, N}
 
-For the planned 0.41 mm2 of cells and 380 rows this is 3304 um, a core of 3.415 mm2. The
-width never drops below what the east end needs: the west gap, four banks and three
-channels, the turned record buffer and its gaps, 3,364.2 um. On 460 rows that least width
-decides, and the starting utilization comes out at 27.3%. ``flow/floorplan.tcl`` prints the
-figures of each run. A die margin of 12.42 um (west and east) and 13.6 um (south and north)
-carries only routes: the ties of port 1 on the banks' far edges and the CORE_CLK entry.
+The frozen netlist has 479,854 um2 of scan cells, which gives 389 rows (1,058.08 um), a
+core 3,364.90 um wide, a spine of 225 um between the bank rows, and a die of
+3,389.74 x 1,085.28 um (3,678,817 um2). The floorplan stops if the die exceeds the
+specification's limit of 3,720,000 um2, which leaves room for about 19,000 um2 more
+cells at 48%. It never takes fewer rows than leave a spine of 150 um. ``flow/floorplan.tcl``
+prints the figures of each run. A die margin of 12.42 um (west and east) and 13.6 um
+(south and north) carries only routes: the ties of port 1 on the banks' far edges and the
+CORE_CLK entry.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +136,38 @@ Pins
      - ``core_clk`` at the centre, ``scan_clk`` and ``core_rst_n`` in the second channel,
        ``scan_in``, ``scan_en`` and ``test_mode`` in the first, ``scan_out`` in the third,
        ``trc_clk`` and ``trc_rst_n`` in the west gap
+
+Arrangement and wire demand
+---------------------------
+
+Every signal runs on met1 to met4, and the banks and the record buffer leave only the
+spine for the horizontal layers (met1 and met3) along the die. At 389 rows the spine is
+225 um high, which holds 330 met3 tracks and, with the rails and the global route's
+adjustments, about 330 usable met1 tracks. ``make cuts`` counts, every 100 um along the
+spine, the signal nets with pins on both sides of the cut, and names the signal groups
+and units that bring the most. Given the global route's congestion report, it puts the
+overflow of each stretch beside the count. It also counts the nets between the pocket
+(east of bank 7, south of the record buffer) and the rest: they pass the 43 um gap west of
+the record buffer, about 108 vertical tracks. The script fails where a count exceeds its
+tracks. An example line:
+
+.. code-block:: text
+
+   cuts: x   1400 um    969 nets  141.7%  u_decoder logic 529, u_image_cache logic 215, ...
+   cuts:              overflow 968 horizontal edges, 365 vertical edges, 6037 horizontal tracks short
+
+The global route has overflowed wherever a cut holds more than about 530 nets, 80% of the
+count's tracks, since the nets inside each stretch take horizontal tracks too. The placed
+design is judged by these counts and by the global route before any detailed routing.
+
+``flow/regions.tcl`` can hold groups of cells in regions during global placement: each
+bank's slice of the decoder in a strip of the spine beside its bank, the ingest in the
+spine's west end, and chosen units in the pocket. A region takes the registers that its
+name patterns in the settings match, and the logic that most of its named neighbours
+belong to, and is sized for ``region_density``. The regions are removed once global
+placement is done, so that repair and the clock tree place their cells freely. On the
+netlists so far every region raised the demand across the spine (run record on routing at
+48%), so the settings give no patterns and the placer arranges the units itself.
 
 Power grid
 ----------

@@ -32,8 +32,19 @@ if {$remove_synthesis_buffers} {
 # register or a gate inside
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # Global placement, timed with ideal clocks
 global_placement -timing_driven -density $place_density
+
+# The regions have done their part. Repair and the later stages add cells that belong to
+# none, and legalization would keep every one of them out of the regions.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # Scan chains by location. The stitcher joins the held nets, so they are freed for it and
 # held again for repair.

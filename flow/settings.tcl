@@ -63,6 +63,19 @@ set place_density uniform
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
+# Placement regions (flow/regions.tcl), by register name as regular expressions. A slice
+# pattern also gives its bank's number as an expression of the number it captures, for
+# example {^u_decoder\.g_slice\[([0-7])\]\.} {$number}. Every arrangement tried at 48%
+# needed more tracks across the spine than the placer's own (run record on routing at
+# 48%), so the lists are empty.
+set slice_patterns {}
+set pocket_patterns {}
+set ingest_patterns {}
+set region_density 0.62
+set slice_least 10.88
+set region_rounds 3
+set region_fanout 16
+
 # Shares of the met1 and met2 tracks that the wire demand along the spine and across the
 # pocket's mouth counts on (scripts/spine_cuts.tcl), as the global route's adjustments
 # leave them

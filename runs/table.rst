@@ -331,6 +331,96 @@ placement script, as the routing record says.
      - 579
      - 0
      - 607,000
+   * - ``a0``
+     - ``7e9809f``, 389 rows, placer's own arrangement
+     - global route
+     - -3.963
+     - -1,753.0
+     - -0.244
+     - 13,471
+     - not routed
+     - 571,144
+   * - ``a1``
+     - ``7e9809f``, 389 rows, slices, ingest west, pocket
+     - global route
+     - -10.754
+     - -5,845.1
+     - -0.345
+     - 20,000 or more
+     - not routed
+     - 641,216
+   * - ``a2``
+     - ``7e9809f``, 389 rows, ingest west, pocket
+     - global route
+     - -7.929
+     - -3,461.9
+     - -0.175
+     - 20,000 or more
+     - not routed
+     - 639,800
+   * - ``a3``
+     - ``7e9809f``, 389 rows, pocket
+     - global route
+     - -6.305
+     - -3,511.5
+     - -0.642
+     - 20,000 or more
+     - not routed
+     - 586,746
+   * - ``a4``
+     - ``7e9809f``, 389 rows, slices
+     - global route
+     - -5.715
+     - -4,263.4
+     - -0.145
+     - 20,000 or more
+     - not routed
+     - 621,307
+   * - ``a5``
+     - ``7e9809f``, 389 rows, mouth 66 um
+     - global route
+     - -4.332
+     - -2,099.7
+     - -0.193
+     - 15,230
+     - not routed
+     - 568,258
+   * - ``a6``
+     - ``7e9809f``, 389 rows, four units in the pocket
+     - global route
+     - -5.287
+     - -2,279.4
+     - -0.150
+     - 17,336
+     - not routed
+     - 563,631
+   * - ``b0``
+     - ``d278e80``, 392 rows, placer's own arrangement
+     - global route
+     - -4.403
+     - -1,543.0
+     - -0.106
+     - 14,171
+     - not routed
+     - 574,113
+   * - ``b1``
+     - ``d278e80``, 392 rows, slices
+     - global route
+     - -5.172
+     - -3,243.0
+     - -0.519
+     - 20,000 or more
+     - not routed
+     - 603,834
+   * - ``b2``
+     - ``d278e80``, 392 rows, slices, ingest west, pocket
+     - global route
+     - -7.260
+     - -3,844.9
+     - -0.176
+     - 20,000 or more
+     - not routed
+     - 610,847
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -339,3 +429,8 @@ their figures are the flow's own after detailed routing and its repair; ``x380``
 The ``signoff`` runs give sign-off's figures at ss (hold is the worst of every mode and
 corner) and the layout's cell area; they are recorded in the run record on the first
 sign-off runs.
+
+The runs named ``a`` and ``b`` are the trials at 48% (run record on routing at 48%), on
+scratch copies of the region settings; their figures come from the global-route stage
+before its repair, since every one overflowed, and their overflow is the entries of the
+global router's congestion report, which stops at 20,000.
