@@ -213,3 +213,53 @@ spread over all sinks, less than that 0.4 ns alone. The earlier trials showed th
 from the other side: every tree that brought the decoder nearer the banks lost setup. The
 record can pass only once the half-cycle paths gain about 0.4 ns, and the cache's far
 registers get a branch of their own; neither was done here.
+
+Far registers on a branch of their own
+--------------------------------------
+
+The clock stage now gives a region's registers that stand more than 500 um from the
+region's median a branch of their own, one for each group that no 300 um gap splits, as
+long as the group holds at most 5% of the region's registers. The branch is built like an
+SRAM clock pin's: a ``clkbuf_16`` beside the gate, repeaters every 1,200 um, a
+``clkbuf_16`` root at the group's centre with its own tree, and delay cells ahead of the
+root to bring the group to the common arrival. Hung on the gate's output directly, 1 to
+2 mm of wire to the roots slowed the cache gate's whole tree from 2.0 to 3.3 ns, and put
+on the gate's net for the tree builder, the roots ended at its leaves, about 4 ns.
+
+These figures are the trunk record on the clock stage's own layout, with wire estimates
+and no routing, on placements of the 48% trials (run record on routing at 48%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Far groups
+     - Insertion (ns)
+     - Skew (ns)
+     - WNS after the tree (ns)
+   * - ``a0``, as before
+     - none
+     - 3.539 (``tag_line[457]``)
+     - 0.488
+     - +0.171
+   * - ``a0``, far branches
+     - 32 fill and 2 miss registers of the cache, 30 of commit
+     - 3.480 (``entry_target[522]``)
+     - 0.483
+     - +0.181
+   * - ``b0``, as before
+     - none
+     - 3.973 (``fill_word[14]``)
+     - 1.034
+     - +0.085
+   * - ``b0``, far branches
+     - 76 fill and 1 miss register of the cache, 30 of commit, 10 of the decoder
+     - 3.943 (``tag_line[141]``)
+     - 0.957
+     - +0.052
+
+The far groups reach 3.16 to 3.24 ns, inside the band, and on ``a0`` the record passes at
+the clock stage. On ``b0`` the placer put the cache's tags at the east end, 1.4 mm from
+the gate, which stands midway between them and bank 0, and the tags' own tree then sets
+the insertion. Routed layouts have so far come 0.1 to 0.3 ns later than this stage's
+estimate, so neither is shown to pass routed; no layout at 48% has been routed yet.
