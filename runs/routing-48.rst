@@ -215,6 +215,34 @@ that stretch, the image cache's 120 to 230 and the ingest's 70 to 170:
    cuts: x   1400 um    969 nets  141.7%  u_decoder logic 529, u_image_cache logic 215, u_ingest logic 127, ...
    cuts:              overflow 968 horizontal edges, 365 vertical edges, 6037 horizontal tracks short
 
+Traced back through the logic to the nearest registers, the 956 nets across x 1,400 um
+(clock nets aside) come from a few groups of wide buses, most of them 30-bit addresses and
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers that drive the nets
+     - Nets
+   * - the targets of the branches in flight (``flight_target``, ``flight_count``), alone or with the lookahead's payload
+     - about 150
+   * - the banks' read data, all eight banks
+     - 135
+   * - the lookahead's payload (``la_payload_q``, ``behind_payload_q``, ``head_target_q``)
+     - about 105
+   * - the read-ahead target and the target buffer (``early_target_q``, ``tb_*``, ``next_target_r``)
+     - about 80
+   * - the fill data (``fill_word``)
+     - 68
+   * - the fetch address, alone or with the fill controls
+     - about 67
+   * - the read address (``read_addr``, ``read_packet_next``, ``read_entry``)
+     - about 60
+   * - the ingest FIFO's words
+     - 30
+   * - no register within six cells, ports and the rest
+     - about 260
+
 Placing each slice beside its bank (``b1``) raises the demand by 40%, to 1,368 nets. A
 slice sends more across the spine than the bank does: its 30-bit direct target still goes
 to the middle for the early-target and second-branch selects, its 30-bit column output
@@ -226,4 +254,8 @@ place. The full arrangement of the plan (``b2``) adds the ingest fence's boundar
 Judged at global routing, with the overflow where the cut count is, the stretches that
 overflow in ``b0`` need about 1.8 times the tracks that a 233 um spine gives them (the
 overflow starts near 530 nets a cut). No layout arrangement of this netlist closes that,
-so ``b0`` was not taken to detailed routing.
+so ``b0`` was not taken to detailed routing. For scale, the flow's 460-row layout of the
+frozen RTL (spine 418 um) overflowed on 1,461 edges with the same layer adjustments and
+routed clean in detailed routing (``signoff-15``), so even that height does not reach the
+zero overflow that this flow now asks for. By the same count, 969 nets at 530 a 233 um
+spine asks for a spine of about 430 um, which is close to the 460 rows the flow used before.
