@@ -243,6 +243,18 @@ targets:
    * - no register within six cells, ports and the rest
      - about 260
 
+The placement of ``b0`` and its estimated congestion (``flow/picture.tcl``) show the
+hot stretch between the first and the third channel, where the decoder and the cache
+meet:
+
+.. image:: ../doc/images/placement_48.png
+   :width: 100%
+   :alt: Placement of b0: banks in two rows, the spine full of cells, the pocket filled
+
+.. image:: ../doc/images/congestion_48.png
+   :width: 100%
+   :alt: Estimated congestion of b0: the spine red from the first channel to the third
+
 Placing each slice beside its bank (``b1``) raises the demand by 40%, to 1,368 nets. A
 slice sends more across the spine than the bank does: its 30-bit direct target still goes
 to the middle for the early-target and second-branch selects, its 30-bit column output
@@ -257,5 +269,6 @@ overflow starts near 530 nets a cut). No layout arrangement of this netlist clos
 so ``b0`` was not taken to detailed routing. For scale, the flow's 460-row layout of the
 frozen RTL (spine 418 um) overflowed on 1,461 edges with the same layer adjustments and
 routed clean in detailed routing (``signoff-15``), so even that height does not reach the
-zero overflow that this flow now asks for. By the same count, 969 nets at 530 a 233 um
-spine asks for a spine of about 430 um, which is close to the 460 rows the flow used before.
+zero overflow that this flow now asks for. At about 530 nets a cut for a 233 um spine,
+the 969 nets ask for a spine of about 430 um, close to the 460 rows that the flow used
+before.
