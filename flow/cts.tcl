@@ -395,7 +395,7 @@ proc before_tree {gate_name name cell index} {
     set loads {}
     set gate [[ord::get_db_block] findInst $gate_name]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [regexp {^(sram|head)_} [plain [[$iterm getInst] getName]]]} continue
+        if {[$iterm isOutputSignal] || [regexp {^(sram|head|fan)_} [plain [[$iterm getInst] getName]]]} continue
         lappend loads [pin_of $iterm]
     }
     inserted -buffer_cell $cell -load_pins $loads -location [location_of $gate_name 6] \
@@ -491,6 +491,21 @@ foreach entry $sram_pins {
         set measure [list mean_arrival [lindex [tree_of [[[$iterm getInst] findITerm X] getNet]] 0]]
     }
     lappend sram_branches [list $pin $name [plain [$drive getName]]/A $measure]
+}
+# One clkbuf_16 beside each gate drives the heads of its branches. Eight SRAM heads and
+# three far heads on the cache gate's own output cost it 0.7 ns, against 0.36 ns at the
+# decoder gate with two loads, and the gate's register tree waited for that edge.
+foreach gate $gates {
+    set gate_name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $gate_name -> region
+    set heads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(sram|head)_} [plain [[$iterm getInst] getName]]]} continue
+        lappend heads [pin_of $iterm]
+    }
+    if {[llength $heads] < 2} continue
+    lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $heads \
+        -location [location_of $gate_name 10] -buffer_name fan_$region -net_name fan_$region]
 }
 detailed_placement
 estimate_parasitics -placement

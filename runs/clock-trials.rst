@@ -263,3 +263,46 @@ the clock stage. On ``b0`` the placer put the cache's tags at the east end, 1.4 
 the gate, which stands midway between them and bank 0, and the tags' own tree then sets
 the insertion. Routed layouts have so far come 0.1 to 0.3 ns later than this stage's
 estimate, so neither is shown to pass routed; no layout at 48% has been routed yet.
+
+The branches' heads then gave the cache gate eight SRAM heads and up to three far heads on
+its own output, and its edge took 0.7 ns from the clock pin, against 0.36 ns at the
+decoder gate with two loads. One ``clkbuf_16`` beside each gate now drives the heads of its
+branches, and the gate drives only that cell, its register tree and its delay cells. At
+the clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Cache tree (ns)
+     - Insertion (ns)
+     - Skew (ns)
+     - WNS after the tree (ns)
+   * - ``a0``, far branches
+     - 1.936
+     - 3.480
+     - 0.483
+     - +0.181
+   * - ``a0``, far branches and head buffer
+     - 1.526
+     - 3.366 (bank 0's clock pin)
+     - 0.486
+     - -0.039
+   * - ``b0``, far branches
+     - 2.438
+     - 3.943
+     - 0.957
+     - +0.052
+   * - ``b0``, far branches and head buffer
+     - 1.982
+     - 3.673 (bank 0's clock pin)
+     - 0.660
+     - +0.044
+
+The sinks now aim lower (3.011 ns on ``a0``), and on the frozen RTL setup loses what the
+banks' half-cycle paths had gained from the late decoder registers, as expected until the
+slice read register takes those paths. The latest sinks are now the SRAM clock pins of
+banks 0 and 4, 1.7 mm from the cache gate. Repeaters every 800 um in place of 1,200 um put
+them 0.2 ns later; with none up to 1,800 um they came 0.2 ns earlier, but one cell over
+such a wire gave a 1.4 ns edge before and breaks the slew limit, so the step stays at
+1,200 um.
