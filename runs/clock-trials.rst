@@ -306,3 +306,20 @@ banks 0 and 4, 1.7 mm from the cache gate. Repeaters every 800 um in place of 1,
 them 0.2 ns later; with none up to 1,800 um they came 0.2 ns earlier, but one cell over
 such a wire gave a 1.4 ns edge before and breaks the slew limit, so the step stays at
 1,200 um.
+
+With the slice read registers (RTL ``b111710``) the read paths no longer lean on a late
+decoder clock, and the trunk record on the clock stage of its 48% placement (``c0`` in the
+run record on routing at 48%) reads:
+
+.. code-block:: text
+
+   trunk: ss_100C_1v60  u_gate_decoder.u_cell    clock pin 1.275 to 1.409 ns, enable setup slack -0.01 ns
+   trunk: MISS ss_100C_1v60: u_gate_decoder.u_cell enable setup slack -0.01
+   trunk: ss_100C_1v60  insertion 3.431 ns at u_image_cache.g_bank[4].u_bank.u_sram/clk0, earliest 2.808 ns at u_formatter.queue_q[2][16]$_DFFE_PP_/CLK, skew 0.530 ns
+
+Insertion, skew, the gate window (1.275 to 1.671 ns) and the gated share (94.8%) pass
+there; the decoder gate's enable misses setup by 0.01 ns, since its compare now takes the
+slice cycle's selected target through the fetch address bypass. With the slices held
+beside their banks (``c1``) the insertion is 3.790 ns, the skew 0.762 ns and the enable
+misses by 2.39 ns. Neither layout routes at 48%, so the record on a routed layout, which
+judges the band, was not run.

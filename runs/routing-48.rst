@@ -243,18 +243,6 @@ targets:
    * - no register within six cells, ports and the rest
      - about 260
 
-The placement of ``b0`` and its estimated congestion (``flow/picture.tcl``) show the
-hot stretch between the first and the third channel, where the decoder and the cache
-meet:
-
-.. image:: ../doc/images/placement_48.png
-   :width: 100%
-   :alt: Placement of b0: banks in two rows, the spine full of cells, the pocket filled
-
-.. image:: ../doc/images/congestion_48.png
-   :width: 100%
-   :alt: Estimated congestion of b0: the spine red from the first channel to the third
-
 Placing each slice beside its bank (``b1``) raises the demand by 40%, to 1,368 nets. A
 slice sends more across the spine than the bank does: its 30-bit direct target still goes
 to the middle for the early-target and second-branch selects, its 30-bit column output
@@ -272,3 +260,82 @@ routed clean in detailed routing (``signoff-15``), so even that height does not 
 zero overflow that this flow now asks for. At about 530 nets a cut for a 233 um spine,
 the 969 nets ask for a spine of about 430 um, close to the 460 rows that the flow used
 before.
+
+Slice read registers
+--------------------
+
+The RTL branch's next commit (``b111710``, whose RTL equals that of ``78f8dc2``, from which
+these runs took it) adds a read register to every slice and moves the read's cross-bank
+selects one cycle later. It synthesizes to 47,686 cells and 7,726 registers, and synthesis
+already estimates the clock missed by 2.24 ns, on a path from a slice's ``slot_valid_q``
+to ``fetch_other_q``. The floorplan keeps 392 rows and widens the core to 3,371.34 um, so
+the die is 3,396.18 x 1,093.44 um (3,713,519 um2), 6,481 um2 under the limit. The runs use
+the flow with the far clock branches and the head buffers of the clock record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Regions
+     - Placed WNS (ns)
+     - WNS after the tree (ns)
+     - Most nets across a cut
+     - Cuts over 684
+     - Nets across the mouth
+     - Gcell edges short
+     - Die above 100%
+   * - ``c0``
+     - none
+     - -1.185
+     - -1.120
+     - 929 at x 1,900 um
+     - 16
+     - 304 of 124
+     - 6,590
+     - 14%
+   * - ``c1``
+     - slices
+     - -5.107
+     - -3.903
+     - 1,572 at x 1,700 um
+     - 20
+     - 163 of 124
+     - 67,938
+     - 42%
+
+The slices beside their banks raise the demand by 70% and cost 3 to 4 ns of setup, and
+the placer's own arrangement overflows on 15,660 gcell edges, in every stretch from x 900
+to 2,500 um where the count exceeds about 530:
+
+.. code-block:: text
+
+   cuts: x   1900 um    929 nets  135.8%  u_decoder logic 599, u_image_cache logic 135, u_decoder.g_slice 102, ...
+   cuts:              overflow 563 horizontal edges, 272 vertical edges, 4615 horizontal tracks short
+
+The placement of ``c0`` and its estimated congestion (``flow/picture.tcl``) show the hot
+stretch from the second bank column to the fourth, where the decoder and the cache meet:
+
+.. image:: ../doc/images/placement_48.png
+   :width: 100%
+   :alt: Placement of c0: banks in two rows, the spine full of cells, the pocket filled
+
+.. image:: ../doc/images/congestion_48.png
+   :width: 100%
+   :alt: Estimated congestion of c0: the spine red from the second bank column to the fourth
+
+Setup after the tree is -1.120 ns, on a bank's read into its slice's target column
+(``g_slice[4].target``), whose registers the placer left away from bank 4, and the sinks
+now aim at 3.02 ns with no late decoder clock. Neither run went to detailed routing.
+
+What is left
+------------
+
+None of the three netlists fits the spine at 48%. The stretches where the decoder, the
+image cache and the ingest meet need 1.4 to 1.8 times the horizontal tracks at which the
+global route starts to overflow, on every RTL and in every arrangement tried, and the
+regions of the plan made it worse. The spine would need about 430 um, or the wide buses
+that cross it (the targets in flight, the lookahead's payload, the banks' read data, the
+fill data, the read-ahead and fetch addresses) would need to be narrower or to stay within
+one stretch. The pocket's mouth carries 180 to 450 nets against about 110 to 165 tracks
+whatever the placer puts behind it. No layout was routed, so setup and hold after routing
+and the trunk record on a routed layout remain unmeasured at 48%.

@@ -421,6 +421,24 @@ placement script, as the routing record says.
      - 20,000 or more
      - not routed
      - 610,847
+   * - ``c0``
+     - ``b111710``, 392 rows, placer's own arrangement
+     - global route
+     - -6.086
+     - -4,362.2
+     - -0.203
+     - 15,660
+     - not routed
+     - 633,537
+   * - ``c1``
+     - ``b111710``, 392 rows, slices
+     - global route
+     - -11.501
+     - -12,882.2
+     - -0.203
+     - 20,000 or more
+     - not routed
+     - 644,724
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -430,7 +448,7 @@ The ``signoff`` runs give sign-off's figures at ss (hold is the worst of every m
 corner) and the layout's cell area; they are recorded in the run record on the first
 sign-off runs.
 
-The runs named ``a`` and ``b`` are the trials at 48% (run record on routing at 48%), on
+The runs named ``a``, ``b`` and ``c`` are the trials at 48% (run record on routing at 48%), on
 scratch copies of the region settings; their figures come from the global-route stage
 before its repair, since every one overflowed, and their overflow is the entries of the
 global router's congestion report, which stops at 20,000.
