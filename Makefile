@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan check-floorplan-fails \
-        utilization trunk picture cts groute route eco finish gds views check-views signoff clean FORCE
+        utilization cuts trunk picture cts groute route eco finish gds views check-views signoff clean FORCE
 all: place
 
 # Run-time SRAM view
@@ -100,7 +100,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST),))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/floorplan/$(DESIGN).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_replace/$(DESIGN).odb,))
-$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl $(DESIGN_REPAIR) $(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(DESIGN).odb,flow/scan_stitch.tcl flow/regions.tcl $(DESIGN_REPAIR) $(REPAIR_SETTINGS)))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan_replace/$(DESIGN).odb
@@ -127,6 +127,12 @@ check-floorplan-fails: $(BUILD)/place/$(DESIGN).odb
 
 utilization: $(NETLIST)
 	NETLIST=$(NETLIST) CHECK_DB=$(BUILD)/floorplan/$(DESIGN).odb $(PNR_CMD) scripts/utilization.tcl
+
+# Horizontal wire demand along the spine of the placed layout, and the global-route
+# overflow beside it once the global-route stage has run
+cuts: $(BUILD)/place/$(DESIGN).odb
+	env CHECK_DB=$(BUILD)/place/$(DESIGN).odb $$(test -f $(BUILD)/groute/congestion.rpt && echo CONGESTION=$(BUILD)/groute/congestion.rpt) \
+	    $(PNR_CMD) scripts/spine_cuts.tcl
 
 # Pictures of the placement and its congestion, from DEF
 picture: $(BUILD)/place/$(DESIGN).odb

@@ -18,7 +18,11 @@ set pin_layer_vertical met2
 set target_utilization 0.48
 set die_margin_x 12.42
 set die_margin_y 13.6
-set core_rows 460
+# The core's rows follow from the netlist and the target (flow/floorplan.tcl). The spine
+# between the bank rows is never lower than spine_least, and the die never larger than
+# the specification's limit.
+set spine_least 150.0
+set die_area_limit 3720000
 set bank_channel 40.02
 set west_gap 12.42
 set bank_halo_channel 2.76
@@ -41,10 +45,18 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Global routing: gcell edges allowed to overflow before detailed routing. With the
-# layer adjustments of the global-route stage, 4,120 overflowing edges still routed
-# without a violation (run record routing-tall).
-set overflow_limit 5000
+# Clock tree: a region's registers farther than far_reach from its median get a branch of
+# their own, one for each group that no gap wider than far_gap splits, where the group
+# holds at most far_share of the region's registers (the decoder spreads along the spine)
+set far_reach 500.0
+set far_gap 300.0
+set far_share 0.05
+
+# Global routing: gcell edges allowed to overflow before detailed routing. Layouts with a
+# few thousand overflowing edges did route on taller cores, but at 48% the overflow stands
+# where the spine's horizontal demand exceeds its tracks, so only a clean global route
+# goes on.
+set overflow_limit 0
 
 # Rounds of repair in the ECO on the routed layout
 set eco_rounds 6
@@ -57,6 +69,25 @@ set eco_setup_margin 0.05
 set place_density uniform
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
+
+# Placement regions (flow/regions.tcl), by register name as regular expressions. A slice
+# pattern also gives its bank's number as an expression of the number it captures, for
+# example {^u_decoder\.g_slice\[([0-7])\]\.} {$number}. Every arrangement tried at 48%
+# needed more tracks across the spine than the placer's own (run record on routing at
+# 48%), so the lists are empty.
+set slice_patterns {}
+set pocket_patterns {}
+set ingest_patterns {}
+set region_density 0.62
+set slice_least 10.88
+set region_rounds 3
+set region_fanout 16
+
+# Shares of the met1 and met2 tracks that the wire demand along the spine and across the
+# pocket's mouth counts on (scripts/spine_cuts.tcl), as the global route's adjustments
+# leave them
+set met1_usable 0.5
+set met2_usable 0.65
 
 # The scan twin of a flop master, or "" for a cell that is no flop: df* becomes sdf*, and
 # edf* (enable flops, barred in synthesis) sedf*.

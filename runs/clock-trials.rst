@@ -213,3 +213,113 @@ spread over all sinks, less than that 0.4 ns alone. The earlier trials showed th
 from the other side: every tree that brought the decoder nearer the banks lost setup. The
 record can pass only once the half-cycle paths gain about 0.4 ns, and the cache's far
 registers get a branch of their own; neither was done here.
+
+Far registers on a branch of their own
+--------------------------------------
+
+The clock stage now gives a region's registers that stand more than 500 um from the
+region's median a branch of their own, one for each group that no 300 um gap splits, as
+long as the group holds at most 5% of the region's registers. The branch is built like an
+SRAM clock pin's: a ``clkbuf_16`` beside the gate, repeaters every 1,200 um, a
+``clkbuf_16`` root at the group's centre with its own tree, and delay cells ahead of the
+root to bring the group to the common arrival. Hung on the gate's output directly, 1 to
+2 mm of wire to the roots slowed the cache gate's whole tree from 2.0 to 3.3 ns, and put
+on the gate's net for the tree builder, the roots ended at its leaves, about 4 ns.
+
+These figures are the trunk record on the clock stage's own layout, with wire estimates
+and no routing, on placements of the 48% trials (run record on routing at 48%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Far groups
+     - Insertion (ns)
+     - Skew (ns)
+     - WNS after the tree (ns)
+   * - ``a0``, as before
+     - none
+     - 3.539 (``tag_line[457]``)
+     - 0.488
+     - +0.171
+   * - ``a0``, far branches
+     - 32 fill and 2 miss registers of the cache, 30 of commit
+     - 3.480 (``entry_target[522]``)
+     - 0.483
+     - +0.181
+   * - ``b0``, as before
+     - none
+     - 3.973 (``fill_word[14]``)
+     - 1.034
+     - +0.085
+   * - ``b0``, far branches
+     - 76 fill and 1 miss register of the cache, 30 of commit, 10 of the decoder
+     - 3.943 (``tag_line[141]``)
+     - 0.957
+     - +0.052
+
+The far groups reach 3.16 to 3.24 ns, inside the band, and on ``a0`` the record passes at
+the clock stage. On ``b0`` the placer put the cache's tags at the east end, 1.4 mm from
+the gate, which stands midway between them and bank 0, and the tags' own tree then sets
+the insertion. Routed layouts have so far come 0.1 to 0.3 ns later than this stage's
+estimate, so neither is shown to pass routed; no layout at 48% has been routed yet.
+
+The branches' heads then gave the cache gate eight SRAM heads and up to three far heads on
+its own output, and its edge took 0.7 ns from the clock pin, against 0.36 ns at the
+decoder gate with two loads. One ``clkbuf_16`` beside each gate now drives the heads of its
+branches, and the gate drives only that cell, its register tree and its delay cells. At
+the clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Cache tree (ns)
+     - Insertion (ns)
+     - Skew (ns)
+     - WNS after the tree (ns)
+   * - ``a0``, far branches
+     - 1.936
+     - 3.480
+     - 0.483
+     - +0.181
+   * - ``a0``, far branches and head buffer
+     - 1.526
+     - 3.366 (bank 0's clock pin)
+     - 0.486
+     - -0.039
+   * - ``b0``, far branches
+     - 2.438
+     - 3.943
+     - 0.957
+     - +0.052
+   * - ``b0``, far branches and head buffer
+     - 1.982
+     - 3.673 (bank 0's clock pin)
+     - 0.660
+     - +0.044
+
+The sinks now aim lower (3.011 ns on ``a0``), and on the frozen RTL setup loses what the
+banks' half-cycle paths had gained from the late decoder registers, as expected until the
+slice read register takes those paths. The latest sinks are now the SRAM clock pins of
+banks 0 and 4, 1.7 mm from the cache gate. Repeaters every 800 um in place of 1,200 um put
+them 0.2 ns later; with none up to 1,800 um they came 0.2 ns earlier, but one cell over
+such a wire gave a 1.4 ns edge before and breaks the slew limit, so the step stays at
+1,200 um.
+
+With the slice read registers (RTL ``b111710``) the read paths no longer lean on a late
+decoder clock, and the trunk record on the clock stage of its 48% placement (``c0`` in the
+run record on routing at 48%) reads:
+
+.. code-block:: text
+
+   trunk: ss_100C_1v60  u_gate_decoder.u_cell    clock pin 1.275 to 1.409 ns, enable setup slack -0.01 ns
+   trunk: MISS ss_100C_1v60: u_gate_decoder.u_cell enable setup slack -0.01
+   trunk: ss_100C_1v60  insertion 3.431 ns at u_image_cache.g_bank[4].u_bank.u_sram/clk0, earliest 2.808 ns at u_formatter.queue_q[2][16]$_DFFE_PP_/CLK, skew 0.530 ns
+
+Insertion, skew, the gate window (1.275 to 1.671 ns) and the gated share (94.8%) pass
+there; the decoder gate's enable misses setup by 0.01 ns, since its compare now takes the
+slice cycle's selected target through the fetch address bypass. With the slices held
+beside their banks (``c1``) the insertion is 3.790 ns, the skew 0.762 ns and the enable
+misses by 2.39 ns. Neither layout routes at 48%, so the record on a routed layout, which
+judges the band, was not run.
