@@ -33,7 +33,7 @@ if {$macro_count != 9} { error "expected nine SRAM macros, found $macro_count" }
 # met to a site.
 set macro_area [expr {9 * $sram_w * $sram_h}]
 set core_w_least [expr {$west_gap + 4 * $sram_w + 3 * $bank_channel + $bank_halo_channel + $record_gap + $sram_h + $record_gap_east}]
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+set core_area [expr {$cell_area / $build_utilization + $macro_area}]
 set core_rows [expr {int(floor($core_area / ($core_w_least * $row_height)))}]
 set rows_least [expr {int(ceil((2 * $sram_h + 2 * $bank_halo_spine + $spine_least) / $row_height))}]
 if {$core_rows < $rows_least} {
