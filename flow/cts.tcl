@@ -89,58 +89,12 @@ foreach iterm [$root_net getITerms] {
 }
 if {[llength $gates] != 5} { error "found [llength $gates] regional gates on the CORE_CLK mux" }
 
-# Registers that stand far from the rest of their region get a branch of their own, like
-# an SRAM clock pin's: a root at their centre with its own tree below, reached from the
-# gate by a clkbuf_16 and repeaters, with delay cells ahead of the root. The cache's fill
-# and miss registers stand 0.5 to 1.3 mm from its tags, and its single tree reached them
-# last, at the latest insertion of the design.
-set group_roots {}
-foreach gate $gates {
-    regexp {^u_gate_([a-z]+)} [plain [$gate getName]] -> region
-    set placed {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} continue
-        lassign [centre [$iterm getInst]] x y
-        lappend placed [list [expr {$x / 2.0 / $dbu}] [expr {$y / 2.0 / $dbu}] [pin_of $iterm]]
-    }
-    set placed [lsort -real -index 0 $placed]
-    set median [lindex $placed [expr {[llength $placed] / 2}] 0]
-    set groups {}
-    set group {}
-    foreach entry $placed {
-        if {abs([lindex $entry 0] - $median) <= $far_reach} continue
-        if {[llength $group] && ([lindex $entry 0] - [lindex $group end 0] > $far_gap || \
-                ([lindex $group end 0] < $median) != ([lindex $entry 0] < $median))} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $entry
-    }
-    if {[llength $group]} { lappend groups $group }
-    foreach group $groups {
-        if {[llength $group] > $far_share * [llength $placed]} continue
-        set index [llength $group_roots]
-        set sx 0.0
-        set sy 0.0
-        foreach entry $group {
-            set sx [expr {$sx + [lindex $entry 0]}]
-            set sy [expr {$sy + [lindex $entry 1]}]
-        }
-        set spot [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-        set branch [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap entry $group {lindex $entry 2}] \
-            -location $spot -buffer_name group_${region}_$index -net_name group_${region}_$index]
-        lappend group_roots [list $gate $branch]
-        puts [format "flow: %d registers of %s on a branch of their own at %.1f %.1f, %.0f um from its median" \
-            [llength $group] [plain [$gate getName]] {*}$spot [expr {abs([lindex $spot 0] - $median)}]]
-    }
-}
-
 # Each gate stands midway between its westmost and eastmost sink, registers and SRAM clock
-# pins alike, far branches aside, since the farthest sink sets the tree's insertion. At the
-# centre of its registers the cache gate stood at one end of the spine, 2.7 mm from bank 0's
-# clock pin. The SRAM clock pins come off the net for the tree build and are hung on the
-# register tree afterwards, since the tree builder would give them a macro tree of their
-# own with another latency.
+# pins alike, since the farthest sink sets the tree's insertion. At the centre of its
+# registers the cache gate stood at one end of the spine, 2.7 mm from bank 0's clock pin.
+# The SRAM clock pins come off the net for the tree build and are hung on the register
+# tree afterwards, since the tree builder would give them a macro tree of their own with
+# another latency.
 set sram_pins {}
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -149,7 +103,7 @@ foreach gate $gates {
     set west 1e12
     set east -1e12
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [string match group_* [plain [[$iterm getInst] getName]]]} continue
+        if {[$iterm isOutputSignal]} continue
         lassign [centre [$iterm getInst]] x y
         if {[[$iterm getInst] isBlock]} {
             lappend sram_pins [list $iterm $gate]
@@ -179,10 +133,6 @@ foreach gate $gates {
     puts [format "flow: %s at %.1f %.1f for %d sinks" [plain [$gate getName]] $x $y $count]
 }
 foreach entry $sram_pins { [lindex $entry 0] disconnect }
-
-# The far branches' roots come off too, or the tree builder takes them for sinks and hangs
-# them at its leaves
-foreach entry $group_roots { [[lindex $entry 1] findITerm A] disconnect }
 
 # Clock mux where the entry channel meets the spine. The pin's wire runs along the die
 # margin and up the channel to it, and the mux drives the trunk branches from there.
@@ -395,7 +345,7 @@ proc before_tree {gate_name name cell index} {
     set loads {}
     set gate [[ord::get_db_block] findInst $gate_name]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [regexp {^(sram|head|fan)_} [plain [[$iterm getInst] getName]]]} continue
+        if {[$iterm isOutputSignal] || [string match sram_* [plain [[$iterm getInst] getName]]]} continue
         lappend loads [pin_of $iterm]
     }
     inserted -buffer_cell $cell -load_pins $loads -location [location_of $gate_name 6] \
@@ -435,7 +385,6 @@ proc mean_arrival {pins {clock CORE_CLK}} {
 # and HCLK. Every gated net must be listed: a net behind a gate gets no tree otherwise.
 set tree_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
 foreach root $ungated_roots { lappend tree_nets [[[$root findITerm X] getNet] getName] }
-foreach entry $group_roots { lappend tree_nets [[[[lindex $entry 1] findITerm X] getNet] getName] }
 foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
     lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }
@@ -446,31 +395,23 @@ source $::env(CLOCK_TREE)
 # beside the gate and delay cells at the pin. The banks stand along the whole spine, far
 # from most registers of their region, so no leaf of the register tree is near them all.
 # The branches start ahead of the local tree's delay cells, which leaves them room for
-# their own. The far branches' roots are reached the same way: hung on the gate's output
-# directly, 1 to 2 mm of wire slowed the gate's whole tree by 1.2 ns.
+# their own.
 set sram_branches {}
 set sram_step 1200.0
-foreach entry $group_roots { lappend sram_pins [list [[lindex $entry 1] findITerm A] [lindex $entry 0]] }
 foreach entry $sram_pins {
     lassign $entry iterm gate
     set gate_name [plain [$gate getName]]
     regexp {^u_gate_([a-z]+)} $gate_name -> region
     $iterm connect [[$gate findITerm GCLK] getNet]
     set pin [pin_of $iterm]
-    set name [expr {[[$iterm getInst] isBlock] ? "sram_" : "head_"}][string map {. _ [ _ ] _ / _} $pin]
+    set name sram_[string map {. _ [ _ ] _ / _} $pin]
     lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
         -location [location_of $gate_name 8] -buffer_name $name -net_name $name]
     # A delay cell's weak output on the SRAM's clock pin broke its 0.75 ns slew limit, so
-    # a clkbuf_4 at the pin drives it and the delay cells go ahead of that. A group root is
-    # a clkbuf_16 and takes the delay cells itself.
-    if {[[$iterm getInst] isBlock]} {
-        set drive [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
-            -location [pin_location $pin] -buffer_name ${name}_drive -net_name ${name}_drive]
-        lappend trunk_cells $drive
-    } else {
-        set drive [$iterm getInst]
-        lappend trunk_cells $drive
-    }
+    # a clkbuf_4 at the pin drives it and the delay cells go ahead of that
+    set drive [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+        -location [pin_location $pin] -buffer_name ${name}_drive -net_name ${name}_drive]
+    lappend trunk_cells $drive
     # Repeaters every sram_step um along the spine between the gate and the pin. One
     # clkbuf_16 over 2 mm gave the drive cell an edge of 1.4 ns, and clkbuf_8 every 600 um
     # cost 0.5 ns a stage at ss.
@@ -485,27 +426,7 @@ foreach entry $sram_pins {
         lappend trunk_cells $repeater
         set load [plain [$repeater getName]]/A
     }
-    if {[[$iterm getInst] isBlock]} {
-        set measure [list arrival $pin]
-    } else {
-        set measure [list mean_arrival [lindex [tree_of [[[$iterm getInst] findITerm X] getNet]] 0]]
-    }
-    lappend sram_branches [list $pin $name [plain [$drive getName]]/A $measure]
-}
-# One clkbuf_16 beside each gate drives the heads of its branches. Eight SRAM heads and
-# three far heads on the cache gate's own output cost it 0.7 ns, against 0.36 ns at the
-# decoder gate with two loads, and the gate's register tree waited for that edge.
-foreach gate $gates {
-    set gate_name [plain [$gate getName]]
-    regexp {^u_gate_([a-z]+)} $gate_name -> region
-    set heads {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || ![regexp {^(sram|head)_} [plain [[$iterm getInst] getName]]]} continue
-        lappend heads [pin_of $iterm]
-    }
-    if {[llength $heads] < 2} continue
-    lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $heads \
-        -location [location_of $gate_name 10] -buffer_name fan_$region -net_name fan_$region]
+    lappend sram_branches [list $pin $name [plain [$drive getName]]/A]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -516,11 +437,6 @@ set gate_high 1.5
 foreach gate $gates {
     set name [plain [$gate getName]]
     set gate_sinks($name) [lindex [tree_of [[$gate findITerm GCLK] getNet]] 0]
-    foreach entry $group_roots {
-        if {[lindex $entry 0] ne $gate} continue
-        set far [lindex [tree_of [[[lindex $entry 1] findITerm X] getNet]] 0]
-        set gate_sinks($name) [lmap pin $gate_sinks($name) { if {$pin in $far} continue; set pin }]
-    }
     set unpadded($name) [arrival $name/CLK]
     set tree($name) [expr {[mean_arrival $gate_sinks($name)] - $unpadded($name)}]
     puts [format "flow: %s unpadded, clock pin %.3f ns, tree %.3f ns" $name $unpadded($name) $tree($name)]
@@ -606,8 +522,8 @@ set delay_cells $trunk_delay_cells
 # way off, so the chains are trimmed again once their cells are legal.
 foreach pass {placed legal} {
     foreach entry $sram_branches {
-        lassign $entry pin name drive measure
-        set reached [pad $measure [list before_pin $drive $name] $sink_target $name]
+        lassign $entry pin name drive
+        set reached [pad [list arrival $pin] [list before_pin $drive $name] $sink_target $name]
         if {$pass eq "legal"} { puts [format "flow: %s at %.3f ns" $pin $reached] }
     }
     detailed_placement

@@ -49,13 +49,6 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Clock tree: a region's registers farther than far_reach from its median get a branch of
-# their own, one for each group that no gap wider than far_gap splits, where the group
-# holds at most far_share of the region's registers (the decoder spreads along the spine)
-set far_reach 500.0
-set far_gap 300.0
-set far_share 0.05
-
 # Global routing: gcell edges allowed to overflow before detailed routing. At 48% the
 # overflow stands where the spine's horizontal demand exceeds its tracks, and nothing
 # routes; on the taller core of build_utilization, layouts with up to 4,120 overflowing
