@@ -459,7 +459,8 @@ puts [format "flow: sinks aimed at %.3f ns" $sink_target]
 foreach gate $gates {
     set name [plain [$gate getName]]
     regexp {^u_gate_([a-z]+)} $name -> region
-    set gate_target [expr {min(max($sink_target - $tree($name) - 0.05, $gate_low), $gate_high)}]
+    set offset [expr {[dict exists $region_clock_offset $region] ? [dict get $region_clock_offset $region] : 0.0}]
+    set gate_target [expr {min(max($sink_target + $offset - $tree($name) - 0.05, $gate_low), $gate_high)}]
     set measure [list arrival $name/CLK]
     pad $measure [list before_pin $name/CLK trunk_$region] $gate_target
     # An unpadded branch trims by its buffer's size; below clkbuf_8 the edge at the end
@@ -479,7 +480,8 @@ foreach gate $gates {
 foreach gate $gates {
     set name [plain [$gate getName]]
     regexp {^u_gate_([a-z]+)} $name -> region
-    set local_target [expr {$sink_target - [arrival $name/CLK]}]
+    set offset [expr {[dict exists $region_clock_offset $region] ? [dict get $region_clock_offset $region] : 0.0}]
+    set local_target [expr {$sink_target + $offset - [arrival $name/CLK]}]
     set reached [pad [list apply {{sinks gate} { expr {[mean_arrival $sinks] - [arrival $gate/CLK]} }} $gate_sinks($name) $name] \
         [list before_tree $name local_$region] $local_target]
     puts [format "flow: %s local tree %.3f ns over %d sinks" $name $reached [llength $gate_sinks($name)]]
