@@ -323,3 +323,47 @@ slice cycle's selected target through the fetch address bypass. With the slices 
 beside their banks (``c1``) the insertion is 3.790 ns, the skew 0.762 ns and the enable
 misses by 2.39 ns. Neither layout routes at 48%, so the record on a routed layout, which
 judges the band, was not run.
+
+Routed on the taller core
+-------------------------
+
+Since 48% does not route, the block is built on a core of 463 rows (29%), and three trees
+were routed there through the ECO stage. The RTL is the frozen decoder with the decode-rate
+changes of the testbench's known gaps (``int2``), or with the target columns of
+``d278e80`` as well (``int1``). Figures are the flow's own after the ECO, and the trunk
+record on the final layout where sign-off ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Setup, flow (ns)
+     - Setup, sign-off (ns)
+     - Trunk record at ss, func
+   * - ``int1``
+     - far branches and a buffer beside each gate
+     - -0.316
+     - -0.293, bank 7 to ``fetch_addr``
+     - gates 1.434 to 2.000 ns, insertion 4.421 ns, skew 1.255 ns; the commit gate's clock
+       pin 0.951 ns edge over the 0.75 ns slew limit
+   * - ``int2``
+     - one tree a region, every region in one band (as ``signoff-18``)
+     - -0.412, bank 7 to ``fetch_addr``, 23 endpoints under -0.2
+     - not run
+     - not run
+   * - ``int2``, decoder 0.40 ns late
+     - as above, the decoder region aimed 0.40 ns after the band
+     - -0.180, ``queue_map`` to ``fetch_addr`` inside the decoder
+     - -0.097, bank 7 to ``fetch_addr``, 4 endpoints
+     - decoder gate 1.760 to 1.945 ns, insertion 4.501 ns, skew 1.376 ns
+
+With every region in one band, the decoder's registers on ``int2`` came 0.03 ns after bank
+7's clock pin, where ``signoff-18`` had them 0.4 ns after it, and the half-cycle read paths
+missed by 0.41 ns. Aimed 0.40 ns late, the decoder's routed tree came 0.9 to 1.4 ns after
+the banks and spread 0.47 ns inside itself, so the worst path moved into the decoder and
+the record's insertion and skew grew. The far-register branches of the clock stage's
+trials put the commit gate's pin over the slew limit once routed and did not bring the
+insertion down, so the flow keeps one tree a region. The read paths need the slice read
+register (run record on the decoder's bank slices) before any tree can meet both the
+trunk record and setup.
