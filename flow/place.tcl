@@ -31,20 +31,6 @@ if {$remove_synthesis_buffers} {
 # Every signal port meets a buffer of its own, so that the load outside never sits on a
 # register or a gate inside
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-# The nets between the ports and their buffers are held, since placement-time repair once
-# folded trace_valid's buffer into the gate behind it. Scan ports are stitched later.
-set port_nets {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    if {[string match scan_* [get_full_name $port]]} continue
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} continue
-    set loads [get_pins -quiet -of_objects $net]
-    if {[llength $loads] != 1} continue
-    if {![string match sky130_fd_sc_hd__buf_* [get_property [get_cells -of_objects $loads] ref_name]]} continue
-    lappend port_nets $net
-}
-set_dont_touch $port_nets
-puts "flow: [llength $port_nets] port nets held with their buffers"
 
 source [file join [file dirname [info script]] regions.tcl]
 
@@ -128,6 +114,23 @@ puts "flow: $data_buffers SRAM data pins buffered"
 estimate_parasitics -placement
 set slew_margin 0
 source $::env(DESIGN_REPAIR)
+
+# A port whose net reaches logic without a buffer gets one back at the port, since repair
+# once folded trace_valid's buffer into the gate behind it
+set rebuffered 0
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in {core_clk trc_clk hclk scan_clk test_mode}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 1 && [string match sky130_fd_sc_hd__buf_* [get_property [get_cells -of_objects $pins] ref_name]]} continue
+    if {[llength $pins] == 0} continue
+    set plain [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name ${plain}_port_buffer -net_name ${plain}_port_net
+    incr rebuffered
+}
+puts "flow: $rebuffered ports buffered again after repair"
 
 detailed_placement
 check_placement
