@@ -827,9 +827,10 @@ groups.
        that no output changes (see Mutant proofs below)
    * - ``read_inflight_q`` never reset
      - the flop is part of the formatter gate's enable, so the gate stays open in reset
-       and the flop takes 0 at the first edge. A legal reset has at least four. Until
-       that edge, though, ``status_records`` stays high in the mutant when a buffer read
-       was in flight at the reset, and the formatter miter refutes it with exactly that
+       and the flop takes 0 at the first edge. A legal reset has at least four. When a
+       buffer read was in flight at the reset, though, ``status_records`` stays high
+       until that edge, and the edge puts the word read on ``rec_data`` while
+       ``rec_valid`` is low, so the formatter miter refutes it
    * - first stage of the ingest write-side reset synchronizer never reset
      - the write side is released one TRC_CLK edge early. That moves only the rise of
        ``trace_ready``, and only when the read side opens before the write side's second
@@ -875,7 +876,8 @@ opens differently in the mutant is seen. Their clocks are free inputs with any p
 between them (SBY's multiclock mode). The record buffer's SRAM is cut out: both copies
 read the same free data, and the miter checks that they select, address and write the
 buffer alike at every clock edge. ``test_mode`` is tied to 0 in both copies, so the
-proofs hold in functional mode only, whereas sign-off's proof leaves it free.
+proofs hold in functional mode only, whereas sign-off's proof leaves it free. Reads past
+the end of an array, which the RTL leaves undefined, give 0 in both copies.
 
 The decoder has about 2,800 flip-flops, and a plain miter of two copies was not decided
 in 10 minutes, neither by PDR nor by k-induction with z3. ``tests/formal/share_state.py``
@@ -897,23 +899,26 @@ of it holds for the plain miter. The two copies then share all logic that
      - What the counterexample changes
    * - 0, ``flight_remaining`` never reset (decoder, at ``61afe23``)
      - proved
-     - 56 s
+     - 57 s
      - nothing: no output of the decoder changes
    * - 6, ``read_inflight_q`` never reset (formatter)
      - refuted
-     - 9 s
+     - 6 s
      - a read of the buffer is in flight when ``core_rst_n`` falls. The original clears
        the flop at once, and the mutant holds it until the first CORE_CLK edge, so
        ``status_records`` stays high in between. The core's copy of the status for the
-       AHB side can take that value at the same edge
+       AHB side can take that value at the same edge. At that edge the mutant also puts
+       the word that was in flight on ``rec_data``, where it stays after the release
+       while ``rec_valid`` is low. The miter's cover of this is reached after the
+       release at step 13 (``tests/formal/run_mutant_proofs.sh`` with ``covers``)
    * - 11, first stage of the ingest write-side reset synchronizer never reset (ingest)
      - refuted
-     - 15 s
+     - 22 s
      - the write side is released at the first TRC_CLK edge after the release instead of
        the second, and ``trace_ready`` rises one edge earlier
    * - 14, ``scan_en`` inverted at the ingest gate, which is then always open (ingest)
      - refuted
-     - 19 s
+     - 32 s
      - a trace word reaches the FIFO while the ingest is idle. With the gate open,
        ``head_count_q`` loads it at the next edge, so ``la_head_count`` changes while
        ``la_head_vector`` and ``la_valid`` are low
@@ -930,10 +935,10 @@ anew, and the mutation stops with an error if the lines it changes are gone.
 
 Survivor 11 changes ``trace_ready`` at some release phases only, which the proof finds at
 once. No input rule of the interface document removes it, because it depends only on
-the phase between the two clocks at the release. Survivor 6 needs no input rule either:
-the core reset synchronizer in the region holds the formatter in reset for at least two
-CORE_CLK edges, so the interface document's minimum reset length (section Resets) adds
-nothing, and the change lies before the first edge anyway.
+the phase between the two clocks at the release. No input rule helps with survivor 6
+either. The core reset synchronizer in the region already holds the formatter in reset
+for at least two CORE_CLK edges, and the change starts at the assertion, so the interface
+document's minimum reset length (section Resets) would not remove it.
 
 Survivor 14 changes ``la_head_count`` and ``la_head_target`` only while
 ``la_head_vector`` is low, and the decoder reads them for nothing else (``ahead_head``,
@@ -947,10 +952,10 @@ from the commit tracker, which counts uses only of packets it took. No document 
 it, and sign-off's own analysis does not make it either, since sign-off proves the whole
 block with the commit tracker inside. With both, PDR did not decide the proof in 10
 minutes, on the plain miter or on one rewritten as for the decoder. k-induction with z3
-on the rewritten miter found states with the FIFO pointers out of order, and with more
-uses than taken packets, from which the induction step fails. Closing it needs
-invariants of the pointers and of the commit tracker's count of uses owed, which the
-ingest alone does not have.
+on the rewritten miter failed its step from states with the FIFO pointers out of order,
+and, once invariants of the pointers were added by hand, from states with more uses
+than taken packets. Closing it needs those invariants, which hold in the ingest, and a
+bound on the uses owed, which only the commit tracker gives.
 
 Each miter must be seen to fail. ``make mutant-proofs-fail`` runs the same miters on three
 mutants that the testbench catches, the ingest's in both forms, and passes only if each
@@ -966,17 +971,17 @@ proof fails with a trace.
    * - control draw 95, the clear condition of ``flight_count`` stuck at 1
        (``reset_trace``)
      - decoder
-     - refuted in 29 s at step 4: the mutant clears ``flight_count`` where the original
+     - refuted in 35 s at step 4: the mutant clears ``flight_count`` where the original
        keeps a branch in flight
    * - default draw 9, ``read_enable`` stuck at 0 at the record buffer (``reset_trace``)
      - formatter
-     - refuted in 3 s at step 9: the mutant never selects the buffer's read port
+     - refuted in 4 s at step 9: the mutant never selects the buffer's read port
    * - default draw 1, ``available >= 2`` inverted in ``load`` (``reset_trace``)
      - ingest
-     - refuted in 28 s at step 18
+     - refuted in 27 s at step 18
    * - the same
      - ingest, as the decoder reads it
-     - refuted in 18 s at step 18
+     - refuted in 28 s at step 18
 
 ``make mutant-proofs`` fails while any of its proofs is refuted or undecided, so it fails
 now and lists survivors 6, 11 and 14 as misses, the last both refuted as it stands and
