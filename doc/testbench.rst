@@ -870,9 +870,10 @@ undecided.
 Both copies start from all zeros, which is sign-off's own start. The resets are free
 inputs like all others, so a reset can come at any time, also while an unreset register
 of the mutant holds something other than its reset value. A lost reset leaves the flop
-its clock and its next value and takes away only the reset. The formatter and the ingest are proved together with their clock gate and the
-core reset synchronizer in front of them, as the top connects them, so that a gate that
-opens differently in the mutant is seen. Their clocks are free inputs with any phase
+its clock and its next value and takes away only the reset. The formatter and the ingest
+are proved together with their clock gate and the core reset synchronizer in front of
+them, as the top connects them, so that a gate that opens differently in the mutant is
+seen. Their clocks are free inputs with any phase
 between them (SBY's multiclock mode). The record buffer's SRAM is cut out: both copies
 read the same free data, and the miter checks that they select, address and write the
 buffer alike at every clock edge. ``test_mode`` is tied to 0 in both copies, so the
