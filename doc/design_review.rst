@@ -234,7 +234,11 @@ Before the decoder's RTL was changed to bank slices (a slice read register besid
 bank, the cross-bank selects moved to the next cycle, targets read out of their bank
 columns on one-hot buses), the proposed change was reviewed by a review that had no part in
 it and was given only the requirements, the specification and the change. It found four
-faults, each with a worked case.
+faults, each with a worked case. The change was then built with these fixes, in commits
+``d278e80`` (target columns) and ``b111710`` (slice read register), both cycle-equivalent to
+the frozen RTL, but the block is not built from them: the first did not make the outline
+route and the second misses the clock in the slice cycle (run record on the decoder's
+bank slices). The last column therefore names what was run on those commits.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +255,8 @@ faults, each with a worked case.
        slice cycle, the cache gate stays closed and X is never read.
      - high
      - The registered slice-valid term opens the cache gate as well as the decoder gate.
-     - pending
+     - ``b111710``: every testbench run and random seeds 1 to 1,000 give the frozen
+       RTL's records on the same cycles
    * - B2
      - Storing the narrow fields in the bank columns makes them cross the spine once for
        each stored entry: about 572 to 734 wires at the cut west of the middle, against
@@ -259,7 +264,9 @@ faults, each with a worked case.
      - high
      - The narrow fields stay in the middle of the spine. Only the 30-bit targets stand
        in the columns and leave them on one-hot buses.
-     - wire count at global routing (run record on routing at 48%)
+     - ``make cuts`` and global routing at 48% (run record on routing at 48%): 969
+       nets at the hottest cut of ``d278e80`` against 684 tracks, so the fix stands
+       but does not make the outline route
    * - B3
      - An exception vector fetched by a redirect in the read cycle is lost when the
        read holds an unconditional ``B Y``: the slice cycle takes Y, since nothing records
@@ -267,13 +274,13 @@ faults, each with a worked case.
      - high
      - One register, set in the read cycle, says that the early target would have won
        (no redirect, flush or busy target buffer), and gates every slice-cycle select.
-     - pending
+     - ``b111710``, as for B1; no directed case of its own
    * - B4
      - An indirect target taken early is the first read of its packet. Raising the
        lookahead read in the slice cycle moves the stamp one cycle later and makes the
        latency read low; raising it in the read cycle needs a half-cycle path across the
        spine.
      - medium
-     - The stamp and the first-read flag are registered in the read cycle and given to
-       the ingest when the slice cycle confirms the read.
-     - pending
+     - None needed: the frozen RTL raises no lookahead read for an early indirect
+       target, so nothing moves. The lookahead's outputs and ``LAT_MAX`` stay the same.
+     - ``b111710``, as for B1 (``LAT_MAX`` unchanged in every run)

@@ -6,15 +6,19 @@ trace. It holds its own copy of the program image in an image cache of eight SRA
 follows the program execute packet by execute packet, takes branch outcomes, indirect
 targets, loops and exceptions from the trace, and writes the result as address-range
 records. It is one flat block, ``flamenco_trd``, in sky130hd at 75 MHz, with about
-36,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+47,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 What is seen at the ports, the trace packets, the records and the registers are in the
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``7e9809f``. A later change to it
-names, in its commit message, the report, review finding or failing test that calls for
-it, and this document changes with it.
+The RTL that this document describes is frozen at commit ``@FREEZE@``. It is the RTL first
+frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
+rate windows called for (testbench document, Known gaps) and the decoder gate's lookahead
+term. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
+are not in this RTL (run record on the decoder's bank slices). A later change names, in
+its commit message, the report, review finding or failing test that calls for it, and
+this document changes with it.
 
 Units
 -----
@@ -25,43 +29,45 @@ Units
 
    * - Unit
      - Region (gate)
-     - Planned cells
+     - Cells
      - Main state
    * - ``trd_ingest``
      - ingest
-     - 5,500
+     - 5,716
      - flop FIFO of ``INGEST_DEPTH`` words (TRC_CLK to CORE_CLK), lookahead and retire
        parsers
    * - ``trd_image_cache``
      - image cache
-     - 9,500
+     - 9,395
      - 64 tags of 24 bits with valid bits, two compares, round-robin replacement, miss
        and fill control, eight ``image_bank`` wrappers
    * - ``trd_decoder``
      - decoder
-     - 8,000
+     - 25,991
      - fetch address, fetch queue, two-packet window, target buffer, boundary finder
    * - ``trd_commit``
      - commit and loop
-     - 5,000
+     - 531
      - up to six taken branches in flight, range builder, retire events
    * - ``trd_loop``
      - commit and loop
-     - 3,000
+     - 1,684
      - the address and length of up to 14 execute packets of a loop body, iteration
        counter
    * - ``trd_formatter``
      - formatter
-     - 2,500
+     - 2,756
      - record encoder, repeat folding, record buffer (``record_ram``) and its pointers,
        output register
    * - ``trd_config``
      - HCLK and ungated CORE_CLK
-     - 2,500
+     - 1,488
      - AHB-Lite slave, registers, handshakes, counters, latency monitor
 
-The cell counts are the plan. The counts of the first synthesis, and the choice of
-``INGEST_DEPTH`` that they led to, are in the section on sizing below.
+The cell counts are those of the RTL of this document, synthesized with the units kept
+apart (``make unit-counts``, 47,596 cells in all; 47,372 flat). The first plan's counts,
+which added up to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing
+below.
 
 Pipeline
 --------
@@ -820,7 +826,12 @@ are 28,080 cells against 16,000 planned. The decoder's count from the synthesis 
 the units apart grows faster than the flat netlist does: the decode-rate work from
 ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The block is 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
+The planned size now follows the measure. The RTL of this document synthesizes to 47,372
+cells flat, 7,575 of them registers (``make synth`` at @SIZE_COMMIT@), and to 47,596 with
+the units kept apart, as the units table above gives them. The limits' ceiling of 72,000
+cells stands.
+
+The block was 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
 would come nearer, about 140 cells per word, but the depth must hold every packet between
 the retire and lookahead pointers. With six branches in flight, each a predicated indirect
 branch whose atom comes in a packet of its own, that is 18 words, and a location with its

@@ -98,10 +98,12 @@ set met2_usable 0.65
 # edf* (enable flops, barred in synthesis) sedf*.
 # Cells whose npc shapes break npc.2 against some neighbours when they abut. Over the
 # whole kit (scripts/npc_pairs.py) every such pair has conb_1 on either side or and2_0 on
-# the right, so these two get a site of room before each legalization.
+# the right, so these two get a site of room before each legalization. A flipped and2_0
+# (FN) has that shape on its other side, and one abutting a buf_1 so broke npc.2, so
+# and2_0 gets room on both sides.
 proc pad_npc_cells {} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 }
 
 proc scan_twin {db name} {
