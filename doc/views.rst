@@ -70,8 +70,8 @@ their ``set_driving_cell`` lines, because the layout tool counts the driving cel
 clock port into every arc of the model.
 
 The constraints that sign-off reads take the port budgets from the register whose clock
-arrival lies nearest the mean, which a helper of the sign-off tool finds on the built
-tree. The integrator has no such helper, so the views name that register instead:
+arrival lies nearest the mean, which a procedure of the sign-off tool finds on the built
+tree. The integrator has no such procedure, so the views name that register instead:
 
 .. code-block:: text
 
@@ -111,7 +111,7 @@ removed and the ss model copied over the ff one:
 
 As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
 functional SDC of the views with the kit's ss cell library and the run-time SRAM view,
-and without the sign-off helper. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
+and without the sign-off procedure. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
 sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. OpenSTA also read the ss
 and ff models under a wrapper netlist that holds the block as one cell. With propagated
 clocks, ``rec_valid`` leaves 4.920 ns after the ``core_clk`` edge at ss and 1.620 ns at ff

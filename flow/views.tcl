@@ -40,8 +40,8 @@ if {$mode eq "func" && $corner eq "ss_100C_1v60"} {
 
 # Constraints of the mode as they go to integration, from the slow corner's session. The
 # port budgets count from the register whose clock arrival is nearest the mean, which the
-# sign-off helper finds on the built tree. Here that register is named, so that the file
-# reads without the helper.
+# sign-off procedure finds on the built tree. Here that register is named, so that the file
+# reads without that procedure.
 if {$corner ne "ss_100C_1v60"} { exit }
 set channel [open $::env(VIEW_MODE_SDC)]
 set text [read $channel]
