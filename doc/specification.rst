@@ -40,7 +40,8 @@ Units
    * - ``trd_decoder``
      - decoder
      - 8,000
-     - fetch address, fetch queue, two-packet window, target buffer, boundary finder
+     - fetch address, fetch queue, two-packet window, target buffer, boundary finder,
+       and a slice beside each bank with its predecoder and the entries' target column
    * - ``trd_commit``
      - commit and loop
      - 5,000
@@ -81,7 +82,8 @@ the image cache. Fetch runs ahead of decode in six steps.
 3. **Read.** The banks latch the address on the rising edge and give data after the
    falling edge. A predecoder beside each bank extracts ``p``, the branch class,
    ``creg``, the NOP count and the direct target (the fetch packet's address plus
-   ``disp``), and the fetch queue captures the result.
+   ``disp``), and the fetch queue captures the result. The direct target stays in the
+   bank's own slice (see Decoder storage below).
 4. **Decode.** The boundary finder scans the two-packet window from the current offset
    to the next ``p`` of 0, takes the packet's length in cycles, and moves the offset.
    This loop closes in one cycle. The same cycle decides which packet comes next: the
@@ -93,6 +95,40 @@ the image cache. Fetch runs ahead of decode in six steps.
 6. **Format.** The range is encoded as a short or long record, folded into a repeat
    where it repeats, written to the record buffer, read on the second port in the next
    cycle and registered onto ``rec_data``.
+
+Decoder storage
+^^^^^^^^^^^^^^^
+
+The fetch queue (four entries) and the target buffer (two entries) share six entries of
+eight instructions. An entry never moves: the queue and the buffer are lists of entry
+numbers, and a switch to the buffer exchanges numbers. Each entry keeps the small fields
+of its instructions (valid, ``p``, branch, indirect, predicate, NOP, SPLOOP and the NOP
+count) in read order, in the middle of the spine, so the boundary finder, the delay-slot
+count and the window scans read them without a rotation.
+
+The direct targets are kept in bank order instead. Instruction k of a read comes from
+bank k, so its target is added and stored in the slice of bank k (``g_slice[k]`` in
+``trd_decoder``), which stands in the spine beside that bank and holds column k of all
+six entries. A target leaves the slices on one-hot selects: the entry is selected inside
+each column, and an OR of the eight columns picks the bank. Only 30-bit buses and the
+small fields therefore cross the spine, never a read's eight targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - In slice k
+     - Contents
+   * - predecoder
+     - ``p``, branch class, predicate, NOP and NOP count of bank k's instruction
+   * - target adder
+     - 19-bit add of ``disp`` to the packet's low bits, upper bits chosen by the carry
+       and the sign
+   * - target column
+     - column k of the six entries' targets (6 x 30 flops), written with the read's
+       valid slots
+   * - decoded branch's target
+     - one-hot select of the window entry that holds the branch
 
 Fetch policy
 ^^^^^^^^^^^^

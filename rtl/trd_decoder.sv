@@ -139,7 +139,8 @@ module trd_decoder
   logic        tb_stop_last;
   logic        tb_open_branch;
 
-  // entries, small fields in read order and targets in bank order
+  // Entries: the small fields in read order. The targets stay in bank order, in the
+  // column of each bank's slice below.
   logic [ENTRIES-1:0][7:0]       entry_valid;
   logic [ENTRIES-1:0][7:0]       entry_p;
   logic [ENTRIES-1:0][7:0]       entry_branch;
@@ -148,7 +149,6 @@ module trd_decoder
   logic [ENTRIES-1:0][7:0]       entry_nop;
   logic [ENTRIES-1:0][7:0]       entry_sploop;
   logic [ENTRIES-1:0][7:0][3:0]  entry_count;
-  logic [ENTRIES-1:0][7:0][29:0] entry_target;
 
   // taken branches in flight, oldest first
   logic [2:0]              flight_count;
@@ -201,36 +201,74 @@ module trd_decoder
   assign upper_next_up   = read_packet_next[26:19] + 8'd1;
   assign upper_next_down = read_packet_next[26:19] - 8'd1;
 
+  // banks below the start slot read the next fetch packet
+  logic [7:0] read_this_packet;
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [31:0] word;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic        this_packet;
-      logic [18:0] lower;
-      logic [19:0] lower_sum;
-      logic [7:0]  upper;
-      this_packet      = 3'(k) >= read_addr[2:0];
-      lower            = this_packet ? read_addr[21:3] : read_packet_next[18:0];
-      word             = bank_data[32 * k +: 32];
-      bank_p[k]        = word[0];
-      bank_direct[k]   = word[4:1] == OP_BRANCH_DIRECT;
-      bank_indirect[k] = word[4:1] == OP_BRANCH_INDIRECT;
-      bank_nop[k]      = word[4:1] == OP_NOP;
-      bank_sploop[k]   = word[4:1] == OP_SPLOOP;
-      bank_pred[k]     = word[31:29] != 3'd0;
-      bank_count[k]    = word[16:13];
-      lower_sum        = {1'b0, lower} + {1'b0, word[28:10]};
-      if (word[28] == lower_sum[19]) begin
-        upper = this_packet ? upper_this : upper_next;
-      end else if (lower_sum[19]) begin
-        upper = this_packet ? upper_this_up : upper_next_up;
-      end else begin
-        upper = this_packet ? upper_this_down : upper_next_down;
-      end
-      bank_target[k]   = {upper, lower_sum[18:0], word[9:7]};
-      bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
+      read_this_packet[k] = 3'(k) >= read_addr[2:0];
     end
+  end
+
+  // Bank slice k stands beside bank k. It predecodes the bank's instruction, adds its
+  // direct target and holds column k of the six entries' targets. A target leaves the
+  // column on a one-hot select, and the columns meet in an OR.
+  logic [ENTRIES-1:0] entry_write;
+  logic [ENTRIES-1:0] target_select;
+  logic [7:0][29:0]   column_target;
+
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [18:0] lower;
+    logic [19:0] lower_sum;
+    logic [7:0]  upper;
+
+    assign word      = bank_data[32 * k +: 32];
+    assign lower     = read_this_packet[k] ? read_addr[21:3] : read_packet_next[18:0];
+    assign lower_sum = {1'b0, lower} + {1'b0, word[28:10]};
+
+    always_comb begin
+      if (word[28] == lower_sum[19]) begin
+        upper = read_this_packet[k] ? upper_this : upper_next;
+      end else if (lower_sum[19]) begin
+        upper = read_this_packet[k] ? upper_this_up : upper_next_up;
+      end else begin
+        upper = read_this_packet[k] ? upper_this_down : upper_next_down;
+      end
+    end
+
+    assign bank_p[k]          = word[0];
+    assign bank_direct[k]     = word[4:1] == OP_BRANCH_DIRECT;
+    assign bank_indirect[k]   = word[4:1] == OP_BRANCH_INDIRECT;
+    assign bank_nop[k]        = word[4:1] == OP_NOP;
+    assign bank_sploop[k]     = word[4:1] == OP_SPLOOP;
+    assign bank_pred[k]       = word[31:29] != 3'd0;
+    assign bank_count[k]      = word[16:13];
+    assign bank_target[k]     = {upper, lower_sum[18:0], word[9:7]};
+    assign bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
+
+    // column k of the entries' targets
+    logic [ENTRIES-1:0][29:0] target;
+    logic [29:0]              selected;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_write[e] && bank_slot_valid[k]) begin
+          target[e] <= bank_target[k];
+        end
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        selected = selected | (target_select[e] ? target[e] : 30'd0);
+      end
+    end
+
+    assign column_target[k] = selected;
   end
 
   // read order
@@ -541,12 +579,20 @@ module trd_decoder
   assign cycles_reach = has_nop ? |(first_nop & nop_reaches) : (flight_remaining[0] <= 3'd1);
   assign cycles_six   = |(first_nop & nop_six);
 
+  logic [2:0] branch_entry;
+  logic [2:0] branch_bank;
+
+  assign branch_entry = branch_linear[3] ? queue_map[1] : queue_map[0];
+  assign branch_bank  = queue_addr[2:0] + branch_linear[2:0];
+
   always_comb begin
-    logic [2:0] entry;
-    logic [2:0] bank;
-    entry = branch_linear[3] ? queue_map[1] : queue_map[0];
-    bank  = queue_addr[2:0] + branch_linear[2:0];
-    branch_direct_target = entry_target[entry][bank];
+    for (int e = 0; e < ENTRIES; e++) begin
+      target_select[e] = branch_entry == 3'(e);
+    end
+    branch_direct_target = '0;
+    for (int k = 0; k < 8; k++) begin
+      branch_direct_target = branch_direct_target | ((branch_bank == 3'(k)) ? column_target[k] : 30'd0);
+    end
   end
 
   // -------------------------------------------------------------------------------------
@@ -1699,7 +1745,7 @@ module trd_decoder
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (read_valid && (read_entry == 3'(k))) begin
+      if (entry_write[k]) begin
         for (int j = 0; j < 8; j++) begin
           if (read_slots[j]) begin
             entry_p[k][j]        <= read_p[j];
@@ -1710,11 +1756,14 @@ module trd_decoder
             entry_sploop[k][j]   <= read_sploop[j];
             entry_count[k][j]    <= read_count[j];
           end
-          if (bank_slot_valid[j]) begin
-            entry_target[k][j] <= bank_target[j];
-          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_write[k] = read_valid && (read_entry == 3'(k));
     end
   end
 
