@@ -83,7 +83,9 @@ the image cache. Fetch runs ahead of decode in six steps.
    falling edge. A predecoder beside each bank extracts ``p``, the branch class,
    ``creg``, the NOP count and the direct target (the fetch packet's address plus
    ``disp``), and the fetch queue captures the result. The direct target stays in the
-   bank's own slice (see Decoder storage below).
+   bank's own slice, and the slice's read register takes the predecode. The read's
+   selects across the banks run in the next cycle, the slice cycle, on those registers
+   (see Decoder storage below).
 4. **Decode.** The boundary finder scans the two-packet window from the current offset
    to the next ``p`` of 0, takes the packet's length in cycles, and moves the offset.
    This loop closes in one cycle. The same cycle decides which packet comes next: the
@@ -113,6 +115,29 @@ six entries. A target leaves the slices on one-hot selects: the entry is selecte
 each column, and an OR of the eight columns picks the bank. Only 30-bit buses and the
 small fields therefore cross the spine, never a read's eight targets.
 
+Each slice also has a read register, which takes its bank's predecode at the end of the
+read cycle: ``p``, the branch class, the predicate, a NOP of five or more cycles and the
+slot's valid bit. Only the predecoder, the target adder and the entry write stand between
+the SRAM's ``dout0`` and a register. The slice register and the target column stand beside
+the bank. The small fields still cross the spine to the entries in read order, rotated by
+the registered start slot, but no select across the banks' data stands in that path. In
+the next cycle, the slice cycle, the read's
+selects across the banks run on the slice registers: the first branch and its early
+target, the long NOP that sends that target to the tag compare at once, the second
+direct branch, and what the read leaves open for the next read of its stream. A target
+that they select comes from the column that the read has just written, through the
+read's own one-hot entry select.
+
+Many registers took a value from those selects at the end of the read cycle: the fetch
+register and fetch address, the target buffer, the register that keeps a waiting target,
+the kept second target, the entries' valid bits and the read stage's valid bit. They are
+retimed across the selects. Each takes what the read cycle decides without the read's
+early target, with the few other terms of that decision, and in the slice cycle its
+readers see it through a select that puts in what the read would have loaded. The tag
+compare therefore sees the read's early target in the slice cycle through a bypass of
+the fetch address register, a taken branch's target is still read two cycles after the
+branch's own read, and every port behaves cycle for cycle as before.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -129,6 +154,11 @@ small fields therefore cross the spine, never a read's eight targets.
        valid slots
    * - decoded branch's target
      - one-hot select of the window entry that holds the branch
+   * - read register
+     - ``p``, direct, indirect, predicate, long NOP and slot valid of the last read
+       (6 flops)
+   * - read's target
+     - one-hot select of the entry that the last read wrote
 
 Fetch policy
 ^^^^^^^^^^^^
@@ -140,11 +170,10 @@ target buffer, which lets it be decoded two cycles after its branch's read (``B 
 followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
-Only the fetch address takes the read's early target in the read cycle. The target
-buffer's address registers and the register that keeps a waiting target take it one
-cycle later, from a register that holds every read's early target for a cycle, and until
-then their readers see it through a select. Every port behaves as if they had taken it
-at once, and the read data, which comes late in the cycle, meets fewer selects.
+The read's early target is chosen in the slice cycle, after the read. The fetch
+address, the target buffer and the register that keeps a waiting target show it from
+that cycle on, through the selects described under Decoder storage, so every port
+behaves as if the read cycle had taken it.
 
 A read's early guess takes the atom or indirect target at the lookahead only when no
 branch ahead of it in the decode window still needs the trace, since that packet belongs
@@ -352,16 +381,21 @@ Decoder clock gate
 ^^^^^^^^^^^^^^^^^^
 
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
-the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
-or window not yet decoded, a valid entry in the target buffer, and a redirect pending
-from the commit tracker (with a branch in flight at its effect, see the protocol rules
-above). Only the compare is combinational, and the other terms come
-straight from registers, so the compare, which starts from the fetch address register,
-is the only logic ahead of the gate. A packet that was read is never lost when the next
+the tag compare, a read issued in the previous cycle, a valid slice read register (a
+read issued two cycles before), an instruction in the fetch queue or window not yet
+decoded, a valid entry in the target buffer, and a redirect pending from the commit
+tracker (with a branch in flight at its effect, see the protocol rules above). Only the
+compare is combinational, and the other terms come from registers. The compare starts
+from the fetch address register, or from a slice's registered target through the
+one-hot select in the slice cycle, and is the only logic ahead of the gate. The slice
+term keeps the slice cycle clocked, since its selects feed the decoder's registers, even
+when the fetch after the read misses. A packet that was read is never lost when the next
 fetch misses, and an atom that arrives late finds the decoder clocked.
 
 The other four regions' enables are the OR of their units' valid inputs and non-idle
-state, all from registers.
+state, all from registers, with one exception. In a slice cycle the fetch request that
+the cache sees can be the read's early load, which starts at the slice registers like
+the compare. The registered slice term therefore opens the cache gate as well.
 
 Unit interfaces
 ---------------
