@@ -74,8 +74,11 @@ Decision
 
 Neither step is in the RTL that the block is built from: the first added 877 cells and
 made the spine's demand worse, and the second moves the trunk's problem into a full-cycle
-miss of about 2 ns that no layout setting closes. Both stay in the history, and the RTL
-returns to the frozen decoder, with the decode-rate changes that came after it. Closing
+miss of about 2 ns that no layout setting closes. Both stay in the history (a merge that
+takes none of their changes), and the block is built from the frozen decoder with the
+decode-rate changes that came after it. Its bank read paths therefore still need the
+decoder's registers clocked after the banks, which the clock tree now does on purpose
+(run record on clock trials, Routed on the taller core), and the trunk record misses. Closing
 the slice cycle needs the early target's decisions split from the retimed registers'
 readers (for example a registered choice a cycle ahead for the fetch register's other
 terms), which is a larger change than the freeze allows without a new review.
