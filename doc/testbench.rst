@@ -1030,10 +1030,13 @@ groups.
        ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
        idles, when the decoder does not read them (see Mutant proofs below)
    * - the decoder gate's test pin or its enable stuck open
-     - the records and requests stay right, but after an error mark the next error mark
-       of ``errors_a`` leaves 39 cycles earlier (cycle 1,587 against 1,626), and
-       ``errors_b`` moves by up to 75 cycles. The regional gate, closed in these cycles,
-       delays the recovery, which no rule of the interface times
+     - on the RTL of ``7e9809f`` the records and requests stay right, but after an error
+       mark the next error mark of ``errors_a`` left 39 cycles earlier (cycle 1,587
+       against 1,626), and ``errors_b`` moved by up to 75 cycles, since the closed gate
+       delayed the recovery. The decoder gate now also opens for a packet at the
+       lookahead while the decoder tracks (specification, Decoder clock gate), and the
+       errors run gives exactly the record cycles of a gate held open, so the mutant
+       now changes only power at the ports in every run
    * - ``ahb_hrdata`` loaded outside reads
      - it changes ``ahb_hrdata`` only outside a read's data phase, which the interface
        document does not define
