@@ -439,6 +439,42 @@ placement script, as the routing record says.
      - 20,000 or more
      - not routed
      - 644,724
+   * - ``int1``
+     - ``d278e80`` with the decode-rate changes, 463 rows, far-register branches
+     - sign-off
+     - -0.293
+     - 
+     - +0.132
+     - 1,530
+     - 1 (npc.2)
+     - not read
+   * - ``int2``
+     - frozen decoder with the decode-rate changes, 463 rows, one band
+     - ECO
+     - -0.412
+     - -48.649
+     - +0.143
+     - 1,651
+     - 0
+     - not read
+   * - ``int2s``
+     - as ``int2``, decoder region 0.40 ns late
+     - sign-off
+     - -0.097
+     - 
+     - +0.153
+     - 1,341
+     - 1 (npc.2)
+     - 640,970
+   * - ``int2c``
+     - as ``int2``, decoder region 0.20 ns late, port nets held
+     - ECO
+     - -0.210
+     - -7.519
+     - +0.149
+     - 460
+     - not read
+     - not read
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -452,3 +488,9 @@ The runs named ``a``, ``b`` and ``c`` are the trials at 48% (run record on routi
 scratch copies of the region settings; their figures come from the global-route stage
 before its repair, since every one overflowed, and their overflow is the entries of the
 global router's congestion report, which stops at 20,000.
+
+The runs named ``int`` are the integration runs on the 463-row core (run records on clock
+trials, Routed on the taller core, and on sign-off closure). Their overflow is the flow's
+count of overflowing gcell edges, setup is sign-off's where sign-off ran and the flow's
+after the ECO otherwise, and in ``int2c`` 67 pins stayed over the slew limit because the
+held port nets could not be repaired.
