@@ -115,7 +115,10 @@ the target buffer's second read, because the buffer's second entry is decoded on
 the switch. The queue counts each sequential read still in flight as one packet end, the
 fewest that eight instructions can hold. For example, a direct branch alone in the first
 slot of a read, with delay slots of 4, 8, 8, 7 and 5 instructions, needs five sequential
-entries, and the fifth is read right after the target's first entry.
+entries, and the fifth is read right after the target's first entry. The buffer's second
+read can then land at the switch. A target waiting beside the buffer (see below) still
+takes the buffer then, because the first branch of that second read comes later in the
+program.
 
 Only the fetch address takes the read's early target in the read cycle. The target
 buffer's address registers and the register that keeps a waiting target take it one

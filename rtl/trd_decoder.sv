@@ -1288,11 +1288,13 @@ module trd_decoder
 
   // A kept target whose atom was not known is taken at the switch when the next atom is a
   // 1, since its branch is then the first one of the new stream.
+  // The buffer's second read can land at the switch when sequential reads went ahead of
+  // it. Its branch comes after the kept one, so only the buffer's first read overrides.
   logic next_taken;
 
   assign next_taken = next_sure || (la_valid && la_atoms_ok && la_atom);
   assign next_use   = switch_hit && next_valid && !next_seq && next_taken
-                      && !(read_valid && read_target && early_found);
+                      && !(read_valid && read_target && read_path && early_found);
 
   // The same register holds the first direct target of a sequential read while it is
   // free. That covers a target that could not take the buffer when it was read, because
@@ -1335,7 +1337,7 @@ module trd_decoder
   logic late_any;
 
   assign switch_read       = read_valid && read_target && switch_hit;
-  assign early_load_read   = read_valid && early_now && (switch_hit ? read_target : (!tb_active || tb_dead));
+  assign early_load_read   = read_valid && early_now && (switch_hit ? read_target && !next_use : (!tb_active || tb_dead));
   assign early_record_read = (read_valid && !read_target && !switch_hit && !go_switch && early_found
                               && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
                              || (switch_read && early_found
