@@ -145,15 +145,16 @@ hands to the buffer. If the oldest branch takes effect later, the read is droppe
 Branches that take effect one cycle apart form a chain, as in six indirect branches
 each in the delay slots of the one before. In the cycle before the oldest of them takes
 effect, the second target is read ahead as above, so that read stands in the fetch
-register at the first switch. The read ahead also goes when the buffer's second read of
-the oldest target stands in the fetch register, since that read is issued in the same
-cycle. The buffer then counts that read as its own first one,
-and the fetch register reads the next target ahead in the same way. That is the third
-branch's target when it takes effect at most two cycles after the switch, or the vector
-of a location of 3 whose switch comes right after the second branch. Every target of the
-chain is therefore fetched in time, and one target buffer serves a switch in every
-cycle. A read ahead that misses or brings fewer than eight instructions ends the chain,
-and the buffer reads that target again.
+register at the first switch. A location holds this read ahead back only when its named
+packet is fewer than eight packets away, since a farther one cannot switch first. The
+read ahead also goes when the buffer's second read of the oldest target stands in the
+fetch register, since that read is issued in the same cycle. The buffer then counts
+that read as its own first one, and the fetch register reads the next target ahead in
+the same way. That is the third branch's target when it takes effect at most two cycles
+after the switch, or the vector of a location of 3 whose switch comes right after the
+second branch. Every target of the chain is therefore fetched in time, and one target
+buffer serves a switch in every cycle. A read ahead that misses or brings fewer than
+eight instructions ends the chain, and the buffer reads that target again.
 
 Only a read's first branch gets an early target. The target of its second branch, when
 that is a direct branch, is kept in a register of its own together with the entry and
