@@ -107,7 +107,10 @@ The lookahead gives the fetch side each branch's outcome when the predecoder fin
 branch, so the fetch side reads only the path that runs. A direct target found in the
 read step goes to the next-address step at the end of that cycle and is read into the
 target buffer, which lets it be decoded two cycles after its branch's read (``B X``
-followed by ``NOP 5``). Sequential reads stop at the packet where a taken branch will
+followed by ``NOP 5``). A branch in the last slot of the target buffer's first read is
+treated the same way when that read lands at the switch, because the decoder reaches the
+branch in the next cycle and the NOP counts of its delay slots come only with the next
+read. Sequential reads stop at the packet where a taken branch will
 take effect, once the delay slots' NOP counts are known.
 
 Until the queue holds the packets up to that effect, a sequential read also goes ahead of

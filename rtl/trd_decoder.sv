@@ -266,10 +266,12 @@ module trd_decoder
   logic [7:0][7:0] ahead_mask;
   logic [7:0]      early_select;
   logic [7:0]      long_nop;
+  logic [7:0]      read_last;
   logic [7:0]      bank_stop;
   logic            read_starts_packet;
   logic            early_found;
   logic            early_now;
+  logic            early_last;
   logic [29:0]     early_target;
   logic [29:0]     early_address;
 
@@ -300,6 +302,7 @@ module trd_decoder
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       long_nop[k]  = bank_nop[k] && bank_slot_valid[k] && (bank_count[k] >= 4'd5);
+      read_last[k] = 3'(k) == read_addr[2:0] - 3'd1;
       bank_stop[k] = !bank_p[k] && bank_slot_valid[k];
     end
   end
@@ -362,6 +365,7 @@ module trd_decoder
   end
 
   assign early_found  = |early_select;
+  assign early_last   = |(early_select & read_last);
   assign first_direct = |(first_select & bank_direct);
   assign first_now    = (first_select != 8'd0) && (long_nop != 8'd0);
 
@@ -1341,7 +1345,11 @@ module trd_decoder
   logic late_any;
 
   assign switch_read       = read_valid && read_target && switch_hit;
-  assign early_load_read   = read_valid && early_now && (switch_hit ? read_target && !next_use : (!tb_active || tb_dead));
+  // The buffer's first read landing at a switch is decoded next, so a branch in its last
+  // slot has its target fetched at once too. Waiting for the NOP counts in the next read
+  // would decode the target a cycle late.
+  assign early_load_read   = read_valid && (switch_hit ? read_target && !next_use && (early_now || (early_last && read_path))
+                                                       : early_now && (!tb_active || tb_dead));
   assign early_record_read = (read_valid && !read_target && !switch_hit && !go_switch && early_found
                               && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
                              || (switch_read && early_found
