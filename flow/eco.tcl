@@ -50,6 +50,28 @@ source $::env(ROUTED_REPAIR)
 source [file join [file dirname [info script]] mode_shift.tcl]
 source $::env(TIMING_EXTRACT)
 global_route -start_incremental
+# Regional gates' clock pins. Repair leaves the held trunk nets alone, and one branch ran
+# 1.57 mm from its trunk buffer to the formatter gate, whose pin saw a 0.82 ns edge against
+# the 0.75 ns limit; a buffer beside the gate only moved that edge to its own input. A
+# gate whose pin is within 10% of the limit gets a clkbuf_16 halfway along its branch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach region {ingest cache decoder commit formatter} {
+    set gate u_gate_${region}.u_cell
+    set pin [get_pins $gate/CLK]
+    set slew [get_property $pin slew_max]
+    if {$slew < 0.9 * 0.75} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    lassign [[$block findInst $gate] getLocation] x1 y1
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x0 y0
+    unset_dont_touch $net
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $gate/CLK] \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name ${region}_gate_repeater -net_name ${region}_gate_clock
+    set_dont_touch $net
+    puts [format "flow: %s clock pin at a %.3f ns edge, a clkbuf_16 put halfway along its branch" $gate $slew]
+}
 # Scan enable and test mode are constant in both modes, so no slew is computed on their
 # trees and the repairs leave them alone, while sign-off reads their edges (up to 0.83 ns
 # against the 0.75 ns limit). They are freed in func for this repair alone, with a 10%
