@@ -81,8 +81,8 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 463 rows and a die of about 4.37 mm2, over the specification's limit of
-3.72 mm2; both misses are listed in ``signoff/pending``. The figures below are those of the
+at 29%, which gives 460 rows and a die of 3,395.26 x 1,278.40 um (4.34 mm2) for the RTL of
+``20b34ca`` (run ``signoff-20``), over the specification's limit of 3.72 mm2; both misses are listed in ``signoff/pending``. The figures below are those of the
 48% trials:
 
 .. math::

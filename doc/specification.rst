@@ -12,7 +12,7 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``@FREEZE@``. It is the RTL first
+The RTL that this document describes is frozen at commit ``20b34ca``. It is the RTL first
 frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
 rate windows called for (testbench document, Known gaps) and the decoder gate's lookahead
 term. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
@@ -64,8 +64,8 @@ Units
      - 1,488
      - AHB-Lite slave, registers, handshakes, counters, latency monitor
 
-The cell counts are those of the RTL of this document, synthesized with the units kept
-apart (``make unit-counts``, 47,596 cells in all; 47,372 flat). The first plan's counts,
+The cell counts are those of the units synthesized apart (``make unit-counts``, 47,596
+cells in all, at commit ``3e7ff66``; see Sizing). The first plan's counts,
 which added up to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing
 below.
 
@@ -833,9 +833,13 @@ are 28,080 cells against 16,000 planned. The decoder's count from the synthesis 
 the units apart grows faster than the flat netlist does: the decode-rate work from
 ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The planned size now follows the measure. The RTL of this document synthesizes to 47,372
-cells flat, 7,575 of them registers (``make synth`` at @SIZE_COMMIT@), and to 47,596 with
-the units kept apart, as the units table above gives them. The limits' ceiling of 72,000
+The planned size now follows the measure. The RTL of this document synthesizes to 46,071
+cells flat, 7,575 of them registers, in sign-off run ``signoff-20`` (commit ``e7bdef6``).
+With the units kept apart, the RTL before its last three decode-rate changes (commit
+``3e7ff66``, 47,372 cells flat) gives 47,596 cells, as the units table above lists them;
+those three changes add a few lines to the decoder alone. Flat counts from one RTL to the
+next moved by up to 1,300 cells as synthesis chose other structures, so the plan is about
+47,000. The limits' ceiling of 72,000
 cells stands.
 
 The block was 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth

@@ -604,11 +604,13 @@ A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines)
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 4.5 s together in Verilator on the frozen RTL of ``7e9809f``,
-after a build of five to thirty minutes with ``-j 2``, depending on the machine's load. The
-``loops`` run takes about 1.6 s and ``reset_min`` about 1.4 s, the others well under a
-second. Before the cases for the revised fetch path were added, all twelve were also run
-in the simulator with the same results; the new cases have been run in Verilator only.
+All twelve runs take about 4.5 s together in Verilator, after a build of five to thirty
+minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes about 1.6 s
+and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
+revised fetch path were added, all twelve were also run in the simulator with the same
+results; the new cases have been run in Verilator only. The figures below are those of
+sign-off run ``signoff-20`` (RTL of ``20b34ca``); the frozen RTL of ``7e9809f`` is given beside
+them where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -622,41 +624,55 @@ in the simulator with the same results; the new cases have been run in Verilator
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
        13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles), ``m4``
-       (56 packets in 56 cycles) and ``second_branch`` (80 in 80) run at 1.0. The worst
-       recovery on hits is 76 cycles in ``errors_a``, 103 in ``errors_b`` and 33 in
-       ``error_recovery``
+       (56 packets in 56 cycles) and ``second_branch`` (80 in 80) run at 1.0. On
+       ``7e9809f`` the worst recovery on hits was 76 cycles in ``errors_a``, 103 in
+       ``errors_b`` and 33 in ``error_recovery``
    * - review_a
      - fail
-     - the rate of ``first_slot_delay`` (106 packets in 114 cycles, 0.930),
-       ``r11_nop_chains`` (290 in 320, 0.906), ``r11_jump_chains`` (754 in 850, 0.887)
-       and ``r15_nop_delay_slots`` (282 in 286, 0.986). ``return_delay_branch`` (220 in
-       220), ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
+     - the rate of ``r11_jump_chains`` (754 in 758; 754 in 850 on ``7e9809f``) and
+       ``r15_nop_delay_slots`` (282 in 284; 282 in 286). ``first_slot_delay`` (106 in 106; 106 in
+       114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
+       ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 packets in 6,119 cycles, 0.981)
+     - the rate of ``dense`` (6,003 in 6,111; 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
-while ``review_a`` and ``loops`` fail. These misses are where the RTL loses cycles, found
-from the times of the records.
+while ``review_a`` and ``loops`` fail. The decode-rate changes after ``7e9809f`` took these
+causes out, each found from a per-cycle log of decode and fetch, and each named in its
+commit message:
 
-- ``r11_nop_chains``: the eight links whose branch is the last instruction of its read
-  (slot 7), with the ``NOP 5`` in the next read, lose 15 cycles a pass, most of them two
-  cycles each. The links with the branch in slots 0 to 6 run at one packet a cycle.
-- ``r11_jump_chains``: the jumps with five packets in their delay slots run at one packet
-  a cycle. The chains of six branches in flight, whose targets are branches again, lose
-  six cycles each, 48 a pass.
-- ``r15_nop_delay_slots``: two of the four links with the branch in slot 7 lose a cycle
-  each, the one whose delay slots are a packet, ``NOP 3`` and a packet, and the one with
-  two ``NOP 3``.
-- ``first_slot_delay``: each of the four branches loses one cycle at its switch, at all
-  four start slots, as the trial case with one such branch did.
-- ``dense``: 116 cycles over the second run. The specification lists decode costs for
-  some patterns in it, which the model does not count (see the known gaps). Its second
-  run holds six locations of count 1 right behind an atoms or indirect-target packet
-  (one cycle each) and thirteen locations of 1 to 3 right behind an atoms packet and an
-  indirect-target packet (up to two cycles each), so at most about 30 of the 116 cycles
-  are covered by those rows.
+- A sequential read that the delay slots need now goes ahead of the target buffer's second
+  read (``first_slot_delay`` on a trial case of one such branch), and only the buffer's
+  first read may then replace the target waiting beside the buffer (``first_slot_delay``
+  itself, which the first change had taken from 114 to 118 cycles).
+- A chain's next target is read ahead also while the buffer's second read stands in the
+  fetch register, and while a location is active whose named packet is eight or more
+  packets away (``r11_jump_chains``, whose trace holds a location of 1,133 packets).
+- The target of a branch in the last slot of the buffer's first read is fetched at the
+  switch (``r11_nop_chains``, slot 7).
+
+What is left:
+
+- ``r11_jump_chains``: about two cycles a pass where the epilogue branches back to the
+  start of the next pass, whose target was never recorded, so the switch restarts. The
+  cause of the missing record was not found.
+- ``r15_nop_delay_slots``: one cycle a pass at the link with its branch in slot 6 and
+  delay slots of ``NOP 4`` and a packet, since sequential reads stop counting only what
+  has landed in the queue. Counting each read in flight as one packet end gave 1.0 here
+  but moved 148 records of ``loops`` one cycle later, so it was not kept.
+- ``dense``: the specification lists decode costs for some patterns in its second run,
+  which the model does not count (see the known gaps). It holds six locations of count 1
+  right behind an atoms or indirect-target packet (one cycle each) and thirteen locations
+  of 1 to 3 right behind an atoms packet and an indirect-target packet (up to two cycles
+  each), so at most about 30 of the lost cycles are covered by those rows. A study of the
+  frozen RTL's 116 lost cycles put 22 on sequential reads that lose their slot to the
+  target buffer, 20 on chains whose next target comes late, 20 on a vector read early that
+  evicts a branch's target, 17 on vectors read only at their switch, 14 on locations of 1
+  behind atoms while a branch is in flight, 8 on the specification's replacement cycle and
+  the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
+  moved other records later, so they were not kept.
 
 Every record list matches the model word for word, the error cases included.
 
@@ -975,7 +991,8 @@ groups.
      - it lengthens the second run of ``dense`` by 2 cycles and moves words in first
        passes, where the lines miss and no rate is checked. ``return_delay_branch`` runs
        at 1.0 with it. The rate window of ``dense`` fails without the mutant as well,
-       since its second run, on hits, takes 6,119 cycles for its 6,003 packets (0.981).
+       since its second run, on hits, took 6,119 cycles for its 6,003 packets (0.981) on
+       the RTL of ``7e9809f`` (6,111 on ``20b34ca``).
        Its first run, with the misses, takes 8,532 cycles for 5,997 packets (0.703)
    * - ``seq_stop_last``, ``late_stops`` (``--seed 2``), ``use_sploop`` (``far_open``)
      - nothing in any of the twelve runs: the records, their cycles, the requests and

@@ -9,8 +9,8 @@ modes. The clock trunk record goes with them. What the integrator must do with t
 in the Flamenco-TRD integration notes.
 
 Every view is generated and none is committed, so they always come from a clean checkout
-with ``make views``. The figures on this page come from the layout of run ``signoff-18``
-(commit ``085b45d``), which is not signed off (see the README).
+with ``make views``. The figures on this page come from the layout of run ``signoff-20``
+(commit ``e7bdef6``), which is not signed off (see the README).
 
 Views
 -----
@@ -60,8 +60,8 @@ rest comes from sessions of the layout tool on the final database, one corner an
 a session. Each functional session extracts its corner with the kit's OpenRCX rules (max
 at ss, nominal at tt, min at ff), writes the SPEF and reads it back, and writes the
 timing model. The ss session also writes the abstract and the functional constraints, and
-a shift session at ss writes the shift constraints. The five sessions took 15 s with
-``make -j4 views``.
+a shift session at ss writes the shift constraints. The make log of ``signoff-20`` does
+not record how long the sessions took.
 
 A timing model must be written with only its own corner loaded. With the slow corner
 loaded beside it, a fast model takes the slow clock-to-output, and a hold miss at the next
@@ -75,11 +75,12 @@ tree. The integrator has no such procedure, so the views name that register inst
 
 .. code-block:: text
 
-   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_decoder.flight_target[179]$_DFFE_PP0P_/CLK}]]
+   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_image_cache.fill_word[18]$_DFF_P_/CLK}]]
 
-The registers are chosen at ss. Sign-off picks the register again at each corner, but on
-this layout, with the views' own SPEF, each named register lies within 12 ps of the mean
-arrival of its clock at every corner, in both modes.
+The registers are chosen at ss. Sign-off picks the register again at each corner. On
+the ``signoff-20`` layout, with sign-off's own extraction, each named register lies within
+26 ps of the mean arrival of its clock at every corner, in both modes. At ss in the
+functional mode sign-off picks the same CORE_CLK register as the views.
 
 Checks
 ------
@@ -87,19 +88,19 @@ Checks
 ``make views`` ends with ``scripts/check_views.tcl``, and ``make check-views`` runs it
 alone on a folder of views (``VIEW_DIR``). It fails when a view is missing or empty, and
 when a model's clock-to-output at the smallest slew and load is not fastest at ff and
-slowest at ss, output by output. On the signoff-18 layout every view is present and all
+slowest at ss, output by output. On the signoff-20 layout every view is present and all
 92 outputs with a clock-to-output arc are in that order:
 
 .. code-block:: text
 
-   views: ff clock-to-output 1.428 to 2.772 ns over 92 outputs
-   views: tt clock-to-output 2.188 to 4.259 ns over 92 outputs
-   views: ss clock-to-output 4.118 to 8.038 ns over 92 outputs
+   views: ff clock-to-output 1.537 to 2.441 ns over 92 outputs
+   views: tt clock-to-output 2.330 to 3.841 ns over 92 outputs
+   views: ss clock-to-output 4.346 to 7.329 ns over 92 outputs
    views: 92 of 92 outputs are fastest at ff and slowest at ss
    views: PASS
 
-The check was seen to fail on a scratch folder with the LEF emptied, the shift SDC
-removed and the ss model copied over the ff one:
+The check was seen to fail on a scratch copy of the signoff-18 views with the LEF
+emptied, the shift SDC removed and the ss model copied over the ff one:
 
 .. code-block:: text
 
@@ -111,13 +112,13 @@ removed and the ss model copied over the ff one:
 
 As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
 functional SDC of the views with the kit's ss cell library and the run-time SRAM view,
-and without the sign-off procedure. It gave setup +0.052 ns and hold +0.434 ns at ss in the functional mode, where
-sign-off, on its own extraction, gives +0.038 ns and +0.406 ns. OpenSTA also read the ss
-and ff models under a wrapper netlist that holds the block as one cell. With propagated
-clocks, ``rec_valid`` leaves 4.920 ns after the ``core_clk`` edge at ss and 1.620 ns at ff
-(no load). The abstract was placed in a scratch chip of 3,800 x 1,700 um, and the router
-took seven nets from the chip's edge to block pins on all four edges (met2 and met3) with
-no violation. That run joined no supply and was not checked beyond the router's own DRC.
+and without the sign-off procedure. OpenSTA also read the ss and ff models under a wrapper
+netlist that holds the block as one cell, and the abstract was placed in a scratch chip
+and routed to from the chip's edge. These checks were made on the views of
+``signoff-18`` and have not been repeated on ``signoff-20``, so no figure of theirs is
+given here. In ``signoff-20`` sign-off, on its own extraction, gives setup +0.077 ns and hold
++0.434 ns at ss in the functional mode. The routing trial joined no supply and was not
+checked beyond the router's own DRC.
 
 Trunk record
 ------------
@@ -132,7 +133,7 @@ record fails where a limit is missed, where a regional gate is not on the networ
 when no clock tree is built. On the final layout ``make signoff`` gives it the SPEF of
 each corner from the views. Before routing it estimates the wires from placement.
 
-On the layout of ``signoff-18`` (times in ns after the clock pin, common path removed
+On the layout of ``signoff-20`` (times in ns after the clock pin, common path removed
 from the skew):
 
 .. list-table::
@@ -149,62 +150,69 @@ from the skew):
      - Result
    * - func
      - ss_100C_1v60
-     - 1.223 to 1.741
-     - 3.791
-     - 0.808
+     - 1.253 to 2.079
+     - 4.122
+     - 1.055
      - 94.7%
-     - 1.05
-     - fails (insertion, skew)
+     - 1.60
+     - fails (formatter gate, insertion, skew)
    * - func
      - tt_025C_1v80
-     - 0.652 to 0.923
-     - 2.019
-     - 0.428
+     - 0.662 to 1.133
+     - 2.213
+     - 0.589
      - 94.7%
-     - 6.67
+     - 6.95
      - recorded
    * - func
      - ff_n40C_1v95
-     - 0.429 to 0.599
-     - 1.321
-     - 0.287
+     - 0.430 to 0.741
+     - 1.462
+     - 0.408
      - 94.7%
-     - 8.90
+     - 9.07
      - recorded
    * - shift
      - ss_100C_1v60
-     - 2.447 to 3.093
-     - 5.143
-     - 0.808
+     - 3.493 to 4.555
+     - 6.597
+     - 1.055
      - 94.7%
-     - 27.72
+     - 28.26
      - recorded
    * - shift
      - tt_025C_1v80
-     - 1.347 to 1.692
-     - 2.788
-     - 0.428
+     - 1.937 to 2.541
+     - 3.622
+     - 0.589
      - 94.7%
-     - 33.34
+     - 33.62
      - recorded
    * - shift
      - ff_n40C_1v95
-     - 0.887 to 1.106
-     - 1.828
-     - 0.287
+     - 1.275 to 1.675
+     - 2.396
+     - 0.408
      - 94.7%
-     - 35.57
+     - 35.74
      - recorded
 
 The limits are 1.0 to 1.8 ns at the gates, 3.5 ns of insertion, 0.6 ns of skew and 90%
 gated, with every enable meeting setup. 5,954 of the 6,289 CORE_CLK flops are behind a
 gate, and the network also reaches the ten SRAM clock pins that are in use. The earliest
-sink is the clock pin of bank 3 at every corner, and the latest is the cache's
-``miss_valid`` register at ss and tt and one of its ``fill_word`` registers at ff. In
-shift the times count from ``scan_clk``, whose path to the clock mux is 1.2 ns longer at
-ss, and the gate window does not apply.
+sink is the clock pin of bank 7 at every corner and in both modes. The latest is the
+decoder's ``fetch_addr[7]`` register at ss and one of its ``queue_map`` registers at tt and
+ff. In shift the times count from ``scan_clk``, whose path to the clock mux output is 2.24
+to 2.48 ns longer at ss, and the gate window does not apply.
 
-The record was seen to fail on bad inputs, each run at ss in the functional mode:
+The decoder region's clock is aimed 0.40 ns after the band of the other regions on
+purpose, so that the read paths from the banks into the decoder meet setup. Its registers
+are the latest sinks, and the record misses its insertion and skew limits at ss. On this
+layout the formatter gate's clock pin also lands at 1.881 to 2.079 ns, past the 1.8 ns edge
+of the window.
+
+The record was seen to fail on bad inputs, each run at ss in the functional mode. The
+three scratch cases were made from the signoff-18 layout and have not been repeated:
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +220,8 @@ The record was seen to fail on bad inputs, each run at ss in the functional mode
 
    * - Input
      - Result
-   * - the signoff-18 layout as it is
-     - FAIL, 2 misses (insertion, skew)
+   * - the signoff-20 layout as it is
+     - FAIL, 3 misses (the formatter gate, insertion, skew)
    * - a scratch copy of the script with the gate window narrowed to 1.0 to 1.5 ns
      - FAIL, 6 misses, four gates among them
    * - a scratch database with ``u_gate_commit``'s clock pin taken off the trunk
@@ -222,9 +230,9 @@ The record was seen to fail on bad inputs, each run at ss in the functional mode
        lie above the figures
      - FAIL, 1 miss (the gate). The same copy passes the unchanged layout.
 
-Note that a gate taken off the network takes its flops with it. The record then counts
-5,553 flops, not 6,289, and the gated share reads 94.0%, so the missing gate alone fails
-it.
+Note that a gate taken off the network takes its flops with it. On that scratch database
+the record counted 5,553 flops, not 6,289, and the gated share read 94.0%, so the missing
+gate alone fails it.
 
 Estimates and notes
 -------------------
@@ -234,17 +242,17 @@ every corner. Every figure that rests on it is an estimate:
 
 - The timing models' arcs and the flat timing through the banks and the record buffer,
   at every corner. The worst setup path of the block is one of them (bank 3's ``dout0``
-  into the decoder, +0.038 ns at ss).
-- The power of 94.7 mW on the workload at tt and the IR drop, which take every SRAM at
+  into the decoder's ``entry_valid`` registers, +0.077 ns at ss).
+- The power of 98.1 mW on the workload at tt and the IR drop, which take every SRAM at
   4 mW.
 - The SRAM clock pins' arrivals in the trunk record, whose loads come from that view.
 
 Each view also carries notes of its own:
 
 - The models carry the block's own clock tree on each clock pin (``max_clock_tree_path``
-  on ``core_clk`` is 3.21 ns at ss, 1.71 ns at tt and 1.12 ns at ff, at the smallest
-  slew). A timer counts it only with propagated clocks. With ideal clocks the same
-  ``rec_valid`` arc reads 1.709 ns at ss, without the tree.
+  on ``core_clk`` is 3.51 ns at ss, 1.89 ns at tt and 1.25 ns at ff, at the smallest
+  slew). A timer counts it only with propagated clocks. How far an arc falls with ideal
+  clocks was measured on the signoff-18 models only and is not given for signoff-20.
 - The timing models hold the functional mode only. The scan inputs have no arcs, and the
   scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
   netlist, the SPEF and the shift SDC.

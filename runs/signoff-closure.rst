@@ -1,0 +1,100 @@
+Sign-off runs toward closure
+============================
+
+These runs follow ``signoff-18`` (run record on the first sign-off runs). The lock now
+holds the die to at most 3,720,000 um2, the Gray read pointer into TRC_CLK is bounded by
+the CORE_CLK period, and the testbench has the cases for the revised plan's findings and
+two more rate windows, which the RTL misses. Sign-off's bench, gate-level simulation,
+coverage and mutants checks all run the same twelve runs, so the two runs that miss their
+windows (``review_a`` and ``loops``) fail the first two and leave the other two without a
+figure.
+
+Integration runs
+----------------
+
+``int1`` and ``int2s`` ran ``make signoff`` in scratch checkouts on the 463-row core.
+
+.. code-block:: text
+
+   int1  (target columns d278e80, far-register clock branches)
+   FAIL  electrical   slew: u_gate_commit.u_cell/CLK 0.9506 ns (at most 0.75); port_buffers: trace_valid
+   FAIL  slack        setup -0.29332 ns, bank 7 dout0[11] to u_decoder.fetch_addr[11]; 158 endpoints
+   FAIL  drc          npc.2: 1 at (1827.96, 450.42)
+   trunk: func ss gates 1.434 to 2.000 ns, insertion 4.421 ns, skew 1.255 ns
+
+   int2s (frozen decoder with the decode-rate changes, decoder region 0.40 ns late)
+   FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: trace_valid
+   FAIL  slack        setup -0.096572 ns, bank 7 dout0[2] to u_decoder.fetch_addr[8]; 4 endpoints
+   FAIL  drc          npc.2: 1 at (2679.42, 662.45)
+   FAIL  goals        die_area_um2: 4.3652e+06 (at most 3.72e+06)
+   trunk: MISS u_gate_decoder.u_cell clock pin at 1.760 to 1.945 ns; insertion 4.501 ns; skew 1.376 ns
+
+Three causes were read from these and mended:
+
+* ``trace_valid`` lost its port buffer in placement-time repair, which folded it into the
+  ``and2_4`` behind it. Holding the port nets (``int2c``) kept repair from mending 34 slow
+  port nets (67 pins over the slew limit), so placement now puts a buffer back on any port
+  that repair left without a buffer or inverter.
+* The npc.2 faults were a flipped ``and2_0`` (FN), 2.30 um wide, abutting a ``buf_1``:
+  the flip puts its npc shape on the side that the padding did not cover, so ``and2_0`` now
+  gets a site of room on both sides.
+* The commit gate's slew miss came with the far-register clock branches, which also did not
+  bring the insertion down, so the clock stage keeps one tree a region (run record on clock
+  trials, Routed on the taller core).
+
+signoff-19
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit ``3e7ff66`` (the frozen
+decoder with the first decode-rate changes, the decoder region 0.40 ns late, ports
+re-buffered, ``and2_0`` padded on both sides). The flow read setup -0.018 ns after its ECO,
+and sign-off met setup: its slack check failed only on the pending row that had nothing
+under it.
+
+.. code-block:: text
+
+   FAIL  electrical   slew: u_gate_formatter.u_cell/CLK 0.8792 ns (at most 0.75)
+   FAIL  slack        pending/*: nothing fails under the pending row flamenco_trd:slack: remove the row
+   trunk: func ss gates 1.238 to 1.767 ns, insertion 4.074 ns, skew 1.030 ns, gated 94.7%, enable slack 0.39 ns
+
+The formatter gate stood 1.57 mm from its trunk buffer. A clkbuf_8 beside the gate moved the
+edge to its own input (0.83 ns), so the ECO now puts a clkbuf_16 halfway along any trunk
+branch whose gate pin comes within 10% of the limit. Run on this layout's routed database,
+that left no pin over the limit and setup as it was (-0.018 ns in the flow).
+
+signoff-20
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of commit ``e7bdef6``: the
+RTL of ``20b34ca`` (three more decode-rate changes, each named in its commit message), the
+ECO's halfway buffer on a slow trunk branch, and everything of ``signoff-19``. It took 24
+minutes on 8 threads. The flow read setup +0.042 ns after its ECO; the ECO put a clkbuf_16
+halfway along the formatter gate's branch, whose pin saw a 0.710 ns edge.
+
+.. code-block:: text
+
+   OPEN  bench        16 of 18 items passed
+   OPEN  coverage     1 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      20 of 24 items passed
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.076822 hold_slack_ns=0.079509 synth_cells=46071 die_area_um2=4.3405e+06 power_mw=98.057
+
+   trunk: func ss gates 1.253 to 2.079 ns, insertion 4.122 ns, skew 1.055 ns, gated share 94.7%, least enable slack 1.60 ns, FAIL
+   trunk: MISS u_gate_formatter.u_cell clock pin at 1.881 to 2.079 ns, outside 1.0 to 1.8
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+The bench windows that stay open are ``r11_jump_chains`` (754 packets in 758 cycles),
+``r15_nop_delay_slots`` (282 in 284) and ``dense`` (6,003 in 6,111); ``first_slot_delay``
+and ``r11_nop_chains`` now run at 1.0. Setup is met at ss by +0.077 ns (bank 3's read data
+into the decoder) and hold by +0.080 ns (ff, shift). The lock was not compared: sign-off
+compares it only where the checkout has the locked limits beside it, which a clean
+checkout under the build cache has not; ``signoff run --only lock`` in the working checkout
+passed on the same limits file. The halfway buffer keeps the formatter gate's pin within
+the slew limit but makes that gate 0.1 to 0.3 ns late against its window. ``make signoff``
+exits non-zero because the trunk record fails. CI on a clean clone of the same commit with
+an empty HOME passed in 10.6 minutes: 12 steps passed and one failed as listed
+(``floorplan-check``, 29.0% against 48%).
