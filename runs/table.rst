@@ -475,6 +475,24 @@ placement script, as the routing record says.
      - 460
      - not read
      - not read
+   * - ``signoff-19``
+     - ``3e7ff66``, 463 rows, decoder region 0.40 ns late
+     - sign-off
+     - +0.006
+     - 
+     - +0.122
+     - 952
+     - 0
+     - 630,620
+   * - ``signoff-20``
+     - ``e7bdef6`` (RTL ``20b34ca``), 460 rows, decoder region 0.40 ns late
+     - sign-off
+     - +0.077
+     - 
+     - +0.080
+     - 2,513
+     - 0
+     - 651,013
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
