@@ -48,7 +48,7 @@ signoff-19
 ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit ``3e7ff66`` (the frozen
 decoder with the first decode-rate changes, the decoder region 0.40 ns late, ports
 re-buffered, ``and2_0`` padded on both sides). The flow read setup -0.018 ns after its ECO,
-and sign-off met setup: its slack check failed only on the pending row that had nothing
+and sign-off met setup (+0.006 ns): its slack check failed only on the pending row that had nothing
 under it.
 
 .. code-block:: text
