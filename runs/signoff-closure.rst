@@ -98,3 +98,27 @@ the slew limit but makes that gate 0.1 to 0.3 ns late against its window. ``make
 exits non-zero because the trunk record fails. CI on a clean clone of the same commit with
 an empty HOME passed in 10.6 minutes: 12 steps passed and one failed as listed
 (``floorplan-check``, 29.0% against 48%).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``e7bdef6``. After ``signoff-20``'s ``make signoff`` in the same clean
+checkout, ``signoff run signoff/flamenco_trd.toml --release -j 8`` took 18 minutes. The
+release bars accept no open item, so every pending row counts as a failure:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 18 items passed
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+   FAIL  gatesim      20 of 24 items passed
+   FAIL  goals        2 of 3 items passed
+           fail die_area_um2: 4.3405e+06 (at most 3.72e+06)
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL flamenco_trd (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passes with the figures of ``signoff-20``, and the record check finds
+them equal to those that run recorded. Release 1.0 is therefore not signed off. Its open
+items are those of ``signoff/pending``: the rate windows of ``review_a`` and ``loops`` (and
+with them the gate-level simulation, coverage and mutants checks), the die area and the
+starting utilization, and the trunk record.
