@@ -367,3 +367,79 @@ trials put the commit gate's pin over the slew limit once routed and did not bri
 insertion down, so the flow keeps one tree a region. The read paths need the slice read
 register (run record on the decoder's bank slices) before any tree can meet both the
 trunk record and setup.
+
+Arrivals by region on ``signoff-20``
+------------------------------------
+
+The trunk record gives only the extremes, so the late CORE_CLK arrival of every register
+and SRAM clock pin was read from the final layout of ``signoff-20`` at ss, with the
+functional constraints and the extracted parasitics. The script was a scratch copy of the
+record's session (read the layout, the SDC and the SPEF, then ``report_arrival`` on each
+clock pin); it is not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Earliest (ns)
+     - Median (ns)
+     - Latest (ns)
+   * - commit
+     - 176
+     - 3.410
+     - 3.421
+     - 3.451
+   * - loop
+     - 560
+     - 3.405
+     - 3.421
+     - 3.448
+   * - ingest
+     - 267
+     - 3.390
+     - 3.432
+     - 3.445
+   * - configuration
+     - 297
+     - 3.390
+     - 3.688
+     - 3.702
+   * - image cache, registers
+     - 1,714
+     - 3.758
+     - 3.778
+     - 3.943
+   * - image cache, SRAM clock pins
+     - 8
+     - 3.289
+     - 3.422
+     - 3.561
+   * - formatter, registers
+     - 493
+     - 3.883
+     - 3.915
+     - 3.946
+   * - decoder
+     - 2,780
+     - 4.038
+     - 4.064
+     - 4.122
+
+Inside each region the spread is under 0.1 ns, except the cache, so the local trees are
+balanced. Between regions the routed arrivals stand up to 0.5 ns apart, although the
+clock stage aimed every region at 3.15 ns and the decoder 0.40 ns later. The cache,
+formatter and configuration registers came 0.27 to 0.5 ns later than commit, loop and
+ingest, which matches the trees that were deepest at the clock stage (cache 2.23 ns,
+formatter 1.82 ns below their gates), whose routed wire grew most.
+
+The skew limit is judged with the constraints' derating (0.95 early, 1.05 late on cells
+and wires), and the record takes credit only for the path up to the clock mux (0.865 to
+0.956 ns). For sinks that all arrive at one nominal time, D ns below the mux, the skew is
+therefore 0.1 D, and the insertion limit of 3.5 ns allows D up to 2.42 ns, so the derating
+alone takes 0.24 ns of the 0.6 ns. The decoder's deliberate 0.40 ns is 0.42 ns late, which
+leaves a skew of at least 0.66 ns even with every tree perfectly balanced. A balanced tree
+that passes the trunk record is only possible once the decoder no longer needs a late
+clock, that is once the bank read paths end in a slice register that meets its own cycle
+(run record on the decoder's bank slices). A trim of the routed trees would remove the
+0.5 ns between regions, but not that floor, so it was not written.
