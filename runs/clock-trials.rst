@@ -437,8 +437,10 @@ The skew limit is judged with the constraints' derating (0.95 early, 1.05 late o
 and wires), and the record takes credit only for the path up to the clock mux (0.865 to
 0.956 ns). For sinks that all arrive at one nominal time, D ns below the mux, the skew is
 therefore 0.1 D, and the insertion limit of 3.5 ns allows D up to 2.42 ns, so the derating
-alone takes 0.24 ns of the 0.6 ns. The decoder's deliberate 0.40 ns is 0.42 ns late, which
-leaves a skew of at least 0.66 ns even with every tree perfectly balanced. A balanced tree
+alone takes 0.24 ns of the 0.6 ns. The decoder's deliberate 0.40 ns is 0.42 ns late, so the
+skew becomes 0.1 D + 0.42 ns even with every tree perfectly balanced. That is over 0.6 ns
+for D above 1.8 ns, and the cache's local tree alone took 1.5 to 2.2 ns in the trials
+above. A balanced tree
 that passes the trunk record is only possible once the decoder no longer needs a late
 clock, that is once the bank read paths end in a slice register that meets its own cycle
 (run record on the decoder's bank slices). A trim of the routed trees would remove the
