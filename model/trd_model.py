@@ -36,6 +36,18 @@ MARK_ERROR = 1
 REPEAT_LIMIT = (1 << 27) - 1
 DELAY_CYCLES = 6
 NO_INDEX = 0xFFFFFFFF
+READ_WORDS = 8
+WINDOW_WORDS = 16
+
+# Rows of the specification's table of decode costs, in its order
+COST_OWN_PACKET = 0
+COST_LOCATION_BEHIND_USE = 1
+COST_LOCATION_BEHIND_PAIR = 2
+COST_CHAIN_READ_AHEAD = 3
+COST_SECOND_BRANCH = 4
+COST_BEYOND_WINDOW = 5
+COST_NAMES = ("own packet", "location behind a use", "location behind a pair", "chain read ahead",
+              "second branch", "beyond the window")
 
 # A second fold of the same range is only safe from the 32-cycle mark timeout
 # when the range is short, so longer ones are flagged for the case generator.
@@ -96,6 +108,7 @@ class Image:
         branch = None
         cycles = None
         sploop = False
+        use_slot = None
         for slot, word in enumerate(instructions):
             op = (word >> 1) & 0xF
             where = address + 4 * slot
@@ -106,20 +119,39 @@ class Image:
                     branch = ("direct", predicated, target)
                 else:
                     branch = ("indirect", predicated, None)
+                use_slot = slot
             elif op == OP_NOP and cycles is None:
                 cycles = max(1, (word >> 13) & 0xF)
             elif op == OP_SPLOOP:
                 sploop = True
-        return ExecutePacket(address, len(instructions), cycles or 1, branch, sploop)
+                use_slot = slot if use_slot is None else use_slot
+        return ExecutePacket(address, len(instructions), cycles or 1, branch, sploop, use_slot)
+
+    def branch_slots(self, first, last):
+        """Addresses of the branch instructions from first to last, both included."""
+        found = []
+        for address in range(first, last + 4, 4):
+            if (self.word(address) >> 1) & 0xF in (OP_BRANCH_DIRECT, OP_BRANCH_INDIRECT):
+                found.append(address)
+        return found
+
+    def long_nop_within(self, first, count):
+        """Whether a NOP of five or more cycles stands in the count instructions from first on."""
+        for index in range(count):
+            word = self.word(first + 4 * index)
+            if (word >> 1) & 0xF == OP_NOP and (word >> 13) & 0xF >= 5:
+                return True
+        return False
 
 
 class ExecutePacket:
-    def __init__(self, address, size, cycles, branch, sploop):
+    def __init__(self, address, size, cycles, branch, sploop, use_slot=None):
         self.address = address
         self.size = size
         self.cycles = cycles
         self.branch = branch
         self.sploop = sploop
+        self.use_slot = use_slot
 
     @property
     def last(self):
@@ -171,6 +203,7 @@ class TraceReader:
         self.words = words
         self.position = 0
         self.head = None
+        self.taken = []
 
     def peek(self):
         if self.head is None:
@@ -189,7 +222,13 @@ class TraceReader:
     def take(self):
         packet = self.peek()
         self.head = None
+        if packet is not None:
+            self.taken.append(packet)
         return packet
+
+    def before(self, count):
+        """The packet taken `count` packets before the last one, or None."""
+        return self.taken[-1 - count] if len(self.taken) > count else None
 
 
 class Formatter:
@@ -215,10 +254,10 @@ class Formatter:
             self.pending = 0
             self.foldable = False
 
-    def range(self, start, last, reason, first, packets, total_packets, discontinuity, slots):
+    def range(self, start, last, reason, first, packets, total_packets, discontinuity, slots, costs=()):
         key = (start, last, reason)
         note = dict(eps=total_packets, slots=slots, disc=NO_INDEX, start=start, last=last, reason=reason,
-                    packets=packets, head=False, first=first)
+                    packets=packets, head=False, first=first, costs=tuple(costs))
         if (not first and self.foldable and key == self.previous
                 and reason in (REASON_BRANCH, REASON_LOOP)):
             if self.pending and packets > FOLD_SAFE_PACKETS:
@@ -244,15 +283,16 @@ class Formatter:
         self.previous_last = last
         self.foldable = True
 
-    def error_mark(self, total_packets, slots):
+    def error_mark(self, total_packets, slots, costs=()):
         self._flush()
         self._put((3 << 30) | (MARK_ERROR << 27),
-                  dict(eps=total_packets, slots=slots, disc=NO_INDEX, head=True, reason=REASON_ERROR))
+                  dict(eps=total_packets, slots=slots, disc=NO_INDEX, head=True, reason=REASON_ERROR,
+                       costs=tuple(costs)))
         self.foldable = False
 
 
 class Model:
-    def __init__(self, image, trace):
+    def __init__(self, image, trace, cached_lines=None):
         self.image = image
         self.trace = TraceReader(trace)
         self.formatter = Formatter()
@@ -260,8 +300,25 @@ class Model:
         self.extra_lines = set()
         self.total_packets = 0
         self.lost_cycles = 0
+        self.costs = [0] * len(COST_NAMES)
         self.errors = 0
         self.restarts = []
+
+        # lines that the cache can ever hold, from an earlier run of the same case
+        self.cached_lines = cached_lines
+        self.streams = 0
+
+    def _cost(self, row, cycles):
+        self.costs[row] += cycles
+        self.lost_cycles += cycles
+
+    # Reads follow the specification's next-address step: eight instructions from the address
+    # where a stream starts, then the next eight. A stream starts at a sync address, vector or
+    # branch target, and at the first packet after a loop body; inside a loop the reads are
+    # not followed.
+    def _new_stream(self, address):
+        self.streams += 1
+        self.stream = (self.streams, address)
 
     # tracking state
     def _start(self, address, first):
@@ -275,6 +332,12 @@ class Model:
         self.first = first
         self.since_use = 0
         self.extra_lines.add(self.pc >> 8)
+        self._new_stream(self.pc)
+        self.recent = deque(maxlen=3)
+        self.last_user = None
+        self.not_taken = None
+        self.last_effect = None
+        self.chain_counted = False
 
     def _end_range(self, reason, discontinuity=NO_INDEX):
         if self.range_last is None:
@@ -282,7 +345,7 @@ class Model:
                 f"a {REASON_NAMES[reason]} ends an empty range at 0x{self.range_start:08x}")
         self.formatter.range(self.range_start, self.range_last, reason, self.first,
                              self.range_packets, self.total_packets, discontinuity,
-                             self.total_packets + self.lost_cycles)
+                             self.total_packets + self.lost_cycles, self.costs)
         self.first = False
         self.range_last = None
         self.range_packets = 0
@@ -291,7 +354,7 @@ class Model:
         self.errors += 1
         if self.range_last is not None:
             self._end_range(REASON_ERROR)
-        self.formatter.error_mark(self.total_packets, self.total_packets + self.lost_cycles)
+        self.formatter.error_mark(self.total_packets, self.total_packets + self.lost_cycles, self.costs)
         self.tracking = False
 
     def run(self):
@@ -335,12 +398,14 @@ class Model:
                     return False
                 if after.type == PKT_EXCEPTION:
                     self.trace.take()
+                    self._location_cost(head.header, after)
                     self._end_range(REASON_EXCEPTION, after.index)
                     self._redirect(after.payload)
                     self.since_use = 0
                     return True
                 if after.type == PKT_SYNC:
                     self.trace.take()
+                    self._location_cost(head.header, after)
                     self._end_range(REASON_SYNC, after.index)
                     self.restarts.append((after.index, len(self.formatter.words)))
                     self._start(after.payload, True)
@@ -351,6 +416,8 @@ class Model:
 
         packet = self.image.execute_packet(self.pc)
         used = False
+        mark = len(self.trace.taken)
+        entry = None
 
         # trace packets this execute packet needs
         if packet.branch is not None and self.loop is None:
@@ -386,11 +453,19 @@ class Model:
                 used = True
             if taken:
                 reason = REASON_BRANCH if kind == "direct" else REASON_INDIRECT
-                self.in_flight.append((self.time + DELAY_CYCLES, target, reason, discontinuity))
+                found = [0] * len(COST_NAMES)
                 # The target of a branch whose own packet outlasts the delay slots is needed in
                 # the next decode cycle, one cycle before it can be read.
                 if packet.cycles >= DELAY_CYCLES:
-                    self.lost_cycles += 1
+                    found[COST_OWN_PACKET] = 1
+                found[COST_SECOND_BRANCH] = self._second_branch_cost(packet)
+                self._cost_largest(found)
+                entry = (self.time + DELAY_CYCLES, target, reason, discontinuity)
+                self.in_flight.append(entry)
+            self.not_taken = None
+            if predicated and not taken:
+                self.not_taken = dict(address=packet.address + 4 * packet.use_slot, stream=self.stream,
+                                      flight=bool(self.in_flight))
         elif packet.branch is not None:
             raise CaseError(f"branch inside a loop body at 0x{packet.address:08x}")
 
@@ -414,7 +489,12 @@ class Model:
             loop_start = (packet.following, body, runs)
             used = True
 
+        if used:
+            self.last_user = dict(packet=packet, taken=self.trace.taken[mark:], entry=entry,
+                                  flight=len(self.in_flight), before=list(self.recent), stream=self.stream)
+
         # the packet runs
+        self.recent.append((packet, self.stream))
         self.lines |= packet.lines()
         self.total_packets += 1
         self.range_packets += 1
@@ -434,13 +514,17 @@ class Model:
                     self.range_start = self.pc
                     return True
                 self.loop = None
+                self._new_stream(packet.following)
         if loop_start is not None:
             start, body, runs = loop_start
             self.loop = dict(start=start, body=body, runs=runs, iteration=1, done=0)
+            self.stream = None
 
         if self.in_flight and self.in_flight[0][0] <= end:
             effect, target, reason, discontinuity = self.in_flight.popleft()
             self._end_range(reason, discontinuity)
+            self._chain(effect, target)
+            self._new_stream(target)
             self.time = effect
             self.pc = target
             self.range_start = target
@@ -462,6 +546,113 @@ class Model:
         self.range_start = self.pc
         self.in_flight.clear()
         self.loop = None
+        self._new_stream(self.pc)
+        self.not_taken = None
+        self.last_effect = None
+        self.chain_counted = False
+
+    # decode costs of the specification's table
+    def _cost_largest(self, found):
+        # Where several rows fit one event, only the largest is allowed.
+        row = max(range(len(found)), key=lambda index: (found[index], -index))
+        if found[row]:
+            self._cost(row, found[row])
+
+    def _location_cost(self, count, after):
+        """The exception or sync `after` replaces the packet that a location of `count` names."""
+        behind = self.trace.before(2)
+        user = self.last_user
+        if behind is None or user is None or not any(packet is behind for packet in user["taken"]):
+            return
+        found = [0] * len(COST_NAMES)
+        kinds = [packet.type for packet in user["taken"]]
+        if count == 1 and behind.type in (PKT_ATOMS, PKT_INDIRECT):
+            found[COST_LOCATION_BEHIND_USE] = 1
+        if count == 1 and behind.type == PKT_LOOP and self._vector_waits(after):
+            found[COST_LOCATION_BEHIND_USE] = 1
+
+        # A location of 3 behind a branch alone in flight that takes effect before the named
+        # packet costs nothing when the buffer holds the target, which the model cannot see.
+        if kinds == [PKT_ATOMS, PKT_INDIRECT] and behind is user["taken"][-1]:
+            if count <= 2 or (count == 3 and (user["flight"] > 1 or user["entry"] in self.in_flight)):
+                found[COST_LOCATION_BEHIND_PAIR] = 2
+        if count <= 3 and self._beyond_window(count, user):
+            found[COST_BEYOND_WINDOW] = 1
+        self._cost_largest(found)
+
+    def _vector_waits(self, after):
+        """The first packet at the vector needs a trace packet, or a location follows `after`."""
+        following = self.trace.peek()
+        if following is not None and following.type == PKT_LOCATION:
+            return True
+        try:
+            packet = self.image.execute_packet(after.payload & ~3)
+        except CaseError:
+            return False
+        return packet.sploop or (packet.branch is not None
+                                 and (packet.branch[1] or packet.branch[0] == "indirect"))
+
+    def _beyond_window(self, count, user):
+        """The user's branch or SPLOOP lies past the window and its first slot behind when the
+        vector should be read, 3 - count packets before the user is decoded."""
+        packet = user["packet"]
+        decoded = user["before"] + [(packet, user["stream"])]
+        back = 3 - count
+        if packet.use_slot is None or back >= len(decoded):
+            return False
+        decoded = decoded[len(decoded) - 1 - back:]
+        stream = decoded[0][1]
+        if stream is None or any(item[1] != stream for item in decoded):
+            return False
+        if any(a.following != b.address for (a, _), (b, _) in zip(decoded, decoded[1:])):
+            return False
+        first = decoded[0][0]
+        offset = ((first.address - stream[1]) // 4) % READ_WORDS
+        distance = (packet.address + 4 * packet.use_slot - first.address) // 4
+        return distance > WINDOW_WORDS - offset
+
+    def _second_branch_cost(self, packet):
+        """Cycles for a direct branch behind a predicated branch that was not taken in the same read."""
+        skipped = self.not_taken
+        kind, predicated, _ = packet.branch
+        if skipped is None or self.stream is None or skipped["stream"] != self.stream:
+            return 0
+        if kind != "direct" or predicated:
+            return 0
+        here = packet.address + 4 * packet.use_slot
+        start = self.stream[1]
+        read = start + 4 * READ_WORDS * ((skipped["address"] - start) // (4 * READ_WORDS))
+        if here > read + 4 * (READ_WORDS - 1):
+            return 0
+
+        # The buffer may be busy, which the model cannot see, so only the other reasons count.
+        try:
+            second = self.image.branch_slots(read, here - 4) == [skipped["address"]]
+            long_nop = self.image.long_nop_within(here + 4, WINDOW_WORDS)
+        except CaseError:
+            return 0
+        return 2 if not second or skipped["flight"] or not long_nop else 0
+
+    def _chain(self, effect, target):
+        """A branch takes effect at `effect`; in a chain, every other read ahead may come again."""
+        if self.last_effect is not None and effect == self.last_effect + 1:
+            if self.chain_counted:
+                self.chain_counted = False
+            elif self._short_read(target):
+                self._cost(COST_CHAIN_READ_AHEAD, 1)
+                self.chain_counted = True
+        else:
+            self.chain_counted = False
+        self.last_effect = effect
+
+    def _short_read(self, target):
+        """A read from target misses or brings fewer than eight instructions for certain."""
+        line = target >> 8
+        if line not in self.lines and line not in self.extra_lines:
+            return True
+        last = target + 4 * (READ_WORDS - 1)
+        return (self.cached_lines is not None and last >> 8 != line and last <= 0xFFFFFFFF
+                and last >> 8 not in self.cached_lines)
 
 
 def load_case(case_dir):
@@ -475,7 +666,10 @@ def load_case(case_dir):
 
 def derive(image, trace):
     """The model after its run, and the expected record words."""
-    model = Model(image, trace)
+    # A first run finds the lines on the path; a line off it is never in the cache.
+    first = Model(image, trace)
+    first.run()
+    model = Model(image, trace, first.lines | first.extra_lines)
     words = model.run()
     return model, words
 
@@ -550,10 +744,19 @@ def decode_records(words):
     return ranges
 
 
+def window_summary(model, first, last):
+    notes = model.formatter.notes
+    packets = notes[last]["eps"] - notes[first]["eps"]
+    allowed = notes[last]["slots"] - notes[first]["slots"]
+    rows = ", ".join(f"{name} {b - a}" for name, a, b in zip(COST_NAMES, notes[first]["costs"], notes[last]["costs"]))
+    return f"  window: {packets} packets, {allowed} cycles allowed ({rows})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", nargs="+", help="case folder holding params.hex, image.hex and trace.hex")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing them")
+    parser.add_argument("--window", action="store_true", help="print the decode cycles that each row allows in the rate window")
     args = parser.parse_args()
     failed = False
     for case_dir in args.case:
@@ -571,6 +774,8 @@ def main():
                 write_hex(path, content, f"python3 model/trd_model.py {case_dir}")
         print(f"{case_dir}: {len(words)} record words, {counts['packets']} execute packets, "
               f"{counts['executed']} lines, {counts['errors']} errors")
+        if args.window and params[7] != NO_INDEX:
+            print(window_summary(model, params[7], params[8]))
     return 1 if failed else 0
 
 

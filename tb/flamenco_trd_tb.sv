@@ -699,8 +699,7 @@ module flamenco_trd_tb;
     // Both ends are the first word of the same record in different passes, so the record pipeline's
     // delay cancels and the cycle count between them is the decode time of the packets between.
     packets = longint'(annot_mem[3 * last]) - longint'(annot_mem[3 * first]);
-    // The specification allows one lost cycle after each taken branch whose own packet outlasts
-    // the delay slots; the model counts them into the allowed decode cycles.
+    // The model adds the specification's decode costs that it can place to the allowed cycles.
     allowed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]);
     cycles = rec_time[last] - rec_time[first];
     last_rate = cycles > 0 ? real'(packets) / real'(cycles) : 0.0;

@@ -173,6 +173,140 @@ class UnexpectedPackets(unittest.TestCase):
         self.assertEqual(words, expected)
 
 
+def indirect_branch(creg=0):
+    return (creg << 29) | (9 << 1)
+
+
+def wide(count):
+    """count ordinary instructions of one execute packet, the last ending it."""
+    return [1] * (count - 1) + [ORDINARY]
+
+
+def exception(vector):
+    return [6 << 28, vector]
+
+
+def indirect_target(address):
+    return [3 << 28, address]
+
+
+def costs(memory, trace):
+    model, _ = trd_model.derive(memory.image(), trace)
+    return dict(zip(trd_model.COST_NAMES, model.costs))
+
+
+class DecodeCosts(unittest.TestCase):
+    """Rows of the specification's table of decode costs, each with a case that the row leaves out."""
+
+    def location_behind_atom(self, count):
+        memory = Memory(0x1000, 0x200)
+        memory.put(0x1004, branch(0x1004, 0x1080, creg=1))
+        trace = sync(0x1000) + atoms(0) + location(count) + exception(0x1100) + location(2) + sync(0x1000)
+        return memory, trace
+
+    def test_location_of_1_behind_atoms(self):
+        memory, trace = self.location_behind_atom(1)
+        model, _ = trd_model.derive(memory.image(), trace)
+        self.assertEqual(model.costs[trd_model.COST_LOCATION_BEHIND_USE], 1)
+        # the exception's record carries the cycle: packets 0x1000 and 0x1004, one replacement
+        notes = [note for note in model.formatter.notes if note.get("reason") == 3]
+        self.assertEqual(notes[0]["slots"] - notes[0]["eps"], 1)
+
+    def test_location_of_2_behind_atoms_costs_nothing(self):
+        memory, trace = self.location_behind_atom(2)
+        self.assertEqual(sum(costs(memory, trace).values()), 0)
+
+    def loop_then_vector(self, vector_word):
+        # the packet after the exception is an atoms packet, never a location
+        memory = Memory(0x2000, 0x200)
+        memory.put(0x2000, 11 << 1)
+        memory.put(0x2100, vector_word, branch(0x2104, 0x2180, creg=1))
+        trace = sync(0x2000) + [(4 << 28) | (2 << 24) | (3 << 12), 0x2000] + location(1) + exception(0x2100)
+        trace += atoms(0) if vector_word == ORDINARY else atoms(0, 0)
+        return memory, trace + location(2) + sync(0x2000)
+
+    def test_location_of_1_behind_loop_with_atom_at_vector(self):
+        memory, trace = self.loop_then_vector(branch(0x2100, 0x2180, creg=1))
+        self.assertEqual(costs(memory, trace)["location behind a use"], 1)
+
+    def test_location_of_1_behind_loop_with_plain_vector_costs_nothing(self):
+        memory, trace = self.loop_then_vector(ORDINARY)
+        self.assertEqual(sum(costs(memory, trace).values()), 0)
+
+    def test_location_of_1_behind_loop_with_a_location_after_the_exception(self):
+        memory = Memory(0x2000, 0x200)
+        memory.put(0x2000, 11 << 1)
+        trace = (sync(0x2000) + [(4 << 28) | (2 << 24) | (3 << 12), 0x2000] + location(1) + exception(0x2100)
+                 + location(3) + sync(0x2000))
+        self.assertEqual(costs(memory, trace)["location behind a use"], 1)
+
+    def pair_then_location(self, count, own_nop):
+        # a predicated indirect branch takes its atom and its target in one cycle
+        memory = Memory(0x3000, 0x200)
+        if own_nop:
+            memory.put(0x3004, indirect_branch(creg=1) | 1, nop(5))
+        else:
+            memory.put(0x3004, indirect_branch(creg=1))
+        trace = (sync(0x3000) + atoms(1) + indirect_target(0x3100) + location(count) + exception(0x3180)
+                 + location(2) + sync(0x3000))
+        return memory, trace
+
+    def test_location_of_2_behind_a_pair(self):
+        self.assertEqual(costs(*self.pair_then_location(2, False))["location behind a pair"], 2)
+
+    def test_location_of_3_behind_a_pair_that_it_drops(self):
+        self.assertEqual(costs(*self.pair_then_location(3, False))["location behind a pair"], 2)
+
+    def test_location_of_3_behind_a_pair_at_its_switch_is_not_counted(self):
+        # the branch alone in flight takes effect after the next packet; the buffer decides
+        self.assertEqual(sum(costs(*self.pair_then_location(3, True)).values()), 0)
+
+    def chain(self, second_target):
+        # two branches take effect one cycle apart; the second target's read may run off its line
+        memory = Memory(0x4000, 0x100)
+        memory.put(0x4000, branch(0x4000, 0x4080), branch(0x4004, second_target))
+        trace = sync(0x4000) + location(10) + sync(0x4000)
+        return memory, trace
+
+    def test_chain_read_ahead_into_a_line_never_held(self):
+        self.assertEqual(costs(*self.chain(0x40F0))["chain read ahead"], 1)
+
+    def test_chain_read_ahead_inside_its_line_costs_nothing(self):
+        self.assertEqual(sum(costs(*self.chain(0x40E0)).values()), 0)
+
+    def second_branch(self, after_branch, middle=ORDINARY):
+        # predicated 0x5004 not taken, then the direct branch at 0x500C in the same read
+        memory = Memory(0x5000, 0x200)
+        memory.put(0x5004, branch(0x5004, 0x5180, creg=1), middle, branch(0x500C, 0x5080), after_branch)
+        trace = sync(0x5000) + atoms(0) + location(9) + sync(0x5000)
+        return memory, trace
+
+    def test_second_branch_without_a_long_nop(self):
+        self.assertEqual(costs(*self.second_branch(ORDINARY))["second branch"], 2)
+
+    def test_third_branch_of_a_read(self):
+        memory, trace = self.second_branch(nop(5), branch(0x5008, 0x5100, creg=2))
+        trace = sync(0x5000) + atoms(0, 0) + location(9) + sync(0x5000)
+        self.assertEqual(costs(memory, trace)["second branch"], 2)
+
+    def test_second_branch_with_a_long_nop_costs_nothing(self):
+        self.assertEqual(sum(costs(*self.second_branch(nop(5))).values()), 0)
+
+    def beyond_window(self, branch_slot):
+        # a full-width packet from slot 4 of the read, then the atom's branch at branch_slot
+        memory = Memory(0x6000, 0x200)
+        memory.put(0x6010, *wide(8))
+        memory.put(0x6030, *([1] * branch_slot), branch(0x6030 + 4 * branch_slot, 0x6180, creg=1))
+        trace = sync(0x6000) + atoms(0) + location(2) + exception(0x6100) + location(2) + sync(0x6000)
+        return memory, trace
+
+    def test_branch_beyond_the_window_and_its_first_slot(self):
+        self.assertEqual(costs(*self.beyond_window(5))["beyond the window"], 1)
+
+    def test_branch_in_the_first_slot_behind_the_window_costs_nothing(self):
+        self.assertEqual(sum(costs(*self.beyond_window(4)).values()), 0)
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_committed_cases_match_the_model(self):
