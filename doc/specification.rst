@@ -219,33 +219,40 @@ These cases still cost decode cycles.
        the target is the very next packet but is read two cycles after the branch is
        decoded
      - 1
-     - allowed, counted by the reference model
+     - counted for every taken branch whose packet lasts six cycles or more
    * - a location of count 1 behind an atoms or indirect-target packet, or behind a loop
        packet when the first packet at the vector needs a trace packet or a location
        follows the exception or sync, since the replacement then takes a decode cycle
      - 1
-     - not allowed
+     - counted for every such location
    * - a location of 1 or 2 right behind two packets that are taken in one cycle (a
        predicated indirect branch with its target), or one of 3 there unless the branch
        is the only one in flight, its target is in the buffer and it takes effect at the
        next packet, since the exception or sync behind it is parsed two cycles after the
        pair is taken
      - up to 2
-     - not allowed
+     - 2 counted for a location of 1 or 2, and for one of 3 while another branch is in
+       flight or when the location drops the branch. Not counted for one of 3 behind a
+       branch alone that takes effect first, because the model cannot see the buffer
    * - branches that take effect one cycle apart, from a read ahead that misses or
        brings fewer than eight instructions, since the buffer then reads that target
        again
      - 1 for every other branch
-     - not allowed
+     - counted where the target's line has not run yet (a miss), or where the eight
+       instructions run into a line off the path; a line replaced in the cache is not
+       counted
    * - a direct branch behind a predicated branch that is not taken in the same read,
        when it is not the read's second branch, or no NOP of five or more cycles follows
        it in the decode window, or a branch is in flight or the buffer is busy
      - 2
-     - not allowed
+     - counted where reads of eight from the start of the stream put both branches in one
+       read, and a branch was in flight, the direct branch is not the read's second, or no
+       such NOP stands in the 16 instructions after it. A busy buffer is not counted
    * - a branch or SPLOOP packet that uses the lookahead but lies beyond the window
        and the first slot behind it when the vector should be read
      - 1
-     - not allowed
+     - counted where reads of eight from the start of the stream place it there, outside
+       loops
 
 A read of the next sequential line that misses stops sequential reading and requests
 nothing. A line is requested only when the decoder needs an instruction from it, so a

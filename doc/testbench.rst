@@ -36,6 +36,59 @@ loop example of the interface document and the three error rules above (an unusa
 packet found after the last use, an error with an empty range, and an unexpected sync).
 One of them alters a word of a case's expected list and sees the model's check fail.
 
+Decode costs
+^^^^^^^^^^^^
+
+The model also counts, for each record, the decode cycles that the specification allows
+so far: one per execute packet, plus the rows of the specification's table of decode costs
+(section Fetch policy) wherever the program and the trace show the pattern. The
+testbench's rate windows take the difference of that count between their two records.
+Where one event fits several rows, only the largest row is counted. A row that depends on
+state the model does not keep is counted only where the model can decide it:
+
+- The target buffer is not modelled, so a location of 3 behind a predicated indirect
+  branch and its target is not counted when the branch is alone in flight and takes
+  effect before the named packet, and a busy buffer never counts for a direct branch
+  behind a not-taken predicated branch.
+- Reads are taken to be eight instructions from the start of the stream (a sync address,
+  vector, branch target or the first packet after a loop body), then the next eight, as
+  the specification's next-address step gives. Inside a loop the reads are not followed,
+  so the last two rows are never counted there.
+- A chain's read ahead counts as short only where the target's line has not been run yet
+  in the case, or where the eight instructions run into a line that the path never
+  enters. A line that the cache has replaced is not seen.
+
+``python3 model/trd_model.py --window CASE`` prints each row's share of a case's window.
+The unit checks build each row's pattern by hand, with a variant that the row leaves out,
+and each was seen to fail with the other variant's input. In the committed cases these
+windows allow more than their packets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Case
+     - Packets
+     - Allowed
+     - Rows
+   * - ``dense``
+     - 6,003
+     - 6,020
+     - five locations of 1 behind an atoms or indirect-target packet (5), and six
+       locations of 1 to 3 behind a predicated indirect branch taken with its target (12)
+   * - ``r4_branch_chains``
+     - 134
+     - 142
+     - eight branches whose own packet lasts six cycles or more
+   * - ``r2_return_end``
+     - 152
+     - 154
+     - two branches whose own packet lasts six cycles or more
+   * - ``m1_idle_words``
+     - 46
+     - 48
+     - two locations of 1 behind an atoms packet (its rate is not checked)
+
 Where the interface document leaves an outcome open, the model raises
 ``UndefinedOutcome`` instead of choosing one, and the generator never builds such a
 trace. These are listed under known gaps below.
@@ -81,8 +134,9 @@ comment naming the command that wrote it.
    * - ``expected.hex``
      - expected record words (model)
    * - ``annot.hex``
-     - for each record word: execute packets tracked so far, and the index of the
-       discontinuity packet whose record ends there (model)
+     - for each record word: execute packets tracked so far, the index of the
+       discontinuity packet whose record ends there, and the decode cycles allowed so far
+       (model)
    * - ``lines.hex``
      - lines the tracking runs through, then lines where a sync packet starts it (model)
    * - ``restart.hex``
@@ -636,7 +690,8 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,111; 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,111 against 6,020 allowed; 6,003 in 6,119 on
+       ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``review_a`` and ``loops`` fail. The decode-rate changes after ``7e9809f`` took these
@@ -662,11 +717,12 @@ What is left:
   delay slots of ``NOP 4`` and a packet, since sequential reads stop counting only what
   has landed in the queue. Counting each read in flight as one packet end gave 1.0 here
   but moved 148 records of ``loops`` one cycle later, so it was not kept.
-- ``dense``: the specification lists decode costs for some patterns in its second run,
-  which the model does not count (see the known gaps). It holds six locations of count 1
-  right behind an atoms or indirect-target packet (one cycle each) and thirteen locations
-  of 1 to 3 right behind an atoms packet and an indirect-target packet (up to two cycles
-  each), so at most about 30 of the lost cycles are covered by those rows. A study of the
+- ``dense``: the model now counts the specification's decode costs in its second run (see
+  Decode costs), 17 cycles, so 91 of the 108 lost cycles are still not covered. Twelve
+  locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
+  there, but only six of them follow a predicated indirect branch that takes both packets
+  in one cycle, which is the pattern of the table's row. In the other six an earlier
+  branch used the last atom, and no row covers them. A study of the
   frozen RTL's 116 lost cycles put 22 on sequential reads that lose their slot to the
   target buffer, 20 on chains whose next target comes late, 20 on a vector read early that
   evicts a branch's target, 17 on vectors read only at their switch, 14 on locations of 1
@@ -1226,10 +1282,12 @@ Known gaps
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
-- The model allows only the first row of the specification's table of decode costs (a
-  branch whose own packet lasts six cycles or more). The random programs of ``dense``
-  also hold patterns from other rows, for example a location of 1 behind an atoms or
-  indirect-target packet, so its window asks for more than the specification promises.
+- The rate windows allow the specification's decode costs only where the model can
+  decide them (see Decode costs above). A location of 3 behind a predicated indirect
+  branch alone in flight, a busy target buffer, a line replaced in the cache, and the
+  reads inside loops are not counted, so a window can still ask for a cycle more than the
+  specification promises. The reads are placed by the specification's next-address step
+  and not seen in the block.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
