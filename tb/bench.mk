@@ -12,7 +12,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
                  tb/flamenco_trd_tb.sv
 
-.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths
+.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths bench-gate bench-gate-fails
 
 # File list shared by both simulators
 $(BENCH_BUILD)/bench.f: design.json tb/bench.mk
@@ -87,3 +87,29 @@ bench-depths: $(BENCH_BUILD)/bench.f
 	  done; \
 	done; \
 	exit $$failed
+
+# The ingest region's clock gate in a unit testbench, since the block's testbench may not
+# reach inside the block. The failing run inverts the gate's test pin in a copy of the
+# wrapper, which leaves the gate open in every cycle.
+GATE_BUILD ?= $(BENCH_BUILD)-gate
+GATE_RTL := rtl/trd_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/gray_pointer.sv rtl/gray_decode.sv rtl/trd_ingest.sv
+GATE_WRAPPER ?= rtl/clock_gate.sv
+
+bench-gate:
+	mkdir -p $(GATE_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ingest_gate_tb \
+	  +define+FUNCTIONAL '+define+UNIT_DELAY=#0' $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(GATE_RTL) $(GATE_WRAPPER) tests/units/ingest_gate_tb.sv --Mdir $(GATE_BUILD)/obj_dir \
+	  > $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
+	$(GATE_BUILD)/obj_dir/Vingest_gate_tb > $(GATE_BUILD)/run.log
+	@grep CHECK $(GATE_BUILD)/run.log
+	@grep -q '^GATE PASS' $(GATE_BUILD)/run.log
+
+bench-gate-fails:
+	mkdir -p $(GATE_BUILD)-fails
+	sed 's/\.SCE  (test_enable)/.SCE  (~test_enable)/' rtl/clock_gate.sv > $(GATE_BUILD)-fails/clock_gate.sv
+	grep -q '(~test_enable)' $(GATE_BUILD)-fails/clock_gate.sv
+	@if $(MAKE) --no-print-directory bench-gate GATE_BUILD=$(GATE_BUILD)-fails GATE_WRAPPER=$(GATE_BUILD)-fails/clock_gate.sv; then \
+	  echo "bench-gate-fails: the open gate was not found"; exit 1; \
+	elif grep -q '^GATE FAIL' $(GATE_BUILD)-fails/run.log; then echo "bench-gate-fails: the open gate was found, as it must"; \
+	else echo "bench-gate-fails: the testbench did not run"; exit 1; fi

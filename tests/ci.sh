@@ -50,6 +50,10 @@ step signoff-function signoff run signoff/flamenco_trd.toml -j "$cores" --only l
 # Reference model against the committed cases
 step model make --no-print-directory BUILD="$build" bench-model
 
+# The ingest region's clock gate in its unit testbench, and its failure with the test pin inverted
+step ingest-gate make --no-print-directory BENCH_BUILD="$build/bench" bench-gate
+step ingest-gate-fails make --no-print-directory BENCH_BUILD="$build/bench" bench-gate-fails
+
 # Gray pointer proof at three depths, and its failure on a plain Gray count
 step gray-proof make --no-print-directory BUILD="$build" formal
 
