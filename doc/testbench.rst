@@ -177,7 +177,8 @@ checked by the testbench.
        core cycle, and fails on a missing, changed or extra word
    * - port rules
      - valid and data held until taken on ``rec`` and ``miss``, no transfer on any port
-       while the logic behind it is in reset
+       while the logic behind it is in reset, and ``rec_data`` and ``miss_line`` held from
+       1 ns after ``core_rst_n`` falls until it rises
    * - AHB-Lite master
      - single transfers with an idle cycle between, a two-beat read burst, transfers
        whose address phase waits while another slave holds ``ahb_hready`` low, and
@@ -1086,7 +1087,9 @@ groups.
        and the flop takes 0 at the first edge. A legal reset has at least four. When a
        buffer read was in flight at the reset, though, ``status_records`` stays high
        until that edge, and the edge puts the word read on ``rec_data`` while
-       ``rec_valid`` is low, so the formatter miter refutes it
+       ``rec_valid`` is low, so the formatter miter refutes it. The port rule that holds
+       ``rec_data`` through ``core_rst_n`` now catches it in ``reset_core`` and
+       ``reset_min`` (see Checks for the refuted survivors)
    * - first stage of the ingest write-side reset synchronizer never reset
      - the write side is released one TRC_CLK edge early. That moves only the rise of
        ``trace_ready``, and only when the read side opens before the write side's second
@@ -1097,11 +1100,13 @@ groups.
        reset alone and both together gave the same counts. The interface document asks
        only for four cycles low after ``core_rst_n`` and for low until both sides are
        released after ``trc_rst_n``, which the fifth edge meets. The ingest miter
-       refutes it with the early ``trace_ready``, as expected
+       refutes it with the early ``trace_ready``, as expected. No document fixes that
+       edge, so no check is added
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run. The open
        ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
-       idles, when the decoder does not read them (see Mutant proofs below)
+       idles, when the decoder does not read them (see Mutant proofs below). The ingest
+       gate's unit testbench catches the inverted test pin, outside sign-off
    * - the decoder gate's test pin or its enable stuck open
      - on the RTL of ``7e9809f`` the records and requests stay right, but after an error
        mark the next error mark of ``errors_a`` left 39 cycles earlier (cycle 1,587
@@ -1247,6 +1252,65 @@ proof fails with a trace.
 now and lists survivors 6, 11 and 14 as misses, the last both refuted as it stands and
 undecided as the decoder reads it.
 
+Checks for the refuted survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We looked for a rule in the documents behind each of the three refuted survivors. Each
+mutant was written into a scratch copy of the RTL in the build folder, with the edits of
+``tests/formal/mutate.py`` applied to the one instance that sign-off changes, and the
+testbench was built on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Survivor
+     - Check
+     - Rule
+     - Run on the mutant
+   * - 6, ``read_inflight_q`` never reset
+     - ``rec_data`` and ``miss_line`` hold from 1 ns after ``core_rst_n`` falls until it
+       rises (port rules, every run)
+     - interface document, Resets: every reset is asserted asynchronously and
+       ``core_rst_n`` resets the whole core side, so no core-side register moves while
+       it is held
+     - ``reset_core`` fails: at 24,901 ns ``rec_data`` moves from 0x00000000 to
+       0x0ff5100f at the first CORE_CLK edge in the reset and keeps it. ``reset_min``
+       fails at ``both_3`` and ``both_5``. The record words that leave are the same as
+       without the mutant, and the other ten runs give the same results as without it
+   * - 11, first stage of the ingest write-side reset synchronizer never reset
+     - none
+     - no document fixes the edge at which ``trace_ready`` rises. The interface document
+       asks for four cycles low after ``core_rst_n`` and for low until both sides are
+       released after ``trc_rst_n``, and the specification gives a synchronizer on each
+       side and a second one of two flops for the read side's release, with no count of
+       stages for the first. The fifth edge, where the mutant opens, meets all of them
+     - not built
+   * - 14, the ingest gate's test pin inverted
+     - ``tests/units/ingest_gate_tb.sv`` (``make bench-gate``): the gated clock of the
+       ingest region gives no edge in 200 idle core cycles after reset and after a
+       packet was taken and retired, runs while a packet waits at the lookahead, and
+       runs while ``scan_en`` is high
+     - specification, Decoder clock gate (the other regions' enables are the OR of their
+       units' valid inputs and non-idle state) and Clocks (``scan_en`` opens every gate)
+     - ``make bench-gate-fails`` fails both idle checks (201 edges in 200 cycles) and the
+       ``scan_en`` check (no edge in 20 cycles)
+
+Without a mutant the new checks pass. The twelve runs give the results listed under
+Results on the current RTL, where ``review_a`` and ``loops`` fail on their rate windows
+alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
+guard in sign-off's gate-level simulation, which was not run for this change. The
+original RTL keeps ``rec_data`` through the reset because the output words load only when
+a word leaves or a read lands, and both need flops that the reset clears at once.
+
+Survivor 14 changes only the power of the block at its ports. Sign-off's bench check
+does not let the testbench reach inside the design, so the gated clock cannot be checked
+in ``flamenco_trd_tb``, in RTL or on a netlist. The unit testbench builds the ingest
+region from the RTL as the top connects it (core reset synchronizer, gate and ingest)
+and drives the ingest's own inputs, so it reaches the gate at its own ports. Sign-off's
+mutants check runs only the block's testbench, so it still counts survivor 14, and
+survivor 11, for which no document gives a rule, stays a survivor as well.
+
 Running
 -------
 
@@ -1257,7 +1321,9 @@ line is ``BENCH PASS``, and a failing run does not stop the runs after it. ``mak
 the file list that the simulator's own rules use, and ``make bench-model`` runs the
 model's checks. ``make bench-depths`` runs every run again at ``INGEST_DEPTH`` of 16 and
 48, each from a copy of the top whose default depth is changed, since the testbench may
-not override a design parameter. ``+test=case +case=NAME`` runs one case alone with the default port
+not override a design parameter. ``make bench-gate`` builds and runs the ingest gate's
+unit testbench, and ``make bench-gate-fails`` runs it on a copy of the gate wrapper whose
+test pin is inverted and passes only when it fails. ``+test=case +case=NAME`` runs one case alone with the default port
 timing, which is handy while a case is written. The kit's cell models (with ``FUNCTIONAL``
 and ``UNIT_DELAY`` defined) and the SRAM model are read from ``$PDK_ROOT`` where they are
 installed.
@@ -1305,3 +1371,9 @@ Known gaps
   in flight, because 16 words cannot hold the packets between the retire and lookahead
   pointers. This is a miss of the decode rate at that depth, and the design keeps 32.
 - Scan shift and four-state reset are covered by their own scripts, not here.
+- Only the ingest region's clock gate is checked for staying closed while its region
+  idles, in its unit testbench, since the block's testbench may not reach inside the
+  block. The other four gates change only power when they open too often.
+- No document fixes the TRC_CLK edge at which ``trace_ready`` rises after a release
+  beyond the four cycles of the interface document, so a release one edge early, as in
+  survivor 11, is not caught.

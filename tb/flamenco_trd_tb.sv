@@ -483,6 +483,26 @@ module flamenco_trd_tb;
     endcase
   end
 
+  // Core-side outputs held through core_rst_n
+  // The reset holds every core-side register from its assertion to its release, so once the
+  // assertion has acted, rec_data and miss_line keep their values until core_rst_n rises.
+  logic [31:0] rec_data_at_reset;
+  logic [23:0] miss_line_at_reset;
+
+  always @(negedge core_rst_n) begin
+    #1;
+    rec_data_at_reset = rec_data;
+    miss_line_at_reset = miss_line;
+    while (!core_rst_n) begin
+      @(posedge core_clk or posedge core_rst_n);
+      #0.1;
+      if (!core_rst_n && rec_data !== rec_data_at_reset)
+        fail($sformatf("rec_data moved from %08x to %08x during core reset", rec_data_at_reset, rec_data));
+      if (!core_rst_n && miss_line !== miss_line_at_reset)
+        fail($sformatf("miss_line moved from %06x to %06x during core reset", miss_line_at_reset, miss_line));
+    end
+  end
+
   // AHB-Lite master
   task automatic ahb_address(input logic [11:0] address, input bit write, input logic [2:0] size = 3'd2);
     ahb_hsel = 1'b1;
