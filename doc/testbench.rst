@@ -36,6 +36,59 @@ loop example of the interface document and the three error rules above (an unusa
 packet found after the last use, an error with an empty range, and an unexpected sync).
 One of them alters a word of a case's expected list and sees the model's check fail.
 
+Decode costs
+^^^^^^^^^^^^
+
+The model also counts, for each record, the decode cycles that the specification allows
+so far: one per execute packet, plus the rows of the specification's table of decode costs
+(section Fetch policy) wherever the program and the trace show the pattern. The
+testbench's rate windows take the difference of that count between their two records.
+Where one event fits several rows, only the largest row is counted. A row that depends on
+state the model does not keep is counted only where the model can decide it:
+
+- The target buffer is not modelled, so a location of 3 behind a predicated indirect
+  branch and its target is not counted when the branch is alone in flight and takes
+  effect before the named packet, and a busy buffer never counts for a direct branch
+  behind a not-taken predicated branch.
+- Reads are taken to be eight instructions from the start of the stream (a sync address,
+  vector, branch target or the first packet after a loop body), then the next eight, as
+  the specification's next-address step gives. Inside a loop the reads are not followed,
+  so the last two rows are never counted there.
+- A chain's read ahead counts as short only where the target's line has not been run yet
+  in the case, or where the eight instructions run into a line that the path never
+  enters. A line that the cache has replaced is not seen.
+
+``python3 model/trd_model.py --window CASE`` prints each row's share of a case's window.
+The unit checks build each row's pattern by hand, with a variant that the row leaves out,
+and each was seen to fail with the other variant's input. In the committed cases these
+windows allow more than their packets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Case
+     - Packets
+     - Allowed
+     - Rows
+   * - ``dense``
+     - 6,003
+     - 6,020
+     - five locations of 1 behind an atoms or indirect-target packet (5), and six
+       locations of 1 to 3 behind a predicated indirect branch taken with its target (12)
+   * - ``r4_branch_chains``
+     - 134
+     - 142
+     - eight branches whose own packet lasts six cycles or more
+   * - ``r2_return_end``
+     - 152
+     - 154
+     - two branches whose own packet lasts six cycles or more
+   * - ``m1_idle_words``
+     - 46
+     - 48
+     - two locations of 1 behind an atoms packet (its rate is not checked)
+
 Where the interface document leaves an outcome open, the model raises
 ``UndefinedOutcome`` instead of choosing one, and the generator never builds such a
 trace. These are listed under known gaps below.
@@ -81,8 +134,9 @@ comment naming the command that wrote it.
    * - ``expected.hex``
      - expected record words (model)
    * - ``annot.hex``
-     - for each record word: execute packets tracked so far, and the index of the
-       discontinuity packet whose record ends there (model)
+     - for each record word: execute packets tracked so far, the index of the
+       discontinuity packet whose record ends there, and the decode cycles allowed so far
+       (model)
    * - ``lines.hex``
      - lines the tracking runs through, then lines where a sync packet starts it (model)
    * - ``restart.hex``
@@ -123,7 +177,8 @@ checked by the testbench.
        core cycle, and fails on a missing, changed or extra word
    * - port rules
      - valid and data held until taken on ``rec`` and ``miss``, no transfer on any port
-       while the logic behind it is in reset
+       while the logic behind it is in reset, and ``rec_data`` and ``miss_line`` held from
+       1 ns after ``core_rst_n`` falls until it rises
    * - AHB-Lite master
      - single transfers with an idle cycle between, a two-beat read burst, transfers
        whose address phase waits while another slave holds ``ahb_hready`` low, and
@@ -636,7 +691,8 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,111; 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,111 against 6,020 allowed; 6,003 in 6,119 on
+       ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``review_a`` and ``loops`` fail. The decode-rate changes after ``7e9809f`` took these
@@ -662,11 +718,12 @@ What is left:
   delay slots of ``NOP 4`` and a packet, since sequential reads stop counting only what
   has landed in the queue. Counting each read in flight as one packet end gave 1.0 here
   but moved 148 records of ``loops`` one cycle later, so it was not kept.
-- ``dense``: the specification lists decode costs for some patterns in its second run,
-  which the model does not count (see the known gaps). It holds six locations of count 1
-  right behind an atoms or indirect-target packet (one cycle each) and thirteen locations
-  of 1 to 3 right behind an atoms packet and an indirect-target packet (up to two cycles
-  each), so at most about 30 of the lost cycles are covered by those rows. A study of the
+- ``dense``: the model now counts the specification's decode costs in its second run (see
+  Decode costs), 17 cycles, so 91 of the 108 lost cycles are still not covered. Twelve
+  locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
+  there, but only six of them follow a predicated indirect branch that takes both packets
+  in one cycle, which is the pattern of the table's row. In the other six an earlier
+  branch used the last atom, and no row covers them. A study of the
   frozen RTL's 116 lost cycles put 22 on sequential reads that lose their slot to the
   target buffer, 20 on chains whose next target comes late, 20 on a vector read early that
   evicts a branch's target, 17 on vectors read only at their switch, 14 on locations of 1
@@ -1030,7 +1087,9 @@ groups.
        and the flop takes 0 at the first edge. A legal reset has at least four. When a
        buffer read was in flight at the reset, though, ``status_records`` stays high
        until that edge, and the edge puts the word read on ``rec_data`` while
-       ``rec_valid`` is low, so the formatter miter refutes it
+       ``rec_valid`` is low, so the formatter miter refutes it. The port rule that holds
+       ``rec_data`` through ``core_rst_n`` now catches it in ``reset_core`` and
+       ``reset_min`` (see Checks for the refuted survivors)
    * - first stage of the ingest write-side reset synchronizer never reset
      - the write side is released one TRC_CLK edge early. That moves only the rise of
        ``trace_ready``, and only when the read side opens before the write side's second
@@ -1041,11 +1100,13 @@ groups.
        reset alone and both together gave the same counts. The interface document asks
        only for four cycles low after ``core_rst_n`` and for low until both sides are
        released after ``trc_rst_n``, which the fifth edge meets. The ingest miter
-       refutes it with the early ``trace_ready``, as expected
+       refutes it with the early ``trace_ready``, as expected. No document fixes that
+       edge, so no check is added
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run. The open
        ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
-       idles, when the decoder does not read them (see Mutant proofs below)
+       idles, when the decoder does not read them (see Mutant proofs below). The ingest
+       gate's unit testbench catches the inverted test pin, outside sign-off
    * - the decoder gate's test pin or its enable stuck open
      - on the RTL of ``7e9809f`` the records and requests stay right, but after an error
        mark the next error mark of ``errors_a`` left 39 cycles earlier (cycle 1,587
@@ -1191,6 +1252,65 @@ proof fails with a trace.
 now and lists survivors 6, 11 and 14 as misses, the last both refuted as it stands and
 undecided as the decoder reads it.
 
+Checks for the refuted survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We looked for a rule in the documents behind each of the three refuted survivors. Each
+mutant was written into a scratch copy of the RTL in the build folder, with the edits of
+``tests/formal/mutate.py`` applied to the one instance that sign-off changes, and the
+testbench was built on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Survivor
+     - Check
+     - Rule
+     - Run on the mutant
+   * - 6, ``read_inflight_q`` never reset
+     - ``rec_data`` and ``miss_line`` hold from 1 ns after ``core_rst_n`` falls until it
+       rises (port rules, every run)
+     - interface document, Resets: every reset is asserted asynchronously and
+       ``core_rst_n`` resets the whole core side, so no core-side register moves while
+       it is held
+     - ``reset_core`` fails: at 24,901 ns ``rec_data`` moves from 0x00000000 to
+       0x0ff5100f at the first CORE_CLK edge in the reset and keeps it. ``reset_min``
+       fails at ``both_3`` and ``both_5``. The record words that leave are the same as
+       without the mutant, and the other ten runs give the same results as without it
+   * - 11, first stage of the ingest write-side reset synchronizer never reset
+     - none
+     - no document fixes the edge at which ``trace_ready`` rises. The interface document
+       asks for four cycles low after ``core_rst_n`` and for low until both sides are
+       released after ``trc_rst_n``, and the specification gives a synchronizer on each
+       side and a second one of two flops for the read side's release, with no count of
+       stages for the first. The fifth edge, where the mutant opens, meets all of them
+     - not built
+   * - 14, the ingest gate's test pin inverted
+     - ``tests/units/ingest_gate_tb.sv`` (``make bench-gate``): the gated clock of the
+       ingest region gives no edge in 200 idle core cycles after reset and after a
+       packet was taken and retired, runs while a packet waits at the lookahead, and
+       runs while ``scan_en`` is high
+     - specification, Decoder clock gate (the other regions' enables are the OR of their
+       units' valid inputs and non-idle state) and Clocks (``scan_en`` opens every gate)
+     - ``make bench-gate-fails`` fails both idle checks (201 edges in 200 cycles) and the
+       ``scan_en`` check (no edge in 20 cycles)
+
+Without a mutant the new checks pass. The twelve runs give the results listed under
+Results on the current RTL, where ``review_a`` and ``loops`` fail on their rate windows
+alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
+guard in sign-off's gate-level simulation, which was not run for this change. The
+original RTL keeps ``rec_data`` through the reset because the output words load only when
+a word leaves or a read lands, and both need flops that the reset clears at once.
+
+Survivor 14 changes only the power of the block at its ports. Sign-off's bench check
+does not let the testbench reach inside the design, so the gated clock cannot be checked
+in ``flamenco_trd_tb``, in RTL or on a netlist. The unit testbench builds the ingest
+region from the RTL as the top connects it (core reset synchronizer, gate and ingest)
+and drives the ingest's own inputs, so it reaches the gate at its own ports. Sign-off's
+mutants check runs only the block's testbench, so it still counts survivor 14, and
+survivor 11, for which no document gives a rule, stays a survivor as well.
+
 Running
 -------
 
@@ -1201,7 +1321,9 @@ line is ``BENCH PASS``, and a failing run does not stop the runs after it. ``mak
 the file list that the simulator's own rules use, and ``make bench-model`` runs the
 model's checks. ``make bench-depths`` runs every run again at ``INGEST_DEPTH`` of 16 and
 48, each from a copy of the top whose default depth is changed, since the testbench may
-not override a design parameter. ``+test=case +case=NAME`` runs one case alone with the default port
+not override a design parameter. ``make bench-gate`` builds and runs the ingest gate's
+unit testbench, and ``make bench-gate-fails`` runs it on a copy of the gate wrapper whose
+test pin is inverted and passes only when it fails. ``+test=case +case=NAME`` runs one case alone with the default port
 timing, which is handy while a case is written. The kit's cell models (with ``FUNCTIONAL``
 and ``UNIT_DELAY`` defined) and the SRAM model are read from ``$PDK_ROOT`` where they are
 installed.
@@ -1226,10 +1348,12 @@ Known gaps
   the FIFO, so the next sync among them starts the tracking again.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
-- The model allows only the first row of the specification's table of decode costs (a
-  branch whose own packet lasts six cycles or more). The random programs of ``dense``
-  also hold patterns from other rows, for example a location of 1 behind an atoms or
-  indirect-target packet, so its window asks for more than the specification promises.
+- The rate windows allow the specification's decode costs only where the model can
+  decide them (see Decode costs above). A location of 3 behind a predicated indirect
+  branch alone in flight, a busy target buffer, a line replaced in the cache, and the
+  reads inside loops are not counted, so a window can still ask for a cycle more than the
+  specification promises. The reads are placed by the specification's next-address step
+  and not seen in the block.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
@@ -1247,3 +1371,9 @@ Known gaps
   in flight, because 16 words cannot hold the packets between the retire and lookahead
   pointers. This is a miss of the decode rate at that depth, and the design keeps 32.
 - Scan shift and four-state reset are covered by their own scripts, not here.
+- Only the ingest region's clock gate is checked for staying closed while its region
+  idles, in its unit testbench, since the block's testbench may not reach inside the
+  block. The other four gates change only power when they open too often.
+- No document fixes the TRC_CLK edge at which ``trace_ready`` rises after a release
+  beyond the four cycles of the interface document, so a release one edge early, as in
+  survivor 11, is not caught.
