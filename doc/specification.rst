@@ -111,7 +111,14 @@ followed by ``NOP 5``). A branch in the last slot of the target buffer's first r
 treated the same way when that read lands at the switch, because the decoder reaches the
 branch in the next cycle and the NOP counts of its delay slots come only with the next
 read. Sequential reads stop at the packet where a taken branch will
-take effect, once the delay slots' NOP counts are known.
+take effect, once the delay slots' NOP counts are known. A sequential read that lands in
+the cycle of that decision counts as one packet end when it fills an empty entry with
+eight instructions, all at or after the first one counted (the decoder's, or the recorded
+branch's while no branch is in flight), since eight instructions hold at least one packet
+end. A merge into a partial entry or a read of fewer than eight instructions counts
+nothing there, because it may hold none. For example, a branch in slot 6 of its read
+with delay slots of ``NOP 4`` and a one-instruction packet stops the sequential reads as
+the read with that packet lands, and its target is read in time.
 
 Until the queue holds the packets up to that effect, a sequential read also goes ahead of
 the target buffer's second read, because the buffer's second entry is decoded only after

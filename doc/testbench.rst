@@ -609,8 +609,8 @@ minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes 
 and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
 revised fetch path were added, all twelve were also run in the simulator with the same
 results; the new cases have been run in Verilator only. The figures below are those of
-sign-off run ``signoff-20`` (RTL of ``20b34ca``); the frozen RTL of ``7e9809f`` is given beside
-them where they differ.
+the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``) and of the frozen
+RTL of ``7e9809f`` are given beside them where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -629,8 +629,9 @@ them where they differ.
        ``errors_b`` and 33 in ``error_recovery``
    * - review_a
      - fail
-     - the rate of ``r11_jump_chains`` (754 in 758; 754 in 850 on ``7e9809f``) and
-       ``r15_nop_delay_slots`` (282 in 284; 282 in 286). ``first_slot_delay`` (106 in 106; 106 in
+     - the rate of ``r11_jump_chains`` (754 in 758; 754 in 850 on ``7e9809f``).
+       ``r15_nop_delay_slots`` (282 in 282; 282 in 284 on ``20b34ca`` and 282 in 286 on
+       ``7e9809f``), ``first_slot_delay`` (106 in 106; 106 in
        114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
        ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
@@ -652,16 +653,18 @@ commit message:
   packets away (``r11_jump_chains``, whose trace holds a location of 1,133 packets).
 - The target of a branch in the last slot of the buffer's first read is fetched at the
   switch (``r11_nop_chains``, slot 7).
+- A sequential read that lands as the sequential reads are stopped counts as one packet
+  end when it brings eight instructions into an empty entry, so the target's read is no
+  longer a cycle late (``r15_nop_delay_slots``, at the link with its branch in slot 6 and
+  delay slots of ``NOP 4`` and a packet). Counting every read in flight in the same way
+  had moved records of ``loops`` later, because a merge into a partial entry that the
+  decoder waits on holds no packet end past the decoder.
 
 What is left:
 
 - ``r11_jump_chains``: about two cycles a pass where the epilogue branches back to the
   start of the next pass, whose target was never recorded, so the switch restarts. The
   cause of the missing record was not found.
-- ``r15_nop_delay_slots``: one cycle a pass at the link with its branch in slot 6 and
-  delay slots of ``NOP 4`` and a packet, since sequential reads stop counting only what
-  has landed in the queue. Counting each read in flight as one packet end gave 1.0 here
-  but moved 148 records of ``loops`` one cycle later, so it was not kept.
 - ``dense``: the specification lists decode costs for some patterns in its second run,
   which the model does not count (see the known gaps). It holds six locations of count 1
   right behind an atoms or indirect-target packet (one cycle each) and thirteen locations
