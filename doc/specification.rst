@@ -141,7 +141,12 @@ branch ahead of it in the decode window still needs the trace, since that packet
 to the earlier branch. Often the outcome is not at the lookahead yet when the branch is
 read, or the target buffer is busy. The read's direct target then waits in a register
 beside the buffer, and it is recorded in the buffer once its branch is the first one in
-the decode window and, for a predicated branch, the atom at the lookahead is a 1. An
+the decode window and, for a predicated branch, the atom at the lookahead is a 1. The same
+register takes the early target of the buffer's first read when that read lands before
+the switch, and the target takes the buffer at the switch. A waiting target that is
+dropped in that cycle, because the buffer has taken it up or the decoder has passed its
+branch, gives way to the new one. An epilogue that was such a waiting target, for
+example, has the target of its own branch read right at the switch to it. An
 indirect target that reaches the lookahead after its branch was read is recorded the
 same way. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.

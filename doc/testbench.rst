@@ -628,10 +628,10 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``7e9809f`` the worst recovery on hits was 76 cycles in ``errors_a``, 103 in
        ``errors_b`` and 33 in ``error_recovery``
    * - review_a
-     - fail
-     - the rate of ``r11_jump_chains`` (754 in 758; 754 in 850 on ``7e9809f``).
-       ``r15_nop_delay_slots`` (282 in 282; 282 in 284 on ``20b34ca`` and 282 in 286 on
-       ``7e9809f``), ``first_slot_delay`` (106 in 106; 106 in
+     - pass
+     - none. ``r11_jump_chains`` (754 in 754; 754 in 758 on ``20b34ca`` and 754 in 850 on
+       ``7e9809f``), ``r15_nop_delay_slots`` (282 in 282; 282 in 284 and 282 in 286),
+       ``first_slot_delay`` (106 in 106; 106 in
        114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
        ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
@@ -640,7 +640,7 @@ RTL of ``7e9809f`` are given beside them where they differ.
      - the rate of ``dense`` (6,003 in 6,111; 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
-while ``review_a`` and ``loops`` fail. The decode-rate changes after ``7e9809f`` took these
+while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
 causes out, each found from a per-cycle log of decode and fetch, and each named in its
 commit message:
 
@@ -659,12 +659,14 @@ commit message:
   delay slots of ``NOP 4`` and a packet). Counting every read in flight in the same way
   had moved records of ``loops`` later, because a merge into a partial entry that the
   decoder waits on holds no packet end past the decoder.
+- The early target of the buffer's first read is kept when that read lands in the cycle
+  in which the target waiting beside the buffer is dropped because the buffer has taken
+  it up. Both were dropped before, so the epilogue's branch back to the start of the next
+  pass had no recorded target and its switch restarted (``r11_jump_chains``, two cycles a
+  pass).
 
 What is left:
 
-- ``r11_jump_chains``: about two cycles a pass where the epilogue branches back to the
-  start of the next pass, whose target was never recorded, so the switch restarts. The
-  cause of the missing record was not found.
 - ``dense``: the specification lists decode costs for some patterns in its second run,
   which the model does not count (see the known gaps). It holds six locations of count 1
   right behind an atoms or indirect-target packet (one cycle each) and thirteen locations

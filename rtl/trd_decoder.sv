@@ -1372,11 +1372,14 @@ module trd_decoder
     end else begin
       next_target_r  <= next_target;
       next_from_read <= next_capture;
+      // A sequential target that is passed or already in the buffer gives way to a read
+      // captured in the same cycle. Otherwise the early target of the buffer's first read
+      // was lost whenever the buffer had taken up the kept target.
       if (next_over) begin
         next_seq <= 1'b1;
-      end else if (stop_all || restart || switch_hit || cmd_invalidate
-                   || (tb_replace && !next_seq) || (next_valid && next_seq && (seq_passed || seq_taken_up))
-                   || seq_not_taken) begin
+      end else if (stop_all || restart || switch_hit || cmd_invalidate || (tb_replace && !next_seq)
+                   || (((next_valid && next_seq && (seq_passed || seq_taken_up)) || seq_not_taken)
+                       && !next_capture)) begin
         next_valid <= 1'b0;
       end else if (next_capture) begin
         next_valid <= read_target ? (early_found || first_direct) : first_direct;
