@@ -1534,8 +1534,13 @@ module trd_decoder
   // fill the cycles before it takes effect, which leaves the read slots to the target
   // buffer. Each slot counts one cycle for a packet end and count - 1 for a NOP, so a
   // packet with two NOPs is overcounted; a decoder that then runs dry asks again.
-  assign seq_in_reach = !reach_limited || switch_hit || stall_need
-                        || (({1'b0, queue_cycles} + {3'd0, landing_end}) < cycles_bound);
+  // The landing read is taken off the bound, not added to the queue's count, because the
+  // count comes late from the queue map and the bound and landing_end from registers.
+  logic [3:0] landing_bound;
+
+  assign landing_bound = cycles_bound - {3'd0, landing_end && (cycles_bound != 4'd0)};
+  assign seq_in_reach  = !reach_limited || switch_hit || stall_need
+                         || ({1'b0, queue_cycles} < landing_bound);
 
   assign seq_wanted = next_seq_partial ? stall_need : ((next_count < 3'd4) && seq_in_reach);
   assign seq_load   = tracking && !stop_all && !restart && !want_load && !early_load
