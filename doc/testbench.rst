@@ -664,8 +664,8 @@ minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes 
 and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
 revised fetch path were added, all twelve were also run in the simulator with the same
 results; the new cases have been run in Verilator only. The figures below are those of
-sign-off run ``signoff-20`` (RTL of ``20b34ca``); the frozen RTL of ``7e9809f`` is given beside
-them where they differ.
+the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``) and of the frozen
+RTL of ``7e9809f`` are given beside them where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -683,9 +683,10 @@ them where they differ.
        ``7e9809f`` the worst recovery on hits was 76 cycles in ``errors_a``, 103 in
        ``errors_b`` and 33 in ``error_recovery``
    * - review_a
-     - fail
-     - the rate of ``r11_jump_chains`` (754 in 758; 754 in 850 on ``7e9809f``) and
-       ``r15_nop_delay_slots`` (282 in 284; 282 in 286). ``first_slot_delay`` (106 in 106; 106 in
+     - pass
+     - none. ``r11_jump_chains`` (754 in 754; 754 in 758 on ``20b34ca`` and 754 in 850 on
+       ``7e9809f``), ``r15_nop_delay_slots`` (282 in 282; 282 in 284 and 282 in 286),
+       ``first_slot_delay`` (106 in 106; 106 in
        114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
        ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
@@ -695,7 +696,7 @@ them where they differ.
        ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
-while ``review_a`` and ``loops`` fail. The decode-rate changes after ``7e9809f`` took these
+while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
 causes out, each found from a per-cycle log of decode and fetch, and each named in its
 commit message:
 
@@ -708,16 +709,20 @@ commit message:
   packets away (``r11_jump_chains``, whose trace holds a location of 1,133 packets).
 - The target of a branch in the last slot of the buffer's first read is fetched at the
   switch (``r11_nop_chains``, slot 7).
+- A sequential read that lands as the sequential reads are stopped counts as one packet
+  end when it brings eight instructions into an empty entry, so the target's read is no
+  longer a cycle late (``r15_nop_delay_slots``, at the link with its branch in slot 6 and
+  delay slots of ``NOP 4`` and a packet). Counting every read in flight in the same way
+  had moved records of ``loops`` later, because a merge into a partial entry that the
+  decoder waits on holds no packet end past the decoder.
+- The early target of the buffer's first read is kept when that read lands in the cycle
+  in which the target waiting beside the buffer is dropped because the buffer has taken
+  it up. Both were dropped before, so the epilogue's branch back to the start of the next
+  pass had no recorded target and its switch restarted (``r11_jump_chains``, two cycles a
+  pass).
 
 What is left:
 
-- ``r11_jump_chains``: about two cycles a pass where the epilogue branches back to the
-  start of the next pass, whose target was never recorded, so the switch restarts. The
-  cause of the missing record was not found.
-- ``r15_nop_delay_slots``: one cycle a pass at the link with its branch in slot 6 and
-  delay slots of ``NOP 4`` and a packet, since sequential reads stop counting only what
-  has landed in the queue. Counting each read in flight as one packet end gave 1.0 here
-  but moved 148 records of ``loops`` one cycle later, so it was not kept.
 - ``dense``: the model now counts the specification's decode costs in its second run (see
   Decode costs), 17 cycles, so 91 of the 108 lost cycles are still not covered. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
@@ -1297,8 +1302,7 @@ testbench was built on that copy.
        ``scan_en`` check (no edge in 20 cycles)
 
 Without a mutant the new checks pass. The twelve runs give the results listed under
-Results on the current RTL, where ``review_a`` and ``loops`` fail on their rate windows
-alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
+Results on the current RTL, where ``loops`` fails on its rate window alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
 guard in sign-off's gate-level simulation, which was not run for this change. The
 original RTL keeps ``rec_data`` through the reset because the output words load only when
 a word leaves or a read lands, and both need flops that the reset clears at once.
