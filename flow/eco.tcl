@@ -107,6 +107,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 puts "flow: [sta::max_slew_violation_count] pins over the slew limit before the last slew repair"
 global_route -start_incremental
 source $::env(DESIGN_REPAIR)
+
+# Repair after the clock tree folded trace_valid's port buffer into a remapped gate
+# (signoff-21), so every port is checked again here, where a new buffer is still routed
+puts "flow: [rebuffer_ports] ports buffered again before the last route"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1

@@ -117,21 +117,7 @@ source $::env(DESIGN_REPAIR)
 
 # A port whose net reaches logic without a buffer or inverter gets a buffer back at the
 # port, since repair once folded trace_valid's buffer into the gate behind it
-set rebuffered 0
-foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[string match scan_* $name] || $name in {core_clk trc_clk hclk scan_clk test_mode}} continue
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} continue
-    set pins [get_pins -quiet -of_objects $net]
-    if {[llength $pins] == 1 && [regexp {__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate|dlymetal|conb)[0-9a-z]*_[0-9]+$} \
-            [get_property [get_cells -of_objects $pins] ref_name]]} continue
-    if {[llength $pins] == 0} continue
-    set plain [string map {[ _ ] _} $name]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name ${plain}_port_buffer -net_name ${plain}_port_net
-    incr rebuffered
-}
-puts "flow: $rebuffered ports buffered again after repair"
+puts "flow: [rebuffer_ports] ports buffered again after repair"
 
 detailed_placement
 check_placement

@@ -113,6 +113,30 @@ proc scan_twin {db name} {
     return $twin
 }
 
+# A buffer at every port that repair left without one (flow/place.tcl, flow/eco.tcl).
+# Returns how many were put back.
+proc rebuffer_ports {} {
+    set rebuffered 0
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {[string match scan_* $name] || $name in {core_clk trc_clk hclk scan_clk test_mode}} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        # Antenna diodes on the port net are no logic
+        set pins {}
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {![string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+        }
+        if {[llength $pins] == 0} continue
+        if {[llength $pins] == 1 && [regexp {__(buf|clkbuf|clkdlybuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate|dlymetal|conb)[0-9a-z]*_[0-9]+$} \
+                [get_property [get_cells -of_objects $pins] ref_name]]} continue
+        set plain [string map {[ _ ] _} $name]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name ${plain}_port_buffer -net_name ${plain}_port_net
+        incr rebuffered
+    }
+    return $rebuffered
+}
+
 # Technology, cells and SRAM, as every stage reads them
 proc read_views {} {
     read_lef $::env(TECH_LEF)
