@@ -12,10 +12,12 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``20b34ca``. It is the RTL first
+The RTL that this document describes is frozen at commit ``e98548f``. It is the RTL first
 frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
-rate windows called for (testbench document, Known gaps) and the decoder gate's lookahead
-term. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
+rate windows called for (testbench document, Known gaps), the decoder gate's lookahead
+term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` and
+``r11_jump_chains`` to 1.0 and the form of the sequential reach compare that keeps the
+second of them off the decoder's worst path. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
 are not in this RTL (run record on the decoder's bank slices). A later change names, in
 its commit message, the report, review finding or failing test that calls for it, and
 this document changes with it.

@@ -99,6 +99,44 @@ exits non-zero because the trunk record fails. CI on a clean clone of the same c
 an empty HOME passed in 10.6 minutes: 12 steps passed and one failed as listed
 (``floorplan-check``, 29.0% against 48%).
 
+Decode-rate changes after ``20b34ca``
+-------------------------------------
+
+Two changes took ``review_a``'s last rate windows to 1.0 (``r15_nop_delay_slots``, a read
+landing as the sequential reads stop now counts as a packet end; ``r11_jump_chains``, the
+early target of the buffer's first read is kept when the waiting target is dropped). Each
+is named in its commit message with its case and figures. Three runs built them:
+
+.. code-block:: text
+
+   int3a  r15 and r11 changes, make signoff in a scratch checkout
+   FAIL  slack        setup -0.45587 ns, u_decoder.queue_map[5] to u_decoder.fetch_addr[11]; 116 of 15530 endpoints
+   FAIL  electrical   slew: load_slew19742/A 0.8265 ns (at most 0.75)
+   OPEN  bench        17 of 18 items passed: loops fails, review_a passes
+   flow: placed -0.706 ns, repaired on global routes -0.914 ns, after the ECO -0.498 ns
+
+   int3b  as int3a, reach bound formed beside the queue's count (e98548f)
+   flow: placed +0.074 ns, repaired on global routes +0.008 ns, after the ECO +0.065 ns
+
+   int3c  as int3b, with three changes for dense from its loss classes
+   flow: placed -0.194 ns, repaired on global routes -0.724 ns, after the ECO -0.459 ns
+   worst paths: u_decoder.queue_map[0] to fetch_addr[17], tb_target_r[1] and tb_seq_addr_r[1]
+
+In ``int3a`` the worst path ran from ``queue_map`` through the queue's cycle count and the
+sequential reach compare into ``fetch_addr``, and the change had put an adder on it
+(``queue_cycles`` plus the landing read). ``e98548f`` subtracts the landing read from the
+bound instead, which comes from registers; the two forms agree on all 256 input cases.
+That alone took the placed slack from -0.706 to +0.074 ns, and the routed layout met
+setup in the flow. Synthesis's estimate hardly moved (-0.11 and -0.17 ns), since its worst
+path is the bank read into the decoder, not this one.
+
+The three changes for ``dense`` in ``int3c`` took its second run from 6,111 to 6,088
+cycles, still 68 over the 6,020 that the decode-cost table allows there, and put logic on
+the same ``queue_map`` cone: synthesis's estimate went to -0.66 ns and the routed layout
+missed by 0.46 ns. Since they do not close the window and cost setup, they are not in the
+RTL that is built; they stay in the history with their figures (testbench document,
+Results on the current RTL).
+
 Release 1.0
 -----------
 
