@@ -196,6 +196,16 @@ with the packet taken together with it, so neither costs a cycle. The vector of 
 location whose switch comes right after the last branch in flight is read ahead into the
 queue entry that the switch hands to the buffer, as a second branch's target is.
 
+The packet that uses the lookahead can itself be a taken branch, one that takes the last
+atom or an indirect target, whose target the buffer already holds. When the NOP counts in
+the window show that it takes effect at the next packet, a location of 3 behind it
+switches at the target's first packet. Reading the vector into the buffer then would
+drop the target a cycle before its switch, so the vector is read ahead into the queue
+entry that the branch's switch hands to the buffer, and the buffer goes to the vector at
+that switch, where the location is taken. For example, ``B T`` followed by ``NOP 5``,
+with its atom the last of its packet and a location of 3 behind it, decodes the first
+packet at ``T`` and then the vector without a lost cycle.
+
 A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
 packet itself switches to the vector. It takes the loop packet and the location, and the
 exception or sync, which the parser loads in the next cycle, is taken then together with

@@ -637,7 +637,8 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,111; 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,102; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
+       6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -664,6 +665,11 @@ commit message:
   it up. Both were dropped before, so the epilogue's branch back to the start of the next
   pass had no recorded target and its switch restarted (``r11_jump_chains``, two cycles a
   pass).
+- The vector of a location of 3 behind a branch that takes effect at the next packet and
+  whose target the buffer holds is read ahead at the branch's decode, in place of
+  replacing the buffer, and the buffer goes to the vector at the branch's switch
+  (``dense``, 9 of the cycles lost where the early vector evicted the target and the
+  switch restarted).
 
 What is left:
 
@@ -677,7 +683,8 @@ What is left:
   evicts a branch's target, 17 on vectors read only at their switch, 14 on locations of 1
   behind atoms while a branch is in flight, 8 on the specification's replacement cycle and
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
-  moved other records later, so they were not kept.
+  moved other records later, so they were not kept. The read ahead of the vector above
+  takes 9 cycles out of the class of vectors that evict a target.
 
 Every record list matches the model word for word, the error cases included.
 

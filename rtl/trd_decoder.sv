@@ -1136,7 +1136,7 @@ module trd_decoder
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
                                  || (use_sploop && (la_type == PKT_LOOP)));
-  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2]));
+  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2])) && !ahead_next;
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
@@ -1182,7 +1182,7 @@ module trd_decoder
                        && (tb_target == flight_target[0])
                        && !loc_near && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
-                                    || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
+                                    || ((ahead_ready || ahead_vector || ahead_head || ahead_next) && !stall_need));
 
   // The vector of a location whose switch comes two packets after the last branch in
   // flight takes effect is read ahead the same way, and the buffer goes to the vector at
@@ -1207,6 +1207,61 @@ module trd_decoder
                        && !loc_active;
   assign head_switch = flight_switch && go_location && (la_header == 28'd3) && !la_next_valid
                        && la_head_vector && !want_next;
+
+  // A branch that takes the last atom or an indirect target now, whose target the buffer
+  // holds and which takes effect at the next packet, has a location of 3 behind it switch
+  // at the target's first packet. The vector is then read ahead in place of replacing the
+  // buffer, which goes to the vector at the branch's switch.
+  logic [3:0] own_cycles;
+  logic [3:0] after_cycles;
+  logic       effect_next;
+  logic       ahead_next;
+  logic       next_switch;
+
+  // cycles of the packet at the decoder and of the next one
+  always_comb begin
+    logic live;
+    logic [1:0] stage;
+    logic own_seen;
+    logic after_seen;
+    live         = 1'b1;
+    stage        = 2'd0;
+    own_seen     = 1'b0;
+    after_seen   = 1'b0;
+    own_cycles   = 4'd1;
+    after_cycles = 4'd1;
+    for (int j = 0; j < 16; j++) begin
+      if (4'(j) >= {1'b0, offset}) begin
+        live = live && window_valid[j];
+        if (live && (stage == 2'd0)) begin
+          if (window_nop[j] && !own_seen && (window_count[j] != 4'd0)) begin
+            own_cycles = window_count[j];
+          end
+          own_seen = own_seen || window_nop[j];
+          if (!window_p[j]) begin
+            stage = 2'd1;
+          end
+        end else if (live && (stage == 2'd1)) begin
+          if (window_nop[j] && !after_seen && (window_count[j] != 4'd0)) begin
+            after_cycles = window_count[j];
+          end
+          after_seen = after_seen || window_nop[j];
+          if (!window_p[j]) begin
+            stage = 2'd2;
+          end
+        end
+      end
+    end
+  end
+
+  assign effect_next = ({1'b0, own_cycles} + {1'b0, after_cycles}) >= 5'd6;
+  assign ahead_next  = go_packet && take_packet && branch_taken && !own_switch && !ep_sploop && !go_pair
+                       && (flight_count == 3'd0) && (la_atoms_ok ? la_atom_last : la_indirect_ok)
+                       && la_next_valid && la_next_vector && (la_next_count == 2'd3)
+                       && tb_active && tb_done && (tb_count != 2'd0) && (tb_target == branch_target)
+                       && !loc_active && effect_next;
+  assign next_switch = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
+                       && (la_header == 28'd3) && next_replace && !want_next;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -1235,7 +1290,7 @@ module trd_decoder
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
-                       && (fetch_vector ? (want_vector_switch || head_switch)
+                       && (fetch_vector ? (want_vector_switch || head_switch || next_switch)
                                         : (fetch_addr == flight_target[1]));
 
   // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
@@ -1264,7 +1319,7 @@ module trd_decoder
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
-    end else if (vector_behind || want_vector_early) begin
+    end else if (vector_behind || want_vector_early || ahead_next) begin
       want_addr = la_next_payload[31:2];
     end else if (ahead_head || head_switch) begin
       want_addr = la_head_target;
@@ -1284,7 +1339,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load);
+                           || second_load || next_switch);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1571,7 +1626,7 @@ module trd_decoder
         fetch_path   <= 1'b1;
         fetch_ahead  <= !want_load || chain;
         fetch_vector <= (chain && chain_vector)
-                        || (!want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct);
+                        || (!want_load && (ahead_vector || ahead_head || ahead_next) && !ahead_decoded && !ahead_direct);
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
         fetch_target <= 1'b1;
@@ -2089,7 +2144,7 @@ module trd_decoder
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
                            || go_replace || go_skip;
   assign decoder_la_read = decoder_la_take || vector_read;
-  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one;
+  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one || ahead_next;
   assign la_next_take    = go_pair || loc_pair || replace_behind || loc_one;
   assign la_head_read    = ahead_head || head_switch;
 
