@@ -148,7 +148,11 @@ dropped in that cycle, because the buffer has taken it up or the decoder has pas
 branch, gives way to the new one. An epilogue that was such a waiting target, for
 example, has the target of its own branch read right at the switch to it. An
 indirect target that reaches the lookahead after its branch was read is recorded the
-same way. A target buffer that has read a branch's target is used at the switch even
+same way. It is also read in that cycle when a NOP of five or more cycles follows the
+branch in the window, because the queue then holds every delay slot. A branch within
+the first eight instructions at its own target is the exception, since the buffer's
+first read should then land at the switch, where it can take the branch's next target
+early. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.
 
 A branch decoded while the oldest branch in flight is four or more cycles from its

@@ -1013,6 +1013,7 @@ module trd_decoder
   logic [15:0] first_end;
   logic [15:0] second_mark;
   logic [15:0] long_mark;
+  logic [15:0] first_long;
 
   always_comb begin
     logic live;
@@ -1030,6 +1031,7 @@ module trd_decoder
       first_mark[j]  = scan_branch[j] && !branch_before;
       second_mark[j] = scan_branch[j] && end_before && !second_before;
       long_mark[j]   = scan_live[j] && window_nop[j] && (window_count[j] >= 4'd5) && second_before;
+      first_long[j]  = scan_live[j] && window_nop[j] && (window_count[j] >= 4'd5) && branch_before;
       branch_before  = branch_before || scan_branch[j];
       first_end[j]   = scan_live[j] && !window_p[j] && branch_before;
       end_before     = end_before || first_end[j];
@@ -1096,6 +1098,7 @@ module trd_decoder
   logic        next_seq_partial;
   logic [2:0]  next_count;
   logic        seq_in_reach;
+  logic        want_late;
 
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
@@ -1339,7 +1342,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load || next_switch);
+                           || second_load || next_switch || want_late);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1545,6 +1548,16 @@ module trd_decoder
   assign late_record = tracking && !seq_late && (flight_count == 3'd0) && late_usable
                        && (!tb_active || (tb_guess && tb_done)) && !(tb_active && (tb_target == la_target));
   assign late_branch = queue_addr + {25'd0, late_slot};
+
+  // A late record whose branch has a NOP of five or more cycles after it in the window
+  // has its delay slots in the queue, so its target is read at once. A branch inside the
+  // target's own first read is left to that read landing at the switch, which can take
+  // the branch's next target early.
+  logic [29:0] late_distance;
+
+  assign late_distance = late_branch - la_target;
+  assign want_late     = late_record && (first_long != 16'd0) && (late_distance >= 30'd8)
+                         && !go_switch && !vector_behind && !ahead_head;
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
