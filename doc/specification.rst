@@ -206,7 +206,9 @@ the window show that it takes effect at the next packet, a location of 3 behind 
 switches at the target's first packet. Reading the vector into the buffer then would
 drop the target a cycle before its switch, so the vector is read ahead into the queue
 entry that the branch's switch hands to the buffer, and the buffer goes to the vector at
-that switch, where the location is taken. For example, ``B T`` followed by ``NOP 5``,
+that switch, where the location is taken. A read ahead that brings eight instructions is
+then the buffer's first read, and the fetch register reads the buffer's second entry in
+the same cycle, as in a chain. For example, ``B T`` followed by ``NOP 5``,
 with its atom the last of its packet and a location of 3 behind it, decodes the first
 packet at ``T`` and then the vector without a lost cycle.
 

@@ -637,7 +637,7 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,096; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
+     - the rate of ``dense`` (6,003 in 6,088; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
        6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
@@ -669,7 +669,9 @@ commit message:
   whose target the buffer holds is read ahead at the branch's decode, in place of
   replacing the buffer, and the buffer goes to the vector at the branch's switch
   (``dense``, 9 of the cycles lost where the early vector evicted the target and the
-  switch restarted).
+  switch restarted). A read ahead of eight instructions then counts as the buffer's first
+  read, so its second read follows at once (``dense``, 8 more cycles, where the vector's
+  second packet crossed into an entry read a cycle late).
 - An indirect target recorded late is read in the cycle of its record when a NOP of five
   or more cycles follows its branch in the window, unless the branch lies within the
   target's first read (``dense``, 6 cycles, each where the record's read came a cycle
@@ -688,7 +690,7 @@ What is left:
   behind atoms while a branch is in flight, 8 on the specification's replacement cycle and
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
   moved other records later, so they were not kept. The read ahead of the vector above
-  takes 9 cycles out of the class of vectors that evict a target, and the read of a late
+  takes 17 cycles out of the class of vectors that evict a target, and the read of a late
   record 6 more.
 
 Every record list matches the model word for word, the error cases included.

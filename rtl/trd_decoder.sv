@@ -1068,13 +1068,15 @@ module trd_decoder
   logic [29:0] tb_slow_addr;
   logic [29:0] tb_new_addr;
   logic [29:0] tb_new_seq;
+  logic        next_chain;
+  logic [29:0] next_vector_on;
   logic [29:0] tb_new_branch;
 
   assign late_any      = seq_late || late_record;
   assign tb_slow       = next_use || late_any;
   assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
   assign tb_new_addr   = want_load ? want_addr : tb_slow_addr;
-  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : tb_new_addr;
+  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : next_chain ? next_vector_on : tb_new_addr;
   assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
 
   assign tb_target   = tb_from_read ? early_target_q : tb_target_r;
@@ -1265,6 +1267,11 @@ module trd_decoder
                        && !loc_active && effect_next;
   assign next_switch = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
                        && (la_header == 28'd3) && next_replace && !want_next;
+
+  // A full read ahead of the vector counts as the buffer's first read, and the fetch
+  // register goes on with the buffer's second one, as in a chain.
+  assign next_chain     = next_switch && read_issued && read_full_now;
+  assign next_vector_on = la_next_payload[31:2] + 30'd8;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -1680,7 +1687,7 @@ module trd_decoder
   assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
                             && !tb_done_after && tb_release;
   assign seq_pre          = tracking && !stop_all && !restart && !want_load && seq_wanted;
-  assign fetch_first_addr = restart ? restart_addr : (chain ? chain_addr : want_addr);
+  assign fetch_first_addr = restart ? restart_addr : (chain ? chain_addr : next_chain ? next_vector_on : want_addr);
   assign fetch_used_addr  = chain ? chain_addr : next_target;
   assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
   assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
@@ -1893,7 +1900,7 @@ module trd_decoder
       tb_target_r   <= tb_new_addr;
       tb_seq_addr_r <= tb_new_seq;
       tb_from_read  <= !(want_load || tb_slow);
-      tb_count      <= {1'b0, chain};
+      tb_count      <= {1'b0, chain || next_chain};
       tb_done       <= 1'b0;
       tb_partial    <= 1'b0;
       tb_hold       <= !want_load && !early_load;
