@@ -191,7 +191,10 @@ the fetch address that it did not reach before.
 A vector must be read three cycles before it is decoded. When a location of count 3 or
 less stands behind the packet at the lookahead, the lookahead also shows the vector of
 the exception or sync that follows it, and the vector is read once the packet that uses
-the lookahead and the location's count are at most three execute packets away. The scan
+the lookahead and the location's count are at most three execute packets away. With a
+branch in flight this holds only when the named packet comes before the branch takes
+effect, counting one cycle a packet, and the buffer then keeps the vector in place of
+reading the branch's target back, since the location drops the branch. The scan
 that finds the packet using the lookahead covers the two-entry window and the first slot
 behind it, because a full-width packet can push that packet just out of the window (a
 packet of eight instructions followed by the loop branch that takes the last atom). A

@@ -637,7 +637,7 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,088; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
+     - the rate of ``dense`` (6,003 in 6,080; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
        6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
@@ -676,6 +676,11 @@ commit message:
   or more cycles follows its branch in the window, unless the branch lies within the
   target's first read (``dense``, 6 cycles, each where the record's read came a cycle
   before the switch and landed a cycle late).
+- The vector of a location behind the lookahead is read early also while a branch is in
+  flight, when the named packet comes before the branch's effect, counting one cycle a
+  packet, and the branch's target is then not read back over it (``dense``, 8 cycles at
+  locations of 1 behind atoms, which now cost only the specification's replacement
+  cycle).
 
 What is left:
 
@@ -690,8 +695,8 @@ What is left:
   behind atoms while a branch is in flight, 8 on the specification's replacement cycle and
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
   moved other records later, so they were not kept. The read ahead of the vector above
-  takes 17 cycles out of the class of vectors that evict a target, and the read of a late
-  record 6 more.
+  takes 17 cycles out of the class of vectors that evict a target, the read of a late
+  record 6 more, and the early vector while a branch is in flight 8.
 
 Every record list matches the model word for word, the error cases included.
 

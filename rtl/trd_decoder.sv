@@ -1131,12 +1131,15 @@ module trd_decoder
   // and the vector is fetched once the location's own packet and its count are at most
   // three packets away (counted by packet ends in the queue up to the branch that uses the
   // lookahead). That is in time for the switch, and still within four packets of it.
+  // With a branch in flight the vector goes first when the named packet comes before the
+  // branch's effect, counting one cycle a packet, and the branch's target then waits.
   logic vector_early;
   logic want_vector_early;
 
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
                              && !replay_hold
-                             && (flight_count == 3'd0)
+                             && ((flight_count == 3'd0)
+                                 || (({1'b0, late_stops} + {1'b0, la_next_count}) < flight_remaining[0]))
                              && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
@@ -1346,7 +1349,7 @@ module trd_decoder
 
   assign want_load   = tracking && !tb_kill && !restart && !go_replace
                        && ((!go_switch && (want_vector || want_vector_behind || want_vector_early
-                                           || (want_flight && !vector_first && !vector_behind
+                                           || (want_flight && !vector_first && !vector_behind && !vector_early
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
                            || second_load || next_switch || want_late);
