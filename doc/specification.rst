@@ -18,7 +18,9 @@ rate windows called for (testbench document, Known gaps) and the decoder gate's 
 term. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
 are not in this RTL (run record on the decoder's bank slices). A later change names, in
 its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it.
+this document changes with it. Six such changes to the decoder's fetch decisions
+followed ``20b34ca``, for the rate windows of ``r15_nop_delay_slots``,
+``r11_jump_chains`` and ``dense`` (testbench document, Results on the current RTL).
 
 Units
 -----
