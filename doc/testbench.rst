@@ -696,7 +696,12 @@ What is left:
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
   moved other records later, so they were not kept. The read ahead of the vector above
   takes 17 cycles out of the class of vectors that evict a target, the read of a late
-  record 6 more, and the early vector while a branch is in flight 8.
+  record 6 more, and the early vector while a branch is in flight 8. Of the 77 cycles
+  left, the examples we logged are a vector whose location switches at a target's first
+  packet while a second branch is in flight, a location of 2 behind the indirect target
+  of a branch decoded as the branch before it takes effect (the vector is read only at
+  the location's switch), and indirect branches whose read came while the lookahead still
+  belonged to the branch before them, so the target is read only at their decode.
 
 Every record list matches the model word for word, the error cases included.
 
