@@ -18,7 +18,7 @@ rate windows called for (testbench document, Known gaps) and the decoder gate's 
 term. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
 are not in this RTL (run record on the decoder's bank slices). A later change names, in
 its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it. Six such changes to the decoder's fetch decisions
+this document changes with it. Seven such changes to the decoder's fetch decisions
 followed ``20b34ca``, for the rate windows of ``r15_nop_delay_slots``,
 ``r11_jump_chains`` and ``dense`` (testbench document, Results on the current RTL).
 
@@ -154,7 +154,10 @@ same way. It is also read in that cycle when a NOP of five or more cycles follow
 branch in the window, because the queue then holds every delay slot. A branch within
 the first eight instructions at its own target is the exception, since the buffer's
 first read should then land at the switch, where it can take the branch's next target
-early. A target buffer that has read a branch's target is used at the switch even
+early. A buffer's first read that lands before the switch with a plain indirect branch
+first, while the lookahead still belongs to an earlier branch, has no target for it. The
+indirect packet reaches the lookahead as the last branch in flight takes effect, and the
+target is read at that switch, a cycle before the branch would reach the window. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.
 
 A branch decoded while the oldest branch in flight is four or more cycles from its

@@ -637,7 +637,7 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,080; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
+     - the rate of ``dense`` (6,003 in 6,075; 6,003 in 6,111 on ``20b34ca`` and 6,003 in
        6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
@@ -681,6 +681,10 @@ commit message:
   packet, and the branch's target is then not read back over it (``dense``, 8 cycles at
   locations of 1 behind atoms, which now cost only the specification's replacement
   cycle).
+- The target of a plain indirect branch that comes first in the buffer's first read is
+  read at the switch when that read landed before it, while the lookahead still belonged
+  to an earlier branch (``dense``, 5 cycles where the branch was decoded right after the
+  switch and its target read only then).
 
 What is left:
 
@@ -696,12 +700,11 @@ What is left:
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
   moved other records later, so they were not kept. The read ahead of the vector above
   takes 17 cycles out of the class of vectors that evict a target, the read of a late
-  record 6 more, and the early vector while a branch is in flight 8. Of the 77 cycles
-  left, the examples we logged are a vector whose location switches at a target's first
-  packet while a second branch is in flight, a location of 2 behind the indirect target
-  of a branch decoded as the branch before it takes effect (the vector is read only at
-  the location's switch), and indirect branches whose read came while the lookahead still
-  belonged to the branch before them, so the target is read only at their decode.
+  record 6 more, the early vector while a branch is in flight 8, and the indirect target
+  read at the switch 5. Of the 72 cycles left, the examples we logged are a vector whose
+  location switches at a target's first packet while a second branch is in flight, and a
+  location of 2 behind the indirect target of a branch decoded as the branch before it
+  takes effect, whose vector is read only at the location's switch.
 
 Every record list matches the model word for word, the error cases included.
 

@@ -1101,6 +1101,8 @@ module trd_decoder
   logic [2:0]  next_count;
   logic        seq_in_reach;
   logic        want_late;
+  logic        want_first_indirect;
+  logic        tb_indirect_first;
 
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
@@ -1352,7 +1354,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind && !vector_early
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load || next_switch || want_late);
+                           || second_load || next_switch || want_late || want_first_indirect);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1568,6 +1570,25 @@ module trd_decoder
   assign late_distance = late_branch - la_target;
   assign want_late     = late_record && (first_long != 16'd0) && (late_distance >= 30'd8)
                          && !go_switch && !vector_behind && !ahead_head;
+
+  // When the buffer's first read landed before the switch with a plain indirect branch
+  // first and no target for it, because the lookahead still belonged to an earlier branch,
+  // that target is read at the switch. The branch is decoded next, and a record from the
+  // window would come only with it, a cycle late.
+  assign want_first_indirect = switch_hit && flight_switch && (flight_count == 3'd1) && tb_indirect_first
+                               && la_valid && la_indirect_ok && !take_packet && !next_valid
+                               && !vector_early && !vector_behind && !ahead_head
+                               && !(read_valid && read_target && read_path);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_indirect_first <= 1'b0;
+    end else if (tb_kill || tb_replace || switch_hit) begin
+      tb_indirect_first <= 1'b0;
+    end else if (read_valid && read_target && read_path) begin
+      tb_indirect_first <= ((first_select & bank_indirect & ~bank_pred) != 8'd0) && !early_found;
+    end
+  end
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
