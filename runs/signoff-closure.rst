@@ -133,9 +133,77 @@ path is the bank read into the decoder, not this one.
 The three changes for ``dense`` in ``int3c`` took its second run from 6,111 to 6,088
 cycles, still 68 over the 6,020 that the decode-cost table allows there, and put logic on
 the same ``queue_map`` cone: synthesis's estimate went to -0.66 ns and the routed layout
-missed by 0.46 ns. Since they do not close the window and cost setup, they are not in the
-RTL that is built; they stay in the history with their figures (testbench document,
-Results on the current RTL).
+missed by 0.46 ns. Two more changes took ``dense`` to 6,075 cycles, 55 over. Four of the
+five moved some records later in random and reset runs, where a decode that comes a cycle
+earlier shifts the testbench's shared random stream for every case after it. Since they
+do not close the window, cost setup and break the rule that no record comes later, they
+are not in the RTL that is built; they stay in the history (the merge of ``928307d``
+takes none of their lines).
+
+signoff-21
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of commit ``8a80798``: the
+RTL of ``e98548f`` (``int3b``), the testbench whose rate windows count the decode-cost
+table's rows, and the new reset rule on ``rec_data`` and ``miss_line``. Synthesis gave
+47,367 cells, so the core took 465 rows at 29.0%. The flow read setup +0.065 ns after its
+ECO.
+
+.. code-block:: text
+
+   OPEN  bench        17 of 18 items passed: loops fails on dense, review_a passes
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: trace_valid
+   PASS  slack        42 of 42 items passed
+   OPEN  gatesim      22 of 24 items passed: loops fails on both netlists
+   SIGNOFF FAIL flamenco_trd (not signed off): 22 passed; failed: electrical; open: bench, coverage, mutants, gatesim, goals
+   figures: setup_slack_ns=0.080105 hold_slack_ns=0.13587 synth_cells=47367 die_area_um2=4.3855e+06 power_mw=97.683
+
+   trunk: func ss gates 1.262 to 1.716 ns, insertion 4.001 ns, skew 0.914 ns, gated share 94.7%, least enable slack 1.87 ns, FAIL
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+The placement put a buffer back on ``trace_valid`` as before, but the setup repair after
+the clock tree folded it into a remapped gate (``remap20732``, which also reads
+``trace_ready``). The ECO now runs the same port check before its last route, where a new
+buffer is still routed. On this run's routed database that put back the buffers of
+``trace_valid`` and ``trace_ready`` and left setup at +0.065 ns in the flow. Its first form
+also buffered 33 ports whose nets carried an antenna diode or whose buffer repair had
+turned into a ``clkdlybuf4s25``, so diodes no longer count as logic and that cell counts as
+a buffer. Every gate's clock pin now lies in its window, since the ECO's halfway buffer
+was not needed on this layout.
+
+signoff-22
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of commit ``36b1028``: the
+layout of ``signoff-21`` with the port check in the ECO. Synthesis and every stage up to the
+ECO repeated ``signoff-21`` exactly at 8 threads; the ECO put back the buffers of
+``trace_valid`` and ``trace_ready`` and read setup +0.065 ns. It took 25 minutes.
+
+.. code-block:: text
+
+   OPEN  bench        17 of 18 items passed: loops fails on dense
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   OPEN  gatesim      22 of 24 items passed: loops fails on both netlists
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        2 of 3 items passed: die_area_um2 4.3855e+06 (at most 3.72e+06)
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.080105 hold_slack_ns=0.13587 synth_cells=47367 die_area_um2=4.3855e+06 power_mw=97.684 ir_drop_pct=0.44
+
+   trunk: func ss gates 1.262 to 1.716 ns, insertion 4.001 ns, skew 0.914 ns, gated share 94.7%, least enable slack 1.87 ns, FAIL
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+Setup is met at ss by +0.080 ns, from bank 7's read data into ``fetch_addr[6]``, where
+``signoff-20`` had +0.077 ns on the same kind of path, and ``int3a`` -0.456 ns from
+``queue_map[5]`` into ``fetch_addr[11]``. Hold is met by +0.136 ns (ff, func, ``hresetn``
+into the AHB read data). The bench and gate-level simulation now fail only on ``loops``,
+whose ``dense`` window takes 6,111 cycles against 6,020 allowed; ``review_a`` passes on the
+RTL and on both netlists, the new reset rule included. The trunk record misses insertion
+and skew only. The lock was not compared, as in ``signoff-20``, because a clean checkout
+under the build cache has no locked limits beside it.
 
 Release 1.0
 -----------

@@ -493,6 +493,51 @@ placement script, as the routing record says.
      - 2,513
      - 0
      - 651,013
+   * - ``int3a``
+     - ``b9044cb`` (changes for ``r15_nop_delay_slots`` and ``r11_jump_chains``), 461 rows
+     - sign-off
+     - -0.456
+     - -18.54
+     - +0.126
+     - 2,715
+     - 0
+     - 611,590
+   * - ``int3b``
+     - ``e98548f`` (as ``int3a``, reach bound beside the queue's count), 465 rows
+     - ECO
+     - +0.065
+     - 0.000
+     - +0.163
+     - 2,396
+     - not read
+     - not read
+   * - ``int3c``
+     - as ``int3b`` with three changes for ``dense``, 462 rows
+     - ECO
+     - -0.459
+     - -40.192
+     - +0.137
+     - 1,931
+     - not read
+     - not read
+   * - ``signoff-21``
+     - ``8a80798`` (RTL ``e98548f``), 465 rows, decoder region 0.40 ns late
+     - sign-off
+     - +0.080
+     - 
+     - +0.136
+     - 2,396
+     - 0
+     - 652,530
+   * - ``signoff-22``
+     - ``36b1028`` (RTL ``e98548f``), 465 rows, decoder region 0.40 ns late, ports checked in the ECO
+     - sign-off
+     - +0.080
+     - 
+     - +0.136
+     - 2,396
+     - 0
+     - 652,545
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
