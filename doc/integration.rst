@@ -1,23 +1,23 @@
 Flamenco-TRD integration notes
 ==============================
 
-Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,395.26 x 1,278.40 um in
+Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,394.34 x 1,292.00 um in
 sky130hd, with nine SRAM macros inside it. This page is for the engineer who places it in
 the trace ASIC: where its pins are, what each port expects, how it is clocked, reset,
 powered and scanned, and what each view leaves out. The behaviour at the ports is in the
 Flamenco-TRD interface document, and the views themselves are listed in the Flamenco-TRD
 hand-off views document.
 
-Figures come from run ``signoff-20`` at commit ``e7bdef6``. That run is not
-signed off. Sign-off leaves the bench, coverage, mutants, gate-level simulation and goals
-checks open, setup is met at ss by 0.077 ns only, and the clock trunk record fails at ss on
-insertion, skew and the formatter gate's window (see the README). Nothing here is ready
-for the chip until sign-off passes.
+Figures come from run ``signoff-22`` at commit ``36b1028``, whose RTL is frozen at
+``e98548f``. That run is not signed off. Sign-off leaves the bench, coverage, mutants,
+gate-level simulation and goals checks open, setup is met at ss by 0.080 ns only (an
+estimate, on a path from bank 7), and the clock trunk record fails at ss on insertion and
+skew (see the README). Nothing here is ready for the chip until sign-off passes.
 
-The core holds 460 rows and measures 3,370.42 x 1,251.20 um, and it is built at 29.00%
+The core holds 465 rows and measures 3,369.50 x 1,264.80 um, and it is built at 29.00%
 starting utilization. The specification's 48% does not route, because the decoder's
 wiring crosses the spine more often than the tracks allow. The die therefore covers
-4,340,500 um2, over the specification's limit of 3,720,000 um2.
+4,385,487 um2, over the specification's limit of 3,720,000 um2.
 
 Pins
 ----
@@ -37,7 +37,7 @@ measured from the south-west corner of the die.
    * - west
      - ``trace_data[31:0]``, ``trace_valid``, ``trace_ready``
      - met3
-     - y 494.0 to 538.9, across the spine
+     - y 695.3 to 766.0, across the spine
    * - north
      - ``fill_data[63:0]``, ``fill_valid``, ``fill_ready``
      - met2
@@ -45,11 +45,11 @@ measured from the south-west corner of the die.
    * - north
      - ``miss_line[23:0]``, ``miss_valid``, ``miss_ready``
      - met2
-     - x 2,156.7 to 2,191.7, in the third channel
+     - x 2,160.4 to 2,191.7, in the third channel
    * - east
      - ``rec_data[31:0]``, ``rec_valid``, ``rec_ready``
      - met3
-     - y 768.7 to 986.3, beside the record buffer's read port
+     - y 740.2 to 1,005.4, beside the record buffer's read port
    * - south
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
      - met2
@@ -61,15 +61,15 @@ measured from the south-west corner of the die.
    * - south
      - ``core_clk``
      - met2
-     - x 1,697.6, the centre of the edge
+     - x 1,697.2, the centre of the edge
    * - south
      - ``scan_out[15:0]``
      - met2
-     - x 2,170.5 to 2,191.7
+     - x 2,171.4 to 2,191.7
    * - south, east end
      - ``ahb_*``, ``hclk``, ``hresetn``
      - met2
-     - x 2,880.8 to 3,362.8
+     - x 2,880.8 to 3,361.9
    * - south, west end
      - ``trc_clk``, ``trc_rst_n``
      - met2
@@ -125,22 +125,22 @@ mode, with 5% OCV:
    :widths: 50 25 25
 
    * - Measure (after the ``core_clk`` pin)
-     - ``signoff-20``
+     - ``signoff-22``
      - Limit
    * - regional gate clock pins
-     - 1.253 to 2.079 ns
-     - 1.0 to 1.8 ns (missed by ``u_gate_formatter`` at 1.881 to 2.079 ns)
+     - 1.262 to 1.716 ns
+     - 1.0 to 1.8 ns
    * - insertion to the latest flop or SRAM clock pin
-     - 4.122 ns
+     - 4.001 ns
      - at most 3.5 ns (missed)
    * - skew over every CORE_CLK flop and SRAM clock pin
-     - 1.055 ns
+     - 0.914 ns (an estimate, counted from bank 0's clock pin)
      - at most 0.6 ns (missed)
    * - CORE_CLK flops behind a regional gate
      - 94.7%
      - at least 90%
    * - least setup slack of a gate enable
-     - 1.60 ns
+     - 1.87 ns
      - at least 0
 
 The trunk record at tt and ff, and in the shift mode, is in the hand-off views document.
@@ -172,29 +172,29 @@ port.
      - ``trace_*``
      - TRC_CLK
      - 6.7 ns
-     - 3.29, 1.83, 1.21 ns
+     - 3.18, 1.79, 1.20 ns
    * - north
      - ``fill_*``, ``miss_*``
      - CORE_CLK
      - 5.3 ns
-     - 3.70, 2.02, 1.33 ns
+     - 3.58, 1.95, 1.28 ns
    * - east
      - ``rec_*``
      - CORE_CLK
      - 6.7 ns, since the host link is across the die
-     - 3.70, 2.02, 1.33 ns
+     - 3.58, 1.95, 1.28 ns
    * - south, east end
      - ``ahb_*``, ``hresetn``
      - HCLK
      - 10 ns
-     - 3.23, 1.75, 1.17 ns
+     - 3.26, 1.76, 1.17 ns
    * - south
      - ``scan_in``, ``scan_out`` (shift)
      - SCAN_CLK
      - 16 ns
-     - 6.00, 3.34, 2.21 ns
+     - 4.05, 2.22, 1.47 ns
 
-For example, at ss the block's registers see a CORE_CLK edge 3.70 ns after it reaches
+For example, at ss the block's registers see a CORE_CLK edge 3.58 ns after it reaches
 ``core_clk``, on average. A ``fill_data`` bit that the chip launches on that edge must
 reach its pin within 5.3 ns of that time, and ``rec_valid`` reaches its pin early enough
 to leave the chip 6.7 ns before the next edge. In shift every port, the functional ports
@@ -244,15 +244,15 @@ every 27.6 um outside the SRAMs, and met5 straps of 1.74 um, one VDD and one VSS
 27.2 um, cross the whole die over the SRAMs, whose ``vccd1`` and ``vssd1`` pins join them.
 
 The supply pins are the ends of the met5 straps. Each of VDD and VSS has 46 pieces, 5 um
-long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,390.26 to
-3,395.26 um), with the first VSS piece at y 25.46 um and the first VDD piece at y 28.86
+long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,389.34 to
+3,394.34 um), with the first VSS piece at y 39.06 um and the first VDD piece at y 42.46
 um. The chip's grid must join every piece at both edges, because that is how the block's
 drop was judged, and no strap of the chip can cross the block.
 
-Static IR drop in ``signoff-20``, with ideal supplies at every pin piece of both edges,
-is 0.41% (7.45 mV) on VDD and 0.39% (7.11 mV) on VSS, against the specification's
+Static IR drop in ``signoff-22``, with ideal supplies at every pin piece of both edges,
+is 0.44% (7.93 mV) on VDD and 0.42% (7.56 mV) on VSS, against the specification's
 limit of 3% per rail. That figure is the block's own share of the chip's budget, since the
-drops of the chip and of the block add. It rests on the workload's power at tt, 98.1 mW,
+drops of the chip and of the block add. It rests on the workload's power at tt, 97.7 mW,
 with every SRAM at 4 mW. The specification estimates 4 mW for each image bank and 2 mW for
 the record buffer, and sign-off takes one figure for each macro type, so the record
 buffer is counted at 4 mW. Both figures are estimates, since the SRAMs have a typical
@@ -273,19 +273,19 @@ clock domain, between ``scan_in[k]`` and ``scan_out[k]``:
      - Flops
    * - 0 to 11
      - CORE_CLK
-     - 523 to 530 each
+     - 523 to 529 each
    * - 12
      - HCLK
      - 198
    * - 13 to 15
      - TRC_CLK
-     - 360 to 368 each
+     - 360 to 367 each
 
 To shift, hold ``test_mode`` and ``scan_en`` high and the three resets high, and clock
 ``scan_clk`` at up to 25 MHz. The functional clocks are then unused. The bit on
 ``scan_in[k]`` enters chain k at a rising SCAN_CLK edge, and ``scan_out[k]`` shows the
 chain's last flop. Each ``scan_out`` passes an AND with ``test_mode``, so it is low in the
-functional mode. In ``signoff-20`` the shift simulation of the final netlist shifted 1,664
+functional mode. In ``signoff-22`` the shift simulation of the final netlist shifted 1,664
 bits through the 16 chains and passed.
 
 Only the shift mode is timed. Capture, with ``test_mode`` high and ``scan_en`` low, has no
@@ -316,7 +316,7 @@ Hand-off
 --------
 
 The views go to the chip from the run that signs the block off. The figures on this page
-and the entries below are those of ``signoff-20``:
+and the entries below are those of ``signoff-22``:
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +325,11 @@ and the entries below are those of ``signoff-20``:
    * - Item
      - Value
    * - run and commit of the hand-off
-     - ``signoff-20`` at ``e7bdef6``
+     - ``signoff-22`` at ``36b1028`` (RTL of ``e98548f``)
    * - sign-off verdict of that run
      - ``SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage,
        mutants, gatesim, goals``, and the make of the run failed on the trunk record
-       (exit code 2)
+       (``failed: trunk``). The make log does not record the exit code.
    * - SHA-256 of ``flamenco_trd.gds`` and ``flamenco_trd.v`` as handed off
-     - ``a619f6691343e15330086d06e9cc27f866f8076d51d01b7a2f44712658e6816b`` (GDS),
-       ``7e9b44767fa228389e017fb2f46390fb7882c5f57f06dfca6e3d2c0fac949817`` (netlist)
+     - ``087468d80a80b68683713d370e1ada549e9c9101131c924d94582e2eba91f19f`` (GDS),
+       ``63cbfd35f8dc693cdec5126b6a46ca5d4fb16080cdcda3482b0f25d4b14d2c90`` (netlist)

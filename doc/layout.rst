@@ -81,9 +81,10 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 460 rows and a die of 3,395.26 x 1,278.40 um (4.34 mm2) for the RTL of
-``20b34ca`` (run ``signoff-20``), over the specification's limit of 3.72 mm2; both misses are listed in ``signoff/pending``. The figures below are those of the
-48% trials:
+at 29%, which gives 465 rows and a die of 3,394.34 x 1,292.00 um (4.39 mm2) for the RTL of
+``e98548f`` (run ``signoff-22``, 493,217 um2 of scan cells), over the specification's limit
+of 3.72 mm2. Both misses are listed in ``signoff/pending``. The figures below are those of
+the 48% trials, which were not repeated on that netlist:
 
 .. math::
 
@@ -91,9 +92,9 @@ at 29%, which gives 460 rows and a die of 3,395.26 x 1,278.40 um (4.34 mm2) for 
    \qquad
    W = \frac{A_\mathrm{cells} / 0.48 + 9 \cdot 683.10 \cdot 416.54}{2.72 \, N}
 
-The frozen netlist has 479,854 um2 of scan cells, which gives 389 rows (1,058.08 um), a
-core 3,364.90 um wide, a spine of 225 um between the bank rows, and a die of
-3,389.74 x 1,085.28 um (3,678,817 um2). Built at the target, the floorplan stops if the
+The netlist of those trials had 479,854 um2 of scan cells, which gives 389 rows
+(1,058.08 um), a core 3,364.90 um wide, a spine of 225 um between the bank rows, and a die
+of 3,389.74 x 1,085.28 um (3,678,817 um2). Built at the target, the floorplan stops if the
 die exceeds the specification's limit of 3,720,000 um2, which leaves room for about
 19,000 um2 more cells at 48%; built at ``build_utilization``, it reports the excess. It never takes fewer rows than leave a spine of 150 um. ``flow/floorplan.tcl``
 prints the figures of each run. A die margin of 12.42 um (west and east) and 13.6 um

@@ -854,14 +854,13 @@ are 28,080 cells against 16,000 planned. The decoder's count from the synthesis 
 the units apart grows faster than the flat netlist does: the decode-rate work from
 ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The planned size now follows the measure. The RTL of this document synthesizes to 46,071
-cells flat, 7,575 of them registers, in sign-off run ``signoff-20`` (commit ``e7bdef6``).
-With the units kept apart, the RTL before its last three decode-rate changes (commit
-``3e7ff66``, 47,372 cells flat) gives 47,596 cells, as the units table above lists them;
-those three changes add a few lines to the decoder alone. Flat counts from one RTL to the
-next moved by up to 1,300 cells as synthesis chose other structures, so the plan is about
-47,000. The limits' ceiling of 72,000
-cells stands.
+The planned size now follows the measure. The RTL of this document synthesizes to 47,367
+cells flat, 7,575 of them registers, in sign-off run ``signoff-22`` (commit ``36b1028``).
+With the units kept apart, the RTL before its last six decode-rate changes (commit
+``3e7ff66``, 47,372 cells flat) gives 47,596 cells. Those six changes add a few lines to
+the decoder alone. Flat counts from one RTL to the next moved by up to 1,300 cells as
+synthesis chose other structures, so the plan is about 47,000. The limits' ceiling of
+72,000 cells stands.
 
 The block was 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
 would come nearer, about 140 cells per word, but the depth must hold every packet between
