@@ -203,7 +203,33 @@ into the AHB read data). The bench and gate-level simulation now fail only on ``
 whose ``dense`` window takes 6,111 cycles against 6,020 allowed; ``review_a`` passes on the
 RTL and on both netlists, the new reset rule included. The trunk record misses insertion
 and skew only. The lock was not compared, as in ``signoff-20``, because a clean checkout
-under the build cache has no locked limits beside it.
+under the build cache has no locked limits beside it. CI on a clean clone of ``0502c65``
+(the records of this run) with an empty HOME passed in 10.5 minutes: 14 steps passed and
+one failed as listed (``floorplan-check``, 29.0% against 48% on 465 rows).
+
+Mutants and coverage without ``loops``
+--------------------------------------
+
+Sign-off's mutants and coverage checks give no figure while ``loops`` fails. To see how far
+the mutants bar stands apart from that run, ``signoff run --only mutants,coverage -j 4``
+ran once in a scratch checkout of ``0502c65`` whose ``design.json`` leaves ``+test=loops``
+out of the bench's runs. This is not a sign-off result: with one run fewer the figures are
+lower bounds, and the scratch checkout's pending rows made its verdict FAIL.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           survivors 0, 11, 14, 15 (entry_sploop), 20, 23 (entry_target), 26; control 16 of 20 caught
+   FAIL  coverage     3 of 4 items passed: only the pending row, which had nothing under it
+
+Survivor 6 of the last draw is now caught, by the bench's reset rule on ``rec_data`` and
+``miss_line``. Survivors 15 and 23 were caught in ``signoff-18``'s draw, which has the same
+numbers and ran ``loops``; here, with ``loops`` left out, they survive, so with that run
+passing the count could reach 25, which was not run. Survivor 14 shows only with the ingest gate's test pin raised,
+which ``[[inserted]]`` holds at 0 and which sign-off sets aside when its analysis of the
+mutant finishes; here it stayed a survivor, as did survivor 0, which the project's miter
+proves changes no output.
 
 Release 1.0
 -----------
