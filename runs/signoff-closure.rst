@@ -224,9 +224,12 @@ lower bounds, and the scratch checkout's pending rows made its verdict FAIL.
    FAIL  coverage     3 of 4 items passed: only the pending row, which had nothing under it
 
 Survivor 6 of the last draw is now caught, by the bench's reset rule on ``rec_data`` and
-``miss_line``. Survivors 15 and 23 were caught in ``signoff-18``'s draw, which has the same
-numbers and ran ``loops``; here, with ``loops`` left out, they survive, so with that run
-passing the count could reach 25, which was not run. Survivor 14 shows only with the ingest gate's test pin raised,
+``miss_line``. Survivors 15 and 23 survive only because ``loops`` was left out: the scratch
+bench run by hand with ``+test=loops +signoff_mutant=15`` and ``=23`` fails in the
+``turnover`` case on its records and line requests and then hangs, besides the rate window
+of ``dense`` that fails without a mutant too. With ``loops`` passing, the draw would
+therefore read 25 of 30, one short of 26. The other survivors are 0, 11, 14, 20 and 26.
+Survivor 14 shows only with the ingest gate's test pin raised,
 which ``[[inserted]]`` holds at 0 and which sign-off sets aside when its analysis of the
 mutant finishes; here it stayed a survivor, as did survivor 0, which the project's miter
 proves changes no output.
