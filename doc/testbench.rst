@@ -734,7 +734,10 @@ What is left:
   evicts a branch's target, 17 on vectors read only at their switch, 14 on locations of 1
   behind atoms while a branch is in flight, 8 on the specification's replacement cycle and
   the rest on smaller classes. Two further changes gained 5 and 9 cycles on ``dense`` but
-  moved other records later, so they were not kept.
+  moved other records later, so they were not kept. Five more after ``e98548f`` took the
+  second run to 6,075 cycles, still 55 over, and are not in the RTL either, since they cost
+  routed setup and moved some records of random runs later (run record on sign-off
+  closure).
 
 Every record list matches the model word for word, the error cases included.
 
