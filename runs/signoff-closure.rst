@@ -234,6 +234,16 @@ which ``[[inserted]]`` holds at 0 and which sign-off sets aside when its analysi
 mutant finishes; here it stayed a survivor, as did survivor 0, which the project's miter
 proves changes no output.
 
+The same scratch measure was run again on ``835de4b`` (RTL of ``e98548f``), with the
+installed sign-off at the same version, once as configured (``patience`` 3) and once with
+``patience`` 10. Both gave the same verdict as above, 23 of 30 with survivors 0, 11, 14,
+15, 20, 23 and 26. They took 7 and 6 minutes. The larger patience did not lengthen the proof of
+survivor 0: its command line in the check's log folder keeps a limit of 20 s of CPU time
+in both runs, and its log ends without a result. Survivor 14's proof is refuted at once,
+since the mutant does change outputs with the test pin raised, and the analysis that
+should then set it aside did not do so. Both stay in the mutants row's ``tool:`` clause,
+and ``patience`` stays at 3.
+
 Release 1.0
 -----------
 
