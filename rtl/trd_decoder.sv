@@ -144,8 +144,11 @@ module trd_decoder
   logic        tb_open_branch;
 
   // Entries: the small fields in read order. The targets stay in bank order, in the
-  // column of each bank's slice below.
+  // column of each bank's slice below. The slice cycle clears only entries of the target
+  // buffer, which the queue's map never names, so every reader through the queue's map
+  // takes the valid bits straight from their register.
   logic [ENTRIES-1:0][7:0]       entry_valid;
+  logic [ENTRIES-1:0][7:0]       entry_valid_q;
   logic [ENTRIES-1:0][7:0]       entry_p;
   logic [ENTRIES-1:0][7:0]       entry_branch;
   logic [ENTRIES-1:0][7:0]       entry_indirect;
@@ -544,7 +547,7 @@ module trd_decoder
     for (int j = 0; j < 16; j++) begin
       logic [2:0] entry;
       entry              = (j < 8) ? queue_map[0] : queue_map[1];
-      window_valid[j]    = entry_valid[entry][j % 8];
+      window_valid[j]    = entry_valid_q[entry][j % 8];
       window_p[j]        = entry_p[entry][j % 8];
       window_branch[j]   = entry_branch[entry][j % 8];
       window_indirect[j] = entry_indirect[entry][j % 8];
@@ -976,7 +979,7 @@ module trd_decoder
 
   assign seq_issue         = fetch_is_seq && read_issued;
   assign seq_new           = seq_issue && !seq_partial;
-  assign seq_full_now      = &(read_slot_valid | (seq_partial ? entry_valid[seq_entry] : 8'd0));
+  assign seq_full_now      = &(read_slot_valid | (seq_partial ? entry_valid_q[seq_entry] : 8'd0));
   assign seq_addr_after    = (seq_issue && seq_full_now) ? seq_addr + 30'd8 : seq_addr;
   assign seq_partial_after = seq_issue ? !seq_full_now : seq_partial;
   assign pop               = go_packet && !go_switch && offset_sum[3];
@@ -1103,7 +1106,7 @@ module trd_decoder
         if (entry_nop[entry][j] && (entry_count[entry][j] > 4'd1)) begin
           slot_cycles = slot_cycles + {1'b0, entry_count[entry][j]} - 5'd1;
         end
-        if (!entry_valid[entry][j] || ({2'(q), 3'(j)} < cycles_start)) begin
+        if (!entry_valid_q[entry][j] || ({2'(q), 3'(j)} < cycles_start)) begin
           slot_weight[8 * q + j] = 3'd0;
         end else if (slot_cycles > 5'd7) begin
           slot_weight[8 * q + j] = 3'd7;
@@ -1663,7 +1666,7 @@ module trd_decoder
   logic       use_sploop;
 
   assign far_entry    = queue_map[2];
-  assign far_open     = late_open && (queue_count >= 3'd3) && entry_valid[far_entry][0];
+  assign far_open     = late_open && (queue_count >= 3'd3) && entry_valid_q[far_entry][0];
   assign use_found    = late_found || (far_open && entry_branch[far_entry][0]);
   assign use_indirect = late_found ? late_indirect : entry_indirect[far_entry][0];
   assign use_pred     = late_found ? late_pred : entry_pred[far_entry][0];
@@ -1983,7 +1986,6 @@ module trd_decoder
 
   // The buffer's entries are released in the slice cycle when the read's early target
   // replaces the buffer.
-  logic [ENTRIES-1:0][7:0] entry_valid_q;
   logic [ENTRIES-1:0]      held_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
