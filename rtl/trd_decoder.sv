@@ -361,6 +361,21 @@ module trd_decoder
   logic        slice_taken_next;
   logic        slice_indirect_next;
   logic [29:0] slice_payload;
+  logic [7:0]  slice_this_packet;
+
+  // Bank m comes ahead of bank k in the read when it is nearer the start slot. That
+  // depends on the start slot alone, so the read cycle forms the masks and the slice
+  // cycle takes them from a register, away from the start slot's fan-out.
+  logic [7:0][7:0] read_ahead;
+  logic [7:0][7:0] ahead_mask;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 8; m++) begin
+        read_ahead[k][m] = (3'(m) - read_addr[2:0]) < (3'(k) - read_addr[2:0]);
+      end
+    end
+  end
 
   // The packet open at the start of a sequential read holds no branch yet when the last
   // read ended with a packet end or had no branch after its last one.
@@ -394,6 +409,12 @@ module trd_decoder
       slice_taken_next    <= 1'b0;
       slice_indirect_next <= 1'b0;
       slice_payload       <= '0;
+      slice_this_packet   <= 8'hff;
+      for (int k = 0; k < 8; k++) begin
+        for (int m = 0; m < 8; m++) begin
+          ahead_mask[k][m] <= m < k;
+        end
+      end
     end else begin
       slice_valid         <= read_valid;
       slice_start         <= read_addr[2:0];
@@ -405,6 +426,8 @@ module trd_decoder
       slice_taken_next    <= la_taken_next;
       slice_indirect_next <= la_indirect_next;
       slice_payload       <= la_payload[31:2];
+      slice_this_packet   <= read_this_packet;
+      ahead_mask          <= read_ahead;
     end
   end
 
@@ -415,7 +438,6 @@ module trd_decoder
   // or more cycles (B X; NOP 5), the target goes to the tag compare in the slice cycle;
   // otherwise its read waits for the scheduling below. The scan runs in bank order on
   // the slice registers.
-  logic [7:0][7:0] ahead_mask;
   logic [7:0]      early_select;
   logic [7:0]      long_nop;
   logic [7:0]      slice_stop;
@@ -423,14 +445,6 @@ module trd_decoder
   logic            early_now;
   logic [29:0]     early_target;
   logic [29:0]     early_address;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int m = 0; m < 8; m++) begin
-        ahead_mask[k][m] = (3'(m) - slice_start) < (3'(k) - slice_start);
-      end
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -463,7 +477,7 @@ module trd_decoder
       early_select[k] = first_select[k] && usable;
       early_direct = early_direct | ((first_select[k] && slice_direct[k]) ? slice_target[k] : 30'd0);
       // the branch's own address, from the packet that bank k read
-      address      = {((3'(k) >= slice_start) ? slice_packet : slice_packet_next), 3'(k)};
+      address      = {(slice_this_packet[k] ? slice_packet : slice_packet_next), 3'(k)};
       early_address = early_address | (first_select[k] ? address : 30'd0);
       early_now    = early_now || (early_select[k] && (long_nop != 8'd0));
     end
