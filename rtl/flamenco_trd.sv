@@ -92,7 +92,9 @@ module flamenco_trd
   // Regional gates
   logic ingest_clock_enable;
   logic cache_clock_enable;
+  logic cache_unit_enable;
   logic decoder_clock_enable;
+  logic slice_clock_enable;
   logic commit_clock_enable;
   logic formatter_clock_enable;
   logic ingest_clock;
@@ -284,8 +286,12 @@ module flamenco_trd
     .cmd_invalidate     (cmd_invalidate),
     .status_fill_busy   (status_fill_busy),
     .count_miss         (count_miss),
-    .cache_clock_enable (cache_clock_enable)
+    .cache_clock_enable (cache_unit_enable)
   );
+
+  // The decoder's slice cycle can send the read's early target to the tag compare, so
+  // its registered term opens the cache gate too.
+  assign cache_clock_enable = cache_unit_enable || slice_clock_enable;
 
   // Decoder
   logic         decoder_la_read;
@@ -366,7 +372,8 @@ module flamenco_trd
     /* verilator lint_off PINCONNECTEMPTY */
     .decoder_tracking     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .decoder_clock_enable (decoder_clock_enable)
+    .decoder_clock_enable (decoder_clock_enable),
+    .slice_clock_enable   (slice_clock_enable)
   );
 
   // Loop buffer
