@@ -1322,7 +1322,8 @@ module trd_decoder
 
   assign ahead_ready = (flight_count >= 3'd2) && (flight_remaining[0] == 3'd2)
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
-                       && tb_active && tb_done && (tb_target == flight_target[0])
+                       && tb_active && (tb_done || (fetch_is_tb && (tb_count == 2'd1)))
+                       && (tb_target == flight_target[0])
                        && !loc_active && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
                                     || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
@@ -1695,7 +1696,16 @@ module trd_decoder
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
-  assign tb_release   = !tb_hold || !seq_wanted
+  // After its first read the buffer still gives way to a sequential read that the delay
+  // slots need, since its later entries are decoded only after the switch. Each sequential
+  // read in flight counts as one packet end, the least that eight instructions hold. The
+  // slice cycle never drops a sequential read, so the read stage's register serves.
+  logic [3:0] seq_flight_ends;
+  logic       seq_short;
+
+  assign seq_flight_ends = {1'b0, queue_cycles} + {3'd0, read_valid_q && !read_target} + {3'd0, fetch_is_seq};
+  assign seq_short       = reach_limited && (tb_count_after != 2'd0) && (seq_flight_ends < cycles_bound);
+  assign tb_release   = (!tb_hold && !seq_short) || !seq_wanted
                         || ((flight_count != 3'd0) && want_urgent && (tb_target == flight_target[0]));
   // The late records take only a buffer that is free or done reading, so they need not
   // hold back its reads.
@@ -2454,10 +2464,12 @@ module trd_decoder
   // their registers, which hold them without the read's early target, and the valid
   // slice read register covers the difference. The slice term also opens the cache gate.
   // The gate stays open during reset so that every flop is reset by a clock edge as well.
+  // A packet at the lookahead opens it while tracking, since some packets are decided with
+  // no instruction at hand (an unusable packet, a location of 1 with its exception or sync).
   assign decoder_clock_enable = !rst_n || cache_hit || read_valid_q || slice_valid || (queue_count != 3'd0)
                                 || tb_active_q || (held_gate && held_use) || (flight_count != 3'd0)
-                                || loc_active || redirect_valid || event_valid || cmd_resync
-                                || cmd_invalidate || trace_restart;
+                                || loc_active || redirect_valid || (tracking && la_valid) || event_valid
+                                || cmd_resync || cmd_invalidate || trace_restart;
   assign slice_clock_enable   = slice_valid;
 
 endmodule
