@@ -1498,6 +1498,7 @@ module trd_decoder
   // overrides them where one did. Every reader sees the same value in the same cycle as
   // if the read cycle had decided.
   logic held_tb_read;
+  logic held_first_read;
   logic held_use;
   logic held_gate;
   logic held_load_read;
@@ -1508,6 +1509,7 @@ module trd_decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_tb_read     <= 1'b0;
+      held_first_read  <= 1'b0;
       held_use         <= 1'b0;
       held_gate        <= 1'b0;
       held_load_read   <= 1'b0;
@@ -1515,6 +1517,7 @@ module trd_decoder
       held_next_now    <= 1'b0;
     end else begin
       held_tb_read     <= read_valid && read_target;
+      held_first_read  <= read_valid && read_target && read_path;
       held_use         <= switch_hit && next_valid && !next_seq && next_taken;
       held_gate        <= tracking && !tb_kill && !restart && !want_load;
       held_load_read   <= load_read;
@@ -1523,7 +1526,9 @@ module trd_decoder
     end
   end
 
-  assign read_next_use     = held_use && !(held_tb_read && early_found);
+  // The buffer's second read can land at the switch when sequential reads went ahead of
+  // it. Its branch comes after the waiting one, so only the buffer's first read overrides.
+  assign read_next_use     = held_use && !(held_first_read && early_found);
   assign read_early_load   = held_gate && ((held_load_read && early_now) || (read_next_use && held_next_now));
   assign read_early_record = held_gate && !read_early_load && ((held_record_read && early_found) || read_next_use);
   assign read_replace      = read_early_load || read_early_record;
