@@ -1316,15 +1316,19 @@ module trd_decoder
   // oldest branch can take effect, the second target is read ahead into the queue entry
   // that the switch hands to the buffer, and the buffer itself is left alone. The read
   // goes through want_addr, so the fetch address gets no new input.
+  // A location eight or more packets away cannot switch before the read ahead lands, so
+  // only a nearer one holds it back.
   logic ahead_ready;
   logic ahead_load;
   logic ahead_keep;
+  logic loc_near;
 
+  assign loc_near    = loc_active && (loc_left[27:3] == 25'd0);
   assign ahead_ready = (flight_count >= 3'd2) && (flight_remaining[0] == 3'd2)
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
                        && tb_active && (tb_done || (fetch_is_tb && (tb_count == 2'd1)))
                        && (tb_target == flight_target[0])
-                       && !loc_active && !(la_valid && la_location);
+                       && !loc_near && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
                                     || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
 
