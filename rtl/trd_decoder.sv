@@ -208,12 +208,14 @@ module trd_decoder
   assign upper_next_up   = read_packet_next[26:19] + 8'd1;
   assign upper_next_down = read_packet_next[26:19] - 8'd1;
 
-  // banks below the start slot read the next fetch packet
+  // banks below the start slot read the next fetch packet, and the one below it the last slot
   logic [7:0] read_this_packet;
+  logic [7:0] read_last;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       read_this_packet[k] = 3'(k) >= read_addr[2:0];
+      read_last[k]        = 3'(k) == read_addr[2:0] - 3'd1;
     end
   end
 
@@ -362,6 +364,7 @@ module trd_decoder
   logic        slice_indirect_next;
   logic [29:0] slice_payload;
   logic [7:0]  slice_this_packet;
+  logic [7:0]  slice_last;
 
   // Bank m comes ahead of bank k in the read when it is nearer the start slot. That
   // depends on the start slot alone, so the read cycle forms the masks and the slice
@@ -410,6 +413,7 @@ module trd_decoder
       slice_indirect_next <= 1'b0;
       slice_payload       <= '0;
       slice_this_packet   <= 8'hff;
+      slice_last          <= 8'h80;
       for (int k = 0; k < 8; k++) begin
         for (int m = 0; m < 8; m++) begin
           ahead_mask[k][m] <= m < k;
@@ -427,6 +431,7 @@ module trd_decoder
       slice_indirect_next <= la_indirect_next;
       slice_payload       <= la_payload[31:2];
       slice_this_packet   <= read_this_packet;
+      slice_last          <= read_last;
       ahead_mask          <= read_ahead;
     end
   end
@@ -443,6 +448,7 @@ module trd_decoder
   logic [7:0]      slice_stop;
   logic            early_found;
   logic            early_now;
+  logic            early_last;
   logic [29:0]     early_target;
   logic [29:0]     early_address;
 
@@ -493,6 +499,7 @@ module trd_decoder
   end
 
   assign early_found  = |early_select;
+  assign early_last   = |(early_select & slice_last);
   assign first_direct = |(first_select & slice_direct);
   assign first_now    = (first_select != 8'd0) && (long_nop != 8'd0);
 
@@ -1486,11 +1493,13 @@ module trd_decoder
   // branch comes later in the program.
   logic switch_read;
   logic load_read;
+  logic load_switch;
   logic record_read;
   logic late_any;
 
   assign switch_read = read_valid && read_target && switch_hit;
-  assign load_read   = read_valid && (switch_hit ? read_target : (!tb_active || tb_dead)) && !late_any;
+  assign load_read   = read_valid && !switch_hit && (!tb_active || tb_dead) && !late_any;
+  assign load_switch = switch_read && !late_any;
   assign record_read = ((read_valid && !read_target && !switch_hit && !go_switch
                          && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
                         || (switch_read && ((flight_count == 3'd0) || (flight_switch && (flight_count == 3'd1)))))
@@ -1506,6 +1515,7 @@ module trd_decoder
   logic held_use;
   logic held_gate;
   logic held_load_read;
+  logic held_load_switch;
   logic held_record_read;
   logic held_next_now;
   logic read_replace;
@@ -1517,6 +1527,7 @@ module trd_decoder
       held_use         <= 1'b0;
       held_gate        <= 1'b0;
       held_load_read   <= 1'b0;
+      held_load_switch <= 1'b0;
       held_record_read <= 1'b0;
       held_next_now    <= 1'b0;
     end else begin
@@ -1525,6 +1536,7 @@ module trd_decoder
       held_use         <= switch_hit && next_valid && !next_seq && next_taken;
       held_gate        <= tracking && !tb_kill && !restart && !want_load;
       held_load_read   <= load_read;
+      held_load_switch <= load_switch;
       held_record_read <= record_read;
       held_next_now    <= next_now;
     end
@@ -1533,7 +1545,14 @@ module trd_decoder
   // The buffer's second read can land at the switch when sequential reads went ahead of
   // it. Its branch comes after the waiting one, so only the buffer's first read overrides.
   assign read_next_use     = held_use && !(held_first_read && early_found);
-  assign read_early_load   = held_gate && ((held_load_read && early_now) || (read_next_use && held_next_now));
+  // The buffer's first read landing at a switch is decoded next, so a branch in its last
+  // slot has its target fetched at once too. Waiting for the NOP counts in the next read
+  // would decode the target a cycle late.
+  logic read_load_switch;
+
+  assign read_load_switch  = held_load_switch && !read_next_use && (early_now || (early_last && held_first_read));
+  assign read_early_load   = held_gate && ((held_load_read && early_now) || read_load_switch
+                                           || (read_next_use && held_next_now));
   assign read_early_record = held_gate && !read_early_load && ((held_record_read && early_found) || read_next_use);
   assign read_replace      = read_early_load || read_early_record;
 
