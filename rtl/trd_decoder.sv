@@ -1751,12 +1751,30 @@ module trd_decoder
   assign next_seq_partial = switch_hit ? tb_partial_after : seq_partial_after;
   assign next_count       = switch_hit ? {1'b0, tb_count_after} : count_after;
 
+  // A sequential read that lands now counts as one packet end when it brings eight
+  // instructions into an empty entry, all at or past the first counted slot, because no
+  // packet is longer. A merge into a partial entry or a short read counts nothing. Its
+  // entry is in the queue, which the slice cycle never clears, so the valid bits come
+  // from their register.
+  logic [29:0] landing_distance;
+  logic        landing_end;
+
+  assign landing_distance = read_addr - queue_addr;
+  assign landing_end      = read_valid_q && !read_target && (read_slots == 8'hff)
+                            && (entry_valid_q[read_entry] == 8'd0)
+                            && (landing_distance < 30'd32) && (landing_distance[4:0] >= cycles_start);
+
   // With a branch in flight, sequential reads stop once the packets already in the queue
   // fill the cycles before it takes effect, which leaves the read slots to the target
   // buffer. Each slot counts one cycle for a packet end and count - 1 for a NOP, so a
   // packet with two NOPs is overcounted; a decoder that then runs dry asks again.
-  assign seq_in_reach = !reach_limited || switch_hit || stall_need
-                        || ({1'b0, queue_cycles} < cycles_bound);
+  // The landing read comes off the bound rather than onto the count, since the count
+  // comes late from the queue map and the bound from registers.
+  logic [3:0] landing_bound;
+
+  assign landing_bound = cycles_bound - {3'd0, landing_end && (cycles_bound != 4'd0)};
+  assign seq_in_reach  = !reach_limited || switch_hit || stall_need
+                         || ({1'b0, queue_cycles} < landing_bound);
 
   assign seq_wanted = next_seq_partial ? stall_need : ((next_count < 3'd4) && seq_in_reach);
   assign seq_load   = tracking && !stop_all && !restart && !want_load && !tb_read_load && seq_wanted;
