@@ -1571,9 +1571,12 @@ module trd_decoder
   logic next_clear_late;
   logic next_take;
 
-  assign next_clear = stop_all || restart || switch_hit || cmd_invalidate
-                      || (tb_request && !next_seq) || (next_valid && next_seq && (seq_passed || seq_taken_up))
-                      || seq_not_taken;
+  // A sequential target that is passed or already in the buffer gives way to a read
+  // captured in the same cycle. Otherwise the early target of the buffer's first read
+  // was lost whenever the buffer had taken up the waiting target.
+  assign next_clear = stop_all || restart || switch_hit || cmd_invalidate || (tb_request && !next_seq)
+                      || (((next_valid && next_seq && (seq_passed || seq_taken_up)) || seq_not_taken)
+                          && !next_capture);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
