@@ -6,21 +6,23 @@ trace. It holds its own copy of the program image in an image cache of eight SRA
 follows the program execute packet by execute packet, takes branch outcomes, indirect
 targets, loops and exceptions from the trace, and writes the result as address-range
 records. It is one flat block, ``flamenco_trd``, in sky130hd at 75 MHz, with about
-47,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+49,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 What is seen at the ports, the trace packets, the records and the registers are in the
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``e98548f``. It is the RTL first
-frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
-rate windows called for (testbench document, Known gaps), the decoder gate's lookahead
-term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` and
-``r11_jump_chains`` to 1.0 and the form of the sequential reach compare that keeps the
-second of them off the decoder's worst path. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
-are not in this RTL (run record on the decoder's bank slices). A later change names, in
-its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it.
+The RTL that this document describes is that of commit ``5fa23c5``. It behaves as the RTL
+frozen at ``e98548f``, which is the RTL first frozen at ``7e9809f`` with the decode-rate
+changes that the testbench's known gaps and rate windows called for (testbench document,
+Known gaps), the decoder gate's lookahead term, and, after ``20b34ca``, the two changes
+that took ``r15_nop_delay_slots`` and ``r11_jump_chains`` to 1.0 and the form of the
+sequential reach compare that keeps the second of them off the decoder's worst path.
+``5fa23c5`` rebuilds the decoder's storage in bank slices (Decoder storage below), which
+take the bank read data into a register beside each bank. Every port behaves cycle for
+cycle as at ``e98548f``, and the decoder's registers no longer need their clock later
+than the banks'. A later change names, in its commit message, the report, review finding
+or failing test that calls for it, and this document changes with it.
 
 Units
 -----
@@ -35,39 +37,41 @@ Units
      - Main state
    * - ``trd_ingest``
      - ingest
-     - 5,716
+     - 5,790
      - flop FIFO of ``INGEST_DEPTH`` words (TRC_CLK to CORE_CLK), lookahead and retire
        parsers
    * - ``trd_image_cache``
      - image cache
-     - 9,395
+     - 10,396
      - 64 tags of 24 bits with valid bits, two compares, round-robin replacement, miss
        and fill control, eight ``image_bank`` wrappers
    * - ``trd_decoder``
      - decoder
-     - 25,991
-     - fetch address, fetch queue, two-packet window, target buffer, boundary finder
+     - 28,869
+     - fetch address, fetch queue, two-packet window, target buffer, boundary finder,
+       and beside each bank a slice with its predecoder, read register and the entries'
+       target column
    * - ``trd_commit``
      - commit and loop
-     - 531
+     - 546
      - up to six taken branches in flight, range builder, retire events
    * - ``trd_loop``
      - commit and loop
-     - 1,684
+     - 1,657
      - the address and length of up to 14 execute packets of a loop body, iteration
        counter
    * - ``trd_formatter``
      - formatter
-     - 2,756
+     - 2,742
      - record encoder, repeat folding, record buffer (``record_ram``) and its pointers,
        output register
    * - ``trd_config``
      - HCLK and ungated CORE_CLK
-     - 1,488
+     - 1,503
      - AHB-Lite slave, registers, handshakes, counters, latency monitor
 
-The cell counts are those of the units synthesized apart (``make unit-counts``, 47,596
-cells in all, at commit ``3e7ff66``; see Sizing). The first plan's counts,
+The cell counts are those of the units synthesized apart (``make unit-counts``, 51,541
+cells in all, at commit ``5fa23c5``; see Sizing). The first plan's counts,
 which added up to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing
 below.
 
@@ -89,7 +93,10 @@ the image cache. Fetch runs ahead of decode in six steps.
 3. **Read.** The banks latch the address on the rising edge and give data after the
    falling edge. A predecoder beside each bank extracts ``p``, the branch class,
    ``creg``, the NOP count and the direct target (the fetch packet's address plus
-   ``disp``), and the fetch queue captures the result.
+   ``disp``), and the fetch queue captures the result. The direct target stays in the
+   bank's own slice, and the slice's read register takes the predecode. The read's
+   selects across the banks run in the next cycle, the slice cycle, on those registers
+   (see Decoder storage below).
 4. **Decode.** The boundary finder scans the two-packet window from the current offset
    to the next ``p`` of 0, takes the packet's length in cycles, and moves the offset.
    This loop closes in one cycle. The same cycle decides which packet comes next: the
@@ -102,25 +109,91 @@ the image cache. Fetch runs ahead of decode in six steps.
    where it repeats, written to the record buffer, read on the second port in the next
    cycle and registered onto ``rec_data``.
 
+Decoder storage
+^^^^^^^^^^^^^^^
+
+The fetch queue (four entries) and the target buffer (two entries) share six entries of
+eight instructions. An entry never moves. The queue and the buffer are lists of entry
+numbers, and a switch to the buffer exchanges numbers. Each entry keeps the small fields
+of its instructions (valid, ``p``, branch, indirect, predicate, NOP, SPLOOP and the NOP
+count) in read order in the middle of the spine, so the boundary finder, the delay-slot
+count and the window scans read them with no rotation.
+
+The direct targets are kept in bank order instead. Instruction k of a read comes from
+bank k, so its target is added and stored in the slice of bank k (``g_slice[k]`` in
+``trd_decoder``), which stands in the spine beside that bank and holds column k of all
+six entries. A target leaves the slices on one-hot selects. The entry is selected inside
+each column, and an OR of the eight columns picks the bank, so only 30-bit buses and the
+small fields cross the spine.
+
+Each slice also has a read register, which takes its bank's predecode at the end of the
+read cycle. Only the predecoder, the target adder and the entry write stand between the
+SRAM's ``dout0`` and a register. The small fields still cross the spine to the entries in
+read order, rotated by the registered start slot, but no select across the banks stands
+in that path. In the next cycle, the slice cycle, the read's selects across the banks run
+on the slice registers: the first branch and its early target, the long NOP or last-slot
+branch that sends that target to the tag compare at once, the second direct branch, and
+what the read leaves open for the next read of its stream. A selected target comes from
+the column that the read has just written, through the read's own one-hot entry select.
+The masks that order the banks from the read's start slot are formed in the read cycle
+and registered with the slice registers, so the start slot's fan-out stays out of the
+slice cycle.
+
+Several registers used to take a value from those selects at the end of the read cycle:
+the fetch register and fetch address, the target buffer, the register that keeps a
+waiting target, the kept second target, the entries' valid bits and the read stage's
+valid bit. They are retimed across the selects. Each takes what the read cycle decides
+without the read's early target, and a few held terms of that decision go with it. In
+the slice cycle its readers see it through a select that puts in what the read would
+have loaded. The tag compare therefore sees the read's early target in the slice cycle
+through a bypass of the fetch address register, and a taken branch's target is still
+read two cycles after its branch's own read. The queue's readers (the decode window,
+the far slot, the queue's cycle count and the merge of a partial read) take the entries'
+valid bits straight from their register, because the slice cycle only clears entries of
+the target buffer. For the same reason the sequential reach bound and the buffer's
+release read the read stage's register for a sequential read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - In slice k
+     - Contents
+   * - predecoder
+     - ``p``, branch class, predicate, NOP and NOP count of bank k's instruction
+   * - target adder
+     - 19-bit add of ``disp`` to the packet's low bits, upper bits chosen by the carry
+       and the sign
+   * - target column
+     - column k of the six entries' targets (6 x 30 flops), written with the read's
+       valid slots
+   * - decoded branch's target
+     - one-hot select of the window entry that holds the branch
+   * - read register
+     - ``p``, direct, indirect, predicate, long NOP and slot valid of the last read
+       (6 flops)
+   * - read's target
+     - one-hot select of the entry that the last read wrote
+
 Fetch policy
 ^^^^^^^^^^^^
 
 The lookahead gives the fetch side each branch's outcome when the predecoder finds the
-branch, so the fetch side reads only the path that runs. A direct target found in the
-read step goes to the next-address step at the end of that cycle and is read into the
-target buffer, which lets it be decoded two cycles after its branch's read (``B X``
-followed by ``NOP 5``). A branch in the last slot of the target buffer's first read is
-treated the same way when that read lands at the switch, because the decoder reaches the
-branch in the next cycle and the NOP counts of its delay slots come only with the next
-read. Sequential reads stop at the packet where a taken branch will
-take effect, once the delay slots' NOP counts are known. A sequential read that lands in
-the cycle of that decision counts as one packet end when it fills an empty entry with
-eight instructions, all at or after the first one counted (the decoder's, or the recorded
-branch's while no branch is in flight), since eight instructions hold at least one packet
-end. A merge into a partial entry or a read of fewer than eight instructions counts
-nothing there, because it may hold none. For example, a branch in slot 6 of its read
-with delay slots of ``NOP 4`` and a one-instruction packet stops the sequential reads as
-the read with that packet lands, and its target is read in time.
+branch, so the fetch side reads only the path that runs. A direct target found in a read
+goes to the tag compare in the slice cycle and is read into the target buffer, which lets
+it be decoded two cycles after its branch's read (``B X`` followed by ``NOP 5``). A
+branch in the last slot of the target buffer's first read is treated the same way when
+that read lands at the switch, because the decoder reaches the branch in the next cycle
+and the NOP counts of its delay slots come only with the next read. Sequential reads stop
+at the packet where a taken branch will take effect, once the delay slots' NOP counts are
+known. A sequential read that lands in the cycle of that decision counts as one packet
+end when it fills an empty entry with eight instructions, all at or after the first one
+counted (the decoder's, or the recorded branch's while no branch is in flight), since
+eight instructions hold at least one packet end. A merge into a partial entry or a read
+of fewer than eight instructions counts nothing there, because it may hold none. For
+example, a branch in slot 6 of its read with delay slots of ``NOP 4`` and a
+one-instruction packet stops the sequential reads as the read with that packet lands, and
+its target is read in time.
 
 Until the queue holds the packets up to that effect, a sequential read also goes ahead of
 the target buffer's second read, because the buffer's second entry is decoded only after
@@ -132,11 +205,10 @@ read can then land at the switch. A target waiting beside the buffer (see below)
 takes the buffer then, because the first branch of that second read comes later in the
 program.
 
-Only the fetch address takes the read's early target in the read cycle. The target
-buffer's address registers and the register that keeps a waiting target take it one
-cycle later, from a register that holds every read's early target for a cycle, and until
-then their readers see it through a select. Every port behaves as if they had taken it
-at once, and the read data, which comes late in the cycle, meets fewer selects.
+The read's early target is chosen in the slice cycle, after the read. The fetch
+address, the target buffer and the register that keeps a waiting target show it from
+that cycle on, through the selects described under Decoder storage, so every port
+behaves as if the read cycle had taken it.
 
 A read's early guess takes the atom or indirect target at the lookahead only when no
 branch ahead of it in the decode window still needs the trace, since that packet belongs
@@ -359,14 +431,17 @@ Decoder clock gate
 ^^^^^^^^^^^^^^^^^^
 
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
-the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
-or window not yet decoded, a valid entry in the target buffer, a redirect pending
-from the commit tracker (with a branch in flight at its effect, see the protocol rules
-above), and a packet at the lookahead while the decoder tracks. Only the compare is
-combinational, and the other terms come straight from registers, so the compare, which
-starts from the fetch address register, is the only logic ahead of the gate. A packet
-that was read is never lost when the next fetch misses, and an atom that arrives late
-finds the decoder clocked.
+the tag compare, a read issued in the previous cycle, a valid slice read register (a
+read issued two cycles before), an instruction in the fetch queue or window not yet
+decoded, a valid entry in the target buffer, a redirect pending from the commit tracker
+(with a branch in flight at its effect, see the protocol rules above), and a packet at
+the lookahead while the decoder tracks. Only the compare is combinational, and the
+other terms come from registers. The compare starts from the fetch address register, or
+in the slice cycle from a slice's target column through the read's one-hot select, and
+it is the only logic ahead of the gate. The slice term keeps the slice cycle clocked
+even when the fetch after the read misses, since its selects feed the decoder's
+registers. A packet that was read is never lost when the next fetch misses, and an atom
+that arrives late finds the decoder clocked.
 
 The lookahead term is the ingest's lookahead valid flop, which drives ``la_valid``
 directly, ANDed with the decoder's own tracking flop. It is needed while a fetch waits
@@ -376,7 +451,9 @@ whose packet waits at the lookahead after a sync restarts the tracking on a miss
 is found only once the fill ends, and the recovery at the next sync waits as long.
 
 The other four regions' enables are the OR of their units' valid inputs and non-idle
-state, all from registers.
+state, all from registers, with one exception. In a slice cycle the fetch request that
+the cache sees can be the read's early target, so the registered slice term opens the
+cache gate as well.
 
 Unit interfaces
 ---------------
@@ -854,13 +931,14 @@ are 28,080 cells against 16,000 planned. The decoder's count from the synthesis 
 the units apart grows faster than the flat netlist does: the decode-rate work from
 ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The planned size now follows the measure. The RTL of this document synthesizes to 47,367
-cells flat, 7,575 of them registers, in sign-off run ``signoff-22`` (commit ``36b1028``).
-With the units kept apart, the RTL before its last six decode-rate changes (commit
-``3e7ff66``, 47,372 cells flat) gives 47,596 cells. Those six changes add a few lines to
-the decoder alone. Flat counts from one RTL to the next moved by up to 1,300 cells as
-synthesis chose other structures, so the plan is about 47,000. The limits' ceiling of
-72,000 cells stands.
+The planned size now follows the measure. The RTL of this document synthesizes to 49,070
+cells flat, 7,808 of them registers (commit ``5fa23c5``), and with the units kept apart to
+51,541 cells, 28,869 of them in the decoder. The RTL of ``e98548f`` gave 47,367 cells flat
+and 7,575 registers in sign-off run ``signoff-22``. The bank slices add the slice read
+registers, the masks and terms held for the slice cycle, and the selects that put the
+read's early target in where the read cycle used to load it. Flat counts from one RTL to
+the next moved by up to 1,300 cells as synthesis chose other structures, so the plan is
+about 49,000. The limits' ceiling of 72,000 cells stands.
 
 The block was 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
 would come nearer, about 140 cells per word, but the depth must hold every packet between
