@@ -82,3 +82,130 @@ decoder's registers clocked after the banks, which the clock tree now does on pu
 the slice cycle needs the early target's decisions split from the retimed registers'
 readers (for example a registered choice a cycle ahead for the fetch register's other
 terms), which is a larger change than the freeze allows without a new review.
+
+Closing the slice cycle
+-----------------------
+
+At ``b111710`` each bank's read is held in a slice register and the read's cross-bank
+selects run in the next cycle, the slice cycle. Synthesis's estimate missed the clock there
+by 2.24 ns. We took the worst paths of the synthesis timing report one cause at a time, and
+two causes made up the whole miss. Both were fixed without moving any decision to another
+cycle, so the early target's decisions still stand in front of their readers.
+
+The first cause was the entries' valid bits. When the read's early load or early record
+takes the target buffer, the slice cycle clears the valid bits of the buffer's two entries,
+and ``entry_valid`` carried that clear to every reader. The decode window is one of them,
+so the boundary finder, the decode decision and the switch behind it all waited for the
+slice selects. But the window, the far slot, the queue's cycle count and the merge of a
+partial re-read index the entries through ``queue_map``, and an entry cleared this way is
+always in ``tb_map``. ``held_release`` is only set when there is no switch, and only a
+switch changes ``tb_map``. These readers now take ``entry_valid_q``, and only the register's
+next value sees the clear.
+
+The second cause was the start slot. The first-branch and second-branch scans compared
+every pair of banks by their distance from ``slice_start``, so the 64 compares and the
+fan-out of the start slot stood in front of every select. The masks depend on the start
+slot alone. The read cycle now forms them from ``read_addr``, and the slice cycle reads
+them from 64 registers (``ahead_mask``), with 8 more for the banks that read the read's own
+packet (``slice_this_packet``). The reset values are those of a start slot of 0, as
+``slice_start`` has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Synthesis estimate, worst setup
+     - Worst setup before the estimate
+     - Cells flat (registers)
+   * - ``b111710``
+     - slice read registers
+     - -2.24 ns, ``g_slice[6].slot_valid_q`` to ``fetch_other_q``
+     - -6.38 ns
+     - 47,686 (7,726)
+   * - ``ecd7c5a``
+     - the queue's readers take ``entry_valid_q``
+     - -0.31 ns, ``slice_start`` to ``entry_valid_q``
+     - -3.46 ns
+     - 50,337 (7,726)
+   * - ``8b21e03``
+     - ahead masks from registers
+     - +0.02 ns, ``queue_map`` to ``tb_seq_addr_q``
+     - -3.47 ns
+     - 50,735 (7,798)
+
+The worst path is now in the decode decision, from ``queue_map`` to the target buffer's
+next address, and the frozen RTL has that path too. The worst path from a slice register
+is -2.74 ns before the estimate (``slot_valid_q`` to ``fetch_other_q``). With the units
+kept apart the decoder is 28,950 cells (29,589 at ``b111710``) and the image cache 10,058
+(9,644). The netlist is the same at 2 and 4 threads.
+
+Placed at ``8b21e03`` the block has a worst setup slack of +0.696 ns and no negative
+slack, on ``queue_map[4]`` to ``tb_seq_addr_q[8]``. The worst path from a slice register
+has +0.75 ns, and the decoder gate enable arrives at 9.53 ns with +2.93 ns. These are
+placement figures with ideal clocks.
+
+Both commits were compared with the testbench of ``b111710``. The eleven named runs and
+random seeds 1 to 100, with records shown, give the same record words on the same cycles,
+the same figures and the same last line, 52,028 records in all. ``8b21e03`` does so for
+seeds 1 to 1,000 as well (414,828 records). The comparison was seen to fail when the seeds
+of one side were shifted. ``make bench`` passes all twelve runs at all three commits. In
+the four-state simulator ``review_a`` and ``loops`` fail at ``b111710`` and at ``8b21e03``
+alike, with the same check lines in every run.
+
+The placed netlist of ``8b21e03`` equals its RTL by the equivalence check. The check of
+``b111710``'s netlist against the RTL of ``8b21e03`` did not finish in 15 minutes. The first
+step holds only because the two maps never share an entry, which that check would have to
+find for itself.
+
+The slice decoder with the decode-rate changes
+----------------------------------------------
+
+The decode-rate changes that main's decoder gained after ``7e9809f`` (up to ``e98548f``)
+were then carried into the slice decoder, one commit for each main commit (``cec751c``
+to ``5fa23c5``). Every term that needs the read's cross-bank selects is decided in the
+slice cycle from held registers, and nothing was added to the half cycle after the SRAM
+read. ``landing_end`` and ``seq_flight_ends`` read ``read_valid_q`` and ``entry_valid_q``,
+since the slice cycle never drops a sequential read or clears a queue entry. Each step
+gave the same record words on the same cycles, figures and last line as its main commit
+over the eleven named runs and random seeds 1 to 100, and differed from the next main
+commit, so each comparison could see the change it carried. The last step matches
+``e98548f`` over seeds 1 to 1,000 as well (1,011 runs, 412,977 records); ``loops`` fails on
+the rate window of ``dense`` in both, with identical logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Synthesis estimate
+     - Placed WNS (ns)
+     - Worst placed path
+     - Cells flat (registers)
+   * - ``8b21e03``
+     - +0.02 ns
+     - +0.696
+     - ``queue_map[4]`` to ``tb_seq_addr_q[8]``
+     - 50,735 (7,798)
+   * - ``5fa23c5``
+     - -0.81 ns, ``g_slice[3].slot_valid_q`` to ``entry_valid_q[44]``
+     - +0.452
+     - ``g_slice[3].direct_q`` to ``tb_seq_addr_q[3]``
+     - 49,070 (7,808)
+
+The bank read paths end in the slices' own registers and keep +0.59 ns placed. With
+the units kept apart ``5fa23c5`` counts 51,541 cells, 28,869 of them in the decoder and
+10,396 in the image cache. The four-state simulator, the netlist equivalence check, the
+clock tree and routing were not run on it.
+
+Routed without the decoder offset
+---------------------------------
+
+``8b21e03`` was built through routing with no clock offset for the decoder region (run
+record on clock trials, Bank slices without the decoder offset). After the ECO the slice
+cycle missed setup by 0.393 ns on 41 endpoints (``g_slice[0].slot_valid_q`` through about
+60 gates to ``tb_seq_addr_q``, ``fetch_addr_q``, ``entry_valid_q`` and ``tb_target_q``),
+against +0.696 ns placed with ideal clocks: global routing cost 1.5 ns on these paths
+against the clock stage's estimate, and repair won back 0.8 ns. ``5fa23c5`` places 0.24 ns
+worse than that. The slice decoder therefore needs its slice cycle about 0.5 ns shorter
+after routing before it can replace the frozen decoder, and it stays in the history (a
+merge that takes none of its changes) with the rest of this record.

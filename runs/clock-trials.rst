@@ -445,3 +445,61 @@ that passes the trunk record is only possible once the decoder no longer needs a
 clock, that is once the bank read paths end in a slice register that meets its own cycle
 (run record on the decoder's bank slices). A trim of the routed trees would remove the
 0.5 ns between regions, but not that floor, so it was not written.
+
+Bank slices without the decoder offset
+--------------------------------------
+
+The slice cycle of the bank-slice decoder now meets synthesis's estimate (``8b21e03``, run
+record on the decoder's bank slices), so its read paths no longer need the decoder clocked
+after the banks. Scratch runs took that RTL through the current flow with no region
+offset (``region_clock_offset`` empty) on the 465-row core. The RTL there is cycle-equivalent
+to ``7e9809f``, without the decode-rate changes that followed. Figures are the flow's own
+and the trunk record at ss in func; the first three stop at the clock stage, where the
+record runs on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Setup after the tree (ns)
+     - Trunk record
+   * - ``slx1``
+     - as ``signoff-22``, no offset
+     - +0.142
+     - gates 1.300 to 1.683 ns, insertion 3.592 ns (``fill_word[46]``), skew 0.533 ns
+   * - ``slx2``
+     - far groups on their own branches, gate at its largest group's centre
+     - +0.150
+     - not run: far groups at 3.468 and 3.815 ns, over the band of 3.150 ns
+   * - ``slx3``
+     - as ``slx2``, one head buffer a gate, far repeaters every 600 um
+     - +0.205
+     - not run: bank 3 and 7 clock pins at 3.71 ns, far groups at 3.64 and 3.98 ns
+   * - ``slx4``
+     - far groups on their own branches, gate midway between its sinks, one head buffer
+     - +0.223
+     - gates 1.344 to 1.729 ns, insertion 3.483 ns, skew 0.429 ns, pass
+   * - ``slx4`` routed
+     - the same, after routing and the ECO, extracted
+     - -0.393
+     - gates 1.383 to 1.814 ns, insertion 3.839 ns (``entry_count[131]``), skew 0.667 ns,
+       decoder gate enable -0.22 ns
+
+The cache gate's tree was the slowest of ``slx1``: its 32 fill and 2 miss registers stand
+0.5 to 1.3 mm east of its 1,680 tag registers, and the gate's output carried ten branch
+heads (0.11 pF), so the gate alone took 0.75 ns against 0.33 ns at the decoder gate. In
+``slx4`` the far groups get a root and a branch each, and one ``clkbuf_16`` beside each gate
+drives its branch heads, which took the cache tree from 2.05 to 1.74 ns and passed the
+record at the clock stage. Moving the cache gate to the centre of its tags (``slx2``,
+``slx3``) shortened its tree further but left the far groups and the far banks 2 to 2.6 mm
+away, later than the band, so the gate stays midway between its sinks.
+
+Routed, the clock came 0.3 to 0.35 ns later than the clock stage's estimate, as on every
+earlier layout, and the record missed again. Setup missed too: the slice cycle (from
+``g_slice[0].slot_valid_q`` through about 60 gates to ``tb_seq_addr_q``, ``fetch_addr_q``,
+``entry_valid_q`` and ``tb_target_q``) took 11.9 ns of logic and wire, with 41 endpoints
+failing. Global routing overflowed on 2,932 gcell edges (2,396 on ``signoff-22``) and cost
+1.5 ns against the clock stage, of which repair won back 0.8 ns. Passing both needs the
+slice cycle about 0.5 ns shorter than routed here and a clock stage that aims about 0.35 ns
+below the record's limits.
