@@ -538,6 +538,33 @@ placement script, as the routing record says.
      - 2,396
      - 0
      - 652,545
+   * - ``slx1``
+     - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
+     - clock tree
+     - +0.142
+     - 0.000
+     - +0.100
+     - 
+     - 
+     - not read
+   * - ``slx4``
+     - as ``slx1``, far register groups and one head buffer a gate
+     - ECO
+     - -0.393
+     - -65.089
+     - +0.149
+     - 2,932
+     - 0
+     - not read
+   * - ``port5``
+     - ``5fa23c5`` (bank-slice decoder with the decode-rate changes of ``e98548f``)
+     - placement
+     - +0.452
+     - 0.000
+     - not read
+     - 
+     - 
+     - not read
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -551,6 +578,10 @@ The runs named ``a``, ``b`` and ``c`` are the trials at 48% (run record on routi
 scratch copies of the region settings; their figures come from the global-route stage
 before its repair, since every one overflowed, and their overflow is the entries of the
 global router's congestion report, which stops at 20,000.
+
+The runs named ``slx`` and ``port5`` are the bank-slice runs (run records on clock trials,
+Bank slices without the decoder offset, and on the decoder's bank slices), with the flow's
+own figures.
 
 The runs named ``int`` are the integration runs on the 463-row core (run records on clock
 trials, Routed on the taller core, and on sign-off closure). Their overflow is the flow's
