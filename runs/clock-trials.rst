@@ -485,6 +485,11 @@ record runs on placement estimates.
      - -0.393
      - gates 1.383 to 1.814 ns, insertion 3.839 ns (``entry_count[131]``), skew 0.667 ns,
        decoder gate enable -0.22 ns
+   * - ``slx5`` routed
+     - as ``slx4``, every clock net at twice the width and spacing of its layer
+     - -0.709
+     - gates 1.536 to 1.970 ns, insertion 4.075 ns, skew 0.698 ns, commit gate enable
+       -0.42 ns
 
 The cache gate's tree was the slowest of ``slx1``: its 32 fill and 2 miss registers stand
 0.5 to 1.3 mm east of its 1,680 tag registers, and the gate's output carried ten branch
@@ -502,4 +507,8 @@ earlier layout, and the record missed again. Setup missed too: the slice cycle (
 failing. Global routing overflowed on 2,932 gcell edges (2,396 on ``signoff-22``) and cost
 1.5 ns against the clock stage, of which repair won back 0.8 ns. Passing both needs the
 slice cycle about 0.5 ns shorter than routed here and a clock stage that aims about 0.35 ns
-below the record's limits.
+below the record's limits. Wider clock wires did not buy that: in ``slx5`` global routing
+overflowed on 3,828 gcell edges instead of 2,932, the gates came 0.15 ns later still and
+setup lost another 0.3 ns, so the rule was not kept. Along the path to the latest sink of
+``slx4`` the trunk and the gate grew by 0.1 ns from the clock stage to the routed layout and
+the decoder's local tree by 0.27 ns, over about 1 mm from the gate to the sink.
