@@ -207,6 +207,29 @@ under the build cache has no locked limits beside it. CI on a clean clone of ``0
 (the records of this run) with an empty HOME passed in 10.5 minutes: 14 steps passed and
 one failed as listed (``floorplan-check``, 29.0% against 48% on 465 rows).
 
+signoff-23
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of ``66cff7a``: the RTL and
+flow of ``signoff-22`` with the clock stage's far register groups and branch head buffers
+(run record on clock trials, Bank slices without the decoder offset), which had passed the
+trunk record at the clock stage of the bank-slice decoder. It took 28 minutes.
+
+.. code-block:: text
+
+   flow: clock tree built, worst setup slack 0.120 ns
+   flow: after the ECO, worst setup slack -0.139 ns, total -3.072 ns
+   FAIL  slack        setup/func/ss_100C_1v60: -0.006008 ns, u_decoder.queue_map[0] to u_ingest.stamped_q; 2 of 15530 endpoints
+   FAIL  clocks       port_skew/func/ss_100C_1v60/CORE_CLK: 0.55278 ns (at most 0.5), u_image_cache.fill_word[60] at 3.232, mean 3.785
+   SIGNOFF FAIL flamenco_trd (not signed off): 21 passed; failed: slack, clocks; open: bench, coverage, mutants, gatesim, goals
+   trunk: func ss gates 1.345 to 2.014 ns, insertion 4.608 ns, skew 1.524 ns, FAIL
+
+With the frozen decoder clocked 0.40 ns after the band, the cache's fill registers on
+their own branch now reach the band (3.23 ns) while the decoder's registers and the port
+registers around them sit near 3.8 ns, so the port skew broke, and the decoder gate came at
+2.01 ns, over its window. The change was taken back (``e668482``), so the flow and RTL of
+the block are again those of ``signoff-22``, whose figures stand.
+
 Mutants and coverage without ``loops``
 --------------------------------------
 

@@ -538,6 +538,15 @@ placement script, as the routing record says.
      - 2,396
      - 0
      - 652,545
+   * - ``signoff-23``
+     - ``66cff7a`` (RTL ``e98548f``), as ``signoff-22`` with far register groups and head buffers in the clock tree
+     - sign-off
+     - -0.006
+     - -0.009
+     - +0.155
+     - 1,931
+     - 0
+     - 648,640
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
