@@ -499,6 +499,9 @@ drives its branch heads, which took the cache tree from 2.05 to 1.74 ns and pass
 record at the clock stage. Moving the cache gate to the centre of its tags (``slx2``,
 ``slx3``) shortened its tree further but left the far groups and the far banks 2 to 2.6 mm
 away, later than the band, so the gate stays midway between its sinks.
+On the frozen decoder, with its region 0.40 ns late, the same tree broke setup and the port
+skew (``signoff-23``, run record on sign-off closure), so the flow keeps one tree a region
+until the slice decoder is built.
 
 Routed, the clock came 0.3 to 0.35 ns later than the clock stage's estimate, as on every
 earlier layout, and the record missed again. Setup missed too: the slice cycle (from
