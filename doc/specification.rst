@@ -20,7 +20,9 @@ term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` 
 second of them off the decoder's worst path. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
 are not in this RTL (run record on the decoder's bank slices). A later change names, in
 its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it.
+this document changes with it. The changes since the freeze come from the rate of
+``dense`` (testbench document, Results on the current RTL) and are described under Fetch
+policy.
 
 Units
 -----
@@ -197,6 +199,18 @@ location of 3 then switches to the vector like a branch, and a location of 2 swi
 with the packet taken together with it, so neither costs a cycle. The vector of a
 location whose switch comes right after the last branch in flight is read ahead into the
 queue entry that the switch hands to the buffer, as a second branch's target is.
+
+The packet that uses the lookahead can itself be a branch that takes effect at the next
+packet (``B X`` with a packet of ``NOP 5`` after it). A location of 3 behind it then names
+the packet after the first one at ``X``, so the buffer must serve the switch to ``X`` and
+the switch to the vector one cycle apart. When that branch is at the decoder, the buffer
+holds its target, and the NOP counts in the window take it to its effect at the next
+packet, the vector is read ahead into the queue entry that the branch's switch hands to
+the buffer, and the buffer goes to the vector at that switch. A read ahead that brings
+eight instructions counts as the buffer's first read, as in a chain. The decision is made
+from the window and the lookahead alone, so that it adds nothing to the boundary finder's
+paths. Before, the vector replaced ``X`` in the buffer, and the switch to ``X`` restarted
+and lost two cycles.
 
 A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
 packet itself switches to the vector. It takes the loop packet and the location, and the

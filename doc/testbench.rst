@@ -664,8 +664,9 @@ minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes 
 and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
 revised fetch path were added, all twelve were also run in the simulator with the same
 results; the new cases have been run in Verilator only. The figures below are those of
-the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``) and of the frozen
-RTL of ``7e9809f`` are given beside them where they differ.
+the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``), of the frozen
+RTL of ``7e9809f`` and, for ``dense``, of the frozen RTL of ``e98548f`` are given beside
+them where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -692,8 +693,8 @@ RTL of ``7e9809f`` are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,111 against 6,020 allowed; 6,003 in 6,119 on
-       ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,095 against 6,020 allowed; 6,003 in 6,111 on
+       ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -721,10 +722,17 @@ commit message:
   pass had no recorded target and its switch restarted (``r11_jump_chains``, two cycles a
   pass).
 
+After ``e98548f`` these changes were made for ``dense``, each decided from registers, the
+window and the lookahead so that the placed setup slack stays at +0.05 ns or better:
+
+- A branch at the decoder that takes effect at the next packet, with a location of 3
+  behind it, has the vector read ahead into the queue entry that its switch hands to the
+  buffer, where the vector used to replace the branch's target (6,111 to 6,095 cycles).
+
 What is left:
 
 - ``dense``: the model now counts the specification's decode costs in its second run (see
-  Decode costs), 17 cycles, so 91 of the 108 lost cycles are still not covered. Twelve
+  Decode costs), 17 cycles, so 75 of the 92 lost cycles are still not covered. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier
@@ -737,7 +745,8 @@ What is left:
   moved other records later, so they were not kept. Five more after ``e98548f`` took the
   second run to 6,075 cycles, still 55 over, and are not in the RTL either, since they cost
   routed setup and moved some records of random runs later (run record on sign-off
-  closure).
+  closure). The changes listed above take up their causes again with decisions that do
+  not wait for the boundary finder or the read data.
 
 Every record list matches the model word for word, the error cases included.
 
