@@ -155,6 +155,15 @@ indirect target that reaches the lookahead after its branch was read is recorded
 same way. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.
 
+The buffer's first read often lands while the lookahead still holds the indirect target of
+the branch in flight, so a plain indirect branch that comes first in that read gets no
+early target. Recorded from the window, its target would be read only after the switch,
+a cycle late for a branch in the target's first packet that takes effect at the next
+one. So at the switch of the last branch in flight, when the switching packet takes no
+trace packet and an indirect target stands at the lookahead, the target is read into the
+buffer at once if the first branch in the buffer's first entry is a plain indirect
+branch. The entry is read from registers, so the read data meets no new select.
+
 A branch decoded while the oldest branch in flight is four or more cycles from its
 effect can take effect right after it, when the next packet's NOP cuts the oldest branch
 short. Its target, from the lookahead for an indirect branch and from the decode window
