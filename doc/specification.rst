@@ -207,7 +207,10 @@ packet of eight instructions followed by the loop branch that takes the last ato
 location of 3 then switches to the vector like a branch, and a location of 2 switches
 with the packet taken together with it, so neither costs a cycle. The vector of a
 location whose switch comes right after the last branch in flight is read ahead into the
-queue entry that the switch hands to the buffer, as a second branch's target is.
+queue entry that the switch hands to the buffer, as a second branch's target is. With a
+branch in flight, the vector is read this way too when the named packet comes before
+that branch's effect, counting one cycle a packet, since the location then drops the
+branch. The buffer keeps such a vector and does not take the branch's target back.
 
 The packet that uses the lookahead can itself be a branch that takes effect at the next
 packet (``B X`` with a packet of ``NOP 5`` after it). A location of 3 behind it then names
