@@ -246,6 +246,14 @@ that switch, where the location is taken. If the branch takes effect later, the 
 dropped. That read is the first read of the exception or sync, and the ingest keeps its
 stamp until the packet is parsed.
 
+A location of 1 or 2 right behind the trace packet that a branch takes drops that branch
+and every branch still in flight, since it switches before any of them can take effect.
+Behind such a predicated indirect branch, the vector from the third FIFO word is
+therefore read into the buffer in the cycle the pair is taken, in place of the branch's
+target, and the buffer keeps it while the location waits at the lookahead. A vector read
+early for such a location behind an indirect-target packet likewise stays in the buffer
+when the branch that takes the packet is decoded.
+
 These cases still cost decode cycles.
 
 .. list-table::
