@@ -222,7 +222,9 @@ the buffer, and the buffer goes to the vector at that switch. A read ahead that 
 eight instructions counts as the buffer's first read, as in a chain. The decision is made
 from the window and the lookahead alone, so that it adds nothing to the boundary finder's
 paths. Before, the vector replaced ``X`` in the buffer, and the switch to ``X`` restarted
-and lost two cycles.
+and lost two cycles. The vector is read ahead in the same way when the branch is the last
+one in flight and switches at the next packet, while the packet at the decoder takes the
+trace packet in front of the location.
 
 A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
 packet itself switches to the vector. It takes the loop packet and the location, and the

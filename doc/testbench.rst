@@ -693,7 +693,7 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,071 against 6,020 allowed; 6,003 in 6,111 on
+     - the rate of ``dense`` (6,003 in 6,068 against 6,020 allowed; 6,003 in 6,111 on
        ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
@@ -737,11 +737,13 @@ window and the lookahead so that the placed setup slack stays at +0.05 ns or bet
 - A location of 1 or 2 right behind a branch's trace packet drops the branch, so its
   vector is read into the buffer when the pair of an indirect branch is taken, or kept
   there, in place of the branch's target (6,081 to 6,071 cycles).
+- The vector of a location of 3 is read ahead as in the first change also behind the last
+  branch in flight when that branch switches at the next packet (6,071 to 6,068 cycles).
 
 What is left:
 
 - ``dense``: the model now counts the specification's decode costs in its second run (see
-  Decode costs), 17 cycles, so 51 of the 68 lost cycles are still not covered. Twelve
+  Decode costs), 17 cycles, so 48 of the 65 lost cycles are still not covered. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier
