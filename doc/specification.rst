@@ -221,8 +221,8 @@ packet, the vector is read ahead into the queue entry that the branch's switch h
 the buffer, and the buffer goes to the vector at that switch. A read ahead that brings
 eight instructions counts as the buffer's first read, as in a chain. The decision is made
 from the window and the lookahead alone, so that it adds nothing to the boundary finder's
-paths. Before, the vector replaced ``X`` in the buffer, and the switch to ``X`` restarted
-and lost two cycles. The vector is read ahead in the same way when the branch is the last
+paths. Without the read ahead, the vector would replace ``X`` in the buffer, and the
+switch to ``X`` would restart and lose two cycles. The vector is read ahead in the same way when the branch is the last
 one in flight and switches at the next packet, while the packet at the decoder takes the
 trace packet in front of the location.
 

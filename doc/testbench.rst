@@ -757,7 +757,18 @@ What is left:
   second run to 6,075 cycles, still 55 over, and are not in the RTL either, since they cost
   routed setup and moved some records of random runs later (run record on sign-off
   closure). The changes listed above take up their causes again with decisions that do
-  not wait for the boundary finder or the read data.
+  not wait for the boundary finder or the read data. Of the 65 cycles that the second
+  run still loses, most fall on sequential reads that lose their slot to a target read
+  in chains of two or three branches, on late records of indirect targets whose branch
+  is decoded in the next cycle, and on the replacement cycles that the table counts.
+  Three more changes were placed and not kept: a full read ahead of the second of two
+  chained targets counted as the buffer's first read (4 cycles, placed at -0.109 ns),
+  the next target taken at a switch when the NOPs of the first two packets at the
+  target bring its branch forward (3 cycles, -0.117 ns), and the vector read ahead while
+  the buffer's first read of the branch's target is still in the fetch register
+  (2 cycles, -0.055 ns). The placed slack moves by up to 0.3 ns between such small
+  changes, because synthesis rebuilds the path from the bank read data to
+  ``fetch_addr`` each time, so every change was placed as it stands.
 
 Every record list matches the model word for word, the error cases included.
 
