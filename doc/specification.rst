@@ -20,7 +20,9 @@ term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` 
 second of them off the decoder's worst path. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
 are not in this RTL (run record on the decoder's bank slices). A later change names, in
 its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it.
+this document changes with it. The changes since the freeze come from the rate of
+``dense`` (testbench document, Results on the current RTL) and are described under Fetch
+policy.
 
 Units
 -----
@@ -153,6 +155,15 @@ indirect target that reaches the lookahead after its branch was read is recorded
 same way. A target buffer that has read a branch's target is used at the switch even
 when the target is still in the queue, since its stream runs further ahead.
 
+The buffer's first read often lands while the lookahead still holds the indirect target of
+the branch in flight, so a plain indirect branch that comes first in that read gets no
+early target. Recorded from the window, its target would be read only after the switch,
+a cycle late for a branch in the target's first packet that takes effect at the next
+one. So at the switch of the last branch in flight, when the switching packet takes no
+trace packet and an indirect target stands at the lookahead, the target is read into the
+buffer at once if the first branch in the buffer's first entry is a plain indirect
+branch. The entry is read from registers, so the read data meets no new select.
+
 A branch decoded while the oldest branch in flight is four or more cycles from its
 effect can take effect right after it, when the next packet's NOP cuts the oldest branch
 short. Its target, from the lookahead for an indirect branch and from the decode window
@@ -196,7 +207,24 @@ packet of eight instructions followed by the loop branch that takes the last ato
 location of 3 then switches to the vector like a branch, and a location of 2 switches
 with the packet taken together with it, so neither costs a cycle. The vector of a
 location whose switch comes right after the last branch in flight is read ahead into the
-queue entry that the switch hands to the buffer, as a second branch's target is.
+queue entry that the switch hands to the buffer, as a second branch's target is. With a
+branch in flight, the vector is read this way too when the named packet comes before
+that branch's effect, counting one cycle a packet, since the location then drops the
+branch. The buffer keeps such a vector and does not take the branch's target back.
+
+The packet that uses the lookahead can itself be a branch that takes effect at the next
+packet (``B X`` with a packet of ``NOP 5`` after it). A location of 3 behind it then names
+the packet after the first one at ``X``, so the buffer must serve the switch to ``X`` and
+the switch to the vector one cycle apart. When that branch is at the decoder, the buffer
+holds its target, and the NOP counts in the window take it to its effect at the next
+packet, the vector is read ahead into the queue entry that the branch's switch hands to
+the buffer, and the buffer goes to the vector at that switch. A read ahead that brings
+eight instructions counts as the buffer's first read, as in a chain. The decision is made
+from the window and the lookahead alone, so that it adds nothing to the boundary finder's
+paths. Without the read ahead, the vector would replace ``X`` in the buffer, and the
+switch to ``X`` would restart and lose two cycles. The vector is read ahead in the same way when the branch is the last
+one in flight and switches at the next packet, while the packet at the decoder takes the
+trace packet in front of the location.
 
 A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
 packet itself switches to the vector. It takes the loop packet and the location, and the
@@ -219,6 +247,14 @@ in case the branch takes effect at the next packet. The buffer then takes the ve
 that switch, where the location is taken. If the branch takes effect later, the read is
 dropped. That read is the first read of the exception or sync, and the ingest keeps its
 stamp until the packet is parsed.
+
+A location of 1 or 2 right behind the trace packet that a branch takes drops that branch
+and every branch still in flight, since it switches before any of them can take effect.
+Behind such a predicated indirect branch, the vector from the third FIFO word is
+therefore read into the buffer in the cycle the pair is taken, in place of the branch's
+target, and the buffer keeps it while the location waits at the lookahead. A vector read
+early for such a location behind an indirect-target packet likewise stays in the buffer
+when the branch that takes the packet is decoded.
 
 These cases still cost decode cycles.
 

@@ -1072,7 +1072,7 @@ module trd_decoder
   assign tb_slow       = next_use || late_any;
   assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
   assign tb_new_addr   = want_load ? want_addr : tb_slow_addr;
-  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : tb_new_addr;
+  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : next_chain ? vector_on : tb_new_addr;
   assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
 
   assign tb_target   = tb_from_read ? early_target_q : tb_target_r;
@@ -1096,9 +1096,17 @@ module trd_decoder
   logic        next_seq_partial;
   logic [2:0]  next_count;
   logic        seq_in_reach;
+  logic        want_first;
 
+  // A buffer that holds the vector shown behind the lookahead keeps it, since that vector
+  // was read only because its named packet comes before the branch's effect. The compare
+  // is made on registers, where the window scan behind the vector's read would be late.
+  // A location of 1 or 2 at the lookahead drops every branch still in flight, so no
+  // target is read for them then.
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
+                       && !(tb_active && la_next_valid && la_next_vector && (tb_target == la_next_payload[31:2]))
+                       && !(la_valid && la_location && !loc_active && (la_header[27:2] == 26'd0) && (la_header[1:0] != 2'd3))
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
   // The target buffer goes to the vector before the oldest branch in flight when the
@@ -1126,17 +1134,33 @@ module trd_decoder
   // and the vector is fetched once the location's own packet and its count are at most
   // three packets away (counted by packet ends in the queue up to the branch that uses the
   // lookahead). That is in time for the switch, and still within four packets of it.
+  // With a branch in flight the vector goes first when the named packet comes before the
+  // branch's effect, counting one cycle a packet, and the branch's target then waits.
   logic vector_early;
   logic want_vector_early;
+  logic        vector_ahead;
+  logic        vector_flight;
+  logic        next_switch;
+  logic        next_chain;
+  logic [29:0] vector_on;
 
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
                              && !replay_hold
-                             && (flight_count == 3'd0)
+                             && ((flight_count == 3'd0)
+                                 || (({1'b0, late_stops} + {1'b0, la_next_count}) < flight_remaining[0]))
                              && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
                                  || (use_sploop && (la_type == PKT_LOOP)));
-  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2]));
+  // The same holds for the last branch in flight when its switch comes at the next packet
+  // and the packet at the decoder takes the trace packet in front of the location.
+  assign vector_flight     = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count == 2'd3)
+                             && !replay_hold && (late_stops == 2'd0) && late_found
+                             && ((la_atoms_ok && la_atom_last && late_pred)
+                                 || (la_indirect_ok && late_indirect && !late_pred))
+                             && (flight_count == 3'd1) && (flight_remaining[0] == 3'd2) && tb_has_flight
+                             && !loc_active;
+  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2])) && !vector_ahead;
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
@@ -1147,10 +1171,20 @@ module trd_decoder
   // An indirect target is known only when its branch is decoded. When that branch will
   // be the oldest in flight, its target is fetched from the decode cycle on.
   logic want_decoded;
+  logic vector_kept;
+  logic head_now;
 
   assign want_decoded = go_packet && (need_indirect || go_pair) && branch_taken && !own_switch
                         && ((flight_count == 3'd0) || ((flight_count == 3'd1) && flight_switch))
-                        && !(tb_active && (tb_target == la_target));
+                        && !(tb_active && (tb_target == la_target)) && !vector_kept;
+
+  // A location of 1 or 2 behind the branch's trace packet drops the branch, so the buffer
+  // keeps a vector it holds for that location, and a predicated indirect branch that takes
+  // its atom and target now has the vector of such a location at the FIFO head read at once.
+  assign vector_kept = tb_active && la_next_valid && la_next_vector && (la_next_count != 2'd3)
+                       && (tb_target == la_next_payload[31:2]);
+  assign head_now    = go_pair && branch_taken && (flight_count[2:1] == 2'd0) && la_head_vector
+                       && (la_head_count != 2'd3);
 
   // When a branch takes effect and the next one in flight follows within two cycles, the
   // next target replaces the buffer in that same cycle. Waiting for want_flight in the next
@@ -1182,7 +1216,7 @@ module trd_decoder
                        && (tb_target == flight_target[0])
                        && !loc_near && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
-                                    || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
+                                    || ((ahead_ready || ahead_vector || ahead_head || vector_ahead) && !stall_need));
 
   // The vector of a location whose switch comes two packets after the last branch in
   // flight takes effect is read ahead the same way, and the buffer goes to the vector at
@@ -1207,6 +1241,76 @@ module trd_decoder
                        && !loc_active;
   assign head_switch = flight_switch && go_location && (la_header == 28'd3) && !la_next_valid
                        && la_head_vector && !want_next;
+
+  // A branch at the decoder that takes the last atom or an indirect target, whose target
+  // the buffer holds, switches at the next packet when that packet's NOP takes it to its
+  // effect. A location of 3 behind it then switches at the target's first packet, so the
+  // vector is read ahead into the queue entry that the branch's switch hands to the buffer,
+  // and the buffer keeps the target until then. The choice is made from the window and the
+  // lookahead, not from the boundary finder, which keeps it off the decoder's worst paths.
+  logic [15:0] own_region;
+  logic [15:0] after_region;
+  logic [15:0] own_nop;
+  logic [15:0] after_nop;
+  logic        after_whole;
+  logic [3:0]  own_cycles;
+  logic [3:0]  after_cycles;
+  logic        effect_next;
+
+  // cycles of the packet at the decoder and of the next one
+  always_comb begin
+    logic [1:0] ends;
+    logic       live;
+    logic       own_seen;
+    logic       after_seen;
+    ends        = 2'd0;
+    live        = 1'b1;
+    own_seen    = 1'b0;
+    after_seen  = 1'b0;
+    after_whole = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      logic counted;
+      counted         = (4'(j) >= {1'b0, offset}) && live;
+      live            = live && ((4'(j) < {1'b0, offset}) || window_valid[j]);
+      own_region[j]   = counted && window_valid[j] && (ends == 2'd0);
+      after_region[j] = counted && window_valid[j] && (ends == 2'd1);
+      own_nop[j]      = own_region[j] && window_nop[j] && !own_seen;
+      after_nop[j]    = after_region[j] && window_nop[j] && !after_seen;
+      own_seen        = own_seen || (own_region[j] && window_nop[j]);
+      after_seen      = after_seen || (after_region[j] && window_nop[j]);
+      after_whole     = after_whole || (after_region[j] && !window_p[j]);
+      if (counted && window_valid[j] && !window_p[j] && (ends != 2'd2)) begin
+        ends = ends + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    own_cycles   = '0;
+    after_cycles = '0;
+    for (int j = 0; j < 16; j++) begin
+      own_cycles   = own_cycles | (own_nop[j] ? window_count[j] : 4'd0);
+      after_cycles = after_cycles | (after_nop[j] ? window_count[j] : 4'd0);
+    end
+  end
+
+  assign effect_next  = after_whole && (own_cycles < 4'd6)
+                        && (({1'b0, (own_cycles == 4'd0) ? 4'd1 : own_cycles}
+                             + {1'b0, (after_cycles == 4'd0) ? 4'd1 : after_cycles}) >= 5'd6);
+  assign vector_ahead = (vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
+                         && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target == la_payload[31:2]))
+                                           : (late_pred && la_atoms_ok && la_atom))
+                         && tb_active && tb_done && (tb_count != 2'd0)
+                         && (branch_distance < 30'd32) && (branch_distance[4:0] == late_slot)
+                         && !loc_active && effect_next)
+                        || vector_flight;
+  assign next_switch  = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
+                        && (la_header == 28'd3) && next_replace && !want_next;
+
+  // A full read ahead of the vector is the buffer's first read, and the fetch register goes
+  // on with the buffer's second one, as in a chain.
+  assign next_chain   = next_switch && read_issued && read_full_now;
+  assign vector_on    = la_next_payload[31:2] + 30'd8;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -1235,7 +1339,7 @@ module trd_decoder
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
-                       && (fetch_vector ? (want_vector_switch || head_switch)
+                       && (fetch_vector ? (want_vector_switch || head_switch || next_switch)
                                         : (fetch_addr == flight_target[1]));
 
   // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
@@ -1249,6 +1353,7 @@ module trd_decoder
   logic        chain_vector;
   logic [2:0]  chain_remaining;
   logic [29:0] chain_addr;
+  logic        chain_any;
 
   assign chain_remaining = flight_remaining[2] - flight_remaining[0];
   assign chain_vector    = (flight_count == 3'd2) && (next_remaining <= 3'd1) && loc_active
@@ -1259,14 +1364,15 @@ module trd_decoder
                                 && (flight_target[2] != flight_target[1]))
                                || chain_vector);
   assign chain           = chain_ready && want_next && switch_hit;
-  assign chain_addr      = chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_any       = chain || next_chain;
 
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
-    end else if (vector_behind || want_vector_early) begin
+    end else if (vector_behind || want_vector_early || vector_ahead) begin
       want_addr = la_next_payload[31:2];
-    end else if (ahead_head || head_switch) begin
+    end else if (ahead_head || head_switch || head_now) begin
       want_addr = la_head_target;
     end else if (ahead_direct) begin
       want_addr = branch_direct_target;
@@ -1284,7 +1390,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load);
+                           || second_load || next_switch || want_first || head_now);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1491,6 +1597,30 @@ module trd_decoder
                        && (!tb_active || (tb_guess && tb_done)) && !(tb_active && (tb_target == la_target));
   assign late_branch = queue_addr + {25'd0, late_slot};
 
+  // The buffer's first read can land while the lookahead still belongs to an earlier
+  // branch, and a plain indirect branch first in that read then gets no target. Its target
+  // is read at the switch to the buffer, since the branch may be decoded right after it.
+  // The branch is found in the buffer's first entry, so no select waits for read data.
+  logic [2:0] tb_first_entry;
+  logic [7:0] tb_first_mark;
+  logic       tb_first_indirect;
+
+  assign tb_first_entry = tb_map[0];
+
+  always_comb begin
+    logic open;
+    open = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      tb_first_mark[j] = open && entry_valid[tb_first_entry][j] && entry_branch[tb_first_entry][j];
+      open             = open && entry_valid[tb_first_entry][j] && !entry_branch[tb_first_entry][j];
+    end
+  end
+
+  assign tb_first_indirect = |(tb_first_mark & entry_indirect[tb_first_entry] & ~entry_pred[tb_first_entry]);
+  assign want_first        = flight_switch && (flight_count == 3'd1) && tb_has_flight && tb_first_indirect
+                             && !next_valid && la_valid && la_indirect_ok && !take_packet
+                             && !(la_next_valid && la_next_vector);
+
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
   // After its first read the buffer still gives way to a sequential read that the delay
@@ -1576,7 +1706,8 @@ module trd_decoder
         fetch_path   <= 1'b1;
         fetch_ahead  <= !want_load || chain;
         fetch_vector <= (chain && chain_vector)
-                        || (!want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct);
+                        || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
+                            && !ahead_direct);
       end else if (early_load) begin
         fetch_valid  <= 1'b1;
         fetch_target <= 1'b1;
@@ -1617,7 +1748,7 @@ module trd_decoder
   assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
                             && !tb_done_after && tb_release;
   assign seq_pre          = tracking && !stop_all && !restart && !want_load && seq_wanted;
-  assign fetch_first_addr = restart ? restart_addr : (chain ? chain_addr : want_addr);
+  assign fetch_first_addr = restart ? restart_addr : (chain_any ? chain_addr : want_addr);
   assign fetch_used_addr  = chain ? chain_addr : next_target;
   assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
   assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
@@ -1830,7 +1961,7 @@ module trd_decoder
       tb_target_r   <= tb_new_addr;
       tb_seq_addr_r <= tb_new_seq;
       tb_from_read  <= !(want_load || tb_slow);
-      tb_count      <= {1'b0, chain};
+      tb_count      <= {1'b0, chain_any};
       tb_done       <= 1'b0;
       tb_partial    <= 1'b0;
       tb_hold       <= !want_load && !early_load;
@@ -2094,9 +2225,10 @@ module trd_decoder
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
                            || go_replace || go_skip;
   assign decoder_la_read = decoder_la_take || vector_read;
-  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one;
+  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one
+                           || vector_ahead;
   assign la_next_take    = go_pair || loc_pair || replace_behind || loc_one;
-  assign la_head_read    = ahead_head || head_switch;
+  assign la_head_read    = ahead_head || head_switch || head_now;
 
   assign decoder_tracking = tracking;
 
