@@ -228,7 +228,42 @@ With the frozen decoder clocked 0.40 ns after the band, the cache's fill registe
 their own branch now reach the band (3.23 ns) while the decoder's registers and the port
 registers around them sit near 3.8 ns, so the port skew broke, and the decoder gate came at
 2.01 ns, over its window. The change was taken back (``e668482``), so the flow and RTL of
-the block are again those of ``signoff-22``, whose figures stand.
+the block are again those of ``signoff-22``.
+
+signoff-24
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of ``9312d3b``: the flow of
+``signoff-22`` and the RTL of ``8bf9610``, which adds five decode-rate changes for ``dense``
+to ``e98548f``. Each is decided from registers, the decode window and the lookahead, so
+that none waits for the boundary finder or the bank read data, and each was placed before
+it was kept, at +0.079 to +0.249 ns (testbench document, Results on the current RTL). They
+take the second run of ``dense`` from 6,111 to 6,068 cycles, 48 over the 6,020 that its
+window allows. It took 24 minutes.
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.147 ns
+   flow: global route overflows on 297 gcell edges
+   flow: after the ECO, worst setup slack 0.059 ns, total 0.000 ns, worst hold slack 0.130 ns
+   OPEN  bench        17 of 18 items passed: loops, dense.decode_rate 6003 packets in 6068 core cycles, 6020 cycles allowed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  gatesim      22 of 24 items passed: loops on both netlists
+   OPEN  goals        2 of 3 items passed: die_area_um2 4.3965e+06 (at most 3.72e+06)
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+   figures: setup_slack_ns=0.16757 hold_slack_ns=0.12114 synth_cells=48096 die_area_um2=4.3965e+06 power_mw=96.156 ir_drop_pct=0.43
+
+   trunk: func ss gates 1.242 to 1.671 ns, insertion 4.102 ns, skew 1.106 ns, gated share 94.7%, least enable slack 1.25 ns, FAIL
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+Against ``signoff-22`` setup improved from +0.080 to +0.168 ns and hold moved from +0.136
+to +0.121 ns; the netlist has 729 cells more and the core one row more (466). The trunk
+record's skew grew from 0.914 to 1.106 ns: the formatter's registers now come earliest
+(2.907 ns) and the decoder's ``fetch_addr`` latest (4.102 ns, where the decoder is aimed
+0.40 ns late on purpose). The other verdicts are those of ``signoff-22``. The RTL freeze
+is declared again at ``8bf9610``.
 
 Mutants and coverage without ``loops``
 --------------------------------------

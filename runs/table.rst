@@ -547,6 +547,15 @@ placement script, as the routing record says.
      - 1,931
      - 0
      - 648,640
+   * - ``signoff-24``
+     - ``9312d3b`` (RTL ``8bf9610``, five changes for ``dense``), 466 rows, decoder region 0.40 ns late
+     - sign-off
+     - +0.168
+     - 
+     - +0.121
+     - 297
+     - 0
+     - 636,530
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
