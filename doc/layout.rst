@@ -81,8 +81,8 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 465 rows and a die of 3,394.34 x 1,292.00 um (4.39 mm2) for the RTL of
-``e98548f`` (run ``signoff-22``, 493,217 um2 of scan cells), over the specification's limit
+at 29%, which gives 466 rows and a die of 3,395.72 x 1,294.72 um (4.40 mm2) for the RTL of
+``8bf9610`` (run ``signoff-24``, 496,344 um2 of scan cells), over the specification's limit
 of 3.72 mm2. Both misses are listed in ``signoff/pending``. The figures below are those of
 the 48% trials, which were not repeated on that netlist:
 

@@ -6,23 +6,23 @@ trace. It holds its own copy of the program image in an image cache of eight SRA
 follows the program execute packet by execute packet, takes branch outcomes, indirect
 targets, loops and exceptions from the trace, and writes the result as address-range
 records. It is one flat block, ``flamenco_trd``, in sky130hd at 75 MHz, with about
-47,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+48,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 What is seen at the ports, the trace packets, the records and the registers are in the
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``e98548f``. It is the RTL first
+The RTL that this document describes is frozen at commit ``8bf9610``. It is the RTL first
 frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
 rate windows called for (testbench document, Known gaps), the decoder gate's lookahead
 term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` and
 ``r11_jump_chains`` to 1.0 and the form of the sequential reach compare that keeps the
-second of them off the decoder's worst path. The bank slices of the decoder's storage were built and kept cycle-equivalent, but
-are not in this RTL (run record on the decoder's bank slices). A later change names, in
-its commit message, the report, review finding or failing test that calls for it, and
-this document changes with it. The changes since the freeze come from the rate of
-``dense`` (testbench document, Results on the current RTL) and are described under Fetch
-policy.
+second of them off the decoder's worst path. Five changes for the rate of ``dense``
+followed ``e98548f`` (testbench document, Results on the current RTL), and they are
+described under Fetch policy. The bank slices of the decoder's storage were built and kept
+cycle-equivalent, but are not in this RTL (run record on the decoder's bank slices). A
+later change names, in its commit message, the report, review finding or failing test that
+calls for it, and this document changes with it.
 
 Units
 -----
@@ -37,39 +37,39 @@ Units
      - Main state
    * - ``trd_ingest``
      - ingest
-     - 5,716
+     - 5,681
      - flop FIFO of ``INGEST_DEPTH`` words (TRC_CLK to CORE_CLK), lookahead and retire
        parsers
    * - ``trd_image_cache``
      - image cache
-     - 9,395
+     - 9,162
      - 64 tags of 24 bits with valid bits, two compares, round-robin replacement, miss
        and fill control, eight ``image_bank`` wrappers
    * - ``trd_decoder``
      - decoder
-     - 25,991
+     - 29,107
      - fetch address, fetch queue, two-packet window, target buffer, boundary finder
    * - ``trd_commit``
      - commit and loop
-     - 531
+     - 550
      - up to six taken branches in flight, range builder, retire events
    * - ``trd_loop``
      - commit and loop
-     - 1,684
+     - 1,653
      - the address and length of up to 14 execute packets of a loop body, iteration
        counter
    * - ``trd_formatter``
      - formatter
-     - 2,756
+     - 2,741
      - record encoder, repeat folding, record buffer (``record_ram``) and its pointers,
        output register
    * - ``trd_config``
      - HCLK and ungated CORE_CLK
-     - 1,488
+     - 1,480
      - AHB-Lite slave, registers, handshakes, counters, latency monitor
 
-The cell counts are those of the units synthesized apart (``make unit-counts``, 47,596
-cells in all, at commit ``3e7ff66``; see Sizing). The first plan's counts,
+The cell counts are those of the units synthesized apart (``make unit-counts``, 50,405
+cells in all, at commit ``8bf9610``; see Sizing). The first plan's counts,
 which added up to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing
 below.
 
@@ -831,79 +831,90 @@ Sizing
 
 The first synthesis of the full RTL at ss (``make synth``, flat) gave 40,525 cells, of
 them 7,375 registers. ``make unit-counts`` synthesizes the same RTL with the units kept
-apart, which gives their share. The last column is the RTL of commit ``a08fe98``, which
-synthesizes to 45,548 cells flat, 7,543 of them registers.
+apart, which gives their share. The RTL of commit ``a08fe98`` synthesizes to 45,548 cells
+flat, 7,543 of them registers. The last column is the frozen RTL of ``8bf9610``, counted
+in the clean checkout of sign-off run ``signoff-24``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 16 16 30
+   :widths: 22 12 14 12 12 28
 
    * - Unit
      - Planned
      - First synthesis
      - ``a08fe98``
+     - ``8bf9610``
      - Note
    * - ``trd_ingest``
      - 5,500
      - 4,705
      - 5,940
+     - 5,681
      - depth 32
    * - ``trd_image_cache``
      - 9,500
      - 9,404
      - 9,671
+     - 9,162
      - eight bank macros included
    * - ``trd_decoder``
      - 8,000
      - 20,133
      - 25,610
+     - 29,107
      - holds the delay-slot tracking and packet handling
    * - ``trd_commit``
      - 5,000
      - 544
      - 544
+     - 550
      - range building and retire events only
    * - ``trd_loop``
      - 3,000
      - 1,822
      - 1,926
+     - 1,653
      -
    * - ``trd_formatter``
      - 2,500
      - 2,748
      - 2,724
+     - 2,741
      - record buffer included
    * - ``trd_config``
      - 2,500
      - 1,522
      - 1,521
+     - 1,480
      -
    * - total
      - 36,000
      - 40,913
      - 47,967
-     - 40,525 and 45,548 when synthesized flat
+     - 50,405
+     - 40,525, 45,548 and 48,096 when synthesized flat
 
-The tracking of branches in flight moved from the commit tracker into the decoder,
-because the next packet is chosen in the decode cycle. Decoder, commit and loop together
-are 28,080 cells against 16,000 planned. The decoder's count from the synthesis that keeps
-the units apart grows faster than the flat netlist does: the decode-rate work from
-``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
+The tracking of branches in flight moved from the commit tracker into the decoder, because
+the next packet is chosen in the decode cycle. Decoder, commit and loop together are
+31,310 cells in the frozen RTL against 16,000 planned. The decoder's count from the
+synthesis that keeps the units apart grows faster than the flat netlist does: the
+decode-rate work from ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
 
-The planned size now follows the measure. The RTL of this document synthesizes to 47,367
-cells flat, 7,575 of them registers, in sign-off run ``signoff-22`` (commit ``36b1028``).
-With the units kept apart, the RTL before its last six decode-rate changes (commit
-``3e7ff66``, 47,372 cells flat) gives 47,596 cells. Those six changes add a few lines to
-the decoder alone. Flat counts from one RTL to the next moved by up to 1,300 cells as
-synthesis chose other structures, so the plan is about 47,000. The limits' ceiling of
-72,000 cells stands.
+The planned size now follows the measure. The frozen RTL of ``8bf9610`` synthesizes to
+48,096 cells flat, 7,575 of them registers, in sign-off run ``signoff-24`` (commit
+``9312d3b``), and to 50,405 cells with the units kept apart. The five changes for
+``dense`` after ``e98548f`` touch the decoder alone. The flat count grew by 729 cells over
+the 47,367 of ``e98548f`` in run ``signoff-22``, with the register count unchanged. Flat
+counts from one RTL to the next moved by up to 1,300 cells as synthesis chose other
+structures, so the plan is about 48,000. The limits' ceiling of 72,000 cells stands.
 
-The block was 27% over the planned 36,000 cells with ``INGEST_DEPTH`` at 32. A smaller depth
-would come nearer, about 140 cells per word, but the depth must hold every packet between
-the retire and lookahead pointers. With six branches in flight, each a predicated indirect
-branch whose atom comes in a packet of its own, that is 18 words, and a location with its
-exception adds 3 more, before the packets read ahead for the next four decode cycles and the
-pointer synchronizers' round trip. The protocol model proves the rule only at two branches
-in flight (7 words), so the depth stays at 32, and no function is cut to reach the plan.
-The testbench at a depth of 16 bears this out: case ``m2_six_in_flight`` then decodes 62
-packets in 65 cycles, against 62 at 32 and 48 (``make bench-depths``).
+The block is 34% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
+smaller depth would come nearer, about 140 cells per word, but the depth must hold every
+packet between the retire and lookahead pointers. With six branches in flight, each a
+predicated indirect branch whose atom comes in a packet of its own, that is 18 words, and
+a location with its exception adds 3 more, before the packets read ahead for the next four
+decode cycles and the pointer synchronizers' round trip. The protocol model proves the
+rule only at two branches in flight (7 words), so the depth stays at 32, and no function
+is cut to reach the plan. The testbench at a depth of 16 bears this out: case
+``m2_six_in_flight`` then decodes 62 packets in 65 cycles, against 62 at 32 and 48
+(``make bench-depths``).

@@ -9,8 +9,8 @@ modes. The clock trunk record goes with them. What the integrator must do with t
 in the Flamenco-TRD integration notes.
 
 Every view is generated and none is committed, so they always come from a clean checkout
-with ``make views``. The figures on this page come from the layout of run ``signoff-22``
-(commit ``36b1028``, RTL of ``e98548f``), which is not signed off (see the README).
+with ``make views``. The figures on this page come from the layout of run ``signoff-24``
+(commit ``9312d3b``, RTL of ``8bf9610``), which is not signed off (see the README).
 
 Views
 -----
@@ -60,7 +60,7 @@ rest comes from sessions of the layout tool on the final database, one corner an
 a session. Each functional session extracts its corner with the kit's OpenRCX rules (max
 at ss, nominal at tt, min at ff), writes the SPEF and reads it back, and writes the
 timing model. The ss session also writes the abstract and the functional constraints, and
-a shift session at ss writes the shift constraints. The make log of ``signoff-22`` does
+a shift session at ss writes the shift constraints. The make log of ``signoff-24`` does
 not record how long the sessions took.
 
 A timing model must be written with only its own corner loaded. With the slow corner
@@ -75,15 +75,17 @@ tree. The integrator has no such procedure, so the views name that register inst
 
 .. code-block:: text
 
-   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_image_cache.miss_valid$_DFFE_PP0P_/CLK}]]
+   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_image_cache.fill_word[56]$_DFF_P_/CLK}]]
 
-The registers are chosen at ss. Sign-off picks the register again at each corner. On
-the ``signoff-22`` layout, with sign-off's own extraction, the TRC_CLK and HCLK registers
-lie within 5 ps of the mean arrival of their clock at every corner. The CORE_CLK register
-arrives 37 ps before the mean at ss, 78 ps before it at tt and 70 ps before it at ff. The
-same flop names SCAN_CLK in shift, where it arrives within 1 ps of the mean at ss and 70
-and 68 ps before it at tt and ff. At ss sign-off picks the same CORE_CLK and SCAN_CLK
-registers as the views.
+The registers are chosen at ss. Sign-off picks the register again at each corner. On the
+``signoff-24`` layout, with sign-off's own extraction, the TRC_CLK and HCLK registers lie
+within 5 ps of the mean arrival of their clock at every corner. The CORE_CLK register
+arrives 38 ps before the mean at ss, 18 ps before it at tt and 14 ps before it at ff. In
+shift the views name another bit of the same register, ``u_image_cache.fill_word[54]``,
+which arrives 12 ps after the mean at ss and 5 and 3 ps after it at tt and ff. At ss
+sign-off picks ``fill_word[57]`` for CORE_CLK, which arrives within 0.01 ps of the views'
+register, and ``fill_word[42]`` for SCAN_CLK. At tt and ff it picks the views' CORE_CLK
+register.
 
 Checks
 ------
@@ -91,14 +93,14 @@ Checks
 ``make views`` ends with ``scripts/check_views.tcl``, and ``make check-views`` runs it
 alone on a folder of views (``VIEW_DIR``). It fails when a view is missing or empty, and
 when a model's clock-to-output at the smallest slew and load is not fastest at ff and
-slowest at ss, output by output. On the signoff-22 layout every view is present and all
+slowest at ss, output by output. On the signoff-24 layout every view is present and all
 92 outputs with a clock-to-output arc are in that order:
 
 .. code-block:: text
 
-   views: ff clock-to-output 1.411 to 2.361 ns over 92 outputs
-   views: tt clock-to-output 2.167 to 3.674 ns over 92 outputs
-   views: ss clock-to-output 4.116 to 7.070 ns over 92 outputs
+   views: ff clock-to-output 1.469 to 2.608 ns over 92 outputs
+   views: tt clock-to-output 2.251 to 4.078 ns over 92 outputs
+   views: ss clock-to-output 4.268 to 7.870 ns over 92 outputs
    views: 92 of 92 outputs are fastest at ff and slowest at ss
    views: PASS
 
@@ -113,14 +115,15 @@ emptied, the shift SDC removed and the ss model copied over the ff one:
           (4.73266 2.48913 4.73266), ...
    views: FAIL, 3 misses
 
-As a check of the views together, OpenSTA read the netlist, the ss SPEF and the
-functional SDC of the views with the kit's ss cell library and the run-time SRAM view,
-and without the sign-off procedure. OpenSTA also read the ss and ff models under a wrapper
-netlist that holds the block as one cell, and the abstract was placed in a scratch chip
-and routed to from the chip's edge. These checks were made on the views of
-``signoff-18`` and have not been repeated since, so no figure of theirs is given here. In
-``signoff-22`` sign-off, on its own extraction, gives setup +0.080 ns and hold +0.327 ns at
-ss in the functional mode. The routing trial joined no supply and was not
+As a check of the views together, OpenSTA read the netlist, the ss SPEF and the functional
+SDC of the views with the kit's ss cell library and the run-time SRAM view, and without
+the sign-off procedure. OpenSTA also read the ss and ff models under a wrapper netlist
+that holds the block as one cell, and the abstract was placed in a scratch chip and routed
+to from the chip's edge. These checks were made on the views of ``signoff-18`` and have
+not been repeated since, so no figure of theirs is given here. In ``signoff-24`` sign-off,
+on its own extraction, gives setup +0.168 ns (an estimate, since the path starts at bank
+7) and hold +0.469 ns at ss in the functional mode. The hold figure is the removal check
+of a configuration register's reset. The routing trial joined no supply and was not
 checked beyond the router's own DRC.
 
 Trunk record
@@ -136,7 +139,7 @@ record fails where a limit is missed, where a regional gate is not on the networ
 when no clock tree is built. On the final layout ``make signoff`` gives it the SPEF of
 each corner from the views. Before routing it estimates the wires from placement.
 
-On the layout of ``signoff-22`` (times in ns after the clock pin, common path removed
+On the layout of ``signoff-24`` (times in ns after the clock pin, common path removed
 from the skew):
 
 .. list-table::
@@ -153,68 +156,70 @@ from the skew):
      - Result
    * - func
      - ss_100C_1v60
-     - 1.262 to 1.716
-     - 4.001
-     - 0.914
+     - 1.242 to 1.671
+     - 4.102
+     - 1.106
      - 94.7%
-     - 1.87
+     - 1.25
      - fails (insertion, skew)
    * - func
      - tt_025C_1v80
-     - 0.674 to 0.931
-     - 2.157
-     - 0.514
+     - 0.665 to 0.916
+     - 2.207
+     - 0.582
      - 94.7%
-     - 7.12
+     - 6.71
      - recorded
    * - func
      - ff_n40C_1v95
-     - 0.442 to 0.614
-     - 1.415
-     - 0.350
+     - 0.435 to 0.605
+     - 1.458
+     - 0.404
      - 94.7%
-     - 9.14
+     - 8.94
      - recorded
    * - shift
      - ss_100C_1v60
-     - 1.769 to 2.276
-     - 4.561
-     - 0.914
+     - 2.385 to 2.934
+     - 5.365
+     - 1.106
      - 94.7%
-     - 28.54
+     - 27.91
      - recorded
    * - shift
      - tt_025C_1v80
-     - 0.951 to 1.238
-     - 2.463
-     - 0.514
+     - 1.315 to 1.634
+     - 2.925
+     - 0.582
      - 94.7%
-     - 33.79
+     - 33.38
      - recorded
    * - shift
      - ff_n40C_1v95
-     - 0.625 to 0.816
-     - 1.617
-     - 0.350
+     - 0.871 to 1.086
+     - 1.940
+     - 0.404
      - 94.7%
-     - 35.81
+     - 35.60
      - recorded
 
 The limits are 1.0 to 1.8 ns at the gates, 3.5 ns of insertion, 0.6 ns of skew and 90%
 gated, with every enable meeting setup. 5,954 of the 6,289 CORE_CLK flops are behind a
 gate, and the network also reaches the ten SRAM clock pins that are in use. The earliest
-sink is the clock pin of bank 0 at every corner and in both modes, so every skew figure
-rests on the SRAM's typical view and is an estimate. The latest is a decoder register at
-every corner: ``kept_target[23]`` at ss in the functional mode, ``entry_target[238]`` at
-ss in shift, and ``tb_branch[2]`` at tt and ff in both modes. In shift the times count
-from ``scan_clk``, whose path to the clock mux output is 0.51 to 0.56 ns longer at ss, and
-the gate window does not apply.
+sink is a formatter register at ss and tt (``track_age_q[6][3]`` at ss and
+``track_leave_q[2]`` at tt, in both modes) and the clock pin of bank 3 at ff. The skew at
+ff therefore rests on the SRAM's typical view and is an estimate, while the skew at ss and
+tt runs between two registers. The latest sink is a decoder register at every corner:
+``fetch_addr[6]`` at ss in both modes, ``entry_indirect[5]`` at tt in the functional mode
+and at ff in both modes, and ``entry_indirect[45]`` at tt in shift. In shift the times
+count from ``scan_clk``, whose path to the clock mux output is 1.14 to 1.26 ns longer at
+ss, and the gate window does not apply.
 
 The decoder region's clock is aimed 0.40 ns after the band of the other regions on
 purpose, so that the read paths from the banks into the decoder meet setup. Its registers
 are the latest sinks, and the record misses its insertion and skew limits at ss. On this
-layout every gate's clock pin lies in its window, from the cache gate at 1.262 ns to the
-formatter gate at 1.716 ns.
+layout every gate's clock pin lies in its window, from the cache gate at 1.242 ns to the
+decoder gate at 1.671 ns.
 
 The record was seen to fail on bad inputs, each run at ss in the functional mode. The
 three scratch cases were made from the signoff-18 layout and have not been repeated:
@@ -225,7 +230,7 @@ three scratch cases were made from the signoff-18 layout and have not been repea
 
    * - Input
      - Result
-   * - the signoff-22 layout as it is
+   * - the signoff-24 layout as it is
      - FAIL, 2 misses (insertion, skew)
    * - a scratch copy of the script with the gate window narrowed to 1.0 to 1.5 ns
      - FAIL, 6 misses, four gates among them
@@ -247,17 +252,17 @@ every corner. Every figure that rests on it is an estimate:
 
 - The timing models' arcs and the flat timing through the banks and the record buffer,
   at every corner. The worst setup path of the block is one of them (bank 7's ``dout0``
-  into the decoder's ``fetch_addr`` registers, +0.080 ns at ss).
-- The power of 97.7 mW on the workload at tt and the IR drop, which take every SRAM at
+  into the decoder's ``kept_target`` registers, +0.168 ns at ss).
+- The power of 96.2 mW on the workload at tt and the IR drop, which take every SRAM at
   4 mW.
 - The SRAM clock pins' arrivals in the trunk record, whose loads come from that view.
 
 Each view also carries notes of its own:
 
 - The models carry the block's own clock tree on each clock pin (``max_clock_tree_path``
-  on ``core_clk`` is 3.37 ns at ss, 1.82 ns at tt and 1.20 ns at ff, at the smallest
+  on ``core_clk`` is 3.47 ns at ss, 1.87 ns at tt and 1.24 ns at ff, at the smallest
   slew). A timer counts it only with propagated clocks. How far an arc falls with ideal
-  clocks was measured on the signoff-18 models only and is not given for signoff-22.
+  clocks was measured on the signoff-18 models only and is not given for signoff-24.
 - The timing models hold the functional mode only. The scan inputs have no arcs, and the
   scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
   netlist, the SPEF and the shift SDC.
