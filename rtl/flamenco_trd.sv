@@ -259,6 +259,7 @@ module flamenco_trd
   // Image cache
   logic         fetch_valid;
   logic [29:0]  fetch_addr;
+  logic [23:0]  fetch_next_line;
   logic         fetch_need_first;
   logic         fetch_need_next;
   logic         cache_hit;
@@ -271,6 +272,7 @@ module flamenco_trd
     .rst_n              (core_reset_n),
     .fetch_valid        (fetch_valid),
     .fetch_addr         (fetch_addr),
+    .fetch_next_line    (fetch_next_line),
     .fetch_need_first   (fetch_need_first),
     .fetch_need_next    (fetch_need_next),
     .cache_hit          (cache_hit),
@@ -320,6 +322,7 @@ module flamenco_trd
     .trace_restart        (trace_restart),
     .fetch_valid          (fetch_valid),
     .fetch_addr           (fetch_addr),
+    .fetch_next_line      (fetch_next_line),
     .fetch_need_first     (fetch_need_first),
     .fetch_need_next      (fetch_need_next),
     .cache_hit            (cache_hit),

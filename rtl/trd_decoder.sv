@@ -20,6 +20,7 @@ module trd_decoder
   // fetch request to the image cache
   output logic         fetch_valid,
   output logic [29:0]  fetch_addr,
+  output logic [23:0]  fetch_next_line,
   output logic         fetch_need_first,
   output logic         fetch_need_next,
 
@@ -1946,15 +1947,29 @@ module trd_decoder
     end
   end
 
+  // The line after the fetch address goes to the tag compare as well. Each candidate gets
+  // its own increment, so that the slice cycle's select comes after the adders.
+  logic [23:0] fetch_addr_next_line;
+  logic [23:0] fetch_other_next_line;
+  logic [23:0] early_next_line;
+
+  assign fetch_addr_next_line  = fetch_addr_q[29:6] + 24'd1;
+  assign fetch_other_next_line = fetch_other_q[29:6] + 24'd1;
+  assign early_next_line       = early_target[29:6] + 24'd1;
+
   always_comb begin
     if (held_first) begin
-      fetch_addr = fetch_addr_q;
+      fetch_addr      = fetch_addr_q;
+      fetch_next_line = fetch_addr_next_line;
     end else if (read_early_load) begin
-      fetch_addr = read_next_use ? fetch_other_q : early_target;
+      fetch_addr      = read_next_use ? fetch_other_q : early_target;
+      fetch_next_line = read_next_use ? fetch_other_next_line : early_next_line;
     end else if (read_early_record && held_tb_pre) begin
-      fetch_addr = fetch_other_q;
+      fetch_addr      = fetch_other_q;
+      fetch_next_line = fetch_other_next_line;
     end else begin
-      fetch_addr = fetch_addr_q;
+      fetch_addr      = fetch_addr_q;
+      fetch_next_line = fetch_addr_next_line;
     end
   end
 
