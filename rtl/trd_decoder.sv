@@ -222,10 +222,10 @@ module trd_decoder
 
   // Bank slice k stands beside bank k. It predecodes the bank's instruction, adds its
   // direct target and holds column k of the six entries' targets. A target leaves the
-  // column on a one-hot select, and the columns meet in an OR.
-  logic [ENTRIES-1:0] entry_write;
-  logic [ENTRIES-1:0] target_select;
-  logic [7:0][29:0]   column_target;
+  // column on a one-hot select of its own, and the columns meet in an OR.
+  logic [ENTRIES-1:0]        entry_write;
+  logic [7:0][ENTRIES-1:0]   target_select;
+  logic [7:0][29:0]          column_target;
 
   // the slice registers, and the read's targets in the slice cycle
   logic [7:0]       slice_p;
@@ -284,7 +284,7 @@ module trd_decoder
     always_comb begin
       selected = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        selected = selected | (target_select[e] ? target[e] : 30'd0);
+        selected = selected | (target_select[k][e] ? target[e] : 30'd0);
       end
     end
 
@@ -651,21 +651,17 @@ module trd_decoder
 
   // packet contents
   logic        has_branch;
-  logic [2:0]  branch_at;
   logic        has_nop;
   logic        ep_sploop;
   logic [3:0]  ep_cycles;
-  logic [3:0]  branch_linear;
   logic        branch_pred;
   logic        branch_indirect;
   logic [29:0] branch_direct_target;
   logic [29:0] ep_addr;
 
   always_comb begin
-    branch_at = '0;
     ep_cycles = '0;
     for (int i = 0; i < 8; i++) begin
-      branch_at = branch_at | (first_branch[i] ? 3'(i) : 3'd0);
       ep_cycles = ep_cycles | (first_nop[i] ? ep_count_slot[i] : 4'd0);
     end
     // a NOP count of 0, or no NOP, is one cycle
@@ -677,7 +673,6 @@ module trd_decoder
   assign has_branch      = |first_branch;
   assign has_nop         = |first_nop;
   assign ep_sploop       = |(ep_sploop_slot & ep_inside);
-  assign branch_linear   = {1'b0, offset} + {1'b0, branch_at};
   assign branch_pred     = |(first_branch & ep_pred_slot);
   assign branch_indirect = |(first_branch & ep_indirect_slot);
   assign ep_addr         = queue_addr + {27'd0, offset};
@@ -699,19 +694,33 @@ module trd_decoder
   assign cycles_reach = has_nop ? |(first_nop & nop_reaches) : (flight_remaining[0] <= 3'd1);
   assign cycles_six   = |(first_nop & nop_six);
 
-  logic [2:0] branch_entry;
-  logic [2:0] branch_bank;
+  // Direct target of the packet's first branch. The packet's eight slots lie in eight
+  // different banks, so each column's entry follows from the offset and the queue's
+  // registers alone and is selected while the boundary is still being found. The first
+  // branch's mask then picks one column, and without a branch the packet's first slot
+  // picks it.
+  logic [7:0] branch_slot;
+  logic [7:0] branch_bank;
 
-  assign branch_entry = branch_linear[3] ? queue_map[1] : queue_map[0];
-  assign branch_bank  = queue_addr[2:0] + branch_linear[2:0];
+  assign branch_slot = {first_branch[7:1], first_branch[0] || !has_branch};
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      target_select[e] = branch_entry == 3'(e);
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] position;
+      logic [2:0] entry;
+      position = 3'(k) - queue_addr[2:0];
+      entry    = (position >= offset) ? queue_map[0] : queue_map[1];
+      for (int e = 0; e < ENTRIES; e++) begin
+        target_select[k][e] = entry == 3'(e);
+      end
+      branch_bank[k] = branch_slot[position - offset];
     end
+  end
+
+  always_comb begin
     branch_direct_target = '0;
     for (int k = 0; k < 8; k++) begin
-      branch_direct_target = branch_direct_target | ((branch_bank == 3'(k)) ? column_target[k] : 30'd0);
+      branch_direct_target = branch_direct_target | (branch_bank[k] ? column_target[k] : 30'd0);
     end
   end
 
