@@ -293,14 +293,16 @@ module trd_decoder
     // Slice read register. It takes the predecode at the end of the read cycle, so that
     // only the predecoder and the target adder stand between the SRAM and a register.
     // The direct target it needs in the slice cycle is the one just written to the
-    // column, read through the read's own one-hot entry select.
+    // column, and a register of the slice takes the same value beside the column. The
+    // slice cycle reads a target only for a valid slot of a read that was not dropped,
+    // and the column's entry holds exactly that value then.
     logic        p_q;
     logic        direct_q;
     logic        indirect_q;
     logic        pred_q;
     logic        long_nop_q;
     logic        slot_valid_q;
-    logic [29:0] read_selected;
+    logic [29:0] target_q;
 
     always_ff @(posedge clk) begin
       p_q          <= bank_p[k];
@@ -309,13 +311,7 @@ module trd_decoder
       pred_q       <= bank_pred[k];
       long_nop_q   <= bank_nop[k] && (bank_count[k] >= 4'd5);
       slot_valid_q <= bank_slot_valid[k];
-    end
-
-    always_comb begin
-      read_selected = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        read_selected = read_selected | ((slice_entry == 3'(e)) ? target[e] : 30'd0);
-      end
+      target_q     <= bank_target[k];
     end
 
     assign slice_p[k]          = p_q;
@@ -324,7 +320,7 @@ module trd_decoder
     assign slice_pred[k]       = pred_q;
     assign slice_long_nop[k]   = long_nop_q;
     assign slice_slot_valid[k] = slot_valid_q;
-    assign slice_target[k]     = read_selected;
+    assign slice_target[k]     = target_q;
   end
 
   // read order
