@@ -124,7 +124,13 @@ bank k, so its target is added and stored in the slice of bank k (``g_slice[k]``
 ``trd_decoder``), which stands in the spine beside that bank and holds column k of all
 six entries. A target leaves the slices on one-hot selects. The entry is selected inside
 each column, and an OR of the eight columns picks the bank, so only 30-bit buses and the
-small fields cross the spine.
+small fields cross the spine. For the decoded packet's first branch, each column gets an
+entry select of its own. The packet's eight slots lie in eight different banks, so the
+entry that column k must read follows from the offset, the queue's map and the queue's
+start bank alone, and is selected while the boundary finder runs. The first branch's
+mask, rotated to bank order, then picks the column. For example, with the queue starting
+at bank 5 and an offset of 4, banks 1 to 4 read the queue's first entry and banks 5, 6,
+7 and 0 its second.
 
 Each slice also has a read register, which takes its bank's predecode at the end of the
 read cycle. Only the predecoder, the target adder and the entry write stand between the
@@ -134,7 +140,10 @@ in that path. In the next cycle, the slice cycle, the read's selects across the 
 on the slice registers: the first branch and its early target, the long NOP or last-slot
 branch that sends that target to the tag compare at once, the second direct branch, and
 what the read leaves open for the next read of its stream. A selected target comes from
-the column that the read has just written, through the read's own one-hot entry select.
+a 30-bit register in the slice, which takes the bank's target beside the column at the
+end of the read cycle. It equals the column's new entry wherever the slice cycle reads
+it, because a target is read only for a valid slot of a read that was not dropped, and
+such a read writes that slot into the column in the same cycle.
 The masks that order the banks from the read's start slot are formed in the read cycle
 and registered with the slice registers, so the start slot's fan-out stays out of the
 slice cycle.
@@ -143,15 +152,19 @@ Several registers used to take a value from those selects at the end of the read
 the fetch register and fetch address, the target buffer, the register that keeps a
 waiting target, the kept second target, the entries' valid bits and the read stage's
 valid bit. They are retimed across the selects. Each takes what the read cycle decides
-without the read's early target, and a few held terms of that decision go with it. In
-the slice cycle its readers see it through a select that puts in what the read would
-have loaded. The tag compare therefore sees the read's early target in the slice cycle
-through a bypass of the fetch address register, and a taken branch's target is still
-read two cycles after its branch's own read. The queue's readers (the decode window,
-the far slot, the queue's cycle count and the merge of a partial read) take the entries'
-valid bits straight from their register, because the slice cycle only clears entries of
-the target buffer. For the same reason the sequential reach bound and the buffer's
-release read the read stage's register for a sequential read.
+without the read's early target, and a few held terms of that decision go with it. In the
+slice cycle its readers see it through a select that puts in what the read would have
+loaded. The tag compare therefore sees the read's early target in the slice cycle through
+a bypass of the fetch address register, and a taken branch's target is still read two
+cycles after its branch's own read. The next line that the tag compare also needs is the
+fetch address's line plus one. The decoder increments each candidate (the fetch register,
+the second fetch register and the early target) on its own and selects the result with
+the address, so no adder stands between the slice cycle's select and the tags. The
+queue's readers (the decode window, the far slot, the queue's cycle count and the merge
+of a partial read) take the entries' valid bits straight from their register, because the
+slice cycle only clears entries of the target buffer. For the same reason the sequential
+reach bound and the buffer's release read the read stage's register for a sequential
+read.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +181,10 @@ release read the read stage's register for a sequential read.
      - column k of the six entries' targets (6 x 30 flops), written with the read's
        valid slots
    * - decoded branch's target
-     - one-hot select of the window entry that holds the branch
+     - one-hot select of the entry that holds bank k's slot of the decoded packet
    * - read register
-     - ``p``, direct, indirect, predicate, long NOP and slot valid of the last read
-       (6 flops)
-   * - read's target
-     - one-hot select of the entry that the last read wrote
+     - ``p``, direct, indirect, predicate, long NOP, slot valid and direct target of the
+       last read (36 flops)
 
 Fetch policy
 ^^^^^^^^^^^^
