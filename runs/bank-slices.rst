@@ -209,3 +209,101 @@ against the clock stage's estimate, and repair won back 0.8 ns. ``5fa23c5`` plac
 worse than that. The slice decoder therefore needs its slice cycle about 0.5 ns shorter
 after routing before it can replace the frozen decoder, and it stays in the history (a
 merge that takes none of its changes) with the rest of this record.
+
+Closing the slice cycle at placement
+------------------------------------
+
+At ``5fa23c5`` the bank-slice decoder placed with +0.452 ns of setup slack, and the
+worst paths all started at the slice registers. They ran through the read's first-branch
+select and the early target into the fetch address, through the image cache's tag
+compare to the cache hit, and back into the decoder's next fetch and target-buffer state.
+Placement put about 3.4 ns between the slice cycle's select and the tags, 1.1 ns in the
+compare and 4.3 ns from the hit to the register.
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.452 ns, total 0.000 ns
+   u_decoder.tb_seq_addr_q[3]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.24   11.79    0.45 (MET)
+
+Three causes were taken out, one commit each.
+
+Next line. The tag compare also needs the line after the fetch address, and that line
+was an increment of the address after the slice cycle's select, so the adder's carry
+chain stood between the select and the tags. The decoder now increments the fetch
+register, the second fetch register and the early target on their own and selects the
+next line with the same terms as the address (``9f7c72a``).
+
+Column select of the decoded branch. Once the slice paths had shortened, the worst path
+was the decode window's. The first branch's slot was encoded, added to the offset and
+decoded again into one entry select that all eight target columns shared. The packet's
+eight slots lie in eight banks, so each column now takes its own entry select from the
+offset and the queue's registers while the boundary is found, and the first branch's mask
+picks the column (``4ff6eb5``).
+
+Read-back of the read's targets. The slice cycle read the direct target of each bank back
+from its column through an entry select that was decoded from ``slice_entry`` and drove
+240 select inputs. A 30-bit register in each slice now takes the bank's target beside the
+column. It agrees with the column wherever the slice cycle reads it, since a target is
+read only for a valid slot of a read that was not dropped (``d06e151``).
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.914 ns, total 0.000 ns
+   u_decoder.tb_seq_addr_q[8]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.24   11.33    0.91 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Synthesis estimate, worst path
+     - Placed slack, worst path
+     - Cells (registers)
+   * - ``5fa23c5``
+     - -0.81 ns, ``g_slice[3].slot_valid_q`` to ``entry_valid_q[44]``
+     - +0.452 ns, ``g_slice[3].direct_q`` to ``tb_seq_addr_q[3]``
+     - 49,070 (7,808)
+   * - ``9f7c72a``
+     - -0.43 ns, ``g_slice[5].p_q`` to ``fetch_other_q[14]``
+     - +0.419 ns, ``queue_map[0]`` to ``tb_seq_addr_q[23]`` (slice paths +0.483 ns)
+     - 48,781 (7,808)
+   * - ``4ff6eb5``
+     - -0.04 ns, ``queue_map[3]`` to ``fetch_addr_q[23]``
+     - +0.596 ns, ``slice_entry[1]`` to ``queue_addr[8]``
+     - 50,021 (7,808)
+   * - ``d06e151``
+     - +0.09 ns, ``ahead_mask[53]`` to ``tb_seq_addr_q[29]``
+     - +0.914 ns, ``g_slice[5].p_q`` to ``tb_seq_addr_q[8]``
+     - 49,677 (8,048)
+
+Synthesis carries 1.2 ns of extra setup uncertainty on ``CORE_CLK``, so its estimate reads
+that much below the placement. The placement figures use ideal clocks.
+
+Three more changes were placed and not kept. On top of ``9f7c72a``, a copy of the read's
+one-hot entry select in every slice added 1,765 cells and placed at -0.045 ns (the window
+path, ``queue_map[1]`` to ``fetch_addr_q[26]``). On top of ``d06e151``, the fetch
+address's select split on whether the read found an early target left the estimate at
++0.09 ns and placed at +0.770 ns, and the slot valid bits folded into the registered
+ahead masks gave +0.15 ns and placed at +0.641 ns with 1,325 more cells. In each of the
+three the slice paths placed worse than before. Placement moved by up to 0.3 ns on
+changes of this size, so a step was kept only where the estimate improved and the slice
+paths placed better.
+
+Every step kept the records of main's RTL of ``e98548f``. The eleven named testbench runs
+and random seeds 1 to 100, with records shown, gave the same record words on the same
+cycles, the same FIGURE lines and the same last line (111 runs, 52,620 records). At
+``58932b0``, the last commit, random seeds 1 to 1,000 gave the same (1,011 runs, 412,977
+records, on RTL that differed from it in one comment only), and the comparison was seen
+to report a difference when a run's seed differed from the reference's. The equivalence
+check of that commit's placed netlist against its RTL found no difference. The testbench
+passes every run but loops, which fails only on dense's rate window (6,003 packets in
+6,111 cycles) with the same log as ``e98548f``.
+
+What is left. At ``d06e151`` 327 endpoints are still below +1.2 ns. The slice cycle's
+paths start at +0.91 ns. Of their 11.3 ns, about 3.6 ns go from the slice registers to
+the early target, 1.6 ns through the fetch address's select, 2.5 ns through the tag
+compare to the hit and 3.6 ns from the hit to the fetch and target-buffer registers. The
+bank read paths into the target columns (118 endpoints, from +0.955 ns) and the decode
+window's path from ``queue_map`` (+1.014 ns) come next. Reaching +1.2 ns needs the
+decisions that follow the cache hit (the buffer's and the queue's counts, the release and
+the next fetch) to be split on the hit, or a tag compare for each fetch candidate, and
+neither was tried.
