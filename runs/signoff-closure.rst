@@ -302,6 +302,14 @@ since the mutant does change outputs with the test pin raised, and the analysis 
 should then set it aside did not do so. Both stay in the mutants row's ``tool:`` clause,
 and ``patience`` stays at 3.
 
+On the RTL of ``8bf9610`` (checkout ``fcbc364``, the same scratch change, ``patience`` 3) the
+draw was the same and so was the result: 23 of 30, with survivors 0, 11, 14, 15, 20, 23
+and 26, in 7 minutes. The five changes for ``dense`` moved the lines of survivors 0, 15,
+23 and 26 but none of the verdicts. Run by hand with ``+test=loops``, the mutant builds of
+survivors 15 and 23 fail again in ``turnover`` (an error mark in place of a record word,
+and lines requested that the path never needs), so the draw would still read 25 of 30
+with ``loops`` passing.
+
 Release 1.0
 -----------
 
