@@ -490,6 +490,16 @@ record runs on placement estimates.
      - -0.709
      - gates 1.536 to 1.970 ns, insertion 4.075 ns, skew 0.698 ns, commit gate enable
        -0.42 ns
+   * - ``slx6`` routed
+     - as ``slx4`` on the slice decoder of ``58932b0`` (placed +0.914 ns)
+     - -0.186
+     - gates 1.268 to 1.664 ns, insertion 3.529 ns (``entry_branch[41]``), skew 0.453 ns,
+       decoder gate enable 0.00 ns
+   * - ``slx7`` routed
+     - as ``slx6``, sinks aimed at 3.10 ns at most in place of 3.15 ns
+     - -0.134
+     - gates 1.243 to 1.696 ns, insertion 3.474 ns, skew 0.465 ns, decoder gate enable
+       0.00 ns, pass
 
 The cache gate's tree was the slowest of ``slx1``: its 32 fill and 2 miss registers stand
 0.5 to 1.3 mm east of its 1,680 tag registers, and the gate's output carried ten branch
@@ -515,3 +525,19 @@ overflowed on 3,828 gcell edges instead of 2,932, the gates came 0.15 ns later s
 setup lost another 0.3 ns, so the rule was not kept. Along the path to the latest sink of
 ``slx4`` the trunk and the gate grew by 0.1 ns from the clock stage to the routed layout and
 the decoder's local tree by 0.27 ns, over about 1 mm from the gate to the sink.
+
+The slice cycle was then shortened at placement from +0.452 to +0.914 ns on the slice
+decoder with the decode-rate changes of ``e98548f`` (``58932b0``, run record on the
+decoder's bank slices), and built with the tree of ``slx4``. Global routing overflowed on
+only 312 gcell edges there, and the routed layout missed setup by 0.186 ns after the ECO.
+The record missed only the insertion, by 29 ps, at a decoder register whose gate stood at
+1.27 to 1.40 ns, so ``slx7`` aimed every sink 0.05 ns lower, and the trunk record passed on
+the routed and extracted layout for the first time: insertion 3.474 ns, skew 0.465 ns,
+every gate in its window and 95.0% of the CORE_CLK flops gated. Setup was -0.134 ns in the
+flow after the ECO. The decoder gate's enable meets setup with no margin in both, since
+its compare now takes the slice cycle's selected target.
+
+Building this needs the slice cycle about 0.2 ns shorter after routing, and the five
+changes for ``dense`` of ``8bf9610`` carried into the slice decoder, which these runs lack.
+Until then the block is built from the frozen decoder with its 0.40 ns offset, and the
+clock stage keeps its settings of ``signoff-22``.

@@ -574,6 +574,24 @@ placement script, as the routing record says.
      - 2,932
      - 0
      - not read
+   * - ``slx6``
+     - ``58932b0`` (bank-slice decoder, slice cycle +0.914 ns placed), far groups and head buffers, no offset
+     - ECO
+     - -0.186
+     - -11.877
+     - +0.180
+     - 312
+     - not read
+     - not read
+   * - ``slx7``
+     - as ``slx6``, sinks aimed at 3.10 ns at most
+     - ECO
+     - -0.134
+     - -6.590
+     - +0.161
+     - 1,173
+     - not read
+     - not read
    * - ``port5``
      - ``5fa23c5`` (bank-slice decoder with the decode-rate changes of ``e98548f``)
      - placement
