@@ -534,10 +534,11 @@ The record missed only the insertion, by 29 ps, at a decoder register whose gate
 1.27 to 1.40 ns, so ``slx7`` aimed every sink 0.05 ns lower, and the trunk record passed on
 the routed and extracted layout for the first time: insertion 3.474 ns, skew 0.465 ns,
 every gate in its window and 95.0% of the CORE_CLK flops gated. Setup was -0.134 ns in the
-flow after the ECO. The decoder gate's enable meets setup with no margin in both, since
+flow after the ECO, and sign-off's slack check alone on that layout read -0.045 ns on 16
+endpoints (0.299 ns in all), from ``g_slice[7].direct_q`` to ``tb_seq_addr_q[16]``. The decoder gate's enable meets setup with no margin in both, since
 its compare now takes the slice cycle's selected target.
 
-Building this needs the slice cycle about 0.2 ns shorter after routing, and the five
+Building this needs the slice cycle about 0.1 to 0.2 ns shorter after routing, and the five
 changes for ``dense`` of ``8bf9610`` carried into the slice decoder, which these runs lack.
 Until then the block is built from the frozen decoder with its 0.40 ns offset, and the
 clock stage keeps its settings of ``signoff-22``.
