@@ -307,3 +307,95 @@ window's path from ``queue_map`` (+1.014 ns) come next. Reaching +1.2 ns needs t
 decisions that follow the cache hit (the buffer's and the queue's counts, the release and
 the next fetch) to be split on the hit, or a tag compare for each fetch candidate, and
 neither was tried.
+
+Splitting the slice cycle's decisions on the cache hit
+------------------------------------------------------
+
+At ``58932b0`` the slice decoder places at +0.914 ns, and its worst paths run from the
+slice registers through the early target and the fetch address's select to the image
+cache's tag compare, and from the cache hit into the fetch register, the fetch address
+and the target buffer. The run record on the bank slices suggested forming the decisions
+that follow the hit for each outcome of the read and selecting with the hit. We tried
+that in two steps. Both placed worse than ``58932b0``, so neither was committed, and the
+branch still ends at ``58932b0``.
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.914 ns, total 0.000 ns
+   u_decoder.tb_seq_addr_q[8]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.24   11.33    0.91 (MET)
+
+Outcomes of the read. The decoder's decisions after the read depend on three results of
+it: whether it was issued, whether it was full (all eight slots for the buffer's read, or
+a complete entry for a sequential merge), and, for a read that was not issued, whether
+the line hit. Only four combinations occur, because a read for the buffer or a read ahead
+never needs the next line alone and is issued only on a hit. The first step formed the
+chain from the counts after the read to the requests (stall, realign, sequential reads
+wanted, buffer release, ``want_load``, ``ahead_load``, ``chain``, ``tb_read_load``,
+``seq_load`` and ``seq_pre``) once for each outcome, and selected each decision with a
+2-bit outcome. The second step also formed the next fetch address, the second fetch
+address and the buffer's next sequential address whole for each outcome, so that the
+outcome was the only late select in front of those 90 flops.
+
+.. code-block:: text
+
+   step 1: flow: placed, worst setup slack 0.777 ns, total 0.000 ns
+   u_decoder.fetch_addr_q[14]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.25   11.48    0.78 (MET)
+   step 2: flow: placed, worst setup slack 0.711 ns, total 0.000 ns
+   u_decoder.fetch_addr_q[24]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.22   11.51    0.71 (MET)
+
+Why it did not help. From the tag registers to the fetch address register the paths took
+6.8 ns before and 6.9 ns and 7.3 ns after the two steps. In the second step the hit
+settles about 3.9 ns after the tag register's clock. Of the 3.35 ns that follow, 1.8 ns
+go to inverter chains that drive wide fan-outs (the hit's loads in the cache and the
+decoder, and the outcome's select inputs at the address registers) and 1.5 ns to ten
+gates that form the outcome, pick the decision and make the last mux. Forming the
+outcome (issued, full, hit) and fanning it out cost as much as the chain that it
+replaced. The four copies also loaded the slice cycle's early terms (the fetch
+stream, the buffer's count and target), and in the first step the worst path no longer
+passed the tag compare at all. Limited to slice paths through the compare, the four
+endpoint groups placed as below, so the change moved no group by more than the 0.3 ns
+that placement varies by on changes of this size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Synthesis estimate, worst path
+     - Placed slack, worst path
+     - Slice paths through the compare (``fetch_addr_q``, ``tb_seq_addr_q``,
+       ``tb_target_q``, ``fetch_other_q``)
+     - Cells (registers)
+   * - ``58932b0``
+     - +0.09 ns, ``ahead_mask[53]`` to ``tb_seq_addr_q[29]``
+     - +0.914 ns, ``g_slice[5].p_q`` to ``tb_seq_addr_q[8]``
+     - +0.93, +0.91, +0.97, +1.04 ns
+     - 49,677 (8,048)
+   * - step 1
+     - +0.19 ns, ``slice_indirect_next`` to ``fetch_other_q[22]``
+     - +0.777 ns, ``g_slice[1].slot_valid_q`` to ``fetch_addr_q[14]``
+     - +0.87, +0.98, +1.03, +0.96 ns
+     - 50,695 (8,048)
+   * - step 2
+     - +0.06 ns, ``g_slice[4].slot_valid_q`` to ``fetch_addr_q[15]``
+     - +0.711 ns, ``fetch_addr_q[24]``
+     - +0.94, +0.89, +0.92, +1.03 ns
+     - 49,789 (8,048)
+
+The placement figures use ideal clocks, and the paths were read from the placed
+databases with placement parasitics.
+
+Both steps kept the records of main's RTL of ``e98548f``. The eleven named testbench runs
+and random seeds 1 to 100, with records shown, gave the same record words on the same
+cycles, the same FIGURE lines and the same last line (111 runs, 52,620 records, each
+step). Seeds 1 to 1,000 and the equivalence check of a placed netlist were not run,
+because no step was kept, and neither step is in the history.
+
+What is left. The slice cycle's paths still start at +0.91 ns, and the bank read paths
+into the target columns (from +0.955 ns) and the decode window's path from ``queue_map``
+(from +1.014 ns) also stand below +1.2 ns, so +1.2 ns needs all three. After the hit the
+time goes mostly to fan-out, not to logic depth, so splitting on the hit does not pay.
+The remaining idea from the bank-slice record is a tag compare for each fetch candidate
+(the fetch register, the second fetch register and the early target), which takes the
+fetch address's select and its fan-out to the 64 tags off the paths of the registered
+candidates. It needs six sets of 64 line compares (line and next line for each candidate) where
+the cache has two now, and was not tried.
