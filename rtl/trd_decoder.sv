@@ -1289,6 +1289,10 @@ module trd_decoder
   // lookahead). That is in time for the switch, and still within four packets of it.
   logic vector_early;
   logic want_vector_early;
+  logic        vector_ahead;
+  logic        next_switch;
+  logic        next_chain;
+  logic [29:0] vector_on;
 
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
                              && !replay_hold
@@ -1297,7 +1301,7 @@ module trd_decoder
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
                                  || (use_sploop && (la_type == PKT_LOOP)));
-  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2]));
+  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2])) && !vector_ahead;
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
@@ -1343,7 +1347,7 @@ module trd_decoder
                        && (tb_target == flight_target[0])
                        && !loc_near && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
-                                    || ((ahead_ready || ahead_vector || ahead_head) && !stall_need));
+                                    || ((ahead_ready || ahead_vector || ahead_head || vector_ahead) && !stall_need));
 
   // The vector of a location whose switch comes two packets after the last branch in
   // flight takes effect is read ahead the same way, and the buffer goes to the vector at
@@ -1368,6 +1372,80 @@ module trd_decoder
                        && !loc_active;
   assign head_switch = flight_switch && go_location && (la_header == 28'd3) && !la_next_valid
                        && la_head_vector && !want_next;
+
+  // A branch at the decoder that takes the last atom or an indirect target, whose target
+  // the buffer holds, switches at the next packet when that packet's NOP takes it to its
+  // effect. A location of 3 behind it then switches at the target's first packet, so the
+  // vector is read ahead into the queue entry that the branch's switch hands to the buffer,
+  // and the buffer keeps the target until then. The choice is made from the window and the
+  // lookahead, not from the boundary finder, which keeps it off the decoder's worst paths.
+  logic [15:0] own_region;
+  logic [15:0] after_region;
+  logic [15:0] own_nop;
+  logic [15:0] after_nop;
+  logic        after_whole;
+  logic [3:0]  own_cycles;
+  logic [3:0]  after_cycles;
+  logic        effect_next;
+
+  // cycles of the packet at the decoder and of the next one
+  always_comb begin
+    logic [1:0] ends;
+    logic       live;
+    logic       own_seen;
+    logic       after_seen;
+    ends        = 2'd0;
+    live        = 1'b1;
+    own_seen    = 1'b0;
+    after_seen  = 1'b0;
+    after_whole = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      logic counted;
+      counted         = (4'(j) >= {1'b0, offset}) && live;
+      live            = live && ((4'(j) < {1'b0, offset}) || window_valid[j]);
+      own_region[j]   = counted && window_valid[j] && (ends == 2'd0);
+      after_region[j] = counted && window_valid[j] && (ends == 2'd1);
+      own_nop[j]      = own_region[j] && window_nop[j] && !own_seen;
+      after_nop[j]    = after_region[j] && window_nop[j] && !after_seen;
+      own_seen        = own_seen || (own_region[j] && window_nop[j]);
+      after_seen      = after_seen || (after_region[j] && window_nop[j]);
+      after_whole     = after_whole || (after_region[j] && !window_p[j]);
+      if (counted && window_valid[j] && !window_p[j] && (ends != 2'd2)) begin
+        ends = ends + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    own_cycles   = '0;
+    after_cycles = '0;
+    for (int j = 0; j < 16; j++) begin
+      own_cycles   = own_cycles | (own_nop[j] ? window_count[j] : 4'd0);
+      after_cycles = after_cycles | (after_nop[j] ? window_count[j] : 4'd0);
+    end
+  end
+
+  assign effect_next  = after_whole && (own_cycles < 4'd6)
+                        && (({1'b0, (own_cycles == 4'd0) ? 4'd1 : own_cycles}
+                             + {1'b0, (after_cycles == 4'd0) ? 4'd1 : after_cycles}) >= 5'd6);
+  // A buffer that is done took no load in the slice cycle, so its target and branch are
+  // taken from the registers, away from the read's selects.
+  logic [29:0] done_distance;
+
+  assign done_distance = tb_branch_q - queue_addr;
+  assign vector_ahead  = vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
+                         && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target_q == la_payload[31:2]))
+                                           : (late_pred && la_atoms_ok && la_atom))
+                         && tb_active_q && tb_done && (tb_count_q != 2'd0)
+                         && (done_distance < 30'd32) && (done_distance[4:0] == late_slot)
+                         && !loc_active && effect_next;
+  assign next_switch  = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
+                        && (la_header == 28'd3) && next_replace && !want_next;
+
+  // A full read ahead of the vector is the buffer's first read, and the fetch register goes
+  // on with the buffer's second one, as in a chain.
+  assign next_chain   = next_switch && read_issued && read_full_now;
+  assign vector_on    = la_next_payload[31:2] + 30'd8;
 
   // An indirect branch decoded while the oldest branch is four or more cycles out can take
   // effect right after it when the next packet's NOP cuts the oldest branch short. Its
@@ -1396,7 +1474,7 @@ module trd_decoder
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
-                       && (fetch_vector ? (want_vector_switch || head_switch)
+                       && (fetch_vector ? (want_vector_switch || head_switch || next_switch)
                                         : (fetch_addr == flight_target[1]));
 
   // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
@@ -1410,6 +1488,7 @@ module trd_decoder
   logic        chain_vector;
   logic [2:0]  chain_remaining;
   logic [29:0] chain_addr;
+  logic        chain_any;
 
   assign chain_remaining = flight_remaining[2] - flight_remaining[0];
   assign chain_vector    = (flight_count == 3'd2) && (next_remaining <= 3'd1) && loc_active
@@ -1420,12 +1499,13 @@ module trd_decoder
                                 && (flight_target[2] != flight_target[1]))
                                || chain_vector);
   assign chain           = chain_ready && want_next && switch_hit;
-  assign chain_addr      = chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_any       = chain || next_chain;
 
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
-    end else if (vector_behind || want_vector_early) begin
+    end else if (vector_behind || want_vector_early || vector_ahead) begin
       want_addr = la_next_payload[31:2];
     end else if (ahead_head || head_switch) begin
       want_addr = la_head_target;
@@ -1445,7 +1525,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load);
+                           || second_load || next_switch);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1848,7 +1928,8 @@ module trd_decoder
         fetch_path_q   <= 1'b1;
         fetch_ahead_q  <= !want_load || chain;
         fetch_vector_q <= (chain && chain_vector)
-                          || (!want_load && (ahead_vector || ahead_head) && !ahead_decoded && !ahead_direct);
+                          || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
+                              && !ahead_direct);
       end else if (tb_read_load) begin
         fetch_valid_q  <= 1'b1;
         fetch_target_q <= 1'b1;
@@ -1933,7 +2014,7 @@ module trd_decoder
   assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
                             && !tb_done_after && tb_release;
   assign seq_pre          = tracking && !stop_all && !restart && !want_load && seq_wanted;
-  assign fetch_first_addr = restart ? restart_addr : (chain ? chain_addr : want_addr);
+  assign fetch_first_addr = restart ? restart_addr : (chain_any ? chain_addr : want_addr);
   assign fetch_used_addr  = chain ? chain_addr : next_target;
   assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
   assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
@@ -2224,8 +2305,8 @@ module trd_decoder
     end else if (tb_request) begin
       tb_active_q   <= 1'b1;
       tb_target_q   <= tb_request_addr;
-      tb_seq_addr_q <= chain ? flight_target[1] + 30'd8 : tb_request_addr;
-      tb_count_q    <= {1'b0, chain};
+      tb_seq_addr_q <= chain ? flight_target[1] + 30'd8 : next_chain ? vector_on : tb_request_addr;
+      tb_count_q    <= {1'b0, chain_any};
       tb_done_q     <= 1'b0;
       tb_partial_q  <= 1'b0;
       tb_hold_q     <= tb_hold;
@@ -2268,7 +2349,7 @@ module trd_decoder
       held_request       <= tb_request;
       held_want          <= want_load;
       held_late          <= late_any;
-      held_chain         <= chain;
+      held_chain         <= chain_any;
       held_target_next   <= !want_load && !seq_late;
       held_seq_addr_next <= !want_load && !seq_late && !chain;
     end
@@ -2521,7 +2602,8 @@ module trd_decoder
   assign decoder_la_take = (go_packet && (take_packet || loc_switch)) || go_hold_atom || go_location
                            || go_replace || go_skip;
   assign decoder_la_read = decoder_la_take || vector_read;
-  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one;
+  assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one
+                           || vector_ahead;
   assign la_next_take    = go_pair || loc_pair || replace_behind || loc_one;
   assign la_head_read    = ahead_head || head_switch;
 
