@@ -1257,6 +1257,7 @@ module trd_decoder
   logic        next_seq_partial;
   logic [2:0]  next_count;
   logic        seq_in_reach;
+  logic        want_first;
 
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
@@ -1525,7 +1526,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load || next_switch);
+                           || second_load || next_switch || want_first);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -1810,6 +1811,32 @@ module trd_decoder
   assign late_record = tracking && !seq_late && (flight_count == 3'd0) && late_usable
                        && (!tb_active || (tb_guess && tb_done)) && !(tb_active && (tb_target == la_target));
   assign late_branch = queue_addr + {25'd0, late_slot};
+
+  // The buffer's first read can land while the lookahead still belongs to an earlier
+  // branch, and a plain indirect branch first in that read then gets no target. Its target
+  // is read at the switch to the buffer, since the branch may be decoded right after it.
+  // The branch is found in the buffer's first entry, so no select waits for read data.
+  // The entry's valid bits come from the register. A buffer that holds the branch in
+  // flight is done, so the slice cycle released none of its entries.
+  logic [2:0] tb_first_entry;
+  logic [7:0] tb_first_mark;
+  logic       tb_first_indirect;
+
+  assign tb_first_entry = tb_map[0];
+
+  always_comb begin
+    logic open;
+    open = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      tb_first_mark[j] = open && entry_valid_q[tb_first_entry][j] && entry_branch[tb_first_entry][j];
+      open             = open && entry_valid_q[tb_first_entry][j] && !entry_branch[tb_first_entry][j];
+    end
+  end
+
+  assign tb_first_indirect = |(tb_first_mark & entry_indirect[tb_first_entry] & ~entry_pred[tb_first_entry]);
+  assign want_first        = flight_switch && (flight_count == 3'd1) && tb_has_flight && tb_first_indirect
+                             && !next_valid && la_valid && la_indirect_ok && !take_packet
+                             && !(la_next_valid && la_next_vector);
 
   // A recorded target is read once the sequential stream has what runs before its branch
   // takes effect, or when the branch is decoded and close to taking effect.
