@@ -1259,8 +1259,12 @@ module trd_decoder
   logic        seq_in_reach;
   logic        want_first;
 
+  // A buffer that holds the vector shown behind the lookahead keeps it, since that vector
+  // was read only because its named packet comes before the branch's effect. The compare
+  // is made on registers, where the window scan behind the vector's read would be late.
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
+                       && !(tb_active && la_next_valid && la_next_vector && (tb_target == la_next_payload[31:2]))
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
   // The target buffer goes to the vector before the oldest branch in flight when the
@@ -1288,6 +1292,8 @@ module trd_decoder
   // and the vector is fetched once the location's own packet and its count are at most
   // three packets away (counted by packet ends in the queue up to the branch that uses the
   // lookahead). That is in time for the switch, and still within four packets of it.
+  // With a branch in flight the vector goes first when the named packet comes before the
+  // branch's effect, counting one cycle a packet, and the branch's target then waits.
   logic vector_early;
   logic want_vector_early;
   logic        vector_ahead;
@@ -1297,7 +1303,8 @@ module trd_decoder
 
   assign vector_early      = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count != 2'd0)
                              && !replay_hold
-                             && (flight_count == 3'd0)
+                             && ((flight_count == 3'd0)
+                                 || (({1'b0, late_stops} + {1'b0, la_next_count}) < flight_remaining[0]))
                              && (({1'b0, late_stops} + {1'b0, la_next_count}) <= 3'd3)
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
