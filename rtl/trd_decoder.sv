@@ -1262,9 +1262,12 @@ module trd_decoder
   // A buffer that holds the vector shown behind the lookahead keeps it, since that vector
   // was read only because its named packet comes before the branch's effect. The compare
   // is made on registers, where the window scan behind the vector's read would be late.
+  // A location of 1 or 2 at the lookahead drops every branch still in flight, so no
+  // target is read for them then.
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
                        && !(tb_active && la_next_valid && la_next_vector && (tb_target == la_next_payload[31:2]))
+                       && !(la_valid && la_location && !loc_active && (la_header[27:2] == 26'd0) && (la_header[1:0] != 2'd3))
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
   // The target buffer goes to the vector before the oldest branch in flight when the
@@ -1320,10 +1323,20 @@ module trd_decoder
   // An indirect target is known only when its branch is decoded. When that branch will
   // be the oldest in flight, its target is fetched from the decode cycle on.
   logic want_decoded;
+  logic vector_kept;
+  logic head_now;
 
   assign want_decoded = go_packet && (need_indirect || go_pair) && branch_taken && !own_switch
                         && ((flight_count == 3'd0) || ((flight_count == 3'd1) && flight_switch))
-                        && !(tb_active && (tb_target == la_target));
+                        && !(tb_active && (tb_target == la_target)) && !vector_kept;
+
+  // A location of 1 or 2 behind the branch's trace packet drops the branch, so the buffer
+  // keeps a vector it holds for that location, and a predicated indirect branch that takes
+  // its atom and target now has the vector of such a location at the FIFO head read at once.
+  assign vector_kept = tb_active && la_next_valid && la_next_vector && (la_next_count != 2'd3)
+                       && (tb_target == la_next_payload[31:2]);
+  assign head_now    = go_pair && branch_taken && (flight_count[2:1] == 2'd0) && la_head_vector
+                       && (la_head_count != 2'd3);
 
   // When a branch takes effect and the next one in flight follows within two cycles, the
   // next target replaces the buffer in that same cycle. Waiting for want_flight in the next
@@ -1515,7 +1528,7 @@ module trd_decoder
       want_addr = flight_target[1];
     end else if (vector_behind || want_vector_early || vector_ahead) begin
       want_addr = la_next_payload[31:2];
-    end else if (ahead_head || head_switch) begin
+    end else if (ahead_head || head_switch || head_now) begin
       want_addr = la_head_target;
     end else if (ahead_direct) begin
       want_addr = branch_direct_target;
@@ -1533,7 +1546,7 @@ module trd_decoder
                                            || (want_flight && !vector_first && !vector_behind
                                                && (want_urgent || !seq_wanted))))
                            || want_decoded || want_next || want_vector_switch || head_switch
-                           || second_load || next_switch || want_first);
+                           || second_load || next_switch || want_first || head_now);
   // The first read of a target lands in the target buffer, often before the switch to it.
   // Its own early target waits beside the buffer and takes the buffer at the switch.
   logic        next_valid;
@@ -2639,7 +2652,7 @@ module trd_decoder
   assign la_next_read    = vector_behind || loc_pair || replace_behind || want_vector_early || loc_one
                            || vector_ahead;
   assign la_next_take    = go_pair || loc_pair || replace_behind || loc_one;
-  assign la_head_read    = ahead_head || head_switch;
+  assign la_head_read    = ahead_head || head_switch || head_now;
 
   assign decoder_tracking = tracking;
 
