@@ -1300,6 +1300,7 @@ module trd_decoder
   logic vector_early;
   logic want_vector_early;
   logic        vector_ahead;
+  logic        vector_flight;
   logic        next_switch;
   logic        next_chain;
   logic [29:0] vector_on;
@@ -1312,6 +1313,14 @@ module trd_decoder
                              && ((use_found && la_atoms_ok && la_atom_last && use_pred)
                                  || (use_found && la_indirect_ok && use_indirect && !use_pred)
                                  || (use_sploop && (la_type == PKT_LOOP)));
+  // The same holds for the last branch in flight when its switch comes at the next packet
+  // and the packet at the decoder takes the trace packet in front of the location.
+  assign vector_flight     = tracking && la_valid && la_next_valid && la_next_vector && (la_next_count == 2'd3)
+                             && !replay_hold && (late_stops == 2'd0) && late_found
+                             && ((la_atoms_ok && la_atom_last && late_pred)
+                                 || (la_indirect_ok && late_indirect && !late_pred))
+                             && (flight_count == 3'd1) && (flight_remaining[0] == 3'd2) && tb_has_flight
+                             && !loc_active;
   assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2])) && !vector_ahead;
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
@@ -1454,12 +1463,13 @@ module trd_decoder
   logic [29:0] done_distance;
 
   assign done_distance = tb_branch_q - queue_addr;
-  assign vector_ahead  = vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
-                         && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target_q == la_payload[31:2]))
-                                           : (late_pred && la_atoms_ok && la_atom))
-                         && tb_active_q && tb_done && (tb_count_q != 2'd0)
-                         && (done_distance < 30'd32) && (done_distance[4:0] == late_slot)
-                         && !loc_active && effect_next;
+  assign vector_ahead  = (vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
+                          && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target_q == la_payload[31:2]))
+                                            : (late_pred && la_atoms_ok && la_atom))
+                          && tb_active_q && tb_done && (tb_count_q != 2'd0)
+                          && (done_distance < 30'd32) && (done_distance[4:0] == late_slot)
+                          && !loc_active && effect_next)
+                         || vector_flight;
   assign next_switch  = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
                         && (la_header == 28'd3) && next_replace && !want_next;
 
