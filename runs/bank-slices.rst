@@ -399,3 +399,143 @@ The remaining idea from the bank-slice record is a tag compare for each fetch ca
 fetch address's select and its fan-out to the 64 tags off the paths of the registered
 candidates. It needs six sets of 64 line compares (line and next line for each candidate) where
 the cache has two now, and was not tried.
+
+Decode-rate changes for dense in the bank slices
+------------------------------------------------
+
+The bank-slice decoder now carries the five decode-rate changes that main made for dense
+after the freeze (3909970, 9325811, 751a623, 63d847e and 8bf9610). Each change is its own
+commit on the slice decoder, and after each one the slice decoder behaves cycle for cycle
+as main's RTL at the matching commit. dense now decodes its second run of 6,003 packets in
+6,068 cycles, as on 8bf9610, where the slice decoder took 6,111 before.
+
+Most of the new logic reads the window, the lookahead and the flight registers, and it went
+in as main has it. Two terms had to be taken differently, because the slice decoder forms
+the buffer's state in the slice cycle from the read's selects:
+
+- The read ahead of 3909970 compares the buffer's target and branch. We take them, and
+  the buffer's count and valid bit, from the buffer's registers. The term needs a buffer
+  that is done, and a buffer that is done took no load in the slice cycle, so the
+  registers hold the same values and the read's selects stay off the new compare and
+  subtract.
+- The scan of the buffer's first entry in 9325811 takes the entry's valid bits from the
+  register. The term needs a buffer that holds the branch in flight, which is done, so
+  the slice cycle released none of its entries.
+
+The buffer's second address after a full read ahead of the vector (3909970) goes into the
+buffer's registers at the request, where main sets it in its single buffer register. No
+new term reads the predecode in the read cycle.
+
+Equivalence
+^^^^^^^^^^^
+
+After each commit we built the testbench of the slice decoder and of main's RTL at the
+matching commit, and compared every named run and random seeds 1 to 100 with records
+shown. A run matches when its record words and cycles, its FIGURE lines, its BENCH line
+and its last line are the same. The final commit was then compared with 8bf9610's RTL over
+seeds 1 to 1,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Carries
+     - dense, second run (cycles)
+     - Runs the same
+   * - ``789fd64``
+     - 3909970
+     - 6,095
+     - 111 of 111
+   * - ``ad2f3aa``
+     - 9325811
+     - 6,089
+     - 111 of 111
+   * - ``03d3085``
+     - 751a623
+     - 6,081
+     - 111 of 111
+   * - ``cc830d4``
+     - 63d847e
+     - 6,071
+     - 111 of 111
+   * - ``ccf2e6b``
+     - 8bf9610
+     - 6,068
+     - 111 of 111, and 1,011 of 1,011 with seeds 1 to 1,000 (414,538 records)
+
+The full testbench on the final commit passes every run except loops, which fails on
+dense's rate window alone (6,003 packets in 6,068 cycles against the 6,020 allowed).
+
+Placement
+^^^^^^^^^
+
+The final commit is placed with four threads:
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.495 ns, total 0.000 ns
+
+The worst path runs from the queue map through the window scan and the request's choice
+into the fetch address, with 11.76 ns of data arrival against 12.25 ns required. It does
+not start at a slice register or a bank. On 58932b0 the worst path ran from a slice's
+read register into the buffer's second address. The changes add 786 cells (49,677 to
+50,463, with 8,048 registers in both), and synthesis's estimate now meets the clock with
+0.05 ns to spare against 0.09 ns, with its latest path from ``g_slice[3].slot_valid_q``
+to ``fetch_addr_q[19]``.
+
+Each intermediate commit was placed the same way. The slack moves by a few tenths of a
+nanosecond from one commit to the next, and not always downwards, so part of each step is
+the placement's own spread. Between 9325811 and 63d847e the worst path starts at a
+slice's read register (``slot_valid_q``) and ends at the fetch address. 751a623 adds a compare of the
+buffer's target to the request, and in the slice cycle that target can be the read's early
+target, as it already is for the other buffer compares of the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Carries
+     - Placed slack
+     - Worst path
+     - Synthesis estimate
+   * - ``58932b0``
+     -
+     - +0.914 ns
+     - ``g_slice[5].p_q`` to ``tb_seq_addr_q[8]``
+     - +0.09 ns
+   * - ``789fd64``
+     - 3909970
+     - +0.895 ns
+     - ``queue_map[0]`` to the ingest's ``stamped_q``
+     - +0.04 ns
+   * - ``ad2f3aa``
+     - 9325811
+     - +0.832 ns
+     - ``g_slice[1].slot_valid_q`` to ``fetch_addr_q[18]``
+     - +0.08 ns
+   * - ``03d3085``
+     - 751a623
+     - +0.555 ns
+     - ``g_slice[7].slot_valid_q`` to ``fetch_addr_q[14]``
+     - -0.23 ns
+   * - ``cc830d4``
+     - 63d847e
+     - +0.750 ns
+     - ``g_slice[3].slot_valid_q`` to ``fetch_addr_q[16]``
+     - +0.01 ns
+   * - ``ccf2e6b``
+     - 8bf9610
+     - +0.495 ns
+     - ``queue_map[0]`` to ``fetch_addr_q[13]``
+     - +0.05 ns
+
+What was not checked
+^^^^^^^^^^^^^^^^^^^^
+
+The comparisons used testbench builds compiled without optimisation, and the optimised
+build of 8bf9610 was stopped to stay within the core budget. The full testbench run on
+the final commit used the same unoptimised build. The buffer compare that 751a623 adds
+still reads the read's early target in the slice cycle. Taking it from registers would
+need a compare for each column in the read cycle, which we did not try. Past placement
+nothing was run (clock tree, routing or sign-off), and the optimised testbench build
+of the final commit was still compiling at the end.
