@@ -537,5 +537,5 @@ build of 8bf9610 was stopped to stay within the core budget. The full testbench 
 the final commit used the same unoptimised build. The buffer compare that 751a623 adds
 still reads the read's early target in the slice cycle. Taking it from registers would
 need a compare for each column in the read cycle, which we did not try. Past placement
-nothing was run (clock tree, routing or sign-off), and the optimised testbench build
-of the final commit was still compiling at the end.
+nothing was run (clock tree, routing or sign-off). An optimised testbench build of the
+final commit, run afterwards, gave the same result as the unoptimised one.
