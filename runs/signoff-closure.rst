@@ -264,6 +264,9 @@ record's skew grew from 0.914 to 1.106 ns: the formatter's registers now come ea
 (2.907 ns) and the decoder's ``fetch_addr`` latest (4.102 ns, where the decoder is aimed
 0.40 ns late on purpose). The other verdicts are those of ``signoff-22``. The RTL freeze
 is declared again at ``8bf9610``.
+CI on a clean clone of ``f95c0ea`` (the records of this run and of the bank-slice trials)
+with an empty HOME passed in 12.0 minutes: 14 steps passed and one failed as listed
+(``floorplan-check``, 29.0% against 48% on 466 rows).
 
 Mutants and coverage without ``loops``
 --------------------------------------
