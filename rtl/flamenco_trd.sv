@@ -92,7 +92,9 @@ module flamenco_trd
   // Regional gates
   logic ingest_clock_enable;
   logic cache_clock_enable;
+  logic cache_unit_enable;
   logic decoder_clock_enable;
+  logic slice_clock_enable;
   logic commit_clock_enable;
   logic formatter_clock_enable;
   logic ingest_clock;
@@ -257,6 +259,7 @@ module flamenco_trd
   // Image cache
   logic         fetch_valid;
   logic [29:0]  fetch_addr;
+  logic [23:0]  fetch_next_line;
   logic         fetch_need_first;
   logic         fetch_need_next;
   logic         cache_hit;
@@ -269,6 +272,7 @@ module flamenco_trd
     .rst_n              (core_reset_n),
     .fetch_valid        (fetch_valid),
     .fetch_addr         (fetch_addr),
+    .fetch_next_line    (fetch_next_line),
     .fetch_need_first   (fetch_need_first),
     .fetch_need_next    (fetch_need_next),
     .cache_hit          (cache_hit),
@@ -284,8 +288,12 @@ module flamenco_trd
     .cmd_invalidate     (cmd_invalidate),
     .status_fill_busy   (status_fill_busy),
     .count_miss         (count_miss),
-    .cache_clock_enable (cache_clock_enable)
+    .cache_clock_enable (cache_unit_enable)
   );
+
+  // The decoder's slice cycle can send the read's early target to the tag compare, so
+  // its registered term opens the cache gate too.
+  assign cache_clock_enable = cache_unit_enable || slice_clock_enable;
 
   // Decoder
   logic         decoder_la_read;
@@ -314,6 +322,7 @@ module flamenco_trd
     .trace_restart        (trace_restart),
     .fetch_valid          (fetch_valid),
     .fetch_addr           (fetch_addr),
+    .fetch_next_line      (fetch_next_line),
     .fetch_need_first     (fetch_need_first),
     .fetch_need_next      (fetch_need_next),
     .cache_hit            (cache_hit),
@@ -366,7 +375,8 @@ module flamenco_trd
     /* verilator lint_off PINCONNECTEMPTY */
     .decoder_tracking     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .decoder_clock_enable (decoder_clock_enable)
+    .decoder_clock_enable (decoder_clock_enable),
+    .slice_clock_enable   (slice_clock_enable)
   );
 
   // Loop buffer

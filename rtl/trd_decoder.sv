@@ -3,11 +3,13 @@
 // The decoder owns the fetch address and keeps two fetch streams in six entries of eight
 // predecoded instructions: a sequential queue of four, whose first two entries form the
 // decode window, and a target buffer of two that is read ahead for the next branch to take
-// effect. Each cycle the boundary finder takes one execute packet from the window, uses
-// the trace lookahead for its atom, indirect target or loop packet, counts delay slots in
-// cycles, and either moves on in memory or switches to the target buffer when a branch,
-// or an exception or sync at a location, takes effect. Every packet goes out as an event
-// to the loop buffer and the commit tracker.
+// effect. A slice beside each bank predecodes what the bank reads, keeps that bank's
+// column of targets and registers the predecode, and the read's selects across the banks
+// run in the cycle after the read. Each cycle the boundary finder takes one execute packet
+// from the window, uses the trace lookahead for its atom, indirect target or loop packet,
+// counts delay slots in cycles, and either moves on in memory or switches to the target
+// buffer when a branch, or an exception or sync at a location, takes effect. Every packet
+// goes out as an event to the loop buffer and the commit tracker.
 module trd_decoder
   import trd_pkg::*;
 (
@@ -18,6 +20,7 @@ module trd_decoder
   // fetch request to the image cache
   output logic         fetch_valid,
   output logic [29:0]  fetch_addr,
+  output logic [23:0]  fetch_next_line,
   output logic         fetch_need_first,
   output logic         fetch_need_next,
 
@@ -82,7 +85,8 @@ module trd_decoder
   input  logic         cmd_resync,
   input  logic         cmd_invalidate,
   output logic         decoder_tracking,
-  output logic         decoder_clock_enable
+  output logic         decoder_clock_enable,
+  output logic         slice_clock_enable
 );
 
   localparam int ENTRIES = 6;
@@ -126,6 +130,7 @@ module trd_decoder
   logic        tb_active;
   logic [29:0] tb_target;
   logic [29:0] tb_target_r;
+  logic        tb_from_read;
   logic [1:0]  tb_count;
   logic        tb_done;
   logic        tb_partial;
@@ -139,8 +144,12 @@ module trd_decoder
   logic        tb_stop_last;
   logic        tb_open_branch;
 
-  // entries, small fields in read order and targets in bank order
+  // Entries: the small fields in read order. The targets stay in bank order, in the
+  // column of each bank's slice below. The slice cycle clears only entries of the target
+  // buffer, which the queue's map never names, so every reader through the queue's map
+  // takes the valid bits straight from their register.
   logic [ENTRIES-1:0][7:0]       entry_valid;
+  logic [ENTRIES-1:0][7:0]       entry_valid_q;
   logic [ENTRIES-1:0][7:0]       entry_p;
   logic [ENTRIES-1:0][7:0]       entry_branch;
   logic [ENTRIES-1:0][7:0]       entry_indirect;
@@ -148,7 +157,6 @@ module trd_decoder
   logic [ENTRIES-1:0][7:0]       entry_nop;
   logic [ENTRIES-1:0][7:0]       entry_sploop;
   logic [ENTRIES-1:0][7:0][3:0]  entry_count;
-  logic [ENTRIES-1:0][7:0][29:0] entry_target;
 
   // taken branches in flight, oldest first
   logic [2:0]              flight_count;
@@ -201,36 +209,118 @@ module trd_decoder
   assign upper_next_up   = read_packet_next[26:19] + 8'd1;
   assign upper_next_down = read_packet_next[26:19] - 8'd1;
 
+  // banks below the start slot read the next fetch packet, and the one below it the last slot
+  logic [7:0] read_this_packet;
+  logic [7:0] read_last;
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [31:0] word;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic        this_packet;
-      logic [18:0] lower;
-      logic [19:0] lower_sum;
-      logic [7:0]  upper;
-      this_packet      = 3'(k) >= read_addr[2:0];
-      lower            = this_packet ? read_addr[21:3] : read_packet_next[18:0];
-      word             = bank_data[32 * k +: 32];
-      bank_p[k]        = word[0];
-      bank_direct[k]   = word[4:1] == OP_BRANCH_DIRECT;
-      bank_indirect[k] = word[4:1] == OP_BRANCH_INDIRECT;
-      bank_nop[k]      = word[4:1] == OP_NOP;
-      bank_sploop[k]   = word[4:1] == OP_SPLOOP;
-      bank_pred[k]     = word[31:29] != 3'd0;
-      bank_count[k]    = word[16:13];
-      lower_sum        = {1'b0, lower} + {1'b0, word[28:10]};
-      if (word[28] == lower_sum[19]) begin
-        upper = this_packet ? upper_this : upper_next;
-      end else if (lower_sum[19]) begin
-        upper = this_packet ? upper_this_up : upper_next_up;
-      end else begin
-        upper = this_packet ? upper_this_down : upper_next_down;
-      end
-      bank_target[k]   = {upper, lower_sum[18:0], word[9:7]};
-      bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
+      read_this_packet[k] = 3'(k) >= read_addr[2:0];
+      read_last[k]        = 3'(k) == read_addr[2:0] - 3'd1;
     end
+  end
+
+  // Bank slice k stands beside bank k. It predecodes the bank's instruction, adds its
+  // direct target and holds column k of the six entries' targets. A target leaves the
+  // column on a one-hot select of its own, and the columns meet in an OR.
+  logic [ENTRIES-1:0]        entry_write;
+  logic [7:0][ENTRIES-1:0]   target_select;
+  logic [7:0][29:0]          column_target;
+
+  // the slice registers, and the read's targets in the slice cycle
+  logic [7:0]       slice_p;
+  logic [7:0]       slice_direct;
+  logic [7:0]       slice_indirect;
+  logic [7:0]       slice_pred;
+  logic [7:0]       slice_long_nop;
+  logic [7:0]       slice_slot_valid;
+  logic [7:0][29:0] slice_target;
+  logic [2:0]       slice_entry;
+
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [18:0] lower;
+    logic [19:0] lower_sum;
+    logic [7:0]  upper;
+
+    assign word      = bank_data[32 * k +: 32];
+    assign lower     = read_this_packet[k] ? read_addr[21:3] : read_packet_next[18:0];
+    assign lower_sum = {1'b0, lower} + {1'b0, word[28:10]};
+
+    always_comb begin
+      if (word[28] == lower_sum[19]) begin
+        upper = read_this_packet[k] ? upper_this : upper_next;
+      end else if (lower_sum[19]) begin
+        upper = read_this_packet[k] ? upper_this_up : upper_next_up;
+      end else begin
+        upper = read_this_packet[k] ? upper_this_down : upper_next_down;
+      end
+    end
+
+    assign bank_p[k]          = word[0];
+    assign bank_direct[k]     = word[4:1] == OP_BRANCH_DIRECT;
+    assign bank_indirect[k]   = word[4:1] == OP_BRANCH_INDIRECT;
+    assign bank_nop[k]        = word[4:1] == OP_NOP;
+    assign bank_sploop[k]     = word[4:1] == OP_SPLOOP;
+    assign bank_pred[k]       = word[31:29] != 3'd0;
+    assign bank_count[k]      = word[16:13];
+    assign bank_target[k]     = {upper, lower_sum[18:0], word[9:7]};
+    assign bank_slot_valid[k] = read_slots[3'(k) - read_addr[2:0]];
+
+    // column k of the entries' targets
+    logic [ENTRIES-1:0][29:0] target;
+    logic [29:0]              selected;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_write[e] && bank_slot_valid[k]) begin
+          target[e] <= bank_target[k];
+        end
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        selected = selected | (target_select[k][e] ? target[e] : 30'd0);
+      end
+    end
+
+    assign column_target[k] = selected;
+
+    // Slice read register. It takes the predecode at the end of the read cycle, so that
+    // only the predecoder and the target adder stand between the SRAM and a register.
+    // The direct target it needs in the slice cycle is the one just written to the
+    // column, and a register of the slice takes the same value beside the column. The
+    // slice cycle reads a target only for a valid slot of a read that was not dropped,
+    // and the column's entry holds exactly that value then.
+    logic        p_q;
+    logic        direct_q;
+    logic        indirect_q;
+    logic        pred_q;
+    logic        long_nop_q;
+    logic        slot_valid_q;
+    logic [29:0] target_q;
+
+    always_ff @(posedge clk) begin
+      p_q          <= bank_p[k];
+      direct_q     <= bank_direct[k];
+      indirect_q   <= bank_indirect[k];
+      pred_q       <= bank_pred[k];
+      long_nop_q   <= bank_nop[k] && (bank_count[k] >= 4'd5);
+      slot_valid_q <= bank_slot_valid[k];
+      target_q     <= bank_target[k];
+    end
+
+    assign slice_p[k]          = p_q;
+    assign slice_direct[k]     = direct_q;
+    assign slice_indirect[k]   = indirect_q;
+    assign slice_pred[k]       = pred_q;
+    assign slice_long_nop[k]   = long_nop_q;
+    assign slice_slot_valid[k] = slot_valid_q;
+    assign slice_target[k]     = target_q;
   end
 
   // read order
@@ -256,59 +346,41 @@ module trd_decoder
     end
   end
 
-  // Early target: the first branch of a read, when it is the first branch of its packet
-  // and looks taken, is recorded in the target buffer. When the read holds a NOP of five
-  // or more cycles (B X; NOP 5), the target is fetched at the end of the read cycle;
-  // otherwise its
-  // read waits for the scheduling below. The scan runs in bank order so that the SRAM
-  // data meets only the predecode, a masked OR and the target select on its way to the
-  // fetch register.
+  // -------------------------------------------------------------------------------------
+  // slice cycle: the read's cross-bank selects
+
+  // What the selects read in the read cycle, besides the slice registers
+  logic        slice_valid;
+  logic [2:0]  slice_start;
+  logic [26:0] slice_packet;
+  logic [26:0] slice_packet_next;
+  logic        slice_starts_packet;
+  logic        slice_open_init;
+  logic        slice_partial;
+  logic        slice_taken_next;
+  logic        slice_indirect_next;
+  logic [29:0] slice_payload;
+  logic [7:0]  slice_this_packet;
+  logic [7:0]  slice_last;
+
+  // Bank m comes ahead of bank k in the read when it is nearer the start slot. That
+  // depends on the start slot alone, so the read cycle forms the masks and the slice
+  // cycle takes them from a register, away from the start slot's fan-out.
+  logic [7:0][7:0] read_ahead;
   logic [7:0][7:0] ahead_mask;
-  logic [7:0]      early_select;
-  logic [7:0]      long_nop;
-  logic [7:0]      read_last;
-  logic [7:0]      bank_stop;
-  logic            read_starts_packet;
-  logic            early_found;
-  logic            early_now;
-  logic            early_last;
-  logic [29:0]     early_target;
-  logic [29:0]     early_address;
-
-  // The read's early target reaches the registers that wait for it a cycle later. It is
-  // kept here for one cycle, and the target buffer and the kept target take it from this
-  // register in the cycle after the load; until then their old names read it through a
-  // select on a flag. Only the fetch address takes the early target in its own cycle.
-  logic [29:0]     early_target_q;
-  logic            tb_from_read;
-  logic            next_from_read;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early_target_q <= '0;
-    end else begin
-      early_target_q <= early_target;
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int m = 0; m < 8; m++) begin
-        ahead_mask[k][m] = (3'(m) - read_addr[2:0]) < (3'(k) - read_addr[2:0]);
+        read_ahead[k][m] = (3'(m) - read_addr[2:0]) < (3'(k) - read_addr[2:0]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      long_nop[k]  = bank_nop[k] && bank_slot_valid[k] && (bank_count[k] >= 4'd5);
-      read_last[k] = 3'(k) == read_addr[2:0] - 3'd1;
-      bank_stop[k] = !bank_p[k] && bank_slot_valid[k];
     end
   end
 
   // The packet open at the start of a sequential read holds no branch yet when the last
   // read ended with a packet end or had no branch after its last one.
+  logic read_starts_packet;
+
   assign read_starts_packet = read_path
                               || (read_target ? (tb_stop_last || !tb_open_branch)
                                               : (seq_stop_last || !seq_open_branch));
@@ -325,31 +397,90 @@ module trd_decoder
   assign la_indirect_next = la_valid && (la_type == PKT_INDIRECT) && !trace_ahead;
   assign la_taken_next    = la_valid && (la_type == PKT_ATOMS) && la_atom && !trace_ahead;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_valid         <= 1'b0;
+      slice_start         <= '0;
+      slice_entry         <= '0;
+      slice_packet        <= '0;
+      slice_starts_packet <= 1'b0;
+      slice_open_init     <= 1'b0;
+      slice_partial       <= 1'b0;
+      slice_taken_next    <= 1'b0;
+      slice_indirect_next <= 1'b0;
+      slice_payload       <= '0;
+      slice_this_packet   <= 8'hff;
+      slice_last          <= 8'h80;
+      for (int k = 0; k < 8; k++) begin
+        for (int m = 0; m < 8; m++) begin
+          ahead_mask[k][m] <= m < k;
+        end
+      end
+    end else begin
+      slice_valid         <= read_valid;
+      slice_start         <= read_addr[2:0];
+      slice_entry         <= read_entry;
+      slice_packet        <= read_addr[29:3];
+      slice_starts_packet <= read_starts_packet;
+      slice_open_init     <= read_target ? (!read_path && tb_open_branch) : seq_open_branch;
+      slice_partial       <= read_slots != 8'hff;
+      slice_taken_next    <= la_taken_next;
+      slice_indirect_next <= la_indirect_next;
+      slice_payload       <= la_payload[31:2];
+      slice_this_packet   <= read_this_packet;
+      slice_last          <= read_last;
+      ahead_mask          <= read_ahead;
+    end
+  end
+
+  assign slice_packet_next = slice_packet + 27'd1;
+
+  // Early target: the first branch of a read, when it is the first branch of its packet
+  // and looks taken, is recorded in the target buffer. When the read holds a NOP of five
+  // or more cycles (B X; NOP 5), the target goes to the tag compare in the slice cycle;
+  // otherwise its read waits for the scheduling below. The scan runs in bank order on
+  // the slice registers.
+  logic [7:0]      early_select;
+  logic [7:0]      long_nop;
+  logic [7:0]      slice_stop;
+  logic            early_found;
+  logic            early_now;
+  logic            early_last;
+  logic [29:0]     early_target;
+  logic [29:0]     early_address;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      long_nop[k]   = slice_long_nop[k] && slice_slot_valid[k];
+      slice_stop[k] = !slice_p[k] && slice_slot_valid[k];
+    end
+  end
+
   // The read's first branch is selected whatever its outcome, so that a direct target
   // whose atom is not known yet can wait beside the buffer.
   logic [7:0]  first_select;
   logic [29:0] early_direct;
-  logic       first_direct;
-  logic       first_now;
+  logic        first_direct;
+  logic        first_now;
 
   always_comb begin
-    early_direct = '0;
-    early_now    = 1'b0;
+    early_direct  = '0;
+    early_now     = 1'b0;
     early_address = '0;
     for (int k = 0; k < 8; k++) begin
       logic [7:0]  blocked;
       logic        usable;
       logic [29:0] address;
-      blocked = ~bank_slot_valid | bank_direct | bank_indirect;
-      usable  = (bank_direct[k] && (!bank_pred[k] || la_taken_next))
-                || (bank_indirect[k] && !bank_pred[k] && la_indirect_next);
-      first_select[k] = (bank_direct[k] || bank_indirect[k]) && bank_slot_valid[k]
+      blocked = ~slice_slot_valid | slice_direct | slice_indirect;
+      usable  = (slice_direct[k] && (!slice_pred[k] || slice_taken_next))
+                || (slice_indirect[k] && !slice_pred[k] && slice_indirect_next);
+      first_select[k] = (slice_direct[k] || slice_indirect[k]) && slice_slot_valid[k]
                         && ((ahead_mask[k] & blocked) == 8'd0)
-                        && (read_starts_packet || ((ahead_mask[k] & bank_stop) != 8'd0));
+                        && (slice_starts_packet || ((ahead_mask[k] & slice_stop) != 8'd0));
       early_select[k] = first_select[k] && usable;
-      early_direct = early_direct | ((first_select[k] && bank_direct[k]) ? bank_target[k] : 30'd0);
+      early_direct = early_direct | ((first_select[k] && slice_direct[k]) ? slice_target[k] : 30'd0);
       // the branch's own address, from the packet that bank k read
-      address      = {((3'(k) >= read_addr[2:0]) ? read_addr[29:3] : read_packet_next), 3'(k)};
+      address      = {(slice_this_packet[k] ? slice_packet : slice_packet_next), 3'(k)};
       early_address = early_address | (first_select[k] ? address : 30'd0);
       early_now    = early_now || (early_select[k] && (long_nop != 8'd0));
     end
@@ -357,23 +488,22 @@ module trd_decoder
 
   // an indirect branch's target is at the lookahead, so it needs no select per bank
   always_comb begin
-    if ((first_select & bank_indirect) != 8'd0) begin
-      early_target = la_payload[31:2];
+    if ((first_select & slice_indirect) != 8'd0) begin
+      early_target = slice_payload;
     end else begin
       early_target = early_direct;
     end
   end
 
   assign early_found  = |early_select;
-  assign early_last   = |(early_select & read_last);
-  assign first_direct = |(first_select & bank_direct);
+  assign early_last   = |(early_select & slice_last);
+  assign first_direct = |(first_select & slice_direct);
   assign first_now    = (first_select != 8'd0) && (long_nop != 8'd0);
 
   // Only a read's first branch takes the early-target path, so the target of its second
   // branch, when that is a direct one, is kept in a register of its own with the entry
-  // and bank it landed in. The select needs only the predecode and two reductions per
-  // bank, and nothing but that register waits for it.
-  logic [7:0]  bank_jump;
+  // and bank it landed in.
+  logic [7:0]  slice_jump;
   logic [7:0]  first_jump;
   logic [7:0]  second_jump;
   logic        second_seen;
@@ -384,20 +514,40 @@ module trd_decoder
     second_read_target = '0;
     second_read_bank   = '0;
     for (int k = 0; k < 8; k++) begin
-      bank_jump[k] = (bank_direct[k] || bank_indirect[k]) && bank_slot_valid[k];
+      slice_jump[k] = (slice_direct[k] || slice_indirect[k]) && slice_slot_valid[k];
     end
     for (int k = 0; k < 8; k++) begin
-      first_jump[k] = bank_jump[k] && ((ahead_mask[k] & bank_jump) == 8'd0);
+      first_jump[k] = slice_jump[k] && ((ahead_mask[k] & slice_jump) == 8'd0);
     end
     for (int k = 0; k < 8; k++) begin
-      second_jump[k] = bank_jump[k] && bank_direct[k] && ((ahead_mask[k] & bank_jump) != 8'd0)
-                       && ((ahead_mask[k] & bank_jump & ~first_jump) == 8'd0);
-      second_read_target = second_read_target | (second_jump[k] ? bank_target[k] : 30'd0);
+      second_jump[k] = slice_jump[k] && slice_direct[k] && ((ahead_mask[k] & slice_jump) != 8'd0)
+                       && ((ahead_mask[k] & slice_jump & ~first_jump) == 8'd0);
+      second_read_target = second_read_target | (second_jump[k] ? slice_target[k] : 30'd0);
       second_read_bank   = second_read_bank | (second_jump[k] ? 3'(k) : 3'd0);
     end
   end
 
   assign second_seen = |second_jump;
+
+  // what the read leaves open for the next read of its stream
+  logic slice_open;
+  logic slice_stop_last;
+
+  always_comb begin
+    slice_open = slice_open_init;
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] bank;
+      bank = slice_start + 3'(j);
+      if (slice_stop[bank]) begin
+        slice_open = 1'b0;
+      end else if (slice_direct[bank] || slice_indirect[bank]) begin
+        slice_open = 1'b1;
+      end
+    end
+    slice_open = slice_open || slice_partial;
+  end
+
+  assign slice_stop_last = slice_stop[slice_start + 3'd7];
 
   // -------------------------------------------------------------------------------------
   // decode window and boundary finder
@@ -415,7 +565,7 @@ module trd_decoder
     for (int j = 0; j < 16; j++) begin
       logic [2:0] entry;
       entry              = (j < 8) ? queue_map[0] : queue_map[1];
-      window_valid[j]    = entry_valid[entry][j % 8];
+      window_valid[j]    = entry_valid_q[entry][j % 8];
       window_p[j]        = entry_p[entry][j % 8];
       window_branch[j]   = entry_branch[entry][j % 8];
       window_indirect[j] = entry_indirect[entry][j % 8];
@@ -497,21 +647,17 @@ module trd_decoder
 
   // packet contents
   logic        has_branch;
-  logic [2:0]  branch_at;
   logic        has_nop;
   logic        ep_sploop;
   logic [3:0]  ep_cycles;
-  logic [3:0]  branch_linear;
   logic        branch_pred;
   logic        branch_indirect;
   logic [29:0] branch_direct_target;
   logic [29:0] ep_addr;
 
   always_comb begin
-    branch_at = '0;
     ep_cycles = '0;
     for (int i = 0; i < 8; i++) begin
-      branch_at = branch_at | (first_branch[i] ? 3'(i) : 3'd0);
       ep_cycles = ep_cycles | (first_nop[i] ? ep_count_slot[i] : 4'd0);
     end
     // a NOP count of 0, or no NOP, is one cycle
@@ -523,7 +669,6 @@ module trd_decoder
   assign has_branch      = |first_branch;
   assign has_nop         = |first_nop;
   assign ep_sploop       = |(ep_sploop_slot & ep_inside);
-  assign branch_linear   = {1'b0, offset} + {1'b0, branch_at};
   assign branch_pred     = |(first_branch & ep_pred_slot);
   assign branch_indirect = |(first_branch & ep_indirect_slot);
   assign ep_addr         = queue_addr + {27'd0, offset};
@@ -545,12 +690,34 @@ module trd_decoder
   assign cycles_reach = has_nop ? |(first_nop & nop_reaches) : (flight_remaining[0] <= 3'd1);
   assign cycles_six   = |(first_nop & nop_six);
 
+  // Direct target of the packet's first branch. The packet's eight slots lie in eight
+  // different banks, so each column's entry follows from the offset and the queue's
+  // registers alone and is selected while the boundary is still being found. The first
+  // branch's mask then picks one column, and without a branch the packet's first slot
+  // picks it.
+  logic [7:0] branch_slot;
+  logic [7:0] branch_bank;
+
+  assign branch_slot = {first_branch[7:1], first_branch[0] || !has_branch};
+
   always_comb begin
-    logic [2:0] entry;
-    logic [2:0] bank;
-    entry = branch_linear[3] ? queue_map[1] : queue_map[0];
-    bank  = queue_addr[2:0] + branch_linear[2:0];
-    branch_direct_target = entry_target[entry][bank];
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] position;
+      logic [2:0] entry;
+      position = 3'(k) - queue_addr[2:0];
+      entry    = (position >= offset) ? queue_map[0] : queue_map[1];
+      for (int e = 0; e < ENTRIES; e++) begin
+        target_select[k][e] = entry == 3'(e);
+      end
+      branch_bank[k] = branch_slot[position - offset];
+    end
+  end
+
+  always_comb begin
+    branch_direct_target = '0;
+    for (int k = 0; k < 8; k++) begin
+      branch_direct_target = branch_direct_target | (branch_bank[k] ? column_target[k] : 30'd0);
+    end
   end
 
   // -------------------------------------------------------------------------------------
@@ -839,7 +1006,7 @@ module trd_decoder
 
   assign seq_issue         = fetch_is_seq && read_issued;
   assign seq_new           = seq_issue && !seq_partial;
-  assign seq_full_now      = &(read_slot_valid | (seq_partial ? entry_valid[seq_entry] : 8'd0));
+  assign seq_full_now      = &(read_slot_valid | (seq_partial ? entry_valid_q[seq_entry] : 8'd0));
   assign seq_addr_after    = (seq_issue && seq_full_now) ? seq_addr + 30'd8 : seq_addr;
   assign seq_partial_after = seq_issue ? !seq_full_now : seq_partial;
   assign pop               = go_packet && !go_switch && offset_sum[3];
@@ -966,7 +1133,7 @@ module trd_decoder
         if (entry_nop[entry][j] && (entry_count[entry][j] > 4'd1)) begin
           slot_cycles = slot_cycles + {1'b0, entry_count[entry][j]} - 5'd1;
         end
-        if (!entry_valid[entry][j] || ({2'(q), 3'(j)} < cycles_start)) begin
+        if (!entry_valid_q[entry][j] || ({2'(q), 3'(j)} < cycles_start)) begin
           slot_weight[8 * q + j] = 3'd0;
         end else if (slot_cycles > 5'd7) begin
           slot_weight[8 * q + j] = 3'd7;
@@ -1060,24 +1227,19 @@ module trd_decoder
                          && !tb_active;
 
   // New target buffer contents: a request, a kept target or a late record, or else the
-  // read's own early target. The late records come from registers and the window scan
-  // only, so no select waits for the read data, which comes late in the cycle.
-  logic        tb_slow;
-  logic [29:0] tb_slow_addr;
-  logic [29:0] tb_new_addr;
-  logic [29:0] tb_new_seq;
-  logic [29:0] tb_new_branch;
+  // read's own early target. A request or a late record is decided in this cycle. The
+  // kept target and the read's early target are decided in the read's slice cycle, which
+  // completes this cycle's choice from the terms held below.
+  logic        tb_request;
+  logic [29:0] tb_request_addr;
 
-  assign late_any      = seq_late || late_record;
-  assign tb_slow       = next_use || late_any;
-  assign tb_slow_addr  = (next_use || seq_late) ? next_target : la_target;
-  assign tb_new_addr   = want_load ? want_addr : tb_slow_addr;
-  assign tb_new_seq    = chain ? flight_target[1] + 30'd8 : next_chain ? vector_on : tb_new_addr;
-  assign tb_new_branch = tb_slow ? ((next_use || seq_late) ? next_branch : late_branch) : early_address;
+  assign late_any        = seq_late || late_record;
+  assign tb_request      = want_load || late_any;
+  assign tb_request_addr = want_load ? want_addr : seq_late ? next_target : la_target;
 
-  assign tb_target   = tb_from_read ? early_target_q : tb_target_r;
-  assign tb_seq_addr = tb_from_read ? early_target_q : tb_seq_addr_r;
-  assign next_target = next_from_read ? early_target_q : next_target_r;
+  assign tb_target   = tb_from_read ? early_target : tb_target_r;
+  assign tb_seq_addr = tb_from_read ? early_target : tb_seq_addr_r;
+  assign next_target = next_from_read ? early_target : next_target_r;
 
   // requests for the fetch register, highest first
   logic        want_flight;
@@ -1086,12 +1248,11 @@ module trd_decoder
   logic        want_vector;
   logic        want_load;
   logic [29:0] want_addr;
-  logic        early_load;
-  logic        early_record;
+  logic        read_early_load;
+  logic        read_early_record;
   logic        tb_release;
   logic        tb_read_load;
   logic        seq_load;
-  logic        tb_replace;
   logic [29:0] next_seq_addr;
   logic        next_seq_partial;
   logic [2:0]  next_count;
@@ -1297,13 +1458,18 @@ module trd_decoder
   assign effect_next  = after_whole && (own_cycles < 4'd6)
                         && (({1'b0, (own_cycles == 4'd0) ? 4'd1 : own_cycles}
                              + {1'b0, (after_cycles == 4'd0) ? 4'd1 : after_cycles}) >= 5'd6);
-  assign vector_ahead = (vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
-                         && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target == la_payload[31:2]))
-                                           : (late_pred && la_atoms_ok && la_atom))
-                         && tb_active && tb_done && (tb_count != 2'd0)
-                         && (branch_distance < 30'd32) && (branch_distance[4:0] == late_slot)
-                         && !loc_active && effect_next)
-                        || vector_flight;
+  // A buffer that is done took no load in the slice cycle, so its target and branch are
+  // taken from the registers, away from the read's selects.
+  logic [29:0] done_distance;
+
+  assign done_distance = tb_branch_q - queue_addr;
+  assign vector_ahead  = (vector_early && (la_next_count == 2'd3) && (late_stops == 2'd0) && late_found
+                          && (late_indirect ? (!late_pred && la_indirect_ok && (tb_target_q == la_payload[31:2]))
+                                            : (late_pred && la_atoms_ok && la_atom))
+                          && tb_active_q && tb_done && (tb_count_q != 2'd0)
+                          && (done_distance < 30'd32) && (done_distance[4:0] == late_slot)
+                          && !loc_active && effect_next)
+                         || vector_flight;
   assign next_switch  = fetch_ahead && fetch_vector && flight_switch && (flight_count == 3'd1) && go_location
                         && (la_header == 28'd3) && next_replace && !want_next;
 
@@ -1397,18 +1563,15 @@ module trd_decoder
   logic        next_now;
   logic [29:0] next_target;
   logic [29:0] next_target_r;
+  logic        next_from_read;
   logic [29:0] next_branch;
-  logic        next_use;
+  logic        read_next_use;
 
   // A kept target whose atom was not known is taken at the switch when the next atom is a
   // 1, since its branch is then the first one of the new stream.
-  // The buffer's second read can land at the switch when sequential reads went ahead of
-  // it. Its branch comes after the kept one, so only the buffer's first read overrides.
   logic next_taken;
 
   assign next_taken = next_sure || (la_valid && la_atoms_ok && la_atom);
-  assign next_use   = switch_hit && next_valid && !next_seq && next_taken
-                      && !(read_valid && read_target && read_path && early_found);
 
   // The same register holds the first direct target of a sequential read while it is
   // free. That covers a target that could not take the buffer when it was read, because
@@ -1446,82 +1609,164 @@ module trd_decoder
   // takes the buffer, which the switch frees. A late record wins over the read, whose
   // branch comes later in the program.
   logic switch_read;
-  logic early_load_read;
-  logic early_record_read;
+  logic load_read;
+  logic load_switch;
+  logic record_read;
   logic late_any;
 
-  assign switch_read       = read_valid && read_target && switch_hit;
-  // The buffer's first read landing at a switch is decoded next, so a branch in its last
-  // slot has its target fetched at once too. Waiting for the NOP counts in the next read
-  // would decode the target a cycle late.
-  assign early_load_read   = read_valid && (switch_hit ? read_target && !next_use && (early_now || (early_last && read_path))
-                                                       : early_now && (!tb_active || tb_dead));
-  assign early_record_read = (read_valid && !read_target && !switch_hit && !go_switch && early_found
-                              && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
-                             || (switch_read && early_found
-                                 && ((flight_count == 3'd0) || (flight_switch && (flight_count == 3'd1))));
-  assign early_load   = tracking && !tb_kill && !restart && !want_load
-                        && ((early_load_read && !late_any) || (next_use && next_now));
-  assign early_record = tracking && !tb_kill && !restart && !want_load && !early_load
-                        && ((early_record_read && !late_any) || next_use);
-  assign tb_replace   = want_load || early_load || early_record || seq_late || late_record;
+  assign switch_read = read_valid && read_target && switch_hit;
+  assign load_read   = read_valid && !switch_hit && (!tb_active || tb_dead) && !late_any;
+  assign load_switch = switch_read && !late_any;
+  assign record_read = ((read_valid && !read_target && !switch_hit && !go_switch
+                         && (!tb_active || tb_stale || tb_dead) && (flight_count == 3'd0))
+                        || (switch_read && ((flight_count == 3'd0) || (flight_switch && (flight_count == 3'd1)))))
+                       && !late_any;
+
+  // The read's early load and early record need its selects, so the read cycle holds
+  // every other term of them, and of the registers they steer, for the slice cycle. The
+  // registers below take their value as if neither happened, and the slice cycle
+  // overrides them where one did. Every reader sees the same value in the same cycle as
+  // if the read cycle had decided.
+  logic held_tb_read;
+  logic held_first_read;
+  logic held_use;
+  logic held_gate;
+  logic held_load_read;
+  logic held_load_switch;
+  logic held_record_read;
+  logic held_next_now;
+  logic read_replace;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid  <= 1'b0;
-      next_now    <= 1'b0;
-      next_seq    <= 1'b0;
-      next_sure   <= 1'b0;
-      next_target_r  <= '0;
-      next_from_read <= 1'b0;
-      next_branch    <= '0;
+      held_tb_read     <= 1'b0;
+      held_first_read  <= 1'b0;
+      held_use         <= 1'b0;
+      held_gate        <= 1'b0;
+      held_load_read   <= 1'b0;
+      held_load_switch <= 1'b0;
+      held_record_read <= 1'b0;
+      held_next_now    <= 1'b0;
     end else begin
-      next_target_r  <= next_target;
-      next_from_read <= next_capture;
-      // A sequential target that is passed or already in the buffer gives way to a read
-      // captured in the same cycle. Otherwise the early target of the buffer's first read
-      // was lost whenever the buffer had taken up the kept target.
-      if (next_over) begin
-        next_seq <= 1'b1;
-      end else if (stop_all || restart || switch_hit || cmd_invalidate || (tb_replace && !next_seq)
-                   || (((next_valid && next_seq && (seq_passed || seq_taken_up)) || seq_not_taken)
-                       && !next_capture)) begin
-        next_valid <= 1'b0;
-      end else if (next_capture) begin
-        next_valid <= read_target ? (early_found || first_direct) : first_direct;
-        next_now   <= first_now;
-        next_seq   <= !read_target;
-        next_sure  <= early_found;
-      end
-      // The address registers load on every capture, found or not, so that the read
-      // data reaches them through no enable of its own.
-      if (next_capture) begin
-        next_branch <= early_address;
-      end
+      held_tb_read     <= read_valid && read_target;
+      held_first_read  <= read_valid && read_target && read_path;
+      held_use         <= switch_hit && next_valid && !next_seq && next_taken;
+      held_gate        <= tracking && !tb_kill && !restart && !want_load;
+      held_load_read   <= load_read;
+      held_load_switch <= load_switch;
+      held_record_read <= record_read;
+      held_next_now    <= next_now;
     end
   end
+
+  // The buffer's second read can land at the switch when sequential reads went ahead of
+  // it. Its branch comes after the waiting one, so only the buffer's first read overrides.
+  assign read_next_use     = held_use && !(held_first_read && early_found);
+  // The buffer's first read landing at a switch is decoded next, so a branch in its last
+  // slot has its target fetched at once too. Waiting for the NOP counts in the next read
+  // would decode the target a cycle late.
+  logic read_load_switch;
+
+  assign read_load_switch  = held_load_switch && !read_next_use && (early_now || (early_last && held_first_read));
+  assign read_early_load   = held_gate && ((held_load_read && early_now) || read_load_switch
+                                           || (read_next_use && held_next_now));
+  assign read_early_record = held_gate && !read_early_load && ((held_record_read && early_found) || read_next_use);
+  assign read_replace      = read_early_load || read_early_record;
+
+  // waiting target
+  logic next_valid_q;
+  logic next_now_q;
+  logic next_seq_q;
+  logic next_sure_q;
+  logic [29:0] next_branch_q;
+  logic held_over;
+  logic held_clear;
+  logic held_clear_late;
+  logic held_capture;
+  logic held_capture_tb;
+  logic next_clear;
+  logic next_clear_late;
+  logic next_take;
+
+  // A sequential target that is passed or already in the buffer gives way to a read
+  // captured in the same cycle. Otherwise the early target of the buffer's first read
+  // was lost whenever the buffer had taken up the waiting target.
+  assign next_clear = stop_all || restart || switch_hit || cmd_invalidate || (tb_request && !next_seq)
+                      || (((next_valid && next_seq && (seq_passed || seq_taken_up)) || seq_not_taken)
+                          && !next_capture);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid_q    <= 1'b0;
+      next_now_q      <= 1'b0;
+      next_seq_q      <= 1'b0;
+      next_sure_q     <= 1'b0;
+      next_target_r   <= '0;
+      next_from_read  <= 1'b0;
+      next_branch_q   <= '0;
+      held_over       <= 1'b0;
+      held_clear      <= 1'b0;
+      held_clear_late <= 1'b0;
+      held_capture    <= 1'b0;
+      held_capture_tb <= 1'b0;
+    end else begin
+      next_target_r   <= next_target;
+      next_from_read  <= next_capture;
+      next_valid_q    <= next_valid && (next_over || !next_clear);
+      next_now_q      <= next_now;
+      next_seq_q      <= next_seq || next_over;
+      next_sure_q     <= next_sure;
+      next_branch_q   <= next_branch;
+      held_over       <= next_over;
+      held_clear      <= next_clear;
+      held_clear_late <= !next_seq;
+      held_capture    <= next_capture;
+      held_capture_tb <= read_target;
+    end
+  end
+
+  // The address registers load on every capture, found or not, so that the read data
+  // reaches them through no enable of its own.
+  assign next_clear_late = !held_over && !held_clear && held_clear_late && read_replace;
+  assign next_take       = !held_over && !held_clear && !next_clear_late && held_capture;
+  assign next_valid      = next_clear_late ? 1'b0
+                         : next_take ? (held_capture_tb ? (early_found || first_direct) : first_direct)
+                         : next_valid_q;
+  assign next_now        = next_take ? first_now : next_now_q;
+  assign next_seq        = next_take ? !held_capture_tb : next_seq_q;
+  assign next_sure       = next_take ? early_found : next_sure_q;
+  assign next_branch     = held_capture ? early_address : next_branch_q;
 
   // A read without a second branch that lands in the kept entry overwrites it.
   logic        kept_valid;
   logic [2:0]  kept_entry;
   logic [2:0]  kept_bank;
   logic [29:0] kept_target;
+  logic        kept_valid_q;
+  logic [2:0]  kept_entry_q;
+  logic [2:0]  kept_bank_q;
+  logic [29:0] kept_target_q;
+  logic        kept_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kept_valid  <= 1'b0;
-      kept_entry  <= '0;
-      kept_bank   <= '0;
-      kept_target <= '0;
-    end else if (read_valid && second_seen) begin
-      kept_valid  <= 1'b1;
-      kept_entry  <= read_entry;
-      kept_bank   <= second_read_bank;
-      kept_target <= second_read_target;
-    end else if (read_valid && (read_entry == kept_entry)) begin
-      kept_valid  <= 1'b0;
+      kept_valid_q  <= 1'b0;
+      kept_entry_q  <= '0;
+      kept_bank_q   <= '0;
+      kept_target_q <= '0;
+    end else begin
+      kept_valid_q  <= kept_valid;
+      kept_entry_q  <= kept_entry;
+      kept_bank_q   <= kept_bank;
+      kept_target_q <= kept_target;
     end
   end
+
+  assign kept_load   = slice_valid && second_seen;
+  assign kept_valid  = kept_load || (kept_valid_q && !(slice_valid && (slice_entry == kept_entry_q)));
+  assign kept_entry  = kept_load ? slice_entry : kept_entry_q;
+  assign kept_bank   = kept_load ? second_read_bank : kept_bank_q;
+  assign kept_target = kept_load ? second_read_target : kept_target_q;
 
   // Window scan from the decoder on. The first branch ahead and whether any branch ahead
   // still needs the trace come from registers only. An indirect target that shows at the
@@ -1584,7 +1829,7 @@ module trd_decoder
   logic       use_sploop;
 
   assign far_entry    = queue_map[2];
-  assign far_open     = late_open && (queue_count >= 3'd3) && entry_valid[far_entry][0];
+  assign far_open     = late_open && (queue_count >= 3'd3) && entry_valid_q[far_entry][0];
   assign use_found    = late_found || (far_open && entry_branch[far_entry][0]);
   assign use_indirect = late_found ? late_indirect : entry_indirect[far_entry][0];
   assign use_pred     = late_found ? late_pred : entry_pred[far_entry][0];
@@ -1601,6 +1846,8 @@ module trd_decoder
   // branch, and a plain indirect branch first in that read then gets no target. Its target
   // is read at the switch to the buffer, since the branch may be decoded right after it.
   // The branch is found in the buffer's first entry, so no select waits for read data.
+  // The entry's valid bits come from the register. A buffer that holds the branch in
+  // flight is done, so the slice cycle released none of its entries.
   logic [2:0] tb_first_entry;
   logic [7:0] tb_first_mark;
   logic       tb_first_indirect;
@@ -1611,8 +1858,8 @@ module trd_decoder
     logic open;
     open = 1'b1;
     for (int j = 0; j < 8; j++) begin
-      tb_first_mark[j] = open && entry_valid[tb_first_entry][j] && entry_branch[tb_first_entry][j];
-      open             = open && entry_valid[tb_first_entry][j] && !entry_branch[tb_first_entry][j];
+      tb_first_mark[j] = open && entry_valid_q[tb_first_entry][j] && entry_branch[tb_first_entry][j];
+      open             = open && entry_valid_q[tb_first_entry][j] && !entry_branch[tb_first_entry][j];
     end
   end
 
@@ -1625,17 +1872,18 @@ module trd_decoder
   // takes effect, or when the branch is decoded and close to taking effect.
   // After its first read the buffer still gives way to a sequential read that the delay
   // slots need, since its later entries are decoded only after the switch. Each sequential
-  // read in flight counts as one packet end, the least that eight instructions hold.
+  // read in flight counts as one packet end, the least that eight instructions hold. The
+  // slice cycle never drops a sequential read, so the read stage's register serves.
   logic [3:0] seq_flight_ends;
   logic       seq_short;
 
-  assign seq_flight_ends = {1'b0, queue_cycles} + {3'd0, read_valid && !read_target} + {3'd0, fetch_is_seq};
+  assign seq_flight_ends = {1'b0, queue_cycles} + {3'd0, read_valid_q && !read_target} + {3'd0, fetch_is_seq};
   assign seq_short       = reach_limited && (tb_count_after != 2'd0) && (seq_flight_ends < cycles_bound);
   assign tb_release   = (!tb_hold && !seq_short) || !seq_wanted
                         || ((flight_count != 3'd0) && want_urgent && (tb_target == flight_target[0]));
   // The late records take only a buffer that is free or done reading, so they need not
   // hold back its reads.
-  assign tb_read_load = tracking && !tb_kill && !restart && !want_load && !early_load && !early_record
+  assign tb_read_load = tracking && !tb_kill && !restart && !want_load
                         && !switch_hit && tb_active && !tb_done_after && tb_release;
 
   // A target read takes a read slot from the sequential stream, which decodes full-width
@@ -1651,21 +1899,23 @@ module trd_decoder
 
   // A sequential read that lands now counts as one packet end when it brings eight
   // instructions into an empty entry, all at or past the first counted slot, because no
-  // packet is longer. A merge into a partial entry or a short read counts nothing.
+  // packet is longer. A merge into a partial entry or a short read counts nothing. Its
+  // entry is in the queue, which the slice cycle never clears, so the valid bits come
+  // from their register.
   logic [29:0] landing_distance;
   logic        landing_end;
 
   assign landing_distance = read_addr - queue_addr;
-  assign landing_end      = read_valid && !read_target && (read_slots == 8'hff)
-                            && (entry_valid[read_entry] == 8'd0)
+  assign landing_end      = read_valid_q && !read_target && (read_slots == 8'hff)
+                            && (entry_valid_q[read_entry] == 8'd0)
                             && (landing_distance < 30'd32) && (landing_distance[4:0] >= cycles_start);
 
   // With a branch in flight, sequential reads stop once the packets already in the queue
   // fill the cycles before it takes effect, which leaves the read slots to the target
   // buffer. Each slot counts one cycle for a packet end and count - 1 for a NOP, so a
   // packet with two NOPs is overcounted; a decoder that then runs dry asks again.
-  // The landing read is taken off the bound, not added to the queue's count, because the
-  // count comes late from the queue map and the bound and landing_end from registers.
+  // The landing read comes off the bound rather than onto the count, since the count
+  // comes late from the queue map and the bound from registers.
   logic [3:0] landing_bound;
 
   assign landing_bound = cycles_bound - {3'd0, landing_end && (cycles_bound != 4'd0)};
@@ -1673,67 +1923,138 @@ module trd_decoder
                          || ({1'b0, queue_cycles} < landing_bound);
 
   assign seq_wanted = next_seq_partial ? stall_need : ((next_count < 3'd4) && seq_in_reach);
-  assign seq_load   = tracking && !stop_all && !restart && !want_load && !early_load
-                      && !tb_read_load && seq_wanted;
+  assign seq_load   = tracking && !stop_all && !restart && !want_load && !tb_read_load && seq_wanted;
 
   // -------------------------------------------------------------------------------------
   // fetch register
 
+  // The registers take the choice made without the read's early load and early record.
+  // When one of them changes the choice, the slice cycle selects its value instead: the
+  // early load's fixed fields, or the sequential read that an early record leaves in
+  // place of the buffer's read.
+  logic fetch_valid_q;
+  logic fetch_target_q;
+  logic fetch_path_q;
+  logic fetch_need_first_q;
+  logic fetch_need_next_q;
+  logic fetch_ahead_q;
+  logic fetch_vector_q;
+  logic held_fetch_fixed;
+  logic held_fetch_tb;
+  logic held_seq_valid;
+  logic held_seq_target;
+  logic held_seq_path;
+  logic held_seq_first;
+  logic held_seq_next;
+  logic fetch_fixed;
+  logic seq_path;
+  logic seq_need_first;
+  logic seq_need_next;
+
+  assign fetch_fixed    = stop_all || restart || want_load || ahead_load;
+  assign seq_path       = fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
+  assign seq_need_first = (next_count == 3'd0) || (stall_need && !stall_next_line);
+  assign seq_need_next  = stall_need && stall_next_line;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid      <= 1'b0;
-      fetch_target     <= 1'b0;
-      fetch_path       <= 1'b0;
-      fetch_need_first <= 1'b0;
-      fetch_need_next  <= 1'b0;
-      fetch_ahead      <= 1'b0;
-      fetch_vector     <= 1'b0;
+      fetch_valid_q      <= 1'b0;
+      fetch_target_q     <= 1'b0;
+      fetch_path_q       <= 1'b0;
+      fetch_need_first_q <= 1'b0;
+      fetch_need_next_q  <= 1'b0;
+      fetch_ahead_q      <= 1'b0;
+      fetch_vector_q     <= 1'b0;
     end else begin
-      fetch_need_first <= 1'b0;
-      fetch_need_next  <= 1'b0;
-      fetch_ahead      <= 1'b0;
-      fetch_vector     <= 1'b0;
+      fetch_need_first_q <= 1'b0;
+      fetch_need_next_q  <= 1'b0;
+      fetch_ahead_q      <= 1'b0;
+      fetch_vector_q     <= 1'b0;
       if (stop_all) begin
-        fetch_valid <= 1'b0;
+        fetch_valid_q  <= 1'b0;
+        fetch_target_q <= fetch_target;
+        fetch_path_q   <= fetch_path;
       end else if (restart) begin
-        fetch_valid      <= 1'b1;
-        fetch_target     <= 1'b0;
-        fetch_path       <= 1'b1;
-        fetch_need_first <= 1'b1;
+        fetch_valid_q      <= 1'b1;
+        fetch_target_q     <= 1'b0;
+        fetch_path_q       <= 1'b1;
+        fetch_need_first_q <= 1'b1;
       end else if (want_load || ahead_load) begin
-        fetch_valid  <= 1'b1;
-        fetch_target <= 1'b1;
-        fetch_path   <= 1'b1;
-        fetch_ahead  <= !want_load || chain;
-        fetch_vector <= (chain && chain_vector)
-                        || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
-                            && !ahead_direct);
-      end else if (early_load) begin
-        fetch_valid  <= 1'b1;
-        fetch_target <= 1'b1;
-        fetch_path   <= 1'b1;
+        fetch_valid_q  <= 1'b1;
+        fetch_target_q <= 1'b1;
+        fetch_path_q   <= 1'b1;
+        fetch_ahead_q  <= !want_load || chain;
+        fetch_vector_q <= (chain && chain_vector)
+                          || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
+                              && !ahead_direct);
       end else if (tb_read_load) begin
-        fetch_valid  <= 1'b1;
-        fetch_target <= 1'b1;
-        fetch_path   <= tb_count_after == 2'd0;
+        fetch_valid_q  <= 1'b1;
+        fetch_target_q <= 1'b1;
+        fetch_path_q   <= tb_count_after == 2'd0;
       end else if (seq_load) begin
-        fetch_valid      <= 1'b1;
-        fetch_target     <= 1'b0;
-        fetch_path       <= fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
-        fetch_need_first <= (next_count == 3'd0) || (stall_need && !stall_next_line);
-        fetch_need_next  <= stall_need && stall_next_line;
+        fetch_valid_q      <= 1'b1;
+        fetch_target_q     <= 1'b0;
+        fetch_path_q       <= seq_path;
+        fetch_need_first_q <= seq_need_first;
+        fetch_need_next_q  <= seq_need_next;
       end else begin
-        fetch_valid <= 1'b0;
+        fetch_valid_q  <= 1'b0;
+        fetch_target_q <= fetch_target;
+        fetch_path_q   <= fetch_path;
       end
+    end
+  end
+
+  // the sequential read, or none, that an early record leaves in place of the buffer's
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_fetch_fixed <= 1'b0;
+      held_fetch_tb    <= 1'b0;
+      held_seq_valid   <= 1'b0;
+      held_seq_target  <= 1'b0;
+      held_seq_path    <= 1'b0;
+      held_seq_first   <= 1'b0;
+      held_seq_next    <= 1'b0;
+    end else begin
+      held_fetch_fixed <= fetch_fixed;
+      held_fetch_tb    <= !fetch_fixed && tb_read_load;
+      held_seq_valid   <= seq_pre;
+      held_seq_target  <= seq_pre ? 1'b0 : fetch_target;
+      held_seq_path    <= seq_pre ? seq_path : fetch_path;
+      held_seq_first   <= seq_pre && seq_need_first;
+      held_seq_next    <= seq_pre && seq_need_next;
+    end
+  end
+
+  always_comb begin
+    fetch_valid      = fetch_valid_q;
+    fetch_target     = fetch_target_q;
+    fetch_path       = fetch_path_q;
+    fetch_need_first = fetch_need_first_q;
+    fetch_need_next  = fetch_need_next_q;
+    fetch_ahead      = fetch_ahead_q;
+    fetch_vector     = fetch_vector_q;
+    if (!held_fetch_fixed && read_early_load) begin
+      fetch_valid      = 1'b1;
+      fetch_target     = 1'b1;
+      fetch_path       = 1'b1;
+      fetch_need_first = 1'b0;
+      fetch_need_next  = 1'b0;
+    end else if (held_fetch_tb && read_early_record) begin
+      fetch_valid      = held_seq_valid;
+      fetch_target     = held_seq_target;
+      fetch_path       = held_seq_path;
+      fetch_need_first = held_seq_first;
+      fetch_need_next  = held_seq_next;
     end
   end
 
   // The fetch address takes the first of: a restart, a request or a read ahead, the read's
   // own early target or the kept one, the target buffer's next read, and the sequential
-  // stream's next read.
-  // It is ordered so that the terms that wait for the read data (early_load,
-  // early_record through tb_read_load, and next_use) make the last selects: every other
-  // candidate is formed from registers while the banks read.
+  // stream's next read. The register takes the choice without the read's early load and
+  // early record, and a second register the address that either would take instead. In
+  // the slice cycle the tag compare sees the early target, the second register or the
+  // first.
   logic        fetch_first;
   logic        tb_read_pre;
   logic        seq_pre;
@@ -1741,8 +2062,10 @@ module trd_decoder
   logic [29:0] fetch_used_addr;
   logic [29:0] fetch_tb_addr;
   logic [29:0] fetch_seq_addr;
-  logic [29:0] fetch_later_addr;
-  logic [29:0] fetch_early_addr;
+  logic [29:0] fetch_addr_q;
+  logic [29:0] fetch_other_q;
+  logic        held_first;
+  logic        held_tb_pre;
 
   assign fetch_first      = !stop_all && (restart || want_load || ahead_load);
   assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
@@ -1752,16 +2075,44 @@ module trd_decoder
   assign fetch_used_addr  = chain ? chain_addr : next_target;
   assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
   assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
-  assign fetch_later_addr = (tb_read_pre && !early_record) ? fetch_tb_addr : fetch_seq_addr;
-  assign fetch_early_addr = next_use ? fetch_used_addr : early_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_addr <= '0;
-    end else if (fetch_first) begin
-      fetch_addr <= fetch_first_addr;
+      fetch_addr_q  <= '0;
+      fetch_other_q <= '0;
+      held_first    <= 1'b0;
+      held_tb_pre   <= 1'b0;
     end else begin
-      fetch_addr <= early_load ? fetch_early_addr : fetch_later_addr;
+      fetch_addr_q  <= fetch_first ? fetch_first_addr : (tb_read_pre ? fetch_tb_addr : fetch_seq_addr);
+      fetch_other_q <= tb_read_pre ? fetch_seq_addr : fetch_used_addr;
+      held_first    <= fetch_first;
+      held_tb_pre   <= tb_read_pre;
+    end
+  end
+
+  // The line after the fetch address goes to the tag compare as well. Each candidate gets
+  // its own increment, so that the slice cycle's select comes after the adders.
+  logic [23:0] fetch_addr_next_line;
+  logic [23:0] fetch_other_next_line;
+  logic [23:0] early_next_line;
+
+  assign fetch_addr_next_line  = fetch_addr_q[29:6] + 24'd1;
+  assign fetch_other_next_line = fetch_other_q[29:6] + 24'd1;
+  assign early_next_line       = early_target[29:6] + 24'd1;
+
+  always_comb begin
+    if (held_first) begin
+      fetch_addr      = fetch_addr_q;
+      fetch_next_line = fetch_addr_next_line;
+    end else if (read_early_load) begin
+      fetch_addr      = read_next_use ? fetch_other_q : early_target;
+      fetch_next_line = read_next_use ? fetch_other_next_line : early_next_line;
+    end else if (read_early_record && held_tb_pre) begin
+      fetch_addr      = fetch_other_q;
+      fetch_next_line = fetch_other_next_line;
+    end else begin
+      fetch_addr      = fetch_addr_q;
+      fetch_next_line = fetch_addr_next_line;
     end
   end
 
@@ -1769,9 +2120,12 @@ module trd_decoder
   // read stage
 
   logic read_keep;
+  logic read_valid_q;
+  logic held_read_drop;
 
   // A read for the target buffer survives a switch to it and lands in the queue, even when
-  // a new target takes over the buffer in the same cycle.
+  // a new target takes over the buffer in the same cycle. A read for the buffer that the
+  // read in the read stage replaces by its early target is dropped in the slice cycle.
   always_comb begin
     if (fetch_ahead) begin
       read_keep = ahead_keep;
@@ -1780,13 +2134,16 @@ module trd_decoder
     end else if (switch_hit) begin
       read_keep = !(stop_all || restart);
     end else begin
-      read_keep = !(tb_kill || tb_replace);
+      read_keep = !(tb_kill || tb_request);
     end
   end
 
+  assign read_valid = read_valid_q && !(held_read_drop && read_replace);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid       <= 1'b0;
+      read_valid_q     <= 1'b0;
+      held_read_drop   <= 1'b0;
       read_target      <= 1'b0;
       read_entry       <= '0;
       read_addr        <= '0;
@@ -1794,7 +2151,9 @@ module trd_decoder
       read_slots       <= '0;
       read_path        <= 1'b0;
     end else begin
-      read_valid <= fetch_valid && read_issued && read_keep;
+      read_valid_q   <= fetch_valid && read_issued && read_keep;
+      held_read_drop <= fetch_valid && read_issued && !fetch_ahead && fetch_target && !switch_hit
+                        && !tb_kill && !tb_request;
       if (fetch_valid && read_issued) begin
         read_target      <= fetch_ahead || (fetch_target && !switch_hit);
         if (fetch_ahead) begin
@@ -1823,7 +2182,7 @@ module trd_decoder
     end else if (switch_hit) begin
       land_keep = !(stop_all || restart);
     end else begin
-      land_keep = !(tb_kill || tb_replace);
+      land_keep = !(tb_kill || tb_request);
     end
   end
 
@@ -1850,29 +2209,43 @@ module trd_decoder
       if (in_queue[k] && queue_flush) begin
         released[k] = 1'b1;
       end
-      if (in_tb[k] && !switch_hit && (tb_kill || tb_replace)) begin
+      if (in_tb[k] && !switch_hit && (tb_kill || tb_request)) begin
         released[k] = 1'b1;
       end
     end
   end
 
+  // The buffer's entries are released in the slice cycle when the read's early target
+  // replaces the buffer.
+  logic [ENTRIES-1:0]      held_release;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      entry_valid_q <= '0;
+      held_release  <= '0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (land_keep && (read_entry == 3'(k))) begin
-          entry_valid[k] <= (released[k] ? 8'd0 : entry_valid[k]) | read_slots;
+          entry_valid_q[k] <= (released[k] ? 8'd0 : entry_valid[k]) | read_slots;
         end else if (released[k]) begin
-          entry_valid[k] <= 8'd0;
+          entry_valid_q[k] <= 8'd0;
+        end else begin
+          entry_valid_q[k] <= entry_valid[k];
         end
+        held_release[k] <= in_tb[k] && !switch_hit && !tb_kill && !tb_request;
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_valid[k] = (held_release[k] && read_replace) ? 8'd0 : entry_valid_q[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (read_valid && (read_entry == 3'(k))) begin
+      if (entry_write[k]) begin
         for (int j = 0; j < 8; j++) begin
           if (read_slots[j]) begin
             entry_p[k][j]        <= read_p[j];
@@ -1883,11 +2256,14 @@ module trd_decoder
             entry_sploop[k][j]   <= read_sploop[j];
             entry_count[k][j]    <= read_count[j];
           end
-          if (bank_slot_valid[j]) begin
-            entry_target[k][j] <= bank_target[j];
-          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_write[k] = read_valid && (read_entry == 3'(k));
     end
   end
 
@@ -1939,100 +2315,158 @@ module trd_decoder
     end
   end
 
+  // Target buffer. The registers take what this cycle decides without the read's early
+  // load and early record. The slice cycle then forms what the read cycle would have
+  // loaded: the read's early target itself (through tb_from_read), the waiting target
+  // when it is used at a switch, or the read's branch address. The waiting target and
+  // its branch address of the read cycle are still in next_target_r and next_branch_q.
+  logic        tb_active_q;
+  logic [29:0] tb_target_q;
+  logic [29:0] tb_seq_addr_q;
+  logic [1:0]  tb_count_q;
+  logic        tb_done_q;
+  logic        tb_partial_q;
+  logic        tb_hold_q;
+  logic        tb_guess_q;
+  logic [29:0] tb_branch_q;
+  logic        held_kill;
+  logic        held_request;
+  logic        held_want;
+  logic        held_late;
+  logic        held_chain;
+  logic        held_target_next;
+  logic        held_seq_addr_next;
+  logic        tb_late;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tb_active     <= 1'b0;
-      tb_target_r   <= '0;
-      tb_from_read  <= 1'b0;
-      tb_count      <= '0;
-      tb_done       <= 1'b0;
-      tb_partial    <= 1'b0;
-      tb_seq_addr_r <= '0;
-      tb_hold       <= 1'b0;
-      tb_guess      <= 1'b0;
-      tb_branch     <= '0;
+      tb_active_q   <= 1'b0;
+      tb_target_q   <= '0;
+      tb_count_q    <= '0;
+      tb_done_q     <= 1'b0;
+      tb_partial_q  <= 1'b0;
+      tb_seq_addr_q <= '0;
+      tb_hold_q     <= 1'b0;
+      tb_guess_q    <= 1'b0;
+      tb_branch_q   <= '0;
     end else if (tb_kill) begin
-      tb_active     <= 1'b0;
-      tb_target_r   <= tb_target;
-      tb_seq_addr_r <= tb_seq_addr;
-      tb_from_read  <= 1'b0;
-    end else if (tb_replace) begin
-      tb_active     <= 1'b1;
-      tb_target_r   <= tb_new_addr;
-      tb_seq_addr_r <= tb_new_seq;
-      tb_from_read  <= !(want_load || tb_slow);
-      tb_count      <= {1'b0, chain_any};
-      tb_done       <= 1'b0;
-      tb_partial    <= 1'b0;
-      tb_hold       <= !want_load && !early_load;
-      tb_guess      <= !want_load;
-      tb_branch     <= tb_new_branch;
+      tb_active_q   <= 1'b0;
+      tb_target_q   <= tb_target;
+      tb_count_q    <= tb_count;
+      tb_done_q     <= tb_done;
+      tb_partial_q  <= tb_partial;
+      tb_seq_addr_q <= tb_seq_addr;
+      tb_hold_q     <= tb_hold;
+      tb_guess_q    <= tb_guess;
+      tb_branch_q   <= tb_branch;
+    end else if (tb_request) begin
+      tb_active_q   <= 1'b1;
+      tb_target_q   <= tb_request_addr;
+      tb_seq_addr_q <= chain ? flight_target[1] + 30'd8 : next_chain ? vector_on : tb_request_addr;
+      tb_count_q    <= {1'b0, chain_any};
+      tb_done_q     <= 1'b0;
+      tb_partial_q  <= 1'b0;
+      tb_hold_q     <= tb_hold;
+      tb_guess_q    <= !want_load;
+      tb_branch_q   <= seq_late ? next_branch : late_branch;
     end else if (switch_hit || ((tb_stale || tb_dead) && !tb_read_load)) begin
-      tb_active     <= 1'b0;
-      tb_target_r   <= tb_target;
-      tb_seq_addr_r <= tb_seq_addr;
-      tb_from_read  <= 1'b0;
+      tb_active_q   <= 1'b0;
+      tb_target_q   <= tb_target;
+      tb_count_q    <= tb_count;
+      tb_done_q     <= tb_done;
+      tb_partial_q  <= tb_partial;
+      tb_seq_addr_q <= tb_seq_addr;
+      tb_hold_q     <= tb_hold;
+      tb_guess_q    <= tb_guess;
+      tb_branch_q   <= tb_branch;
     end else begin
-      tb_target_r   <= tb_target;
-      tb_from_read  <= 1'b0;
-      tb_count      <= tb_count_after;
-      tb_done       <= tb_done_after;
-      tb_partial    <= tb_partial_after;
-      tb_seq_addr_r <= tb_seq_addr_after;
-      if (tb_read_load) begin
-        tb_hold <= 1'b0;
-      end
+      tb_active_q   <= tb_active;
+      tb_target_q   <= tb_target;
+      tb_count_q    <= tb_count_after;
+      tb_done_q     <= tb_done_after;
+      tb_partial_q  <= tb_partial_after;
+      tb_seq_addr_q <= tb_seq_addr_after;
+      tb_hold_q     <= tb_hold && !tb_read_load;
+      tb_guess_q    <= tb_guess;
+      tb_branch_q   <= tb_branch;
     end
   end
 
-  // what the last read of each stream leaves open for the next one
-  logic open_branch_now;
-  logic tb_stop_last_next;
-  logic tb_open_branch_next;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_kill          <= 1'b0;
+      held_request       <= 1'b0;
+      held_want          <= 1'b0;
+      held_late          <= 1'b0;
+      held_chain         <= 1'b0;
+      held_target_next   <= 1'b0;
+      held_seq_addr_next <= 1'b0;
+    end else begin
+      held_kill          <= tb_kill;
+      held_request       <= tb_request;
+      held_want          <= want_load;
+      held_late          <= late_any;
+      held_chain         <= chain_any;
+      held_target_next   <= !want_load && !seq_late;
+      held_seq_addr_next <= !want_load && !seq_late && !chain;
+    end
+  end
+
+  // the buffer taken by the read's early target or by the waiting target alone
+  assign tb_late = !held_kill && !held_request && read_replace;
 
   always_comb begin
-    open_branch_now = read_target ? (!read_path && tb_open_branch) : seq_open_branch;
-    for (int j = 0; j < 8; j++) begin
-      logic [2:0] bank;
-      bank = read_addr[2:0] + 3'(j);
-      if (bank_stop[bank]) begin
-        open_branch_now = 1'b0;
-      end else if (bank_direct[bank] || bank_indirect[bank]) begin
-        open_branch_now = 1'b1;
-      end
+    tb_active    = tb_active_q || tb_late;
+    tb_from_read = tb_late && !read_next_use;
+    tb_count     = tb_late ? {1'b0, held_chain} : tb_count_q;
+    tb_done      = tb_done_q && !tb_late;
+    tb_partial   = tb_partial_q && !tb_late;
+    tb_guess     = tb_guess_q || tb_late;
+    tb_hold      = (!held_kill && (held_request || read_replace)) ? (!held_want && !read_early_load) : tb_hold_q;
+    tb_target_r  = (!held_kill && read_next_use && (held_request ? held_target_next : read_replace))
+                   ? next_target_r : tb_target_q;
+    tb_seq_addr_r = (!held_kill && read_next_use && (held_request ? held_seq_addr_next : read_replace))
+                    ? next_target_r : tb_seq_addr_q;
+    if (held_kill || !(held_request || read_replace)) begin
+      tb_branch = tb_branch_q;
+    end else if (held_request && held_late) begin
+      tb_branch = read_next_use ? next_branch_q : tb_branch_q;
+    end else begin
+      tb_branch = read_next_use ? next_branch_q : early_address;
     end
   end
+
+  // What the last read of each stream leaves open for the next one. The slice cycle forms
+  // it from the read's selects where the read cycle would have taken it.
+  logic seq_stop_last_q;
+  logic seq_open_branch_q;
+  logic tb_stop_last_q;
+  logic tb_open_branch_q;
+  logic held_seq_open;
 
   // At a switch the buffer's stream goes on as the sequential one, and so does its record
   // of the open packet. A read in flight for the buffer lands in the queue and must find
   // the buffer's record there, or the first branch of its packet is never taken early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_stop_last   <= 1'b0;
-      seq_open_branch <= 1'b1;
-    end else if (switch_hit) begin
-      seq_stop_last   <= tb_stop_last_next;
-      seq_open_branch <= tb_open_branch_next;
-    end else if (read_valid && !read_target) begin
-      seq_stop_last   <= bank_stop[read_addr[2:0] + 3'd7];
-      seq_open_branch <= open_branch_now || (read_slots != 8'hff);
-    end
-  end
-
-  assign tb_stop_last_next   = (read_valid && read_target) ? bank_stop[read_addr[2:0] + 3'd7]
-                                                           : tb_stop_last;
-  assign tb_open_branch_next = (read_valid && read_target) ? open_branch_now || (read_slots != 8'hff)
-                                                           : tb_open_branch;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tb_stop_last   <= 1'b0;
-      tb_open_branch <= 1'b1;
+      seq_stop_last_q   <= 1'b0;
+      seq_open_branch_q <= 1'b1;
+      tb_stop_last_q    <= 1'b0;
+      tb_open_branch_q  <= 1'b1;
+      held_seq_open     <= 1'b0;
     end else begin
-      tb_stop_last   <= tb_stop_last_next;
-      tb_open_branch <= tb_open_branch_next;
+      seq_stop_last_q   <= switch_hit ? tb_stop_last : seq_stop_last;
+      seq_open_branch_q <= switch_hit ? tb_open_branch : seq_open_branch;
+      tb_stop_last_q    <= tb_stop_last;
+      tb_open_branch_q  <= tb_open_branch;
+      held_seq_open     <= read_valid && (switch_hit ? read_target : !read_target);
     end
   end
+
+  assign seq_stop_last   = held_seq_open ? slice_stop_last : seq_stop_last_q;
+  assign seq_open_branch = held_seq_open ? slice_open : seq_open_branch_q;
+  assign tb_stop_last    = held_tb_read ? slice_stop_last : tb_stop_last_q;
+  assign tb_open_branch  = held_tb_read ? slice_open : tb_open_branch_q;
 
   // -------------------------------------------------------------------------------------
   // branches in flight
@@ -2234,14 +2668,16 @@ module trd_decoder
 
   // Only the compare is combinational. Beside the fetch queue, window and target buffer,
   // the terms cover branches and a location still to be served, an event not yet taken
-  // and the commands, all from registers. The gate stays open during reset so that every
-  // flop is reset by a clock edge as well.
-  // A packet at the lookahead is also a term while tracking, because some packets are
-  // decided with no instruction at hand (an unusable packet, a location of 1 with its
-  // exception or sync) and must not wait for a fill.
-  assign decoder_clock_enable = !rst_n || cache_hit || read_valid || (queue_count != 3'd0) || tb_active
-                                || (flight_count != 3'd0) || loc_active || redirect_valid
-                                || (tracking && la_valid)
-                                || event_valid || cmd_resync || cmd_invalidate || trace_restart;
+  // and the commands, all from registers. The read stage and the buffer enter through
+  // their registers, which hold them without the read's early target, and the valid
+  // slice read register covers the difference. The slice term also opens the cache gate.
+  // The gate stays open during reset so that every flop is reset by a clock edge as well.
+  // A packet at the lookahead opens it while tracking, since some packets are decided with
+  // no instruction at hand (an unusable packet, a location of 1 with its exception or sync).
+  assign decoder_clock_enable = !rst_n || cache_hit || read_valid_q || slice_valid || (queue_count != 3'd0)
+                                || tb_active_q || (held_gate && held_use) || (flight_count != 3'd0)
+                                || loc_active || redirect_valid || (tracking && la_valid) || event_valid
+                                || cmd_resync || cmd_invalidate || trace_restart;
+  assign slice_clock_enable   = slice_valid;
 
 endmodule

@@ -13,6 +13,7 @@ module trd_image_cache (
   // fetch request, straight from the decoder's registers
   input  logic         fetch_valid,
   input  logic [29:0]  fetch_addr,
+  input  logic [23:0]  fetch_next_line,
   input  logic         fetch_need_first,
   input  logic         fetch_need_next,
 
@@ -60,7 +61,7 @@ module trd_image_cache (
   logic [5:0]       next_slot;
 
   assign fetch_line = fetch_addr[29:6];
-  assign next_line  = fetch_addr[29:6] + 24'd1;
+  assign next_line  = fetch_next_line;
 
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
