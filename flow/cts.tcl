@@ -89,6 +89,35 @@ foreach iterm [$root_net getITerms] {
 }
 if {[llength $gates] != 5} { error "found [llength $gates] regional gates on the CORE_CLK mux" }
 
+# A region's registers fall into groups along the spine, split where two neighbours stand
+# more than far_gap um apart. The largest group stays on the gate's own tree, and every
+# other group gets a root of its own, hung on a branch from the gate after the tree build.
+# In one tree the cache gate's 32 fill and 2 miss registers, 0.5 to 1.3 mm east of its
+# tags, made the cache tree the slowest of the block and set the insertion. At 400 um the
+# commit gate's 31 redirect and range registers, 350 um west of the rest, stayed on its
+# tree, which then took 2.06 ns.
+set far_gap 300.0
+proc register_groups {gate} {
+    global dbu far_gap
+    set placed {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend placed [list [expr {$x / 2.0 / $dbu}] [expr {$y / 2.0 / $dbu}] [pin_of $iterm]]
+    }
+    set groups {}
+    set group {}
+    foreach entry [lsort -real -index 0 $placed] {
+        if {[llength $group] && [lindex $entry 0] - [lindex $group end 0] > $far_gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $entry
+    }
+    lappend groups $group
+    lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups
+}
+
 # Each gate stands midway between its westmost and eastmost sink, registers and SRAM clock
 # pins alike, since the farthest sink sets the tree's insertion. At the centre of its
 # registers the cache gate stood at one end of the spine, 2.7 mm from bank 0's clock pin.
@@ -98,6 +127,10 @@ if {[llength $gates] != 5} { error "found [llength $gates] regional gates on the
 set sram_pins {}
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
+    set groups([plain [$gate getName]]) [register_groups $gate]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] isBlock]} { lappend sram_pins [list $iterm $gate] }
+    }
     set sy 0.0
     set count 0
     set west 1e12
@@ -106,7 +139,6 @@ foreach gate $gates {
         if {[$iterm isOutputSignal]} continue
         lassign [centre [$iterm getInst]] x y
         if {[[$iterm getInst] isBlock]} {
-            lappend sram_pins [list $iterm $gate]
             set box [$iterm getBBox]
             set x [expr {[$box xMin] + [$box xMax]}]
         }
@@ -132,6 +164,28 @@ foreach gate $gates {
     dict set spots [plain [$gate getName]] [list $x $y]
     puts [format "flow: %s at %.1f %.1f for %d sinks" [plain [$gate getName]] $x $y $count]
 }
+# Far groups: a root at each group's centre
+set far_groups {}
+foreach gate $gates {
+    regexp {^u_gate_([a-z]+)} [plain [$gate getName]] -> region
+    set index 0
+    foreach group [lrange $groups([plain [$gate getName]]) 1 end] {
+        set sx 0.0
+        set sy 0.0
+        foreach entry $group {
+            set sx [expr {$sx + [lindex $entry 0]}]
+            set sy [expr {$sy + [lindex $entry 1]}]
+        }
+        set spot [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        set pins [lmap entry $group {lindex $entry 2}]
+        set root [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location $spot \
+            -buffer_name far_${region}_$index -net_name core_clk_far_${region}_$index]
+        lappend far_groups [list [$root findITerm A] $gate $root $pins]
+        puts [format "flow: far group %d of %s at %.1f %.1f for %d registers" $index $region {*}$spot [llength $pins]]
+        incr index
+    }
+}
+foreach entry $far_groups { [lindex $entry 0] disconnect }
 foreach entry $sram_pins { [lindex $entry 0] disconnect }
 
 # Clock mux where the entry channel meets the spine. The pin's wire runs along the die
@@ -140,6 +194,7 @@ $mux setLocation [um [expr {$channel_x - 3}]] [um [expr {$spine_y0 + $row_height
 $mux setPlacementStatus PLACED
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_cells [list $mux]
+foreach entry $far_groups { lappend trunk_cells [lindex $entry 2] }
 
 # The ungated registers get roots of their own, fed like gates: one for each group along
 # the spine, split where two neighbours stand more than ungated_gap um apart. With one root
@@ -263,6 +318,57 @@ foreach root $ungated_roots spot $ungated_spots {
     incr index
 }
 
+# The mux and the heads of its branches stand side by side in the rows at the mux, held
+# while legalization clears room for them. Legalized among the spine's logic, one head
+# stood 285 um from the mux, and the mux's output came 0.19 ns later routed.
+set cluster [list $mux]
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend cluster [$iterm getInst] }
+}
+set rows {}
+foreach row [$block getRows] { lappend rows [list [lindex [$row getOrigin] 1] $row] }
+set rows [lsort -integer -index 0 $rows]
+set mux_y [um [expr {$spine_y0 + $row_height}]]
+set row_index 0
+foreach entry $rows {
+    if {abs([lindex $entry 0] - $mux_y) < abs([lindex $rows $row_index 0] - $mux_y)} { set row_index [lsearch -exact $rows $entry] }
+}
+set site_width [[[lindex $rows $row_index 1] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_offset 0
+set x_start [um [expr {$channel_x - 30}]]
+foreach inst $cluster {
+    set width [[$inst getMaster] getWidth]
+    while 1 {
+        set row [lindex $rows [expr {$row_index + $row_offset}] 1]
+        lassign [$row getOrigin] row_x row_y
+        set row_top [expr {$row_y + [[$row getSite] getHeight]}]
+        if {![info exists row_cursor($row_offset)]} {
+            set row_cursor($row_offset) [expr {$row_x + (($x_start - $row_x) / $site_width) * $site_width}]
+        }
+        set x $row_cursor($row_offset)
+        if {$x > [um [expr {$channel_x + 30}]]} { incr row_offset; continue }
+        set clash 0
+        foreach box $taken {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 < $x + $width + $site_width && $bx1 > $x - $site_width && $by0 < $row_top && $by1 > $row_y} { set clash 1; break }
+        }
+        if {$clash} { set row_cursor($row_offset) [expr {$x + $site_width}]; continue }
+        break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x $row_y [expr {$x + $width}] $row_top]
+    set row_cursor($row_offset) [expr {$x + $width + $site_width}]
+}
+puts "flow: the clock mux and [expr {[llength $cluster] - 1}] branch heads held beside it"
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -345,7 +451,7 @@ proc before_tree {gate_name name cell index} {
     set loads {}
     set gate [[ord::get_db_block] findInst $gate_name]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [string match sram_* [plain [[$iterm getInst] getName]]]} continue
+        if {[$iterm isOutputSignal] || [regexp {^(sram|far|branch)_} [plain [[$iterm getInst] getName]]]} continue
         lappend loads [pin_of $iterm]
     }
     inserted -buffer_cell $cell -load_pins $loads -location [location_of $gate_name 6] \
@@ -389,6 +495,7 @@ foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
     lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }
 foreach cell $trunk_cells { set_dont_touch [get_cells [plain [$cell getName]]] }
+foreach entry $far_groups { lappend tree_nets [[[[lindex $entry 2] findITerm X] getNet] getName] }
 source $::env(CLOCK_TREE)
 
 # SRAM clock pins: each gets a branch of its own from its gate's output, a clkbuf_16
@@ -431,12 +538,58 @@ foreach entry $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Far groups: a clkbuf_16 beside the gate, and repeaters along the spine to the group's root
+set far_branches {}
+foreach entry $far_groups {
+    lassign $entry iterm gate root pins
+    set gate_name [plain [$gate getName]]
+    set root_name [plain [$root getName]]
+    unset_dont_touch [get_cells $root_name]
+    $iterm connect [[$gate findITerm GCLK] getNet]
+    set name ${root_name}_branch
+    lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $root_name/A \
+        -location [location_of $gate_name 8] -buffer_name $name -net_name $name]
+    lassign [location_of $gate_name 8] x0 y0
+    lassign [location_of $root_name] x1 y1
+    set stages [expr {int(abs($x1 - $x0) / $sram_step)}]
+    set load $root_name/A
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set x [expr {$x0 + ($x1 - $x0) * $stage / ($stages + 1.0)}]
+        set repeater [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $load \
+            -location [list $x $y0] -buffer_name ${name}_step$stage -net_name ${name}_step$stage]
+        lappend trunk_cells $repeater
+        set load [plain [$repeater getName]]/A
+    }
+    lappend far_branches [list $pins $root_name]
+}
+
+# Branch heads share one clkbuf_16 beside their gate. Ten heads on the cache gate's output
+# loaded it with 0.11 pF, and the gate took 0.75 ns against 0.33 ns for the others.
+foreach gate $gates {
+    set gate_name [plain [$gate getName]]
+    regexp {^u_gate_([a-z]+)} $gate_name -> region
+    set heads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {^(sram|far)_} [plain [[$iterm getInst] getName]]]} {
+            lappend heads [pin_of $iterm]
+        }
+    }
+    if {[llength $heads] < 2} continue
+    lappend trunk_cells [inserted -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $heads \
+        -location [location_of $gate_name 8] -buffer_name branch_$region -net_name branch_$region]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Arrivals before padding: each gate's clock pin, and its tree behind it
 set gate_low 1.3
 set gate_high 1.5
 foreach gate $gates {
     set name [plain [$gate getName]]
     set gate_sinks($name) [lindex [tree_of [[$gate findITerm GCLK] getNet]] 0]
+    foreach entry $far_branches {
+        foreach pin [lindex $entry 0] { set gate_sinks($name) [lsearch -all -inline -not -exact $gate_sinks($name) $pin] }
+    }
     set unpadded($name) [arrival $name/CLK]
     set tree($name) [expr {[mean_arrival $gate_sinks($name)] - $unpadded($name)}]
     puts [format "flow: %s unpadded, clock pin %.3f ns, tree %.3f ns" $name $unpadded($name) $tree($name)]
@@ -445,9 +598,11 @@ foreach gate $gates {
 # Every sink aims at one arrival: 2.95 ns as planned, or as late as the slowest gate and
 # tree need, up to a ceiling that keeps the late insertion under its limit. Each gate then
 # takes the arrival in its window that leaves its tree nearest the plan, so the trunk
-# absorbs what the trees differ by; delay cells can only add.
+# absorbs what the trees differ by; delay cells can only add. Routed and extracted, the
+# latest sink came 0.35 to 0.4 ns after this stage's estimate, so the ceiling stands that
+# far under the 3.5 ns limit.
 set sink_target 2.95
-set sink_ceiling 3.15
+set sink_ceiling 3.10
 foreach gate $gates {
     set name [plain [$gate getName]]
     set sink_target [expr {max($sink_target, max($unpadded($name), $gate_low) + $tree($name))}]
@@ -497,6 +652,13 @@ foreach root $ungated_roots {
         $sink_target]
     incr index
     puts [format "flow: ungated registers of %s at %.3f ns over %d sinks" $root_name $reached [llength $sinks]]
+}
+
+# Far groups in the band too, with delay cells ahead of their roots
+foreach entry $far_branches {
+    lassign $entry pins root_name
+    set reached [pad [list mean_arrival $pins] [list before_pin $root_name/A $root_name] $sink_target]
+    puts [format "flow: far group %s at %.3f ns over %d registers" $root_name $reached [llength $pins]]
 }
 
 # TRC_CLK and HCLK trees at the same arrival. In shift every tree carries SCAN_CLK, and

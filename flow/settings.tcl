@@ -49,13 +49,11 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Clock tree: regions whose sinks aim later than the band, in ns. The bank read data
-# reaches the decoder's fetch address and target buffer in the half cycle after the
-# SRAM's falling edge, across the cross-bank early-target select, and meets setup only
-# with the decoder's registers clocked after the banks (run record on decoder timing).
-# The trunk record's skew limit counts this offset (run record on the decoder's bank
-# slices, for the RTL that would remove it).
-set region_clock_offset {decoder 0.40}
+# Clock tree: regions whose sinks aim later than the band, in ns. None since the bank
+# slices took the read data into a register beside each bank; the frozen decoder needed
+# its region 0.40 ns late, which the trunk record's skew limit could not hold (run record
+# on clock trials).
+set region_clock_offset {}
 
 # Global routing: gcell edges allowed to overflow before detailed routing. At 48% the
 # overflow stands where the spine's horizontal demand exceeds its tracks, and nothing
