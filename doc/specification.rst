@@ -12,17 +12,28 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``8bf9610``. It is the RTL first
-frozen at ``7e9809f`` with the decode-rate changes that the testbench's known gaps and
-rate windows called for (testbench document, Known gaps), the decoder gate's lookahead
-term, and, after ``20b34ca``, the two changes that took ``r15_nop_delay_slots`` and
-``r11_jump_chains`` to 1.0 and the form of the sequential reach compare that keeps the
-second of them off the decoder's worst path. Five changes for the rate of ``dense``
-followed ``e98548f`` (testbench document, Results on the current RTL), and they are
-described under Fetch policy. The bank slices of the decoder's storage were built and kept
-cycle-equivalent, but are not in this RTL (run record on the decoder's bank slices). A
-later change names, in its commit message, the report, review finding or failing test that
-calls for it, and this document changes with it.
+The RTL that this document describes is that of commit ``ccf2e6b``, which is first built
+in main at the commit that brings the slice decoder into the build.
+It behaves at every port cycle for cycle as the RTL frozen at ``8bf9610``, and 1,011
+testbench runs gave the same records on the same cycles on both (run record on the
+decoder's bank slices, Decode-rate changes for dense in the bank slices). That frozen RTL
+is the RTL first frozen at ``7e9809f`` with the decode-rate changes that the
+testbench's known gaps and rate windows called for (testbench document, Known gaps), the
+decoder gate's lookahead term, and, after ``20b34ca``, the two changes that took
+``r15_nop_delay_slots`` and ``r11_jump_chains`` to 1.0 and the form of the sequential
+reach compare that keeps the second of them off the decoder's worst path. Five changes
+for the rate of ``dense`` followed ``e98548f`` (testbench document, Results on the current
+RTL), and they are described under Fetch policy.
+
+``ccf2e6b`` rebuilds the decoder's storage in bank slices (Decoder storage below), which
+take the bank read data into a register beside each bank. The frozen decoder's bank read
+paths met setup only with its registers clocked 0.40 ns after the banks. Under the
+constraints' derating that offset alone leaves more skew than the clock trunk record
+allows (run record on clock trials, Arrivals by region). On the layout of sign-off run
+``signoff-24`` the record read 4.102 ns of insertion and 1.106 ns of skew at ss. With the
+slices no CORE_CLK register needs a late clock, and every sink is aimed at one arrival
+(Clocks below). A later change names, in its commit message, the report, review finding
+or failing test that calls for it, and this document changes with it.
 
 Units
 -----
@@ -37,41 +48,42 @@ Units
      - Main state
    * - ``trd_ingest``
      - ingest
-     - 5,681
+     - 5,750
      - flop FIFO of ``INGEST_DEPTH`` words (TRC_CLK to CORE_CLK), lookahead and retire
        parsers
    * - ``trd_image_cache``
      - image cache
-     - 9,162
+     - 9,790
      - 64 tags of 24 bits with valid bits, two compares, round-robin replacement, miss
        and fill control, eight ``image_bank`` wrappers
    * - ``trd_decoder``
      - decoder
-     - 29,107
-     - fetch address, fetch queue, two-packet window, target buffer, boundary finder
+     - 26,617
+     - fetch address, fetch queue, two-packet window, target buffer, boundary finder,
+       and beside each bank a slice with its predecoder, read register and the entries'
+       target column
    * - ``trd_commit``
      - commit and loop
-     - 550
+     - 551
      - up to six taken branches in flight, range builder, retire events
    * - ``trd_loop``
      - commit and loop
-     - 1,653
+     - 1,688
      - the address and length of up to 14 execute packets of a loop body, iteration
        counter
    * - ``trd_formatter``
      - formatter
-     - 2,741
+     - 2,780
      - record encoder, repeat folding, record buffer (``record_ram``) and its pointers,
        output register
    * - ``trd_config``
      - HCLK and ungated CORE_CLK
-     - 1,480
+     - 1,498
      - AHB-Lite slave, registers, handshakes, counters, latency monitor
 
-The cell counts are those of the units synthesized apart (``make unit-counts``, 50,405
-cells in all, at commit ``8bf9610``; see Sizing). The first plan's counts,
-which added up to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing
-below.
+The cell counts are those of the units synthesized apart (``make unit-counts``, 48,711
+cells in all, at commit ``ccf2e6b``; see Sizing). The first plan's counts, which added up
+to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing below.
 
 Pipeline
 --------
@@ -91,7 +103,10 @@ the image cache. Fetch runs ahead of decode in six steps.
 3. **Read.** The banks latch the address on the rising edge and give data after the
    falling edge. A predecoder beside each bank extracts ``p``, the branch class,
    ``creg``, the NOP count and the direct target (the fetch packet's address plus
-   ``disp``), and the fetch queue captures the result.
+   ``disp``), and the fetch queue captures the result. The direct target stays in the
+   bank's own slice, and the slice's read register takes the predecode. The read's
+   selects across the banks run in the next cycle, the slice cycle, on those registers
+   (see Decoder storage below).
 4. **Decode.** The boundary finder scans the two-packet window from the current offset
    to the next ``p`` of 0, takes the packet's length in cycles, and moves the offset.
    This loop closes in one cycle. The same cycle decides which packet comes next: the
@@ -104,25 +119,101 @@ the image cache. Fetch runs ahead of decode in six steps.
    where it repeats, written to the record buffer, read on the second port in the next
    cycle and registered onto ``rec_data``.
 
+Decoder storage
+^^^^^^^^^^^^^^^
+
+The fetch queue (four entries) and the target buffer (two entries) share six entries of
+eight instructions. An entry never moves. The queue and the buffer are lists of entry
+numbers, and a switch to the buffer exchanges numbers. Each entry keeps the small fields
+of its instructions (valid, ``p``, branch, indirect, predicate, NOP, SPLOOP and the NOP
+count) in read order in the middle of the spine, so the boundary finder, the delay-slot
+count and the window scans read them with no rotation.
+
+The direct targets are kept in bank order instead. Instruction k of a read comes from
+bank k, so its target is added and stored in the slice of bank k (``g_slice[k]`` in
+``trd_decoder``), which stands in the spine beside that bank and holds column k of all
+six entries. A target leaves the slices on one-hot selects. The entry is selected inside
+each column, and an OR of the eight columns picks the bank, so only 30-bit buses and the
+small fields cross the spine. For the decoded packet's first branch, each column gets an
+entry select of its own. The packet's eight slots lie in eight different banks, so the
+entry that column k must read follows from the offset, the queue's map and the queue's
+start bank alone, and is selected while the boundary finder runs. The first branch's
+mask, rotated to bank order, then picks the column. For example, with the queue starting
+at bank 5 and an offset of 4, banks 1 to 4 read the queue's first entry and banks 5, 6,
+7 and 0 its second.
+
+Each slice also has a read register, which takes its bank's predecode at the end of the
+read cycle. Only the predecoder, the target adder and the entry write stand between the
+SRAM's ``dout0`` and a register. The small fields still cross the spine to the entries in
+read order, rotated by the registered start slot, but no select across the banks stands
+in that path. In the next cycle, the slice cycle, the read's selects across the banks run
+on the slice registers: the first branch and its early target, the long NOP or last-slot
+branch that sends that target to the tag compare at once, the second direct branch, and
+what the read leaves open for the next read of its stream. A selected target comes from
+a 30-bit register in the slice, which takes the bank's target beside the column at the
+end of the read cycle. It equals the column's new entry wherever the slice cycle reads
+it, because a target is read only for a valid slot of a read that was not dropped, and
+such a read writes that slot into the column in the same cycle. The masks that order the
+banks from the read's start slot are formed in the read cycle and registered with the
+slice registers, so the start slot's fan-out stays out of the slice cycle.
+
+Several registers used to take a value from those selects at the end of the read cycle:
+the fetch register and fetch address, the target buffer, the register that keeps a
+waiting target, the kept second target, the entries' valid bits and the read stage's
+valid bit. They are retimed across the selects. Each takes what the read cycle decides
+without the read's early target, and a few held terms of that decision go with it. In the
+slice cycle its readers see it through a select that puts in what the read would have
+loaded. The tag compare therefore sees the read's early target in the slice cycle through
+a bypass of the fetch address register, and a taken branch's target is still read two
+cycles after its branch's own read. The next line that the tag compare also needs is the
+fetch address's line plus one. The decoder increments each candidate (the fetch register,
+the second fetch register and the early target) on its own and selects the result with
+the address, so no adder stands between the slice cycle's select and the tags. The
+queue's readers (the decode window, the far slot, the queue's cycle count and the merge
+of a partial read) take the entries' valid bits straight from their register, because the
+slice cycle only clears entries of the target buffer. For the same reason the sequential
+reach bound and the buffer's release read the read stage's register for a sequential
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - In slice k
+     - Contents
+   * - predecoder
+     - ``p``, branch class, predicate, NOP and NOP count of bank k's instruction
+   * - target adder
+     - 19-bit add of ``disp`` to the packet's low bits, upper bits chosen by the carry
+       and the sign
+   * - target column
+     - column k of the six entries' targets (6 x 30 flops), written with the read's
+       valid slots
+   * - decoded branch's target
+     - one-hot select of the entry that holds bank k's slot of the decoded packet
+   * - read register
+     - ``p``, direct, indirect, predicate, long NOP, slot valid and direct target of the
+       last read (36 flops)
+
 Fetch policy
 ^^^^^^^^^^^^
 
 The lookahead gives the fetch side each branch's outcome when the predecoder finds the
-branch, so the fetch side reads only the path that runs. A direct target found in the
-read step goes to the next-address step at the end of that cycle and is read into the
-target buffer, which lets it be decoded two cycles after its branch's read (``B X``
-followed by ``NOP 5``). A branch in the last slot of the target buffer's first read is
-treated the same way when that read lands at the switch, because the decoder reaches the
-branch in the next cycle and the NOP counts of its delay slots come only with the next
-read. Sequential reads stop at the packet where a taken branch will
-take effect, once the delay slots' NOP counts are known. A sequential read that lands in
-the cycle of that decision counts as one packet end when it fills an empty entry with
-eight instructions, all at or after the first one counted (the decoder's, or the recorded
-branch's while no branch is in flight), since eight instructions hold at least one packet
-end. A merge into a partial entry or a read of fewer than eight instructions counts
-nothing there, because it may hold none. For example, a branch in slot 6 of its read
-with delay slots of ``NOP 4`` and a one-instruction packet stops the sequential reads as
-the read with that packet lands, and its target is read in time.
+branch, so the fetch side reads only the path that runs. A direct target found in a read
+goes to the tag compare in the slice cycle and is read into the target buffer, which lets
+it be decoded two cycles after its branch's read (``B X`` followed by ``NOP 5``). A
+branch in the last slot of the target buffer's first read is treated the same way when
+that read lands at the switch, because the decoder reaches the branch in the next cycle
+and the NOP counts of its delay slots come only with the next read. Sequential reads stop
+at the packet where a taken branch will take effect, once the delay slots' NOP counts are
+known. A sequential read that lands in the cycle of that decision counts as one packet
+end when it fills an empty entry with eight instructions, all at or after the first one
+counted (the decoder's, or the recorded branch's while no branch is in flight), since
+eight instructions hold at least one packet end. A merge into a partial entry or a read
+of fewer than eight instructions counts nothing there, because it may hold none. For
+example, a branch in slot 6 of its read with delay slots of ``NOP 4`` and a
+one-instruction packet stops the sequential reads as the read with that packet lands, and
+its target is read in time.
 
 Until the queue holds the packets up to that effect, a sequential read also goes ahead of
 the target buffer's second read, because the buffer's second entry is decoded only after
@@ -134,11 +225,10 @@ read can then land at the switch. A target waiting beside the buffer (see below)
 takes the buffer then, because the first branch of that second read comes later in the
 program.
 
-Only the fetch address takes the read's early target in the read cycle. The target
-buffer's address registers and the register that keeps a waiting target take it one
-cycle later, from a register that holds every read's early target for a cycle, and until
-then their readers see it through a select. Every port behaves as if they had taken it
-at once, and the read data, which comes late in the cycle, meets fewer selects.
+The read's early target is chosen in the slice cycle, after the read. The fetch
+address, the target buffer and the register that keeps a waiting target show it from
+that cycle on, through the selects described under Decoder storage, so every port
+behaves as if the read cycle had taken it.
 
 A read's early guess takes the atom or indirect target at the lookahead only when no
 branch ahead of it in the decode window still needs the trace, since that packet belongs
@@ -162,7 +252,9 @@ a cycle late for a branch in the target's first packet that takes effect at the 
 one. So at the switch of the last branch in flight, when the switching packet takes no
 trace packet and an indirect target stands at the lookahead, the target is read into the
 buffer at once if the first branch in the buffer's first entry is a plain indirect
-branch. The entry is read from registers, so the read data meets no new select.
+branch. The entry's fields and valid bits are read from their registers. A buffer that
+holds the branch in flight is done, so the slice cycle has released none of its entries,
+and the read's selects meet no new term.
 
 A branch decoded while the oldest branch in flight is four or more cycles from its
 effect can take effect right after it, when the next packet's NOP cuts the oldest branch
@@ -210,7 +302,9 @@ location whose switch comes right after the last branch in flight is read ahead 
 queue entry that the switch hands to the buffer, as a second branch's target is. With a
 branch in flight, the vector is read this way too when the named packet comes before
 that branch's effect, counting one cycle a packet, since the location then drops the
-branch. The buffer keeps such a vector and does not take the branch's target back.
+branch. The buffer keeps such a vector and does not take the branch's target back. The
+compare of the buffer's target with the request that decides this can see the read's
+early target in the slice cycle, as the buffer's other compares with the request do.
 
 The packet that uses the lookahead can itself be a branch that takes effect at the next
 packet (``B X`` with a packet of ``NOP 5`` after it). A location of 3 behind it then names
@@ -220,11 +314,14 @@ holds its target, and the NOP counts in the window take it to its effect at the 
 packet, the vector is read ahead into the queue entry that the branch's switch hands to
 the buffer, and the buffer goes to the vector at that switch. A read ahead that brings
 eight instructions counts as the buffer's first read, as in a chain. The decision is made
-from the window and the lookahead alone, so that it adds nothing to the boundary finder's
-paths. Without the read ahead, the vector would replace ``X`` in the buffer, and the
-switch to ``X`` would restart and lose two cycles. The vector is read ahead in the same way when the branch is the last
-one in flight and switches at the next packet, while the packet at the decoder takes the
-trace packet in front of the location.
+from the window, the lookahead and the buffer's registers alone, so that it adds nothing
+to the boundary finder's paths. It needs a buffer that is done, and such a buffer took no
+load in the slice cycle, so the registers of its target, branch, count and valid bit hold
+what the read's selects would give.
+Without the read ahead, the vector would replace ``X`` in the buffer, and the switch to
+``X`` would restart and lose two cycles. The vector is read ahead in the same way when
+the branch is the last one in flight and switches at the next packet, while the packet at
+the decoder takes the trace packet in front of the location.
 
 A location of 1 behind a loop packet names the first packet of the body, so the SPLOOP
 packet itself switches to the vector. It takes the loop packet and the location, and the
@@ -395,14 +492,17 @@ Decoder clock gate
 ^^^^^^^^^^^^^^^^^^
 
 The decoder region's gate enable for the next cycle is the OR of: this cycle's hit from
-the tag compare, a read issued in the previous cycle, an instruction in the fetch queue
-or window not yet decoded, a valid entry in the target buffer, a redirect pending
-from the commit tracker (with a branch in flight at its effect, see the protocol rules
-above), and a packet at the lookahead while the decoder tracks. Only the compare is
-combinational, and the other terms come straight from registers, so the compare, which
-starts from the fetch address register, is the only logic ahead of the gate. A packet
-that was read is never lost when the next fetch misses, and an atom that arrives late
-finds the decoder clocked.
+the tag compare, a read issued in the previous cycle, a valid slice read register (a
+read issued two cycles before), an instruction in the fetch queue or window not yet
+decoded, a valid entry in the target buffer, a redirect pending from the commit tracker
+(with a branch in flight at its effect, see the protocol rules above), and a packet at
+the lookahead while the decoder tracks. Only the compare is combinational, and the
+other terms come from registers. The compare starts from the fetch address register, or
+in the slice cycle from the slices' read registers through the first-branch select, and
+it is the only logic ahead of the gate. The slice term keeps the slice cycle clocked
+even when the fetch after the read misses, since its selects feed the decoder's
+registers. A packet that was read is never lost when the next fetch misses, and an atom
+that arrives late finds the decoder clocked.
 
 The lookahead term is the ingest's lookahead valid flop, which drives ``la_valid``
 directly, ANDed with the decoder's own tracking flop. It is needed while a fetch waits
@@ -412,7 +512,9 @@ whose packet waits at the lookahead after a sync restarts the tracking on a miss
 is found only once the fill ends, and the recovery at the next sync waits as long.
 
 The other four regions' enables are the OR of their units' valid inputs and non-idle
-state, all from registers.
+state, all from registers, with one exception. In a slice cycle the fetch request that
+the cache sees can be the read's early target, so the registered slice term opens the
+cache gate as well.
 
 Unit interfaces
 ---------------
@@ -720,10 +822,26 @@ Clocks
 CORE_CLK enters at the south edge centre and passes ``u_core_clk_mux`` (``test_mode``
 selects SCAN_CLK). A planned trunk drives the five regional gates, ``u_gate_ingest``,
 ``u_gate_cache``, ``u_gate_decoder``, ``u_gate_commit`` and ``u_gate_formatter``, each a
-``sky130_fd_sc_hd__sdlclkp_4`` behind the ``clock_gate`` wrapper. Each gate drives its
-region's flops and SRAM clock pins through a balanced local tree. ``scan_en`` opens every
-gate in shift. TRC_CLK and HCLK pass ``u_trc_clk_mux`` and ``u_hclk_mux`` and get
-ordinary trees.
+``sky130_fd_sc_hd__sdlclkp_4`` behind the ``clock_gate`` wrapper. The trunk's branch heads
+stand together with the mux, and each branch runs along the spine to its gate. Each gate
+drives its region's flops and SRAM clock pins through a balanced local tree. ``scan_en``
+opens every gate in shift. TRC_CLK and HCLK pass ``u_trc_clk_mux`` and ``u_hclk_mux`` and
+get ordinary trees.
+
+No region is aimed late. Every CORE_CLK sink, the SRAM clock pins included, aims at one
+arrival, which is at most 3.10 ns at the clock stage. On every routed layout so far the
+clock came 0.3 to 0.35 ns later than the clock stage's estimate, and the aim keeps the
+routed insertion under the limit of 3.5 ns (run record on clock trials, Bank slices
+without the decoder offset).
+
+Registers of a region that stand more than 300 um along the spine from the rest of it get
+a root and a branch of their own from their gate, as an SRAM clock pin does, with delay
+cells ahead of the root to bring them to the common arrival. One
+``sky130_fd_sc_hd__clkbuf_16`` beside each gate drives the heads of all that gate's
+branches, and the gate itself drives only that buffer, its local tree and its delay
+cells. With all the heads on its own output, the cache gate carried ten of them and took
+0.75 ns alone, against 0.33 ns at the decoder gate (run record on clock trials, Bank
+slices without the decoder offset).
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +867,10 @@ anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns o
 
 The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
 configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
-gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns.
+gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns. In the
+slice cycle the compare behind that enable starts from the slices' read registers, and on
+the routed layouts of the slice decoder the enable met setup with no margin (run record
+on clock trials, Bank slices without the decoder offset).
 
 Floorplan
 ---------
@@ -832,81 +953,100 @@ Sizing
 The first synthesis of the full RTL at ss (``make synth``, flat) gave 40,525 cells, of
 them 7,375 registers. ``make unit-counts`` synthesizes the same RTL with the units kept
 apart, which gives their share. The RTL of commit ``a08fe98`` synthesizes to 45,548 cells
-flat, 7,543 of them registers. The last column is the frozen RTL of ``8bf9610``, counted
-in the clean checkout of sign-off run ``signoff-24``.
+flat, 7,543 of them registers. The column of ``8bf9610`` is the frozen decoder's RTL,
+counted in the clean checkout of sign-off run ``signoff-24``. The last column is the slice
+decoder's RTL of ``ccf2e6b``, counted with the same synthesis script and constraints,
+which give every count of the ``8bf9610`` column again on that RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 14 12 12 28
+   :widths: 20 10 12 11 11 11 25
 
    * - Unit
      - Planned
      - First synthesis
      - ``a08fe98``
      - ``8bf9610``
+     - ``ccf2e6b``
      - Note
    * - ``trd_ingest``
      - 5,500
      - 4,705
      - 5,940
      - 5,681
+     - 5,750
      - depth 32
    * - ``trd_image_cache``
      - 9,500
      - 9,404
      - 9,671
      - 9,162
+     - 9,790
      - eight bank macros included
    * - ``trd_decoder``
      - 8,000
      - 20,133
      - 25,610
      - 29,107
+     - 26,617
      - holds the delay-slot tracking and packet handling
    * - ``trd_commit``
      - 5,000
      - 544
      - 544
      - 550
+     - 551
      - range building and retire events only
    * - ``trd_loop``
      - 3,000
      - 1,822
      - 1,926
      - 1,653
+     - 1,688
      -
    * - ``trd_formatter``
      - 2,500
      - 2,748
      - 2,724
      - 2,741
+     - 2,780
      - record buffer included
    * - ``trd_config``
      - 2,500
      - 1,522
      - 1,521
      - 1,480
+     - 1,498
      -
    * - total
      - 36,000
      - 40,913
      - 47,967
      - 50,405
+     - 48,711
      - 40,525, 45,548 and 48,096 when synthesized flat
 
 The tracking of branches in flight moved from the commit tracker into the decoder, because
 the next packet is chosen in the decode cycle. Decoder, commit and loop together are
-31,310 cells in the frozen RTL against 16,000 planned. The decoder's count from the
-synthesis that keeps the units apart grows faster than the flat netlist does: the
-decode-rate work from ``4175f5b`` to ``a08fe98`` added 4,240 cells there and 3,004 flat.
+31,310 cells in the frozen decoder's RTL and 28,856 in the slice decoder's, against 16,000
+planned. The decoder's count from the synthesis that keeps the units apart grows faster
+than the flat netlist does: the decode-rate work from ``4175f5b`` to ``a08fe98`` added
+4,240 cells there and 3,004 flat.
 
-The planned size now follows the measure. The frozen RTL of ``8bf9610`` synthesizes to
-48,096 cells flat, 7,575 of them registers, in sign-off run ``signoff-24`` (commit
-``9312d3b``), and to 50,405 cells with the units kept apart. The five changes for
+The planned size now follows the measure. The frozen decoder's RTL of ``8bf9610``
+synthesizes to 48,096 cells flat, 7,575 of them registers, in sign-off run ``signoff-24``
+(commit ``9312d3b``), and to 50,405 cells with the units kept apart. The five changes for
 ``dense`` after ``e98548f`` touch the decoder alone. The flat count grew by 729 cells over
 the 47,367 of ``e98548f`` in run ``signoff-22``, with the register count unchanged. Flat
 counts from one RTL to the next moved by up to 1,300 cells as synthesis chose other
 structures, so the plan is about 48,000. The limits' ceiling of 72,000 cells stands.
+
+With the units kept apart, the slice decoder's RTL of ``ccf2e6b`` synthesizes to 48,711
+cells, 1,694 fewer than ``8bf9610``. Its decoder counts 26,617 cells against 29,107,
+although the bank slices add 288 flops of slice read registers, the masks and terms held
+for the slice cycle, and the selects that put the read's early target in where the read
+cycle used to load it. The image cache counts 9,790 cells against 9,162, and the other
+units move by less than 70 cells each.
 
 The block is 34% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
 smaller depth would come nearer, about 140 cells per word, but the depth must hold every
