@@ -539,3 +539,160 @@ still reads the read's early target in the slice cycle. Taking it from registers
 need a compare for each column in the read cycle, which we did not try. Past placement
 nothing was run (clock tree, routing or sign-off). An optimised testbench build of the
 final commit, run afterwards, gave the same result as the unoptimised one.
+
+Two more tries at the slice cycle
+---------------------------------
+
+With the clock trunk and no decoder offset, ``58932b0`` passed the trunk record but missed
+sign-off's setup by 0.045 ns in the slice cycle. The five dense changes then took the
+placed slack from +0.914 ns to +0.495 ns (``ccf2e6b``). We made two more tries on
+``ccf2e6b`` to win it back, one on the chain through the image cache's tag compare and one
+on the terms that the dense changes added. Neither is in the RTL that the block is built
+from.
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.495 ns, total 0.000 ns
+   u_decoder.fetch_addr_q[13]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)   12.25   11.76    0.50 (MET)
+
+A tag compare for each fetch candidate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On ``ccf2e6b`` the slice path through the tag compare to ``tb_seq_addr_q[10]`` has the
+early target at about 4.1 ns. The fetch address's select takes it to 4.8 ns, the fan-out
+reaches the compare at 5.45 ns, the hit comes at about 8.1 ns and the register at
+11.49 ns. We tried to take the select off this path in four steps.
+
+- Step 1 compares the early target with the 64 tags beside the registered candidate (the
+  fetch register or the second fetch register) and picks the hit after the compare with
+  the early load's select. The early target's next line still came from an adder after
+  the bank's select.
+- Step 2 adds an increment in each slice, so the bank's select picks the next line beside
+  the target.
+- Step 3 gives the fetch register and the second fetch register compares of their own on
+  top of step 2, and the hit is picked from the three.
+- Step 4 keeps one compare, takes only step 2's next lines, and selects the early target
+  last in the fetch address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Synthesis estimate, worst path
+     - Placed slack, worst path
+     - Slice paths through the compare (``fetch_addr_q``, ``fetch_other_q``,
+       ``tb_seq_addr_q``, ``tb_target_q``)
+     - Cells (registers)
+   * - ``ccf2e6b``
+     - +0.05 ns, ``g_slice[3].slot_valid_q`` to ``fetch_addr_q[19]``
+     - +0.495 ns, ``queue_map[0]`` to ``fetch_addr_q[13]``
+     - +0.637, +0.635, +0.735, +0.786 ns
+     - 50,463 (8,048)
+   * - step 1
+     - -0.44 ns, ``ahead_mask[48]`` to ``tb_seq_addr_q[2]``
+     - +0.284 ns, ``g_slice[0].slot_valid_q`` to ``tb_seq_addr_q[27]``
+     - +0.411, +0.369, +0.284, +0.355 ns
+     - 54,968 (8,048)
+   * - step 2
+     - -0.29 ns, ``ahead_mask[17]`` to ``tb_seq_addr_q[27]``
+     - +0.607 ns, ``g_slice[4].p_q`` to ``tb_seq_addr_q[22]``
+     - +0.654, +0.724, +0.680, +0.821 ns
+     - 57,089 (8,048)
+   * - step 3 (``tag3``)
+     - +0.10 ns, ``ahead_mask[52]`` to ``fetch_addr_q[17]``
+     - +0.475 ns, the ingest's ``la_header_q[0]`` to ``loop_replay[15]``
+     - +0.705, +0.707, +0.770, +0.931 ns
+     - 61,533 (8,048)
+   * - step 4
+     - +0.02 ns, ``ahead_mask[35]`` to ``fetch_other_q[3]``
+     - +0.094 ns, ``g_slice[6].p_q`` to ``tb_seq_addr_q[19]``
+     - +0.150, +0.203, +0.094, +0.200 ns
+     - 49,966 (8,048)
+
+No step moved the slice paths by more than the 0.3 ns that placement varies by, so none
+was committed. A second compare takes the select off the early target's path, but every
+tag bit then drives four compares, and in step 2 the compare and the OR of the matches
+took 2.7 ns against 2.4 ns. The choice between the two registered candidates depends on
+the read's early load and early record and settles as late as the early target does, so
+the cheaper form only pays with a compare for each candidate. That form (step 3) starts
+the slice paths at +0.705 ns for 11,070 more cells (22%). Step 4 saves 497 cells, but its
+slice paths place 0.5 ns worse, mostly in a slew buffer on a long wire after the hit. The
+rest of the path is the early target's select across the spine (about 3.7 ns), its fan-out
+to the tags (about 1 ns) and some 20 gates of decisions after the hit (about 3.4 ns).
+
+The dense changes' terms
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The worst placed path of ``ccf2e6b`` runs from ``queue_map[0]`` through the window's
+branch, the column select of its direct target and that target's compare with the oldest
+target in flight (``ahead_direct``), and then through the request's order into
+``fetch_addr_q[13]``. On ``58932b0`` the same path placed at +1.173 ns. It now reaches the
+compare 0.52 ns later and spends 0.21 ns more behind it, where the dense changes put the
+vector read ahead, the FIFO head's vector and the vector's chain in front of the direct
+read ahead. In ``294280e`` the fetch register takes the direct target on a select of its
+own. A first form that split ``want_addr`` for the buffer's registers as well made the
+slice paths into ``tb_seq_addr_q`` worse and was dropped.
+
+The worst path then ran through the compare of the buffer's target with the vector behind
+the lookahead, which 751a623 added to ``want_flight`` and which read the early target in
+the slice cycle. In ``e6f2351`` each slice compares its own target register with the
+vector and the first branch's select picks the result. The buffer's registers and the
+waiting target get compares of their own, and all four readers (``want_flight``,
+``want_vector_behind``, ``want_vector_early`` and ``vector_kept``) take the new form.
+``951b7a7`` describes both changes in the specification's decoder storage section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Synthesis estimate, worst path
+     - Placed slack, worst path
+     - Cells (registers)
+   * - ``ccf2e6b``
+     - +0.05 ns, ``g_slice[3].slot_valid_q`` to ``fetch_addr_q[19]``
+     - +0.495 ns, ``queue_map[0]`` to ``fetch_addr_q[13]``
+     - 50,463 (8,048)
+   * - first form (dropped)
+     - -0.30 ns, ``g_slice[4].p_q`` to ``tb_seq_addr_q[5]``
+     - +0.407 ns, ``g_slice[5].slot_valid_q`` to ``tb_seq_addr_q[9]``
+     - 49,951 (8,048)
+   * - ``294280e``
+     - +0.18 ns, ``queue_map[1]`` to ``tb_seq_addr_q[1]``
+     - +0.567 ns, ``queue_map[1]`` to ``fetch_addr_q[19]``
+     - 50,926 (8,048)
+   * - ``e6f2351``
+     - +0.03 ns, ``g_slice[4].indirect_q`` to ``fetch_addr_q[6]``
+     - +0.558 ns, ``g_slice[7].slot_valid_q`` to ``fetch_addr_q[13]``
+     - 50,881 (8,048)
+
+Paths from ``queue_map`` place at +0.705 ns on ``e6f2351``, and paths through the new
+column compares at +0.819 ns or better. All 60 of its worst endpoints start at
+``g_slice[7].slot_valid_q`` and run through the buffer's branch address, its distance from
+the queue, the queue's cycle count and the reach bound, which neither change touches.
+
+The gain did not survive routing. In the trial flow with no decoder offset (``slx16``),
+``e6f2351`` reached -1.127 ns after repair on global routes and -0.969 ns routed
+(-0.945 ns after the ECO), against -0.308, -0.304 and -0.271 ns for ``ccf2e6b`` in the
+same flow (``slx15``). Global routing overflowed on 2,622 gcell edges against 1,736. It is
+therefore not built, and ``294280e``, ``e6f2351`` and ``951b7a7`` stay in the history
+without their changes.
+
+Equivalence and what was not run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every step of both tries was compared with a testbench build of 8bf9610's RTL, which is
+cycle-equivalent to ``ccf2e6b``. The eleven named runs and random seeds 1 to 100, with
+records shown, gave the same record words on the same cycles, the same FIGURE lines and
+the same last line (111 runs, 53,229 records). In the first try the comparison was seen to
+report loops as different against the RTL of 63d847e, whose dense run takes more cycles.
+``e6f2351`` also matched over seeds 1 to 1,000 (1,011 runs, 414,538 records), and the
+equivalence check found its placed netlist equal to its RTL. Its full testbench passes
+every run except loops, which fails on dense's rate window alone, as on ``ccf2e6b``. Step
+3's cache first named a match vector ``first_match``, which synthesis took and the
+simulator refused as a keyword, so that step's testbench build used another name for the
+same logic.
+
+The tag compare steps were not run over seeds 1 to 1,000 or through the equivalence check
+of a placed netlist, and none of them went past placement. Neither the trunk record on the
+routed layout nor sign-off was run on ``slx16``. The testbench comparisons of both tries
+used builds compiled without optimisation.

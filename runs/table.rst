@@ -601,6 +601,24 @@ placement script, as the routing record says.
      - 
      - 
      - not read
+   * - ``tag3``
+     - ``ccf2e6b`` with a tag compare for each fetch candidate (bank-slice decoder, not kept)
+     - placement
+     - +0.475
+     - 0.000
+     - not read
+     - 
+     - 
+     - not read
+   * - ``slx16``
+     - ``e6f2351`` (bank-slice decoder, placed +0.558 ns), 479 rows, far groups, no offset
+     - ECO
+     - -0.945
+     - -163.504
+     - +0.156
+     - 2,622
+     - 0
+     - not read
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -615,9 +633,9 @@ scratch copies of the region settings; their figures come from the global-route 
 before its repair, since every one overflowed, and their overflow is the entries of the
 global router's congestion report, which stops at 20,000.
 
-The runs named ``slx`` and ``port5`` are the bank-slice runs (run records on clock trials,
-Bank slices without the decoder offset, and on the decoder's bank slices), with the flow's
-own figures.
+The runs named ``slx``, ``port5`` and ``tag3`` are the bank-slice runs (run records on
+clock trials, Bank slices without the decoder offset, and on the decoder's bank slices),
+with the flow's own figures.
 
 The runs named ``int`` are the integration runs on the 463-row core (run records on clock
 trials, Routed on the taller core, and on sign-off closure). Their overflow is the flow's
