@@ -1533,6 +1533,39 @@ module trd_decoder
   assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2] : flight_target[2];
   assign chain_any       = chain || next_chain;
 
+  // The read ahead of a direct branch waits for the window's target and its compare, the
+  // latest terms of the request. The fetch register therefore takes that target on a
+  // select of its own, and the address of every other term is chosen without it
+  // beforehand. The buffer's registers still take the whole order through want_addr.
+  logic        want_upper;
+  logic [29:0] want_upper_addr;
+  logic [29:0] want_lower_addr;
+  logic [29:0] want_other_addr;
+
+  always_comb begin
+    want_upper = 1'b1;
+    if (want_next || ahead_ready) begin
+      want_upper_addr = flight_target[1];
+    end else if (vector_behind || want_vector_early || vector_ahead) begin
+      want_upper_addr = la_next_payload[31:2];
+    end else begin
+      want_upper      = ahead_head || head_switch || head_now;
+      want_upper_addr = la_head_target;
+    end
+  end
+
+  always_comb begin
+    if (second_load) begin
+      want_lower_addr = second_target;
+    end else if (want_flight && !go_switch && !vector_first) begin
+      want_lower_addr = flight_target[0];
+    end else begin
+      want_lower_addr = la_target;
+    end
+  end
+
+  assign want_other_addr = want_upper ? want_upper_addr : want_lower_addr;
+
   always_comb begin
     if (want_next || ahead_ready) begin
       want_addr = flight_target[1];
@@ -1542,12 +1575,8 @@ module trd_decoder
       want_addr = la_head_target;
     end else if (ahead_direct) begin
       want_addr = branch_direct_target;
-    end else if (second_load) begin
-      want_addr = second_target;
-    end else if (want_flight && !go_switch && !vector_first) begin
-      want_addr = flight_target[0];
     end else begin
-      want_addr = la_target;
+      want_addr = want_lower_addr;
     end
   end
 
@@ -2059,6 +2088,7 @@ module trd_decoder
   logic        tb_read_pre;
   logic        seq_pre;
   logic [29:0] fetch_first_addr;
+  logic        fetch_direct;
   logic [29:0] fetch_used_addr;
   logic [29:0] fetch_tb_addr;
   logic [29:0] fetch_seq_addr;
@@ -2071,7 +2101,8 @@ module trd_decoder
   assign tb_read_pre      = tracking && !tb_kill && !restart && !want_load && !switch_hit && tb_active
                             && !tb_done_after && tb_release;
   assign seq_pre          = tracking && !stop_all && !restart && !want_load && seq_wanted;
-  assign fetch_first_addr = restart ? restart_addr : (chain_any ? chain_addr : want_addr);
+  assign fetch_first_addr = restart ? restart_addr : (chain_any ? chain_addr : want_other_addr);
+  assign fetch_direct     = ahead_direct && tracking && !stop_all && !restart && !chain_any && !want_upper;
   assign fetch_used_addr  = chain ? chain_addr : next_target;
   assign fetch_tb_addr    = chain ? chain_addr : tb_seq_addr_after;
   assign fetch_seq_addr   = seq_pre ? (chain ? chain_addr : next_seq_addr) : fetch_addr;
@@ -2083,7 +2114,9 @@ module trd_decoder
       held_first    <= 1'b0;
       held_tb_pre   <= 1'b0;
     end else begin
-      fetch_addr_q  <= fetch_first ? fetch_first_addr : (tb_read_pre ? fetch_tb_addr : fetch_seq_addr);
+      fetch_addr_q  <= fetch_direct ? branch_direct_target
+                                    : fetch_first ? fetch_first_addr
+                                                  : (tb_read_pre ? fetch_tb_addr : fetch_seq_addr);
       fetch_other_q <= tb_read_pre ? fetch_seq_addr : fetch_used_addr;
       held_first    <= fetch_first;
       held_tb_pre   <= tb_read_pre;
