@@ -131,6 +131,7 @@ module trd_decoder
   logic [29:0] tb_target;
   logic [29:0] tb_target_r;
   logic        tb_from_read;
+  logic        tb_from_next;
   logic [1:0]  tb_count;
   logic        tb_done;
   logic        tb_partial;
@@ -1241,6 +1242,34 @@ module trd_decoder
   assign tb_seq_addr = tb_from_read ? early_target : tb_seq_addr_r;
   assign next_target = next_from_read ? early_target : next_target_r;
 
+  // The buffer's target against the vector behind the lookahead. In the slice cycle the
+  // target is the read's early target, so each column's target register is compared on
+  // its own and the first branch's select then picks one result. That keeps the read's
+  // selects off the compare.
+  logic [7:0] column_on_next;
+  logic       early_on_next;
+  logic       tb_on_next;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      column_on_next[k] = slice_target[k] == la_next_payload[31:2];
+    end
+  end
+
+  always_comb begin
+    if ((first_select & slice_indirect) != 8'd0) begin
+      early_on_next = slice_payload == la_next_payload[31:2];
+    end else if ((first_select & slice_direct) != 8'd0) begin
+      early_on_next = (first_select & slice_direct & column_on_next) != 8'd0;
+    end else begin
+      early_on_next = la_next_payload[31:2] == 30'd0;
+    end
+  end
+
+  assign tb_on_next = tb_from_read ? early_on_next
+                                   : (tb_from_next ? (next_target_r == la_next_payload[31:2])
+                                                   : (tb_target_q == la_next_payload[31:2]));
+
   // requests for the fetch register, highest first
   logic        want_flight;
   logic        want_urgent;
@@ -1266,7 +1295,7 @@ module trd_decoder
   // target is read for them then.
   assign want_flight = (flight_count != 3'd0)
                        && !(tb_active && (tb_target == flight_target[0]))
-                       && !(tb_active && la_next_valid && la_next_vector && (tb_target == la_next_payload[31:2]))
+                       && !(tb_active && la_next_valid && la_next_vector && tb_on_next)
                        && !(la_valid && la_location && !loc_active && (la_header[27:2] == 26'd0) && (la_header[1:0] != 2'd3))
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
@@ -1289,7 +1318,7 @@ module trd_decoder
   assign vector_behind      = go_location && next_replace && (la_header <= 28'd4)
                               && ((flight_count == 3'd0) || (la_header[2:0] <= flight_remaining[0]));
   assign want_vector_behind = vector_behind
-                              && !(tb_active && (tb_target == la_next_payload[31:2]));
+                              && !(tb_active && tb_on_next);
 
   // A location of 3 or less behind the lookahead shows the vector of its exception or sync,
   // and the vector is fetched once the location's own packet and its count are at most
@@ -1321,7 +1350,7 @@ module trd_decoder
                                  || (la_indirect_ok && late_indirect && !late_pred))
                              && (flight_count == 3'd1) && (flight_remaining[0] == 3'd2) && tb_has_flight
                              && !loc_active;
-  assign want_vector_early = vector_early && !(tb_active && (tb_target == la_next_payload[31:2])) && !vector_ahead;
+  assign want_vector_early = vector_early && !(tb_active && tb_on_next) && !vector_ahead;
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
@@ -1343,7 +1372,7 @@ module trd_decoder
   // keeps a vector it holds for that location, and a predicated indirect branch that takes
   // its atom and target now has the vector of such a location at the FIFO head read at once.
   assign vector_kept = tb_active && la_next_valid && la_next_vector && (la_next_count != 2'd3)
-                       && (tb_target == la_next_payload[31:2]);
+                       && tb_on_next;
   assign head_now    = go_pair && branch_taken && (flight_count[2:1] == 2'd0) && la_head_vector
                        && (la_head_count != 2'd3);
 
@@ -2446,7 +2475,8 @@ module trd_decoder
   end
 
   // the buffer taken by the read's early target or by the waiting target alone
-  assign tb_late = !held_kill && !held_request && read_replace;
+  assign tb_late      = !held_kill && !held_request && read_replace;
+  assign tb_from_next = !held_kill && read_next_use && (held_request ? held_target_next : read_replace);
 
   always_comb begin
     tb_active    = tb_active_q || tb_late;
@@ -2456,8 +2486,7 @@ module trd_decoder
     tb_partial   = tb_partial_q && !tb_late;
     tb_guess     = tb_guess_q || tb_late;
     tb_hold      = (!held_kill && (held_request || read_replace)) ? (!held_want && !read_early_load) : tb_hold_q;
-    tb_target_r  = (!held_kill && read_next_use && (held_request ? held_target_next : read_replace))
-                   ? next_target_r : tb_target_q;
+    tb_target_r  = tb_from_next ? next_target_r : tb_target_q;
     tb_seq_addr_r = (!held_kill && read_next_use && (held_request ? held_seq_addr_next : read_replace))
                     ? next_target_r : tb_seq_addr_q;
     if (held_kill || !(held_request || read_replace)) begin
