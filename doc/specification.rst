@@ -166,6 +166,17 @@ slice cycle only clears entries of the target buffer. For the same reason the se
 reach bound and the buffer's release read the read stage's register for a sequential
 read.
 
+Some requests compare the target buffer's target with the vector behind the lookahead
+(``la_next_payload``), for example to keep a vector that the buffer already holds. In the
+slice cycle that target is the read's early target, so the compare would wait for the
+read's selects. Instead each slice compares its own target register with the vector, and
+the first branch's select picks the result, as it picks the target. The buffer's register
+and the waiting target have compares of their own. For the same reason the fetch register
+takes the target of a direct branch's read ahead on a select of its own. That target
+comes from the decoded packet's column select and is compared with the oldest target in
+flight, which makes it the last term of the request to settle, so every other address of
+the request is chosen without it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -185,6 +196,8 @@ read.
    * - read register
      - ``p``, direct, indirect, predicate, long NOP, slot valid and direct target of the
        last read (36 flops)
+   * - vector compare
+     - the read register's target against the vector behind the lookahead
 
 Fetch policy
 ^^^^^^^^^^^^
