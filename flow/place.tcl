@@ -4,6 +4,9 @@ source $::env(FLOW_SETTINGS)
 read_views
 read_db $::env(IN_DB)
 read_sdc $::env(SDC_FUNC)
+# Placement and its repair aim under the clock (place_setup_uncertainty), and the report
+# at the end goes back to the constraints' 0.4 ns
+set_clock_uncertainty -setup $place_setup_uncertainty [get_clocks CORE_CLK]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_npc_cells
@@ -123,6 +126,7 @@ detailed_placement
 check_placement
 global_connect
 
+set_clock_uncertainty -setup 0.4 [get_clocks CORE_CLK]
 estimate_parasitics -placement
 puts "flow: placed, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns"
 report_checks -path_delay max -group_path_count 1 -format end

@@ -70,6 +70,11 @@ set eco_setup_margin 0.05
 
 # Placement
 set place_density uniform
+# CORE_CLK's setup uncertainty for placement and its repair, 0.8 ns over the constraints'
+# 0.4 ns. From placement to global routing the slice cycle's paths lost 1.1 to 1.5 ns in
+# detours and buffers along the spine, more than any other path (run record on clock
+# trials).
+set place_setup_uncertainty 1.2
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
