@@ -38,7 +38,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 source [file join [file dirname [info script]] regions.tcl]
 
 # Global placement, timed with ideal clocks
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The regions have done their part. Repair and the later stages add cells that belong to
 # none, and legalization would keep every one of them out of the regions.

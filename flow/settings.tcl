@@ -75,6 +75,9 @@ set place_density uniform
 # detours and buffers along the spine, more than any other path (run record on clock
 # trials).
 set place_setup_uncertainty 1.2
+# Global placement's seed. Draws differ by 0.1 to 0.25 ns of routed setup slack on the
+# slice decoder; seed 3 was the best of seeds 1 to 7 there (run record on clock trials).
+set place_seed 3
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
