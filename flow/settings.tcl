@@ -68,6 +68,13 @@ set eco_last_rounds 3
 # Setup slack that those last rounds aim for
 set eco_setup_margin 0.05
 
+# Last ECO on sign-off's own parasitics (flow/signoff_eco.tcl): a layout whose setup slack
+# there is under signoff_eco_margin gets a round of repair that aims at signoff_eco_aim.
+# Repair reaches less than it aims at once the changed nets are routed: on the layout of
+# seed 3 three rounds took sign-off's slack from -0.033 to -0.006, +0.002 and +0.002 ns.
+set signoff_eco_margin 0.02
+set signoff_eco_aim 0.1
+
 # Placement
 set place_density uniform
 # CORE_CLK's setup uncertainty for placement and its repair, 0.8 ns over the constraints'
