@@ -12,11 +12,11 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is that of commit ``ccf2e6b``, which is first built
-in main at the commit that brings the slice decoder into the build.
-It behaves at every port cycle for cycle as the RTL frozen at ``8bf9610``, and 1,011
-testbench runs gave the same records on the same cycles on both (run record on the
-decoder's bank slices, Decode-rate changes for dense in the bank slices). That frozen RTL
+The RTL that this document describes is frozen at commit ``30cbbf7``, which builds the
+block from the RTL of ``ccf2e6b``, the bank-slice decoder. It behaves at every port cycle
+for cycle as the RTL frozen at ``8bf9610``, and 1,011 testbench runs gave the same records
+on the same cycles on both (run record on the decoder's bank slices, Decode-rate changes
+for dense in the bank slices). That frozen RTL
 is the RTL first frozen at ``7e9809f`` with the decode-rate changes that the
 testbench's known gaps and rate windows called for (testbench document, Known gaps), the
 decoder gate's lookahead term, and, after ``20b34ca``, the two changes that took

@@ -538,7 +538,121 @@ flow after the ECO, and sign-off's slack check alone on that layout read -0.045 
 endpoints (0.299 ns in all), from ``g_slice[7].direct_q`` to ``tb_seq_addr_q[16]``. The decoder gate's enable meets setup with no margin in both, since
 its compare now takes the slice cycle's selected target.
 
-Building this needs the slice cycle about 0.1 to 0.2 ns shorter after routing, and the five
-changes for ``dense`` of ``8bf9610`` carried into the slice decoder, which these runs lack.
-Until then the block is built from the frozen decoder with its 0.40 ns offset, and the
-clock stage keeps its settings of ``signoff-22``.
+Building this needed the slice cycle about 0.1 to 0.2 ns shorter after routing, and the
+five changes for ``dense`` of ``8bf9610`` carried into the slice decoder, which these runs
+lacked. The next section builds it.
+
+Building the slice decoder
+--------------------------
+
+The slice decoder with the five changes for ``dense`` (``ccf2e6b``, run record on the
+decoder's bank slices) placed at +0.495 ns, 0.42 ns below ``58932b0``. Two attempts to win
+that back in the RTL placed no better than placement's own spread, so the block is built
+from ``ccf2e6b`` as it is, and the runs below found the rest in the flow. Every run here
+uses ``ccf2e6b``'s RTL, the clock stage of ``slx7`` (no offset, far groups, head buffers,
+sinks at 3.10 ns), 8 threads and the 466-row core of ``signoff-24``'s floorplan rules.
+Setup is the flow's after its ECO, then sign-off's slack check alone on the same layout,
+and the trunk record is at ss in func on the routed, extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change over the run above it
+     - Global route, after repair (ns), overflow
+     - Setup, flow / sign-off (ns)
+     - Trunk record
+   * - ``slx8``
+     - none (``slx7``'s flow)
+     - -0.762, 1,877
+     - -0.644 / not run
+     - formatter gate 1.792 to 1.980 ns, insertion 3.659 ns, skew 0.698 ns, decoder gate
+       enable -0.13 ns
+   * - ``slx10``
+     - placement may rebuild cones of logic
+     - -0.455, 863
+     - -0.285 / -0.158 (171 endpoints)
+     - insertion 3.627 ns (ungated registers), skew 0.570 ns
+   * - ``slx11``
+     - placement aims 0.8 ns under the clock
+     - -0.248, 2,692
+     - -0.182 / -0.043 (21)
+     - commit tree 2.06 ns at the clock stage, insertion 4.006 ns, skew 0.925 ns
+   * - ``slx12``
+     - group gap 300 um in place of 400 um
+     - -0.430, 2,130
+     - -0.294 / -0.157 (127)
+     - mux output 1.06 to 1.17 ns, three gates over 1.8 ns, insertion 3.815 ns
+   * - ``slx15``
+     - the mux and its branch heads placed together
+     - -0.308, 1,736
+     - -0.271 / -0.111 (60)
+     - gates 1.243 to 1.679 ns, insertion 3.459 ns, skew 0.515 ns, pass
+   * - ``slxs3``
+     - placer seed 3 in place of 1
+     - -0.299, 2,462
+     - -0.137 / -0.033 (12)
+     - gates 1.211 to 1.700 ns, insertion 3.468 ns, skew 0.517 ns, pass
+   * - ``slxs3`` with the last ECO
+     - three rounds of repair on sign-off's parasitics
+     - as above
+     - sign-off +0.002, hold +0.132
+     - gates 1.211 to 1.699 ns, insertion 3.468 ns, skew 0.517 ns, decoder gate enable
+       0.07 ns, pass
+
+The first build of ``ccf2e6b`` (``slx8``) missed setup by 0.644 ns. Its slice-cycle paths
+ran about 60 gates from ``g_slice[1].slot_valid_q`` to ``tb_target_q``: 7.6 ns of logic,
+3.4 ns in 24 buffers and 1.0 ns of wire, over 5.2 mm of route for 1.06 mm between the two
+registers. The image cache's tags stood at the west end of the spine (x 12 to 753 um),
+the slice registers near x 1,300 um and the fetch and target-buffer registers near
+x 2,100 um, so each path crossed the spine twice. Its routed clock also came 0.3 to 0.35 ns
+later than the clock stage's estimate, as on every earlier layout.
+
+What each change did:
+
+- The layout tool's placement log said that its high effort adds nothing to global
+  placement unless placement may also rebuild logic (GPL-9024, tools document). With that
+  allowed, placed slack rose from +0.495 to +0.680 ns, global-route overflow fell from
+  1,877 to 863 edges and routed setup gained 0.36 ns (``slx10``).
+- Placement saw the slice paths met with 0.5 ns to spare and left them long; global routing
+  then took 1.1 to 1.5 ns from them. Placement now runs with 0.8 ns more setup uncertainty
+  on CORE_CLK (``slx11``, +0.10 ns routed). With 1.2 ns more (``slx18``) global routing
+  read -0.457 ns after repair and routing -0.406 ns, and 0.4 ns more in synthesis
+  (``slx17``, which then missed its own estimate by 0.22 ns) routed at -0.521 ns, so
+  neither was kept.
+- ``slx11``'s commit tree took 2.06 ns: 31 of its redirect and range registers stood 350 um
+  west of the rest, under the 400 um gap that splits a far group. A 300 um gap gave them
+  their own branch (``slx12``).
+- In ``slx12`` legalization put one of the mux's six branch heads 285 um from the mux, and
+  the mux's output came at 1.06 to 1.17 ns against 0.83 to 0.92 ns before, which moved
+  every gate later. The mux and its heads are now placed side by side and held while
+  legalization clears room (``slx15``).
+- Seven draws of the placer (seeds 1 to 7) read -0.271, -0.223, -0.137, -0.345, -0.316,
+  -0.306 and -0.382 ns after the ECO. Seed 3 is kept.
+- The ECO's own extraction read the layouts 0.10 to 0.16 ns slower than sign-off's, with
+  100 endpoints failing where sign-off saw 12, so its repair spent its rounds on paths
+  that sign-off did not see failing. A last stage now runs sign-off's slack check on the
+  ECO's layout for its SPEF files and repairs setup by cell sizes on them, up to three
+  rounds. On ``slxs3`` it read -0.033, -0.006 and +0.002 ns at the start of its rounds, and
+  sign-off's slack and electrical checks then passed. With sizes only going up, its
+  first round reached -0.028 ns on its estimates and routed to -0.036 ns, so smaller cells
+  off the late paths are allowed.
+
+Tried and not kept:
+
+- ``slx9`` asked global placement for routability in so many words. The placement was the
+  same as ``slx8``'s to the last cell, because the tool already weighs routing there.
+- ``slx13`` let repair on global routes give long late nets wider spacing, and ``slx14``
+  held every clock net of two or three pins to 1.1 times its span. Both gave the same
+  global-route figures as ``slx12`` and were stopped there.
+- ``slx19`` fenced the tags and 6,650 cells that their nets pulled in at the spine's
+  centre, at 62% density. Global routing overflowed on 3,886 edges and its repair ended
+  at -4.961 ns, so it was stopped.
+- The two RTL attempts, a tag compare for each fetch candidate and ``294280e`` to
+  ``951b7a7``, are in the run record on the decoder's bank slices.
+
+What is left. The margin is small: sign-off's setup slack is +0.002 ns on ``slxs3`` and
+moves by 0.1 to 0.25 ns between draws of the placer, so a change anywhere in the netlist
+or the flow can reopen it. The slice paths still cross the spine twice, and a placement
+that keeps the tags between the slice registers and the fetch registers without crowding
+the spine's centre is the next thing to try.

@@ -619,6 +619,87 @@ placement script, as the routing record says.
      - 2,622
      - 0
      - not read
+   * - ``slx8``
+     - ``ccf2e6b`` (slice decoder with the changes for ``dense``), ``slx7``'s flow
+     - ECO
+     - -0.644
+     - -128.178
+     - +0.164
+     - 1,877
+     - not read
+     - not read
+   * - ``slx10``
+     - as ``slx8``, placement may rebuild logic
+     - ECO
+     - -0.285
+     - -39.159
+     - +0.168
+     - 863
+     - not read
+     - not read
+   * - ``slx11``
+     - as ``slx10``, placement 0.8 ns under the clock
+     - ECO
+     - -0.182
+     - -16.709
+     - +0.156
+     - 2,692
+     - not read
+     - not read
+   * - ``slx12``
+     - as ``slx11``, far-group gap 300 um
+     - ECO
+     - -0.294
+     - -33.556
+     - +0.168
+     - 2,130
+     - not read
+     - not read
+   * - ``slx15``
+     - as ``slx12``, mux and branch heads placed together
+     - ECO
+     - -0.271
+     - -25.891
+     - +0.158
+     - 1,736
+     - not read
+     - not read
+   * - ``slx17``
+     - as ``slx15``, synthesis 0.4 ns further under the clock
+     - ECO
+     - -0.482
+     - -90.884
+     - +0.171
+     - 3,168
+     - not read
+     - not read
+   * - ``slx18``
+     - as ``slx15``, placement 1.2 ns under the clock
+     - ECO
+     - -0.350
+     - -44.565
+     - +0.141
+     - 1,990
+     - not read
+     - not read
+   * - ``slx19``
+     - as ``slx15``, tags fenced at the spine's centre
+     - ECO
+     - -6.723
+     - -1,760.321
+     - +0.169
+     - 3,886
+     - not read
+     - not read
+   * - ``slxs3``
+     - as ``slx15``, placer seed 3
+     - ECO
+     - -0.137
+     - -7.113
+     - +0.136
+     - 2,462
+     - not read
+     - not read
 
 The clock trees are described in the clock-trunk record. The runs named ``x`` are the
 routing trials on taller cores, with scratch settings (run record on taller cores), and
@@ -633,7 +714,7 @@ scratch copies of the region settings; their figures come from the global-route 
 before its repair, since every one overflowed, and their overflow is the entries of the
 global router's congestion report, which stops at 20,000.
 
-The runs named ``slx``, ``port5`` and ``tag3`` are the bank-slice runs (run records on
+The runs named ``slx``, ``slxs``, ``port5`` and ``tag3`` are the bank-slice runs (run records on
 clock trials, Bank slices without the decoder offset, and on the decoder's bank slices),
 with the flow's own figures.
 
