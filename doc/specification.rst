@@ -6,7 +6,7 @@ trace. It holds its own copy of the program image in an image cache of eight SRA
 follows the program execute packet by execute packet, takes branch outcomes, indirect
 targets, loops and exceptions from the trace, and writes the result as address-range
 records. It is one flat block, ``flamenco_trd``, in sky130hd at 75 MHz, with about
-48,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+50,000 cells and nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 
 What is seen at the ports, the trace packets, the records and the registers are in the
 Flamenco-TRD interface document. This document covers how the block does it: the
@@ -1024,7 +1024,7 @@ which give every count of the ``8bf9610`` column again on that RTL.
      - 47,967
      - 50,405
      - 48,711
-     - 40,525, 45,548 and 48,096 when synthesized flat
+     - 40,525, 45,548, 48,096 and 50,454 when synthesized flat
 
 The tracking of branches in flight moved from the commit tracker into the decoder, because
 the next packet is chosen in the decode cycle. Decoder, commit and loop together are
@@ -1046,9 +1046,12 @@ cells, 1,694 fewer than ``8bf9610``. Its decoder counts 26,617 cells against 29,
 although the bank slices add 288 flops of slice read registers, the masks and terms held
 for the slice cycle, and the selects that put the read's early target in where the read
 cycle used to load it. The image cache counts 9,790 cells against 9,162, and the other
-units move by less than 70 cells each.
+units move by less than 70 cells each. Flat, the same RTL synthesizes to 50,454 cells in
+sign-off run ``signoff-25`` (commit ``64586f2``), 2,358 more than the frozen decoder's
+48,096, while the count with the units apart fell. Why the two moved apart was not
+measured. The plan moves to about 50,000 cells, and the ceiling of 72,000 stands.
 
-The block is 34% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
+The block is 40% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
 smaller depth would come nearer, about 140 cells per word, but the depth must hold every
 packet between the retire and lookahead pointers. With six branches in flight, each a
 predicated indirect branch whose atom comes in a packet of its own, that is 18 words, and
