@@ -268,6 +268,43 @@ CI on a clean clone of ``f95c0ea`` (the records of this run and of the bank-slic
 with an empty HOME passed in 12.0 minutes: 14 steps passed and one failed as listed
 (``floorplan-check``, 29.0% against 48% on 466 rows).
 
+signoff-25
+----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of ``64586f2``: the
+bank-slice decoder (RTL frozen at ``30cbbf7``, the RTL of ``ccf2e6b``), no late region, and
+the flow of the run record on clock trials, Building the slice decoder. It took 34 minutes,
+7 of them in the last ECO's three rounds.
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 0.912 ns, total 0.000 ns
+   flow: global route overflows on 2462 gcell edges
+   flow: after the ECO, worst setup slack -0.137 ns, total -7.113 ns, worst hold slack 0.136 ns
+   flow: round 1, on sign-off's parasitics, worst setup slack -0.033 ns, total -0.140 ns
+   flow: round 2, on sign-off's parasitics, worst setup slack -0.006 ns, total -0.006 ns
+   flow: round 3, on sign-off's parasitics, worst setup slack 0.002 ns, total 0.000 ns
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  bench        17 of 18 items passed: loops
+   OPEN  gatesim      22 of 24 items passed: loops on both netlists
+   OPEN  goals        2 of 3 items passed: die_area_um2 4.4938e+06 (at most 3.72e+06)
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+   figures: setup_slack_ns=0.002135 hold_slack_ns=0.13184 synth_cells=50454 die_area_um2=4.4938e+06 power_mw=103.49 ir_drop_pct=0.421
+
+   trunk: func ss gates 1.211 to 1.699 ns, insertion 3.468 ns, skew 0.517 ns, gated share 95.0%, least enable slack 0.07 ns, PASS
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+The trunk record passes for the first time in a whole run: against ``signoff-24`` the
+insertion fell from 4.102 to 3.468 ns and the skew from 1.106 to 0.517 ns, with no region
+clocked late. Setup is met by 0.002 ns, against +0.168 ns with the late decoder clock, and
+hold by 0.132 ns. The run repeats the scratch run ``slxs3`` stage for stage, to the figures
+above. The netlist has 50,454 cells flat (48,096 before) and the core 477 rows (466), so
+the die grew to 4,493,840 um2. Power rose from 96.2 to 103.5 mW and IR drop stayed at 0.42%
+(VDD) and 0.40% (VSS). The bench, gate-level simulation, coverage and mutants are open for
+the same rate window of ``dense`` as before (6,003 packets in 6,068 cycles against 6,020).
+
 Mutants and coverage without ``loops``
 --------------------------------------
 
@@ -312,6 +349,28 @@ and 26, in 7 minutes. The five changes for ``dense`` moved the lines of survivor
 survivors 15 and 23 fail again in ``turnover`` (an error mark in place of a record word,
 and lines requested that the path never needs), so the draw would still read 25 of 30
 with ``loops`` passing.
+
+On the bank-slice RTL (scratch checkout of ``7d7b246``, RTL of ``30cbbf7``, the same
+scratch change, ``patience`` 3) sign-off drew a new set of mutants, since the decoder's
+source changed. The run took 7.5 minutes:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           survivors 0 (flight_remaining never reset), 12 (ingest write-side reset, first stage never reset),
+           15 (ingest gate's test pin inverted), 16 (entry_sploop[26] stuck at 0), 20 (slice 5's upper, bit 6
+           inverted), 22 (next_line_used, start_slot != 0 stuck at 1), 28 (flight_switch stuck at 1);
+           control 16 of 20 caught
+   FAIL  coverage     3 of 4 items passed: only the pending row, which had nothing under it
+
+Sign-off's own mutant bench, run by hand with ``+test=loops`` and each survivor, gave the
+same log as the plain RTL for all but survivor 16, which fails in ``turnover`` where the
+plain RTL passes. With ``loops`` passing the draw would read 24 of 30, two short of 26.
+Sign-off again decided neither survivor 0, the old survivor 0, nor survivor 15, the old
+survivor 14. ``make mutant-proofs`` on ``30cbbf7`` proved survivor 0 again on the slice
+decoder, in 81 s, and gave the other proofs' earlier results (three refuted, one
+undecided at 600 s). The tests for survivors 20, 22 and 28 are in the testbench document.
 
 Release 1.0
 -----------
