@@ -556,6 +556,15 @@ placement script, as the routing record says.
      - 297
      - 0
      - 636,530
+   * - ``signoff-25``
+     - ``64586f2`` (RTL ``30cbbf7``, the bank-slice decoder), 477 rows, no late region, last ECO on sign-off's parasitics
+     - sign-off
+     - +0.002
+     - 
+     - +0.132
+     - 2,462
+     - 0
+     - 697,550
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
