@@ -39,6 +39,10 @@ database of the one before it.
        zero, slew repair with a 10% margin
      - ``flow/eco.tcl``
      - ``route``
+   * - last ECO: up to three rounds of setup repair by cell sizes on sign-off's own
+       parasitics
+     - ``flow/signoff_eco.tcl``, ``scripts/signoff_eco.sh``
+     - ``signoff-eco``
    * - fill, final DEF and netlist
      - ``flow/finish.tcl``
      - ``finish``
@@ -58,8 +62,17 @@ on a taller core (Outline, below).
 
 Synthesis reads the functional constraints with 1.2 ns more setup uncertainty on
 CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better than the
-routed layout (run record on decoder timing). Every later stage and sign-off read the
-functional and shift constraints as they are.
+routed layout (run record on decoder timing). Placement and its repair take 0.8 ns more
+setup uncertainty on CORE_CLK, because global routing took 1.1 to 1.5 ns from the slice
+decoder's paths that placement had left long, and global placement draws with seed 3, the
+best of seven (run record on clock trials). Every stage after placement and sign-off read
+the functional and shift constraints as they are.
+
+The ECO times the layout on the layout tool's extraction, which read the slice decoder's
+layouts 0.10 to 0.16 ns slower than sign-off's, so its repair spent its rounds on paths
+that sign-off did not see failing. The last ECO therefore runs sign-off's slack check on
+the ECO's layout for its SPEF files and sizes cells where the slack is under 0.02 ns. In
+``signoff-25`` its three rounds started at -0.033, -0.006 and +0.002 ns.
 
 ``make check-floorplan`` holds the placed design to the targets below, and
 ``make check-floorplan-fails`` shows that the check refuses a layout with known faults.
@@ -81,10 +94,12 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 466 rows and a die of 3,395.72 x 1,294.72 um (4.40 mm2) for the RTL of
-``8bf9610`` (run ``signoff-24``, 496,344 um2 of scan cells), over the specification's limit
-of 3.72 mm2. Both misses are listed in ``signoff/pending``. The figures below are those of
-the 48% trials, which were not repeated on that netlist:
+at 29%, which gives 477 rows and a die of 3,392.50 x 1,324.64 um (4.49 mm2) for the RTL of
+``30cbbf7`` (run ``signoff-25``, 524,395 um2 of scan cells), over the specification's limit
+of 3.72 mm2. On that placement the floorplan check misses only the starting utilization
+(29.0% against 48%), with a spine density of 35.0%. Both misses are listed in
+``signoff/pending``. The figures below are those of the 48% trials, which were not
+repeated on that netlist:
 
 .. math::
 
