@@ -233,7 +233,7 @@ Runs
        ``r5_full_width``, ``return_delay_branch``, ``delay_slot_reads`` and
        ``first_slot_delay`` (below), then the cases for the revised fetch path,
        ``r11_nop_chains``, ``r11_jump_chains``, ``r12_fill_last_packet``,
-       ``r13_long_runs`` and ``r15_nop_delay_slots``
+       ``r13_long_runs`` and ``r15_nop_delay_slots``, and last ``far_banks``
    * - ``+test=review_b``
      - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
        ``s6_two_line_return``
@@ -504,6 +504,14 @@ out. Each checks its records, line requests and counters like every other case, 
        The sixth lands 64 KB on and across the 16 MB line (image at 0xFF8000), so the
        repeat mark is followed by a long record, and direct targets carry into address
        bit 24 up and down
+   * - ``far_banks``
+     - review_a
+     - 30 direct branches that cross the 16 MB line at 0x1000000, 15 upwards and 15
+       downwards, one after the other. Each stands in the first read of its landing, in
+       every slot. For a branch in slot *k* the read starts at or before *k* in the same
+       fetch packet, or after *k* in the fetch packet before (slots 0 to 6), so every bank
+       slice adds an upper part of the target with a carry and with a borrow, in both of
+       its selects. Two passes
    * - ``long_nops``
      - loops
      - NOPs of 8 to 15 cycles alone and inside a packet, a NOP 12 and a NOP 13 cut short
@@ -690,7 +698,7 @@ them where they differ.
        ``first_slot_delay`` (106 in 106; 106 in
        114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
        ``delay_slot_reads`` (154 in 154) and ``r13_long_runs`` (500 in 500, with
-       ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` passes
+       ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` and ``far_banks`` pass
    * - loops
      - fail
      - the rate of ``dense`` (6,003 in 6,068 against 6,020 allowed; 6,003 in 6,111 on

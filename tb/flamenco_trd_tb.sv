@@ -889,6 +889,7 @@ module flamenco_trd_tb;
     run_case("r12_fill_last_packet");
     run_case("r13_long_runs");
     run_case("r15_nop_delay_slots");
+    run_case("far_banks");
   endtask
 
   task automatic test_review_b();

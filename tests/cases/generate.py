@@ -1064,6 +1064,39 @@ def scenario_far_after_repeat(program, oracle):
     program.ep(("nop", 5))
 
 
+def scenario_far_banks(program, oracle):
+    # Direct branches across the 16 MB line, up and down, from every slot of a read. Each
+    # branch stands in the first read of its landing, which starts at the branch's slot or
+    # before it in the same fetch packet, or after it in the fetch packet before. Every bank
+    # then forms the target's upper bits with a carry and a borrow, from both packets.
+    x = ("x",)
+    reads = {"up": [], "down": []}
+    for slot in range(8):
+        reads["up"].append((slot, 0 if slot % 2 else slot))
+        reads["down"].append((slot, slot if slot % 2 else 0))
+        if slot < 7:
+            reads["up"].append((slot, 7))
+            reads["down"].append((slot, slot + 1))
+    landings = []
+    for index in range(len(reads["up"])):
+        for direction, region in (("up", 0xFFC000), ("down", 0x1000000)):
+            slot, start = reads[direction][index]
+            landings.append((region + 0x80 * index + 4 * start, slot, start))
+
+    for number, (address, slot, start) in enumerate(landings):
+        following = f"far_{number + 1}" if number + 1 < len(landings) else "epilogue"
+        program.org(address)
+        program.label(f"far_{number}")
+        if number == 0:
+            program.label("scenario")
+        if slot >= start:
+            program.ep(*[x] * (slot - start), ("b", following))
+        else:
+            program.ep(*[x] * (8 - start))
+            program.ep(*[x] * slot, ("b", following))
+        program.ep(("nop", 5))
+
+
 def scenario_long_nops(program, oracle):
     # NOPs of 8 to 15 cycles, one inside its packet, with no branch in flight
     program.org(0xA100)
@@ -2000,6 +2033,7 @@ def build(names):
                                     program_options=dict(loopbacks=False, sploops=False)),
         "far_after_repeat": lambda: run_script("far_after_repeat", 141, scenario_far_after_repeat, 0xFF8000,
                                                flags=0),
+        "far_banks": lambda: run_script("far_banks", 154, scenario_far_banks, 0xFFB000, passes=2, flags=0),
         "long_nops": lambda: run_script("long_nops", 142, scenario_long_nops, 0xA000, flags=0),
         "late_indirect": lambda: run_script("late_indirect", 143, scenario_late_indirect, 0xB000, flags=0,
                                             pause_cycles=300, pause_pass=0),
