@@ -950,6 +950,27 @@ only ``workload`` and ``protocol``.
      - twelve
      - 24 of 30
      - 16 of 20
+   * - default
+     - the same, on the frozen RTL of ``30cbbf7`` (scratch copy of ``7d7b246`` without
+       ``loops``)
+     - eleven
+     - 23 of 30
+     - 16 of 20
+   * - default
+     - the same, with ``loops`` run by hand on each survivor
+     - twelve
+     - 24 of 30
+     - 16 of 20
+   * - default
+     - with ``far_banks``, same RTL (scratch copy of ``5b353e5`` without ``loops``)
+     - eleven
+     - 24 of 30
+     - 16 of 20
+   * - default
+     - the same, with ``loops`` run by hand on each survivor
+     - twelve
+     - 25 of 30
+     - 16 of 20
    * - ``--seed 2``
      - before the corner cases
      - eight
@@ -1002,6 +1023,103 @@ survivors are the four that change no port, ``next_line_used``, which no read ca
 and ``head_switch``, which only makes a read earlier (see the survivor table below). We
 found no case that catches any of these six, so the default draw stays two short of its
 bar of 26.
+
+Survivors on the frozen RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bank-slice decoder (RTL frozen at ``30cbbf7``) moved the draw again. Sign-off's
+mutants check was run on a scratch copy of ``7d7b246`` whose design leaves ``loops`` out,
+and caught 23 of 30 and 16 of 20 in control logic. Sign-off's own mutant testbench was then
+run by hand with ``+test=loops`` for each of the eleven survivors. It catches 16 in
+``turnover`` (an error mark in place of record word 112, then the watchdog), and every other
+survivor fails ``loops`` only on the rate window of ``dense`` as the RTL does, so the draw
+reads 24 of 30 and 16 of 20 with ``loops``. With ``far_banks`` in ``review_a`` the same
+scratch run of sign-off's check catches 24 of 30 (mutant 20 in ``review_a``) and 16 of 20,
+so the draw reads 25 of 30 with ``loops``, one short of the bar of 26. The table gives each
+survivor's outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 0
+     - ``rtl/trd_decoder.sv:2474``, ``flight_remaining`` never reset
+     - survives. The decoder miter proved that it changes no output on the decoder of
+       ``61afe23`` (see Mutant proofs below), and the proof was not run again on this RTL
+   * - 12
+     - ``rtl/reset_sync.sv:12``, first stage of the ingest write-side reset synchronizer
+       never reset
+     - survives. It moves the rise of ``trace_ready`` one TRC_CLK edge earlier at some
+       release phases, and no document fixes that edge (survivor 11 under Mutant proofs)
+   * - 15
+     - ``rtl/clock_gate.sv:9``, the ingest gate's test pin inverted
+     - survives in sign-off. It changes only power at the ports, and ``make bench-gate``
+       catches it in the ingest gate's unit testbench (survivor 14 under Mutant proofs)
+   * - 16
+     - ``rtl/trd_decoder.sv:2250``, ``entry_sploop[26]`` stuck at 0
+     - caught by ``turnover`` in ``loops``, which the scratch copy left out
+   * - 20
+     - ``rtl/trd_decoder.sv:256``, bit 6 of ``upper_this_up`` inverted in the upper select
+       of bank slice 5
+     - caught by ``far_banks`` in ``review_a`` (see below)
+   * - 22
+     - ``rtl/trd_image_cache.sv:94``, ``start_slot != 3'd0`` stuck at 1 in
+       ``next_line_used``
+     - survives, since no reachable input changes a port (see below)
+   * - 28
+     - ``rtl/trd_decoder.sv:1403``, ``flight_switch`` stuck at 1 in ``head_switch``
+     - survives. It only makes records leave earlier, which no document forbids (see
+       below)
+   * - 94, 99, 101, 106
+     - control draw: ``after_region``, ``seq_stop_last_q``, ``branch_taken`` and
+       ``ahb_hrdata``
+     - not studied here
+
+Mutant 20 flips bit 6 of the upper part of a direct target (address bit 30) when the
+branch stands in bank 5, the read starts at slot 5 or before in the same fetch packet,
+and the target lies in the next 16 MB above the branch. The interface document fixes the
+target (section Program image and instructions), so the branch goes to a wrong address.
+No case had a branch in slot 5 cross the 16 MB line upwards: ``far_after_repeat`` crosses
+it from slot 6. ``far_banks`` crosses it from every slot, in both selects and both ways.
+The testbench was built on a copy of the decoder with the one edit, in the build folder.
+There ``review_a`` fails in ``far_banks`` alone: the block requests line 0x410005, which
+is off the path, writes a long record for 0x41000514 in place of record word 23 and hangs
+after 25 of the 66 words. The other runs give the results of the RTL, and on the RTL
+``far_banks`` passes.
+
+Mutant 22 lets a read from slot 0 of a line's last fetch packet go ahead on the next line
+alone when the line is missing. The decoder asks for the next line only for the read of a
+queue entry whose waiting packet runs past the line, and that read starts where the entry
+starts. An entry that starts at slot 0 of a last fetch packet ends in the same line, so
+the request never comes with that address. Over the twelve runs, with sign-off's mutant
+testbench and ``+show_records``, the mutant gives the same record words on the same cycles
+and the same ``LAT_MAX`` as the RTL, as the trial case of the earlier draw did.
+
+Mutant 28 reads the vector of a location of 3 into the target buffer, and reads the
+exception or sync at the FIFO head, as soon as the location is taken, not only when a
+branch switches in the same cycle. The condition needs the lookahead's second word still
+empty, which follows two packets taken in one cycle. A branch in flight, or one in the
+packet taken with the location, then either switches at that packet or is dropped by the
+location, or it would end an empty range, for which no record is defined. The buffer
+therefore holds no target that a later packet needs. The twelve runs give the same record
+words on the same cycles and the same ``LAT_MAX`` with it. Two trial cases gave the same
+words with it and records up to 16 cycles earlier, and none later:
+
+- eight locations of 3, each right behind a location of 1 or 2 with its exception, or
+  behind a predicated indirect branch taken with its target (hit passes in 516 cycles
+  against 532),
+- six locations of 3 right behind a location of 1 or 2 with its exception, where the
+  vector's first packet holds a direct branch and a NOP of 6 or 7, so the branch takes
+  effect right after the packet that is taken with the location (458 cycles against
+  470).
+
+Records that leave earlier break no rule of the documents, so no check is added and the
+trial cases were not kept. Both also show the RTL over their windows, which allow 508 and
+458 cycles, so the rate of this pattern is a further miss of the kind listed for
+``dense``.
 
 A sign-off mutant changes one copy of an unrolled loop, so each case has to reach the very
 bank or slot that the mutant sits in. ``second_jump`` acts only for bank 1, ``first_mark``
@@ -1400,6 +1518,9 @@ Known gaps
   reads inside loops are not counted, so a window can still ask for a cycle more than the
   specification promises. The reads are placed by the specification's next-address step
   and not seen in the block.
+- Locations of 3 right behind two packets taken in one cycle ran over their rate windows
+  in two trial cases that were not kept (see Survivors on the frozen RTL), so no run
+  checks the rate of that pattern.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
