@@ -1047,8 +1047,8 @@ survivor's outcome.
      - Outcome
    * - 0
      - ``rtl/trd_decoder.sv:2474``, ``flight_remaining`` never reset
-     - survives. The decoder miter proved that it changes no output on the decoder of
-       ``61afe23`` (see Mutant proofs below), and the proof was not run again on this RTL
+     - survives. The decoder miter proves that it changes no output, on the decoder of
+       ``61afe23`` and again on this RTL in 81 s (see Mutant proofs below)
    * - 12
      - ``rtl/reset_sync.sv:12``, first stage of the ingest write-side reset synchronizer
        never reset
@@ -1358,10 +1358,12 @@ of it holds for the plain miter. The two copies then share all logic that
      - none found. PDR stopped at the limit, on the plain miter and on one rewritten as
        for the decoder
 
-The decoder survivor's result is for the decoder as it was at the branch point
-(``61afe23``). The decoder is being restructured, so survivor 0 may move, and the proof
-then has to be run again on the new decoder. Its generator reads the decoder's ports
-anew, and the mutation stops with an error if the lines it changes are gone.
+The decoder survivor's result above is for the decoder as it was at ``61afe23``. On the
+bank-slice decoder of the freeze (``30cbbf7``), where the same mutant is survivor 0 of the
+new draw, ``make mutant-proofs`` proved it again, in 81 s, and the other proofs gave the
+results above (three refuted, the decoder's view of the ingest gate undecided at 600 s).
+Its generator reads the decoder's ports anew, and the mutation stops with an error if the
+lines it changes are gone.
 
 Survivor 11 changes ``trace_ready`` at some release phases only, which the proof finds at
 once. No input rule of the interface document removes it, because it depends only on
