@@ -370,7 +370,7 @@ plain RTL passes. With ``loops`` passing the draw would read 24 of 30, two short
 Sign-off again decided neither survivor 0, the old survivor 0, nor survivor 15, the old
 survivor 14. ``make mutant-proofs`` on ``30cbbf7`` proved survivor 0 again on the slice
 decoder, in 81 s, and gave the other proofs' earlier results (three refuted, one
-undecided at 600 s). The tests for survivors 20, 22 and 28 are in the testbench document.
+undecided at 600 s). The review case ``far_banks`` (``7eef7c5``) now catches survivor 20, so the draw would read 25 of 30 with ``loops`` passing; survivors 22 and 28 get no check, for the reasons in the testbench document (Survivors on the frozen RTL).
 
 Release 1.0
 -----------
