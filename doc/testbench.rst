@@ -962,7 +962,7 @@ only ``workload`` and ``protocol``.
      - 24 of 30
      - 16 of 20
    * - default
-     - with ``far_banks``, same RTL (scratch copy of ``5b353e5`` without ``loops``)
+     - with ``far_banks``, same RTL (scratch copy of the testbench of ``7eef7c5`` without ``loops``)
      - eleven
      - 24 of 30
      - 16 of 20
