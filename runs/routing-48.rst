@@ -327,10 +327,45 @@ Setup after the tree is -1.120 ns, on a bank's read into its slice's target colu
 (``g_slice[4].target``), whose registers the placer left away from bank 4, and the sinks
 now aim at 3.02 ns with no late decoder clock. Neither run went to detailed routing.
 
+The built slice decoder
+-----------------------
+
+The block is now built from the bank-slice decoder of ``30cbbf7`` (run record on clock
+trials, Building the slice decoder). One scratch run took it through the flow of
+``signoff-25`` at 48% (``u48s``), with the die limit in a scratch copy of the settings
+raised to 3,780,000 um2, because at 48% this netlist of 50,454 cells needs 399 rows and a
+die of 3,772,553 um2, over the 3,720,000 um2 that the limit holds. The flow stops there
+otherwise.
+
+.. code-block:: text
+
+   flow: 399 rows, core 3366.28 x 1085.28 um (3364.22 at least), utilization 48.00%
+   flow: placed, worst setup slack 0.451 ns, total 0.000 ns
+   flow: clock tree built, worst setup slack 0.261 ns
+   flow: global route, worst setup slack -4.002 ns, total -1878.588 ns
+   Error: groute.tcl, 58 global route overflows on 14478 gcell edges
+   cuts: spine 252.20 um high, 370 met3 and 370 usable met1 tracks
+   cuts: x   1600 um    981 nets  132.6%
+   cuts: x   1700 um   1006 nets  135.9%
+
+From x 800 um to 2,300 um every cut of the spine carries 680 to 1,006 nets against 740
+tracks, and the overflow is twice that of any earlier attempt. The placer puts the image
+cache's tag logic at the spine's west end and the decoder's fetch logic east of its
+centre, so the tags' compare and the fetch addresses cross the stretch between them, as
+they do in the layout of ``signoff-25``. The slices themselves cross little: ``g_slice``
+registers account for 17 to 48 nets a cut.
+
+.. image:: ../doc/images/congestion_48_slice.png
+   :width: 100%
+   :alt: Estimated congestion of u48s: the spine red from the second bank column to the
+         fourth, the pocket warm
+
+
 What is left
 ------------
 
-None of the three netlists fits the spine at 48%. The stretches where the decoder, the
+None of the four netlists fits the spine at 48%, and the last no longer fits the die
+limit at 48% either. The stretches where the decoder, the
 image cache and the ingest meet need 1.4 to 1.8 times the horizontal tracks at which the
 global route starts to overflow, on every RTL and in every arrangement tried, and the
 regions of the plan made it worse. The spine would need about 430 um, or the wide buses
