@@ -349,11 +349,12 @@ otherwise.
    cuts: x   1700 um   1006 nets  135.9%
 
 From x 800 um to 2,300 um every cut of the spine carries 680 to 1,006 nets against 740
-tracks, and the overflow is twice that of any earlier attempt. The placer puts the image
-cache's tag logic at the spine's west end and the decoder's fetch logic east of its
-centre, so the tags' compare and the fetch addresses cross the stretch between them, as
-they do in the layout of ``signoff-25``. The slices themselves cross little: ``g_slice``
-registers account for 17 to 48 nets a cut.
+tracks, and the overflow is twice that of any earlier attempt. The image cache's logic
+carries most nets at the west cuts (151 to 336 up to x 700 um) and still 70 to 279 further
+east, where the decoder's logic adds 300 to 560, so the cache's nets run along the whole
+stretch where the decoder sits. In the layout of ``signoff-25`` the placer likewise put the
+tags at the spine's west end and the fetch registers near x 2,100 um. The slice registers
+themselves cross little: ``g_slice`` accounts for 17 to 48 nets a cut.
 
 .. image:: ../doc/images/congestion_48_slice.png
    :width: 100%
