@@ -304,6 +304,10 @@ above. The netlist has 50,454 cells flat (48,096 before) and the core 477 rows (
 the die grew to 4,493,840 um2. Power rose from 96.2 to 103.5 mW and IR drop stayed at 0.42%
 (VDD) and 0.40% (VSS). The bench, gate-level simulation, coverage and mutants are open for
 the same rate window of ``dense`` as before (6,003 packets in 6,068 cycles against 6,020).
+CI on a clean clone of ``d79a80e`` (the records of this run, the views and integration
+documents, and the review case ``far_banks``) with an empty HOME passed in 11.3 minutes:
+14 steps passed and one failed as listed (``floorplan-check``, 29.0% against 48% on 477
+rows).
 
 Mutants and coverage without ``loops``
 --------------------------------------
