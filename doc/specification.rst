@@ -865,12 +865,18 @@ slices without the decoder offset).
 The gates are balanced to each other, not only held inside their window, because gates
 anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns of skew.
 
+The built layout meets the limits but not every budget. In sign-off run ``signoff-25`` the
+gates' clock pins came at 1.211 to 1.699 ns, the insertion at 3.468 ns and the skew at
+0.517 ns. The routed clock comes 0.3 to 0.4 ns after the clock stage's estimate, and the
+stage aims the sinks at 3.10 ns at most so that the insertion stays under its limit; the
+3.3 ns and 0.4 ns budgets above were not reached.
+
 The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
 configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
 gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns. In the
 slice cycle the compare behind that enable starts from the slices' read registers, and on
-the routed layouts of the slice decoder the enable met setup with no margin (run record
-on clock trials, Bank slices without the decoder offset).
+the routed layouts of the slice decoder the enable met setup with no margin or little
+(0.07 ns in ``signoff-25``; run record on clock trials, Building the slice decoder).
 
 Floorplan
 ---------
