@@ -653,6 +653,8 @@ Tried and not kept:
 
 What is left. The margin is small: sign-off's setup slack is +0.002 ns on ``slxs3`` and
 moves by 0.1 to 0.25 ns between draws of the placer, so a change anywhere in the netlist
-or the flow can reopen it. The slice paths still cross the spine twice, and a placement
+or the flow can reopen it. More rounds of the last ECO do not add to it: on the same
+layout with six rounds allowed, rounds 4 and 5 started at +0.001 ns, and their repair
+found nothing more by cell sizes. The slice paths still cross the spine twice, and a placement
 that keeps the tags between the slice registers and the fetch registers without crowding
 the spine's centre is the next thing to try.
