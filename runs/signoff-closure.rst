@@ -298,7 +298,11 @@ the flow of the run record on clock trials, Building the slice decoder. It took 
 
 The trunk record passes for the first time in a whole run: against ``signoff-24`` the
 insertion fell from 4.102 to 3.468 ns and the skew from 1.106 to 0.517 ns, with no region
-clocked late. Setup is met by 0.002 ns, against +0.168 ns with the late decoder clock, and
+clocked late. The worst setup paths now start at the slice registers and the decoder's
+queue map and end at the fetch address (``g_slice[2].p_q`` to ``fetch_addr_q[19]`` at
++0.002 ns, ``queue_map[5]`` to ``fetch_addr_q[25]`` at +0.005 ns). In ``signoff-24`` the
+worst ran from bank 7's read data into ``tb_seq_addr_r[2]``, and in ``signoff-22`` into
+``fetch_addr[6]``, with the decoder's registers clocked 0.40 ns late. Setup is met by 0.002 ns, against +0.168 ns with the late decoder clock, and
 hold by 0.132 ns. The run repeats the scratch run ``slxs3`` stage for stage, to the figures
 above. The netlist has 50,454 cells flat (48,096 before) and the core 477 rows (466), so
 the die grew to 4,493,840 um2. Power rose from 96.2 to 103.5 mW and IR drop stayed at 0.42%
