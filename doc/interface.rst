@@ -493,19 +493,26 @@ and the slave takes it directly. A copy of it reaches the core through a synchro
      - the whole core side, the ingest FIFO on both sides, the image tags (every line
        invalid), the record buffer pointers and the counters. ``trace_ready``,
        ``fill_ready``, ``miss_valid`` and ``rec_valid`` are low from the assertion
-       until 4 cycles after the release in their own clock. Configuration registers
-       are kept and copied to the core again.
+       until 4 cycles after the release in their own clock, and ``trace_ready`` until
+       5 (see below). Configuration registers are kept and copied to the core again.
    * - ``trc_rst_n``
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
      - the ingest FIFO on both sides. The tracking is dropped without a record and
        waits for a sync packet. The image cache, the record buffer and the counters
        are kept, and records already written still leave. ``trace_ready`` is low until
-       both sides of the FIFO are released.
+       both sides of the FIFO are released, and for at least 5 TRC_CLK cycles after
+       the release.
    * - ``hresetn``
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - the AHB slave, the configuration registers (to their reset values) and both
        sides of the configuration and status handshakes. The tracking goes on with the
        reset values.
+
+The write side of the FIFO is released through a two-flop synchronizer in TRC_CLK, and
+``trace_ready`` then waits for the read side's release, which reaches it through a second
+two-flop synchronizer and a register. So ``trace_ready`` rises at the sixth TRC_CLK edge
+after the release at the earliest, whatever the phase of the two clocks, and later when
+the read side is released after the write side.
 
 A transfer on the first edge after a reset ends is taken normally on every port: an
 AHB transfer whose address phase falls on the first HCLK edge after ``hresetn`` rises,

@@ -274,7 +274,8 @@ Runs
      - all resets at their minimum from power-up, then ``core_rst_n``, ``trc_rst_n`` and
        both at 60 ns at each of six core cycles after a trace word is taken, then
        ``core_rst_n`` and both at each of six core cycles after a record word leaves,
-       then ``hresetn`` alone at its minimum in mid-traffic
+       then ``trc_rst_n`` released where the read side opens first
+       (``reset_min_trace_phase``), then ``hresetn`` alone at its minimum in mid-traffic
    * - ``+test=random +seed=1``
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
@@ -286,7 +287,10 @@ so after it the next word must be the first record of that sync packet. A word l
 ingest FIFO from before the reset would be parsed ahead of that sync and change or add
 records, and a word left in the record buffer would leave ahead of them. The ready and
 valid outputs are checked low from 1 ns after the assertion and for four cycles of their
-own clock after the release, as the interface document gives.
+own clock after the release, and ``trace_ready`` for five, as the interface document
+gives. One release of ``reset_min`` is placed just after a TRC_CLK edge and 0.3 to 2.5 ns
+before a CORE_CLK edge, so that the read side of the FIFO opens before the write side and
+``trace_ready`` waits on the write side's synchronizer alone.
 
 The counters are kept through ``trc_rst_n`` and cleared by ``core_rst_n``. After the reset
 runs the testbench therefore reads ``RECORD_COUNT`` and ``MISS_COUNT`` and compares them
@@ -1052,8 +1056,10 @@ survivor's outcome.
    * - 12
      - ``rtl/reset_sync.sv:12``, first stage of the ingest write-side reset synchronizer
        never reset
-     - survives. It moves the rise of ``trace_ready`` one TRC_CLK edge earlier at some
-       release phases, and no document fixes that edge (survivor 11 under Mutant proofs)
+     - caught by ``reset_min_trace_phase`` in ``reset_min``. It moves the rise of
+       ``trace_ready`` one TRC_CLK edge earlier at release phases where the write side
+       comes last, before the sixth edge that the interface document gives (survivor 11
+       under Mutant proofs)
    * - 15
      - ``rtl/clock_gate.sv:9``, the ingest gate's test pin inverted
      - survives in sign-off. It changes only power at the ports, and ``make bench-gate``
@@ -1182,6 +1188,15 @@ The checks added last catch these.
        ``LAT_MAX`` drops from 10 to 7 in ``e1``, ``e2``, ``e3``, ``error_in_repeat``,
        ``long_nops`` and ``r1_line_end``, and to 8 in ``far_after_repeat`` (from 11),
        ``top_of_memory`` and ``s1_exception_60``
+   * - ``trace_ready`` low for five TRC_CLK cycles after a release, and the release of
+       ``reset_min_trace_phase``
+     - survivor 12 of the bank-slice draw, the first stage of the ingest write-side
+       reset synchronizer never reset, on a copy of the RTL with that one flop's reset
+       taken out
+     - ``reset_min`` fails in ``reset_min_trace_phase`` alone, with ``trace_ready`` high
+       at the fifth TRC_CLK edge and one record word wrong after it. ``reset_core`` and
+       ``reset_trace`` pass, since none of their releases falls where the write side
+       comes last
    * - ports low for four cycles after a release (reset runs)
      - none drawn. Seen on a copy of the RTL whose reset synchronizers pass the reset
        straight through
@@ -1262,11 +1277,12 @@ groups.
        seventh TRC_CLK edge after the release, and with the mutant at the fifth for 13 of
        them. A slower TRC_CLK lets the write side come last more often: at 30 ns the
        release always took six edges, and five with the mutant for 347 phases. Either
-       reset alone and both together gave the same counts. The interface document asks
-       only for four cycles low after ``core_rst_n`` and for low until both sides are
-       released after ``trc_rst_n``, which the fifth edge meets. The ingest miter
-       refutes it with the early ``trace_ready``, as expected. No document fixes that
-       edge, so no check is added
+       reset alone and both together gave the same counts. The ingest miter refutes it
+       with the early ``trace_ready``, as expected. The interface document (section
+       Resets) now gives the earliest rise, the sixth edge, which follows from the two
+       synchronizers in turn, and ``reset_min_trace_phase`` releases the reset at a
+       phase where the write side comes last. The mutant fails there (see Survivors on
+       the frozen RTL)
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run. The open
        ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
@@ -1474,8 +1490,9 @@ does not let the testbench reach inside the design, so the gated clock cannot be
 in ``flamenco_trd_tb``, in RTL or on a netlist. The unit testbench builds the ingest
 region from the RTL as the top connects it (core reset synchronizer, gate and ingest)
 and drives the ingest's own inputs, so it reaches the gate at its own ports. Sign-off's
-mutants check runs only the block's testbench, so it still counts survivor 14, and
-survivor 11, for which no document gives a rule, stays a survivor as well.
+mutants check runs only the block's testbench, so it still counts survivor 14. Survivor
+11 of that draw (survivor 12 of the bank-slice draw) is now caught by
+``reset_min_trace_phase``.
 
 Running
 -------
@@ -1543,6 +1560,6 @@ Known gaps
 - Only the ingest region's clock gate is checked for staying closed while its region
   idles, in its unit testbench, since the block's testbench may not reach inside the
   block. The other four gates change only power when they open too often.
-- No document fixes the TRC_CLK edge at which ``trace_ready`` rises after a release
-  beyond the four cycles of the interface document, so a release one edge early, as in
-  survivor 11, is not caught.
+- The earliest rise of ``trace_ready`` after a release is checked at every release, but
+  only ``reset_min_trace_phase`` is placed at a phase where the write side of the FIFO
+  comes last. No check gives a latest rise.

@@ -80,6 +80,9 @@ module flamenco_trd_tb;
     forever #(trace_period / 2.0) trc_clk = ~trc_clk;
   end
 
+  real last_core_rise = 0.0;
+  always @(posedge core_clk) last_core_rise = $realtime;
+
   // HCLK is exactly 1.5 CORE_CLK periods, so a steady clock would meet CORE_CLK at two phases
   // only. Each half period is stretched by up to 50 ps, never shortened, so that the phase
   // drifts while no cycle is faster than 20 ns. The draw has its own seed to leave the other
@@ -1180,13 +1183,14 @@ module flamenco_trd_tb;
       misses_before_reset = miss_requests;
     end
 
-    // ready and valid stay low for the first edges after the release
+    // ready and valid stay low for the first edges after the release. The release reaches
+    // trace_ready through two synchronizers in turn, so it stays low for five TRC_CLK edges.
     fork
       begin
-        repeat (4) begin
+        repeat (5) begin
           @(posedge trc_clk);
           #0.1;
-          if (trace_ready) fail("trace_ready high within 4 TRC_CLK cycles of the release");
+          if (trace_ready) fail("trace_ready high within 5 TRC_CLK cycles of the release");
         end
       end
       begin
@@ -1261,6 +1265,27 @@ module flamenco_trd_tb;
         check(!hunting, {name, ".restarted"});
         check_counts(name, 1'b0);
       end
+
+    // A release just after a TRC_CLK edge and shortly before a CORE_CLK edge lets the read
+    // side open first, so trace_ready then waits on the write side's synchronizer alone.
+    begin
+      real release_time;
+      real since_core;
+      real to_core;
+      start_case("resync");
+      while (trace_pos < 40) @(posedge trc_clk);
+      do begin
+        @(posedge trc_clk);
+        release_time = $realtime + 0.5 + 60.0;
+        since_core = release_time - last_core_rise;
+        to_core = core_period - (since_core - core_period * $floor(since_core / core_period));
+      end while (to_core < 0.3 || to_core > 2.5);
+      #0.5;
+      pulse_reset("trace", 60.0);
+      wait_records("reset_min_trace_phase");
+      check(!hunting, "reset_min_trace_phase.restarted");
+      check_counts("reset_min_trace_phase", 1'b0);
+    end
 
     // hresetn alone at its minimum in mid-traffic; the tracking goes on
     start_case("random_c");
