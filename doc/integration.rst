@@ -221,13 +221,14 @@ minimum lengths are those of the interface document, section Resets.
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
      - resets the core side, the ingest FIFO on both sides, the image tags, the record
        buffer pointers and the counters. ``trace_ready``, ``fill_ready``, ``miss_valid``
-       and ``rec_valid`` stay low until 4 cycles after the release in their own clock.
-       The configuration registers are kept.
+       and ``rec_valid`` stay low until 4 cycles after the release in their own clock,
+       ``trace_ready`` until 5. The configuration registers are kept.
    * - ``trc_rst_n``
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
      - resets the ingest FIFO on both sides. The tracking is dropped without a record
        and waits for a sync packet, while the image cache, the record buffer and the
-       counters are kept. ``trace_ready`` stays low until both sides are released.
+       counters are kept. ``trace_ready`` stays low until both sides are released, and
+       for at least 5 TRC_CLK cycles.
    * - ``hresetn``
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - resets the AHB slave, the configuration registers and both sides of the

@@ -1039,8 +1039,11 @@ run by hand with ``+test=loops`` for each of the eleven survivors. It catches 16
 survivor fails ``loops`` only on the rate window of ``dense`` as the RTL does, so the draw
 reads 24 of 30 and 16 of 20 with ``loops``. With ``far_banks`` in ``review_a`` the same
 scratch run of sign-off's check catches 24 of 30 (mutant 20 in ``review_a``) and 16 of 20,
-so the draw reads 25 of 30 with ``loops``, one short of the bar of 26. The table gives each
-survivor's outcome.
+so the draw reads 25 of 30 with ``loops``. With ``reset_min_trace_phase`` in ``reset_min``
+as well, the same scratch run (checkout of ``70b2d81``) catches 25 of 30 (mutant 12 in
+``reset_min``) and 16 of 20, so the draw reads 26 of 30 and 16 of 20 with ``loops``, which
+meets both bars. Sign-off gives that figure only once ``loops`` passes. The table gives
+each survivor's outcome.
 
 .. list-table::
    :header-rows: 1

@@ -380,6 +380,37 @@ survivor 14. ``make mutant-proofs`` on ``30cbbf7`` proved survivor 0 again on th
 decoder, in 81 s, and gave the other proofs' earlier results (three refuted, one
 undecided at 600 s). The review case ``far_banks`` (``7eef7c5``) now catches survivor 20, so the draw would read 25 of 30 with ``loops`` passing; survivors 22 and 28 get no check, for the reasons in the testbench document (Survivors on the frozen RTL).
 
+The ``tool:`` clause was tried again with sign-off 1.6d, on a scratch checkout of
+``c6981d0`` (RTL of ``30cbbf7``, ``far_banks`` in ``review_a``) with the same scratch
+change. The draw and every verdict stayed as before, in 6.7 minutes:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 402 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+           survivors 0, 12, 15, 16, 22, 28; control 16 of 20 caught (94, 99, 101, 106 survive)
+   FAIL  coverage     3 of 4 items passed: only the pending row, which had nothing under it
+
+The proofs of survivors 0, 22 and 28 still run under a limit of 20 s of CPU time and end
+without a result, and the proof of survivor 15 is refuted at once (``SATISFIABLE``), with
+no analysis after it that sets the mutant aside. Without ``loops`` the coverage read
+98.7% of lines and 97.8% of branches.
+
+Survivor 12 moves the rise of ``trace_ready`` one TRC_CLK edge earlier when the read side
+of the FIFO opens before the write side. The interface document now gives the sixth edge
+as the earliest rise, and ``reset_min`` gained a release at such a phase
+(``reset_min_trace_phase``). The same scratch measure on ``70b2d81`` then caught 25 of 30,
+with survivor 12 caught in ``reset_min``, in 6.8 minutes. Sign-off's mutant bench of that
+run, started by hand with ``+test=loops +signoff_mutant=16``, fails in ``turnover`` (an
+error mark in place of record word 112, then the watchdog), so the draw reads 26 of 30
+and 16 of 20 with ``loops`` passing, which meets both bars:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 404 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           12,all,caught,test=reset_min,rtl/reset_sync.sv:12: u_ingest.u_write_reset.stage1_q is never reset
+
 Release 1.0
 -----------
 
