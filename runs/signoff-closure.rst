@@ -313,6 +313,24 @@ documents, and the review case ``far_banks``) with an empty HOME passed in 11.3 
 14 steps passed and one failed as listed (``floorplan-check``, 29.0% against 48% on 477
 rows).
 
+``signoff-26`` is the same ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` on a clean
+checkout of ``09a073f``, with sign-off 1.6d, after the testbench gained the release of
+``reset_min_trace_phase``. The RTL, the constraints and the flow are those of ``signoff-25``,
+and the run rebuilt that layout stage for stage in 34.5 minutes, to the same figures:
+setup +0.002135 ns, hold +0.13184 ns, 50,454 cells, and ``runs/signoff.csv`` unchanged. The
+trunk record, the scan shift (16 chains, 1,664 bits) and the reset simulation pass again.
+The verdict is the same as well:
+
+.. code-block:: text
+
+   OPEN  bench        17 of 18 items passed
+           fail run/test=loops: BENCH FAIL
+   OPEN  gatesim      22 of 24 items passed
+           fail synth/test=loops, final/test=loops: fails from seed1, seed2, seed3, ones
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+
+``reset_min`` passes in the bench and on both netlists, with its new release included.
+
 Mutants and coverage without ``loops``
 --------------------------------------
 

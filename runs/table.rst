@@ -565,6 +565,15 @@ placement script, as the routing record says.
      - 2,462
      - 0
      - 697,550
+   * - ``signoff-26``
+     - ``09a073f`` (RTL ``30cbbf7``), the flow of ``signoff-25``, with the testbench's new reset release
+     - sign-off
+     - +0.002
+     - 
+     - +0.132
+     - 2,462
+     - 0
+     - 697,550
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
