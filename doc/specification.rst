@@ -272,9 +272,13 @@ fetch register, since that read is issued in the same cycle. The buffer then cou
 that read as its own first one, and the fetch register reads the next target ahead in
 the same way. That is the third branch's target when it takes effect at most two cycles
 after the switch, or the vector of a location of 3 whose switch comes right after the
-second branch. Every target of the chain is therefore fetched in time, and one target
+second branch. With neither, the fetch register reads the buffer's second entry, the
+eight instructions after the second target, and the code at that target runs on without
+a gap. Every target of the chain is therefore fetched in time, and one target
 buffer serves a switch in every cycle. A read ahead that misses or brings fewer than
-eight instructions ends the chain, and the buffer reads that target again.
+eight instructions ends the chain, and the buffer reads that target again. A read ahead
+is always the fetch register's first choice, so the slice cycle never replaces its
+address, and the compares that find it at the switch read the register itself.
 
 Only a read's first branch gets an early target. The target of its second branch, when
 that is a direct branch, is kept in a register of its own together with the entry and

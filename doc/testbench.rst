@@ -673,8 +673,8 @@ and ``reset_min`` about 1.4 s, the others well under a second. Before the cases 
 revised fetch path were added, all twelve were also run in the simulator with the same
 results; the new cases have been run in Verilator only. The figures below are those of
 the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``), of the frozen
-RTL of ``7e9809f`` and, for ``dense``, of the frozen RTL of ``e98548f`` are given beside
-them where they differ.
+RTL of ``7e9809f`` and, for ``dense``, of the frozen RTLs of ``30cbbf7`` and ``e98548f``
+are given beside them where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -701,8 +701,8 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` and ``far_banks`` pass
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,068 against 6,020 allowed; 6,003 in 6,111 on
-       ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,057 against 6,020 allowed; 6,003 in 6,068 on
+       ``30cbbf7``, 6,003 in 6,111 on ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -748,10 +748,17 @@ window and the lookahead so that the placed setup slack stays at +0.05 ns or bet
 - The vector of a location of 3 is read ahead as in the first change also behind the last
   branch in flight when that branch switches at the next packet (6,071 to 6,068 cycles).
 
+After the freeze at ``30cbbf7`` these changes were made for ``dense``, each placed within
+0.03 ns of the frozen RTL's placed slack:
+
+- The read ahead of the second target of a chain counts as the buffer's first read also
+  when no third target follows, and the fetch register then reads the buffer's second
+  entry instead of that target again (6,068 to 6,057 cycles).
+
 What is left:
 
 - ``dense``: the model now counts the specification's decode costs in its second run (see
-  Decode costs), 17 cycles, so 48 of the 65 lost cycles are still not covered. Twelve
+  Decode costs), 17 cycles, so 37 of the 54 lost cycles are still not covered. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier
@@ -765,18 +772,18 @@ What is left:
   second run to 6,075 cycles, still 55 over, and are not in the RTL either, since they cost
   routed setup and moved some records of random runs later (run record on sign-off
   closure). The changes listed above take up their causes again with decisions that do
-  not wait for the boundary finder or the read data. Of the 65 cycles that the second
-  run still loses, most fall on sequential reads that lose their slot to a target read
-  in chains of two or three branches, on late records of indirect targets whose branch
-  is decoded in the next cycle, and on the replacement cycles that the table counts.
-  Three more changes were placed and not kept: a full read ahead of the second of two
-  chained targets counted as the buffer's first read (4 cycles, placed at -0.109 ns),
+  not wait for the boundary finder or the read data. Three more changes were placed and
+  not kept at first: a full read ahead of the second of two chained targets counted as
+  the buffer's first read (4 cycles, placed at -0.109 ns),
   the next target taken at a switch when the NOPs of the first two packets at the
   target bring its branch forward (3 cycles, -0.117 ns), and the vector read ahead while
   the buffer's first read of the branch's target is still in the fetch register
   (2 cycles, -0.055 ns). The placed slack moves by up to 0.3 ns between such small
   changes, because synthesis rebuilds the path from the bank read data to
-  ``fetch_addr`` each time, so every change was placed as it stands.
+  ``fetch_addr`` each time, so every change was placed as it stands. The first of the
+  three is now in the RTL, with the read ahead's address compared in the fetch register
+  rather than after the slice cycle's bypass, which keeps the read's early target out of
+  the compare.
 
 Every record list matches the model word for word, the error cases included.
 
