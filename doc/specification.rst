@@ -242,8 +242,14 @@ dropped in that cycle, because the buffer has taken it up or the decoder has pas
 branch, gives way to the new one. An epilogue that was such a waiting target, for
 example, has the target of its own branch read right at the switch to it. An
 indirect target that reaches the lookahead after its branch was read is recorded the
-same way. A target buffer that has read a branch's target is used at the switch even
-when the target is still in the queue, since its stream runs further ahead.
+same way. When the decode window holds no branch, loop packet or empty slot, the first
+branch of the queue entry behind the window is recorded too, from the entry's registers,
+if it is an indirect branch whose target stands at the lookahead (for a predicated one,
+its last atom is a 1 and the target follows it). A predicated indirect branch right
+before a NOP of five cycles otherwise enters the window one packet before it is decoded,
+and its target is read only at the switch. A target buffer that has read a branch's
+target is used at the switch even when the target is still in the queue, since its
+stream runs further ahead.
 
 The buffer's first read often lands while the lookahead still holds the indirect target of
 the branch in flight, so a plain indirect branch that comes first in that read gets no

@@ -701,7 +701,7 @@ are given beside them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` and ``far_banks`` pass
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,057 against 6,020 allowed; 6,003 in 6,068 on
+     - the rate of ``dense`` (6,003 in 6,052 against 6,020 allowed; 6,003 in 6,068 on
        ``30cbbf7``, 6,003 in 6,111 on ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
@@ -754,11 +754,15 @@ After the freeze at ``30cbbf7`` these changes were made for ``dense``, each plac
 - The read ahead of the second target of a chain counts as the buffer's first read also
   when no third target follows, and the fetch register then reads the buffer's second
   entry instead of that target again (6,068 to 6,057 cycles).
+- With no branch in the decode window, the first branch of the queue entry behind it has
+  its indirect target recorded in the buffer a cycle before it enters the window, so a
+  predicated indirect branch right before a NOP of five has its target read in time
+  (6,057 to 6,052 cycles).
 
 What is left:
 
 - ``dense``: the model now counts the specification's decode costs in its second run (see
-  Decode costs), 17 cycles, so 37 of the 54 lost cycles are still not covered. Twelve
+  Decode costs), 17 cycles, so 32 of the 49 lost cycles are still not covered. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier

@@ -1234,7 +1234,7 @@ module trd_decoder
   logic        tb_request;
   logic [29:0] tb_request_addr;
 
-  assign late_any        = seq_late || late_record;
+  assign late_any        = seq_late || late_record || far_record;
   assign tb_request      = want_load || late_any;
   assign tb_request_addr = want_load ? want_addr : seq_late ? next_target : la_target;
 
@@ -1846,9 +1846,36 @@ module trd_decoder
   assign late_usable = late_found && late_indirect
                        && (late_pred ? (la_valid && la_atoms_ok && la_atom && la_atom_last && indirect_behind)
                                      : (la_valid && la_indirect_ok));
-  assign late_record = tracking && !seq_late && (flight_count == 3'd0) && late_usable
+  // With no branch in the window, the first branch of the queue entry behind it is
+  // recorded the same way, from registers. That record comes a cycle before the branch
+  // enters the window, in time for a branch right before a NOP of five.
+  logic [7:0] far_mark;
+  logic [2:0] far_slot;
+  logic       far_usable;
+  logic       far_record;
+  logic       late_free;
+
+  always_comb begin
+    logic open;
+    open     = 1'b1;
+    far_slot = '0;
+    for (int j = 0; j < 8; j++) begin
+      far_mark[j] = open && entry_valid_q[far_entry][j] && entry_branch[far_entry][j];
+      open        = open && entry_valid_q[far_entry][j] && !entry_branch[far_entry][j]
+                    && !entry_sploop[far_entry][j];
+      far_slot    = far_slot | (far_mark[j] ? 3'(j) : 3'd0);
+    end
+  end
+
+  assign far_usable  = late_open && (queue_count >= 3'd3) && |(far_mark & entry_indirect[far_entry])
+                       && (|(far_mark & entry_pred[far_entry])
+                           ? (la_valid && la_atoms_ok && la_atom && la_atom_last && indirect_behind)
+                           : (la_valid && la_indirect_ok));
+  assign late_free   = tracking && !seq_late && (flight_count == 3'd0)
                        && (!tb_active || (tb_guess && tb_done)) && !(tb_active && (tb_target == la_target));
-  assign late_branch = queue_addr + {25'd0, late_slot};
+  assign far_record  = late_free && far_usable;
+  assign late_record = late_free && late_usable;
+  assign late_branch = queue_addr + {25'd0, late_found ? late_slot : {2'b10, far_slot}};
 
   // The buffer's first read can land while the lookahead still belongs to an earlier
   // branch, and a plain indirect branch first in that read then gets no target. Its target
