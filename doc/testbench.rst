@@ -789,6 +789,92 @@ What is left:
   rather than after the slice cycle's bypass, which keeps the read's early target out of
   the compare.
 
+A per-cycle log of decode and fetch, printed from a scratch copy of the RTL, puts the 65
+cycles that the second run of ``dense`` lost on ``30cbbf7`` in the classes below. A lost
+cycle is one in which no execute packet reached the commit tracker, and it is counted at
+the decoder two cycles earlier. The last two columns give what is left after the two
+changes above and the row of the specification's cost table that covers the class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 10 10 22
+
+   * - Class
+     - ``30cbbf7``
+     - Now
+     - Row
+   * - replacement cycle of a location of 1 behind an atoms or indirect-target packet
+     - 5
+     - 5
+     - second (5 allowed)
+   * - location of 1 to 3 right behind the atom and target of a predicated indirect
+       branch taken in one cycle
+     - 7
+     - 8
+     - third (12 allowed)
+   * - read ahead of a chain's second target read again, so the code at that target,
+       or the next target of a longer chain, comes a cycle late
+     - 15
+     - 3
+     - none
+   * - target of a predicated indirect branch recorded one packet before the branch is
+       decoded, with a NOP of five behind it, so it is read at the switch
+     - 5
+     - 2
+     - none
+   * - vector of a location of 3 read early over a target still in the fetch register,
+       so the switch to that target restarts
+     - 2
+     - 0
+     - none
+   * - target of an indirect branch decoded at the switch of the last branch in flight,
+       read ahead of the sequential read that the code at the switch needs next
+     - 4
+     - 4
+     - none
+   * - vector of a location of 2 behind an indirect-target packet not yet in the ingest
+       FIFO when it should be read, so the switch restarts
+     - 4
+     - 4
+     - none
+   * - vector read as a location of 4 is taken, over the target of a branch that NOPs
+       bring to its effect first, so the switch restarts
+     - 2
+     - 2
+     - none
+   * - NOPs that bring a branch's effect forward past the cycle its target is read for
+     - 4
+     - 4
+     - none
+   * - location at the lookahead holding back a chain's read ahead, and the stalls behind
+       it
+     - 5
+     - 5
+     - none
+   * - sequential reads that lose their slot to the buffer's first read or to a vector
+       read early
+     - 4
+     - 4
+     - none
+   * - event not taken by the loop buffer while the commit tracker holds its input
+     - 3
+     - 3
+     - none
+   * - others, one or two cycles each
+     - 5
+     - 5
+     - none
+
+No lost cycle fell on a pattern that a row describes and the model leaves out. Two more
+changes were placed and not kept. The target of an indirect branch decoded at the switch
+of the last branch in flight, with one cycle left, was recorded in the buffer instead of
+read at once (5 cycles). It placed at -0.010 ns alone but at -0.059 ns and -0.172 ns
+in two forms with the second change above, and its decision comes from the boundary
+finder. A location at the
+lookahead held a chain's read ahead back only when it could switch before the second
+branch, which placed at -0.207 ns, -1.094 ns and -0.153 ns in three forms, so its gain
+was not measured.
+
 Every record list matches the model word for word, the error cases included.
 
 Each check added with these cases was seen to fail on a bad input, run with
