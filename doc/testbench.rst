@@ -769,11 +769,8 @@ What is left:
   second run to 6,075 cycles, still 55 over, and are not in the RTL either, since they cost
   routed setup and moved some records of random runs later (run record on sign-off
   closure). The changes listed above take up their causes again with decisions that do
-  not wait for the boundary finder or the read data. Of the 65 cycles that the second
-  run still loses, most fall on sequential reads that lose their slot to a target read
-  in chains of two or three branches, on late records of indirect targets whose branch
-  is decoded in the next cycle, and on the replacement cycles that the table counts.
-  Three more changes were placed and not kept: a full read ahead of the second of two
+  not wait for the boundary finder or the read data. The 65 cycles that the second run
+  still loses are put in classes below. Three more changes were placed and not kept: a full read ahead of the second of two
   chained targets counted as the buffer's first read (4 cycles, placed at -0.109 ns),
   the next target taken at a switch when the NOPs of the first two packets at the
   target bring its branch forward (3 cycles, -0.117 ns), and the vector read ahead while
@@ -781,6 +778,101 @@ What is left:
   (2 cycles, -0.055 ns). The placed slack moves by up to 0.3 ns between such small
   changes, because synthesis rebuilds the path from the bank read data to
   ``fetch_addr`` each time, so every change was placed as it stands.
+
+A per-cycle log of decode and fetch, printed from a scratch copy of the frozen RTL, puts
+the 65 cycles that the second run of ``dense`` loses in the classes below. A lost cycle is
+one in which no execute packet reaches the commit tracker, and it is counted at the
+decoder two cycles earlier. The third column gives what two later changes left of each
+class, and the last the row of the specification's cost table that covers it. Twelve of
+the 65 cycles fall on the table's rows, which allow 17 there, and no lost cycle fell on a
+pattern that a row describes and the model leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 10 12 20
+
+   * - Class
+     - ``30cbbf7``
+     - ``ed060c8``
+     - Row
+   * - replacement cycle of a location of 1 behind an atoms or indirect-target packet
+     - 5
+     - 5
+     - second (5 allowed)
+   * - location of 1 to 3 right behind the atom and target of a predicated indirect
+       branch taken in one cycle
+     - 7
+     - 8
+     - third (12 allowed)
+   * - read ahead of a chain's second target read again, so the code at that target,
+       or the next target of a longer chain, comes a cycle late
+     - 15
+     - 3
+     - none
+   * - target of a predicated indirect branch recorded one packet before the branch is
+       decoded, with a NOP of five behind it, so it is read at the switch
+     - 5
+     - 2
+     - none
+   * - vector of a location of 3 read early over a target still in the fetch register,
+       so the switch to that target restarts
+     - 2
+     - 0
+     - none
+   * - target of an indirect branch decoded at the switch of the last branch in flight,
+       read ahead of the sequential read that the code at the switch needs next
+     - 4
+     - 4
+     - none
+   * - vector of a location of 2 behind an indirect-target packet not yet in the ingest
+       FIFO when it should be read, so the switch restarts
+     - 4
+     - 4
+     - none
+   * - vector read as a location of 4 is taken, over the target of a branch that NOPs
+       bring to its effect first, so the switch restarts
+     - 2
+     - 2
+     - none
+   * - NOPs that bring a branch's effect forward past the cycle its target is read for
+     - 4
+     - 4
+     - none
+   * - location at the lookahead holding back a chain's read ahead, and the stalls behind
+       it
+     - 5
+     - 5
+     - none
+   * - sequential reads that lose their slot to the buffer's first read or to a vector
+       read early
+     - 4
+     - 4
+     - none
+   * - event not taken by the loop buffer while the commit tracker holds its input
+     - 3
+     - 3
+     - none
+   * - others, one or two cycles each
+     - 5
+     - 5
+     - none
+
+The two changes are kept in the history and not built. ``c52904c`` counts the read ahead
+of a chain's second target as the buffer's first read also when no third target follows,
+with the read ahead's address compared in the fetch register (6,068 to 6,057 cycles), and
+``ed060c8`` records the indirect target of the first branch of the queue entry behind an
+empty decode window a cycle earlier (6,057 to 6,052 cycles). Records stay word for word in
+every run and random seeds 1 to 40, and only records of ``loops`` come earlier. Both
+placed within budget, but the routed layout missed setup by 0.369 ns after the ECO, and
+the pair moves sign-off's mutant draw to a new survivor (run record on sign-off closure,
+The rate of dense after the freeze). Three more changes were placed and not kept. Recording
+the target of an indirect branch decoded at the switch of the last branch in flight
+instead of reading it at once gained 5 cycles but placed at -0.010 ns alone and -0.059
+and -0.172 ns with the second change, and its decision comes from the boundary finder.
+Holding a chain's read ahead back only for a location that can switch before the second
+branch placed at -0.207, -1.094 and -0.153 ns in three forms, so its gain was not
+measured. The formatter's stall on a range end while two words are queued (3 cycles)
+needs a deeper write queue, which was not tried.
 
 Every record list matches the model word for word, the error cases included.
 

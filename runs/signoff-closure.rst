@@ -429,6 +429,58 @@ and 16 of 20 with ``loops`` passing, which meets both bars:
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            12,all,caught,test=reset_min,rtl/reset_sync.sv:12: u_ingest.u_write_reset.stage1_q is never reset
 
+The rate of dense after the freeze
+----------------------------------
+
+A fourth round of changes for ``dense`` went onto the frozen RTL of ``30cbbf7``, each
+decided from registers and each judged at placement against the frozen RTL's +0.912 ns
+(testbench document, What is left, gives the lost cycles by class):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Commit
+     - Change
+     - ``dense``
+     - Placed setup slack
+   * - ``30cbbf7``
+     - frozen RTL
+     - 6,068
+     - +0.912 ns (``queue_map[4]`` to ``fetch_addr_q[5]``)
+   * - ``c52904c``
+     - a chain's read ahead of the second target counts as the buffer's first read with
+       no third target behind it
+     - 6,057
+     - +0.916 ns (a slice's valid register to ``tb_seq_addr_q[21]``)
+   * - ``ed060c8``
+     - the indirect target of the first branch behind an empty decode window recorded a
+       cycle earlier
+     - 6,052
+     - +1.009 ns (``ahead_mask[39]`` to ``fetch_other_q[21]``)
+
+Records stay word for word in the eleven named runs and random seeds 1 to 40, with 2,596
+records of ``loops`` earlier and none later. The window allows 6,020, so ``loops`` still
+fails. A clean checkout of ``7eff588`` with the three commits (``c10``) went through
+``make signoff THREADS=8`` as far as the ECO stage, and was stopped there:
+
+.. code-block:: text
+
+   flow: global route, worst setup slack -1.731 ns, total -299.596 ns, worst hold slack 0.016 ns
+   flow: after slew and hold repair, worst setup slack -0.384 ns, total -51.026 ns
+   flow: after the ECO, worst setup slack -0.369 ns, total -49.951 ns, worst hold slack 0.147 ns
+   u_decoder.fetch_other_q[15]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_4)   15.80   16.17   -0.37 (VIOLATED)
+
+The frozen RTL reaches the same point at -0.137 ns (``signoff-26``), and the last ECO
+stage closed only that 0.14 ns with its three rounds, so this layout would not meet setup.
+A scratch run of sign-off's mutants check without ``loops`` on the same checkout found the
+draw moved: 24 of 30 against 25 on the frozen RTL, with a new survivor in ``far_mark``
+(``!entry_branch[far_entry][j]`` inverted), so it would read 25 of 30 with ``loops``. The
+project's miter still proves the decoder survivor (``flight_remaining`` never reset) on the
+changed decoder, in 78 s. The two changes are
+therefore kept in the history (``67ce166`` merges them without their content) and the
+block stays built from ``30cbbf7``.
+
 Release 1.0
 -----------
 

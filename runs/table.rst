@@ -574,6 +574,15 @@ placement script, as the routing record says.
      - 2,462
      - 0
      - 697,550
+   * - ``c10``
+     - ``ed060c8`` (two changes for ``dense`` on ``30cbbf7``, kept in the history), the flow of ``signoff-26``, stopped after the ECO
+     - ECO
+     - -0.369
+     - -49.951
+     - +0.147
+     - 2,142
+     - not read
+     - not read
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
@@ -741,3 +750,7 @@ trials, Routed on the taller core, and on sign-off closure). Their overflow is t
 count of overflowing gcell edges, setup is sign-off's where sign-off ran and the flow's
 after the ECO otherwise, and in ``int2c`` 67 pins stayed over the slew limit because the
 held port nets could not be repaired.
+
+``c10`` is the routing trial of two decode-rate changes after the freeze (run record on
+sign-off closure, The rate of dense after the freeze), with the flow's own figures after
+its ECO stage, where it was stopped.
