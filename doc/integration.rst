@@ -228,7 +228,8 @@ minimum lengths are those of the interface document, section Resets.
      - resets the ingest FIFO on both sides. The tracking is dropped without a record
        and waits for a sync packet, while the image cache, the record buffer and the
        counters are kept. ``trace_ready`` stays low until both sides are released, and
-       for at least 5 TRC_CLK cycles.
+       for at least 5 TRC_CLK cycles. At the specification's periods it rises by the
+       seventh TRC_CLK edge after the release.
    * - ``hresetn``
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - resets the AHB slave, the configuration registers and both sides of the

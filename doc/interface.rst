@@ -512,7 +512,12 @@ The write side of the FIFO is released through a two-flop synchronizer in TRC_CL
 ``trace_ready`` then waits for the read side's release, which reaches it through a second
 two-flop synchronizer and a register. So ``trace_ready`` rises at the sixth TRC_CLK edge
 after the release at the earliest, whatever the phase of the two clocks, and later when
-the read side is released after the write side.
+the read side is released after the write side. The read side opens at the third CORE_CLK
+edge after the release, and ``trace_ready`` rises at the fourth TRC_CLK edge after that,
+or at the sixth after the release if that comes later. At the specification's periods
+(13.333 ns and 14.99 ns) this is the seventh TRC_CLK edge after the release at the
+latest. A synchronizer whose input changes close to its clock edge can take one edge more
+in silicon, which the simulation does not show.
 
 A transfer on the first edge after a reset ends is taken normally on every port: an
 AHB transfer whose address phase falls on the first HCLK edge after ``hresetn`` rises,
