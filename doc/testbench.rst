@@ -292,6 +292,20 @@ gives. One release of ``reset_min`` is placed just after a TRC_CLK edge and 0.3 
 before a CORE_CLK edge, so that the read side of the FIFO opens before the write side and
 ``trace_ready`` waits on the write side's synchronizer alone.
 
+After every release of ``core_rst_n``, ``trc_rst_n`` or both, ``trace_ready`` must also be
+high at the latest edge that the interface document gives. The testbench counts CORE_CLK
+edges after the release to the third, where the read side opens, and samples
+``trace_ready`` 0.1 ns after the fourth TRC_CLK edge after that one, or after the sixth
+TRC_CLK edge after the release if that comes later. An edge at the same instant as the
+release or as the third CORE_CLK edge is not counted. The edges are taken from the clocks
+as they run, so the check follows ``+period_ns``. On a copy of the RTL with one more
+register after ``read_released_q`` in ``rtl/trd_ingest.sv``, ``reset_core``,
+``reset_trace`` and ``reset_min`` failed at all 43 of their releases, with ``trace_ready``
+low at the sixth TRC_CLK edge after the release (the seventh at three of them). The only
+other failing checks were the cases' record checks, which count those failures, and
+``stress`` and ``errors`` passed. In those runs only ``reset_min_trace_phase`` had its
+sixth edge after the release come later than the fourth after the read side opened.
+
 The counters are kept through ``trc_rst_n`` and cleared by ``core_rst_n``. After the reset
 runs the testbench therefore reads ``RECORD_COUNT`` and ``MISS_COUNT`` and compares them
 with the words and requests it saw since the last ``core_rst_n`` (or since the case
@@ -1377,7 +1391,8 @@ groups.
        Resets) now gives the earliest rise, the sixth edge, which follows from the two
        synchronizers in turn, and ``reset_min_trace_phase`` releases the reset at a
        phase where the write side comes last. The mutant fails there (see Survivors on
-       the frozen RTL)
+       the frozen RTL). The document now gives the latest rise as well, which the
+       reset runs check at every release (see Runs)
    * - the ingest gate's test pin, the TRC_CLK mux select stuck at 0
      - an open gate changes only power, and ``test_mode`` is 0 in every run. The open
        ingest gate does change ``la_head_count`` and ``la_head_target`` while the ingest
@@ -1655,6 +1670,8 @@ Known gaps
 - Only the ingest region's clock gate is checked for staying closed while its region
   idles, in its unit testbench, since the block's testbench may not reach inside the
   block. The other four gates change only power when they open too often.
-- The earliest rise of ``trace_ready`` after a release is checked at every release, but
-  only ``reset_min_trace_phase`` is placed at a phase where the write side of the FIFO
-  comes last. No check gives a latest rise.
+- Both the earliest and the latest rise of ``trace_ready`` are checked at every release,
+  but only ``reset_min_trace_phase`` is placed at a phase where the write side of the
+  FIFO comes last. The latest rise is checked as the simulation gives it. The interface
+  document notes that a synchronizer can take one edge more in silicon, which no run
+  here can show.

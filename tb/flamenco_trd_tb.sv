@@ -1147,8 +1147,44 @@ module flamenco_trd_tb;
     ahb_finish(data, 32'h0);
   endtask
 
+  // latest rise of trace_ready after a release
+  // The read side opens at the third CORE_CLK edge after the release, and trace_ready must be
+  // high at the fourth TRC_CLK edge after that one, or at the sixth after the release if that
+  // comes later. An edge at the same instant as the release or as the opening edge does not
+  // count. Both are decided by time, since two edges in one time step wake their waits in no
+  // fixed order.
+  task automatic check_ready_rise(input string which, input real release_time);
+    real open_time;
+    bit opened = 1'b0;
+    int edges = 0;
+    int edges_open = 0;
+    fork
+      begin
+        int core_edges = 0;
+        while (core_edges < 3) begin
+          @(posedge core_clk);
+          if ($realtime > release_time) core_edges++;
+        end
+        open_time = $realtime;
+        opened = 1'b1;
+      end
+      begin
+        while (edges < 6 || edges_open < 4) begin
+          @(posedge trc_clk);
+          if ($realtime > release_time) edges++;
+          if (opened && $realtime > open_time) edges_open++;
+        end
+        #0.1;
+        if (!trace_ready)
+          fail($sformatf("trace_ready low at TRC_CLK edge %0d after the %s release, edge %0d after the read side opened",
+                         edges, which, edges_open));
+      end
+    join
+  endtask
+
   // a reset pulse now, with the next transfer on the first edge after it
   task automatic pulse_reset(input string which, input real length_ns);
+    real release_time;
     if (which == "core" || which == "both") core_rst_n = 1'b0;
     if (which == "trace" || which == "both") trc_rst_n = 1'b0;
     if (which == "ahb") hresetn = 1'b0;
@@ -1161,6 +1197,7 @@ module flamenco_trd_tb;
     end
     core_rst_n = 1'b1;
     trc_rst_n = 1'b1;
+    release_time = $realtime;
     if (which == "ahb") begin
       logic [31:0] value;
       hresetn = 1'b1;
@@ -1182,6 +1219,12 @@ module flamenco_trd_tb;
       records_before_reset = rec_seen;
       misses_before_reset = miss_requests;
     end
+
+    // The latest rise is checked alongside, so that the stimulus after the release keeps
+    // its timing.
+    fork
+      check_ready_rise(which, release_time);
+    join_none
 
     // ready and valid stay low for the first edges after the release. The release reaches
     // trace_ready through two synchronizers in turn, so it stays low for five TRC_CLK edges.
