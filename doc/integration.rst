@@ -229,7 +229,8 @@ minimum lengths are those of the interface document, section Resets.
        and waits for a sync packet, while the image cache, the record buffer and the
        counters are kept. ``trace_ready`` stays low until both sides are released, and
        for at least 5 TRC_CLK cycles. At the specification's periods it rises by the
-       seventh TRC_CLK edge after the release.
+       seventh TRC_CLK edge after the release in simulation, and by the ninth in silicon
+       when its synchronizers resolve late (interface document, Resets).
    * - ``hresetn``
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - resets the AHB slave, the configuration registers and both sides of the

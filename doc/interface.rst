@@ -516,8 +516,10 @@ the read side is released after the write side. The read side opens at the third
 edge after the release, and ``trace_ready`` rises at the fourth TRC_CLK edge after that,
 or at the sixth after the release if that comes later. At the specification's periods
 (13.333 ns and 14.99 ns) this is the seventh TRC_CLK edge after the release at the
-latest. A synchronizer whose input changes close to its clock edge can take one edge more
-in silicon, which the simulation does not show.
+latest in simulation. In silicon a synchronizer whose input changes close to its clock
+edge can take one edge more, and two such delays can fall on one release (the read side's
+CORE_CLK synchronizer and the TRC_CLK synchronizer behind it), so the system should allow
+up to the ninth TRC_CLK edge after the release.
 
 A transfer on the first edge after a reset ends is taken normally on every port: an
 AHB transfer whose address phase falls on the first HCLK edge after ``hresetn`` rises,

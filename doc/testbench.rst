@@ -1672,6 +1672,6 @@ Known gaps
   block. The other four gates change only power when they open too often.
 - Both the earliest and the latest rise of ``trace_ready`` are checked at every release,
   but only ``reset_min_trace_phase`` is placed at a phase where the write side of the
-  FIFO comes last. The latest rise is checked as the simulation gives it. The interface
-  document notes that a synchronizer can take one edge more in silicon, which no run
-  here can show.
+  FIFO comes last. The latest rise is checked as the simulation gives it. The two
+  synchronizer edges more that the interface document allows in silicon are not shown by
+  any run here.
