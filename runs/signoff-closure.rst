@@ -331,6 +331,16 @@ The verdict is the same as well:
 
 ``reset_min`` passes in the bench and on both netlists, with its new release included.
 
+``signoff-27`` is the same command on a clean checkout of ``49cdc2a``, after the testbench
+gained its check of the latest rise of ``trace_ready`` (interface document, Resets). The
+RTL, the constraints and the flow are unchanged, and the run rebuilt the layout stage for
+stage in 29.7 minutes, with the last ECO's rounds at -0.033, -0.006 and +0.002 ns as
+before, to setup +0.002135 ns, hold +0.13184 ns and 50,454 cells. The trunk record, the
+scan shift and the reset simulation pass, and the verdict is that of ``signoff-26`` (23
+passed; bench, gatesim, coverage, mutants and goals open). In the bench and on both
+netlists the three reset runs pass with the new check, so ``trace_ready`` rose by the
+documented edge at every release, on the final netlist as well.
+
 Mutants and coverage without ``loops``
 --------------------------------------
 
@@ -428,6 +438,11 @@ and 16 of 20 with ``loops`` passing, which meets both bars:
    OPEN  mutants      1 of 2 items passed, 404 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            12,all,caught,test=reset_min,rtl/reset_sync.sv:12: u_ingest.u_write_reset.stage1_q is never reset
+
+The ``tool:`` clause was tried once more on a scratch checkout of ``7f75afc`` with the same
+change, still with sign-off 1.6d. The draw, the verdicts and the survivors (0, 15, 16, 22
+and 28, with 94, 99, 101 and 106 in control logic) were those of ``70b2d81``, in 6.4
+minutes. Survivor 0 was again left undecided and survivor 15 again not set aside.
 
 The rate of dense after the freeze
 ----------------------------------
