@@ -862,7 +862,8 @@ pattern that a row describes and the model leaves out.
      - 4
      - 4
      - none
-   * - event not taken by the loop buffer while the commit tracker holds its input
+   * - event not taken by the loop buffer while the commit tracker holds its input,
+       because the formatter's write queue refuses a range (see below)
      - 3
      - 3
      - none
@@ -885,8 +886,20 @@ instead of reading it at once gained 5 cycles but placed at -0.010 ns alone and 
 and -0.172 ns with the second change, and its decision comes from the boundary finder.
 Holding a chain's read ahead back only for a location that can switch before the second
 branch placed at -0.207, -1.094 and -0.153 ns in three forms, so its gain was not
-measured. The formatter's stall on a range end while two words are queued (3 cycles)
-needs a deeper write queue, which was not tried.
+measured.
+
+The three cycles of the loop buffer's class come from the formatter. When a range closes
+a run of repeats, the formatter queues two words in one cycle (the repeat mark and a short
+record), and its three-word write queue then refuses the next range for a cycle, so the
+commit tracker holds its input and the loop buffer cannot take the decoder's event. A
+per-cycle log of ``dense`` shows six such refusals in the second run, three of which cost
+a cycle. A scratch copy of the formatter with a four-word queue, which takes a range
+while it holds two words or fewer, was run through every run of the bench. The second run
+of ``dense`` then took 6,065 cycles, every record list matched, and every other window and
+``LAT_MAX`` were unchanged. Synthesis of that copy put the formatter's worst path at
+-2.62 ns against synthesis's tighter constraints (+0.02 ns before), through the range's
+offset subtraction and the wider write select, and it was not placed. Since the window
+allows 6,020, the change is not in the RTL.
 
 Every record list matches the model word for word, the error cases included.
 
