@@ -521,6 +521,12 @@ edge can take one edge more, and two such delays can fall on one release (the re
 CORE_CLK synchronizer and the TRC_CLK synchronizer behind it), so the system should allow
 up to the ninth TRC_CLK edge after the release.
 
+The core side sees ``trc_rst_n`` through a two-flop synchronizer in CORE_CLK, so the
+tracking goes on until the second CORE_CLK edge after the assertion. A range that ends by
+then is still recorded and leaves with the records already written. This holds for each
+of two trace resets in a row as well, so the first records of a restart between them can
+still leave after the second.
+
 A transfer on the first edge after a reset ends is taken normally on every port: an
 AHB transfer whose address phase falls on the first HCLK edge after ``hresetn`` rises,
 a trace word offered at the first TRC_CLK edge with ``trace_ready`` high, and a fill or
