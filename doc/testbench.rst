@@ -275,7 +275,8 @@ Runs
        both at 60 ns at each of six core cycles after a trace word is taken, then
        ``core_rst_n`` and both at each of six core cycles after a record word leaves,
        then ``trc_rst_n`` released where the read side opens first
-       (``reset_min_trace_phase``), then ``hresetn`` alone at its minimum in mid-traffic
+       (``reset_min_trace_phase``), then ``hresetn`` alone at its minimum in mid-traffic,
+       and last the resync command at five points of ``resync`` (below)
    * - ``+test=random +seed=1``
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
@@ -310,6 +311,65 @@ The counters are kept through ``trc_rst_n`` and cleared by ``core_rst_n``. After
 runs the testbench therefore reads ``RECORD_COUNT`` and ``MISS_COUNT`` and compares them
 with the words and requests it saw since the last ``core_rst_n`` (or since the case
 started).
+
+The resync command (``COMMAND[1]``) drops the tracking like ``trc_rst_n`` but keeps the
+FIFO, so the block skips the packets it has not read up to the next sync packet. The
+``reset_min`` run ends by writing it at five points of one pass of ``resync``, a random
+program without loops or repeats that has a sync packet about every 45 execute packets.
+It stands there rather than in the registers run, which it would have made 40% longer,
+and it makes ``reset_min`` about 4% longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check prefix
+     - Placement of the write
+   * - ``resync_command_in_fill``
+     - during the fill of the first line, which is served after 120 cycles, with the
+       trace held back in front of the second sync packet
+   * - ``resync_command_live``
+     - in running traffic, once trace word 80 is taken
+   * - ``resync_command_indirect``
+     - with the trace held back right behind the indirect target at word 244, once
+       ``EP_COUNT`` stands still and no fill is under way, so the tracking waits with
+       that branch in flight
+   * - ``resync_command_buffered``
+     - 100 cycles into 150 cycles of ``rec_ready`` low, so that records wait in the
+       record buffer
+   * - ``resync_command_atom``
+     - held back as above, right behind the atoms packet at word 345
+
+The record checker reuses the hunt that follows a ``trc_rst_n`` release. Records written
+before the drop may still leave, whole and in the model's order, and then the first record
+of a sync packet must follow, with every later word as the model gives it. The core sees
+the command within 8 core and 4 HCLK cycles of the write, and the testbench cannot tell
+which packets the core had read by then. A restart is therefore accepted at any sync
+packet whose records have not begun to leave, up to the first one taken on the trace port
+after that delay. The records kept must stop short of that sync packet's own record (the
+range that ends with reason ``sync``), because the dropped tracking never reaches the
+sync. An error mark, or any word that is not the next one of the model's list, is taken
+as the first word of the restart and compared with it.
+
+In running traffic ``EP_COUNT`` is read just before the write, and every record whose
+range ended within that count must leave. ``EP_COUNT`` leaves out the packets that earlier
+drops skipped, so the testbench adds the model's count at each restart less ``EP_COUNT``
+at its drop, which it can read only while the trace is held back. Each drop in running
+traffic therefore follows a held one. Where the trace is held back, every record has left
+before the write, and no further word may leave before the restart. ``STATUS`` must read
+tracking before the write and neither tracking nor an error after it (with a fill under
+way at the first point). At the end of the case ``RECORD_COUNT`` and ``MISS_COUNT`` must
+equal the words and requests seen, ``ERROR_COUNT`` must read 0 and ``STATUS`` tracking
+alone. The lines of the dropped stretches need not be requested, so the lines requested
+are not compared with the path.
+
+On the current RTL the five drops keep 0, 41, 182, 210 and 260 record words and restart
+at words 6, 60, 192, 214 and 266 of the model's 280. The checks were seen to fail on a
+copy of the RTL in the build folder whose command also empties the record buffer (the
+read pointer jumps to the write pointer). There ``resync_command_buffered`` kept 197
+words where at least 209 had to leave, and the run then hung until the watchdog at 3 ms.
+The other eleven runs gave the same results as on the RTL, so no earlier check saw the
+change.
 
 The fill responder models the cache's 64 line slots, which are replaced in round-robin
 order from slot 0 after ``core_rst_n`` and emptied by an invalidate. A request for a line
@@ -1636,9 +1696,22 @@ Known gaps
 - A repeat that goes on after the 32-cycle mark timeout has no defined outcome, so no
   case repeats a range of more than 24 packets more than twice, and cases that stall the
   tracking (full buffer, resets) contain no repeats.
-- The resync command is tested only between cases, not in mid-traffic, and the counter
-  clear is not placed in the same cycle as a count. A resync leaves unread packets in
-  the FIFO, so the next sync among them starts the tracking again.
+- The resync command is placed in traffic in ``resync`` only, which has no loops and no
+  repeats, so a drop during a loop or during a repeat is not tested. In running traffic
+  a restart is accepted at any sync packet that the core may not yet have read when the
+  command arrived, since the testbench cannot see the core's read position.
+- The interface document says that no record is ever dropped, but not whether a range
+  that has ended and still waits for the formatter is part of the tracking that the
+  resync command drops. The commit tracker clears its range output on the command, and
+  the formatter refuses every range while eight discontinuity records wait in the record
+  buffer. A copy of the testbench in the build folder held ``rec_ready`` low for 300
+  cycles before the write of ``resync_command_buffered`` instead of 100. Words 194 to 209
+  then held eight discontinuity records, ``EP_COUNT`` already counted the packets of word
+  210 (an indirect range), and that word never left, so the check failed with 210 words
+  kept where 211 must leave. In the committed placement ``EP_COUNT`` read before the
+  write does not yet count the packets of word 210, which is dropped there as well, so
+  the check passes. The question stays open until the documents decide it.
+- The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
 - The rate windows allow the specification's decode costs only where the model can

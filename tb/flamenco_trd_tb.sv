@@ -405,7 +405,10 @@ module flamenco_trd_tb;
   bit hunting = 1'b0;
   bit hunt_allow_half = 1'b0;
   bit hunt_buffer_kept = 1'b0;
+  bit hunt_dropped = 1'b0;
   int hunt_target = 0;
+  int hunt_prefix_end = 0;
+  int hunt_restart = 0;
   bit rec_held = 1'b0;
   logic [31:0] rec_data_held;
   logic [31:0] last_word;
@@ -427,15 +430,19 @@ module flamenco_trd_tb;
     if (hunting) begin
       // After trc_rst_n the records already written may go on, then the restart's first
       // record follows. core_rst_n clears the record buffer, so nothing written before it leaves.
-      if (hunt_buffer_kept && rec_index < hunt_target && word == expect_mem[rec_index]) begin
+      // After a resync the records kept stop short of the restart's sync record, since the
+      // dropped tracking never reaches that sync.
+      if (hunt_buffer_kept && rec_index < hunt_target - int'(hunt_dropped) && word == expect_mem[rec_index]) begin
         rec_time[rec_index] = core_cycle;
         rec_index++;
         last_word = word;
         return;
       end
       if (last_word[31:30] == 2'd1 && !hunt_allow_half)
-        fail("long head left without its tail across the reset");
-      rec_index = hunt_target;
+        fail("long head left without its tail before the restart");
+      hunt_prefix_end = rec_index;
+      rec_index = hunt_dropped ? restart_taking(word) : hunt_target;
+      hunt_restart = rec_index;
       hunting = 1'b0;
     end
     if (rec_index >= expect_count) begin
@@ -460,6 +467,27 @@ module flamenco_trd_tb;
       if (int'(restart_mem[2 * r]) >= trace_index)
         return restart_mem[2 * r + 1];
     return expect_count;
+  endfunction
+
+  // Restart after a resync: the first sync packet past the records kept and up to hunt_target
+  // whose first record word is this one. Any other word is compared against hunt_target's.
+  function automatic int restart_taking(input logic [31:0] word);
+    for (int r = 0; r < restart_count; r++) begin
+      int first;
+      first = restart_mem[2 * r + 1];
+      if (first > rec_index && first <= hunt_target && first < expect_count && expect_mem[first] == word)
+        return first;
+    end
+    return hunt_target;
+  endfunction
+
+  // record words of the ranges that end within the first `packets` execute packets
+  function automatic int words_within(input int packets);
+    int count;
+    count = 0;
+    while (count < expect_count && int'(annot_mem[3 * count]) <= packets)
+      count++;
+    return count;
   endfunction
 
   always @(posedge core_clk) begin
@@ -635,6 +663,7 @@ module flamenco_trd_tb;
     rec_seen = 0;
     mismatch_reports = 0;
     hunting = 1'b0;
+    hunt_dropped = 1'b0;
     counts_exact = 1'b1;
     counts_since_reset = 1'b0;
     records_before_reset = 0;
@@ -1090,6 +1119,136 @@ module flamenco_trd_tb;
     check(value == BLOCK_ID, "registers.R6_read_id_first_edge", $sformatf("ID reads %08x", value));
   endtask
 
+  // COMMAND[1] in traffic
+  // The core may see the command up to 4 HCLK and 8 core cycles after the write, so the
+  // restart may come at any sync packet that the core had not read by then. The latest is the
+  // first one taken on the trace port after that time.
+  int resync_packets = 0;
+  int resync_words = 0;
+
+  // The model's packet count less EP_COUNT, which leaves out the packets of dropped stretches.
+  // It is known again after each held drop, where the count at the drop can be read.
+  int resync_offset = 0;
+
+  task automatic resync_write();
+    logic [31:0] value;
+    resync_words = rec_index;
+    ahb_read(REG_EP_COUNT, value);
+    resync_packets = int'(value);
+    ahb_write(REG_COMMAND, 32'h2);
+    hunt_allow_half = 1'b0;
+    hunt_buffer_kept = 1'b1;
+    hunt_dropped = 1'b1;
+    hunt_target = restart_after(trace_pos);
+    hunting = 1'b1;
+    counts_exact = 1'b0;
+    counts_since_reset = 1'b1;
+    ahb_cycles(4);
+    core_cycles(8);
+    if (hunting)
+      hunt_target = restart_after(trace_pos);
+  endtask
+
+  task automatic resync_restart(input string name, input int fewest, input int most);
+    int start;
+    start = core_cycle;
+    while (hunting && core_cycle - start < 3000) @(posedge core_clk);
+    check(!hunting, {name, ".restarted"}, $sformatf("no restart by trace word %0d", trace_pos));
+    check(hunt_prefix_end >= fewest && hunt_prefix_end <= most, {name, ".records_kept"},
+          $sformatf("%0d record words before the restart at word %0d, %0d to %0d expected", hunt_prefix_end,
+                    hunt_restart, fewest, most));
+  endtask
+
+  // Running traffic: every range that ended within EP_COUNT read before the write must be
+  // written, and later ones may be dropped.
+  task automatic resync_live(input string name);
+    resync_write();
+    resync_restart(name, words_within(resync_packets + resync_offset), expect_count);
+  endtask
+
+  // The trace is held back at word `stop` until the tracking stands, so that the dropped
+  // state can be read, and it then runs on to word `resume`. Every record has left by the
+  // write, and no other may leave before the restart.
+  task automatic resync_held(input string name, input int stop, input int resume);
+    logic [31:0] value;
+    int packets;
+    int tries;
+    check(trace_pos <= stop, {name, ".placed"}, $sformatf("trace at word %0d", trace_pos));
+    trace_end = stop;
+    while (trace_pos < stop) @(posedge core_clk);
+    tries = 0;
+    do begin
+      read_register(REG_EP_COUNT, value);
+      packets = int'(value);
+      core_cycles(60);
+      read_register(REG_EP_COUNT, value);
+      tries++;
+    end while ((int'(value) != packets || fill_busy || miss_valid) && tries < 20);
+    read_register(REG_STATUS, value);
+    check(value[1:0] == 2'b01, {name, ".STATUS_before"}, $sformatf("reads %0h", value));
+    resync_write();
+    resync_after_drop(name, 3'b000, resume);
+  endtask
+
+  // STATUS and EP_COUNT while dropped, with the trace still held, then the restart
+  task automatic resync_after_drop(input string name, input logic [2:0] status, input int resume);
+    logic [31:0] value;
+    int packets;
+    read_register(REG_STATUS, value);
+    check(value[2:0] == status, {name, ".STATUS_dropped"}, $sformatf("reads %0h", value));
+    read_register(REG_EP_COUNT, value);
+    packets = int'(value);
+    while (fill_busy) @(posedge core_clk);
+    trace_end = resume;
+    resync_restart(name, resync_words, resync_words);
+    if (hunt_restart > 0)
+      resync_offset = int'(annot_mem[3 * (hunt_restart - 1)]) - packets;
+  endtask
+
+  // Drops during a fill, with records leaving and waiting in the buffer, and with a branch in
+  // flight. Each live drop follows a held one, which sets the packet offset.
+  task automatic test_resync_in_traffic();
+    string name;
+    logic [31:0] value;
+    name = "resync_command";
+
+    // the first line's fill, with the second sync packet held back
+    fill_latency = 120;
+    start_case("resync");
+    resync_offset = 0;
+    trace_end = restart_mem[2];
+    wait (miss_valid && miss_ready);
+    @(posedge core_clk);
+    fill_latency = 4;
+    core_cycles(10);
+    resync_write();
+    resync_after_drop({name, "_in_fill"}, 3'b100, 246);
+
+    // records leaving
+    while (trace_pos < 80) @(posedge trc_clk);
+    resync_live({name, "_live"});
+
+    // held right behind an indirect target
+    resync_held({name, "_indirect"}, 246, 346);
+
+    // records held in the buffer by rec_ready
+    backpressure = 2;
+    stall_until = core_cycle + 150;
+    core_cycles(100);
+    resync_live({name, "_buffered"});
+    backpressure = 0;
+
+    // held right behind an atoms packet
+    resync_held({name, "_atom"}, 346, trace_count);
+
+    wait_records(name);
+    check_counts(name, 1'b0);
+    read_register(REG_ERROR_COUNT, value);
+    check(value == 0, {name, ".ERROR_COUNT"}, $sformatf("reads %0d", value));
+    read_register(REG_STATUS, value);
+    check(value[3:0] == 4'b0001, {name, ".STATUS"}, $sformatf("reads %0h", value));
+  endtask
+
   // Every read of an idle block returns the same value. Each register is read back to back for
   // 800 core cycles, so the HCLK drift moves the status handshake through all its phases.
   task automatic steady_reads(input string name);
@@ -1211,6 +1370,7 @@ module flamenco_trd_tb;
     hunting = 1'b1;
     hunt_allow_half = which != "trace";
     hunt_buffer_kept = which == "trace";
+    hunt_dropped = 1'b0;
     hunt_target = restart_after(trace_pos);
     counts_exact = 1'b0;
     counts_since_reset = 1'b1;
@@ -1335,6 +1495,9 @@ module flamenco_trd_tb;
     reset_in_traffic("ahb", 20, 80.0);
     wait_records("reset_min_ahb");
     check_counts("reset_min_ahb");
+
+    // the resync command, which drops the tracking as trc_rst_n does but keeps the FIFO
+    test_resync_in_traffic();
   endtask
 
   // random choice of cases and port timing
