@@ -372,7 +372,7 @@ Record port timing
 ^^^^^^^^^^^^^^^^^^
 
 Records leave in the order in which their ranges ended. The record buffer holds 512
-words. When it is full the tracking stalls, and no record is ever dropped.
+words. When it is full the tracking stalls, and no record is dropped for want of room.
 
 Image cache and fill port
 -------------------------
@@ -473,6 +473,10 @@ Where requests meet
 - A fill beat and a tracking read of the same bank in one cycle: the fill beat is
   written first, and the read waits a cycle.
 - ``DECODE_EN`` cleared during a fill: the fill completes.
+- A resync (``COMMAND`` [1]) or ``trc_rst_n`` while a range that has ended still waits
+  for the formatter (while the record buffer is full, for example, or while eight
+  discontinuity records wait in it): the range goes with the tracking and no record of it is
+  written, although ``EP_COUNT`` counts its packets.
 
 Resets
 ------
@@ -523,9 +527,10 @@ up to the ninth TRC_CLK edge after the release.
 
 The core side sees ``trc_rst_n`` through a two-flop synchronizer in CORE_CLK, so the
 tracking goes on until the second CORE_CLK edge after the assertion. A range that ends by
-then is still recorded and leaves with the records already written. This holds for each
-of two trace resets in a row as well, so the first records of a restart between them can
-still leave after the second.
+then goes to the formatter as usual and leaves with the records already written, unless
+it has to wait there (see Where requests meet). This holds for each of two trace resets
+in a row as well, so the first records of a restart between them can still leave after
+the second.
 
 A transfer on the first edge after a reset ends is taken normally on every port: an
 AHB transfer whose address phase falls on the first HCLK edge after ``hresetn`` rises,

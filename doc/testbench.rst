@@ -284,7 +284,11 @@ Runs
 After ``trc_rst_n`` alone the record checker accepts any prefix of whole records of the
 expected list, since the record buffer is kept, and then requires the records from the
 first sync packet sent after the release onwards. ``core_rst_n`` clears the record buffer,
-so after it the next word must be the first record of that sync packet. A word left in the
+so after it the next word must be the first record of that sync packet. When a second
+``trc_rst_n`` comes before the restart of the first has shown a record, the records of that
+restart may still leave, from its first record on and in order, because the tracking runs
+until the second core edge after the assertion (interface document, Resets). The run then
+prints a ``NOTE`` line. A word left in the
 ingest FIFO from before the reset would be parsed ahead of that sync and change or add
 records, and a word left in the record buffer would leave ahead of them. The ready and
 valid outputs are checked low from 1 ns after the assertion and for four cycles of their
@@ -1713,17 +1717,18 @@ Known gaps
   repeats, so a drop during a loop or during a repeat is not tested. In running traffic
   a restart is accepted at any sync packet that the core may not yet have read when the
   command arrived, since the testbench cannot see the core's read position.
-- The interface document says that no record is ever dropped, but not whether a range
-  that has ended and still waits for the formatter is part of the tracking that the
-  resync command drops. The commit tracker clears its range output on the command, and
-  the formatter refuses every range while eight discontinuity records wait in the record
-  buffer. A copy of the testbench in the build folder held ``rec_ready`` low for 300
+- A range that has ended and still waits for the formatter goes with the tracking that
+  the resync command drops (interface document, Where requests meet). The commit tracker
+  clears its range output on the command, and the formatter refuses every range while
+  eight discontinuity records wait in the record buffer. A copy of the testbench in the build folder held ``rec_ready`` low for 300
   cycles before the write of ``resync_command_buffered`` instead of 100. Words 194 to 209
   then held eight discontinuity records, ``EP_COUNT`` already counted the packets of word
   210 (an indirect range), and that word never left, so the check failed with 210 words
   kept where 211 must leave. In the committed placement ``EP_COUNT`` read before the
   write does not yet count the packets of word 210, which is dropped there as well, so
-  the check passes. The question stays open until the documents decide it.
+  the check passes. The check that every range counted by ``EP_COUNT`` before the write
+  still leaves therefore holds only where the formatter is not holding ranges back, and
+  no case checks that such a range is dropped.
 - The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
@@ -1740,8 +1745,18 @@ Known gaps
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface
   document defines it nowhere else.
-- Every run uses the design's own clock periods, so the status handshake is seen only at
-  the phases that 13.333 ns and 20 ns (with the HCLK drift) give.
+- Sign-off and CI run every case at the design's own clock periods, so there the status
+  handshake and the reset releases are seen only at the phases that 13.333 ns, 14.99 ns
+  and 20 ns (with the HCLK drift) give. ``make bench-periods`` runs every run again at
+  CORE_CLK periods of 13.8, 14.8, 16.3, 18.0, 18.4 and 20.0 ns, outside sign-off and CI.
+  On the bench of ``reset_min``'s resync case (the last testbench commit) every run passed
+  at each period but ``loops``, which failed on the rate window of ``dense`` alone (6,068
+  cycles at each period). The first such runs found ``reset_trace`` failing at 13.8, 16.3,
+  18.0 and 18.4 ns, where a second ``trc_rst_n`` came while the records of the restart
+  after the first one were leaving. The record checker now accepts those records (see
+  Runs), and ``reset_trace`` prints a ``NOTE`` at 13.8, 16.3, 18.0, 18.5 and 18.6 ns. With
+  the expected tail of record word 215 altered in a scratch copy of ``resync``, the run at
+  18.0 ns fails on that word.
 - The recovery time counts from the sync packet's first word on the trace port. Where
   the trace runs ahead of the tracking, as in ``errors_a`` and ``errors_b``, that word
   is taken long before the block reaches the error, so the figure holds the tracking

@@ -12,7 +12,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
                  tb/flamenco_trd_tb.sv
 
-.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths bench-gate bench-gate-fails
+.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths bench-periods bench-gate bench-gate-fails
 
 # File list shared by both simulators
 $(BENCH_BUILD)/bench.f: design.json tb/bench.mk
@@ -84,6 +84,26 @@ bench-depths: $(BENCH_BUILD)/bench.f
 	    last=$$(grep -v '^- ' $$dir/$$run.log | tail -n 1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
 	    printf 'depth %-3s %-22s %-5s %s\n' "$$depth" "$$run" "$$result" "$$(grep '^FIGURE' $$dir/$$run.log | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Every run again at other CORE_CLK periods, with TRC_CLK and HCLK as they are, so that the
+# crossings and the reset releases meet the other clocks at other phases. The specification's
+# rate and latency limits count core cycles, so they hold at every period.
+BENCH_PERIODS := 13.8 14.8 16.3 18.0 18.4 20.0
+bench-periods: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
+	@failed=0; \
+	for period in $(BENCH_PERIODS); do \
+	  mkdir -p $(BENCH_BUILD)-period$$period; \
+	  for run in $(BENCH_RUNS); do \
+	    args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$$period"; \
+	    log=$(BENCH_BUILD)-period$$period/$$run.log; \
+	    status=0; \
+	    $< $$args > $$log 2>&1 || status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	    printf 'period %-6s %-22s %-5s %s\n' "$$period" "$$run" "$$result" "$$(grep -e '^FIGURE' -e '^FAIL' $$log | head -3 | tr '\n' ' ')"; \
 	  done; \
 	done; \
 	exit $$failed

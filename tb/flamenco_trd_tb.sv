@@ -407,6 +407,7 @@ module flamenco_trd_tb;
   bit hunt_buffer_kept = 1'b0;
   bit hunt_dropped = 1'b0;
   int hunt_target = 0;
+  int hunt_earlier [$];
   int hunt_prefix_end = 0;
   int hunt_restart = 0;
   bit rec_held = 1'b0;
@@ -438,12 +439,28 @@ module flamenco_trd_tb;
         last_word = word;
         return;
       end
+
+      // A restart between two trace resets may have written its first records before the
+      // second one took effect, and those still leave.
+      for (int i = 0; i < hunt_earlier.size(); i++)
+        if (hunt_buffer_kept && word == expect_mem[hunt_earlier[i]]
+            && (hunt_target >= expect_count || word != expect_mem[hunt_target])) begin
+          rec_index = hunt_earlier[i];
+          repeat (i + 1) void'(hunt_earlier.pop_front());
+          $display("NOTE %s: record word %0d leaves from the restart before the last trace reset", case_name,
+                   rec_index);
+          rec_time[rec_index] = core_cycle;
+          rec_index++;
+          last_word = word;
+          return;
+        end
       if (last_word[31:30] == 2'd1 && !hunt_allow_half)
         fail("long head left without its tail before the restart");
       hunt_prefix_end = rec_index;
       rec_index = hunt_dropped ? restart_taking(word) : hunt_target;
       hunt_restart = rec_index;
       hunting = 1'b0;
+      hunt_earlier.delete();
     end
     if (rec_index >= expect_count) begin
       fail($sformatf("extra record word %08x (%s)", word, describe(word)));
@@ -664,6 +681,7 @@ module flamenco_trd_tb;
     mismatch_reports = 0;
     hunting = 1'b0;
     hunt_dropped = 1'b0;
+    hunt_earlier.delete();
     counts_exact = 1'b1;
     counts_since_reset = 1'b0;
     records_before_reset = 0;
@@ -1367,6 +1385,10 @@ module flamenco_trd_tb;
     end
 
     // the block restarts at the first sync packet sent after the release
+    if (hunting && hunt_buffer_kept && which == "trace" && hunt_target < restart_after(trace_pos))
+      hunt_earlier.push_back(hunt_target);
+    else if (which != "trace")
+      hunt_earlier.delete();
     hunting = 1'b1;
     hunt_allow_half = which != "trace";
     hunt_buffer_kept = which == "trace";
