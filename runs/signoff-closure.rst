@@ -341,6 +341,17 @@ passed; bench, gatesim, coverage, mutants and goals open). In the bench and on b
 netlists the three reset runs pass with the new check, so ``trace_ready`` rose by the
 documented edge at every release, on the final netlist as well.
 
+``signoff-28`` is the same command on a clean checkout of ``b6e3ce2``, whose ``reset_min``
+also drops the tracking with the resync command at five points and whose record checker
+accepts the records of a restart between two trace resets (Trace resets at other core
+periods, below). It took 31.0 minutes and rebuilt the same layout again (the last ECO's
+rounds at -0.033, -0.006 and +0.002 ns, setup +0.002135 ns, hold +0.13184 ns, 50,454
+cells), with the trunk record, the scan shift and the reset simulation passing and the
+verdict of ``signoff-26``. Every run but ``loops`` passes in the bench and on both
+netlists, ``reset_min`` with its resync case included. CI on a clean clone of the same
+commit with an empty HOME passed in 10.2 minutes (14 steps passed, ``floorplan-check``
+failed as listed).
+
 Mutants and coverage without ``loops``
 --------------------------------------
 
@@ -442,7 +453,10 @@ and 16 of 20 with ``loops`` passing, which meets both bars:
 The ``tool:`` clause was tried once more on a scratch checkout of ``7f75afc`` with the same
 change, still with sign-off 1.6d. The draw, the verdicts and the survivors (0, 15, 16, 22
 and 28, with 94, 99, 101 and 106 in control logic) were those of ``70b2d81``, in 6.4
-minutes. Survivor 0 was again left undecided and survivor 15 again not set aside.
+minutes. Survivor 0 was again left undecided and survivor 15 again not set aside. The
+same scratch run on ``b6e3ce2``, whose ``reset_min`` holds the resync case, gave the same
+draw and survivors, and coverage without ``loops`` read 98.7% of lines and 97.8% of
+branches as before.
 
 The rate of dense after the freeze
 ----------------------------------
@@ -495,6 +509,41 @@ project's miter still proves the decoder survivor (``flight_remaining`` never re
 changed decoder, in 78 s. The two changes are
 therefore kept in the history (``67ce166`` merges them without their content) and the
 block stays built from ``30cbbf7``.
+
+Trace resets at other core periods
+----------------------------------
+
+Every bench run was started again by hand at CORE_CLK periods of 14.0, 16.0, 13.7, 18.0
+and 25.0 ns, with the bench of ``ec5134c``. All passed but ``loops`` (the rate window of
+``dense``, 6,068 cycles at every period) and ``reset_trace`` at 18.0 ns. A sweep of the
+three reset runs from 13.4 to 20.0 ns in steps of 0.1 ns then found ``reset_trace``
+failing at 13.8, 16.3, 18.0, 18.5 and 18.6 ns, and ``reset_core`` and ``reset_min``
+passing at all 67 periods:
+
+.. code-block:: text
+
+   FAIL resync: record word 234: expected 400005a9 (long head 0x000016a4), seen 4000047f (long head 0x000011fc)
+   FAIL resync: record word 235: expected 80000011 (long tail reason 0 length 18), seen 80000005 (long tail reason 0 length 6)
+
+A waveform of the same failure at 14.8 ns, from a scratch build that also dumps every
+signal, showed two trace resets 0.49 us apart. The tracking restarted at the sync packet
+of trace word 283 after the first, and its first range ended on the second core edge
+after the second assertion (19.651 us), the edge at which ``trace_restart`` rose
+(19.677 us), since it reaches the core through a two-flop synchronizer. The range went to
+the formatter on the next edge, the one on which the commit tracker dropped the tracking,
+so records 214 and 215 were written and left after the second reset. The checker had dropped the first restart when
+the second reset came, so it took them for the second restart's first record. The RTL
+behaves as its synchronizer gives, so the checker was changed: the records of the restart
+before the last trace reset may still leave, from its first record and in order, and the
+interface document (Resets) now gives the two-edge delay. A first form of the change
+failed ``reset_trace`` at 13.333 ns, where both resets had the same restart, so a word
+that is also the latest restart's first record now ends the hunt as before.
+
+The same delay drops a range that has ended and still waits for the formatter, on a
+resync as on ``trc_rst_n``, and the interface document (Where requests meet) now says so.
+``make bench-periods`` runs every run at 13.8, 14.8, 16.3, 18.0, 18.4 and 20.0 ns. On
+``b6e3ce2`` every run passed at those periods and at 13.333, 18.5 and 18.6 ns, except
+``loops`` on the window of ``dense``.
 
 Release 1.0
 -----------

@@ -583,6 +583,15 @@ placement script, as the routing record says.
      - 2,462
      - 0
      - 697,550
+   * - ``signoff-28``
+     - ``b6e3ce2`` (RTL ``30cbbf7``), the flow of ``signoff-25``, with the testbench's resync case and trace resets in a row
+     - sign-off
+     - +0.002
+     - 
+     - +0.132
+     - 2,462
+     - 0
+     - 697,550
    * - ``c10``
      - ``ed060c8`` (two changes for ``dense`` on ``30cbbf7``, kept in the history), the flow of ``signoff-26``, stopped after the ECO
      - ECO
