@@ -222,7 +222,9 @@ minimum lengths are those of the interface document, section Resets.
      - resets the core side, the ingest FIFO on both sides, the image tags, the record
        buffer pointers and the counters. ``trace_ready``, ``fill_ready``, ``miss_valid``
        and ``rec_valid`` stay low until 4 cycles after the release in their own clock,
-       ``trace_ready`` until 5. The configuration registers are kept.
+       ``trace_ready`` until 5. The configuration registers are kept, and the core runs
+       with ``DECODE_EN`` at 1 until their copy reaches it, within 8 core cycles and
+       4 HCLK cycles of the release.
    * - ``trc_rst_n``
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
      - resets the ingest FIFO on both sides. The tracking is dropped without a record
@@ -235,6 +237,9 @@ minimum lengths are those of the interface document, section Resets.
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - resets the AHB slave, the configuration registers and both sides of the
        configuration and status handshakes. The tracking goes on with the reset values.
+       ``STATUS``, the counters and ``LAT_MAX`` read 0 until the first copy arrives,
+       within 12 core cycles and 4 HCLK cycles of the release (interface document,
+       Configuration registers).
 
 A transfer on the first clock edge after a reset ends is taken normally on every port. In
 the shift mode the tester holds all three resets high. In ``signoff-25`` a simulation of

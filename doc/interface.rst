@@ -197,12 +197,15 @@ rules.
    does not execute. If the location is followed by an exception packet, execution
    continues at the exception vector; if it is followed by a sync packet, at the sync
    address. Every branch still in flight is dropped, including one whose effect falls
-   on the named packet.
+   on the named packet. A location followed by a packet of the wrong kind drops no
+   branch.
 
 The count *N* of a location packet starts after the execute packet that used the
 previous trace packet (the branch that took the last atom or an indirect target, or the
 SPLOOP packet), or after the execute packet named by the previous location. The first
-execute packet after that point is number 1. Loop iterations count packet by packet.
+execute packet after that point is number 1, as is the first execute packet at the
+address of the sync packet that starts the tracking. Loop iterations count packet by
+packet.
 
 Trace packets
 -------------
@@ -225,7 +228,7 @@ type.
    * - 1
      - sync
      - 2
-     - second word: a byte address (bits [1:0] ignored)
+     - second word: a byte address
    * - 2
      - atoms
      - 1
@@ -253,6 +256,8 @@ type.
      -
      - not defined
 
+Bits [1:0] of every address in a trace packet are ignored.
+
 Until the first sync packet after a reset or an error, the block skips every packet.
 That sync packet starts the tracking at its address, with no branch in flight. A later
 sync packet must follow a location packet, and then restarts the tracking at the named
@@ -267,7 +272,8 @@ packet without a location are unexpected as well. A packet of a usable but wrong
 found at the event that needs a packet. A packet that no event can use is found at the
 execute packet after the one that used the previous packet. After a sync packet that
 starts or restarts the tracking, or after an exception, that is the first execute packet
-at the new address. The block then:
+at the new address. Behind a location, such a packet is found at one of the packets that
+the location counts, up to the named one. The block then:
 
 - ends the open range after the last execute packet before the one where the packet
   was found, and writes it with end reason ``error``, followed by an error mark;
@@ -294,7 +300,8 @@ Records
 
 The block writes each address range that the DSP ran straight through as one record.
 A range starts at the first instruction of an execute packet and ends with the last
-instruction of an execute packet. Its end reason says what followed it.
+instruction of an execute packet. Its end reason says what followed it. Addresses wrap at
+2\ :sup:`32`, and a range may cross the top.
 
 .. list-table::
    :header-rows: 1
@@ -339,16 +346,17 @@ A record is one or two words. Bits [31:30] of each word give its kind.
      - [29:27] kind (0 repeat, 1 error); [26:0] repeat count for a repeat mark,
        0 for an error mark
 
-The start offset of a short range counts from the word after the last instruction of
-the previous range. The first range after a sync packet or an error, and any range
-whose offset or length does not fit a short word, is written as a long head and a long
-tail. A repeat mark with count *r* says that the previous range occurred *r* more times
-in a row with the same end reason. The block writes a range as a repeat whenever it
-equals the previous range (start, length and reason) and no other record came between
-them, and it raises the count of a repeat mark while the same range repeats. A repeat
-mark is written when a different range ends, when 32 core cycles pass without a new
-range, or when its count reaches 2\ :sup:`27` − 1. Ranges that end with reason
-``indirect``, ``exception``, ``sync`` or ``error`` are never folded into a repeat.
+The start offset of a short range counts from the word after the last instruction of the
+previous range, and it is taken modulo 2\ :sup:`30` words. The first range after a sync
+packet or an error, and any range whose offset or length does not fit a short word, is
+written as a long head and a long tail. A repeat mark with count *r* says that the
+previous range occurred *r* more times in a row with the same end reason. The block
+writes a range as a repeat whenever it equals the previous range (start, length and
+reason) and no other record came between them, and it raises the count of a repeat mark
+while the same range repeats. A repeat mark is written when a different range ends, when
+32 core cycles pass without a new range, or when its count reaches 2\ :sup:`27` − 1.
+Ranges that end with reason ``indirect``, ``exception``, ``sync`` or ``error`` are never
+folded into a repeat.
 
 Example. A SPLOOP packet of one instruction at 0x0FFC is reached by a branch, and its
 loop packet gives a body of two execute packets (0x1000 to 0x101C, eight instructions)
@@ -387,7 +395,8 @@ line slots, starting at slot 0 after reset.
 
 ``fill_ready`` is high only while a requested line is being received. The fill source
 may send a beat in the cycle after the request is taken. A beat offered while
-``fill_ready`` is low is not taken.
+``fill_ready`` is low is not taken. ``core_rst_n`` abandons a fill in progress, and the
+source sends beats only for a request taken after the release.
 
 Configuration registers
 -----------------------
@@ -416,14 +425,14 @@ and ignore writes.
      - RW
      - 0x00000001
      - [0] ``DECODE_EN``: 0 stops the tracking before its next execute packet, with
-       its state kept
+       its state kept. Bits 31:1 read 0.
    * - 0x008
      - ``COMMAND``
      - WO
      - 0
      - write 1 to [0] invalidates every line; write 1 to [1] drops the tracking
        (as after an error, without a record) until the next sync packet; write 1 to
-       [2] clears the counters and ``LAT_MAX``
+       [2] clears the counters and ``LAT_MAX``. ``COMMAND`` reads 0.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -458,8 +467,10 @@ and ignore writes.
      - [7:0] worst discontinuity latency in core cycles, saturating at 255
 
 Configuration reaches the core within 8 core cycles and 4 HCLK cycles of the write.
-Status and counters are copied to HCLK continuously, and a read returns a copy at most
-12 core cycles and 4 HCLK cycles old. A counter wraps at 2\ :sup:`32`.
+Status and counters are copied to HCLK continuously. After ``hresetn``, ``STATUS``, the
+counters and ``LAT_MAX`` read 0 until the first copy arrives, within 12 core cycles and
+4 HCLK cycles of the release. From then on a read returns a copy at most 12 core cycles
+and 4 HCLK cycles old. A counter wraps at 2\ :sup:`32`.
 
 Where requests meet
 -------------------
@@ -477,6 +488,8 @@ Where requests meet
   for the formatter (while the record buffer is full, for example, or while eight
   discontinuity records wait in it): the range goes with the tracking and no record of it is
   written, although ``EP_COUNT`` counts its packets.
+- A resync or ``trc_rst_n`` while a repeat count is pending: the count is still written
+  as its mark.
 
 Resets
 ------
@@ -499,6 +512,8 @@ and the slave takes it directly. A copy of it reaches the core through a synchro
        ``fill_ready``, ``miss_valid`` and ``rec_valid`` are low from the assertion
        until 4 cycles after the release in their own clock, and ``trace_ready`` until
        5 (see below). Configuration registers are kept and copied to the core again.
+       Until CTRL's copy reaches the core, within 8 core cycles and 4 HCLK cycles of
+       the release, the core uses ``DECODE_EN``'s reset value, 1.
    * - ``trc_rst_n``
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
      - the ingest FIFO on both sides. The tracking is dropped without a record and
