@@ -288,7 +288,7 @@ time the previous copy has been acknowledged.
      - 8 core and 4 HCLK cycles (187 ns)
      - 120 ns
    * - age of a counter copy at a read
-     - 12 core and 4 HCLK cycles (240 ns)
+     - 12 core and 6 HCLK cycles (280 ns)
      - at most 20 core cycles (267 ns) allowed by the check, never exceeded
 
 Top level

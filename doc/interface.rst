@@ -128,6 +128,9 @@ All three valid/ready ports follow the usual rule: a word moves at a rising edge
 valid and ready are both high, and a source that has raised valid holds it and its data
 until that edge. The block never makes its own valid wait for ready.
 
+Each clock may run at the period given or slower, in any ratio to the others, and every
+figure given in cycles holds at every ratio.
+
 Program image and instructions
 ------------------------------
 
@@ -470,7 +473,7 @@ Configuration reaches the core within 8 core cycles and 4 HCLK cycles of the wri
 Status and counters are copied to HCLK continuously. After ``hresetn``, ``STATUS``, the
 counters and ``LAT_MAX`` read 0 until the first copy arrives, within 12 core cycles and
 4 HCLK cycles of the release. From then on a read returns a copy at most 12 core cycles
-and 4 HCLK cycles old. A counter wraps at 2\ :sup:`32`.
+and 6 HCLK cycles old. A counter wraps at 2\ :sup:`32`.
 
 Where requests meet
 -------------------

@@ -628,7 +628,7 @@ module flamenco_trd_tb;
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    // status and counters reach HCLK at most 12 core and 4 HCLK cycles late
+    // status and counters reach HCLK at most 12 core and 6 HCLK cycles late (21 core cycles here)
     core_cycles(14);
     ahb_cycles(5);
     ahb_read(address, data);
