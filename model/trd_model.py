@@ -254,9 +254,9 @@ class Formatter:
             self.pending = 0
             self.foldable = False
 
-    def range(self, start, last, reason, first, packets, total_packets, discontinuity, slots, costs=()):
+    def range(self, start, last, reason, first, packets, total_packets, discontinuity, table_cycles, costs=()):
         key = (start, last, reason)
-        note = dict(eps=total_packets, slots=slots, disc=NO_INDEX, start=start, last=last, reason=reason,
+        note = dict(eps=total_packets, table_cycles=table_cycles, disc=NO_INDEX, start=start, last=last, reason=reason,
                     packets=packets, head=False, first=first, costs=tuple(costs))
         if (not first and self.foldable and key == self.previous
                 and reason in (REASON_BRANCH, REASON_LOOP)):
@@ -283,10 +283,10 @@ class Formatter:
         self.previous_last = last
         self.foldable = True
 
-    def error_mark(self, total_packets, slots, costs=()):
+    def error_mark(self, total_packets, table_cycles, costs=()):
         self._flush()
         self._put((3 << 30) | (MARK_ERROR << 27),
-                  dict(eps=total_packets, slots=slots, disc=NO_INDEX, head=True, reason=REASON_ERROR,
+                  dict(eps=total_packets, table_cycles=table_cycles, disc=NO_INDEX, head=True, reason=REASON_ERROR,
                        costs=tuple(costs)))
         self.foldable = False
 
@@ -553,7 +553,7 @@ class Model:
 
     # decode costs of the specification's table
     def _cost_largest(self, found):
-        # Where several rows fit one event, only the largest is allowed.
+        # Where several rows fit one event, only the largest is counted.
         row = max(range(len(found)), key=lambda index: (found[index], -index))
         if found[row]:
             self._cost(row, found[row])
@@ -676,12 +676,12 @@ def derive(image, trace):
 
 def annotation_words(model):
     """Three words for each record word: running execute-packet count, discontinuity packet
-    index, and running count of the decode cycles that the specification allows."""
+    index, and the running packet count plus the cycles placed on the cost table's rows."""
     out = []
     for note in model.formatter.notes:
         out.append(note["eps"])
         out.append(note["disc"])
-        out.append(note["slots"])
+        out.append(note["table_cycles"])
     return out
 
 
@@ -747,16 +747,16 @@ def decode_records(words):
 def window_summary(model, first, last):
     notes = model.formatter.notes
     packets = notes[last]["eps"] - notes[first]["eps"]
-    allowed = notes[last]["slots"] - notes[first]["slots"]
+    placed = notes[last]["table_cycles"] - notes[first]["table_cycles"] - packets
     rows = ", ".join(f"{name} {b - a}" for name, a, b in zip(COST_NAMES, notes[first]["costs"], notes[last]["costs"]))
-    return f"  window: {packets} packets, {allowed} cycles allowed ({rows})"
+    return f"  window: {packets} packets, {placed} cycles placed on the cost table ({rows})"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", nargs="+", help="case folder holding params.hex, image.hex and trace.hex")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing them")
-    parser.add_argument("--window", action="store_true", help="print the decode cycles that each row allows in the rate window")
+    parser.add_argument("--window", action="store_true", help="print the cycles that the model places on each row of the cost table in the rate window")
     args = parser.parse_args()
     failed = False
     for case_dir in args.case:

@@ -210,7 +210,7 @@ class DecodeCosts(unittest.TestCase):
         self.assertEqual(model.costs[trd_model.COST_LOCATION_BEHIND_USE], 1)
         # the exception's record carries the cycle: packets 0x1000 and 0x1004, one replacement
         notes = [note for note in model.formatter.notes if note.get("reason") == 3]
-        self.assertEqual(notes[0]["slots"] - notes[0]["eps"], 1)
+        self.assertEqual(notes[0]["table_cycles"] - notes[0]["eps"], 1)
 
     def test_location_of_2_behind_atoms_costs_nothing(self):
         memory, trace = self.location_behind_atom(2)
