@@ -39,54 +39,82 @@ One of them alters a word of a case's expected list and sees the model's check f
 Decode costs
 ^^^^^^^^^^^^
 
-The model also counts, for each record, the decode cycles that the specification allows
-so far: one per execute packet, plus the rows of the specification's table of decode costs
-(section Fetch policy) wherever the program and the trace show the pattern. The
-testbench's rate windows take the difference of that count between their two records.
-Where one event fits several rows, only the largest row is counted. A row that depends on
-state the model does not keep is counted only where the model can decide it:
+Every rate window must decode one execute packet per core cycle. The specification's
+cost table (section Fetch policy) lists the cases in which the RTL misses that, and the
+model places cycles on those rows wherever the program and the trace show a row's
+pattern. These placed cycles never widen a window. When a window fails, the testbench
+prints how many of its extra cycles the model places on the rows, so a loss that no row
+explains stands out. The model keeps, for each record, the running count of execute
+packets plus the placed cycles, and the testbench takes the difference of that count
+between the window's two records.
+
+The model places cycles on the rows as follows, and where one event fits several rows
+it places only the largest:
+
+- a taken branch whose packet lasts six cycles or more, 1 cycle,
+- a location of 1 behind an atoms or indirect-target packet, or behind a loop packet
+  under the row's conditions, 1 cycle,
+- a location of 1 or 2 behind a predicated indirect branch taken with its target, and
+  one of 3 there while another branch is in flight or when the location drops the
+  branch, 2 cycles,
+- the second of two branches that take effect one cycle apart, where the target's line
+  has not run yet or its eight instructions run into a line off the path, 1 cycle for
+  every other such branch,
+- a direct branch behind a predicated branch that is not taken in the same read, where a
+  branch was in flight, the direct branch is not the read's second, or no NOP of five
+  cycles or more stands in the 16 instructions after it, 2 cycles,
+- a branch or SPLOOP packet that uses the lookahead beyond the window and the first slot
+  behind it when the vector should be read, 1 cycle.
+
+A row that depends on state the model does not keep is placed only where the model can
+decide it:
 
 - The target buffer is not modelled, so a location of 3 behind a predicated indirect
-  branch and its target is not counted when the branch is alone in flight and takes
+  branch and its target gets nothing when the branch is alone in flight and takes
   effect before the named packet, and a busy buffer never counts for a direct branch
   behind a not-taken predicated branch.
 - Reads are taken to be eight instructions from the start of the stream (a sync address,
   vector, branch target or the first packet after a loop body), then the next eight, as
   the specification's next-address step gives. Inside a loop the reads are not followed,
-  so the last two rows are never counted there.
+  so the last two rows are never placed there.
 - A chain's read ahead counts as short only where the target's line has not been run yet
   in the case, or where the eight instructions run into a line that the path never
   enters. A line that the cache has replaced is not seen.
 
-``python3 model/trd_model.py --window CASE`` prints each row's share of a case's window.
-The unit checks build each row's pattern by hand, with a variant that the row leaves out,
-and each was seen to fail with the other variant's input. In the committed cases these
-windows allow more than their packets:
+``python3 model/trd_model.py --window CASE`` prints the cycles placed on each row in a
+case's window. The unit checks build each row's pattern by hand, with a variant that the
+row leaves out, and each was seen to fail with the other variant's input. The model
+places cycles in these committed windows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 48
+   :widths: 22 12 12 12 42
 
    * - Case
      - Packets
-     - Allowed
+     - Cycles
+     - Placed
      - Rows
    * - ``dense``
      - 6,003
-     - 6,020
+     - 6,068
+     - 17
      - five locations of 1 behind an atoms or indirect-target packet (5), and six
        locations of 1 to 3 behind a predicated indirect branch taken with its target (12)
    * - ``r4_branch_chains``
      - 134
      - 142
+     - 8
      - eight branches whose own packet lasts six cycles or more
    * - ``r2_return_end``
      - 152
-     - 154
+     - 152
+     - 2
      - two branches whose own packet lasts six cycles or more
    * - ``m1_idle_words``
      - 46
-     - 48
+     -
+     - 2
      - two locations of 1 behind an atoms packet (its rate is not checked)
 
 Where the interface document leaves an outcome open, the model raises
@@ -135,8 +163,8 @@ comment naming the command that wrote it.
      - expected record words (model)
    * - ``annot.hex``
      - for each record word: execute packets tracked so far, the index of the
-       discontinuity packet whose record ends there, and the decode cycles allowed so far
-       (model)
+       discontinuity packet whose record ends there, and the packets so far plus the
+       cycles that the model places on rows of the specification's cost table (model)
    * - ``lines.hex``
      - lines the tracking runs through, then lines where a sync packet starts it (model)
    * - ``restart.hex``
@@ -390,8 +418,11 @@ the first word of the record that ends the first run to the first word of the sa
 at the end of the second. The packets between are the model's running count at those two
 records, and the cycles are the core cycles between the two words on the record port.
 Because both ends are the same record with the same history, the record pipeline's delay
-cancels out. The directed cases measure the same way over their second and third passes,
-and each fails when the rate is below 1.0.
+cancels out. The directed cases measure the same way over their second and third passes.
+Every window fails when it takes more core cycles than it holds execute packets, that is
+below a rate of 1.0, with no allowance for any row of the specification's cost table. The
+failure gives the extra cycles and how many of them the model places on those rows (see
+Decode costs).
 
 ``FIGURE discontinuity_latency_cycles`` is ``LAT_MAX``, read over AHB after the workload.
 The testbench writes ``COMMAND`` 4 once the first run's last record has left, so only the
@@ -774,8 +805,9 @@ them where they differ.
        ``7e9809f`` the worst recovery on hits was 76 cycles in ``errors_a``, 103 in
        ``errors_b`` and 33 in ``error_recovery``
    * - review_a
-     - pass
-     - none. ``r11_jump_chains`` (754 in 754; 754 in 758 on ``20b34ca`` and 754 in 850 on
+     - fail
+     - the rate of ``r4_branch_chains`` (134 packets in 142 cycles, 8 over, all 8 placed
+       on branches whose own packet lasts six cycles or more). ``r11_jump_chains`` (754 in 754; 754 in 758 on ``20b34ca`` and 754 in 850 on
        ``7e9809f``), ``r15_nop_delay_slots`` (282 in 282; 282 in 284 and 282 in 286),
        ``first_slot_delay`` (106 in 106; 106 in
        114), ``r11_nop_chains`` (290 in 290; 290 in 320), ``return_delay_branch`` (220 in 220),
@@ -783,8 +815,8 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` and ``far_banks`` pass
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,068 against 6,020 allowed; 6,003 in 6,111 on
-       ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,068, 65 over, 17 of them placed on the cost
+       table's rows; 6,003 in 6,111 on ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -832,8 +864,8 @@ window and the lookahead so that the placed setup slack stays at +0.05 ns or bet
 
 What is left:
 
-- ``dense``: the model now counts the specification's decode costs in its second run (see
-  Decode costs), 17 cycles, so 48 of the 65 lost cycles are still not covered. Twelve
+- ``dense``: the model places 17 of the second run's 65 extra cycles on rows of the
+  specification's cost table (see Decode costs), and 48 on no row. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier
@@ -862,8 +894,8 @@ the 65 cycles that the second run of ``dense`` loses in the classes below. A los
 one in which no execute packet reaches the commit tracker, and it is counted at the
 decoder two cycles earlier. The third column gives what two later changes left of each
 class, and the last the row of the specification's cost table that covers it. Twelve of
-the 65 cycles fall on the table's rows, which allow 17 there, and no lost cycle fell on a
-pattern that a row describes and the model leaves out.
+the 65 cycles fall on the table's rows, on which the model places 17, and no lost cycle
+fell on a pattern that a row describes and the model leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -876,12 +908,12 @@ pattern that a row describes and the model leaves out.
    * - replacement cycle of a location of 1 behind an atoms or indirect-target packet
      - 5
      - 5
-     - second (5 allowed)
+     - second (5 placed)
    * - location of 1 to 3 right behind the atom and target of a predicated indirect
        branch taken in one cycle
      - 7
      - 8
-     - third (12 allowed)
+     - third (12 placed)
    * - read ahead of a chain's second target read again, so the code at that target,
        or the next target of a longer chain, comes a cycle late
      - 15
@@ -963,7 +995,7 @@ of ``dense`` then took 6,065 cycles, every record list matched, and every other 
 ``LAT_MAX`` were unchanged. Synthesis of that copy put the formatter's worst path at
 -2.62 ns against synthesis's tighter constraints (+0.02 ns before), through the range's
 offset subtraction and the wider write select, and it was not placed. Since the window
-allows 6,020, the change is not in the RTL.
+would still fail, the change is not in the RTL.
 
 Every record list matches the model word for word, the error cases included.
 
@@ -974,8 +1006,8 @@ Each check added with these cases was seen to fail on a bad input, run with
 - ``no_hang`` of ``r12_fill_last_packet``, with one expected word added at the end.
 - The fill responder and ``miss_lines``, with line 0x502 taken out of the lines of
   ``r12_fill_last_packet``, so its request counts as one for nothing.
-- The rate of ``r13_long_runs``, with one cycle fewer allowed at the window's end. The
-  other new windows fail on the RTL itself.
+- The rate of ``r13_long_runs``, with the window's bound one cycle lower. The other new
+  windows failed on the RTL itself.
 - ``LAT_MAX`` against 20 and 18 in ``r13_long_runs``, and the rate, in a scratch build
   whose limits are 5 cycles and whose rate bound is one cycle tighter.
 - The recovery bound, with the sync packet of one restart of ``error_recovery`` moved
@@ -1309,9 +1341,9 @@ words with it and records up to 16 cycles earlier, and none later:
   470).
 
 Records that leave earlier break no rule of the documents, so no check is added and the
-trial cases were not kept. Both also show the RTL over their windows, which allow 508 and
-458 cycles, so the rate of this pattern is a further miss of the kind listed for
-``dense``.
+trial cases were not kept. Both also show the RTL over their windows, beyond even the
+508 and 458 cycles that their packets and the model's cost-table cycles come to, so the
+rate of this pattern is a further miss of the kind listed for ``dense``.
 
 A sign-off mutant changes one copy of an unrolled loop, so each case has to reach the very
 bank or slot that the mutant sits in. ``second_jump`` acts only for bank 1, ``first_mark``
@@ -1430,7 +1462,7 @@ groups.
        defined record, so the early read is never wrong. It moves the vector read and
        the exception's first read a cycle earlier. A location of 3 right behind a
        location of 1 or 2 and its exception costs the RTL a cycle, which the
-       specification allows after two packets taken in one cycle, and the mutant saves
+       specification's cost table lists after two packets taken in one cycle, and the mutant saves
        it (a trial case with four such pairs took 122 cycles for 108 packets against
        130). No rule of the documents makes the earlier read wrong, so no case catches
        it
@@ -1667,7 +1699,7 @@ testbench was built on that copy.
        ``scan_en`` check (no edge in 20 cycles)
 
 Without a mutant the new checks pass. The twelve runs give the results listed under
-Results on the current RTL, where ``loops`` fails on its rate window alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
+Results on the current RTL, where ``review_a`` and ``loops`` fail on their rate windows alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
 guard in sign-off's gate-level simulation, which was not run for this change. The
 original RTL keeps ``rec_data`` through the reset because the output words load only when
 a word leaves or a read lands, and both need flops that the reset clears at once.
@@ -1732,15 +1764,12 @@ Known gaps
 - The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
-- The rate windows allow the specification's decode costs only where the model can
-  decide them (see Decode costs above). A location of 3 behind a predicated indirect
-  branch alone in flight, a busy target buffer, a line replaced in the cache, and the
-  reads inside loops are not counted, so a window can still ask for a cycle more than the
-  specification promises. The reads are placed by the specification's next-address step
-  and not seen in the block.
-- Locations of 3 right behind two packets taken in one cycle ran over their rate windows
-  in two trial cases that were not kept (see Survivors on the frozen RTL), so no run
-  checks the rate of that pattern.
+- The model places cycles on the cost table's rows only where it can decide them (see
+  Decode costs above), so the count printed beside a failing window is a guide to the
+  cause, not a measurement.
+- Locations of 3 right behind a location of 1 or 2 and its exception ran over their rate
+  windows in two trial cases that were not kept (see Survivors on the frozen RTL), so no
+  run checks the rate of that pattern.
 - The latency floor holds only for exception and sync packets whose location counts five
   or more. The stamps of indirect targets are checked against the budget of 18 alone.
 - ``ahb_hrdata`` is checked only where a read's data phase ends, since the interface

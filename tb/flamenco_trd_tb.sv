@@ -762,19 +762,22 @@ module flamenco_trd_tb;
     int first;
     int last;
     longint packets;
-    longint allowed;
+    longint placed;
     longint cycles;
     first = params[P_WINDOW_START];
     last = params[P_WINDOW_END];
     // Both ends are the first word of the same record in different passes, so the record pipeline's
     // delay cancels and the cycle count between them is the decode time of the packets between.
     packets = longint'(annot_mem[3 * last]) - longint'(annot_mem[3 * first]);
-    // The model adds the specification's decode costs that it can place to the allowed cycles.
-    allowed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]);
     cycles = rec_time[last] - rec_time[first];
     last_rate = cycles > 0 ? real'(packets) / real'(cycles) : 0.0;
-    check(cycles > 0 && cycles <= allowed, {name, ".decode_rate"},
-          $sformatf("%0d packets in %0d core cycles, %.4f a cycle, %0d cycles allowed", packets, cycles, last_rate, allowed));
+
+    // The model's cycles on the cost table's rows are only printed beside a failure.
+    placed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]) - packets;
+    check(cycles > 0 && cycles <= packets, {name, ".decode_rate"},
+          {$sformatf("%0d packets in %0d core cycles, %.4f a cycle, ", packets, cycles, last_rate),
+           $sformatf("%0d cycles over, of which the model places %0d on rows of the cost table", cycles - packets,
+                     placed)});
     $display("RATE %s %.4f (%0d packets, %0d cycles)", name, last_rate, packets, cycles);
   endtask
 
