@@ -77,6 +77,7 @@
       "+test=stress",
       "+test=loops",
       "+test=errors",
+      "+test=rate_rows",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_trace",

@@ -81,10 +81,18 @@ decide it:
   in the case, or where the eight instructions run into a line that the path never
   enters. A line that the cache has replaced is not seen.
 
+The placed cycles are the model's reading of the table, not a measurement. The
+``rate_rows`` cases (see Rate rows below) show where the two differ: the model places a
+cycle on every branch whose own packet lasts six cycles, while the RTL loses it only
+where that packet is the first one at a branch target, and it places cycles on chains of
+two branches and on direct branches behind a not-taken branch with one-cycle packets
+behind them, where the RTL loses none. A location of 1 behind an atoms packet whose
+branch lies beyond the window loses 2 cycles, and the model places 1.
+
 ``python3 model/trd_model.py --window CASE`` prints the cycles placed on each row in a
 case's window. The unit checks build each row's pattern by hand, with a variant that the
-row leaves out, and each was seen to fail with the other variant's input. The model
-places cycles in these committed windows:
+row leaves out, and each was seen to fail with the other variant's input. Outside
+``rate_rows`` the model places cycles in these committed windows:
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +276,10 @@ Runs
    * - ``+test=protocol``
      - the seven cases of the protocol models (``m1`` to ``m7``), listed below, with
        ``second_branch`` run after ``m4``
+   * - ``+test=rate_rows``
+     - 27 cases with one event of a row of the specification's cost table in every turn
+       of 10 to 15 ordinary packets (see Rate rows below), each window held to one packet
+       a cycle
    * - ``+test=stress``
      - random programs with random backpressure and slow fills with gaps, one-in-four
        backpressure with a throttled trace and a slow ``miss_ready``, 60-cycle fills, and
@@ -729,6 +741,182 @@ specification promises for these patterns on hits.
        instructions and its target in another line. The read starts at four places in
        its fetch packet (slots 0, 3, 5 and 6)
 
+Rate rows
+---------
+
+These cases measure the rows of the specification's cost table at the ports. Each runs
+eight turns from the usual entry, three passes in all, so the second and third passes
+run on cached lines, with no backpressure and the trace ahead of the tracking. A turn
+is 10 to 15 ordinary packets of one to three instructions and then the row's event,
+which leads on to the next turn (the last turn leads to the epilogue). The rate window
+covers the 16 turns of the second and third passes and is held to one packet a cycle,
+so every case that loses a cycle fails. The table gives the figures on the RTL of
+``30cbbf7``. Lost is the window's cycles less its packets, and Placed the cycles that
+the model places on the cost table's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 10 10 10
+
+   * - Case
+     - Event in every turn
+     - Packets, cycles
+     - Lost
+     - Placed
+   * - ``own_packet_straight``
+     - ``B`` to the next turn and ``NOP 6`` in one packet of three, after the ordinary
+       packets
+     - 228, 228
+     - 0
+     - 16
+   * - ``own_packet_line_end``
+     - the same packet as the last of its line, after one-instruction packets
+     - 848, 848
+     - 0
+     - 16
+   * - ``own_packet_target``
+     - ``B`` with ``NOP 5`` to a target whose first packet is ``B`` to the next turn
+       with ``NOP 6``
+     - 260, 276
+     - 16
+     - 16
+   * - ``own_packet_target_indirect``
+     - as ``own_packet_target``, with an indirect branch and ``NOP 6`` at the target
+     - 260, 276
+     - 16
+     - 16
+   * - ``own_packet_target_nop9``
+     - as ``own_packet_target``, with a taken predicated branch and ``NOP 9``
+     - 260, 276
+     - 16
+     - 16
+   * - ``behind_not_taken``
+     - a predicated branch not taken, then a location of 1 and an exception to the next
+       turn
+     - 228, 244
+     - 16
+     - 16
+   * - ``behind_taken``
+     - as ``behind_not_taken``, with the branch taken, so the location drops it
+     - 228, 244
+     - 16
+     - 16
+   * - ``behind_target``
+     - an indirect branch, then a location of 1 and an exception
+     - 228, 244
+     - 16
+     - 16
+   * - ``behind_loop``
+     - a SPLOOP packet, then a location of 1 and an exception to a vector whose first
+       packet is a predicated branch not taken
+     - 308, 324
+     - 16
+     - 16
+   * - ``pair_location_1``
+     - a predicated indirect branch taken with its target, then a location of 1 and an
+       exception
+     - 228, 260
+     - 32
+     - 32
+   * - ``pair_location_2``
+     - as ``pair_location_1`` with a location of 2
+     - 244, 260
+     - 16
+     - 32
+   * - ``pair_location_3``
+     - as ``pair_location_1`` with a location of 3, which drops the branch
+     - 260, 292
+     - 32
+     - 32
+   * - ``pair_location_3_flight``
+     - as ``pair_location_3``, with a direct branch in flight ahead of the pair
+     - 276, 308
+     - 32
+     - 32
+   * - ``pair_location_3_effect``
+     - as ``pair_location_3``, with ``NOP 5`` behind the branch, so it takes effect at
+       the next packet and the location names the second packet at its target
+     - 260, 260
+     - 0
+     - 0
+   * - ``chain_two``
+     - two one-instruction branches in a row, the second target at offset 0xF0 of a line
+       whose next line is off the path
+     - 356, 356
+     - 0
+     - 16
+   * - ``chain_three``
+     - three one-instruction branches in a row, every target the last instruction of a
+       line whose next line is off the path
+     - 372, 388
+     - 16
+     - 16
+   * - ``chain_six``
+     - as ``chain_three`` with six branches
+     - 420, 452
+     - 32
+     - 48
+   * - ``second_branch_delay``
+     - a predicated branch not taken, then ``B`` to the next turn, in one read from the
+       turn's start, and five one-instruction packets
+     - 372, 372
+     - 0
+     - 28
+   * - ``second_branch_nop3``
+     - as ``second_branch_delay``, with ``NOP 3`` and two packets behind the branch
+     - 354, 354
+     - 0
+     - 28
+   * - ``second_branch_nop4``
+     - as ``second_branch_delay``, with ``NOP 4`` and one packet behind the branch
+     - 338, 354
+     - 16
+     - 28
+   * - ``second_branch_flight``
+     - as ``second_branch_delay``, with a direct branch in flight ahead of both
+     - 410, 410
+     - 0
+     - 32
+   * - ``second_branch_third``
+     - two predicated branches not taken, then ``B`` and ``NOP 5``, so the direct branch
+       is the read's third
+     - 330, 362
+     - 32
+     - 32
+   * - ``second_branch_third_delay``
+     - as ``second_branch_third``, with five one-instruction packets behind the branch
+     - 398, 398
+     - 0
+     - 32
+   * - ``beyond_slot2_location2``
+     - a packet of eight from slot 2 of its read, then a packet of eight ending in a
+       predicated branch not taken, then a location of 2 and an exception
+     - 314, 330
+     - 16
+     - 16
+   * - ``beyond_slot5_location2``
+     - as ``beyond_slot2_location2``, from slot 5
+     - 314, 330
+     - 16
+     - 16
+   * - ``beyond_slot3_location1``
+     - as ``beyond_slot2_location2``, from slot 3 and with a location of 1
+     - 316, 348
+     - 32
+     - 16
+   * - ``beyond_slot7_location1``
+     - as ``beyond_slot3_location1``, from slot 7
+     - 310, 342
+     - 32
+     - 16
+
+The record times show the same loss in every turn of a case, except in the two cases
+with a location of 1 beyond the window, where the loss of some turns is split between
+two records.
+Without the row's event the same turns lose nothing: turns that end in ``B`` and
+``NOP 5``, in an exception after a location of 4, or in a location of 2 behind an atoms
+packet ran at 1.0 in trial cases that were not kept.
+
 Revised fetch path
 ------------------
 
@@ -780,7 +968,7 @@ A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines)
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 4.5 s together in Verilator, after a build of five to thirty
+All thirteen runs take about 4.5 s together in Verilator, after a build of five to thirty
 minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes about 1.6 s
 and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
 revised fetch path were added, all twelve were also run in the simulator with the same
@@ -817,6 +1005,10 @@ them where they differ.
      - fail
      - the rate of ``dense`` (6,003 in 6,068, 65 over, 17 of them placed on the cost
        table's rows; 6,003 in 6,111 on ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
+   * - rate_rows
+     - fail
+     - the rates of 19 of its 27 cases, as listed under Rate rows. Every record and
+       counter check passes
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -1699,7 +1891,7 @@ testbench was built on that copy.
        ``scan_en`` check (no edge in 20 cycles)
 
 Without a mutant the new checks pass. The twelve runs give the results listed under
-Results on the current RTL, where ``review_a`` and ``loops`` fail on their rate windows alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
+Results on the current RTL, where ``review_a``, ``loops`` and ``rate_rows`` fail on their rate windows alone, and ``make bench-gate`` passes. The new port rule reads only ports, so it needs no
 guard in sign-off's gate-level simulation, which was not run for this change. The
 original RTL keeps ``rec_data`` through the reset because the output words load only when
 a word leaves or a read lands, and both need flops that the reset clears at once.
@@ -1766,7 +1958,7 @@ Known gaps
   with its misses, is not checked.
 - The model places cycles on the cost table's rows only where it can decide them (see
   Decode costs above), so the count printed beside a failing window is a guide to the
-  cause, not a measurement.
+  cause, not a measurement. The ``rate_rows`` cases measure each row at the ports.
 - Locations of 3 right behind a location of 1 or 2 and its exception ran over their rate
   windows in two trial cases that were not kept (see Survivors on the frozen RTL), so no
   run checks the rate of that pattern.

@@ -964,6 +964,19 @@ module flamenco_trd_tb;
     run_case("m7_line_end_branch");
   endtask
 
+  // one row of the specification's decode-cost table in every turn
+  task automatic test_rate_rows();
+    string names [27] = '{
+      "own_packet_straight", "own_packet_line_end", "own_packet_target", "own_packet_target_indirect",
+      "own_packet_target_nop9", "behind_not_taken", "behind_taken", "behind_target", "behind_loop",
+      "pair_location_1", "pair_location_2", "pair_location_3", "pair_location_3_flight", "pair_location_3_effect",
+      "chain_two", "chain_three", "chain_six", "second_branch_delay", "second_branch_nop3", "second_branch_nop4",
+      "second_branch_flight", "second_branch_third", "second_branch_third_delay", "beyond_slot2_location2",
+      "beyond_slot5_location2", "beyond_slot3_location1", "beyond_slot7_location1"};
+    foreach (names[i])
+      run_case(names[i]);
+  endtask
+
   task automatic test_stress();
     backpressure = 1;
     fill_latency = 20;
@@ -1581,6 +1594,7 @@ module flamenco_trd_tb;
       "review_a": test_review_a();
       "review_b": test_review_b();
       "protocol": test_protocol();
+      "rate_rows": test_rate_rows();
       "stress": test_stress();
       "loops": test_loops();
       "errors": test_errors();

@@ -1956,6 +1956,219 @@ def run_random(name, seed, blocks, budget, passes=1, flags=0, program_options=No
             continue
 
 
+# rate rows: one event of a row of the specification's decode-cost table in every turn
+
+ROW_TURNS = 8
+
+
+def row_scenario(event, spacing=0x200):
+    """Turns of 10 to 15 ordinary packets, each ending in the row's event, which leads on to
+    the next turn. The last turn leads to the epilogue."""
+    def scenario(program, oracle):
+        for turn in range(ROW_TURNS):
+            start = program.base + 0x400 + turn * spacing
+            program.org(start)
+            if turn == 0:
+                program.label("scenario")
+            program.label(f"turn_{turn}")
+            program.plain_eps(10 + (turn * 3) % 6, widest=3)
+            following = f"turn_{turn + 1}" if turn + 1 < ROW_TURNS else "epilogue"
+            event(program, oracle, turn, start, following)
+    return scenario
+
+
+def pad_to(program, start, slot):
+    """One-instruction packets up to the given slot of a read of eight from `start`."""
+    while (program.cursor - start) // 4 % 8 != slot:
+        program.ep(("x",))
+
+
+def exception_at(program, oracle, count, following):
+    """Ordinary packets up to the count-th, which the exception replaces."""
+    program.plain_eps(count - 1, widest=2)
+    named = program.ep(("x",))
+    program.plain_eps(3, widest=2)
+    oracle.set_exception(named, 1, following, None)
+
+
+def own_packet(kind, cycles, place="straight"):
+    # The branch and its NOP in one packet of `cycles` cycles, in straight code, as the first
+    # packet at a branch target, or as the last packet of a line.
+    def event(program, oracle, turn, start, following):
+        if place == "target":
+            program.ep(("b", f"own_{turn}"))
+            program.ep(("nop", 5))
+            program.org(start + 0x100)
+            program.label(f"own_{turn}")
+        elif place == "line_end":
+            while program.cursor < start + 0xF4:
+                program.ep(("x",))
+        if kind == "direct":
+            program.ep(("x",), ("b", following), ("nop", cycles))
+        elif kind == "predicated":
+            where = program.ep(("b", following, 2), ("nop", cycles))
+            oracle.set_atoms(where, [1])
+        else:
+            where = program.ep(("x",), ("ib",), ("nop", cycles))
+            oracle.set_target(where, [following])
+    return event
+
+
+def location_behind_use(use):
+    # a location of 1 right behind the trace packet that the last packet took
+    def event(program, oracle, turn, start, following):
+        if use == "not_taken":
+            where = program.ep(("x",), ("b", f"turn_{turn}", 1))
+            oracle.set_atoms(where, [0])
+        elif use == "taken":
+            where = program.ep(("b", f"turn_{turn}", 4))
+            oracle.set_atoms(where, [1])
+        elif use == "target":
+            where = program.ep(("x",), ("ib",))
+            oracle.set_target(where, [f"turn_{turn}"])
+        else:
+            # a loop packet, and a vector whose first packet takes an atoms packet
+            where = program.ep(("x",), ("sp",))
+            oracle.loops[where] = (3, 4, 0)
+            program.plain_eps(3, widest=2)
+            oracle.set_exception(where + 8, 1, f"vector_{turn}", None)
+            program.org(start + 0x180)
+            vector = program.ep(("b", f"turn_{turn}", 6), name=f"vector_{turn}")
+            oracle.set_atoms(vector, [0])
+            program.plain_eps(2, widest=2)
+            program.ep(("b", following))
+            program.ep(("nop", 5))
+            return
+        exception_at(program, oracle, 1, following)
+    return event
+
+
+def location_behind_pair(count, flight=False, nop_after=False):
+    # A predicated indirect branch takes its atom and its target in one cycle. Where the
+    # location drops the branch, its target is the turn's own start, a cached line.
+    def event(program, oracle, turn, start, following):
+        if flight:
+            program.ep(("b", f"turn_{turn}"))
+        target = f"target_{turn}" if nop_after else f"turn_{turn}"
+        where = program.ep(("ib", 5))
+        oracle.set_atoms(where, [1])
+        oracle.set_target(where, [target])
+        if nop_after:
+            program.ep(("nop", 5))
+            program.org(start + 0x180)
+            program.label(target)
+            exception_at(program, oracle, count - 1, following)
+        else:
+            exception_at(program, oracle, count, following)
+    return event
+
+
+def chain_pair(offset):
+    # Two branches take effect one cycle apart, and the read of the second target runs from
+    # `offset` in its line into a line off the path, so it brings fewer than eight instructions.
+    def event(program, oracle, turn, start, following):
+        program.ep(("b", f"first_{turn}"))
+        program.ep(("b", f"second_{turn}"))
+        program.plain_eps(4, widest=1)
+        program.org(start + 0x100)
+        program.ep(("x",), name=f"first_{turn}")
+        program.org(start + 0x100 + offset)
+        program.ep(("b", following), name=f"second_{turn}")
+        program.ep(("nop", 5))
+    return event
+
+
+def chain_run(count):
+    # `count` one-instruction branches in a row, so their effects fall one cycle apart. Every
+    # target is the last instruction of its line, and the line after it is off the path.
+    def event(program, oracle, turn, start, following):
+        for index in range(count):
+            program.ep(("b", f"link_{turn}_{index}"))
+        program.plain_eps(6 - count, widest=1)
+        for index in range(count - 1):
+            program.org(start + 0x200 * (index + 1) + 0xFC)
+            program.ep(("x",), name=f"link_{turn}_{index}")
+        program.org(start + 0x200 * count + 0xF8)
+        program.ep(("b", following), name=f"link_{turn}_{count - 1}")
+        program.ep(("nop", 5))
+    return event
+
+
+def second_branch(variant):
+    # A predicated branch that is not taken and a direct branch behind it, in one read
+    def event(program, oracle, turn, start, following):
+        pad_to(program, start, 0)
+        if variant == "flight":
+            program.ep(("b", f"flight_{turn}"))
+        if variant.startswith("third"):
+            where = program.ep(("b", f"turn_{turn}", 2))
+            oracle.set_atoms(where, [0])
+        where = program.ep(("b", f"turn_{turn}", 1))
+        oracle.set_atoms(where, [0])
+        program.ep(("b", following))
+        if variant.startswith("nop"):
+            program.ep(("nop", int(variant[3:])))
+            program.plain_eps(5 - int(variant[3:]), widest=1)
+        elif variant == "third":
+            program.ep(("nop", 5))
+        elif variant == "flight":
+            program.plain_eps(3, widest=1)
+            program.org(start + 0x180)
+            program.ep(("x",), name=f"flight_{turn}")
+            program.ep(("x",))
+        else:
+            program.plain_eps(5, widest=1)
+    return event
+
+
+def beyond_window(slot, count):
+    # A predicated branch that is not taken ends a packet of eight, behind another packet of
+    # eight that starts at `slot` of its read, and a location of `count` follows its atom.
+    def event(program, oracle, turn, start, following):
+        pad_to(program, start, slot)
+        program.ep(*[("x",)] * 8)
+        where = program.ep(*[("x",)] * 7, ("b", f"turn_{turn}", 3))
+        oracle.set_atoms(where, [0])
+        exception_at(program, oracle, count, following)
+    return event
+
+
+ROW_CASES = {
+    "own_packet_straight": (own_packet("direct", 6), 0x200),
+    "own_packet_line_end": (own_packet("direct", 6, "line_end"), 0x200),
+    "own_packet_target": (own_packet("direct", 6, "target"), 0x200),
+    "own_packet_target_indirect": (own_packet("indirect", 6, "target"), 0x200),
+    "own_packet_target_nop9": (own_packet("predicated", 9, "target"), 0x200),
+    "behind_not_taken": (location_behind_use("not_taken"), 0x200),
+    "behind_taken": (location_behind_use("taken"), 0x200),
+    "behind_target": (location_behind_use("target"), 0x200),
+    "behind_loop": (location_behind_use("loop"), 0x200),
+    "pair_location_1": (location_behind_pair(1), 0x200),
+    "pair_location_2": (location_behind_pair(2), 0x200),
+    "pair_location_3": (location_behind_pair(3), 0x200),
+    "pair_location_3_flight": (location_behind_pair(3, flight=True), 0x200),
+    "pair_location_3_effect": (location_behind_pair(3, nop_after=True), 0x200),
+    "chain_two": (chain_pair(0xF0), 0x400),
+    "chain_three": (chain_run(3), 0x1000),
+    "chain_six": (chain_run(6), 0x1000),
+    "second_branch_delay": (second_branch("delay"), 0x200),
+    "second_branch_nop3": (second_branch("nop3"), 0x200),
+    "second_branch_nop4": (second_branch("nop4"), 0x200),
+    "second_branch_flight": (second_branch("flight"), 0x200),
+    "second_branch_third": (second_branch("third"), 0x200),
+    "second_branch_third_delay": (second_branch("third_delay"), 0x200),
+    "beyond_slot2_location2": (beyond_window(2, 2), 0x200),
+    "beyond_slot5_location2": (beyond_window(5, 2), 0x200),
+    "beyond_slot3_location1": (beyond_window(3, 1), 0x200),
+    "beyond_slot7_location1": (beyond_window(7, 1), 0x200),
+}
+
+
+def row_cases():
+    return {name: (lambda name=name, seed=seed: run_script(name, seed, row_scenario(*ROW_CASES[name]), 0x90000))
+            for seed, name in enumerate(ROW_CASES, 201)}
+
+
 # the case list
 
 ERROR_KINDS = ["indirect_for_atom", "atoms_for_indirect", "loop_address", "exception_alone", "bad_type",
@@ -2059,6 +2272,7 @@ def build(names):
         "error_recovery": lambda: run_script("error_recovery", 166, scenario_error_recovery, 0x80000, passes=2,
                                              flags=FLAG_ERRORS | FLAG_RECOVERY, oracle_class=RecoveryScript),
     }
+    cases.update(row_cases())
     for name in names or cases:
         cases[name]()
 
