@@ -88,8 +88,9 @@ to 36,000, and the choice of ``INGEST_DEPTH`` are in the section on sizing below
 Pipeline
 --------
 
-The tracking decodes one execute packet per core cycle while its instructions hit in
-the image cache. Fetch runs ahead of decode in six steps.
+The tracking must decode one execute packet per core cycle while its instructions hit
+in the image cache. The RTL misses this rate in the cases that the table at the end of
+Fetch policy lists. Fetch runs ahead of decode in six steps.
 
 1. **Next address.** The fetch address register takes the next of: a redirect from
    decode (a target or vector that was not read ahead), a direct target from the
@@ -353,53 +354,65 @@ target, and the buffer keeps it while the location waits at the lookahead. A vec
 early for such a location behind an indirect-target packet likewise stays in the buffer
 when the branch that takes the packet is decoded.
 
-These cases still cost decode cycles.
+In the cases below the RTL loses decode cycles on hits, so it misses the rate of one
+execute packet per core cycle there. The cycles are the worst loss for one event that
+the testbench's ``rate_rows`` run measured on the RTL of ``30cbbf7``. Each of its cases
+runs 16 turns of 10 to 15 ordinary packets on cached lines, with no backpressure and the
+trace ahead of the tracking, and places the event once in every turn. A case's figure is
+the lost cycles of its rate window divided by its 16 turns, and the table gives the
+worst case of each row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 50 14 36
 
    * - Case
-     - Cycles
-     - Testbench
+     - Cycles lost
+     - ``rate_rows`` cases (cycles a turn)
    * - a branch whose own packet lasts six cycles or more (``B X`` and ``NOP 6``), since
        the target is the very next packet but is read two cycles after the branch is
        decoded
      - 1
-     - counted for every taken branch whose packet lasts six cycles or more
+     - ``own_packet_target``, ``own_packet_target_indirect``,
+       ``own_packet_target_nop9`` (1), where the packet is the first one at a branch
+       target. The same packet in straight code or as the last packet of a line
+       (``own_packet_straight``, ``own_packet_line_end``) loses nothing
    * - a location of count 1 behind an atoms or indirect-target packet, or behind a loop
        packet when the first packet at the vector needs a trace packet or a location
        follows the exception or sync, since the replacement then takes a decode cycle
      - 1
-     - counted for every such location
+     - ``behind_not_taken``, ``behind_taken``, ``behind_target``, ``behind_loop`` (1)
    * - a location of 1 or 2 right behind two packets that are taken in one cycle (a
        predicated indirect branch with its target), or one of 3 there unless the branch
        is the only one in flight, its target is in the buffer and it takes effect at the
        next packet, since the exception or sync behind it is parsed two cycles after the
        pair is taken
-     - up to 2
-     - 2 counted for a location of 1 or 2, and for one of 3 while another branch is in
-       flight or when the location drops the branch. Not counted for one of 3 behind a
-       branch alone that takes effect first, because the model cannot see the buffer
+     - 2
+     - ``pair_location_1``, ``pair_location_3``, ``pair_location_3_flight`` (2),
+       ``pair_location_2`` (1). A location of 3 behind a branch alone that takes effect
+       at the next packet (``pair_location_3_effect``) loses nothing
    * - branches that take effect one cycle apart, from a read ahead that misses or
        brings fewer than eight instructions, since the buffer then reads that target
        again
-     - 1 for every other branch
-     - counted where the target's line has not run yet (a miss), or where the eight
-       instructions run into a line off the path; a line replaced in the cache is not
-       counted
+     - 2 a chain
+     - ``chain_six`` (2), ``chain_three`` (1), with every target the last instruction
+       of a line whose next line is off the path. Two such branches (``chain_two``)
+       lose nothing
    * - a direct branch behind a predicated branch that is not taken in the same read,
        when it is not the read's second branch, or no NOP of five or more cycles follows
        it in the decode window, or a branch is in flight or the buffer is busy
      - 2
-     - counted where reads of eight from the start of the stream put both branches in one
-       read, and a branch was in flight, the direct branch is not the read's second, or no
-       such NOP stands in the 16 instructions after it. A busy buffer is not counted
+     - ``second_branch_third`` (2, the read's third branch, with ``NOP 5`` behind it),
+       ``second_branch_nop4`` (1, ``NOP 4`` and a packet behind it). One-cycle packets or
+       ``NOP 3`` behind it, or a direct branch in flight, lose nothing
+       (``second_branch_delay``, ``second_branch_nop3``, ``second_branch_flight``,
+       ``second_branch_third_delay``)
    * - a branch or SPLOOP packet that uses the lookahead but lies beyond the window
        and the first slot behind it when the vector should be read
      - 1
-     - counted where reads of eight from the start of the stream place it there, outside
-       loops
+     - ``beyond_slot2_location2``, ``beyond_slot5_location2`` (1), and
+       ``beyond_slot3_location1``, ``beyond_slot7_location1`` (2, where the location of
+       1 behind the atoms packet adds the second row)
 
 A read of the next sequential line that misses stops sequential reading and requests
 nothing. A line is requested only when the decoder needs an instruction from it, so a
