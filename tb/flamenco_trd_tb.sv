@@ -762,19 +762,22 @@ module flamenco_trd_tb;
     int first;
     int last;
     longint packets;
-    longint allowed;
+    longint placed;
     longint cycles;
     first = params[P_WINDOW_START];
     last = params[P_WINDOW_END];
     // Both ends are the first word of the same record in different passes, so the record pipeline's
     // delay cancels and the cycle count between them is the decode time of the packets between.
     packets = longint'(annot_mem[3 * last]) - longint'(annot_mem[3 * first]);
-    // The model adds the specification's decode costs that it can place to the allowed cycles.
-    allowed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]);
     cycles = rec_time[last] - rec_time[first];
     last_rate = cycles > 0 ? real'(packets) / real'(cycles) : 0.0;
-    check(cycles > 0 && cycles <= allowed, {name, ".decode_rate"},
-          $sformatf("%0d packets in %0d core cycles, %.4f a cycle, %0d cycles allowed", packets, cycles, last_rate, allowed));
+
+    // The model's cycles on the cost table's rows are only printed beside a failure.
+    placed = longint'(annot_mem[3 * last + 2]) - longint'(annot_mem[3 * first + 2]) - packets;
+    check(cycles > 0 && cycles <= packets, {name, ".decode_rate"},
+          {$sformatf("%0d packets in %0d core cycles, %.4f a cycle, ", packets, cycles, last_rate),
+           $sformatf("%0d cycles over, of which the model places %0d on rows of the cost table", cycles - packets,
+                     placed)});
     $display("RATE %s %.4f (%0d packets, %0d cycles)", name, last_rate, packets, cycles);
   endtask
 
@@ -959,6 +962,19 @@ module flamenco_trd_tb;
     run_case("m5_target_miss");
     run_case("m6_late_atom_at_effect");
     run_case("m7_line_end_branch");
+  endtask
+
+  // one row of the specification's decode-cost table in every turn
+  task automatic test_rate_rows();
+    string names [27] = '{
+      "own_packet_straight", "own_packet_line_end", "own_packet_target", "own_packet_target_indirect",
+      "own_packet_target_nop9", "behind_not_taken", "behind_taken", "behind_target", "behind_loop",
+      "pair_location_1", "pair_location_2", "pair_location_3", "pair_location_3_flight", "pair_location_3_effect",
+      "chain_two", "chain_three", "chain_six", "second_branch_delay", "second_branch_nop3", "second_branch_nop4",
+      "second_branch_flight", "second_branch_third", "second_branch_third_delay", "beyond_slot2_location2",
+      "beyond_slot5_location2", "beyond_slot3_location1", "beyond_slot7_location1"};
+    foreach (names[i])
+      run_case(names[i]);
   endtask
 
   task automatic test_stress();
@@ -1578,6 +1594,7 @@ module flamenco_trd_tb;
       "review_a": test_review_a();
       "review_b": test_review_b();
       "protocol": test_protocol();
+      "rate_rows": test_rate_rows();
       "stress": test_stress();
       "loops": test_loops();
       "errors": test_errors();
