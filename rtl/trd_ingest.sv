@@ -90,7 +90,11 @@ module trd_ingest
 
   // Resets
   // Either port reset clears both sides of the FIFO. The write side opens
-  // trace_ready only once it has seen the read side released.
+  // trace_ready only once it has seen the read side released. Toward the tracking
+  // the read side is cleared by trace_restart on the CORE_CLK edge that drops the
+  // tracking, and held clear while it stays high, so that trc_rst_n never changes
+  // the lookahead or a gate enable between edges. Only the release flag and the
+  // free pointer, which the tracking does not see, take trc_rst_n asynchronously.
   logic fifo_arst_n;
   logic write_rst_n;
   logic read_rst_n;
@@ -236,9 +240,11 @@ module trd_ingest
   position_t             written_q;
   logic                  words_waiting_q;
 
+  // Not cleared by trc_rst_n. The write side's reset can move the code by more than
+  // one bit, and the parser stays cleared until the synchronizer has settled on it.
   sync_2ff #(.WIDTH(CODE_WIDTH), .RESET_VALUE(START_CODE)) u_write_sync (
     .clk   (core_clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_n),
     .d     (write_code),
     .q     (write_code_sync)
   );
@@ -351,8 +357,10 @@ module trd_ingest
   assign third_word = words[step(scan_plus_one).address];
   assign third_type = third_word[31:28];
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_plain_q <= 1'b0;
+    end else if (trace_restart) begin
       head_plain_q <= 1'b0;
     end else if (load && first_two_words) begin
       head_plain_q <= (available >= 3) && (third_type != PKT_LOCATION) && (third_type != PKT_IDLE);
@@ -373,8 +381,11 @@ module trd_ingest
   assign head_inherit = load && ((first_type == PKT_EXCEPTION) || (first_type == PKT_SYNC))
                         && (head_stamped_q || (head_vector_q && la_head_read));
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_vector_q  <= 1'b0;
+      head_stamped_q <= 1'b0;
+    end else if (trace_restart) begin
       head_vector_q  <= 1'b0;
       head_stamped_q <= 1'b0;
     end else begin
@@ -421,8 +432,19 @@ module trd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_q <= '0;
+      la_valid_q <= 1'b0;
+      la_start_q <= '0;
+      atom_index_q <= '0;
+      stamped_q <= 1'b0;
+      behind_valid_q <= 1'b0;
+      behind_start_q <= '0;
+      behind_stamped_q <= 1'b0;
+      behind_vector_q <= 1'b0;
+      behind_sync_q <= 1'b0;
+    end else if (trace_restart) begin
       scan_q <= '0;
       la_valid_q <= 1'b0;
       la_start_q <= '0;
@@ -559,8 +581,13 @@ module trd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_q <= '0;
+      retire_used_q <= '0;
+      pending_q <= '0;
+      retire_busy_q <= 1'b0;
+    end else if (trace_restart) begin
       retire_q <= '0;
       retire_used_q <= '0;
       pending_q <= '0;
@@ -575,7 +602,9 @@ module trd_ingest
 
   // Free pointer
   // It follows the retire position one word a cycle, so its code never changes
-  // more than one bit between two TRC_CLK samples.
+  // more than one bit between two TRC_CLK samples. A trace reset holds it at the
+  // start from the assertion, past the restart edge that clears the retire position,
+  // so it never steps toward the old retire position.
 
   gray_pointer #(.DEPTH(INGEST_DEPTH)) u_free_pointer (
     .clk     (core_clk),
@@ -589,8 +618,11 @@ module trd_ingest
   // Ungated side of the enable
   // written_q lags the synchronizer by one cycle so that words_waiting_q tells
   // exactly whether the lookahead has words to parse in this cycle.
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_q <= '0;
+      words_waiting_q <= 1'b0;
+    end else if (trace_restart) begin
       written_q <= '0;
       words_waiting_q <= 1'b0;
     end else begin
@@ -599,6 +631,7 @@ module trd_ingest
     end
   end
 
-  assign ingest_clock_enable = la_valid_q | words_waiting_q | retire_busy_q;
+  // The restart term lets the clear reach the gated flops.
+  assign ingest_clock_enable = la_valid_q | words_waiting_q | retire_busy_q | trace_restart;
 
 endmodule
