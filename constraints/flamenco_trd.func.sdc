@@ -135,7 +135,7 @@ foreach port {core_rst_n trc_rst_n} {
     set_false_path -hold -from [get_ports $port]
 }
 # The copy of hresetn that clears the CORE_CLK side of the configuration handshake passes a
-# reset synchronizer there. The AHB slave's own use of hresetn is timed on HCLK above.
+# two-flop synchronizer there. The AHB slave's own use of hresetn is timed on HCLK above.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks CORE_CLK]
-# hresetn into the CORE_CLK reset synchronizer: no hold
+# hresetn into the CORE_CLK synchronizer: no hold
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks CORE_CLK]

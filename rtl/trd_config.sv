@@ -62,21 +62,23 @@ module trd_config
 
   // Resets
   // The slave takes hresetn directly, since the fabric releases it on an HCLK
-  // edge. Only the copy that clears the core side of the handshakes is synchronized.
+  // edge. The core side of the handshakes takes a copy that passes a two-flop
+  // synchronizer and clears it on CORE_CLK edges, in assertion as well as release,
+  // because the core goes on tracking with cfg_decode_enable and the command pulses.
   logic ahb_rst_n;
+  logic hreset_sync;
   logic hreset_core_n;
-  logic handshake_rst_n;
 
   assign ahb_rst_n = hresetn | test_mode;
 
-  reset_sync u_hreset_sync (
-    .clk       (core_clk),
-    .arst_n    (hresetn),
-    .test_mode (test_mode),
-    .rst_n     (hreset_core_n)
+  sync_2ff u_hreset_sync (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (hresetn),
+    .q     (hreset_sync)
   );
 
-  assign handshake_rst_n = rst_n & hreset_core_n;
+  assign hreset_core_n = hreset_sync | test_mode;
 
   // AHB address phase
   logic       select;
@@ -190,13 +192,19 @@ module trd_config
 
   sync_2ff u_config_request_sync (
     .clk   (core_clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (config_request_q),
     .q     (config_request_sync)
   );
 
-  always_ff @(posedge core_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_ack_q <= 1'b0;
+      cfg_decode_enable <= 1'b1;
+      cmd_invalidate <= 1'b0;
+      cmd_resync <= 1'b0;
+      cmd_clear <= 1'b0;
+    end else if (!hreset_core_n) begin
       config_ack_q <= 1'b0;
       cfg_decode_enable <= 1'b1;
       cmd_invalidate <= 1'b0;
@@ -274,13 +282,15 @@ module trd_config
 
   sync_2ff u_status_ack_sync (
     .clk   (core_clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (status_ack_q),
     .q     (status_ack_sync)
   );
 
-  always_ff @(posedge core_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_request_q <= 1'b0;
+    end else if (!hreset_core_n) begin
       status_request_q <= 1'b0;
     end else if (status_ack_sync == status_request_q) begin
       status_request_q <= ~status_request_q;
