@@ -57,31 +57,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_out gates are put in by the layout flow after synthesis"
 
-# Resets. core_rst_n and trc_rst_n are asserted asynchronously and released through reset
-# synchronizers in the domains they clear. In shift every synchronizer's output is held
-# released by test_mode, and shift mode has no crossing of its own.
+# Resets. In shift every synchronizer's output is held released by test_mode, and shift mode
+# has no crossing of its own.
+# core_rst_n clears the whole core side at once, so nothing in CORE_CLK that runs on sees its
+# assertion. HCLK sees the core only through the handshake synchronizers and the held status.
+# The held status takes the cleared counters on the first CORE_CLK edge after the assertion,
+# and a copy that HCLK takes on that edge can be torn, until the next copy replaces it.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "trc_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through reset synchronizers"
+reason = "asserted asynchronously on the whole core side and both FIFO sides at once; HCLK sees it through the handshakes, and one status copy can be torn; released through reset synchronizers"
 
-# The copy of hresetn that clears the CORE_CLK side of the configuration handshakes
+# trc_rst_n clears the FIFO's write side at once, and on the read side only the release flag
+# and the free pointer, which go to the write side's synchronizers and are held by its reset.
+# The parser, the lookahead and the write pointer's synchronizer are cleared by the restart
+# request on the CORE_CLK edge that drops the tracking, so the tracking and the regional gate
+# enables see the assertion on an edge.
 [[crossing]]
 scheme = "reset"
+from = ["trc_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously on the write side and on read-side flops that only the write side sees; the tracking side is cleared on the restart edge; released through reset synchronizers"
+
+# The copy of hresetn that clears the CORE_CLK side of the configuration and status
+# handshakes, in assertion as well as release
+[[crossing]]
+scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_config.u_hreset_sync.*"]
 modes = ["func"]
-reason = "the CORE_CLK copy of hresetn passes a reset synchronizer"
+reason = "hresetn passes a two-flop synchronizer, whose copy clears the CORE_CLK side of the handshakes on an edge"
 
 # The AHB slave itself takes hresetn directly: the fabric releases it on an HCLK edge, and
 # its release is timed as an HCLK input with recovery and removal checks. A synchronizer
-# there would lose a transfer whose address phase falls on the first edge after reset.
+# there would lose a transfer whose address phase falls on the first edge after reset. The
+# assertion clears only HCLK flops. The core side takes the held configuration when it sees
+# the synchronized request, so an assertion in the CORE_CLK cycle that takes a transfer can
+# change held bits while they are taken.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "AHB-Lite releases hresetn on an HCLK edge; recovery and removal are timed at the slave"
+reason = "asserted asynchronously on HCLK flops only; AHB-Lite releases hresetn on an HCLK edge, and recovery and removal are timed at the slave; an assertion as the core takes a transfer can change held bits"
 
 # Ingest FIFO pointers, Gray coded so that one bit changes a step, and the read side's
 # release flag
