@@ -1456,6 +1456,28 @@ module flamenco_trd_tb;
     check_counts({"reset_", which}, 1'b0);
   endtask
 
+  // Phases of trc_rst_n in reset_min_trace_phases, in CORE_CLK periods after a rise
+  real trace_phases [4] = '{0.125, 0.375, 0.625, 0.875};
+
+  // A COMMAND write, then hresetn in the middle of the CORE_CLK cycle after the `rises`-th
+  // rise since the write's data phase ended. The command's pulse reaches the core at the
+  // third rise if the handshake is idle at the write, and up to about five rises later if a
+  // snapshot of CTRL is still on its way, which the testbench cannot see. So each count of
+  // 3 to 8 is tried twice.
+  task automatic command_then_ahb_reset(input logic [31:0] command, input int rises);
+    real data_phase_end;
+    int seen;
+    ahb_write(REG_COMMAND, command);
+    data_phase_end = $realtime - 1.0;
+    seen = last_core_rise > data_phase_end ? 1 : 0;
+    while (seen < rises) begin
+      @(posedge core_clk);
+      seen++;
+    end
+    #(core_period * 0.5);
+    pulse_reset("ahb", 80.0);
+  endtask
+
   // minimum-length resets at each cycle of a word's crossing into CORE_CLK
   task automatic test_reset_min();
     string kinds [3] = '{"core", "trace", "both"};
@@ -1520,6 +1542,51 @@ module flamenco_trd_tb;
 
     // the resync command, which drops the tracking as trc_rst_n does but keeps the FIFO
     test_resync_in_traffic();
+
+    // trc_rst_n at four phases of the CORE_CLK cycle in one case, while the trace runs ahead
+    start_case("resync");
+    foreach (trace_phases[p]) begin
+      while (trace_pos < 40 + 80 * p) @(posedge trc_clk);
+      @(posedge core_clk);
+      #(core_period * trace_phases[p]);
+      pulse_reset("trace", 60.0);
+    end
+    wait_records("reset_min_trace_phases");
+    check(!hunting, "reset_min_trace_phases.restarted");
+    check_counts("reset_min_trace_phases", 1'b0);
+
+    // hresetn in mid-cycle while DECODE_EN is 0; its reset value lets the tracking go on
+    start_case("random_c");
+    while (trace_pos < 20) @(posedge trc_clk);
+    ahb_write(REG_CTRL, 32'h0);
+    core_cycles(20);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    pulse_reset("ahb", 80.0);
+    wait_records("reset_min_ahb_decode_off");
+    check_counts("reset_min_ahb_decode_off");
+    begin
+      logic [31:0] value;
+      ahb_read(REG_CTRL, value);
+      check(value == 32'h1, "reset_min_ahb_decode_off.CTRL", $sformatf("reads %08x", value));
+    end
+
+    // hresetn while a resync is on its way to the core, with the tracking waiting at the end
+    // of the case; the next case drops it in any event
+    for (int attempt = 0; attempt < 12; attempt++)
+      command_then_ahb_reset(32'h2, 3 + attempt % 6);
+
+    // hresetn while an invalidate and a clear are on their way to the core, in traffic. Either
+    // may be lost, so a line may come again and the counters are not compared.
+    start_case("resync");
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      while (trace_pos < 40 + 20 * attempt) @(posedge trc_clk);
+      command_then_ahb_reset(32'h5, 3 + attempt % 6);
+      forget_requests();
+    end
+    counts_exact = 1'b0;
+    wait_records("reset_min_ahb_command");
+    check_counts("reset_min_ahb_command");
   endtask
 
   // random choice of cases and port timing
