@@ -12,7 +12,8 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_SOURCES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(BENCH_RTL) \
                  tb/flamenco_trd_tb.sv
 
-.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths bench-periods bench-gate bench-gate-fails
+.PHONY: bench bench-build bench-files bench-model bench-sim bench-depths bench-periods bench-gate bench-gate-fails \
+        bench-crossings
 
 # File list shared by both simulators
 $(BENCH_BUILD)/bench.f: design.json tb/bench.mk
@@ -41,6 +42,30 @@ bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-22s %-5s %6.2f s  %s\n' "$$run" "$$result" "$$seconds" \
 	    "$$(grep '^FIGURE' $(BENCH_BUILD)/$$run.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# Every run again inside a wrapper that watches the core's inputs from trc_rst_n and hresetn.
+# Sign-off's bench may not reach inside the design, so the wrapper is built apart from it.
+# It is built without optimization, which takes about two minutes instead of half an hour,
+# and the runs take about as long.
+CROSSING_BUILD ?= $(BENCH_BUILD)-crossing
+CROSSING_TOP := flamenco_trd_crossing_tb
+
+$(CROSSING_BUILD)/obj_dir/V$(CROSSING_TOP): $(BENCH_BUILD)/bench.f $(BENCH_RTL) tb/flamenco_trd_tb.sv tb/$(CROSSING_TOP).sv
+	mkdir -p $(CROSSING_BUILD)
+	verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(CROSSING_TOP) -y rtl -f $(BENCH_BUILD)/bench.f tb/$(CROSSING_TOP).sv --Mdir $(CROSSING_BUILD)/obj_dir
+
+bench-crossings: $(CROSSING_BUILD)/obj_dir/V$(CROSSING_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  status=0; \
+	  $< $$args > $(CROSSING_BUILD)/$$run.log 2>&1 || status=$$?; \
+	  last=$$(grep -v '^- ' $(CROSSING_BUILD)/$$run.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-22s %-5s %s\n' "$$run" "$$result" "$$(grep -c ' changed to ' $(CROSSING_BUILD)/$$run.log) crossing failures"; \
 	done; \
 	exit $$failed
 
