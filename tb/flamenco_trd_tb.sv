@@ -1577,10 +1577,12 @@ module flamenco_trd_tb;
       command_then_ahb_reset(32'h2, 3 + attempt % 6);
 
     // hresetn while an invalidate and a clear are on their way to the core, in traffic. Either
-    // may be lost, so a line may come again and the counters are not compared.
+    // may be done or lost, so the counters are not compared. The lines are forgotten before
+    // the write as well as after it, since a line can be asked for again before hresetn ends.
     start_case("resync");
     for (int attempt = 0; attempt < 12; attempt++) begin
       while (trace_pos < 40 + 20 * attempt) @(posedge trc_clk);
+      forget_requests();
       command_then_ahb_reset(32'h5, 3 + attempt % 6);
       forget_requests();
     end
