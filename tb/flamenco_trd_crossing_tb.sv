@@ -73,6 +73,12 @@ module flamenco_trd_crossing_tb;
   always @(bench.dut.u_decoder.la_head_vector) at_rise("u_decoder.la_head_vector", bench.dut.u_decoder.la_head_vector);
   always @(bench.dut.u_commit.la_valid) at_rise("u_commit.la_valid", bench.dut.u_commit.la_valid);
 
+  // region clock gates, whose enables take the lookahead and the commands
+  always @(bench.dut.u_gate_ingest.enable) at_rise("u_gate_ingest.enable", bench.dut.u_gate_ingest.enable);
+  always @(bench.dut.u_gate_decoder.enable) at_rise("u_gate_decoder.enable", bench.dut.u_gate_decoder.enable);
+  always @(bench.dut.u_gate_commit.enable) at_rise("u_gate_commit.enable", bench.dut.u_gate_commit.enable);
+  always @(bench.dut.u_gate_cache.enable) at_rise("u_gate_cache.enable", bench.dut.u_gate_cache.enable);
+
   // configuration at the core
   always @(bench.dut.u_decoder.cfg_decode_enable)
     at_rise("u_decoder.cfg_decode_enable", bench.dut.u_decoder.cfg_decode_enable);
