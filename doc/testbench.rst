@@ -276,7 +276,10 @@ Runs
        ``core_rst_n`` and both at each of six core cycles after a record word leaves,
        then ``trc_rst_n`` released where the read side opens first
        (``reset_min_trace_phase``), then ``hresetn`` alone at its minimum in mid-traffic,
-       and last the resync command at five points of ``resync`` (below)
+       then the resync command at five points of ``resync`` (below), and last
+       ``trc_rst_n`` at four phases of a CORE_CLK cycle and ``hresetn`` against
+       ``DECODE_EN`` at 0 and against commands on their way to the core (see Reset
+       crossings below)
    * - ``+test=random +seed=1``
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
@@ -380,6 +383,121 @@ order from slot 0 after ``core_rst_n`` and emptied by an invalidate. A request f
 that a slot still holds fails, and so does a request for a line off the path. At the end
 of a case every line on the path must have been requested at least once. Cases that run
 through 64 lines or fewer therefore request each line exactly once.
+
+Reset crossings
+^^^^^^^^^^^^^^^
+
+``trc_rst_n`` and ``hresetn`` are asserted asynchronously (interface document, Resets),
+but the logic they reach in the core keeps running on CORE_CLK. The tracking goes on until
+the second CORE_CLK edge after ``trc_rst_n`` falls, and the core goes on tracking through
+``hresetn``. Every input of the tracking or the core that either reset moves must
+therefore change at a CORE_CLK rise, or registers that read it can take the change in
+different cycles. ``core_rst_n`` may act at any point of the cycle, because it resets the
+tracking together with everything the tracking reads.
+
+``tb/flamenco_trd_crossing_tb.sv`` stands the block's testbench once, as ``bench``, and
+watches these inputs at the ports of the units that read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Inputs watched
+   * - ``trc_rst_n``
+     - ``la_valid``, ``la_next_valid``, ``la_next_vector``, ``la_next_sync``,
+       ``la_head_plain`` and ``la_head_vector`` at ``u_decoder``, ``la_valid`` at
+       ``u_commit``, and the enables of the ingest, decoder and commit clock gates
+   * - ``hresetn``
+     - ``cfg_decode_enable``, ``cmd_invalidate`` and ``cmd_resync`` at ``u_decoder``,
+       ``cmd_invalidate`` at ``u_image_cache``, ``cmd_resync`` at ``u_loop`` and
+       ``u_commit``, ``cmd_clear`` at ``u_config`` (the counters), and the enables of the
+       decoder, commit and cache clock gates
+
+Every change must fall in the time step of a CORE_CLK rise. The check is made 10 ps after
+the change, so that a rise in the same time step is seen whichever process runs first.
+Changes while ``core_rst_n`` or the core's synchronized reset is low are not checked. Any
+other change counts as a failed check of the run and prints the signal, its new value,
+the time since the last rise and the resets that are low:
+
+.. code-block:: text
+
+    FAIL resync: u_decoder.la_valid changed to 0 1.667 ns after the CORE_CLK rise at 1017617.545 ns, with trc_rst_n low
+
+Each fall of ``trc_rst_n`` or ``hresetn`` while ``core_rst_n`` is high also prints a
+``CROSSING`` line with its phase and what it met: the two valid flags of the lookahead,
+or the decode enable and the three command pulses, as they stood after the last rise.
+
+Sign-off's bench may not name anything inside the design, so these checks cannot stand in
+``flamenco_trd_tb`` itself. ``make bench-crossings`` builds the wrapper without
+optimization (about a minute and a half with ``-j 2``), runs every entry of
+``BENCH_RUNS`` in it (about 40 s together) and prints each run's result with its count of
+crossing failures.
+Sign-off, CI and the gate-level runs do not run it. The synthesized and final netlists are
+flat, so none of the watched names exists there, and the wrapper is built on the RTL only.
+
+At 13.333 ns the reset runs place the two resets as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run or check prefix
+     - Placement
+   * - ``reset_trace``
+     - six ``trc_rst_n`` pulses in ``resync``, at 2.8, 7.1, 8.5, 11.3, 11.5 and 12.3 ns
+       after a rise, as the trace positions and the random draws give them
+   * - ``reset_min``
+     - ``trc_rst_n`` 0.7 ns after a rise five times, and at 4.0 and 5.6 ns
+   * - ``reset_min_trace_phases``
+     - four ``trc_rst_n`` pulses in one pass of ``resync``, at 1/8, 3/8, 5/8 and 7/8 of
+       the period after a rise, with the restart and the records checked as in
+       ``reset_trace``
+   * - ``reset_min_ahb_decode_off``
+     - ``CTRL`` written 0 in ``random_c``, then ``hresetn`` 0.3 periods after a rise. The
+       reset value of ``DECODE_EN`` lets the tracking go on, so the records, the counters
+       and ``CTRL`` reading 1 are checked
+   * - ``reset_min_ahb_command``
+     - a resync written while the tracking waits at the end of ``random_c``, then an
+       invalidate with a clear in traffic in ``resync``, each followed by ``hresetn`` in
+       the middle of the third to eighth CORE_CLK cycle after the write, twelve times
+       each. The lines are forgotten around each write and the counters are not
+       compared, since either command may be done or lost
+   * - ``registers``, ``reset_min_ahb``
+     - ``hresetn`` with ``DECODE_EN`` at 1 and no command on its way
+
+Every ``trc_rst_n`` pulse above met the lookahead valid, and all but one of
+``reset_trace`` the packet behind it as well. The command's pulse reaches the core at the
+third rise after the write when the handshake is idle, and later when a snapshot of
+``CTRL`` is still on its way, which the ports do not show. So only some of the attempts
+meet the pulse.
+
+We ran ``make bench-crossings`` on the frozen RTL (``30cbbf7``) and on a merge of the
+testbench with the changes that clear the ingest's read side on the restart edge and the
+core side of the handshakes on a CORE_CLK edge (``456ef1d`` and ``3543e26``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 34 20
+
+   * - RTL
+     - ``reset_trace``
+     - ``reset_min``
+     - Other runs
+   * - frozen
+     - fails, 29 changes at its six assertions of ``trc_rst_n``
+     - fails, 66 changes at eleven assertions of ``trc_rst_n`` and 21 at seven of
+       ``hresetn`` (``DECODE_EN`` at 0 once, the resync pulse twice, the invalidate and
+       clear pulses four times)
+     - no change away from a rise
+   * - with the reset crossing changes
+     - passes
+     - passes, with ``hresetn`` meeting ``DECODE_EN`` at 0 once, the resync pulse once
+       and the invalidate and clear pulses three times
+     - no change away from a rise
+
+In both, the only other failing check is the rate window of ``dense`` in ``loops``, as in
+``flamenco_trd_tb`` built alone.
 
 Figures
 -------
@@ -1693,7 +1811,9 @@ model's checks. ``make bench-depths`` runs every run again at ``INGEST_DEPTH`` o
 48, each from a copy of the top whose default depth is changed, since the testbench may
 not override a design parameter. ``make bench-gate`` builds and runs the ingest gate's
 unit testbench, and ``make bench-gate-fails`` runs it on a copy of the gate wrapper whose
-test pin is inverted and passes only when it fails. ``+test=case +case=NAME`` runs one case alone with the default port
+test pin is inverted and passes only when it fails. ``make bench-crossings`` runs every
+run in the wrapper that watches the reset crossings (see Reset crossings).
+``+test=case +case=NAME`` runs one case alone with the default port
 timing, which is handy while a case is written. The kit's cell models (with ``FUNCTIONAL``
 and ``UNIT_DELAY`` defined) and the SRAM model are read from ``$PDK_ROOT`` where they are
 installed.
@@ -1768,6 +1888,14 @@ Known gaps
   in flight, because 16 words cannot hold the packets between the retire and lookahead
   pointers. This is a miss of the decode rate at that depth, and the design keeps 32.
 - Scan shift and four-state reset are covered by their own scripts, not here.
+- The reset crossing checks run only in ``make bench-crossings``, outside sign-off and CI,
+  because sign-off's bench may not reach inside the design. They do not run on the
+  netlists, where the names they watch do not exist. Of the lookahead only the flags are
+  watched. Its data ports (``la_atom``, ``la_atom_last``, ``la_stamp`` and
+  ``la_next_stamp``), which the frozen RTL's read-side reset can move as well, are not.
+- Whether ``hresetn`` meets a command's pulse cannot be seen at the ports, so at other
+  CORE_CLK periods ``reset_min_ahb_command`` may meet none. Only its ``CROSSING`` lines
+  show it, and ``make bench-crossings`` runs at 13.333 ns only.
 - Only the ingest region's clock gate is checked for staying closed while its region
   idles, in its unit testbench, since the block's testbench may not reach inside the
   block. The other four gates change only power when they open too often.

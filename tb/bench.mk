@@ -47,7 +47,7 @@ bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 
 # Every run again inside a wrapper that watches the core's inputs from trc_rst_n and hresetn.
 # Sign-off's bench may not reach inside the design, so the wrapper is built apart from it.
-# It is built without optimization, which takes about two minutes instead of half an hour,
+# It is built without optimization, which takes a minute and a half instead of half an hour,
 # and the runs take about as long.
 CROSSING_BUILD ?= $(BENCH_BUILD)-crossing
 CROSSING_TOP := flamenco_trd_crossing_tb
