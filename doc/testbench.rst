@@ -497,7 +497,11 @@ core side of the handshakes on a CORE_CLK edge (``456ef1d`` and ``3543e26``).
      - no change away from a rise
 
 In both, the only other failing check is the rate window of ``dense`` in ``loops``, as in
-``flamenco_trd_tb`` built alone.
+``flamenco_trd_tb`` built alone. We also ran the wrapper's ``reset_trace`` and
+``reset_min`` by hand at the six CORE_CLK periods of ``make bench-periods``. On the frozen
+RTL they failed at every period, with 27 to 32 and 74 to 100 changes and no other failing
+check, and with the crossing changes they passed. ``hresetn`` met two to eight command
+pulses in ``reset_min`` at each period.
 
 Figures
 -------
@@ -1893,9 +1897,11 @@ Known gaps
   netlists, where the names they watch do not exist. Of the lookahead only the flags are
   watched. Its data ports (``la_atom``, ``la_atom_last``, ``la_stamp`` and
   ``la_next_stamp``), which the frozen RTL's read-side reset can move as well, are not.
-- Whether ``hresetn`` meets a command's pulse cannot be seen at the ports, so at other
-  CORE_CLK periods ``reset_min_ahb_command`` may meet none. Only its ``CROSSING`` lines
-  show it, and ``make bench-crossings`` runs at 13.333 ns only.
+- Whether ``hresetn`` meets a command's pulse cannot be seen at the ports, so the pulses
+  that ``reset_min_ahb_command`` meets change with the clocks' phases. At 13.8 ns it met
+  no resync pulse on the frozen RTL, and at 18.4 ns no invalidate or clear pulse with
+  the crossing changes. Only its ``CROSSING`` lines show it, and ``make bench-crossings``
+  runs at 13.333 ns only.
 - Only the ingest region's clock gate is checked for staying closed while its region
   idles, in its unit testbench, since the block's testbench may not reach inside the
   block. The other four gates change only power when they open too often.
