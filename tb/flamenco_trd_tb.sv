@@ -1555,7 +1555,7 @@ module flamenco_trd_tb;
     check(!hunting, "reset_min_trace_phases.restarted");
     check_counts("reset_min_trace_phases", 1'b0);
 
-    // hresetn in mid-cycle while DECODE_EN is 0; its reset value lets the tracking go on
+    // hresetn in mid-cycle while DECODE_EN is 0, whose reset value lets the tracking go on
     start_case("random_c");
     while (trace_pos < 20) @(posedge trc_clk);
     ahb_write(REG_CTRL, 32'h0);
@@ -1571,8 +1571,8 @@ module flamenco_trd_tb;
       check(value == 32'h1, "reset_min_ahb_decode_off.CTRL", $sformatf("reads %08x", value));
     end
 
-    // hresetn while a resync is on its way to the core, with the tracking waiting at the end
-    // of the case; the next case drops it in any event
+    // hresetn while a resync is on its way to the core and the tracking waits at the end of
+    // the case. The next case drops the tracking whether the resync is done or lost.
     for (int attempt = 0; attempt < 12; attempt++)
       command_then_ahb_reset(32'h2, 3 + attempt % 6);
 
