@@ -51,6 +51,7 @@ bench: $(BENCH_BUILD)/obj_dir/V$(BENCH_TOP)
 # and the runs take about as long.
 CROSSING_BUILD ?= $(BENCH_BUILD)-crossing
 CROSSING_TOP := flamenco_trd_crossing_tb
+CROSSING_RUNS ?= $(BENCH_RUNS)
 
 $(CROSSING_BUILD)/obj_dir/V$(CROSSING_TOP): $(BENCH_BUILD)/bench.f $(BENCH_RTL) tb/flamenco_trd_tb.sv tb/$(CROSSING_TOP).sv
 	mkdir -p $(CROSSING_BUILD)
@@ -59,7 +60,7 @@ $(CROSSING_BUILD)/obj_dir/V$(CROSSING_TOP): $(BENCH_BUILD)/bench.f $(BENCH_RTL) 
 
 bench-crossings: $(CROSSING_BUILD)/obj_dir/V$(CROSSING_TOP)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(CROSSING_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  status=0; \
 	  $< $$args > $(CROSSING_BUILD)/$$run.log 2>&1 || status=$$?; \

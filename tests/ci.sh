@@ -54,6 +54,11 @@ step model make --no-print-directory BUILD="$build" bench-model
 step ingest-gate make --no-print-directory BENCH_BUILD="$build/bench" bench-gate
 step ingest-gate-fails make --no-print-directory BENCH_BUILD="$build/bench" bench-gate-fails
 
+# The reset runs inside the wrapper that fails when trc_rst_n or hresetn moves an input of
+# the tracking or the core between two CORE_CLK rises
+step reset-crossings make --no-print-directory BENCH_BUILD="$build/bench" \
+  CROSSING_RUNS="test=registers test=reset_core test=reset_trace test=reset_min" bench-crossings
+
 # Gray pointer proof at three depths, and its failure on a plain Gray count
 step gray-proof make --no-print-directory BUILD="$build" formal
 
