@@ -219,6 +219,22 @@ class TraceReader:
             self.position += length
         return self.head
 
+    def peek_second(self):
+        """The packet after the head, or None; nothing is taken."""
+        head = self.peek()
+        if head is None:
+            return None
+        position = head.index + len(head.words)
+        while position < len(self.words) and self.words[position] >> 28 == PKT_IDLE:
+            position += 1
+        if position >= len(self.words):
+            return None
+        kind = self.words[position] >> 28
+        length = 2 if kind in TWO_WORD_TYPES else 1
+        if position + length > len(self.words):
+            return None
+        return Packet(position, self.words[position:position + length])
+
     def take(self):
         packet = self.peek()
         self.head = None
@@ -327,6 +343,7 @@ class Model:
         self.in_flight = deque()
         self.loop = None
         self.range_start = self.pc
+        self.range_restarted = True
         self.range_last = None
         self.range_packets = 0
         self.first = first
@@ -340,6 +357,10 @@ class Model:
         self.chain_counted = False
 
     def _end_range(self, reason, discontinuity=NO_INDEX):
+        # An exception or sync that replaces the first packet after a restart leaves nothing to
+        # record. After a loop iteration the outcome stays open.
+        if self.range_last is None and self.range_restarted and reason in (REASON_EXCEPTION, REASON_SYNC):
+            return
         if self.range_last is None:
             raise UndefinedOutcome(
                 f"a {REASON_NAMES[reason]} ends an empty range at 0x{self.range_start:08x}")
@@ -512,6 +533,7 @@ class Model:
                     self.time = end
                     self.pc = self.loop["start"]
                     self.range_start = self.pc
+                    self.range_restarted = False
                     return True
                 self.loop = None
                 self._new_stream(packet.following)
@@ -520,7 +542,9 @@ class Model:
             self.loop = dict(start=start, body=body, runs=runs, iteration=1, done=0)
             self.stream = None
 
-        if self.in_flight and self.in_flight[0][0] <= end:
+        # A branch whose effect falls on a packet that a location names, with an exception or
+        # sync behind it, is dropped with the others, so the range runs on to that packet.
+        if self.in_flight and self.in_flight[0][0] <= end and not self._next_replaced():
             effect, target, reason, discontinuity = self.in_flight.popleft()
             self._end_range(reason, discontinuity)
             self._chain(effect, target)
@@ -528,10 +552,18 @@ class Model:
             self.time = effect
             self.pc = target
             self.range_start = target
+            self.range_restarted = False
             return True
         self.time = end
         self.pc = packet.following
         return True
+
+    def _next_replaced(self):
+        head = self.trace.peek()
+        if head is None or head.type != PKT_LOCATION or head.header != self.since_use + 1:
+            return False
+        after = self.trace.peek_second()
+        return after is not None and after.type in (PKT_EXCEPTION, PKT_SYNC)
 
     def _allow_lines(self):
         # The block may or may not read the packet where it finds the error, and a sync can
@@ -544,6 +576,7 @@ class Model:
     def _redirect(self, address):
         self.pc = address & ~3
         self.range_start = self.pc
+        self.range_restarted = True
         self.in_flight.clear()
         self.loop = None
         self._new_stream(self.pc)

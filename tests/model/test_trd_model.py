@@ -137,10 +137,38 @@ class ExecutionOrder(unittest.TestCase):
                                               short(4, (0x5008 - 0x510C) // 4, 1)]
         self.assertEqual(words, expected)
 
-    def test_empty_range_is_not_defined(self):
+    def test_location_naming_a_branch_target_drops_the_branch(self):
+        # the branch would take effect at 0x6040, the packet that the location names
         memory = Memory(0x6000, 0x100)
         memory.put(0x6000, branch(0x6000, 0x6040), NOP5)
-        trace = sync(0x6000) + location(3) + [6 << 28, 0x6080]
+        trace = sync(0x6000) + location(3) + [6 << 28, 0x6080] + location(2) + sync(0x6000)
+        words = run(memory, trace)
+        expected = long_pair(0x6000, 3, 2) + [short(4, (0x6080 - 0x6008) // 4, 1)]
+        self.assertEqual(words, expected)
+
+    def test_fused_branch_dropped_at_its_target(self):
+        # a predicated branch with a NOP 6 in its own packet, and a sync at its target
+        memory = Memory(0x6000, 0x100)
+        memory.put(0x6000, branch(0x6000, 0x6040, creg=3) | 1, nop(6))
+        trace = sync(0x6000) + atoms(1) + location(1) + sync(0x6080) + location(2) + sync(0x6000)
+        words = run(memory, trace)
+        self.assertEqual(words, long_pair(0x6000, 4, 2) + long_pair(0x6080, 4, 1))
+
+    def test_exception_at_the_first_packet_writes_no_range(self):
+        # a location of 1 right behind an exception names the vector's first packet
+        memory = Memory(0x6000, 0x300)
+        trace = sync(0x6000) + location(3) + [6 << 28, 0x6100] + location(1) + [6 << 28, 0x6280]
+        trace += location(2) + sync(0x6000)
+        model, words = trd_model.derive(memory.image(), trace)
+        expected = long_pair(0x6000, 3, 2) + [short(4, (0x6280 - 0x6008) // 4, 1)]
+        self.assertEqual(words, expected)
+        self.assertNotIn(0x61, model.lines | model.extra_lines)
+
+    def test_empty_loop_range_is_not_defined(self):
+        # a location that names the first packet of the second iteration, then an exception
+        memory = Memory(0x6000, 0x100)
+        memory.put(0x6000, 11 << 1)
+        trace = sync(0x6000) + [(4 << 28) | (1 << 24) | (3 << 12), 0x6000] + location(2) + [6 << 28, 0x6080]
         with self.assertRaises(trd_model.UndefinedOutcome):
             run(memory, trace)
 
