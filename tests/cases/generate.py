@@ -1670,6 +1670,95 @@ def scenario_error_recovery(program, oracle):
             oracle.idle_words[second] = 8
 
 
+# cases for the decoder's faults: traces written packet by packet, with the ranges that the
+# interface document gives for them listed by hand and checked against the model
+
+def sync_packet(address):
+    return [1 << 28, address]
+
+
+def atoms_packet(*bits):
+    return [(2 << 28) | (len(bits) << 23) | sum(bit << index for index, bit in enumerate(bits))]
+
+
+def target_packet(address):
+    return [3 << 28, address]
+
+
+def loop_packet(body, iterations, early, address):
+    return [(4 << 28) | (body << 24) | (iterations << 12) | early, address]
+
+
+def location_packet(count):
+    return [(5 << 28) | count]
+
+
+def exception_packet(address):
+    return [6 << 28, address]
+
+
+class Given:
+    """Ranges (start, instructions, reason) or None for an error mark, in the DSP's form."""
+
+    def __init__(self, ranges, packets):
+        self.ranges = []
+        self.tracked = [None] * packets
+        self.tracked_lines = set()
+        self.errors = 0
+        for item in ranges:
+            if item is None:
+                self.ranges.append(None)
+                self.errors += 1
+                continue
+            start, length, reason = item
+            last = start + 4 * (length - 1)
+            self.ranges.append((start, last, reason))
+            self.tracked_lines.update(range(start >> 8, (last >> 8) + 1))
+
+
+def run_given(name, seed, scenario, base, passes=3, flags=0):
+    rng = random.Random(seed)
+    program = Program(base, rng)
+    trace, ranges, packets = scenario(program, passes)
+    write_case(name, (base, program.words()), trace, Given(ranges, packets), flags=flags, passes=passes,
+               note=f"({passes} passes)")
+
+
+def scenario_loc_names_target(program, passes):
+    # A predicated indirect branch whose effect falls on the packet that a location of 2 names.
+    # The NOP packet between them is decoded with the location before the exception is parsed.
+    program.org(0x10000)
+    program.ep(("ib", 5))
+    program.ep(("nop", 5))
+    for address in (0x10400, 0x10800, 0x10C00):
+        program.org(address)
+        program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x10000) + atoms_packet(1) + target_packet(0x10400) + location_packet(2)
+        trace += exception_packet(0x10800) + location_packet(3) + exception_packet(0x10C00) + location_packet(2)
+        ranges += [(0x10000, 2, EXCEPTION), (0x10800, 2, EXCEPTION), (0x10C00, 1, SYNC)]
+    return trace + sync_packet(0x10000), ranges, 5 * passes
+
+
+def scenario_loc_names_fused_target(program, passes):
+    # A predicated branch with a NOP 6 in its own packet takes effect at the next packet, which
+    # a location of 1 names; the sync behind it drops the branch.
+    program.org(0x10000)
+    program.ep(("b", 0x10400, 3), ("nop", 6))
+    for address in (0x10400, 0x10800):
+        program.org(address)
+        program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x10000) + atoms_packet(1) + location_packet(1) + sync_packet(0x10800)
+        trace += location_packet(2)
+        ranges += [(0x10000, 2, SYNC), (0x10800, 1, SYNC)]
+    return trace + sync_packet(0x10000), ranges, 2 * passes
+
+
 # random programs
 
 class Walk(Oracle):
@@ -2058,6 +2147,9 @@ def build(names):
         "r15_nop_delay_slots": lambda: run_script("r15_nop_delay_slots", 165, scenario_r15, 0x70000),
         "error_recovery": lambda: run_script("error_recovery", 166, scenario_error_recovery, 0x80000, passes=2,
                                              flags=FLAG_ERRORS | FLAG_RECOVERY, oracle_class=RecoveryScript),
+        "loc_names_target": lambda: run_given("loc_names_target", 171, scenario_loc_names_target, 0x10000),
+        "loc_names_fused_target": lambda: run_given("loc_names_fused_target", 172,
+                                                    scenario_loc_names_fused_target, 0x10000),
     }
     for name in names or cases:
         cases[name]()
