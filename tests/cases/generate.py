@@ -92,6 +92,14 @@ class Program:
         self.packets.append(start)
         return start
 
+    def put(self, address, words):
+        """Instruction words as they stand, one after another from address."""
+        for offset, word in enumerate(words):
+            where = address + 4 * offset
+            if where in self.slots:
+                raise ValueError(f"two instructions at 0x{where:x}")
+            self.slots[where] = (("w", word), word & 1)
+
     def plain_eps(self, count, widest=4, nops=0.0):
         for _ in range(count):
             if self.rng.random() < nops:
@@ -119,6 +127,8 @@ class Program:
                 image.append(nop(self.rng, p, instruction[1]))
             elif kind == "sp":
                 image.append(sploop(self.rng, p))
+            elif kind == "w":
+                image.append(instruction[1])
             else:
                 raise ValueError(kind)
         return image
@@ -1759,6 +1769,126 @@ def scenario_loc_names_fused_target(program, passes):
     return trace + sync_packet(0x10000), ranges, 2 * passes
 
 
+def scenario_stale_entry_wide_target(program, passes):
+    # Two branches take effect one cycle apart and the second target is a packet of eight
+    # instructions with a NOP 15. On cached lines the read ahead of the second target and the
+    # buffer's own read of it land in the same queue entry.
+    program.org(0x04000014)
+    program.ep(("b", 0x04000418, 1))
+    program.ep(("b", 0x04000810), ("x",), ("x",))
+    for width in (5, 4, 7, 4):
+        program.ep(*[("x",)] * width)
+    program.org(0x04000418)
+    program.ep(*[("x",)] * 4)
+    program.ep(("x",))
+    program.org(0x04000810)
+    program.ep(("x",), ("nop", 15), *[("x",)] * 6)
+    program.ep(("x",), ("b", 0x04000C04))
+    for width in (7, 4, 4, 4, 4, 4, 4, 4):
+        program.ep(*[("x",)] * width)
+    program.org(0x04000C04)
+    for _ in range(6):
+        program.ep(("x",), ("x",))
+    program.org(0x04001000)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x04000014) + atoms_packet(1) + location_packet(16)
+        trace += exception_packet(0x04001000) + location_packet(2)
+        ranges += [(0x04000014, 24, BRANCH), (0x04000418, 4, BRANCH), (0x04000810, 33, BRANCH),
+                   (0x04000C04, 4, EXCEPTION), (0x04001000, 1, SYNC)]
+    return trace + sync_packet(0x04000014), ranges, 17 * passes
+
+
+def scenario_stale_entry_random(program, oracle):
+    # Groups of the same shape as stale_entry_wide_target with random widths, slots, NOPs and
+    # places: a taken predicated branch, a second branch in the next packet, a short first
+    # target, and a second target eight instructions wide. Some second targets run on into a loop.
+    rng = program.rng
+    x = ("x",)
+    groups = 16
+    names = [f"group_{index}" for index in range(groups)] + ["epilogue"]
+    for index in range(groups):
+        region = program.base + 0x400 + 0x400 * index
+        program.org(region + 4 * rng.randint(0, 7))
+        program.label(names[index])
+        if index == 0:
+            program.label("scenario")
+        program.plain_eps(rng.randint(0, 2), widest=3)
+        first_target = region + 0x100 + 4 * rng.randint(0, 40)
+        second_target = region + 0x200 + 4 * rng.randint(0, 50)
+        creg = rng.randint(1, 7)
+        width = rng.randint(1, 3)
+        slot = rng.randrange(width)
+        packet = [x] * width
+        packet[slot] = ("b", first_target, creg)
+        where = program.ep(*packet)
+        oracle.atoms[where] = [1]
+        width = rng.randint(1, 4)
+        slot = 0 if rng.random() < 0.5 else rng.randrange(width)
+        packet = [x] * width
+        packet[slot] = ("b", second_target)
+        program.ep(*packet)
+        for _ in range(4):
+            program.ep(*[x] * rng.randint(1, 7))
+        program.org(first_target)
+        program.ep(*[x] * rng.randint(1, 8))
+        program.ep(x)
+
+        # second target: eight instructions, mostly with a long NOP
+        program.org(second_target)
+        packet = [x] * 8
+        if rng.random() < 0.9:
+            packet[rng.randrange(8)] = ("nop", rng.randint(6, 15))
+        program.ep(*packet)
+        if rng.random() < 0.3:
+            for _ in range(6):
+                program.ep(*[x] * rng.randint(1, 4))
+            oracle.loops[program.ep(x, ("sp",))] = (2, rng.randint(1, 3), 0)
+            program.plain_eps(2, widest=4)
+            program.plain_eps(3, widest=6)
+        width = rng.randint(1, 4)
+        packet = [x] * width
+        packet[rng.randrange(width)] = ("b", names[index + 1])
+        program.ep(*packet)
+        for _ in range(5):
+            program.ep(*[x] * rng.randint(1, 6))
+
+
+DROPPED_READ_AHEAD_IMAGE = [
+    (0x0002D410, "5d1467a3 62a4c4be 2a0d4012 16828941 b2298225 14900d0e 8cf252e6 b6cdfd23 d7d8515b 1453a39a "
+                 "8b2ee695 00004b90 0d1786cf d608c242"),
+    (0x0002D4C0, "22d25b9f 71bc5bf5 f967a39a ffffea51 44c6095c e6ef989d 073cc4c1 b0a6003a 28c99eb9 c00fd370 "
+                 "c3b814d4 72699099 28de6835 e00ff890 df1c0c79 e0357b41 29e1f940"),
+    (0x0002D67C, "ea5f67e1 3d706da7 5c38b7ba d7c76e59 82e7d01b bfffd510 7c2fe10d 5922401a"),
+    (0x000354F0, "9ff058d0 600d73bb 3bbb2c5c f304a132 f8eb835b 0662c80f 6a24c914 650788ee"),
+    (0x0003564C, "34bccf14 62f02074 1fefbf70 08043972 894c2b63 bb7a3f01 23232b60"),
+    (0x000355F4, "dc290401 1758f094"),
+]
+
+
+def scenario_dropped_read_ahead(program, passes):
+    # A location of 1 drops a direct and an indirect branch in flight while the indirect
+    # branch's read ahead is on its way into the entry that the oldest switch hands over.
+    # Words of a random program, with a one-instruction packet at 0x2d800 for the end.
+    for address, words in DROPPED_READ_AHEAD_IMAGE:
+        program.put(address, [int(word, 16) for word in words.split()])
+    program.org(0x0002D800)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x0002D4C0) + atoms_packet(1, 0, 0, 1) + target_packet(0x000354F0)
+        trace += atoms_packet(0, 0, 0) + location_packet(1) + exception_packet(0x0003564C)
+        trace += target_packet(0x000355F4) + location_packet(1) + exception_packet(0x0002D438)
+        trace += atoms_packet(0) + location_packet(1) + exception_packet(0x0002D800) + location_packet(2)
+        ranges += [(0x0002D4C0, 14, BRANCH), (0x0002D410, 12, INDIRECT), (0x000354F0, 7, BRANCH),
+                   (0x0002D67C, 6, EXCEPTION), (0x0003564C, 4, EXCEPTION), (0x0002D438, 2, BRANCH),
+                   (0x0002D67C, 6, EXCEPTION), (0x0002D800, 1, SYNC)]
+    return trace + sync_packet(0x0002D4C0), ranges, 26 * passes
+
+
 # random programs
 
 class Walk(Oracle):
@@ -2150,6 +2280,13 @@ def build(names):
         "loc_names_target": lambda: run_given("loc_names_target", 171, scenario_loc_names_target, 0x10000),
         "loc_names_fused_target": lambda: run_given("loc_names_fused_target", 172,
                                                     scenario_loc_names_fused_target, 0x10000),
+        "stale_entry_wide_target": lambda: run_given("stale_entry_wide_target", 174,
+                                                     scenario_stale_entry_wide_target, 0x04000000),
+        **{f"stale_entry_random_{seed}": (lambda seed=seed: run_script(
+            f"stale_entry_random_{seed}", 180 + seed, scenario_stale_entry_random, 0x08000000 + 0x10000 * seed,
+            flags=0)) for seed in (1, 3, 5, 6)},
+        "dropped_read_ahead": lambda: run_given("dropped_read_ahead", 175, scenario_dropped_read_ahead,
+                                                0x0002D400, passes=2),
     }
     for name in names or cases:
         cases[name]()
