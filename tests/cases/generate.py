@@ -1889,6 +1889,32 @@ def scenario_dropped_read_ahead(program, passes):
     return trace + sync_packet(0x0002D4C0), ranges, 26 * passes
 
 
+def scenario_restart_unusable_after_loop(program, passes):
+    # A location of 1 names the first packet of a loop body, and the exception or sync behind it
+    # restarts at T, a NOP 13 in a line that the earlier passes cached. The packet after the
+    # restart can be used by no event, so it is found at T and only the error mark is written.
+    line = 0x20000
+    vector = 0x20400
+    program.org(line)
+    program.plain_eps(2, widest=1)
+    program.ep(("sp",))
+    for _ in range(6):
+        program.ep(("x",), ("x",))
+    program.plain_eps(4, widest=2)
+    program.org(vector)
+    program.ep(("nop", 13))
+    program.plain_eps(4, widest=1)
+    unusable = [[2 << 28], [2 << 28], loop_packet(6, 0, 0, vector), [0xF0000000], [2 << 28]]
+    trace = []
+    ranges = []
+    for number in range(passes):
+        restart = sync_packet(vector) if number == passes - 1 else exception_packet(vector)
+        trace += sync_packet(line) + loop_packet(6, 20, 0, line + 8) + location_packet(1) + restart
+        trace += unusable[number % len(unusable)] + sync_packet(vector + 4) + location_packet(2)
+        ranges += [(line, 3, SYNC if number == passes - 1 else EXCEPTION), None, (vector + 4, 1, SYNC)]
+    return trace + sync_packet(line), ranges, 4 * passes
+
+
 # random programs
 
 class Walk(Oracle):
@@ -2287,6 +2313,9 @@ def build(names):
             flags=0)) for seed in (1, 3, 5, 6)},
         "dropped_read_ahead": lambda: run_given("dropped_read_ahead", 175, scenario_dropped_read_ahead,
                                                 0x0002D400, passes=2),
+        "restart_unusable_after_loop": lambda: run_given("restart_unusable_after_loop", 173,
+                                                         scenario_restart_unusable_after_loop, 0x20000, passes=5,
+                                                         flags=FLAG_ERRORS),
     }
     for name in names or cases:
         cases[name]()
