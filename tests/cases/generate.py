@@ -1915,6 +1915,104 @@ def scenario_restart_unusable_after_loop(program, passes):
     return trace + sync_packet(line), ranges, 4 * passes
 
 
+# widths of the body's packets, iterations, and the iteration and packet that a location names
+LOOP_BODIES = [
+    ([1, 4, 5], 5, 5, 2),
+    ([2, 3, 1, 2, 2], 4, 4, 4),
+    ([1, 3, 2, 4, 1, 4, 3], 3, 3, 6),
+    ([1, 2, 1, 3, 2, 1, 4, 1, 2, 1, 3, 1, 2, 2], 2, 2, 13),
+]
+
+
+def scenario_loop_body_line_end(program, passes):
+    # Loop bodies that end with the last instruction of a line, left by an exception that names a
+    # packet of the last iteration. Execution never reaches the next line, which holds packets of
+    # four. Each loop starts with a NOP 5 in a packet of four and a SPLOOP packet of two, and a
+    # sync packet starts each at a whole number of reads before the line's end.
+    starts = []
+    for index, (widths, _, _, _) in enumerate(LOOP_BODIES):
+        line_end = 0x600100 + 0x200 * index
+        body = line_end - 4 * sum(widths)
+        start = body - 24
+        starts.append((start, body))
+        program.org(start)
+        program.ep(("x",), ("nop", 5), ("x",), ("x",))
+        program.ep(("x",), ("sp",))
+        for width in widths:
+            program.ep(*[("x",)] * width)
+        for _ in range(4):
+            program.ep(*[("x",)] * 4)
+    elsewhere = 0x600800
+    program.org(elsewhere)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    packets = 0
+    for _ in range(passes):
+        for index, (widths, iterations, last, named) in enumerate(LOOP_BODIES):
+            start, body = starts[index]
+            count = (last - 1) * len(widths) + named
+            trace += sync_packet(start) + loop_packet(len(widths), iterations, 0, start + 16)
+            trace += location_packet(count) + exception_packet(elsewhere) + location_packet(2)
+            ranges.append((start, 6 + sum(widths), LOOP))
+            ranges += [(body, sum(widths), LOOP)] * (last - 2)
+            ranges += [(body, sum(widths[:named - 1]), EXCEPTION), (elsewhere, 1, SYNC)]
+            packets += 2 + count - 1 + 1
+    return trace + sync_packet(starts[0][0]), ranges, packets
+
+
+def scenario_replace_after_stall(program, passes):
+    # The packet at 0x8045f4, named by a location of 1 behind an atoms packet, runs into line
+    # 0x8046, which is never needed. The stream starts off the read grid, so the read that holds
+    # the named packet runs over the line's end. The exception's vector is cached from the first
+    # pass, and a location of 5 ends execution with the last instruction of the vector's line.
+    program.org(0x8045C4)
+    while program.cursor < 0x8045F0:
+        program.ep(("x",))
+    program.ep(("b", 0x804400, 2))
+    program.ep(*[("x",)] * 4)
+    program.plain_eps(2, widest=1)
+    program.org(0x80A0B0)
+    for width in (8, 4, 4, 4):
+        program.ep(*[("x",)] * width)
+    for _ in range(3):
+        program.ep(*[("x",)] * 4)
+    program.org(0x80B000)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x8045C4) + atoms_packet(0) + location_packet(1) + exception_packet(0x80A0B0)
+        trace += location_packet(5) + exception_packet(0x80B000) + location_packet(2)
+        ranges += [(0x8045C4, 12, EXCEPTION), (0x80A0B0, 20, EXCEPTION), (0x80B000, 1, SYNC)]
+    return trace + sync_packet(0x8045C4), ranges, 17 * passes
+
+
+def scenario_named_vector_packet(program, passes):
+    # A location of 1 right behind an exception names the vector's first packet, so nothing
+    # runs at the vector and its line is never needed. The last pass leaves it by a sync.
+    program.org(0x90000)
+    program.plain_eps(4, widest=1)
+    for address in (0x90400, 0x90800):
+        program.org(address)
+        program.plain_eps(3, widest=2)
+    trace = []
+    ranges = []
+    for number in range(passes):
+        leave = sync_packet(0x90800) if number == passes - 1 else exception_packet(0x90800)
+        trace += sync_packet(0x90000) + location_packet(3) + exception_packet(0x90400) + location_packet(1)
+        trace += leave + location_packet(2)
+        ranges += [(0x90000, 2, EXCEPTION)]
+        ranges += [(0x90800, program_width(program, 0x90800), SYNC)]
+    return trace + sync_packet(0x90000), ranges, 3 * passes
+
+
+def program_width(program, address):
+    """Instructions of the packet placed at address."""
+    index = program.packets.index(address)
+    return (program.packets[index + 1] - address) // 4
+
+
 # random programs
 
 class Walk(Oracle):
@@ -2316,6 +2414,12 @@ def build(names):
         "restart_unusable_after_loop": lambda: run_given("restart_unusable_after_loop", 173,
                                                          scenario_restart_unusable_after_loop, 0x20000, passes=5,
                                                          flags=FLAG_ERRORS),
+        "loop_body_line_end": lambda: run_given("loop_body_line_end", 176, scenario_loop_body_line_end,
+                                                0x600000, passes=2),
+        "replace_after_stall": lambda: run_given("replace_after_stall", 177, scenario_replace_after_stall,
+                                                 0x804400),
+        "named_vector_packet": lambda: run_given("named_vector_packet", 178, scenario_named_vector_packet,
+                                                 0x90000),
     }
     for name in names or cases:
         cases[name]()
