@@ -74,6 +74,7 @@
       "+test=review_a",
       "+test=review_b",
       "+test=protocol",
+      "+test=tracking",
       "+test=stress",
       "+test=loops",
       "+test=errors",

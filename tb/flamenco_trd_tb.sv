@@ -961,6 +961,21 @@ module flamenco_trd_tb;
     run_case("m7_line_end_branch");
   endtask
 
+  task automatic test_tracking();
+    run_case("loc_names_target");
+    run_case("loc_names_fused_target");
+    run_case("stale_entry_wide_target");
+    run_case("stale_entry_random_1");
+    run_case("stale_entry_random_3");
+    run_case("stale_entry_random_5");
+    run_case("stale_entry_random_6");
+    run_case("dropped_read_ahead");
+    run_case("restart_unusable_after_loop");
+    run_case("loop_body_line_end");
+    run_case("replace_after_stall");
+    run_case("named_vector_packet");
+  endtask
+
   task automatic test_stress();
     backpressure = 1;
     fill_latency = 20;
@@ -1578,6 +1593,7 @@ module flamenco_trd_tb;
       "review_a": test_review_a();
       "review_b": test_review_b();
       "protocol": test_protocol();
+      "tracking": test_tracking();
       "stress": test_stress();
       "loops": test_loops();
       "errors": test_errors();
