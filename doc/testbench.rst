@@ -25,6 +25,13 @@ the one that used the previous packet. When that leaves the open range empty, th
 writes the error mark alone, and an unexpected sync packet starts the tracking again
 right after the mark.
 
+A branch whose effect falls on the packet that a location names is dropped with the
+others when an exception or sync follows the location, so the open range runs on to the
+named packet and ends with that reason. A location of 1 right behind a sync or exception
+names the first packet at the new address, and nothing runs there, so the model writes no
+range for it. A range that an exception or sync would end empty after a loop iteration
+raises ``UndefinedOutcome``.
+
 .. code-block:: text
 
     python3 model/trd_model.py tests/cases/r2_return_end           # writes the expected files
@@ -32,8 +39,10 @@ right after the mark.
     python3 -m unittest discover -s tests/model                    # unit checks
 
 The unit checks compare the model with record lists worked out by hand, among them the
-loop example of the interface document and the three error rules above (an unusable
-packet found after the last use, an error with an empty range, and an unexpected sync).
+loop example of the interface document, the three error rules above (an unusable
+packet found after the last use, an error with an empty range, and an unexpected sync)
+and the two location rules (a branch dropped at its target, with a NOP 5 in the packet
+after it or a NOP 6 in its own packet, and a location of 1 right behind an exception).
 One of them alters a word of a case's expected list and sees the model's check fail.
 
 Decode costs
@@ -108,6 +117,12 @@ in front of the one that an event needs, or a packet that no event can use right
 an execute packet that used a trace packet, and ends its own range where it placed the
 packet. A sync placed this way restarts its own tracking at once, so it is only placed
 where no branch or loop is in flight.
+
+The cases for the decoder's faults (below) are written the other way round: the trace
+packet by packet and, beside it, the ranges that the interface document gives for it and
+the number of execute packets, worked out by hand. The generator stops when the model's
+records, its packet count or its lines differ from those. Each pass starts with a sync
+packet and ends with a location and a sync packet that start the next one.
 
 .. code-block:: text
 
@@ -240,6 +255,10 @@ Runs
    * - ``+test=protocol``
      - the seven cases of the protocol models (``m1`` to ``m7``), listed below, with
        ``second_branch`` run after ``m4``
+   * - ``+test=tracking``
+     - the decoder fault cases listed below: locations that name a branch's target, queue
+       entries that change role while a read is on its way, an unusable packet right after
+       a restart, and lines that execution never needs
    * - ``+test=stress``
      - random programs with random backpressure and slow fills with gaps, one-in-four
        backpressure with a throttled trace and a slow ``miss_ready``, 60-cycle fills, and
@@ -543,10 +562,9 @@ Review findings covered
 Protocol model cases
 --------------------
 
-Each counterexample of the Murphi models is a directed case of ``+test=protocol``. Two
-of them had to be moved by one packet, because as written they name the first packet of
-a range (a branch target at the cycle its branch takes effect) for an exception, and the
-interface document gives no record for the empty range that this ends.
+Each counterexample of the Murphi models is a directed case of ``+test=protocol``. In two
+of them the exception names the packet after a branch's target instead of the target
+itself, which ``loc_names_target`` covers.
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +764,89 @@ in every bank. All run three passes and check the rate over the second and third
 
 A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines).
 
+Decoder fault cases
+-------------------
+
+These cases of ``+test=tracking`` check the rules that the decoder broke in four faults
+found after the freeze: a location that names a branch's target, a queue entry whose role
+changes while a read is on its way, an unusable packet right after a restart, and a line
+requested that execution never needs. Every trace is written packet by packet with its
+ranges listed by hand (see Cases), and each case runs two to five passes, so the lines are
+cached from the second pass on. The last column gives the first failure on the frozen RTL
+(``30cbbf7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - What it checks
+     - Frozen RTL
+   * - ``loc_names_target``
+     - a predicated indirect branch at 0x10000, then a NOP 5 packet, and a location of 2
+       that names the branch's target with an exception behind it. The branch is
+       dropped, so the range is 0x10000 with two instructions, ending with reason
+       ``exception``, and the target's line 0x104 is never needed
+     - record word 1 reads reason ``indirect`` (0x88000001 for 0x98000001), and line
+       0x104 is requested
+   * - ``loc_names_fused_target``
+     - a predicated branch with a NOP 6 in its own packet, and a location of 1 that names
+       its target with a sync behind it. The range ends with reason ``sync``
+     - record word 1 reads reason ``branch`` (0x80000001 for 0xA0000001), and line 0x104
+       is requested
+   * - ``stale_entry_wide_target``
+     - two branches that take effect one cycle apart, the second target a packet of
+       eight instructions with a NOP 15 in its second slot. The range at 0x04000810 holds
+       33 instructions
+     - in the second and third passes that range holds 37 (record word 9)
+   * - ``stale_entry_random_1``, ``_3``, ``_5`` and ``_6``
+     - sixteen groups of the same shape each, with random widths, branch slots, NOPs of 6
+       to 15 cycles and places, and a loop after the second target in about three groups
+       in ten. Three passes
+     - one group in each, in a later pass, gives a range two to five instructions too
+       long and moves the next one (``_1``: record word 76, 38 instructions for 36)
+   * - ``dropped_read_ahead``
+     - a location of 1 that drops a direct and an indirect branch in flight while the
+       read ahead of the indirect branch's target is on its way. ``EP_COUNT`` counts 26
+       packets a pass (records of 14, 12, 7, 6, 4, 2 and 6 instructions and the pass end)
+     - ``EP_COUNT`` reads 54 for 52, the records are right
+   * - ``restart_unusable_after_loop``
+     - a location of 1 that names the first packet of a loop body, an exception (a sync
+       in the last pass) to a NOP 13 in a line cached from the first pass, and right after
+       it an atoms packet of count 0, a loop packet with an iteration count of 0 (third
+       pass) or a type-15 word (fourth pass). Only the error mark is written
+     - from the second pass on, an error range of one instruction at 0x20400 comes before
+       the mark (record word 7)
+   * - ``loop_body_line_end``
+     - loops of 3, 5, 7 and 14 packets whose bodies end with a line's last instruction,
+       each left by an exception that names the second to thirteenth packet of its last
+       iteration. The line after each body is never needed
+     - lines 0x6001, 0x6003, 0x6005 and 0x6007 are requested
+   * - ``replace_after_stall``
+     - a location of 1 behind an atoms packet names a packet that runs into line 0x8046,
+       the exception's vector is cached, and a location of 5 ends execution with the last
+       instruction of the vector's line 0x80A0. Neither 0x8046 nor 0x80A1 is needed
+     - line 0x80A1 is requested in the second pass
+   * - ``named_vector_packet``
+     - a location of 1 right behind an exception names the vector's first packet, so
+       nothing runs there and no range is written for it, and the vector's line 0x904 is
+       never needed
+     - line 0x904 is requested, the records are right
+
+Some placements did not show the faults on the frozen RTL and were changed. The loops of
+``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
+of 5, 7 and 14 packets whose reads ran over the line's end requested nothing. In
+``replace_after_stall`` the stream starts off the read grid (at 0x8045C4), so the read
+that holds the named packet runs over the line's end. With the start at 0x8045C0 no extra
+line was requested in 36 variants of named packet, width, trace gap and location, and none
+either with the location counted from the sync at four starts off the grid. Seeds 2 and 4
+of the random scenario passed and are not kept.
+
+With these cases added, the other twelve runs give the same checks and figures on the
+frozen RTL as before. The hand-listed ranges were seen to stop the generator with one
+reason altered (``indirect`` for the first range of ``loc_names_target``), and so was a
+packet count three short in ``stale_entry_wide_target``.
+
 Results on the current RTL
 --------------------------
 
@@ -785,6 +886,9 @@ them where they differ.
      - fail
      - the rate of ``dense`` (6,003 in 6,068 against 6,020 allowed; 6,003 in 6,111 on
        ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
+   * - tracking
+     - fail
+     - every case, as listed under Decoder fault cases
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -1706,10 +1810,11 @@ for the registers run) and only the testbench's own lines are read from them.
 Known gaps
 ----------
 
-- A range that an exception or sync would end empty (naming the first packet after a
-  branch took effect) has no defined record, so the one-packet loop of unconditional
-  branches is left by predicated atoms and not by an exception inside it. An error
-  with an empty range writes only the error mark, and that is tested.
+- A range that an exception or sync would end empty after a loop iteration (a location
+  that names the first packet of the next iteration) has no defined record, so no case
+  names such a packet, and ``loop_body_line_end`` names the second packet of the last
+  iteration instead of the first. An error with an empty range writes only the error
+  mark, and that is tested.
 - A repeat that goes on after the 32-cycle mark timeout has no defined outcome, so no
   case repeats a range of more than 24 packets more than twice, and cases that stall the
   tracking (full buffer, resets) contain no repeats.
