@@ -850,11 +850,13 @@ packet count three short in ``stale_entry_wide_target``.
 Results on the current RTL
 --------------------------
 
-All twelve runs take about 4.5 s together in Verilator, after a build of five to thirty
-minutes with ``-j 2``, depending on the machine's load. The ``loops`` run takes about 1.6 s
-and ``reset_min`` about 1.4 s, the others well under a second. Before the cases for the
-revised fetch path were added, all twelve were also run in the simulator with the same
-results; the new cases have been run in Verilator only. The figures below are those of
+The twelve runs other than ``tracking`` take about 4.5 s together in Verilator, after a
+build of five to thirty minutes with ``-j 2``, depending on the machine's load. The
+``loops`` run takes about 1.6 s and ``reset_min`` about 1.4 s, the others well under a
+second. ``tracking`` has been run only in a build without optimization, where it takes
+about 3 s. Before the cases for the revised fetch path were added, the twelve were also
+run in the simulator with the same results; the cases added since have been run in
+Verilator only. The figures below are those of
 the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``), of the frozen
 RTL of ``7e9809f`` and, for ``dense``, of the frozen RTL of ``e98548f`` are given beside
 them where they differ.
