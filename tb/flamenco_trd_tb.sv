@@ -977,6 +977,21 @@ module flamenco_trd_tb;
       run_case(names[i]);
   endtask
 
+  task automatic test_tracking();
+    run_case("loc_names_target");
+    run_case("loc_names_fused_target");
+    run_case("stale_entry_wide_target");
+    run_case("stale_entry_random_1");
+    run_case("stale_entry_random_3");
+    run_case("stale_entry_random_5");
+    run_case("stale_entry_random_6");
+    run_case("dropped_read_ahead");
+    run_case("restart_unusable_after_loop");
+    run_case("loop_body_line_end");
+    run_case("replace_after_stall");
+    run_case("named_vector_packet");
+  endtask
+
   task automatic test_stress();
     backpressure = 1;
     fill_latency = 20;
@@ -1664,6 +1679,7 @@ module flamenco_trd_tb;
       "review_b": test_review_b();
       "protocol": test_protocol();
       "rate_rows": test_rate_rows();
+      "tracking": test_tracking();
       "stress": test_stress();
       "loops": test_loops();
       "errors": test_errors();

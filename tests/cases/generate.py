@@ -92,6 +92,14 @@ class Program:
         self.packets.append(start)
         return start
 
+    def put(self, address, words):
+        """Instruction words as they stand, one after another from address."""
+        for offset, word in enumerate(words):
+            where = address + 4 * offset
+            if where in self.slots:
+                raise ValueError(f"two instructions at 0x{where:x}")
+            self.slots[where] = (("w", word), word & 1)
+
     def plain_eps(self, count, widest=4, nops=0.0):
         for _ in range(count):
             if self.rng.random() < nops:
@@ -119,6 +127,8 @@ class Program:
                 image.append(nop(self.rng, p, instruction[1]))
             elif kind == "sp":
                 image.append(sploop(self.rng, p))
+            elif kind == "w":
+                image.append(instruction[1])
             else:
                 raise ValueError(kind)
         return image
@@ -1670,6 +1680,339 @@ def scenario_error_recovery(program, oracle):
             oracle.idle_words[second] = 8
 
 
+# cases for the decoder's faults: traces written packet by packet, with the ranges that the
+# interface document gives for them listed by hand and checked against the model
+
+def sync_packet(address):
+    return [1 << 28, address]
+
+
+def atoms_packet(*bits):
+    return [(2 << 28) | (len(bits) << 23) | sum(bit << index for index, bit in enumerate(bits))]
+
+
+def target_packet(address):
+    return [3 << 28, address]
+
+
+def loop_packet(body, iterations, early, address):
+    return [(4 << 28) | (body << 24) | (iterations << 12) | early, address]
+
+
+def location_packet(count):
+    return [(5 << 28) | count]
+
+
+def exception_packet(address):
+    return [6 << 28, address]
+
+
+class Given:
+    """Ranges (start, instructions, reason) or None for an error mark, in the DSP's form."""
+
+    def __init__(self, ranges, packets):
+        self.ranges = []
+        self.tracked = [None] * packets
+        self.tracked_lines = set()
+        self.errors = 0
+        for item in ranges:
+            if item is None:
+                self.ranges.append(None)
+                self.errors += 1
+                continue
+            start, length, reason = item
+            last = start + 4 * (length - 1)
+            self.ranges.append((start, last, reason))
+            self.tracked_lines.update(range(start >> 8, (last >> 8) + 1))
+
+
+def run_given(name, seed, scenario, base, passes=3, flags=0):
+    rng = random.Random(seed)
+    program = Program(base, rng)
+    trace, ranges, packets = scenario(program, passes)
+    write_case(name, (base, program.words()), trace, Given(ranges, packets), flags=flags, passes=passes,
+               note=f"({passes} passes)")
+
+
+def scenario_loc_names_target(program, passes):
+    # A predicated indirect branch whose effect falls on the packet that a location of 2 names.
+    # The NOP packet between them is decoded with the location before the exception is parsed.
+    program.org(0x10000)
+    program.ep(("ib", 5))
+    program.ep(("nop", 5))
+    for address in (0x10400, 0x10800, 0x10C00):
+        program.org(address)
+        program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x10000) + atoms_packet(1) + target_packet(0x10400) + location_packet(2)
+        trace += exception_packet(0x10800) + location_packet(3) + exception_packet(0x10C00) + location_packet(2)
+        ranges += [(0x10000, 2, EXCEPTION), (0x10800, 2, EXCEPTION), (0x10C00, 1, SYNC)]
+    return trace + sync_packet(0x10000), ranges, 5 * passes
+
+
+def scenario_loc_names_fused_target(program, passes):
+    # A predicated branch with a NOP 6 in its own packet takes effect at the next packet, which
+    # a location of 1 names; the sync behind it drops the branch.
+    program.org(0x10000)
+    program.ep(("b", 0x10400, 3), ("nop", 6))
+    for address in (0x10400, 0x10800):
+        program.org(address)
+        program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x10000) + atoms_packet(1) + location_packet(1) + sync_packet(0x10800)
+        trace += location_packet(2)
+        ranges += [(0x10000, 2, SYNC), (0x10800, 1, SYNC)]
+    return trace + sync_packet(0x10000), ranges, 2 * passes
+
+
+def scenario_stale_entry_wide_target(program, passes):
+    # Two branches take effect one cycle apart and the second target is a packet of eight
+    # instructions with a NOP 15. On cached lines the read ahead of the second target and the
+    # buffer's own read of it land in the same queue entry.
+    program.org(0x04000014)
+    program.ep(("b", 0x04000418, 1))
+    program.ep(("b", 0x04000810), ("x",), ("x",))
+    for width in (5, 4, 7, 4):
+        program.ep(*[("x",)] * width)
+    program.org(0x04000418)
+    program.ep(*[("x",)] * 4)
+    program.ep(("x",))
+    program.org(0x04000810)
+    program.ep(("x",), ("nop", 15), *[("x",)] * 6)
+    program.ep(("x",), ("b", 0x04000C04))
+    for width in (7, 4, 4, 4, 4, 4, 4, 4):
+        program.ep(*[("x",)] * width)
+    program.org(0x04000C04)
+    for _ in range(6):
+        program.ep(("x",), ("x",))
+    program.org(0x04001000)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x04000014) + atoms_packet(1) + location_packet(16)
+        trace += exception_packet(0x04001000) + location_packet(2)
+        ranges += [(0x04000014, 24, BRANCH), (0x04000418, 4, BRANCH), (0x04000810, 33, BRANCH),
+                   (0x04000C04, 4, EXCEPTION), (0x04001000, 1, SYNC)]
+    return trace + sync_packet(0x04000014), ranges, 17 * passes
+
+
+def scenario_stale_entry_random(program, oracle):
+    # Groups of the same shape as stale_entry_wide_target with random widths, slots, NOPs and
+    # places: a taken predicated branch, a second branch in the next packet, a short first
+    # target, and a second target eight instructions wide. Some second targets run on into a loop.
+    rng = program.rng
+    x = ("x",)
+    groups = 16
+    names = [f"group_{index}" for index in range(groups)] + ["epilogue"]
+    for index in range(groups):
+        region = program.base + 0x400 + 0x400 * index
+        program.org(region + 4 * rng.randint(0, 7))
+        program.label(names[index])
+        if index == 0:
+            program.label("scenario")
+        program.plain_eps(rng.randint(0, 2), widest=3)
+        first_target = region + 0x100 + 4 * rng.randint(0, 40)
+        second_target = region + 0x200 + 4 * rng.randint(0, 50)
+        creg = rng.randint(1, 7)
+        width = rng.randint(1, 3)
+        slot = rng.randrange(width)
+        packet = [x] * width
+        packet[slot] = ("b", first_target, creg)
+        where = program.ep(*packet)
+        oracle.atoms[where] = [1]
+        width = rng.randint(1, 4)
+        slot = 0 if rng.random() < 0.5 else rng.randrange(width)
+        packet = [x] * width
+        packet[slot] = ("b", second_target)
+        program.ep(*packet)
+        for _ in range(4):
+            program.ep(*[x] * rng.randint(1, 7))
+        program.org(first_target)
+        program.ep(*[x] * rng.randint(1, 8))
+        program.ep(x)
+
+        # second target: eight instructions, mostly with a long NOP
+        program.org(second_target)
+        packet = [x] * 8
+        if rng.random() < 0.9:
+            packet[rng.randrange(8)] = ("nop", rng.randint(6, 15))
+        program.ep(*packet)
+        if rng.random() < 0.3:
+            for _ in range(6):
+                program.ep(*[x] * rng.randint(1, 4))
+            oracle.loops[program.ep(x, ("sp",))] = (2, rng.randint(1, 3), 0)
+            program.plain_eps(2, widest=4)
+            program.plain_eps(3, widest=6)
+        width = rng.randint(1, 4)
+        packet = [x] * width
+        packet[rng.randrange(width)] = ("b", names[index + 1])
+        program.ep(*packet)
+        for _ in range(5):
+            program.ep(*[x] * rng.randint(1, 6))
+
+
+DROPPED_READ_AHEAD_IMAGE = [
+    (0x0002D410, "5d1467a3 62a4c4be 2a0d4012 16828941 b2298225 14900d0e 8cf252e6 b6cdfd23 d7d8515b 1453a39a "
+                 "8b2ee695 00004b90 0d1786cf d608c242"),
+    (0x0002D4C0, "22d25b9f 71bc5bf5 f967a39a ffffea51 44c6095c e6ef989d 073cc4c1 b0a6003a 28c99eb9 c00fd370 "
+                 "c3b814d4 72699099 28de6835 e00ff890 df1c0c79 e0357b41 29e1f940"),
+    (0x0002D67C, "ea5f67e1 3d706da7 5c38b7ba d7c76e59 82e7d01b bfffd510 7c2fe10d 5922401a"),
+    (0x000354F0, "9ff058d0 600d73bb 3bbb2c5c f304a132 f8eb835b 0662c80f 6a24c914 650788ee"),
+    (0x0003564C, "34bccf14 62f02074 1fefbf70 08043972 894c2b63 bb7a3f01 23232b60"),
+    (0x000355F4, "dc290401 1758f094"),
+]
+
+
+def scenario_dropped_read_ahead(program, passes):
+    # A location of 1 drops a direct and an indirect branch in flight while the indirect
+    # branch's read ahead is on its way into the entry that the oldest switch hands over.
+    # Words of a random program, with a one-instruction packet at 0x2d800 for the end.
+    for address, words in DROPPED_READ_AHEAD_IMAGE:
+        program.put(address, [int(word, 16) for word in words.split()])
+    program.org(0x0002D800)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x0002D4C0) + atoms_packet(1, 0, 0, 1) + target_packet(0x000354F0)
+        trace += atoms_packet(0, 0, 0) + location_packet(1) + exception_packet(0x0003564C)
+        trace += target_packet(0x000355F4) + location_packet(1) + exception_packet(0x0002D438)
+        trace += atoms_packet(0) + location_packet(1) + exception_packet(0x0002D800) + location_packet(2)
+        ranges += [(0x0002D4C0, 14, BRANCH), (0x0002D410, 12, INDIRECT), (0x000354F0, 7, BRANCH),
+                   (0x0002D67C, 6, EXCEPTION), (0x0003564C, 4, EXCEPTION), (0x0002D438, 2, BRANCH),
+                   (0x0002D67C, 6, EXCEPTION), (0x0002D800, 1, SYNC)]
+    return trace + sync_packet(0x0002D4C0), ranges, 26 * passes
+
+
+def scenario_restart_unusable_after_loop(program, passes):
+    # A location of 1 names the first packet of a loop body, and the exception or sync behind it
+    # restarts at T, a NOP 13 in a line that the earlier passes cached. The packet after the
+    # restart can be used by no event, so it is found at T and only the error mark is written.
+    line = 0x20000
+    vector = 0x20400
+    program.org(line)
+    program.plain_eps(2, widest=1)
+    program.ep(("sp",))
+    for _ in range(6):
+        program.ep(("x",), ("x",))
+    program.plain_eps(4, widest=2)
+    program.org(vector)
+    program.ep(("nop", 13))
+    program.plain_eps(4, widest=1)
+    unusable = [[2 << 28], [2 << 28], loop_packet(6, 0, 0, vector), [0xF0000000], [2 << 28]]
+    trace = []
+    ranges = []
+    for number in range(passes):
+        restart = sync_packet(vector) if number == passes - 1 else exception_packet(vector)
+        trace += sync_packet(line) + loop_packet(6, 20, 0, line + 8) + location_packet(1) + restart
+        trace += unusable[number % len(unusable)] + sync_packet(vector + 4) + location_packet(2)
+        ranges += [(line, 3, SYNC if number == passes - 1 else EXCEPTION), None, (vector + 4, 1, SYNC)]
+    return trace + sync_packet(line), ranges, 4 * passes
+
+
+# widths of the body's packets, iterations, and the iteration and packet that a location names
+LOOP_BODIES = [
+    ([1, 4, 5], 5, 5, 2),
+    ([2, 3, 1, 2, 2], 4, 4, 4),
+    ([1, 3, 2, 4, 1, 4, 3], 3, 3, 6),
+    ([1, 2, 1, 3, 2, 1, 4, 1, 2, 1, 3, 1, 2, 2], 2, 2, 13),
+]
+
+
+def scenario_loop_body_line_end(program, passes):
+    # Loop bodies that end with the last instruction of a line, left by an exception that names a
+    # packet of the last iteration. Execution never reaches the next line, which holds packets of
+    # four. Each loop starts with a NOP 5 in a packet of four and a SPLOOP packet of two, and a
+    # sync packet starts each at a whole number of reads before the line's end.
+    starts = []
+    for index, (widths, _, _, _) in enumerate(LOOP_BODIES):
+        line_end = 0x600100 + 0x200 * index
+        body = line_end - 4 * sum(widths)
+        start = body - 24
+        starts.append((start, body))
+        program.org(start)
+        program.ep(("x",), ("nop", 5), ("x",), ("x",))
+        program.ep(("x",), ("sp",))
+        for width in widths:
+            program.ep(*[("x",)] * width)
+        for _ in range(4):
+            program.ep(*[("x",)] * 4)
+    elsewhere = 0x600800
+    program.org(elsewhere)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    packets = 0
+    for _ in range(passes):
+        for index, (widths, iterations, last, named) in enumerate(LOOP_BODIES):
+            start, body = starts[index]
+            count = (last - 1) * len(widths) + named
+            trace += sync_packet(start) + loop_packet(len(widths), iterations, 0, start + 16)
+            trace += location_packet(count) + exception_packet(elsewhere) + location_packet(2)
+            ranges.append((start, 6 + sum(widths), LOOP))
+            ranges += [(body, sum(widths), LOOP)] * (last - 2)
+            ranges += [(body, sum(widths[:named - 1]), EXCEPTION), (elsewhere, 1, SYNC)]
+            packets += 2 + count - 1 + 1
+    return trace + sync_packet(starts[0][0]), ranges, packets
+
+
+def scenario_replace_after_stall(program, passes):
+    # The packet at 0x8045f4, named by a location of 1 behind an atoms packet, runs into line
+    # 0x8046, which is never needed. The stream starts off the read grid, so the read that holds
+    # the named packet runs over the line's end. The exception's vector is cached from the first
+    # pass, and a location of 5 ends execution with the last instruction of the vector's line.
+    program.org(0x8045C4)
+    while program.cursor < 0x8045F0:
+        program.ep(("x",))
+    program.ep(("b", 0x804400, 2))
+    program.ep(*[("x",)] * 4)
+    program.plain_eps(2, widest=1)
+    program.org(0x80A0B0)
+    for width in (8, 4, 4, 4):
+        program.ep(*[("x",)] * width)
+    for _ in range(3):
+        program.ep(*[("x",)] * 4)
+    program.org(0x80B000)
+    program.plain_eps(3, widest=1)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x8045C4) + atoms_packet(0) + location_packet(1) + exception_packet(0x80A0B0)
+        trace += location_packet(5) + exception_packet(0x80B000) + location_packet(2)
+        ranges += [(0x8045C4, 12, EXCEPTION), (0x80A0B0, 20, EXCEPTION), (0x80B000, 1, SYNC)]
+    return trace + sync_packet(0x8045C4), ranges, 17 * passes
+
+
+def scenario_named_vector_packet(program, passes):
+    # A location of 1 right behind an exception names the vector's first packet, so nothing
+    # runs at the vector and its line is never needed. The last pass leaves it by a sync.
+    program.org(0x90000)
+    program.plain_eps(4, widest=1)
+    for address in (0x90400, 0x90800):
+        program.org(address)
+        program.plain_eps(3, widest=2)
+    trace = []
+    ranges = []
+    for number in range(passes):
+        leave = sync_packet(0x90800) if number == passes - 1 else exception_packet(0x90800)
+        trace += sync_packet(0x90000) + location_packet(3) + exception_packet(0x90400) + location_packet(1)
+        trace += leave + location_packet(2)
+        ranges += [(0x90000, 2, EXCEPTION)]
+        ranges += [(0x90800, program_width(program, 0x90800), SYNC)]
+    return trace + sync_packet(0x90000), ranges, 3 * passes
+
+
+def program_width(program, address):
+    """Instructions of the packet placed at address."""
+    index = program.packets.index(address)
+    return (program.packets[index + 1] - address) // 4
+
+
 # random programs
 
 class Walk(Oracle):
@@ -2271,6 +2614,25 @@ def build(names):
         "r15_nop_delay_slots": lambda: run_script("r15_nop_delay_slots", 165, scenario_r15, 0x70000),
         "error_recovery": lambda: run_script("error_recovery", 166, scenario_error_recovery, 0x80000, passes=2,
                                              flags=FLAG_ERRORS | FLAG_RECOVERY, oracle_class=RecoveryScript),
+        "loc_names_target": lambda: run_given("loc_names_target", 171, scenario_loc_names_target, 0x10000),
+        "loc_names_fused_target": lambda: run_given("loc_names_fused_target", 172,
+                                                    scenario_loc_names_fused_target, 0x10000),
+        "stale_entry_wide_target": lambda: run_given("stale_entry_wide_target", 174,
+                                                     scenario_stale_entry_wide_target, 0x04000000),
+        **{f"stale_entry_random_{seed}": (lambda seed=seed: run_script(
+            f"stale_entry_random_{seed}", 180 + seed, scenario_stale_entry_random, 0x08000000 + 0x10000 * seed,
+            flags=0)) for seed in (1, 3, 5, 6)},
+        "dropped_read_ahead": lambda: run_given("dropped_read_ahead", 175, scenario_dropped_read_ahead,
+                                                0x0002D400, passes=2),
+        "restart_unusable_after_loop": lambda: run_given("restart_unusable_after_loop", 173,
+                                                         scenario_restart_unusable_after_loop, 0x20000, passes=5,
+                                                         flags=FLAG_ERRORS),
+        "loop_body_line_end": lambda: run_given("loop_body_line_end", 176, scenario_loop_body_line_end,
+                                                0x600000, passes=2),
+        "replace_after_stall": lambda: run_given("replace_after_stall", 177, scenario_replace_after_stall,
+                                                 0x804400),
+        "named_vector_packet": lambda: run_given("named_vector_packet", 178, scenario_named_vector_packet,
+                                                 0x90000),
     }
     cases.update(row_cases())
     for name in names or cases:
