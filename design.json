@@ -81,7 +81,8 @@
       "+test=reset_core",
       "+test=reset_trace",
       "+test=reset_min",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=rate_cases"
     ]
   },
   "spec": "doc/specification.rst",

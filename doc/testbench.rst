@@ -280,6 +280,9 @@ Runs
    * - ``+test=random +seed=1``
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
+   * - ``+test=rate_cases``
+     - the rate rings (below), each with exact records and a window held to one execute
+       packet per core cycle
 
 After ``trc_rst_n`` alone the record checker accepts any prefix of whole records of the
 expected list, since the record buffer is kept, and then requires the records from the
@@ -745,6 +748,47 @@ in every bank. All run three passes and check the rate over the second and third
        records and a rate of 1.0
 
 A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines).
+
+Rate rings
+----------
+
+These cases run one ring of code many times on cached lines, with no backpressure and the
+trace ahead of the tracking. None of them holds a row of the specification's cost table,
+so each must decode one execute packet per core cycle. The sync packet starts the ring,
+which runs twelve turns, and a location ends the tracking inside the thirteenth. The rate
+window runs from the record that ends the first turn, which fills the lines, to the one
+that ends the twelfth, so it covers eleven whole turns on hits. The generator builds them
+with ``run_ring``, and the last three draw their rings from a seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - What it does
+   * - ``rate_h_delay_branches``
+     - nine packets a turn in three lines. A packet of ``B`` and ``NOP 4`` is followed by
+       a packet of ``B`` and ``NOP 3``, which issues in the first branch's delay slots
+       and is cut at its effect. Each target starts with a one-instruction packet and
+       then NOP packets of 2 to 5 cycles, and the last one branches back. The trace is
+       the sync packet and one far location, so no trace packet is used in the window
+   * - ``rate_i_target_chain``
+     - six one-instruction branches to T0 to T5, where each Tk is a one-instruction
+       branch to T(k+6 mod 12) at offset 0x40 of a line of its own. From the seventh
+       cycle on, one branch issues and one takes effect in every cycle. Every range is
+       one packet, so the ring is left by an atoms packet in place of the exception
+       behind the final location, which writes only the error mark
+   * - ``rate_j_location_4``, ``rate_j_location_6``, ``rate_j_location_7``
+     - twelve ordinary packets, a predicated indirect branch that takes its atom and
+       target together, and five one-instruction delay slots. A location and an
+       exception back to the start end every turn. The location of 4 names a delay slot,
+       the location of 6 names the branch's target, and in the third case the first
+       delay slot holds a direct branch whose target the location of 7 names. Both of
+       those branches are dropped (interface document, Execution order, rule 6)
+   * - ``rate_ring_a``, ``rate_ring_b``, ``rate_ring_c``
+     - random rings of 8, 10 and 12 branches, each target in a line of its own. Branches
+       issue in the delay slots of earlier ones, NOP packets last 2 to 5 cycles, and a
+       branch with ``NOP 5`` closes the turn once no branch is in flight
 
 Results on the current RTL
 --------------------------

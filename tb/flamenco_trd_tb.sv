@@ -1523,6 +1523,17 @@ module flamenco_trd_tb;
   endtask
 
   // random choice of cases and port timing
+  task automatic test_rate_cases();
+    run_case("rate_h_delay_branches");
+    run_case("rate_i_target_chain");
+    run_case("rate_j_location_4");
+    run_case("rate_j_location_6");
+    run_case("rate_j_location_7");
+    run_case("rate_ring_a");
+    run_case("rate_ring_b");
+    run_case("rate_ring_c");
+  endtask
+
   task automatic test_random(input int seed);
     string names [8] = '{"random_a", "random_b", "random_c", "loops", "errors_a", "r3_lookahead", "s4_self_loop",
                          "resync"};
@@ -1585,6 +1596,7 @@ module flamenco_trd_tb;
       "reset_core": test_reset("core");
       "reset_trace": test_reset("trace");
       "reset_min": test_reset_min();
+      "rate_cases": test_rate_cases();
       "random": test_random(seed);
       "case": test_case();
       default: fail({"unknown test ", test_name});

@@ -1956,6 +1956,204 @@ def run_random(name, seed, blocks, budget, passes=1, flags=0, program_options=No
             continue
 
 
+# rate rings: loops on cached lines that need no trace packet they must wait for
+
+class RingDsp(Dsp):
+    """Follows execution order rule 6 where a location names a branch's target: the branch
+    is dropped, so the range that its effect ended runs on to the named packet."""
+
+    def close(self, reason):
+        if self.tracking and self.range_last is None and reason in (EXCEPTION, SYNC) and self.ranges:
+            self.range_start, self.range_last, _ = self.ranges.pop()
+        super().close(reason)
+
+
+class RingScript(Script):
+    """Ends the last turn with a location and a sync to a parking packet, an indirect branch
+    whose target never comes, so that the tracking stops there. With `wrong` the location
+    is followed by that word instead, which is found at the named packet, and the sync
+    comes at the next packet."""
+
+    def __init__(self, rng, program, passes, stop_at, entry, park, wrong=None):
+        super().__init__(rng, program, passes, stop_at, entry)
+        self.park = park
+        self.wrong_word = wrong
+
+    def before(self, dsp):
+        if not dsp.tracking:
+            return ("stop", self.park)
+        action = super().before(dsp)
+        if action is not None and action[0] == "stop":
+            return ("bad_location", self.wrong_word) if self.wrong_word is not None else ("stop", self.park)
+        return action
+
+
+def run_ring(name, seed, scenario, base, turns=12, dsp_class=Dsp, note=""):
+    """Sync at the ring's start, `turns` turns, then the end of the tracking inside the next
+    turn. The rate window runs from the record that ends the first turn to the one that
+    ends the last, so it covers whole turns on cached lines."""
+    rng = random.Random(seed)
+    program = Program(base, rng)
+    ring = scenario(program)
+    oracle = RingScript(rng, program, turns, program.address(ring["stop"]), program.address(ring["entry"]),
+                        program.address("park"), ring.get("wrong"))
+    for outcome in ring.get("outcomes", ()):
+        outcome(oracle)
+    oracle.resolve()
+    image = program.words()
+    dsp = dsp_class(image, base, oracle, rng, idle_rate=0.0)
+    trace = dsp.run(program.address(ring["start"]))
+    flags = FLAG_RATE | (FLAG_ERRORS if "wrong" in ring else 0)
+    write_case(name, (base, image), trace, dsp, flags=flags,
+               boundary=(program.address(ring["last"]), ring["reason"]), passes=turns, note=note)
+
+
+def scenario_rate_h(program):
+    # A branch issued in the delay slots of the one before, NOP packets cut by effects, and
+    # nine packets a turn, none of them a row of the cost table
+    ring = program.base
+    program.org(ring + 0x18)
+    program.ep(("b", "second"), ("nop", 4), name="first")
+    program.ep(("b", "third"), ("nop", 3))
+    program.org(ring + 0x128)
+    program.ep(("x",), name="second")
+    program.ep(("nop", 3), name="second_nop")
+    program.org(ring + 0x244)
+    program.ep(("x",), name="third")
+    program.ep(("nop", 2))
+    program.ep(("nop", 4))
+    program.ep(("b", "first"))
+    program.ep(("nop", 5), name="turn_end")
+    program.org(ring + 0x2C0)
+    program.ep(("ib",), name="park")
+    return dict(start="first", entry="first", stop="second_nop", last="turn_end", reason=BRANCH)
+
+
+def scenario_rate_i(program):
+    # Six branches in a row to T0 to T5, and each Tk branches to T(k+6 mod 12), so one
+    # branch issues and one takes effect in every cycle. Each Tk is one instruction at
+    # offset 0x40 of a line of its own.
+    places = regions(program, program.base + 0x100, 12, 0x100)
+    targets = [place + 0x40 for place in places]
+    program.org(program.base)
+    for index in range(6):
+        program.ep(("b", targets[index]), name="chain" if index == 0 else None)
+    for index, target in enumerate(targets):
+        program.org(target)
+        program.ep(("b", targets[(index + 6) % 12]), name=f"target_{index}")
+    program.ep(("ib",), name="park")
+
+    # Every packet of the ring starts a range, so a location naming one of them would end an
+    # empty range. The last turn ends with an unexpected atoms packet behind the location
+    # instead, which writes only the error mark.
+    return dict(start="chain", entry="target_0", stop="target_3", last="target_11", reason=BRANCH,
+                wrong=(2 << 28) | (1 << 23) | 1)
+
+
+def scenario_rate_j(named):
+    # Twelve ordinary packets, a predicated indirect branch that is taken, five
+    # one-instruction delay slots and a location of `named` with an exception back to the
+    # start. A location of 6 names the branch's target. With 7, the first delay slot holds
+    # a direct branch whose effect, one cycle after the indirect one, falls on the named
+    # packet.
+    def scenario(program):
+        ring = program.base + 0x100
+        program.org(ring)
+        program.ep(("x",), name="ring")
+        program.ep(("x",), ("x",), name="ring_second")
+        program.plain_eps(10, widest=3)
+        program.ep(("ib", 1), name="indirect")
+        for slot in range(1, 6):
+            if slot == 1 and named == 7:
+                program.ep(("b", "other"), name="slot_1")
+            else:
+                program.ep(("x",), name=f"slot_{slot}")
+        program.org(ring + 0xC0)
+        program.ep(("x",), name="target")
+        program.ep(("x",))
+        program.org(ring + 0xE0)
+        program.ep(("x",), name="other")
+        program.ep(("ib",), name="park")
+        labels = {4: "slot_4", 6: "target", 7: "other"}
+        last = {4: "slot_3", 6: "slot_5", 7: "target"}
+        outcomes = [lambda oracle: oracle.set_target("indirect", ["target"]),
+                    lambda oracle: oracle.set_exception(labels[named], 1, "ring", None)]
+        return dict(start="ring", entry="ring", stop="ring_second", last=last[named], reason=EXCEPTION,
+                    outcomes=outcomes)
+    return scenario
+
+
+def scenario_rate_random(segments):
+    # Random rings with branches in the delay slots of earlier ones and NOP packets of 2 to
+    # 5 cycles. The ring is laid out as it runs: each branch opens a segment in a line of
+    # its own, which is written from the cycle the branch takes effect. With all branches
+    # done and none in flight, a branch back to the start and a NOP 5 close the turn.
+    def scenario(program):
+        rng = program.rng
+        places = regions(program, program.base + 0x100, segments + 1, 0x100)
+        names = ["ring"] + [f"segment_{index}" for index in range(1, segments + 1)]
+        program.org(places[0] + 4 * rng.randrange(8))
+        program.ep(("x",), name="ring")
+        program.ep(("x",), name="ring_second")
+        cycle = 2
+        pending = []
+        opened = 1
+        while opened <= segments or pending:
+            if opened <= segments and len(pending) < 5 and (not pending or rng.random() < 0.45):
+                instructions = [("x",)] * rng.randint(0, 2) + [("b", names[opened])]
+                if rng.random() < 0.3:
+                    instructions.append(("nop", rng.randint(2, 5)))
+                pending.append((cycle + 6, opened))
+                opened += 1
+            elif rng.random() < 0.35:
+                instructions = [("x",)] * rng.randint(0, 1) + [("nop", rng.randint(2, 5))]
+            else:
+                instructions = [("x",)] * rng.randint(1, 3)
+            program.ep(*instructions)
+            nops = [entry[1] for entry in instructions if entry[0] == "nop"]
+            end = cycle + (nops[0] if nops else 1)
+            if pending and pending[0][0] <= end:
+                cycle, segment = pending.pop(0)
+                program.org(places[segment] + 4 * rng.randrange(8))
+                program.label(names[segment])
+            else:
+                cycle = end
+            if program.cursor - (program.cursor & ~0xFF) > 0xC0:
+                raise Rejected("segment runs too close to its line end")
+        program.ep(("b", "ring"))
+        program.ep(("nop", 5), name="turn_end")
+        program.org(places[0] + 0xE0)
+        program.ep(("ib",), name="park")
+        return dict(start="ring", entry="ring", stop="ring_second", last="turn_end", reason=BRANCH)
+    return scenario
+
+
+def run_ring_random(name, seed, base, segments):
+    for attempt in range(50):
+        try:
+            run_ring(name, seed + 1000 * attempt, scenario_rate_random(segments), base,
+                     note=f"(seed {seed + 1000 * attempt})")
+            return
+        except Rejected:
+            continue
+    raise AssertionError(f"{name}: no usable ring in 50 seeds")
+
+
+def rate_ring_cases():
+    return {
+        "rate_h_delay_branches": lambda: run_ring("rate_h_delay_branches", 171, scenario_rate_h, 0x01100000),
+        "rate_i_target_chain": lambda: run_ring("rate_i_target_chain", 172, scenario_rate_i, 0x01200000),
+        "rate_j_location_4": lambda: run_ring("rate_j_location_4", 173, scenario_rate_j(4), 0x01300000),
+        "rate_j_location_6": lambda: run_ring("rate_j_location_6", 174, scenario_rate_j(6), 0x01300000,
+                                              dsp_class=RingDsp),
+        "rate_j_location_7": lambda: run_ring("rate_j_location_7", 175, scenario_rate_j(7), 0x01300000,
+                                              dsp_class=RingDsp),
+        "rate_ring_a": lambda: run_ring_random("rate_ring_a", 176, 0x01400000, 8),
+        "rate_ring_b": lambda: run_ring_random("rate_ring_b", 177, 0x01500000, 10),
+        "rate_ring_c": lambda: run_ring_random("rate_ring_c", 178, 0x01600000, 12),
+    }
+
+
 # the case list
 
 ERROR_KINDS = ["indirect_for_atom", "atoms_for_indirect", "loop_address", "exception_alone", "bad_type",
@@ -2059,6 +2257,7 @@ def build(names):
         "error_recovery": lambda: run_script("error_recovery", 166, scenario_error_recovery, 0x80000, passes=2,
                                              flags=FLAG_ERRORS | FLAG_RECOVERY, oracle_class=RecoveryScript),
     }
+    cases.update(rate_ring_cases())
     for name in names or cases:
         cases[name]()
 
