@@ -79,6 +79,7 @@
       "+test=loops",
       "+test=errors",
       "+test=rate_rows",
+      "+test=rate_cases",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_trace",
