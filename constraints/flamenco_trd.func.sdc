@@ -136,6 +136,8 @@ foreach port {core_rst_n trc_rst_n} {
 }
 # The copy of hresetn that clears the CORE_CLK side of the configuration handshake passes a
 # two-flop synchronizer there. The AHB slave's own use of hresetn is timed on HCLK above.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks CORE_CLK]
+# The bound counts hresetn's AHB input delay of 10 ns, so it is that delay plus one CORE_CLK
+# period, which leaves the wire to the synchronizer the period that the other resets get.
+set_max_delay 23.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks CORE_CLK]
 # hresetn into the CORE_CLK synchronizer: no hold
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks CORE_CLK]
