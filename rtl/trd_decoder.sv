@@ -2216,7 +2216,8 @@ module trd_decoder
   end
 
   // The buffer's entries are released in the slice cycle when the read's early target
-  // replaces the buffer.
+  // replaces the buffer. A read that lands in an entry released in the same cycle leaves
+  // it empty, since the decoder has finished with that entry or skipped it.
   logic [ENTRIES-1:0]      held_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2225,10 +2226,10 @@ module trd_decoder
       held_release  <= '0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
-        if (land_keep && (read_entry == 3'(k))) begin
-          entry_valid_q[k] <= (released[k] ? 8'd0 : entry_valid[k]) | read_slots;
-        end else if (released[k]) begin
+        if (released[k]) begin
           entry_valid_q[k] <= 8'd0;
+        end else if (land_keep && (read_entry == 3'(k))) begin
+          entry_valid_q[k] <= entry_valid[k] | read_slots;
         end else begin
           entry_valid_q[k] <= entry_valid[k];
         end
