@@ -109,6 +109,7 @@ module trd_decoder
   // read stage
   logic        read_valid;
   logic        read_target;
+  logic        read_fetch_ahead;
   logic [2:0]  read_entry;
   logic [29:0] read_addr;
   logic [26:0] read_packet_next;
@@ -2138,13 +2139,17 @@ module trd_decoder
     end
   end
 
-  assign read_valid = read_valid_q && !(held_read_drop && read_replace);
+  // A read ahead lands only while the buffer still holds its address, since the switch
+  // that kept it may have dropped its branch or given the buffer another target.
+  assign read_valid = read_valid_q && !(held_read_drop && read_replace)
+                      && (!read_fetch_ahead || (tb_active_q && (tb_target_q == read_addr)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q     <= 1'b0;
       held_read_drop   <= 1'b0;
       read_target      <= 1'b0;
+      read_fetch_ahead <= 1'b0;
       read_entry       <= '0;
       read_addr        <= '0;
       read_packet_next <= '0;
@@ -2156,6 +2161,7 @@ module trd_decoder
                         && !tb_kill && !tb_request;
       if (fetch_valid && read_issued) begin
         read_target      <= fetch_ahead || (fetch_target && !switch_hit);
+        read_fetch_ahead <= fetch_ahead;
         if (fetch_ahead) begin
           read_entry <= queue_map[2];
         end else begin
