@@ -105,6 +105,7 @@ module trd_decoder
   logic        fetch_target;
   logic        fetch_path;
   logic        fetch_ahead;
+  logic [29:0] fetch_addr_q;
 
   // read stage
   logic        read_valid;
@@ -1505,19 +1506,25 @@ module trd_decoder
   // The read ahead counts only when the switch takes the buffer in the cycle it is made,
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
+  // A read ahead is always loaded as the first choice, so the slice cycle never replaces
+  // its address. The compares here and in the chain take it from the register, which
+  // keeps the read's early target out of them.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
                        && (fetch_vector ? (want_vector_switch || head_switch || next_switch)
-                                        : (fetch_addr == flight_target[1]));
+                                        : (fetch_addr_q == flight_target[1]));
 
   // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
   // the next target stands in the fetch register, the buffer counts that read as its first
   // one, and the fetch register reads the target after it ahead in the same way. That is
   // the third branch's target, or the vector of a location whose switch follows the last
-  // branch. Without this the buffer reads the next target again and every other switch
-  // waits a cycle.
+  // branch. With neither, the fetch register reads the buffer's second entry instead.
+  // Without this the buffer reads the next target again and the stream behind it comes a
+  // cycle late.
   logic        chain_ready;
   logic        chain;
   logic        chain_vector;
+  logic        chain_third;
+  logic        chain_last;
   logic [2:0]  chain_remaining;
   logic [29:0] chain_addr;
   logic        chain_any;
@@ -1525,13 +1532,14 @@ module trd_decoder
   assign chain_remaining = flight_remaining[2] - flight_remaining[0];
   assign chain_vector    = (flight_count == 3'd2) && (next_remaining <= 3'd1) && loc_active
                            && (loc_left == 28'd3) && la_valid && la_replace && !replay_hold;
-  assign chain_ready     = fetch_ahead && !fetch_vector && (fetch_addr == flight_target[1])
-                           && read_issued && read_full_now
-                           && (((flight_count >= 3'd3) && (chain_remaining <= 3'd2)
-                                && (flight_target[2] != flight_target[1]))
-                               || chain_vector);
+  assign chain_third     = (flight_count >= 3'd3) && (chain_remaining <= 3'd2)
+                           && (flight_target[2] != flight_target[1]);
+  assign chain_last      = !chain_third && !chain_vector;
+  assign chain_ready     = fetch_ahead && !fetch_vector && (fetch_addr_q == flight_target[1])
+                           && read_issued && read_full_now;
   assign chain           = chain_ready && want_next && switch_hit;
-  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2]
+                         : chain_third ? flight_target[2] : flight_target[1] + 30'd8;
   assign chain_any       = chain || next_chain;
 
   always_comb begin
@@ -1983,8 +1991,8 @@ module trd_decoder
       end else if (want_load || ahead_load) begin
         fetch_valid_q  <= 1'b1;
         fetch_target_q <= 1'b1;
-        fetch_path_q   <= 1'b1;
-        fetch_ahead_q  <= !want_load || chain;
+        fetch_path_q   <= !(chain && chain_last);
+        fetch_ahead_q  <= !want_load || (chain && !chain_last);
         fetch_vector_q <= (chain && chain_vector)
                           || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
                               && !ahead_direct);
@@ -2063,7 +2071,6 @@ module trd_decoder
   logic [29:0] fetch_used_addr;
   logic [29:0] fetch_tb_addr;
   logic [29:0] fetch_seq_addr;
-  logic [29:0] fetch_addr_q;
   logic [29:0] fetch_other_q;
   logic        held_first;
   logic        held_tb_pre;
