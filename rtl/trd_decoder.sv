@@ -1960,10 +1960,11 @@ module trd_decoder
   logic seq_need_first;
   logic seq_need_next;
 
+  // A stream taken at a switch leaves the old stream's stall behind.
   assign fetch_fixed    = stop_all || restart || want_load || ahead_load;
   assign seq_path       = fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
-  assign seq_need_first = (next_count == 3'd0) || (stall_need && !stall_next_line);
-  assign seq_need_next  = stall_need && stall_next_line;
+  assign seq_need_first = (next_count == 3'd0) || (stall_need && !stall_next_line && !switch_hit);
+  assign seq_need_next  = stall_need && stall_next_line && !switch_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
