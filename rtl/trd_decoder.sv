@@ -1960,10 +1960,22 @@ module trd_decoder
   logic seq_need_first;
   logic seq_need_next;
 
+  // The first read of a new stream is needed, unless the decoder then stands at a named
+  // packet after a realign, where the location's count ends with the packet decoded now
+  // or inside the replayed iterations.
+  logic named_after;
+  logic restart_named;
+
+  assign named_after   = (loc_active && loop_active && (loop_left == 4'd1)
+                          && ({12'd0, loop_replay} >= loc_after))
+                         || (la_location && !loc_active && (la_header == 28'd2));
+  assign restart_named = realign && named_after;
+
   // A stream taken at a switch leaves the old stream's stall behind.
   assign fetch_fixed    = stop_all || restart || want_load || ahead_load;
   assign seq_path       = fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
-  assign seq_need_first = (next_count == 3'd0) || (stall_need && !stall_next_line && !switch_hit);
+  assign seq_need_first = ((next_count == 3'd0) && !at_named)
+                          || (stall_need && !stall_next_line && !switch_hit);
   assign seq_need_next  = stall_need && stall_next_line && !switch_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1988,7 +2000,7 @@ module trd_decoder
         fetch_valid_q      <= 1'b1;
         fetch_target_q     <= 1'b0;
         fetch_path_q       <= 1'b1;
-        fetch_need_first_q <= 1'b1;
+        fetch_need_first_q <= !restart_named;
       end else if (want_load || ahead_load) begin
         fetch_valid_q  <= 1'b1;
         fetch_target_q <= 1'b1;
