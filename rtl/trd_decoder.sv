@@ -1961,20 +1961,26 @@ module trd_decoder
   logic seq_need_next;
 
   // The first read of a new stream is needed, unless the decoder then stands at a named
-  // packet after a realign, where the location's count ends with the packet decoded now
-  // or inside the replayed iterations.
+  // packet: after a realign where the location's count ends with the packet decoded now
+  // or inside the replayed iterations, or at a vector whose first packet a location of 1
+  // behind the exception or sync names. The vector's stream may come from a buffer that
+  // read nothing.
   logic named_after;
+  logic vector_named;
   logic restart_named;
 
   assign named_after   = (loc_active && loop_active && (loop_left == 4'd1)
                           && ({12'd0, loop_replay} >= loc_after))
                          || (la_location && !loc_active && (la_header == 28'd2));
-  assign restart_named = realign && named_after;
+  assign vector_named  = vector_next ? (la_head_vector && (la_head_count == 2'd1))
+                                     : (la_next_valid && (la_next_type == PKT_LOCATION)
+                                        && (la_next_count == 2'd1));
+  assign restart_named = (realign && named_after) || ((go_replace || loc_switch) && vector_named);
 
   // A stream taken at a switch leaves the old stream's stall behind.
   assign fetch_fixed    = stop_all || restart || want_load || ahead_load;
   assign seq_path       = fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
-  assign seq_need_first = ((next_count == 3'd0) && !at_named)
+  assign seq_need_first = ((next_count == 3'd0) && !at_named && !restart_named)
                           || (stall_need && !stall_next_line && !switch_hit);
   assign seq_need_next  = stall_need && stall_next_line && !switch_hit;
 
