@@ -105,10 +105,12 @@ module trd_decoder
   logic        fetch_target;
   logic        fetch_path;
   logic        fetch_ahead;
+  logic [29:0] fetch_addr_q;
 
   // read stage
   logic        read_valid;
   logic        read_target;
+  logic        read_fetch_ahead;
   logic [2:0]  read_entry;
   logic [29:0] read_addr;
   logic [26:0] read_packet_next;
@@ -1504,19 +1506,25 @@ module trd_decoder
   // The read ahead counts only when the switch takes the buffer in the cycle it is made,
   // and its entry is then the buffer's first one. Its address is the second branch's
   // target, so the buffer goes to the same target (want_next) in that cycle.
+  // A read ahead is always loaded as the first choice, so the slice cycle never replaces
+  // its address. The compares here and in the chain take it from the register, which
+  // keeps the read's early target out of them.
   assign ahead_keep  = fetch_ahead && switch_hit && !(stop_all || restart) && !cmd_invalidate
                        && (fetch_vector ? (want_vector_switch || head_switch || next_switch)
-                                        : (fetch_addr == flight_target[1]));
+                                        : (fetch_addr_q == flight_target[1]));
 
   // Branches that take effect one cycle apart in a chain. At a switch whose read ahead of
   // the next target stands in the fetch register, the buffer counts that read as its first
   // one, and the fetch register reads the target after it ahead in the same way. That is
   // the third branch's target, or the vector of a location whose switch follows the last
-  // branch. Without this the buffer reads the next target again and every other switch
-  // waits a cycle.
+  // branch. With neither, the fetch register reads the buffer's second entry instead.
+  // Without this the buffer reads the next target again and the stream behind it comes a
+  // cycle late.
   logic        chain_ready;
   logic        chain;
   logic        chain_vector;
+  logic        chain_third;
+  logic        chain_last;
   logic [2:0]  chain_remaining;
   logic [29:0] chain_addr;
   logic        chain_any;
@@ -1524,13 +1532,14 @@ module trd_decoder
   assign chain_remaining = flight_remaining[2] - flight_remaining[0];
   assign chain_vector    = (flight_count == 3'd2) && (next_remaining <= 3'd1) && loc_active
                            && (loc_left == 28'd3) && la_valid && la_replace && !replay_hold;
-  assign chain_ready     = fetch_ahead && !fetch_vector && (fetch_addr == flight_target[1])
-                           && read_issued && read_full_now
-                           && (((flight_count >= 3'd3) && (chain_remaining <= 3'd2)
-                                && (flight_target[2] != flight_target[1]))
-                               || chain_vector);
+  assign chain_third     = (flight_count >= 3'd3) && (chain_remaining <= 3'd2)
+                           && (flight_target[2] != flight_target[1]);
+  assign chain_last      = !chain_third && !chain_vector;
+  assign chain_ready     = fetch_ahead && !fetch_vector && (fetch_addr_q == flight_target[1])
+                           && read_issued && read_full_now;
   assign chain           = chain_ready && want_next && switch_hit;
-  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2] : flight_target[2];
+  assign chain_addr      = fetch_vector ? vector_on : chain_vector ? la_payload[31:2]
+                         : chain_third ? flight_target[2] : flight_target[1] + 30'd8;
   assign chain_any       = chain || next_chain;
 
   always_comb begin
@@ -1951,10 +1960,29 @@ module trd_decoder
   logic seq_need_first;
   logic seq_need_next;
 
+  // The first read of a new stream is needed, unless the decoder then stands at a named
+  // packet: after a realign where the location's count ends with the packet decoded now
+  // or inside the replayed iterations, or at a vector whose first packet a location of 1
+  // behind the exception or sync names. The vector's stream may come from a buffer that
+  // read nothing.
+  logic named_after;
+  logic vector_named;
+  logic restart_named;
+
+  assign named_after   = (loc_active && loop_active && (loop_left == 4'd1)
+                          && ({12'd0, loop_replay} >= loc_after))
+                         || (la_location && !loc_active && (la_header == 28'd2));
+  assign vector_named  = vector_next ? (la_head_vector && (la_head_count == 2'd1))
+                                     : (la_next_valid && (la_next_type == PKT_LOCATION)
+                                        && (la_next_count == 2'd1));
+  assign restart_named = (realign && named_after) || ((go_replace || loc_switch) && vector_named);
+
+  // A stream taken at a switch leaves the old stream's stall behind.
   assign fetch_fixed    = stop_all || restart || want_load || ahead_load;
   assign seq_path       = fetch_is_seq && !seq_issue && fetch_path && !switch_hit;
-  assign seq_need_first = (next_count == 3'd0) || (stall_need && !stall_next_line);
-  assign seq_need_next  = stall_need && stall_next_line;
+  assign seq_need_first = ((next_count == 3'd0) && !at_named && !restart_named)
+                          || (stall_need && !stall_next_line && !switch_hit);
+  assign seq_need_next  = stall_need && stall_next_line && !switch_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1978,12 +2006,12 @@ module trd_decoder
         fetch_valid_q      <= 1'b1;
         fetch_target_q     <= 1'b0;
         fetch_path_q       <= 1'b1;
-        fetch_need_first_q <= 1'b1;
+        fetch_need_first_q <= !restart_named;
       end else if (want_load || ahead_load) begin
         fetch_valid_q  <= 1'b1;
         fetch_target_q <= 1'b1;
-        fetch_path_q   <= 1'b1;
-        fetch_ahead_q  <= !want_load || chain;
+        fetch_path_q   <= !(chain && chain_last);
+        fetch_ahead_q  <= !want_load || (chain && !chain_last);
         fetch_vector_q <= (chain && chain_vector)
                           || (!want_load && (ahead_vector || ahead_head || vector_ahead) && !ahead_decoded
                               && !ahead_direct);
@@ -2062,7 +2090,6 @@ module trd_decoder
   logic [29:0] fetch_used_addr;
   logic [29:0] fetch_tb_addr;
   logic [29:0] fetch_seq_addr;
-  logic [29:0] fetch_addr_q;
   logic [29:0] fetch_other_q;
   logic        held_first;
   logic        held_tb_pre;
@@ -2138,13 +2165,17 @@ module trd_decoder
     end
   end
 
-  assign read_valid = read_valid_q && !(held_read_drop && read_replace);
+  // A read ahead lands only while the buffer still holds its address, since the switch
+  // that kept it may have dropped its branch or given the buffer another target.
+  assign read_valid = read_valid_q && !(held_read_drop && read_replace)
+                      && (!read_fetch_ahead || (tb_active_q && (tb_target_q == read_addr)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q     <= 1'b0;
       held_read_drop   <= 1'b0;
       read_target      <= 1'b0;
+      read_fetch_ahead <= 1'b0;
       read_entry       <= '0;
       read_addr        <= '0;
       read_packet_next <= '0;
@@ -2156,6 +2187,7 @@ module trd_decoder
                         && !tb_kill && !tb_request;
       if (fetch_valid && read_issued) begin
         read_target      <= fetch_ahead || (fetch_target && !switch_hit);
+        read_fetch_ahead <= fetch_ahead;
         if (fetch_ahead) begin
           read_entry <= queue_map[2];
         end else begin
@@ -2216,7 +2248,8 @@ module trd_decoder
   end
 
   // The buffer's entries are released in the slice cycle when the read's early target
-  // replaces the buffer.
+  // replaces the buffer. A read that lands in an entry released in the same cycle leaves
+  // it empty, since the decoder has finished with that entry or skipped it.
   logic [ENTRIES-1:0]      held_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2225,10 +2258,10 @@ module trd_decoder
       held_release  <= '0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
-        if (land_keep && (read_entry == 3'(k))) begin
-          entry_valid_q[k] <= (released[k] ? 8'd0 : entry_valid[k]) | read_slots;
-        end else if (released[k]) begin
+        if (released[k]) begin
           entry_valid_q[k] <= 8'd0;
+        end else if (land_keep && (read_entry == 3'(k))) begin
+          entry_valid_q[k] <= entry_valid[k] | read_slots;
         end else begin
           entry_valid_q[k] <= entry_valid[k];
         end
