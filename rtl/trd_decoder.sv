@@ -842,10 +842,12 @@ module trd_decoder
         replace_behind = 1'b1;
       end else if (la_location && !loc_active) begin
         // A location of 2 or more is taken together with a packet that needs no trace
-        // packet, which is its first packet counted.
+        // packet, which is its first packet counted. A location of 2 goes alone while the
+        // packet behind it is not parsed, because a branch switching at that packet would
+        // land on the named one.
         go_location = queue_count != 3'd0;
-        if ((la_header >= 28'd2) && ep_found && !ep_sploop && !need_atom && !need_indirect
-            && !(loop_active && (loop_left == 4'd1))) begin
+        if ((la_header >= 28'd2) && ((la_header != 28'd2) || la_next_valid) && ep_found && !ep_sploop
+            && !need_atom && !need_indirect && !(loop_active && (loop_left == 4'd1))) begin
           go_packet    = 1'b1;
           branch_taken = has_branch && !branch_pred;
         end
