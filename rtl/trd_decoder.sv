@@ -808,6 +808,10 @@ module trd_decoder
 
   assign next_replace = la_next_valid && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
 
+  // A packet that uses up the trace packet at the lookahead waits while the packet behind
+  // it is unknown and a branch is in flight or its own branch is taken. A location of 1
+  // there would name the next packet, and no switch may go ahead of it. The wait takes
+  // registers only, to stay off the delay-slot compare.
   always_comb begin
     go_replace   = 1'b0;
     replace_behind = 1'b0;
@@ -868,12 +872,12 @@ module trd_decoder
           end else if (branch_indirect && la_atom) begin
             go_hold_atom = 1'b1;
           end else begin
-            go_packet    = 1'b1;
+            go_packet    = !(la_atom_last && !la_next_valid && (la_atom || (flight_count != 3'd0)));
             take_packet  = 1'b1;
             branch_taken = la_atom;
           end
         end else if (need_indirect) begin
-          go_packet    = la_indirect_ok;
+          go_packet    = la_indirect_ok && la_next_valid;
           go_error     = !la_indirect_ok;
           take_packet  = 1'b1;
           branch_taken = 1'b1;
@@ -924,6 +928,13 @@ module trd_decoder
                                     : (la_type == PKT_SYNC);
   assign vector_stamp = vector_next ? la_next_stamp : la_stamp;
 
+  // A packet that uses up the trace packet in front of a location of 1 does not switch,
+  // since the location names the next packet and drops every branch in flight.
+  logic        named_next;
+
+  assign named_next = take_packet && (!la_atoms_ok || la_atom_last) && la_next_valid
+                      && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1);
+
   // delay slots in cycles
   logic        flight_switch;
   logic        own_switch;
@@ -933,8 +944,8 @@ module trd_decoder
   logic [7:0]  switch_stamp;
   logic [2:0]  elapsed;
 
-  assign flight_switch   = go_packet && !loc_switch && (flight_count != 3'd0) && cycles_reach;
-  assign own_switch      = go_packet && !loc_switch && (flight_count == 3'd0) && branch_taken
+  assign flight_switch   = go_packet && !loc_switch && !named_next && (flight_count != 3'd0) && cycles_reach;
+  assign own_switch      = go_packet && !loc_switch && !named_next && (flight_count == 3'd0) && branch_taken
                            && cycles_six;
   assign go_switch       = flight_switch || own_switch || loc_switch;
   assign switch_target   = loc_switch ? vector_addr
