@@ -298,10 +298,10 @@ module trd_ingest
   logic                   peek;
   logic                   inherit;
   logic                   behind_sync_q;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]            third_word;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]             third_type;
+  logic [31:0]            head_word;
+  logic                   head_there;
+  logic                   head_usable;
   logic                   head_plain_q;
   logic                   head_vector_q;
   logic [1:0]             head_count_q;
@@ -345,22 +345,37 @@ module trd_ingest
   assign inherit = advance && behind_vector_q && (behind_stamped_q || behind_read);
 
   // The decoder may decode at a vector in the cycle it takes the exception or sync whose
-  // vector it read early, but only when the packet after it is known and is no location.
-  // That packet is not parsed yet, and its type through the read multiplexer would come
-  // too late for the decode decision, so the type at the next head is registered here.
+  // vector it read early, but only when the packet after it is known, is no location and
+  // can be used by some event. An unusable packet must stop the tracking at that first
+  // packet. The packet is not parsed yet, and its word through the read multiplexer would
+  // come too late for the decode decision, so the word at the next head is judged here.
   assign third_word = words[step(scan_plus_one).address];
-  assign third_type = third_word[31:28];
+
+  always_comb begin
+    if (load && first_two_words) begin
+      head_word  = third_word;
+      head_there = available >= 3;
+    end else if (load || skip) begin
+      head_word  = second_word;
+      head_there = available >= 2;
+    end else begin
+      head_word  = first_word;
+      head_there = available != '0;
+    end
+    case (head_word[31:28])
+      PKT_ATOMS:    head_usable = (head_word[27:23] != 5'd0) && (head_word[27:23] <= 5'd23);
+      PKT_INDIRECT: head_usable = 1'b1;
+      PKT_LOOP:     head_usable = (head_word[27:24] != 4'd0) && (head_word[27:24] <= 4'd14)
+                                  && (head_word[23:12] != 12'd0);
+      default:      head_usable = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       head_plain_q <= 1'b0;
-    end else if (load && first_two_words) begin
-      head_plain_q <= (available >= 3) && (third_type != PKT_LOCATION) && (third_type != PKT_IDLE);
-    end else if (load || skip) begin
-      head_plain_q <= (available >= 2) && (second_word[31:28] != PKT_LOCATION)
-                      && (second_word[31:28] != PKT_IDLE);
     end else begin
-      head_plain_q <= (available != '0) && (first_type != PKT_LOCATION) && (first_type != PKT_IDLE);
+      head_plain_q <= head_there && head_usable;
     end
   end
 
