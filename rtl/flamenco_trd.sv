@@ -206,6 +206,7 @@ module flamenco_trd
   logic [1:0]  la_next_count;
   logic        la_next_sync;
   logic        la_head_plain;
+  logic        la_head_settled;
   logic        la_head_vector;
   logic [1:0]  la_head_count;
   logic [29:0] la_head_target;
@@ -243,6 +244,7 @@ module flamenco_trd
     .la_next_count       (la_next_count),
     .la_next_sync        (la_next_sync),
     .la_head_plain       (la_head_plain),
+    .la_head_settled     (la_head_settled),
     .la_head_vector      (la_head_vector),
     .la_head_count       (la_head_count),
     .la_head_target      (la_head_target),
@@ -346,6 +348,7 @@ module flamenco_trd
     .la_next_count        (la_next_count),
     .la_next_sync         (la_next_sync),
     .la_head_plain        (la_head_plain),
+    .la_head_settled      (la_head_settled),
     .la_head_vector       (la_head_vector),
     .la_head_count        (la_head_count),
     .la_head_target       (la_head_target),

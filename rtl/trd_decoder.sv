@@ -52,6 +52,7 @@ module trd_decoder
   input  logic [1:0]   la_next_count,
   input  logic         la_next_sync,
   input  logic         la_head_plain,
+  input  logic         la_head_settled,
   input  logic         la_head_vector,
   input  logic [1:0]   la_head_count,
   input  logic [29:0]  la_head_target,
@@ -808,6 +809,14 @@ module trd_decoder
 
   assign next_replace = la_next_valid && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
 
+  // Behind a predicated indirect branch that takes its atom and target together, the
+  // packet that follows stands at the FIFO head.
+  logic head_one;
+  logic pair_open;
+
+  assign head_one  = la_head_vector && (la_head_count == 2'd1);
+  assign pair_open = !la_head_settled && !head_one;
+
   // A packet that uses up the trace packet at the lookahead waits while the packet behind
   // it is unknown and a branch is in flight or its own branch is taken. A location of 1
   // there would name the next packet, and no switch may go ahead of it. The wait takes
@@ -865,8 +874,8 @@ module trd_decoder
           if (!la_atoms_ok) begin
             go_error = 1'b1;
           end else if (branch_indirect && la_atom && la_atom_last && indirect_behind) begin
-            go_packet    = 1'b1;
-            go_pair      = 1'b1;
+            go_packet    = !pair_open;
+            go_pair      = go_packet;
             take_packet  = 1'b1;
             branch_taken = 1'b1;
           end else if (branch_indirect && la_atom) begin
@@ -932,8 +941,9 @@ module trd_decoder
   // since the location names the next packet and drops every branch in flight.
   logic        named_next;
 
-  assign named_next = take_packet && (!la_atoms_ok || la_atom_last) && la_next_valid
-                      && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1);
+  assign named_next = (take_packet && (!la_atoms_ok || la_atom_last) && la_next_valid
+                       && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1))
+                      || (go_pair && head_one);
 
   // delay slots in cycles
   logic        flight_switch;

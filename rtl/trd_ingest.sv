@@ -40,6 +40,7 @@ module trd_ingest
   output logic [1:0]  la_next_count,
   output logic        la_next_sync,
   output logic        la_head_plain,
+  output logic        la_head_settled,
   output logic        la_head_vector,
   output logic [1:0]  la_head_count,
   output logic [29:0] la_head_target,
@@ -303,6 +304,7 @@ module trd_ingest
   logic                   head_there;
   logic                   head_usable;
   logic                   head_plain_q;
+  logic                   head_settled_q;
   logic                   head_vector_q;
   logic [1:0]             head_count_q;
   logic [29:0]            head_target_q;
@@ -371,11 +373,17 @@ module trd_ingest
     endcase
   end
 
+  // A predicated indirect branch that takes both stages switches at the end of its packet
+  // only when the packet at the head is known and is no location of 1, which would name
+  // the packet after it.
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      head_plain_q <= 1'b0;
+      head_plain_q   <= 1'b0;
+      head_settled_q <= 1'b0;
     end else begin
-      head_plain_q <= head_there && head_usable;
+      head_plain_q   <= head_there && head_usable;
+      head_settled_q <= head_there && (head_word[31:28] != PKT_IDLE)
+                        && !((head_word[31:28] == PKT_LOCATION) && (head_word[27:0] == 28'd1));
     end
   end
 
@@ -524,6 +532,7 @@ module trd_ingest
   assign la_next_count = (behind_header_q[27:2] == 26'd0) ? behind_header_q[1:0] : 2'd0;
   assign la_next_sync = behind_sync_q;
   assign la_head_plain = head_plain_q;
+  assign la_head_settled = head_settled_q;
   assign la_head_vector = head_vector_q;
   assign la_head_count = head_count_q;
   assign la_head_target = head_target_q;
