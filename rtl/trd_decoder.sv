@@ -52,6 +52,7 @@ module trd_decoder
   input  logic [1:0]   la_next_count,
   input  logic         la_next_sync,
   input  logic         la_head_plain,
+  input  logic         la_head_settled,
   input  logic         la_head_vector,
   input  logic [1:0]   la_head_count,
   input  logic [29:0]  la_head_target,
@@ -810,6 +811,18 @@ module trd_decoder
 
   assign next_replace = la_next_valid && ((la_next_type == PKT_EXCEPTION) || (la_next_type == PKT_SYNC));
 
+  // Behind a predicated indirect branch that takes its atom and target together, the
+  // packet that follows stands at the FIFO head.
+  logic head_one;
+  logic pair_open;
+
+  assign head_one  = la_head_vector && (la_head_count == 2'd1);
+  assign pair_open = !la_head_settled && !head_one;
+
+  // A packet that uses up the trace packet at the lookahead waits while the packet behind
+  // it is unknown and a branch is in flight or its own branch is taken. A location of 1
+  // there would name the next packet, and no switch may go ahead of it. The wait takes
+  // registers only, to stay off the delay-slot compare.
   always_comb begin
     go_replace   = 1'b0;
     replace_behind = 1'b0;
@@ -844,10 +857,12 @@ module trd_decoder
         replace_behind = 1'b1;
       end else if (la_location && !loc_active) begin
         // A location of 2 or more is taken together with a packet that needs no trace
-        // packet, which is its first packet counted.
+        // packet, which is its first packet counted. A location of 2 goes alone while the
+        // packet behind it is not parsed, because a branch switching at that packet would
+        // land on the named one.
         go_location = queue_count != 3'd0;
-        if ((la_header >= 28'd2) && ep_found && !ep_sploop && !need_atom && !need_indirect
-            && !(loop_active && (loop_left == 4'd1))) begin
+        if ((la_header >= 28'd2) && ((la_header != 28'd2) || la_next_valid) && ep_found && !ep_sploop
+            && !need_atom && !need_indirect && !(loop_active && (loop_left == 4'd1))) begin
           go_packet    = 1'b1;
           branch_taken = has_branch && !branch_pred;
         end
@@ -861,19 +876,19 @@ module trd_decoder
           if (!la_atoms_ok) begin
             go_error = 1'b1;
           end else if (branch_indirect && la_atom && la_atom_last && indirect_behind) begin
-            go_packet    = 1'b1;
-            go_pair      = 1'b1;
+            go_packet    = !pair_open;
+            go_pair      = go_packet;
             take_packet  = 1'b1;
             branch_taken = 1'b1;
           end else if (branch_indirect && la_atom) begin
             go_hold_atom = 1'b1;
           end else begin
-            go_packet    = 1'b1;
+            go_packet    = !(la_atom_last && !la_next_valid && (la_atom || (flight_count != 3'd0)));
             take_packet  = 1'b1;
             branch_taken = la_atom;
           end
         end else if (need_indirect) begin
-          go_packet    = la_indirect_ok;
+          go_packet    = la_indirect_ok && la_next_valid;
           go_error     = !la_indirect_ok;
           take_packet  = 1'b1;
           branch_taken = 1'b1;
@@ -924,6 +939,14 @@ module trd_decoder
                                     : (la_type == PKT_SYNC);
   assign vector_stamp = vector_next ? la_next_stamp : la_stamp;
 
+  // A packet that uses up the trace packet in front of a location of 1 does not switch,
+  // since the location names the next packet and drops every branch in flight.
+  logic        named_next;
+
+  assign named_next = (take_packet && (!la_atoms_ok || la_atom_last) && la_next_valid
+                       && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1))
+                      || (go_pair && head_one);
+
   // delay slots in cycles
   logic        flight_switch;
   logic        own_switch;
@@ -933,8 +956,8 @@ module trd_decoder
   logic [7:0]  switch_stamp;
   logic [2:0]  elapsed;
 
-  assign flight_switch   = go_packet && !loc_switch && (flight_count != 3'd0) && cycles_reach;
-  assign own_switch      = go_packet && !loc_switch && (flight_count == 3'd0) && branch_taken
+  assign flight_switch   = go_packet && !loc_switch && !named_next && (flight_count != 3'd0) && cycles_reach;
+  assign own_switch      = go_packet && !loc_switch && !named_next && (flight_count == 3'd0) && branch_taken
                            && cycles_six;
   assign go_switch       = flight_switch || own_switch || loc_switch;
   assign switch_target   = loc_switch ? vector_addr
