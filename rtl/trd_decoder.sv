@@ -1271,14 +1271,15 @@ module trd_decoder
                        && !((queue_distance >= {27'd0, offset})
                             && (queue_distance < {24'd0, queue_count, 3'd0}));
   // The target buffer goes to the vector before the oldest branch in flight when the
-  // named packet comes first, counting one cycle a packet. That branch is then dropped
-  // unless NOPs bring it forward, and then it misses the buffer and restarts.
+  // named packet comes first or is the one where that branch takes effect, counting one
+  // cycle a packet. That branch is then dropped unless NOPs bring it forward, and then it
+  // misses the buffer and restarts.
   logic vector_pending;
   logic vector_first;
 
   assign vector_pending = loc_active && (loc_left <= 28'd4) && la_valid && la_replace && !replay_hold;
   assign vector_first   = vector_pending
-                          && ((flight_count == 3'd0) || (loc_left[2:0] < flight_remaining[0]));
+                          && ((flight_count == 3'd0) || (loc_left[2:0] <= flight_remaining[0]));
   assign want_vector    = vector_first && !(tb_active && (tb_target == la_payload[31:2]));
 
   // A location of 4 or less and the exception or sync behind it are read together, and
