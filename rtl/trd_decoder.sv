@@ -1372,10 +1372,14 @@ module trd_decoder
   logic loc_near;
 
   assign loc_near    = loc_active && (loc_left[27:3] == 25'd0);
-  assign ahead_ready = (flight_count >= 3'd2) && (flight_remaining[0] == 3'd2)
+  // A decoder that waits for the buffer's first read of the oldest target switches at the
+  // next packet, so the second target is read ahead then too. That restarts a chain of
+  // switches in every cycle once a late read has broken it.
+  assign ahead_ready = (flight_count >= 3'd2)
+                       && (((flight_remaining[0] == 3'd2) && (tb_done || (fetch_is_tb && (tb_count == 2'd1))))
+                           || ((flight_remaining[0] == 3'd1) && fetch_is_tb && (tb_count == 2'd0)))
                        && (next_remaining <= 3'd2) && (flight_target[1] != flight_target[0])
-                       && tb_active && (tb_done || (fetch_is_tb && (tb_count == 2'd1)))
-                       && (tb_target == flight_target[0])
+                       && tb_active && (tb_target == flight_target[0])
                        && !loc_near && !(la_valid && la_location);
   assign ahead_load  = tracking && (ahead_decoded || ahead_direct
                                     || ((ahead_ready || ahead_vector || ahead_head || vector_ahead) && !stall_need));
