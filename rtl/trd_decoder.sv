@@ -1326,9 +1326,14 @@ module trd_decoder
 
   // The last branch in flight frees the target buffer as it takes effect, and a vector
   // still to fetch takes the buffer in that cycle, as the next branch's target would.
+  // A location that names the second branch's target drops that branch, so the buffer
+  // goes to the vector at the first branch's switch and does not take the second target.
   logic want_vector_switch;
+  logic vector_second;
 
-  assign want_vector_switch = flight_switch && (flight_count == 3'd1) && loc_active
+  assign vector_second      = (flight_count == 3'd2) && loc_active && (loc_left[27:3] == 25'd0)
+                              && (loc_left[2:0] == flight_remaining[1]) && la_valid && la_replace;
+  assign want_vector_switch = flight_switch && ((flight_count == 3'd1) || vector_second) && loc_active
                               && (loc_left <= 28'd4) && la_valid && la_replace;
   // An indirect target is known only when its branch is decoded. When that branch will
   // be the oldest in flight, its target is fetched from the decode cycle on.
@@ -1357,7 +1362,8 @@ module trd_decoder
   assign next_remaining = flight_remaining[1] - flight_remaining[0];
   assign want_next      = flight_switch && (flight_count >= 3'd2) && (next_remaining <= 3'd2)
                           && (flight_target[1] != flight_target[0])
-                          && !(tb_active && !switch_hit && (tb_target == flight_target[1]));
+                          && !(tb_active && !switch_hit && (tb_target == flight_target[1]))
+                          && !vector_second;
 
   // Two branches that take effect one cycle apart share the target buffer, and the second
   // target read at the first one's switch lands a cycle late. So, in the cycle before the
@@ -1385,12 +1391,14 @@ module trd_decoder
                                     || ((ahead_ready || ahead_vector || ahead_head || vector_ahead) && !stall_need));
 
   // The vector of a location whose switch comes two packets after the last branch in
-  // flight takes effect is read ahead the same way, and the buffer goes to the vector at
-  // that branch's switch (want_vector_switch).
+  // flight takes effect, or after the first of two when the location drops the second, is
+  // read ahead the same way, and the buffer goes to the vector at that branch's switch
+  // (want_vector_switch).
   logic ahead_vector;
   logic fetch_vector;
 
-  assign ahead_vector = (flight_count == 3'd1) && (flight_remaining[0] == 3'd2)
+  assign ahead_vector = ((flight_count == 3'd1) || ((flight_count == 3'd2) && (flight_remaining[1] == 3'd3)))
+                        && (flight_remaining[0] == 3'd2)
                         && tb_active && tb_done && (tb_target == flight_target[0])
                         && loc_active && (loc_left == 28'd3) && la_valid && la_replace && !replay_hold;
 
