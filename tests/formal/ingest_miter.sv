@@ -36,6 +36,7 @@ module ingest_miter #(
     logic [1:0]  la_next_count;
     logic        la_next_sync;
     logic        la_head_plain;
+    logic        la_head_settled;
     logic        la_head_vector;
     logic [1:0]  la_head_count;
     logic [29:0] la_head_target;
@@ -77,6 +78,7 @@ module ingest_miter #(
     .la_next_count   (original.la_next_count),
     .la_next_sync    (original.la_next_sync),
     .la_head_plain   (original.la_head_plain),
+    .la_head_settled (original.la_head_settled),
     .la_head_vector  (original.la_head_vector),
     .la_head_count   (original.la_head_count),
     .la_head_target  (original.la_head_target),
@@ -115,6 +117,7 @@ module ingest_miter #(
     .la_next_count   (mutant.la_next_count),
     .la_next_sync    (mutant.la_next_sync),
     .la_head_plain   (mutant.la_head_plain),
+    .la_head_settled (mutant.la_head_settled),
     .la_head_vector  (mutant.la_head_vector),
     .la_head_count   (mutant.la_head_count),
     .la_head_target  (mutant.la_head_target),
