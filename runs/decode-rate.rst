@@ -491,3 +491,101 @@ than eight instructions falls back to reading its target again, and a direct bra
 behind a not-taken predicated branch still waits when it is not the read's second
 branch, when no long NOP follows it in the window, or when a branch is in flight. No run
 has either case. The losses of locations of 1 and 2 listed at ``rate3`` are unchanged.
+
+Rings after the freeze
+----------------------
+
+The requirement is one execute packet per core cycle on hits, so the rate check now holds
+every window to it, and two runs measure what the RTL frozen at ``30cbbf7`` loses. The
+``rate_rows`` run has one event of a row of the specification's cost table in every turn
+of 10 to 15 ordinary packets. The ``rate_cases`` run has rings with branches in earlier
+branches' delay slots and none of the table's events. We read the lost cycles in
+waveforms of a scratch build of the bench and found seven causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Cause
+     - What stops the decode
+     - Where it shows
+   * - (a)
+     - the buffer's first read of a waiting target lands before the switch, but its first
+       branch's target is read only from the cycle after, because the early load needs a
+       NOP of five or more in the read
+     - ``rate_h_delay_branches``, ``rate_ring_b``
+   * - (b)
+     - no term reads a direct target decoded in a switch cycle, and sequential reads take
+       the next slots
+     - ``rate_h_delay_branches``, ``rate_ring_a``, ``rate_ring_c``
+   * - (c)
+     - read aheads are timed in DSP cycles, so branches 3 to 5 DSP cycles apart that take
+       effect in consecutive decode cycles get none
+     - ``rate_ring_a``, ``rate_ring_b``
+   * - (d)
+     - a chain of switches in every cycle never restarts its read aheads, so the buffer
+       reads each target twice
+     - ``rate_i_target_chain``
+   * - (e)
+     - a location of 4 behind a predicated indirect branch taken with its target: the
+       vector is parsed a cycle after the pair
+     - ``rate_j_location_4``
+   * - (f)
+     - a location that names the packet where the oldest branch takes effect: the
+       compare that sends the buffer to the vector is strict
+     - ``rate_j_location_6``
+   * - (g)
+     - a location that names the second branch's target: the buffer holds the first
+       branch's target when the location switches
+     - ``rate_j_location_7``
+
+A scratch copy with eight changes, one for each cause and two for (c), brought ``H``,
+the three ``J`` cases and ``rate_ring_a`` to 1.0. Three of them add only registered terms
+and were kept: the strict compare became ``<=`` for (f) (``6699435``), read aheads start
+again when the oldest branch takes effect next and the buffer's first read stands in the
+fetch register, for (d) (``dfba833``), and the buffer goes to the vector at the first
+switch for (g) (``2f6ad02``). The read ahead counted as the buffer's first read (c52904c's
+change, ``147ec33``) came in with the queue-entry mends. The others put new terms on the
+decode decision, the slice cycle's fetch bypass or the fetch-address select, where setup
+had 0.002 ns, and were not taken.
+
+.. list-table:: Cycles on the bench's quick build (packets in parentheses)
+   :header-rows: 1
+
+   * - Case
+     - ``30cbbf7``
+     - the RTL of ``signoff-29``
+   * - ``rate_h_delay_branches`` (99)
+     - 121
+     - 121
+   * - ``rate_i_target_chain`` (132)
+     - 198
+     - 133
+   * - ``rate_j_location_4`` (176)
+     - 187
+     - 187
+   * - ``rate_j_location_6`` (198)
+     - 220
+     - 198
+   * - ``rate_j_location_7`` (209)
+     - 230
+     - 209
+   * - ``rate_ring_a`` (242)
+     - 265
+     - 265
+   * - ``rate_ring_b`` (330)
+     - 374
+     - 363
+   * - ``rate_ring_c`` (352)
+     - 407
+     - 386
+   * - ``dense`` (6,003)
+     - 6,068
+     - 6,061
+
+The cycle left in ``rate_i_target_chain`` is the stall in which the chain restarts after
+the first turn's line misses. In ``rate_ring_a`` three targets switch in consecutive decode
+cycles while the third read ahead counts DSP cycles, and in ``rate_ring_c`` a direct branch
+decoded in a switch cycle is needed right after the target's first packet, so its read
+would have to be decided a cycle before the branch decodes. Neither was tried. The rows of
+the cost table are unchanged by these changes (``rate_rows``, 19 of 27 windows over).

@@ -545,6 +545,70 @@ resync as on ``trc_rst_n``, and the interface document (Where requests meet) now
 ``b6e3ce2`` every run passed at those periods and at 13.333, 18.5 and 18.6 ns, except
 ``loops`` on the window of ``dense``.
 
+Faults mended after the freeze
+------------------------------
+
+Directed cases built from the interface document found decoder faults on the RTL frozen at
+``30cbbf7``, and a review of the reset crossings found two resets that reach running logic
+between clock edges. Each fault got a case or a check that fails on ``30cbbf7`` (testbench
+document, Decoder fault cases and Reset crossings), and each mend is a commit of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Fault
+     - Mend
+     - Commits
+   * - a location that names a branch's target did not drop the branch
+     - a location of 2 goes alone until the packet behind it is parsed, and a packet that
+       uses up the trace packet in front of a location of 1 does not switch
+     - ``cef811c``, ``af3fb84``, ``52e20d7``
+   * - an unusable packet right after a restart behind a loop location was found a packet
+       late
+     - the FIFO head counts as plain only when some event can use it
+     - ``138e375``
+   * - a read that landed after its queue entry changed role set its valid bits (wrong
+       ranges, two hangs, ``EP_COUNT`` one high)
+     - a released entry takes no bits, a read ahead lands only while the buffer holds its
+       address, and the buffer counts a full read ahead as its first read
+     - ``52459d7``, ``38c0250``, ``147ec33``
+   * - lines requested that execution never needs
+     - no need bit at a named packet, after a realign or at a vector named by a location
+       of 1, and none inherited across a switch
+     - ``09629a3``, ``791c4d1``, ``0b485ce``
+   * - ``trc_rst_n`` cleared the lookahead between CORE_CLK edges
+     - the read side is cleared toward the tracking on the restart edge
+     - ``456ef1d``
+   * - ``hresetn`` set ``DECODE_EN`` and cleared the command pulses between CORE_CLK edges
+     - the core side of the handshakes is cleared through a two-flop synchronizer
+     - ``3543e26``, ``adf0b76``
+
+Three decode-rate changes went in with them (run record on decode rate, Rings after the
+freeze). On the bench's quick build every run passes but the four that hold rate windows
+the RTL misses, and every record, latency and port check passes, with random seeds 2 to 60.
+
+The first routed trials showed the new synchronizer of ``hresetn`` missing its bound by
+0.79 ns: the path now ends at a D pin, and the bound of one CORE_CLK period counted
+``hresetn``'s 10 ns AHB input delay. The bound became the input delay plus one period
+(``a907f7e``). Two routed trials of the whole change then differed by one commit:
+
+.. code-block:: text
+
+   int-c (every change)
+   flow: placed, worst setup slack 1.030 ns, total 0.000 ns
+   flow: repaired on global routes, worst setup slack -0.031 ns, total -0.090 ns, worst hold slack 0.114 ns
+   flow: after the ECO, worst setup slack 0.060 ns, total 0.000 ns, worst hold slack 0.166 ns
+   int-d (without 147ec33)
+   flow: repaired on global routes, worst setup slack -0.558 ns, total -87.133 ns, worst hold slack 0.103 ns
+   flow: after the ECO, worst setup slack -0.373 ns, total -52.912 ns, worst hold slack 0.139 ns
+
+``int-d``'s worst end was ``tb_seq_addr_q[26]`` and ``int-c``'s a bank address pin
+(``g_bank[3]``, +0.06 ns). Whether the 0.43 ns between them comes from the logic that
+``147ec33`` changes or from the placer's draw, which moved routed slack by 0.1 to 0.25 ns
+between seeds of the slice decoder, was not traced. The block is built from ``int-c``'s
+RTL, the whole change.
+
 Release 1.0
 -----------
 
