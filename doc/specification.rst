@@ -12,9 +12,9 @@ What is seen at the ports, the trace packets, the records and the registers are 
 Flamenco-TRD interface document. This document covers how the block does it: the
 pipeline, the units, clocking, resets, memories, floorplan and budgets.
 
-The RTL that this document describes is frozen at commit ``30cbbf7``, which builds the
-block from the RTL of ``ccf2e6b``, the bank-slice decoder. It behaves at every port cycle
-for cycle as the RTL frozen at ``8bf9610``, and 1,011 testbench runs gave the same records
+The RTL was frozen at commit ``30cbbf7``, which builds the block from the RTL of
+``ccf2e6b``, the bank-slice decoder. It behaves at every port cycle for cycle as the RTL
+frozen at ``8bf9610``, and 1,011 testbench runs gave the same records
 on the same cycles on both (run record on the decoder's bank slices, Decode-rate changes
 for dense in the bank slices). That frozen RTL
 is the RTL first frozen at ``7e9809f`` with the decode-rate changes that the
@@ -34,6 +34,17 @@ allows (run record on clock trials, Arrivals by region). On the layout of sign-o
 slices no CORE_CLK register needs a late clock, and every sink is aimed at one arrival
 (Clocks below). A later change names, in its commit message, the report, review finding
 or failing test that calls for it, and this document changes with it.
+
+The RTL of this release is that freeze with changes made after it for three reasons.
+Faults in the decoder are mended: a read that lands in a queue entry released in the same
+cycle, a read ahead that lands after the target buffer has moved on, lines requested that
+execution never needs, switches that go ahead of a location that names the next packet,
+and an unusable packet after an exception or sync found one packet late. Faults in the reset
+crossings are mended, so that ``trc_rst_n`` and ``hresetn`` reach the tracking and the
+core only on CORE_CLK edges (Resets below). Three changes recover decode cycles: the
+buffer reads the vector first where a location names the packet at which the oldest
+branch takes effect, or the second branch's target, and a chain of switches starts its
+read aheads again after a late read (Fetch policy below).
 
 Units
 -----
@@ -128,7 +139,9 @@ eight instructions. An entry never moves. The queue and the buffer are lists of 
 numbers, and a switch to the buffer exchanges numbers. Each entry keeps the small fields
 of its instructions (valid, ``p``, branch, indirect, predicate, NOP, SPLOOP and the NOP
 count) in read order in the middle of the spine, so the boundary finder, the delay-slot
-count and the window scans read them with no rotation.
+count and the window scans read them with no rotation. A read that lands in an entry
+released in the same cycle (by a pop, or by a switch inside the queue) sets none of its
+valid bits, since the decoder has finished that entry or skipped it.
 
 The direct targets are kept in bank order instead. Instruction k of a read comes from
 bank k, so its target is added and stored in the slice of bank k (``g_slice[k]`` in
@@ -275,7 +288,12 @@ the same way. That is the third branch's target when it takes effect at most two
 after the switch, or the vector of a location of 3 whose switch comes right after the
 second branch. Every target of the chain is therefore fetched in time, and one target
 buffer serves a switch in every cycle. A read ahead that misses or brings fewer than
-eight instructions ends the chain, and the buffer reads that target again.
+eight instructions ends the chain, and the buffer reads that target again. The decoder
+then waits with the oldest branch one cycle from its effect and the buffer's first read
+of its target in the fetch register, and the second target is read ahead in that cycle
+too. The next switch finds it in the fetch register, and the chain runs at one switch a
+cycle again. A read ahead lands only while the buffer still holds its address, so a
+location's switch that drops its branch, or a new target in the buffer, drops it.
 
 Only a read's first branch gets an early target. The target of its second branch, when
 that is a direct branch, is kept in a register of its own together with the entry and
@@ -298,7 +316,9 @@ that finds the packet using the lookahead covers the two-entry window and the fi
 behind it, because a full-width packet can push that packet just out of the window (a
 packet of eight instructions followed by the loop branch that takes the last atom). A
 location of 3 then switches to the vector like a branch, and a location of 2 switches
-with the packet taken together with it, so neither costs a cycle. The vector of a
+with the packet taken together with it. While the packet behind a location of 2 is not
+parsed, the location is taken alone, and its first packet switches in the next decode
+cycle. Neither costs a cycle. The vector of a
 location whose switch comes right after the last branch in flight is read ahead into the
 queue entry that the switch hands to the buffer, as a second branch's target is. With a
 branch in flight, the vector is read this way too when the named packet comes before
@@ -306,6 +326,16 @@ that branch's effect, counting one cycle a packet, since the location then drops
 branch. The buffer keeps such a vector and does not take the branch's target back. The
 compare of the buffer's target with the request that decides this can see the read's
 early target in the slice cycle, as the buffer's other compares with the request do.
+
+Once the exception or sync is read, the buffer reads the vector before the oldest
+branch's target when the named packet comes before that branch's effect or is the packet
+at which it takes effect, counting one cycle a packet, since the location drops that
+branch. With two branches in flight, a location of 4 or less that names the packet at
+which the second one takes effect drops that branch as well. The buffer then goes to the
+vector at the first branch's switch and does not read the second target. When the second
+branch takes effect one cycle after the first and the location counts 3, the vector is
+also read ahead, in the cycle before that switch, into the queue entry that the switch
+hands to the buffer.
 
 The packet that uses the lookahead can itself be a branch that takes effect at the next
 packet (``B X`` with a packet of ``NOP 5`` after it). A location of 3 behind it then names
@@ -328,10 +358,12 @@ A location of 1 behind a loop packet names the first packet of the body, so the 
 packet itself switches to the vector. It takes the loop packet and the location, and the
 exception or sync, which the parser loads in the next cycle, is taken then together with
 the first packet at the vector. That packet may be decoded only when it needs no trace
-packet and the packet after the exception or sync is known to be no location, since such
-a location would count from the vector's first packet. The parser has not loaded that
-packet yet, so the ingest registers whether the word at the next FIFO head is a
-location, and the decode decision never waits for the FIFO's read multiplexer. A location
+packet and the packet after the exception or sync is known to be an atoms,
+indirect-target or loop packet that some event can use. A location there would count
+from the vector's first packet, and an unusable packet must stop the tracking at that
+first packet. The parser has not loaded that packet yet, so the ingest registers whether
+the word at the next FIFO head is such a packet (``la_head_plain``), and the decode
+decision never waits for the FIFO's read multiplexer. A location
 of 1 behind an atoms or indirect-target packet still costs one cycle, because the named
 packet is the next one and the replacement takes a decode cycle of its own.
 
@@ -344,7 +376,10 @@ vector is read ahead into the queue entry that the branch's switch hands to the 
 in case the branch takes effect at the next packet. The buffer then takes the vector at
 that switch, where the location is taken. If the branch takes effect later, the read is
 dropped. That read is the first read of the exception or sync, and the ingest keeps its
-stamp until the packet is parsed.
+stamp until the packet is parsed. From the word at the next FIFO head, as for
+``la_head_plain``, the ingest also registers whether that packet is known and is no
+location of 1 (``la_head_settled``), which the branch's switch waits for (see Protocol
+rules below).
 
 A location of 1 or 2 right behind the trace packet that a branch takes drops that branch
 and every branch still in flight, since it switches before any of them can take effect.
@@ -356,7 +391,7 @@ when the branch that takes the packet is decoded.
 
 In the cases below the RTL loses decode cycles on hits, so it misses the rate of one
 execute packet per core cycle there. The cycles are the worst loss for one event that
-the testbench's ``rate_rows`` run measured on the RTL of ``30cbbf7``. Each of its cases
+the testbench's ``rate_rows`` run measured on the RTL of this release. Each of its cases
 runs 16 turns of 10 to 15 ordinary packets on cached lines, with no backpressure and the
 trace ahead of the tracking, and places the event once in every turn. A case's figure is
 the lost cycles of its rate window divided by its 16 turns, and the table gives the
@@ -468,6 +503,15 @@ and the RTL follows them.
   previous packet, in decode order, not from the cycle in which the location is read.
   The decoder stops one packet short of the named one until the exception or sync has
   been read.
+- No branch switches into the named packet. A location of 2 is taken alone while the
+  packet behind it is not parsed. A packet that uses up the trace packet in front of a
+  location of 1 is decoded without its switch, and the replacement in the next decode
+  cycle drops every branch in flight. The location can stand in the lookahead's second
+  stage, or at the FIFO head behind a predicated indirect branch that takes its atom and
+  target together. A packet that takes the last atom of an atoms packet or an indirect
+  target waits while the trace packet behind that one is not known, if a branch is in
+  flight or its own branch is taken. This costs one decode cycle where the trace comes
+  late, and nothing with the trace ahead.
 - When a multi-cycle NOP runs past the effect of a branch in flight, later branches
   count only the cycles up to that effect.
 - A read for the target buffer that misses gives up only the target, and the sequential
@@ -600,9 +644,14 @@ Lookahead (``trd_ingest`` to ``trd_decoder`` and ``trd_commit``)
      - the packet whose second word a location behind shows is a sync
    * - ``la_head_plain``
      - out
-     - the packet at the FIFO head, not parsed yet, is in the FIFO and is no location
-       (registered when the parser last moved, so it is valid when the packet behind is
-       empty)
+     - the packet at the FIFO head, not parsed yet, is in the FIFO and some event can
+       use it: an atoms packet of 1 to 23 atoms, an indirect-target packet, or a loop
+       packet with a body of 1 to 14 packets and an iteration count other than 0
+       (registered from the word at the next head)
+   * - ``la_head_settled``
+     - out
+     - that packet is in the FIFO and is no location of 1 (registered with
+       ``la_head_plain``)
    * - ``la_head_vector``
      - out
      - at the last edge both stages were full and the FIFO head held a location of 3 or
@@ -749,7 +798,14 @@ and read side are each reset while either reset is low, asserted asynchronously 
 released through a synchronizer in their own clock. The write side holds ``trace_ready``
 low until it has seen, through a second synchronizer, that the read side is released.
 Without this, one reset alone would leave one side's pointers where they were, and the
-core would parse old words or words that were never written.
+core would parse old words or words that were never written. On the read side
+``trc_rst_n`` itself clears only the release flag and the free pointer. The parser, the
+lookahead, the retire parser and the synchronized write position are cleared by the
+restart request on the CORE_CLK edge that drops the tracking, and stay clear while it is
+high, so that the tracking and the gate enables see a trace reset only on a clock edge.
+The write pointer's synchronizer takes the core reset alone, because the write side's
+reset can move the pointer's code by more than one bit. A code sampled after the
+assertion reaches the parser no earlier than the restart edge.
 
 ``trc_rst_n`` also reaches the core through a synchronizer as a restart request. It drops
 the tracking without a record, and the tracker waits for a sync packet.
@@ -758,8 +814,10 @@ the tracking without a record, and the tracker waits for a sync packet.
 ``fill_ready``, ``miss_valid`` and ``rec_valid`` low until 4 cycles after the release.
 The AHB slave takes ``hresetn`` directly; its release is an HCLK input with recovery and
 removal checks, and a synchronizer would lose a transfer whose address phase falls on
-the first edge after reset. Only the copy of ``hresetn`` that resets the CORE_CLK side of
-the configuration handshake passes a synchronizer.
+the first edge after reset. The copy of ``hresetn`` that resets the CORE_CLK side of the
+configuration and status handshakes passes a two-flop synchronizer and clears them on a
+CORE_CLK edge, in assertion as in release, because the core goes on tracking with
+``DECODE_EN`` and the command pulses.
 
 In shift mode every reset synchronizer's output is held released by ``test_mode``, and
 the AHB slave's reset is ``hresetn`` or ``test_mode``.
@@ -786,15 +844,21 @@ Clock-domain crossings
    * - status and counters, CORE_CLK to HCLK
      - held register, toggle request, two flops
      - taken continuously
-   * - ``core_rst_n``, ``trc_rst_n``, ``hresetn`` copy
+   * - ``core_rst_n``, ``trc_rst_n``
      - reset synchronizers
-     - asserted asynchronously
+     - asserted asynchronously, and ``trc_rst_n`` reaches the tracking side through
+       the restart request
+   * - ``hresetn`` copy to CORE_CLK
+     - two flops
+     - asserted and released on a CORE_CLK edge
    * - read side released, to TRC_CLK
      - two flops
      - opens ``trace_ready``
 
 Each crossing has a ``set_max_delay`` of one destination period with
-``-ignore_clock_latency`` in the constraints, and no clock group hides a path. No scan
+``-ignore_clock_latency`` in the constraints, and no clock group hides a path. The bound
+on ``hresetn`` into its CORE_CLK synchronizer is its AHB input delay (10 ns) plus one
+CORE_CLK period, which leaves the wire the period that the other resets get. No scan
 chain ends on a synchronizer's first stage.
 
 Gray pointers
