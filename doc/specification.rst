@@ -282,12 +282,14 @@ effect, the second target is read ahead as above, so that read stands in the fet
 register at the first switch. A location holds this read ahead back only when its named
 packet is fewer than eight packets away, since a farther one cannot switch first. The
 read ahead also goes when the buffer's second read of the oldest target stands in the
-fetch register, since that read is issued in the same cycle. The buffer then counts
-that read as its own first one, and the fetch register reads the next target ahead in
+fetch register, since that read is issued in the same cycle. At every switch where such
+a read ahead stands in the fetch register and brings eight instructions, the buffer
+counts it as its own first read, and the fetch register reads the next target ahead in
 the same way. That is the third branch's target when it takes effect at most two cycles
 after the switch, or the vector of a location of 3 whose switch comes right after the
-second branch. Every target of the chain is therefore fetched in time, and one target
-buffer serves a switch in every cycle. A read ahead that misses or brings fewer than
+second branch. With neither, the fetch register goes on with the buffer's second read
+(the target plus eight). Every target of the chain is therefore fetched in time, and one
+target buffer serves a switch in every cycle. A read ahead that misses or brings fewer than
 eight instructions ends the chain, and the buffer reads that target again. The decoder
 then waits with the oldest branch one cycle from its effect and the buffer's first read
 of its target in the fetch register, and the second target is read ahead in that cycle

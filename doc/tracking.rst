@@ -303,9 +303,13 @@ third entry). The read is made in two cases:
   pays off when a NOP in the next packet cuts the oldest branch short.
 
 The read is kept only when the switch to the buffer happens in the cycle the read is
-issued. The buffer then takes the second target as it does without the read ahead, and
-its own read of that target merges into the entry a cycle later. In every other case the
-read is dropped before it lands and only the read slot is lost. A direct second branch
+issued. The buffer then takes the second target as it does without the read ahead. A
+read ahead that brings eight instructions counts as the buffer's first read, and the
+fetch register goes on with the third branch's target, the vector of a location whose
+switch follows the second branch, or else the buffer's second read (the target plus
+eight). After a read ahead that brings fewer, the buffer reads the target again, and
+that read merges into the entry slot by slot. In every other case the read is dropped
+before it lands and only the read slot is lost. A direct second branch
 decoded in the cycle before such a NOP is not covered, because its target would have to
 reach the fetch address from the entries in that cycle.
 
