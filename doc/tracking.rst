@@ -179,7 +179,8 @@ first entry. The first two entries are the decode window. An entry's valid bits 
 cleared when the decoder leaves it, and a re-read of a partly read entry merges into it
 slot by slot. A read carries its entry number from the cycle it is issued, so it lands in
 the right entry whatever the queue did meanwhile. Whether it still counts is decided when
-it lands, and only the valid bits depend on that.
+it lands, and only the valid bits depend on that. A read that lands in an entry
+released in the same cycle (a pop, or a switch inside the queue) sets none of them.
 
 Boundary finder
 ^^^^^^^^^^^^^^^
@@ -248,9 +249,23 @@ predicated return. It takes trace packets as follows.
      - an error at that event
 
 A location of 2 or more is taken in the same cycle as its first packet when that packet
-needs no trace packet. A location of count 1, or one of count 2 taken with its first
-packet, names the packet right after. The decoder then takes the exception or sync in
-a cycle of its own, without a packet, and sends a replace event.
+needs no trace packet. A location of 2 goes alone while the packet behind it is not
+parsed, so that no branch switches into the named packet, and its first packet is then
+decoded with the count at 1. A location of count 1, or one of count 2 taken with its
+first packet, names the packet right after. The decoder then takes the exception or
+sync in a cycle of its own, without a packet, and sends a replace event.
+
+A location of 1 right behind the trace packet that a packet uses up also names the
+packet right after, so that packet is decoded without its switch. A branch in flight
+that would switch at its end, or its own taken branch in a packet of six cycles or more,
+joins the branches in flight, and the replace event in the next cycle drops them all.
+The decoder sees such a location in the lookahead's second stage, or, behind a
+predicated indirect branch that takes its atom and target together, at the FIFO head
+through ``la_head_vector`` and ``la_head_count``. While the packet behind is not known
+(``la_next_valid`` low, or ``la_head_settled`` low for that branch), a packet that takes
+the last atom or an indirect target waits if a branch is in flight or its own branch is
+taken. The wait decides from registers only, because a wait where a branch really
+switches would put the delay-slot compare in front of every decision.
 
 The vector reaches the decoder three cycles after its fetch is decided, so a location
 whose named packet is decoded sooner costs the difference. We see the exception behind
@@ -282,10 +297,13 @@ The fetch register is loaded, in this order, by:
    from the cycle its branch is decoded; in the cycle a branch takes effect, the target
    of the next branch in flight when that one takes effect two cycles or less later, or
    the pending vector when no branch is left. The vector goes before the oldest branch's
-   target when the named packet comes first, counting one cycle a packet, because that
-   branch is then dropped. A branch that NOPs bring forward after all misses the buffer
-   and restarts. The second branch's target read ahead (below) also goes here, and it
-   leaves the target buffer as it is;
+   target when the named packet comes first or is the packet at which that branch takes
+   effect, counting one cycle a packet, because that branch is then dropped. A branch
+   that NOPs bring forward after all misses the buffer and restarts. With two branches
+   in flight, a location of 4 or less that names the packet at which the second one
+   takes effect drops that branch, so the first branch's switch takes the vector in
+   place of the second target. The second branch's target read ahead (below) also goes
+   here, and it leaves the target buffer as it is;
 3. an early target (below);
 4. the target buffer's next read, once it is released;
 5. the next sequential read, when the queue has room, the stream is within reach, or
@@ -294,13 +312,19 @@ The fetch register is loaded, in this order, by:
 When two branches take effect one cycle apart, the second target read at the first
 one's switch lands a cycle late. We therefore read it one cycle earlier, in the cycle
 before the switch, into the queue entry that the switch hands to the buffer (the queue's
-third entry). The read is made in two cases:
+third entry). The read is made in three cases:
 
-- the buffer's reads for the oldest branch are done, that branch has two cycles left, the
-  next one follows within two cycles, and the decoder is not stalled on a missing read;
-- a taken indirect branch is decoded while the only branch in flight has four or more
-  cycles left and its reads are done. The target comes from the lookahead, and the read
-  pays off when a NOP in the next packet cuts the oldest branch short.
+- the buffer's reads for the oldest branch are done or its second read stands in the
+  fetch register, that branch has two cycles left, the next one follows within two
+  cycles, and the decoder is not stalled on a missing read;
+- the oldest branch has one cycle left and the buffer's first read of its target stands
+  in the fetch register, which is where the decoder waits once a late read has broken a
+  chain of switches. The next switch then finds the second target's read in the fetch
+  register, and the chain runs at one switch a cycle again;
+- a taken indirect or direct branch is decoded while the only branch in flight has four
+  or more cycles left and its reads are done. The target comes from the lookahead or the
+  window, and the read pays off when a NOP in the next packet cuts the oldest branch
+  short.
 
 The read is kept only when the switch to the buffer happens in the cycle the read is
 issued. The buffer then takes the second target as it does without the read ahead. A
@@ -312,6 +336,9 @@ that read merges into the entry slot by slot. In every other case the read is dr
 before it lands and only the read slot is lost. A direct second branch
 decoded in the cycle before such a NOP is not covered, because its target would have to
 reach the fetch address from the entries in that cycle.
+
+A read ahead lands only while the buffer still holds its address. A location's switch
+that drops the branch, or a new target in the buffer, therefore drops it.
 
 Sequential reads have room in a queue of four entries. With a branch in flight they stop
 once the packets already queued fill the cycles before its effect, counting one cycle
@@ -365,9 +392,14 @@ A sequential read whose fetch line misses stays in the fetch register and reques
 nothing. A read whose first line hits and whose next line misses loads its valid slots
 and stops the sequential stream on that entry. When the decoder stalls on an invalid slot
 and no read is in flight for it, it sets the need bit of the read that brings it: first
-line or next line, by the slot's address. The need bits stay with the fetch register
-until it takes another read. After a restart the first read is always needed. A target
-buffer read that misses gives up the target and the displaced sequential reads go on.
+line or next line, by the slot's address. A stream taken at a switch does not take the
+old stream's stall. The need bits stay with the fetch register until it takes another
+read. The first read of a new stream is needed unless the decoder then stands at a
+named packet: after a realign whose location count ends with the packet decoded now or
+inside the loop replay, or at a vector whose first packet a location of 1 behind the
+exception or sync names. The need of an empty queue is held off while the decoder
+stands at a named packet, since it will read nothing more there. A target buffer read
+that misses gives up the target and the displaced sequential reads go on.
 The line is requested when the branch takes effect and the decoder needs it.
 
 Loops
@@ -530,7 +562,8 @@ Hazards
        lands
    * - a prefetch of a missing line (R2)
      - a read is requested only through the need bits, which only a stalled decoder or
-       a restart sets
+       the first read of a new stream sets, and neither while the decoder stands at a
+       named packet
    * - the fill replaces the first line of a partly read entry
      - the needed re-read issues on the next line alone and merges slot by slot
    * - a target read that misses
@@ -538,7 +571,11 @@ Hazards
        buffer empty and reads the target as needed
    * - a new target replaces the buffer while its read is in flight
      - the landing read is dropped unless the decoder switched to the buffer in that
-       cycle, in which case it lands in the queue
+       cycle, in which case it lands in the queue. A read ahead lands only while the
+       buffer holds its address
+   * - a read lands in an entry that the decoder releases in the same cycle
+     - the entry takes none of the read's valid bits, so its next use shows no stale
+       instructions
    * - the queue empties with the offset inside an unread entry
      - the stream realigns to the next packet's address, so its first word is always in
        the fetch line
@@ -584,8 +621,8 @@ these rates over the second half of each run, on hits.
    * - chain of packets that each hold ``B X`` and ``NOP 6``
      - 0.50
 
-In the block's testbench the workload gives a decode rate of 0.990 and a worst
-discontinuity latency of 16 cycles.
+In the block's testbench the workload gives a decode rate of 1.000 and a worst
+discontinuity latency (``LAT_MAX``) of 13 cycles.
 
 The rate falls below 1.0 where a target cannot be read in time:
 
