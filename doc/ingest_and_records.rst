@@ -71,13 +71,22 @@ Resets
 
 Both sides of the FIFO are reset while ``core_rst_n`` or ``trc_rst_n`` is low. The AND of
 the two port resets drives two reset synchronizers, ``u_write_reset`` in TRC_CLK and
-``u_read_reset`` in CORE_CLK, so each side is cleared at once and released two edges
-of its own clock after both port resets are high. The read side then sets
+``u_read_reset`` in CORE_CLK. They clear the write side at once, and on the read side
+the release flag ``read_open_q`` and the free pointer, and release them two edges of
+their own clock after both port resets are high. The read side then sets
 ``read_open_q``, which reaches TRC_CLK through ``u_read_released_sync`` and one more
 register before ``trace_ready`` may rise. Counting two core edges, one register, two
 synchronizer stages and two TRC_CLK registers, ``trace_ready`` stays low for at least
-four TRC_CLK cycles after the release, as the interface requires. Without this, one side could be released
-with words that the other side has already forgotten.
+four TRC_CLK cycles after the release, as the interface requires. Without this, one side
+could be released with words that the other side has already forgotten.
+
+The parsers, the lookahead and the synchronized write position feed the tracking and the
+gate enables, so ``trc_rst_n`` clears them only through ``trace_restart``, on the CORE_CLK
+edge that drops the tracking, and holds them clear while it is high. Until that edge the
+tracking goes on with the packets already parsed. ``core_rst_n`` clears them at once,
+together with the tracking. The write pointer's synchronizer takes the core reset alone,
+because the write side's reset can move its code by more than one bit, and a code sampled
+after the assertion reaches the parser no earlier than the restart edge.
 
 .. list-table:: Reset release seen at the ports
    :header-rows: 1
@@ -86,7 +95,8 @@ with words that the other side has already forgotten.
      - Effect
    * - either port reset asserted
      - ``trace_ready`` low at once, every FIFO word dropped, both pointers to the
-       start code, lookahead and retire parsers cleared
+       start code. The lookahead and retire parsers are cleared at once by
+       ``core_rst_n``, and by ``trc_rst_n`` on the restart edge
    * - ``trc_rst_n`` low
      - ``trace_restart`` high two core cycles later, through ``u_restart_sync``
    * - both resets high
@@ -274,6 +284,15 @@ happens once, as the interface requires. A command written while ``core_rst_n`` 
 can be lost, which does no harm because that reset already invalidates the lines,
 drops the tracking and clears the counters.
 
+The core side of both handshakes takes a copy of ``hresetn`` through the two-flop
+synchronizer ``u_hreset_sync`` and clears on a CORE_CLK edge, in assertion as in release,
+because the core goes on tracking with ``cfg_decode_enable`` and the command pulses.
+``cfg_decode_enable`` returns to 1 there, and the command pulses, the acknowledge and the
+status request clear. ``core_rst_n`` still clears them at once, with the rest of the
+core. ``hresetn`` clears the HCLK side, ``held_ctrl_q`` and ``held_command_q`` included,
+at once. An assertion in the CORE_CLK cycle in which the core takes a transfer can
+therefore change those bits while they are taken.
+
 The counters, ``LAT_MAX``, the sticky error bit and ``cycle_count`` run on the ungated
 core clock. A snapshot of them is held in ``status_held_q`` and copied into HCLK each
 time the previous copy has been acknowledged.
@@ -363,7 +382,7 @@ Crossings
      - reset
    * - ``hresetn``
      - ``u_config.u_hreset_sync``
-     - reset
+     - synchronizer
    * - ``u_config.config_request_q``, ``u_config.config_ack_q``
      - ``u_config.u_config_request_sync``, ``u_config.u_config_ack_sync``
      - synchronizer
