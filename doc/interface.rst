@@ -499,7 +499,10 @@ Resets
 
 Every reset is asserted asynchronously. ``core_rst_n`` and ``trc_rst_n`` are released
 through synchronizers. ``hresetn`` is released on a rising HCLK edge by the AHB fabric
-and the slave takes it directly. A copy of it reaches the core through a synchronizer.
+and the slave takes it directly. A copy of it reaches the core through a two-flop
+synchronizer in CORE_CLK, so the core keeps ``DECODE_EN``, and does any command that
+reaches it, until the second CORE_CLK edge after the assertion, and takes the reset
+values on the edge after that.
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +547,11 @@ CORE_CLK synchronizer and the TRC_CLK synchronizer behind it), so the system sho
 up to the ninth TRC_CLK edge after the release.
 
 The core side sees ``trc_rst_n`` through a two-flop synchronizer in CORE_CLK, so the
-tracking goes on until the second CORE_CLK edge after the assertion. A range that ends by
-then goes to the formatter as usual and leaves with the records already written, unless
-it has to wait there (see Where requests meet). This holds for each of two trace resets
+tracking goes on until the second CORE_CLK edge after the assertion. Until then it goes
+on with the trace packets that the ingest had already parsed, and the ingest's read side
+is cleared toward the tracking on the next edge, together with the tracking. A range
+that ends by then goes to the formatter as usual and leaves with the records already
+written, unless it has to wait there (see Where requests meet). This holds for each of two trace resets
 in a row as well, so the first records of a restart between them can still leave after
 the second.
 
