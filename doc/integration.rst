@@ -8,8 +8,10 @@ powered and scanned, and what each view leaves out. The behaviour at the ports i
 Flamenco-TRD interface document, and the views themselves are listed in the Flamenco-TRD
 hand-off views document.
 
-Figures come from run ``signoff-25`` at commit ``64586f2``, whose RTL is frozen at
-``30cbbf7``. That run is not signed off. Sign-off leaves the bench, coverage, mutants,
+Figures come from run ``signoff-25`` at commit ``64586f2``, which built the RTL frozen at
+``30cbbf7``. The RTL of this release was changed after the freeze to mend faults in the
+decoder and the reset crossings and to recover decode cycles (Flamenco-TRD
+specification), and no layout of it is described here. That run is not signed off. Sign-off leaves the bench, coverage, mutants,
 gate-level simulation and goals checks open, and setup is met at ss by 0.002 ns only, on a
 path between two decoder registers (see the README). The clock trunk record passes.
 Nothing here is ready for the chip until sign-off passes.
@@ -227,17 +229,18 @@ minimum lengths are those of the interface document, section Resets.
        4 HCLK cycles of the release.
    * - ``trc_rst_n``
      - 4 cycles of TRC_CLK and 4 of CORE_CLK (60 ns)
-     - resets the ingest FIFO on both sides. The tracking is dropped without a record
-       and waits for a sync packet, while the image cache, the record buffer and the
-       counters are kept. ``trace_ready`` stays low until both sides are released, and
+     - resets the ingest FIFO on both sides. The tracking is dropped without a record,
+       on the third CORE_CLK edge after the assertion, and waits for a sync packet, while
+       the image cache, the record buffer and the counters are kept. ``trace_ready`` stays low until both sides are released, and
        for at least 5 TRC_CLK cycles. At the specification's periods it rises by the
        seventh TRC_CLK edge after the release in simulation, and by the ninth in silicon
        when its synchronizers resolve late (interface document, Resets).
    * - ``hresetn``
      - 4 cycles of HCLK and 4 of CORE_CLK (80 ns)
      - resets the AHB slave, the configuration registers and both sides of the
-       configuration and status handshakes. The tracking goes on with the reset values.
-       ``STATUS``, the counters and ``LAT_MAX`` read 0 until the first copy arrives,
+       configuration and status handshakes. The core side takes it through a two-flop
+       synchronizer in CORE_CLK and clears on the third CORE_CLK edge after the
+       assertion. The tracking goes on with the reset values. ``STATUS``, the counters and ``LAT_MAX`` read 0 until the first copy arrives,
        within 12 core cycles and 4 HCLK cycles of the release (interface document,
        Configuration registers).
 
