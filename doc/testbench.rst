@@ -534,9 +534,10 @@ third rise after the write when the handshake is idle, and later when a snapshot
 ``CTRL`` is still on its way, which the ports do not show. So only some of the attempts
 meet the pulse.
 
-We ran ``make bench-crossings`` on the frozen RTL (``30cbbf7``) and on a merge of the
+We ran ``make bench-crossings`` on the frozen RTL (``30cbbf7``), on a merge of the
 testbench with the changes that clear the ingest's read side on the restart edge and the
-core side of the handshakes on a CORE_CLK edge (``456ef1d`` and ``3543e26``).
+core side of the handshakes on a CORE_CLK edge (``456ef1d`` and ``3543e26``), and on the
+RTL of this release.
 
 .. list-table::
    :header-rows: 1
@@ -557,9 +558,16 @@ core side of the handshakes on a CORE_CLK edge (``456ef1d`` and ``3543e26``).
      - passes, with ``hresetn`` meeting ``DECODE_EN`` at 0 once, the resync pulse once
        and the invalidate and clear pulses three times
      - no change away from a rise
+   * - this release
+     - passes
+     - passes, with ``hresetn`` meeting ``DECODE_EN`` at 0 once, the resync pulse once
+       and the invalidate and clear pulses once
+     - no change away from a rise
 
-In both, the only other failing check is the rate window of ``dense`` in ``loops``, as in
-``flamenco_trd_tb`` built alone. We also ran the wrapper's ``reset_trace`` and
+In every build the only other failing checks are the rate windows that fail in
+``flamenco_trd_tb`` built alone: that of ``dense`` in ``loops`` in the first two, and on
+the RTL of this release those of ``review_a``, ``loops``, ``rate_rows`` and
+``rate_cases`` as listed under Results on the current RTL. We also ran the wrapper's ``reset_trace`` and
 ``reset_min`` by hand at the six CORE_CLK periods of ``make bench-periods``. On the frozen
 RTL they failed at every period, with 27 to 32 and 74 to 100 changes and no other failing
 check, and with the crossing changes they passed. ``hresetn`` met two to eight command
@@ -893,9 +901,10 @@ run on cached lines, with no backpressure and the trace ahead of the tracking. A
 is 10 to 15 ordinary packets of one to three instructions and then the row's event,
 which leads on to the next turn (the last turn leads to the epilogue). The rate window
 covers the 16 turns of the second and third passes and is held to one packet a cycle,
-so every case that loses a cycle fails. The table gives the figures on the RTL of
-``30cbbf7``. Lost is the window's cycles less its packets, and Placed the cycles that
-the model places on the cost table's rows.
+so every case that loses a cycle fails. The table gives the figures on the RTL of this
+release, which are also those of the frozen RTL (``30cbbf7``). Lost is the window's
+cycles less its packets, and Placed the cycles that the model places on the cost
+table's rows.
 
 .. list-table::
    :header-rows: 1
@@ -1116,16 +1125,17 @@ found after the freeze: a location that names a branch's target, a queue entry w
 changes while a read is on its way, an unusable packet right after a restart, and a line
 requested that execution never needs. Every trace is written packet by packet with its
 ranges listed by hand (see Cases), and each case runs two to five passes, so the lines are
-cached from the second pass on. The last column gives the first failure on the frozen RTL
-(``30cbbf7``).
+cached from the second pass on. The last two columns give the first failure on the frozen
+RTL (``30cbbf7``) and the result on the RTL of this release, where all twelve cases pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 44 34
+   :widths: 20 40 26 14
 
    * - Case
      - What it checks
      - Frozen RTL
+     - This RTL
    * - ``loc_names_target``
      - a predicated indirect branch at 0x10000, then a NOP 5 packet, and a location of 2
        that names the branch's target with an exception behind it. The branch is
@@ -1133,27 +1143,32 @@ cached from the second pass on. The last column gives the first failure on the f
        ``exception``, and the target's line 0x104 is never needed
      - record word 1 reads reason ``indirect`` (0x88000001 for 0x98000001), and line
        0x104 is requested
+     - passes
    * - ``loc_names_fused_target``
      - a predicated branch with a NOP 6 in its own packet, and a location of 1 that names
        its target with a sync behind it. The range ends with reason ``sync``
      - record word 1 reads reason ``branch`` (0x80000001 for 0xA0000001), and line 0x104
        is requested
+     - passes
    * - ``stale_entry_wide_target``
      - two branches that take effect one cycle apart, the second target a packet of
        eight instructions with a NOP 15 in its second slot. The range at 0x04000810 holds
        33 instructions
      - in the second and third passes that range holds 37 (record word 9)
+     - passes, 33 in every pass
    * - ``stale_entry_random_1``, ``_3``, ``_5`` and ``_6``
      - sixteen groups of the same shape each, with random widths, branch slots, NOPs of 6
        to 15 cycles and places, and a loop after the second target in about three groups
        in ten. Three passes
      - one group in each, in a later pass, gives a range two to five instructions too
        long and moves the next one (``_1``: record word 76, 38 instructions for 36)
+     - all four pass
    * - ``dropped_read_ahead``
      - a location of 1 that drops a direct and an indirect branch in flight while the
        read ahead of the indirect branch's target is on its way. ``EP_COUNT`` counts 26
        packets a pass (records of 14, 12, 7, 6, 4, 2 and 6 instructions and the pass end)
      - ``EP_COUNT`` reads 54 for 52, the records are right
+     - passes, ``EP_COUNT`` 52
    * - ``restart_unusable_after_loop``
      - a location of 1 that names the first packet of a loop body, an exception (a sync
        in the last pass) to a NOP 13 in a line cached from the first pass, and right after
@@ -1161,21 +1176,25 @@ cached from the second pass on. The last column gives the first failure on the f
        pass) or a type-15 word (fourth pass). Only the error mark is written
      - from the second pass on, an error range of one instruction at 0x20400 comes before
        the mark (record word 7)
+     - passes, the mark alone
    * - ``loop_body_line_end``
      - loops of 3, 5, 7 and 14 packets whose bodies end with a line's last instruction,
        each left by an exception that names the second to thirteenth packet of its last
        iteration. The line after each body is never needed
      - lines 0x6001, 0x6003, 0x6005 and 0x6007 are requested
+     - passes, none of the four requested
    * - ``replace_after_stall``
      - a location of 1 behind an atoms packet names a packet that runs into line 0x8046,
        the exception's vector is cached, and a location of 5 ends execution with the last
        instruction of the vector's line 0x80A0. Neither 0x8046 nor 0x80A1 is needed
      - line 0x80A1 is requested in the second pass
+     - passes
    * - ``named_vector_packet``
      - a location of 1 right behind an exception names the vector's first packet, so
        nothing runs there and no range is written for it, and the vector's line 0x904 is
        never needed
      - line 0x904 is requested, the records are right
+     - passes
 
 Some placements did not show the faults on the frozen RTL and were changed. The loops of
 ``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
@@ -1232,19 +1251,81 @@ with ``run_ring``, and the last three draw their rings from a seed.
        issue in the delay slots of earlier ones, NOP packets last 2 to 5 cycles, and a
        branch with ``NOP 5`` closes the turn once no branch is in flight
 
+The table gives each window's cycles on the frozen RTL (``30cbbf7``), on the RTL with the
+decoder's fault mends and the reset changes but without the three decode-rate changes
+(``300b611``), and on the RTL of this release. Reading the vector first where the location
+names the packet at which the oldest branch takes effect takes ``rate_j_location_6`` to
+1.0. Reading the second target ahead while the decoder waits for the buffer's first read
+of the oldest one takes ``rate_i_target_chain`` from 198 to 133 cycles, and the last lost
+cycle there has another cause. Taking the vector at the first switch where the location
+names the second branch's target, with the vector read ahead, takes ``rate_j_location_7``
+to 1.0 (219 cycles without the read ahead).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Case
+     - Packets
+     - Cycles, ``30cbbf7``
+     - Cycles, ``300b611``
+     - Cycles, this RTL
+   * - ``rate_h_delay_branches``
+     - 99
+     - 121
+     - 121
+     - 121
+   * - ``rate_i_target_chain``
+     - 132
+     - 198
+     - 198
+     - 133
+   * - ``rate_j_location_4``
+     - 176
+     - 187
+     - 187
+     - 187
+   * - ``rate_j_location_6``
+     - 198
+     - 220
+     - 220
+     - 198
+   * - ``rate_j_location_7``
+     - 209
+     - 230
+     - 230
+     - 209
+   * - ``rate_ring_a``
+     - 242
+     - 267
+     - 265
+     - 265
+   * - ``rate_ring_b``
+     - 330
+     - 376
+     - 363
+     - 363
+   * - ``rate_ring_c``
+     - 352
+     - 409
+     - 396
+     - 386
+
 Results on the current RTL
 --------------------------
 
 The runs other than ``tracking`` and ``rate_rows`` take about 4.5 s together in
 Verilator, after a build of five to thirty minutes with ``-j 2``, depending on the
 machine's load. The ``loops`` run takes about 1.6 s and ``reset_min`` about 1.4 s, the
-others well under a second. ``tracking`` and ``rate_rows`` have been run only in a build
-without optimization, where each takes a few seconds. Before the cases for the revised
-fetch path were added, the twelve first runs were also run in the simulator with the same
-results; the cases added since have been run in Verilator only. The figures below are those of
-the current RTL. Those of sign-off run ``signoff-20`` (RTL of ``20b34ca``), of the frozen
-RTL of ``7e9809f`` and, for ``dense``, of the frozen RTL of ``e98548f`` are given beside
-them where they differ.
+others well under a second. ``tracking``, ``rate_rows`` and ``rate_cases`` have been run
+only in a build without optimization, where each takes a few seconds. Before the cases
+for the revised fetch path were added, the twelve first runs were also run in the
+simulator with the same results; the cases added since have been run in Verilator only.
+The figures below are those of the RTL of this release, from a build without
+optimization, with the random run at seeds 1 to 60. Those of the RTL frozen at
+``30cbbf7``, of sign-off run ``signoff-20`` (RTL of ``20b34ca``), of the frozen RTL of
+``7e9809f`` and, for ``dense``, of the frozen RTL of ``e98548f`` are given beside them
+where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -1253,7 +1334,7 @@ them where they differ.
    * - Run
      - Result
      - Failing checks
-   * - workload, review_b, protocol, errors, registers, stress, reset_core,
+   * - workload, review_b, protocol, tracking, errors, registers, stress, reset_core,
        reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
@@ -1272,15 +1353,19 @@ them where they differ.
        ``LAT_MAX`` 10) run at 1.0, and ``r12_fill_last_packet`` and ``far_banks`` pass
    * - loops
      - fail
-     - the rate of ``dense`` (6,003 in 6,068, 65 over, 17 of them placed on the cost
-       table's rows; 6,003 in 6,111 on ``e98548f`` and 6,003 in 6,119 on ``7e9809f``)
+     - the rate of ``dense`` (6,003 in 6,061, 58 over, 17 of them placed on the cost
+       table's rows; 6,003 in 6,068 on ``30cbbf7``, 6,003 in 6,111 on ``e98548f`` and
+       6,003 in 6,119 on ``7e9809f``), with ``LAT_MAX`` 14
    * - rate_rows
      - fail
      - the rates of 19 of its 27 cases, as listed under Rate rows. Every record and
        counter check passes
-   * - tracking
+   * - rate_cases
      - fail
-     - every case, as listed under Decoder fault cases
+     - the rates of 6 of its 8 cases (``rate_h_delay_branches``,
+       ``rate_i_target_chain``, ``rate_j_location_4`` and the three random rings), as
+       listed under Rate rings. ``rate_j_location_6`` and ``rate_j_location_7`` run at
+       1.0, and every record and counter check passes
 
 Sign-off's coverage and mutants checks need every run to pass, so they give no figure
 while ``loops`` fails. The decode-rate changes after ``7e9809f`` took these
@@ -1326,10 +1411,19 @@ window and the lookahead so that the placed setup slack stays at +0.05 ns or bet
 - The vector of a location of 3 is read ahead as in the first change also behind the last
   branch in flight when that branch switches at the next packet (6,071 to 6,068 cycles).
 
+The RTL of this release adds to the freeze at ``30cbbf7`` the decoder's fault mends, the
+reset crossing changes and three decode-rate changes (specification, introduction).
+Against the frozen RTL, the only RATE lines of the named runs that move are those of
+``dense`` (6,068 to 6,061 cycles, with ``LAT_MAX`` 16 to 14) and of the rate rings (see
+Rate rings), and the workload's figures stay at 1.000 and 13 cycles. Counting a full
+read ahead at a chain's switch as the buffer's first read took ``dense`` from 6,068 to
+6,057 cycles on its own. The twelve decoder fault cases pass, and so does the random run
+at seeds 1 to 60.
+
 What is left:
 
-- ``dense``: the model places 17 of the second run's 65 extra cycles on rows of the
-  specification's cost table (see Decode costs), and 48 on no row. Twelve
+- ``dense``: the model places 17 of the second run's 58 extra cycles on rows of the
+  specification's cost table (see Decode costs), and 41 on no row. Twelve
   locations of 1 to 3 stand right behind an atoms packet and an indirect-target packet
   there, but only six of them follow a predicated indirect branch that takes both packets
   in one cycle, which is the pattern of the table's row. In the other six an earlier
@@ -1344,7 +1438,7 @@ What is left:
   routed setup and moved some records of random runs later (run record on sign-off
   closure). The changes listed above take up their causes again with decisions that do
   not wait for the boundary finder or the read data. The 65 cycles that the second run
-  still loses are put in classes below. Three more changes were placed and not kept: a full read ahead of the second of two
+  lost on the frozen RTL are put in classes below. Three more changes were placed and not kept: a full read ahead of the second of two
   chained targets counted as the buffer's first read (4 cycles, placed at -0.109 ns),
   the next target taken at a switch when the NOPs of the first two packets at the
   target bring its branch forward (3 cycles, -0.117 ns), and the vector read ahead while
@@ -1354,7 +1448,7 @@ What is left:
   ``fetch_addr`` each time, so every change was placed as it stands.
 
 A per-cycle log of decode and fetch, printed from a scratch copy of the frozen RTL, puts
-the 65 cycles that the second run of ``dense`` loses in the classes below. A lost cycle is
+the 65 cycles that the second run of ``dense`` lost there in the classes below. A lost cycle is
 one in which no execute packet reaches the commit tracker, and it is counted at the
 decoder two cycles earlier. The third column gives what two later changes left of each
 class, and the last the row of the specification's cost table that covers it. Twelve of
@@ -1432,14 +1526,15 @@ fell on a pattern that a row describes and the model leaves out.
      - 5
      - none
 
-The two changes are kept in the history and not built. ``c52904c`` counts the read ahead
-of a chain's second target as the buffer's first read also when no third target follows,
-with the read ahead's address compared in the fetch register (6,068 to 6,057 cycles), and
+``c52904c`` counts the read ahead of a chain's second target as the buffer's first read
+also when no third target follows, with the read ahead's address compared in the fetch
+register (6,068 to 6,057 cycles). Its RTL is in the RTL of this release (``147ec33``).
 ``ed060c8`` records the indirect target of the first branch of the queue entry behind an
-empty decode window a cycle earlier (6,057 to 6,052 cycles). Records stay word for word in
-every run and random seeds 1 to 40, and only records of ``loops`` come earlier. Both
-placed within budget, but the routed layout missed setup by 0.369 ns after the ECO, and
-the pair moves sign-off's mutant draw to a new survivor (run record on sign-off closure,
+empty decode window a cycle earlier (6,057 to 6,052 cycles), and it is kept in the
+history and not built. Together the two kept records word for word in every run and
+random seeds 1 to 40, and only records of ``loops`` came earlier. Both placed within
+budget, but the routed layout of the pair missed setup by 0.369 ns after the ECO, and
+the pair moved sign-off's mutant draw to a new survivor (run record on sign-off closure,
 The rate of dense after the freeze). Three more changes were placed and not kept. Recording
 the target of an indirect branch decoded at the switch of the last branch in flight
 instead of reading it at once gained 5 cycles but placed at -0.010 ns alone and -0.059
@@ -2277,6 +2372,28 @@ Known gaps
 - Only the ingest region's clock gate is checked for staying closed while its region
   idles, in its unit testbench, since the block's testbench may not reach inside the
   block. The other four gates change only power when they open too often.
+- If the trace stops for good right after a packet that takes the last atom or an
+  indirect target, with a branch in flight or its own branch taken, that packet waits
+  for the trace packet behind it (specification, Protocol rules), and the record of the
+  range that it ends stays back until another trace packet arrives. Every case ends its
+  trace with a location and a sync packet, so no run stops its trace there.
+- ``hresetn`` clears the HCLK side of the configuration handshake (``held_ctrl_q`` and
+  ``held_command_q``) at once. If it lands in the CORE_CLK cycle in which the core takes
+  a transfer, those bits can change while they are taken. One status copy that HCLK takes
+  on the first edge after ``core_rst_n`` falls can likewise be torn until the next copy
+  replaces it. Both are stated in sign-off's crossing entries and are not mended.
+  Whether a run meets either cannot be seen at the ports.
+- The crossing wrapper does not watch ``la_head_settled``, which the ingest forms and
+  clears beside ``la_head_plain``.
+- The reference model does not wrap addresses at 2\ :sup:`32`, so no case runs through
+  the top of the address space. The interface document's rules that a short record's
+  offset is taken modulo 2\ :sup:`30` words and that a range may cross the top (section
+  Records) are therefore not checked by any committed case.
+- Behind a location, the model finds a packet that no event can use at the named packet,
+  while the RTL finds it at the first packet that the location counts. The interface
+  document allows either, since such a packet is found at one of the counted packets up
+  to the named one, but the two would write different records, and no generated case
+  places such a packet.
 - Both the earliest and the latest rise of ``trace_ready`` are checked at every release,
   but only ``reset_min_trace_phase`` is placed at a phase where the write side of the
   FIFO comes last. The latest rise is checked as the simulation gives it. The two
