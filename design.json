@@ -74,12 +74,9 @@
       "+test=review_a",
       "+test=review_b",
       "+test=protocol",
-      "+test=tracking",
       "+test=stress",
       "+test=loops",
       "+test=errors",
-      "+test=rate_rows",
-      "+test=rate_cases",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_trace",

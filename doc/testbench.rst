@@ -284,19 +284,20 @@ Runs
        ``r5_full_width``, ``return_delay_branch``, ``delay_slot_reads`` and
        ``first_slot_delay`` (below), then the cases for the revised fetch path,
        ``r11_nop_chains``, ``r11_jump_chains``, ``r12_fill_last_packet``,
-       ``r13_long_runs`` and ``r15_nop_delay_slots``, and last ``far_banks``
+       ``r13_long_runs`` and ``r15_nop_delay_slots``, then ``far_banks``, and last the cases of
+       ``+test=rate_rows`` and ``+test=rate_cases``
    * - ``+test=review_b``
      - ``s1_exception_60``, ``s2_late_atom``, ``s3_wide_not_taken``, ``s4_self_loop``,
        ``s6_two_line_return``
    * - ``+test=protocol``
      - the seven cases of the protocol models (``m1`` to ``m7``), listed below, with
-       ``second_branch`` run after ``m4``
+       ``second_branch`` run after ``m4``, and last the cases of ``+test=tracking``
    * - ``+test=tracking``
-     - the decoder fault cases listed below: locations that name a branch's target, queue
+     - part of ``+test=protocol``: the decoder fault cases listed below: locations that name a branch's target, queue
        entries that change role while a read is on its way, an unusable packet right after
        a restart, and lines that execution never needs
    * - ``+test=rate_rows``
-     - 27 cases with one event of a row of the specification's cost table in every turn
+     - part of ``+test=review_a``: 27 cases with one event of a row of the specification's cost table in every turn
        of 10 to 15 ordinary packets (see Rate rows below), each window held to one packet
        a cycle
    * - ``+test=stress``
@@ -343,8 +344,12 @@ Runs
      - four cases drawn at random with random backpressure, throttle, fill latency,
        beat gaps and ``miss_ready`` delay
    * - ``+test=rate_cases``
-     - the rate rings (below), each with exact records and a window held to one execute
+     - part of ``+test=review_a``: the rate rings (below), each with exact records and a window held to one execute
        packet per core cycle
+
+Sign-off takes at most twelve runs, so the ``tracking`` cases run at the end of
+``protocol``, and the ``rate_rows`` and ``rate_cases`` cases at the end of ``review_a``.
+Each of the three can also be started alone with its own plusarg.
 
 After ``trc_rst_n`` alone the record checker accepts any prefix of whole records of the
 expected list, since the record buffer is kept, and then requires the records from the
@@ -1334,7 +1339,7 @@ where they differ.
    * - Run
      - Result
      - Failing checks
-   * - workload, review_b, protocol, tracking, errors, registers, stress, reset_core,
+   * - workload, review_b, protocol (with tracking), errors, registers, stress, reset_core,
        reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
@@ -1356,11 +1361,11 @@ where they differ.
      - the rate of ``dense`` (6,003 in 6,061, 58 over, 17 of them placed on the cost
        table's rows; 6,003 in 6,068 on ``30cbbf7``, 6,003 in 6,111 on ``e98548f`` and
        6,003 in 6,119 on ``7e9809f``), with ``LAT_MAX`` 14
-   * - rate_rows
+   * - review_a: rate_rows
      - fail
      - the rates of 19 of its 27 cases, as listed under Rate rows. Every record and
        counter check passes
-   * - rate_cases
+   * - review_a: rate_cases
      - fail
      - the rates of 6 of its 8 cases (``rate_h_delay_branches``,
        ``rate_i_target_chain``, ``rate_j_location_4`` and the three random rings), as

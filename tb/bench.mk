@@ -2,9 +2,8 @@
 BENCH_BUILD ?= build/bench
 BENCH_TOP := flamenco_trd_tb
 BENCH_PERIOD := 13.333
-BENCH_RUNS := test=workload test=review_a test=review_b test=protocol test=tracking test=stress test=loops \
-              test=errors test=rate_rows test=rate_cases test=registers test=reset_core test=reset_trace \
-              test=reset_min test=random,seed=1
+BENCH_RUNS := test=workload test=review_a test=review_b test=protocol test=stress test=loops test=errors \
+              test=registers test=reset_core test=reset_trace test=reset_min test=random,seed=1
 
 # Kit models: the clock gate and clock mux cells, and the SRAM macro
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

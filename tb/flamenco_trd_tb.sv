@@ -943,6 +943,9 @@ module flamenco_trd_tb;
     run_case("r13_long_runs");
     run_case("r15_nop_delay_slots");
     run_case("far_banks");
+    // rate windows of the cost table's rows and of the rings
+    test_rate_rows();
+    test_rate_cases();
   endtask
 
   task automatic test_review_b();
@@ -962,6 +965,8 @@ module flamenco_trd_tb;
     run_case("m5_target_miss");
     run_case("m6_late_atom_at_effect");
     run_case("m7_line_end_branch");
+    // decoder fault cases
+    test_tracking();
   endtask
 
   // one row of the specification's decode-cost table in every turn
