@@ -42,8 +42,16 @@ read_spef -corner ff_n40C_1v95 $::env(SIGNOFF_SPEF_FAST)
 puts "flow: on sign-off's parasitics, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 
-# A layout that meets the margin goes through unchanged
-if {[sta::worst_slack -max] >= $signoff_eco_margin} {
+# Slew on the same parasitics, with scan enable and test mode free as sign-off reads them.
+# The ECO stage's own extraction can read a long net's edge well under sign-off's: one
+# layout had eight inputs of ahead_mask at 0.794 ns there and none over its 10% margin here.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_over [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "flow: on sign-off's parasitics, $slew_over pins over the slew limit"
+
+# A layout that meets the setup margin and the slew limit goes through unchanged
+if {[sta::worst_slack -max] >= $signoff_eco_margin && $slew_over == 0} {
     puts "flow: met on sign-off's parasitics"
     write_db $::env(OUT_DIR)/$::env(DESIGN).odb
     write_def $::env(OUT_DIR)/$::env(DESIGN).def
@@ -54,7 +62,16 @@ if {[sta::worst_slack -max] >= $signoff_eco_margin} {
 # load off them: with sizes going up only, a round reached -0.028 ns from -0.033 ns, and
 # +0.010 ns with both. Changed nets take estimates until sign-off extracts the next round.
 global_route -start_incremental
-repair_timing -setup -setup_margin $signoff_eco_aim -skip_last_gasp
+if {[sta::worst_slack -max] < $signoff_eco_margin} {
+    repair_timing -setup -setup_margin $signoff_eco_aim -skip_last_gasp
+}
+if {$slew_over > 0} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set slew_margin 10
+    source $::env(DESIGN_REPAIR)
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "flow: slew repaired on sign-off's parasitics, [sta::max_slew_violation_count] pins over the limit with the changed nets estimated"
+}
 detailed_placement
 global_route -end_incremental
 puts "flow: repaired on sign-off's parasitics, worst setup slack [format %.3f [sta::worst_slack -max]] ns with the changed nets estimated"
