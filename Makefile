@@ -177,11 +177,11 @@ SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 # Last ECO on sign-off's own parasitics: each round runs sign-off's slack check on the
 # layout for its SPEF, and repairs setup on it where the slack is under the margin in
-# flow/settings.tcl, and repairs slew where a pin is over the limit on them. Its output is the
-# ECO's layout where both are met at once.
+# flow/settings.tcl, and splits the nets of pins that sign-off's timing reads over the slew
+# limit. Its output is the ECO's layout where both are met at once.
 SIGNOFF_ECO_ROUNDS := 3
 $(BUILD)/signoff_eco/inputs.sha: FORCE $(BUILD)/eco/$(DESIGN).odb $(NETLIST) $(SRAM_ANTENNA_LEF)
-	$(call stamp,flow/signoff_eco.tcl scripts/signoff_eco.sh flow/mode_func.tcl $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(NETLIST) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_ANTENNA_LEF) $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml design.json tools/tools.mk $(REPAIR_SETTINGS) $(DESIGN_REPAIR),$(SIGNOFF_ECO_ROUNDS))
+	$(call stamp,flow/signoff_eco.tcl scripts/signoff_eco.sh flow/mode_func.tcl $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(NETLIST) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIB) $(SRAM_ANTENNA_LEF) $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml design.json tools/tools.mk $(REPAIR_SETTINGS),$(SIGNOFF_ECO_ROUNDS))
 $(BUILD)/signoff_eco/$(DESIGN).odb: $(BUILD)/signoff_eco/inputs.sha
 	PNR_CMD="$(PNR_CMD)" SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/signoff_eco.sh $(BUILD) $(BUILD)/eco $(BUILD)/signoff_eco $(SIGNOFF_ECO_ROUNDS)
 signoff-eco: $(BUILD)/signoff_eco/$(DESIGN).odb

@@ -42,12 +42,17 @@ read_spef -corner ff_n40C_1v95 $::env(SIGNOFF_SPEF_FAST)
 puts "flow: on sign-off's parasitics, worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.3f [sta::total_negative_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 report_checks -path_delay max -group_path_count 1 -format end
 
-# Slew on the same parasitics, with scan enable and test mode free as sign-off reads them.
-# The ECO stage's own extraction can read a long net's edge well under sign-off's: one
-# layout had eight inputs of ahead_mask at 0.794 ns there and none over its 10% margin here.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set slew_over [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Slew as sign-off reads it: the pins over the limit in its timing of this layout
+set slew_pins {}
+set pins_file [open $::env(SLEW_PINS)]
+foreach name [split [string trim [read $pins_file]] "\n"] {
+    if {$name eq ""} continue
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} { error "sign-off's pin $name is not in the layout" }
+    lappend slew_pins $pin
+}
+close $pins_file
+set slew_over [llength $slew_pins]
 puts "flow: on sign-off's parasitics, $slew_over pins over the slew limit"
 
 # A layout that meets the setup margin and the slew limit goes through unchanged
@@ -65,12 +70,32 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < $signoff_eco_margin} {
     repair_timing -setup -setup_margin $signoff_eco_aim -skip_last_gasp
 }
-if {$slew_over > 0} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set slew_margin 10
-    source $::env(DESIGN_REPAIR)
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    puts "flow: slew repaired on sign-off's parasitics, [sta::max_slew_violation_count] pins over the limit with the changed nets estimated"
+# Their nets are long wires whose far end sign-off reads slow, so each gets a buffer
+# halfway between its driver and the centre of its loads, which drives every load.
+proc cell_centre {pin} {
+    set box [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set slew_nets [lsort -unique [lmap pin $slew_pins { get_full_name [get_nets -of_objects $pin] }]]
+foreach net_name $slew_nets {
+    set net [get_nets $net_name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} { error "net $net_name has no single driver or no load" }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [cell_centre $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [cell_centre $driver] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $units}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $units}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name slew_split -net_name slew_split
+    puts "flow: $net_name split at [format {%.1f %.1f} $x $y] for [llength $loads] loads"
 }
 detailed_placement
 global_route -end_incremental
