@@ -40,7 +40,8 @@ database of the one before it.
      - ``flow/eco.tcl``
      - ``route``
    * - last ECO: up to three rounds of setup repair by cell sizes on sign-off's own
-       parasitics
+       parasitics, and a buffer on each net that sign-off's timing reads over the slew
+       limit
      - ``flow/signoff_eco.tcl``, ``scripts/signoff_eco.sh``
      - ``signoff-eco``
    * - fill, final DEF and netlist
@@ -73,6 +74,14 @@ layouts 0.10 to 0.16 ns slower than sign-off's, so its repair spent its rounds o
 that sign-off did not see failing. The last ECO therefore runs sign-off's slack check on
 the ECO's layout for its SPEF files and sizes cells where the slack is under 0.02 ns. In
 ``signoff-25`` its three rounds started at -0.033, -0.006 and +0.002 ns.
+
+The layout tool's timer also reads the edges of some long nets far faster than sign-off's:
+one net into eight inputs of ``ahead_mask`` came out at 0.33 ns there and at 0.794 ns in
+sign-off's timing, over the 0.75 ns limit. So each round also takes the pins over the slew
+limit at ss from the reports of sign-off's slack check, in both modes, and puts a buffer
+halfway between each such net's driver and the centre of its loads. The SRAM pins, whose
+own limit of 0.04 ns sign-off replaces with the SDC's, are held to the SDC's limit there
+too.
 
 ``make check-floorplan`` holds the placed design to the targets below, and
 ``make check-floorplan-fails`` shows that the check refuses a layout with known faults.
