@@ -591,22 +591,25 @@ the RTL misses, and every record, latency and port check passes, with random see
 The first routed trials showed the new synchronizer of ``hresetn`` missing its bound by
 0.79 ns: the path now ends at a D pin, and the bound of one CORE_CLK period counted
 ``hresetn``'s 10 ns AHB input delay. The bound became the input delay plus one period
-(``a907f7e``). Two routed trials of the whole change then differed by one commit:
+(``a907f7e``). In those first trials, ``f1`` with the queue-entry and line-need mends and
+``f2`` without ``147ec33``, the ECO ended at -0.786 and -0.943 ns on that path and at -0.41
+and -0.27 ns on CORE_CLK. Two routed trials of the whole change with the new bound then
+differed by one commit:
 
 .. code-block:: text
 
-   int-c (every change)
+   f3 (every change)
    flow: placed, worst setup slack 1.030 ns, total 0.000 ns
    flow: repaired on global routes, worst setup slack -0.031 ns, total -0.090 ns, worst hold slack 0.114 ns
    flow: after the ECO, worst setup slack 0.060 ns, total 0.000 ns, worst hold slack 0.166 ns
-   int-d (without 147ec33)
+   f4 (without 147ec33)
    flow: repaired on global routes, worst setup slack -0.558 ns, total -87.133 ns, worst hold slack 0.103 ns
    flow: after the ECO, worst setup slack -0.373 ns, total -52.912 ns, worst hold slack 0.139 ns
 
-``int-d``'s worst end was ``tb_seq_addr_q[26]`` and ``int-c``'s a bank address pin
+``f4``'s worst end was ``tb_seq_addr_q[26]`` and ``f3``'s a bank address pin
 (``g_bank[3]``, +0.06 ns). Whether the 0.43 ns between them comes from the logic that
 ``147ec33`` changes or from the placer's draw, which moved routed slack by 0.1 to 0.25 ns
-between seeds of the slice decoder, was not traced. The block is built from ``int-c``'s
+between seeds of the slice decoder, was not traced. The block is built from ``f3``'s
 RTL, the whole change.
 
 Release 1.0

@@ -601,6 +601,42 @@ placement script, as the routing record says.
      - 2,142
      - not read
      - not read
+   * - ``f1``
+     - ``30cbbf7`` with the queue-entry and line-need mends and the reset crossings, the flow of ``signoff-25``, stopped after the ECO
+     - ECO
+     - -0.786
+     - -51.011
+     - +0.156
+     - 2,130
+     - not read
+     - not read
+   * - ``f2``
+     - as ``f1``, without ``147ec33``
+     - ECO
+     - -0.943
+     - -22.343
+     - +0.132
+     - 1,537
+     - not read
+     - not read
+   * - ``f3``
+     - every change of this release's RTL, with ``hresetn``'s new bound (``a907f7e``)
+     - ECO
+     - +0.060
+     - 0.000
+     - +0.166
+     - 1,274
+     - not read
+     - not read
+   * - ``f4``
+     - as ``f3``, without ``147ec33``
+     - ECO
+     - -0.373
+     - -52.912
+     - +0.139
+     - 3,124
+     - not read
+     - not read
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
@@ -772,3 +808,8 @@ held port nets could not be repaired.
 ``c10`` is the routing trial of two decode-rate changes after the freeze (run record on
 sign-off closure, The rate of dense after the freeze), with the flow's own figures after
 its ECO stage, where it was stopped.
+
+``f1`` to ``f4`` are the routing trials of this release's RTL after the freeze (run record
+on sign-off closure, Faults mended after the freeze), with the flow's own figures after
+its ECO stage. In ``f1`` and ``f2`` the worst path is ``hresetn`` into its new
+synchronizer, under the bound that ``a907f7e`` corrected.
