@@ -944,9 +944,9 @@ slices without the decoder offset).
 The gates are balanced to each other, not only held inside their window, because gates
 anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns of skew.
 
-The built layout meets the limits but not every budget. In sign-off run ``signoff-25`` the
-gates' clock pins came at 1.211 to 1.699 ns, the insertion at 3.468 ns and the skew at
-0.517 ns. The routed clock comes 0.3 to 0.4 ns after the clock stage's estimate, and the
+The built layout meets the limits but not every budget. In sign-off run ``signoff-29`` the
+gates' clock pins came at 1.267 to 1.656 ns, the insertion at 3.438 ns and the skew at
+0.483 ns. The routed clock comes 0.3 to 0.4 ns after the clock stage's estimate, and the
 stage aims the sinks at 3.10 ns at most so that the insertion stays under its limit; the
 3.3 ns and 0.4 ns budgets above were not reached.
 
@@ -955,7 +955,7 @@ configuration handshakes, the counters and the FIFO pointer synchronizers. The d
 gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns. In the
 slice cycle the compare behind that enable starts from the slices' read registers, and on
 the routed layouts of the slice decoder the enable met setup with no margin or little
-(0.07 ns in ``signoff-25``; run record on clock trials, Building the slice decoder).
+(0.26 ns in ``signoff-29``; run record on clock trials, Building the slice decoder).
 
 Floorplan
 ---------
@@ -1134,7 +1134,10 @@ cycle used to load it. The image cache counts 9,790 cells against 9,162, and the
 units move by less than 70 cells each. Flat, the same RTL synthesizes to 50,454 cells in
 sign-off run ``signoff-25`` (commit ``64586f2``), 2,358 more than the frozen decoder's
 48,096, while the count with the units apart fell. Why the two moved apart was not
-measured. The plan moves to about 50,000 cells, and the ceiling of 72,000 stands.
+measured. The RTL of this release, with the mends and the decode-rate changes made after
+the freeze, synthesizes flat to 49,878 cells, 8,050 of them registers, in sign-off run
+``signoff-29`` (commit ``f32ee0b``). The plan moves to about 50,000 cells, and the ceiling
+of 72,000 stands.
 
 The block is 40% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
 smaller depth would come nearer, about 140 cells per word, but the depth must hold every
