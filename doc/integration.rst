@@ -1,25 +1,24 @@
 Flamenco-TRD integration notes
 ==============================
 
-Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,392.50 x 1,324.64 um in
+Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,389.74 x 1,311.04 um in
 sky130hd, with nine SRAM macros inside it. This page is for the engineer who places it in
 the trace ASIC: where its pins are, what each port expects, how it is clocked, reset,
 powered and scanned, and what each view leaves out. The behaviour at the ports is in the
 Flamenco-TRD interface document, and the views themselves are listed in the Flamenco-TRD
 hand-off views document.
 
-Figures come from run ``signoff-25`` at commit ``64586f2``, which built the RTL frozen at
-``30cbbf7``. The RTL of this release was changed after the freeze to mend faults in the
-decoder and the reset crossings and to recover decode cycles (Flamenco-TRD
-specification), and no layout of it is described here. That run is not signed off. Sign-off leaves the bench, coverage, mutants,
-gate-level simulation and goals checks open, and setup is met at ss by 0.002 ns only, on a
-path between two decoder registers (see the README). The clock trunk record passes.
-Nothing here is ready for the chip until sign-off passes.
+Figures come from run ``signoff-29`` at commit ``f32ee0b``, which built the RTL of this
+release: the freeze of ``30cbbf7`` with the mends to the decoder and the reset crossings
+and the changes that recover decode cycles (Flamenco-TRD specification). That run is not
+signed off. Sign-off leaves the bench, coverage, mutants, gate-level simulation and goals
+checks open (see the README). Setup is met at ss by 0.194 ns, and the clock trunk record
+passes. Nothing here is ready for the chip until sign-off passes.
 
-The core holds 477 rows and measures 3,367.66 x 1,297.44 um, and it is built at 29.00%
+The core holds 472 rows and measures 3,364.90 x 1,283.84 um, and it is built at 29.00%
 starting utilization. The specification's 48% does not route, because the decoder's
 wiring crosses the spine more often than the tracks allow. The die therefore covers
-4,493,841 um2, over the specification's limit of 3,720,000 um2.
+4,444,085 um2, over the specification's limit of 3,720,000 um2.
 
 Pins
 ----
@@ -39,7 +38,7 @@ measured from the south-west corner of the die.
    * - west
      - ``trace_data[31:0]``, ``trace_valid``, ``trace_ready``
      - met3
-     - y 586.5 to 829.9, across the spine
+     - y 496.7 to 766.0, across the spine
    * - north
      - ``fill_data[63:0]``, ``fill_valid``, ``fill_ready``
      - met2
@@ -51,7 +50,7 @@ measured from the south-west corner of the die.
    * - east
      - ``rec_data[31:0]``, ``rec_valid``, ``rec_ready``
      - met3
-     - y 755.1 to 1,033.9, beside the record buffer's read port
+     - y 741.5 to 1,036.7, beside the record buffer's read port
    * - south
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
      - met2
@@ -63,15 +62,15 @@ measured from the south-west corner of the die.
    * - south
      - ``core_clk``
      - met2
-     - x 1,696.25, the centre of the edge
+     - x 1,694.87, the centre of the edge
    * - south
      - ``scan_out[15:0]``
      - met2
-     - x 2,172.4 to 2,191.7
+     - x 2,171.4 to 2,191.7
    * - south, east end
      - ``ahb_*``, ``hclk``, ``hresetn``
      - met2
-     - x 2,880.8 to 3,360.1
+     - x 2,880.8 to 3,357.3
    * - south, west end
      - ``trc_clk``, ``trc_rst_n``
      - met2
@@ -119,31 +118,31 @@ regional gates (``u_gate_ingest``, ``u_gate_cache``, ``u_gate_decoder``, ``u_gat
 ``u_gate_formatter``), each of which drives its region's flops and SRAM clock pins. No
 region is clocked late. Every CORE_CLK sink is aimed at one arrival, and register groups
 that stand far along the spine from the rest of their region get a branch of their own
-from their gate. The earliest and the latest sinks are SRAM clock pins (banks 2 and 0), so
-the insertion and the skew rest on the SRAM's typical view and are estimates. At ss in
-the functional mode, with 5% OCV:
+from their gate. At ss the earliest and the latest sinks are flops, so the figures below
+rest on no SRAM view. At tt and ff the earliest sink is the record buffer's clock pin, so
+the skew there is an estimate. At ss in the functional mode, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Measure (after the ``core_clk`` pin)
-     - ``signoff-25``
+     - ``signoff-29``
      - Limit
    * - regional gate clock pins
-     - 1.211 to 1.699 ns
+     - 1.267 to 1.656 ns
      - 1.0 to 1.8 ns
    * - insertion to the latest flop or SRAM clock pin
-     - 3.468 ns (bank 0's clock pin)
+     - 3.438 ns (the first stage of ``u_core_reset_sync``)
      - at most 3.5 ns
    * - skew over every CORE_CLK flop and SRAM clock pin
-     - 0.517 ns (between the clock pins of banks 2 and 0)
+     - 0.483 ns (from a formatter register to that stage)
      - at most 0.6 ns
    * - CORE_CLK flops behind a regional gate
      - 95.0%
      - at least 90%
    * - least setup slack of a gate enable
-     - 0.07 ns (the decoder gate)
+     - 0.26 ns (the decoder gate)
      - at least 0
 
 The trunk record at tt and ff, and in the shift mode, is in the hand-off views document.
@@ -175,29 +174,29 @@ port.
      - ``trace_*``
      - TRC_CLK
      - 6.7 ns
-     - 3.25, 1.85, 1.23 ns
+     - 3.00, 1.70, 1.13 ns
    * - north
      - ``fill_*``, ``miss_*``
      - CORE_CLK
      - 5.3 ns
-     - 3.17, 1.73, 1.15 ns
+     - 3.19, 1.74, 1.15 ns
    * - east
      - ``rec_*``
      - CORE_CLK
      - 6.7 ns, since the host link is across the die
-     - 3.17, 1.73, 1.15 ns
+     - 3.19, 1.74, 1.15 ns
    * - south, east end
      - ``ahb_*``, ``hresetn``
      - HCLK
      - 10 ns
-     - 3.04, 1.65, 1.10 ns
+     - 3.05, 1.65, 1.10 ns
    * - south
      - ``scan_in``, ``scan_out`` (shift)
      - SCAN_CLK
      - 16 ns
-     - 4.07, 2.22, 1.47 ns
+     - 3.71, 2.04, 1.35 ns
 
-For example, at ss the block's registers see a CORE_CLK edge 3.17 ns after it reaches
+For example, at ss the block's registers see a CORE_CLK edge 3.19 ns after it reaches
 ``core_clk``, on average. A ``fill_data`` bit that the chip launches on that edge must
 reach its pin within 5.3 ns of that time, and ``rec_valid`` reaches its pin early enough
 to leave the chip 6.7 ns before the next edge. In shift every port, the functional ports
@@ -245,7 +244,7 @@ minimum lengths are those of the interface document, section Resets.
        Configuration registers).
 
 A transfer on the first clock edge after a reset ends is taken normally on every port. In
-the shift mode the tester holds all three resets high. In ``signoff-25`` a simulation of
+the shift mode the tester holds all three resets high. In ``signoff-29`` a simulation of
 the final netlist found every control output known within 200 cycles after reset.
 
 Power
@@ -256,15 +255,16 @@ The block has one supply, VDD, and its ground, VSS, at 1.8 V nominal (1.60 V at 
 every 27.6 um outside the SRAMs, and met5 straps of 1.74 um, one VDD and one VSS every
 27.2 um, cross the whole die over the SRAMs, whose ``vccd1`` and ``vssd1`` pins join them.
 
-The supply pins are the ends of the met5 straps. Each of VDD and VSS has 48 pieces, 5 um
-long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,387.5 to
-3,392.5 um), with the first VSS piece at y 17.3 um and the first VDD piece at y 20.7 um. The chip's grid must join every piece at both edges, because that is how the block's
-drop was judged, and no strap of the chip can cross the block.
+The supply pins are the ends of the met5 straps. Each of VDD and VSS has 47 pieces, 5 um
+long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,384.74 to
+3,389.74 um), with the first VSS piece at y 30.9 um and the first VDD piece at y 34.3 um.
+The chip's grid must join every piece at both edges, because that is how the block's drop
+was judged, and no strap of the chip can cross the block.
 
-Static IR drop in ``signoff-25``, with ideal supplies at every pin piece of both edges,
-is 0.421% (7.58 mV) on VDD and 0.400% (7.19 mV) on VSS, against the specification's
+Static IR drop in ``signoff-29``, with ideal supplies at every pin piece of both edges,
+is 0.410% (7.37 mV) on VDD and 0.391% (7.03 mV) on VSS, against the specification's
 limit of 3% per rail. That figure is the block's own share of the chip's budget, since the
-drops of the chip and of the block add. It rests on the workload's power at tt, 103.5 mW,
+drops of the chip and of the block add. It rests on the workload's power at tt, 101.6 mW,
 with every SRAM at 4 mW. The specification estimates 4 mW for each image bank and 2 mW for
 the record buffer, and sign-off takes one figure for each macro type, so the record
 buffer is counted at 4 mW. Both figures are estimates, since the SRAMs have a typical
@@ -285,7 +285,7 @@ clock domain, between ``scan_in[k]`` and ``scan_out[k]``:
      - Flops
    * - 0 to 12
      - CORE_CLK
-     - 519 to 530 each
+     - 519 to 529 each
    * - 13
      - HCLK
      - 198
@@ -297,7 +297,7 @@ To shift, hold ``test_mode`` and ``scan_en`` high and the three resets high, and
 ``scan_clk`` at up to 25 MHz. The functional clocks are then unused. The bit on
 ``scan_in[k]`` enters chain k at a rising SCAN_CLK edge, and ``scan_out[k]`` shows the
 chain's last flop. Each ``scan_out`` passes an AND with ``test_mode``, so it is low in the
-functional mode. In ``signoff-25`` the shift simulation of the final netlist shifted 1,664
+functional mode. In ``signoff-29`` the shift simulation of the final netlist shifted 1,664
 bits through the 16 chains and passed.
 
 Only the shift mode is timed. Capture, with ``test_mode`` high and ``scan_en`` low, has no
@@ -328,7 +328,7 @@ Hand-off
 --------
 
 The views go to the chip from the run that signs the block off. The figures on this page
-and the entries below are those of ``signoff-25``:
+and the entries below are those of ``signoff-29``:
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +337,11 @@ and the entries below are those of ``signoff-25``:
    * - Item
      - Value
    * - run and commit of the hand-off
-     - ``signoff-25`` at ``64586f2`` (RTL of ``30cbbf7``)
+     - ``signoff-29`` at ``f32ee0b`` (the RTL of this release)
    * - sign-off verdict of that run
      - ``SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage,
-       mutants, gatesim, goals``. The make of the run listed no failed step, and its log
-       does not record the exit code.
+       mutants, gatesim, goals``. The make of the run listed no failed step and exited
+       with 0.
    * - SHA-256 of ``flamenco_trd.gds`` and ``flamenco_trd.v`` as handed off
-     - ``63233b77d1e3bc45c1e47e8b1bf969a2daa70777a0852a63bf6a41fbc1224089`` (GDS),
-       ``751411857a156d6405e95ef0dd3dd55d7e2c852630459dfe05a44fc74409d7a1`` (netlist)
+     - ``a11d259712046a2ed6027f4c34e8f45d9f8b67b8145906142d200a969f3f092b`` (GDS),
+       ``9b6e6a31121a18c6854b5e400e70d25fa4f1d56c384ede273b6c51628b48f060`` (netlist)
