@@ -612,6 +612,69 @@ differed by one commit:
 between seeds of the slice decoder, was not traced. The block is built from ``f3``'s
 RTL, the whole change.
 
+signoff-29
+----------
+
+A first whole run on a clean checkout of ``33e7605`` rebuilt ``f3``'s layout stage for stage
+and was stopped in sign-off, after two failures that no layout had shown before:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 15 runs (at most 12)
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 8 pins over; worst u_decoder.ahead_mask[27]$_DFF_PP0_/D 0.7941 ns (at most 0.75)
+
+Sign-off takes at most twelve bench runs, so the three new sets of cases moved into
+``protocol`` and ``review_a`` (``d55bf70``). The eight slow pins are the loads of one net,
+600 um from its buffer, which the router's timer read at 0.33 ns with sign-off's own
+parasitics, so the last ECO now takes the pins over the limit from sign-off's timing and
+puts a buffer halfway along each such net (``f32ee0b``; layout document, Flow).
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` on a clean checkout of ``f32ee0b``
+then took 42 minutes:
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 1.030 ns, total 0.000 ns
+   flow: global route overflows on 1274 gcell edges
+   flow: after the ECO, worst setup slack 0.060 ns, total 0.000 ns, worst hold slack 0.166 ns
+   flow: round 1, on sign-off's parasitics, worst setup slack 0.195 ns, total 0.000 ns, worst hold slack 0.147 ns
+   flow: round 1, on sign-off's parasitics, 8 pins over the slew limit
+   flow: round 1, net23333 split at 1776.9 750.4 for 8 loads
+   flow: round 2, on sign-off's parasitics, worst setup slack 0.193 ns, total 0.000 ns, worst hold slack 0.147 ns
+   flow: round 2, on sign-off's parasitics, 0 pins over the slew limit
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   OPEN  bench        16 of 18 items passed
+   OPEN  gatesim      20 of 24 items passed
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+   figures: setup_slack_ns=0.19413 hold_slack_ns=0.14102 synth_cells=49878 die_area_um2=4.4441e+06 power_mw=101.58
+
+   func  ss_100C_1v60 gates 1.267 to 1.656 ns, insertion 3.438 ns, skew 0.483 ns, gated share 95.0%, least enable slack 0.26 ns, PASS
+   SCAN PASS: 16 chains shifted 1664 bits
+   RESET PASS: control outputs known in 200 cycles after reset
+
+Against ``signoff-25`` setup went from +0.002 to +0.194 ns, the netlist from 50,454 to
+49,878 cells and the die from 4,493,840 to 4,444,085 um2 on 472 rows, and the trunk record
+still passes. ``review_a`` and ``loops`` fail in the bench and on both netlists on their
+rate windows alone, with the figures of the quick build (``dense`` 6,003 packets in 6,061
+cycles). Coverage and mutants give no figure, since they need every run to pass.
+
+A scratch run of sign-off's mutants and coverage checks without ``review_a`` and ``loops``
+(``signoff run --only mutants,coverage -j 4`` on a checkout of ``f32ee0b`` with the two runs
+taken out of ``design.json``) read 98.9% of lines and 97.9% of branches, and caught 22 of
+30 mutants and 13 of 20 in control logic. The survivors are 0 (``flight_remaining`` never
+reset), 15 (the ingest gate's test pin), 16 (``entry_sploop``), 17 (``seq_wanted`` in
+``want_load``), 20 (a bit of slice 5's upper target), 22 (``next_line_used``), 24
+(``slot_weight``) and 27 (``head_switch``), and in control logic 90, 94, 97, 99, 100, 107
+and 109. On the frozen RTL ``far_banks`` in ``review_a`` caught a mutant of slice 5's
+upper target bits like survivor 20, but ``review_a`` and ``loops`` were not run on these
+survivors. Sign-off's analysis again left survivor 0 undecided, which the project's miter
+proves on this RTL (``make mutant-proofs`` on ``33e7605``, 112 s), and did not set aside
+survivor 15.
+
 Release 1.0
 -----------
 

@@ -592,6 +592,15 @@ placement script, as the routing record says.
      - 2,462
      - 0
      - 697,550
+   * - ``signoff-29``
+     - ``f32ee0b`` (the RTL of this release: ``30cbbf7`` with the decoder and reset-crossing mends and three rate changes), 472 rows, last ECO with slew splits
+     - sign-off
+     - +0.194
+     - 
+     - +0.141
+     - 1,274
+     - 0
+     - 668,530
    * - ``c10``
      - ``ed060c8`` (two changes for ``dense`` on ``30cbbf7``, kept in the history), the flow of ``signoff-26``, stopped after the ECO
      - ECO
