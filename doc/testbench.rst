@@ -2328,6 +2328,11 @@ Known gaps
   the check passes. The check that every range counted by ``EP_COUNT`` before the write
   still leaves therefore holds only where the formatter is not holding ranges back, and
   no case checks that such a range is dropped.
+- No committed case hangs on the RTL frozen at ``30cbbf7``. Scratch runs of the shape of
+  ``stale_entry_wide_target`` hung 9 times in 2,000 there (a stale queue entry first in
+  the window while the sequential stream waits to merge a read that stops at a line end)
+  and never on the RTL of this release, but the four committed random seeds of that shape
+  fail on wrong ranges only.
 - The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.
