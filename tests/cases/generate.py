@@ -1726,12 +1726,19 @@ class Given:
             self.tracked_lines.update(range(start >> 8, (last >> 8) + 1))
 
 
-def run_given(name, seed, scenario, base, passes=3, flags=0):
+def run_given(name, seed, scenario, base, passes=3, flags=0, pause_cycles=0):
+    """A scenario gives the trace, the ranges and the packet count, and the index of the trace
+    word before which the trace pauses for pause_cycles core cycles when it marks one."""
     rng = random.Random(seed)
     program = Program(base, rng)
-    trace, ranges, packets = scenario(program, passes)
+    trace, ranges, packets, *marked = scenario(program, passes)
+    pause = None
+    if pause_cycles:
+        if not marked:
+            raise AssertionError(f"{name}: a pause of {pause_cycles} cycles, but the scenario marks no trace word")
+        pause = (marked[0], pause_cycles)
     write_case(name, (base, program.words()), trace, Given(ranges, packets), flags=flags, passes=passes,
-               note=f"({passes} passes)")
+               pause=pause, note=f"({passes} passes)")
 
 
 def scenario_loc_names_target(program, passes):
@@ -2005,6 +2012,189 @@ def scenario_named_vector_packet(program, passes):
         ranges += [(0x90000, 2, EXCEPTION)]
         ranges += [(0x90800, program_width(program, 0x90800), SYNC)]
     return trace + sync_packet(0x90000), ranges, 3 * passes
+
+
+def leave_for(program, elsewhere):
+    """One-instruction packets elsewhere, and the trace that leaves for them by an exception and
+    names their second packet, so that the next sync ends a range of one instruction there."""
+    program.org(elsewhere)
+    program.plain_eps(3, widest=1)
+    return exception_packet(elsewhere) + location_packet(2), (elsewhere, 1, SYNC)
+
+
+# named_after_used_packet: each variant in a region of its own, so that each names a line of
+# its own. Seven one-instruction packets from 0xe0, a branch packet as the line's last
+# instruction at 0xfc, one-instruction packets from 0x100 (the next line), and four
+# one-instruction packets each at 0x2000 (the vector) and 0x2400 (the branch's target).
+USED_PACKET_VARIANTS = [
+    # (region, branch, trace packet that the branch uses, location, line cached beforehand)
+    (0x00900000, "direct", atoms_packet(0), 1, False),
+    (0x00904000, "direct", atoms_packet(0), 1, True),
+    (0x00908000, "direct", atoms_packet(1), 1, False),
+    (0x0090C000, "indirect", None, 1, False),
+    (0x00910000, "direct", atoms_packet(0), 2, False),
+]
+
+
+def used_packet_region(program, region, branch):
+    program.org(region + 0xE0)
+    program.plain_eps(7, widest=1)
+    if branch == "direct":
+        program.ep(("b", region + 0x2400, 1))
+    else:
+        program.ep(("ib",))
+    program.plain_eps(8, widest=1)
+    for address in (region + 0x2000, region + 0x2400):
+        program.org(address)
+        program.plain_eps(4, widest=1)
+
+
+def used_packet_trace(region, use, location, elsewhere_trace):
+    """The trace of one variant and the index, within it, of the location behind the used packet."""
+    use = use if use is not None else target_packet(region + 0x2400)
+    trace = sync_packet(region + 0xE0) + use
+    at_location = len(trace)
+    trace += location_packet(location) + exception_packet(region + 0x2000) + location_packet(2) + elsewhere_trace
+    return trace, at_location
+
+
+def scenario_named_after_used_packet(program, passes):
+    # A location right behind the trace packet that the packet at the line's last instruction
+    # uses up. A location of 1 names the first packet of the next line, which never runs, so
+    # that line is never needed: behind an atom of 0 (the branch not taken), with the first
+    # line cached by an earlier visit that left it elsewhere, behind an atom of 1 (the named
+    # packet is the branch's first delay slot, and the branch is dropped), and behind an
+    # indirect branch's target packet. A location of 2 comes last, and there the packet at
+    # 0x100 runs and its line is needed.
+    for region, branch, _, _, _ in USED_PACKET_VARIANTS:
+        used_packet_region(program, region, branch)
+    elsewhere = 0x00914000
+    away, away_range = leave_for(program, elsewhere)
+    trace = []
+    ranges = []
+    packets = 0
+    for number in range(passes):
+        for region, _, use, location, cached in USED_PACKET_VARIANTS:
+            if cached and number == 0:
+                # the first line alone: three packets, and the fourth named
+                trace += sync_packet(region + 0xE0) + location_packet(4) + away
+                ranges += [(region + 0xE0, 3, EXCEPTION), away_range]
+                packets += 4
+            part, _ = used_packet_trace(region, use, location, away)
+            trace += part
+            ranges += [(region + 0xE0, 7 + location, EXCEPTION), (region + 0x2000, 1, EXCEPTION), away_range]
+            packets += 7 + location + 2
+    return trace + sync_packet(USED_PACKET_VARIANTS[0][0] + 0xE0), ranges, packets
+
+
+def scenario_named_after_used_packet_pause(program, passes):
+    # The first variant of named_after_used_packet with the trace paused in the first pass just
+    # before the location, so that the tracking reaches the line's end long before the
+    # location is known.
+    region, branch, use, location, _ = USED_PACKET_VARIANTS[0]
+    used_packet_region(program, region, branch)
+    away, away_range = leave_for(program, 0x00914000)
+    trace = []
+    ranges = []
+    pause_index = None
+    for _ in range(passes):
+        part, at_location = used_packet_trace(region, use, location, away)
+        if pause_index is None:
+            pause_index = len(trace) + at_location
+        trace += part
+        ranges += [(region + 0xE0, 8, EXCEPTION), (region + 0x2000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(region + 0xE0), ranges, 10 * passes, pause_index
+
+
+def scenario_named_at_start_sync(program, passes):
+    # A location of 1 right behind the sync that starts the tracking names the first packet
+    # at the sync's address, so its line 0x6010 is never needed. In the first pass the
+    # exception behind the location comes 60 cycles late. Later passes start at the same
+    # address with a sync behind a location, with the whole trace ahead.
+    program.org(0x00601040)
+    program.plain_eps(6, widest=1)
+    program.org(0x00602000)
+    program.plain_eps(4, widest=1)
+    away, away_range = leave_for(program, 0x00603000)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x00601040) + location_packet(1) + exception_packet(0x00602000) + location_packet(2)
+        trace += away
+        ranges += [(0x00602000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(0x00601040), ranges, 2 * passes, 3
+
+
+def scenario_named_vector_after_atoms(program, passes):
+    # A location of 1 behind an atom of 1 drops the branch at 0x640000, and the exception
+    # behind it leads to 0x641000, whose first packet a second location of 1 names at once.
+    # The vector's line 0x6410 is never needed, and the branch's target line 0x6424 neither.
+    program.org(0x00640000)
+    program.ep(("b", 0x00642400, 1))
+    program.plain_eps(6, widest=1)
+    program.org(0x00641000)
+    program.plain_eps(4, widest=1)
+    for address in (0x00642000, 0x00642400):
+        program.org(address)
+        program.plain_eps(4, widest=1)
+    away, away_range = leave_for(program, 0x00643000)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x00640000) + atoms_packet(1) + location_packet(1) + exception_packet(0x00641000)
+        trace += location_packet(1) + exception_packet(0x00642000) + location_packet(2) + away
+        ranges += [(0x00640000, 1, EXCEPTION), (0x00642000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(0x00640000), ranges, 3 * passes
+
+
+def scenario_named_vector_after_loop(program, passes):
+    # A location of 1 behind a loop packet names the loop body's first packet, and the
+    # exception behind it leads to 0x31000, whose first packet a second location of 1 names
+    # at once. The vector's line 0x310 is never needed.
+    program.org(0x00030000)
+    program.ep(("nop", 5))
+    program.ep(("x",), ("sp",))
+    for width in (2, 1, 3, 1, 1, 1, 1):
+        program.ep(*[("x",)] * width)
+    program.org(0x00031000)
+    program.plain_eps(3, widest=1)
+    program.org(0x00032000)
+    program.plain_eps(4, widest=1)
+    away, away_range = leave_for(program, 0x00033000)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x00030000) + loop_packet(3, 5, 0, 0x00030004) + location_packet(1)
+        trace += exception_packet(0x00031000) + location_packet(1) + exception_packet(0x00032000)
+        trace += location_packet(2) + away
+        ranges += [(0x00030000, 3, EXCEPTION), (0x00032000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(0x00030000), ranges, 4 * passes
+
+
+def scenario_named_vector_late_exception(program, passes):
+    # An exception to 0x701040 whose first packet a location of 1 names, with the exception
+    # behind that location late in the first pass. A first visit caches line 0x7000 and
+    # leaves it elsewhere, so the vector's read is the only one that misses. The vector's
+    # line 0x7010 is never needed. The pause starts when the trace reaches the exception,
+    # while the tracking still waits for the first visit's two fills, so it lasts 200
+    # cycles: the exception then comes well after the decoder stands at the vector.
+    program.org(0x00700000)
+    program.plain_eps(6, widest=1)
+    program.org(0x00701040)
+    program.plain_eps(4, widest=1)
+    program.org(0x00702000)
+    program.plain_eps(4, widest=1)
+    away, away_range = leave_for(program, 0x00703000)
+    trace = sync_packet(0x00700000) + location_packet(6) + away
+    ranges = [(0x00700000, 5, EXCEPTION), away_range]
+    pause_index = None
+    for _ in range(passes):
+        trace += sync_packet(0x00700000) + location_packet(3) + exception_packet(0x00701040) + location_packet(1)
+        if pause_index is None:
+            pause_index = len(trace)
+        trace += exception_packet(0x00702000) + location_packet(2) + away
+        ranges += [(0x00700000, 2, EXCEPTION), (0x00702000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(0x00700000), ranges, 6 + 4 * passes, pause_index
 
 
 def program_width(program, address):
@@ -2831,6 +3021,20 @@ def build(names):
                                                  0x804400),
         "named_vector_packet": lambda: run_given("named_vector_packet", 178, scenario_named_vector_packet,
                                                  0x90000),
+        "named_after_used_packet": lambda: run_given("named_after_used_packet", 179,
+                                                     scenario_named_after_used_packet, 0x00900000, passes=2),
+        "named_after_used_packet_pause": lambda: run_given("named_after_used_packet_pause", 180,
+                                                           scenario_named_after_used_packet_pause, 0x00900000,
+                                                           passes=2, pause_cycles=200),
+        "named_at_start_sync": lambda: run_given("named_at_start_sync", 181, scenario_named_at_start_sync,
+                                                 0x00601000, passes=2, pause_cycles=60),
+        "named_vector_after_atoms": lambda: run_given("named_vector_after_atoms", 182,
+                                                      scenario_named_vector_after_atoms, 0x00640000, passes=2),
+        "named_vector_after_loop": lambda: run_given("named_vector_after_loop", 183,
+                                                     scenario_named_vector_after_loop, 0x00030000, passes=2),
+        "named_vector_late_exception": lambda: run_given("named_vector_late_exception", 184,
+                                                         scenario_named_vector_late_exception, 0x00700000,
+                                                         passes=2, pause_cycles=200),
     }
     cases.update(row_cases())
 
