@@ -995,6 +995,12 @@ module flamenco_trd_tb;
     run_case("loop_body_line_end");
     run_case("replace_after_stall");
     run_case("named_vector_packet");
+    run_case("named_after_used_packet");
+    run_case("named_after_used_packet_pause");
+    run_case("named_at_start_sync");
+    run_case("named_vector_after_atoms");
+    run_case("named_vector_after_loop");
+    run_case("named_vector_late_exception");
   endtask
 
   task automatic test_stress();
