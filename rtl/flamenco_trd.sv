@@ -264,6 +264,7 @@ module flamenco_trd
   logic [23:0]  fetch_next_line;
   logic         fetch_need_first;
   logic         fetch_need_next;
+  logic         fetch_named;
   logic         cache_hit;
   logic         read_issued;
   logic [7:0]   read_slot_valid;
@@ -277,6 +278,7 @@ module flamenco_trd
     .fetch_next_line    (fetch_next_line),
     .fetch_need_first   (fetch_need_first),
     .fetch_need_next    (fetch_need_next),
+    .fetch_named        (fetch_named),
     .cache_hit          (cache_hit),
     .read_issued        (read_issued),
     .read_slot_valid    (read_slot_valid),
@@ -327,6 +329,7 @@ module flamenco_trd
     .fetch_next_line      (fetch_next_line),
     .fetch_need_first     (fetch_need_first),
     .fetch_need_next      (fetch_need_next),
+    .fetch_named          (fetch_named),
     .cache_hit            (cache_hit),
     .read_issued          (read_issued),
     .read_slot_valid      (read_slot_valid),

@@ -23,6 +23,7 @@ module trd_decoder
   output logic [23:0]  fetch_next_line,
   output logic         fetch_need_first,
   output logic         fetch_need_next,
+  output logic         fetch_named,
 
   // compare and read results from the image cache
   input  logic         cache_hit,
@@ -2090,12 +2091,15 @@ module trd_decoder
     end
   end
 
-  // A needed read is always for the packet at which the decoder stands. While a location
-  // of 1 can still name that packet, its need waits: the trace packet behind the last one
+  // A needed read is always for the packet at which the decoder stands, and its line waits
+  // while a location of 1 can still name that packet: the trace packet behind the last one
   // used (behind the exception or sync, after a switch that used it early) is not parsed
-  // yet, or is a location of 1. Everything here comes from registers.
+  // yet, or is a location of 1. The cache holds its request off on this term, which comes
+  // from registers.
   logic named_open;
   logic next_location_one;
+
+  assign fetch_named = named_open;
 
   assign next_location_one = la_next_valid && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1);
   assign named_open        = !loc_active
@@ -2106,8 +2110,8 @@ module trd_decoder
     fetch_valid      = fetch_valid_q;
     fetch_target     = fetch_target_q;
     fetch_path       = fetch_path_q;
-    fetch_need_first = fetch_need_first_q && !named_open;
-    fetch_need_next  = fetch_need_next_q && !named_open;
+    fetch_need_first = fetch_need_first_q;
+    fetch_need_next  = fetch_need_next_q;
     fetch_ahead      = fetch_ahead_q;
     fetch_vector     = fetch_vector_q;
     if (!held_fetch_fixed && read_early_load) begin
@@ -2120,8 +2124,8 @@ module trd_decoder
       fetch_valid      = held_seq_valid;
       fetch_target     = held_seq_target;
       fetch_path       = held_seq_path;
-      fetch_need_first = held_seq_first && !named_open;
-      fetch_need_next  = held_seq_next && !named_open;
+      fetch_need_first = held_seq_first;
+      fetch_need_next  = held_seq_next;
     end
   end
 

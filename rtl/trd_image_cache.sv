@@ -16,6 +16,7 @@ module trd_image_cache (
   input  logic [23:0]  fetch_next_line,
   input  logic         fetch_need_first,
   input  logic         fetch_need_next,
+  input  logic         fetch_named,
 
   // compare and read results
   output logic         cache_hit,
@@ -151,7 +152,7 @@ module trd_image_cache (
   logic fill_active;
 
   assign fill_active = fill_ready || fill_write;
-  assign request     = fetch_valid && !miss_valid && !fill_active
+  assign request     = fetch_valid && !miss_valid && !fill_active && !fetch_named
                        && ((fetch_need_first && !fetch_hit)
                            || (fetch_need_next && next_line_used && !next_hit));
 
