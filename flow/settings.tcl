@@ -82,9 +82,11 @@ set place_density uniform
 # detours and buffers along the spine, more than any other path (run record on clock
 # trials).
 set place_setup_uncertainty 1.2
-# Global placement's seed. Draws differ by 0.1 to 0.25 ns of routed setup slack on the
-# slice decoder; seed 3 was the best of seeds 1 to 7 there (run record on clock trials).
-set place_seed 3
+# Global placement's seed. Draws of one netlist put the decoder's fetch loop at different
+# distances from the tag compare at the spine's west end, and moved setup slack on global
+# routes by up to 1.0 ns on the netlist of this release. Seed 7 was the best of seeds 1 to
+# 7 there, as seed 3 was on the frozen RTL (run record on sign-off closure).
+set place_seed 7
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
