@@ -389,7 +389,9 @@ Image cache and fill port
 -------------------------
 
 The block keeps 64 lines of the program image. A line is requested only when the
-tracking needs an instruction from it, never for a speculative read. A request puts
+tracking needs an instruction from it, never for a speculative read. The line of the
+first packet after the last trace packet received is requested only after the next trace
+packet has arrived, because a location of 1 there would name that packet. A request puts
 address bits [31:8] on ``miss_line`` with ``miss_valid``, and only one request is
 outstanding. After the request is taken, the line's 32 beats come on ``fill_data`` in
 address order, two instructions a beat (bits [31:0] the lower address). The line is

@@ -1126,18 +1126,16 @@ A case image holds at most 65,536 words (``turnover`` has 61,442 over 961 lines)
 Decoder fault cases
 -------------------
 
-These cases of ``+test=tracking`` check the rules that the decoder broke in five faults.
-Four were found after the freeze: a location that names a branch's target, a queue entry
-whose role changes while a read is on its way, an unusable packet right after a restart,
-and a line requested that execution never needs. The fifth was found on the RTL of this
-release (``388396f``): a line requested for a packet that a location of 1 names, right
-after a used trace packet, at the sync that starts the tracking, and at a vector. Every
-trace is written packet by packet with its ranges listed by hand (see Cases), and each case
-runs two to five passes, so the lines are cached from the second pass on. The third column
-gives the first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the
-first nine rows, the RTL of this release for the last six. The last column gives the
-result with the mend. The first twelve cases pass on the RTL of this release. The last
-six fail on it as the third column gives, and no RTL with their mend has been run.
+These cases of ``+test=tracking`` check the rules that the decoder broke in five faults
+found after the freeze: a location that names a branch's target, a queue entry whose role
+changes while a read is on its way, an unusable packet right after a restart, a line
+requested that execution never needs, and a line requested for a packet that a location
+of 1 names (right after a used trace packet, at the sync that starts the tracking, and at
+a vector). Every trace is written packet by packet with its ranges listed by hand (see
+Cases), and each case runs two to five passes, so the lines are cached from the second
+pass on. The third column gives the first failure on the RTL before the mend: the frozen
+RTL (``30cbbf7``) for the first nine rows, and ``388396f`` for the last six. The last
+column gives the result on the RTL of this release, where all eighteen cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -1216,12 +1214,12 @@ six fail on it as the third column gives, and no RTL with their mend has been ru
        0x100 runs and line 0x9101 is needed. Two passes
      - ``line 0x009001 requested but never needed on the path``, and so lines 0x009041,
        0x009081 and 0x0090c1; ``miss_lines`` 16 for 12, the records are right
-     - not run
+     - passes
    * - ``named_after_used_packet_pause``
      - the first region of ``named_after_used_packet``, with the trace paused for 200
        cycles before the location in the first pass
      - ``line 0x009001 requested but never needed on the path``
-     - not run
+     - passes
    * - ``named_at_start_sync``
      - a location of 1 right behind the sync that starts the tracking names the first
        packet at 0x601040, and the exception behind it comes 60 cycles late. Line 0x6010
@@ -1229,24 +1227,24 @@ six fail on it as the third column gives, and no RTL with their mend has been ru
      - ``miss_lines`` 3 for 2 (line 0x6010 is the first request): the model lists the
        line of every sync address as one that may be read, so the request passes the fill
        responder's check
-     - not run
+     - passes
    * - ``named_vector_after_atoms``
      - a location of 1 behind an atom of 1, an exception to 0x641000, and a second location
        of 1 that names the vector's first packet. Line 0x6410 is never needed
      - ``line 0x006410 requested but never needed on the path``
-     - not run
+     - passes
    * - ``named_vector_after_loop``
      - a location of 1 behind a loop packet names the body's first packet, an exception
        leads to 0x31000, and a second location of 1 names the vector's first packet. Line
        0x310 is never needed
      - ``line 0x000310 requested but never needed on the path``
-     - not run
+     - passes
    * - ``named_vector_late_exception``
      - the shape of ``named_vector_packet`` with line 0x7000 cached by an earlier visit:
        a location of 1 names the first packet at the vector 0x701040, and the exception
        behind it is held back 200 cycles in the first pass. Line 0x7010 is never needed
      - ``line 0x007010 requested but never needed on the path``
-     - not run
+     - passes
 
 Some placements did not show the faults on the frozen RTL and were changed. The loops of
 ``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
@@ -1264,8 +1262,8 @@ packet count three short in ``stale_entry_wide_target``.
 
 The pause of ``named_vector_late_exception`` starts when the trace reaches the exception,
 while the tracking still waits for the two fills of the earlier visit. With pauses of 60
-and 80 cycles the exception came before the request and the case passed on the RTL of
-this release; from 85 cycles on, line 0x7010 is requested, and the case keeps 200. For the
+and 80 cycles the exception came before the request and the case passed on ``388396f``.
+From 85 cycles on, line 0x7010 is requested there, and the case keeps 200. For the
 six cases added last, a range one instruction longer, an altered reason, a start one
 instruction later and the named packet listed as run each stopped the generator, and so
 did a pause without a marked trace word.
@@ -1394,18 +1392,14 @@ where they differ.
    * - Run
      - Result
      - Failing checks
-   * - workload, review_b, errors, registers, stress, reset_core, reset_trace, reset_min,
-       random
+   * - workload, review_b, protocol (with tracking), errors, registers, stress, reset_core,
+       reset_trace, reset_min, random
      - pass
      - none. The workload decodes 2,203 packets in 2,203 cycles (1.000) with ``LAT_MAX``
-       13, and ``loop_exception`` reads 10. On ``7e9809f`` the worst recovery on hits was
-       76 cycles in ``errors_a``, 103 in ``errors_b`` and 33 in ``error_recovery``
-   * - protocol (with tracking)
-     - fail
-     - the six cases for lines requested for a packet that a location of 1 names, with 19
-       failing checks (see Decoder fault cases). Every other check passes, and ``m2`` (62
-       packets in 62 cycles), ``m4`` (56 packets in 56 cycles) and ``second_branch`` (80
-       in 80) run at 1.0
+       13, ``loop_exception`` reads 10, and ``m2`` (62 packets in 62 cycles), ``m4``
+       (56 packets in 56 cycles) and ``second_branch`` (80 in 80) run at 1.0. On
+       ``7e9809f`` the worst recovery on hits was 76 cycles in ``errors_a``, 103 in
+       ``errors_b`` and 33 in ``error_recovery``
    * - review_a
      - fail
      - the rate of ``r4_branch_chains`` (134 packets in 142 cycles, 8 over, all 8 placed
@@ -1481,9 +1475,8 @@ Against the frozen RTL, the only RATE lines of the named runs that move are thos
 ``dense`` (6,068 to 6,061 cycles, with ``LAT_MAX`` 16 to 14) and of the rate rings (see
 Rate rings), and the workload's figures stay at 1.000 and 13 cycles. Counting a full
 read ahead at a chain's switch as the buffer's first read took ``dense`` from 6,068 to
-6,057 cycles on its own. The first twelve decoder fault cases pass, and so does the random
-run at seeds 1 to 60. The last six, for lines requested for a packet that a location of 1
-names, fail (see Decoder fault cases).
+6,057 cycles on its own. The eighteen decoder fault cases pass, and so does the random run
+at seeds 1 to 60.
 
 What is left:
 
@@ -2393,6 +2386,11 @@ Known gaps
   the window while the sequential stream waits to merge a read that stops at a line end)
   and never on the RTL of this release, but the four committed random seeds of that shape
   fail on wrong ranges only.
+- No random case checks the line of a packet that a location of 1 names. In the random
+  walks every exception returns to the named packet, so its line is needed later in the
+  same case and an early request passes every check. Scratch walks of 400 blocks with
+  exceptions every six packets or so, or only right after a used trace packet, did not
+  fail on ``388396f``. Only the six directed cases check it.
 - The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.

@@ -103,7 +103,8 @@ Requests and fills
 ^^^^^^^^^^^^^^^^^^
 
 The cache requests a line only when the decoder marks the fetch as needed:
-``fetch_need_first`` for the fetch line and ``fetch_need_next`` for the next line.
+``fetch_need_first`` for the fetch line and ``fetch_need_next`` for the next line, with
+``fetch_named`` low.
 A request needs no fill in progress and no request outstanding. When the request is
 taken, the victim slot (the round-robin pointer, which starts at 0) loses its valid bit
 and takes the new tag, and the pointer moves on. ``fill_ready`` rises at that edge and
@@ -402,6 +403,14 @@ stands at a named packet, since it will read nothing more there. A target buffer
 that misses gives up the target and the displaced sequential reads go on.
 The line is requested when the branch takes effect and the decoder needs it.
 
+Every needed read is for the packet at which the decoder stands, and a location of 1 can
+still name that packet until the trace packet behind the last one used is known. The
+decoder raises ``fetch_named`` while no location is taken and that trace packet is not
+parsed or is a location of 1. After a switch that used the exception or sync early, the
+packet behind it counts instead. The term comes from registers, and the cache requests no
+line while it is high. A read that misses stays in the fetch register with its need bits,
+so its line is requested as soon as the lookahead holds that trace packet.
+
 Loops
 ^^^^^
 
@@ -492,6 +501,10 @@ Cache and decoder (all CORE_CLK, decoder region to cache region):
    * - ``fetch_need_first``, ``fetch_need_next``
      - decoder
      - the tracking needs the fetch line, or the next line, of this read
+   * - ``fetch_named``
+     - decoder
+     - a location of 1 can still name the packet at which the decoder stands, so no line
+       is requested
    * - ``cache_hit``
      - cache
      - the fetch line hits (combinational)
