@@ -65,9 +65,12 @@ Synthesis reads the functional constraints with 1.2 ns more setup uncertainty on
 CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better than the
 routed layout (run record on decoder timing). Placement and its repair take 0.8 ns more
 setup uncertainty on CORE_CLK, because global routing took 1.1 to 1.5 ns from the slice
-decoder's paths that placement had left long, and global placement draws with seed 3, the
-best of seven (run record on clock trials). Every stage after placement and sign-off read
-the functional and shift constraints as they are.
+decoder's paths that placement had left long. Global placement draws with seed 7, the
+best of seven on the netlist of this release (run record on sign-off closure, Lines for a
+packet that a location of 1 names). The draw decides how far the decoder's fetch registers
+lie from the tag compare at the spine's west end, and with them the fetch loop's setup
+slack. Every stage after placement and sign-off read the functional and shift constraints
+as they are.
 
 The ECO times the layout on the layout tool's extraction, which read the slice decoder's
 layouts 0.10 to 0.16 ns slower than sign-off's, so its repair spent its rounds on paths

@@ -675,6 +675,105 @@ survivors. Sign-off's analysis again left survivor 0 undecided, which the projec
 proves on this RTL (``make mutant-proofs`` on ``33e7605``, 112 s), and did not set aside
 survivor 15.
 
+Lines for a packet that a location of 1 names
+---------------------------------------------
+
+Directed cases found one more decoder fault on the RTL of ``388396f``: the line of a packet
+that a location of 1 names was requested, although that packet never runs. The paths that
+set a need bit looked at a location already taken, and at a location of 1 already parsed
+behind the exception or sync of a replace. A location of 1 is taken only with the exception
+or sync behind it, so until then nothing held the need off. This showed in these shapes:
+
+- right after a packet that uses up the trace packet in front of the location, the realign
+  at the line's end loaded the need of the next line's read;
+- at the redirect that starts the tracking, the first read's need ignored a location of 1
+  behind the sync;
+- at a vector reached through the target buffer's early read, and at a vector whose
+  location of 1 is behind a late exception, the stall on the missing instructions set the
+  need while the location of 1 stood unparsed or untaken at the lookahead.
+
+Six tracking cases (testbench document, Decoder fault cases) request the named line on
+``388396f``:
+
+.. code-block:: text
+
+   FAIL named_after_used_packet: line 0x009001 requested but never needed on the path
+   FAIL named_after_used_packet_pause: line 0x009001 requested but never needed on the path
+   FAIL named_at_start_sync: named_at_start_sync.miss_lines 3 lines requested, 2 on the path
+   FAIL named_vector_after_atoms: line 0x006410 requested but never needed on the path
+   FAIL named_vector_after_loop: line 0x000310 requested but never needed on the path
+   FAIL named_vector_late_exception: line 0x007010 requested but never needed on the path
+
+Every needed read is for the packet at which the decoder stands, so the mend holds the
+line request off while that packet can still be named (tracking document, Misses and need
+bits). A read that misses waits in the fetch register and requests its line once the
+trace packet behind is known. The first form (``c7da22c``) gated the need bits in the
+decoder. On the quick build the tracking run then passes (203 checks), the random run
+passes at seeds 1 to 60, and every other run gives the same records, rates and failing
+rate windows as on ``388396f``. Only the timing of some fills moves, and with it the
+testbench's port-to-port latency bounds, by 1 to 41 core cycles. The crossing wrapper
+(``make bench-crossings``, every run) finds no change between CORE_CLK rises.
+
+A whole run of ``c7da22c`` was stopped after the router's last ECO, at -0.442 ns of setup
+and -0.406 ns on sign-off's parasitics, with 170 endpoints failing on the fetch loop:
+
+.. code-block:: text
+
+   flow: placed, worst setup slack 1.009 ns, total 0.000 ns
+   flow: global route overflows on 1840 gcell edges
+   flow: repaired on global routes, worst setup slack -0.733 ns, total -137.854 ns, worst hold slack 0.100 ns
+   flow: after the ECO, worst setup slack -0.442 ns, total -64.817 ns, worst hold slack 0.166 ns
+   flow: round 2, on sign-off's parasitics, worst setup slack -0.406 ns, total -51.278 ns, worst hold slack 0.144 ns
+
+The worst path runs from ``g_slice[3].slot_valid_q`` at x = 1,865 um through the decode
+decision to the tag compare at x = 68 um and back to ``tb_seq_addr_q[21]`` at x = 2,041
+um. The tags sit at the spine's west end in every draw. What moved is the decoder: its
+fetch registers lay 1,290 um east of the tags on the frozen RTL's layout and 1,820 um on
+this one. A placement region that took the tags to the middle of the spine overflowed
+5,071 gcell edges, one that put the fetch registers beside the tags 14,998, and regions
+that put the ingest at either end of the spine left the decoder where it was (-1.285 and
+-0.837 ns on global routes). The netlist of ``388396f`` in the same flow gave -0.031 ns
+again.
+
+The term now goes to the cache, which holds its line request off on it, so read issue
+and the bank enables no longer see it (``5762587``). The bench's output is that of
+``c7da22c`` line for line, apart from the testbench's own line numbers. Setup slack after
+repair on global routes, by placer seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 11 11 11 11 11
+
+   * - RTL
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``c7da22c``
+     - -0.618
+     - not run
+     - -0.733
+     - not run
+     - not run
+     - -0.795
+     - -0.261
+   * - ``5762587``
+     - -0.944
+     - -0.318
+     - -0.313
+     - -0.378
+     - -0.184
+     - +0.066
+     - +0.086
+
+On seeds 6 and 7 the fetch registers lie 1,340 to 1,350 um from the tags, and on the
+others 1,680 to 1,870 um. Seed 7 went on to +0.038 ns routed, +0.079 ns after the
+router's last ECO and +0.300 ns on sign-off's parasitics, and the flow takes it
+(``5d7965b``). Seed 5 reached +0.116 ns on sign-off's parasitics.
+
 Release 1.0
 -----------
 
