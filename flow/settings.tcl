@@ -49,11 +49,13 @@ set scan_chain_limit 800
 set first_stage_pattern {*stage1_q*}
 set scan_out_gate sky130_fd_sc_hd__and2_2
 
-# Clock tree: regions whose sinks aim later than the band, in ns. None since the bank
-# slices took the read data into a register beside each bank; the frozen decoder needed
-# its region 0.40 ns late, which the trunk record's skew limit could not hold (run record
-# on clock trials).
-set region_clock_offset {}
+# Clock tree: regions whose sinks aim off the band, in ns. Routed, the decoder's tree, the
+# largest, put its latest sink 0.50 ns after the band's aim and over the insertion limit,
+# and the delay cell that raised its gate to the band took 0.33 ns of that. It aims 0.15 ns
+# early, the least that leaves its gate and tree without a delay cell (run record on
+# sign-off closure, signoff-30). The frozen decoder needed its region 0.40 ns late, which
+# the trunk record's skew limit could not hold (run record on clock trials).
+set region_clock_offset {decoder -0.15}
 
 # Global routing: gcell edges allowed to overflow before detailed routing. At 48% the
 # overflow stands where the spine's horizontal demand exceeds its tracks, and nothing
