@@ -601,6 +601,24 @@ placement script, as the routing record says.
      - 1,274
      - 0
      - 668,530
+   * - ``signoff-30``
+     - ``5d7965b`` (this release's RTL with the line request held off while a location of 1 can still name the packet), 471 rows, placer seed 7
+     - sign-off (trunk record fails on insertion)
+     - +0.299
+     - 
+     - +0.137
+     - 2,095
+     - 0
+     - 665,080
+   * - ``signoff-31``
+     - ``9bea2d0`` (RTL of ``5d7965b``), the decoder's clock region aimed 0.15 ns early
+     - sign-off
+     - +0.266
+     - 
+     - +0.141
+     - 2,597
+     - 0
+     - 668,510
    * - ``c10``
      - ``ed060c8`` (two changes for ``dense`` on ``30cbbf7``, kept in the history), the flow of ``signoff-26``, stopped after the ECO
      - ECO
@@ -644,6 +662,177 @@ placement script, as the routing record says.
      - -52.912
      - +0.139
      - 3,124
+     - not read
+     - not read
+   * - ``n1``
+     - ``c7da22c`` (need bits held off in the decoder), 476 rows, placer seed 3, whole run stopped in the last ECO
+     - last ECO
+     - -0.406
+     - -51.278
+     - +0.144
+     - 1,840
+     - not read
+     - not read
+   * - ``n1s1``
+     - as ``n1``, placer seed 1
+     - global route
+     - -0.618
+     - -109.244
+     - +0.087
+     - 2,170
+     - not read
+     - not read
+   * - ``n1s6``
+     - as ``n1``, placer seed 6
+     - global route
+     - -0.795
+     - -130.292
+     - +0.105
+     - 1,852
+     - not read
+     - not read
+   * - ``n1s7``
+     - as ``n1``, placer seed 7
+     - global route
+     - -0.261
+     - -29.458
+     - +0.121
+     - 2,036
+     - not read
+     - not read
+   * - ``n1u``
+     - as ``n1``, placement's setup uncertainty 2.0 ns
+     - global route
+     - -0.697
+     - -82.322
+     - +0.103
+     - 2,716
+     - not read
+     - not read
+   * - ``n1w``
+     - as ``n1``, timing-driven net weights up to 5
+     - global route
+     - -0.733
+     - -137.854
+     - +0.100
+     - 1,840
+     - not read
+     - not read
+   * - ``n1iw``
+     - as ``n1``, the ingest in a region at the spine's west end
+     - global route
+     - -1.285
+     - -307.348
+     - +0.129
+     - 3,406
+     - not read
+     - not read
+   * - ``n1ie``
+     - as ``n1``, the ingest in a region at the spine's east end
+     - global route
+     - -0.837
+     - -180.272
+     - +0.143
+     - 1,385
+     - not read
+     - not read
+   * - ``n1t``
+     - as ``n1``, the tags in a region in the middle of the spine
+     - global route, stopped on overflow
+     - -1.989
+     - -557.168
+     - not read
+     - 5,071
+     - not read
+     - not read
+   * - ``n1f``
+     - as ``n1``, the tags and the decoder's fetch registers in regions at the spine's west end
+     - global route, stopped on overflow
+     - -5.463
+     - -3,720.499
+     - not read
+     - 14,998
+     - not read
+     - not read
+   * - ``n3``
+     - ``c7da22c`` with the term from two registered location-of-1 flags of the ingest, to the cache's request (not kept), seed 3
+     - global route
+     - -0.929
+     - -146.196
+     - +0.133
+     - 3,150
+     - not read
+     - not read
+   * - ``n2s1``
+     - ``5762587`` (the cache's request held off), placer seed 1
+     - global route
+     - -0.944
+     - -134.888
+     - +0.101
+     - 2,011
+     - not read
+     - not read
+   * - ``n2s2``
+     - as ``n2s1``, seed 2
+     - global route
+     - -0.318
+     - -34.019
+     - +0.125
+     - 2,550
+     - not read
+     - not read
+   * - ``n2s3``
+     - as ``n2s1``, seed 3; the last ECO stopped on a clock-tree net over the slew limit
+     - ECO
+     - -0.309
+     - -42.082
+     - +0.161
+     - 1,494
+     - not read
+     - not read
+   * - ``n2s4``
+     - as ``n2s1``, seed 4
+     - global route
+     - -0.378
+     - -57.311
+     - +0.100
+     - 2,488
+     - not read
+     - not read
+   * - ``n2s5``
+     - as ``n2s1``, seed 5
+     - last ECO
+     - +0.116
+     - 0.000
+     - +0.151
+     - 420
+     - not read
+     - not read
+   * - ``n2s6``
+     - as ``n2s1``, seed 6
+     - global route
+     - +0.066
+     - 0.000
+     - +0.127
+     - 1,623
+     - not read
+     - not read
+   * - ``n2s7``
+     - as ``n2s1``, seed 7
+     - last ECO
+     - +0.300
+     - 0.000
+     - +0.137
+     - 2,095
+     - not read
+     - not read
+   * - ``k1``
+     - ``5d7965b`` with the decoder's clock region aimed 0.15 ns early, to the trunk record (PASS)
+     - last ECO
+     - +0.267
+     - 0.000
+     - +0.140
+     - 2,597
      - not read
      - not read
    * - ``slx1``
@@ -822,3 +1011,11 @@ its ECO stage, where it was stopped.
 on sign-off closure, Faults mended after the freeze), with the flow's own figures after
 its ECO stage. In ``f1`` and ``f2`` the worst path is ``hresetn`` into its new
 synchronizer, under the bound that ``a907f7e`` corrected.
+
+The runs named ``n`` and ``k`` are the routing trials of the mend for lines of a named
+packet (run record on sign-off closure, Lines for a packet that a location of 1 names).
+``n1`` is the whole run of ``c7da22c``, given on sign-off's parasitics in the last ECO,
+where it was stopped. The others give the flow's figures after repair on global routes,
+or, where they went on, after the router's ECO (``n2s3``) or on sign-off's parasitics in
+the last ECO (``n2s5``, ``n2s7``, ``k1``). ``n1t`` and ``n1f`` give the global route before
+repair, since the stage stopped on its overflow limit.
