@@ -76,9 +76,10 @@ The ECO times the layout on the layout tool's extraction, which read the slice d
 layouts 0.10 to 0.16 ns slower than sign-off's, so its repair spent its rounds on paths
 that sign-off did not see failing. The last ECO therefore runs sign-off's slack check on
 the ECO's layout for its SPEF files and sizes cells where the slack is under 0.02 ns. In
-``signoff-29`` the first round started at +0.195 ns with eight pins over the slew limit,
-all on one net, which it split. The second round read +0.193 ns and no pin over the limit,
-so the ECO stopped there.
+``signoff-31`` the first round started at +0.267 ns with two pins over the slew limit, on
+one net, which it split. The second round read +0.267 ns and no pin over the limit, so
+the ECO stopped there. A held net of the clock tree cannot be split, and a round that
+finds one over the limit stops with an error.
 
 The layout tool's timer also reads the edges of some long nets far faster than sign-off's:
 one net into eight inputs of ``ahead_mask`` came out at 0.33 ns there and at 0.794 ns in
@@ -108,10 +109,10 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 472 rows and a die of 3,389.74 x 1,311.04 um (4.44 mm2) for the RTL of
-this release (run ``signoff-29`` at ``f32ee0b``, 510,157 um2 of scan cells), over the
+at 29%, which gives 471 rows and a die of 3,391.12 x 1,308.32 um (4.44 mm2) for the RTL of
+this release (run ``signoff-31`` at ``9bea2d0``, 507,930 um2 of scan cells), over the
 specification's limit of 3.72 mm2. On that placement the floorplan check misses only the
-starting utilization (29.0% against 48%), with a spine density of 36.1%. Both misses are
+starting utilization (29.0% against 48%), with a spine density of 36.2%. Both misses are
 listed in ``signoff/pending``. The figures below are those of the 48% trials, which were
 not repeated on that netlist:
 

@@ -949,18 +949,19 @@ slices without the decoder offset).
 The gates are balanced to each other, not only held inside their window, because gates
 anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns of skew.
 
-The built layout meets the limits but not every budget. In sign-off run ``signoff-29`` the
-gates' clock pins came at 1.267 to 1.656 ns, the insertion at 3.438 ns and the skew at
-0.483 ns. The routed clock comes 0.3 to 0.4 ns after the clock stage's estimate, and the
-stage aims the sinks at 3.10 ns at most so that the insertion stays under its limit; the
-3.3 ns and 0.4 ns budgets above were not reached.
+The built layout meets the limits but not every budget. In sign-off run ``signoff-31`` the
+gates' clock pins came at 1.249 to 1.701 ns, the insertion at 3.464 ns and the skew at
+0.482 ns. The routed clock comes 0.3 to 0.5 ns after the clock stage's estimate, and the
+stage aims the sinks at 3.10 ns at most so that the insertion stays under its limit, the
+decoder's 0.15 ns earlier because its tree grows the most. The 3.3 ns and 0.4 ns budgets
+above were not reached.
 
 The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
 configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
 gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns. In the
 slice cycle the compare behind that enable starts from the slices' read registers, and on
 the routed layouts of the slice decoder the enable met setup with no margin or little
-(0.26 ns in ``signoff-29``; run record on clock trials, Building the slice decoder).
+(0.59 ns in ``signoff-31``; run record on clock trials, Building the slice decoder).
 
 Floorplan
 ---------
@@ -1140,8 +1141,8 @@ units move by less than 70 cells each. Flat, the same RTL synthesizes to 50,454 
 sign-off run ``signoff-25`` (commit ``64586f2``), 2,358 more than the frozen decoder's
 48,096, while the count with the units apart fell. Why the two moved apart was not
 measured. The RTL of this release, with the mends and the decode-rate changes made after
-the freeze, synthesizes flat to 49,878 cells, 8,050 of them registers, in sign-off run
-``signoff-29`` (commit ``f32ee0b``). The plan moves to about 50,000 cells, and the ceiling
+the freeze, synthesizes flat to 49,756 cells, 8,050 of them registers, in sign-off run
+``signoff-31`` (commit ``9bea2d0``). The plan moves to about 50,000 cells, and the ceiling
 of 72,000 stands.
 
 The block is 40% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A
