@@ -2092,19 +2092,21 @@ module trd_decoder
   end
 
   // A needed read is always for the packet at which the decoder stands, and its line waits
-  // while a location of 1 can still name that packet: the trace packet behind the last one
-  // used (behind the exception or sync, after a switch that used it early) is not parsed
-  // yet, or is a location of 1. The cache holds its request off on this term, which comes
-  // from registers.
+  // while a location of 1 names that packet or still can: the location is taken, or the
+  // trace packet behind the last one used (behind the exception or sync, after a switch
+  // that used it early) is not parsed yet, or is a location of 1 with no packet behind it
+  // parsed or with an exception or sync there. The cache holds its request off on this
+  // term, which comes from registers.
   logic named_open;
   logic next_location_one;
 
-  assign fetch_named = named_open;
+  assign fetch_named = named_open || at_named;
 
   assign next_location_one = la_next_valid && (la_next_type == PKT_LOCATION) && (la_next_count == 2'd1);
   assign named_open        = !loc_active
                              && (!la_valid || (replace_early ? (!la_next_valid || next_location_one)
-                                                             : (la_location && (la_header == 28'd1))));
+                                                             : (la_location && (la_header == 28'd1)
+                                                                && (!la_next_valid || next_replace))));
 
   always_comb begin
     fetch_valid      = fetch_valid_q;
