@@ -2197,6 +2197,162 @@ def scenario_named_vector_late_exception(program, passes):
     return trace + sync_packet(0x00700000), ranges, 6 + 4 * passes, pause_index
 
 
+# named_other_at_sync and named_other_at_vector: a location of 1 names the first packet at a
+# sync address or vector whose line is not cached, and the packet behind the location is
+# neither an exception nor a sync. That packet is unexpected and is found at the named
+# packet, so only the error mark is written, and the next sync packet starts the tracking
+# again. Each variant stands in a region of its own, so that no named line is cached.
+OTHER_BEHIND_LOCATION = [
+    # (kind, the packet behind the location of 1, given the named packet's address)
+    ("type_7", lambda named: [0x70000000]),
+    ("atoms_zero", lambda named: [2 << 28]),
+    ("loop_body_zero", lambda named: loop_packet(0, 1, 0, named)),
+    ("location_zero", lambda named: location_packet(0)),
+    ("atoms", lambda named: atoms_packet(1)),
+    ("target", lambda named: target_packet(named)),
+    ("location_3", lambda named: location_packet(3)),
+]
+
+
+def waits_for_atom(program, address):
+    """A predicated branch for which no atom comes, so that the tracking stays at address."""
+    program.org(address)
+    program.ep(("b", address + 0x400, 1))
+    program.plain_eps(3, widest=1)
+    program.org(address + 0x400)
+    program.plain_eps(3, widest=1)
+
+
+def scenario_named_other_at_sync(variants=OTHER_BEHIND_LOCATION):
+    # The sync packet that starts the tracking (the tracking off) names its first packet, at
+    # 0x40 in a line of its own, by a location of 1, and an unexpected packet follows. The sync
+    # at 0x2000 behind it starts the tracking again, and a location of 3 and an exception lead
+    # to a vector whose branch waits for an atom. The next variant's sync comes there without
+    # a location, so it is unexpected: only its error mark is written, and it starts the
+    # tracking, again with the tracking off. The last variant leaves by an exception instead.
+    def scenario(program, passes):
+        elsewhere = 0x00660000
+        waits_for_atom(program, elsewhere)
+        away, away_range = leave_for(program, 0x00664000)
+        trace = []
+        ranges = []
+        packets = 0
+        for _ in range(passes):
+            for index, (_, behind) in enumerate(variants):
+                region = 0x00640000 + 0x4000 * index
+                if not program.slots.get(region + 0x40):
+                    program.org(region + 0x40)
+                    program.plain_eps(6, widest=1)
+                    program.org(region + 0x2000)
+                    program.plain_eps(4, widest=1)
+                last = index == len(variants) - 1
+                trace += sync_packet(region + 0x40) + location_packet(1) + behind(region + 0x40)
+                trace += sync_packet(region + 0x2000) + location_packet(3)
+                trace += away if last else exception_packet(elsewhere)
+                ranges += [None, (region + 0x2000, 2, EXCEPTION)] + ([away_range] if last else [None])
+                packets += 3 if last else 2
+        return trace + sync_packet(0x00640040), ranges, packets
+    return scenario
+
+
+def scenario_named_other_at_vector(variants=OTHER_BEHIND_LOCATION):
+    # A location of 2 and an exception to 0x40 in a line of its own, and a location of 1 right
+    # behind the exception names the vector's first packet, with an unexpected packet behind
+    # it. The next variant's sync packet, at 0x80 in the vector's line, starts the tracking
+    # again. Whether the block reads the named packet before it finds the unexpected packet
+    # is free, so that line is needed by the sync in any case. The last variant's sync is
+    # followed by a location of 3 and an exception.
+    def scenario(program, passes):
+        away, away_range = leave_for(program, 0x00674000)
+        trace = []
+        ranges = []
+        packets = 0
+        for _ in range(passes):
+            start = 0x00653000
+            for index, (_, behind) in enumerate(variants):
+                vector = 0x00650040 + 0x4000 * index
+                if not program.slots.get(vector):
+                    program.org(start)
+                    program.plain_eps(4, widest=1)
+                    program.org(vector)
+                    program.plain_eps(6, widest=1)
+                trace += sync_packet(start) + location_packet(2) + exception_packet(vector)
+                trace += location_packet(1) + behind(vector)
+                ranges += [(start, 1, EXCEPTION), None]
+                packets += 1
+                start = vector + 0x40
+            if not program.slots.get(start):
+                program.org(start)
+                program.plain_eps(4, widest=1)
+            trace += sync_packet(start) + location_packet(3) + away
+            ranges += [(start, 2, EXCEPTION), away_range]
+            packets += 3
+        return trace + sync_packet(0x00653000), ranges, packets
+    return scenario
+
+
+# named_late_location: a location of 1 right behind the atoms or indirect-target packet that
+# the packet at 0xf0 uses up arrives after the tracking has reached the named packet, which
+# starts in line 0x..00, cached by an earlier visit, and ends at 0x100 in the next line. The
+# named packet never runs, so that line is never needed.
+LATE_LOCATION_VARIANTS = [
+    # (branch, trace packet that the branch uses, the branch packet's width, the named packet's width)
+    ("direct", atoms_packet(0), 2, 3),
+    ("direct", atoms_packet(1), 2, 3),
+    ("indirect", None, 2, 3),
+    ("direct", atoms_packet(0), 3, 2),
+    ("direct", atoms_packet(0), 1, 4),
+]
+# Idle words in front of the location, about 180 core cycles at the trace port. The tracking
+# may still wait for the visit's fills when the trace reaches them, and with 56 (about 60
+# cycles) the location arrived before the tracking reached the named packet.
+LATE_LOCATION_IDLES = 160
+
+
+def late_location_region(program, region, branch, branch_width, named_width):
+    program.org(region + 0xC0)
+    program.plain_eps(12, widest=1)
+    first = ("b", region + 0x2400, 1) if branch == "direct" else ("ib",)
+    program.ep(first, *[("x",)] * (branch_width - 1))
+    program.ep(*[("x",)] * named_width)
+    program.plain_eps(4, widest=1)
+    for address in (region + 0x2000, region + 0x2400):
+        program.org(address)
+        program.plain_eps(4, widest=1)
+
+
+def scenario_named_late_location(variants=LATE_LOCATION_VARIANTS, idles=LATE_LOCATION_IDLES, pause=False):
+    # Each variant in a region of its own: a visit that runs the packet at 0xc0 caches line
+    # 0x..00, then a sync at 0xc0 and the trace packet that the packet at 0xf0 uses. Idle words
+    # (or the pause, marked at the location) hold the location back until the tracking stands
+    # at the named packet. The exception behind it leads to 0x2000.
+    def scenario(program, passes):
+        away, away_range = leave_for(program, 0x00a30000)
+        trace = []
+        ranges = []
+        packets = 0
+        pause_index = None
+        for _ in range(passes):
+            for index, (branch, use, branch_width, named_width) in enumerate(variants):
+                region = 0x00a10000 + 0x4000 * index
+                if not program.slots.get(region + 0xC0):
+                    late_location_region(program, region, branch, branch_width, named_width)
+                    trace += sync_packet(region + 0xC0) + location_packet(2) + away
+                    ranges += [(region + 0xC0, 1, EXCEPTION), away_range]
+                    packets += 2
+                use = use if use is not None else target_packet(region + 0x2400)
+                trace += sync_packet(region + 0xC0) + use + [0] * idles
+                if pause and pause_index is None:
+                    pause_index = len(trace)
+                trace += location_packet(1) + exception_packet(region + 0x2000) + location_packet(2) + away
+                ranges += [(region + 0xC0, 12 + branch_width, EXCEPTION), (region + 0x2000, 1, EXCEPTION),
+                           away_range]
+                packets += 13 + 1 + 1
+        result = (trace + sync_packet(0x00a100C0), ranges, packets)
+        return result + (pause_index,) if pause else result
+    return scenario
+
+
 def program_width(program, address):
     """Instructions of the packet placed at address."""
     index = program.packets.index(address)
@@ -3035,6 +3191,16 @@ def build(names):
         "named_vector_late_exception": lambda: run_given("named_vector_late_exception", 184,
                                                          scenario_named_vector_late_exception, 0x00700000,
                                                          passes=2, pause_cycles=200),
+        "named_other_at_sync": lambda: run_given("named_other_at_sync", 185, scenario_named_other_at_sync(),
+                                                 0x00640000, passes=1, flags=FLAG_ERRORS),
+        "named_other_at_vector": lambda: run_given("named_other_at_vector", 186, scenario_named_other_at_vector(),
+                                                   0x00650000, passes=1, flags=FLAG_ERRORS),
+        "named_late_location": lambda: run_given("named_late_location", 187, scenario_named_late_location(),
+                                                 0x00a10000, passes=1),
+        "named_late_location_pause": lambda: run_given("named_late_location_pause", 188,
+                                                       scenario_named_late_location(LATE_LOCATION_VARIANTS[:1], 0,
+                                                                                    pause=True),
+                                                       0x00a10000, passes=1, pause_cycles=200),
     }
     cases.update(row_cases())
 
