@@ -1001,6 +1001,10 @@ module flamenco_trd_tb;
     run_case("named_vector_after_atoms");
     run_case("named_vector_after_loop");
     run_case("named_vector_late_exception");
+    run_case("named_other_at_sync");
+    run_case("named_other_at_vector");
+    run_case("named_late_location");
+    run_case("named_late_location_pause");
   endtask
 
   task automatic test_stress();
