@@ -1245,6 +1245,37 @@ column gives the result on the RTL of this release, where all eighteen cases pas
        behind it is held back 200 cycles in the first pass. Line 0x7010 is never needed
      - ``line 0x007010 requested but never needed on the path``
      - passes
+   * - ``named_other_at_sync``
+     - a location of 1 right behind the sync that starts the tracking, in a line not
+       cached, and behind it a type-7 word, an atoms packet of count 0, a loop packet of
+       body length 0, a location of 0, an atoms packet, an indirect-target packet or a
+       location of 3, each in a region of its own. The error mark alone, then the range
+       after the next sync. Each next variant's sync comes without a location at a vector
+       that waits for an atom (13 errors)
+     - on this RTL (``44973fe``) ``.no_hang``, 0 of 28 record words, ``ERROR_COUNT`` 0;
+       passes on ``388396f``
+     - passes on a copy of this RTL with the line hold mended
+   * - ``named_other_at_vector``
+     - the same seven packets behind a location of 1 right behind an exception whose
+       vector's line is not cached: a range of one packet, the error mark, then the next
+       variant's sync, in the vector's line
+     - on this RTL ``.no_hang``, 2 of 24 record words; passes on ``388396f``
+     - passes on a copy of this RTL with the line hold mended
+   * - ``named_late_location``
+     - a location of 1 right behind the atoms or target packet that the packet at 0xf0
+       uses, 160 idle words late, names the next packet, which runs from a cached line
+       into the next: atom 0, atom 1, an indirect target, and the named packet two, three
+       and four instructions wide, each in a region of its own. Its second line is never
+       needed
+     - ``line 0x00a101 requested but never needed on the path``, and so 0x00a141,
+       0x00a181, 0x00a1c1 and 0x00a201, on this RTL and on ``388396f``
+     - passes on a copy of this RTL with the line hold mended
+   * - ``named_late_location_pause``
+     - the first region of ``named_late_location`` with the trace paused 200 cycles at the
+       location in place of the idle words
+     - ``line 0x00a101 requested but never needed on the path`` on this RTL and on
+       ``388396f``
+     - passes on a copy of this RTL with the line hold mended
 
 Some placements did not show the faults on the frozen RTL and were changed. The loops of
 ``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
