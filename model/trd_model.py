@@ -431,6 +431,9 @@ class Model:
                     self.restarts.append((after.index, len(self.formatter.words)))
                     self._start(after.payload, True)
                     return True
+                # The block finds the packet behind the location at the named packet, and
+                # may read that packet's lines to get there.
+                self._allow_lines()
                 self.trace.take()
                 self._error()
                 return True

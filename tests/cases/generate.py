@@ -2258,10 +2258,10 @@ def scenario_named_other_at_sync(variants=OTHER_BEHIND_LOCATION):
 def scenario_named_other_at_vector(variants=OTHER_BEHIND_LOCATION):
     # A location of 2 and an exception to 0x40 in a line of its own, and a location of 1 right
     # behind the exception names the vector's first packet, with an unexpected packet behind
-    # it. The next variant's sync packet, at 0x80 in the vector's line, starts the tracking
+    # it. The next variant's sync packet, at 0x2000 in a line of its own, starts the tracking
     # again. Whether the block reads the named packet before it finds the unexpected packet
-    # is free, so that line is needed by the sync in any case. The last variant's sync is
-    # followed by a location of 3 and an exception.
+    # is free, and the model allows that line. The last variant's sync is followed by a
+    # location of 3 and an exception.
     def scenario(program, passes):
         away, away_range = leave_for(program, 0x00674000)
         trace = []
@@ -2280,7 +2280,7 @@ def scenario_named_other_at_vector(variants=OTHER_BEHIND_LOCATION):
                 trace += location_packet(1) + behind(vector)
                 ranges += [(start, 1, EXCEPTION), None]
                 packets += 1
-                start = vector + 0x40
+                start = vector - 0x40 + 0x2000
             if not program.slots.get(start):
                 program.org(start)
                 program.plain_eps(4, widest=1)
