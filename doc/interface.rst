@@ -390,12 +390,15 @@ Image cache and fill port
 
 The block keeps 64 lines of the program image. A line is requested only when the
 tracking needs an instruction from it, never for a speculative read. The line of the
-first packet after the last trace packet received is requested only after the next trace
-packet has arrived, because a location of 1 there would name that packet. A request puts
-address bits [31:8] on ``miss_line`` with ``miss_valid``, and only one request is
-outstanding. After the request is taken, the line's 32 beats come on ``fill_data`` in
-address order, two instructions a beat (bits [31:0] the lower address). The line is
-usable once its last beat is in. Lines are replaced in round-robin order over the 64
+packet after the one that used the last trace packet, or of the first packet at a sync
+address or vector, is requested only once the next trace packet has arrived and is no
+location of 1 followed by an exception or sync, because such a location names that
+packet. The line of a packet that a location names may be requested only where the
+packet behind the location is unexpected, since that packet is found at the named one. A
+request puts address bits [31:8] on ``miss_line`` with ``miss_valid``, and only one
+request is outstanding. After the request is taken, the line's 32 beats come on
+``fill_data`` in address order, two instructions a beat (bits [31:0] the lower address).
+The line is usable once its last beat is in. Lines are replaced in round-robin order over the 64
 line slots, starting at slot 0 after reset.
 
 ``fill_ready`` is high only while a requested line is being received. The fill source

@@ -38,7 +38,8 @@ or failing test that calls for it, and this document changes with it.
 The RTL of this release is that freeze with changes made after it for three reasons.
 Faults in the decoder are mended: a read that lands in a queue entry released in the same
 cycle, a read ahead that lands after the target buffer has moved on, lines requested that
-execution never needs (among them the line of a packet that a location of 1 names),
+execution never needs (among them the line of a packet that a location names), a hang
+where a location of 1 is followed by a packet that is neither an exception nor a sync,
 switches that go ahead of a location that names the next packet,
 and an unusable packet after an exception or sync found one packet late. Faults in the reset
 crossings are mended, so that ``trc_rst_n`` and ``hresetn`` reach the tracking and the
@@ -507,9 +508,10 @@ and the RTL follows them.
   The decoder stops one packet short of the named one until the exception or sync has
   been read.
 - The line of the packet at which the decoder stands is requested only when no location
-  of 1 can name that packet: a location has been taken, or the trace packet behind the
-  last one used is parsed and is no location of 1. At a vector that trace packet is the
-  one behind the exception or sync.
+  names that packet or can still name it: a location has been taken that does not name
+  it, or the trace packet behind the last one used is parsed and is no location of 1, or
+  is a location of 1 with a packet behind it that is neither an exception nor a sync. At
+  a vector that trace packet is the one behind the exception or sync.
 - No branch switches into the named packet. A location of 2 is taken alone while the
   packet behind it is not parsed. A packet that uses up the trace packet in front of a
   location of 1 is decoded without its switch, and the replacement in the next decode

@@ -1130,12 +1130,14 @@ These cases of ``+test=tracking`` check the rules that the decoder broke in five
 found after the freeze: a location that names a branch's target, a queue entry whose role
 changes while a read is on its way, an unusable packet right after a restart, a line
 requested that execution never needs, and a line requested for a packet that a location
-of 1 names (right after a used trace packet, at the sync that starts the tracking, and at
-a vector). Every trace is written packet by packet with its ranges listed by hand (see
-Cases), and each case runs two to five passes, so the lines are cached from the second
-pass on. The third column gives the first failure on the RTL before the mend: the frozen
-RTL (``30cbbf7``) for the first nine rows, and ``388396f`` for the last six. The last
-column gives the result on the RTL of this release, where all eighteen cases pass.
+of 1 names (right after a used trace packet, at the sync that starts the tracking, at a
+vector, and once the location is taken), together with the hang behind a location of 1
+followed by a packet of another kind. Every trace is written packet by packet with its
+ranges listed by hand (see Cases). Most cases run two to five passes, so the lines are
+cached from the second pass on, and the last four run one. The third column gives the
+first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the first nine
+rows, ``388396f`` for the next six, and ``44973fe`` for the last four. The last column
+gives the result on the RTL of this release, where all twenty-two cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -1252,15 +1254,15 @@ column gives the result on the RTL of this release, where all eighteen cases pas
        location of 3, each in a region of its own. The error mark alone, then the range
        after the next sync. Each next variant's sync comes without a location at a vector
        that waits for an atom (13 errors)
-     - on this RTL (``44973fe``) ``.no_hang``, 0 of 28 record words, ``ERROR_COUNT`` 0;
-       passes on ``388396f``
-     - passes on a copy of this RTL with the line hold mended
+     - on ``44973fe`` ``.no_hang``, 0 of 28 record words, ``ERROR_COUNT`` 0; passes on
+       ``388396f``
+     - passes
    * - ``named_other_at_vector``
      - the same seven packets behind a location of 1 right behind an exception whose
        vector's line is not cached: a range of one packet, the error mark, then the next
-       variant's sync, in the vector's line
-     - on this RTL ``.no_hang``, 2 of 24 record words; passes on ``388396f``
-     - passes on a copy of this RTL with the line hold mended
+       variant's sync, at 0x2000 in a line of its own. The vector's line may be requested
+     - on ``44973fe`` ``.no_hang``, 2 of 24 record words; passes on ``388396f``
+     - passes
    * - ``named_late_location``
      - a location of 1 right behind the atoms or target packet that the packet at 0xf0
        uses, 160 idle words late, names the next packet, which runs from a cached line
@@ -1268,14 +1270,14 @@ column gives the result on the RTL of this release, where all eighteen cases pas
        and four instructions wide, each in a region of its own. Its second line is never
        needed
      - ``line 0x00a101 requested but never needed on the path``, and so 0x00a141,
-       0x00a181, 0x00a1c1 and 0x00a201, on this RTL and on ``388396f``
-     - passes on a copy of this RTL with the line hold mended
+       0x00a181, 0x00a1c1 and 0x00a201, on ``44973fe`` and on ``388396f``
+     - passes
    * - ``named_late_location_pause``
      - the first region of ``named_late_location`` with the trace paused 200 cycles at the
        location in place of the idle words
-     - ``line 0x00a101 requested but never needed on the path`` on this RTL and on
+     - ``line 0x00a101 requested but never needed on the path`` on ``44973fe`` and on
        ``388396f``
-     - passes on a copy of this RTL with the line hold mended
+     - passes
 
 Some placements did not show the faults on the frozen RTL and were changed. The loops of
 ``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
@@ -1298,6 +1300,18 @@ From 85 cycles on, line 0x7010 is requested there, and the case keeps 200. For t
 six cases added last, a range one instruction longer, an altered reason, a start one
 instruction later and the named packet listed as run each stopped the generator, and so
 did a pause without a marked trace word.
+
+The last four cases need the location to come late. With 56 idle words (about 60 cycles)
+in place of 160, or a pause of 60 or 80 cycles, the location of ``named_late_location``
+arrived while the tracking still waited for the earlier visit's fills, and the case
+passed on ``44973fe``. With the trace sent whole, none of its five regions requested the
+named line on ``44973fe`` or ``388396f``, at an ingest depth of 32 or 16, so no case sends
+it whole. Each of the seven packets of ``named_other_at_sync`` alone, behind the sync that
+starts the tracking after the resync, after a join and behind a vector, hung on
+``44973fe`` and passed on ``388396f``. Whether the block reads the named packet before it
+finds the unexpected packet is free, and the model allows that packet's lines. With the
+model's lines from before that rule, this RTL fails ``named_other_at_vector`` on ``line
+0x006500 requested but never needed on the path``.
 
 Rate rings
 ----------
@@ -1506,7 +1520,7 @@ Against the frozen RTL, the only RATE lines of the named runs that move are thos
 ``dense`` (6,068 to 6,061 cycles, with ``LAT_MAX`` 16 to 14) and of the rate rings (see
 Rate rings), and the workload's figures stay at 1.000 and 13 cycles. Counting a full
 read ahead at a chain's switch as the buffer's first read took ``dense`` from 6,068 to
-6,057 cycles on its own. The eighteen decoder fault cases pass, and so does the random run
+6,057 cycles on its own. The twenty-two decoder fault cases pass, and so does the random run
 at seeds 1 to 60.
 
 What is left:
@@ -2421,7 +2435,13 @@ Known gaps
   walks every exception returns to the named packet, so its line is needed later in the
   same case and an early request passes every check. Scratch walks of 400 blocks with
   exceptions every six packets or so, or only right after a used trace packet, did not
-  fail on ``388396f``. Only the six directed cases check it.
+  fail on ``388396f``. Only the directed cases check it, and none of them sends the trace
+  whole with the location parsed right after the packet that uses the trace packet in
+  front of it, a timing that the directed cases here did not reach (see Decoder fault
+  cases).
+- ``ERROR_COUNT`` is checked as a total against the model's count only. In
+  ``named_other_at_sync`` that total includes the six error marks of the joins between
+  variants.
 - The counter clear is not placed in the same cycle as a count.
 - The decode-rate windows measure the passes on hits only. The rate in the first pass,
   with its misses, is not checked.

@@ -405,11 +405,17 @@ The line is requested when the branch takes effect and the decoder needs it.
 
 Every needed read is for the packet at which the decoder stands, and a location of 1 can
 still name that packet until the trace packet behind the last one used is known. The
-decoder raises ``fetch_named`` while no location is taken and that trace packet is not
-parsed or is a location of 1. After a switch that used the exception or sync early, the
-packet behind it counts instead. The term comes from registers, and the cache requests no
-line while it is high. A read that misses stays in the fetch register with its need bits,
-so its line is requested as soon as the lookahead holds that trace packet.
+decoder raises ``fetch_named`` while it stands at a named packet, and while no location
+is taken and that trace packet is not parsed, or is a location of 1 with an exception or
+sync behind it or with no packet behind it parsed yet. After a switch that used the
+exception or sync early, the packet behind it counts instead. Behind a location of 1
+followed by a packet of any other kind nothing is replaced, and that packet is found at
+the named packet, so the line is requested and the decoder goes on to the error. The term comes from
+registers, and the cache requests no line while it is high. A read that misses stays in
+the fetch register with its need bits, so its line is requested as soon as the lookahead
+holds the packets that decide. A stall in the cycle in which a location of 1 is taken
+alone can still load a need bit, and the hold covers it, since the decoder stands at the
+named packet from the next cycle on.
 
 Loops
 ^^^^^
@@ -503,8 +509,8 @@ Cache and decoder (all CORE_CLK, decoder region to cache region):
      - the tracking needs the fetch line, or the next line, of this read
    * - ``fetch_named``
      - decoder
-     - a location of 1 can still name the packet at which the decoder stands, so no line
-       is requested
+     - a location names the packet at which the decoder stands, or a location of 1 still
+       can, so no line is requested
    * - ``cache_hit``
      - cache
      - the fetch line hits (combinational)
