@@ -487,10 +487,11 @@ proc mean_arrival {pins {clock CORE_CLK}} {
     expr {$sum / [llength $pins]}
 }
 
-# Local trees behind each gate, the ungated registers, and the ordinary trees of TRC_CLK
-# and HCLK. Every gated net must be listed: a net behind a gate gets no tree otherwise.
+# Local trees behind each gate, the ordinary trees of TRC_CLK and HCLK, and apart from
+# them the trees of the ungated registers. Every gated net must be listed: a net behind a
+# gate gets no tree otherwise.
 set tree_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
-foreach root $ungated_roots { lappend tree_nets [[[$root findITerm X] getNet] getName] }
+set ungated_tree_nets [lmap root $ungated_roots { [[$root findITerm X] getNet] getName }]
 foreach name {u_trc_clk_mux.u_cell u_hclk_mux.u_cell} {
     lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
 }

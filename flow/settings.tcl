@@ -86,9 +86,10 @@ set place_density uniform
 set place_setup_uncertainty 1.2
 # Global placement's seed. Draws of one netlist put the decoder's fetch loop at different
 # distances from the tag compare at the spine's west end, and moved setup slack on global
-# routes by up to 1.0 ns on the netlist of this release. Seed 7 was the best of seeds 1 to
-# 7 there, as seed 3 was on the frozen RTL (run record on sign-off closure).
-set place_seed 7
+# routes by up to 0.8 ns on the netlist of this release. Seed 1 was the best of seeds 1 to
+# 8 there, with the fetch registers 1,330 um from the tags against 1,690 to 1,750 um or a
+# mirrored spine on the others (run record on sign-off closure).
+set place_seed 1
 set remove_synthesis_buffers 1
 set spine_density_limit 0.60
 
