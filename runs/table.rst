@@ -619,6 +619,15 @@ placement script, as the routing record says.
      - 2,597
      - 0
      - 668,510
+   * - ``signoff-32``
+     - ``48407aa`` (line hold mended, ``b34b991``), placer seed 1, the ungated registers' tree built apart
+     - sign-off (trunk record fails on insertion)
+     - +0.143
+     - 
+     - +0.149
+     - 2,501
+     - 0
+     - 677,736
    * - ``c10``
      - ``ed060c8`` (two changes for ``dense`` on ``30cbbf7``, kept in the history), the flow of ``signoff-26``, stopped after the ECO
      - ECO
@@ -835,6 +844,123 @@ placement script, as the routing record says.
      - 2,597
      - not read
      - not read
+   * - ``m1``
+     - ``b34b991`` (line hold mended), the flow of ``signoff-31`` (seed 7)
+     - global route
+     - -0.898
+     - -181.615
+     - +0.127
+     - 1,955
+     - not read
+     - not read
+   * - ``ms1``
+     - as ``m1``, seed 1; trunk record 3.671 ns (FAIL)
+     - last ECO
+     - +0.127
+     - 0.000
+     - +0.159
+     - 2,106
+     - 0
+     - not read
+   * - ``ms2``
+     - as ``m1``, seed 2
+     - global route
+     - -0.579
+     - -70.187
+     - +0.100
+     - 1,440
+     - not read
+     - not read
+   * - ``ms3``
+     - as ``m1``, seed 3
+     - global route
+     - -0.905
+     - -191.184
+     - +0.103
+     - 3,728
+     - not read
+     - not read
+   * - ``ms4``
+     - as ``m1``, seed 4
+     - global route
+     - -0.404
+     - -28.164
+     - +0.128
+     - 1,299
+     - not read
+     - not read
+   * - ``ms5``
+     - as ``m1``, seed 5
+     - global route
+     - -0.346
+     - -21.880
+     - +0.139
+     - 1,917
+     - not read
+     - not read
+   * - ``ms6``
+     - as ``m1``, seed 6
+     - global route
+     - -0.582
+     - -70.918
+     - +0.110
+     - 1,376
+     - not read
+     - not read
+   * - ``ms8``
+     - as ``m1``, seed 8
+     - global route
+     - -0.411
+     - -60.563
+     - +0.104
+     - 1,981
+     - not read
+     - not read
+   * - ``mu1``
+     - as ``ms1``, the ungated registers' tree built apart; trunk record 3.529 ns (FAIL)
+     - last ECO
+     - +0.142
+     - 0.000
+     - +0.156
+     - 2,501
+     - 0
+     - not read
+   * - ``mu2``
+     - as ``mu1``, sinks aimed at 3.05 ns at most; trunk record 3.634 ns (FAIL)
+     - last ECO
+     - +0.147
+     - 0.000
+     - +0.127
+     - 2,303
+     - 0
+     - not read
+   * - ``mu3``
+     - as ``mu1``, the cache and formatter trees bound to 0.3 ns of skew
+     - clock tree
+     - +0.702
+     - 0.000
+     - +0.103
+     - 
+     - 
+     - not read
+   * - ``cv1``
+     - as ``mu1``, trees without inverters, four threads
+     - clock tree
+     - +0.418
+     - 0.000
+     - +0.100
+     - 
+     - 
+     - not read
+   * - ``cv2``
+     - as ``mu1``, a slew aim of 244 ps for the trees, four threads
+     - clock tree
+     - +0.587
+     - 0.000
+     - +0.101
+     - 
+     - 
+     - not read
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
@@ -1019,3 +1145,10 @@ where it was stopped. The others give the flow's figures after repair on global 
 or, where they went on, after the router's ECO (``n2s3``) or on sign-off's parasitics in
 the last ECO (``n2s5``, ``n2s7``, ``k1``). ``n1t`` and ``n1f`` give the global route before
 repair, since the stage stopped on its overflow limit.
+
+The runs named ``m``, ``mu`` and ``cv`` are the routing trials of the mend for a location of
+1 with no exception or sync behind it (run record on sign-off closure, A location of 1 with
+no exception or sync behind it). They give the flow's figures after repair on global
+routes, or, where they went on, on sign-off's parasitics in the last ECO (``ms1``,
+``mu1``, ``mu2``) or after the clock stage (``mu3``, ``cv1``, ``cv2``, whose setup comes
+from placement estimates).
