@@ -1,24 +1,24 @@
 Flamenco-TRD integration notes
 ==============================
 
-Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,389.74 x 1,311.04 um in
+Flamenco-TRD is one hardened block, ``flamenco_trd``, of 3,390.66 x 1,313.76 um in
 sky130hd, with nine SRAM macros inside it. This page is for the engineer who places it in
 the trace ASIC: where its pins are, what each port expects, how it is clocked, reset,
 powered and scanned, and what each view leaves out. The behaviour at the ports is in the
 Flamenco-TRD interface document, and the views themselves are listed in the Flamenco-TRD
 hand-off views document.
 
-Figures come from run ``signoff-31`` at commit ``9bea2d0``, which built the RTL of this
+Figures come from run ``signoff-32`` at commit ``48407aa``, which built the RTL of this
 release: the freeze of ``30cbbf7`` with the mends to the decoder and the reset crossings
 and the changes that recover decode cycles (Flamenco-TRD specification). That run is not
 signed off. Sign-off leaves the bench, coverage, mutants, gate-level simulation and goals
-checks open (see the README). Setup is met at ss by 0.266 ns, and the clock trunk record
-passes. Nothing here is ready for the chip until sign-off passes.
+checks open (see the README). Setup is met at ss by 0.143 ns, and the clock trunk record
+fails on insertion by 0.029 ns. Nothing here is ready for the chip until sign-off passes.
 
-The core holds 471 rows and measures 3,366.28 x 1,281.12 um, and it is built at 29.00%
+The core holds 473 rows and measures 3,365.82 x 1,286.56 um, and it is built at 29.00%
 starting utilization. The specification's 48% does not route, because the decoder's
 wiring crosses the spine more often than the tracks allow. The die therefore covers
-4,436,670 um2, over the specification's limit of 3,720,000 um2.
+4,454,513 um2, over the specification's limit of 3,720,000 um2.
 
 Pins
 ----
@@ -38,7 +38,7 @@ measured from the south-west corner of the die.
    * - west
      - ``trace_data[31:0]``, ``trace_valid``, ``trace_ready``
      - met3
-     - y 496.7 to 766.0, across the spine
+     - y 487.2 to 742.9, across the spine
    * - north
      - ``fill_data[63:0]``, ``fill_valid``, ``fill_ready``
      - met2
@@ -46,11 +46,11 @@ measured from the south-west corner of the die.
    * - north
      - ``miss_line[23:0]``, ``miss_valid``, ``miss_ready``
      - met2
-     - x 2,156.7 to 2,179.7, in the third channel
+     - x 2,156.7 to 2,191.7, in the third channel
    * - east
      - ``rec_data[31:0]``, ``rec_valid``, ``rec_ready``
      - met3
-     - y 741.5 to 1,036.7, beside the record buffer's read port
+     - y 778.3 to 1,038.0, beside the record buffer's read port
    * - south
      - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
      - met2
@@ -62,15 +62,15 @@ measured from the south-west corner of the die.
    * - south
      - ``core_clk``
      - met2
-     - x 1,694.87, the centre of the edge
+     - x 1,695.33, the centre of the edge
    * - south
      - ``scan_out[15:0]``
      - met2
-     - x 2,171.4 to 2,191.7
+     - x 2,170.5 to 2,191.7
    * - south, east end
      - ``ahb_*``, ``hclk``, ``hresetn``
      - met2
-     - x 2,880.8 to 3,357.3
+     - x 2,880.8 to 3,352.7
    * - south, west end
      - ``trc_clk``, ``trc_rst_n``
      - met2
@@ -118,34 +118,35 @@ regional gates (``u_gate_ingest``, ``u_gate_cache``, ``u_gate_decoder``, ``u_gat
 ``u_gate_formatter``), each of which drives its region's flops and SRAM clock pins. No
 region is clocked late. Every CORE_CLK sink is aimed at one arrival, and register groups
 that stand far along the spine from the rest of their region get a branch of their own
-from their gate. At every corner the latest sink is the clock pin of image bank 4, whose
-load comes from the SRAM's typical view, so the insertion and the skew below are
-estimates. At ss in the functional mode, with 5% OCV:
+from their gate. At every corner the latest sink is a flop and the earliest an SRAM clock
+pin, whose load comes from the SRAM's typical view, so the insertion below rests on no
+SRAM view and the skew is an estimate. At ss in the functional mode, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Measure (after the ``core_clk`` pin)
-     - ``signoff-31``
+     - ``signoff-32``
      - Limit
    * - regional gate clock pins
-     - 1.249 to 1.701 ns
+     - 1.259 to 1.677 ns
      - 1.0 to 1.8 ns
    * - insertion to the latest flop or SRAM clock pin
-     - 3.464 ns (``u_image_cache.g_bank[4].u_bank.u_sram/clk0``)
+     - 3.529 ns (``u_commit.redirect_addr[6]``)
      - at most 3.5 ns
    * - skew over every CORE_CLK flop and SRAM clock pin
-     - 0.482 ns (from a decoder slice register to that pin)
+     - 0.553 ns (from image bank 7's clock pin to that register)
      - at most 0.6 ns
    * - CORE_CLK flops behind a regional gate
      - 95.0%
      - at least 90%
    * - least setup slack of a gate enable
-     - 0.59 ns (the decoder gate)
+     - 0.38 ns (the decoder gate)
      - at least 0
 
-The trunk record at tt and ff, and in the shift mode, is in the hand-off views document.
+The insertion is over its limit, so the trunk record fails (see the README for the cause).
+The record at tt and ff, and in the shift mode, is in the hand-off views document.
 
 Port budgets
 ------------
@@ -174,29 +175,29 @@ port.
      - ``trace_*``
      - TRC_CLK
      - 6.7 ns
-     - 3.18, 1.78, 1.18 ns
+     - 2.98, 1.69, 1.13 ns
    * - north
      - ``fill_*``, ``miss_*``
      - CORE_CLK
      - 5.3 ns
-     - 3.15, 1.72, 1.14 ns
+     - 3.29, 1.80, 1.18 ns
    * - east
      - ``rec_*``
      - CORE_CLK
      - 6.7 ns, since the host link is across the die
-     - 3.15, 1.72, 1.14 ns
+     - 3.29, 1.80, 1.18 ns
    * - south, east end
      - ``ahb_*``, ``hresetn``
      - HCLK
      - 10 ns
-     - 3.15, 1.70, 1.13 ns
+     - 3.17, 1.72, 1.15 ns
    * - south
      - ``scan_in``, ``scan_out`` (shift)
      - SCAN_CLK
      - 16 ns
-     - 3.73, 2.05, 1.35 ns
+     - 4.48, 2.48, 1.63 ns
 
-For example, at ss the block's registers see a CORE_CLK edge 3.15 ns after it reaches
+For example, at ss the block's registers see a CORE_CLK edge 3.29 ns after it reaches
 ``core_clk``, on average. A ``fill_data`` bit that the chip launches on that edge must
 reach its pin within 5.3 ns of that time, and ``rec_valid`` reaches its pin early enough
 to leave the chip 6.7 ns before the next edge. In shift every port, the functional ports
@@ -244,7 +245,7 @@ minimum lengths are those of the interface document, section Resets.
        Configuration registers).
 
 A transfer on the first clock edge after a reset ends is taken normally on every port. In
-the shift mode the tester holds all three resets high. In ``signoff-31`` a simulation of
+the shift mode the tester holds all three resets high. In ``signoff-32`` a simulation of
 the final netlist found every control output known within 200 cycles after reset.
 
 Power
@@ -256,15 +257,15 @@ every 27.6 um outside the SRAMs, and met5 straps of 1.74 um, one VDD and one VSS
 27.2 um, cross the whole die over the SRAMs, whose ``vccd1`` and ``vssd1`` pins join them.
 
 The supply pins are the ends of the met5 straps. Each of VDD and VSS has 47 pieces, 5 um
-long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,386.12 to
-3,391.12 um), with the first VSS piece at y 28.18 um and the first VDD piece at y 31.58 um.
+long and 1.74 um wide, at each of the west and east edges (x 0 to 5 um and x 3,385.66 to
+3,390.66 um), with the first VSS piece at y 33.62 um and the first VDD piece at y 37.02 um.
 The chip's grid must join every piece at both edges, because that is how the block's drop
 was judged, and no strap of the chip can cross the block.
 
-Static IR drop in ``signoff-31``, with ideal supplies at every pin piece of both edges,
-is 0.416% (7.48 mV) on VDD and 0.396% (7.13 mV) on VSS, against the specification's
+Static IR drop in ``signoff-32``, with ideal supplies at every pin piece of both edges,
+is 0.420% (7.56 mV) on VDD and 0.399% (7.18 mV) on VSS, against the specification's
 limit of 3% per rail. That figure is the block's own share of the chip's budget, since the
-drops of the chip and of the block add. It rests on the workload's power at tt, 102.0 mW,
+drops of the chip and of the block add. It rests on the workload's power at tt, 102.6 mW,
 with every SRAM at 4 mW. The specification estimates 4 mW for each image bank and 2 mW for
 the record buffer, and sign-off takes one figure for each macro type, so the record
 buffer is counted at 4 mW. Both figures are estimates, since the SRAMs have a typical
@@ -285,7 +286,7 @@ clock domain, between ``scan_in[k]`` and ``scan_out[k]``:
      - Flops
    * - 0 to 12
      - CORE_CLK
-     - 519 to 532 each
+     - 519 to 527 each
    * - 13
      - HCLK
      - 198
@@ -297,7 +298,7 @@ To shift, hold ``test_mode`` and ``scan_en`` high and the three resets high, and
 ``scan_clk`` at up to 25 MHz. The functional clocks are then unused. The bit on
 ``scan_in[k]`` enters chain k at a rising SCAN_CLK edge, and ``scan_out[k]`` shows the
 chain's last flop. Each ``scan_out`` passes an AND with ``test_mode``, so it is low in the
-functional mode. In ``signoff-31`` the shift simulation of the final netlist shifted 1,664
+functional mode. In ``signoff-32`` the shift simulation of the final netlist shifted 1,664
 bits through the 16 chains and passed.
 
 Only the shift mode is timed. Capture, with ``test_mode`` high and ``scan_en`` low, has no
@@ -328,7 +329,7 @@ Hand-off
 --------
 
 The views go to the chip from the run that signs the block off. The figures on this page
-and the entries below are those of ``signoff-31``:
+and the entries below are those of ``signoff-32``:
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +338,11 @@ and the entries below are those of ``signoff-31``:
    * - Item
      - Value
    * - run and commit of the hand-off
-     - ``signoff-31`` at ``9bea2d0`` (the RTL of this release)
+     - ``signoff-32`` at ``48407aa`` (the RTL of this release)
    * - sign-off verdict of that run
      - ``SIGNOFF OPEN flamenco_trd (not signed off): 23 passed; open: bench, coverage,
-       mutants, gatesim, goals``. The make of the run listed no failed step and exited
-       with 0.
+       mutants, gatesim, goals``. The make of the run listed the trunk record as its one
+       failed step (``failed: trunk``) and exited with 2.
    * - SHA-256 of ``flamenco_trd.gds`` and ``flamenco_trd.v`` as handed off
-     - ``61e26c5b7ea6b3851405c9783a69e2251c7f873f4ce26e7ac930da9eab672abb`` (GDS),
-       ``96ac165d91d7e54b5a27598e1ff0e5e1fa371821c63c17cf6d7fe636ad3d0c04`` (netlist)
+     - ``b8d60749032d36c5ad01e3a1bad1bf932ae7d25753f97da637e2f8ff61c7afc5`` (GDS),
+       ``59bd521f639f0f7ef0809b0fc2f105b26a91995cbb247588e9d3653307b7a9dc`` (netlist)

@@ -65,19 +65,18 @@ Synthesis reads the functional constraints with 1.2 ns more setup uncertainty on
 CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better than the
 routed layout (run record on decoder timing). Placement and its repair take 0.8 ns more
 setup uncertainty on CORE_CLK, because global routing took 1.1 to 1.5 ns from the slice
-decoder's paths that placement had left long. Global placement draws with seed 7, the
-best of seven on the netlist of this release (run record on sign-off closure, Lines for a
-packet that a location of 1 names). The draw decides how far the decoder's fetch registers
-lie from the tag compare at the spine's west end, and with them the fetch loop's setup
-slack. Every stage after placement and sign-off read the functional and shift constraints
-as they are.
+decoder's paths that placement had left long. Global placement draws with seed 1, the
+best of seeds 1 to 8 on the netlist of this release. The draw decides how far the
+decoder's fetch registers lie from the tag compare at the spine's west end, and with them
+the fetch loop's setup slack. Every stage after placement and sign-off read the
+functional and shift constraints as they are.
 
 The ECO times the layout on the layout tool's extraction, which read the slice decoder's
 layouts 0.10 to 0.16 ns slower than sign-off's, so its repair spent its rounds on paths
 that sign-off did not see failing. The last ECO therefore runs sign-off's slack check on
 the ECO's layout for its SPEF files and sizes cells where the slack is under 0.02 ns. In
-``signoff-31`` the first round started at +0.267 ns with two pins over the slew limit, on
-one net, which it split. The second round read +0.267 ns and no pin over the limit, so
+``signoff-32`` the first round started at +0.142 ns with five pins over the slew limit, on
+three nets, which it split. The second round read +0.141 ns and no pin over the limit, so
 the ECO stopped there. A held net of the clock tree cannot be split, and a round that
 finds one over the limit stops with an error.
 
@@ -109,10 +108,10 @@ the macros) is 48%. It takes the most rows of 2.72 um whose core still holds the
 that utilization, and then widens the core by what is left of a row. The utilization it
 builds at is ``build_utilization`` in the settings, while the floorplan check holds the
 specification's 48% (``target_utilization``). Since 48% does not route, the block is built
-at 29%, which gives 471 rows and a die of 3,391.12 x 1,308.32 um (4.44 mm2) for the RTL of
-this release (run ``signoff-31`` at ``9bea2d0``, 507,930 um2 of scan cells), over the
+at 29%, which gives 473 rows and a die of 3,390.66 x 1,313.76 um (4.45 mm2) for the RTL of
+this release (run ``signoff-32`` at ``48407aa``, 513,211 um2 of scan cells), over the
 specification's limit of 3.72 mm2. On that placement the floorplan check misses only the
-starting utilization (29.0% against 48%), with a spine density of 36.2%. Both misses are
+starting utilization (29.0% against 48%), with a spine density of 36.0%. Both misses are
 listed in ``signoff/pending``. The figures below are those of the 48% trials, which were
 not repeated on that netlist:
 

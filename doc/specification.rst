@@ -916,9 +916,9 @@ get ordinary trees.
 
 No region is aimed late. Every CORE_CLK sink, the SRAM clock pins included, aims at one
 arrival, which is at most 3.10 ns at the clock stage. On every routed layout so far the
-clock came 0.3 to 0.35 ns later than the clock stage's estimate, and the aim keeps the
-routed insertion under the limit of 3.5 ns (run record on clock trials, Bank slices
-without the decoder offset).
+clock came 0.3 to 0.35 ns later than the clock stage's estimate, and the aim is chosen to
+keep the routed insertion under the limit of 3.5 ns (run record on clock trials, Bank
+slices without the decoder offset).
 
 Registers of a region that stand more than 300 um along the spine from the rest of it get
 a root and a branch of their own from their gate, as an SRAM clock pin does, with delay
@@ -951,19 +951,20 @@ slices without the decoder offset).
 The gates are balanced to each other, not only held inside their window, because gates
 anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns of skew.
 
-The built layout meets the limits but not every budget. In sign-off run ``signoff-31`` the
-gates' clock pins came at 1.249 to 1.701 ns, the insertion at 3.464 ns and the skew at
-0.482 ns. The routed clock comes 0.3 to 0.5 ns after the clock stage's estimate, and the
-stage aims the sinks at 3.10 ns at most so that the insertion stays under its limit, the
-decoder's 0.15 ns earlier because its tree grows the most. The 3.3 ns and 0.4 ns budgets
-above were not reached.
+The built layout misses the insertion limit. In sign-off run ``signoff-32`` the gates'
+clock pins came at 1.259 to 1.677 ns, the insertion at 3.529 ns and the skew at 0.553 ns,
+so the clock trunk record fails on insertion by 0.029 ns (see the README for the cause).
+The routed clock comes 0.3 to 0.5 ns after the clock stage's estimate, and the stage aims
+the sinks at 3.10 ns at most to keep the insertion under its limit, the decoder's 0.15 ns
+earlier because its tree grows the most. The 3.3 ns and 0.4 ns budgets above were not
+reached.
 
 The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
 configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
 gate sees the clock about 1.6 ns before the flops, so its enable has about 11 ns. In the
 slice cycle the compare behind that enable starts from the slices' read registers, and on
 the routed layouts of the slice decoder the enable met setup with no margin or little
-(0.59 ns in ``signoff-31``; run record on clock trials, Building the slice decoder).
+(0.38 ns in ``signoff-32``; run record on clock trials, Building the slice decoder).
 
 Floorplan
 ---------
@@ -1143,8 +1144,8 @@ units move by less than 70 cells each. Flat, the same RTL synthesizes to 50,454 
 sign-off run ``signoff-25`` (commit ``64586f2``), 2,358 more than the frozen decoder's
 48,096, while the count with the units apart fell. Why the two moved apart was not
 measured. The RTL of this release, with the mends and the decode-rate changes made after
-the freeze, synthesizes flat to 49,756 cells, 8,050 of them registers, in sign-off run
-``signoff-31`` (commit ``9bea2d0``). The plan moves to about 50,000 cells, and the ceiling
+the freeze, synthesizes flat to 50,609 cells, 8,050 of them registers, in sign-off run
+``signoff-32`` (commit ``48407aa``). The plan moves to about 50,000 cells, and the ceiling
 of 72,000 stands.
 
 The block is 40% over the first plan of 36,000 cells with ``INGEST_DEPTH`` at 32. A

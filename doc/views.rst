@@ -9,8 +9,8 @@ modes. The clock trunk record goes with them. What the integrator must do with t
 in the Flamenco-TRD integration notes.
 
 Every view is generated and none is committed, so they always come from a clean checkout
-with ``make views``. The figures on this page come from the layout of run ``signoff-31``
-(commit ``9bea2d0``, the RTL of this release), which is not signed off (see the README).
+with ``make views``. The figures on this page come from the layout of run ``signoff-32``
+(commit ``48407aa``, the RTL of this release), which is not signed off (see the README).
 
 Views
 -----
@@ -60,7 +60,7 @@ rest comes from sessions of the layout tool on the final database, one corner an
 a session. Each functional session extracts its corner with the kit's OpenRCX rules (max
 at ss, nominal at tt, min at ff), writes the SPEF and reads it back, and writes the
 timing model. The ss session also writes the abstract and the functional constraints, and
-a shift session at ss writes the shift constraints. The make log of ``signoff-31`` does
+a shift session at ss writes the shift constraints. The make log of ``signoff-32`` does
 not record how long the sessions took.
 
 A timing model must be written with only its own corner loaded. With the slow corner
@@ -75,18 +75,19 @@ tree. The integrator has no such procedure, so the views name that register inst
 
 .. code-block:: text
 
-   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_decoder.tb_seq_addr_q[23]$_DFF_PP0_/CLK}]]
+   set core_edge [list -clock CORE_CLK -reference_pin [get_pins {u_decoder.g_slice[4].target[157]$_DFFE_PP_/CLK}]]
 
 The registers are chosen at ss, on the layout tool's extraction, and sign-off picks its
-register again at each corner. On the ``signoff-31`` layout, with sign-off's extraction
+register again at each corner. On the ``signoff-32`` layout, with sign-off's extraction
 and the mean of the early and late arrivals, the HCLK register of the views
-(``u_config.status_copy_q[9]``) lies within 1 ps of the mean arrival of its clock at
-every corner, and the TRC_CLK register (``u_ingest.words[17][18]``) within 2 ps. The
-CORE_CLK register arrives 12 ps before the mean at ss, 17 ps before it at tt and 9 ps
-before it at ff. In shift the views name ``u_formatter.out_q[2][16]``, which arrives 19 ps
-after the mean at ss, 5 ps after it at tt and 10 ps before it at ff. Sign-off picks a
-different register at each corner (for CORE_CLK ``u_formatter.previous_last_q[10]`` at
-ss, ``u_formatter.queue_q[1][30]`` at tt and ``u_image_cache.tag_line[938]`` at ff).
+(``u_config.status_copy_q[17]``) lies within 2 ps of the mean arrival of its clock at
+every corner. The TRC_CLK register (``u_ingest.words[17][7]``) arrives 4 ps before the
+mean at ss and 2 ps before it at tt and ff, and the CORE_CLK register 2 ps before it at
+ss, 3 ps before it at tt and 4 ps before it at ff. In shift the views name
+``u_decoder.g_slice[3].target_q[2]``, which arrives 2 ps before the mean at ss, 15 ps
+before it at tt and 16 ps before it at ff. Sign-off picks a different register at each
+corner (for CORE_CLK ``u_image_cache.tag_line[1305]`` at ss,
+``u_image_cache.tag_line[503]`` at tt and ``u_image_cache.tag_line[1200]`` at ff).
 
 Checks
 ------
@@ -94,14 +95,14 @@ Checks
 ``make views`` ends with ``scripts/check_views.tcl``, and ``make check-views`` runs it
 alone on a folder of views (``VIEW_DIR``). It fails when a view is missing or empty, and
 when a model's clock-to-output at the smallest slew and load is not fastest at ff and
-slowest at ss, output by output. On the signoff-31 layout every view is present and all
+slowest at ss, output by output. On the signoff-32 layout every view is present and all
 92 outputs with a clock-to-output arc are in that order:
 
 .. code-block:: text
 
-   views: ff clock-to-output 1.275 to 2.657 ns over 92 outputs
-   views: tt clock-to-output 1.955 to 4.073 ns over 92 outputs
-   views: ss clock-to-output 3.662 to 7.695 ns over 92 outputs
+   views: ff clock-to-output 1.358 to 2.595 ns over 92 outputs
+   views: tt clock-to-output 2.085 to 4.016 ns over 92 outputs
+   views: ss clock-to-output 3.944 to 7.722 ns over 92 outputs
    views: 92 of 92 outputs are fastest at ff and slowest at ss
    views: PASS
 
@@ -121,14 +122,13 @@ SDC of the views with the kit's ss cell library and the run-time SRAM view, and 
 the sign-off procedure. OpenSTA also read the ss and ff models under a wrapper netlist
 that holds the block as one cell, and the abstract was placed in a scratch chip and routed
 to from the chip's edge. These checks were made on the views of ``signoff-18`` and have
-not been repeated since, so no figure of theirs is given here. In ``signoff-31`` sign-off,
-on its own extraction, gives setup +0.266 ns and hold +0.369 ns at ss in the functional
-mode. The setup path runs from a decoder register to an ingest register (``queue_map[1]``
-to ``behind_stamp_q[2]``), so it rests on no SRAM view. The hold figure is the removal
-check of ``hresetn`` at ``u_config.index_q[0]``. The least hold slack of the run, +0.141
-ns, is the removal check at ff in the functional mode of the ingest's free-pointer
-synchronizer, whose reset comes from the write side's synchronizer
-(``u_ingest.u_write_reset``). The
+not been repeated since, so no figure of theirs is given here. In ``signoff-32`` sign-off,
+on its own extraction, gives setup +0.143 ns and hold +0.467 ns at ss in the functional
+mode. The setup path runs between two decoder registers (``g_slice[0].slot_valid_q`` to
+``tb_target_q[15]``), so it rests on no SRAM view. The hold figure is the removal check
+of the ingest's ``read_open_q``, whose reset comes from the read side's synchronizer
+(``u_ingest.u_read_reset``). The least hold slack of the run, +0.149 ns, is at ff in
+shift, from ``scan_in[0]``. The
 routing trial joined no supply and was not checked beyond the router's own DRC.
 
 Trunk record
@@ -144,7 +144,7 @@ record fails where a limit is missed, where a regional gate is not on the networ
 when no clock tree is built. On the final layout ``make signoff`` gives it the SPEF of
 each corner from the views. Before routing it estimates the wires from placement.
 
-On the layout of ``signoff-31`` (times in ns after the clock pin, common path removed
+On the layout of ``signoff-32`` (times in ns after the clock pin, common path removed
 from the skew):
 
 .. list-table::
@@ -161,70 +161,73 @@ from the skew):
      - Result
    * - func
      - ss_100C_1v60
-     - 1.249 to 1.701
-     - 3.464
-     - 0.482
+     - 1.259 to 1.677
+     - 3.529
+     - 0.553
      - 95.0%
-     - 0.59
-     - passes
+     - 0.38
+     - fails
    * - func
      - tt_025C_1v80
-     - 0.667 to 0.927
-     - 1.862
-     - 0.251
+     - 0.672 to 0.912
+     - 1.902
+     - 0.301
      - 95.0%
-     - 6.33
+     - 6.21
      - recorded
    * - func
      - ff_n40C_1v95
-     - 0.436 to 0.609
-     - 1.218
-     - 0.169
+     - 0.441 to 0.601
+     - 1.250
+     - 0.209
      - 95.0%
-     - 8.63
+     - 8.54
      - recorded
    * - shift
      - ss_100C_1v60
-     - 1.794 to 2.304
-     - 4.067
-     - 0.482
+     - 2.326 to 2.857
+     - 4.709
+     - 0.553
      - 95.0%
-     - 27.26
+     - 27.05
      - recorded
    * - shift
      - tt_025C_1v80
-     - 0.967 to 1.259
-     - 2.194
-     - 0.251
+     - 1.261 to 1.563
+     - 2.553
+     - 0.301
      - 95.0%
-     - 33.00
+     - 32.88
      - recorded
    * - shift
      - ff_n40C_1v95
-     - 0.631 to 0.825
-     - 1.433
-     - 0.169
+     - 0.821 to 1.020
+     - 1.669
+     - 0.209
      - 95.0%
-     - 35.30
+     - 35.21
      - recorded
 
 The limits are 1.0 to 1.8 ns at the gates, 3.5 ns of insertion, 0.6 ns of skew and 90%
 gated, with every enable meeting setup. 6,429 of the 6,764 CORE_CLK flops are behind a
-gate, and the network also reaches the ten SRAM clock pins that are in use. At every
-corner the latest sink is image bank 4's clock pin (``clk0``), so the insertion and the
-skew rest on the SRAM's typical view and are estimates. At ss the earliest sink is a
-register of the decoder's slice 5 (``g_slice[5].target[148]``). In shift the times count
-from ``scan_clk``, whose path to the clock mux output is 0.55 to 0.60 ns longer at ss, and
-the gate window does not apply.
+gate, and the network also reaches the ten SRAM clock pins that are in use. The record
+fails at ss in the functional mode, where the insertion is 0.029 ns over its limit (see
+the README for the cause). At every corner the earliest sink is an SRAM clock pin
+(``clk0``), image bank 7's at ss and tt and the record buffer's at ff, so the skew rests
+on the SRAM's typical view and is an estimate. The latest sink is a flop
+(``u_commit.redirect_addr[6]`` at ss, ``u_formatter.quiet_q[2]`` at tt and
+``u_image_cache.tag_line[92]`` at ff), so the insertion rests on no SRAM view. In shift
+the times count from ``scan_clk``, whose path to the clock mux output is 1.07 to 1.18 ns
+longer at ss, and the gate window does not apply.
 
 No region is clocked late. Every CORE_CLK sink, the SRAM clock pins included, is aimed at
-one arrival (3.087 ns at the clock stage on this layout), except the decoder's, which aim
+one arrival (3.100 ns at the clock stage on this layout), except the decoder's, which aim
 0.15 ns earlier, and register groups that stand far along the spine from the rest of
 their region get a root and a branch of their own from their gate. On this layout there
-are three such groups: two of the cache (36 registers and 2) and one of the commit (31).
-Every gate's clock pin lies in its window, from the decoder gate at 1.249 ns to the
-formatter gate at 1.701 ns. The decoder gate's enable has the least setup slack, 0.59 ns
-at ss.
+are three such groups: one of the formatter (194 registers), one of the commit (30) and
+one of the cache (2). Every gate's clock pin lies in its window, from the cache gate at
+1.259 ns to the formatter gate at 1.677 ns. The decoder gate's enable has the least setup
+slack, 0.38 ns at ss.
 
 The record was seen to fail on bad inputs, each run at ss in the functional mode. The
 scratch cases were made from the signoff-18 layout and have not been repeated:
@@ -254,20 +257,20 @@ The SRAM macros come with a typical Liberty only, which the constraints derate b
 every corner. Every figure that rests on it is an estimate:
 
 - The timing models' arcs and the flat timing through the banks and the record buffer,
-  at every corner. The worst setup path at tt and ff is one of them (bank 7's ``dout0``
-  into the decoder's slice 7 ``target`` registers), while the worst at ss is not.
-- The power of 102.0 mW on the workload at tt and the IR drop, which take every SRAM at
+  at every corner. The worst setup path at tt and ff is one of them (bank 3's ``dout0``
+  into the decoder's slice 3 ``target`` registers), while the worst at ss is not.
+- The power of 102.6 mW on the workload at tt and the IR drop, which take every SRAM at
   4 mW.
 - The SRAM clock pins' arrivals in the trunk record, whose loads come from that view, and
-  with them the record's insertion and skew at every corner, where bank 4's clock pin is
-  the latest sink.
+  with them the record's skew at every corner, where an SRAM clock pin is the earliest
+  sink.
 
 Each view also carries notes of its own:
 
 - The models carry the block's own clock tree on each clock pin (``max_clock_tree_path``
-  on ``core_clk`` is 2.86 ns at ss, 1.54 ns at tt and 1.01 ns at ff, at the smallest
+  on ``core_clk`` is 2.92 ns at ss, 1.58 ns at tt and 1.04 ns at ff, at the smallest
   slew). A timer counts it only with propagated clocks. How far an arc falls with ideal
-  clocks was measured on the signoff-18 models only and is not given for signoff-31.
+  clocks was measured on the signoff-18 models only and is not given for signoff-32.
 - The timing models hold the functional mode only. The scan inputs have no arcs, and the
   scan outputs are held low by ``test_mode``. The shift mode is timed flat, from the
   netlist, the SPEF and the shift SDC.
