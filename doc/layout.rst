@@ -66,7 +66,8 @@ CORE_CLK, since its own estimate of the layout came out 0.5 to 0.8 ns better tha
 routed layout (run record on decoder timing). Placement and its repair take 0.8 ns more
 setup uncertainty on CORE_CLK, because global routing took 1.1 to 1.5 ns from the slice
 decoder's paths that placement had left long. Global placement draws with seed 1, the
-best of seeds 1 to 8 on the netlist of this release. The draw decides how far the
+best of seeds 1 to 8 on the netlist of this release (run record on sign-off closure, A
+location of 1 with no exception or sync behind it). The draw decides how far the
 decoder's fetch registers lie from the tag compare at the spine's west end, and with them
 the fetch loop's setup slack. Every stage after placement and sign-off read the
 functional and shift constraints as they are.
@@ -227,5 +228,5 @@ passes an AND with ``test_mode``, so it holds still in the functional mode. Repa
 the buffer tree of ``scan_en``.
 
 The shift mode gives the scan ports 16 ns on each side of the 40 ns SCAN_CLK period. That
-leaves 8 ns for the path inside the block after the clock tree, whose insertion is at most
-3.5 ns.
+leaves 8 ns for the clock tree and the path inside the block. In the shift mode the tree's
+insertion is 4.709 ns at ss on the layout of ``signoff-32`` (views document).

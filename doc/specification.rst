@@ -915,10 +915,10 @@ opens every gate in shift. TRC_CLK and HCLK pass ``u_trc_clk_mux`` and ``u_hclk_
 get ordinary trees.
 
 No region is aimed late. Every CORE_CLK sink, the SRAM clock pins included, aims at one
-arrival, which is at most 3.10 ns at the clock stage. On every routed layout so far the
-clock came 0.3 to 0.35 ns later than the clock stage's estimate, and the aim is chosen to
-keep the routed insertion under the limit of 3.5 ns (run record on clock trials, Bank
-slices without the decoder offset).
+arrival, which is at most 3.10 ns at the clock stage. The aim allows 0.35 to 0.40 ns for
+routing and the late derate, which kept the routed insertion under the limit of 3.5 ns on
+the layouts up to ``signoff-31`` (run record on clock trials, Bank slices without the
+decoder offset).
 
 Registers of a region that stand more than 300 um along the spine from the rest of it get
 a root and a branch of their own from their gate, as an SRAM clock pin does, with delay
@@ -953,11 +953,14 @@ anywhere in 1.0 to 1.8 ns with local trees of 1.4 to 1.6 ns would allow 1.0 ns o
 
 The built layout misses the insertion limit. In sign-off run ``signoff-32`` the gates'
 clock pins came at 1.259 to 1.677 ns, the insertion at 3.529 ns and the skew at 0.553 ns,
-so the clock trunk record fails on insertion by 0.029 ns (see the README for the cause).
-The routed clock comes 0.3 to 0.5 ns after the clock stage's estimate, and the stage aims
-the sinks at 3.10 ns at most to keep the insertion under its limit, the decoder's 0.15 ns
-earlier because its tree grows the most. The 3.3 ns and 0.4 ns budgets above were not
-reached.
+so the clock trunk record fails on insertion by 0.029 ns. There the commit, loop and
+ingest sinks behind the clock stage's delay cells came 0.35 to 0.42 ns after its estimates
+of 3.10 to 3.14 ns, at the top more than the aim allows for, and the formatter's far group, estimated at
+3.29 ns, came at 3.52 ns. The cache and formatter trees stand over the aim without delay
+cells (run record on sign-off closure, A location of 1 with no exception or sync behind
+it). The
+decoder's sinks aim 0.15 ns early, because its tree grows the most. The 3.3 ns and 0.4 ns
+budgets above were not reached.
 
 The ungated CORE_CLK flops are the gate enables' registers, reset synchronizers, the
 configuration handshakes, the counters and the FIFO pointer synchronizers. The decoder
