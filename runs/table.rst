@@ -961,6 +961,15 @@ placement script, as the routing record says.
      - 
      - 
      - not read
+   * - ``pb1``
+     - as ``mu1``, a clkbuf_16 on CORE_CLK's pin net; trunk record 3.665 ns (FAIL)
+     - last ECO
+     - +0.165
+     - 0.000
+     - +0.128
+     - not read
+     - not read
+     - not read
    * - ``slx1``
      - ``8b21e03`` (bank-slice decoder), 477 rows, no decoder offset
      - clock tree
@@ -1146,9 +1155,9 @@ or, where they went on, after the router's ECO (``n2s3``) or on sign-off's paras
 the last ECO (``n2s5``, ``n2s7``, ``k1``). ``n1t`` and ``n1f`` give the global route before
 repair, since the stage stopped on its overflow limit.
 
-The runs named ``m``, ``mu`` and ``cv`` are the routing trials of the mend for a location of
+The runs named ``m``, ``mu``, ``cv`` and ``pb`` are the routing trials of the mend for a location of
 1 with no exception or sync behind it (run record on sign-off closure, A location of 1 with
 no exception or sync behind it). They give the flow's figures after repair on global
 routes, or, where they went on, on sign-off's parasitics in the last ECO (``ms1``,
-``mu1``, ``mu2``) or after the clock stage (``mu3``, ``cv1``, ``cv2``, whose setup comes
+``mu1``, ``mu2``, ``pb1``) or after the clock stage (``mu3``, ``cv1``, ``cv2``, whose setup comes
 from placement estimates).
