@@ -2353,6 +2353,31 @@ def scenario_named_late_location(variants=LATE_LOCATION_VARIANTS, idles=LATE_LOC
     return scenario
 
 
+
+def scenario_named_other_after_loop(program, passes):
+    # A location of 1 behind a loop packet switches to the exception's vector at the SPLOOP
+    # packet, with the exception used early, and a second location of 1 behind it names the
+    # vector's first packet, with a word of type 7 behind that location. The error mark
+    # alone, and the next sync starts the tracking at 0x32000.
+    program.org(0x00030000)
+    program.ep(("nop", 5))
+    program.ep(("x",), ("sp",))
+    for width in (2, 1, 3, 1, 1, 1, 1):
+        program.ep(*[("x",)] * width)
+    program.org(0x00031000)
+    program.plain_eps(3, widest=1)
+    program.org(0x00032000)
+    program.plain_eps(4, widest=1)
+    away, away_range = leave_for(program, 0x00033000)
+    trace = []
+    ranges = []
+    for _ in range(passes):
+        trace += sync_packet(0x00030000) + loop_packet(3, 5, 0, 0x00030004) + location_packet(1)
+        trace += exception_packet(0x00031000) + location_packet(1) + [0x70000000]
+        trace += sync_packet(0x00032000) + location_packet(2) + away
+        ranges += [(0x00030000, 3, EXCEPTION), None, (0x00032000, 1, EXCEPTION), away_range]
+    return trace + sync_packet(0x00030000), ranges, 5 * passes
+
 def program_width(program, address):
     """Instructions of the packet placed at address."""
     index = program.packets.index(address)
@@ -3201,6 +3226,9 @@ def build(names):
                                                        scenario_named_late_location(LATE_LOCATION_VARIANTS[:1], 0,
                                                                                     pause=True),
                                                        0x00a10000, passes=1, pause_cycles=200),
+        "named_other_after_loop": lambda: run_given("named_other_after_loop", 189,
+                                                    scenario_named_other_after_loop, 0x00030000, passes=2,
+                                                    flags=FLAG_ERRORS),
     }
     cases.update(row_cases())
 
