@@ -1134,10 +1134,10 @@ of 1 names (right after a used trace packet, at the sync that starts the trackin
 vector, and once the location is taken), together with the hang behind a location of 1
 followed by a packet of another kind. Every trace is written packet by packet with its
 ranges listed by hand (see Cases). Most cases run two to five passes, so the lines are
-cached from the second pass on, and the last four run one. The third column gives the
-first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the first nine
-rows, ``388396f`` for the next six, and ``44973fe`` for the last four. The last column
-gives the result on the RTL of this release, where all twenty-two cases pass.
+cached from the second pass on, and four of the last five run one. The third column
+gives the first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the
+first nine rows, ``388396f`` for the next six, and ``44973fe`` for the last five. The last
+column gives the result on the RTL of this release, where all twenty-three cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -1278,6 +1278,13 @@ gives the result on the RTL of this release, where all twenty-two cases pass.
      - ``line 0x00a101 requested but never needed on the path`` on ``44973fe`` and on
        ``388396f``
      - passes
+   * - ``named_other_after_loop``
+     - a location of 1 behind a loop packet switches to the exception's vector at the
+       SPLOOP packet, with the exception used early, and a second location of 1 names the
+       vector's first packet with a word of type 7 behind it: the loop range, the error
+       mark alone, then the range after the next sync (two passes)
+     - on ``44973fe`` ``.no_hang``, 2 of 12 record words; passes on ``388396f``
+     - passes
 
 Some placements did not show the faults on the frozen RTL and were changed. The loops of
 ``loop_body_line_end`` start a whole number of reads before their line's end, since bodies
@@ -1301,7 +1308,7 @@ six cases added last, a range one instruction longer, an altered reason, a start
 instruction later and the named packet listed as run each stopped the generator, and so
 did a pause without a marked trace word.
 
-The last four cases need the location to come late. With 56 idle words (about 60 cycles)
+``named_late_location`` and its pause case need the location to come late. With 56 idle words (about 60 cycles)
 in place of 160, or a pause of 60 or 80 cycles, the location of ``named_late_location``
 arrived while the tracking still waited for the earlier visit's fills, and the case
 passed on ``44973fe``. With the trace sent whole, none of its five regions requested the
@@ -1520,7 +1527,7 @@ Against the frozen RTL, the only RATE lines of the named runs that move are thos
 ``dense`` (6,068 to 6,061 cycles, with ``LAT_MAX`` 16 to 14) and of the rate rings (see
 Rate rings), and the workload's figures stay at 1.000 and 13 cycles. Counting a full
 read ahead at a chain's switch as the buffer's first read took ``dense`` from 6,068 to
-6,057 cycles on its own. The twenty-two decoder fault cases pass, and so does the random run
+6,057 cycles on its own. The twenty-three decoder fault cases pass, and so does the random run
 at seeds 1 to 60.
 
 What is left:
