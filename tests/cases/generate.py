@@ -2321,11 +2321,14 @@ def late_location_region(program, region, branch, branch_width, named_width):
         program.plain_eps(4, widest=1)
 
 
-def scenario_named_late_location(variants=LATE_LOCATION_VARIANTS, idles=LATE_LOCATION_IDLES, pause=False):
+def scenario_named_late_location(variants=LATE_LOCATION_VARIANTS, idles=LATE_LOCATION_IDLES, pause=False,
+                                  location_first=False):
     # Each variant in a region of its own: a visit that runs the packet at 0xc0 caches line
     # 0x..00, then a sync at 0xc0 and the trace packet that the packet at 0xf0 uses. Idle words
     # (or the pause, marked at the location) hold the location back until the tracking stands
-    # at the named packet. The exception behind it leads to 0x2000.
+    # at the named packet. The exception behind it leads to 0x2000. With location_first the
+    # location comes right behind the used trace packet, and the idle words or the pause
+    # hold back the exception instead.
     def scenario(program, passes):
         away, away_range = leave_for(program, 0x00a30000)
         trace = []
@@ -2341,10 +2344,15 @@ def scenario_named_late_location(variants=LATE_LOCATION_VARIANTS, idles=LATE_LOC
                     ranges += [(region + 0xC0, 1, EXCEPTION), away_range]
                     packets += 2
                 use = use if use is not None else target_packet(region + 0x2400)
-                trace += sync_packet(region + 0xC0) + use + [0] * idles
+                trace += sync_packet(region + 0xC0) + use
+                if location_first:
+                    trace += location_packet(1)
+                trace += [0] * idles
                 if pause and pause_index is None:
                     pause_index = len(trace)
-                trace += location_packet(1) + exception_packet(region + 0x2000) + location_packet(2) + away
+                if not location_first:
+                    trace += location_packet(1)
+                trace += exception_packet(region + 0x2000) + location_packet(2) + away
                 ranges += [(region + 0xC0, 12 + branch_width, EXCEPTION), (region + 0x2000, 1, EXCEPTION),
                            away_range]
                 packets += 13 + 1 + 1
@@ -3226,6 +3234,13 @@ def build(names):
                                                        scenario_named_late_location(LATE_LOCATION_VARIANTS[:1], 0,
                                                                                     pause=True),
                                                        0x00a10000, passes=1, pause_cycles=200),
+        "named_late_exception": lambda: run_given("named_late_exception", 190,
+                                                  scenario_named_late_location(location_first=True),
+                                                  0x00a10000, passes=1),
+        "named_late_exception_pause": lambda: run_given("named_late_exception_pause", 191,
+                                                        scenario_named_late_location(LATE_LOCATION_VARIANTS[:1], 0,
+                                                                                     pause=True, location_first=True),
+                                                        0x00a10000, passes=1, pause_cycles=200),
         "named_other_after_loop": lambda: run_given("named_other_after_loop", 189,
                                                     scenario_named_other_after_loop, 0x00030000, passes=2,
                                                     flags=FLAG_ERRORS),
