@@ -1005,6 +1005,8 @@ module flamenco_trd_tb;
     run_case("named_other_at_vector");
     run_case("named_late_location");
     run_case("named_late_location_pause");
+    run_case("named_late_exception");
+    run_case("named_late_exception_pause");
     run_case("named_other_after_loop");
   endtask
 
