@@ -1134,10 +1134,10 @@ of 1 names (right after a used trace packet, at the sync that starts the trackin
 vector, and once the location is taken), together with the hang behind a location of 1
 followed by a packet of another kind. Every trace is written packet by packet with its
 ranges listed by hand (see Cases). Most cases run two to five passes, so the lines are
-cached from the second pass on, and four of the last five run one. The third column
-gives the first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the
-first nine rows, ``388396f`` for the next six, and ``44973fe`` for the last five. The last
-column gives the result on the RTL of this release, where all twenty-three cases pass.
+cached from the second pass on, and six of the last seven run one. The third column gives
+the first failure on the RTL before the mend: the frozen RTL (``30cbbf7``) for the first
+nine rows, ``388396f`` for the next six, and ``44973fe`` for the last seven. The last
+column gives the result on the RTL of this release, where all twenty-five cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -1275,6 +1275,19 @@ column gives the result on the RTL of this release, where all twenty-three cases
    * - ``named_late_location_pause``
      - the first region of ``named_late_location`` with the trace paused 200 cycles at the
        location in place of the idle words
+     - ``line 0x00a101 requested but never needed on the path`` on ``44973fe`` and on
+       ``388396f``
+     - passes
+   * - ``named_late_exception``
+     - the five regions of ``named_late_location`` with the location of 1 right behind the
+       trace packet that the packet at 0xf0 uses, so that it is parsed just after that
+       packet, and the 160 idle words between the location and the exception
+     - ``line 0x00a101 requested but never needed on the path``, and so 0x00a141,
+       0x00a181, 0x00a1c1 and 0x00a201, on ``44973fe`` and on ``388396f``
+     - passes
+   * - ``named_late_exception_pause``
+     - the first region of ``named_late_exception`` with the trace paused 200 cycles
+       between the location and the exception
      - ``line 0x00a101 requested but never needed on the path`` on ``44973fe`` and on
        ``388396f``
      - passes
@@ -1527,7 +1540,7 @@ Against the frozen RTL, the only RATE lines of the named runs that move are thos
 ``dense`` (6,068 to 6,061 cycles, with ``LAT_MAX`` 16 to 14) and of the rate rings (see
 Rate rings), and the workload's figures stay at 1.000 and 13 cycles. Counting a full
 read ahead at a chain's switch as the buffer's first read took ``dense`` from 6,068 to
-6,057 cycles on its own. The twenty-three decoder fault cases pass, and so does the random run
+6,057 cycles on its own. The twenty-five decoder fault cases pass, and so does the random run
 at seeds 1 to 60.
 
 What is left:
@@ -2443,9 +2456,10 @@ Known gaps
   same case and an early request passes every check. Scratch walks of 400 blocks with
   exceptions every six packets or so, or only right after a used trace packet, did not
   fail on ``388396f``. Only the directed cases check it, and none of them sends the trace
-  whole with the location parsed right after the packet that uses the trace packet in
-  front of it, a timing that the directed cases here did not reach (see Decoder fault
-  cases).
+  whole: with the whole trace the directed regions did not reach the timing in which the
+  location stands untaken while the decoder waits for the named packet, so
+  ``named_late_exception`` holds back the exception behind the location (see Decoder
+  fault cases).
 - ``ERROR_COUNT`` is checked as a total against the model's count only. In
   ``named_other_at_sync`` that total includes the six error marks of the joins between
   variants.
