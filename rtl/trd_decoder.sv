@@ -2092,11 +2092,11 @@ module trd_decoder
   end
 
   // A needed read is always for the packet at which the decoder stands, and its line waits
-  // while a location of 1 names that packet or still can: the location is taken, or the
-  // trace packet behind the last one used (behind the exception or sync, after a switch
-  // that used it early) is not parsed yet, or is a location of 1 with no packet behind it
-  // parsed or with an exception or sync there. The cache holds its request off on this
-  // term, which comes from registers.
+  // while a location names that packet or a location of 1 still can: the decoder stands at
+  // a named packet, or no location is taken and the trace packet behind the last one used
+  // (behind the exception or sync, after a switch that used it early) is not parsed yet,
+  // or is a location of 1 with no packet behind it parsed or with an exception or sync
+  // there. The cache holds its request off on this term, which comes from registers.
   logic named_open;
   logic next_location_one;
 
